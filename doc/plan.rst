@@ -1,0 +1,328 @@
+Interferer hypothesis tester
+============================
+
+The interferer hypothesis tester (``iht``) names the rank, precoder and
+modulation of a dominant two-port interferer for each resource block (RB) seen
+on four receive antennas. It runs a sequential probability ratio test over 25
+ordered hypotheses, accumulating a max-log metric for every surviving
+hypothesis one resource element (RE) at a time, and stops as soon as one
+hypothesis leads. The block is closed flat, as one level, on ASAP7 at 1.1 GHz
+(SS, 0.63 V, 100 C) with the 15-year grade in force.
+
+This document is the specification. The port and register tables, and the
+outcome wherever two requests meet on one resource, are in the interface
+specification (*Interferer hypothesis tester: interface*).
+
+Hypotheses
+----------
+
+ID 0 is "none". IDs 1 to 24 are ordered by rank, then precoder, then modulation.
+
+======  =====  ===================  ====================  ==========
+ID      Rank   Precoder index p     Precoder              Modulation
+======  =====  ===================  ====================  ==========
+0       0      0                    none                  0
+1-16    1      (ID-1) div 4         (1, c)/sqrt(2)        (ID-1) mod 4
+17-24   2      (ID-17) div 4        [[1, 1], [c, -c]]/2   (ID-17) mod 4
+======  =====  ===================  ====================  ==========
+
+For rank 1, p = 0, 1, 2, 3 selects c = 1, -1, j, -j. For rank 2, p = 0, 1
+selects c = 1, j. Modulation m = 0, 1, 2, 3 is QPSK, 16QAM, 64QAM, 256QAM, with
+amplitude a_m = 1/sqrt(2), 1/sqrt(10), 1/sqrt(42), 1/sqrt(170) and N_m = 0, 1,
+3, 7 slicer thresholds per dimension.
+
+Input data
+----------
+
+A sample beat carries one RE: four antennas, I and Q, 16-bit two's
+complement. Antenna a (0 to 3) has I in bits [32a+15:32a] and Q in bits
+[32a+31:32a+16]. One RB is 48 sample beats.
+
+A channel record is the 4x2 interferer channel H at 16-bit I and Q in two
+beats. Beat 0 holds column 0 (port 0) and beat 1 holds column 1, each packed
+like a sample beat. Record r (0 to 5) of an RB covers REs 8r to 8r+7. One RB is
+12 channel beats.
+
+Metric arithmetic
+-----------------
+
+All arithmetic below is exact integer arithmetic. ``>>`` is an arithmetic
+shift, which rounds toward minus infinity. ``sat18`` limits a signed value to
+[-131072, 131071].
+
+Matched filter, for each RE, with y_a the samples and H_ak the record:
+
+* z_k = sum over a of conj(H_ak) y_a, for k = 0, 1, and zs_k = sat18(z_k >> 16),
+  I and Q apart.
+* e = (sum over a of |y_a|^2) >> 16, which never exceeds 131072.
+
+Gram terms, once per record:
+
+* G00s = (sum over a of |H_a0|^2) >> 16, G11s likewise for column 1.
+* G01s = sat18((sum over a of conj(H_a0) H_a1) >> 16), I and Q apart.
+
+Precoding, for a precoder value c:
+
+* v(c) = zs_0 + conj(c) zs_1. For c = 1, -1, j, -j that is (z0r + z1r, z0i + z1i),
+  (z0r - z1r, z0i - z1i), (z0r + z1i, z0i - z1r) and (z0r - z1i, z0i + z1r).
+* gs(c) = max(0, G00s + G11s + 2 q(c)) with q = G01r, -G01r, -G01i, +G01i for
+  c = 1, -1, j, -j.
+* For rank 2 only, gd(c) = (G00s - G11s) + j 2 h(c), with h = G01i for c = 1 and
+  h = G01r for c = j.
+
+A layer is scored with a constant K in units of 1/1024:
+
+========  =====  =====  =====  =====
+K         m=0    m=1    m=2    m=3
+========  =====  =====  =====  =====
+rank 1    512    229    112    56
+rank 2    362    162    79     39
+========  =====  =====  =====  =====
+
+These are a_m/sqrt(2) and a_m/2, rounded. For a layer with observation v
+(complex), gain gs and constant K:
+
+1. kg = (K gs) >> 10, the scaled gain.
+2. For each of I and Q, n is the number of k in 1 to N_m for which
+   |v| > 2k kg, and s = 2n+1. The sliced point is sign(v) s, with sign(0) = +1.
+3. t = s^2 kg - 2 s |v| for each of I and Q, and the layer score is
+   (K (t_I + t_Q)) >> 10.
+
+Rank 1 scores one layer with v = v(c), gs = gs(c). It is the exact max-log
+point: the slicer compares |Re z_p| and |Im z_p| against a_m g_p times 2 to 14,
+written in the unnormalized v and gs.
+
+Rank 2 scores layer a with v(c) and gs(c), then cancels it from layer b:
+
+* x_a = (sign(v_aI) s_aI) + j (sign(v_aQ) s_aQ), the sliced point of layer a.
+* w = gd(c) x_a, a complex product with odd multipliers of at most 15.
+* v_b = v(-c) - ((K w) >> 10), I and Q apart.
+* Layer b is scored with v_b and gs(-c).
+
+By the identity x^H G x - 2 Re(x^H z) = [layer a] + [layer b with z_b - g_ba
+x_a], the sum of the two layer scores is the full quadratic form of the
+candidate.
+
+A max-log likelihood also holds the 1/M prior of each point, so each hypothesis
+pays a penalty that grows with its constellation size. From the ring register
+NOISE (noise variance in metric units), P = (NOISE x 1420) >> 10, which is
+NOISE times 2 ln 2. The penalty is (m+1) P for rank 1, 2 (m+1) P for rank 2 and
+0 for "none". Without it, a dense constellation fits noise better and wins.
+
+The increment of a hypothesis is
+
+* "none": e,
+* rank 1: clamp(e + score + penalty, 0, 262143),
+* rank 2: clamp(e + score_a + score_b + penalty, 0, 262143).
+
+The metric is 24-bit unsigned and starts at 0. Each RE adds the increment and
+saturates at 16777215. 48 increments of at most 262143 never reach it.
+
+Widths that hold every intermediate value exactly (signed where a sign can
+occur): zs, G01s 18; e, G00s, G11s 18 unsigned; v 19; gs, kg 20 unsigned;
+gd 20; w 26; v_b 26; t 33; layer score 33.
+
+Sequential test
+---------------
+
+After each RE of an RB, over the hypotheses that survive:
+
+1. Every survivor's metric is updated with the RE.
+2. best and second are the smallest and next smallest by (metric, ID): on
+   equal metrics the lower ID ranks first.
+3. A survivor whose metric exceeds best's by more than T_prune is pruned. best
+   never is.
+4. The RB stops with reason *lead* (1) if second - best >= T_stop, else with
+   reason *single* (2) if one survivor is left, else with reason *limit* (3) if
+   this was RE 48. Otherwise the next RE follows.
+
+The decision carries best's rank, precoder index and modulation, the number of
+REs used (1 to 48), the stop reason, the RB's tag and the margin
+min((second - best) >> 6, 1023), both taken before pruning. Every RB of one bank
+uses one threshold set (T_prune, T_stop, NOISE), the set that took effect at
+that bank's swap.
+
+Framing and pairing
+-------------------
+
+``smp_first`` and ``chn_first`` mark an RB's first beat, and ``*_tag`` carries the
+RB's 8-bit sequence number on every beat. Ingest starts the two streams'
+RBs together, so an RB is always written whole into one slot of one bank:
+
+* A stream whose next beat is a first beat waits there, with ready low, until
+  both streams present a first beat and a slot of the filling bank is free.
+* Equal tags are accepted. Both streams then run on at their own rate to the end
+  of the RB (48 sample beats, 12 channel beats).
+* Unequal tags: the RB with the older tag is dropped, beats up to the next
+  first beat of its stream, and counts one framing error. Tag a is older than
+  tag b when (b - a) mod 256 lies in 1 to 127, else b is older. The other stream
+  keeps waiting.
+* Inside an RB, a beat with the first flag set, or with a tag that differs from
+  the RB's, is a framing error. The RB is abandoned on both streams and its slot
+  reused. The offending beat is not taken: it is treated as the next candidate
+  first beat if its first flag is set, and dropped otherwise. The other stream
+  drops beats up to its next first beat. One error is counted.
+* After ``rst_n``, each stream drops beats up to its first first beat. Those drops
+  count no error.
+
+The framing error count is 16-bit and saturates. ``rst_n`` clears it.
+
+Banks and contexts
+------------------
+
+The RE buffer holds two banks of 512 REs and the channel buffer two banks of 64
+records. A bank holds ten RB slots of 48 REs and six records; slot s uses REs
+48s to 48s+47 and records 6s to 6s+5. Ingest fills one bank while the
+scheduler works on the other.
+
+A swap happens when all of these hold:
+
+* every RB of the working bank has retired and its decision has left the block,
+* the filling bank holds at least one complete RB,
+* no RB is in progress on either stream (both wait at a first beat, or drop).
+
+While the first two hold, no new RB is started, so both streams stop after the
+same RB. At the swap the filling bank becomes the working bank with one context
+per complete RB, the latest completed threshold pull takes effect, and the
+other bank starts filling.
+
+Each context tests its RB. The scheduler issues RE groups: one context, one RE,
+ceil(S/12) passes on consecutive cycles, where S is the context's survivor
+count. Ready contexts are taken round-robin by slot. Decisions leave in slot
+order, which is arrival order.
+
+Threshold pull and enable
+-------------------------
+
+The ring registers live on ``ring_clk``. Writes go to shadow registers, and a
+write to COMMIT copies every shadow to the active set in one ``ring_clk`` cycle,
+so a set is never mixed from two software updates.
+
+The core pulls the active set with a four-phase handshake. It raises its request
+once the synchronized acknowledge is low. The ring, on the synchronized request
+with its acknowledge low, loads the transfer register from the active set,
+captures the core's error snapshot and raises the acknowledge. The core, on the
+synchronized acknowledge, captures the transfer register and lowers its request,
+and the ring lowers the acknowledge once the request is seen low. The core
+repeats this for as long as it is out of reset, busy, idle or disabled.
+
+* The transfer register is loaded only from the active set and is never cleared
+  by ``ring_rst_n``. It is stable while the acknowledge is high.
+* The core's error snapshot follows the error count only while request and
+  synchronized acknowledge are both low, so it is stable while the ring
+  samples it. ``rst_n`` does not clear it.
+* The enable takes effect when its pull completes. With enable low no new RB is
+  started, RBs in progress complete and their decisions leave. No beat is lost.
+* T_prune, T_stop and NOISE take effect at the next bank swap, from the latest
+  completed pull.
+* After ``rst_n`` the core starts no RB before its first pull completes.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are synchronized in their own domain for both
+assertion and release, by two flip-flops. The synchronized reset drives every
+register's synchronous reset and the gates on ``smp_ready``, ``chn_ready`` and
+``dec_valid``, so the neighbours see the ports close on a clock edge, in the same
+cycle as the logic behind them enters reset. In ``test_mode`` the raw resets drive
+the logic directly. Clock-gate enables are forced on during reset.
+
+==============  =====================================================
+Reset           Effect of this reset alone
+==============  =====================================================
+``rst_n``       drops RBs in flight and decisions not yet taken, clears
+                the error count, restarts framing, pulls the thresholds
+                again, and takes no RB before that pull completes
+``ring_rst_n``  sets the shadow and active registers to their defaults
+                and ERRORS to 0, lowers the acknowledge, and leaves the
+                transfer register alone, so the core keeps its set until
+                the next pull
+==============  =====================================================
+
+Each reset must be held low for at least 4 rising edges of its own clock, and
+both clocks must run during either reset. The synchronizer takes two edges and
+the registers behind it clear at the third. A port accepts a transfer again in
+the first cycle after the synchronized reset is released, subject to the rules
+above.
+
+Clocks and modes
+----------------
+
+=============  ========  =======================================
+Clock          Period    Domain
+=============  ========  =======================================
+``clk``        909 ps    streams, decisions, all of the core
+``ring_clk``   10 ns     ring stage and threshold registers
+=============  ========  =======================================
+
+The clocks are asynchronous. The only crossings are the request and
+acknowledge (two-flop synchronizers), the transfer register and the error
+snapshot (captured while the handshake holds them stable), and the two resets.
+
+==========  =========  =============  =========================
+Mode        scan_en    test_mode      Clocks
+==========  =========  =============  =========================
+``func``    0          0              as above
+``shift``   1          1              both at 10 ns
+==========  =========  =============  =========================
+
+Eight scan chains are on ``clk`` and one (chain 8) on ``ring_clk``. The reset
+synchronizer flip-flops are the only registers outside the chains. Clock gates
+(each lane, the matched filter pipeline, the hub's buffers) take their test
+enable from ``scan_en``.
+
+Metric loop
+-----------
+
+The survivor store is six two-port 64x64 macros. Word r of macro l holds the
+survivors of lanes 2l and 2l+1 for row r, a slot being valid (1 bit), ID (5 bits)
+and metric (24 bits) in bits [29:0] and [61:32]. Context c owns rows 3c to
+3c+2. Survivor i of a context (in ascending ID order) is in row i div 12,
+lane i mod 12. The first RE of an RB reads no row: its survivors are IDs 0 to
+24 with metric 0.
+
+A group of k passes reads on k consecutive cycles, the last at cycle R. Its
+compacted rows are written at R+13 onward, and the same context may issue again
+at R+14, reading each row one cycle after it was written. The loop is 14
+cycles:
+
+=======  ==============================================================
+Cycle    Stage (after the last read issue R of a group)
+=======  ==============================================================
+0        read address registered at the macro
+1        macro read, data registered
+2-7      lane: precode, scaled gain, slice, cancel, slice and score, add
+         and accumulate (six stages)
+8        best and second of the pass by an all-pairs compare
+9        merge with earlier passes of the group
+10       prune and stop compare
+11       compaction
+12       write data registered at the macro
+13       macro write
+14       next read
+=======  ==============================================================
+
+The transport stages of the first cut were given to the lane, which needs six
+stages for the rank 2 chain (two slicers in series with a cancellation). The
+lanes are placed on both sides of the survivor store and hub, so the farthest
+lane is about 100 um from the hub. A pass takes at most one survivor read and
+one write per macro per cycle. The scheduler reserves each group's k write
+cycles when it issues, and holds back a group whose window overlaps one already
+reserved. Compaction keeps the survivors in ascending ID order.
+
+The matched filter result of a context's next RE is fetched ahead into that
+context's register, since it does not depend on the metrics, and the Gram terms
+are kept per context and renewed at each record.
+
+Throughput
+----------
+
+With ten contexts and three passes per RE, lanes stay busy. The worst RB (48
+REs, nothing pruned) costs 144 lane cycles. Four 100 MHz carriers allow 0.25 ms x
+1.1 GHz / (4 x 273) = 251.8 cycles per RB and half-slot, so the goal is at most
+251 cycles per RB, measured by the bench as the mean decision interval in steady
+state, bank swaps included.
+
+Each context needs 13 + k cycles per RE, 16 at three passes, so ten contexts
+offer 30 lane cycles in every 16: the lanes, not the loop, set the rate. The RE
+and channel streams fill a bank in 480 cycles, against 1,440 to empty it.
