@@ -1,0 +1,153 @@
+source flow/setup.tcl
+
+read_verilog $::env(FLOW_NETLIST)
+link_design iht
+
+# AREA
+# The core is sized from the synthesized cells as they will stand after the scan swap, grown by a
+# quarter, at 63% utilization over the L with the macros. Placement alone added 21% of cell area
+# (timing-driven buffering and sizing, port buffers, taps) in the first runs, and the clock tree
+# and hold repair come on top.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    if {[regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} [$master getName] -> drive flavour]} {
+        set twin [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+        set area [expr {[$twin getWidth] * [$twin getHeight] / double($dbu * $dbu)}]
+    }
+    set cell_area [expr {$cell_area + $area}]
+}
+set grown_area [expr {1.25 * $cell_area}]
+set core_target [expr {($grown_area + $macro_area) / 0.63}]
+puts [format "area: cells %.0f um2 (%.0f grown), macros %.0f um2, core target %.0f um2" \
+    $cell_area $grown_area $macro_area $core_target]
+
+# OUTLINE
+# A 3:2 box, wider than tall, less its north-east corner of 40% of the width and half the height.
+# The core lies one margin inside the die on every edge, the notch's included, so the core's L has
+# the box's area less the margins and the notch. The box is grown until that meets the target.
+set site 0.054
+set row 0.27
+set margin 2.16
+set width 100.0
+while {1} {
+    set height [expr {2.0 * $width / 3.0}]
+    set core_l [expr {($width - 2 * $margin) * ($height - 2 * $margin) - 0.2 * $width * $height}]
+    if {$core_l >= $core_target} break
+    set width [expr {$width + $site}]
+}
+set width [expr {ceil($width / $site) * $site}]
+set height [expr {ceil($height / (2 * $row)) * 2 * $row}]
+set notch_x [expr {round(0.6 * $width / $site) * $site}]
+set notch_y [expr {round(0.5 * $height / $row) * $row}]
+set die [list 0 0  $width 0  $width $notch_y  $notch_x $notch_y  $notch_x $height  0 $height]
+set core [list $margin $margin  [expr {$width - $margin}] $margin \
+    [expr {$width - $margin}] [expr {$notch_y - $margin}] \
+    [expr {$notch_x - $margin}] [expr {$notch_y - $margin}] \
+    [expr {$notch_x - $margin}] [expr {$height - $margin}]  $margin [expr {$height - $margin}]]
+initialize_floorplan -die_area $die -core_area $core -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+puts [format "outline: box %.3f x %.3f um, notch from x %.3f and y %.3f um" $width $height $notch_x $notch_y]
+
+# MACROS
+# All signal pins of these macros are on their west edge (M4): R0 faces them west, MY east.
+# Facing pins share a channel; backs abut in pairs or keep a halo from the core edge.
+proc macros_of {master} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            lappend found [$inst getName]
+        }
+    }
+    return [lsort -dictionary $found]
+}
+proc place_fixed {name x y orientation} {
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+    [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+}
+set halo 2.16
+set channel 10.8
+set core_left [expr {$margin + $halo}]
+set core_bottom [expr {$margin + $halo}]
+set core_top [expr {$height - $margin - $halo}]
+
+# RE buffer: two rows of four in the west column, pairs facing each other across a channel
+set re_width 16.72
+set re_height 42.0
+set re_columns [list \
+    [list $core_left MY] \
+    [list [expr {$core_left + $re_width + $channel}] R0] \
+    [list [expr {$core_left + 2 * $re_width + $channel}] MY] \
+    [list [expr {$core_left + 3 * $re_width + 2 * $channel}] R0]]
+set re_rows [list [expr {$core_top - 2 * $re_height}] [expr {$core_top - $re_height}]]
+set index 0
+foreach name [macros_of fakeram_256x64] {
+    lassign [lindex $re_columns [expr {$index % 4}]] x orientation
+    place_fixed $name $x [lindex $re_rows [expr {$index / 4}]] $orientation
+    incr index
+}
+set west_column_end [expr {$core_left + 4 * $re_width + 2 * $channel + $halo}]
+
+# channel buffer: south-west corner, the two facing each other
+set channel_width 33.25
+set channel_macros [macros_of fakeram7_64x256]
+place_fixed [lindex $channel_macros 0] $core_left $core_bottom MY
+place_fixed [lindex $channel_macros 1] [expr {$core_left + $channel_width + $channel}] $core_bottom R0
+
+# survivor store: two stacks back to back against the notch's west edge, between the lane groups.
+# The first half of the macros face lanes 0 to 5 (west), the rest the hub and lanes 6 to 11.
+# (stacked on a pitch of whole rows and M4 tracks, 28.08 um, as the macro is 28 um tall)
+set survivor_width 8.36
+set survivor_pitch 28.08
+set survivor_east [expr {$notch_x - $margin - $halo}]
+set survivor_macros [macros_of fakeregfile_64x64]
+set stack [expr {([llength $survivor_macros] + 1) / 2}]
+set index 0
+foreach name $survivor_macros {
+    set y [expr {$core_bottom + ($index % $stack) * $survivor_pitch}]
+    if {$index < $stack} {
+        place_fixed $name [expr {$survivor_east - 2 * $survivor_width}] $y R0
+    } else {
+        place_fixed $name [expr {$survivor_east - $survivor_width}] $y MY
+    }
+    incr index
+}
+
+# PINS
+# Streams, the core clock and test on the west edge, decisions on the south edge below the hub, the
+# ring on the north edge of the west arm above the matched filter. The notch and the east edge have
+# none.
+proc port_names {patterns} {
+    lmap port [get_ports $patterns] {get_full_name $port}
+}
+set_io_pin_constraint -pin_names [port_names {clk rst_n test_mode scan_en scan_in* scan_out* smp_* chn_*}] \
+    -region left:*
+set_io_pin_constraint -pin_names [port_names dec_*] \
+    -region bottom:[expr {$survivor_east - 10}]-[expr {$survivor_east + 30}]
+set_io_pin_constraint -pin_names [port_names ring_*] \
+    -region top:[expr {$west_column_end + 5}]-[expr {$notch_x - 10}]
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 5
+
+# SCAN FLOPS
+# The swap rebuilds the flops, so the constraints are read after it.
+source flow/scan_swap.tcl
+read_sdc constraints/func.sdc
+set_routing_layers -signal M2-M7 -clock $::clock_trunk_layers
+
+# TAPS
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $halo -halo_width_y $halo
+
+# POWER GRID
+source flow/pdn.tcl
+
+write_db $results/floorplan.odb
+write_def $results/floorplan.def
