@@ -1,0 +1,914 @@
+// Hypothesis lane: scores one hypothesis on one resource element and adds it to a survivor metric.
+module lane (
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               scan_en,
+  input  logic               in_valid,
+  input  logic [4:0]         in_id,
+  input  logic [23:0]        in_metric,
+  input  logic signed [17:0] zs0_i,
+  input  logic signed [17:0] zs0_q,
+  input  logic signed [17:0] zs1_i,
+  input  logic signed [17:0] zs1_q,
+  input  logic [17:0]        e,
+  input  logic [17:0]        g00,
+  input  logic [17:0]        g11,
+  input  logic signed [17:0] g01_i,
+  input  logic signed [17:0] g01_q,
+  input  logic [16:0]        penalty_unit,
+  output logic               out_valid,
+  output logic [4:0]         out_id,
+  output logic [23:0]        out_metric
+);
+
+  // Carry-save words are 40 bits wide and each result is read at the width that holds it exactly,
+  // so the bits left unread are expected and removed in synthesis.
+  /* verilator lint_off UNUSEDSIGNAL */
+
+  // TYPES AND ARITHMETIC HELPERS
+
+  typedef logic signed [39:0] word_t;
+
+  typedef struct packed {
+    word_t sum;
+    word_t carry;
+  } pair_t;
+
+  typedef struct packed {
+    logic       none;
+    logic       rank2;
+    logic [1:0] modulation;
+  } kind_t;
+
+  typedef struct packed {
+    word_t      first;
+    word_t      second;
+    word_t      third;
+    word_t      fourth;
+    word_t      fifth;
+    logic [1:0] inverted;
+  } scaled_t;
+
+  typedef struct packed {
+    word_t      first;
+    word_t      second;
+    word_t      third;
+    logic [1:0] inverted;
+  } rank2_scaled_t;
+
+  typedef struct packed {
+    word_t      base;
+    word_t      spread;
+    word_t      trim;
+    logic [1:0] inverted;
+  } odd_t;
+
+  typedef struct packed {
+    word_t      lead;
+    word_t      trim;
+    logic [1:0] inverted;
+  } negated_pair_t;
+
+  typedef struct packed {
+    word_t eighth;
+    word_t extra;
+  } square_t;
+
+  // 3:2 carry-save adder row
+  function automatic pair_t compress(input word_t a, input word_t b, input word_t c);
+    pair_t result;
+    result.sum = a ^ b ^ c;
+    result.carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return result;
+  endfunction
+
+  // K x for the layer constant of a hypothesis, as canonic signed digits with one set of partial
+  // products per constant (Reconfigurable MCM with CSD and vertical and horizontal CSE, section 3.3).
+  // A negative digit is an inverted word, and the count of inverted words is added at the
+  // carry-propagate adder.
+  function automatic scaled_t scale_terms(input word_t x, input logic enable, input logic rank2,
+                                          input logic [1:0] modulation);
+    scaled_t terms;
+    terms = '0;
+    if (enable) begin
+      case ({rank2, modulation})
+        3'b000: begin
+          terms.first = x <<< 9;
+        end
+        3'b001: begin
+          terms.first = x <<< 8;
+          terms.second = ~(x <<< 5);
+          terms.third = x <<< 2;
+          terms.fourth = x;
+          terms.inverted = 2'd1;
+        end
+        3'b010: begin
+          terms.first = x <<< 7;
+          terms.second = ~(x <<< 4);
+          terms.inverted = 2'd1;
+        end
+        3'b011: begin
+          terms.first = x <<< 6;
+          terms.second = ~(x <<< 3);
+          terms.inverted = 2'd1;
+        end
+        3'b100: begin
+          terms.first = x <<< 8;
+          terms.second = x <<< 6;
+          terms.third = x <<< 5;
+          terms.fourth = x <<< 3;
+          terms.fifth = x <<< 1;
+        end
+        3'b101: begin
+          terms.first = x <<< 7;
+          terms.second = x <<< 5;
+          terms.third = x <<< 1;
+        end
+        3'b110: begin
+          terms.first = x <<< 6;
+          terms.second = x <<< 4;
+          terms.third = ~x;
+          terms.inverted = 2'd1;
+        end
+        default: begin
+          terms.first = x <<< 5;
+          terms.second = x <<< 3;
+          terms.third = ~x;
+          terms.inverted = 2'd1;
+        end
+      endcase
+    end
+    return terms;
+  endfunction
+
+  // K x for a rank 2 constant, with 5 x as the shared subexpression: 362 = 5 (64 + 8) + 2,
+  // 162 = 5 x 32 + 2, 79 = 5 x 16 - 1 and 39 = 5 x 8 - 1, so three words and one carry-save row
+  // suffice (VLSI architecture for low power minimum signed digit multiplier for FIR filter, section 2).
+  function automatic rank2_scaled_t scale_rank2_terms(input word_t x, input word_t quintuple,
+                                                      input logic enable, input logic [1:0] modulation);
+    rank2_scaled_t terms;
+    terms = '0;
+    if (enable) begin
+      case (modulation)
+        2'd0: begin
+          terms.first = quintuple <<< 6;
+          terms.second = x <<< 1;
+          terms.third = quintuple <<< 3;
+        end
+        2'd1: begin
+          terms.first = quintuple <<< 5;
+          terms.second = x <<< 1;
+        end
+        2'd2: begin
+          terms.first = quintuple <<< 4;
+          terms.second = ~x;
+          terms.inverted = 2'd1;
+        end
+        default: begin
+          terms.first = quintuple <<< 3;
+          terms.second = ~x;
+          terms.inverted = 2'd1;
+        end
+      endcase
+    end
+    return terms;
+  endfunction
+
+  // Odd multiple s y for the slicer level n, s = 2n + 1, written y + 2p + 2q with p and q shifts of
+  // y picked by n. A multiple of up to three words needs no adder of its own, since the words go
+  // straight into the carry-save tree (Carry-save adder based difference methods for multiple
+  // constant multiplication in high-speed FIR filters, section 3).
+  function automatic odd_t odd_terms(input word_t y, input logic [2:0] level, input logic negate);
+    odd_t  terms;
+    word_t spread;
+    word_t trim;
+    logic  trim_negative;
+    spread = '0;
+    trim = '0;
+    trim_negative = 1'b0;
+    case (level)
+      3'd1: begin
+        spread = y <<< 1;
+      end
+      3'd2: begin
+        spread = y <<< 2;
+      end
+      3'd3: begin
+        spread = y <<< 3;
+        trim = y <<< 1;
+        trim_negative = 1'b1;
+      end
+      3'd4: begin
+        spread = y <<< 3;
+      end
+      3'd5: begin
+        spread = y <<< 3;
+        trim = y <<< 1;
+      end
+      3'd6: begin
+        spread = y <<< 4;
+        trim = y <<< 2;
+        trim_negative = 1'b1;
+      end
+      3'd7: begin
+        spread = y <<< 4;
+        trim = y <<< 1;
+        trim_negative = 1'b1;
+      end
+      default: begin
+      end
+    endcase
+    terms.base = negate ? ~y : y;
+    terms.spread = negate ? ~spread : spread;
+    terms.trim = (negate ^ trim_negative) ? ~trim : trim;
+    terms.inverted = {1'b0, negate} + {1'b0, negate} + {1'b0, negate ^ trim_negative};
+    return terms;
+  endfunction
+
+  // Negated odd multiple -s y from y and 3 y, at most two words: 5 = 4 + 1, 7 = 8 - 1, 9 = 8 + 1,
+  // 11 = 8 + 3, 13 = 16 - 3, 15 = 16 - 1
+  function automatic negated_pair_t odd_pair_terms(input word_t y, input word_t triple,
+                                                   input logic [2:0] level);
+    negated_pair_t terms;
+    word_t lead;
+    word_t trim;
+    logic  trim_negative;
+    trim = '0;
+    trim_negative = 1'b0;
+    case (level)
+      3'd0: lead = y;
+      3'd1: lead = triple;
+      3'd2: begin
+        lead = y <<< 2;
+        trim = y;
+      end
+      3'd3: begin
+        lead = y <<< 3;
+        trim = y;
+        trim_negative = 1'b1;
+      end
+      3'd4: begin
+        lead = y <<< 3;
+        trim = y;
+      end
+      3'd5: begin
+        lead = y <<< 3;
+        trim = triple;
+      end
+      3'd6: begin
+        lead = y <<< 4;
+        trim = triple;
+        trim_negative = 1'b1;
+      end
+      default: begin
+        lead = y <<< 4;
+        trim = y;
+        trim_negative = 1'b1;
+      end
+    endcase
+    terms.lead = ~lead;
+    terms.trim = trim_negative ? trim : ~trim;
+    terms.inverted = trim_negative ? 2'd1 : 2'd2;
+    return terms;
+  endfunction
+
+  // Odd square s^2 kg = kg + 8 T(n) kg, with T(n) = n (n + 1) / 2 and T(n) kg as one or two
+  // words from kg, 3 kg, 5 kg and 7 kg
+  function automatic square_t square_terms(input word_t gain, input word_t gain3, input word_t gain5,
+                                           input word_t gain7, input logic [2:0] level);
+    square_t terms;
+    terms = '0;
+    case (level)
+      3'd1: begin
+        terms.eighth = gain <<< 3;
+      end
+      3'd2: begin
+        terms.eighth = gain3 <<< 3;
+      end
+      3'd3: begin
+        terms.eighth = gain3 <<< 4;
+      end
+      3'd4: begin
+        terms.eighth = gain5 <<< 4;
+      end
+      3'd5: begin
+        terms.eighth = gain <<< 6;
+        terms.extra = gain7 <<< 3;
+      end
+      3'd6: begin
+        terms.eighth = gain <<< 7;
+        terms.extra = gain5 <<< 3;
+      end
+      3'd7: begin
+        terms.eighth = gain7 <<< 5;
+      end
+      default: begin
+      end
+    endcase
+    return terms;
+  endfunction
+
+  // Slicer level n from the thermometer of threshold compares, limited to N_m = 0, 1, 3 or 7
+  function automatic logic [2:0] slicer_level(input logic [6:0] above, input logic [1:0] modulation);
+    logic [6:0] allowed;
+    logic [6:0] code;
+    logic [2:0] level;
+    case (modulation)
+      2'd0: allowed = 7'b0000000;
+      2'd1: allowed = 7'b0000001;
+      2'd2: allowed = 7'b0000111;
+      default: allowed = 7'b1111111;
+    endcase
+    code = above & allowed;
+    level[2] = code[3];
+    level[1] = (code[1] & ~code[3]) | code[5];
+    level[0] = (code[0] & ~code[1]) | (code[2] & ~code[3]) | (code[4] & ~code[5]) | code[6];
+    return level;
+  endfunction
+
+  // PIPELINE CLOCK
+
+  logic valid_1;
+  logic valid_2;
+  logic valid_3;
+  logic valid_4;
+  logic valid_5;
+  logic busy;
+  logic pipeline_clk;
+
+  assign busy = in_valid | valid_1 | valid_2 | valid_3 | valid_4 | valid_5 | out_valid | rst;
+
+  iht_clock_gate pipeline_gate (
+    .clk        (clk),
+    .enable     (busy),
+    .test_enable(scan_en),
+    .gated_clk  (pipeline_clk)
+  );
+
+  // STAGE 1: DECODE, PRECODE AND SCALED GAIN OF LAYER A
+
+  kind_t              kind_0;
+  logic [4:0]         index_0;
+  logic [1:0]         code_0;       // c = 1, -1, j, -j
+  logic               swap_0;
+  logic               flip_i_0;
+  logic               flip_q_0;
+  logic signed [18:0] cross_i_0;
+  logic signed [18:0] cross_q_0;
+  logic signed [18:0] v_a_i_0;
+  logic signed [18:0] v_a_q_0;
+  logic signed [18:0] v_b_i_0;
+  logic signed [18:0] v_b_q_0;
+  logic signed [20:0] gram_sum_0;
+  logic signed [20:0] twice_real_0;
+  logic signed [20:0] twice_imag_0;
+  logic signed [20:0] plus_real_0;
+  logic signed [20:0] minus_real_0;
+  logic signed [20:0] plus_imag_0;
+  logic signed [20:0] minus_imag_0;
+  logic signed [20:0] raw_a_0;
+  logic signed [20:0] raw_b_0;
+  logic [20:0]        penalty_0;
+  scaled_t            gain_terms_a_0;
+  pair_t              gain_tree_a_1;
+  pair_t              gain_tree_a_2;
+  pair_t              gain_tree_a_3;
+  word_t              gain_product_a_0;
+
+  assign index_0 = in_id - 5'd1;
+  assign kind_0.none = in_id == 5'd0;
+  assign kind_0.rank2 = index_0[4] & ~kind_0.none;
+  assign kind_0.modulation = index_0[1:0];
+  assign code_0 = kind_0.rank2 ? {index_0[2], 1'b0} : index_0[3:2];
+
+  // v(c) = zs0 + conj(c) zs1 and v(-c) = zs0 - conj(c) zs1
+  assign swap_0 = code_0[1];
+  assign flip_i_0 = code_0[0];
+  assign flip_q_0 = code_0[0] ^ code_0[1];
+  assign cross_i_0 = swap_0 ? 19'(zs1_q) : 19'(zs1_i);
+  assign cross_q_0 = swap_0 ? 19'(zs1_i) : 19'(zs1_q);
+  assign v_a_i_0 = flip_i_0 ? zs0_i - cross_i_0 : zs0_i + cross_i_0;
+  assign v_a_q_0 = flip_q_0 ? zs0_q - cross_q_0 : zs0_q + cross_q_0;
+  assign v_b_i_0 = flip_i_0 ? zs0_i + cross_i_0 : zs0_i - cross_i_0;
+  assign v_b_q_0 = flip_q_0 ? zs0_q + cross_q_0 : zs0_q - cross_q_0;
+
+  // G00 + G11 + 2q(c) is summed for every c and the hypothesis picks two of the sums, which keeps
+  // the decode of the ID off the gain path
+  assign gram_sum_0 = $signed({3'b000, g00}) + $signed({3'b000, g11});
+  assign twice_real_0 = 21'(g01_i) <<< 1;
+  assign twice_imag_0 = 21'(g01_q) <<< 1;
+  assign plus_real_0 = gram_sum_0 + twice_real_0;
+  assign minus_real_0 = gram_sum_0 - twice_real_0;
+  assign plus_imag_0 = gram_sum_0 + twice_imag_0;
+  assign minus_imag_0 = gram_sum_0 - twice_imag_0;
+
+  always_comb begin
+    case (code_0)
+      2'd0: begin
+        raw_a_0 = plus_real_0;
+        raw_b_0 = minus_real_0;
+      end
+      2'd1: begin
+        raw_a_0 = minus_real_0;
+        raw_b_0 = plus_real_0;
+      end
+      2'd2: begin
+        raw_a_0 = minus_imag_0;
+        raw_b_0 = plus_imag_0;
+      end
+      default: begin
+        raw_a_0 = plus_imag_0;
+        raw_b_0 = minus_imag_0;
+      end
+    endcase
+  end
+
+  // kg = max(0, K raw) >> 10, with the product held in 30 bits
+  assign gain_terms_a_0 = scale_terms(word_t'(raw_a_0), ~kind_0.none, kind_0.rank2, kind_0.modulation);
+  assign gain_tree_a_1 = compress(gain_terms_a_0.first, gain_terms_a_0.second, gain_terms_a_0.third);
+  assign gain_tree_a_2 = compress(gain_tree_a_1.sum, gain_tree_a_1.carry, gain_terms_a_0.fourth);
+  assign gain_tree_a_3 = compress(gain_tree_a_2.sum, gain_tree_a_2.carry, gain_terms_a_0.fifth);
+  assign gain_product_a_0 = gain_tree_a_3.sum + gain_tree_a_3.carry + word_t'(gain_terms_a_0.inverted);
+
+  // e plus the prior, (m + 1) P for rank 1 and twice that for rank 2
+  always_comb begin
+    case (kind_0.modulation)
+      2'd0: penalty_0 = 21'(penalty_unit);
+      2'd1: penalty_0 = 21'(penalty_unit) << 1;
+      2'd2: penalty_0 = (21'(penalty_unit) << 1) + 21'(penalty_unit);
+      default: penalty_0 = 21'(penalty_unit) << 2;
+    endcase
+    if (kind_0.none) begin
+      penalty_0 = '0;
+    end
+    else if (kind_0.rank2) begin
+      penalty_0 = penalty_0 << 1;
+    end
+  end
+
+  logic [4:0]         id_1;
+  kind_t              kind_1;
+  logic [23:0]        metric_1;
+  logic               sign_a_i_1;
+  logic               sign_a_q_1;
+  logic [18:0]        mag_a_i_1;
+  logic [18:0]        mag_a_q_1;
+  logic signed [18:0] v_b_i_1;
+  logic signed [18:0] v_b_q_1;
+  logic [18:0]        kg_a_1;
+  logic signed [20:0] raw_b_1;
+  logic signed [18:0] gd_r_1;       // G00 - G11
+  logic signed [21:0] gd_r5_1;      // 5 (G00 - G11)
+  logic signed [17:0] h_1;          // half the imaginary part of gd(c)
+  logic signed [20:0] h5_1;
+  logic signed [21:0] base_1;       // e + penalty - 1
+
+  always_ff @(posedge pipeline_clk) begin
+    id_1 <= in_id;
+    kind_1 <= kind_0;
+    metric_1 <= in_metric;
+    sign_a_i_1 <= v_a_i_0[18];
+    sign_a_q_1 <= v_a_q_0[18];
+    mag_a_i_1 <= v_a_i_0[18] ? 19'(-v_a_i_0) : 19'(v_a_i_0);
+    mag_a_q_1 <= v_a_q_0[18] ? 19'(-v_a_q_0) : 19'(v_a_q_0);
+    v_b_i_1 <= v_b_i_0;
+    v_b_q_1 <= v_b_q_0;
+    kg_a_1 <= gain_product_a_0[29] ? '0 : gain_product_a_0[28:10];
+    raw_b_1 <= raw_b_0;
+    gd_r_1 <= $signed({1'b0, g00}) - $signed({1'b0, g11});
+    gd_r5_1 <= $signed({4'b0000, g00}) + $signed({2'b00, g00, 2'b00}) - $signed({4'b0000, g11})
+             - $signed({2'b00, g11, 2'b00});
+    h_1 <= swap_0 ? g01_i : g01_q;
+    h5_1 <= swap_0 ? 21'(g01_i) + (21'(g01_i) <<< 2) : 21'(g01_q) + (21'(g01_q) <<< 2);
+    base_1 <= $signed({4'b0000, e}) + $signed({1'b0, penalty_0}) - 22'sd1;
+  end
+
+  // STAGE 2: SLICE LAYER A, SCALED GAIN OF LAYER B, K gd
+
+  logic [20:0]   kg3_a_1;
+  logic [20:0]   kg5_a_1;
+  logic [21:0]   kg7_a_1;
+  logic [22:0]   thresholds_a_1 [7];
+  logic [6:0]    above_a_i_1;
+  logic [6:0]    above_a_q_1;
+  word_t         raw_b5_1;
+  rank2_scaled_t gain_terms_b_1;
+  pair_t         gain_tree_b_1;
+  word_t         gain_product_b_1;
+  rank2_scaled_t gd_terms_1;
+  pair_t         gd_tree_1;
+  word_t         gd_product_1;
+  rank2_scaled_t h_terms_1;
+  pair_t         h_tree_1;
+  word_t         h_product_1;
+
+  // odd multiples of kg give the thresholds 2k kg, k = 1 to 7
+  assign kg3_a_1 = 21'(kg_a_1) + (21'(kg_a_1) << 1);
+  assign kg5_a_1 = 21'(kg_a_1) + (21'(kg_a_1) << 2);
+  assign kg7_a_1 = (22'(kg_a_1) << 3) - 22'(kg_a_1);
+  assign thresholds_a_1[0] = 23'(kg_a_1) << 1;
+  assign thresholds_a_1[1] = 23'(kg_a_1) << 2;
+  assign thresholds_a_1[2] = 23'(kg3_a_1) << 1;
+  assign thresholds_a_1[3] = 23'(kg_a_1) << 3;
+  assign thresholds_a_1[4] = 23'(kg5_a_1) << 1;
+  assign thresholds_a_1[5] = 23'(kg3_a_1) << 2;
+  assign thresholds_a_1[6] = 23'(kg7_a_1) << 1;
+
+  always_comb begin
+    for (int k = 0; k < 7; k++) begin
+      above_a_i_1[k] = 23'(mag_a_i_1) > thresholds_a_1[k];
+      above_a_q_1[k] = 23'(mag_a_q_1) > thresholds_a_1[k];
+    end
+  end
+
+  // layer b gain with the rank 2 constant
+  assign raw_b5_1 = word_t'(raw_b_1) + (word_t'(raw_b_1) <<< 2);
+  assign gain_terms_b_1 = scale_rank2_terms(word_t'(raw_b_1), raw_b5_1, kind_1.rank2, kind_1.modulation);
+  assign gain_tree_b_1 = compress(gain_terms_b_1.first, gain_terms_b_1.second, gain_terms_b_1.third);
+  assign gain_product_b_1 = gain_tree_b_1.sum + gain_tree_b_1.carry + word_t'(gain_terms_b_1.inverted);
+
+  // K (G00 - G11) and K h for the cancellation
+  assign gd_terms_1 = scale_rank2_terms(word_t'(gd_r_1), word_t'(gd_r5_1), kind_1.rank2, kind_1.modulation);
+  assign gd_tree_1 = compress(gd_terms_1.first, gd_terms_1.second, gd_terms_1.third);
+  assign gd_product_1 = gd_tree_1.sum + gd_tree_1.carry + word_t'(gd_terms_1.inverted);
+
+  assign h_terms_1 = scale_rank2_terms(word_t'(h_1), word_t'(h5_1), kind_1.rank2, kind_1.modulation);
+  assign h_tree_1 = compress(h_terms_1.first, h_terms_1.second, h_terms_1.third);
+  assign h_product_1 = h_tree_1.sum + h_tree_1.carry + word_t'(h_terms_1.inverted);
+
+  logic [4:0]         id_2;
+  kind_t              kind_2;
+  logic [23:0]        metric_2;
+  logic               sign_a_i_2;
+  logic               sign_a_q_2;
+  logic [2:0]         level_a_i_2;
+  logic [2:0]         level_a_q_2;
+  logic [18:0]        mag_a_i_2;
+  logic [18:0]        mag_a_q_2;
+  logic [20:0]        mag3_a_i_2;
+  logic [20:0]        mag3_a_q_2;
+  logic [18:0]        kg_a_2;
+  logic [20:0]        kg3_a_2;
+  logic [20:0]        kg5_a_2;
+  logic [21:0]        kg7_a_2;
+  logic signed [18:0] v_b_i_2;
+  logic signed [18:0] v_b_q_2;
+  logic [18:0]        kg_b_2;
+  logic signed [27:0] k_gd_2;       // K (G00 - G11)
+  logic signed [26:0] k_h_2;        // K h
+  logic signed [21:0] base_2;
+
+  always_ff @(posedge pipeline_clk) begin
+    id_2 <= id_1;
+    kind_2 <= kind_1;
+    metric_2 <= metric_1;
+    sign_a_i_2 <= sign_a_i_1;
+    sign_a_q_2 <= sign_a_q_1;
+    level_a_i_2 <= slicer_level(above_a_i_1, kind_1.modulation);
+    level_a_q_2 <= slicer_level(above_a_q_1, kind_1.modulation);
+    mag_a_i_2 <= mag_a_i_1;
+    mag_a_q_2 <= mag_a_q_1;
+    mag3_a_i_2 <= 21'(mag_a_i_1) + (21'(mag_a_i_1) << 1);
+    mag3_a_q_2 <= 21'(mag_a_q_1) + (21'(mag_a_q_1) << 1);
+    kg_a_2 <= kg_a_1;
+    kg3_a_2 <= kg3_a_1;
+    kg5_a_2 <= kg5_a_1;
+    kg7_a_2 <= kg7_a_1;
+    v_b_i_2 <= v_b_i_1;
+    v_b_q_2 <= v_b_q_1;
+    kg_b_2 <= gain_product_b_1[29] ? '0 : gain_product_b_1[28:10];
+    k_gd_2 <= gd_product_1[27:0];
+    k_h_2 <= h_product_1[26:0];
+    base_2 <= base_1;
+  end
+
+  // STAGE 3: CANCEL LAYER A FROM LAYER B, DISTANCE TERMS OF LAYER A
+
+  // v_b = v(-c) - ((K w) >> 10) is taken as (1024 v(-c) + 1023 - K w) >> 10, with
+  // K w = K gd x_a summed from odd multiples of K (G00 - G11) and 2 K h.
+  word_t offset_i_2;
+  word_t offset_q_2;
+  odd_t  real_i_2;
+  odd_t  imag_i_2;
+  odd_t  real_q_2;
+  odd_t  imag_q_2;
+  pair_t cancel_i_1;
+  pair_t cancel_i_2;
+  pair_t cancel_i_3;
+  pair_t cancel_i_4;
+  pair_t cancel_i_5;
+  word_t cancel_i_sum;
+  pair_t cancel_q_1;
+  pair_t cancel_q_2;
+  pair_t cancel_q_3;
+  pair_t cancel_q_4;
+  pair_t cancel_q_5;
+  word_t cancel_q_sum;
+
+  assign offset_i_2 = (word_t'(v_b_i_2) <<< 10) | word_t'(1023);
+  assign offset_q_2 = (word_t'(v_b_q_2) <<< 10) | word_t'(1023);
+  assign real_i_2 = odd_terms(word_t'(k_gd_2), level_a_i_2, ~sign_a_i_2);
+  assign imag_i_2 = odd_terms(word_t'(k_h_2) <<< 1, level_a_q_2, sign_a_q_2);
+  assign real_q_2 = odd_terms(word_t'(k_gd_2), level_a_q_2, ~sign_a_q_2);
+  assign imag_q_2 = odd_terms(word_t'(k_h_2) <<< 1, level_a_i_2, ~sign_a_i_2);
+
+  assign cancel_i_1 = compress(offset_i_2, real_i_2.base, imag_i_2.base);
+  assign cancel_i_2 = compress(real_i_2.spread, real_i_2.trim, imag_i_2.spread);
+  assign cancel_i_3 = compress(imag_i_2.trim, cancel_i_1.sum, cancel_i_1.carry);
+  assign cancel_i_4 = compress(cancel_i_2.sum, cancel_i_2.carry, cancel_i_3.sum);
+  assign cancel_i_5 = compress(cancel_i_4.sum, cancel_i_4.carry, cancel_i_3.carry);
+  assign cancel_i_sum = cancel_i_5.sum + cancel_i_5.carry
+                      + word_t'(real_i_2.inverted) + word_t'(imag_i_2.inverted);
+
+  assign cancel_q_1 = compress(offset_q_2, real_q_2.base, imag_q_2.base);
+  assign cancel_q_2 = compress(real_q_2.spread, real_q_2.trim, imag_q_2.spread);
+  assign cancel_q_3 = compress(imag_q_2.trim, cancel_q_1.sum, cancel_q_1.carry);
+  assign cancel_q_4 = compress(cancel_q_2.sum, cancel_q_2.carry, cancel_q_3.sum);
+  assign cancel_q_5 = compress(cancel_q_4.sum, cancel_q_4.carry, cancel_q_3.carry);
+  assign cancel_q_sum = cancel_q_5.sum + cancel_q_5.carry
+                      + word_t'(real_q_2.inverted) + word_t'(imag_q_2.inverted);
+
+  // t_I + t_Q of layer a, with t = s^2 kg - 2 s |v|
+  square_t       square_a_i_2;
+  square_t       square_a_q_2;
+  negated_pair_t slope_a_i_2;
+  negated_pair_t slope_a_q_2;
+  pair_t         distance_a_row1;
+  pair_t         distance_a_row2;
+  pair_t         distance_a_row3;
+  pair_t         distance_a_row4;
+  pair_t         distance_a_row5;
+  pair_t         distance_a_row6;
+  pair_t         distance_a_row7;
+  word_t         distance_a_sum;
+
+  assign square_a_i_2 = square_terms(word_t'(kg_a_2), word_t'(kg3_a_2), word_t'(kg5_a_2), word_t'(kg7_a_2),
+                                     level_a_i_2);
+  assign square_a_q_2 = square_terms(word_t'(kg_a_2), word_t'(kg3_a_2), word_t'(kg5_a_2), word_t'(kg7_a_2),
+                                     level_a_q_2);
+  assign slope_a_i_2 = odd_pair_terms(word_t'(mag_a_i_2) <<< 1, word_t'(mag3_a_i_2) <<< 1, level_a_i_2);
+  assign slope_a_q_2 = odd_pair_terms(word_t'(mag_a_q_2) <<< 1, word_t'(mag3_a_q_2) <<< 1, level_a_q_2);
+
+  assign distance_a_row1 = compress(word_t'(kg_a_2) <<< 1, slope_a_i_2.lead, slope_a_q_2.lead);
+  assign distance_a_row2 = compress(square_a_i_2.eighth, square_a_q_2.eighth, slope_a_i_2.trim);
+  assign distance_a_row3 = compress(slope_a_q_2.trim, square_a_i_2.extra, square_a_q_2.extra);
+  assign distance_a_row4 = compress(distance_a_row1.sum, distance_a_row1.carry, distance_a_row2.sum);
+  assign distance_a_row5 = compress(distance_a_row2.carry, distance_a_row3.sum, distance_a_row3.carry);
+  assign distance_a_row6 = compress(distance_a_row4.sum, distance_a_row4.carry, distance_a_row5.sum);
+  assign distance_a_row7 = compress(distance_a_row6.sum, distance_a_row6.carry, distance_a_row5.carry);
+  assign distance_a_sum = distance_a_row7.sum + distance_a_row7.carry
+                        + word_t'(slope_a_i_2.inverted) + word_t'(slope_a_q_2.inverted);
+
+  // odd multiples of the layer b gain
+  logic [19:0] kg3_b_2;
+  logic [20:0] kg5_b_2;
+  logic [20:0] kg7_b_2;
+
+  assign kg3_b_2 = 20'(kg_b_2) + (20'(kg_b_2) << 1);
+  assign kg5_b_2 = 21'(kg_b_2) + (21'(kg_b_2) << 2);
+  assign kg7_b_2 = (21'(kg_b_2) << 3) - 21'(kg_b_2);
+
+  logic [4:0]         id_3;
+  kind_t              kind_3;
+  logic [23:0]        metric_3;
+  logic signed [22:0] v_b_i_3;
+  logic signed [22:0] v_b_q_3;
+  logic signed [28:0] distance_a_3;
+  logic [18:0]        kg_b_3;
+  logic [19:0]        kg3_b_3;
+  logic [20:0]        kg5_b_3;
+  logic [20:0]        kg7_b_3;
+  logic signed [21:0] base_3;
+
+  always_ff @(posedge pipeline_clk) begin
+    id_3 <= id_2;
+    kind_3 <= kind_2;
+    metric_3 <= metric_2;
+    v_b_i_3 <= cancel_i_sum[32:10];
+    v_b_q_3 <= cancel_q_sum[32:10];
+    distance_a_3 <= distance_a_sum[28:0];
+    kg_b_3 <= kg_b_2;
+    kg3_b_3 <= kg3_b_2;
+    kg5_b_3 <= kg5_b_2;
+    kg7_b_3 <= kg7_b_2;
+    base_3 <= base_2;
+  end
+
+  // STAGE 4: SLICE LAYER B
+
+  logic        sign_b_i_3;
+  logic        sign_b_q_3;
+  logic [21:0] fold_b_i_3;     // |v| - 1 for negative v
+  logic [21:0] fold_b_q_3;
+  logic [21:0] thresholds_b_3 [7];
+  logic [6:0]  above_b_i_3;
+  logic [6:0]  above_b_q_3;
+  logic [22:0] margin_i_3 [7];
+  logic [22:0] margin_q_3 [7];
+
+  assign sign_b_i_3 = v_b_i_3[22];
+  assign sign_b_q_3 = v_b_q_3[22];
+  assign fold_b_i_3 = v_b_i_3[21:0] ^ {22{sign_b_i_3}};
+  assign fold_b_q_3 = v_b_q_3[21:0] ^ {22{sign_b_q_3}};
+  assign thresholds_b_3[0] = 22'(kg_b_3) << 1;
+  assign thresholds_b_3[1] = 22'(kg_b_3) << 2;
+  assign thresholds_b_3[2] = 22'(kg3_b_3) << 1;
+  assign thresholds_b_3[3] = 22'(kg_b_3) << 3;
+  assign thresholds_b_3[4] = 22'(kg5_b_3) << 1;
+  assign thresholds_b_3[5] = 22'(kg3_b_3) << 2;
+  assign thresholds_b_3[6] = 22'(kg7_b_3) << 1;
+
+  // |v| > T as fold + ~T + sign carrying out, which spares the negation of v
+  always_comb begin
+    for (int k = 0; k < 7; k++) begin
+      margin_i_3[k] = {1'b0, fold_b_i_3} + {1'b0, ~thresholds_b_3[k]} + 23'(sign_b_i_3);
+      margin_q_3[k] = {1'b0, fold_b_q_3} + {1'b0, ~thresholds_b_3[k]} + 23'(sign_b_q_3);
+      above_b_i_3[k] = margin_i_3[k][22];
+      above_b_q_3[k] = margin_q_3[k][22];
+    end
+  end
+
+  logic [4:0]         id_4;
+  kind_t              kind_4;
+  logic [23:0]        metric_4;
+  logic [2:0]         level_b_i_4;
+  logic [2:0]         level_b_q_4;
+  logic [21:0]        mag_b_i_4;
+  logic [21:0]        mag_b_q_4;
+  logic [23:0]        mag3_b_i_4;
+  logic [23:0]        mag3_b_q_4;
+  logic [18:0]        kg_b_4;
+  logic [19:0]        kg3_b_4;
+  logic [20:0]        kg5_b_4;
+  logic [20:0]        kg7_b_4;
+  logic [9:0]         distance_a_4_low;   // T_a mod 1024
+  logic signed [29:0] distance_lead_4;    // T_a + 2 kg_b
+  logic signed [21:0] base_4;
+
+  // Layer b of a rank 1 or "none" hypothesis already has kg = 0. Its |v| is cleared too, which
+  // makes its distance terms exactly zero, so that both layers can share the score stage.
+  always_ff @(posedge pipeline_clk) begin
+    id_4 <= id_3;
+    kind_4 <= kind_3;
+    metric_4 <= metric_3;
+    level_b_i_4 <= slicer_level(above_b_i_3, kind_3.modulation);
+    level_b_q_4 <= slicer_level(above_b_q_3, kind_3.modulation);
+    mag_b_i_4 <= kind_3.rank2 ? fold_b_i_3 + 22'(sign_b_i_3) : '0;
+    mag_b_q_4 <= kind_3.rank2 ? fold_b_q_3 + 22'(sign_b_q_3) : '0;
+    mag3_b_i_4 <= kind_3.rank2 ? 24'(fold_b_i_3) + (24'(fold_b_i_3) << 1) + 24'({2{sign_b_i_3}}) : '0;
+    mag3_b_q_4 <= kind_3.rank2 ? 24'(fold_b_q_3) + (24'(fold_b_q_3) << 1) + 24'({2{sign_b_q_3}}) : '0;
+    kg_b_4 <= kg_b_3;
+    kg3_b_4 <= kg3_b_3;
+    kg5_b_4 <= kg5_b_3;
+    kg7_b_4 <= kg7_b_3;
+    distance_a_4_low <= distance_a_3[9:0];
+    distance_lead_4 <= 30'(distance_a_3) + (30'(kg_b_3) << 1);
+    base_4 <= base_3;
+  end
+
+  // STAGE 5: DISTANCE TERMS OF LAYER B, RESIDUE OF LAYER A
+
+  square_t       square_b_i_4;
+  square_t       square_b_q_4;
+  negated_pair_t slope_b_i_4;
+  negated_pair_t slope_b_q_4;
+  pair_t         distance_b_row1;
+  pair_t         distance_b_row2;
+  pair_t         distance_b_row3;
+  pair_t         distance_b_row4;
+  pair_t         distance_b_row5;
+  pair_t         distance_b_row6;
+  pair_t         distance_b_row7;
+  word_t         distance_sum;
+
+  assign square_b_i_4 = square_terms(word_t'(kg_b_4), word_t'(kg3_b_4), word_t'(kg5_b_4), word_t'(kg7_b_4),
+                                     level_b_i_4);
+  assign square_b_q_4 = square_terms(word_t'(kg_b_4), word_t'(kg3_b_4), word_t'(kg5_b_4), word_t'(kg7_b_4),
+                                     level_b_q_4);
+  assign slope_b_i_4 = odd_pair_terms(word_t'(mag_b_i_4) <<< 1, word_t'(mag3_b_i_4) <<< 1, level_b_i_4);
+  assign slope_b_q_4 = odd_pair_terms(word_t'(mag_b_q_4) <<< 1, word_t'(mag3_b_q_4) <<< 1, level_b_q_4);
+
+  // t_I + t_Q of layer b, plus that of layer a
+  assign distance_b_row1 = compress(word_t'(distance_lead_4), slope_b_i_4.lead, slope_b_q_4.lead);
+  assign distance_b_row2 = compress(square_b_i_4.eighth, square_b_q_4.eighth, slope_b_i_4.trim);
+  assign distance_b_row3 = compress(slope_b_q_4.trim, square_b_i_4.extra, square_b_q_4.extra);
+  assign distance_b_row4 = compress(distance_b_row1.sum, distance_b_row1.carry, distance_b_row2.sum);
+  assign distance_b_row5 = compress(distance_b_row2.carry, distance_b_row3.sum, distance_b_row3.carry);
+  assign distance_b_row6 = compress(distance_b_row4.sum, distance_b_row4.carry, distance_b_row5.sum);
+  assign distance_b_row7 = compress(distance_b_row6.sum, distance_b_row6.carry, distance_b_row5.carry);
+  assign distance_sum = distance_b_row7.sum + distance_b_row7.carry
+                      + word_t'(slope_b_i_4.inverted) + word_t'(slope_b_q_4.inverted);
+
+  // (K T_a) mod 1024, from the low ten bits of T_a
+  scaled_t residue_terms_4;
+  pair_t   residue_1;
+  pair_t   residue_2;
+  pair_t   residue_3;
+  word_t   residue_sum;
+
+  assign residue_terms_4 = scale_terms(word_t'(distance_a_4_low), ~kind_4.none, kind_4.rank2,
+                                       kind_4.modulation);
+  assign residue_1 = compress(residue_terms_4.first, residue_terms_4.second, residue_terms_4.third);
+  assign residue_2 = compress(residue_1.sum, residue_1.carry, residue_terms_4.fourth);
+  assign residue_3 = compress(residue_2.sum, residue_2.carry, residue_terms_4.fifth);
+  assign residue_sum = residue_3.sum + residue_3.carry + word_t'(residue_terms_4.inverted);
+
+  logic [4:0]         id_5;
+  kind_t              kind_5;
+  logic [23:0]        metric_5;
+  logic signed [29:0] distance_5;         // T_a + T_b
+  logic [9:0]         residue_5;
+  logic signed [21:0] base_5;
+  logic signed [25:0] reach_5;            // metric + e + penalty - 1
+
+  always_ff @(posedge pipeline_clk) begin
+    id_5 <= id_4;
+    kind_5 <= kind_4;
+    metric_5 <= metric_4;
+    distance_5 <= distance_sum[29:0];
+    residue_5 <= residue_sum[9:0];
+    base_5 <= base_4;
+    reach_5 <= $signed({2'b00, metric_4}) + 26'(base_4);
+  end
+
+  // STAGE 6: SCORE, CLAMP AND ACCUMULATE
+
+  // floor(K T_a / 1024) + floor(K T_b / 1024) = floor((K (T_a + T_b) - r_a) / 1024) with
+  // r_a = (K T_a) mod 1024, so one constant multiplication scores both layers. The base word
+  // 1024 (e + penalty - 1) + 1023 - r_a, plus one, adds e + penalty and subtracts r_a.
+  // z is the unclamped increment and y = metric + z, from two trees that share the product terms.
+  // The clamp then picks metric, metric + 262143 or y.
+  scaled_t     score_terms_5;
+  word_t       offset_5;
+  word_t       reach_offset_5;
+  pair_t       score_1;
+  pair_t       score_2;
+  pair_t       score_3;
+  pair_t       score_4;
+  pair_t       score_2r;
+  pair_t       score_5;
+  pair_t       score_6;
+  word_t       increment_sum;
+  word_t       total_sum;
+  logic        increment_negative;
+  logic        increment_high;
+  logic [24:0] ceiling_5;
+  logic [23:0] metric_next;
+
+  assign score_terms_5 = scale_terms(word_t'(distance_5), ~kind_5.none, kind_5.rank2, kind_5.modulation);
+  assign offset_5 = (word_t'(base_5) <<< 10) | word_t'({1'b0, ~residue_5});
+  assign reach_offset_5 = (word_t'(reach_5) <<< 10) | word_t'({1'b0, ~residue_5});
+  assign score_1 = compress(score_terms_5.first, score_terms_5.second, score_terms_5.third);
+  assign score_2 = compress(score_terms_5.fourth, score_terms_5.fifth, offset_5);
+  assign score_3 = compress(score_1.sum, score_1.carry, score_2.sum);
+  assign score_4 = compress(score_3.sum, score_3.carry, score_2.carry);
+  assign score_2r = compress(score_terms_5.fourth, score_terms_5.fifth, reach_offset_5);
+  assign score_5 = compress(score_1.sum, score_1.carry, score_2r.sum);
+  assign score_6 = compress(score_5.sum, score_5.carry, score_2r.carry);
+  assign increment_sum = score_4.sum + score_4.carry + word_t'(score_terms_5.inverted) + word_t'(1);
+  assign total_sum = score_6.sum + score_6.carry + word_t'(score_terms_5.inverted) + word_t'(1);
+
+  assign increment_negative = increment_sum[38];
+  assign increment_high = ~increment_sum[38] & (|increment_sum[37:28]);
+
+  assign ceiling_5 = {1'b0, metric_5} + 25'd262143;
+
+  always_comb begin
+    if (increment_negative) begin
+      metric_next = metric_5;
+    end
+    else if (increment_high) begin
+      metric_next = ceiling_5[24] ? 24'hFFFFFF : ceiling_5[23:0];
+    end
+    else begin
+      metric_next = total_sum[34] ? 24'hFFFFFF : total_sum[33:10];
+    end
+  end
+
+  always_ff @(posedge pipeline_clk) begin
+    out_id <= id_5;
+    out_metric <= metric_next;
+  end
+
+  // VALID PIPELINE
+
+  always_ff @(posedge pipeline_clk) begin
+    if (rst) begin
+      valid_1 <= 1'b0;
+      valid_2 <= 1'b0;
+      valid_3 <= 1'b0;
+      valid_4 <= 1'b0;
+      valid_5 <= 1'b0;
+      out_valid <= 1'b0;
+    end
+    else begin
+      valid_1 <= in_valid;
+      valid_2 <= valid_1;
+      valid_3 <= valid_2;
+      valid_4 <= valid_3;
+      valid_5 <= valid_4;
+      out_valid <= valid_5;
+    end
+  end
+
+endmodule
