@@ -1,0 +1,243 @@
+// Metric loop: scheduler, survivor store, lanes and hub.
+module metric_loop #(
+  parameter int LANES = 12
+) (
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               scan_en,
+
+  input  logic               swap,
+  input  logic [3:0]         swap_count,
+  input  logic [79:0]        work_tags,
+  output logic               work_idle,
+
+  input  logic [23:0]        t_prune,
+  input  logic [23:0]        t_stop,
+  input  logic [16:0]        penalty_unit,
+
+  output logic               fetch_valid,
+  output logic [3:0]         fetch_slot,
+  output logic [5:0]         fetch_re,
+  input  logic               mf_valid,
+  input  logic [3:0]         mf_slot,
+  input  logic [5:0]         mf_re,
+  input  logic signed [17:0] mf_zs0_i,
+  input  logic signed [17:0] mf_zs0_q,
+  input  logic signed [17:0] mf_zs1_i,
+  input  logic signed [17:0] mf_zs1_q,
+  input  logic        [17:0] mf_e,
+  input  logic               mf_gram_valid,
+  input  logic        [17:0] mf_g00,
+  input  logic        [17:0] mf_g11,
+  input  logic signed [17:0] mf_g01_i,
+  input  logic signed [17:0] mf_g01_q,
+
+  output logic               dec_valid,
+  input  logic               dec_ready,
+  output logic [31:0]        dec_data
+);
+
+  localparam int HYPS = 25;
+  localparam int ROWS = (HYPS + LANES - 1) / LANES;
+  localparam int WRITE_DELAY = 13;
+
+  // SCHEDULER
+
+  logic                   issue_valid;
+  logic                   issue_first;
+  logic                   issue_last;
+  logic [2:0]             issue_pass;
+  logic [3:0]             issue_slot;
+  logic [5:0]             issue_row;
+  logic [5:0]             issue_re;
+
+  logic                   bundle_valid;
+  logic signed [17:0]     zs0_i;
+  logic signed [17:0]     zs0_q;
+  logic signed [17:0]     zs1_i;
+  logic signed [17:0]     zs1_q;
+  logic        [17:0]     energy;
+  logic        [17:0]     g00;
+  logic        [17:0]     g11;
+  logic signed [17:0]     g01_i;
+  logic signed [17:0]     g01_q;
+  logic        [16:0]     penalty;
+
+  logic                   result_valid;
+  logic [3:0]             result_slot;
+  logic                   result_stop;
+  logic [2:0]             result_rows;
+  logic [23:0]            result_word;
+
+  sched #(
+    .LANES (LANES)
+  ) u_sched (
+    .clk           (clk),
+    .rst           (rst),
+    .swap          (swap),
+    .swap_count    (swap_count),
+    .work_tags     (work_tags),
+    .work_idle     (work_idle),
+    .penalty_unit  (penalty_unit),
+    .fetch_valid   (fetch_valid),
+    .fetch_slot    (fetch_slot),
+    .fetch_re      (fetch_re),
+    .mf_valid      (mf_valid),
+    .mf_slot       (mf_slot),
+    .mf_re         (mf_re),
+    .mf_zs0_i      (mf_zs0_i),
+    .mf_zs0_q      (mf_zs0_q),
+    .mf_zs1_i      (mf_zs1_i),
+    .mf_zs1_q      (mf_zs1_q),
+    .mf_e          (mf_e),
+    .mf_gram_valid (mf_gram_valid),
+    .mf_g00        (mf_g00),
+    .mf_g11        (mf_g11),
+    .mf_g01_i      (mf_g01_i),
+    .mf_g01_q      (mf_g01_q),
+    .issue_valid   (issue_valid),
+    .issue_first   (issue_first),
+    .issue_last    (issue_last),
+    .issue_pass    (issue_pass),
+    .issue_slot    (issue_slot),
+    .issue_row     (issue_row),
+    .issue_re      (issue_re),
+    .lane_valid    (bundle_valid),
+    .lane_zs0_i    (zs0_i),
+    .lane_zs0_q    (zs0_q),
+    .lane_zs1_i    (zs1_i),
+    .lane_zs1_q    (zs1_q),
+    .lane_e        (energy),
+    .lane_g00      (g00),
+    .lane_g11      (g11),
+    .lane_g01_i    (g01_i),
+    .lane_g01_q    (g01_q),
+    .lane_penalty  (penalty),
+    .result_valid  (result_valid),
+    .result_slot   (result_slot),
+    .result_stop   (result_stop),
+    .result_rows   (result_rows),
+    .result_word   (result_word),
+    .dec_valid     (dec_valid),
+    .dec_ready     (dec_ready),
+    .dec_data      (dec_data)
+  );
+
+  // SURVIVOR STORE
+
+  logic [LANES-1:0]       slot_valid;
+  logic [LANES-1:0][4:0]  slot_id;
+  logic [LANES-1:0][23:0] slot_metric;
+  logic                   write_valid;
+  logic [5:0]             write_row;
+  logic [LANES-1:0][29:0] write_slots;
+
+  survivor_store #(
+    .LANES (LANES)
+  ) u_store (
+    .clk         (clk),
+    .rst         (rst),
+    .read_valid  (issue_valid),
+    .read_first  (issue_first),
+    .read_pass   (issue_pass),
+    .read_row    (issue_row),
+    .slot_valid  (slot_valid),
+    .slot_id     (slot_id),
+    .slot_metric (slot_metric),
+    .write_valid (write_valid),
+    .write_row   (write_row),
+    .write_slots (write_slots)
+  );
+
+  // LANES
+
+  logic [LANES-1:0]       lane_valid;
+  logic [LANES-1:0][4:0]  lane_id;
+  logic [LANES-1:0][23:0] lane_metric;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    lane u_lane (
+      .clk          (clk),
+      .rst          (rst),
+      .scan_en      (scan_en),
+      .in_valid     (bundle_valid && slot_valid[l]),
+      .in_id        (slot_id[l]),
+      .in_metric    (slot_metric[l]),
+      .zs0_i        (zs0_i),
+      .zs0_q        (zs0_q),
+      .zs1_i        (zs1_i),
+      .zs1_q        (zs1_q),
+      .e            (energy),
+      .g00          (g00),
+      .g11          (g11),
+      .g01_i        (g01_i),
+      .g01_q        (g01_q),
+      .penalty_unit (penalty),
+      .out_valid    (lane_valid[l]),
+      .out_id       (lane_id[l]),
+      .out_metric   (lane_metric[l])
+    );
+  end
+
+  // HUB
+
+  hub #(
+    .LANES (LANES)
+  ) u_hub (
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .t_prune      (t_prune),
+    .t_stop       (t_stop),
+    .issue_valid  (issue_valid),
+    .issue_last   (issue_last),
+    .issue_pass   (issue_pass),
+    .issue_slot   (issue_slot),
+    .issue_re     (issue_re),
+    .lane_valid   (lane_valid),
+    .lane_id      (lane_id),
+    .lane_metric  (lane_metric),
+    .write_valid  (write_valid),
+    .write_row    (write_row),
+    .write_slots  (write_slots),
+    .result_valid (result_valid),
+    .result_slot  (result_slot),
+    .result_stop  (result_stop),
+    .result_rows  (result_rows),
+    .result_word  (result_word)
+  );
+
+  // ASSERTIONS
+
+  // Write windows as reserved at each group's last read R: row j of the group at R + 13 + j. Entry
+  // i stands for the cycle i after the present one.
+  localparam int HORIZON = WRITE_DELAY + ROWS + 1;
+
+  logic [HORIZON-1:0] reserved;
+  logic [HORIZON-1:0] claim;
+  logic [5:0]         reserved_row [HORIZON];
+
+  assign claim = (issue_valid && issue_last) ?
+                 HORIZON'(((1 << (issue_pass + 3'd1)) - 1) << WRITE_DELAY) : '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reserved <= '0;
+    end else begin
+      reserved <= (reserved | claim) >> 1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 1; i < HORIZON; i++) begin
+      reserved_row[i-1] <= claim[i] ? issue_row - 6'(issue_pass) + 6'(i - WRITE_DELAY) : reserved_row[i];
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst) (reserved & claim) == '0)
+    else $error("write window of slot %0d overlaps one already reserved", issue_slot);
+  assert property (@(posedge clk) disable iff (rst)
+                   u_store.write_valid_q |-> reserved[0] && (u_store.write_row_q == reserved_row[0]))
+    else $error("survivor row %0d written outside its reserved cycle", u_store.write_row_q);
+
+endmodule

@@ -1,0 +1,472 @@
+// Bank contexts, RE group issue, matched filter prefetch and decision order of the metric loop.
+module sched #(
+  parameter int LANES = 12
+) (
+  input  logic                      clk,
+  input  logic                      rst,
+
+  input  logic                      swap,
+  input  logic [3:0]                swap_count,
+  input  logic [79:0]               work_tags,
+  output logic                      work_idle,
+  input  logic [16:0]               penalty_unit,
+
+  output logic                      fetch_valid,
+  output logic [3:0]                fetch_slot,
+  output logic [5:0]                fetch_re,
+  input  logic                      mf_valid,
+  input  logic [3:0]                mf_slot,
+  input  logic [5:0]                mf_re,
+  input  logic signed [17:0]        mf_zs0_i,
+  input  logic signed [17:0]        mf_zs0_q,
+  input  logic signed [17:0]        mf_zs1_i,
+  input  logic signed [17:0]        mf_zs1_q,
+  input  logic        [17:0]        mf_e,
+  input  logic                      mf_gram_valid,
+  input  logic        [17:0]        mf_g00,
+  input  logic        [17:0]        mf_g11,
+  input  logic signed [17:0]        mf_g01_i,
+  input  logic signed [17:0]        mf_g01_q,
+
+  output logic                      issue_valid,      // read cycle of one pass
+  output logic                      issue_first,      // RE 0, no row is read
+  output logic                      issue_last,
+  output logic [2:0]                issue_pass,
+  output logic [3:0]                issue_slot,
+  output logic [5:0]                issue_row,
+  output logic [5:0]                issue_re,
+
+  output logic                      lane_valid,       // loop cycle 2
+  output logic signed [17:0]        lane_zs0_i,
+  output logic signed [17:0]        lane_zs0_q,
+  output logic signed [17:0]        lane_zs1_i,
+  output logic signed [17:0]        lane_zs1_q,
+  output logic        [17:0]        lane_e,
+  output logic        [17:0]        lane_g00,
+  output logic        [17:0]        lane_g11,
+  output logic signed [17:0]        lane_g01_i,
+  output logic signed [17:0]        lane_g01_q,
+  output logic        [16:0]        lane_penalty,
+
+  input  logic                      result_valid,     // loop cycle 12
+  input  logic [3:0]                result_slot,
+  input  logic                      result_stop,
+  input  logic [2:0]                result_rows,
+  input  logic [23:0]               result_word,      // decision bits 31 to 8
+
+  output logic                      dec_valid,
+  input  logic                      dec_ready,
+  output logic [31:0]               dec_data
+);
+
+  localparam int CONTEXTS = 10;
+  localparam int ROWS = (25 + LANES - 1) / LANES;
+  localparam int LOOP = 14;
+  localparam logic [5:0] LAST_RE = 6'd47;
+
+  // CONTEXT STATE
+
+  logic [CONTEXTS-1:0] active;
+  logic [CONTEXTS-1:0] filter_ready;
+  logic [CONTEXTS-1:0] fetch_wanted;
+  logic [CONTEXTS-1:0] loop_ready;
+  logic [CONTEXTS-1:0] eligible;
+  logic [5:0]          next_re [CONTEXTS];
+  logic [2:0]          rows [CONTEXTS];
+  logic [4:0]          loop_timer [CONTEXTS];
+  logic [89:0]         filter [CONTEXTS];         // zs0, zs1, e of the next RE
+  logic [71:0]         gram [CONTEXTS];
+
+  logic [3:0]          bank_size;
+  logic [3:0]          turn;                      // round-robin start
+  logic [3:0]          window_tail;               // write cycles reserved past the earliest new window
+
+  // ARBITRATION
+
+  logic                start;
+  logic                reads_free;
+  logic                found;
+  logic [3:0]          pick;
+  logic [2:0]          pick_rows;
+  logic [CONTEXTS-1:0] upper;
+
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_ready
+    assign loop_ready[c] = loop_timer[c] == 5'd0;
+    assign eligible[c] = active[c] && filter_ready[c] && loop_ready[c];
+    assign upper[c] = eligible[c] && (4'(c) >= turn);
+  end
+
+  always_comb begin
+    found = 1'b0;
+    pick = 4'd0;
+    for (int c = CONTEXTS - 1; c >= 0; c--) begin
+      if (eligible[c]) begin
+        found = 1'b1;
+        pick = 4'(c);
+      end
+    end
+    for (int c = CONTEXTS - 1; c >= 0; c--) begin
+      if (upper[c]) begin
+        pick = 4'(c);
+      end
+    end
+  end
+
+  assign pick_rows = rows[pick];
+  assign reads_free = !issue_valid || issue_last;
+
+  // A shorter group must not write into the window of a longer one issued before it.
+  assign start = found && reads_free && ({1'b0, pick_rows} > window_tail);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      turn <= 4'd0;
+      window_tail <= 4'd0;
+    end else begin
+      if (swap) begin
+        turn <= 4'd0;
+      end else if (start) begin
+        turn <= (pick == 4'(CONTEXTS - 1)) ? 4'd0 : pick + 4'd1;
+      end
+      if (start) begin
+        window_tail <= {pick_rows, 1'b0} - 4'd2;
+      end else if (window_tail != 4'd0) begin
+        window_tail <= window_tail - 4'd1;
+      end
+    end
+  end
+
+  // ISSUE
+
+  logic [2:0] issue_rows;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_valid <= 1'b0;
+      issue_first <= 1'b0;
+      issue_last <= 1'b0;
+      issue_pass <= 3'd0;
+      issue_slot <= 4'd0;
+      issue_row <= 6'd0;
+      issue_re <= 6'd0;
+      issue_rows <= 3'd0;
+    end else if (start) begin
+      issue_valid <= 1'b1;
+      issue_first <= next_re[pick] == 6'd0;
+      issue_last <= pick_rows == 3'd1;
+      issue_pass <= 3'd0;
+      issue_slot <= pick;
+      issue_row <= 6'(ROWS * pick);
+      issue_re <= next_re[pick];
+      issue_rows <= pick_rows;
+    end else if (issue_valid && !issue_last) begin
+      issue_last <= issue_pass + 3'd2 == issue_rows;
+      issue_pass <= issue_pass + 3'd1;
+      issue_row <= issue_row + 6'd1;
+    end else begin
+      issue_valid <= 1'b0;
+    end
+  end
+
+  // PER-CONTEXT BOOKKEEPING
+
+  logic                mf_take;
+  logic [CONTEXTS-1:0] mf_hit;
+  logic [CONTEXTS-1:0] mf_load;                 // result registered, written in this cycle
+  logic                mf_gram_load;
+  logic [89:0]         mf_filter_q;
+  logic [71:0]         mf_gram_q;
+  logic [5:0]          mf_re_q;
+  logic                next_fetch;
+  logic                fetch_found;
+  logic [3:0]          fetch_pick;
+  logic                fetch_initial;
+
+  // The result is registered before the context write, which leaves the loop's R + 13 release
+  // exactly met at a fetch latency of 10.
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_hit
+    assign mf_hit[c] = mf_valid && (mf_slot == 4'(c)) && active[c] && !filter_ready[c] &&
+                       (next_re[c] == mf_re);
+  end
+
+  assign mf_take = |mf_hit;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mf_load <= '0;
+    end else begin
+      mf_load <= mf_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mf_gram_load <= mf_gram_valid;
+    mf_filter_q <= {mf_zs0_i, mf_zs0_q, mf_zs1_i, mf_zs1_q, mf_e};
+    mf_gram_q <= {mf_g00, mf_g11, mf_g01_i, mf_g01_q};
+    mf_re_q <= mf_re;
+  end
+
+  assign next_fetch = issue_valid && issue_last && (issue_re != LAST_RE);
+  assign fetch_initial = fetch_found && !next_fetch;
+
+  always_comb begin
+    fetch_found = 1'b0;
+    fetch_pick = 4'd0;
+    for (int c = CONTEXTS - 1; c >= 0; c--) begin
+      if (fetch_wanted[c]) begin
+        fetch_found = 1'b1;
+        fetch_pick = 4'(c);
+      end
+    end
+  end
+
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
+    logic starts;
+    logic joins;
+    logic retires;
+
+    assign starts = start && (pick == 4'(c));
+    assign joins = swap && (4'(c) < swap_count);
+    assign retires = result_valid && (result_slot == 4'(c)) && result_stop;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        active[c] <= 1'b0;
+        filter_ready[c] <= 1'b0;
+        fetch_wanted[c] <= 1'b0;
+        next_re[c] <= 6'd0;
+        rows[c] <= 3'd0;
+        loop_timer[c] <= 5'd0;
+      end else if (swap) begin
+        active[c] <= joins;
+        filter_ready[c] <= 1'b0;
+        fetch_wanted[c] <= joins;
+        next_re[c] <= 6'd0;
+        rows[c] <= 3'(ROWS);
+        loop_timer[c] <= 5'd0;
+      end else begin
+        if (retires) begin
+          active[c] <= 1'b0;
+        end
+        if (starts) begin
+          filter_ready[c] <= 1'b0;
+        end else if (mf_load[c]) begin
+          filter_ready[c] <= 1'b1;
+        end
+        if (fetch_initial && (fetch_pick == 4'(c))) begin
+          fetch_wanted[c] <= 1'b0;
+        end
+        if (starts) begin
+          next_re[c] <= next_re[c] + 6'd1;
+        end
+        if (result_valid && (result_slot == 4'(c)) && !result_stop) begin
+          rows[c] <= result_rows;
+        end
+        // first read of the next group at R + 14
+        if (starts) begin
+          loop_timer[c] <= 5'(pick_rows) + 5'(LOOP - 2);
+        end else if (!loop_ready[c]) begin
+          loop_timer[c] <= loop_timer[c] - 5'd1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (mf_load[c]) begin
+        filter[c] <= mf_filter_q;
+        if (mf_gram_load) begin
+          gram[c] <= mf_gram_q;
+        end
+      end
+    end
+  end
+
+  // MATCHED FILTER FETCH
+
+  // The next RE is fetched in the cycle of the group's last read, so its result can only land after
+  // the last pass has taken the current one into the lane bundle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_valid <= 1'b0;
+      fetch_slot <= 4'd0;
+      fetch_re <= 6'd0;
+    end else if (next_fetch) begin
+      fetch_valid <= 1'b1;
+      fetch_slot <= issue_slot;
+      fetch_re <= issue_re + 6'd1;
+    end else if (fetch_found) begin
+      fetch_valid <= 1'b1;
+      fetch_slot <= fetch_pick;
+      fetch_re <= 6'd0;
+    end else begin
+      fetch_valid <= 1'b0;
+    end
+  end
+
+  // LANE BUNDLE
+
+  logic       bundle_valid;
+  logic [3:0] bundle_slot;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bundle_valid <= 1'b0;
+      bundle_slot <= 4'd0;
+      lane_valid <= 1'b0;
+    end else begin
+      bundle_valid <= issue_valid;
+      bundle_slot <= issue_slot;
+      lane_valid <= bundle_valid;
+    end
+  end
+
+  logic [89:0] bundle_filter;
+  logic [71:0] bundle_gram;
+
+  always_comb begin
+    bundle_filter = '0;
+    bundle_gram = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (bundle_slot == 4'(c)) begin
+        bundle_filter = filter[c];
+        bundle_gram = gram[c];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    {lane_zs0_i, lane_zs0_q, lane_zs1_i, lane_zs1_q, lane_e} <= bundle_filter;
+    {lane_g00, lane_g11, lane_g01_i, lane_g01_q} <= bundle_gram;
+    lane_penalty <= penalty_unit;
+  end
+
+  // DECISIONS
+
+  logic [CONTEXTS-1:0] dec_full;
+  logic [23:0]         dec_word [CONTEXTS];
+  logic [3:0]          out_slot;
+  logic                out_ready;
+  logic                out_move;
+  logic [31:0]         out_word;
+
+  always_comb begin
+    out_ready = 1'b0;
+    out_word = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (out_slot == 4'(c)) begin
+        out_ready = (out_slot < bank_size) && dec_full[c];
+        out_word = {dec_word[c], work_tags[8*c +: 8]};
+      end
+    end
+  end
+
+  assign out_move = out_ready && (!dec_valid || dec_ready);
+
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_entry
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        dec_full[c] <= 1'b0;
+      end else if (result_valid && result_stop && (result_slot == 4'(c))) begin
+        dec_full[c] <= 1'b1;
+      end else if (out_move && (out_slot == 4'(c))) begin
+        dec_full[c] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (result_valid && result_stop && (result_slot == 4'(c))) begin
+        dec_word[c] <= result_word;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_size <= 4'd0;
+      out_slot <= 4'd0;
+      dec_valid <= 1'b0;
+    end else begin
+      if (swap) begin
+        bank_size <= swap_count;
+        out_slot <= 4'd0;
+      end else if (out_move) begin
+        out_slot <= out_slot + 4'd1;
+      end
+      if (out_move) begin
+        dec_valid <= 1'b1;
+      end else if (dec_ready) begin
+        dec_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_move) begin
+      dec_data <= out_word;
+    end
+  end
+
+  assign work_idle = !(|active) && !(|dec_full) && !dec_valid;
+
+  // ASSERTIONS
+
+  logic [CONTEXTS-1:0] in_flight;
+  logic [6:0]          filter_re [CONTEXTS];    // RE of the loaded filter, 64 when none
+
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_check
+    logic       last_read;
+    logic [4:0] since_read;                     // cycles since the last read of a group, held at 31
+
+    assign last_read = issue_valid && issue_last && (issue_slot == 4'(c));
+
+    always_ff @(posedge clk) begin
+      if (rst || swap) begin
+        in_flight[c] <= 1'b0;
+        filter_re[c] <= 7'd64;
+        since_read <= 5'd31;
+      end else begin
+        if (start && (pick == 4'(c))) begin
+          in_flight[c] <= 1'b1;
+        end else if (result_valid && (result_slot == 4'(c))) begin
+          in_flight[c] <= 1'b0;
+        end
+        if (mf_load[c]) begin
+          filter_re[c] <= {1'b0, mf_re_q};
+        end
+        if (last_read) begin
+          since_read <= 5'd1;
+        end else if (since_read != 5'd31) begin
+          since_read <= since_read + 5'd1;
+        end
+      end
+    end
+
+    // the loop: released LOOP - 1 cycles after the last read, so the next read can be at R + LOOP
+    assert property (@(posedge clk) disable iff (rst) since_read == 5'(LOOP - 1) |-> loop_ready[c])
+      else $error("context %0d not released %0d cycles after its last read", c, LOOP);
+    assert property (@(posedge clk) disable iff (rst) $rose(loop_ready[c]) |-> since_read == 5'(LOOP - 1))
+      else $error("context %0d released %0d cycles after its last read", c, since_read);
+    assert property (@(posedge clk) disable iff (rst) $rose(loop_ready[c]) |-> !in_flight[c])
+      else $error("context %0d released before its hub result", c);
+    assert property (@(posedge clk) disable iff (rst)
+                     $rose(loop_ready[c]) && active[c] && (next_re[c] <= LAST_RE) |-> filter_ready[c])
+      else $error("context %0d released before its next RE was fetched", c);
+  end
+
+  assert property (@(posedge clk) disable iff (rst) issue_valid |-> filter_re[issue_slot] == {1'b0, issue_re})
+    else $error("slot %0d read for RE %0d without its matched filter", issue_slot, issue_re);
+  assert property (@(posedge clk) disable iff (rst)
+                   bundle_valid |-> filter_re[bundle_slot] == {1'b0, $past(issue_re)})
+    else $error("lane bundle of slot %0d is not the RE in flight", bundle_slot);
+  assert property (@(posedge clk) disable iff (rst)
+                   issue_valid && !issue_last |=> issue_valid && (issue_slot == $past(issue_slot)) &&
+                                                 (issue_pass == $past(issue_pass) + 3'd1))
+    else $error("passes of a group not on consecutive cycles");
+  assert property (@(posedge clk) disable iff (rst) mf_valid |-> mf_take)
+    else $error("matched filter result for slot %0d RE %0d not expected", mf_slot, mf_re);
+  assert property (@(posedge clk) disable iff (rst) swap |-> work_idle)
+    else $error("swap while the working bank is busy");
+  assert property (@(posedge clk) disable iff (rst) swap |-> swap_count >= 4'd1 && swap_count <= 4'(CONTEXTS))
+    else $error("swap count %0d out of range", swap_count);
+
+endmodule

@@ -1,0 +1,552 @@
+// Unit testbench of the metric loop against the reference model of the sequential test.
+`timescale 1ps / 1ps
+
+module loop_tb;
+
+  import iht_model_pkg::*;
+
+  parameter int LANES = 12;
+
+  localparam int ROWS = (NUM_HYP + LANES - 1) / LANES;
+  localparam int SLOTS = 10;
+  localparam int PERIOD_PS = 909;
+
+  // PLUSARGS
+
+  string test_name;
+  int    seed;
+  int    mf_latency;
+  int    ready_pct;
+  int    banks;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "mixed";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("mf_latency=%d", mf_latency))
+      mf_latency = 4;
+    if (!$value$plusargs("ready_pct=%d", ready_pct))
+      ready_pct = 100;
+    if (!$value$plusargs("banks=%d", banks))
+      banks = 4;
+  end
+
+  // CLOCK AND DUT
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+
+  always #(PERIOD_PS / 2) clk = !clk;
+
+  logic               swap = 1'b0;
+  logic [3:0]         swap_count = 4'd0;
+  logic [79:0]        work_tags = '0;
+  logic               work_idle;
+  logic [23:0]        t_prune = '0;
+  logic [23:0]        t_stop = '0;
+  logic [16:0]        penalty = '0;
+  logic               fetch_valid;
+  logic [3:0]         fetch_slot;
+  logic [5:0]         fetch_re;
+  logic               mf_valid = 1'b0;
+  logic [3:0]         mf_slot = '0;
+  logic [5:0]         mf_re = '0;
+  logic signed [17:0] mf_zs0_i = '0;
+  logic signed [17:0] mf_zs0_q = '0;
+  logic signed [17:0] mf_zs1_i = '0;
+  logic signed [17:0] mf_zs1_q = '0;
+  logic        [17:0] mf_e = '0;
+  logic               mf_gram_valid = 1'b0;
+  logic        [17:0] mf_g00 = '0;
+  logic        [17:0] mf_g11 = '0;
+  logic signed [17:0] mf_g01_i = '0;
+  logic signed [17:0] mf_g01_q = '0;
+  logic               dec_valid;
+  logic               dec_ready = 1'b0;
+  logic [31:0]        dec_data;
+
+  metric_loop #(
+    .LANES (LANES)
+  ) dut (
+    .clk           (clk),
+    .rst           (rst),
+    .scan_en       (1'b0),
+    .swap          (swap),
+    .swap_count    (swap_count),
+    .work_tags     (work_tags),
+    .work_idle     (work_idle),
+    .t_prune       (t_prune),
+    .t_stop        (t_stop),
+    .penalty_unit  (penalty),
+    .fetch_valid   (fetch_valid),
+    .fetch_slot    (fetch_slot),
+    .fetch_re      (fetch_re),
+    .mf_valid      (mf_valid),
+    .mf_slot       (mf_slot),
+    .mf_re         (mf_re),
+    .mf_zs0_i      (mf_zs0_i),
+    .mf_zs0_q      (mf_zs0_q),
+    .mf_zs1_i      (mf_zs1_i),
+    .mf_zs1_q      (mf_zs1_q),
+    .mf_e          (mf_e),
+    .mf_gram_valid (mf_gram_valid),
+    .mf_g00        (mf_g00),
+    .mf_g11        (mf_g11),
+    .mf_g01_i      (mf_g01_i),
+    .mf_g01_q      (mf_g01_q),
+    .dec_valid     (dec_valid),
+    .dec_ready     (dec_ready),
+    .dec_data      (dec_data)
+  );
+
+  // BANK DATA AND EXPECTED TRAJECTORIES
+
+  filter_t     filters [SLOTS][RB_RES];
+  gram_t       grams [SLOTS][6];
+  logic [23:0] bank_prune;
+  logic [23:0] bank_stop;
+  int          bank_penalty;
+  int          bank_count;
+  logic [7:0]  bank_tags [SLOTS];
+
+  // survivors after each RE, ascending ID
+  int          snap_count [SLOTS][RB_RES];
+  int          snap_id [SLOTS][RB_RES][NUM_HYP];
+  logic [23:0] snap_metric [SLOTS][RB_RES][NUM_HYP];
+  int          expect_res [SLOTS];
+  logic [31:0] expect_word [SLOTS];
+
+  int     errors = 0;
+  longint cycle = 0;
+  int decisions = 0;
+  int reasons [4];
+  int group_rows [6];
+  int pruned_groups = 0;
+
+  function automatic logic signed [15:0] clip16(input longint x);
+    if (x > 32767)
+      return 16'sd32767;
+    if (x < -32768)
+      return -16'sd32768;
+    return 16'(x);
+  endfunction
+
+  // Samples follow a random hypothesis through a random channel with noise, at a random scale,
+  // so that some RBs have a clear leader and others do not.
+  task automatic make_rb(input int slot, output logic [127:0] samples[RB_RES],
+                         output logic [127:0] records[RB_CHN]);
+    int     true_id;
+    int     h_amp;
+    int     noise_amp;
+    int     s_amp;
+    longint h [4][2][2];
+    longint x [2][2];
+    longint y [2];
+    true_id = $urandom_range(0, NUM_HYP - 1);
+    h_amp = 1 << $urandom_range(9, 14);
+    s_amp = 1 << $urandom_range(9, 14);
+    noise_amp = 1 << $urandom_range(4, 13);
+    for (int r = 0; r < RB_CHN / 2; r++) begin
+      for (int a = 0; a < 4; a++)
+        for (int k = 0; k < 2; k++)
+          for (int q = 0; q < 2; q++)
+            h[a][k][q] = longint'($urandom_range(0, 2 * h_amp)) - h_amp;
+      for (int k = 0; k < 2; k++) begin
+        for (int a = 0; a < 4; a++) begin
+          records[2*r + k][32*a +: 16] = clip16(h[a][k][0]);
+          records[2*r + k][32*a + 16 +: 16] = clip16(h[a][k][1]);
+        end
+      end
+      for (int re = 8*r; re < 8*r + 8; re++) begin
+        for (int k = 0; k < 2; k++)
+          for (int q = 0; q < 2; q++)
+            x[k][q] = (true_id == 0 || (true_id <= 16 && k == 1)) ? 0 :
+                      ($urandom_range(0, 1) ? s_amp : -s_amp);
+        if (true_id >= 1 && true_id <= 16) begin
+          x[1][0] = x[0][0];
+          x[1][1] = x[0][1];
+        end
+        for (int a = 0; a < 4; a++) begin
+          y[0] = (h[a][0][0]*x[0][0] - h[a][0][1]*x[0][1] + h[a][1][0]*x[1][0] - h[a][1][1]*x[1][1]) >>> 15;
+          y[1] = (h[a][0][0]*x[0][1] + h[a][0][1]*x[0][0] + h[a][1][0]*x[1][1] + h[a][1][1]*x[1][0]) >>> 15;
+          y[0] += longint'($urandom_range(0, 2 * noise_amp)) - noise_amp;
+          y[1] += longint'($urandom_range(0, 2 * noise_amp)) - noise_amp;
+          samples[re][32*a +: 16] = clip16(y[0]);
+          samples[re][32*a + 16 +: 16] = clip16(y[1]);
+        end
+      end
+    end
+  endtask
+
+  task automatic expect_rb(input int slot);
+    logic [23:0] metric [NUM_HYP];
+    bit          alive [NUM_HYP];
+    int          best;
+    int          second;
+    int          n;
+    longint      lead;
+    gram_t       gram;
+    filter_t     filter;
+    for (int id = 0; id < NUM_HYP; id++) begin
+      metric[id] = 0;
+      alive[id] = 1;
+    end
+    expect_res[slot] = 0;
+    for (int re = 0; re < RB_RES; re++) begin
+      filter = filters[slot][re];
+      gram = grams[slot][re / 8];
+      for (int id = 0; id < NUM_HYP; id++)
+        if (alive[id])
+          metric[id] = metric_update(metric[id], increment(id, filter.zs0, filter.zs1, filter.e,
+                                                           gram.g00, gram.g11, gram.g01, bank_penalty));
+      best = -1;
+      second = -1;
+      for (int id = 0; id < NUM_HYP; id++)
+        if (alive[id]) begin
+          if (best < 0 || metric[id] < metric[best]) begin
+            second = best;
+            best = id;
+          end else if (second < 0 || metric[id] < metric[second]) begin
+            second = id;
+          end
+        end
+      lead = longint'(metric[second]) - longint'(metric[best]);
+      for (int id = 0; id < NUM_HYP; id++)
+        if (alive[id] && longint'(metric[id]) - longint'(metric[best]) > longint'(bank_prune))
+          alive[id] = 0;
+      n = 0;
+      for (int id = 0; id < NUM_HYP; id++)
+        if (alive[id]) begin
+          snap_id[slot][re][n] = id;
+          snap_metric[slot][re][n] = metric[id];
+          n++;
+        end
+      snap_count[slot][re] = n;
+      if (lead >= longint'(bank_stop)) begin
+        expect_word[slot] = decision_word(bank_tags[slot], best, re + 1, 1, lead);
+      end else if (n == 1) begin
+        expect_word[slot] = decision_word(bank_tags[slot], best, re + 1, 2, lead);
+      end else if (re == RB_RES - 1) begin
+        expect_word[slot] = decision_word(bank_tags[slot], best, re + 1, 3, lead);
+      end
+      if (lead >= longint'(bank_stop) || n == 1 || re == RB_RES - 1) begin
+        expect_res[slot] = re + 1;
+        break;
+      end
+    end
+  endtask
+
+  task automatic prepare_bank(input int count);
+    logic [127:0] samples [RB_RES];
+    logic [127:0] records [RB_CHN];
+    logic [31:0]  model_word;
+    logic [15:0]  noise;
+    case (test_name)
+      "full": begin
+        bank_prune = 24'hFFFFFF;
+        bank_stop = 24'hFFFFFF;
+      end
+      "prune": begin
+        bank_prune = 24'(1 << $urandom_range(10, 19));
+        bank_stop = 24'hFFFFFF;
+      end
+      "lead": begin
+        bank_prune = 24'hFFFFFF;
+        bank_stop = 24'(1 << $urandom_range(12, 21));
+      end
+      "ties": begin
+        bank_prune = 24'($urandom_range(0, 1) ? 0 : 1 << $urandom_range(10, 19));
+        bank_stop = 24'(1 << $urandom_range(12, 21));
+      end
+      default: begin
+        bank_prune = 24'((1 << $urandom_range(8, 19)) + $urandom_range(0, 255));
+        bank_stop = 24'((1 << $urandom_range(10, 21)) + $urandom_range(0, 255));
+        if ($urandom_range(0, 3) == 0)
+          bank_prune = 24'hFFFFFF;
+        if ($urandom_range(0, 3) == 0)
+          bank_stop = 24'hFFFFFF;
+      end
+    endcase
+    noise = 16'($urandom_range(0, 3) == 0 || test_name == "ties" ? 0 : $urandom_range(0, 4000));
+    bank_penalty = penalty_unit(noise);
+    bank_count = count;
+    for (int s = 0; s < SLOTS; s++) begin
+      bank_tags[s] = 8'($urandom);
+      if (s >= count)
+        continue;
+      make_rb(s, samples, records);
+      // a channel of zeros gives every hypothesis the same increment, so only the ID breaks ties
+      if (test_name == "ties" && s % 2 == 0)
+        for (int r = 0; r < RB_CHN; r++)
+          records[r] = '0;
+      for (int re = 0; re < RB_RES; re++)
+        filters[s][re] = matched_filter(samples[re], records[2*(re/8)], records[2*(re/8) + 1]);
+      for (int r = 0; r < RB_CHN / 2; r++)
+        grams[s][r] = gram_terms(records[2*r], records[2*r + 1]);
+      expect_rb(s);
+      model_word = test_rb(samples, records, bank_prune, bank_stop, noise, bank_tags[s]);
+      if (model_word != expect_word[s]) begin
+        $display("BENCH FAIL reference step model and test_rb differ on slot %0d", s);
+        errors++;
+      end
+    end
+  endtask
+
+  // MATCHED FILTER RESPONDER
+
+  logic       pending_valid [11];
+  logic [3:0] pending_slot [11];
+  logic [5:0] pending_re [11];
+
+  always @(posedge clk) begin
+    pending_valid[0] <= fetch_valid && !rst;
+    pending_slot[0] <= fetch_slot;
+    pending_re[0] <= fetch_re;
+    for (int k = 1; k < 11; k++) begin
+      pending_valid[k] <= pending_valid[k-1];
+      pending_slot[k] <= pending_slot[k-1];
+      pending_re[k] <= pending_re[k-1];
+    end
+  end
+
+  // mf_valid follows fetch_valid by mf_latency cycles
+  logic       source_valid;
+  logic [3:0] source_slot;
+  logic [5:0] source_re;
+
+  always_comb begin
+    source_valid = mf_latency == 1 ? fetch_valid && !rst : pending_valid[mf_latency - 2];
+    source_slot = mf_latency == 1 ? fetch_slot : pending_slot[mf_latency - 2];
+    source_re = mf_latency == 1 ? fetch_re : pending_re[mf_latency - 2];
+  end
+
+  always @(posedge clk) begin
+    if (source_valid === 1'b1) begin
+      mf_valid <= 1'b1;
+      mf_slot <= source_slot;
+      mf_re <= source_re;
+      {mf_zs0_i, mf_zs0_q} <= filters[source_slot][source_re].zs0;
+      {mf_zs1_i, mf_zs1_q} <= filters[source_slot][source_re].zs1;
+      mf_e <= filters[source_slot][source_re].e;
+      mf_gram_valid <= source_re % 8 == 0;
+      {mf_g00, mf_g11, mf_g01_i, mf_g01_q} <= grams[source_slot][source_re / 8];
+    end else begin
+      mf_valid <= 1'b0;
+      mf_gram_valid <= 1'b0;
+      {mf_zs0_i, mf_zs0_q, mf_zs1_i, mf_zs1_q, mf_e} <= 'x;
+      {mf_g00, mf_g11, mf_g01_i, mf_g01_q} <= 'x;
+    end
+  end
+
+  // latency as seen at the ports
+  int fetch_cycle [$];
+
+  always @(posedge clk) begin
+    if (!rst && fetch_valid)
+      fetch_cycle.push_back(int'(cycle));
+    if (!rst && mf_valid) begin
+      if (fetch_cycle.size() == 0 || int'(cycle) - fetch_cycle[0] != mf_latency) begin
+        $display("BENCH FAIL matched filter latency is not %0d", mf_latency);
+        errors++;
+      end
+      if (fetch_cycle.size() > 0)
+        void'(fetch_cycle.pop_front());
+    end
+  end
+
+  // WRITE-BACK MONITOR
+
+  int group_seen [SLOTS];
+  int rows_seen [SLOTS];
+
+  task automatic close_group(input int slot);
+    int want;
+    int re;
+    re = group_seen[slot] - 1;
+    if (re < 0)
+      return;
+    want = (snap_count[slot][re] + LANES - 1) / LANES;
+    if (rows_seen[slot] != want) begin
+      $display("BENCH FAIL slot %0d RE %0d wrote %0d rows, expected %0d", slot, re, rows_seen[slot], want);
+      errors++;
+    end
+    group_rows[want]++;
+    if (re == 0 ? snap_count[slot][re] < NUM_HYP : snap_count[slot][re] < snap_count[slot][re-1])
+      pruned_groups++;
+  endtask
+
+  always @(posedge clk) begin
+    int          slot;
+    int          part;
+    int          re;
+    int          position;
+    logic [29:0] word;
+    if (!rst && dut.u_store.write_valid_q) begin
+      slot = dut.u_store.write_row_q / ROWS;
+      part = dut.u_store.write_row_q % ROWS;
+      if (slot >= bank_count) begin
+        $display("BENCH FAIL write to row %0d of an idle slot", dut.u_store.write_row_q);
+        errors++;
+      end else begin
+        if (part == 0) begin
+          close_group(slot);
+          group_seen[slot]++;
+          rows_seen[slot] = 0;
+        end
+        re = group_seen[slot] - 1;
+        if (part != rows_seen[slot]) begin
+          $display("BENCH FAIL slot %0d RE %0d wrote row %0d out of order", slot, re, part);
+          errors++;
+        end
+        rows_seen[slot]++;
+        for (int l = 0; l < LANES; l++) begin
+          position = part * LANES + l;
+          word = dut.u_store.write_data_q[l / 2][32 * (l % 2) +: 30];
+          if (position < snap_count[slot][re]) begin
+            if (word !== {1'b1, 5'(snap_id[slot][re][position]), snap_metric[slot][re][position]}) begin
+              $display({"BENCH FAIL slot %0d RE %0d survivor %0d: wrote valid %b id %0d metric %0d, ",
+                        "expected id %0d metric %0d"},
+                       slot, re, position, word[29], word[28:24], word[23:0],
+                       snap_id[slot][re][position], snap_metric[slot][re][position]);
+              errors++;
+            end
+          end else if (word[29] !== 1'b0) begin
+            $display("BENCH FAIL slot %0d RE %0d survivor %0d written valid beyond %0d survivors",
+                     slot, re, position, snap_count[slot][re]);
+            errors++;
+          end
+        end
+      end
+    end
+  end
+
+  // DECISION MONITOR
+
+  int      next_slot;
+  longint  first_decision_cycle;
+  longint  last_decision_cycle;
+  int      steady_decisions = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (!rst)
+      dec_ready <= $urandom_range(1, 100) <= ready_pct;
+  end
+
+  always @(posedge clk) begin
+    if (!rst && dec_valid && dec_ready) begin
+      if (next_slot >= bank_count) begin
+        $display("BENCH FAIL decision beyond the bank's %0d slots", bank_count);
+        errors++;
+      end else begin
+        if (dec_data !== expect_word[next_slot]) begin
+          $display("BENCH FAIL slot %0d decision %s, expected %s", next_slot, decision_text(dec_data),
+                   decision_text(expect_word[next_slot]));
+          errors++;
+        end
+        if (group_seen[next_slot] != expect_res[next_slot] - 1) begin
+          $display("BENCH FAIL slot %0d wrote back %0d groups for %0d REs", next_slot,
+                   group_seen[next_slot], expect_res[next_slot]);
+          errors++;
+        end
+        close_group(next_slot);
+        group_seen[next_slot] = 0;
+        reasons[dec_data[21:20]]++;
+        next_slot++;
+        decisions++;
+        if (decisions == SLOTS)
+          first_decision_cycle = cycle;
+        if (decisions > SLOTS) begin
+          steady_decisions++;
+          last_decision_cycle = cycle;
+        end
+      end
+    end
+  end
+
+  // GROUP SIZES AT ISSUE
+
+  int issued_rows [6];
+
+  always @(posedge clk) begin
+    if (!rst && dut.issue_valid && dut.issue_last)
+      issued_rows[dut.issue_pass + 1]++;
+  end
+
+  // SEQUENCE
+
+  // Inputs change at the falling edge: under Verilator's timing, a nonblocking write made just after
+  // a rising edge in an initial block reaches the flops at that same edge.
+
+  initial begin
+    int count;
+    longint deadline;
+    void'($urandom(seed));
+    for (int s = 0; s < SLOTS; s++) begin
+      group_seen[s] = 0;
+      rows_seen[s] = 0;
+    end
+    for (int k = 0; k < 4; k++)
+      reasons[k] = 0;
+    for (int k = 0; k < 6; k++) begin
+      group_rows[k] = 0;
+      issued_rows[k] = 0;
+    end
+    repeat (5) @(negedge clk);
+    rst <= 1'b0;
+    repeat (3) @(negedge clk);
+
+    for (int bank = 0; bank < banks; bank++) begin
+      while (work_idle !== 1'b1)
+        @(negedge clk);
+      count = test_name == "mixed" ? $urandom_range(1, SLOTS) : SLOTS;
+      prepare_bank(count);
+      next_slot = 0;
+      swap <= 1'b1;
+      swap_count <= 4'(count);
+      for (int s = 0; s < SLOTS; s++)
+        work_tags[8*s +: 8] <= bank_tags[s];
+      t_prune <= bank_prune;
+      t_stop <= bank_stop;
+      penalty <= 17'(bank_penalty);
+      @(negedge clk);
+      swap <= 1'b0;
+      @(negedge clk);
+      deadline = cycle + 20000;
+      while (next_slot < count && cycle < deadline)
+        @(negedge clk);
+      if (next_slot < count) begin
+        $display("BENCH FAIL bank %0d: %0d of %0d decisions after 20000 cycles", bank, next_slot, count);
+        errors++;
+        break;
+      end
+    end
+    repeat (4) @(negedge clk);
+    if (work_idle !== 1'b1) begin
+      $display("BENCH FAIL not idle after the last decision");
+      errors++;
+    end
+
+    $display("decisions %0d: lead %0d, single %0d, limit %0d", decisions, reasons[1], reasons[2], reasons[3]);
+    $display("groups issued with 1, 2, 3, 4, 5 passes: %0d %0d %0d %0d %0d", issued_rows[1], issued_rows[2],
+             issued_rows[3], issued_rows[4], issued_rows[5]);
+    $display("groups written back with 1, 2, 3, 4, 5 rows: %0d %0d %0d %0d %0d, %0d of them after pruning",
+             group_rows[1], group_rows[2], group_rows[3], group_rows[4], group_rows[5], pruned_groups);
+    if (steady_decisions > 0)
+      $display("FIGURE cycles_per_rb %0.1f",
+               real'(last_decision_cycle - first_decision_cycle) / steady_decisions);
+    if (errors == 0 && decisions > 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    #(64'(PERIOD_PS) * 2000000);
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,50 @@
+#!/bin/sh
+set -e
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+work=${LOOP_WORK:-$root/build/loopB/sim}
+lanes=${*:-12}
+
+sources="
+  $root/tb/iht_model_pkg.sv
+  $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+  $root/models/fakeregfile_64x64.v
+  $root/rtl/iht_clock_gate.sv
+  $root/rtl/iht_regfile_64x64.sv
+  ${LANE_SOURCE:-$root/rtl/lane.sv}
+  $root/rtl/sched.sv
+  $root/rtl/hub.sv
+  $root/rtl/survivor_store.sv
+  $root/rtl/metric_loop.sv
+  $root/tests/loop/loop_tb.sv"
+
+status=0
+for count in $lanes; do
+  build=$work/lanes$count
+  mkdir -p "$build"
+  verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+    -GLANES="$count" --top-module loop_tb -Mdir "$build" -o loop_tb $sources > "$build/build.log" 2>&1 ||
+    { echo "lanes $count: build failed, see $build/build.log"; status=1; continue; }
+  for run in \
+    "+test=full +banks=3" \
+    "+test=full +banks=3 +mf_latency=10 +seed=8" \
+    "+test=prune +banks=4 +seed=2" \
+    "+test=lead +banks=4 +seed=3" \
+    "+test=ties +banks=4 +seed=9" \
+    "+test=mixed +banks=12 +seed=4 +ready_pct=30" \
+    "+test=mixed +banks=12 +seed=5 +mf_latency=1" \
+    "+test=mixed +banks=12 +seed=6 +mf_latency=10 +ready_pct=60"; do
+    name=$(echo "$run" | tr -d '+' | tr ' ' ',')
+    "$build/loop_tb" $run > "$build/$name.log" 2>&1 || true
+    verdict=$(tail -n 1 "$build/$name.log" | grep -v '^-' || true)
+    last=$(grep -E 'BENCH (PASS|FAIL)' "$build/$name.log" | tail -n 1)
+    figure=$(grep FIGURE "$build/$name.log" || true)
+    if [ "$last" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' "$build/$name.log"; then
+      echo "lanes $count $name: pass $figure"
+    else
+      echo "lanes $count $name: FAIL ($build/$name.log)"
+      status=1
+    fi
+  done
+done
+exit $status
