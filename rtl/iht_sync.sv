@@ -1,0 +1,21 @@
+// Two-flop synchronizer into the domain of clk.
+module iht_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  // The stages carry no reset: they follow the far side within two edges.
+  logic [WIDTH-1:0] meta;
+  logic [WIDTH-1:0] stable;
+
+  always_ff @(posedge clk) begin
+    meta   <= d;
+    stable <= meta;
+  end
+
+  assign q = stable;
+
+endmodule

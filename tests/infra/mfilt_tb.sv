@@ -1,0 +1,254 @@
+// Unit testbench of the matched filter with both buffers: results, Gram terms and fixed latency.
+`timescale 1ns/1ps
+
+module mfilt_tb;
+  import iht_pkg::*;
+  import iht_model_pkg::*;
+
+  localparam int LATENCY = 5;
+
+  int seed       = 1;
+  int fetches    = 20000;
+  int fetch_pct  = 100;
+  int extreme    = 0;
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+  logic scan_en = 1'b0;
+  always #0.5 clk = ~clk;
+
+  // DUT AND BUFFERS
+  logic                      work_bank;
+  logic                      fetch_valid;
+  logic [SLOT_W-1:0]         fetch_slot;
+  logic [RE_W-1:0]           fetch_re;
+  logic                      re_rd_en;
+  logic                      re_rd_bank;
+  logic [RE_INDEX_W-1:0]     re_rd_index;
+  logic [BEAT_W-1:0]         re_rd_data;
+  logic                      rec_rd_en;
+  logic                      rec_rd_bank;
+  logic [RECORD_INDEX_W-1:0] rec_rd_index;
+  logic [RECORD_W-1:0]       rec_rd_data;
+  logic                      mf_valid;
+  logic [SLOT_W-1:0]         mf_slot;
+  logic [RE_W-1:0]           mf_re;
+  logic signed [ZS_W-1:0]    mf_zs0_i;
+  logic signed [ZS_W-1:0]    mf_zs0_q;
+  logic signed [ZS_W-1:0]    mf_zs1_i;
+  logic signed [ZS_W-1:0]    mf_zs1_q;
+  logic        [E_W-1:0]     mf_e;
+  logic                      mf_gram_valid;
+  logic        [GRAM_W-1:0]  mf_g00;
+  logic        [GRAM_W-1:0]  mf_g11;
+  logic signed [GRAM_W-1:0]  mf_g01_i;
+  logic signed [GRAM_W-1:0]  mf_g01_q;
+
+  logic                      re_wr_en;
+  logic [RE_INDEX_W-1:0]     re_wr_index;
+  logic [BEAT_W-1:0]         re_wr_data;
+  logic                      rec_wr_en;
+  logic [RECORD_INDEX_W-1:0] rec_wr_index;
+  logic [RECORD_W-1:0]       rec_wr_data;
+
+  mfilt dut (.*);
+
+  re_buffer u_re_buffer (
+    .clk      (clk),
+    .rst      (rst),
+    .wr_en    (re_wr_en),
+    .wr_bank  (~work_bank),
+    .wr_index (re_wr_index),
+    .wr_data  (re_wr_data),
+    .rd_en    (re_rd_en),
+    .rd_bank  (re_rd_bank),
+    .rd_index (re_rd_index),
+    .rd_data  (re_rd_data)
+  );
+
+  channel_buffer u_channel_buffer (
+    .clk      (clk),
+    .rst      (rst),
+    .wr_en    (rec_wr_en),
+    .wr_bank  (~work_bank),
+    .wr_index (rec_wr_index),
+    .wr_data  (rec_wr_data),
+    .rd_en    (rec_rd_en),
+    .rd_bank  (rec_rd_bank),
+    .rd_index (rec_rd_index),
+    .rd_data  (rec_rd_data)
+  );
+
+  // CONTENTS
+  logic [BEAT_W-1:0]   samples [2][512];
+  logic [RECORD_W-1:0] records [2][64];
+
+  function automatic logic [15:0] random_field();
+    case (extreme ? $urandom % 4 : 4)
+      0:       return 16'h8000;
+      1:       return 16'h7fff;
+      2:       return 16'h8001;
+      3:       return 16'h0000;
+      default: return 16'($urandom);
+    endcase
+  endfunction
+
+  function automatic logic [BEAT_W-1:0] random_beat();
+    logic [BEAT_W-1:0] beat;
+    logic [15:0]       level;
+    logic              uniform;
+    // half of the extreme beats hold one full-scale value everywhere, which drives the sums to their limits
+    level   = ($urandom % 2) ? 16'h8000 : 16'h7fff;
+    uniform = extreme && ($urandom % 2 == 0);
+    for (int field = 0; field < 8; field++)
+      beat[16*field +: 16] = uniform ? level : random_field();
+    return beat;
+  endfunction
+
+  // Fills the bank that is not read, one write a cycle, while fetches go on
+  task automatic fill_bank();
+    for (int index = 0; index < SLOTS * RB_RES; index++) begin
+      @(negedge clk);
+      re_wr_en    = 1'b1;
+      re_wr_index = RE_INDEX_W'(index);
+      re_wr_data  = random_beat();
+      samples[~work_bank][index] = re_wr_data;
+      rec_wr_en   = (index < SLOTS * RB_RECORDS);
+      if (rec_wr_en) begin
+        rec_wr_index = RECORD_INDEX_W'(index);
+        rec_wr_data  = {random_beat(), random_beat()};
+        records[~work_bank][index] = rec_wr_data;
+      end
+    end
+    @(negedge clk);
+    re_wr_en  = 1'b0;
+    rec_wr_en = 1'b0;
+  endtask
+
+  // FETCHES AND EXPECTED RESULTS
+  typedef struct {
+    longint     due;
+    logic [3:0] slot;
+    logic [5:0] re;
+    filter_t    filter;
+    gram_t      gram;
+  } expected_t;
+
+  expected_t expected[$];
+  bit        fetching = 1'b0;
+  int        issued = 0;
+  int        checked = 0;
+  int        grams = 0;
+  int        saturated = 0;
+  int        errors_seen = 0;
+  longint    cycle = 0;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  always @(negedge clk) begin
+    fetch_valid = fetching && ($urandom % 100 < fetch_pct);
+    fetch_slot  = SLOT_W'($urandom % SLOTS);
+    fetch_re    = RE_W'($urandom % RB_RES);
+    if (fetch_valid) begin
+      expected_t item;
+      logic [RECORD_W-1:0] record;
+      record      = records[work_bank][RB_RECORDS * fetch_slot + fetch_re / 8];
+      item.due    = cycle + LATENCY;
+      item.slot   = fetch_slot;
+      item.re     = fetch_re;
+      item.filter = matched_filter(samples[work_bank][RB_RES * fetch_slot + fetch_re], record[127:0], record[255:128]);
+      item.gram   = gram_terms(record[127:0], record[255:128]);
+      expected.push_back(item);
+      issued++;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst && mf_valid) begin
+      expected_t item;
+      if (expected.size() == 0) begin
+        $display("BENCH FAIL: result without a fetch at cycle %0d", cycle);
+        errors_seen++;
+      end else begin
+        item = expected.pop_front();
+        if (cycle != item.due) begin
+          $display("BENCH FAIL: result at cycle %0d, due at %0d", cycle, item.due);
+          errors_seen++;
+        end
+        if (mf_slot != item.slot || mf_re != item.re) begin
+          $display("BENCH FAIL: slot %0d RE %0d, expected %0d %0d", mf_slot, mf_re, item.slot, item.re);
+          errors_seen++;
+        end
+        if (mf_zs0_i != item.filter.zs0.re || mf_zs0_q != item.filter.zs0.im ||
+            mf_zs1_i != item.filter.zs1.re || mf_zs1_q != item.filter.zs1.im || mf_e != item.filter.e) begin
+          $display("BENCH FAIL: slot %0d RE %0d: zs0 %0d %0d zs1 %0d %0d e %0d, expected %0d %0d %0d %0d %0d",
+                   mf_slot, mf_re, mf_zs0_i, mf_zs0_q, mf_zs1_i, mf_zs1_q, mf_e,
+                   item.filter.zs0.re, item.filter.zs0.im, item.filter.zs1.re, item.filter.zs1.im, item.filter.e);
+          errors_seen++;
+        end
+        if (mf_gram_valid != (item.re % 8 == 0)) begin
+          $display("BENCH FAIL: Gram valid %b for RE %0d", mf_gram_valid, item.re);
+          errors_seen++;
+        end
+        if (mf_gram_valid) begin
+          grams++;
+          if (mf_g00 != item.gram.g00 || mf_g11 != item.gram.g11 ||
+              mf_g01_i != item.gram.g01.re || mf_g01_q != item.gram.g01.im) begin
+            $display("BENCH FAIL: Gram of slot %0d RE %0d: %0d %0d %0d %0d, expected %0d %0d %0d %0d",
+                     mf_slot, mf_re, mf_g00, mf_g11, mf_g01_i, mf_g01_q,
+                     item.gram.g00, item.gram.g11, item.gram.g01.re, item.gram.g01.im);
+            errors_seen++;
+          end
+        end
+        if (mf_zs0_i == 18'sh1ffff || mf_zs0_i == -18'sh20000 || mf_g01_i == 18'sh1ffff || mf_g01_i == -18'sh20000)
+          saturated++;
+        checked++;
+      end
+    end else if (!rst && mf_gram_valid) begin
+      $display("BENCH FAIL: Gram valid without a result at cycle %0d", cycle);
+      errors_seen++;
+    end
+  end
+
+  // RUN
+  initial begin
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("fetches=%d", fetches));
+    void'($value$plusargs("fetch_pct=%d", fetch_pct));
+    void'($value$plusargs("extreme=%d", extreme));
+    void'($urandom(seed));
+
+    work_bank = 1'b1;
+    re_wr_en  = 1'b0;
+    rec_wr_en = 1'b0;
+    repeat (4) @(posedge clk);
+    rst <= 1'b0;
+
+    // bank 0 filled while idle, then each bank read while the other fills
+    fill_bank();
+    for (int round = 0; round < 4; round++) begin
+      @(negedge clk);
+      work_bank = ~work_bank;
+      fetching  = 1'b1;
+      fork
+        fill_bank();
+        wait (issued >= (round + 1) * fetches / 4);
+      join
+      fetching = 1'b0;
+      repeat (LATENCY + 2) @(posedge clk);
+    end
+
+    if (expected.size() != 0 || checked != issued) begin
+      $display("BENCH FAIL: %0d fetches, %0d results", issued, checked);
+      errors_seen++;
+    end
+    $display("%0d results, %0d with Gram terms, %0d saturated", checked, grams, saturated);
+    if (errors_seen == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors_seen);
+    $finish;
+  end
+
+endmodule

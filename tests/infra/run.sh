@@ -1,0 +1,67 @@
+#!/bin/sh
+# Builds the unit testbenches of ingest, the matched filter and the threshold pull, and runs them.
+set -e
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+work=${INFRA_WORK:-$root/build/infraC}
+cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+build() {
+  bench=$1
+  shift
+  mkdir -p "$work/$bench"
+  verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 \
+    --top-module "$bench" -Mdir "$work/$bench" -o "$bench" \
+    "$root/rtl/iht_pkg.sv" "$root/tb/iht_model_pkg.sv" "$@" "$root/tests/infra/$bench.sv" \
+    > "$work/$bench/build.log" 2>&1 ||
+    { echo "$bench: build failed, see $work/$bench/build.log"; return 1; }
+}
+
+status=0
+
+check() {
+  bench=$1
+  shift
+  name=$(echo "$bench $*" | tr -d '+' | tr ' ' ',')
+  "$work/$bench/$bench" "$@" > "$work/$bench/$name.log" 2>&1 || true
+  last=$(grep -E 'BENCH (PASS|FAIL)' "$work/$bench/$name.log" | tail -n 1)
+  if [ "$last" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' "$work/$bench/$name.log"; then
+    echo "$name: pass"
+  else
+    echo "$name: FAIL ($work/$bench/$name.log)"
+    status=1
+  fi
+}
+
+if build ingest_tb "$root/rtl/ingest.sv"; then
+  check ingest_tb +seed=1
+  check ingest_tb +seed=2 +error_pct=30 +gap_pct=50
+  check ingest_tb +seed=3 +error_pct=0 +gap_pct=0 +busy_max=3000
+  check ingest_tb +seed=4 +error_pct=20 +off_pct=5 +busy_max=1000
+  check ingest_tb +seed=5 +error_pct=60 +gap_pct=5 +busy_max=0
+  check ingest_tb +seed=6 +saturate=1 +gap_pct=0
+  check ingest_tb +seed=7 +error_pct=30 +gap_pct=50 +flicker=1
+  check ingest_tb +seed=8 +error_pct=80 +gap_pct=30 +busy_max=2000
+else
+  status=1
+fi
+
+if build mfilt_tb "$cells" "$root/models/fakeram_256x64.v" "$root/models/fakeram7_64x256.v" \
+  "$root/rtl/iht_clock_gate.sv" "$root/rtl/iht_sram_256x64.sv" "$root/rtl/iht_sram_64x256.sv" \
+  "$root/rtl/re_buffer.sv" "$root/rtl/channel_buffer.sv" "$root/rtl/mfilt.sv"; then
+  check mfilt_tb +seed=1
+  check mfilt_tb +seed=2 +fetch_pct=40
+  check mfilt_tb +seed=3 +extreme=1
+else
+  status=1
+fi
+
+if build pull_tb "$root/rtl/iht_sync.sv" "$root/rtl/iht_reset_sync.sv" "$root/rtl/pull.sv" "$root/rtl/ring.sv"; then
+  check pull_tb +seed=1
+  check pull_tb +seed=2
+  check pull_tb +seed=3 +rounds=120
+else
+  status=1
+fi
+
+exit $status
