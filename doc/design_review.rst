@@ -1,0 +1,140 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, one
+reading for ordinary operation, one for limits, errors and mode changes, and
+one for the budgets. A second reading of the plan added cases 12 to 17. Each
+row gives the failing case, its severity, the fix now in the specification and
+the bench run, assertion or flow run that covers it. Bench runs are named by
+their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Bank swap inside an RB: the swap fires while the channel stream is in
+       the middle of the next RB, so a single-port macro sees a read and a
+       write in one cycle, or the RB is split across banks.
+     - high
+     - A pending swap starts no new RB, so both streams stop at an RB
+       boundary, and the banks swap when no RB is in progress.
+     - ``test=swap_midrb``; assertion of one access per single-port macro
+       per cycle
+   * - 2
+     - Survivor write-port collision: a one-pass group issued after a
+       three-pass group writes into the longer group's write cycles.
+     - high
+     - The scheduler reserves each group's write window at issue and holds
+       back a group whose window is taken.
+     - ``test=mixed_passes``; assertion of one row write per cycle
+   * - 3
+     - Threshold handshake under a one-sided reset: a toggle protocol loses
+       or invents requests after ``rst_n`` or ``ring_rst_n`` alone.
+     - high
+     - Four-phase pull after the core reset and continuously after it; the
+       transfer register is not cleared by ``ring_rst_n``.
+     - ``test=reset_pull``
+   * - 4
+     - Thresholds change inside running RBs, so one RB stops on a mixture
+       of two sets.
+     - medium
+     - A pulled set takes effect only at a bank swap.
+     - ``test=ring_commit``
+   * - 5
+     - Ports live for one edge after ``rst_n`` falls, and flops behind
+       closed clock gates miss the synchronous reset.
+     - medium
+     - Ready and valid outputs are gated by the synchronized reset; gate
+       enables are forced on in reset; minimum reset lengths in edges.
+     - ``test=reset_traffic``, ``test=reset_min``; four-state reset simulation
+   * - 6
+     - A core reset alone loses RB framing, and later RBs mix samples and
+       channels of different RBs.
+     - high
+     - First flags and tags on both streams; ingest pairs RBs by tag and
+       drops the older one.
+     - ``test=reset_traffic`` (channel stream one RB ahead)
+   * - 7
+     - The matched filter region cannot hold its units and the RE buffer
+       does not fit the arm.
+     - high
+     - Gram terms once per record, RE buffer as two rows of four in the
+       west column, outline sized from synthesis.
+     - first floorplan and placement, floorplan check
+   * - 8
+     - Utilization would be 69% rather than 63% after delay mapping.
+     - medium
+     - Outline sized from the synthesized area with the expected growth.
+     - utilization over the L at every placement
+   * - 9
+     - Loop stage 7 held a 100 um transport and a 12-way minimum tree.
+     - medium
+     - All-pairs compare in one stage and merge in the next. The lane has
+       six stages, and the lanes sit beside the hub, so no separate
+       transport stages are needed.
+     - placed timing at SS on the loop; loop assertion in the bench
+   * - 10
+     - Clock tree balanced on the platform's wire RC, leaving the trunk
+       ends early after routing.
+     - medium
+     - Tree built with the M5 to M7 wire RC; skew checked after global
+       routing.
+     - clock check after the tree and after global routing
+   * - 11
+     - Throughput rounded up: 251.8 cycles are available, not 252.
+     - low
+     - Goal of 251 cycles per RB.
+     - ``test=workload`` figure ``cycles_per_rb``
+   * - 12
+     - Plain squared distance favours dense constellations: a QPSK
+       interferer at 10 dB is named 256QAM, and noise alone is not named
+       "none".
+     - high
+     - Each hypothesis pays the max-log prior, NOISE times ln M, twice for
+       rank 2. NOISE is a ring register.
+     - ``test=prior``
+   * - 13
+     - A swap can put an RB's samples and channel records in different
+       banks when one stream has started the next RB.
+     - high
+     - Both streams start each RB together, so a pending swap stops both
+       after the same RB.
+     - ``test=swap_midrb``
+   * - 14
+     - New thresholds and the enable wait for a swap that may never come,
+       and an idle period leaves old thresholds in force.
+     - medium
+     - The pull repeats continuously; the enable applies when its pull
+       completes; thresholds apply at the next swap from the latest pull.
+     - ``test=enable``
+   * - 15
+     - Asynchronous assertion of ``rst_n`` changes ready and valid inside the
+       neighbours' setup window.
+     - medium
+     - Reset assertion is synchronized too, so the port gates change on a
+       clock edge and are timed against the port budgets.
+     - ``test=reset_sweep``; port output timing in sign-off
+   * - 16
+     - The error count has no defined path from the core clock to the ring.
+     - medium
+     - A snapshot that changes only while the handshake is idle is captured
+       by the ring at each pull; the count after each reset is specified.
+     - ``test=framing``; crossings in sign-off
+   * - 17
+     - A pull between two ring writes applies a threshold pair that software
+       never set.
+     - medium
+     - Shadow registers and a COMMIT register; the transfer register loads
+       only from the active set.
+     - ``test=ring_commit``
+
+The review also recomputed the macro area (10,134 um2), bank occupancy (480 of
+512 REs, 60 of 64 records), survivor rows (30 of 64 at twelve lanes), the
+metric range (48 x (2^18 - 1) below 2^24) and the decision output path, and
+found them to hold.

@@ -1,0 +1,101 @@
+include = "signoff/iht.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/synth/iht.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+# SHIFT-MODE PORTS
+# The functional ports keep a budget in shift mode too, at the 10 ns shift clocks.
+
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+optional = true
+
+[[timing.port]]
+name = "chn_*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+optional = true
+
+[[timing.port]]
+name = "dec_*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+optional = true
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+optional = true
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 4.5]
+optional = true
+
+
+
+
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "both resets are asynchronous inputs, synchronized for assertion and release in their own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers in shift mode"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pull.req", "u_ring.ack"]
+reason = "request and acknowledge of the four-phase threshold pull"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.transfer", "u_pull.error_snapshot"]
+reason = "held still by the handshake while the other side captures them"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+[power]
+mode = "func"
+workload = "test=workload"
