@@ -159,9 +159,11 @@ RBs together, so an RB is always written whole into one slot of one bank:
   keeps waiting.
 * Inside an RB, a beat with the first flag set, or with a tag that differs from
   the RB's, is a framing error. The RB is abandoned on both streams and its slot
-  reused. The offending beat is not taken: it is treated as the next candidate
-  first beat if its first flag is set, and dropped otherwise. The other stream
-  drops beats up to its next first beat. One error is counted.
+  reused. A beat with the first flag set is taken and held as the next
+  candidate first beat (ready is a register, so it cannot be refused in that
+  cycle); a beat with a wrong tag is dropped. The other stream drops beats up
+  to its next first beat. One error is counted.
+* Beats without the first flag between RBs are dropped and count no error.
 * After ``rst_n``, each stream drops beats up to its first first beat. Those drops
   count no error.
 
@@ -199,7 +201,8 @@ write to COMMIT copies every shadow to the active set in one ``ring_clk`` cycle,
 so a set is never mixed from two software updates.
 
 The core pulls the active set with a four-phase handshake. It raises its request
-once the synchronized acknowledge is low. The ring, on the synchronized request
+once the synchronized acknowledge has been low for 48 cycles, which outlasts an
+acknowledge left high by a reset on the other side. The ring, on the synchronized request
 with its acknowledge low, loads the transfer register from the active set,
 captures the core's error snapshot and raises the acknowledge. The core, on the
 synchronized acknowledge, captures the transfer register and lowers its request,

@@ -1,4 +1,3 @@
-// Unit testbench of ingest: framing and pairing, buffer contents at each swap, error count.
 `timescale 1ns/1ps
 
 module ingest_tb;

@@ -1,9 +1,11 @@
-// Unit testbench of the matched filter with both buffers: results, Gram terms and fixed latency.
 `timescale 1ns/1ps
 
 module mfilt_tb;
   import iht_pkg::*;
-  import iht_model_pkg::*;
+  import iht_model_pkg::filter_t;
+  import iht_model_pkg::gram_t;
+  import iht_model_pkg::matched_filter;
+  import iht_model_pkg::gram_terms;
 
   localparam int LATENCY = 5;
 

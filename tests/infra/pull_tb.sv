@@ -1,4 +1,3 @@
-// Unit testbench of the ring stage and the threshold pull across the two clocks, with resets.
 `timescale 1ns/1ps
 
 module pull_tb;
@@ -80,6 +79,7 @@ module pull_tb;
   logic [ERRORS_W-1:0] errors_model;
   threshold_set_t history[$];     // every set that was ever active
   logic           out_valid_expected = 1'b0;
+  bit             ring_reset_seen = 1'b0;
   logic [RING_W-1:0] out_data_expected;
 
   function automatic logic [RING_DATA_W-1:0] read_model(input logic [RING_ADDR_W-1:0] addr);
@@ -98,12 +98,17 @@ module pull_tb;
     logic [RING_ADDR_W-1:0] addr;
     logic [RING_DATA_W-1:0] data;
 
-    if (ring_out_valid !== out_valid_expected)
+    // outputs are judged once the ring reset has acted
+    if (!ring_reset_seen)
+      ;
+    else if (ring_out_valid !== out_valid_expected)
       fail($sformatf("ring_out_valid %b, expected %b", ring_out_valid, out_valid_expected));
     else if (ring_out_valid && ring_out_data !== out_data_expected)
       fail($sformatf("ring word %h, expected %h", ring_out_data, out_data_expected));
 
     {write, addr, data} = ring_in_data;
+    if (ring_rst === 1'b1)
+      ring_reset_seen = 1'b1;
     if (ring_rst) begin
       shadow = THRESHOLD_DEFAULTS;
       active = THRESHOLD_DEFAULTS;

@@ -1,5 +1,4 @@
 #!/bin/sh
-# Builds the unit testbenches of ingest, the matched filter and the threshold pull, and runs them.
 set -e
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
