@@ -98,7 +98,7 @@ their ``+test`` argument.
      - high
      - Each hypothesis pays the max-log prior, NOISE times ln M, twice for
        rank 2. NOISE is a ring register.
-     - ``test=prior``
+     - prior test on the reference model (tests/prior: 40 of 40 QPSK interferers named QPSK with the prior, 0 without); ``test=random`` for the RTL against the model
    * - 13
      - A swap can put an RB's samples and channel records in different
        banks when one stream has started the next RB.
