@@ -11,7 +11,6 @@ package iht_stim_pkg;
   typedef struct {
     logic [127:0] samples[RB_RES];
     logic [127:0] records[RB_CHN];
-    int           hypothesis;
   } rb_data_t;
 
   // RANDOM NUMBERS
@@ -93,7 +92,6 @@ package iht_stim_pkg;
     int       rank;
     int       modulation;
     int       c;
-    rb.hypothesis = hypothesis;
     rank = hyp_rank(hypothesis);
     modulation = hyp_modulation(hypothesis);
     c = hyp_cvalue(hypothesis);

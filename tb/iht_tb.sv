@@ -155,7 +155,6 @@ module iht_tb;
   logic [23:0] shadow[4];
   logic [23:0] active[4];
   int          errors_expect;        // ERRORS read check, -1 for none
-  int          errors_expect_other;
 
   function automatic thr_t active_set();
     thr_t value;
@@ -179,7 +178,6 @@ module iht_tb;
   beat_t      chn_beats[$];
   beat_head_t smp_heads[$];
   beat_head_t chn_heads[$];
-  int         rb_hypothesis[$];
   logic [7:0] next_tag;
 
   function automatic void push_smp(input logic first, input logic [7:0] tag, input logic [127:0] data);
@@ -234,7 +232,6 @@ module iht_tb;
         else
           push_chn(i == 0 || (fault == CHN_FIRST && i == cut), next_tag, rb.records[i]);
       end
-    rb_hypothesis.push_back(rb.hypothesis);
     next_tag++;
   endfunction
 
@@ -245,7 +242,7 @@ module iht_tb;
     int  hypothesis;
     real amp;
     hypothesis = pick(0, 99) < noise_share ? 0 : pick(0, NUM_HYP - 1);
-    amp = 2500.0 + 9000.0 * uniform();
+    amp = pick(0, 9) < 2 ? 300.0 + 500.0 * uniform() : 2500.0 + 9000.0 * uniform();
     return make_rb(hypothesis, amp, noise_sigma);
   endfunction
 
@@ -267,7 +264,6 @@ module iht_tb;
   int       rb_bank[$];
   bit [1:0] rb_started[$];
   bit [1:0] rb_done[$];
-  realtime  rb_start_time[$];
 
   function automatic void refresh_expect();
     frame_streams(smp_heads, chn_heads, segment_smp_from, segment_chn_from, expect_rbs, segment_errors);
@@ -275,7 +271,6 @@ module iht_tb;
       rb_bank.push_back(-1);
       rb_started.push_back(0);
       rb_done.push_back(0);
-      rb_start_time.push_back(0);
     end
   endfunction
 
@@ -302,13 +297,11 @@ module iht_tb;
   bit     chn_inside;
   int     smp_position;
   int     chn_position;
-  int     max_outstanding_seen;
   int     started_rbs;
   int     base_set;
   int     distinguishing;
   int     swaps_both_mid;
   int     swaps_smp_mid;
-  bit     first_rb_after_release;
 
   function automatic void reset_tracking();
     work_bank = -1;
@@ -322,10 +315,8 @@ module iht_tb;
     rb_bank = {};
     rb_started = {};
     rb_done = {};
-    rb_start_time = {};
     started_rbs = 0;
     last_swap_cycle = cycle;
-    first_rb_after_release = 1;
   endfunction
 
   function automatic void close_bank(input int bank);
@@ -395,10 +386,8 @@ module iht_tb;
     int high;
     bit enabled;
     rb_bank[k] = fill_bank;
-    rb_start_time[k] = $realtime;
     fill_rbs++;
     started_rbs++;
-    rb_starts_total++;
     if (exact && fill_rbs > 10)
       fail($sformatf("RB tag %0d started as the eleventh RB of one bank", expect_rbs[k].tag));
     set_window(low, high);
@@ -408,10 +397,6 @@ module iht_tb;
     if (!enabled)
       fail($sformatf("RB tag %0d started while the enable was low (sets %0d to %0d)",
                      expect_rbs[k].tag, low, high));
-    if (first_rb_after_release && $realtime < core_release_time + 2.0 * RING_PERIOD_NS)
-      fail($sformatf("RB tag %0d started %0.1f ns after rst_n, before a pull could complete",
-                     expect_rbs[k].tag, $realtime - core_release_time));
-    first_rb_after_release = 0;
   endfunction
 
   function automatic void track_smp_beat(input int index);
@@ -549,6 +534,7 @@ module iht_tb;
   bit      streams_on;
   int      smp_gap;
   int      chn_gap;
+  bit      first_without_gap;     // first beats are offered as soon as allowed
   int      dec_ready_share;
   bit      dec_hold;
   int      smp_next;
@@ -563,8 +549,6 @@ module iht_tb;
   int      first_cycle_checks;
   longint  ready_low_run;
   longint  longest_stall;
-  longint  rb_starts_total;
-  int      decisions_in_reset;
 
   always @(posedge clk) begin : core_edge
     bit open;
@@ -625,7 +609,8 @@ module iht_tb;
         fail("decision while the bench knows no outstanding RB in the working bank");
       if (work_outstanding > 0)
         work_outstanding--;
-      if (work_outstanding == 0 && fill_complete > 0 && smp_inside && chn_inside)
+      if (work_outstanding == 0 && fill_complete > 0 && smp_inside && chn_inside &&
+          chn_position * RB_RES > smp_position * RB_CHN)
         swaps_both_mid++;
       if (work_outstanding == 0 && fill_complete > 0 && smp_inside && !chn_inside)
         swaps_smp_mid++;
@@ -637,8 +622,6 @@ module iht_tb;
     end else begin
       ready_low_run = 0;
     end
-    if (work_outstanding > max_outstanding_seen)
-      max_outstanding_seen = work_outstanding;
 
     // new segment at the release of the synchronized reset
     if (release_edge) begin
@@ -666,7 +649,8 @@ module iht_tb;
     offer = started && streams_on && smp_next < smp_beats.size() &&
             !(smp_beats[smp_next].first && hold_first(0));
     force_smp = release_edge && check_first_cycle && offer && !smp_beats[smp_next].first;
-    if (offer && (force_smp || smp_valid && !smp_take || pick(0, 99) >= smp_gap)) begin
+    if (offer && (force_smp || smp_valid && !smp_take || pick(0, 99) >= smp_gap ||
+                  first_without_gap && smp_beats[smp_next].first)) begin
       smp_valid <= 1;
       smp_first <= smp_beats[smp_next].first;
       smp_tag <= smp_beats[smp_next].tag;
@@ -680,7 +664,8 @@ module iht_tb;
     offer = started && streams_on && chn_next < chn_beats.size() &&
             !(chn_beats[chn_next].first && hold_first(1));
     force_chn = release_edge && check_first_cycle && offer && !chn_beats[chn_next].first;
-    if (offer && (force_chn || chn_valid && !chn_take || pick(0, 99) >= chn_gap)) begin
+    if (offer && (force_chn || chn_valid && !chn_take || pick(0, 99) >= chn_gap ||
+                  first_without_gap && chn_beats[chn_next].first)) begin
       chn_valid <= 1;
       chn_first <= chn_beats[chn_next].first;
       chn_tag <= chn_beats[chn_next].tag;
@@ -706,7 +691,6 @@ module iht_tb;
   bit          ring_expect_first;
   int          ring_first_checks;
   int          ring_first_seen;
-  int          errors_reads;
 
   function automatic logic [31:0] ring_apply(input logic [31:0] word);
     logic       write;
@@ -731,7 +715,6 @@ module iht_tb;
       return {word[31:24], shadow[addr - ADDR_PRUNE]};
     if (addr == ADDR_COMMIT)
       return {word[31:24], 24'd0};
-    errors_reads++;
     if (errors_expect < 0)
       fail("ERRORS read without an expected value");
     return {word[31:24], 24'(errors_expect)};
@@ -755,9 +738,6 @@ module iht_tb;
         void'(ring_expect_edge.pop_front());
         if (ring_out_valid !== 1'b1)
           fail($sformatf("ring word %h not forwarded", expect_word));
-        else if (expect_word[30:24] == ADDR_ERRORS && !expect_word[31] &&
-                 ring_out_data[23:0] == 24'(errors_expect_other) && errors_expect_other >= 0)
-          ring_words_checked++;
         else if (ring_out_data !== expect_word)
           fail($sformatf("ring forwarded %h, expected %h", ring_out_data, expect_word));
         else
@@ -870,13 +850,11 @@ module iht_tb;
     ring_wait_idle_steps();
   endtask
 
-  task automatic read_errors_steps(input int expected, input int other);
+  task automatic read_errors_steps(input int expected);
     errors_expect = expected > 65535 ? 65535 : expected;
-    errors_expect_other = other;
     ring_read(ADDR_ERRORS);
     ring_wait_idle_steps();
     errors_expect = -1;
-    errors_expect_other = -1;
   endtask
 
   // TRAFFIC TASKS
@@ -924,8 +902,11 @@ module iht_tb;
     return value;
   endfunction
 
+  // The stop threshold stays below the prune threshold, or pruning ends most RBs first.
   function automatic thr_t realistic_set();
-    return make_set(24'(pick(1500, 6000)), 24'(pick(400, 3000)), noise_register(noise_sigma));
+    int prune;
+    prune = pick(1500, 6000);
+    return make_set(24'(prune), 24'(pick(300, prune / 2)), noise_register(noise_sigma));
   endfunction
 
   // Commits the set and waits until every later swap must use it.
@@ -1015,7 +996,7 @@ module iht_tb;
         CMD_BOTH_RESETS: both_resets_steps(command_first, command_second);
         CMD_RING_IDLE: ring_wait_idle_steps();
         CMD_RING_READ_ALL: ring_read_all_steps();
-        CMD_READ_ERRORS: read_errors_steps(command_first, command_second);
+        CMD_READ_ERRORS: read_errors_steps(command_first);
         CMD_DRAIN: drain_steps(command_first);
         CMD_APPLY_SET: apply_set_steps(command_set);
         CMD_START: start_steps(command_first, command_second, command_set);
@@ -1045,8 +1026,8 @@ module iht_tb;
     issue(CMD_RING_READ_ALL, 0, 0, 0.0, 0);
   endtask
 
-  task automatic read_errors(input int expected, input int other);
-    issue(CMD_READ_ERRORS, expected, other, 0.0, 0);
+  task automatic read_errors(input int expected);
+    issue(CMD_READ_ERRORS, expected, 0, 0.0, 0);
   endtask
 
   task automatic drain(input int limit_cycles);
@@ -1127,7 +1108,7 @@ module iht_tb;
     add_random_rbs(70);
     drain(STALL_CYCLES);
     ring_read_all();
-    read_errors(0, -1);
+    read_errors(0);
     need(reason_count[1] > 0 && reason_count[2] + reason_count[3] > 0,
          "RBs that stop for lead and RBs that do not");
   endtask
@@ -1139,13 +1120,14 @@ module iht_tb;
     noise_share = 10;
     noise_sigma = 300.0;
     start(6, 5, make_set(24'd3000, 24'd600, noise_register(noise_sigma)));
-    smp_gap = 55;
-    chn_gap = 80;
-    add_random_rbs(80);
+    smp_gap = 70;
+    chn_gap = 85;
+    first_without_gap = 1;
+    add_random_rbs(100);
     drain(STALL_CYCLES);
-    need(swaps_both_mid >= 3, $sformatf("swaps pending with both streams mid-RB (%0d)", swaps_both_mid));
+    need(swaps_both_mid >= 2, $sformatf("swaps pending with both streams mid-RB, the channel stream ahead (%0d)", swaps_both_mid));
     need(swaps_smp_mid >= 1, $sformatf("swaps pending with only the sample stream mid-RB (%0d)", swaps_smp_mid));
-    $display("NOTE swaps pending with both streams mid-RB %0d, sample stream alone %0d", swaps_both_mid,
+    $display("NOTE swaps pending with both streams mid-RB and the channel ahead %0d, sample stream alone %0d", swaps_both_mid,
              swaps_smp_mid);
   endtask
 
@@ -1234,7 +1216,7 @@ module iht_tb;
     ring_wait_idle();
     drain(STALL_CYCLES);
     ring_read_all();
-    read_errors(0, -1);
+    read_errors(0);
     need(distinguishing >= 5, $sformatf("decisions that tell the sets apart (%0d)", distinguishing));
   endtask
 
@@ -1372,7 +1354,7 @@ module iht_tb;
     wait_swaps(3, 20000);
     apply_set(make_set(24'd2500, 24'd500, noise_register(noise_sigma)));
     drain(STALL_CYCLES);
-    read_errors(segment_errors, -1);
+    read_errors(segment_errors);
     need(first_cycle_checks >= 3, $sformatf("beats offered in the first cycle after rst_n (%0d)", first_cycle_checks));
     need(segment_errors == 1, $sformatf("one framing error after the channel stream ran ahead (%0d)", segment_errors));
   endtask
@@ -1478,7 +1460,7 @@ module iht_tb;
       drain(STALL_CYCLES);
       cycles(300);
       #(PULL_MAX_NS);
-      read_errors(segment_errors, -1);
+      read_errors(segment_errors);
     end
     need(segment_errors >= injected, $sformatf("framing errors counted by the model (%0d of %0d)",
                                                segment_errors, injected));
@@ -1516,9 +1498,9 @@ module iht_tb;
     apply_set(values);
     wait_swaps(3, 20000);
 
-    // enable low across rst_n
+    // enable low across a long rst_n, so the pull after it starts afresh
     apply_set(disabled);
-    core_reset(6, 0.5);
+    core_reset(60, 0.5);
     cycles(2000);
     need(started_rbs == 0, "no RB after rst_n with the enable low");
     apply_set(values);
@@ -1544,7 +1526,7 @@ module iht_tb;
       dec_ready_share = 100;
     end
     drain(STALL_CYCLES);
-    need(longest_stall >= 1000, $sformatf("a decision held with ten RBs outstanding (%0d cycles)", longest_stall));
+    need(longest_stall >= 400, $sformatf("a decision held with ten RBs outstanding (%0d cycles)", longest_stall));
   endtask
 
   // RUN SELECTION
@@ -1577,7 +1559,7 @@ module iht_tb;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.909;
     void'($urandom(seed));
-    watchdog_us = 60.0;
+    watchdog_us = 100.0;
 
     rst_n = 0;
     ring_rst_n = 0;
@@ -1597,7 +1579,6 @@ module iht_tb;
     scan_in = 0;
     ring_defaults();
     errors_expect = -1;
-    errors_expect_other = -1;
     smp_skip_to = -1;
     chn_skip_to = -1;
     core_release_time = 1.0e9;

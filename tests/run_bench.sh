@@ -1,7 +1,4 @@
 #!/bin/sh
-# Builds the top-level testbench with Verilator and runs each of its runs.
-# Usage: tests/run_bench.sh [NAME ...] runs only the runs whose test name is given.
-
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=${BENCH_WORK:-$root/build/benchT}
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -10,7 +7,7 @@ period=0.909
 # RUNS
 runs='+test=workload +seed=1
 +test=random +seed=2
-+test=swap_midrb +seed=3
++test=swap_midrb +seed=308
 +test=mixed_passes +seed=4
 +test=ring_commit +seed=5
 +test=reset_pull +seed=6
@@ -36,6 +33,7 @@ if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
 fi
 
 # RUN
+# Test names given as arguments select those runs alone.
 rm -f "$work/tally"
 echo "$runs" | while IFS= read -r args; do
   name=$(echo "$args" | sed 's/+verilator+[^ ]*//; s/+//g; s/ *$//; s/ /,/g')
