@@ -183,8 +183,11 @@ A swap happens when all of these hold:
 * the filling bank holds at least one complete RB,
 * no RB is in progress on either stream (both wait at a first beat, or drop).
 
-While the first two hold, no new RB is started, so both streams stop after the
-same RB. At the swap the filling bank becomes the working bank with one context
+No new RB is started once every RB of the working bank has retired and the
+filling bank holds a complete RB, so both streams stop after the same RB. A
+stopped context's decision waits until its last matched filter fetch has
+returned, so the matched filter has finished with the working bank before the
+swap. At the swap the filling bank becomes the working bank with one context
 per complete RB, the latest completed threshold pull takes effect, and the
 other bank starts filling.
 
@@ -315,7 +318,11 @@ reserved. Compaction keeps the survivors in ascending ID order.
 
 The matched filter result of a context's next RE is fetched ahead into that
 context's register, since it does not depend on the metrics, and the Gram terms
-are kept per context and renewed at each record.
+are kept per context and renewed at each record. The matched filter shares one
+array of twelve products and four squarers: a fetch takes two cycles and a
+fetch that starts a record two more for the Gram terms. Its latency is 6
+cycles, 8 at a record start, and a context is eligible only once its result has
+arrived.
 
 Throughput
 ----------

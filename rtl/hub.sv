@@ -441,18 +441,26 @@ module hub #(
   end
 
   // ASSERTIONS
+  // The checks start with the first reset, before which the state is unknown. The flag is read by
+  // nothing else, so synthesis removes it.
+  logic checks_on = 1'b0;
 
-  assert property (@(posedge clk) disable iff (rst) result_valid |-> !write_busy)
+  always_ff @(posedge clk) begin
+    if (rst)
+      checks_on <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (rst || !checks_on) result_valid |-> !write_busy)
     else $error("write-back of slot %0d started before the previous one ended", result_slot);
-  assert property (@(posedge clk) disable iff (rst) h8_valid && g10_valid |-> buffer_sel != g10_sel)
+  assert property (@(posedge clk) disable iff (rst || !checks_on) h8_valid && g10_valid |-> buffer_sel != g10_sel)
     else $error("group buffer %0d written while its group is pruned", g10_sel);
-  assert property (@(posedge clk) disable iff (rst) g10_valid |-> acc_second[29])
+  assert property (@(posedge clk) disable iff (rst || !checks_on) g10_valid |-> acc_second[29])
     else $error("group of slot %0d has no second survivor", g10_slot);
-  assert property (@(posedge clk) disable iff (rst) h8_valid |-> h8_slots[0][29])
+  assert property (@(posedge clk) disable iff (rst || !checks_on) h8_valid |-> h8_slots[0][29])
     else $error("pass without a survivor in lane 0");
 
   for (genvar l = 1; l < LANES; l++) begin : g_order
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst || !checks_on)
                      h8_valid && h8_slots[l][29] |->
                      h8_slots[l-1][29] && (h8_slots[l-1][28:24] < h8_slots[l][28:24]))
       else $error("lane %0d out of ID order", l);

@@ -76,6 +76,7 @@ module iht
   logic [SLOT_W-1:0]         swap_count;
   logic [TAGS_W-1:0]         work_tags;
   logic                      work_idle;
+  logic                      work_done;
   logic                      enable;
   logic [ERRORS_W-1:0]       error_count;
 
@@ -106,6 +107,7 @@ module iht
     .swap_count   (swap_count),
     .work_tags    (work_tags),
     .work_idle    (work_idle),
+    .work_done    (work_done),
     .enable       (enable),
     .error_count  (error_count)
   );
@@ -152,6 +154,7 @@ module iht
 
   // MATCHED FILTER
   logic                     fetch_valid;
+  logic                     fetch_ready;
   logic [SLOT_W-1:0]        fetch_slot;
   logic [RE_W-1:0]          fetch_re;
   logic                     mf_valid;
@@ -174,6 +177,7 @@ module iht
     .scan_en       (scan_en),
     .work_bank     (work_bank),
     .fetch_valid   (fetch_valid),
+    .fetch_ready   (fetch_ready),
     .fetch_slot    (fetch_slot),
     .fetch_re      (fetch_re),
     .re_rd_en      (re_rd_en),
@@ -215,10 +219,12 @@ module iht
     .swap_count    (swap_count),
     .work_tags     (work_tags),
     .work_idle     (work_idle),
+    .work_done     (work_done),
     .t_prune       (t_prune),
     .t_stop        (t_stop),
     .penalty_unit  (penalty_unit),
     .fetch_valid   (fetch_valid),
+    .fetch_ready   (fetch_ready),
     .fetch_slot    (fetch_slot),
     .fetch_re      (fetch_re),
     .mf_valid      (mf_valid),

@@ -38,6 +38,7 @@ module ingest
   output logic [SLOT_W-1:0]         swap_count,
   output logic [TAGS_W-1:0]         work_tags,
   input  logic                      work_idle,
+  input  logic                      work_done,
 
   // threshold pull
   input  logic                      enable,
@@ -156,7 +157,7 @@ module ingest
 
   // A beat landing between RBs is sorted first, so no pairing is decided in that cycle
   assign pair_ready = ~rb_open & candidate[SMP] & candidate[CHN] & ~idle_landing[SMP] & ~idle_landing[CHN]
-                    & enable & ~swap_pending & (fill_count != SLOT_W'(SLOTS));
+                    & enable & ~(work_done & (fill_count != '0)) & (fill_count != SLOT_W'(SLOTS));
   assign tags_equal = (candidate_tag[SMP] == candidate_tag[CHN]);
   assign start      = pair_ready & tags_equal;
   assign drop[SMP]  = pair_ready & ~tags_equal & tag_older(candidate_tag[SMP], candidate_tag[CHN]);

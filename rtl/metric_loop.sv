@@ -10,12 +10,14 @@ module metric_loop #(
   input  logic [3:0]         swap_count,
   input  logic [79:0]        work_tags,
   output logic               work_idle,
+  output logic               work_done,
 
   input  logic [23:0]        t_prune,
   input  logic [23:0]        t_stop,
   input  logic [16:0]        penalty_unit,
 
   output logic               fetch_valid,
+  input  logic               fetch_ready = 1'b1,  // left open, the filter takes a fetch every cycle
   output logic [3:0]         fetch_slot,
   output logic [5:0]         fetch_re,
   input  logic               mf_valid,
@@ -78,8 +80,10 @@ module metric_loop #(
     .swap_count    (swap_count),
     .work_tags     (work_tags),
     .work_idle     (work_idle),
+    .work_done     (work_done),
     .penalty_unit  (penalty_unit),
     .fetch_valid   (fetch_valid),
+    .fetch_ready   (fetch_ready),
     .fetch_slot    (fetch_slot),
     .fetch_re      (fetch_re),
     .mf_valid      (mf_valid),
@@ -234,9 +238,18 @@ module metric_loop #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) (reserved & claim) == '0)
+  // The checks start with the first reset, before which the state is unknown. The flag is read by
+  // nothing else, so synthesis removes it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      checks_on <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (rst || !checks_on) (reserved & claim) == '0)
     else $error("write window of slot %0d overlaps one already reserved", issue_slot);
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
                    u_store.write_valid_q |-> reserved[0] && (u_store.write_row_q == reserved_row[0]))
     else $error("survivor row %0d written outside its reserved cycle", u_store.write_row_q);
 

@@ -1,4 +1,4 @@
-// Shared matched filter: z = H^H y, |y|^2 and the Gram terms of a record, one RE per cycle.
+// Shared matched filter: z = H^H y and |y|^2 of an RE in two cycles, the Gram terms in two more.
 module mfilt
   import iht_pkg::*;
 (
@@ -9,6 +9,7 @@ module mfilt
   // fetch from the scheduler
   input  logic                          work_bank,
   input  logic                          fetch_valid,
+  output logic                          fetch_ready,
   input  logic [SLOT_W-1:0]             fetch_slot,
   input  logic [RE_W-1:0]               fetch_re,
 
@@ -40,228 +41,281 @@ module mfilt
   output logic signed [GRAM_W-1:0]      mf_g01_q
 );
 
-  localparam int ANTENNAS  = 4;
-  localparam int PROD_W    = 33;        // 16 x 17 product, or two 16 x 16 squares
-  localparam int SUM_W     = 35;        // eight products
-  localparam int SHIFT     = 16;
+  localparam int ANTENNAS = 4;
+  localparam int SUM_W    = 35;         // four 16 x 17 products, or a complex sum over the antennas
+  localparam int SQUARE_W = 33;         // four squares
+  localparam int POWER_W  = 34;         // eight squares
+  localparam int SHIFT    = 16;
+  localparam logic signed [SUM_W-1:0] ZS_MAX = SUM_W'((1 << (ZS_W - 1)) - 1);
+  localparam logic signed [SUM_W-1:0] ZS_MIN = -SUM_W'(1 << (ZS_W - 1));
 
-  // The 19-bit quotient overflows 18 bits when its two top bits differ
+  // Steps of one fetch. A fetch that starts a record takes all four, any other the last two.
+  typedef enum logic [1:0] {
+    STEP_G01 = 2'd0,                    // conj(H0) H1, |H0|^2 real parts
+    STEP_G11 = 2'd1,                    // conj(H1) H1, |H0|^2 imaginary parts
+    STEP_Z0  = 2'd2,                    // conj(H0) y, |y|^2 real parts
+    STEP_Z1  = 2'd3                     // conj(H1) y, |y|^2 imaginary parts
+  } step_t;
+
   function automatic logic signed [ZS_W-1:0] saturate(input logic signed [SUM_W-1:0] value);
-    logic [SUM_W-SHIFT-1:0] shifted;
-    shifted = value[SUM_W-1:SHIFT];
-    if (shifted[ZS_W] != shifted[ZS_W-1])
-      return {shifted[ZS_W], {(ZS_W-1){~shifted[ZS_W]}}};
-    return shifted[ZS_W-1:0];
+    logic signed [SUM_W-1:0] quotient;
+    quotient = value >>> SHIFT;
+    if (quotient > ZS_MAX)
+      return ZS_W'(ZS_MAX);
+    if (quotient < ZS_MIN)
+      return ZS_W'(ZS_MIN);
+    return ZS_W'(quotient);
   endfunction
 
-  function automatic logic [E_W-1:0] power_sum(input logic [SUM_W-1:0] value);
-    return E_W'(value >> SHIFT);
-  endfunction
+  // FETCH
 
-  // VALID CHAIN
-  logic                  fetch_q_valid;
-  logic                  read_valid;
-  logic                  data_valid;
-  logic                  product_valid;
-  logic                  gram_product_valid;
+  logic                      request_valid;
+  logic                      request_bank;
+  logic [SLOT_W-1:0]         request_slot;
+  logic [RE_W-1:0]           request_re;
+  logic                      load_valid;
+  step_t                     load_step;
+  logic [SLOT_W-1:0]         load_slot;
+  logic [RE_W-1:0]           load_re;
+  logic                      load_gram;
+  logic                      fetch_take;
+  logic                      request_gram;
 
-  logic [SLOT_W-1:0]     fetch_q_slot;
-  logic [RE_W-1:0]       fetch_q_re;
-  logic                  fetch_q_bank;
-  logic [SLOT_W-1:0]     read_slot;
-  logic [RE_W-1:0]       read_re;
-  logic [SLOT_W-1:0]     data_slot;
-  logic [RE_W-1:0]       data_re;
-  logic [SLOT_W-1:0]     product_slot;
-  logic [RE_W-1:0]       product_re;
-
-  logic                  data_record_start;
+  // The macros hold their read data until the next read, and every step of a fetch loads its
+  // operands from them. A new read may therefore only land after the last step has loaded.
+  assign fetch_ready = !request_valid && !(load_valid && !load_step[1]);
+  assign fetch_take = fetch_valid && fetch_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      fetch_q_valid      <= 1'b0;
-      read_valid         <= 1'b0;
-      data_valid         <= 1'b0;
-      product_valid      <= 1'b0;
-      gram_product_valid <= 1'b0;
-      mf_valid           <= 1'b0;
-      mf_gram_valid      <= 1'b0;
+      request_valid <= 1'b0;
     end else begin
-      fetch_q_valid      <= fetch_valid;
-      read_valid         <= fetch_q_valid;
-      data_valid         <= read_valid;
-      product_valid      <= data_valid;
-      gram_product_valid <= data_valid & data_record_start;
-      mf_valid           <= product_valid;
-      mf_gram_valid      <= gram_product_valid;
+      request_valid <= fetch_take;
     end
   end
 
-  // FETCH AND BUFFER ADDRESS
   always_ff @(posedge clk) begin
-    fetch_q_slot <= fetch_slot;
-    fetch_q_re   <= fetch_re;
-    fetch_q_bank <= work_bank;
-    read_slot    <= fetch_q_slot;
-    read_re      <= fetch_q_re;
+    request_bank <= work_bank;
+    request_slot <= fetch_slot;
+    request_re   <= fetch_re;
   end
 
-  // slot * 48 + re and slot * 6 + re / 8
-  assign re_rd_en     = fetch_q_valid;
-  assign re_rd_bank   = fetch_q_bank;
-  assign re_rd_index  = (RE_INDEX_W'(fetch_q_slot) << 5) + (RE_INDEX_W'(fetch_q_slot) << 4) + RE_INDEX_W'(fetch_q_re);
-  assign rec_rd_en    = fetch_q_valid;
-  assign rec_rd_bank  = fetch_q_bank;
-  assign rec_rd_index = (RECORD_INDEX_W'(fetch_q_slot) << 2) + (RECORD_INDEX_W'(fetch_q_slot) << 1)
-                      + RECORD_INDEX_W'(fetch_q_re[RE_W-1:3]);
+  assign request_gram = request_re[2:0] == 3'd0;
 
-  // CLOCK GATES
+  // slot * 48 + re and slot * 6 + re / 8
+  assign re_rd_en     = request_valid;
+  assign re_rd_bank   = request_bank;
+  assign re_rd_index  = (RE_INDEX_W'(request_slot) << 5) + (RE_INDEX_W'(request_slot) << 4)
+                      + RE_INDEX_W'(request_re);
+  assign rec_rd_en    = request_valid;
+  assign rec_rd_bank  = request_bank;
+  assign rec_rd_index = (RECORD_INDEX_W'(request_slot) << 2) + (RECORD_INDEX_W'(request_slot) << 1)
+                      + RECORD_INDEX_W'(request_re[RE_W-1:3]);
+
+  // STEP SEQUENCE
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      load_valid <= 1'b0;
+      load_step  <= STEP_Z0;
+    end else if (request_valid) begin
+      load_valid <= 1'b1;
+      load_step  <= request_gram ? STEP_G01 : STEP_Z0;
+    end else if (load_valid && (load_step != STEP_Z1)) begin
+      load_step  <= step_t'(load_step + 2'd1);
+    end else begin
+      load_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_valid) begin
+      load_slot <= request_slot;
+      load_re   <= request_re;
+      load_gram <= request_gram;
+    end
+  end
+
+  // CLOCK GATE
+  logic operand_valid;
+  logic part_valid;
   logic pipe_clk;
-  logic gram_clk;
 
   iht_clock_gate u_pipe_gate (
     .clk         (clk),
-    .enable      (read_valid | data_valid | product_valid | rst),
+    .enable      (load_valid | operand_valid | part_valid | rst),
     .test_enable (scan_en),
     .gated_clk   (pipe_clk)
   );
 
-  iht_clock_gate u_gram_gate (
-    .clk         (clk),
-    .enable      ((data_valid & data_record_start) | gram_product_valid | rst),
-    .test_enable (scan_en),
-    .gated_clk   (gram_clk)
-  );
-
-  // READ DATA AND PRE-ADDS
-  // A complex product conj(h) x takes three real products (Gauss):
-  //   re = xi (hi - hq) + hq (xi + xq),  im = xi (hi - hq) + hi (xq - xi)
+  // OPERANDS
+  // Each step forms conj(h) x over the antennas, and the squares of s. A complex product takes
+  // three real products (Gauss): re = xr (hr - hi) + hi (xr + xi), im = xr (hr - hi) + hr (xi - xr).
   // The sums and differences are formed here, where the macro output leaves time for them.
+  logic signed [15:0] y_r     [ANTENNAS];
   logic signed [15:0] y_i     [ANTENNAS];
-  logic signed [15:0] y_q     [ANTENNAS];
-  logic signed [15:0] h_i     [ANTENNAS][2];
-  logic signed [15:0] h_q     [ANTENNAS][2];
-  logic signed [16:0] y_sum   [ANTENNAS];
-  logic signed [16:0] y_diff  [ANTENNAS];
-  logic signed [16:0] h_diff  [ANTENNAS][2];
-  logic signed [16:0] h1_sum  [ANTENNAS];
-  logic signed [16:0] h1_diff [ANTENNAS];
-
-  logic signed [15:0] read_y_i [ANTENNAS];
-  logic signed [15:0] read_y_q [ANTENNAS];
-  logic signed [15:0] read_h_i [ANTENNAS][2];
-  logic signed [15:0] read_h_q [ANTENNAS][2];
+  logic signed [15:0] h0_r    [ANTENNAS];
+  logic signed [15:0] h0_i    [ANTENNAS];
+  logic signed [15:0] h1_r    [ANTENNAS];
+  logic signed [15:0] h1_i    [ANTENNAS];
+  logic signed [15:0] pick_hr [ANTENNAS];
+  logic signed [15:0] pick_hi [ANTENNAS];
+  logic signed [15:0] pick_xr [ANTENNAS];
+  logic signed [15:0] pick_xi [ANTENNAS];
+  logic signed [15:0] pick_s  [ANTENNAS];
 
   always_comb begin
     for (int a = 0; a < ANTENNAS; a++) begin
-      read_y_i[a] = re_rd_data[32*a +: 16];
-      read_y_q[a] = re_rd_data[32*a+16 +: 16];
-      for (int k = 0; k < 2; k++) begin
-        read_h_i[a][k] = rec_rd_data[BEAT_W*k+32*a +: 16];
-        read_h_q[a][k] = rec_rd_data[BEAT_W*k+32*a+16 +: 16];
-      end
+      y_r[a]  = re_rd_data[32*a +: 16];
+      y_i[a]  = re_rd_data[32*a+16 +: 16];
+      h0_r[a] = rec_rd_data[32*a +: 16];
+      h0_i[a] = rec_rd_data[32*a+16 +: 16];
+      h1_r[a] = rec_rd_data[BEAT_W+32*a +: 16];
+      h1_i[a] = rec_rd_data[BEAT_W+32*a+16 +: 16];
+
+      pick_hr[a] = load_step[0] ? h1_r[a] : h0_r[a];
+      pick_hi[a] = load_step[0] ? h1_i[a] : h0_i[a];
+      pick_xr[a] = load_step[1] ? y_r[a] : h1_r[a];
+      pick_xi[a] = load_step[1] ? y_i[a] : h1_i[a];
+      case (load_step)
+        STEP_G01: pick_s[a] = h0_r[a];
+        STEP_G11: pick_s[a] = h0_i[a];
+        STEP_Z0:  pick_s[a] = y_r[a];
+        default:  pick_s[a] = y_i[a];
+      endcase
     end
   end
+
+  step_t              operand_step;
+  logic               operand_gram;
+  logic [SLOT_W-1:0]  operand_slot;
+  logic [RE_W-1:0]    operand_re;
+  logic signed [15:0] x_r       [ANTENNAS];
+  logic signed [15:0] h_r       [ANTENNAS];
+  logic signed [15:0] h_i       [ANTENNAS];
+  logic signed [15:0] s         [ANTENNAS];
+  logic signed [16:0] h_diff    [ANTENNAS];   // hr - hi
+  logic signed [16:0] x_sum     [ANTENNAS];   // xr + xi
+  logic signed [16:0] x_diff    [ANTENNAS];   // xi - xr
 
   always_ff @(posedge pipe_clk) begin
-    data_slot <= read_slot;
-    data_re   <= read_re;
+    operand_step <= load_step;
+    operand_gram <= load_gram;
+    operand_slot <= load_slot;
+    operand_re   <= load_re;
     for (int a = 0; a < ANTENNAS; a++) begin
-      y_i[a]     <= read_y_i[a];
-      y_q[a]     <= read_y_q[a];
-      y_sum[a]   <= 17'(read_y_i[a]) + 17'(read_y_q[a]);
-      y_diff[a]  <= 17'(read_y_q[a]) - 17'(read_y_i[a]);
-      for (int k = 0; k < 2; k++) begin
-        h_i[a][k]    <= read_h_i[a][k];
-        h_q[a][k]    <= read_h_q[a][k];
-        h_diff[a][k] <= 17'(read_h_i[a][k]) - 17'(read_h_q[a][k]);
-      end
-      h1_sum[a]  <= 17'(read_h_i[a][1]) + 17'(read_h_q[a][1]);
-      h1_diff[a] <= 17'(read_h_q[a][1]) - 17'(read_h_i[a][1]);
+      x_r[a]    <= pick_xr[a];
+      h_r[a]    <= pick_hr[a];
+      h_i[a]    <= pick_hi[a];
+      s[a]      <= pick_s[a];
+      h_diff[a] <= 17'(pick_hr[a]) - 17'(pick_hi[a]);
+      x_sum[a]  <= 17'(pick_xr[a]) + 17'(pick_xi[a]);
+      x_diff[a] <= 17'(pick_xi[a]) - 17'(pick_xr[a]);
     end
   end
-
-  assign data_record_start = (data_re[2:0] == 3'd0);
 
   // PRODUCTS
-  logic signed [PROD_W-1:0] z_common [ANTENNAS][2];
-  logic signed [PROD_W-1:0] z_real   [ANTENNAS][2];
-  logic signed [PROD_W-1:0] z_imag   [ANTENNAS][2];
-  logic signed [PROD_W-1:0] e_part   [ANTENNAS];
+  // Each pair of antennas gives one tree per sum, registered before the final adds.
+  localparam int PAIRS = ANTENNAS / 2;
 
-  always_ff @(posedge pipe_clk) begin
-    product_slot <= data_slot;
-    product_re   <= data_re;
-    for (int a = 0; a < ANTENNAS; a++) begin
-      for (int k = 0; k < 2; k++) begin
-        z_common[a][k] <= PROD_W'(y_i[a] * h_diff[a][k]);
-        z_real[a][k]   <= PROD_W'(h_q[a][k] * y_sum[a]);
-        z_imag[a][k]   <= PROD_W'(h_i[a][k] * y_diff[a]);
-      end
-      e_part[a] <= PROD_W'(y_i[a] * y_i[a]) + PROD_W'(y_q[a] * y_q[a]);
-    end
-  end
-
-  // Gram terms, with conj(h0) h1 by the same three products
-  logic signed [PROD_W-1:0] g00_part   [ANTENNAS];
-  logic signed [PROD_W-1:0] g11_part   [ANTENNAS];
-  logic signed [PROD_W-1:0] g01_common [ANTENNAS];
-  logic signed [PROD_W-1:0] g01_real   [ANTENNAS];
-  logic signed [PROD_W-1:0] g01_imag   [ANTENNAS];
-
-  always_ff @(posedge gram_clk) begin
-    for (int a = 0; a < ANTENNAS; a++) begin
-      g00_part[a]   <= PROD_W'(h_i[a][0] * h_i[a][0]) + PROD_W'(h_q[a][0] * h_q[a][0]);
-      g11_part[a]   <= PROD_W'(h_i[a][1] * h_i[a][1]) + PROD_W'(h_q[a][1] * h_q[a][1]);
-      g01_common[a] <= PROD_W'(h_i[a][1] * h_diff[a][0]);
-      g01_real[a]   <= PROD_W'(h_q[a][0] * h1_sum[a]);
-      g01_imag[a]   <= PROD_W'(h_i[a][0] * h1_diff[a]);
-    end
-  end
-
-  // SUMS OVER ANTENNAS
-  function automatic logic signed [SUM_W-1:0] gauss_sum(input logic signed [PROD_W-1:0] common [ANTENNAS],
-                                                        input logic signed [PROD_W-1:0] other [ANTENNAS]);
-    logic signed [SUM_W-1:0] total;
-    total = '0;
-    for (int a = 0; a < ANTENNAS; a++)
-      total = total + SUM_W'(common[a]) + SUM_W'(other[a]);
-    return total;
-  endfunction
-
-  function automatic logic signed [SUM_W-1:0] antenna_sum(input logic signed [PROD_W-1:0] part [ANTENNAS]);
-    return SUM_W'(part[0]) + SUM_W'(part[1]) + SUM_W'(part[2]) + SUM_W'(part[3]);
-  endfunction
-
-  logic signed [PROD_W-1:0] common_column [2][ANTENNAS];
-  logic signed [PROD_W-1:0] real_column   [2][ANTENNAS];
-  logic signed [PROD_W-1:0] imag_column   [2][ANTENNAS];
+  logic signed [SUM_W-1:0]    common_sum [PAIRS];
+  logic signed [SUM_W-1:0]    real_sum   [PAIRS];
+  logic signed [SUM_W-1:0]    imag_sum   [PAIRS];
+  logic        [SQUARE_W-1:0] square_sum [PAIRS];
 
   always_comb begin
-    for (int a = 0; a < ANTENNAS; a++) begin
-      for (int k = 0; k < 2; k++) begin
-        common_column[k][a] = z_common[a][k];
-        real_column[k][a]   = z_real[a][k];
-        imag_column[k][a]   = z_imag[a][k];
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      common_sum[pair] = '0;
+      real_sum[pair]   = '0;
+      imag_sum[pair]   = '0;
+      square_sum[pair] = '0;
+      for (int a = 2 * pair; a < 2 * pair + 2; a++) begin
+        common_sum[pair] = common_sum[pair] + SUM_W'(x_r[a] * h_diff[a]);
+        real_sum[pair]   = real_sum[pair] + SUM_W'(h_i[a] * x_sum[a]);
+        imag_sum[pair]   = imag_sum[pair] + SUM_W'(h_r[a] * x_diff[a]);
+        square_sum[pair] = square_sum[pair] + SQUARE_W'(s[a] * s[a]);
       end
     end
   end
 
+  step_t                      part_step;
+  logic                       part_gram;
+  logic [SLOT_W-1:0]          part_slot;
+  logic [RE_W-1:0]            part_re;
+  logic signed [SUM_W-1:0]    common_part [PAIRS];
+  logic signed [SUM_W-1:0]    real_part   [PAIRS];
+  logic signed [SUM_W-1:0]    imag_part   [PAIRS];
+  logic        [SQUARE_W-1:0] square_part [PAIRS];
+
   always_ff @(posedge pipe_clk) begin
-    mf_slot  <= product_slot;
-    mf_re    <= product_re;
-    mf_zs0_i <= saturate(gauss_sum(common_column[0], real_column[0]));
-    mf_zs0_q <= saturate(gauss_sum(common_column[0], imag_column[0]));
-    mf_zs1_i <= saturate(gauss_sum(common_column[1], real_column[1]));
-    mf_zs1_q <= saturate(gauss_sum(common_column[1], imag_column[1]));
-    mf_e     <= power_sum(antenna_sum(e_part));
+    part_step   <= operand_step;
+    part_gram   <= operand_gram;
+    part_slot   <= operand_slot;
+    part_re     <= operand_re;
+    common_part <= common_sum;
+    real_part   <= real_sum;
+    imag_part   <= imag_sum;
+    square_part <= square_sum;
   end
 
-  always_ff @(posedge gram_clk) begin
-    mf_g00   <= power_sum(antenna_sum(g00_part));
-    mf_g11   <= power_sum(antenna_sum(g11_part));
-    mf_g01_i <= saturate(gauss_sum(g01_common, g01_real));
-    mf_g01_q <= saturate(gauss_sum(g01_common, g01_imag));
+  // FINAL ADDS
+  logic signed [SUM_W-1:0] real_total;
+  logic signed [SUM_W-1:0] imag_total;
+  logic [POWER_W-1:0]      power_total;
+  logic [SQUARE_W-1:0]     square_step;
+  logic [SQUARE_W-1:0]     square_first;            // squares of the step before
+
+  // The parts and their sums all stay within 2^33 in size, so the sums need no extra bit.
+  assign real_total  = common_part[0] + common_part[1] + real_part[0] + real_part[1];
+  assign imag_total  = common_part[0] + common_part[1] + imag_part[0] + imag_part[1];
+  assign square_step = square_part[0] + square_part[1];
+  assign power_total = POWER_W'(square_step) + POWER_W'(square_first);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      operand_valid <= 1'b0;
+      part_valid    <= 1'b0;
+      mf_valid      <= 1'b0;
+      mf_gram_valid <= 1'b0;
+    end else begin
+      operand_valid <= load_valid;
+      part_valid    <= operand_valid;
+      mf_valid      <= part_valid && (part_step == STEP_Z1);
+      mf_gram_valid <= part_valid && (part_step == STEP_Z1) && part_gram;
+    end
   end
+
+  always_ff @(posedge pipe_clk) begin
+    if (part_valid) begin
+      case (part_step)
+        STEP_G01: begin
+          mf_g01_i     <= saturate(real_total);
+          mf_g01_q     <= saturate(imag_total);
+          square_first <= square_step;
+        end
+        STEP_G11: begin
+          mf_g11       <= GRAM_W'(real_total >>> SHIFT);
+          mf_g00       <= GRAM_W'(power_total >> SHIFT);
+        end
+        STEP_Z0: begin
+          mf_zs0_i     <= saturate(real_total);
+          mf_zs0_q     <= saturate(imag_total);
+          square_first <= square_step;
+        end
+        default: begin
+          mf_zs1_i      <= saturate(real_total);
+          mf_zs1_q      <= saturate(imag_total);
+          mf_e          <= E_W'(power_total >> SHIFT);
+          mf_slot       <= part_slot;
+          mf_re         <= part_re;
+        end
+      endcase
+    end
+  end
+
+  // ASSERTIONS
+
+  assert property (@(posedge clk) disable iff (rst) request_valid |-> !load_valid || (load_step == STEP_Z1))
+    else $error("matched filter read while a fetch still loads its operands");
 
 endmodule

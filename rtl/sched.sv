@@ -9,9 +9,11 @@ module sched #(
   input  logic [3:0]                swap_count,
   input  logic [79:0]               work_tags,
   output logic                      work_idle,
+  output logic                      work_done,
   input  logic [16:0]               penalty_unit,
 
   output logic                      fetch_valid,
+  input  logic                      fetch_ready,
   output logic [3:0]                fetch_slot,
   output logic [5:0]                fetch_re,
   input  logic                      mf_valid,
@@ -68,7 +70,8 @@ module sched #(
 
   logic [CONTEXTS-1:0] active;
   logic [CONTEXTS-1:0] filter_ready;
-  logic [CONTEXTS-1:0] fetch_wanted;
+  logic [CONTEXTS-1:0] fetch_wanted;              // next RE waits for the fetch register
+  logic [CONTEXTS-1:0] fetch_busy;                // next RE fetched, result not yet back
   logic [CONTEXTS-1:0] loop_ready;
   logic [CONTEXTS-1:0] eligible;
   logic [5:0]          next_re [CONTEXTS];
@@ -177,16 +180,16 @@ module sched #(
   logic [89:0]         mf_filter_q;
   logic [71:0]         mf_gram_q;
   logic [5:0]          mf_re_q;
-  logic                next_fetch;
+  logic                group_done;
+  logic                fetch_free;
   logic                fetch_found;
   logic [3:0]          fetch_pick;
-  logic                fetch_initial;
+  logic [3:0]          fetch_turn;
+  logic [CONTEXTS-1:0] fetch_upper;
 
-  // The result is registered before the context write, which leaves the loop's R + 13 release
-  // exactly met at a fetch latency of 10.
+  // A context that stopped may still have a fetch in flight. Its result is taken and dropped.
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_hit
-    assign mf_hit[c] = mf_valid && (mf_slot == 4'(c)) && active[c] && !filter_ready[c] &&
-                       (next_re[c] == mf_re);
+    assign mf_hit[c] = mf_valid && (mf_slot == 4'(c)) && fetch_busy[c] && (next_re[c] == mf_re);
   end
 
   assign mf_take = |mf_hit;
@@ -195,7 +198,7 @@ module sched #(
     if (rst) begin
       mf_load <= '0;
     end else begin
-      mf_load <= mf_hit;
+      mf_load <= mf_hit & active;
     end
   end
 
@@ -206,34 +209,27 @@ module sched #(
     mf_re_q <= mf_re;
   end
 
-  assign next_fetch = issue_valid && issue_last && (issue_re != LAST_RE);
-  assign fetch_initial = fetch_found && !next_fetch;
-
-  always_comb begin
-    fetch_found = 1'b0;
-    fetch_pick = 4'd0;
-    for (int c = CONTEXTS - 1; c >= 0; c--) begin
-      if (fetch_wanted[c]) begin
-        fetch_found = 1'b1;
-        fetch_pick = 4'(c);
-      end
-    end
-  end
+  // The next RE is asked for at the group's last read, so its result can only land after the last
+  // pass has taken the current one into the lane bundle.
+  assign group_done = issue_valid && issue_last && (issue_re != LAST_RE);
 
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
     logic starts;
     logic joins;
     logic retires;
+    logic fetches;
 
     assign starts = start && (pick == 4'(c));
     assign joins = swap && (4'(c) < swap_count);
     assign retires = result_valid && (result_slot == 4'(c)) && result_stop;
+    assign fetches = fetch_free && fetch_found && (fetch_pick == 4'(c));
 
     always_ff @(posedge clk) begin
       if (rst) begin
         active[c] <= 1'b0;
         filter_ready[c] <= 1'b0;
         fetch_wanted[c] <= 1'b0;
+        fetch_busy[c] <= 1'b0;
         next_re[c] <= 6'd0;
         rows[c] <= 3'd0;
         loop_timer[c] <= 5'd0;
@@ -241,6 +237,7 @@ module sched #(
         active[c] <= joins;
         filter_ready[c] <= 1'b0;
         fetch_wanted[c] <= joins;
+        fetch_busy[c] <= 1'b0;
         next_re[c] <= 6'd0;
         rows[c] <= 3'(ROWS);
         loop_timer[c] <= 5'd0;
@@ -253,8 +250,15 @@ module sched #(
         end else if (mf_load[c]) begin
           filter_ready[c] <= 1'b1;
         end
-        if (fetch_initial && (fetch_pick == 4'(c))) begin
+        if (fetches || retires) begin
           fetch_wanted[c] <= 1'b0;
+        end else if (group_done && (issue_slot == 4'(c))) begin
+          fetch_wanted[c] <= 1'b1;
+        end
+        if (fetches) begin
+          fetch_busy[c] <= 1'b1;
+        end else if (mf_hit[c]) begin
+          fetch_busy[c] <= 1'b0;
         end
         if (starts) begin
           next_re[c] <= next_re[c] + 6'd1;
@@ -283,23 +287,47 @@ module sched #(
 
   // MATCHED FILTER FETCH
 
-  // The next RE is fetched in the cycle of the group's last read, so its result can only land after
-  // the last pass has taken the current one into the lane bundle.
+  // The filter takes a fetch when it has room, so a request waits in its context until the fetch
+  // register is free. Waiting contexts are served round-robin by slot.
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_fetch
+    assign fetch_upper[c] = fetch_wanted[c] && (4'(c) >= fetch_turn);
+  end
+
+  always_comb begin
+    fetch_found = 1'b0;
+    fetch_pick = 4'd0;
+    for (int c = CONTEXTS - 1; c >= 0; c--) begin
+      if (fetch_wanted[c]) begin
+        fetch_found = 1'b1;
+        fetch_pick = 4'(c);
+      end
+    end
+    for (int c = CONTEXTS - 1; c >= 0; c--) begin
+      if (fetch_upper[c]) begin
+        fetch_pick = 4'(c);
+      end
+    end
+  end
+
+  assign fetch_free = !fetch_valid || fetch_ready;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       fetch_valid <= 1'b0;
       fetch_slot <= 4'd0;
       fetch_re <= 6'd0;
-    end else if (next_fetch) begin
-      fetch_valid <= 1'b1;
-      fetch_slot <= issue_slot;
-      fetch_re <= issue_re + 6'd1;
-    end else if (fetch_found) begin
-      fetch_valid <= 1'b1;
-      fetch_slot <= fetch_pick;
-      fetch_re <= 6'd0;
+      fetch_turn <= 4'd0;
     end else begin
-      fetch_valid <= 1'b0;
+      if (fetch_free) begin
+        fetch_valid <= fetch_found;
+        fetch_slot <= fetch_pick;
+        fetch_re <= next_re[fetch_pick];
+      end
+      if (swap) begin
+        fetch_turn <= 4'd0;
+      end else if (fetch_free && fetch_found) begin
+        fetch_turn <= (fetch_pick == 4'(CONTEXTS - 1)) ? 4'd0 : fetch_pick + 4'd1;
+      end
     end
   end
 
@@ -349,12 +377,14 @@ module sched #(
   logic                out_move;
   logic [31:0]         out_word;
 
+  // A context that stops has usually fetched its next RE already. Its decision waits for that
+  // result, so the filter is done with the working bank once the last decision has left.
   always_comb begin
     out_ready = 1'b0;
     out_word = '0;
     for (int c = 0; c < CONTEXTS; c++) begin
       if (out_slot == 4'(c)) begin
-        out_ready = (out_slot < bank_size) && dec_full[c];
+        out_ready = (out_slot < bank_size) && dec_full[c] && !fetch_busy[c];
         out_word = {dec_word[c], work_tags[8*c +: 8]};
       end
     end
@@ -407,8 +437,17 @@ module sched #(
   end
 
   assign work_idle = !(|active) && !(|dec_full) && !dec_valid;
+  assign work_done = !(|active) && !(|dec_full);
 
   // ASSERTIONS
+  // The checks start with the first reset, before which the state is unknown. The flag is read by
+  // nothing else, so synthesis removes it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      checks_on <= 1'b1;
+  end
 
   logic [CONTEXTS-1:0] in_flight;
   logic [6:0]          filter_re [CONTEXTS];    // RE of the loaded filter, 64 when none
@@ -442,31 +481,34 @@ module sched #(
     end
 
     // the loop: released LOOP - 1 cycles after the last read, so the next read can be at R + LOOP
-    assert property (@(posedge clk) disable iff (rst) since_read == 5'(LOOP - 1) |-> loop_ready[c])
+    assert property (@(posedge clk) disable iff (rst || !checks_on) since_read == 5'(LOOP - 1) |-> loop_ready[c])
       else $error("context %0d not released %0d cycles after its last read", c, LOOP);
-    assert property (@(posedge clk) disable iff (rst) $rose(loop_ready[c]) |-> since_read == 5'(LOOP - 1))
+    assert property (@(posedge clk) disable iff (rst || !checks_on) $rose(loop_ready[c]) |-> since_read == 5'(LOOP - 1))
       else $error("context %0d released %0d cycles after its last read", c, since_read);
-    assert property (@(posedge clk) disable iff (rst) $rose(loop_ready[c]) |-> !in_flight[c])
+    assert property (@(posedge clk) disable iff (rst || !checks_on) $rose(loop_ready[c]) |-> !in_flight[c])
       else $error("context %0d released before its hub result", c);
-    assert property (@(posedge clk) disable iff (rst)
-                     $rose(loop_ready[c]) && active[c] && (next_re[c] <= LAST_RE) |-> filter_ready[c])
-      else $error("context %0d released before its next RE was fetched", c);
   end
 
-  assert property (@(posedge clk) disable iff (rst) issue_valid |-> filter_re[issue_slot] == {1'b0, issue_re})
+  assert property (@(posedge clk) disable iff (rst || !checks_on) issue_valid |-> filter_re[issue_slot] == {1'b0, issue_re})
     else $error("slot %0d read for RE %0d without its matched filter", issue_slot, issue_re);
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
                    bundle_valid |-> filter_re[bundle_slot] == {1'b0, $past(issue_re)})
     else $error("lane bundle of slot %0d is not the RE in flight", bundle_slot);
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
                    issue_valid && !issue_last |=> issue_valid && (issue_slot == $past(issue_slot)) &&
                                                  (issue_pass == $past(issue_pass) + 3'd1))
     else $error("passes of a group not on consecutive cycles");
-  assert property (@(posedge clk) disable iff (rst) mf_valid |-> mf_take)
+  assert property (@(posedge clk) disable iff (rst || !checks_on) mf_valid |-> mf_take)
     else $error("matched filter result for slot %0d RE %0d not expected", mf_slot, mf_re);
-  assert property (@(posedge clk) disable iff (rst) swap |-> work_idle)
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
+                   fetch_valid && !fetch_ready |=> fetch_valid && (fetch_slot == $past(fetch_slot)) &&
+                                                  (fetch_re == $past(fetch_re)))
+    else $error("fetch of slot %0d withdrawn before the matched filter took it", $past(fetch_slot));
+  assert property (@(posedge clk) disable iff (rst || !checks_on) swap |-> work_idle)
     else $error("swap while the working bank is busy");
-  assert property (@(posedge clk) disable iff (rst) swap |-> swap_count >= 4'd1 && swap_count <= 4'(CONTEXTS))
+  assert property (@(posedge clk) disable iff (rst || !checks_on) swap |-> !(|fetch_wanted) && !(|fetch_busy))
+    else $error("swap while the matched filter still reads the working bank");
+  assert property (@(posedge clk) disable iff (rst || !checks_on) swap |-> swap_count >= 4'd1 && swap_count <= 4'(CONTEXTS))
     else $error("swap count %0d out of range", swap_count);
 
 endmodule

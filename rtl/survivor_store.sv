@@ -103,7 +103,16 @@ module survivor_store #(
 
   // ASSERTIONS
 
-  assert property (@(posedge clk) disable iff (rst)
+  // The checks start with the first reset, before which the state is unknown. The flag is read by
+  // nothing else, so synthesis removes it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      checks_on <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
                    read_valid && !read_first && write_valid_q |-> read_row != write_row_q)
     else $error("survivor row %0d read and written in one cycle", read_row);
 
