@@ -41,7 +41,7 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 # A gate whose enable synthesis finds constant would be removed: keep every instantiated one.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
-synthesize
+synthesize -stages $results/stages
 
 file mkdir $results
 write_netlist $results/iht.v
