@@ -3,34 +3,59 @@ include tools/tools.mk
 BUILD ?= build/flow
 RTL := rtl/iht_pkg.sv $(filter-out rtl/iht_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/crossings.sdc constraints/grade.tcl
-STAGE_SETUP := flow/setup.tcl tools/tools.mk
+STAGE_SETUP := flow/setup.tcl flow/report_stage.tcl flow/report_area.tcl tools/tools.mk
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # STAGE INPUTS
 KEY_synth := $(RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk
 KEY_floorplan := $(BUILD)/synth/iht.v $(CONSTRAINTS) $(STAGE_SETUP) flow/floorplan.tcl \
     flow/scan_swap.tcl flow/pdn.tcl
-KEY_place := $(BUILD)/floorplan.odb $(CONSTRAINTS) $(STAGE_SETUP) flow/place.tcl flow/report_area.tcl
+KEY_place := $(BUILD)/floorplan.odb $(CONSTRAINTS) $(STAGE_SETUP) flow/place.tcl flow/scan_stitch.tcl
+KEY_cts := $(BUILD)/place.odb $(CONSTRAINTS) $(STAGE_SETUP) flow/cts.tcl
+KEY_route := $(BUILD)/cts.odb $(CONSTRAINTS) $(STAGE_SETUP) flow/route.tcl
+KEY_eco := $(BUILD)/route.odb $(CONSTRAINTS) $(STAGE_SETUP) flow/eco.tcl
+KEY_checks := $(BUILD)/final.odb $(STAGE_SETUP) flow/check_final.tcl
+KEY_netlist := $(BUILD)/final.odb flow/netlist.tcl tools/tools.mk
+KEY_gds := $(BUILD)/final.def flow/merge_gds.py
+KEY_eqcheck := $(BUILD)/eqcheck/final_func.v $(RTL) tools/eqcheck.yaml tools/tools.mk
 
-.PHONY: all synth floorplan place picture clean FORCE
-all: place
+.PHONY: all synth floorplan place cts route eco checks netlist gds picture clock flow-ci eqcheck \
+    clean FORCE
+all: gds
 
 synth: $(BUILD)/synth/iht.v
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/place.odb
-picture: $(BUILD)/place.png
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+eco: $(BUILD)/final.odb
+checks: $(BUILD)/final_checks.rpt
+netlist: $(BUILD)/final.v
+gds: $(BUILD)/final.gds
+picture: $(BUILD)/final.png
+clock: $(BUILD)/cts_clock_check.rpt $(BUILD)/final_clock.rpt
+eqcheck: $(BUILD)/eqcheck/result.rpt
 
 # STAGE KEYS
 # A stage runs again only when the content of its inputs or the tools' versions change, not their
 # dates: its key holds a hash of both and is rewritten only when that hash differs.
 $(BUILD)/%.key: FORCE
 	@mkdir -p $(@D)
-	@{ echo '$(TOOL_VERSIONS)'; sha256sum $(KEY_$*); } | sha256sum > $@.new
+	@{ echo '$(TOOL_VERSIONS)'; sha256sum $(KEY_$(subst /,_,$*)); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
 
 $(BUILD)/floorplan.key: $(BUILD)/synth/iht.v
 $(BUILD)/place.key: $(BUILD)/floorplan.odb
+$(BUILD)/cts.key: $(BUILD)/place.odb
+$(BUILD)/route.key: $(BUILD)/cts.odb
+$(BUILD)/eco.key: $(BUILD)/route.odb
+$(BUILD)/checks.key $(BUILD)/netlist.key: $(BUILD)/final.odb
+$(BUILD)/gds.key: $(BUILD)/final.def
+$(BUILD)/eqcheck.key: $(BUILD)/eqcheck/final_func.v
 
 # STAGES
+# Each layout stage prints its timing (setup at SS, hold at SS and FF, in ps) and area.
 $(BUILD)/synth/iht.v: $(BUILD)/synth.key
 	$(SYNTH) $(BUILD)/synth $(RTL) > $(BUILD)/synth.log 2>&1 || { tail -30 $(BUILD)/synth.log; exit 1; }
 	@grep -h "^cells\|^area\|^worst" $(BUILD)/synth/results.rpt; cat $(BUILD)/synth/vt.rpt
@@ -38,15 +63,82 @@ $(BUILD)/synth/iht.v: $(BUILD)/synth.key
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.key
 	FLOW_RESULTS=$(BUILD) FLOW_NETLIST=$(BUILD)/synth/iht.v $(PNR) flow/floorplan.tcl \
 	    > $(BUILD)/floorplan.log 2>&1 || { tail -30 $(BUILD)/floorplan.log; exit 1; }
-	@grep -h "^area:\|^outline:\|^scan swap:" $(BUILD)/floorplan.log | cut -c1-160
+	@grep -h "^area:\|^outline:\|^macros:\|^scan swap:" $(BUILD)/floorplan.log | cut -c1-160
 
 $(BUILD)/place.odb: $(BUILD)/place.key
 	FLOW_RESULTS=$(BUILD) $(PNR) flow/place.tcl > $(BUILD)/place.log 2>&1 || { tail -30 $(BUILD)/place.log; exit 1; }
+	@grep -h "^scan stitch:\|^scan enable:" $(BUILD)/place.log
 	@cat $(BUILD)/place_slack.rpt $(BUILD)/place_area.rpt
 
+$(BUILD)/cts.odb: $(BUILD)/cts.key
+	FLOW_RESULTS=$(BUILD) $(PNR) flow/cts.tcl > $(BUILD)/cts.log 2>&1 || { tail -30 $(BUILD)/cts.log; exit 1; }
+	@grep -h "^macro clocks:\|CTS-0901" $(BUILD)/cts.log
+	@cat $(BUILD)/cts_slack.rpt $(BUILD)/cts_area.rpt
+
+$(BUILD)/route.odb: $(BUILD)/route.key
+	FLOW_RESULTS=$(BUILD) $(PNR) flow/route.tcl > $(BUILD)/route.log 2>&1 || { tail -30 $(BUILD)/route.log; exit 1; }
+	@grep -h "GRT-9010\|overflow" $(BUILD)/route.log | tail -2
+	@cat $(BUILD)/route_slack.rpt $(BUILD)/route_area.rpt
+
+$(BUILD)/final.odb: $(BUILD)/eco.key
+	FLOW_RESULTS=$(BUILD) $(PNR) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || { tail -30 $(BUILD)/eco.log; exit 1; }
+	@grep -h "^eco:" $(BUILD)/eco.log
+	@cat $(BUILD)/final_slack.rpt $(BUILD)/final_area.rpt
+$(BUILD)/final.def: $(BUILD)/final.odb
+
+# CHECKS OF THE ROUTED DESIGN
+$(BUILD)/final_checks.rpt: $(BUILD)/checks.key
+	FLOW_RESULTS=$(BUILD) $(PNR) flow/check_final.tcl > $(BUILD)/checks.log 2>&1 || { tail -30 $(BUILD)/checks.log; exit 1; }
+
+# Clock layers, insertion and skew at SS, TT and FF: after the tree on estimated wires, and on the
+# routed wires.
+$(BUILD)/cts_clock_check.rpt: $(BUILD)/cts.odb scripts/check_clock.tcl $(CONSTRAINTS)
+	DEF_FILE=$(BUILD)/cts.def SDC_FILE=constraints/func.sdc ALLOW_UNROUTED=1 openroad -threads 8 -exit \
+	    -no_init scripts/check_clock.tcl > $(BUILD)/cts_clock_check.log 2>&1; status=$$?; \
+	    grep -A12 "^clock-layers" $(BUILD)/cts_clock_check.log | tee $@; exit $$status
+$(BUILD)/final_clock.rpt: $(BUILD)/final.def scripts/check_clock.tcl $(CONSTRAINTS)
+	DEF_FILE=$(BUILD)/final.def SDC_FILE=constraints/func.sdc openroad -threads 8 -exit -no_init \
+	    scripts/check_clock.tcl > $(BUILD)/clock.log 2>&1; status=$$?; \
+	    grep -A12 "^clock-layers" $(BUILD)/clock.log | tee $@; exit $$status
+
+# The flow at full size through routing and the ECO. It fails on an unrouted net, a router DRC
+# violation, an illegal macro or an unconnected supply, and prints the slack, which the sign-off
+# pending list judges.
+flow-ci: $(BUILD)/final_checks.rpt
+	@cat $(BUILD)/final_slack.rpt $(BUILD)/final_checks.rpt
+	@awk '$$2 != 0 { print "flow-ci: " $$1 " is " $$2; failed = 1 } END { exit failed }' $(BUILD)/final_checks.rpt
+
+# NETLISTS
+$(BUILD)/final.v: $(BUILD)/netlist.key
+	FLOW_RESULTS=$(BUILD) FUNCTIONAL_NETLIST=$(BUILD)/eqcheck/final_func.v $(PNR) flow/netlist.tcl \
+	    > $(BUILD)/netlist.log 2>&1 || { tail -30 $(BUILD)/netlist.log; exit 1; }
+$(BUILD)/eqcheck/final_func.v: $(BUILD)/final.v
+
+# GDS
+# The kit has no layout of the SRAM macros, so they stay empty cells, as their LEF abstracts.
+$(BUILD)/final.gds: $(BUILD)/gds.key
+	$(PYTHON) flow/merge_gds.py --tech $(PLATFORM)/KLayout/asap7.lyt \
+	    --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	        $(foreach flavour,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	        $(foreach macro,fakeram_256x64 fakeram7_64x256 fakeregfile_64x64,$(PLATFORM)/lef/$(macro).lef) \
+	    --gds $(foreach flavour,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
+	    --allow-empty '^fake(ram|regfile)' $(BUILD)/final.def $@ > $(BUILD)/gds.log 2>&1 \
+	    || { tail -20 $(BUILD)/gds.log; exit 1; }
+	@grep -h "^merge_gds:" $(BUILD)/gds.log
+
+# EQUIVALENCE
+# The last netlist of the flow, in functional mode, against the RTL. The checker runs in the real
+# build folder, with its inputs one folder below.
+$(BUILD)/eqcheck/result.rpt: $(BUILD)/eqcheck.key
+	$(REFERENCE) -o $(BUILD)/eqcheck/ref.v --findings $(BUILD)/eqcheck/findings.txt $(RTL) \
+	    > $(BUILD)/eqcheck/reference.log 2>&1 || { tail -20 $(BUILD)/eqcheck/reference.log; exit 1; }
+	sed 's|@LIBERTY@|$(EQ_LIBERTY)|' tools/eqcheck.yaml > $(BUILD)/eqcheck/job.yaml
+	cd $(realpath $(BUILD)) && $(EQCHECK) eqcheck/job.yaml > eqcheck/run.log 2>&1; status=$$?; \
+	    tail -3 eqcheck/run.log | tee eqcheck/result.rpt; exit $$status
+
 # PICTURE
-$(BUILD)/place.png: $(BUILD)/place.odb scripts/picture.tcl
-	PICTURE_DEF=$(BUILD)/place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit scripts/picture.tcl \
+$(BUILD)/%.png: $(BUILD)/%.def scripts/picture.tcl
+	PICTURE_DEF=$(BUILD)/$*.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit scripts/picture.tcl \
 	    > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
 
 clean:

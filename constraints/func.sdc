@@ -44,6 +44,22 @@ set_input_delay {*}$ring -min 0 $ring_inputs
 set_output_delay {*}$ring -max 4500 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
+# scan chains
+# The chains are stitched in the layout, so their ports carry flop data in this mode too. Chains 0
+# to 7 keep the streams' budget on the west edge, and chain 8 the ring's.
+set scan_core_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
+    scan_in[6] scan_in[7]}]
+set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
+    scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$core -max 365 $scan_core_inputs
+set_input_delay {*}$core -min 0 $scan_core_inputs
+set_output_delay {*}$core -max 365 $scan_core_outputs
+set_output_delay {*}$core -min 0 $scan_core_outputs
+set_input_delay {*}$ring -max 4500 [get_ports {scan_in[8]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[8]}]
+set_output_delay {*}$ring -max 4500 [get_ports {scan_out[8]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[8]}]
+
 # RESETS
 # rst_n and ring_rst_n are asynchronous. Each is bounded to one core period from its port to the
 # first stage of its two-flop synchronizer, with no hold check there. Their paths through the

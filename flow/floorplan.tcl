@@ -59,7 +59,10 @@ puts [format "outline: box %.3f x %.3f um, notch from x %.3f and y %.3f um" $wid
 
 # MACROS
 # All signal pins of these macros are on their west edge (M4): R0 faces them west, MY east.
-# Facing pins share a channel; backs abut in pairs or keep a halo from the core edge.
+# Facing pins share a channel; backs abut in pairs or keep a halo from the core edge. Macros stand
+# on a 2.16 um grid in y, a whole number of rows (0.27 um) and of M4 tracks (0.048 um), so that
+# every pin lies on a track.
+set grid 2.16
 proc macros_of {master} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -69,27 +72,51 @@ proc macros_of {master} {
     }
     return [lsort -dictionary $found]
 }
-proc place_fixed {name x y orientation} {
-    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
-    [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+proc size_of {master} {
+    global dbu
+    set cell [[ord::get_db] findMaster $master]
+    list [expr {[$cell getWidth] / double($dbu)}] [expr {[$cell getHeight] / double($dbu)}]
 }
+proc grid_down {value} {
+    global grid
+    expr {floor($value / $grid + 1e-9) * $grid}
+}
+proc grid_up {value} {
+    global grid
+    expr {ceil($value / $grid - 1e-9) * $grid}
+}
+
+# Each macro keeps a halo free of standard cells. The tap step cuts the rows by the same width.
 set halo 2.16
+proc place_fixed {name x y orientation} {
+    global halo dbu
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+    set inst [[ord::get_db_block] findInst $name]
+    $inst setPlacementStatus FIRM
+    set width [expr {round($halo * $dbu)}]
+    odb::dbBox_create $inst $width $width $width $width
+}
 set channel 10.8
 set core_left [expr {$margin + $halo}]
 set core_bottom [expr {$margin + $halo}]
 set core_top [expr {$height - $margin - $halo}]
 
 # RE buffer: two rows of four in the west column, pairs facing each other across a channel
-set re_width 16.72
-set re_height 42.0
+lassign [size_of fakeram_256x64] re_width re_height
+set re_pitch [grid_up $re_height]
 set re_columns [list \
     [list $core_left MY] \
     [list [expr {$core_left + $re_width + $channel}] R0] \
     [list [expr {$core_left + 2 * $re_width + $channel}] MY] \
     [list [expr {$core_left + 3 * $re_width + 2 * $channel}] R0]]
-set re_rows [list [expr {$core_top - 2 * $re_height}] [expr {$core_top - $re_height}]]
+set re_bottom [grid_down [expr {$core_top - $re_pitch - $re_height}]]
+set re_rows [list $re_bottom [expr {$re_bottom + $re_pitch}]]
+set re_macros [macros_of fakeram_256x64]
+if {[llength $re_macros] != 8} {
+    error "floorplan: the RE buffer has [llength $re_macros] macros, the west column holds 8"
+}
 set index 0
-foreach name [macros_of fakeram_256x64] {
+foreach name $re_macros {
     lassign [lindex $re_columns [expr {$index % 4}]] x orientation
     place_fixed $name $x [lindex $re_rows [expr {$index / 4}]] $orientation
     incr index
@@ -97,19 +124,27 @@ foreach name [macros_of fakeram_256x64] {
 set west_column_end [expr {$core_left + 4 * $re_width + 2 * $channel + $halo}]
 
 # channel buffer: south-west corner, the two facing each other
-set channel_width 33.25
+lassign [size_of fakeram7_64x256] channel_width channel_height
 set channel_macros [macros_of fakeram7_64x256]
 place_fixed [lindex $channel_macros 0] $core_left $core_bottom MY
 place_fixed [lindex $channel_macros 1] [expr {$core_left + $channel_width + $channel}] $core_bottom R0
+if {$core_bottom + $channel_height + 2 * $halo + $channel > $re_bottom} {
+    error "floorplan: the west arm is too short for the channel buffer below the RE buffer"
+}
 
 # survivor store: two stacks back to back against the notch's west edge, between the lane groups.
-# The first half of the macros face lanes 0 to 5 (west), the rest the hub and lanes 6 to 11.
-# (stacked on a pitch of whole rows and M4 tracks, 28.08 um, as the macro is 28 um tall)
-set survivor_width 8.36
-set survivor_pitch 28.08
+# The first half of the macros face the lower lanes (west), the rest the hub and the upper lanes.
+# Both stacks stay in the south band, so that the east-facing pins have core in front of them and
+# not the notch.
+lassign [size_of fakeregfile_64x64] survivor_width survivor_height
+set survivor_pitch [grid_up $survivor_height]
 set survivor_east [expr {$notch_x - $margin - $halo}]
 set survivor_macros [macros_of fakeregfile_64x64]
 set stack [expr {([llength $survivor_macros] + 1) / 2}]
+set stack_top [expr {$core_bottom + ($stack - 1) * $survivor_pitch + $survivor_height + $halo}]
+if {$stack_top > $notch_y - $margin - $channel} {
+    error [format "floorplan: a stack of %d survivor macros reaches y %.2f um, above the south band" $stack $stack_top]
+}
 set index 0
 foreach name $survivor_macros {
     set y [expr {$core_bottom + ($index % $stack) * $survivor_pitch}]
@@ -120,6 +155,8 @@ foreach name $survivor_macros {
     }
     incr index
 }
+puts [format "macros: %d RE buffer, %d channel buffer, %d survivor store in stacks of %d" \
+    [llength $re_macros] [llength $channel_macros] [llength $survivor_macros] $stack]
 
 # PINS
 # Streams, the core clock and test on the west edge, decisions on the south edge below the hub, the

@@ -4,16 +4,41 @@ read_db $results/floorplan.odb
 read_sdc constraints/func.sdc
 set_routing_layers -signal M2-M7 -clock $::clock_trunk_layers
 
-# PORT BUFFERS
-# Every port that switches gets a buffer of its own; the clocks get theirs from the tree.
-buffer_ports -inputs -outputs
-
 # GLOBAL PLACEMENT
+# The scan enable is left unbuffered here, since its tree is built with the chains.
+set_dont_touch [get_nets scan_en]
 global_placement -timing_driven -routability_driven -density 0.65
 
+# SCAN CHAINS
+# The chains are stitched by location on the first placement, and the placer then takes in the
+# new nets and the port buffers.
+unset_dont_touch [get_nets scan_en]
+source flow/scan_stitch.tcl
+
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own, the scan ports among them; the clocks get
+# theirs from the tree.
+buffer_ports -inputs -outputs
+
+# Later repairs would turn some port buffers into inverters or fold them into logic, so each one
+# is held with its port's net.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        $net setDoNotTouch 1
+    }
+}
+global_placement -incremental -timing_driven -routability_driven -density 0.65
+
 # REPAIR
+# The scan enable and test mode ports are held by case analysis, so they get their buffer trees
+# only when asked for.
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 repair_timing -setup -repair_tns 100
 repair_design
 
@@ -28,13 +53,8 @@ check_placement -verbose
 
 # REPORTS
 estimate_parasitics -placement
-report_worst_slack -max -digits 1 > $results/place_slack.rpt
-report_tns -digits 1 >> $results/place_slack.rpt
-report_checks -path_delay max -group_path_count 10 -digits 1 > $results/place_paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/place_electrical.rpt
-
 set stage place
-source flow/report_area.tcl
+source flow/report_stage.tcl
 
 write_db $results/place.odb
 write_def $results/place.def

@@ -1,5 +1,6 @@
 # AREA AND FLAVOURS
-# Utilization is cells, taps and macros over the core's L. The SLVT share counts instances.
+# Utilization is cells, taps and macros over the core's L, without fill and decap. The SLVT share
+# counts instances.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 # The database keeps the core as its bounding box, so the L is worked out from the die: the core
@@ -22,6 +23,7 @@ set instances 0
 set slvt 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]

@@ -12,16 +12,22 @@ foreach macro {fakeram_256x64 fakeram7_64x256 fakeregfile_64x64} {
 }
 
 # TIMING LIBRARIES
-# SS in all three flavours, the macros last: the first library sets the units (ps and fF).
-foreach vt {LVT RVT SLVT} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-}
-foreach macro {fakeram_256x64 fakeram7_64x256 fakeregfile_64x64} {
-    read_liberty $platform/lib/NLDM/$macro.lib
+# SS for setup and FF for hold, each in all three flavours, the macros last: the first library sets
+# the units (ps and fF). The macros have a typical view only, which serves both corners. With both
+# corners loaded the grade adds up the derates of each, which only tightens either.
+define_corners ss ff
+foreach corner {ss ff} {
+    set tag [string toupper $corner]
+    foreach vt {LVT RVT SLVT} {
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    }
+    foreach macro {fakeram_256x64 fakeram7_64x256 fakeregfile_64x64} {
+        read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+    }
 }
 
 # CELLS FOR REPAIR

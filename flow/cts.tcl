@@ -1,0 +1,125 @@
+source flow/setup.tcl
+
+read_db $results/place.odb
+read_sdc constraints/func.sdc
+set_routing_layers -signal M2-M7 -clock $::clock_trunk_layers
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS
+# The tree builder would give the macros a tree of their own, clocked well ahead of the registers,
+# so their clock pins are taken off the clock nets here and hung on the register tree afterwards.
+estimate_parasitics -placement
+set macro_clocks [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {![sta::is_clock [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]} continue
+        dict lappend macro_clocks $inst [list $iterm [$iterm getNet]]
+    }
+}
+dict for {inst pins} $macro_clocks {
+    foreach pin $pins {
+        [lindex $pin 0] disconnect
+    }
+}
+
+# CLOCK TREE
+# The root is the clock pin on the west edge. The tree is built with the wire RC of the trunk
+# layers rather than the platform's clock estimate, from SLVT buffers: the shorter insertion delay
+# leaves less to on-chip variation, which costs far more setup slack than the few cells add to the
+# SLVT share. Clock gates are not copied, so that the netlist keeps the gates of the RTL.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -no_gate_clones -max_skew 45 \
+    -buf_list {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+    -root_buf BUFx16f_ASAP7_75t_SL
+
+# Each macro clock pin gets a buffer of its own beside it, at the level of the leaf buffers: it
+# hangs on the net that feeds the leaf buffer nearest to the macro. A clock pin of a macro loads as
+# much as some forty register clock pins.
+proc leaf_buffers {root} {
+    set found {}
+    set pending [list $root]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm Y] getNet]
+            set inner 0
+            foreach load [$output getITerms] {
+                if {[$load isInputSignal] && [string match BUF* [[[$load getInst] getMaster] getName]]} {
+                    set inner 1
+                }
+            }
+            if {$inner} {
+                lappend pending $output
+            } else {
+                lappend found $inst
+            }
+        }
+    }
+    return $found
+}
+
+set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set leaves [dict create]
+set hung 0
+dict for {inst pins} $macro_clocks {
+    foreach pin $pins {
+        lassign $pin iterm root
+        if {![dict exists $leaves $root]} {
+            dict set leaves $root [lmap leaf [leaf_buffers $root] {list $leaf {*}[lrange [[$leaf findITerm Y] getAvgXY] 1 2]}]
+        }
+        lassign [lrange [$iterm getAvgXY] 1 2] x y
+        set feed ""
+        set nearest 1e30
+        foreach leaf [dict get $leaves $root] {
+            lassign $leaf buffer leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$distance < $nearest} {
+                set feed [[$buffer findITerm A] getNet]
+                set nearest $distance
+            }
+        }
+        if {$feed eq ""} {
+            error "clock tree: no leaf buffer on the clock net of [$inst getName]"
+        }
+        set name "[$inst getName]_[[$iterm getMTerm] getName]"
+        set buffer [odb::dbInst_create $block $macro_buffer ${name}_buffer]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block $name]
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $net
+        $iterm connect $net
+        incr hung
+    }
+}
+puts "macro clocks: $hung pins of [dict size $macro_clocks] macros hung on the register tree"
+detailed_placement
+
+# CONSTRAINTS AFTER THE TREE
+# Port budgets count from the mean clock arrival at the registers, which the SDC finds once the
+# tree is built.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+
+# REPAIR
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+set stage cts
+source flow/report_stage.tcl
+report_clock_latency > $results/cts_clock.rpt
+report_clock_skew >> $results/cts_clock.rpt
+
+write_db $results/cts.odb
+write_def $results/cts.def
