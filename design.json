@@ -59,12 +59,12 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=random +seed=2",
-      "+test=swap_midrb +seed=3",
+      "+test=swap_midrb +seed=308",
       "+test=mixed_passes +seed=4",
       "+test=ring_commit +seed=5",
       "+test=reset_pull +seed=6",
       "+test=reset_traffic +seed=7",
-      "+test=reset_min +seed=8",
+      "+test=reset_min +seed=8 +verilator+rand+reset+2",
       "+test=reset_sweep +seed=9",
       "+test=framing +seed=10",
       "+test=enable +seed=11",

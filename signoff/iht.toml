@@ -2,10 +2,13 @@ include = "signoff/iht.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth/iht.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$build/synth/iht.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"
