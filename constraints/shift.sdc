@@ -48,4 +48,10 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 set_max_delay 4500 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
+# rst_n also gates smp_ready, chn_ready and dec_valid combinationally in test_mode. The tester
+# changes rst_n at a shift edge and the neighbour samples the port 4.5 ns before the next one, so
+# the path has 10 ns less the port's 4.5 ns output budget.
+set_max_delay 5500 -ignore_clock_latency -from [get_ports rst_n] \
+    -to [get_ports {smp_ready chn_ready dec_valid}]
+
 source constraints/crossings.sdc

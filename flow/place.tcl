@@ -39,6 +39,12 @@ global_placement -incremental -timing_driven -routability_driven -density 0.65
 # only when asked for.
 estimate_parasitics -placement
 repair_design -case_ports
+
+# The scan enable tree is constant under case analysis, so its slews are not seen. It is freed for
+# one design repair, which its own slew limit needs in every mode.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100
 repair_design
 

@@ -25,6 +25,12 @@ repair_clock_tree -max_skew 45
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design
+
+# The scan enable tree is constant under case analysis, so its slews are not seen. It is freed for
+# one design repair, which its own slew limit needs in every mode.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10
 detailed_placement

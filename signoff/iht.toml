@@ -70,6 +70,28 @@ optional = true
 
 
 
+# SCAN PORTS IN FUNCTIONAL MODE
+# The chains' ports keep the budget of their clock's streams: the ring's for chain 8.
+[[timing.port]]
+name = "scan_in[8]"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "scan_out[8]"
+modes = ["func"]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.365]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.365]
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
@@ -101,4 +123,6 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload,seed=1"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
