@@ -21,7 +21,9 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Cut pitches on the upper vias keep ASAP7's via spacing: V6 and V7 want 0.08 um, V8 0.114 um.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.08 0.08}
+# Six rows keep the stack's M6 and M7 pads under the deck's 640 nm limit (M6.W.2), where a full
+# 1.6 um M8 strap would make them 1.6 um tall.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # MACRO GRID
@@ -33,6 +35,6 @@ define_pdn_grid -name macros -voltage_domains CORE -macro \
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 6
 
 pdngen

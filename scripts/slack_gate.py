@@ -22,9 +22,9 @@ with open(pending) as handle:
 
 # FIGURES TO PENDING ITEMS
 items = {
-    "setup_ss_wns_ps": "iht:slack:setup/func/ss",
-    "hold_ss_wns_ps": "iht:slack:hold/func/ss",
-    "hold_ff_wns_ps": "iht:slack:hold/func/ff",
+    "setup_ss_wns_ps": "iht:slack:setup/func/SS",
+    "hold_ss_wns_ps": "iht:slack:hold/func/SS",
+    "hold_ff_wns_ps": "iht:slack:hold/func/FF",
 }
 missing = [name for name in items if name not in figures]
 if missing:

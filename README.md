@@ -1,0 +1,75 @@
+# iht: interferer hypothesis tester
+
+`iht` names the rank, precoder and modulation of a dominant two-port interferer
+for each resource block seen on four receive antennas of an automotive
+telematics modem. It runs a sequential probability ratio test over 25 ordered
+hypotheses, adding a max-log metric per resource element and stopping as soon
+as one hypothesis leads. The block is implemented flat on ASAP7 at 1.1 GHz
+(SS, 0.63 V, 100 C) with a 15-year grade: SRAM ingest, a shared matched filter,
+five scoring lanes, a best-metric and compaction hub and a scheduler that
+interleaves ten resource blocks.
+
+![placed layout](doc/layout.png)
+
+The specification is `doc/plan.rst`, the ports and registers are in
+`doc/interface.rst`, and the review of the plan is `doc/design_review.rst`.
+
+## Status
+
+The block is **not signed off**. The figures below come from commit 189dce1
+and the flow changes after it, as each row's run says; the runs are in
+`runs/runs.rst`, and every open item is in `signoff/pending`.
+
+| Target | Requirement | Measured | Run |
+|---|---|---|---|
+| Setup at SS, 5% OCV and the grade, 27 ps uncertainty | slack at least 0 at 909 ps | -9.6 ps, 52 endpoints (open) | r06 sign-off timing |
+| Hold at SS and FF, 8 ps uncertainty | slack at least 0 | +7.9 ps | r06 sign-off timing |
+| Shift mode and ring clock, 10 ns | slack at least 0 | met | r06 sign-off timing |
+| Port budgets (365, 455 ps, 4.5 ns) | as the limits | met | r05 sign-off sdc, clocks |
+| Transition, 90 ps data and 60 ps clock | no violation | met | r06 sign-off electrical |
+| SLVT share | at most 28% of instances | 16.0% | r06 flow report |
+| Utilization over the L | 63% | 63.3% | r06 flow report |
+| Static IR drop, 4 mW per SRAM | at most 3% per rail | not yet measured (open) | |
+| Decision rate, worst case | at most 251 cycles per RB | 243.1 | bench `test=workload` |
+| Router DRC, opens and shorts | none | 0, 0, 0 | r05 sign-off routing |
+| DRC (the flow's KLayout deck) | no class beyond a stock block's | M6.W.2 on supply vias (open) | r05 sign-off drc |
+| LVS, equivalence, gate simulation | pass | pass | r05 sign-off |
+| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, 99.7% lines, 99.1% branches, 100% and 100% | r05 sign-off |
+| Size | about 80,000 cells, 16 SRAM macros | 95,064 synthesized cells, 13 macros at five lanes | r05 synthesis |
+
+The lane count is five, the bottom of its range, because each lane is about
+11,000 cells; `runs/01_first_synthesis.rst` gives the reasoning. The SRAM
+timing views are typical only, so every path that touches a macro is an
+estimate. The block is flat, so flat timing across a hierarchy has nothing to
+judge. Sign-off is the `signoff` command; the project's own checks
+(`scripts/`, `tests/`) cover the floorplan and scan rules, the SLVT share, the
+clock layers and skew, and the prior test of the reference model.
+
+## Layout of the repository
+
+| Folder | Content |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `iht.sv` is the top |
+| `models/` | simulation models of the three SRAM macros |
+| `tb/` | reference model and self-checking testbench |
+| `constraints/` | SDC for the `func` and `shift` modes and the grade script |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and ECO stages |
+| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
+| `scripts/` | own checks (floorplan and scan rules, SLVT share, clock skew and layers) and the picture |
+| `signoff/` | sign-off configuration, locked limits and the list of open items |
+| `runs/` | table of runs and a record of each run that decided something |
+| `tests/` | unit benches, bench runner, own check tests and their cases |
+
+## Building and checking
+
+Tools needed: the sign-off command `signoff`, and the tools listed in
+`tools/README.rst`, with the ASAP7 platform under `$FLOW_HOME`. `build/` may
+be a link to a cache folder.
+
+```
+make synth floorplan place      # full size, each stage only when its inputs changed
+make cts route eco gds          # clock tree, routing, ECO and GDS
+sh tests/run_bench.sh           # the twelve bench runs
+bash .ci/run                    # what CI runs
+make signoff                    # the whole sign-off, outside CI
+```
