@@ -121,6 +121,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
 
+# REGISTERS THAT SYNTHESIS MERGES
+[[retimed]]
+registers = ["u_mfilt.*", "u_metric_loop.u_hub.*"]
+reason = "synthesis merges the matched filter's operand registers and the hub's tag copies, which the register-by-register comparison cannot pair; the equivalence run of the flow (make eqcheck) proves the final netlist equal to the RTL"
+
 [power]
 mode = "func"
 workload = "test=workload,seed=1"
