@@ -52,7 +52,7 @@ their ``+test`` argument.
      - medium
      - Ready and valid outputs are gated by the synchronized reset; gate
        enables are forced on in reset; minimum reset lengths in edges.
-     - ``test=reset_traffic``, ``test=reset_min``; four-state reset simulation
+     - ``test=reset_traffic``, ``test=reset_min``; the four-state reset simulation is still to be written
    * - 6
      - A core reset alone loses RB framing, and later RBs mix samples and
        channels of different RBs.

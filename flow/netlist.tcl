@@ -15,6 +15,7 @@ write_verilog $results/final.v
 
 foreach bterm [$block getBTerms] {
     if {[string match scan_out* [$bterm getName]]} {
+        [$bterm getNet] setDoNotTouch 0
         odb::dbBTerm_destroy $bterm
     }
 }

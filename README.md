@@ -45,6 +45,23 @@ judge. Sign-off is the `signoff` command; the project's own checks
 (`scripts/`, `tests/`) cover the floorplan and scan rules, the SLVT share, the
 clock layers and skew, and the prior test of the reference model.
 
+### Closed and open
+
+Closed: the full-size RTL at five lanes with its bench (12 runs), coverage and
+mutants; the flow from synthesis to GDS with scan chains, clock tree, routing
+and an ECO stage; equivalence of the final netlist to the RTL; every sign-off
+check of the first whole run but those below.
+
+Open, each in `signoff/pending` or listed here:
+
+- setup at SS misses by 9.6 ps on 52 endpoints into the lanes' first stage;
+- the M6 width rule on the supply via stacks, fixed in the flow but not yet
+  judged by a whole run, and likewise power, IR drop, the rtl check and the
+  record of a whole run;
+- the scan shift simulation through every chain and the four-state reset
+  simulation are not written yet;
+- RTL freeze is not declared.
+
 ## Layout of the repository
 
 | Folder | Content |
