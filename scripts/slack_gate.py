@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Fails on negative setup or hold slack of the flow that signoff/pending does not list."""
+"""Fails on negative setup or hold slack of the flow that signoff/pending does not list.
+
+The items are the project's own keys: sign-off times the same database apart and has its own rows.
+"""
 import fnmatch
 import sys
 
@@ -22,9 +25,9 @@ with open(pending) as handle:
 
 # FIGURES TO PENDING ITEMS
 items = {
-    "setup_ss_wns_ps": "iht:slack:setup/func/SS",
-    "hold_ss_wns_ps": "iht:slack:hold/func/SS",
-    "hold_ff_wns_ps": "iht:slack:hold/func/FF",
+    "setup_ss_wns_ps": "flow_setup_SS",
+    "hold_ss_wns_ps": "flow_hold_SS",
+    "hold_ff_wns_ps": "flow_hold_FF",
 }
 missing = [name for name in items if name not in figures]
 if missing:
