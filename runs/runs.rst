@@ -14,10 +14,12 @@ r03  21d75a4*    5      route          -18.6     -965      +21.4 / +6.8     0   
 r04  21d75a4*    5      final (ECO)    -20.5     -1,358    +24.0 / +8.5     0         0    n/a         n/a    n/a
 r05  189dce1     5      final (ECO)    +0.2      0         +23.2 / +9.8     0         0    18,424      63.7%  95,064
 r06  r05, fixes  5      final (ECO)    -20.5     -1,287    +18.8 / +6.9     0         0    n/a         63.3%  95,064
+r07  ab38b01     5      final (ECO)    -4.5      n/a       +21.6 / +7.4     0         0    n/a         63.4%  95,064
 ===  ==========  =====  =============  ========  ========  ===============  ========  ===  ==========  =====  =======
 
 Sign-off on r06 (``--only slack,electrical``): setup -9.6 ps at SS, hold
-+7.9 ps, electrical clean.
++7.9 ps, electrical clean. Sign-off on r07 (``--only slack,power,ir``):
+setup +5.4 ps, hold +8.8 ps, 158 mW, static drop 5.7% on VDD and 202% on VSS.
 
 ``syn`` marks a figure from synthesis (ideal clocks, no repair). Cells is the
 synthesized count; the placed runs add port buffers, repair, the clock tree,
