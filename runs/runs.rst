@@ -19,7 +19,9 @@ r07  ab38b01     5      final (ECO)    -4.5      n/a       +21.6 / +7.4     0   
 
 Sign-off on r06 (``--only slack,electrical``): setup -9.6 ps at SS, hold
 +7.9 ps, electrical clean. Sign-off on r07 (``--only slack,power,ir``):
-setup +5.4 ps, hold +8.8 ps, 158 mW, static drop 5.7% on VDD and 202% on VSS.
+setup +5.4 ps, hold +8.8 ps, 158 mW, static drop 5.7% on VDD and 202% on VSS;
+``--only drc``: no rule beyond a stock block's, so the six-row supply stacks
+cleared M6.W.2.
 
 ``syn`` marks a figure from synthesis (ideal clocks, no repair). Cells is the
 synthesized count; the placed runs add port buffers, repair, the clock tree,

@@ -32,7 +32,7 @@ flow of commit ab38b01 (the RTL is unchanged between them); the runs are in
 | Static IR drop, 4 mW per SRAM | at most 3% per rail | VDD 5.7%, VSS 202% (open) | r07 sign-off ir, 158 mW |
 | Decision rate, worst case | at most 251 cycles per RB | 243.1 | bench `test=workload` |
 | Router DRC, opens and shorts | none | 0, 0, 0 | r05 sign-off routing |
-| DRC (the flow's KLayout deck) | no class beyond a stock block's | M6.W.2 on supply vias (open) | r05 sign-off drc |
+| DRC (the flow's KLayout deck) | no class beyond a stock block's | none beyond a stock block's | r07 sign-off drc |
 | LVS, equivalence, gate simulation | pass | pass | r05 sign-off |
 | Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, 99.7% lines, 99.1% branches, 100% and 100% | r05 sign-off |
 | Size | about 80,000 cells, 16 SRAM macros | 95,064 synthesized cells, 13 macros at five lanes | r05 synthesis |
@@ -56,9 +56,8 @@ Open, each in `signoff/pending` or listed here:
 
 - static IR drop misses on both rails, VSS far out, so the power grid needs
   rework;
-- the M6 width rule on the supply via stacks, fixed in the flow but not yet
-  judged, the rtl check with the merged registers listed, and the record of a
-  whole run;
+- the rtl check with the merged registers listed, and the record of a whole
+  run;
 - setup at SS passes sign-off by only 5.4 ps, and the flow's own timing reads
   -4.5 ps, listed for CI's gate;
 - the scan shift simulation through every chain and the four-state reset
