@@ -214,9 +214,10 @@ repeats this for as long as it is out of reset, busy, idle or disabled.
 
 * The transfer register is loaded only from the active set and is never cleared
   by ``ring_rst_n``. It is stable while the acknowledge is high.
-* The core's error snapshot follows the error count only while request and
-  synchronized acknowledge are both low, so it is stable while the ring
-  samples it. ``rst_n`` does not clear it.
+* The core's error snapshot takes the error count in the cycle that raises the
+  request, after the 48 quiet cycles, and holds it until the next request. It
+  is therefore stable while the ring samples it, also when ``rst_n`` drops the
+  request in the middle of a load. ``rst_n`` does not clear it.
 * The enable takes effect when its pull completes. With enable low no new RB is
   started, RBs in progress complete and their decisions leave. No beat is lost.
 * T_prune, T_stop and NOISE take effect at the next bank swap, from the latest

@@ -60,9 +60,11 @@ module pull
     end
   end
 
-  // The snapshot has no reset. It moves only while the ring cannot be sampling it.
+  // The snapshot has no reset. It moves only in the cycle that raises the request, once the
+  // acknowledge has been quiet for the full count: a reset that drops the request while the ring
+  // is loading would otherwise let it move under the ring's sampling edge.
   always_ff @(posedge clk) begin
-    if (!req && !ack_sync)
+    if (!req && !ack_sync && quiet == QUIET_W'(QUIET_CYCLES))
       error_snapshot <= error_count;
   end
 
