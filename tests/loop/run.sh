@@ -18,12 +18,15 @@ sources="
   $root/rtl/metric_loop.sv
   $root/tests/loop/loop_tb.sv"
 
+# The elaboration at each lane count stands in for a build. The simulator goes on after $error, so a
+# run passes only with exit status 0.
 status=0
 for count in $lanes; do
   build=$work/lanes$count
   mkdir -p "$build"
-  verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
-    -GLANES="$count" --top-module loop_tb -Mdir "$build" -o loop_tb $sources > "$build/build.log" 2>&1 ||
+  printf '%s\n' $sources > "$build/files.f"
+  sh "$root/tools/simulate.sh" --lint --parameter LANES="$count" loop_tb "$build/files.f" \
+    > "$build/build.log" 2>&1 ||
     { echo "lanes $count: build failed, see $build/build.log"; status=1; continue; }
   for run in \
     "+test=full +banks=3" \
@@ -35,11 +38,12 @@ for count in $lanes; do
     "+test=mixed +banks=12 +seed=5 +mf_latency=1" \
     "+test=mixed +banks=12 +seed=6 +mf_latency=10 +ready_pct=60"; do
     name=$(echo "$run" | tr -d '+' | tr ' ' ',')
-    "$build/loop_tb" $run > "$build/$name.log" 2>&1 || true
-    verdict=$(tail -n 1 "$build/$name.log" | grep -v '^-' || true)
+    run_status=0
+    sh "$root/tools/simulate.sh" --parameter LANES="$count" loop_tb "$build/files.f" $run \
+      > "$build/$name.log" 2>&1 || run_status=$?
     last=$(grep -E 'BENCH (PASS|FAIL)' "$build/$name.log" | tail -n 1)
     figure=$(grep FIGURE "$build/$name.log" || true)
-    if [ "$last" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' "$build/$name.log"; then
+    if [ $run_status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$build/$name.log"; then
       echo "lanes $count $name: pass $figure"
     else
       echo "lanes $count $name: FAIL ($build/$name.log)"

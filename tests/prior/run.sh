@@ -1,10 +1,13 @@
 #!/bin/sh
-# Builds and runs the prior test on the reference model; exits non-zero unless it prints PRIOR PASS.
+# Runs the prior test on the reference model; exits non-zero unless it prints PRIOR PASS.
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=${PRIOR_WORK:-$root/build/prior}
 mkdir -p "$work"
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module prior_tb -Mdir "$work/obj" \
-    -o prior "$root/tb/iht_model_pkg.sv" "$root/tb/iht_stim_pkg.sv" "$root/tests/prior/prior_tb.sv" \
-    > "$work/build.log" 2>&1 || { tail -20 "$work/build.log"; exit 1; }
-"$work/obj/prior" +seed=1 | tee "$work/run.log" | grep -v '^-'
-grep -q '^PRIOR PASS' "$work/run.log"
+printf '%s\n' "$root/tb/iht_model_pkg.sv" "$root/tb/iht_stim_pkg.sv" "$root/tests/prior/prior_tb.sv" \
+    > "$work/files.f"
+
+# The simulator goes on after $error, so its exit status counts as well as the verdict line.
+sh "$root/tools/simulate.sh" prior_tb "$work/files.f" +seed=1 > "$work/run.log" 2>&1
+status=$?
+cat "$work/run.log"
+[ $status -eq 0 ] && grep -q '^PRIOR PASS' "$work/run.log"
