@@ -48,6 +48,13 @@ Every stream input is registered before any logic, and ``smp_ready``,
 ``chn_ready`` and ``dec_valid`` come from registers through one AND gate with the
 synchronized reset.
 
+At power-up both resets are asserted, and ``rst_n`` is released at least four
+``clk`` edges after ``ring_rst_n``. The core's first pull then finds the ring's
+acknowledge already reset. Released the other way round, the pull samples an
+acknowledge that the ring has not reset yet. A circuit settles from there
+within one pull, since the core waits for 48 quiet cycles before each request,
+but a four-state simulation of the netlist keeps the handshake unknown.
+
 Decision word
 -------------
 
