@@ -12,6 +12,7 @@ module ingest_tb;
   int error_pct = 10;
   int gap_pct   = 20;
   int busy_max  = 300;
+  int drain_max = 40;
   int off_pct   = 0;
   int first_tag = 250;
   int saturate  = 0;
@@ -47,6 +48,7 @@ module ingest_tb;
   logic [SLOT_W-1:0]         swap_count;
   logic [TAGS_W-1:0]         work_tags;
   logic                      work_idle;
+  logic                      work_done;
   logic                      enable;
   logic [ERRORS_W-1:0]       error_count;
 
@@ -184,17 +186,28 @@ module ingest_tb;
     end
   end
 
+  // The working side is done once its last context has stopped, and idle once the last decision
+  // has also been taken at the output, which takes at least one more cycle.
   int busy_cycles = 0;
+  int drain_cycles = 0;
 
   always @(posedge clk) begin
     if (rst) begin
-      work_idle   <= 1'b1;
-      busy_cycles <= 0;
+      work_done    <= 1'b1;
+      work_idle    <= 1'b1;
+      busy_cycles  <= 0;
+      drain_cycles <= 0;
     end else if (swap) begin
-      work_idle   <= 1'b0;
-      busy_cycles <= $urandom % (busy_max + 1);
+      work_done    <= 1'b0;
+      work_idle    <= 1'b0;
+      busy_cycles  <= $urandom % (busy_max + 1);
+      drain_cycles <= $urandom % (drain_max + 1);
     end else if (busy_cycles > 0) begin
       busy_cycles <= busy_cycles - 1;
+    end else if (!work_done) begin
+      work_done <= 1'b1;
+    end else if (drain_cycles > 0) begin
+      drain_cycles <= drain_cycles - 1;
     end else begin
       work_idle <= 1'b1;
     end
@@ -243,6 +256,44 @@ module ingest_tb;
         next_rb++;
       end
     end
+  end
+
+  // SWAP RULES
+  // An RB of the reference framing counts as complete once its last beats on both streams were
+  // taken, which is never later than ingest completes it. The filling bank is empty again in the
+  // cycle in which swap is high.
+  int   completed = 0;
+  int   delivered = 0;
+  int   hold_cycles = 0;
+  logic idle_before = 1'b0;
+
+  always @(posedge clk) begin
+    int filling;
+    while (completed < expected.size() && smp_pos > expected[completed].smp_start + RB_RES - 1
+           && chn_pos > expected[completed].chn_start + RB_CHN_BEATS - 1)
+      completed++;
+    filling = completed - delivered - (swap ? int'(swap_count) : 0);
+    if (!rst) begin
+      if (dut.start && work_done && filling > 0) begin
+        $display("BENCH FAIL: RB started at %0t with the working side done and %0d RBs in the filling bank",
+                 $time, filling);
+        errors_seen++;
+      end
+      if (swap && !idle_before) begin
+        $display("BENCH FAIL: swap at %0t while the working side was busy", $time);
+        errors_seen++;
+      end
+      if (swap && completed - delivered != int'(swap_count)) begin
+        $display("BENCH FAIL: swap of %0d RBs at %0t, %0d complete at the ports", swap_count, $time,
+                 completed - delivered);
+        errors_seen++;
+      end
+      if (work_done && filling > 0)
+        hold_cycles++;
+    end
+    if (!rst && swap)
+      delivered <= delivered + int'(swap_count);
+    idle_before <= work_idle;
   end
 
   // BANK MEMBERSHIP AT THE PORTS
@@ -312,6 +363,7 @@ module ingest_tb;
     void'($value$plusargs("error_pct=%d", error_pct));
     void'($value$plusargs("gap_pct=%d", gap_pct));
     void'($value$plusargs("busy_max=%d", busy_max));
+    void'($value$plusargs("drain_max=%d", drain_max));
     void'($value$plusargs("off_pct=%d", off_pct));
     void'($value$plusargs("saturate=%d", saturate));
     void'($value$plusargs("flicker=%d", flicker));
@@ -358,8 +410,13 @@ module ingest_tb;
       $display("BENCH FAIL: error count %0d, expected %0d", error_count, expected_errors);
       errors_seen++;
     end
+    if (expected.size() > SLOTS && hold_cycles == 0) begin
+      $display("BENCH FAIL: the working side was never done with RBs waiting to swap");
+      errors_seen++;
+    end
     $display("%0d swaps, %0d RBs, %0d framing errors, %0d sample and %0d channel beats taken",
              swaps, next_rb, error_count, smp_pos, chn_pos);
+    $display("%0d cycles with the working side done and the filling bank holding an RB", hold_cycles);
     if (errors_seen == 0)
       $display("BENCH PASS");
     else

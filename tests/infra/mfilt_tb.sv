@@ -7,7 +7,11 @@ module mfilt_tb;
   import iht_model_pkg::matched_filter;
   import iht_model_pkg::gram_terms;
 
-  localparam int LATENCY = 5;
+  // Cycles from the edge that takes a fetch to the edge that samples its result, and between takes
+  localparam int LATENCY        = 6;
+  localparam int RECORD_LATENCY = 8;
+  localparam int SPACING        = 2;
+  localparam int RECORD_SPACING = 4;
 
   int seed       = 1;
   int fetches    = 20000;
@@ -22,6 +26,7 @@ module mfilt_tb;
   // DUT AND BUFFERS
   logic                      work_bank;
   logic                      fetch_valid;
+  logic                      fetch_ready;
   logic [SLOT_W-1:0]         fetch_slot;
   logic [RE_W-1:0]           fetch_re;
   logic                      re_rd_en;
@@ -138,31 +143,69 @@ module mfilt_tb;
 
   expected_t expected[$];
   bit        fetching = 1'b0;
+  bit        offered = 1'b0;
   int        issued = 0;
   int        checked = 0;
   int        grams = 0;
   int        saturated = 0;
+  int        at_rate = 0;
   int        errors_seen = 0;
   longint    cycle = 0;
+  longint    last_take = -100;
+  int        spacing = 0;
 
   always @(posedge clk)
     cycle <= cycle + 1;
 
+  // An offered fetch stays on the port, unchanged, until it is taken. The payload is random
+  // whenever no fetch is offered.
   always @(negedge clk) begin
-    fetch_valid = fetching && ($urandom % 100 < fetch_pct);
-    fetch_slot  = SLOT_W'($urandom % SLOTS);
-    fetch_re    = RE_W'($urandom % RB_RES);
-    if (fetch_valid) begin
+    if (!offered) begin
+      fetch_valid = fetching && ($urandom % 100 < fetch_pct);
+      fetch_slot  = SLOT_W'($urandom % SLOTS);
+      fetch_re    = RE_W'($urandom % RB_RES);
+      offered     = fetch_valid;
+    end
+  end
+
+  // HANDSHAKE AND RATE
+  // Once the array is free again a fetch on the port must be taken, and never before.
+  always @(posedge clk) begin
+    if (!rst) begin
+      if ($isunknown(fetch_ready)) begin
+        $display("BENCH FAIL: fetch_ready unknown at cycle %0d", cycle);
+        errors_seen++;
+      end
+      if (fetch_valid && fetch_ready && cycle - last_take < spacing) begin
+        $display("BENCH FAIL: fetch taken %0d cycles after the one before, at cycle %0d",
+                 cycle - last_take, cycle);
+        errors_seen++;
+      end
+      if (fetch_valid && !fetch_ready && cycle - last_take >= spacing) begin
+        $display("BENCH FAIL: fetch refused %0d cycles after the one before, at cycle %0d",
+                 cycle - last_take, cycle);
+        errors_seen++;
+      end
+      if (fetch_valid && cycle - last_take == spacing)
+        at_rate++;
+    end
+
+    if (!rst && fetch_valid && fetch_ready) begin
       expected_t item;
       logic [RECORD_W-1:0] record;
-      record      = records[work_bank][RB_RECORDS * fetch_slot + fetch_re / 8];
-      item.due    = cycle + LATENCY;
-      item.slot   = fetch_slot;
-      item.re     = fetch_re;
-      item.filter = matched_filter(samples[work_bank][RB_RES * fetch_slot + fetch_re], record[127:0], record[255:128]);
-      item.gram   = gram_terms(record[127:0], record[255:128]);
+      logic                record_start;
+      record       = records[work_bank][RB_RECORDS * fetch_slot + fetch_re / 8];
+      record_start = (fetch_re % 8 == 0);
+      item.due     = cycle + (record_start ? RECORD_LATENCY : LATENCY);
+      item.slot    = fetch_slot;
+      item.re      = fetch_re;
+      item.filter  = matched_filter(samples[work_bank][RB_RES * fetch_slot + fetch_re], record[127:0], record[255:128]);
+      item.gram    = gram_terms(record[127:0], record[255:128]);
       expected.push_back(item);
       issued++;
+      offered   = 1'b0;
+      last_take = cycle;
+      spacing   = record_start ? RECORD_SPACING : SPACING;
     end
   end
 
@@ -238,14 +281,20 @@ module mfilt_tb;
         wait (issued >= (round + 1) * fetches / 4);
       join
       fetching = 1'b0;
-      repeat (LATENCY + 2) @(posedge clk);
+      wait (!offered);
+      repeat (RECORD_LATENCY + 2) @(posedge clk);
     end
 
     if (expected.size() != 0 || checked != issued) begin
       $display("BENCH FAIL: %0d fetches, %0d results", issued, checked);
       errors_seen++;
     end
-    $display("%0d results, %0d with Gram terms, %0d saturated", checked, grams, saturated);
+    if (at_rate == 0) begin
+      $display("BENCH FAIL: no fetch was offered as soon as the array was free");
+      errors_seen++;
+    end
+    $display("%0d results, %0d with Gram terms, %0d saturated, %0d fetches offered at the full rate",
+             checked, grams, saturated, at_rate);
     if (errors_seen == 0)
       $display("BENCH PASS");
     else

@@ -5,29 +5,59 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 work=${INFRA_WORK:-$root/build/infraC}
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
+# The elaboration of each bench stands in for a build.
 build() {
   bench=$1
   shift
   mkdir -p "$work/$bench"
-  verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 \
-    --top-module "$bench" -Mdir "$work/$bench" -o "$bench" \
-    "$root/rtl/iht_pkg.sv" "$root/tb/iht_model_pkg.sv" "$@" "$root/tests/infra/$bench.sv" \
-    > "$work/$bench/build.log" 2>&1 ||
+  printf '%s\n' "$root/rtl/iht_pkg.sv" "$root/tb/iht_model_pkg.sv" "$@" "$root/tests/infra/$bench.sv" \
+    > "$work/$bench/files.f"
+  sh "$root/tools/simulate.sh" --lint "$bench" "$work/$bench/files.f" > "$work/$bench/build.log" 2>&1 ||
     { echo "$bench: build failed, see $work/$bench/build.log"; return 1; }
 }
 
 status=0
 
+# The simulator goes on after $error, so a run passes only with exit status 0.
 check() {
   bench=$1
   shift
   name=$(echo "$bench $*" | tr -d '+' | tr ' ' ',')
-  "$work/$bench/$bench" "$@" > "$work/$bench/$name.log" 2>&1 || true
+  run_status=0
+  sh "$root/tools/simulate.sh" "$bench" "$work/$bench/files.f" "$@" > "$work/$bench/$name.log" 2>&1 ||
+    run_status=$?
   last=$(grep -E 'BENCH (PASS|FAIL)' "$work/$bench/$name.log" | tail -n 1)
-  if [ "$last" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' "$work/$bench/$name.log"; then
+  if [ $run_status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$work/$bench/$name.log"; then
     echo "$name: pass"
   else
     echo "$name: FAIL ($work/$bench/$name.log)"
+    status=1
+  fi
+}
+
+# A copy of the RTL with one edit must fail its bench on the named check. An edit that no longer
+# applies fails the case, so that it cannot pass by running the original.
+mutant() {
+  bench=$1
+  label=$2
+  file=$3
+  edit=$4
+  message=$5
+  shift 5
+  name=$bench,$label
+  copy=$work/$bench/$label.sv
+  sed "$edit" "$root/$file" > "$copy"
+  if cmp -s "$copy" "$root/$file"; then
+    echo "$name: FAIL (edit not applied)"
+    status=1
+    return
+  fi
+  sed "s|^$root/$file\$|$copy|" "$work/$bench/files.f" > "$work/$bench/$label.f"
+  sh "$root/tools/simulate.sh" "$bench" "$work/$bench/$label.f" "$@" > "$work/$bench/$name.log" 2>&1 || true
+  if grep -q "BENCH FAIL: $message" "$work/$bench/$name.log"; then
+    echo "$name: pass (the mutant fails)"
+  else
+    echo "$name: FAIL (the mutant survives, $work/$bench/$name.log)"
     status=1
   fi
 }
@@ -41,6 +71,8 @@ if build ingest_tb "$root/rtl/ingest.sv"; then
   check ingest_tb +seed=6 +saturate=1 +gap_pct=0
   check ingest_tb +seed=7 +error_pct=30 +gap_pct=50 +flicker=1
   check ingest_tb +seed=8 +error_pct=80 +gap_pct=30 +busy_max=2000
+  check ingest_tb +seed=9 +error_pct=20 +busy_max=100 +drain_max=400
+  mutant ingest_tb work_done_ignored rtl/ingest.sv "s/ & ~(work_done & (fill_count != '0))//" "RB started" +seed=1
 else
   status=1
 fi
@@ -51,6 +83,7 @@ if build mfilt_tb "$cells" "$root/models/fakeram_256x64.v" "$root/models/fakeram
   check mfilt_tb +seed=1
   check mfilt_tb +seed=2 +fetch_pct=40
   check mfilt_tb +seed=3 +extreme=1
+  mutant mfilt_tb ready_early rtl/mfilt.sv "s/fetch_ready = !request_valid && /fetch_ready = /" "fetch taken" +seed=1
 else
   status=1
 fi
