@@ -5,8 +5,9 @@
 # synthesis: the script reads constraints/func.sdc, which may read the kit's Liberty headers
 SYNTH = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 gatesyn tools/synth.tcl
 
-# floorplan, power grid, placement, clock tree, routing and ECO, eight threads
-PNR = laypnr -threads 8 -exit
+# floorplan, power grid, placement, clock tree, routing and ECO, eight threads, with the hooks
+# that hold the layout tool's own commands and options
+PNR = FLOW_HOOKS=tools/hooks laypnr -threads 8 -exit
 
 # equivalence: the RTL as a word-level reference, with the clock gate cell and the macros from
 # their Liberty files, and without the scan outputs, which the functional netlist does not have

@@ -1,0 +1,2 @@
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing
