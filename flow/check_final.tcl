@@ -19,10 +19,16 @@ foreach net [$block getNets] {
         }
     }
 }
-set wiring_faults [check_wiring]
+if {![hook wiring]} {
+    set wiring_faults unchecked
+    lappend problems "no wiring check in this layout tool"
+}
 # A checker that cannot run counts as a failure.
 file delete $results/final_drc.rpt
-if {[catch {detailed_route -check_only -output_drc $results/final_drc.rpt -verbose 0} message]} {
+if {[catch {hook router_check} message] || !$message} {
+    if {$message eq "0"} {
+        set message "no checker in this layout tool"
+    }
     set router_drc unchecked
     lappend problems "the router's checker did not run: $message"
 } else {

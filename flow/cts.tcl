@@ -2,6 +2,7 @@ source flow/setup.tcl
 
 read_db $results/place.odb
 read_sdc constraints/func.sdc
+hook repair_settings
 set_routing_layers -signal M2-M7 -clock $::clock_trunk_layers
 set block [ord::get_db_block]
 
@@ -28,11 +29,13 @@ dict for {inst pins} $macro_clocks {
 # The root is the clock pin on the west edge. The tree is built with the wire RC of the trunk
 # layers rather than the platform's clock estimate, from SLVT buffers: the shorter insertion delay
 # leaves less to on-chip variation, which costs far more setup slack than the few cells add to the
-# SLVT share. Clock gates are not copied, so that the netlist keeps the gates of the RTL.
+# SLVT share.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -no_gate_clones -max_skew 45 \
-    -buf_list {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
-    -root_buf BUFx16f_ASAP7_75t_SL
+if {![hook clock_tree]} {
+    clock_tree_synthesis \
+        -buf_list {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+        -root_buf BUFx16f_ASAP7_75t_SL
+}
 
 # Each macro clock pin gets a buffer of its own beside it, at the level of the leaf buffers: it
 # hangs on the net that feeds the leaf buffer nearest to the macro. A clock pin of a macro loads as

@@ -3,10 +3,13 @@ source flow/setup.tcl
 read_db $results/route.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+hook repair_settings
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock $::clock_trunk_layers
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+hold_clock_trunks
+if {![hook extract]} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+}
 
 # VIOLATIONS
 # Setup at SS and hold at either corner, on the extracted wires.
@@ -45,7 +48,9 @@ write_db $results/final.odb
 write_def $results/final.def
 
 # REPORTS
-extract_parasitics -for_timing
+if {![hook extract]} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+}
 set after [list [worst_slack ss max] [worst_slack ss min] [worst_slack ff min]]
 puts [format "eco: after, setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" {*}$after]
 set stage final

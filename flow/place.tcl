@@ -2,6 +2,7 @@ source flow/setup.tcl
 
 read_db $results/floorplan.odb
 read_sdc constraints/func.sdc
+hook repair_settings
 set_routing_layers -signal M2-M7 -clock $::clock_trunk_layers
 
 # GLOBAL PLACEMENT
@@ -35,10 +36,12 @@ foreach bterm [$block getBTerms] {
 global_placement -incremental -timing_driven -routability_driven -density 0.65
 
 # REPAIR
-# The scan enable and test mode ports are held by case analysis, so they get their buffer trees
-# only when asked for.
+# The scan enable and test mode ports are held by case analysis, so their buffer trees come from a
+# hook where the layout tool can build them.
 estimate_parasitics -placement
-repair_design -case_ports
+if {![hook case_port_buffers]} {
+    repair_design
+}
 
 # The scan enable tree is constant under case analysis, so its slews are not seen. It is freed for
 # one design repair, which its own slew limit needs in every mode.

@@ -3,6 +3,7 @@ source flow/setup.tcl
 read_db $results/cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+hook repair_settings
 set_propagated_clock [all_clocks]
 
 # LAYERS
@@ -10,6 +11,8 @@ set_propagated_clock [all_clocks]
 # Clock nets above the last buffer level keep to the trunk layers.
 set_routing_layers -signal M2-M7 -clock $::clock_trunk_layers
 set_global_routing_layer_adjustment M2-M7 0.25
+
+hold_clock_trunks
 
 # GLOBAL ROUTE
 # Any overflow ends the stage here, before detailed routing, with the crowded places in the report.
@@ -19,7 +22,7 @@ estimate_parasitics -global_routing
 # CLOCK SKEW ON GLOBAL ROUTES
 report_clock_latency > $results/route_clock.rpt
 report_clock_skew >> $results/route_clock.rpt
-repair_clock_tree -max_skew 45
+hook clock_skew
 
 # REPAIR
 global_route -start_incremental
@@ -61,8 +64,9 @@ write_def $results/route.def
 
 # REPORTS
 # Extraction drops the router's patches, so it comes after the database is written.
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+if {![hook extract]} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+}
 set stage route
 source flow/report_stage.tcl
 report_clock_latency >> $results/route_clock.rpt

@@ -2,6 +2,21 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set results $::env(FLOW_RESULTS)
 set_thread_count 8
 
+# HOOKS
+# A step that the layout tool takes with commands or options of its own stands in a hook under
+# FLOW_HOOKS. Without hooks the plain command at the call runs instead, or the step is left out.
+proc hook {name} {
+    if {![info exists ::env(FLOW_HOOKS)]} {
+        return 0
+    }
+    set script $::env(FLOW_HOOKS)/$name.tcl
+    if {![file exists $script]} {
+        error "hook $name: $script is missing"
+    }
+    uplevel 1 [list source $script]
+    return 1
+}
+
 # TECHNOLOGY AND CELLS
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {L R SL} {
@@ -36,3 +51,45 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DL
 
 # WIRES AND LAYERS
 source $platform/setRC.tcl
+
+# CLOCK TRUNKS
+# A clock net that also reaches a clock gate counts as a leaf for the router, which then gives it
+# the signal layers. Every net that feeds a clock buffer, directly or behind clock gates, is held to
+# the trunk layers by name.
+proc feeds_buffer {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master]} {
+            return 1
+        }
+        if {[string match ICG* $master] && [feeds_buffer [[$inst findITerm GCLK] getNet]]} {
+            return 1
+        }
+    }
+    return 0
+}
+proc hold_clock_trunks {} {
+    set block [ord::get_db_block]
+    global trunk_nets
+    set trunk_nets {}
+    set pending [lmap port {clk ring_clk} {[$block findBTerm $port] getNet}]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        if {![feeds_buffer $net]} continue
+        lappend trunk_nets [$net getName]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV)} $master]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend pending [[$inst findITerm GCLK] getNet]
+            }
+        }
+    }
+    puts "clock trunks: [llength $trunk_nets] nets held to $::clock_trunk_layers"
+    uplevel 1 {hook trunk_layers}
+}
