@@ -319,7 +319,9 @@ reserved. Compaction keeps the survivors in ascending ID order.
 
 The matched filter result of a context's next RE is fetched ahead into that
 context's register, since it does not depend on the metrics, and the Gram terms
-are kept per context and renewed at each record. The matched filter shares one
+are kept per context and renewed at each record. The scheduler also hands the
+lanes the four sums G00s + G11s + 2q for each q with the Gram terms, so that the
+lanes' gain path starts from a register. The matched filter shares one
 array of twelve products and four squarers: a fetch takes two cycles and a
 fetch that starts a record two more for the Gram terms. Its latency is 6
 cycles, 8 at a record start, and a context is eligible only once its result has

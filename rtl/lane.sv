@@ -15,6 +15,10 @@ module lane (
   input  logic [17:0]        g11,
   input  logic signed [17:0] g01_i,
   input  logic signed [17:0] g01_q,
+  input  logic signed [20:0] gram_plus_real,    // G00 + G11 + 2 Re(G01)
+  input  logic signed [20:0] gram_minus_real,   // G00 + G11 - 2 Re(G01)
+  input  logic signed [20:0] gram_plus_imag,    // G00 + G11 + 2 Im(G01)
+  input  logic signed [20:0] gram_minus_imag,   // G00 + G11 - 2 Im(G01)
   input  logic [16:0]        penalty_unit,
   output logic               out_valid,
   output logic [4:0]         out_id,
@@ -359,13 +363,6 @@ module lane (
   logic signed [18:0] v_a_q_0;
   logic signed [18:0] v_b_i_0;
   logic signed [18:0] v_b_q_0;
-  logic signed [20:0] gram_sum_0;
-  logic signed [20:0] twice_real_0;
-  logic signed [20:0] twice_imag_0;
-  logic signed [20:0] plus_real_0;
-  logic signed [20:0] minus_real_0;
-  logic signed [20:0] plus_imag_0;
-  logic signed [20:0] minus_imag_0;
   logic signed [20:0] raw_a_0;
   logic signed [20:0] raw_b_0;
   logic [20:0]        penalty_0;
@@ -392,33 +389,26 @@ module lane (
   assign v_b_i_0 = flip_i_0 ? zs0_i + cross_i_0 : zs0_i - cross_i_0;
   assign v_b_q_0 = flip_q_0 ? zs0_q + cross_q_0 : zs0_q - cross_q_0;
 
-  // G00 + G11 + 2q(c) is summed for every c and the hypothesis picks two of the sums, which keeps
-  // the decode of the ID off the gain path
-  assign gram_sum_0 = $signed({3'b000, g00}) + $signed({3'b000, g11});
-  assign twice_real_0 = 21'(g01_i) <<< 1;
-  assign twice_imag_0 = 21'(g01_q) <<< 1;
-  assign plus_real_0 = gram_sum_0 + twice_real_0;
-  assign minus_real_0 = gram_sum_0 - twice_real_0;
-  assign plus_imag_0 = gram_sum_0 + twice_imag_0;
-  assign minus_imag_0 = gram_sum_0 - twice_imag_0;
+  // G00 + G11 + 2q(c) comes summed for every c from the scheduler, and the hypothesis picks two of
+  // the sums, which keeps both the sums and the decode of the ID off the gain path
 
   always_comb begin
     case (code_0)
       2'd0: begin
-        raw_a_0 = plus_real_0;
-        raw_b_0 = minus_real_0;
+        raw_a_0 = gram_plus_real;
+        raw_b_0 = gram_minus_real;
       end
       2'd1: begin
-        raw_a_0 = minus_real_0;
-        raw_b_0 = plus_real_0;
+        raw_a_0 = gram_minus_real;
+        raw_b_0 = gram_plus_real;
       end
       2'd2: begin
-        raw_a_0 = minus_imag_0;
-        raw_b_0 = plus_imag_0;
+        raw_a_0 = gram_minus_imag;
+        raw_b_0 = gram_plus_imag;
       end
       default: begin
-        raw_a_0 = plus_imag_0;
-        raw_b_0 = minus_imag_0;
+        raw_a_0 = gram_plus_imag;
+        raw_b_0 = gram_minus_imag;
       end
     endcase
   end

@@ -63,6 +63,10 @@ module metric_loop #(
   logic        [17:0]     g11;
   logic signed [17:0]     g01_i;
   logic signed [17:0]     g01_q;
+  logic signed [20:0]     gram_plus_real;
+  logic signed [20:0]     gram_minus_real;
+  logic signed [20:0]     gram_plus_imag;
+  logic signed [20:0]     gram_minus_imag;
   logic        [16:0]     penalty;
 
   logic                   result_valid;
@@ -116,6 +120,10 @@ module metric_loop #(
     .lane_g11      (g11),
     .lane_g01_i    (g01_i),
     .lane_g01_q    (g01_q),
+    .lane_gram_plus_real  (gram_plus_real),
+    .lane_gram_minus_real (gram_minus_real),
+    .lane_gram_plus_imag  (gram_plus_imag),
+    .lane_gram_minus_imag (gram_minus_imag),
     .lane_penalty  (penalty),
     .result_valid  (result_valid),
     .result_slot   (result_slot),
@@ -176,6 +184,10 @@ module metric_loop #(
       .g11          (g11),
       .g01_i        (g01_i),
       .g01_q        (g01_q),
+      .gram_plus_real  (gram_plus_real),
+      .gram_minus_real (gram_minus_real),
+      .gram_plus_imag  (gram_plus_imag),
+      .gram_minus_imag (gram_minus_imag),
       .penalty_unit (penalty),
       .out_valid    (lane_valid[l]),
       .out_id       (lane_id[l]),

@@ -48,6 +48,10 @@ module sched #(
   output logic        [17:0]        lane_g11,
   output logic signed [17:0]        lane_g01_i,
   output logic signed [17:0]        lane_g01_q,
+  output logic signed [20:0]        lane_gram_plus_real,
+  output logic signed [20:0]        lane_gram_minus_real,
+  output logic signed [20:0]        lane_gram_plus_imag,
+  output logic signed [20:0]        lane_gram_minus_imag,
   output logic        [16:0]        lane_penalty,
 
   input  logic                      result_valid,     // loop cycle 12
@@ -362,9 +366,24 @@ module sched #(
     end
   end
 
+  // The lanes' gain path starts from G00 + G11 + 2q for each q, so the sums are made here, where
+  // the bundle has slack, rather than at the head of every lane.
+  logic        [17:0] bundle_g00;
+  logic        [17:0] bundle_g11;
+  logic signed [17:0] bundle_g01_i;
+  logic signed [17:0] bundle_g01_q;
+  logic signed [20:0] bundle_sum;
+
+  assign {bundle_g00, bundle_g11, bundle_g01_i, bundle_g01_q} = bundle_gram;
+  assign bundle_sum = $signed({3'b000, bundle_g00}) + $signed({3'b000, bundle_g11});
+
   always_ff @(posedge clk) begin
     {lane_zs0_i, lane_zs0_q, lane_zs1_i, lane_zs1_q, lane_e} <= bundle_filter;
     {lane_g00, lane_g11, lane_g01_i, lane_g01_q} <= bundle_gram;
+    lane_gram_plus_real  <= bundle_sum + (21'(bundle_g01_i) <<< 1);
+    lane_gram_minus_real <= bundle_sum - (21'(bundle_g01_i) <<< 1);
+    lane_gram_plus_imag  <= bundle_sum + (21'(bundle_g01_q) <<< 1);
+    lane_gram_minus_imag <= bundle_sum - (21'(bundle_g01_q) <<< 1);
     lane_penalty <= penalty_unit;
   end
 

@@ -23,6 +23,16 @@ module lane_tb;
   logic [17:0]        g11;
   logic signed [17:0] g01_i;
   logic signed [17:0] g01_q;
+  logic signed [20:0] gram_plus_real;
+  logic signed [20:0] gram_minus_real;
+  logic signed [20:0] gram_plus_imag;
+  logic signed [20:0] gram_minus_imag;
+
+  // The scheduler hands the lane the four Gram sums with the terms
+  assign gram_plus_real  = 21'(g00) + 21'(g11) + 21'(2 * 21'(g01_i));
+  assign gram_minus_real = 21'(g00) + 21'(g11) - 21'(2 * 21'(g01_i));
+  assign gram_plus_imag  = 21'(g00) + 21'(g11) + 21'(2 * 21'(g01_q));
+  assign gram_minus_imag = 21'(g00) + 21'(g11) - 21'(2 * 21'(g01_q));
   logic [16:0]        penalty_unit;
   logic               out_valid;
   logic [4:0]         out_id;
@@ -46,6 +56,10 @@ module lane_tb;
     .g11         (g11),
     .g01_i       (g01_i),
     .g01_q       (g01_q),
+    .gram_plus_real  (gram_plus_real),
+    .gram_minus_real (gram_minus_real),
+    .gram_plus_imag  (gram_plus_imag),
+    .gram_minus_imag (gram_minus_imag),
     .penalty_unit(penalty_unit),
     .out_valid   (out_valid),
     .out_id      (out_id),
