@@ -21,7 +21,7 @@ KEY_gds := $(BUILD)/final.def flow/merge_gds.py
 KEY_eqcheck := $(BUILD)/eqcheck/final_func.v $(RTL) tools/eqcheck.yaml tools/tools.mk
 
 .PHONY: all synth floorplan place cts route eco checks netlist gds picture clock flow-ci eqcheck \
-    clean FORCE
+    doc-picture clean FORCE
 all: gds
 
 synth: $(BUILD)/synth/iht.v
@@ -34,6 +34,7 @@ checks: $(BUILD)/final_checks.rpt
 netlist: $(BUILD)/final.v
 gds: $(BUILD)/final.gds
 picture: $(BUILD)/final.png
+doc-picture: doc/layout.png
 clock: $(BUILD)/cts_clock_check.rpt $(BUILD)/final_clock.rpt
 eqcheck: $(BUILD)/eqcheck/result.rpt
 
@@ -93,13 +94,13 @@ $(BUILD)/final_checks.rpt: $(BUILD)/checks.key
 # Clock layers, insertion and skew at SS, TT and FF: after the tree on estimated wires, and on the
 # routed wires.
 $(BUILD)/cts_clock_check.rpt: $(BUILD)/cts.odb scripts/check_clock.tcl $(CONSTRAINTS)
-	DEF_FILE=$(BUILD)/cts.def SDC_FILE=constraints/func.sdc ALLOW_UNROUTED=1 openroad -threads 8 -exit \
-	    -no_init scripts/check_clock.tcl > $(BUILD)/cts_clock_check.log 2>&1; status=$$?; \
-	    grep -A12 "^clock-layers" $(BUILD)/cts_clock_check.log | tee $@; exit $$status
+	DEF_FILE=$(BUILD)/cts.def SDC_FILE=constraints/func.sdc ALLOW_UNROUTED=1 TMPDIR=$(BUILD) openroad \
+	    -threads 8 -exit -no_init scripts/check_clock.tcl > $(BUILD)/cts_clock_check.log 2>&1; status=$$?; \
+	    sed -n '/^clock-layers/,$$p' $(BUILD)/cts_clock_check.log | tee $@; exit $$status
 $(BUILD)/final_clock.rpt: $(BUILD)/final.def scripts/check_clock.tcl $(CONSTRAINTS)
-	DEF_FILE=$(BUILD)/final.def SDC_FILE=constraints/func.sdc openroad -threads 8 -exit -no_init \
-	    scripts/check_clock.tcl > $(BUILD)/clock.log 2>&1; status=$$?; \
-	    grep -A12 "^clock-layers" $(BUILD)/clock.log | tee $@; exit $$status
+	DEF_FILE=$(BUILD)/final.def SDC_FILE=constraints/func.sdc TMPDIR=$(BUILD) openroad -threads 8 -exit \
+	    -no_init scripts/check_clock.tcl > $(BUILD)/clock.log 2>&1; status=$$?; \
+	    sed -n '/^clock-layers/,$$p' $(BUILD)/clock.log | tee $@; exit $$status
 
 # The flow at full size through routing and the ECO. It fails on an unrouted net, a router DRC
 # violation, an illegal macro or an unconnected supply, and prints the slack, which the sign-off
@@ -140,6 +141,10 @@ $(BUILD)/eqcheck/result.rpt: $(BUILD)/eqcheck.key
 $(BUILD)/%.png: $(BUILD)/%.def scripts/picture.tcl
 	PICTURE_DEF=$(BUILD)/$*.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit scripts/picture.tcl \
 	    > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
+
+# The README's picture is the routed layout's, cut down to 560 pixels and 64 colours.
+doc/layout.png: $(BUILD)/final.png
+	convert $< -resize 560x -colors 64 $@
 
 clean:
 	rm -rf $(BUILD)

@@ -1,6 +1,6 @@
 # SETTINGS
-set top_clock_level 7
 set bottom_clock_level 5
+set top_clock_level 7
 # Optional: ACCESS_UM, CORNERS, CLOCK_PORTS, SKIPPED_PORTS (ports without a
 # functional budget), SPEF_FILE, ALLOW_UNROUTED=1 (before routing)
 set access_um [expr {[info exists ::env(ACCESS_UM)] ? $::env(ACCESS_UM) : 2.0}]
@@ -57,10 +57,6 @@ proc is_sequential {master_name} {
     return [regexp {^(SDF|DFF|DHL|DLL|ASYNC_DFF)} $master_name]
 }
 
-proc is_gate {master_name} {
-    return [regexp {^(AND|NAND|OR|NOR)2} $master_name]
-}
-
 proc is_clock_gate {master_name} {
     return [string match ICG* $master_name]
 }
@@ -101,52 +97,59 @@ proc output_net {inst} {
     return NULL
 }
 
+proc is_combinational {master} {
+    set name [$master getName]
+    return [expr {![$master isBlock] && ![is_sequential $name] && ![is_clock_gate $name]}]
+}
+
 # Registers whose D is reached from an input port, or whose output reaches an
-# output port, through buffers and inverters and at most one two-input
-# AND-type gate (AND, NAND, OR or NOR, the same gate under inverted inputs).
-proc registers_from {net gates found_name} {
+# output port, through combinational cells only
+proc registers_from {net found_name} {
     upvar $found_name found
-    if {$net eq "NULL"} {
+    upvar #0 traced_forward traced
+    if {$net eq "NULL" || [dict exists $traced $net]} {
         return
     }
+    dict set traced $net 1
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
             continue
         }
         set inst [$iterm getInst]
-        set master_name [[$inst getMaster] getName]
-        set pin [[$iterm getMTerm] getName]
-        if {[is_sequential $master_name]} {
-            if {$pin eq "D"} {
+        set master [$inst getMaster]
+        if {[is_sequential [$master getName]]} {
+            if {[[$iterm getMTerm] getName] eq "D"} {
                 dict set found [$inst getName] $inst
             }
-        } elseif {[single_input_pin $inst] eq $pin} {
-            registers_from [output_net $inst] $gates found
-        } elseif {[is_gate $master_name] && $gates == 0} {
-            registers_from [output_net $inst] 1 found
+        } elseif {[is_combinational $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} {
+                    registers_from [$output getNet] found
+                }
+            }
         }
     }
 }
 
-proc registers_to {net gates found_name} {
+proc registers_to {net found_name} {
     upvar $found_name found
-    if {$net eq "NULL"} {
+    upvar #0 traced_backward traced
+    if {$net eq "NULL" || [dict exists $traced $net]} {
         return
     }
+    dict set traced $net 1
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} {
             continue
         }
         set inst [$iterm getInst]
-        set master_name [[$inst getMaster] getName]
-        if {[is_sequential $master_name]} {
+        set master [$inst getMaster]
+        if {[is_sequential [$master getName]]} {
             dict set found [$inst getName] $inst
-        } elseif {[set pin [single_input_pin $inst]] ne ""} {
-            registers_to [[$inst findITerm $pin] getNet] $gates found
-        } elseif {[is_gate $master_name] && $gates == 0} {
+        } elseif {[is_combinational $master]} {
             foreach input [$inst getITerms] {
                 if {[$input isInputSignal]} {
-                    registers_to [$input getNet] 1 found
+                    registers_to [$input getNet] found
                 }
             }
         }
@@ -154,8 +157,10 @@ proc registers_to {net gates found_name} {
 }
 
 proc port_registers {} {
-    global block clock_ports skipped_ports
+    global block clock_ports skipped_ports traced_forward traced_backward
     set found [dict create]
+    set traced_forward [dict create]
+    set traced_backward [dict create]
     foreach bterm [$block getBTerms] {
         if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
             continue
@@ -170,9 +175,9 @@ proc port_registers {} {
             continue
         }
         if {[$bterm getIoType] eq "INPUT"} {
-            registers_from [$bterm getNet] 0 found
+            registers_from [$bterm getNet] found
         } elseif {[$bterm getIoType] eq "OUTPUT"} {
-            registers_to [$bterm getNet] 0 found
+            registers_to [$bterm getNet] found
         }
     }
     return [dict values $found]
@@ -194,43 +199,9 @@ proc sram_clock_pins {} {
     return $pins
 }
 
-# Clock port that a register's clock pin is reached from, through buffers,
-# inverters and clock gates
-proc clock_root {iterm} {
-    for {set depth 0} {$depth < 200} {incr depth} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            return none
-        }
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} {
-                return [$bterm getName]
-            }
-        }
-        set driver NULL
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver [$candidate getInst]
-            }
-        }
-        if {$driver eq "NULL"} {
-            return none
-        }
-        set pin [single_input_pin $driver]
-        if {$pin eq "" && [is_clock_gate [[$driver getMaster] getName]]} {
-            set pin CLK
-        }
-        if {$pin eq ""} {
-            return none
-        }
-        set iterm [$driver findITerm $pin]
-    }
-    return none
-}
-
 # ARRIVALS AT ONE CORNER
 # Runs in a session of its own for each corner, so that no view of one
-# corner leaks into another, and prints FIGURE lines for the caller.
+# corner leaks into another, and prints its figures for the caller.
 if {$corner ne ""} {
     set ::clock_tree_built 1
     foreach sdc $::env(SDC_FILE) {
@@ -240,34 +211,92 @@ if {$corner ne ""} {
     if {[info exists ::env(SPEF_FILE)]} {
         read_spef $::env(SPEF_FILE)
     } else {
+        # Clock wires are estimated at the RC of M5, which the tree was built
+        # with. The platform's clock estimate is more resistive than the trunk
+        # layers and shows skew that the routed tree does not have.
         source $platform/setRC.tcl
+        set_wire_rc -clock -layer M5
         estimate_parasitics -placement
     }
 
     # Pin properties crash on a timing graph that no report has built yet.
     report_clock_latency > /dev/null
 
-    set groups [dict create]
-    foreach inst [port_registers] {
-        set clock [clock_root [$inst findITerm CLK]]
-        dict lappend groups "$clock registers" "[$inst getName]/CLK"
-    }
-    foreach pin_name [sram_clock_pins] {
-        lassign [split $pin_name /] inst_name pin
-        set clock [clock_root [[$block findInst $inst_name] findITerm $pin]]
-        dict lappend groups "$clock srams" $pin_name
-    }
-    dict for {group pins} $groups {
-        set arrivals {}
-        foreach pin_name $pins {
-            lappend arrivals [get_property [get_pins $pin_name] arrival_max_rise]
+    proc print_group {clock kind arrivals} {
+        global corner
+        if {[dict size $arrivals] == 0} {
+            puts "GROUP $corner $clock $kind 0"
+            return
         }
-        set arrivals [lsort -real $arrivals]
+        set sorted [lsort -real -stride 2 -index 1 $arrivals]
         set sum 0.0
-        foreach arrival $arrivals {
+        dict for {pin arrival} $arrivals {
             set sum [expr {$sum + $arrival}]
         }
-        puts "FIGURE $corner $group [llength $arrivals] [lindex $arrivals 0] [expr {$sum / [llength $arrivals]}] [lindex $arrivals end]"
+        puts [list GROUP $corner $clock $kind [dict size $arrivals] [lindex $sorted 1] \
+            [expr {$sum / [dict size $arrivals]}] [lindex $sorted end] [lindex $sorted 0] [lindex $sorted end-1]]
+    }
+
+    set at_ports [dict create]
+    foreach inst [port_registers] {
+        dict set at_ports $inst 1
+    }
+    set srams {}
+    foreach name [sram_clock_pins] {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] == 1} {
+            lappend srams $pin
+        } else {
+            puts "MISSING $corner the timer does not find $name"
+        }
+    }
+    set clocked_srams 0
+    foreach port $clock_ports {
+        set clock ""
+        foreach candidate [all_clocks] {
+            foreach source [get_property $candidate sources] {
+                if {[get_full_name $source] eq $port} {
+                    set clock $candidate
+                }
+            }
+        }
+        if {$clock eq ""} {
+            puts "MISSING $corner no clock is defined on port $port"
+            continue
+        }
+        set clock_name [get_name $clock]
+
+        # register clock pins, macros apart
+        set registers [dict create]
+        set ports [dict create]
+        foreach pin [all_registers -clock $clock_name -edge_triggered -clock_pins] {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            if {[[$inst getMaster] isBlock]} {
+                continue
+            }
+            set name [get_full_name $pin]
+            set arrival [get_property $pin arrival_max_rise]
+            dict set registers $name $arrival
+            if {[dict exists $at_ports $inst]} {
+                dict set ports $name $arrival
+            }
+        }
+
+        set sram_arrivals [dict create]
+        foreach pin $srams {
+            if {$clock_name in [lmap pin_clock [get_property $pin clocks] {get_name $pin_clock}]} {
+                dict set sram_arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+                incr clocked_srams
+            }
+        }
+
+        puts [list PERIOD $corner $clock_name $port [get_property $clock period]]
+        print_group $clock_name registers $registers
+        print_group $clock_name ports $ports
+        print_group $clock_name srams $sram_arrivals
+    }
+    if {$clocked_srams < [llength $srams]} {
+        puts "MISSING $corner [expr {[llength $srams] - $clocked_srams}] of [llength $srams] SRAM clock pins have no clock from [join $clock_ports {, }]"
     }
     exit 0
 }
@@ -299,10 +328,11 @@ proc um {value} {
 }
 
 # CLOCK NETS
-# Every net from a clock port through buffers, inverters and clock gates.
-# A net that drives one of those cells lies above the last buffer level.
-set trunk_nets {}
-set leaf_nets 0
+# Every net from a clock port through buffers, inverters and clock gates. A
+# net lies above the last buffer level when a buffer or inverter follows it,
+# directly or behind clock gates.
+set drives_buffer [dict create]
+set gated_nets [dict create]
 set pending {}
 foreach port $clock_ports {
     set bterm [$block findBTerm $port]
@@ -318,23 +348,49 @@ while {[llength $pending] > 0} {
         continue
     }
     lappend visited $net
-    set drives_tree 0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
             continue
         }
         set inst [$iterm getInst]
         set pin [[$iterm getMTerm] getName]
-        set master_name [[$inst getMaster] getName]
-        if {[single_input_pin $inst] eq $pin || ([is_clock_gate $master_name] && $pin eq "CLK")} {
-            set drives_tree 1
-            set next [output_net $inst]
-            if {$next ne "NULL"} {
-                lappend pending $next
+        set next [output_net $inst]
+        if {[single_input_pin $inst] eq $pin} {
+            dict set drives_buffer $net 1
+        } elseif {[is_clock_gate [[$inst getMaster] getName]] && $pin eq "CLK"} {
+            dict lappend gated_nets $net $next
+        } else {
+            continue
+        }
+        if {$next ne "NULL"} {
+            lappend pending $next
+        }
+    }
+}
+
+set above_cache [dict create]
+proc above_last_buffer {net} {
+    global drives_buffer gated_nets above_cache
+    if {[dict exists $above_cache $net]} {
+        return [dict get $above_cache $net]
+    }
+    dict set above_cache $net 0
+    set above [dict exists $drives_buffer $net]
+    if {[dict exists $gated_nets $net]} {
+        foreach next [dict get $gated_nets $net] {
+            if {$next ne "NULL" && [above_last_buffer $next]} {
+                set above 1
             }
         }
     }
-    if {$drives_tree} {
+    dict set above_cache $net $above
+    return $above
+}
+
+set trunk_nets {}
+set leaf_nets 0
+foreach net $visited {
+    if {[above_last_buffer $net]} {
         lappend trunk_nets $net
     } else {
         incr leaf_nets
@@ -349,44 +405,47 @@ proc routing_level {layer} {
     return [$layer getRoutingLevel]
 }
 
-# Wire of a net as {segment LEVEL x0 y0 x1 y1} and {via BOTTOM TOP x y} items
+# Wire of a net as {segment LEVEL x0 y0 x1 y1}, {via BOTTOM TOP x y} and
+# {patch LEVEL x y} items. The path iterator skips the router's small
+# rectangles (RECT in the DEF), so a path without shapes stands for the
+# rectangle at its start point.
+set path_iterator [odb::dbWirePathItr]
+set wire_path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
 proc wire_items {net} {
+    global path_iterator wire_path path_shape
     set wire [$net getWire]
     if {$wire eq "NULL"} {
         return {}
     }
     set items {}
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set level 0
-    set previous {}
-    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
-                $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
-            set level [routing_level [$decoder getLayer]]
-            set previous {}
-        } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
-            set point [lrange [$decoder getPoint] 0 1]
-            if {[llength $previous] > 0} {
-                lassign $previous x0 y0
-                lassign $point x1 y1
-                if {$x0 != $x1 || $y0 != $y1} {
-                    lappend items [list segment $level [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] \
-                        [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
+    $path_iterator begin $wire
+    while {[$path_iterator getNextPath $wire_path]} {
+        set start [$wire_path cget -point]
+        set x0 [$start getX]
+        set y0 [$start getY]
+        set shapes 0
+        while {[$path_iterator getNextShape $path_shape]} {
+            incr shapes
+            set shape [$path_shape cget -shape]
+            set end [$path_shape cget -point]
+            set x1 [$end getX]
+            set y1 [$end getY]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
                 }
+                lappend items [list via [routing_level [$via getBottomLayer]] [routing_level [$via getTopLayer]] $x1 $y1]
+            } elseif {$x0 != $x1 || $y0 != $y1} {
+                lappend items [list segment [routing_level [$shape getTechLayer]] [expr {min($x0, $x1)}] \
+                    [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
             }
-            set previous $point
-        } elseif {$opcode in [list $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_VIA]} {
-            set via [expr {$opcode == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
-            if {[llength $previous] > 0} {
-                lappend items [list via [routing_level [$via getBottomLayer]] [routing_level [$via getTopLayer]] {*}$previous]
-            }
-            set level [routing_level [$decoder getLayer]]
-        } elseif {$opcode == $odb::dbWireDecoder_RECT && [llength $previous] > 0} {
-            lassign [$decoder getRect] dx0 dy0 dx1 dy1
-            lassign $previous x y
-            lappend items [list segment [routing_level [$decoder getLayer]] \
-                [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+            set x0 $x1
+            set y0 $y1
+        }
+        if {$shapes == 0} {
+            lappend items [list patch [routing_level [$wire_path cget -layer]] $x0 $y0]
         }
     }
     return $items
@@ -415,52 +474,79 @@ proc distance {x y box} {
     return [expr {hypot($dx, $dy)}]
 }
 
-# A shape below the clock layers is pin access when it lies within the
-# access distance of one pin of the net.
-proc at_pin {x0 y0 x1 y1 boxes} {
+# A shape below the clock layers is pin access when every point of it lies
+# within the access distance of a pin of the net.
+proc near_pins {x0 y0 x1 y1 boxes} {
     global access_um dbu
     set reach [expr {$access_um * $dbu}]
-    foreach box $boxes {
-        if {[distance $x0 $y0 $box] <= $reach && [distance $x1 $y1 $box] <= $reach} {
-            return 1
+    set steps [expr {max(1, int(ceil(hypot($x1 - $x0, $y1 - $y0) * 4.0 / $reach)))}]
+    for {set step 0} {$step <= $steps} {incr step} {
+        set x [expr {$x0 + ($x1 - $x0) * $step / double($steps)}]
+        set y [expr {$y0 + ($y1 - $y0) * $step / double($steps)}]
+        set near 0
+        foreach box $boxes {
+            if {[distance $x $y $box] <= $reach} {
+                set near 1
+                break
+            }
+        }
+        if {!$near} {
+            return 0
         }
     }
-    return 0
+    return 1
+}
+
+proc place {x y} {
+    return "([format %.2f [um $x]], [format %.2f [um $y]])"
 }
 
 # CLOCK LAYERS
 set layer_problems {}
 set routed 0
 set unrouted {}
-set clock_length 0
+set layer_nets [dict create]
+set layer_length [dict create]
 set access_length 0
 foreach net $trunk_nets {
+    set name [$net getName]
     set items [wire_items $net]
     if {[llength $items] == 0} {
-        lappend unrouted [$net getName]
+        lappend unrouted $name
         continue
     }
     incr routed
     set boxes [pin_boxes $net]
     foreach item $items {
-        if {[lindex $item 0] eq "segment"} {
-            lassign $item - level x0 y0 x1 y1
-            set length [expr {($x1 - $x0) + ($y1 - $y0)}]
-            if {$level > $top_clock_level} {
-                lappend layer_problems "[$net getName] has [format %.2f [um $length]] um on M$level"
-            } elseif {$level >= $bottom_clock_level} {
-                set clock_length [expr {$clock_length + $length}]
-            } elseif {[at_pin $x0 $y0 $x1 $y1 $boxes]} {
-                set access_length [expr {$access_length + $length}]
-            } else {
-                lappend layer_problems "[$net getName] has [format %.2f [um $length]] um on M$level away from its pins, at ([format %.2f [um $x0]], [format %.2f [um $y0]])"
+        switch [lindex $item 0] {
+            segment {
+                lassign $item - level x0 y0 x1 y1
+                set length [expr {($x1 - $x0) + ($y1 - $y0)}]
+                dict set layer_nets $level $name 1
+                dict incr layer_length $level $length
+                if {$level > $top_clock_level} {
+                    lappend layer_problems "$name has [format %.2f [um $length]] um on M$level at [place $x0 $y0]"
+                } elseif {$level < $bottom_clock_level} {
+                    if {[near_pins $x0 $y0 $x1 $y1 $boxes]} {
+                        incr access_length $length
+                    } else {
+                        lappend layer_problems "$name has [format %.2f [um $length]] um on M$level away from its pins, at [place $x0 $y0]"
+                    }
+                }
             }
-        } else {
-            lassign $item - bottom top x y
-            if {$top > $top_clock_level} {
-                lappend layer_problems "[$net getName] has a via up to M$top at ([format %.2f [um $x]], [format %.2f [um $y]])"
-            } elseif {$bottom < $bottom_clock_level && ![at_pin $x $y $x $y $boxes]} {
-                lappend layer_problems "[$net getName] has a via down to M$bottom away from its pins, at ([format %.2f [um $x]], [format %.2f [um $y]])"
+            patch {
+                lassign $item - level x y
+                if {$level > $top_clock_level || ($level < $bottom_clock_level && ![near_pins $x $y $x $y $boxes])} {
+                    lappend layer_problems "$name has a patch on M$level at [place $x $y]"
+                }
+            }
+            via {
+                lassign $item - bottom top x y
+                if {$top > $top_clock_level} {
+                    lappend layer_problems "$name has a via up to M$top at [place $x $y]"
+                } elseif {$bottom < $bottom_clock_level && ![near_pins $x $y $x $y $boxes]} {
+                    lappend layer_problems "$name has a via down to M$bottom away from its pins, at [place $x $y]"
+                }
             }
         }
     }
@@ -475,32 +561,53 @@ if {[llength $trunk_nets] == 0} {
     foreach name $unrouted {
         lappend layer_problems "$name is not routed"
     }
+    set trunk_length 0
+    dict for {level length} $layer_length {
+        if {$level >= $bottom_clock_level && $level <= $top_clock_level} {
+            incr trunk_length $length
+        }
+    }
     verdict clock-layers $layer_problems \
-        "$routed of [llength $trunk_nets] clock nets above the last buffer level routed, [format %.1f [um $clock_length]] um on M$bottom_clock_level to M$top_clock_level, [format %.1f [um $access_length]] um below within $access_um um of their pins ($leaf_nets leaf nets not judged)"
+        "$routed of [llength $trunk_nets] clock nets above the last buffer level routed, [format %.1f [um $trunk_length]] um on M$bottom_clock_level to M$top_clock_level, [format %.1f [um $access_length]] um below within $access_um um of their pins ($leaf_nets leaf nets not judged)"
+    foreach level [lsort -integer [dict keys $layer_length]] {
+        puts [format "    M%-2d %5d nets %10.1f um" $level [dict size [dict get $layer_nets $level]] [um [dict get $layer_length $level]]]
+    }
 }
 
 # INSERTION AND SKEW
 # Parasitics for the corner sessions: given, extracted from the routed
 # wires once, or estimated from placement.
-set spef_note "parasitics estimated from placement"
+set spef_note "parasitics estimated from placement, clock wires at the RC of M5"
 set scratch ""
+set figure_problems {}
 if {[info exists ::env(SPEF_FILE)]} {
     set spef_note "parasitics from [file tail $::env(SPEF_FILE)]"
 } elseif {$routed > 0} {
     set scratch [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] check_clock_[pid].spef]
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $scratch
+    if {[catch {
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        write_spef $scratch
+    } message]} {
+        lappend figure_problems "extraction failed: $message"
+    }
     set ::env(SPEF_FILE) $scratch
     set spef_note "parasitics extracted from the routed wires"
 }
 
 set register_count [llength [port_registers]]
-set figure_problems {}
 if {$register_count == 0} {
     lappend figure_problems "no register is found at a port"
 }
-set figures {}
+set sram_count [llength [sram_clock_pins]]
+if {$sram_count == 0} {
+    lappend figure_problems "no SRAM clock pin is found"
+}
+if {[llength $corners] == 0} {
+    lappend figure_problems "no corner is given"
+}
+set periods [dict create]
+set groups {}
 foreach corner_name $corners {
     set ::env(CLOCK_CORNER) $corner_name
     if {[catch {exec [info nameofexecutable] -threads [ord::thread_count] -exit -no_init [info script] 2>@1} log]} {
@@ -508,9 +615,21 @@ foreach corner_name $corners {
         lappend figure_problems "the $corner_name session failed: [join [lrange $reasons end-2 end] {; }]"
         continue
     }
+    set seen {}
     foreach line [split $log \n] {
-        if {[lindex $line 0] eq "FIGURE"} {
-            lappend figures [lrange $line 1 end]
+        if {[regexp {^PERIOD } $line]} {
+            lassign $line - - clock port period
+            dict set periods $clock $period
+            lappend seen $port
+        } elseif {[regexp {^GROUP } $line]} {
+            lappend groups [lrange $line 1 end]
+        } elseif {[regexp {^MISSING \S+ (.*)} $line -> text]} {
+            lappend figure_problems "$corner_name: $text"
+        }
+    }
+    foreach port $clock_ports {
+        if {$port ni $seen} {
+            lappend figure_problems "$corner_name: no arrivals for the clock on $port"
         }
     }
 }
@@ -518,12 +637,56 @@ unset ::env(CLOCK_CORNER)
 if {$scratch ne ""} {
     file delete $scratch
 }
-verdict clock-figures $figure_problems \
-    "late rise arrival at $register_count port registers (through buffers, inverters and one AND-type gate, from ports but $skipped_ports) and [llength [sram_clock_pins]] SRAM clock pins, corners [join $corners /], $spef_note (figures, not judged)"
-foreach figure $figures {
-    lassign $figure corner_name clock kind count minimum mean maximum
-    puts [format "    %-3s %-9s %-10s %5d pins, insertion %7.1f / %7.1f / %7.1f ps (min/mean/max), skew %6.1f ps" \
-        $corner_name $clock $kind $count $minimum $mean $maximum [expr {$maximum - $minimum}]]
+
+# Port registers and SRAM clock pins must lie within 5% of the period, and at
+# least 30 ps, of their clock's mean arrival at the registers. The port budgets
+# count from that mean, and sign-off holds port registers to the same bound.
+set bounds [dict create]
+dict for {clock period} $periods {
+    dict set bounds $clock [expr {max(0.05 * $period, 30.0)}]
+}
+set references [dict create]
+foreach group $groups {
+    lassign $group corner_name clock kind count minimum mean
+    if {$kind eq "registers" && $count > 0} {
+        dict set references "$corner_name $clock" $mean
+    }
+}
+set rows {}
+foreach group $groups {
+    lassign $group corner_name clock kind count minimum mean maximum early late
+    set label [dict get {registers "all registers" ports "port registers" srams "SRAM clock pins"} $kind]
+    if {$count == 0} {
+        if {$kind ne "srams"} {
+            lappend figure_problems "$corner_name: no $label on $clock"
+        }
+        continue
+    }
+    if {![dict exists $references "$corner_name $clock"]} {
+        lappend figure_problems "$corner_name: $clock reaches no register"
+        continue
+    }
+    set reference [dict get $references "$corner_name $clock"]
+    set offset [expr {max($maximum - $reference, $reference - $minimum)}]
+    set farthest [expr {$maximum - $reference >= $reference - $minimum ? $late : $early}]
+    set row [format "    %-3s %-9s %-16s %6d  %7.1f %7.1f %7.1f  %6.1f" \
+        $corner_name $clock $label $count $minimum $mean $maximum [expr {$maximum - $minimum}]]
+    if {$kind ne "registers"} {
+        set bound [dict get $bounds $clock]
+        append row [format "  %6.1f of %5.1f" $offset $bound]
+        if {$offset > $bound} {
+            lappend figure_problems [format "%s %s %s: %s is %.1f ps from the mean %.1f ps, over %.1f ps" \
+                $corner_name $clock $label $farthest $offset $reference $bound]
+        }
+    }
+    lappend rows $row
+}
+set bound_text [join [lmap {clock bound} $bounds {format "%.1f ps on %s" $bound $clock}] ", "]
+verdict clock-skew $figure_problems \
+    "$register_count port registers (through combinational cells from every port but $skipped_ports) and $sram_count SRAM clock pins within $bound_text of the mean register arrival, corners [join $corners /], $spef_note"
+if {[llength $rows] > 0} {
+    puts "    corner clock   pins              count  insertion min/mean/max ps  spread  from mean"
+    puts [join $rows \n]
 }
 
 puts "check_clock: $passed_checks passed, $failed_checks failed ([file tail $::env(DEF_FILE)])"

@@ -86,10 +86,18 @@ clock() {
         SDC_FILE="$root/tests/cases/checks/clock.sdc" "$@" -- check_clock.tcl
 }
 clock good 0 "2 passed, 0 failed"
+clock clock_patch 0 "2 passed, 0 failed"
 clock clock_trunk_m3 fail "^clock-layers +FAIL"
+clock clock_patch_m3 fail "^ +clk has a patch on M3"
 clock wire_m8 fail "^clock-layers +FAIL"
 clock unrouted fail "^clock-layers +FAIL"
-clock unrouted 0 "^clock-layers +N/A" ALLOW_UNROUTED=1
+# The cases' tree is one buffer driving every sink across the die, which misses the skew bound
+# once placement estimates its wire, so only the layer verdict is asserted here.
+clock unrouted fail "^clock-layers +N/A" ALLOW_UNROUTED=1
+clock clock_port_early fail "^ +SS clk port registers: chain_0/CLK is"
+clock clock_sram_early fail "^ +SS clk SRAM clock pins: ram7_a/clk is"
+clock good fail "^ +SS: no clock is defined on port ring_clk" \
+    SDC_FILE="$root/tests/cases/checks/clock_core_only.sdc"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -142,7 +142,8 @@ for {set i 0} {$i < 9} {incr i} {
 connect chain_q_1 {decision_gate A}
 connect chain_q_8 {PIN ring_out_valid}
 
-# Wires: {segment LAYER x1 y1 x2 y2} or {via NAME LOWER_LAYER x y}
+# Wires: {segment LAYER x1 y1 x2 y2}, {via NAME LOWER_LAYER x y} or
+# {patch LAYER x y dx1 dy1 dx2 dy2}, a rectangle around a point
 set clock_buffer_y [expr {$margin + 34 * $row_h + 0.135}]
 set clock_buffer_x [expr {$cell_x + 0.1}]
 proc via_stack {x y from to} {
@@ -232,6 +233,9 @@ proc write_case {name} {
                 if {[lindex $item 0] eq "segment"} {
                     lassign $item - layer x1 y1 x2 y2
                     append line "\n  $keyword $layer ( [dbu $x1] [dbu $y1] ) ( [dbu $x2] [dbu $y2] )"
+                } elseif {[lindex $item 0] eq "patch"} {
+                    lassign $item - layer x y dx1 dy1 dx2 dy2
+                    append line "\n  $keyword $layer ( [dbu $x] [dbu $y] ) RECT ( [dbu $dx1] [dbu $dy1] [dbu $dx2] [dbu $dy2] )"
                 } else {
                     lassign $item - via layer x y
                     append line "\n  $keyword $layer ( [dbu $x] [dbu $y] ) $via"
@@ -342,4 +346,18 @@ with_case clock_trunk_m3 {
 }
 with_case unrouted {
     set routes [dict create]
+}
+with_case clock_patch {
+    dict lappend routes clk [list patch M5 $clock_buffer_x 20.0 -0.012 -0.03 0.012 0.03]
+}
+with_case clock_patch_m3 {
+    dict lappend routes clk [list patch M3 60.0 20.0 -0.01 -0.03 0.01 0.03]
+}
+with_case clock_port_early {
+    dict set nets clock_leaf [lsearch -all -inline -not [dict get $nets clock_leaf] {chain_0 CLK}]
+    dict lappend nets clk {chain_0 CLK}
+}
+with_case clock_sram_early {
+    dict set nets clock_leaf [lsearch -all -inline -not [dict get $nets clock_leaf] {ram7_a clk}]
+    dict lappend nets clk {ram7_a clk}
 }
