@@ -1,6 +1,6 @@
 #!/bin/sh
 root=$(cd "$(dirname "$0")/.." && pwd)
-work=${BENCH_WORK:-$root/build/benchT}
+work=${BENCH_WORK:-$root/build/tests/bench}
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 period=0.909
 

@@ -2,7 +2,7 @@
 set -e
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-work=${INFRA_WORK:-$root/build/infraC}
+work=${INFRA_WORK:-$root/build/tests/infra}
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # The elaboration of each bench stands in for a build.

@@ -2,7 +2,7 @@
 set -e
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-work=${LOOP_WORK:-$root/build/loopB/sim}
+work=${LOOP_WORK:-$root/build/tests/loop}
 lanes=${*:-12}
 
 sources="

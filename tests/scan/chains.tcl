@@ -108,7 +108,7 @@ proc scan_ends {net} {
                 lappend ends [list flop $inst $inverters $latches]
             } elseif {[regexp {^(BUF|HB)} $master] && [dict exists $pins $inst Y]} {
                 lappend stack [list [dict get $pins $inst Y] $inverters $latches]
-            } elseif {[string match INV* $master] && [dict exists $pins $inst Y]} {
+            } elseif {[regexp {^(CK)?INV} $master] && [dict exists $pins $inst Y]} {
                 lappend stack [list [dict get $pins $inst Y] [expr {$inverters + 1}] $latches]
             } elseif {[regexp {^D[HL]L} $master] && $pin eq "D" && [dict exists $pins $inst Q]} {
                 lappend stack [list [dict get $pins $inst Q] $inverters [expr {$latches + 1}]]
@@ -134,7 +134,7 @@ proc source_of {net through_gates} {
         set master [dict get $cell $inst]
         if {[regexp {^(BUF|HB)} $master]} {
             set net [dict get $pins $inst A]
-        } elseif {[string match INV* $master]} {
+        } elseif {[regexp {^(CK)?INV} $master]} {
             set net [dict get $pins $inst A]
             incr inverters
         } elseif {$through_gates && [string match ICG* $master]} {

@@ -3,7 +3,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 netlist=${1:-${SCAN_NETLIST:-$root/build/flow/final.v}}
-work=${SCAN_WORK:-$root/build/scanS}
+work=${SCAN_WORK:-$root/build/tests/scan}
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 
 if [ ! -f "$netlist" ]; then

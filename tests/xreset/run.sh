@@ -9,7 +9,7 @@ if [ $# -gt 0 ] && [ "${1#+}" = "$1" ]; then
     netlist=$1
     shift
 fi
-work=${XRESET_WORK:-$root/build/xresetX}
+work=${XRESET_WORK:-$root/build/tests/reset}
 kit_models=${FLOW_HOME:-}/platforms/asap7/verilog/stdcell
 if [ ! -f "$netlist" ]; then
     echo "reset: no netlist at $netlist, FAIL"
