@@ -39,7 +39,9 @@ if {![hook clock_tree]} {
 
 # Each macro clock pin gets a buffer of its own beside it, at the level of the leaf buffers: it
 # hangs on the net that feeds the leaf buffer nearest to the macro. A clock pin of a macro loads as
-# much as some forty register clock pins.
+# much as some forty register clock pins. A buffer that drives clock gates alone sits two levels
+# higher than a leaf, and r11 clocked two register files 125 ps early from one, so a leaf must
+# drive registers.
 proc leaf_buffers {root} {
     set found {}
     set pending [list $root]
@@ -51,14 +53,19 @@ proc leaf_buffers {root} {
             if {![string match BUF* [[$inst getMaster] getName]]} continue
             set output [[$inst findITerm Y] getNet]
             set inner 0
+            set registers 0
             foreach load [$output getITerms] {
-                if {[$load isInputSignal] && [string match BUF* [[[$load getInst] getMaster] getName]]} {
+                if {![$load isInputSignal]} continue
+                set master [[[$load getInst] getMaster] getName]
+                if {[string match BUF* $master]} {
                     set inner 1
+                } elseif {[regexp {^(SDF|DFF)} $master]} {
+                    set registers 1
                 }
             }
             if {$inner} {
                 lappend pending $output
-            } else {
+            } elseif {$registers} {
                 lappend found $inst
             }
         }

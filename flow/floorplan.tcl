@@ -31,23 +31,18 @@ puts [format "area: cells %.0f um2 (%.0f grown), macros %.0f um2, core target %.
     $cell_area $grown_area $macro_area $core_target]
 
 # OUTLINE
-# A 3:2 box, wider than tall, less its north-east corner of 40% of the width and half the height.
-# The core lies one margin inside the die on every edge, the notch's included, so the core's L has
-# the box's area less the margins and the notch. The box is grown until that meets the target.
-set site 0.054
-set row 0.27
+# The outline is fixed at RTL freeze. It was sized then as a 3:2 box, wider than tall, less its
+# north-east corner of 40% of the width and half the height, grown until the core's L (one margin
+# inside the die on every edge, the notch's included) met the target above: 43997 um2.
 set margin 2.16
-set width 100.0
-while {1} {
-    set height [expr {2.0 * $width / 3.0}]
-    set core_l [expr {($width - 2 * $margin) * ($height - 2 * $margin) - 0.2 * $width * $height}]
-    if {$core_l >= $core_target} break
-    set width [expr {$width + $site}]
+set width 294.030
+set height 196.020
+set notch_x 176.418
+set notch_y 98.010
+set core_l [expr {($width - 2 * $margin) * ($height - 2 * $margin) - ($width - $notch_x) * ($height - $notch_y)}]
+if {$core_l < $core_target} {
+    puts [format "outline: the core's L of %.0f um2 is below the target of %.0f um2" $core_l $core_target]
 }
-set width [expr {ceil($width / $site) * $site}]
-set height [expr {ceil($height / (2 * $row)) * 2 * $row}]
-set notch_x [expr {round(0.6 * $width / $site) * $site}]
-set notch_y [expr {round(0.5 * $height / $row) * $row}]
 set die [list 0 0  $width 0  $width $notch_y  $notch_x $notch_y  $notch_x $height  0 $height]
 set core [list $margin $margin  [expr {$width - $margin}] $margin \
     [expr {$width - $margin}] [expr {$notch_y - $margin}] \
