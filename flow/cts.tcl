@@ -108,6 +108,26 @@ dict for {inst pins} $macro_clocks {
     }
 }
 puts "macro clocks: $hung pins of [dict size $macro_clocks] macros hung on the register tree"
+
+# The tree builder moves clock gates towards their registers, and a buffer that feeds one gate
+# alone can be left 15 um away. The router takes such a two-pin net onto M3 and M4 whatever
+# layers it is given (r12), so the buffer moves beside its gate, and the net keeps to pin access.
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    $driver setLocation {*}[$inst getLocation]
+    incr moved
+}
+puts "clock gates: $moved buffers that feed one gate alone moved beside it"
 detailed_placement
 
 # CONSTRAINTS AFTER THE TREE

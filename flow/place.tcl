@@ -34,6 +34,8 @@ foreach bterm [$block getBTerms] {
     }
 }
 global_placement -incremental -timing_driven -routability_driven -density 0.65
+lassign $::scan_enable_root root x y
+$root setLocation $x $y
 
 # REPAIR
 # The scan enable and test mode ports are held by case analysis, so their buffer trees come from a

@@ -242,6 +242,13 @@ proc groups_of {points limit} {
         [groups_of [lrange $sorted $half end] $limit]
 }
 
+# The port's own driver is weak, so the root buffer stands at the port and drives the long net to
+# the next level itself. At the centre of its loads, the port net broke the slew limit (r12).
+proc port_centre {port} {
+    set box [$port getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 set enable_port [$block findBTerm scan_en]
 set enable_net [$enable_port getNet]
 set points {}
@@ -255,9 +262,13 @@ set buffers 0
 while {[llength $points] > 1} {
     set next {}
     set index 0
-    foreach group [groups_of $points $limit] {
+    set groups [groups_of $points $limit]
+    foreach group $groups {
         set x [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group]))}]
         set y [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / double([llength $group]))}]
+        if {[llength $groups] == 1} {
+            lassign [port_centre $enable_port] x y
+        }
         set buffer [odb::dbInst_create $block $buffer_master "scan_enable_buffer_${level}_$index"]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
@@ -267,6 +278,9 @@ while {[llength $points] > 1} {
         }
         [$buffer findITerm Y] connect $net
         [$buffer findITerm A] connect $enable_net
+        if {[llength $groups] == 1} {
+            set ::scan_enable_root [list $buffer $x $y]
+        }
         lappend next [list [$buffer findITerm A] $x $y]
         incr index
         incr buffers
