@@ -18,9 +18,9 @@ KEY_eco := $(BUILD)/route.odb $(CONSTRAINTS) $(STAGE_SETUP) flow/eco.tcl
 KEY_checks := $(BUILD)/final.odb $(STAGE_SETUP) flow/check_final.tcl
 KEY_netlist := $(BUILD)/final.odb flow/netlist.tcl tools/tools.mk
 KEY_gds := $(BUILD)/final.def flow/merge_gds.py
-KEY_eqcheck := $(BUILD)/eqcheck/final_func.v $(RTL) tools/eqcheck.yaml tools/tools.mk
+KEY_equivalence := $(BUILD)/equivalence/final_func.v $(RTL) tools/eqcheck.yaml tools/tools.mk
 
-.PHONY: all synth floorplan place cts route eco checks netlist gds picture clock flow-ci eqcheck \
+.PHONY: all synth floorplan place cts route eco checks netlist gds picture clock flow-ci equivalence \
     doc-picture clean FORCE
 all: gds
 
@@ -36,7 +36,7 @@ gds: $(BUILD)/final.gds
 picture: $(BUILD)/final.png
 doc-picture: doc/layout.png
 clock: $(BUILD)/cts_clock_check.rpt $(BUILD)/final_clock.rpt
-eqcheck: $(BUILD)/eqcheck/result.rpt
+equivalence: $(BUILD)/equivalence/result.rpt
 
 # STAGE KEYS
 # A stage runs again only when the content of its inputs or the tools' versions change, not their
@@ -53,7 +53,7 @@ $(BUILD)/route.key: $(BUILD)/cts.odb
 $(BUILD)/eco.key: $(BUILD)/route.odb
 $(BUILD)/checks.key $(BUILD)/netlist.key: $(BUILD)/final.odb
 $(BUILD)/gds.key: $(BUILD)/final.def
-$(BUILD)/eqcheck.key: $(BUILD)/eqcheck/final_func.v
+$(BUILD)/equivalence.key: $(BUILD)/equivalence/final_func.v
 
 # STAGES
 # Each layout stage prints its timing (setup at SS, hold at SS and FF, in ps) and area.
@@ -111,9 +111,9 @@ flow-ci: $(BUILD)/final_checks.rpt
 
 # NETLISTS
 $(BUILD)/final.v: $(BUILD)/netlist.key
-	FLOW_RESULTS=$(BUILD) FUNCTIONAL_NETLIST=$(BUILD)/eqcheck/final_func.v $(PNR) flow/netlist.tcl \
+	FLOW_RESULTS=$(BUILD) FUNCTIONAL_NETLIST=$(BUILD)/equivalence/final_func.v $(PNR) flow/netlist.tcl \
 	    > $(BUILD)/netlist.log 2>&1 || { tail -30 $(BUILD)/netlist.log; exit 1; }
-$(BUILD)/eqcheck/final_func.v: $(BUILD)/final.v
+$(BUILD)/equivalence/final_func.v: $(BUILD)/final.v
 
 # GDS
 # The kit has no layout of the SRAM macros, so they stay empty cells, as their LEF abstracts.
@@ -130,12 +130,12 @@ $(BUILD)/final.gds: $(BUILD)/gds.key
 # EQUIVALENCE
 # The last netlist of the flow, in functional mode, against the RTL. The checker runs in the real
 # build folder, with its inputs one folder below.
-$(BUILD)/eqcheck/result.rpt: $(BUILD)/eqcheck.key
-	$(REFERENCE) -o $(BUILD)/eqcheck/ref.v --findings $(BUILD)/eqcheck/findings.txt $(RTL) \
-	    > $(BUILD)/eqcheck/reference.log 2>&1 || { tail -20 $(BUILD)/eqcheck/reference.log; exit 1; }
-	sed 's|@LIBERTY@|$(EQ_LIBERTY)|' tools/eqcheck.yaml > $(BUILD)/eqcheck/job.yaml
-	cd $(realpath $(BUILD)) && $(EQCHECK) eqcheck/job.yaml > eqcheck/run.log 2>&1; status=$$?; \
-	    tail -3 eqcheck/run.log | tee eqcheck/result.rpt; exit $$status
+$(BUILD)/equivalence/result.rpt: $(BUILD)/equivalence.key
+	$(REFERENCE) -o $(BUILD)/equivalence/ref.v --findings $(BUILD)/equivalence/findings.txt $(RTL) \
+	    > $(BUILD)/equivalence/reference.log 2>&1 || { tail -20 $(BUILD)/equivalence/reference.log; exit 1; }
+	sed 's|@LIBERTY@|$(EQ_LIBERTY)|' tools/eqcheck.yaml > $(BUILD)/equivalence/job.yaml
+	cd $(realpath $(BUILD)) && $(EQCHECK) equivalence/job.yaml > equivalence/run.log 2>&1; status=$$?; \
+	    tail -3 equivalence/run.log | tee equivalence/result.rpt; exit $$status
 
 # PICTURE
 $(BUILD)/%.png: $(BUILD)/%.def scripts/picture.tcl
