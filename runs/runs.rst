@@ -15,6 +15,12 @@ r04  21d75a4*    5      final (ECO)    -20.5     -1,358    +24.0 / +8.5     0   
 r05  189dce1     5      final (ECO)    +0.2      0         +23.2 / +9.8     0         0    18,424      63.7%  95,064
 r06  r05, fixes  5      final (ECO)    -20.5     -1,287    +18.8 / +6.9     0         0    n/a         63.3%  95,064
 r07  ab38b01     5      final (ECO)    -4.5      n/a       +21.6 / +7.4     0         0    n/a         63.4%  95,064
+r08  1c6dd6e     5      final (ECO)    -0.1      -0.1      +22.1 / +8.3     0         0    18,326      63.5%  95,064
+r09  cf6b388     5      final (ECO)    -16.6     -758      +22.4 / +8.5     0         0    18,225      63.6%  94,411
+r10  r09, hooks  5      final (ECO)    -12.2     -335      +23.2 / +9.1     0         0    18,374      64.0%  94,411
+r11  cf93733     5      final (ECO)    +22.7     0         +19.1 / +9.4     0         0    18,278      63.0%  96,626
+r12  ca465f8     5      final (ECO)    +20.1     0         +20.6 / +9.7     0         0    18,290      63.0%  96,626
+r14  f1182ff     5      final (ECO)    +13.0     0         +20.1 / +9.3     0         0    18,316      63.0%  96,626
 ===  ==========  =====  =============  ========  ========  ===============  ========  ===  ==========  =====  =======
 
 Sign-off on r06 (``--only slack,electrical``): setup -9.6 ps at SS, hold
@@ -22,6 +28,16 @@ Sign-off on r06 (``--only slack,electrical``): setup -9.6 ps at SS, hold
 setup +5.4 ps, hold +8.8 ps, 158 mW, static drop 5.7% on VDD and 202% on VSS;
 ``--only drc``: no rule beyond a stock block's, so the six-row supply stacks
 cleared M6.W.2.
+
+Sign-off on r08 (``--only power,ir,grid,drc,slack,electrical``): setup
++10.1 ps, hold +8.6 ps, 159 mW, static drop 1.98% on VDD and 2.57% on VSS,
+DRC clean beyond a stock block's rules. Sign-off on r09 (``--only slack``):
+setup -5.8 ps on 30 endpoints. r10 tried the repair priced for speed on r09's
+RTL from the work tree and was not signed off. r11 onwards carry the frozen
+RTL. A whole run on r12 was stopped after its slack (+30.6 ps setup, +9.9 ps
+hold), electrical (the scan enable's port net over the slew limit), power and
+DRC checks; r13 was overtaken by r14 unchecked; r14 is the layout of the
+whole, recorded sign-off run, whose figures are in ``04_closure_and_freeze.rst``.
 
 ``syn`` marks a figure from synthesis (ideal clocks, no repair). Cells is the
 synthesized count; the placed runs add port buffers, repair, the clock tree,
@@ -31,4 +47,6 @@ commit only. Runs r05 and r06 are clean builds in their own folders; r06 adds th
 scan enable repair and the shift-mode reset bound.
 
 Records: ``01_first_synthesis.rst`` (the lane count), ``02_first_route.rst``
-(the first routed design and the sign-off run on it).
+(the first routed design and the sign-off run on it), ``03_supply_grid.rst``
+(the static IR drop), ``04_closure_and_freeze.rst`` (setup closure, the clock
+tree's macro pins and trunk layers, RTL freeze and the whole sign-off run).
