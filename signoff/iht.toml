@@ -124,7 +124,23 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 # REGISTERS THAT SYNTHESIS MERGES
 [[retimed]]
 registers = ["u_mfilt.*", "u_metric_loop.u_hub.*"]
-reason = "synthesis merges the matched filter's operand registers and the hub's tag copies, which the register-by-register comparison cannot pair; the equivalence run of the flow (make eqcheck) proves the final netlist equal to the RTL"
+reason = "synthesis merges the matched filter's operand registers and the hub's tag copies, which the register-by-register comparison cannot pair; the equivalence run of the flow (make equivalence) proves the final netlist equal to the RTL"
+
+# COVERAGE EXCLUSIONS
+[[coverage.exclude]]
+module = "iht_reset_sync"
+text = ["test_mode ? ~rst_n_raw : ~held"]
+reason = "test_mode is the scan test's bypass of the synchronizer. It is held low in the functional mode, which every testbench run uses, and the scan shift simulation of the netlist (tests/scan) drives it high."
+
+[[coverage.exclude]]
+module = "lane"
+text = ["ceiling_5[24] ? 24'hFFFFFF"]
+reason = "The clamped sum saturates only from a metric of 16515073 (2^24 - 262143) or more. A metric is 0 at an RB's first RE and every survivor takes one increment of at most 262143 per RE, whatever the number of passes, so before the 48th and last RE it is at most 47 x 262143 = 12320721 (Interferer hypothesis tester, sections Metric arithmetic and Metric loop)."
+
+[[coverage.exclude]]
+module = "lane"
+text = ["total_sum[34] ? 24'hFFFFFF"]
+reason = "This branch adds an increment below 262144 to a metric of at most 47 x 262143 = 12320721, so the sum is at most 48 x 262143 = 12582864, below 2^24 = 16777216 (Interferer hypothesis tester, section Metric arithmetic)."
 
 [power]
 mode = "func"

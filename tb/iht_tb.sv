@@ -207,27 +207,38 @@ module iht_tb;
     SMP_TAG,
     CHN_TAG,
     SMP_FIRST,
-    CHN_FIRST
+    CHN_FIRST,
+    SMP_TAG_END,       // the wrong tag is the last beat of a short RB
+    CHN_TAG_END
   } fault_t;
+
+  bit smp_behind_tag[int];     // index of a first beat that follows a wrong tag
+  bit chn_behind_tag[int];
+  int smp_behind_taken;        // such first beats taken in the cycle after the wrong tag
+  int chn_behind_taken;
 
   // Adds one RB to both streams, with at most one framing fault.
   function automatic void add_rb(input rb_data_t rb, input fault_t fault);
     int cut;
-    cut = fault inside {SMP_SHORT, SMP_TAG, SMP_FIRST} ? pick(1, RB_RES - 1) : pick(1, RB_CHN - 1);
+    cut = fault inside {SMP_SHORT, SMP_TAG, SMP_FIRST, SMP_TAG_END} ? pick(1, RB_RES - 1) : pick(1, RB_CHN - 1);
     if (fault != SMP_MISSING)
       for (int i = 0; i < RB_RES; i++) begin
-        if (fault == SMP_SHORT && i == cut)
+        if ((fault == SMP_SHORT && i == cut) || (fault == SMP_TAG_END && i > cut))
           break;
-        if (fault == SMP_TAG && i == cut)
+        if (fault == SMP_TAG_END && i == cut)
+          smp_behind_tag[smp_beats.size() + 1] = 1;
+        if (fault inside {SMP_TAG, SMP_TAG_END} && i == cut)
           push_smp(0, next_tag + 8'd1, rb.samples[i]);
         else
           push_smp(i == 0 || (fault == SMP_FIRST && i == cut), next_tag, rb.samples[i]);
       end
     if (fault != CHN_MISSING)
       for (int i = 0; i < RB_CHN; i++) begin
-        if (fault == CHN_SHORT && i == cut)
+        if ((fault == CHN_SHORT && i == cut) || (fault == CHN_TAG_END && i > cut))
           break;
-        if (fault == CHN_TAG && i == cut)
+        if (fault == CHN_TAG_END && i == cut)
+          chn_behind_tag[chn_beats.size() + 1] = 1;
+        if (fault inside {CHN_TAG, CHN_TAG_END} && i == cut)
           push_chn(0, next_tag - 8'd1, rb.records[i]);
         else
           push_chn(i == 0 || (fault == CHN_FIRST && i == cut), next_tag, rb.records[i]);
@@ -549,6 +560,8 @@ module iht_tb;
   int      first_cycle_checks;
   longint  ready_low_run;
   longint  longest_stall;
+  longint  smp_last_take;
+  longint  chn_last_take;
 
   always @(posedge clk) begin : core_edge
     bit open;
@@ -594,11 +607,17 @@ module iht_tb;
 
     // transfers
     if (smp_take) begin
+      if (smp_behind_tag.exists(smp_next) && smp_last_take == cycle - 1)
+        smp_behind_taken++;
+      smp_last_take = cycle;
       track_smp_beat(smp_next);
       smp_next++;
       smp_taken++;
     end
     if (chn_take) begin
+      if (chn_behind_tag.exists(chn_next) && chn_last_take == cycle - 1)
+        chn_behind_taken++;
+      chn_last_take = cycle;
       track_chn_beat(chn_next);
       chn_next++;
       chn_taken++;
@@ -1462,9 +1481,29 @@ module iht_tb;
       #(PULL_MAX_NS);
       read_errors(segment_errors);
     end
+
+    // first beat right behind a wrong tag
+    // Offered without a gap, the first beat is taken while ready is still high from the RB, and
+    // lands after the abandon with nothing held.
+    first_without_gap = 1;
+    for (int i = 0; i < 6; i++) begin
+      add_rb(random_rb(), CLEAN);
+      add_rb(random_rb(), i % 2 == 0 ? SMP_TAG_END : CHN_TAG_END);
+      injected++;
+    end
+    add_rb(random_rb(), CLEAN);
+    refresh_expect();
+    drain(STALL_CYCLES);
+    cycles(300);
+    #(PULL_MAX_NS);
+    read_errors(segment_errors);
+    need(smp_behind_taken > 0 && chn_behind_taken > 0,
+         $sformatf("first beats taken right behind a wrong tag (samples %0d, channel %0d)",
+                   smp_behind_taken, chn_behind_taken));
     need(segment_errors >= injected, $sformatf("framing errors counted by the model (%0d of %0d)",
                                                segment_errors, injected));
-    $display("NOTE %0d faults injected, %0d framing errors expected", injected, segment_errors);
+    $display("NOTE %0d faults injected, %0d framing errors expected, %0d and %0d first beats right behind a wrong tag",
+             injected, segment_errors, smp_behind_taken, chn_behind_taken);
   endtask
 
   // ENABLE
