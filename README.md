@@ -37,7 +37,7 @@ every open item is in `signoff/pending`. The RTL is frozen at commit cf93733.
 | Router DRC, opens and shorts | none | 0, 0, 0 | r14 sign-off routing |
 | DRC (the flow's KLayout deck) | no class beyond a stock block's | none beyond a stock block's | r14 sign-off drc |
 | LVS, equivalence, gate simulation | pass | pass | r14 sign-off |
-| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass | r14 sign-off |
+| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, 100% of lines and branches with three written exclusions, 100% and 100% | sign-off bench, coverage (commit 78ee14a), mutants (r14) |
 | Clock trunks above the last buffer level | M5 to M7 only | two of 134 nets partly on M4 (open) | r14 clock check |
 | Clock skew at port registers and SRAMs | within 5% of the period of the mean | 16.5 ps (port registers) and 15.9 ps (SRAMs) at SS, of 45.5 ps | r14 clock check |
 | Size | about 80,000 cells, 16 SRAM macros | 96,613 synthesized cells, 13 macros at five lanes | r14 sign-off size |
@@ -62,7 +62,8 @@ model (`tests/prior/`). Each is shown to fail on bad inputs by
 ### Closed and open
 
 Closed: the full-size RTL at five lanes, frozen, with its bench (12 runs),
-coverage and mutants; the flow from synthesis to GDS with scan chains, clock
+coverage (the three points that no legal input reaches are excluded with their
+reasons in `signoff/iht.toml`) and mutants; the flow from synthesis to GDS with scan chains, clock
 trees, routing and an ECO stage; every sign-off check of the whole run on
 r14; equivalence of the routed netlist to the RTL; scan shift
 through all nine chains; the four-state reset check; skew at the port
