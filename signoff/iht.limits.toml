@@ -81,3 +81,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_cycles_per_rb"
 max = 251
+
+[[goal]]
+figure = "die_area_um2"
+max = 57636
