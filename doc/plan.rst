@@ -192,8 +192,8 @@ per complete RB, the latest completed threshold pull takes effect, and the
 other bank starts filling.
 
 Each context tests its RB. The scheduler issues RE groups: one context, one RE,
-ceil(S/12) passes on consecutive cycles, where S is the context's survivor
-count. Ready contexts are taken round-robin by slot. Decisions leave in slot
+ceil(S/5) passes on consecutive cycles, where S is the context's survivor
+count and 5 is the lane count. Ready contexts are taken round-robin by slot. Decisions leave in slot
 order, which is arrival order.
 
 Threshold pull and enable
@@ -281,11 +281,11 @@ enable from ``scan_en``.
 Metric loop
 -----------
 
-The survivor store is six two-port 64x64 macros. Word r of macro l holds the
+The survivor store is three two-port 64x64 macros. Word r of macro l holds the
 survivors of lanes 2l and 2l+1 for row r, a slot being valid (1 bit), ID (5 bits)
-and metric (24 bits) in bits [29:0] and [61:32]. Context c owns rows 3c to
-3c+2. Survivor i of a context (in ascending ID order) is in row i div 12,
-lane i mod 12. The first RE of an RB reads no row: its survivors are IDs 0 to
+and metric (24 bits) in bits [29:0] and [61:32]. The third macro's upper half
+is unused. Context c owns rows 5c to 5c+4. Survivor i of a context (in
+ascending ID order) is in row i div 5, lane i mod 5. The first RE of an RB reads no row: its survivors are IDs 0 to
 24 with metric 0.
 
 A group of k passes reads on k consecutive cycles, the last at cycle R. Its
@@ -330,12 +330,31 @@ arrived.
 Throughput
 ----------
 
-With ten contexts and three passes per RE, lanes stay busy. The worst RB (48
-REs, nothing pruned) costs 144 lane cycles. Four 100 MHz carriers allow 0.25 ms x
+With ten contexts and five passes per RE, lanes stay busy. The worst RB (48
+REs, nothing pruned) costs 240 lane cycles. Four 100 MHz carriers allow 0.25 ms x
 1.1 GHz / (4 x 273) = 251.8 cycles per RB and half-slot, so the goal is at most
 251 cycles per RB, measured by the bench as the mean decision interval in steady
 state, bank swaps included.
 
-Each context needs 13 + k cycles per RE, 16 at three passes, so ten contexts
-offer 30 lane cycles in every 16: the lanes, not the loop, set the rate. The RE
-and channel streams fill a bank in 480 cycles, against 1,440 to empty it.
+Each context needs 13 + k cycles per RE, 18 at five passes, so ten contexts
+offer 50 lane cycles in every 18 and the lanes, not the loop, set the rate. The
+bench measures 243.1 cycles per RB on the worst case. The RE and channel
+streams fill a bank in 480 cycles, against 2,400 lane cycles to empty it.
+
+Size
+----
+
+The block has five lanes and 13 SRAM macros: the RE buffer's eight, the channel
+buffer's two and the survivor store's three. The lane count is set at the first
+synthesis, nearest to the requirements' 80,000 placed cells within the accepted
+range of 5 to 16. One lane synthesized to about 11,000 cells and the matched
+filter to about 40,000, so twelve lanes gave 196,909 cells and every count from
+five up lands above 80,000. We take the bottom of the range. The survivor store
+follows the lane count with ceil(5/2) = 3 macros, which is why the block has 13
+macros rather than 16.
+
+The planned size at five lanes is therefore about 97,000 synthesized cells
+(96,613 in run r14's synthesis) and 13 macros. The locked limit of
+160,000 cells is a ceiling, twice the size estimate, since synthesis settings
+alone move the count by half. It is not the planned size.
+
