@@ -28,6 +28,7 @@ mkdir -p "$work"
   echo "$cells"
   echo "$root/tb/iht_model_pkg.sv"
   echo "$root/tb/iht_stim_pkg.sv"
+  echo "$root/tb/iht_bounds.sv"
   echo "$root/tb/iht_tb.sv"
 } > "$work/files.f"
 
