@@ -48,12 +48,18 @@ Every stream input is registered before any logic, and ``smp_ready``,
 ``chn_ready`` and ``dec_valid`` come from registers through one AND gate with the
 synchronized reset.
 
-At power-up both resets are asserted, and ``rst_n`` is released at least four
-``clk`` edges after ``ring_rst_n``. The core's first pull then finds the ring's
-acknowledge already reset. Released the other way round, the pull samples an
-acknowledge that the ring has not reset yet. A circuit settles from there
-within one pull, since the core waits for 48 quiet cycles before each request,
-but a four-state simulation of the netlist keeps the handshake unknown.
+At power-up both resets are asserted, and they can be released in either order
+or together. A core that leaves reset first waits for 48 cycles of a low
+acknowledge, raises its request and holds it until the ring leaves reset and
+answers with the default set. Before the ring's reset has cleared its registers
+the acknowledge can have any value. A high acknowledge only delays the request,
+because the ring lowers it as soon as it sees no request.
+
+A four-state simulation cannot follow a core that leaves reset before the ring's
+registers have cleared, because the quiet count starts from an unknown
+acknowledge and never becomes known again. The netlist's four-state reset
+simulation therefore holds both resets until then, and simulations from random
+register and memory contents cover the earlier release.
 
 Decision word
 -------------

@@ -14,23 +14,24 @@ fi
 passed=0
 failed=0
 
-# expect_failure NAME PATTERN NETLIST [+plusarg ...]
-# The check must fail, and PATTERN must match a line of the simulation's log.
+# expect_failure NAME PATTERN LOG COMMAND...
+# The command must fail with a failing summary, and PATTERN must match a line of LOG, a path in
+# the case's own work folder.
 expect_failure() {
-    local name=$1 pattern=$2 copy=$3
+    local name=$1 pattern=$2 log=$work/$1/$3
     shift 3
-    XRESET_WORK="$work/$name" bash "$root/tests/xreset/run.sh" "$copy" "$@" > "$work/$name.log" 2>&1
+    XRESET_WORK="$work/$name" "$@" > "$work/$name.log" 2>&1
     local status=$?
     local verdict=ok
     if [ $status -eq 0 ]; then
         verdict="the check passed"
-    elif ! grep -q '^reset: .*FAIL' "$work/$name.log"; then
+    elif ! grep -Eq '^(reset|random): .*FAIL' "$work/$name.log"; then
         verdict="no failing summary (exit $status)"
-    elif ! grep -Eq "$pattern" "$work/$name/run.log"; then
+    elif ! grep -Eq "$pattern" "$log"; then
         verdict="no line matches '$pattern'"
     fi
     if [ "$verdict" = ok ]; then
-        echo "PASS  $name: $(grep -E -m 1 "$pattern" "$work/$name/run.log" | sed 's/^XRESET //')"
+        echo "PASS  $name: $(grep -E -m 1 "$pattern" "$log" | sed 's/^XRESET //; s/^RANDOM //')"
         passed=$((passed + 1))
     else
         echo "FAIL  $name: $verdict (log $work/$name.log)"
@@ -38,10 +39,22 @@ expect_failure() {
     fi
 }
 
-# mutant NAME PATTERN KIND ARGUMENT...
+# The four-state check runs in its default order, the random-start run once with rst_n first.
+reset_check() {
+    bash "$root/tests/xreset/run.sh" "$@"
+}
+
+random_check() {
+    bash "$root/tests/xreset/random.sh" --order rst-first --seeds 1 "$@"
+}
+
+# mutant CHECK NAME PATTERN KIND ARGUMENT...
 mutant() {
-    local name=$1 pattern=$2
-    shift 2
+    local check=$1 name=$2 pattern=$3 log=ring-first/run.log
+    shift 3
+    if [ "$check" = random ]; then
+        log=random/rst-first-1.log
+    fi
     mkdir -p "$work/$name"
     if ! tclsh "$root/tests/xreset/mutate.tcl" "$netlist" "$work/$name/netlist.v" "$@" \
         > "$work/$name.log" 2>&1; then
@@ -49,36 +62,49 @@ mutant() {
         failed=$((failed + 1))
         return
     fi
-    expect_failure "$name" "$pattern" "$work/$name/netlist.v"
+    expect_failure "$name" "$pattern" "$log" "${check}_check" "$work/$name/netlist.v"
     rm -f "$work/$name/netlist.v"
 }
 
-# CLEAN NETLIST
+# clean NAME CHECK
 # The faults below mean something only against a netlist that passes.
-XRESET_WORK="$work/clean" bash "$root/tests/xreset/run.sh" "$netlist" > "$work/clean.log" 2>&1
-if [ $? -eq 0 ]; then
-    echo "PASS  clean: $(grep '^reset:' "$work/clean.log")"
-    passed=$((passed + 1))
-else
-    echo "FAIL  clean: $(grep '^reset:' "$work/clean.log") (log $work/clean.log)"
-    failed=$((failed + 1))
-fi
+clean() {
+    local name=$1 check=$2
+    XRESET_WORK="$work/$name" "${check}_check" "$netlist" > "$work/$name.log" 2>&1
+    if [ $? -eq 0 ]; then
+        echo "PASS  $name: $(grep -E "^$check:" "$work/$name.log" | tail -n 1)"
+        passed=$((passed + 1))
+    else
+        echo "FAIL  $name: $(grep -E "^$check:" "$work/$name.log" | tail -n 1) (log $work/$name.log)"
+        failed=$((failed + 1))
+    fi
+}
+
+# CLEAN NETLIST
+clean clean reset
+clean random_clean random
 
 # REGISTERS WITHOUT THEIR RESET
-mutant dec_valid_hold "dec_valid is x" hold u_metric_loop.u_sched.dec_valid
-mutant ring_out_valid_hold "ring_out_valid is x" hold u_ring.ring_out_valid
-mutant ring_out_valid_unreset "ring_out_valid is high during reset" drive u_ring.ring_out_valid ring_in_valid
+mutant reset dec_valid_hold "dec_valid is x" hold u_metric_loop.u_sched.dec_valid
+mutant reset ring_out_valid_hold "ring_out_valid is x" hold u_ring.ring_out_valid
+mutant reset ring_out_valid_unreset "ring_out_valid is high during reset" drive u_ring.ring_out_valid ring_in_valid
 
 # PORTS PAST THEIR RESET GATE
-mutant smp_ready_ungated "smp_ready is high during reset" ungate smp_ready "u_ingest.ready_q[0]"
-mutant dec_valid_ungated "dec_valid is high during reset" ungate dec_valid u_metric_loop.u_sched.dec_valid
+mutant reset smp_ready_ungated "smp_ready is high during reset" ungate smp_ready "u_ingest.ready_q[0]"
+mutant reset dec_valid_ungated "dec_valid is high during reset" ungate dec_valid u_metric_loop.u_sched.dec_valid
 
 # MACRO ENABLE
-mutant macro_enable_open "u_macro.u_xreset_watch: enable z" \
+mutant reset macro_enable_open "u_macro.u_xreset_watch: enable z" \
     open "u_re_buffer.g_bank[0].g_depth[0].g_half[0].u_sram.u_macro" ce_in
 
 # NO RESET
-expect_failure no_reset "(smp_ready|chn_ready|dec_valid|ring_out_valid) is x" "$netlist" +no_reset
+expect_failure no_reset "(smp_ready|chn_ready|dec_valid|ring_out_valid) is x" ring-first/run.log \
+    reset_check "$netlist" +no_reset
+
+# PULL FROM A RANDOM START
+# An acknowledge that never rises, and a transfer bit stuck at 0 where PRUNE's default has a 1
+mutant random ack_low "no pull brought" drive u_ring.ack "1'b0"
+mutant random transfer_stuck "pull brought [0-9a-f]+, expected" drive "u_ring.transfer[12]" "1'b0"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

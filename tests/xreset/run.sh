@@ -2,14 +2,24 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-# The netlist comes from the first argument, XRESET_NETLIST or the flow's build folder, and the
-# other arguments go to the simulation as plusargs.
+# --order sets how the resets leave a joint reset: rst-first, ring-first or together. The netlist
+# comes from the next argument, XRESET_NETLIST or the flow's build folder, and the other arguments
+# go to the simulation as plusargs.
+order=ring-first
+if [ $# -gt 1 ] && [ "$1" = --order ]; then
+    order=$2
+    shift 2
+fi
+case $order in
+    rst-first|ring-first|together) ;;
+    *) echo "reset: unknown order $order, FAIL"; exit 1 ;;
+esac
 netlist=${XRESET_NETLIST:-$root/build/flow/final.v}
 if [ $# -gt 0 ] && [ "${1#+}" = "$1" ]; then
     netlist=$1
     shift
 fi
-work=${XRESET_WORK:-$root/build/tests/reset}
+work=${XRESET_WORK:-$root/build/tests/reset}/$order
 kit_models=${FLOW_HOME:-}/platforms/asap7/verilog/stdcell
 if [ ! -f "$netlist" ]; then
     echo "reset: no netlist at $netlist, FAIL"
@@ -41,7 +51,7 @@ done
 
 # RUN
 start=$SECONDS
-(cd "$work" && sh "$root/tools/simulate.sh" xreset_tb files.f "$@") > "$work/run.log" 2>&1
+(cd "$work" && sh "$root/tools/simulate.sh" xreset_tb files.f +order=$order "$@") > "$work/run.log" 2>&1
 status=$?
 grep '^XRESET' "$work/run.log"
 summary=$(grep '^reset:' "$work/run.log")
@@ -49,6 +59,6 @@ if [ -z "$summary" ]; then
     tail -n 20 "$work/run.log"
     summary="reset: no summary from the simulation, FAIL"
 fi
-echo "$summary"
+echo "$summary (order $order)"
 echo "$((SECONDS - start)) s, log $work/run.log"
 [ $status -eq 0 ] && [ "${summary%, pass}" != "$summary" ]

@@ -249,6 +249,64 @@ module xreset_tb;
     repeat (cycles) @(posedge clk);
   endtask
 
+  // JOINT RESET
+  // +order sets how the two resets leave a joint reset: rst-first, ring-first or together (at one
+  // instant). Both are held until the ring's reset has cleared its registers.
+  // A core released before that counts its quiet time from an unknown acknowledge, and a four-state
+  // run never resolves the count, although every real value of the acknowledge lets it end. The
+  // random-start run covers that release.
+  localparam int RING_AFTER_CORE = 12;    // ring_rst_n still low at the core's first request
+
+  string order;
+
+  initial begin
+    if (!$value$plusargs("order=%s", order))
+      order = "ring-first";
+  end
+
+  task automatic release_both();
+    repeat (RESET_EDGES) @(posedge ring_clk);
+    case (order)
+      "rst-first": begin
+        @(posedge clk);
+        #(0.4 * CLK_PERIOD);
+        core_plan = 1'b1;
+        repeat (RING_AFTER_CORE) @(posedge ring_clk);
+        #(0.3 * RING_PERIOD);
+        ring_plan = 1'b1;
+      end
+      "ring-first": begin
+        #(0.3 * RING_PERIOD);
+        ring_plan = 1'b1;
+        repeat (RESET_EDGES) @(posedge clk);
+        #(0.4 * CLK_PERIOD);
+        core_plan = 1'b1;
+      end
+      "together": begin
+        @(posedge clk);
+        #(0.4 * CLK_PERIOD);
+        core_plan = 1'b1;
+        ring_plan = 1'b1;
+      end
+      default: begin
+        fail($sformatf("unknown order %s", order));
+        core_plan = 1'b1;
+        ring_plan = 1'b1;
+      end
+    endcase
+  endtask
+
+  // The step is clear of the edges of both clocks.
+  task automatic joint_reset();
+    @(posedge ring_clk);
+    #(0.3 * RING_PERIOD);
+    @(posedge clk);
+    #(0.4 * CLK_PERIOD);
+    core_plan = 1'b0;
+    ring_plan = 1'b0;
+    release_both();
+  endtask
+
   // TRAFFIC
   localparam int RB_SAMPLES = 48;
   localparam int RB_RECORDS = 12;
@@ -347,16 +405,10 @@ module xreset_tb;
   // SEQUENCE
   initial begin
     void'($urandom(1));
+    $display("XRESET release order %s", order);
 
-    // Power-up releases rst_n 4 edges after ring_rst_n. A core that leaves reset while the ring's
-    // acknowledge is still unknown counts its quiet time from X, and the handshake then stays
-    // unknown in a four-state run, while in silicon the acknowledge has a value and the count ends.
-    repeat (RESET_EDGES) @(posedge ring_clk);
-    #(0.3 * RING_PERIOD);
-    ring_plan = 1'b1;
-    repeat (RESET_EDGES) @(posedge clk);
-    #(0.4 * CLK_PERIOD);
-    core_plan = 1'b1;
+    // power-up
+    release_both();
     idle(400);
 
     // each reset alone, then both together
@@ -364,10 +416,7 @@ module xreset_tb;
     idle(300);
     ring_reset();
     idle(300);
-    fork
-      core_reset();
-      ring_reset();
-    join
+    joint_reset();
     idle(300);
 
     // one RB and one ring read, with the decision held back
