@@ -109,6 +109,47 @@ dict for {inst pins} $macro_clocks {
 }
 puts "macro clocks: $hung pins of [dict size $macro_clocks] macros hung on the register tree"
 
+# CLOCK GATES ON TRUNK NETS
+# The router takes a clock net that reaches a clock gate for a leaf net and gives it the signal
+# layers, even where buffers hang on it too and its layers are set by name: r14 routed 13.5 um of
+# clknet_leaf_7_clk on M4, and its global route gave that net no guide above M4. Every gate on a
+# net that also feeds a buffer gets a buffer of its own, so that such a net feeds buffers alone.
+# The step below moves the new buffer beside its gate.
+set gate_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
+set shared_gates {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set gates {}
+    set buffers 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master]} {
+            incr buffers
+        } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend gates $iterm
+        }
+    }
+    if {$buffers > 0} {
+        lappend shared_gates {*}$gates
+    }
+}
+foreach iterm $shared_gates {
+    set gate [$iterm getInst]
+    set feed [$iterm getNet]
+    set name "[$gate getName]_clock"
+    set buffer [odb::dbInst_create $block $gate_buffer ${name}_buffer]
+    $buffer setLocation {*}[$gate getLocation]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    $iterm disconnect
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+}
+puts "clock gates: [llength $shared_gates] gates on nets that also feed buffers given a buffer of their own"
+
 # The tree builder moves clock gates towards their registers, and a buffer that feeds one gate
 # alone can be left 15 um away. The router takes such a two-pin net onto M3 and M4 whatever
 # layers it is given (r12), so the buffer moves beside its gate, and the net keeps to pin access.
