@@ -4,6 +4,7 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 netlist=${1:-${SCAN_NETLIST:-$root/build/flow/final.v}}
 work=${SCAN_WORK:-$root/build/tests/scan}/faults
+mkdir -p "$work" && work=$(cd "$work" && pwd)
 mkdir -p "$work"
 
 passed=0

@@ -4,6 +4,7 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 netlist=${1:-${SCAN_NETLIST:-$root/build/flow/final.v}}
 work=${SCAN_WORK:-$root/build/tests/scan}
+mkdir -p "$work" && work=$(cd "$work" && pwd)
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 
 if [ ! -f "$netlist" ]; then

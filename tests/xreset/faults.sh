@@ -4,6 +4,7 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 netlist=${1:-${XRESET_NETLIST:-$root/build/flow/final.v}}
 work=${XRESET_WORK:-$root/build/tests/reset}/faults
+mkdir -p "$work" && work=$(cd "$work" && pwd)
 mkdir -p "$work"
 if [ ! -f "$netlist" ]; then
     echo "faults: no netlist at $netlist"

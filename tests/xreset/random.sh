@@ -22,6 +22,7 @@ for order in $orders; do
 done
 netlist=${1:-${XRESET_NETLIST:-$root/build/flow/final.v}}
 work=${XRESET_WORK:-$root/build/tests/reset}/random
+mkdir -p "$work" && work=$(cd "$work" && pwd)
 kit_models=${FLOW_HOME:-}/platforms/asap7/verilog/stdcell
 if [ ! -f "$netlist" ]; then
     echo "random: no netlist at $netlist, FAIL"

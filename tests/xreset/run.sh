@@ -20,6 +20,7 @@ if [ $# -gt 0 ] && [ "${1#+}" = "$1" ]; then
     shift
 fi
 work=${XRESET_WORK:-$root/build/tests/reset}/$order
+mkdir -p "$work" && work=$(cd "$work" && pwd)
 kit_models=${FLOW_HOME:-}/platforms/asap7/verilog/stdcell
 if [ ! -f "$netlist" ]; then
     echo "reset: no netlist at $netlist, FAIL"
