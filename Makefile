@@ -21,7 +21,7 @@ KEY_gds := $(BUILD)/final.def flow/merge_gds.py
 KEY_equivalence := $(BUILD)/equivalence/final_func.v $(RTL) tools/eqcheck.yaml tools/tools.mk
 
 .PHONY: all synth floorplan place cts route eco checks netlist gds picture clock flow-ci equivalence \
-    doc-picture clean FORCE
+    doc-picture signoff clean FORCE
 all: gds
 
 synth: $(BUILD)/synth/iht.v
@@ -145,6 +145,15 @@ $(BUILD)/%.png: $(BUILD)/%.def scripts/picture.tcl
 # The README's picture is the routed layout's, cut down to 560 pixels and 64 colours.
 doc/layout.png: $(BUILD)/final.png
 	convert $< -resize 560x -colors 64 $@
+
+include picture.mk
+
+# SIGN-OFF
+# The design rebuilt from the committed files, the sign-off command's whole run and every own check
+# of the routed design, each in a folder of its own, with one line a check at the end. Options for
+# the sign-off command go in SIGNOFF_ARGS (--record).
+signoff:
+	bash scripts/sign_off.sh $(BUILD) $(SIGNOFF_ARGS)
 
 clean:
 	rm -rf $(BUILD)
