@@ -2,7 +2,8 @@
 set bottom_clock_level 5
 set top_clock_level 7
 # Optional: ACCESS_UM, CORNERS, CLOCK_PORTS, SKIPPED_PORTS (ports without a
-# functional budget), SPEF_FILE, ALLOW_UNROUTED=1 (before routing)
+# functional budget), SPEF_FILE, ALLOW_UNROUTED=1 (before routing),
+# NET_LENGTHS_FILE (each trunk net's length on each layer, for the hand-off)
 set access_um [expr {[info exists ::env(ACCESS_UM)] ? $::env(ACCESS_UM) : 2.0}]
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "SS TT FF"}]
 set clock_ports [expr {[info exists ::env(CLOCK_PORTS)] ? $::env(CLOCK_PORTS) : "clk ring_clk"}]
@@ -503,6 +504,7 @@ proc place {x y} {
 
 # CLOCK LAYERS
 set layer_problems {}
+set net_length [dict create]
 set routed 0
 set unrouted {}
 set layer_nets [dict create]
@@ -524,6 +526,7 @@ foreach net $trunk_nets {
                 set length [expr {($x1 - $x0) + ($y1 - $y0)}]
                 dict set layer_nets $level $name 1
                 dict incr layer_length $level $length
+                dict incr net_length [list $name $level] $length
                 if {$level > $top_clock_level} {
                     lappend layer_problems "$name has [format %.2f [um $length]] um on M$level at [place $x0 $y0]"
                 } elseif {$level < $bottom_clock_level} {
@@ -572,6 +575,23 @@ if {[llength $trunk_nets] == 0} {
     foreach level [lsort -integer [dict keys $layer_length]] {
         puts [format "    M%-2d %5d nets %10.1f um" $level [dict size [dict get $layer_nets $level]] [um [dict get $layer_length $level]]]
     }
+}
+
+# NET LENGTHS
+if {[info exists ::env(NET_LENGTHS_FILE)]} {
+    set levels [lsort -integer -unique [lmap key [dict keys $net_length] {lindex $key 1}]]
+    set channel [open $::env(NET_LENGTHS_FILE) w]
+    puts $channel [join [concat net [lmap level $levels {format M%d_um $level}]] \t]
+    foreach net $trunk_nets {
+        set name [$net getName]
+        set row [list $name]
+        foreach level $levels {
+            set key [list $name $level]
+            lappend row [format %.2f [um [expr {[dict exists $net_length $key] ? [dict get $net_length $key] : 0}]]]
+        }
+        puts $channel [join $row \t]
+    }
+    close $channel
 }
 
 # INSERTION AND SKEW
