@@ -147,6 +147,7 @@ doc/layout.png: $(BUILD)/final.png
 	convert $< -resize 560x -colors 64 $@
 
 include picture.mk
+include handoff.mk
 
 # SIGN-OFF
 # The design rebuilt from the committed files, the sign-off command's whole run and every own check

@@ -1,0 +1,113 @@
+# HAND-OFF VIEWS
+# The views for chip integration, from the final database into $(BUILD)/handoff. Each view is
+# read back by a tool other than the one that wrote it; doc/integration.rst describes them.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_SCRIPTS := flow/handoff_setup.tcl
+HANDOFF_RUN = HANDOFF_DIR=$(HANDOFF) HANDOFF_DB=$(BUILD)/final.odb
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,iht.gds iht.lef iht.v iht_physical.v iht.spef \
+    $(foreach corner,$(HANDOFF_CORNERS),iht_$(corner).spef iht_$(corner).lib) \
+    iht_func.sdc iht_shift.sdc iht_grade.tcl iht_clock_layers.rpt iht_clock_nets.tsv)
+HANDOFF_CHECKS := $(addprefix $(HANDOFF)/checks/,lef.rpt liberty.rpt sdc.rpt)
+
+# Every view is remade when the content of the final database, the constraints or a script of the
+# hand-off changes, by the same content key as the layout stages.
+KEY_handoff := $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds \
+    $(BUILD)/final_slack.rpt $(CONSTRAINTS) $(sort $(wildcard flow/handoff_*.tcl)) handoff.mk \
+    scripts/check_clock.tcl scripts/check_lef.py scripts/check_liberty.tcl scripts/check_views_sdc.tcl
+$(BUILD)/handoff.key: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.v
+
+.PHONY: handoff handoff-faults
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
+	@cat $(HANDOFF_CHECKS)
+
+# GDS, NETLIST AND GRADE
+# Copies, so that the folder stands alone. The GDS is the flow's merge, with the SRAMs as the kit's
+# abstracts.
+$(HANDOFF)/iht.gds: $(BUILD)/handoff.key
+	@mkdir -p $(@D)
+	cp $(BUILD)/final.gds $@
+$(HANDOFF)/iht.v: $(BUILD)/handoff.key
+	@mkdir -p $(@D)
+	cp $(BUILD)/final.v $@
+$(HANDOFF)/iht_grade.tcl: $(BUILD)/handoff.key
+	@mkdir -p $(@D)
+	cp constraints/grade.tcl $@
+
+# ABSTRACT
+$(HANDOFF)/iht.lef: $(BUILD)/handoff.key
+	@mkdir -p $(@D)
+	$(HANDOFF_RUN) HANDOFF_LEF=$@ $(PNR) flow/handoff_lef.tcl > $(HANDOFF)/lef.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/lef.log; exit 1; }
+	@grep -h "^handoff_lef:" $(HANDOFF)/lef.log
+
+# CONSTRAINTS
+$(HANDOFF)/iht_func.sdc $(HANDOFF)/work/iht_func_models.sdc &: $(BUILD)/handoff.key
+	@mkdir -p $(HANDOFF)
+	$(HANDOFF_RUN) HANDOFF_MODE=func $(PNR) flow/handoff_sdc.tcl > $(HANDOFF)/sdc_func.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/sdc_func.log; exit 1; }
+	@grep -h "^handoff_sdc:" $(HANDOFF)/sdc_func.log
+$(HANDOFF)/iht_shift.sdc: $(BUILD)/handoff.key
+	@mkdir -p $(@D)
+	$(HANDOFF_RUN) HANDOFF_MODE=shift $(PNR) flow/handoff_sdc.tcl > $(HANDOFF)/sdc_shift.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/sdc_shift.log; exit 1; }
+	@grep -h "^handoff_sdc:" $(HANDOFF)/sdc_shift.log
+
+# PARASITICS AND THE NETLIST WITH PHYSICAL CELLS
+# The kit has one set of extraction rules, so the sign-off corners SS, TT and FF share one SPEF,
+# which each corner's name links to.
+$(HANDOFF)/iht.spef $(HANDOFF)/iht_physical.v &: $(BUILD)/handoff.key $(HANDOFF)/iht_func.sdc \
+        $(HANDOFF)/iht_grade.tcl
+	$(HANDOFF_RUN) $(PNR) flow/handoff_views.tcl > $(HANDOFF)/views.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/views.log; exit 1; }
+	@grep -h "^handoff_views:" $(HANDOFF)/views.log
+$(HANDOFF)/iht_%.spef: $(BUILD)/handoff.key $(HANDOFF)/iht.spef
+	ln -sf iht.spef $@
+
+# TIMING MODELS
+# One session for each corner.
+$(HANDOFF)/iht_%.lib: $(BUILD)/handoff.key $(HANDOFF)/iht.spef $(HANDOFF)/work/iht_func_models.sdc \
+        $(HANDOFF)/iht_grade.tcl
+	HANDOFF_CORNER=$$(echo $* | tr a-z A-Z) $(HANDOFF_RUN) $(PNR) flow/handoff_model.tcl \
+	    > $(HANDOFF)/model_$*.log 2>&1 || { tail -20 $(HANDOFF)/model_$*.log; exit 1; }
+	@grep -h "^handoff_model:" $(HANDOFF)/model_$*.log
+
+# CLOCK LAYERS
+# The clock check's report with each trunk net's length on each layer. Its layer rule may fail
+# while that miss stands in signoff/pending, so a failing verdict passes here as long as the check
+# ran to its summary; the verdicts are printed.
+$(HANDOFF)/iht_clock_layers.rpt $(HANDOFF)/iht_clock_nets.tsv &: $(BUILD)/handoff.key
+	@mkdir -p $(HANDOFF)
+	DEF_FILE=$(BUILD)/final.def SDC_FILE=constraints/func.sdc TMPDIR=$(HANDOFF) \
+	    NET_LENGTHS_FILE=$(HANDOFF)/iht_clock_nets.tsv openroad -threads 4 -exit -no_init \
+	    scripts/check_clock.tcl > $(HANDOFF)/clock.log 2>&1; status=$$?; \
+	    sed -n '/^clock-layers/,$$p' $(HANDOFF)/clock.log | grep -v '^\[INFO' > $(HANDOFF)/iht_clock_layers.rpt; \
+	    grep -q "^check_clock: " $(HANDOFF)/iht_clock_layers.rpt && [ $$status -le 1 ] \
+	    && [ -s $(HANDOFF)/iht_clock_nets.tsv ] || { tail -20 $(HANDOFF)/clock.log; exit 1; }
+	@grep -h "^clock-\|^check_clock:" $(HANDOFF)/iht_clock_layers.rpt
+
+# CHECKS OF THE VIEWS
+$(HANDOFF)/checks/lef.rpt: $(BUILD)/handoff.key $(HANDOFF)/iht.lef
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/check_lef.py $(HANDOFF)/iht.lef $(BUILD)/final.def > $@.new; status=$$?; \
+	    cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
+$(HANDOFF)/checks/liberty.rpt: $(BUILD)/handoff.key \
+        $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/iht_$(corner).lib) $(HANDOFF)/iht.v $(HANDOFF)/iht.spef \
+        $(HANDOFF)/iht_grade.tcl
+	@mkdir -p $(@D)
+	HANDOFF_DIR=$(HANDOFF) TMPDIR=$(HANDOFF) sta -threads 4 -no_init -exit scripts/check_liberty.tcl \
+	    > $(HANDOFF)/liberty.log 2>&1; status=$$?; \
+	    sed -n '/^check_liberty:/,$$p' $(HANDOFF)/liberty.log > $@.new; cat $@.new; \
+	    [ $$status -eq 0 ] && grep -q "^check_liberty: PASS" $@.new && mv $@.new $@
+$(HANDOFF)/checks/sdc.rpt: $(BUILD)/handoff.key $(HANDOFF)/iht_func.sdc $(HANDOFF)/iht.v $(HANDOFF)/iht.spef \
+        $(HANDOFF)/iht_grade.tcl
+	@mkdir -p $(@D)
+	HANDOFF_DIR=$(HANDOFF) FLOW_SLACK=$(BUILD)/final_slack.rpt sta -threads 4 -no_init -exit \
+	    scripts/check_views_sdc.tcl > $(HANDOFF)/sdc.log 2>&1; status=$$?; \
+	    sed -n '/^check_views_sdc:/,$$p' $(HANDOFF)/sdc.log > $@.new; cat $@.new; \
+	    [ $$status -eq 0 ] && grep -q "^check_views_sdc: PASS" $@.new && mv $@.new $@
+
+# Each check against a damaged copy of its view, which it must fail.
+handoff-faults: $(HANDOFF_VIEWS)
+	sh tests/handoff/faults.sh $(HANDOFF) $(BUILD)
+$(BUILD)/final_slack.rpt: $(BUILD)/final.odb
