@@ -48,7 +48,7 @@ own_check() {
     if [ "$pattern" = last ]; then
         summary=$(grep . "$folder/log" | tail -n 1 | cut -c 1-200)
     else
-        summary=$(grep -E "$pattern" "$folder/log" | sed -E 's/^[a-z-]+ +(PASS|FAIL) +//' | paste -sd ';' -)
+        summary=$(grep -E "$pattern" "$folder/log" | sed -E 's/^[a-z-]+ +(PASS|FAIL) +//' | paste -sd ';' - | sed 's/;/; /g')
     fi
     local verdict=PASS
     if [ $status -ne 0 ] || [ -z "$summary" ]; then
@@ -81,7 +81,7 @@ own_check clock '^clock:|^check gate: .*(remove|not pending|no such)' \
         echo "clock: $(grep -h "^check_clock:" "$0"/final_clock.rpt)${listed:-}"
         exit $status' "$build"
 own_check equivalence last \
-    make BUILD="$build" equivalence
+    make --no-print-directory BUILD="$build" equivalence
 own_check scan-shift '^scan:' \
     env SCAN_WORK="$own/scan-shift" bash tests/scan/run.sh "$build/final.v"
 for order in rst-first ring-first together; do
