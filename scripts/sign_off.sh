@@ -88,7 +88,7 @@ for order in rst-first ring-first together; do
     own_check "reset-$order" '^reset:' \
         env XRESET_WORK="$own/reset-$order" bash tests/xreset/run.sh --order "$order" "$build/final.v"
 done
-own_check reset-random '^random:' \
+own_check reset-random '^random: [0-9]' \
     env XRESET_WORK="$own/reset-random" bash tests/xreset/random.sh "$build/final.v"
 
 # VERDICT
