@@ -1,0 +1,305 @@
+Interferer hypothesis tester: integration notes
+===============================================
+
+``iht`` is delivered as one flat hard block on ASAP7, an L-shaped outline of
+294.030 x 196.020 um less its north-east corner from x = 176.418 um and
+y = 98.010 um. The chip's RF interface block sits in that notch. The ports,
+registers and the behaviour behind them are in the interface
+specification (*Interferer hypothesis tester: interface*), and the clocks,
+modes and resets in the specification (*Interferer hypothesis tester*,
+sections Resets and Clocks and modes).
+
+Every figure below comes from run r15, the clean ``make signoff`` run of
+commit fce6748, whose database the views are built from, unless it names
+another run.
+
+Views
+-----
+
+``make handoff`` writes the views into ``$(BUILD)/handoff`` from the final
+database (``BUILD`` as for the rest of the flow) and checks each one with a
+tool other than the one that wrote it.
+
+==========================  ==========================================================
+File                        Content
+==========================  ==========================================================
+``iht.gds``                 the layout, merged by the open tools; the kit has no
+                            layout of the SRAMs, which stay empty cells as in
+                            their LEF abstracts
+``iht.lef``                 abstract: the L outline, pins, supply pins on M9,
+                            obstructions on M1 to M8 over the L
+``iht.v``                   routed netlist without fill, tap and decap cells, whose
+                            functional copy the equivalence run proves
+``iht_physical.v``          routed netlist with every cell and the supply connections
+``iht.spef``                parasitics of the routed wires; ``iht_ss.spef``,
+                            ``iht_tt.spef`` and ``iht_ff.spef`` link to it
+``iht_ss.lib``              timing model of the functional mode at SS, with the grade
+``iht_tt.lib``              the same at TT
+``iht_ff.lib``              the same at FF
+``iht_func.sdc``            constraints for integration, functional mode
+``iht_shift.sdc``           constraints for integration, scan shift mode
+``iht_grade.tcl``           the grade: derates and transition limits for the corner in
+                            force
+``iht_clock_layers.rpt``    clock check: trunk layers, insertion and skew
+``iht_clock_nets.tsv``      each clock net above the last buffer level with its length
+                            on each layer
+==========================  ==========================================================
+
+The kit has one set of extraction rules, so the three sign-off corners share
+one SPEF. ``checks/`` holds the report of each check, and ``make
+handoff-faults`` shows every check failing on a damaged copy of its view
+(``tests/handoff/faults.sh``).
+
+Pins and floorplan
+------------------
+
+The signal pins lie on the block's edge, 0.084 um long and 0.024 um wide.
+Positions are along the edge, from the origin at the south-west corner
+(r15).
+
+==================================  =====  =====  =========================
+Ports                               Side   Layer  Position (um)
+==================================  =====  =====  =========================
+``scan_in[8:0]``                    west   M4     y 5.100 to 5.868
+``chn_data[127:0]``                 west   M4     y 14.028 to 61.548
+``scan_out[8:0]``                   west   M4     y 29.676 to 31.980
+``scan_en``                         west   M4     y 60.012
+``clk``                             west   M4     y 86.700
+``chn_tag``, ``chn_first``,         west   M4     y 94.860 to 97.260
+``chn_valid``, ``test_mode``,
+``chn_ready``
+``rst_n``                           west   M4     y 97.452
+``smp_valid``, ``smp_ready``,       west   M4     y 98.508 to 100.428
+``smp_tag``, ``smp_first``
+``smp_data[127:0]``                 west   M4     y 123.084 to 180.588
+``dec_valid``, ``dec_ready``,       south  M5     x 198.924 to 202.092
+``dec_data[31:0]``
+``ring_rst_n``, ``ring_clk``,       north  M5     x 159.948 to 166.380
+``ring_in_*``, ``ring_out_*``
+==================================  =====  =====  =========================
+
+North means the north edge of the west arm (y = 196.020 um). The notch edges
+and the east edge carry no pins, and the notch holds no cell or wire of the
+block: it is a keep-out that the RF interface block may fill.
+
+LEF has no outline other than a rectangle, so the abstract's ``SIZE`` is the
+bounding box and the L is carried by the obstructions. M1 to M8 are blocked
+by one polygon each, exactly the L, and the notch is left open on every
+layer. M8 is blocked as well as M1 to M7 because the block's own supply mesh
+runs on it. A placer that reads only ``SIZE`` sees the notch as taken; the RF
+interface block must then be placed with the overlap allowed, or against the
+obstructions.
+
+Clocks
+------
+
+The budgets at the ports count from the mean clock arrival at the
+registers, so the chip balances its own tree to that arrival. The clock
+check on the extracted wires of r15 gives, in ps from the clock port, with
+the grade:
+
+========  ============  ==============  ===============================  =====
+Corner    Clock         Pins            Insertion min / mean / max       Skew
+========  ============  ==============  ===============================  =====
+SS        ``clk``       all registers   249.6 / 263.3 / 285.3            35.6
+SS        ``clk``       port registers  251.4 / 261.1 / 275.3            23.8
+SS        ``clk``       SRAM clock      256.1 / 265.3 / 274.9            18.7
+SS        ``ring_clk``  all registers   67.8 / 69.2 / 70.4               2.6
+FF        ``clk``       all registers   147.7 / 161.3 / 177.5            29.8
+FF        ``clk``       port registers  151.4 / 159.3 / 168.7            17.2
+FF        ``clk``       SRAM clock      154.8 / 164.9 / 172.0            17.1
+FF        ``ring_clk``  all registers   41.1 / 42.2 / 43.2               2.1
+========  ============  ==============  ===============================  =====
+
+The port registers and SRAM clock pins lie within 12.0 ps of the mean at SS
+and 10.6 ps at FF (r15), against the 45.5 ps that the clock check allows.
+``iht_clock_layers.rpt`` has TT as well.
+
+- ``clk`` (909 ps) enters at the west pin. Its trunk runs on M5 to M7: all
+  140 nets above the last buffer level keep to those layers apart from 67 um
+  of pin access within 2 um of their pins (r15), and ``iht_clock_nets.tsv``
+  lists every trunk net's length on each layer.
+- ``ring_clk`` (10 ns) enters on the north edge and is asynchronous to
+  ``clk``. Its tree serves 249 registers, with about 70 ps of insertion at
+  SS.
+- In shift mode both clocks run at 10 ns through the same trees. The
+  ``scan_en`` port drives its own buffer tree, rooted at the port.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously and
+released through a two-flop synchronizer in their own domain. Each must be
+held low for at least 4 rising edges of its own clock, and both clocks must
+run during either reset.
+
+==============  =====================================================
+Reset           Effect of this reset alone
+==============  =====================================================
+``rst_n``       drops the RBs in flight and the decisions not yet
+                taken, clears the error count, realigns both streams
+                by tag and pulls the thresholds again before it takes
+                an RB
+``ring_rst_n``  sets the ring registers to their defaults and ERRORS
+                to 0; the core keeps its thresholds until its next
+                pull
+==============  =====================================================
+
+``smp_ready``, ``chn_ready`` and ``dec_valid`` fall in the cycle in which
+the logic behind them enters reset, so no transfer completes during a reset.
+
+The two resets can be released in either order or on the same edge. A core
+that leaves reset before the ring waits for the ring's acknowledge to stay low
+for 48 cycles, raises its request and holds it until the ring leaves reset
+and answers with its default set. The routed netlist is simulated in four
+states with each release order, and from random register and SRAM contents
+with each order and with a reset of each domain alone in mid-pull
+(``tests/xreset/``).
+
+Supply
+------
+
+The chip feeds the block at its M9 pins, 14 straps of 1.6 um for each of VDD
+and VSS at a pitch of 21.6 um. The VDD straps are centred at x = 8.56 um plus
+multiples of 21.6 um and the VSS straps 3.2 um west of them. Over the west
+arm they run from y = 2.151 to 193.869 um, and over the east arm to 97.010
+um. Inside, M8 and M9 form a mesh over M5 and M6 straps and the M1 and M2
+rails, and every SRAM has M5 straps over its M4 supply pins.
+
+Measured on r15 by the sign-off power and drop analysis, at TT on the
+bench's sustained workload (``test=workload``, seed 1):
+
+- power 157.2 mW, of which the report gives 101.1 mW to the macros; the
+  sign-off configuration adds 4 mW to each of the 13 SRAM macros, as the
+  specification asks;
+- static drop 2.05% on VDD and 2.68% on VSS (18.8 mV), against the block's
+  share of 3% per rail.
+
+The drop is fed over the full length of the M9 pins. The chip's own drop
+down to those pins adds to it, and the macros' own drop inside is not
+modelled.
+
+Scan
+----
+
+Nine chains hold the 14,702 scan flops. The four reset synchronizer flops are
+the only registers left out.
+
+=======  ============  =====
+Chain    Clock         Flops
+=======  ============  =====
+0        ``clk``       1,806
+1 to 7   ``clk``       1,807 each
+8        ``ring_clk``  247
+=======  ============  =====
+
+- Shift mode has ``scan_en`` = 1 and ``test_mode`` = 1, both clocks at
+  10 ns and 4.5 ns budgets on every port against its own clock.
+- ``test_mode`` hands the raw resets to the registers, bypassing the
+  synchronizers. The tester holds both resets inactive while it shifts.
+- Every scan flop takes the previous flop's inverted output, so a chain
+  inverts its data at each flop. A pattern generator must use the stitched
+  netlist's order and polarity.
+- In the functional mode the chip ties ``scan_en`` and ``test_mode`` low.
+  The scan ports then carry flop data and keep the streams' budget (chains 0
+  to 7) or the ring's (chain 8).
+
+Timing models
+-------------
+
+Each model is written in a session with its corner alone, from
+``iht_func.sdc`` less the driving cell on the clock ports, with the grade in
+force. The layout tool's model writer derates the setup and hold checks at
+the inputs but leaves the clock-to-output arcs at their plain delays, about
+50 ps short at SS. The hand-off script therefore scales those arcs by the
+largest late derate of the corner (1.10 at SS, 1.08 at FF, 1.05 at TT) and
+the early ones by 0.95.
+
+``scripts/check_liberty.tcl`` times every budgeted port twice at each
+corner in OpenSTA, through the model and through the flat netlist with the
+SPEF and the grade, with the same clocks, drivers and loads and a port delay
+of 0. A model slack may exceed the flat one by at most 3.5 ps and fall short
+of it by at most 15 ps. The bounds were set from the first comparison on r14
+(at most 2.96 ps above and 12.41 ps below). On r15:
+
+=======  ======  =========================  ==============================
+Corner   Check   Model above flat, at most  Model below flat, at most
+=======  ======  =========================  ==============================
+SS       setup   0.27 ps                    6.13 ps (``ring_in_data[0]``)
+SS       hold    3.13 ps (``smp_data``)     13.57 ps (``ring_in_data``)
+TT       setup   0.22 ps                    3.78 ps
+TT       hold    2.91 ps                    9.30 ps
+FF       setup   0.18 ps                    6.79 ps (``scan_out[8]``)
+FF       hold    2.79 ps                    7.19 ps
+=======  ======  =========================  ==============================
+
+- Above flat (the model is optimistic): only the hold checks of the stream
+  inputs reach 3 ps. In the model the port's driving cell sees the pin as one
+  lumped capacitance, where the flat netlist gives it the RC of the net, and
+  we take that to be the cause; it has not been traced further. Integrators
+  should keep 3.5 ps of hold margin at those inputs when they time with the
+  models.
+- Below flat (the model is pessimistic): the scaled clock-to-output arcs,
+  where nets (1.05 at SS) or the data path at FF (1.05) carry less late
+  derate than the scale, and the hold checks of the ring inputs, which the
+  writer makes up to 13.6 ps tighter than the flat timing at SS.
+
+The model writer leaves out path exceptions given with ``-through`` or
+``-to``. The resets therefore carry setup and hold arcs against their clocks
+in the models, although the block bounds them only to 909 ps and checks no
+hold on them. The chip should keep the resets asynchronous, as
+``iht_func.sdc`` does.
+
+Constraints
+-----------
+
+``iht_func.sdc`` and ``iht_shift.sdc`` stand alone: clocks, case analysis,
+drivers, loads, port budgets, the reset and crossing bounds, all written as
+numbers and names of the netlist. The port budgets refer to the register
+clock pin nearest the mean arrival (``-reference_pin``), so they hold at
+every corner. The derates come from ``iht_grade.tcl``, which is sourced after
+the SDC in a session whose libraries give the corner:
+
+::
+
+    read_sdc iht_func.sdc
+    source iht_grade.tcl
+
+With ``iht.v``, ``iht.spef`` and both corners loaded as the flow loads them,
+``scripts/check_views_sdc.tcl`` gets the flow's final worst slack within
+0.5 ps (r15):
+
+========  ===========  ===============
+Figure    Flow (ps)    Views (ps)
+========  ===========  ===============
+Setup SS  16.9         17.17
+Hold SS   23.5         23.52
+Hold FF   8.9          8.89
+========  ===========  ===============
+
+The tolerance covers the flow report's rounding to 0.1 ps and small
+differences between the two timers' delay calculation, which add up to
+0.3 ps on the worst setup path. Sign-off times each corner alone, without
+the other corner's derates, and so reads better (setup +22.8 ps at SS on
+r15).
+
+Estimates
+---------
+
+The SRAM macros have typical views only, which serve every corner with an
+extra 10% of on-chip variation. Every path into or out of a macro, the SRAM
+clock pins' insertion and skew, the macros' share of power and so the static
+drop are estimates. The port paths end or start at registers and touch no
+macro.
+
+Building the views
+------------------
+
+::
+
+    make BUILD=build/flow handoff          # views and their checks
+    make BUILD=build/flow handoff-faults   # each check on a damaged view
+
+The target builds the flow up to the final database first where its inputs
+changed. The views and checks took about ten minutes on r14, most of it the clock
+check and the timing model check.
