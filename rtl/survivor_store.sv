@@ -58,7 +58,8 @@ module survivor_store #(
 
   logic                    write_valid_q;
   logic [5:0]              write_row_q;
-  logic [MACROS-1:0][63:0] write_data_q;
+  logic [LANES-1:0][29:0]  write_slots_q;
+  logic [MACROS-1:0][63:0] write_data;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -74,16 +75,20 @@ module survivor_store #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (write_valid) begin
+      write_slots_q <= write_slots;
+    end
+  end
+
+  // Only the slots are registered. The spare bits of each word and the unused upper half of the
+  // last macro are constant 0, which the synthesized netlist also makes them from the first cycle.
   for (genvar m = 0; m < MACROS; m++) begin : g_word
-    always_ff @(posedge clk) begin
-      if (write_valid) begin
-        write_data_q[m][31:0] <= {2'b00, write_slots[2 * m]};
-        if (2 * m + 1 < LANES) begin
-          write_data_q[m][63:32] <= {2'b00, write_slots[(2 * m + 1) % LANES]};
-        end else begin
-          write_data_q[m][63:32] <= 32'd0;
-        end
-      end
+    assign write_data[m][31:0] = {2'b00, write_slots_q[2 * m]};
+    if (2 * m + 1 < LANES) begin : g_upper
+      assign write_data[m][63:32] = {2'b00, write_slots_q[2 * m + 1]};
+    end else begin : g_spare
+      assign write_data[m][63:32] = 32'd0;
     end
   end
 
@@ -97,7 +102,7 @@ module survivor_store #(
       .rd_data (read_data[m]),
       .wr_en   (write_valid_q),
       .wr_addr (write_row_q),
-      .wr_data (write_data_q[m])
+      .wr_data (write_data[m])
     );
   end
 

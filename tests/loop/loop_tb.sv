@@ -402,7 +402,7 @@ module loop_tb;
         rows_seen[slot]++;
         for (int l = 0; l < LANES; l++) begin
           position = part * LANES + l;
-          word = dut.u_store.write_data_q[l / 2][32 * (l % 2) +: 30];
+          word = dut.u_store.write_data[l / 2][32 * (l % 2) +: 30];
           if (position < snap_count[slot][re]) begin
             if (word !== {1'b1, 5'(snap_id[slot][re][position]), snap_metric[slot][re][position]}) begin
               $display({"BENCH FAIL slot %0d RE %0d survivor %0d: wrote valid %b id %0d metric %0d, ",
