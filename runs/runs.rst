@@ -21,6 +21,8 @@ r10  r09, hooks  5      final (ECO)    -12.2     -335      +23.2 / +9.1     0   
 r11  cf93733     5      final (ECO)    +22.7     0         +19.1 / +9.4     0         0    18,278      63.0%  96,626
 r12  ca465f8     5      final (ECO)    +20.1     0         +20.6 / +9.7     0         0    18,290      63.0%  96,626
 r14  f1182ff     5      final (ECO)    +13.0     0         +20.1 / +9.3     0         0    18,316      63.0%  96,626
+r15  fce6748     5      final (ECO)    +16.9     0         +23.5 / +8.9     0         0    18,289      63.0%  96,626
+r16  bcadb62     5      final (ECO)    +20.3     0         +23.9 / +8.9     0         0    18,381      63.2%  96,560
 ===  ==========  =====  =============  ========  ========  ===============  ========  ===  ==========  =====  =======
 
 Sign-off on r06 (``--only slack,electrical``): setup -9.6 ps at SS, hold
@@ -38,6 +40,14 @@ RTL. A whole run on r12 was stopped after its slack (+30.6 ps setup, +9.9 ps
 hold), electrical (the scan enable's port net over the slew limit), power and
 DRC checks; r13 was overtaken by r14 unchecked; r14 is the layout of the
 whole, recorded sign-off run, whose figures are in ``04_closure_and_freeze.rst``.
+r15 is the clean ``make signoff`` run in a fresh clone with an empty build
+folder (SIGNOFF PASS, setup +22.8 ps, hold +9.5 ps, every own check passing),
+and its release run failed the rtl check on constant registers of the
+survivor store. r16 carries that RTL fix and is the clean ``make signoff``
+run of release 1.0 (SIGNOFF PASS, setup +27.4 ps, hold +8.8 ps), whose
+figures ``runs/signoff.csv`` holds and the README gives; its own clock check
+finds one trunk net partly on M4. Both release runs are recorded in
+``06_release_1_0.rst``.
 
 ``syn`` marks a figure from synthesis (ideal clocks, no repair). Cells is the
 synthesized count; the placed runs add port buffers, repair, the clock tree,
@@ -49,4 +59,7 @@ scan enable repair and the shift-mode reset bound.
 Records: ``01_first_synthesis.rst`` (the lane count), ``02_first_route.rst``
 (the first routed design and the sign-off run on it), ``03_supply_grid.rst``
 (the static IR drop), ``04_closure_and_freeze.rst`` (setup closure, the clock
-tree's macro pins and trunk layers, RTL freeze and the whole sign-off run).
+tree's macro pins and trunk layers, RTL freeze and the whole sign-off run),
+``05_clock_trunks_resets_and_signoff.rst`` (the clock trunks off M4, reset
+release in either order and the clean sign-off run) and ``06_release_1_0.rst``
+(release 1.0).
