@@ -96,9 +96,9 @@ position of the macro clock buffers is not yet changed. Weaknesses that stay:
 - the block's bench never reaches the lane's increment clamp; the lane's unit
   bench does, and fails on both clamp mutants tried;
 - the four-state reset check cannot follow a core that leaves reset before the
-  ring's registers have cleared; the random-start runs release the core
-  that early in each of their 24 runs, and check only the pull and the
-  thresholds there, with no stream traffic;
+  ring's registers have cleared; the eight random-start runs that release
+  `rst_n` first let the core leave reset while the ring is still in reset,
+  and check only the pull and the thresholds, with no stream traffic;
 - clock nets that reach clock gates alone still get the signal layers from the
   global router, and keep to the rule only because their gates stand close
   together;
