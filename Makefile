@@ -18,7 +18,6 @@ KEY_eco := $(BUILD)/route.odb $(CONSTRAINTS) $(STAGE_SETUP) flow/eco.tcl
 KEY_checks := $(BUILD)/final.odb $(STAGE_SETUP) flow/check_final.tcl
 KEY_netlist := $(BUILD)/final.odb flow/netlist.tcl tools/tools.mk
 KEY_gds := $(BUILD)/final.def flow/merge_gds.py
-KEY_equivalence := $(BUILD)/equivalence/final_func.v $(RTL) tools/eqcheck.yaml tools/tools.mk
 
 .PHONY: all synth floorplan place cts route eco checks netlist gds picture clock flow-ci equivalence \
     doc-picture signoff clean FORCE
@@ -53,7 +52,6 @@ $(BUILD)/route.key: $(BUILD)/cts.odb
 $(BUILD)/eco.key: $(BUILD)/route.odb
 $(BUILD)/checks.key $(BUILD)/netlist.key: $(BUILD)/final.odb
 $(BUILD)/gds.key: $(BUILD)/final.def
-$(BUILD)/equivalence.key: $(BUILD)/equivalence/final_func.v
 
 # STAGES
 # Each layout stage prints its timing (setup at SS, hold at SS and FF, in ps) and area.
@@ -128,14 +126,9 @@ $(BUILD)/final.gds: $(BUILD)/gds.key
 	@grep -h "^merge_gds:" $(BUILD)/gds.log
 
 # EQUIVALENCE
-# The last netlist of the flow, in functional mode, against the RTL. The checker runs in the real
-# build folder, with its inputs one folder below.
-$(BUILD)/equivalence/result.rpt: $(BUILD)/equivalence.key
-	$(REFERENCE) -o $(BUILD)/equivalence/ref.v --findings $(BUILD)/equivalence/findings.txt $(RTL) \
-	    > $(BUILD)/equivalence/reference.log 2>&1 || { tail -20 $(BUILD)/equivalence/reference.log; exit 1; }
-	sed 's|@LIBERTY@|$(EQ_LIBERTY)|' tools/eqcheck.yaml > $(BUILD)/equivalence/job.yaml
-	cd $(realpath $(BUILD)) && $(EQCHECK) equivalence/job.yaml > equivalence/run.log 2>&1; status=$$?; \
-	    tail -3 equivalence/run.log | tee equivalence/result.rpt; exit $$status
+# The last netlist of the flow, in functional mode, against the RTL: the recipe stands with the
+# checker's job in tools/.
+include tools/equivalence.mk
 
 # PICTURE
 $(BUILD)/%.png: $(BUILD)/%.def scripts/picture.tcl
