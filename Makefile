@@ -84,19 +84,21 @@ $(BUILD)/final.odb: $(BUILD)/eco.key
 	@grep -h "^eco:" $(BUILD)/eco.log
 	@cat $(BUILD)/final_slack.rpt $(BUILD)/final_area.rpt
 $(BUILD)/final.def: $(BUILD)/final.odb
+$(BUILD)/final.guide: $(BUILD)/final.odb
 
 # CHECKS OF THE ROUTED DESIGN
 $(BUILD)/final_checks.rpt: $(BUILD)/checks.key
 	FLOW_RESULTS=$(BUILD) $(PNR) flow/check_final.tcl > $(BUILD)/checks.log 2>&1 || { tail -30 $(BUILD)/checks.log; exit 1; }
 
 # Clock layers, insertion and skew at SS, TT and FF: after the tree on estimated wires, and on the
-# routed wires.
+# routed wires with the global route's last guides.
 $(BUILD)/cts_clock_check.rpt: $(BUILD)/cts.odb scripts/check_clock.tcl $(CONSTRAINTS)
 	DEF_FILE=$(BUILD)/cts.def SDC_FILE=constraints/func.sdc ALLOW_UNROUTED=1 TMPDIR=$(BUILD) openroad \
 	    -threads 8 -exit -no_init scripts/check_clock.tcl > $(BUILD)/cts_clock_check.log 2>&1; status=$$?; \
 	    sed -n '/^clock-layers/,$$p' $(BUILD)/cts_clock_check.log | tee $@; exit $$status
-$(BUILD)/final_clock.rpt: $(BUILD)/final.def scripts/check_clock.tcl $(CONSTRAINTS)
-	DEF_FILE=$(BUILD)/final.def SDC_FILE=constraints/func.sdc TMPDIR=$(BUILD) openroad -threads 8 -exit \
+$(BUILD)/final_clock.rpt: $(BUILD)/final.def $(BUILD)/final.guide scripts/check_clock.tcl $(CONSTRAINTS)
+	DEF_FILE=$(BUILD)/final.def SDC_FILE=constraints/func.sdc GUIDE_FILE=$(BUILD)/final.guide TMPDIR=$(BUILD) \
+	    openroad -threads 8 -exit \
 	    -no_init scripts/check_clock.tcl > $(BUILD)/clock.log 2>&1; status=$$?; \
 	    sed -n '/^clock-layers/,$$p' $(BUILD)/clock.log | tee $@; exit $$status
 

@@ -37,11 +37,13 @@ if {![hook clock_tree]} {
         -root_buf BUFx16f_ASAP7_75t_SL
 }
 
-# Each macro clock pin gets a buffer of its own beside it, at the level of the leaf buffers: it
-# hangs on the net that feeds the leaf buffer nearest to the macro. A clock pin of a macro loads as
-# much as some forty register clock pins. A buffer that drives clock gates alone sits two levels
-# higher than a leaf, and r11 clocked two register files 125 ps early from one, so a leaf must
-# drive registers.
+# Each macro clock pin gets a buffer of its own at the level of the leaf buffers: it hangs on the
+# net that feeds the leaf buffer nearest to the macro. A clock pin of a macro loads as much as some
+# forty register clock pins. A buffer that drives clock gates alone sits two levels higher than a
+# leaf, and r11 clocked two register files 125 ps early from one, so a leaf must drive registers.
+# The buffer stands beside that leaf rather than at the macro pin, so that the trunk net ends among
+# the registers and only the buffer's own output, a leaf net, runs to the macro. At the pin, in the
+# channels between macro rows under the macros' M5 straps, r16 routed a trunk net partly on M4.
 proc leaf_buffers {root} {
     set found {}
     set pending [list $root]
@@ -76,6 +78,7 @@ proc leaf_buffers {root} {
 set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set leaves [dict create]
 set hung 0
+set farthest 0
 dict for {inst pins} $macro_clocks {
     foreach pin $pins {
         lassign $pin iterm root
@@ -90,15 +93,17 @@ dict for {inst pins} $macro_clocks {
             set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
             if {$distance < $nearest} {
                 set feed [[$buffer findITerm A] getNet]
+                set site [$buffer getLocation]
                 set nearest $distance
             }
         }
         if {$feed eq ""} {
             error "clock tree: no leaf buffer on the clock net of [$inst getName]"
         }
+        set farthest [expr {max($farthest, $nearest)}]
         set name "[$inst getName]_[[$iterm getMTerm] getName]"
         set buffer [odb::dbInst_create $block $macro_buffer ${name}_buffer]
-        $buffer setLocation $x $y
+        $buffer setLocation {*}$site
         $buffer setPlacementStatus PLACED
         set net [odb::dbNet_create $block $name]
         [$buffer findITerm A] connect $feed
@@ -107,7 +112,7 @@ dict for {inst pins} $macro_clocks {
         incr hung
     }
 }
-puts "macro clocks: $hung pins of [dict size $macro_clocks] macros hung on the register tree"
+puts "macro clocks: $hung pins of [dict size $macro_clocks] macros hung on the register tree, each buffer beside its leaf, at most [format %.1f [expr {$farthest / 1000.0}]] um from the pin"
 
 # CLOCK GATES ON TRUNK NETS
 # The router takes a clock net that reaches a clock gate for a leaf net and gives it the signal

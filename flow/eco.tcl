@@ -35,6 +35,7 @@ if {$setup < 0 || min($hold_ss, $hold_ff) < 0} {
     }
     detailed_placement
     global_route -end_incremental
+    write_guides $results/final.guide
     detailed_route -output_drc $results/eco_drc.rpt -verbose 1
     filler_placement {DECAPx*_ASAP7_75t_L DECAPx*_ASAP7_75t_R DECAPx*_ASAP7_75t_SL FILLER*_ASAP7_75t_L
         FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_SL}
@@ -42,6 +43,7 @@ if {$setup < 0 || min($hold_ss, $hold_ff) < 0} {
     check_placement -verbose
 } else {
     puts "eco: no setup or hold violation, the routed design stands"
+    file copy -force $results/route.guide $results/final.guide
 }
 
 write_db $results/final.odb

@@ -39,6 +39,7 @@ repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
+write_guides $results/route.guide
 
 # ANTENNAS
 # The kit's technology file has no antenna rules, so the check finds nothing; it stays in the flow

@@ -3,7 +3,8 @@ set bottom_clock_level 5
 set top_clock_level 7
 # Optional: ACCESS_UM, CORNERS, CLOCK_PORTS, SKIPPED_PORTS (ports without a
 # functional budget), SPEF_FILE, ALLOW_UNROUTED=1 (before routing),
-# NET_LENGTHS_FILE (each trunk net's length on each layer, for the hand-off)
+# NET_LENGTHS_FILE (each trunk net's length on each layer, for the hand-off),
+# GUIDE_FILE (the global route's guides, judged like the wires)
 set access_um [expr {[info exists ::env(ACCESS_UM)] ? $::env(ACCESS_UM) : 2.0}]
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "SS TT FF"}]
 set clock_ports [expr {[info exists ::env(CLOCK_PORTS)] ? $::env(CLOCK_PORTS) : "clk ring_clk"}]
@@ -575,6 +576,84 @@ if {[llength $trunk_nets] == 0} {
     foreach level [lsort -integer [dict keys $layer_length]] {
         puts [format "    M%-2d %5d nets %10.1f um" $level [dict size [dict get $layer_nets $level]] [um [dict get $layer_length $level]]]
     }
+}
+
+# GLOBAL ROUTE GUIDES
+# The detailed router may leave its guides where the trunk layers are full, so
+# the guides are judged as well: a trunk net's guides lie on the clock layers,
+# except for boxes within the access distance of the net's pins.
+if {[info exists ::env(GUIDE_FILE)]} {
+    set trunk_boxes [dict create]
+    foreach net $trunk_nets {
+        dict set trunk_boxes [$net getName] [pin_boxes $net]
+    }
+    set guide_problems {}
+    set guided [dict create]
+    set access_guides 0
+    set trunk_guides 0
+    if {[catch {open $::env(GUIDE_FILE)} channel]} {
+        lappend guide_problems "the guide file cannot be read: $channel"
+    } else {
+        set net ""
+        set inside 0
+        set number 0
+        while {[gets $channel line] >= 0} {
+            incr number
+            set line [string trim $line]
+            if {$line eq ""} {
+                continue
+            }
+            if {!$inside} {
+                if {$line eq "("} {
+                    if {$net eq ""} {
+                        lappend guide_problems "line $number of the guide file opens a net without a name"
+                    }
+                    set inside 1
+                } elseif {$net ne ""} {
+                    lappend guide_problems "line $number of the guide file: '$line' follows net $net"
+                } else {
+                    set net $line
+                }
+                continue
+            }
+            if {$line eq ")"} {
+                set net ""
+                set inside 0
+                continue
+            }
+            if {![regexp {^(-?\d+) (-?\d+) (-?\d+) (-?\d+) M(\d+)$} $line -> x0 y0 x1 y1 level]} {
+                lappend guide_problems "line $number of the guide file is not a guide: '$line'"
+                continue
+            }
+            if {![dict exists $trunk_boxes $net]} {
+                continue
+            }
+            dict set guided $net 1
+            if {$level >= $bottom_clock_level && $level <= $top_clock_level} {
+                incr trunk_guides
+                continue
+            }
+            set boxes [dict get $trunk_boxes $net]
+            if {$level < $bottom_clock_level && [near_pins $x0 $y0 $x1 $y1 $boxes] \
+                    && [near_pins $x0 $y1 $x1 $y0 $boxes]} {
+                incr access_guides
+                continue
+            }
+            set size [format "%.2f x %.2f um" [um [expr {$x1 - $x0}]] [um [expr {$y1 - $y0}]]]
+            lappend guide_problems "$net has a guide of $size on M$level away from its pins, at [place $x0 $y0]"
+        }
+        close $channel
+        if {$inside} {
+            lappend guide_problems "the guide file ends inside net $net"
+        }
+    }
+    foreach net $trunk_nets {
+        if {![dict exists $guided [$net getName]]} {
+            lappend guide_problems "[$net getName] has no guides"
+        }
+    }
+    verdict clock-guides $guide_problems \
+        "[dict size $guided] of [llength $trunk_nets] clock nets above the last buffer level guided, $trunk_guides guides on M$bottom_clock_level to M$top_clock_level, $access_guides below within $access_um um of their pins ([file tail $::env(GUIDE_FILE)])"
 }
 
 # NET LENGTHS

@@ -82,6 +82,7 @@ clock() {
     shift 3
     local label=clock_$name
     [ $# -gt 0 ] && label=${label}_with_${1%%=*}
+    case ${1:-} in GUIDE_FILE=*) label=clock_guides_$(basename "${1#GUIDE_FILE=}" .guide) ;; esac
     expect "$label" "$outcome" "$pattern" DEF_FILE="$cases/$name.def" \
         SDC_FILE="$root/tests/cases/checks/clock.sdc" "$@" -- check_clock.tcl
 }
@@ -98,6 +99,12 @@ clock clock_port_early fail "^ +SS clk port registers: chain_0/CLK is"
 clock clock_sram_early fail "^ +SS clk SRAM clock pins: ram7_a/clk is"
 clock good fail "^ +SS: no clock is defined on port ring_clk" \
     SDC_FILE="$root/tests/cases/checks/clock_core_only.sdc"
+clock good 0 "^clock-guides +PASS +1 of 1 clock nets" GUIDE_FILE="$cases/good.guide"
+clock good fail "^ +clk has a guide of 50.00 x 0.57 um on M4 away from its pins" GUIDE_FILE="$cases/guide_m4.guide"
+clock good fail "^ +clk has a guide of 50.00 x 0.57 um on M8" GUIDE_FILE="$cases/guide_m8.guide"
+clock good fail "^ +line [0-9]+ of the guide file is not a guide" GUIDE_FILE="$cases/guide_unparsed.guide"
+clock good fail "^ +clk has no guides" GUIDE_FILE="$cases/guide_missing.guide"
+clock good fail "^ +the guide file cannot be read" GUIDE_FILE="$cases/no_such.guide"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -361,3 +361,49 @@ with_case clock_sram_early {
     dict set nets clock_leaf [lsearch -all -inline -not [dict get $nets clock_leaf] {ram7_a clk}]
     dict lappend nets clk {ram7_a clk}
 }
+
+# GUIDES
+# Global route guides for the clock check, as the router writes them: a net's name, then its boxes
+# in database units with their layer between parentheses.
+proc gcell_stack {x y from to} {
+    set boxes {}
+    set x0 [expr {$x - 0.285}]
+    set y0 [expr {$y - 0.285}]
+    for {set level $from} {$level <= $to} {incr level} {
+        lappend boxes [list $x0 $y0 [expr {$x0 + 0.57}] [expr {$y0 + 0.57}] M$level]
+    }
+    return $boxes
+}
+set guides [dict create]
+dict set guides clk [concat [gcell_stack 0.285 20.0 4 6] \
+    [list [list 0.0 19.715 $clock_buffer_x 20.285 M6]] \
+    [gcell_stack $clock_buffer_x 20.0 5 6] \
+    [list [list [expr {$clock_buffer_x - 0.285}] $clock_buffer_y [expr {$clock_buffer_x + 0.285}] 20.285 M5]] \
+    [gcell_stack $clock_buffer_x $clock_buffer_y 1 5]]
+dict set guides clock_leaf [list [list 100.0 5.0 112.0 12.0 M2] [list 100.0 5.0 112.0 12.0 M3]]
+
+proc write_guides {name {extra_lines {}}} {
+    global out_dir guides
+    set file [open [file join $out_dir $name.guide] w]
+    dict for {net boxes} $guides {
+        puts $file $net
+        puts $file "("
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1 layer
+            puts $file "[dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1] $layer"
+        }
+        if {$net eq "clk"} {
+            foreach line $extra_lines {
+                puts $file $line
+            }
+        }
+        puts $file ")"
+    }
+    close $file
+}
+write_guides good
+write_guides guide_m4 [list "[dbu 10.0] [dbu 19.715] [dbu 60.0] [dbu 20.285] M4"]
+write_guides guide_m8 [list "[dbu 10.0] [dbu 19.715] [dbu 60.0] [dbu 20.285] M8"]
+write_guides guide_unparsed [list "[dbu 10.0] [dbu 19.715] [dbu 60.0] M6"]
+set guides [dict remove $guides clk]
+write_guides guide_missing
