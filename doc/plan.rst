@@ -115,6 +115,24 @@ The increment of a hypothesis is
 * rank 1: clamp(e + score + penalty, 0, 262143),
 * rank 2: clamp(e + score_a + score_b + penalty, 0, 262143).
 
+Legal inputs reach both ends of the clamp:
+
+* High end. With v = 0 the rank 1 QPSK score is kg = (512 gs) >> 10, and gs reaches
+  524286. Two equal columns at -32768 - 32768j on every antenna (G00s = G11s = 131072,
+  G01s = 131071 after sat18) and samples of magnitude 32767 orthogonal to them (e = 131064,
+  v = 0) give ID 1 the sum 131064 + 262143 = 393207. The penalty alone gets there as well.
+  NOISE is 16-bit, so P is at most (65535 x 1420) >> 10 = 90878, and the rank 1 64QAM
+  penalty 3P = 272634 is above the limit by itself. The rank 2 256QAM penalty 8P reaches
+  262144 at NOISE = 23630.
+* Low end. In exact arithmetic e + score is the squared distance of the candidate and is
+  never negative, but e, z, the Gram terms, kg and the score are all floored. A candidate
+  that fits the samples exactly can come out a few units below zero, and a small NOISE (0 is
+  its reset value) does not make up for it.
+
+The bench run ``full_scale`` (seed 13) drives both ends through the ports. Its lanes saw
+increments from -2 (exact QPSK fits at 32766 per component, NOISE = 0) to 859,608 (NOISE =
+65535) before the clamp, and clamped 264 of them low and 9,760 high.
+
 The metric is 24-bit unsigned and starts at 0. Each RE adds the increment and
 saturates at 16777215. 48 increments of at most 262143 never reach it.
 

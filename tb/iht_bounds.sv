@@ -2,15 +2,28 @@
 
 // Every increment is below 2^18 and an RB has 48 REs, so a metric never reaches the lane's
 // saturation, and the lane's two coverage exclusions rest on that. The checks are bound into the
-// RTL modules lane and hub. A bench that the sign-off runs may not reach inside the design, and a
-// netlist has neither module, so this file is listed only with the RTL in the project's own runs.
+// RTL modules lane and hub, and a tally of the lanes' increment clamps is reported from
+// metric_loop. A bench that the sign-off runs may not reach inside the design, and a netlist has
+// none of these modules, so this file is listed only with the RTL in the project's own runs.
+
+package lane_clamp_tally_pkg;
+
+  longint low = 0;
+  longint high = 0;
+  longint smallest = 0;
+  longint largest = 0;
+
+endpackage
 
 module lane_metric_bounds (
-  input logic        clk,
-  input logic        rst,
-  input logic        valid_5,
-  input logic [23:0] metric_5,
-  input logic [23:0] metric_next
+  input logic               clk,
+  input logic               rst,
+  input logic               valid_5,
+  input logic [23:0]        metric_5,
+  input logic [23:0]        metric_next,
+  input logic signed [39:0] increment_sum,
+  input logic               increment_negative,
+  input logic               increment_high
 );
 
   localparam int INCREMENT_MAX = 262143;
@@ -31,14 +44,61 @@ module lane_metric_bounds (
   assert property (@(posedge clk) disable iff (rst || !checks_on)
                    valid_5 |-> metric_next >= metric_5 && increment <= 25'(INCREMENT_MAX))
     else $error("lane %m: increment %0d from metric %0d to %0d is not in 0 to %0d",
-                $signed(increment), metric_5, metric_next, INCREMENT_MAX);
+                $signed($sampled(increment)), $sampled(metric_5), $sampled(metric_next), INCREMENT_MAX);
   assert property (@(posedge clk) disable iff (rst || !checks_on)
                    valid_5 |-> metric_5 <= 24'((RES_PER_RB - 1) * INCREMENT_MAX))
-    else $error("lane %m: metric %0d ahead of its increment is above %0d", metric_5,
+    else $error("lane %m: metric %0d ahead of its increment is above %0d", $sampled(metric_5),
                 (RES_PER_RB - 1) * INCREMENT_MAX);
   assert property (@(posedge clk) disable iff (rst || !checks_on)
                    valid_5 |-> metric_next <= 24'(RES_PER_RB * INCREMENT_MAX))
-    else $error("lane %m: metric %0d is above %0d", metric_next, RES_PER_RB * INCREMENT_MAX);
+    else $error("lane %m: metric %0d is above %0d", $sampled(metric_next), RES_PER_RB * INCREMENT_MAX);
+
+  // CLAMP
+
+  // The unclamped increment is the score sum shifted down by ten bits.
+  longint unclamped;
+
+  assign unclamped = longint'(increment_sum >>> 10);
+
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
+                   valid_5 && increment_negative |-> unclamped < 0 && metric_next == metric_5)
+    else $error("lane %m: increment %0d clamped low gives metric %0d from %0d", $sampled(unclamped),
+                $sampled(metric_next), $sampled(metric_5));
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
+                   valid_5 && increment_high |-> unclamped > INCREMENT_MAX && increment == 25'(INCREMENT_MAX))
+    else $error("lane %m: increment %0d clamped high gives metric %0d from %0d", $sampled(unclamped),
+                $sampled(metric_next), $sampled(metric_5));
+
+  always @(posedge clk) begin
+    if (!rst && checks_on && valid_5) begin
+      if (increment_negative)
+        lane_clamp_tally_pkg::low++;
+      if (increment_high)
+        lane_clamp_tally_pkg::high++;
+      if (unclamped < lane_clamp_tally_pkg::smallest)
+        lane_clamp_tally_pkg::smallest = unclamped;
+      if (unclamped > lane_clamp_tally_pkg::largest)
+        lane_clamp_tally_pkg::largest = unclamped;
+    end
+  end
+
+endmodule
+
+// Reports the lanes' clamps at the end of a run. Given +expect_clamps, the run fails unless some
+// increment was clamped low and some high.
+module lane_clamp_report;
+
+  final begin
+    $display("FIGURE lane_increment_smallest %0d", lane_clamp_tally_pkg::smallest);
+    $display("FIGURE lane_increment_largest %0d", lane_clamp_tally_pkg::largest);
+    $display("FIGURE lane_clamps_low %0d", lane_clamp_tally_pkg::low);
+    $display("FIGURE lane_clamps_high %0d", lane_clamp_tally_pkg::high);
+    if ($test$plusargs("expect_clamps") && (lane_clamp_tally_pkg::low == 0 || lane_clamp_tally_pkg::high == 0)) begin
+      $error("lanes clamped %0d increments low and %0d high, and the run needs both",
+             lane_clamp_tally_pkg::low, lane_clamp_tally_pkg::high);
+      $display("BENCH FAIL (lane clamps not reached)");
+    end
+  end
 
 endmodule
 
@@ -73,22 +133,27 @@ module pass_metric_bounds #(
   // CHECKS
 
   assert property (@(posedge clk) disable iff (rst || !checks_on) lane_valid != '0 |-> tag_valid)
-    else $error("hub %m: lane results %b without a pass", lane_valid);
+    else $error("hub %m: lane results %b without a pass", $sampled(lane_valid));
   assert property (@(posedge clk) disable iff (rst || !checks_on) tag_valid |-> &bounded)
     else $error("hub %m: a lane metric is above %0d after RE %0d (lanes %b)",
-                (32'(tag_re) + 1) * INCREMENT_MAX, tag_re, ~bounded);
+                (32'($sampled(tag_re)) + 1) * INCREMENT_MAX, $sampled(tag_re), ~$sampled(bounded));
 
 endmodule
 
 // BINDINGS
 
 bind lane lane_metric_bounds u_metric_bounds (
-  .clk         (clk),
-  .rst         (rst),
-  .valid_5     (valid_5),
-  .metric_5    (metric_5),
-  .metric_next (metric_next)
+  .clk                (clk),
+  .rst                (rst),
+  .valid_5            (valid_5),
+  .metric_5           (metric_5),
+  .metric_next        (metric_next),
+  .increment_sum      (increment_sum),
+  .increment_negative (increment_negative),
+  .increment_high     (increment_high)
 );
+
+bind metric_loop lane_clamp_report u_clamp_report ();
 
 bind hub pass_metric_bounds #(.LANES(LANES)) u_metric_bounds (
   .clk         (clk),

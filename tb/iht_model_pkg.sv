@@ -276,10 +276,11 @@ package iht_model_pkg;
     return int'((longint'(noise)*1420) >>> 10);
   endfunction
 
-  function automatic logic [17:0] increment(input int id, input c18_t zs0, input c18_t zs1,
-                                            input logic [17:0] e, input logic [17:0] g00,
-                                            input logic [17:0] g11, input c18_t g01,
-                                            input int penalty);
+  // e + score + penalty before the clamp
+  function automatic longint unclamped_increment(input int id, input c18_t zs0, input c18_t zs1,
+                                                 input logic [17:0] e, input logic [17:0] g00,
+                                                 input logic [17:0] g11, input c18_t g01,
+                                                 input int penalty);
     /* verilator no_inline_task */
     int     rank;
     int     modulation;
@@ -302,7 +303,7 @@ package iht_model_pkg;
     longint total;
     rank = hyp_rank(id);
     if (rank == 0)
-      return e;
+      return longint'(e);
     modulation = hyp_modulation(id);
     c = hyp_cvalue(id);
     k = k_const(rank, modulation);
@@ -323,11 +324,24 @@ package iht_model_pkg;
     end
     weight = (modulation + 1)*rank;
     total = longint'(e) + score + longint'(penalty)*longint'(weight);
+    return total;
+  endfunction
+
+  function automatic logic [17:0] clamp_increment(input longint total);
+    /* verilator no_inline_task */
     if (total < 0)
-      total = 0;
+      return 0;
     if (total > longint'(INC_MAX))
-      total = longint'(INC_MAX);
+      return 18'(INC_MAX);
     return 18'(total);
+  endfunction
+
+  function automatic logic [17:0] increment(input int id, input c18_t zs0, input c18_t zs1,
+                                            input logic [17:0] e, input logic [17:0] g00,
+                                            input logic [17:0] g11, input c18_t g01,
+                                            input int penalty);
+    /* verilator no_inline_task */
+    return clamp_increment(unclamped_increment(id, zs0, zs1, e, g00, g11, g01, penalty));
   endfunction
 
   function automatic logic [23:0] metric_update(input logic [23:0] metric, input logic [17:0] inc);
@@ -366,14 +380,16 @@ package iht_model_pkg;
 
   // SEQUENTIAL TEST OF ONE RB
 
-  // Also counts the REs tested with one, two and three passes.
-  function automatic logic [31:0] test_rb_passes(input logic [127:0] samples[RB_RES],
-                                                 input logic [127:0] records[RB_CHN],
-                                                 input logic [23:0] t_prune,
-                                                 input logic [23:0] t_stop,
-                                                 input logic [15:0] noise,
-                                                 input logic [7:0] tag,
-                                                 output int passes[4]);
+  // Also counts the REs tested with one, two and three passes, and the increments clamped low
+  // (clamps[0]) and high (clamps[1]).
+  function automatic logic [31:0] test_rb_counted(input logic [127:0] samples[RB_RES],
+                                                  input logic [127:0] records[RB_CHN],
+                                                  input logic [23:0] t_prune,
+                                                  input logic [23:0] t_stop,
+                                                  input logic [15:0] noise,
+                                                  input logic [7:0] tag,
+                                                  output int passes[4],
+                                                  output int clamps[2]);
     /* verilator no_inline_task */
     logic [23:0] metric[NUM_HYP];
     bit          alive[NUM_HYP];
@@ -384,9 +400,11 @@ package iht_model_pkg;
     longint      lead;
     filter_t     filter;
     gram_t       gram;
-    logic [17:0] inc;
+    longint      total;
     for (int i = 0; i < 4; i++)
       passes[i] = 0;
+    clamps[0] = 0;
+    clamps[1] = 0;
     for (int id = 0; id < NUM_HYP; id++) begin
       metric[id] = 0;
       alive[id] = 1;
@@ -402,9 +420,13 @@ package iht_model_pkg;
       // update
       for (int id = 0; id < NUM_HYP; id++)
         if (alive[id]) begin
-          inc = increment(id, filter.zs0, filter.zs1, filter.e, gram.g00, gram.g11, gram.g01,
-                          penalty);
-          metric[id] = metric_update(metric[id], inc);
+          total = unclamped_increment(id, filter.zs0, filter.zs1, filter.e, gram.g00, gram.g11,
+                                      gram.g01, penalty);
+          if (total < 0)
+            clamps[0]++;
+          if (total > longint'(INC_MAX))
+            clamps[1]++;
+          metric[id] = metric_update(metric[id], clamp_increment(total));
         end
 
       // best and second, lower ID first on a tie
@@ -437,6 +459,18 @@ package iht_model_pkg;
         return decision_word(tag, best, re + 1, 3, lead);
     end
     return 0;
+  endfunction
+
+  function automatic logic [31:0] test_rb_passes(input logic [127:0] samples[RB_RES],
+                                                 input logic [127:0] records[RB_CHN],
+                                                 input logic [23:0] t_prune,
+                                                 input logic [23:0] t_stop,
+                                                 input logic [15:0] noise,
+                                                 input logic [7:0] tag,
+                                                 output int passes[4]);
+    /* verilator no_inline_task */
+    int clamps[2];
+    return test_rb_counted(samples, records, t_prune, t_stop, noise, tag, passes, clamps);
   endfunction
 
   function automatic logic [31:0] test_rb(input logic [127:0] samples[RB_RES],

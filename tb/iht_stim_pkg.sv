@@ -160,6 +160,79 @@ package iht_stim_pkg;
     return rb;
   endfunction
 
+  // FULL-SCALE RB
+
+  function automatic logic [127:0] pack_exact(input int re_part[4], input int im_part[4]);
+    /* verilator no_inline_task */
+    logic [127:0] beat;
+    for (int a = 0; a < 4; a++) begin
+      beat[32*a +: 16] = 16'(re_part[a]);
+      beat[32*a + 16 +: 16] = 16'(im_part[a]);
+    end
+    return beat;
+  endfunction
+
+  // Drives rank 1 QPSK into both ends of the increment clamp at full scale, and makes the
+  // decision depend on the high clamp. REs 0-7 fit c = 1, -1, j and -j exactly, with column 1 at
+  // zero, so their floored increments fall a unit or two below zero and are clamped low, and
+  // a prune threshold of 100 leaves only these four. REs 8-15 have zero samples and column 1 at
+  // h (-1 + j) / 2, which prunes c = -1 and -j. In REs 16-47 both columns are -32768 - 32768j on
+  // every antenna and the samples are orthogonal to them at 32767. ID 1 then sums 393207 and is
+  // clamped to 262143, against 262136 for ID 9, so ID 9 gains 7 per RE. Without the clamp ID 1
+  // would fall behind by 131071 at RE 17.
+  function automatic rb_data_t full_scale_rb();
+    /* verilator no_inline_task */
+    rb_data_t rb;
+    int       h_re[4];
+    int       h_im[4];
+    int       g_re[4];
+    int       g_im[4];
+    int       zero[4];
+    int       corner[4];
+    int       y_re[4];
+    int       y_im[4];
+    int       s_re;
+    int       s_im;
+    for (int a = 0; a < 4; a++) begin
+      h_re[a] = pick(0, 1) == 1 ? 32766 : -32766;
+      h_im[a] = pick(0, 1) == 1 ? 32766 : -32766;
+      g_re[a] = (-h_re[a] - h_im[a]) / 2;
+      g_im[a] = (h_re[a] - h_im[a]) / 2;
+      zero[a] = 0;
+      corner[a] = -32768;
+    end
+
+    // exact QPSK fit
+    rb.records[0] = pack_exact(h_re, h_im);
+    rb.records[1] = pack_exact(zero, zero);
+    for (int re = 0; re < 8; re++) begin
+      s_re = pick(0, 1) == 1 ? 1 : -1;
+      s_im = pick(0, 1) == 1 ? 1 : -1;
+      for (int a = 0; a < 4; a++) begin
+        y_re[a] = (h_re[a]*s_re - h_im[a]*s_im) / 2;
+        y_im[a] = (h_re[a]*s_im + h_im[a]*s_re) / 2;
+      end
+      rb.samples[re] = pack_exact(y_re, y_im);
+    end
+
+    // precoder split
+    rb.records[2] = pack_exact(h_re, h_im);
+    rb.records[3] = pack_exact(g_re, g_im);
+    for (int re = 8; re < 16; re++)
+      rb.samples[re] = pack_exact(zero, zero);
+
+    // full scale
+    y_re = '{-32767, 32767, 32767, -32767};
+    y_im = '{-32767, -32767, 32767, 32767};
+    for (int r = 2; r < 6; r++) begin
+      rb.records[2*r] = pack_exact(corner, corner);
+      rb.records[2*r + 1] = pack_exact(corner, corner);
+    end
+    for (int re = 16; re < RB_RES; re++)
+      rb.samples[re] = pack_exact(y_re, y_im);
+    return rb;
+  endfunction
+
   // Noise variance per complex sample in metric units, for the NOISE register.
   function automatic logic [15:0] noise_register(input real sigma);
     /* verilator no_inline_task */

@@ -459,21 +459,27 @@ module iht_tb;
   realtime decision_time[$];
   int      passes_total[4];
   int      reason_count[4];
+  int      clamps_low;             // increments that the model clamps, in checked decisions
+  int      clamps_high;
 
   function automatic logic [31:0] expected_word(input int k, input int set_index, input bit count);
     logic [127:0] samples[RB_RES];
     logic [127:0] records[RB_CHN];
     int           passes[4];
+    int           clamps[2];
     logic [31:0]  word;
     for (int i = 0; i < RB_RES; i++)
       samples[i] = smp_beats[expect_rbs[k].smp_start + i].data;
     for (int i = 0; i < RB_CHN; i++)
       records[i] = chn_beats[expect_rbs[k].chn_start + i].data;
-    word = test_rb_passes(samples, records, sets[set_index].prune, sets[set_index].stop,
-                          sets[set_index].noise, expect_rbs[k].tag, passes);
-    if (count)
+    word = test_rb_counted(samples, records, sets[set_index].prune, sets[set_index].stop,
+                           sets[set_index].noise, expect_rbs[k].tag, passes, clamps);
+    if (count) begin
       for (int i = 1; i < 4; i++)
         passes_total[i] += passes[i];
+      clamps_low += clamps[0];
+      clamps_high += clamps[1];
+    end
     return word;
   endfunction
 
@@ -1568,6 +1574,47 @@ module iht_tb;
     need(longest_stall >= 400, $sformatf("a decision held with ten RBs outstanding (%0d cycles)", longest_stall));
   endtask
 
+  // FULL SCALE
+
+  task automatic run_full_scale();
+    logic [31:0] word;
+    int          low_before;
+    int          high_before;
+    exact = 0;
+    start(6, 5, make_set(24'd100, 24'hffffff, 16'd0));
+    smp_gap = 10;
+    chn_gap = 30;
+    for (int i = 0; i < 10; i++)
+      add_rb(full_scale_rb(), CLEAN);
+    refresh_expect();
+    drain(STALL_CYCLES);
+    need(clamps_low > 0 && clamps_high > 0,
+         $sformatf("increments clamped low and high at full scale (%0d and %0d)", clamps_low, clamps_high));
+
+    // Without the high clamp ID 1 would trail ID 9 by 131071 at RE 17 and be pruned there.
+    for (int k = 0; k < expect_rbs.size(); k++) begin
+      word = expected_word(k, base_set, 0);
+      need(word[13:8] == 6'b001001 && word[19:14] > 6'd17,
+           $sformatf("decision of RB %0d that rests on the high clamp: %s", k, decision_text(word)));
+    end
+
+    // The largest NOISE makes the penalty at least 3 x 90878 for rank 1 64QAM and 256QAM and
+    // rank 2 16QAM to 256QAM, so these 14 hypotheses are clamped high in every RE. Nothing is
+    // pruned, so all 25 run to RE 48.
+    low_before = clamps_low;
+    high_before = clamps_high;
+    apply_set(make_set(24'hffffff, 24'hffffff, 16'hffff));
+    for (int i = 0; i < 10; i++)
+      add_rb(full_scale_rb(), CLEAN);
+    refresh_expect();
+    drain(STALL_CYCLES);
+    need(reason_count[3] == 10, "RBs of the largest NOISE that run to RE 48");
+    need(clamps_high - high_before >= 10 * 14 * RB_RES,
+         $sformatf("increments clamped by the largest NOISE (%0d)", clamps_high - high_before));
+    $display("NOTE model clamps: %0d low, %0d high; the largest NOISE alone %0d low, %0d high", clamps_low,
+             clamps_high, clamps_low - low_before, clamps_high - high_before);
+  endtask
+
   // RUN SELECTION
 
   task automatic run_test(input string name);
@@ -1584,6 +1631,7 @@ module iht_tb;
       "framing": run_framing();
       "enable": run_enable();
       "backpressure": run_backpressure();
+      "full_scale": run_full_scale();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

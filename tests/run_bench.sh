@@ -5,7 +5,8 @@ cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 period=0.909
 
 # RUNS
-# A run marked random_start starts the block from random values instead of unknowns.
+# A run marked random_start starts the block from random values instead of unknowns. The full_scale
+# run is left out of design.json, because the sign-off bench takes twelve runs at most.
 runs='+test=workload +seed=1
 +test=random +seed=2
 +test=swap_midrb +seed=308
@@ -17,7 +18,8 @@ runs='+test=workload +seed=1
 +test=reset_sweep +seed=9
 +test=framing +seed=10
 +test=enable +seed=11
-+test=backpressure +seed=12'
++test=backpressure +seed=12
++test=full_scale +seed=13 +expect_clamps'
 
 # FILE LIST
 mkdir -p "$work"
