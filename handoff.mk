@@ -8,13 +8,19 @@ HANDOFF_RUN = HANDOFF_DIR=$(HANDOFF) HANDOFF_DB=$(BUILD)/final.odb
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,iht.gds iht.lef iht.v iht_physical.v iht.spef \
     $(foreach corner,$(HANDOFF_CORNERS),iht_$(corner).spef iht_$(corner).lib) \
     iht_func.sdc iht_shift.sdc iht_grade.tcl iht_clock_layers.rpt iht_clock_nets.tsv)
-HANDOFF_CHECKS := $(addprefix $(HANDOFF)/checks/,lef.rpt liberty.rpt sdc.rpt)
+HANDOFF_CHECKS := $(addprefix $(HANDOFF)/checks/,lef.rpt liberty.rpt sdc.rpt sdc_shift.rpt physical.rpt \
+    clock_nets.rpt)
+HANDOFF_FLOW_TIMING := $(foreach mode,func shift,$(HANDOFF)/work/flow_$(mode)_slack.rpt)
+HANDOFF_LEFS := $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $(foreach macro,fakeram_256x64 fakeram7_64x256 fakeregfile_64x64,$(PLATFORM)/lef/$(macro).lef)
 
 # Every view is remade when the content of the final database, the constraints or a script of the
 # hand-off changes, by the same content key as the layout stages.
 KEY_handoff := $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds \
     $(BUILD)/final_slack.rpt $(CONSTRAINTS) $(sort $(wildcard flow/handoff_*.tcl)) handoff.mk \
-    scripts/check_clock.tcl scripts/check_lef.py scripts/check_liberty.tcl scripts/check_views_sdc.tcl
+    scripts/check_clock.tcl scripts/check_lef.py scripts/check_liberty.tcl scripts/check_views_sdc.tcl \
+    scripts/check_physical.py scripts/check_clock_nets.py
 $(BUILD)/handoff.key: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.v
 
 .PHONY: handoff handoff-faults
@@ -52,6 +58,16 @@ $(HANDOFF)/iht_shift.sdc: $(BUILD)/handoff.key
 	$(HANDOFF_RUN) HANDOFF_MODE=shift $(PNR) flow/handoff_sdc.tcl > $(HANDOFF)/sdc_shift.log 2>&1 \
 	    || { tail -20 $(HANDOFF)/sdc_shift.log; exit 1; }
 	@grep -h "^handoff_sdc:" $(HANDOFF)/sdc_shift.log
+
+# FLOW TIMING
+# The final database timed by the flow's own setup, constraints and extraction in each mode: worst
+# slack and the hundred worst paths of each check, which the constraint checks compare the views
+# with. The slack file is written last.
+$(HANDOFF)/work/flow_%_slack.rpt: $(BUILD)/handoff.key
+	@mkdir -p $(@D)
+	FLOW_RESULTS=$(BUILD) HANDOFF_MODE=$* $(HANDOFF_RUN) $(PNR) flow/handoff_timing.tcl \
+	    > $(HANDOFF)/timing_$*.log 2>&1 || { tail -20 $(HANDOFF)/timing_$*.log; exit 1; }
+	@grep -h "^handoff_timing:" $(HANDOFF)/timing_$*.log
 
 # PARASITICS AND THE NETLIST WITH PHYSICAL CELLS
 # The kit has one set of extraction rules, so the sign-off corners SS, TT and FF share one SPEF,
@@ -99,15 +115,33 @@ $(HANDOFF)/checks/liberty.rpt: $(BUILD)/handoff.key \
 	    > $(HANDOFF)/liberty.log 2>&1; status=$$?; \
 	    sed -n '/^check_liberty:/,$$p' $(HANDOFF)/liberty.log > $@.new; cat $@.new; \
 	    [ $$status -eq 0 ] && grep -q "^check_liberty: PASS" $@.new && mv $@.new $@
+# The constraint checks write their path comparison beside their report.
+VIEWS_SDC_CHECK = HANDOFF_DIR=$(HANDOFF) FLOW_TIMING=$(HANDOFF)/work sta -threads 4 -no_init -exit \
+    scripts/check_views_sdc.tcl
 $(HANDOFF)/checks/sdc.rpt: $(BUILD)/handoff.key $(HANDOFF)/iht_func.sdc $(HANDOFF)/iht.v $(HANDOFF)/iht.spef \
-        $(HANDOFF)/iht_grade.tcl
+        $(HANDOFF)/iht_grade.tcl $(HANDOFF)/work/flow_func_slack.rpt
 	@mkdir -p $(@D)
-	HANDOFF_DIR=$(HANDOFF) FLOW_SLACK=$(BUILD)/final_slack.rpt sta -threads 4 -no_init -exit \
-	    scripts/check_views_sdc.tcl > $(HANDOFF)/sdc.log 2>&1; status=$$?; \
+	MODE=func FLOW_SLACK=$(BUILD)/final_slack.rpt PATHS_REPORT=$(HANDOFF)/checks/sdc_func_paths.rpt \
+	    $(VIEWS_SDC_CHECK) > $(HANDOFF)/sdc.log 2>&1; status=$$?; \
 	    sed -n '/^check_views_sdc:/,$$p' $(HANDOFF)/sdc.log > $@.new; cat $@.new; \
 	    [ $$status -eq 0 ] && grep -q "^check_views_sdc: PASS" $@.new && mv $@.new $@
+$(HANDOFF)/checks/sdc_shift.rpt: $(BUILD)/handoff.key $(HANDOFF)/iht_shift.sdc $(HANDOFF)/iht.v \
+        $(HANDOFF)/iht.spef $(HANDOFF)/iht_grade.tcl $(HANDOFF)/work/flow_shift_slack.rpt
+	@mkdir -p $(@D)
+	MODE=shift PATHS_REPORT=$(HANDOFF)/checks/sdc_shift_paths.rpt $(VIEWS_SDC_CHECK) \
+	    > $(HANDOFF)/sdc_shift.log 2>&1; status=$$?; \
+	    sed -n '/^check_views_sdc:/,$$p' $(HANDOFF)/sdc_shift.log > $@.new; cat $@.new; \
+	    [ $$status -eq 0 ] && grep -q "^check_views_sdc: PASS" $@.new && mv $@.new $@
+$(HANDOFF)/checks/physical.rpt: $(BUILD)/handoff.key $(HANDOFF)/iht_physical.v
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/check_physical.py $(HANDOFF)/iht_physical.v $(BUILD)/final.def $(HANDOFF_LEFS) \
+	    > $@.new; status=$$?; cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
+$(HANDOFF)/checks/clock_nets.rpt: $(BUILD)/handoff.key $(HANDOFF)/iht_clock_nets.tsv $(HANDOFF)/iht_clock_layers.rpt
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/check_clock_nets.py $(HANDOFF)/iht_clock_nets.tsv $(HANDOFF)/iht_clock_layers.rpt \
+	    > $@.new; status=$$?; cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
 
 # Each check against a damaged copy of its view, which it must fail.
-handoff-faults: $(HANDOFF_VIEWS)
-	sh tests/handoff/faults.sh $(HANDOFF) $(BUILD)
+handoff-faults: $(HANDOFF_VIEWS) $(HANDOFF_FLOW_TIMING)
+	PLATFORM=$(PLATFORM) sh tests/handoff/faults.sh $(HANDOFF) $(BUILD)
 $(BUILD)/final_slack.rpt: $(BUILD)/final.odb

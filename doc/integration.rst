@@ -46,9 +46,40 @@ File                        Content
 ==========================  ==========================================================
 
 The kit has one set of extraction rules, so the three sign-off corners share
-one SPEF. ``checks/`` holds the report of each check, and ``make
-handoff-faults`` shows every check failing on a damaged copy of its view
-(``tests/handoff/faults.sh``).
+one SPEF.
+
+``checks/`` holds the report of each check, and ``make handoff-faults``
+shows every check failing on a damaged copy of its view
+(``tests/handoff/faults.sh``). A check fails on a missing file, a line it
+does not understand or a missing section.
+
+==============================  ================================================
+Report                          Check
+==============================  ================================================
+``lef.rpt``                     ``iht.lef`` against the routed DEF
+``liberty.rpt``                 each model against the flat netlist (Timing
+                                models)
+``sdc.rpt``, ``sdc_shift.rpt``  ``iht_func.sdc`` and ``iht_shift.sdc`` with
+                                ``iht.v`` and ``iht.spef`` against the flow's
+                                timing (Constraints)
+``physical.rpt``                ``iht_physical.v`` against the routed DEF:
+                                every instance by name and master, and every
+                                supply pin on the net that the DEF's special
+                                nets give it
+``clock_nets.rpt``              ``iht_clock_nets.tsv`` against the clock
+                                check's per-layer lines, its length on M5 to
+                                M7 and its net count
+==============================  ================================================
+
+On r16 ``iht_physical.v`` holds the DEF's 296,531 instances of 283 masters:
+144,987 logic cells, 5,664 well taps, 73,857 fill and 72,023 decap cells.
+All 593,062 supply pins are on VDD or VSS as the DEF gives them. The table
+of clock nets holds the report's 128 nets, with 8,071.33 um on M5 to M7
+against the report's 8,071.3 um. Each net's length is rounded to 0.01 um in
+the table and each layer's sum to 0.1 um in the report, and the check allows
+exactly that. A net with less than 0.005 um on a layer reads 0.00 there, so
+the table may count fewer nets on a layer than the report (125 against 126
+on M3), never more.
 
 Pins and floorplan
 ------------------
@@ -269,24 +300,86 @@ the SDC in a session whose libraries give the corner:
     read_sdc iht_func.sdc
     source iht_grade.tcl
 
-With ``iht.v``, ``iht.spef`` and both corners loaded as the flow loads them,
-``scripts/check_views_sdc.tcl`` gets the flow's final worst slack within
-1 ps (r16):
+In ``iht_shift.sdc``, ``scan_en`` is held at 1 on the SE pin of each of the
+14,660 scan flops rather than at the port. OpenSTA takes a clock gate whose
+test enable is held at 1 for a constant clock and leaves every register
+behind it without a clock. With the case analysis at the port it timed only
+21 of the flow's 100 worst hold endpoints at SS on r16, and read a worst hold
+slack of 26.1 ps where the flow has 23.9 ps. The 17 clock gates pass the
+clock in shift mode either way, so their test enable is left free.
 
-========  ===========  ===============
-Figure    Flow (ps)    Views (ps)
-========  ===========  ===============
-Setup SS  20.3         20.86
-Hold SS   23.9         23.91
-Hold FF   8.9          8.91
-========  ===========  ===============
+Checks of the constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tolerance covers the flow report's rounding to 0.1 ps and the
-differences between the two timers' delay calculation on the worst setup
-path, 0.28 ps on r14 and 0.56 ps on r16, with the views always reading
-better. It was 0.5 ps until r16 exceeded it. Sign-off times each corner
-alone, without the other corner's derates, and so reads better (setup
-+27.4 ps at SS on r16).
+``scripts/check_views_sdc.tcl`` times ``iht.v`` with ``iht.spef``, the
+mode's SDC and the grade in OpenSTA, with both corners loaded as the flow
+loads them. It compares the result with the flow's own timing of the final
+database in the same mode, which ``flow/handoff_timing.tcl`` writes: the
+layout tool with the constraints of the mode and the flow's extraction. For
+setup at SS, hold at SS and hold at FF it compares the worst slack and the
+slack at each of the hundred worst endpoints, and splits each difference over
+the stages of the path where both timers take the same pins. The comparison
+is written to ``checks/sdc_func_paths.rpt`` and ``checks/sdc_shift_paths.rpt``.
+On r16, with the difference taken as the views' slack less the flow's:
+
+=====  ========  ===========  ===========  ==============  ==============  ======
+Mode   Check     Flow worst   Views worst  Largest above   Largest below   Median
+=====  ========  ===========  ===========  ==============  ==============  ======
+func   setup SS  20.303 ps    20.862 ps    +9.84 ps        -0.03 ps        +0.30
+func   hold SS   23.921 ps    23.913 ps    +0.43 ps        -0.07 ps        0.00
+func   hold FF   8.903 ps     8.906 ps     +8.86 ps        -0.04 ps        0.00
+shift  setup SS  399.302 ps   399.287 ps   +5.58 ps        -1.61 ps        -0.01
+shift  hold SS   23.921 ps    23.913 ps    +0.43 ps        -0.07 ps        0.00
+shift  hold FF   8.903 ps     8.906 ps     +8.86 ps        -0.04 ps        0.00
+=====  ========  ===========  ===========  ==============  ==============  ======
+
+The parasitics are not a source of difference: the layout tool gives the
+flow's worst slacks (20.30, 23.92 and 8.90 ps) from the written SPEF as from
+its own extraction. The differences come from delay calculation:
+
+- The layout tool corrects the delay of a cell whose inputs switch together,
+  making late arcs later and early arcs earlier. OpenSTA makes no such
+  correction, so the views read better than the flow, and every difference
+  above 1 ps is of this kind. On the setup path to
+  ``u_metric_loop.u_hub.g11_kept[2]`` the flow adds 4.4 ps at an OA331x1 and
+  4.7 ps at the OA331x2 behind it, before the 1.10 derate. OpenSTA has that
+  path 10.6 ps earlier and takes another one to the same endpoint, 9.84 ps
+  better than the flow. On the FF hold path to ``u_ring.ring_out_data[17]``
+  the flow takes 9.0 ps off the A2 arc of an AO332x1 (8.56 ps after the
+  early derate). The correction also changes output slews, which moves the
+  setup and hold times at the endpoints by up to 0.47 ps.
+- OpenSTA carries the largest slew among a cell's inputs to its output,
+  where the layout tool carries a smaller one. On the shift-mode paths from
+  ``rst_n`` into ``u_ingest.held_first`` an OA21x2 leaves 15.1 ps of slew in
+  OpenSTA and 10.9 ps in the flow, the buffer after it is 1.2 ps slower, and
+  the views read up to 1.61 ps worse. No functional-mode path reads more than
+  0.07 ps worse.
+- The worst setup slack differs by 0.56 ps. Of that, 0.44 ps is the
+  endpoint's setup time, 29.02 ps in the flow and 28.58 ps in OpenSTA, where
+  the layout tool's own report of that arc gives 28.58 ps as the table value.
+  We have not traced it further. The other 0.12 ps are cell arcs of the data path.
+- The driving cell of a port and its net are split differently between the
+  port and the first wire, and add up to within 0.002 ps. Clock
+  reconvergence pessimism differs by at most 0.13 ps.
+
+A compared slack passes from 2.5 ps below to 15.0 ps above the flow's, and
+the median difference of each check must lie within 0.5 ps. Each bound is
+the largest r16 figure (1.61 ps below, 9.84 ps above, a median of 0.30 ps)
+with a margin of half of it, rounded up to 0.5 ps. The bounds are uneven
+because the correction only ever makes the flow the more pessimistic. A
+constraint that tightens the views, such as a shorter period or a larger
+uncertainty, therefore shows below the flow and fails at 2.5 ps. One that
+loosens them moves every path of its clock, and with it the median. The
+fault cases include both: a setup uncertainty of 35 ps fails at 12.86 ps
+against 20.30 ps on the worst path, and one of 20 ps fails with a median of
++7.30 ps. Until r16 the check held the worst slacks alone to 0.5 ps and then
+1 ps. That tolerance would fail whenever a worst path crossed a corrected
+cell, and passed any error smaller than it.
+
+Integrators who time with OpenSTA will see the block's paths as the flow
+does, or better by up to about 10 ps where the correction applies. Sign-off
+times each corner alone, without the other corner's derates, and so reads
+better still (setup +27.4 ps at SS on r16).
 
 Estimates
 ---------
@@ -306,5 +399,6 @@ Building the views
     make BUILD=build/flow handoff-faults   # each check on a damaged view
 
 The target builds the flow up to the final database first where its inputs
-changed. The views and checks took about ten minutes on r14, most of it the clock
-check and the timing model check.
+changed. On r16 the views and checks took about twelve minutes and the fault
+cases about ten, most of it the OpenSTA sessions of the constraint and timing
+model checks.

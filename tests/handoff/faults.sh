@@ -92,24 +92,108 @@ open(sys.argv[2], 'w').write(text[:start] + text[end + 1:])
 liberty_check liberty_port
 expect liberty_port "$work/liberty_port.log" "check_liberty: FAIL"
 
+# damage SOURCE TARGET PATTERN REPLACEMENT: copies the file with every match of the regular
+# expression replaced, and stops if there is none
+damage() {
+    "$python" -c 'import re, sys
+text = open(sys.argv[1]).read()
+damaged, count = re.subn(sys.argv[3], sys.argv[4], text, flags=re.M)
+if count == 0:
+    sys.exit("nothing to damage in " + sys.argv[1])
+open(sys.argv[2], "w").write(damaged)' "$@"
+}
+
 # SDC
-# The good netlist and SPEF with a damaged constraint file.
+# The good netlist and SPEF with a damaged constraint file, against the flow's timing of the
+# database that they were written from.
+# sdc_check NAME MODE PATTERN REPLACEMENT
 sdc_check() {
     mkdir -p "$work/$1"
     for view in iht.v iht.spef iht_grade.tcl; do
         ln -sf "$(realpath "$handoff/$view")" "$work/$1/$view"
     done
-    sed "$2" "$handoff/iht_func.sdc" > "$work/$1/iht_func.sdc"
-    HANDOFF_DIR=$work/$1 FLOW_SLACK=$build/final_slack.rpt sta -threads 4 -no_init -exit \
-        scripts/check_views_sdc.tcl > "$work/$1.log" 2>&1
+    damage "$handoff/iht_$2.sdc" "$work/$1/iht_$2.sdc" "$3" "$4"
+    HANDOFF_DIR=$work/$1 MODE=$2 FLOW_TIMING=$handoff/work PATHS_REPORT=$work/$1/paths.rpt \
+        sta -threads 4 -no_init -exit scripts/check_views_sdc.tcl > "$work/$1.log" 2>&1
     status=$?
 }
 
-sdc_check sdc_uncertainty 's/^set_clock_uncertainty -setup 27\.0* clk$/set_clock_uncertainty -setup 35 clk/'
-expect sdc_uncertainty "$work/sdc_uncertainty.log" "setup_ss is .* on the views"
+sdc_check sdc_uncertainty func '^set_clock_uncertainty -setup 27\.0* clk$' 'set_clock_uncertainty -setup 35 clk'
+expect sdc_uncertainty "$work/sdc_uncertainty.log" "setup_ss: .* is .* on the views"
 
-sdc_check sdc_period 's/^create_clock -name clk -period 909\.0* /create_clock -name clk -period 900 /'
-expect sdc_period "$work/sdc_period.log" "setup_ss is .* on the views"
+sdc_check sdc_period func '^create_clock -name clk -period 909\.0* ' 'create_clock -name clk -period 900 '
+expect sdc_period "$work/sdc_period.log" "setup_ss: .* is .* on the views"
+
+# Optimistic on every path of the clock, by less than the bound of one path.
+sdc_check sdc_optimistic func '^set_clock_uncertainty -setup 27\.0* clk$' 'set_clock_uncertainty -setup 20 clk'
+expect sdc_optimistic "$work/sdc_optimistic.log" "setup_ss: the median difference"
+
+sdc_check sdc_shift_hold shift '^set_clock_uncertainty -hold 8\.0* clk$' 'set_clock_uncertainty -hold 12 clk'
+expect sdc_shift_hold "$work/sdc_shift_hold.log" "hold_ss: .* is .* on the views"
+
+# The scan enable held at the port, which leaves the registers behind the clock gates without a clock.
+sdc_check sdc_shift_enable shift '^set_case_analysis 1 \[list \[get_pins \{[^\n]*/SE\}\][^;]*?/SE\}\]\]$' \
+    'set_case_analysis 1 [get_ports {scan_en}]'
+expect sdc_shift_enable "$work/sdc_shift_enable.log" "the views have no path to"
+
+# The flow's side with a figure or a report line damaged. These fail before the views are read.
+# flow_check NAME REPORT PATTERN REPLACEMENT
+flow_check() {
+    mkdir -p "$work/$1"
+    cp "$handoff"/work/flow_func_*.rpt "$work/$1/"
+    damage "$handoff/work/flow_func_$2.rpt" "$work/$1/flow_func_$2.rpt" "$3" "$4"
+    HANDOFF_DIR=$handoff MODE=func FLOW_TIMING=$work/$1 PATHS_REPORT=$work/$1/paths.rpt \
+        sta -threads 4 -no_init -exit scripts/check_views_sdc.tcl > "$work/$1.log" 2>&1
+    status=$?
+}
+
+flow_check sdc_flow_figure slack '^hold_ff_wns_ps .*\n' ''
+expect sdc_flow_figure "$work/sdc_flow_figure.log" "lacks hold_ff_wns_ps"
+
+flow_check sdc_flow_line setup_ss '^(Path Type: max)$' '\1\nPath Weight: 2'
+expect sdc_flow_line "$work/sdc_flow_line.log" "unparsed line 'Path Weight: 2'"
+
+# NETLIST WITH PHYSICAL CELLS
+# A damaged copy of the netlist against the routed DEF.
+platform=${PLATFORM:-$FLOW_HOME/platforms/asap7}
+# physical_check NAME PATTERN REPLACEMENT
+physical_check() {
+    damage "$handoff/iht_physical.v" "$work/$1.v" "$2" "$3"
+    "$python" scripts/check_physical.py "$work/$1.v" "$build/final.def" \
+        "$platform"/lef/asap7sc7p5t_28_L_1x_220121a.lef "$platform"/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+        "$platform"/lef/asap7sc7p5t_28_SL_1x_220121a.lef "$platform"/lef/fakeram_256x64.lef \
+        "$platform"/lef/fakeram7_64x256.lef "$platform"/lef/fakeregfile_64x64.lef > "$work/$1.log" 2>&1
+    status=$?
+}
+
+physical_check physical_tap '^ TAPCELL_ASAP7_75t_R PHY_EDGE_ROW_0_2_Left_1711 \(\.VDD\(VDD\),\n    \.VSS\(VSS\)\);\n' ''
+expect physical_tap "$work/physical_tap.log" "TAPCELL_ASAP7_75t_R: .* in the netlist, .* in the DEF"
+
+physical_check physical_supply '^( fakeram_256x64 (?:.*\n)*?    )\.VSS\(VSS\)' '\1.VSS(VDD)'
+expect physical_supply "$work/physical_supply.log" "/VSS is on VDD in the netlist"
+
+physical_check physical_statement '^(endmodule)' ' tran (VDD, VSS);\n\1'
+expect physical_statement "$work/physical_statement.log" "netlist statement not understood: tran (VDD, VSS)"
+
+# CLOCK NET TABLE
+# A damaged copy of the table, or of the clock check's report, against the other.
+# clock_nets_check NAME VIEW PATTERN REPLACEMENT
+clock_nets_check() {
+    cp "$handoff/iht_clock_nets.tsv" "$work/$1.tsv"
+    cp "$handoff/iht_clock_layers.rpt" "$work/$1.rpt"
+    damage "$handoff/$2" "$work/$1.${2##*.}" "$3" "$4"
+    "$python" scripts/check_clock_nets.py "$work/$1.tsv" "$work/$1.rpt" > "$work/$1.log" 2>&1
+    status=$?
+}
+
+clock_nets_check clock_nets_length iht_clock_nets.tsv '^(clknet_0_clk(\t[0-9.]+){4}\t)[0-9.]+' '\g<1>112.94'
+expect clock_nets_length "$work/clock_nets_length.log" "M6: .* um in the table"
+
+clock_nets_check clock_nets_row iht_clock_nets.tsv '^clknet_0_ring_clk\t.*\n' ''
+expect clock_nets_row "$work/clock_nets_row.log" "the table has 127 nets"
+
+clock_nets_check clock_nets_section iht_clock_layers.rpt '^    M\d+ .* um\n' ''
+expect clock_nets_section "$work/clock_nets_section.log" "no per-layer line"
 
 echo "handoff faults: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
