@@ -364,7 +364,7 @@ def draw(design, labels, usable, sizes, png):
     magnify = text_height / generator.dheight()
     left = notch_x / dbu + 8.0
     line_top = die_box.top / dbu - 4.0
-    title = generator.text("r14 placement by unit", layout.dbu, magnify)
+    title = generator.text(" ".join(filter(None, [os.environ.get("UNIT_RUN", ""), "placement by unit"])), layout.dbu, magnify)
     top.shapes(text_layer).insert(title.moved(round(left * dbu), round((line_top - text_height) * dbu)))
     entries = [(NAMES[unit], layers[unit]) for unit in range(len(UNITS))]
     entries.append(("clock and scan trees", tree_layer))
