@@ -385,75 +385,73 @@ the worst paths cross. Synthesis flattens the block, so only registers, clock
 gates and macros keep their unit's name. Every other cell takes the unit that
 most of its labelled neighbours have, outward from the named cells over nets of
 at most 24 pins. Of a tenth of the named registers, held out and labelled the
-same way, 93.3% came out right in run r14, so the borders in the picture are
+same way, 93.5% came out right in run r18, so the borders in the picture are
 good to a few cells.
 
 .. image:: units.png
 
-The figures below are from run r14 (die 294 x 196 um, notch east of x = 176 um
-and north of y = 98 um). Coordinates are in um, and a centre is the
-area-weighted mean of the unit's cells.
+The figures below are from run r18, the layout of release 1.1 (die 294 x
+196 um, notch east of x = 176 um and north of y = 98 um). Coordinates are in
+um, and a centre is the area-weighted mean of the unit's cells.
 
 ==============  ==========  ================  ==========  ==================
 Unit            Centre      Central 90% box   RMS radius  Wire inside (mm)
 ==============  ==========  ================  ==========  ==================
-matched filter  56, 82      15-87, 59-104     38          72.3
-scheduler       142, 105    96-267, 72-150    66          57.4
-lane 0          149, 36     120-211, 5-75     38          48.6
-lane 1          124, 46     89-191, 16-84     41          51.1
-lane 2          144, 146    103-207, 74-187   52          54.1
-lane 3          164, 122    131-223, 72-160   40          46.9
-lane 4          188, 57     157-221, 22-90    30          47.6
-hub             258, 39     231-286, 11-70    26          99.7
+matched filter  60, 80      18-89, 58-100     34          68.3
+scheduler       135, 107    94-250, 71-151    58          62.7
+lane 0          119, 41     93-169, 6-89      35          51.2
+lane 1          168, 119    131-237, 55-159   46          50.2
+lane 2          152, 48     127-194, 13-87    32          47.6
+lane 3          148, 144    105-224, 55-186   59          52.2
+lane 4          194, 54     164-221, 14-93    31          46.7
+hub             260, 41     235-285, 11-73    26          99.4
+survivor store  172, 30     144-254, 6-97     32          22.6
 ==============  ==========  ================  ==========  ==================
 
 The macros stand where the floorplan puts them. The standard cells follow the
 architecture's floorplan in part:
 
-* Lanes 0, 1 and 4 sit in the south band on both sides of the survivor store,
-  as planned. Lanes 2 and 3 have moved into the west arm, north of the band,
-  where the plan has the matched filter.
+* Lanes 0, 2 and 4 sit in the south band on both sides of the survivor store,
+  as planned. Lanes 1 and 3 have moved north of the band into the east side
+  of the west arm, where the plan has the matched filter.
 * The matched filter sits in the west arm's lower half, between the RE buffer
   and the channel buffer that it reads, where the plan has ingest and the
   scheduler's bookkeeping.
-* The hub sits at the east end of the south band, 88 to 221 um (Manhattan, centre
-  to centre) from the lanes, against about 100 um in the plan. The decision pins
-  are at x = 199 to 202 um, between the store and the hub.
-* The scheduler is the most scattered unit. Its body is beside the matched
-  filter, and its result and decision logic is beside the hub, with ingest's
-  RB tags of the working bank.
+* The hub sits at the east end of the south band, 80 to 215 um (Manhattan,
+  centre to centre) from the lanes, against about 100 um in the plan.
+* The scheduler is the most scattered unit after lane 3. Its body is beside
+  the matched filter, and its result and decision logic is beside the hub.
 
-The data flow of the metric loop is kept short all the same. The placer keeps
-each lane's metric pipeline in the south band between the store and the hub
-and spreads the rest of the lane away from it. Per bit, from a register to the
-first logic cell that it drives:
+The data flow of the metric loop is kept short all the same. Per bit, from a
+register to the first logic cell that it drives:
 
 =================================  =====  ========  ===============
 Path                               Bits   Wire um   Buffers per bit
 =================================  =====  ========  ===============
-survivor store slots to lanes      150    21.6      2.6
-lane results to hub (lanes 0-4)    30     24-58     3.3-4.0
-scheduler broadcast to lanes       264    64.6      4.0
+survivor store slots to lanes      150    24.5      3.2
+lane results to hub (lanes 0-4)    30     28-103    2.9-5.4
+scheduler broadcast to lanes       264    69.7      4.2
 =================================  =====  ========  ===============
+
+Lane 0's results travel farthest (103 um, 5.4 buffers a bit), since the lane
+sits west of the store and the hub east of it.
 
 What the scatter costs:
 
-* Wire. Of 687 mm routed, 71 mm (10.3%) is on nets that join two units. The
-  lanes hold the same logic, and a wider lane has more wire inside it. Lane 2,
-  the widest (RMS radius 52 um), has 54.1 mm against 47.6 mm in lane 4, the
-  most compact (30 um), which is 14% more.
-* Slack. The ten worst paths of ``clk`` (13.0 to 24.2 ps) all end in a lane,
-  and nine start in the same lane. The tenth runs from the survivor store to
-  lane 4 (22.7 ps). Along their cells they are 28 to 67 um long. The worst
-  path is in lane 4, which is the most compact lane, and lane 2's worst path
-  has 24.2 ps. Slack is set by the lanes' own stages and not by the scatter.
-  Every path between units other than store to lane has more than 24.2 ps,
-  since none of them is in the report.
+* Wire. Of 695 mm routed, 74 mm (10.6%) is on nets that join two units. The
+  lanes hold the same logic, and a wider lane has more wire inside it. Lane 3,
+  the widest (RMS radius 59 um), has 52.2 mm against 46.7 mm in lane 4, the
+  most compact (31 um), which is 12% more.
+* Slack. The ten worst paths of ``clk`` in the flow's timing (19.6 to
+  26.5 ps) each start and end in one unit: three in the pull, seven in lanes
+  0, 2 and 4. Along their cells they are 24 to 42 um long. Slack is set by the
+  units' own stages and not by the scatter, and every path between units has
+  more than 26.5 ps, since none of them is in the report.
 
-We would not add region guides now. A guide that holds lanes 2 and 3 in the
-south band would shorten the broadcast and save part of the 14%, but the
-band has no room for them. The units that the plan puts there take 19,086 um2
-of the band's 28,818 um2 (66%) with their repair buffers and macros, against
-59% over the whole L. None of the worst paths would get shorter. If the
-broadcast becomes critical, the transport stage that the plan allows it is
-the first remedy.
+We would not add region guides now. A guide that holds lanes 1 and 3 in the
+south band would shorten the broadcast and save part of the 12%, but the
+band has no room for them: in run r14 the units that the plan puts there took
+19,086 um2 of the band's 28,818 um2 (66%) with their repair buffers and
+macros, against 59% over the whole L. None of the worst paths would get
+shorter. If the broadcast becomes critical, the transport stage that the plan
+allows it is the first remedy.
