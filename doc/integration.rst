@@ -9,9 +9,9 @@ specification (*Interferer hypothesis tester: interface*), and the clocks,
 modes and resets in the specification (*Interferer hypothesis tester*,
 sections Resets and Clocks and modes).
 
-Every figure below comes from run r16, the clean ``make signoff`` run of
-commit bcadb62, whose database the views are built from, unless it names
-another run.
+Every figure below comes from run r18, the clean ``make signoff`` run of
+commit f621285 (release 1.1), whose database the views are built from,
+unless it names another run.
 
 Views
 -----
@@ -71,14 +71,14 @@ Report                          Check
                                 M7 and its net count
 ==============================  ================================================
 
-On r16 ``iht_physical.v`` holds the DEF's 296,531 instances of 283 masters:
-144,987 logic cells, 5,664 well taps, 73,857 fill and 72,023 decap cells.
-All 593,062 supply pins are on VDD or VSS as the DEF gives them. The table
-of clock nets holds the report's 128 nets, with 8,071.33 um on M5 to M7
-against the report's 8,071.3 um. Each net's length is rounded to 0.01 um in
+On r18 ``iht_physical.v`` holds the DEF's 296,951 instances of 284 masters:
+144,981 logic cells, 5,664 well taps, 74,208 fill and 72,098 decap cells.
+All 593,902 supply pins are on VDD or VSS as the DEF gives them. The table
+of clock nets holds the report's 128 nets, with 7,955.64 um on M5 to M7
+against the report's 7,955.6 um. Each net's length is rounded to 0.01 um in
 the table and each layer's sum to 0.1 um in the report, and the check allows
 exactly that. A net with less than 0.005 um on a layer reads 0.00 there, so
-the table may count fewer nets on a layer than the report (125 against 126
+the table may count fewer nets on a layer than the report (127 against 128
 on M3), never more.
 
 Pins and floorplan
@@ -86,7 +86,7 @@ Pins and floorplan
 
 The signal pins lie on the block's edge, 0.084 um long and 0.024 um wide.
 Positions are along the edge, from the origin at the south-west corner
-(r16).
+(r18).
 
 ==================================  =====  =====  =========================
 Ports                               Side   Layer  Position (um)
@@ -126,31 +126,31 @@ Clocks
 
 The budgets at the ports count from the mean clock arrival at the
 registers, so the chip balances its own tree to that arrival. The clock
-check on the extracted wires of r16 gives, in ps from the clock port, with
+check on the extracted wires of r18 gives, in ps from the clock port, with
 the grade:
 
 ========  ============  ==============  ===============================  =====
 Corner    Clock         Pins            Insertion min / mean / max       Skew
 ========  ============  ==============  ===============================  =====
-SS        ``clk``       all registers   252.6 / 273.0 / 288.5            35.9
-SS        ``clk``       port registers  254.3 / 265.9 / 284.4            30.2
-SS        ``clk``       SRAM clock      258.0 / 272.1 / 283.7            25.7
-SS        ``ring_clk``  all registers   64.9 / 66.6 / 68.4               3.4
-FF        ``clk``       all registers   157.7 / 169.3 / 181.8            24.1
-FF        ``clk``       port registers  163.1 / 168.5 / 180.4            17.3
-FF        ``clk``       SRAM clock      164.6 / 175.0 / 182.0            17.4
-FF        ``ring_clk``  all registers   38.4 / 40.0 / 41.7               3.3
+SS        ``clk``       all registers   253.6 / 275.0 / 298.2            44.6
+SS        ``clk``       port registers  254.5 / 265.7 / 278.0            23.5
+SS        ``clk``       SRAM clock      259.0 / 270.6 / 281.7            22.7
+SS        ``ring_clk``  all registers   64.9 / 66.6 / 68.3               3.4
+FF        ``clk``       all registers   158.8 / 170.5 / 183.8            25.0
+FF        ``clk``       port registers  164.1 / 168.9 / 177.3            13.2
+FF        ``clk``       SRAM clock      165.7 / 174.4 / 183.7            18.1
+FF        ``ring_clk``  all registers   38.4 / 40.0 / 41.6               3.2
 ========  ============  ==============  ===============================  =====
 
-The port registers and SRAM clock pins lie within 18.7 ps of the mean at SS
-and 12.7 ps at FF (r16), against the 45.5 ps that the clock check allows.
+The port registers and SRAM clock pins lie within 20.5 ps of the mean at SS
+and 13.3 ps at FF, against the 45.5 ps that the clock check allows.
 ``iht_clock_layers.rpt`` has TT as well.
 
-- ``clk`` (909 ps) enters at the west pin. Its trunk runs on M5 to M7 apart
-  from pin access, except for one of 128 nets above the last buffer level,
-  which has 5.3 um on M4 between two SRAM clock buffers (r16, an open item of
-  the block). ``iht_clock_nets.tsv`` lists every trunk net's length on each
-  layer.
+- ``clk`` (909 ps) enters at the west pin. Its trunk, the 128 nets above
+  the last buffer level, runs on M5 to M7 apart from pin access, and so do
+  its global route guides. Each SRAM clock buffer stands beside a leaf buffer
+  and drives its macro over a leaf net of up to 49 um.
+  ``iht_clock_nets.tsv`` lists every trunk net's length on each layer.
 - ``ring_clk`` (10 ns) enters on the north edge and is asynchronous to
   ``clk``. Its tree serves 249 registers, with about 70 ps of insertion at
   SS.
@@ -198,13 +198,13 @@ arm they run from y = 2.151 to 193.869 um, and over the east arm to 97.010
 um. Inside, M8 and M9 form a mesh over M5 and M6 straps and the M1 and M2
 rails, and every SRAM has M5 straps over its M4 supply pins.
 
-Measured on r16 by the sign-off power and drop analysis, at TT on the
+Measured on r18 by the sign-off power and drop analysis, at TT on the
 bench's sustained workload (``test=workload``, seed 1):
 
-- power 157.8 mW, of which the report gives 101.1 mW to the macros; the
+- power 157.6 mW, of which the report gives 101.1 mW to the macros; the
   sign-off configuration adds 4 mW to each of the 13 SRAM macros, as the
   specification asks;
-- static drop 2.05% on VDD and 2.68% on VSS (18.8 mV), against the block's
+- static drop 2.05% on VDD and 2.685% on VSS (18.8 mV), against the block's
   share of 3% per rail.
 
 The drop is fed over the full length of the M9 pins. The chip's own drop
@@ -214,7 +214,7 @@ modelled.
 Scan
 ----
 
-Nine chains hold the 14,660 scan flops (r16). The four reset synchronizer
+Nine chains hold the 14,660 scan flops. The four reset synchronizer
 flops are the only registers left out.
 
 =======  ============  =====
@@ -252,21 +252,21 @@ corner in OpenSTA, through the model and through the flat netlist with the
 SPEF and the grade, with the same clocks, drivers and loads and a port delay
 of 0. A model slack may exceed the flat one by at most 3.5 ps and fall short
 of it by at most 15 ps. The bounds were set from the first comparison on r14
-(at most 2.96 ps above and 12.41 ps below). On r16:
+(at most 2.96 ps above and 12.41 ps below). On r18:
 
 =======  ======  =========================  ==============================
 Corner   Check   Model above flat, at most  Model below flat, at most
 =======  ======  =========================  ==============================
-SS       setup   0.40 ps                    6.10 ps (``ring_in_data[0]``)
-SS       hold    2.87 ps (``smp_data``)     14.84 ps (``ring_in_data``)
-TT       setup   0.30 ps                    3.78 ps
-TT       hold    2.85 ps                    10.76 ps
-FF       setup   0.15 ps                    5.56 ps (``scan_out[8]``)
-FF       hold    2.40 ps                    7.20 ps
+SS       setup   0.42 ps                    6.17 ps (``ring_in_data[0]``)
+SS       hold    3.01 ps (``smp_data``)     14.62 ps (``ring_in_data``)
+TT       setup   0.26 ps                    3.82 ps
+TT       hold    2.99 ps                    10.61 ps
+FF       setup   0.13 ps                    5.47 ps (``scan_out[8]``)
+FF       hold    2.52 ps                    7.03 ps
 =======  ======  =========================  ==============================
 
-The ring inputs' hold pessimism (14.84 ps at SS on r16) lies close to its
-bound.
+The ring inputs' hold pessimism (14.62 ps at SS, 14.84 ps on r16) lies
+close to its bound.
 
 - Above flat (the model is optimistic): only the hold checks of the stream
   inputs reach 3 ps. In the model the port's driving cell sees the pin as one
@@ -277,7 +277,7 @@ bound.
 - Below flat (the model is pessimistic): the scaled clock-to-output arcs,
   where nets (1.05 at SS) or the data path at FF (1.05) carry less late
   derate than the scale, and the hold checks of the ring inputs, which the
-  writer makes up to 14.8 ps tighter than the flat timing at SS.
+  writer makes up to 14.6 ps tighter than the flat timing at SS.
 
 The model writer leaves out path exceptions given with ``-through`` or
 ``-to``. The resets therefore carry setup and hold arcs against their clocks
@@ -320,18 +320,27 @@ setup at SS, hold at SS and hold at FF it compares the worst slack and the
 slack at each of the hundred worst endpoints, and splits each difference over
 the stages of the path where both timers take the same pins. The comparison
 is written to ``checks/sdc_func_paths.rpt`` and ``checks/sdc_shift_paths.rpt``.
-On r16, with the difference taken as the views' slack less the flow's:
+On r18, the release database, with the difference taken as the views' slack
+less the flow's:
 
 =====  ========  ===========  ===========  ==============  ==============  ======
 Mode   Check     Flow worst   Views worst  Largest above   Largest below   Median
 =====  ========  ===========  ===========  ==============  ==============  ======
-func   setup SS  20.303 ps    20.862 ps    +9.84 ps        -0.03 ps        +0.30
-func   hold SS   23.921 ps    23.913 ps    +0.43 ps        -0.07 ps        0.00
-func   hold FF   8.903 ps     8.906 ps     +8.86 ps        -0.04 ps        0.00
-shift  setup SS  399.302 ps   399.287 ps   +5.58 ps        -1.61 ps        -0.01
-shift  hold SS   23.921 ps    23.913 ps    +0.43 ps        -0.07 ps        0.00
-shift  hold FF   8.903 ps     8.906 ps     +8.86 ps        -0.04 ps        0.00
+func   setup SS  19.627 ps    19.641 ps    +6.75 ps        -0.03 ps        +0.27
+func   hold SS   22.950 ps    22.927 ps    +0.36 ps        -0.03 ps        0.00
+func   hold FF   8.703 ps     8.680 ps     +8.86 ps        -0.04 ps        0.00
+shift  setup SS  397.733 ps   397.678 ps   +5.26 ps        -2.04 ps        -0.02
+shift  hold SS   22.950 ps    22.927 ps    +0.36 ps        -0.03 ps        0.00
+shift  hold FF   8.703 ps     8.680 ps     +8.86 ps        -0.04 ps        0.00
 =====  ========  ===========  ===========  ==============  ==============  ======
+
+On r16 the same comparison gave +9.84 ps above (func setup), 1.61 ps below
+(shift setup) and a median of +0.30 ps. The largest differences of r18 are
+at the same kinds of cell: +8.86 ps on the FF hold path to
+``u_ring.ring_out_data[17]`` through the same AO332x1 arc, and +6.75 ps on a
+lane's setup path with 5.83 ps at one OA331x1 arc. The 2.04 ps below are on
+the shift-mode setup path to ``u_metric_loop.u_sched.fetch_wanted[0]``,
+which has not been traced. The paths traced below are r16's.
 
 The parasitics are not a source of difference: the layout tool gives the
 flow's worst slacks (20.30, 23.92 and 8.90 ps) from the written SPEF as from
@@ -365,21 +374,24 @@ its own extraction. The differences come from delay calculation:
 A compared slack passes from 2.5 ps below to 15.0 ps above the flow's, and
 the median difference of each check must lie within 0.5 ps. Each bound is
 the largest r16 figure (1.61 ps below, 9.84 ps above, a median of 0.30 ps)
-with a margin of half of it, rounded up to 0.5 ps. The bounds are uneven
+with a margin of half of it, rounded up to 0.5 ps. The bounds were set on
+r16 and then held on r18 unchanged, where the shift-mode figure below
+(2.04 ps) takes 82% of its bound; the same rule applied to r18's figures
+would give 3.5 ps below and 13.5 ps above. The bounds are uneven
 because the correction only ever makes the flow the more pessimistic. A
 constraint that tightens the views, such as a shorter period or a larger
 uncertainty, therefore shows below the flow and fails at 2.5 ps. One that
 loosens them moves every path of its clock, and with it the median. The
-fault cases include both: a setup uncertainty of 35 ps fails at 12.86 ps
-against 20.30 ps on the worst path, and one of 20 ps fails with a median of
-+7.30 ps. Until r16 the check held the worst slacks alone to 0.5 ps and then
+fault cases include both: on r18 a setup uncertainty of 35 ps fails at
+11.64 ps against 19.63 ps on the worst path, and one of 20 ps fails with a
+median of +7.27 ps. Until r16 the check held the worst slacks alone to 0.5 ps and then
 1 ps. That tolerance would fail whenever a worst path crossed a corrected
 cell, and passed any error smaller than it.
 
 Integrators who time with OpenSTA will see the block's paths as the flow
 does, or better by up to about 10 ps where the correction applies. Sign-off
 times each corner alone, without the other corner's derates, and so reads
-better still (setup +27.4 ps at SS on r16).
+better still (setup +27.7 ps at SS).
 
 Estimates
 ---------
@@ -399,6 +411,6 @@ Building the views
     make BUILD=build/flow handoff-faults   # each check on a damaged view
 
 The target builds the flow up to the final database first where its inputs
-changed. On r16 the views and checks took about twelve minutes and the fault
-cases about ten, most of it the OpenSTA sessions of the constraint and timing
-model checks.
+changed. On r18 the views and checks took about 15 minutes and the 21
+fault cases about 19, each beside a sign-off run, most of it the OpenSTA
+sessions of the constraint and timing model checks.

@@ -23,6 +23,8 @@ r12  ca465f8     5      final (ECO)    +20.1     0         +20.6 / +9.7     0   
 r14  f1182ff     5      final (ECO)    +13.0     0         +20.1 / +9.3     0         0    18,316      63.0%  96,626
 r15  fce6748     5      final (ECO)    +16.9     0         +23.5 / +8.9     0         0    18,289      63.0%  96,626
 r16  bcadb62     5      final (ECO)    +20.3     0         +23.9 / +8.9     0         0    18,381      63.2%  96,560
+r17  5a58fe8     5      final (ECO)    +19.6     0         +23.0 / +8.7     0         0    18,386      63.2%  96,560
+r18  f621285     5      final (ECO)    +19.6     0         +23.0 / +8.7     0         0    18,386      63.2%  96,560
 ===  ==========  =====  =============  ========  ========  ===============  ========  ===  ==========  =====  =======
 
 Sign-off on r06 (``--only slack,electrical``): setup -9.6 ps at SS, hold
@@ -47,7 +49,11 @@ survivor store. r16 carries that RTL fix and is the clean ``make signoff``
 run of release 1.0 (SIGNOFF PASS, setup +27.4 ps, hold +8.8 ps), whose
 figures ``runs/signoff.csv`` holds and the README gives; its own clock check
 finds one trunk net partly on M4. Both release runs are recorded in
-``06_release_1_0.rst``.
+``06_release_1_0.rst``. r17 places each SRAM clock buffer beside its leaf
+buffer, built from r16's placement in the work tree of commit 5a58fe8, and
+its own clock check passes the trunk layers and guides. r18 is the clean
+``make signoff`` run of release 1.1 (SIGNOFF PASS, setup +27.7 ps, hold
++9.1 ps, every own check passing); its final DEF is identical to r17's.
 
 ``syn`` marks a figure from synthesis (ideal clocks, no repair). Cells is the
 synthesized count; the placed runs add port buffers, repair, the clock tree,
@@ -61,5 +67,6 @@ Records: ``01_first_synthesis.rst`` (the lane count), ``02_first_route.rst``
 (the static IR drop), ``04_closure_and_freeze.rst`` (setup closure, the clock
 tree's macro pins and trunk layers, RTL freeze and the whole sign-off run),
 ``05_clock_trunks_resets_and_signoff.rst`` (the clock trunks off M4, reset
-release in either order and the clean sign-off run) and ``06_release_1_0.rst``
-(release 1.0).
+release in either order and the clean sign-off run), ``06_release_1_0.rst``
+(release 1.0) and ``07_release_1_1.rst`` (the SRAM clock buffers, the route
+guides and release 1.1).

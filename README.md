@@ -17,40 +17,41 @@ the notes for chip integration are `doc/integration.rst`.
 
 ## Status
 
-Release 1.0 is the layout of commit bcadb62, run r16. A clean `make signoff`
+Release 1.1 is the layout of commit f621285, run r18. A clean `make signoff`
 in a fresh clone of that commit with an empty build folder rebuilt the design
-to GDS and the sign-off command's whole run ended in **SIGNOFF PASS** (28
-checks passed, the rest not applicable); its figures are in
-`runs/signoff.csv` and below. The sign-off command's release run on the same
-build also ended in SIGNOFF PASS (29 checks, the lock and the record among
-them). Every own check of the project passed except one: a single clock
-trunk net runs 5.3 um on M4, against the grade's rule that trunks keep to M5
-to M7, so the block is **not signed off on the clock-layer rule**. That item stands in `signoff/pending` with its cause
-(`runs/06_release_1_0.rst`). The runs are in `runs/runs.rst`. The RTL was
-frozen at commit cf93733 and changed once since, at bcadb62, for the failing
-release check.
+to GDS, the sign-off command's whole run ended in **SIGNOFF PASS** (28 checks
+passed, the rest not applicable), and every own check of the project passed;
+its figures are in `runs/signoff.csv` and below. The sign-off command's
+release run on the same build also ended in SIGNOFF PASS (29 checks, the
+lock and the record among them), and the hand-off views and their checks
+passed there, each check failing on its damaged copies (21 of 21).
+`signoff/pending` is empty: the clock trunks keep to M5 to M7, in their
+wires and in their global route guides, since the SRAM clock buffers stand
+beside their leaf buffers (`runs/07_release_1_1.rst`). The runs are in `runs/runs.rst`. The RTL was
+frozen at commit cf93733 and changed once since, at bcadb62 (release 1.0),
+for a failing release check.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV and the grade, 27 ps uncertainty | slack at least 0 at 909 ps | +27.4 ps | r16 sign-off slack |
-| Hold at SS and FF, 8 ps uncertainty | slack at least 0 | +8.8 ps | r16 sign-off slack |
-| Shift mode and ring clock, 10 ns | slack at least 0 | met, shift setup +405 ps | r16 sign-off slack |
-| Port budgets (365, 455 ps, 4.5 ns) | as the limits | met | r16 sign-off sdc, clocks |
-| Transition, 90 ps data and 60 ps clock | no violation | met | r16 sign-off electrical |
-| Die area | at most 57,636 um2 | 57,636 um2 (294.030 x 196.020 um box) | r16 sign-off goals |
-| SLVT share | at most 28% of instances | 18.6% | r16 own check `vt` |
-| Utilization over the L | 63% | 63.2% | r16 own check `floorplan-routed` |
-| Static IR drop, 4 mW per SRAM | at most 3% per rail | VDD 2.05%, VSS 2.68% | r16 sign-off ir, at 157.8 mW |
-| Decision rate, worst case | at most 251 cycles per RB | 243.1 | r16 sign-off goals (bench `test=workload`) |
-| Router DRC, opens and shorts | none | 0, 0, 0 | r16 sign-off routing |
-| DRC (the flow's KLayout deck) | no class beyond a stock block's | none beyond a stock block's | r16 sign-off drc |
-| LVS, equivalence, gate simulation | pass | pass | r16 sign-off; own equivalence run |
-| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, 100% of lines and branches with three written exclusions, 100% and 100% | r16 sign-off |
-| Clock trunks above the last buffer level | M5 to M7 only | 127 of 128 nets; one has 5.3 um on M4 (open) | r16 own check `clock` |
-| Clock skew at port registers and SRAMs | within 5% of the period of the mean | 18.7 ps and 15.0 ps at SS, of 45.5 ps | r16 own check `clock` |
-| Scan shift, nine chains | every chain shifts | 14,660 flops, pass | r16 own check `scan-shift` |
-| Reset release in any order | outputs known, pull completes | pass in three orders (four states) and 24 random starts | r16 own checks `reset-*` |
-| Size | about 80,000 cells, 16 SRAM macros | 96,547 synthesized cells, 13 macros at five lanes | r16 sign-off size |
+| Setup at SS, 5% OCV and the grade, 27 ps uncertainty | slack at least 0 at 909 ps | +27.7 ps | r18 sign-off slack |
+| Hold at SS and FF, 8 ps uncertainty | slack at least 0 | +9.1 ps | r18 sign-off slack |
+| Shift mode and ring clock, 10 ns | slack at least 0 | met, shift setup +401.6 ps | r18 sign-off slack |
+| Port budgets (365, 455 ps, 4.5 ns) | as the limits | met | r18 sign-off sdc, clocks |
+| Transition, 90 ps data and 60 ps clock | no violation | met | r18 sign-off electrical |
+| Die area | at most 57,636 um2 | 57,636 um2 (294.030 x 196.020 um box) | r18 sign-off goals |
+| SLVT share | at most 28% of instances | 14.6% | r18 own check `vt` |
+| Utilization over the L | 63% | 63.2% | r18 flow report |
+| Static IR drop, 4 mW per SRAM | at most 3% per rail | VDD 2.05%, VSS 2.685% | r18 sign-off ir, at 157.6 mW |
+| Decision rate, worst case | at most 251 cycles per RB | 243.1 | r18 sign-off goals (bench `test=workload`) |
+| Router DRC, opens and shorts | none | 0, 0, 0 | r18 sign-off routing |
+| DRC (the flow's KLayout deck) | no class beyond a stock block's | none beyond a stock block's | r18 sign-off drc |
+| LVS, equivalence, gate simulation | pass | pass | r18 sign-off; own equivalence run |
+| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, 100% of lines and branches with three written exclusions, 100% and 100% | r18 sign-off |
+| Clock trunks above the last buffer level | M5 to M7 only | 128 of 128 nets, wires and guides | r18 own check `clock` |
+| Clock skew at port registers and SRAMs | within 5% of the period of the mean | 20.5 ps and 16.0 ps at SS, of 45.5 ps | r18 own check `clock` |
+| Scan shift, nine chains | every chain shifts | 14,660 flops, pass | r18 own check `scan-shift` |
+| Reset release in any order | outputs known, pull completes | pass in three orders (four states) and 24 random starts | r18 own checks `reset-*` |
+| Size | about 80,000 cells, 16 SRAM macros | 96,547 synthesized cells, 13 macros at five lanes | r18 sign-off size |
 
 The lane count is five, the bottom of its range, because each lane is about
 11,000 cells; the specification's section Size and
@@ -65,52 +66,48 @@ Sign-off is the `signoff` command, which the project needs and does not
 contain. The project's own checks cover what it does not measure: the
 floorplan and scan rules, utilization over the L and the SLVT share
 (`scripts/check_floorplan.tcl`, `scripts/check_vt.tcl`), clock skew, insertion
-delay and the trunk layers on the routed wires (`scripts/check_clock.tcl`),
-scan shift through every chain (`tests/scan/`), the four-state reset
-simulation of the routed netlist in three release orders and its runs from
-random starts (`tests/xreset/`), the metric bounds behind the lane's coverage
-exclusions (`tb/iht_bounds.sv`, in the project's bench runs), and the prior
-test of the reference model (`tests/prior/`). Each is shown to fail on bad
-inputs by `tests/checks/`, `tests/scan/faults.sh`, `tests/xreset/faults.sh`
-and `tests/handoff/faults.sh`.
+delay and the trunk layers of the routed wires and of the global route's
+guides (`scripts/check_clock.tcl`), scan shift through every chain
+(`tests/scan/`), the four-state reset simulation of the routed netlist in
+three release orders and its runs from random starts (`tests/xreset/`), the
+metric bounds and the clamp counts of the lanes (`tb/iht_bounds.sv`, in the
+project's bench runs), the prior test of the reference model (`tests/prior/`)
+and the checks of the hand-off views (`doc/integration.rst`). Each is shown
+to fail on bad inputs by `tests/checks/`, `tests/scan/faults.sh`,
+`tests/xreset/faults.sh` and `tests/handoff/faults.sh`.
 
 ### Closed and open
 
-Closed: the full-size RTL at five lanes, with its bench (12 runs), coverage
+Closed: the full-size RTL at five lanes, with its bench (13 runs), coverage
 and mutants; the flow from synthesis to GDS with scan chains, clock trees,
-routing and an ECO stage; every check of the sign-off command on r16, rebuilt
-from a clean checkout; every own check but one; reset release in either
-order (`runs/05_clock_trunks_resets_and_signoff.rst`); the hand-off views with
-their checks (`doc/integration.rst`).
+routing and an ECO stage; every check of the sign-off command on r18, rebuilt
+from a clean checkout; every own check, the clock-layer rule included; reset
+release in either order (`runs/05_clock_trunks_resets_and_signoff.rst`); the
+hand-off views with a read-back check for each (`doc/integration.rst`).
 
-Open, in `signoff/pending`: one clock trunk net of r16 (`clknet_5_2__f_clk`)
-has 5.26 um on M4 between two SRAM clock buffers in the channel between the RE
-buffer's macro rows, under the macros' M5 straps. The fourth attempt (a buffer
-for each clock gate on a trunk net) cleared r14's two nets, which reached
-clock gates, and passed on r15; this net reaches buffers only, and the
-position of the macro clock buffers is not yet changed. Weaknesses that stay:
+Nothing is open in `signoff/pending`. Weaknesses that stay:
 
+- the sign-off bench takes twelve runs at most, so the full-scale run that
+  drives the lane's increment into the high end of its clamp runs in the
+  project's bench only; the sign-off command's bench and mutant checks reach
+  only the low end (11 of the 12 runs do);
 - the lane's two coverage exclusions rest on a bound that the project's bench
   runs assert, but the sign-off bench cannot carry the assertion, because the
   sign-off design check forbids a bench that reaches inside the design;
-- the block's bench never reaches the lane's increment clamp; the lane's unit
-  bench does, and fails on both clamp mutants tried;
 - the four-state reset check cannot follow a core that leaves reset before the
   ring's registers have cleared; the eight random-start runs that release
   `rst_n` first let the core leave reset while the ring is still in reset,
   and check only the pull and the thresholds, with no stream traffic;
-- clock nets that reach clock gates alone still get the signal layers from the
-  global router, and keep to the rule only because their gates stand close
-  together;
 - the timing models' tolerance against flat timing (3.5 ps optimistic, 15 ps
   pessimistic) was set from the first comparison, the ring inputs' hold
-  reads 14.84 ps pessimistic on r16, close to that bound, and the model
+  reads 14.62 ps pessimistic on r18, close to that bound, and the model
   writer's clock-to-output arcs are scaled by the project's script;
-- the view SDC check's tolerance went from 0.5 to 1 ps when r16's worst setup
-  path read 0.56 ps apart in the two timers;
-- the hand-off SPEF is the flow's extraction, not the sign-off command's; the
-  shift SDC, the netlist with physical cells and the clock-net table have no
-  read-back check;
+- the view SDC check's bounds come from the two timers' largest differences
+  on r16; on the release database r18 the largest figure below the flow
+  (2.04 ps, a shift-mode path that has not been traced) takes 82% of its
+  2.5 ps bound, and the same rule applied to r18 would give 3.5 ps; the
+  0.44 ps difference in one endpoint's setup time on r16 is not traced;
+- the hand-off SPEF is the flow's extraction, not the sign-off command's;
 - the SRAM models ignore X on their controls; random bench streams differ
   between simulators for the same seed; the scan check relies on the kit's
   cell-name prefixes.
@@ -143,12 +140,12 @@ make cts route eco gds          # clock tree, routing, ECO and GDS
 make clock equivalence          # clock check and equivalence of the routed netlist
 make handoff                    # the views for chip integration and their checks
 make unit-picture               # placement coloured by unit (doc/units.png)
-sh tests/run_bench.sh           # the twelve bench runs
+sh tests/run_bench.sh           # the thirteen bench runs
 bash .ci/run                    # what CI runs
 ```
 
-`make signoff` took 41 minutes from an empty build folder (r16) and 64 on
-r15: 4 for the layout, the rest for the sign-off command, whose rtl check
-takes most of it, with the own checks beside it. It ends with one line a check and exits 1 on
-any failure; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`. `make handoff`
-takes about ten minutes.
+`make signoff` took 65 minutes from an empty build folder (r18): 4 for the
+layout, the rest for the sign-off command, whose rtl check takes most of it,
+with the own checks beside it. It ends with one line a check and exits 1 on
+any failure; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`. `make
+handoff` takes about 15 minutes and `make handoff-faults` about 20.
