@@ -165,8 +165,8 @@ to r18 would give 3.5 ps; the bounds were not changed after the release
 build. The ring inputs' hold pessimism in the timing models is 14.62 ps at
 SS, against the 15 ps bound.
 
-Other findings of the 1.0 review
---------------------------------
+Other changes
+-------------
 
 - The equivalence recipe moved into the tools' include, so no file outside
   ``tools/`` names the equivalence checker.
