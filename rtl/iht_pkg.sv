@@ -60,4 +60,65 @@ package iht_pkg;
     prune:  PRUNE_DEFAULT
   };
 
+  // HYPOTHESIS PLACEMENT
+  // Every hypothesis keeps one place (lane and row) in its context's survivor rows. The 24 that are
+  // not "none" are taken rank 1 before rank 2, by modulation, then by precoder, and each lane gets
+  // an equal run of that order, so that a lane sees as few modulations and ranks as the lane count
+  // allows. "none" goes to the first of the lanes that hold the fewest.
+  localparam int HYPS = 25;
+
+  function automatic int hyp_rows(input int lanes);
+    return (HYPS + lanes - 1) / lanes;
+  endfunction
+
+  // ID of the n-th hypothesis in placement order, n = 0 to 23
+  function automatic int placed_id(input int n);
+    int rank1_count;
+    int m;
+    rank1_count = 16;
+    if (n < rank1_count) begin
+      m = n / 4;
+      return 1 + 4 * (n % 4) + m;
+    end
+    m = (n - rank1_count) / 2;
+    return 17 + 4 * ((n - rank1_count) % 2) + m;
+  endfunction
+
+  function automatic int lane_first(input int lanes, input int lane);
+    return lane * ((HYPS - 1) / lanes) + ((lane < (HYPS - 1) % lanes) ? lane : (HYPS - 1) % lanes);
+  endfunction
+
+  function automatic int lane_count(input int lanes, input int lane);
+    return (HYPS - 1) / lanes + ((lane < (HYPS - 1) % lanes) ? 1 : 0);
+  endfunction
+
+  function automatic int none_lane(input int lanes);
+    return ((HYPS - 1) % lanes == 0) ? 0 : (HYPS - 1) % lanes;
+  endfunction
+
+  // ID held at a lane and row, or -1 where the place is empty
+  function automatic int place_id(input int lanes, input int lane, input int row);
+    if (row < lane_count(lanes, lane)) begin
+      return placed_id(lane_first(lanes, lane) + row);
+    end
+    if (lane == none_lane(lanes) && row == lane_count(lanes, lane)) begin
+      return 0;
+    end
+    return -1;
+  endfunction
+
+  // IDs that a lane can see, one bit per ID
+  function automatic logic [HYPS-1:0] lane_hyps(input int lanes, input int lane);
+    logic [HYPS-1:0] mask;
+    int id;
+    mask = '0;
+    for (int row = 0; row < hyp_rows(lanes); row++) begin
+      id = place_id(lanes, lane, row);
+      if (id >= 0) begin
+        mask[id] = 1'b1;
+      end
+    end
+    return mask;
+  endfunction
+
 endpackage

@@ -1,5 +1,7 @@
 // Hypothesis lane: scores one hypothesis on one resource element and adds it to a survivor metric.
-module lane (
+module lane #(
+  parameter logic [24:0] HYPOTHESES = '1    // IDs that reach this lane
+) (
   input  logic               clk,
   input  logic               rst,
   input  logic               scan_en,
