@@ -1,6 +1,6 @@
 set results [lindex $argv 0]
 set sources [lrange $argv 1 end]
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(SYNTH_THREADS)] ? $::env(SYNTH_THREADS) : 8}]
 
 # LIBRARIES
 # Standard cells at SS in all three flavours, the macros last: the first library sets the units
@@ -34,8 +34,17 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top iht {*}$sources
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+# A unit synthesized alone names its top, its constraints and its parameters in the environment.
+set top [expr {[info exists ::env(SYNTH_TOP)] ? $::env(SYNTH_TOP) : "iht"}]
+set constraints [expr {[info exists ::env(SYNTH_SDC)] ? $::env(SYNTH_SDC) : "constraints/func.sdc"}]
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+    foreach parameter $::env(SYNTH_PARAMETERS) {
+        lappend parameters -parameter $parameter
+    }
+}
+read_rtl -top $top {*}$parameters {*}$sources
+read_sdc -read_dir /opt/signoff $constraints
 
 # CLOCK GATES
 # A gate whose enable synthesis finds constant would be removed: keep every instantiated one.
