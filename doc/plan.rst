@@ -160,6 +160,11 @@ min((second - best) >> 6, 1023), both taken before pruning. Every RB of one bank
 uses one threshold set (T_prune, T_stop, NOISE), the set that took effect at
 that bank's swap.
 
+Each hypothesis keeps one fixed place in its context's survivor rows for the
+whole RB (see Metric loop). A pruned hypothesis leaves its place empty and no
+survivor moves, so the survivors are not held in ID order and the ranking in
+step 2 compares IDs wherever metrics are equal.
+
 Framing and pairing
 -------------------
 
@@ -210,9 +215,9 @@ per complete RB, the latest completed threshold pull takes effect, and the
 other bank starts filling.
 
 Each context tests its RB. The scheduler issues RE groups: one context, one RE,
-ceil(S/5) passes on consecutive cycles, where S is the context's survivor
-count and 5 is the lane count. Ready contexts are taken round-robin by slot. Decisions leave in slot
-order, which is arrival order.
+and one pass on consecutive cycles for each of the context's rows that still
+holds a survivor (see Metric loop). Ready contexts are taken round-robin by
+slot. Decisions leave in slot order, which is arrival order.
 
 Threshold pull and enable
 -------------------------
@@ -299,17 +304,51 @@ enable from ``scan_en``.
 Metric loop
 -----------
 
-The survivor store is three two-port 64x64 macros. Word r of macro l holds the
-survivors of lanes 2l and 2l+1 for row r, a slot being valid (1 bit), ID (5 bits)
-and metric (24 bits) in bits [29:0] and [61:32]. The third macro's upper half
-is unused. Context c owns rows 5c to 5c+4. Survivor i of a context (in
-ascending ID order) is in row i div 5, lane i mod 5. The first RE of an RB reads no row: its survivors are IDs 0 to
-24 with metric 0.
+With L lanes the survivor store is ceil(L/2) two-port 64x64 macros. Word r of
+macro m holds the slots of lanes 2m and 2m+1 for row r, a slot being valid
+(1 bit), ID (5 bits) and metric (24 bits) in bits [29:0] and [61:32]. With an odd
+lane count the last macro's upper half is unused. A context has
+ceil(25/L) rows, and context c owns the rows from c ceil(25/L) on.
 
-A group of k passes reads on k consecutive cycles, the last at cycle R. Its
-compacted rows are written at R+13 onward, and the same context may issue again
-at R+14, reading each row one cycle after it was written. The loop is 14
-cycles:
+Every hypothesis keeps one place, a lane and a row of its context, for the
+whole RB. The 24 hypotheses other than "none" are taken rank 1 before rank 2,
+then by modulation, then by precoder, and each lane holds a run of that order
+in its rows 0, 1 and so on. The first 24 mod L lanes hold one more than the
+others. "none" takes the next row of lane 24 mod L, or of lane 0 where 24 is a
+multiple of L. A lane therefore sees only the hypotheses of its own places, and
+its parameter names them, so that it needs logic for those alone. The places at
+five and twelve lanes are:
+
+=====  ==================
+Row    IDs, lanes 0 to 4
+=====  ==================
+0      1, 6, 11, 16, 19
+1      5, 10, 15, 17, 23
+2      9, 14, 4, 21, 20
+3      13, 3, 8, 18, 24
+4      2, 7, 12, 22, 0
+=====  ==================
+
+=====  ==============================================
+Row    IDs, lanes 0 to 11
+=====  ==============================================
+0      1, 9, 2, 10, 3, 11, 4, 12, 17, 18, 19, 20
+1      5, 13, 6, 14, 7, 15, 8, 16, 21, 22, 23, 24
+2      0 in lane 0, the other places empty
+=====  ==============================================
+
+The first RE of an RB reads no row. Every place that the table fills holds its
+hypothesis with metric 0, and the group has one pass for each row. Later
+groups read only the rows that still hold a survivor.
+
+A group of k passes reads those rows in ascending order on k consecutive
+cycles, the last at cycle R. After the prune each survivor stays in its place
+and a pruned one becomes an empty slot. The hub writes back only the k' rows
+(k' at most k) that still hold a survivor, lowest first, the j-th of them at
+R+13+j, and hands the scheduler the set of those rows. The same context may
+issue again at R+14 and reads its j-th row at R+14+j, one cycle after it was
+written. A row whose survivors were all pruned is not written and keeps older
+slots, which the context does not read again in that RB. The loop is 14 cycles:
 
 =======  ==============================================================
 Cycle    Stage (after the last read issue R of a group)
@@ -321,7 +360,7 @@ Cycle    Stage (after the last read issue R of a group)
 8        best and second of the pass by an all-pairs compare
 9        merge with earlier passes of the group
 10       prune and stop compare
-11       compaction
+11       rows that hold a survivor, write-back registers
 12       write data registered at the macro
 13       macro write
 14       next read
@@ -333,7 +372,18 @@ lanes are placed on both sides of the survivor store and hub, so the farthest
 lane is about 100 um from the hub. A pass takes at most one survivor read and
 one write per macro per cycle. The scheduler reserves each group's k write
 cycles when it issues, and holds back a group whose window overlaps one already
-reserved. Compaction keeps the survivors in ascending ID order.
+reserved.
+
+The lanes do not hold the survivors in ID order, so the all-pairs compare and
+the merge across passes break a tie of metrics by ID. The IDs of a pass follow
+from its row, which travels with the pass to the hub. The hub therefore takes no
+ID from the lanes, and its group buffers keep only the valid bit and metric of
+each place.
+
+Fixed places cost passes once hypotheses are pruned. A group needs one pass for
+each row that still holds a survivor, which can be more than ceil(S/L) for S
+survivors. While nothing is pruned the count is the same, so the worst case
+below is unchanged.
 
 The matched filter result of a context's next RE is fetched ahead into that
 context's register, since it does not depend on the metrics, and the Gram terms

@@ -1,4 +1,4 @@
-// Best and second of each pass, merge, prune and stop test, and compaction of the survivors.
+// Best and second of each pass, merge, prune and stop test, and write-back of the survivors in place.
 module hub #(
   parameter int LANES = 12
 ) (
@@ -11,11 +11,11 @@ module hub #(
   input  logic                         issue_valid,      // read cycle of one pass
   input  logic                         issue_last,
   input  logic [2:0]                   issue_pass,
+  input  logic [2:0]                   issue_hyp_row,
   input  logic [3:0]                   issue_slot,
   input  logic [5:0]                   issue_re,
 
   input  logic [LANES-1:0]             lane_valid,       // loop cycle 8
-  input  logic [LANES-1:0][4:0]        lane_id,
   input  logic [LANES-1:0][23:0]       lane_metric,
 
   output logic                         write_valid,      // loop cycle 12 onward
@@ -25,14 +25,13 @@ module hub #(
   output logic                         result_valid,     // loop cycle 12
   output logic [3:0]                   result_slot,
   output logic                         result_stop,
-  output logic [2:0]                   result_rows,
+  output logic [iht_pkg::hyp_rows(LANES)-1:0] result_rows,    // rows that still hold a survivor
   output logic [23:0]                  result_word
 );
 
-  localparam int HYPS = 25;
-  localparam int ROWS = (HYPS + LANES - 1) / LANES;
+  localparam int ROWS = iht_pkg::hyp_rows(LANES);
   localparam int TAG_DELAY = 8;
-  localparam int TAG_W = 14;
+  localparam int TAG_W = 15;
   localparam logic [5:0] LAST_RE = 6'd47;
 
   // A slot is {valid, id, metric}. It ranks ahead of another on a lower metric, then a lower ID,
@@ -41,12 +40,26 @@ module hub #(
     return a[29] && (!b[29] || ({a[23:0], a[28:24]} < {b[23:0], b[28:24]}));
   endfunction
 
+  // PLACEMENT
+
+  logic [ROWS-1:0][LANES-1:0]      place_filled;
+  logic [ROWS-1:0][LANES-1:0][4:0] place_id;
+
+  for (genvar r = 0; r < ROWS; r++) begin : g_row_place
+    for (genvar l = 0; l < LANES; l++) begin : g_lane_place
+      localparam int ID = iht_pkg::place_id(LANES, l, r);
+
+      assign place_filled[r][l] = ID >= 0;
+      assign place_id[r][l] = (ID >= 0) ? 5'(ID) : 5'd0;
+    end
+  end
+
   // PASS TAG
 
   logic [TAG_DELAY:1] tag_valid;
   logic [TAG_W-1:0]   tag_data [TAG_DELAY + 1];
 
-  assign tag_data[0] = {issue_last, issue_pass, issue_slot, issue_re};
+  assign tag_data[0] = {issue_last, issue_pass == 3'd0, issue_hyp_row, issue_slot, issue_re};  // row in [12:10]
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -64,22 +77,33 @@ module hub #(
 
   // STAGE 8: ALL-PAIRS COMPARE
 
-  logic [LANES-1:0][29:0]      pass_slots;
+  logic [2:0]                  pass_row;
+  logic [LANES-1:0][4:0]       pass_ids;
   logic [LANES-1:0][LANES-1:0] ahead;
   logic [LANES-1:0]            is_best;
   logic [LANES-1:0]            is_second;
 
-  for (genvar l = 0; l < LANES; l++) begin : g_slot_in
-    assign pass_slots[l] = {lane_valid[l], lane_id[l], lane_metric[l]};
+  assign pass_row = tag_data[TAG_DELAY][12:10];
+
+  always_comb begin
+    pass_ids = '0;
+    for (int r = 0; r < ROWS; r++) begin
+      if (pass_row == 3'(r)) begin
+        pass_ids = place_id[r];
+      end
+    end
   end
 
-  // Survivors sit in ascending ID order across the lanes, so on equal metrics the lower lane
-  // ranks first and the compare can leave the IDs out.
+  // The IDs of a pass depend only on its row, so their order joins the metric compare as one low
+  // bit: lane i ranks first on equal metrics when its ID is the lower.
   for (genvar i = 0; i < LANES; i++) begin : g_row
     for (genvar j = 0; j < LANES; j++) begin : g_col
       if (i < j) begin : g_compare
-        assign ahead[i][j] = pass_slots[i][29] &&
-                             (!pass_slots[j][29] || (pass_slots[i][23:0] <= pass_slots[j][23:0]));
+        logic lower_id;
+
+        assign lower_id = pass_ids[i] < pass_ids[j];
+        assign ahead[i][j] = lane_valid[i] &&
+                             (!lane_valid[j] || ({lane_metric[i], !lower_id} < {lane_metric[j], 1'b1}));
       end else if (i > j) begin : g_mirror
         assign ahead[i][j] = !ahead[j][i];
       end else begin : g_self
@@ -105,7 +129,7 @@ module hub #(
 
   logic                   h8_valid;
   logic [TAG_W-1:0]       h8_tag;
-  logic [LANES-1:0][29:0] h8_slots;
+  logic [LANES-1:0][24:0] h8_slots;                 // {valid, metric}
   logic [LANES-1:0]       h8_best;
   logic [LANES-1:0]       h8_second;
 
@@ -119,37 +143,53 @@ module hub #(
 
   always_ff @(posedge clk) begin
     h8_tag <= tag_data[TAG_DELAY];
-    h8_slots <= pass_slots;
+    for (int l = 0; l < LANES; l++) begin
+      h8_slots[l] <= {lane_valid[l], lane_metric[l]};
+    end
     h8_best <= is_best;
     h8_second <= is_second;
   end
 
   // STAGE 9: MERGE ACROSS PASSES
 
-  logic        h8_last;
-  logic [2:0]  h8_pass;
-  logic [3:0]  h8_slot;
-  logic [5:0]  h8_re;
-  logic [29:0] pass_best;
-  logic [29:0] pass_second;
-  logic [29:0] acc_best;
-  logic [29:0] acc_second;
-  logic [29:0] new_best;
-  logic [29:0] new_second;
+  logic                  h8_last;
+  logic                  h8_first_pass;
+  logic [2:0]            h8_row;
+  logic [3:0]            h8_slot;
+  logic [5:0]            h8_re;
+  logic [LANES-1:0][4:0] h8_ids;
+  logic [ROWS-1:0]       h8_row_bit;
+  logic [29:0]           pass_best;
+  logic [29:0]           pass_second;
+  logic [29:0]           acc_best;
+  logic [29:0]           acc_second;
+  logic [29:0]           new_best;
+  logic [29:0]           new_second;
 
-  assign {h8_last, h8_pass, h8_slot, h8_re} = h8_tag;
+  assign {h8_last, h8_first_pass, h8_row, h8_slot, h8_re} = h8_tag;
+
+  always_comb begin
+    h8_ids = '0;
+    h8_row_bit = '0;
+    for (int r = 0; r < ROWS; r++) begin
+      if (h8_row == 3'(r)) begin
+        h8_ids = place_id[r];
+        h8_row_bit[r] = 1'b1;
+      end
+    end
+  end
 
   always_comb begin
     pass_best = '0;
     pass_second = '0;
     for (int l = 0; l < LANES; l++) begin
-      pass_best = pass_best | ({30{h8_best[l]}} & h8_slots[l]);
-      pass_second = pass_second | ({30{h8_second[l]}} & h8_slots[l]);
+      pass_best = pass_best | ({30{h8_best[l]}} & {h8_slots[l][24], h8_ids[l], h8_slots[l][23:0]});
+      pass_second = pass_second | ({30{h8_second[l]}} & {h8_slots[l][24], h8_ids[l], h8_slots[l][23:0]});
     end
   end
 
   always_comb begin
-    if (h8_pass == 3'd0) begin
+    if (h8_first_pass) begin
       new_best = pass_best;
       new_second = pass_second;
     end else if (ahead_of(pass_best, acc_best)) begin
@@ -173,7 +213,7 @@ module hub #(
     stop_limit <= t_stop;
   end
 
-  assign best_moves = (h8_pass == 3'd0) || ahead_of(pass_best, acc_best);
+  assign best_moves = h8_first_pass || ahead_of(pass_best, acc_best);
 
   always_ff @(posedge clk) begin
     if (h8_valid) begin
@@ -186,12 +226,24 @@ module hub #(
     end
   end
 
-  logic       buffer_sel;           // buffer of the group now arriving
-  logic       g10_valid;
-  logic       g10_sel;
-  logic [2:0] g10_rows;
-  logic [3:0] g10_slot;
-  logic [5:0] g10_re;
+  // rows read so far by the group now arriving
+  logic [ROWS-1:0] group_read;
+  logic [ROWS-1:0] group_read_next;
+
+  assign group_read_next = (h8_first_pass ? '0 : group_read) | h8_row_bit;
+
+  always_ff @(posedge clk) begin
+    if (h8_valid) begin
+      group_read <= group_read_next;
+    end
+  end
+
+  logic            buffer_sel;           // buffer of the group now arriving
+  logic            g10_valid;
+  logic            g10_sel;
+  logic [ROWS-1:0] g10_read;
+  logic [3:0]      g10_slot;
+  logic [5:0]      g10_re;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -208,7 +260,7 @@ module hub #(
   always_ff @(posedge clk) begin
     if (h8_valid && h8_last) begin
       g10_sel <= buffer_sel;
-      g10_rows <= h8_pass + 3'd1;
+      g10_read <= group_read_next;
       g10_slot <= h8_slot;
       g10_re <= h8_re;
     end
@@ -216,52 +268,57 @@ module hub #(
 
   // GROUP BUFFERS
 
-  // Two buffers, because the next group's first pass arrives while this one is pruned and compacted.
-  logic [29:0] group [2][HYPS];
+  // Two buffers, because the next group's first pass arrives while this one is pruned. A place
+  // holds {valid, metric}; its ID comes from the table.
+  logic [24:0] group [2][ROWS][LANES];
 
   for (genvar b = 0; b < 2; b++) begin : g_buffer
-    for (genvar j = 0; j < ROWS; j++) begin : g_part
+    for (genvar r = 0; r < ROWS; r++) begin : g_part
       logic part_clk;
 
       iht_clock_gate u_gate (
         .clk         (clk),
-        .enable      ((h8_valid && (buffer_sel == 1'(b)) && (h8_pass == 3'(j))) || rst),
+        .enable      ((h8_valid && (buffer_sel == 1'(b)) && (h8_row == 3'(r))) || rst),
         .test_enable (scan_en),
         .gated_clk   (part_clk)
       );
 
       for (genvar l = 0; l < LANES; l++) begin : g_cell
-        if (j * LANES + l < HYPS) begin : g_used
-          logic [29:0] entry;
+        if (iht_pkg::place_id(LANES, l, r) >= 0) begin : g_used
+          logic [24:0] entry;
 
           always_ff @(posedge part_clk) begin
             entry <= h8_slots[l];
           end
 
-          assign group[b][j * LANES + l] = entry;
+          assign group[b][r][l] = entry;
+        end else begin : g_empty
+          assign group[b][r][l] = '0;
         end
       end
     end
   end
 
-  // STAGE 10: PRUNE, STOP AND PREFIX COUNT
+  // STAGE 10: PRUNE AND STOP
 
-  logic [17:0]     gap;                  // second - best, in units of 64
-  logic [HYPS-1:0] keep;
-  logic            lead;
-  logic            single;
-  logic            stop;
-  logic [1:0]      reason;
-  logic [9:0]      margin;
-  logic [4:0]      best_id;
-  logic [3:0]      id_less;
-  logic [1:0]      rank;
-  logic [23:0]     word;
+  logic [17:0]                gap;                  // second - best, in units of 64
+  logic [ROWS-1:0][LANES-1:0] keep;
+  logic                       lead;
+  logic                       single;
+  logic                       stop;
+  logic [1:0]                 reason;
+  logic [9:0]                 margin;
+  logic [4:0]                 best_id;
+  logic [3:0]                 id_less;
+  logic [1:0]                 rank;
+  logic [23:0]                word;
 
-  // Rows beyond the group's passes still hold an older group.
-  for (genvar p = 0; p < HYPS; p++) begin : g_prune
-    assign keep[p] = (3'(p / LANES) < g10_rows) && group[g10_sel][p][29] &&
-                     ({1'b0, group[g10_sel][p][23:0]} <= acc_prune);
+  // Rows that the group did not read still hold an older group.
+  for (genvar r = 0; r < ROWS; r++) begin : g_prune_row
+    for (genvar l = 0; l < LANES; l++) begin : g_prune
+      assign keep[r][l] = g10_read[r] && group[g10_sel][r][l][24] &&
+                          ({1'b0, group[g10_sel][r][l][23:0]} <= acc_prune);
+    end
   end
 
   // Only best survives once second is pruned, and every other survivor ranks behind second.
@@ -281,32 +338,12 @@ module hub #(
                  (best_id == 5'd0) ? 2'd0 : id_less[3:2],
                  rank};
 
-  // Dropped positions below each position, as a parallel prefix sum.
-  logic [4:0] dropped [6][HYPS];
-
-  always_comb begin
-    for (int p = 0; p < HYPS; p++) begin
-      dropped[0][p] = {4'd0, !keep[p]};
-    end
-    for (int s = 0; s < 5; s++) begin
-      for (int p = 0; p < HYPS; p++) begin
-        if (p >= (1 << s)) begin
-          dropped[s+1][p] = dropped[s][p] + dropped[s][p - (1 << s)];
-        end else begin
-          dropped[s+1][p] = dropped[s][p];
-        end
-      end
-    end
-  end
-
-  logic            g11_valid;
-  logic            g11_sel;
-  logic [3:0]      g11_slot;
-  logic [HYPS-1:0] g11_keep;
-  logic [4:0]      g11_shift [HYPS];
-  logic [4:0]      g11_kept;
-  logic            g11_stop;
-  logic [23:0]     g11_word;
+  logic                       g11_valid;
+  logic                       g11_sel;
+  logic [3:0]                 g11_slot;
+  logic [ROWS-1:0][LANES-1:0] g11_keep;
+  logic                       g11_stop;
+  logic [23:0]                g11_word;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -321,68 +358,43 @@ module hub #(
       g11_sel <= g10_sel;
       g11_slot <= g10_slot;
       g11_keep <= keep;
-      g11_shift[0] <= 5'd0;
-      for (int p = 1; p < HYPS; p++) begin
-        g11_shift[p] <= dropped[5][p-1];
-      end
-      g11_kept <= 5'(HYPS) - dropped[5][HYPS-1];
       g11_stop <= stop;
       g11_word <= word;
     end
   end
 
-  // STAGE 11: COMPACTION
+  // STAGE 11: ROWS TO WRITE
 
-  // A compress network moves each survivor down by its count of dropped positions, one bit per
-  // level from the lowest; in that order no two survivors meet.
-  logic [29:0] level_slot [6][HYPS];
-  logic [4:0]  level_shift [6][HYPS];
-  logic        level_keep [6][HYPS];
-  logic [2:0]  kept_rows;
+  // The next group may overwrite the group buffer from the next cycle on, so the write-back takes
+  // its metrics from registers of its own.
+  logic                       back_clk;
+  logic [ROWS-1:0][LANES-1:0] back_keep;
+  logic [23:0]                back_metric [ROWS][LANES];
+  logic [ROWS-1:0]            live_rows;
+  logic [5:0]                 result_base;
 
-  always_comb begin
-    logic move;
-    logic stay;
-    for (int p = 0; p < HYPS; p++) begin
-      level_slot[0][p] = group[g11_sel][p];
-      level_shift[0][p] = g11_shift[p];
-      level_keep[0][p] = g11_keep[p];
-    end
-    for (int s = 0; s < 5; s++) begin
-      for (int p = 0; p < HYPS; p++) begin
-        move = (p + (1 << s) < HYPS) && level_keep[s][(p + (1 << s)) % HYPS] &&
-               level_shift[s][(p + (1 << s)) % HYPS][s];
-        stay = level_keep[s][p] && !level_shift[s][p][s];
-        level_slot[s+1][p] = move ? level_slot[s][(p + (1 << s)) % HYPS] : level_slot[s][p];
-        level_shift[s+1][p] = move ? level_shift[s][(p + (1 << s)) % HYPS] : level_shift[s][p];
-        level_keep[s+1][p] = move || stay;
-      end
-    end
-  end
-
-  always_comb begin
-    kept_rows = 3'd1;
-    for (int r = 1; r < ROWS; r++) begin
-      if (g11_kept > 5'(r * LANES)) begin
-        kept_rows = 3'(r + 1);
-      end
-    end
-  end
-
-  logic        compact_clk;
-  logic [29:0] compacted [HYPS];
-  logic [5:0]  result_base;
-
-  iht_clock_gate u_compact_gate (
+  iht_clock_gate u_back_gate (
     .clk         (clk),
     .enable      (g11_valid || rst),
     .test_enable (scan_en),
-    .gated_clk   (compact_clk)
+    .gated_clk   (back_clk)
   );
 
-  for (genvar p = 0; p < HYPS; p++) begin : g_compact
-    always_ff @(posedge compact_clk) begin
-      compacted[p] <= {level_keep[5][p], level_slot[5][p][28:0]};
+  always_ff @(posedge back_clk) begin
+    back_keep <= g11_keep;
+  end
+
+  for (genvar r = 0; r < ROWS; r++) begin : g_back_row
+    assign live_rows[r] = |g11_keep[r];
+
+    for (genvar l = 0; l < LANES; l++) begin : g_back
+      if (iht_pkg::place_id(LANES, l, r) >= 0) begin : g_used
+        always_ff @(posedge back_clk) begin
+          back_metric[r][l] <= group[g11_sel][r][l][23:0];
+        end
+      end else begin : g_empty
+        assign back_metric[r][l] = 24'd0;
+      end
     end
   end
 
@@ -398,7 +410,7 @@ module hub #(
     if (g11_valid) begin
       result_slot <= g11_slot;
       result_stop <= g11_stop;
-      result_rows <= kept_rows;
+      result_rows <= live_rows;
       result_word <= g11_word;
       result_base <= 6'(ROWS * g11_slot);
     end
@@ -406,35 +418,44 @@ module hub #(
 
   // STAGE 12: WRITE-BACK
 
-  // Row 0 goes out with the result; the window reserved at issue keeps the next result away until
-  // the last row has left.
-  logic       write_busy;
-  logic [2:0] write_index;
-  logic [2:0] write_part;
+  // The live rows go out lowest first on consecutive cycles, the first with the result; the window
+  // reserved at issue keeps the next result away until the last row has left.
+  logic [ROWS-1:0] write_left;
+  logic [ROWS-1:0] write_pending;
+  logic [ROWS-1:0] write_bit;
+  logic [2:0]      write_part;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      write_busy <= 1'b0;
-      write_index <= 3'd0;
-    end else if (result_valid) begin
-      write_busy <= !result_stop && (result_rows > 3'd1);
-      write_index <= 3'd1;
-    end else if (write_busy) begin
-      write_busy <= write_index + 3'd1 < result_rows;
-      write_index <= write_index + 3'd1;
+  assign write_left = result_valid ? (result_stop ? '0 : result_rows) : write_pending;
+
+  always_comb begin
+    write_bit = '0;
+    write_part = 3'd0;
+    for (int r = ROWS - 1; r >= 0; r--) begin
+      if (write_left[r]) begin
+        write_bit = '0;
+        write_bit[r] = 1'b1;
+        write_part = 3'(r);
+      end
     end
   end
 
-  assign write_part = result_valid ? 3'd0 : write_index;
-  assign write_valid = !result_stop && (result_valid || write_busy);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pending <= '0;
+    end else begin
+      write_pending <= write_left & ~write_bit;
+    end
+  end
+
+  assign write_valid = |write_left;
   assign write_row = result_base + 6'(write_part);
 
-  for (genvar l = 0; l < LANES; l++) begin : g_write
-    always_comb begin
-      write_slots[l] = '0;
-      for (int j = 0; j < ROWS; j++) begin
-        if (j * LANES + l < HYPS && write_part == 3'(j)) begin
-          write_slots[l] = compacted[(j * LANES + l) % HYPS];
+  always_comb begin
+    write_slots = '0;
+    for (int r = 0; r < ROWS; r++) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (write_bit[r]) begin
+          write_slots[l] = write_slots[l] | {back_keep[r][l], place_id[r][l], back_metric[r][l]};
         end
       end
     end
@@ -450,20 +471,42 @@ module hub #(
       checks_on <= 1'b1;
   end
 
-  assert property (@(posedge clk) disable iff (rst || !checks_on) result_valid |-> !write_busy)
+  logic [LANES-1:0] h8_filled;
+  logic [LANES-1:0] h8_live;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      h8_live[l] = h8_slots[l][24];
+    end
+    h8_filled = '0;
+    for (int r = 0; r < ROWS; r++) begin
+      if (h8_row == 3'(r)) begin
+        h8_filled = place_filled[r];
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst || !checks_on) result_valid |-> write_pending == '0)
     else $error("write-back of slot %0d started before the previous one ended", result_slot);
   assert property (@(posedge clk) disable iff (rst || !checks_on) h8_valid && g10_valid |-> buffer_sel != g10_sel)
     else $error("group buffer %0d written while its group is pruned", g10_sel);
   assert property (@(posedge clk) disable iff (rst || !checks_on) g10_valid |-> acc_second[29])
     else $error("group of slot %0d has no second survivor", g10_slot);
-  assert property (@(posedge clk) disable iff (rst || !checks_on) h8_valid |-> h8_slots[0][29])
-    else $error("pass without a survivor in lane 0");
+  assert property (@(posedge clk) disable iff (rst || !checks_on) h8_valid |-> h8_row < 3'(ROWS))
+    else $error("pass of slot %0d reads row %0d of %0d", h8_slot, h8_row, ROWS);
+  assert property (@(posedge clk) disable iff (rst || !checks_on) h8_valid |-> h8_live != '0)
+    else $error("pass of slot %0d row %0d holds no survivor", h8_slot, h8_row);
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
+                   h8_valid && !h8_first_pass |-> (group_read & h8_row_bit) == '0)
+    else $error("group of slot %0d reads row %0d twice", h8_slot, h8_row);
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
+                   result_valid && !result_stop |->
+                   result_rows != '0 && (result_rows & ~$past(g10_read, 2)) == '0)
+    else $error("slot %0d keeps rows %b, not a subset of its rows read", result_slot, result_rows);
 
-  for (genvar l = 1; l < LANES; l++) begin : g_order
-    assert property (@(posedge clk) disable iff (rst || !checks_on)
-                     h8_valid && h8_slots[l][29] |->
-                     h8_slots[l-1][29] && (h8_slots[l-1][28:24] < h8_slots[l][28:24]))
-      else $error("lane %0d out of ID order", l);
+  for (genvar l = 0; l < LANES; l++) begin : g_place_check
+    assert property (@(posedge clk) disable iff (rst || !checks_on) h8_valid && h8_live[l] |-> h8_filled[l])
+      else $error("lane %0d holds a survivor at row %0d, a place that the table leaves empty", l, h8_row);
   end
 
 endmodule

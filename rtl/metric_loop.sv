@@ -39,8 +39,7 @@ module metric_loop #(
   output logic [31:0]        dec_data
 );
 
-  localparam int HYPS = 25;
-  localparam int ROWS = (HYPS + LANES - 1) / LANES;
+  localparam int ROWS = iht_pkg::hyp_rows(LANES);
   localparam int WRITE_DELAY = 13;
 
   // SCHEDULER
@@ -49,6 +48,7 @@ module metric_loop #(
   logic                   issue_first;
   logic                   issue_last;
   logic [2:0]             issue_pass;
+  logic [2:0]             issue_hyp_row;
   logic [3:0]             issue_slot;
   logic [5:0]             issue_row;
   logic [5:0]             issue_re;
@@ -72,7 +72,7 @@ module metric_loop #(
   logic                   result_valid;
   logic [3:0]             result_slot;
   logic                   result_stop;
-  logic [2:0]             result_rows;
+  logic [ROWS-1:0]        result_rows;
   logic [23:0]            result_word;
 
   sched #(
@@ -107,6 +107,7 @@ module metric_loop #(
     .issue_first   (issue_first),
     .issue_last    (issue_last),
     .issue_pass    (issue_pass),
+    .issue_hyp_row (issue_hyp_row),
     .issue_slot    (issue_slot),
     .issue_row     (issue_row),
     .issue_re      (issue_re),
@@ -151,7 +152,7 @@ module metric_loop #(
     .rst         (rst),
     .read_valid  (issue_valid),
     .read_first  (issue_first),
-    .read_pass   (issue_pass),
+    .read_hyp_row (issue_hyp_row),
     .read_row    (issue_row),
     .slot_valid  (slot_valid),
     .slot_id     (slot_id),
@@ -164,11 +165,13 @@ module metric_loop #(
   // LANES
 
   logic [LANES-1:0]       lane_valid;
-  logic [LANES-1:0][4:0]  lane_id;
   logic [LANES-1:0][23:0] lane_metric;
 
+  // The hub takes each slot's ID from the placement table, so the lane's ID output is left open.
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    lane u_lane (
+    lane #(
+      .HYPOTHESES (iht_pkg::lane_hyps(LANES, l))
+    ) u_lane (
       .clk          (clk),
       .rst          (rst),
       .scan_en      (scan_en),
@@ -190,7 +193,6 @@ module metric_loop #(
       .gram_minus_imag (gram_minus_imag),
       .penalty_unit (penalty),
       .out_valid    (lane_valid[l]),
-      .out_id       (lane_id[l]),
       .out_metric   (lane_metric[l])
     );
   end
@@ -208,10 +210,10 @@ module metric_loop #(
     .issue_valid  (issue_valid),
     .issue_last   (issue_last),
     .issue_pass   (issue_pass),
+    .issue_hyp_row (issue_hyp_row),
     .issue_slot   (issue_slot),
     .issue_re     (issue_re),
     .lane_valid   (lane_valid),
-    .lane_id      (lane_id),
     .lane_metric  (lane_metric),
     .write_valid  (write_valid),
     .write_row    (write_row),
@@ -225,16 +227,28 @@ module metric_loop #(
 
   // ASSERTIONS
 
-  // Write windows as reserved at each group's last read R: row j of the group at R + 13 + j. Entry
-  // i stands for the cycle i after the present one.
+  // Write windows as reserved at each group's last read R: cycles R + 13 to R + 12 + k for a group of
+  // k passes, each with the group's slot and the rows it read. Entry i stands for the cycle i after
+  // the present one.
   localparam int HORIZON = WRITE_DELAY + ROWS + 1;
 
   logic [HORIZON-1:0] reserved;
   logic [HORIZON-1:0] claim;
-  logic [5:0]         reserved_row [HORIZON];
+  logic [3:0]         reserved_slot [HORIZON];
+  logic [ROWS-1:0]    reserved_read [HORIZON];
+  logic [2:0]         reserved_offset [HORIZON];
+  logic [ROWS-1:0]    group_read;
+  logic [ROWS-1:0]    claim_read;
 
   assign claim = (issue_valid && issue_last) ?
                  HORIZON'(((1 << (issue_pass + 3'd1)) - 1) << WRITE_DELAY) : '0;
+  assign claim_read = ((issue_pass == 3'd0) ? '0 : group_read) | ROWS'(1 << issue_hyp_row);
+
+  always_ff @(posedge clk) begin
+    if (issue_valid) begin
+      group_read <= claim_read;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -246,9 +260,25 @@ module metric_loop #(
 
   always_ff @(posedge clk) begin
     for (int i = 1; i < HORIZON; i++) begin
-      reserved_row[i-1] <= claim[i] ? issue_row - 6'(issue_pass) + 6'(i - WRITE_DELAY) : reserved_row[i];
+      reserved_slot[i-1] <= claim[i] ? issue_slot : reserved_slot[i];
+      reserved_read[i-1] <= claim[i] ? claim_read : reserved_read[i];
+      reserved_offset[i-1] <= claim[i] ? 3'(i - WRITE_DELAY) : reserved_offset[i];
     end
+    reserved_slot[HORIZON-1] <= 4'd0;
+    reserved_read[HORIZON-1] <= '0;
+    reserved_offset[HORIZON-1] <= 3'd0;
   end
+
+  // the write as the macro sees it
+  logic       store_write;
+  logic [5:0] store_row;
+  logic [3:0] store_slot;
+  logic [2:0] store_part;
+
+  assign store_write = u_store.write_valid_q;
+  assign store_row = u_store.write_row_q;
+  assign store_slot = 4'(store_row / 6'(ROWS));
+  assign store_part = 3'(store_row % 6'(ROWS));
 
   // The checks start with the first reset, before which the state is unknown. The flag is read by
   // nothing else, so synthesis removes it.
@@ -262,7 +292,15 @@ module metric_loop #(
   assert property (@(posedge clk) disable iff (rst || !checks_on) (reserved & claim) == '0)
     else $error("write window of slot %0d overlaps one already reserved", issue_slot);
   assert property (@(posedge clk) disable iff (rst || !checks_on)
-                   u_store.write_valid_q |-> reserved[0] && (u_store.write_row_q == reserved_row[0]))
-    else $error("survivor row %0d written outside its reserved cycle", u_store.write_row_q);
+                   store_write |-> reserved[0] && (store_slot == reserved_slot[0]) &&
+                                   (reserved_read[0] & ROWS'(1 << store_part)) != '0)
+    else $error("survivor row %0d written outside its reserved cycle or to a row its group did not read",
+                store_row);
+  // A group writes from the start of its window, one row a cycle in ascending order.
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
+                   store_write && (reserved_offset[0] != 3'd0) |->
+                   $past(store_write) && (store_slot == $past(store_slot)) &&
+                   (store_part > $past(store_part)))
+    else $error("survivor row %0d written after a gap or out of order", store_row);
 
 endmodule

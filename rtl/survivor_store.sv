@@ -7,7 +7,7 @@ module survivor_store #(
 
   input  logic                   read_valid,       // loop cycle 0
   input  logic                   read_first,
-  input  logic [2:0]             read_pass,
+  input  logic [2:0]             read_hyp_row,     // row inside the context
   input  logic [5:0]             read_row,
   output logic [LANES-1:0]       slot_valid,       // loop cycle 2
   output logic [LANES-1:0][4:0]  slot_id,
@@ -18,35 +18,47 @@ module survivor_store #(
   input  logic [LANES-1:0][29:0] write_slots
 );
 
-  localparam int HYPS = 25;
+  localparam int ROWS = iht_pkg::hyp_rows(LANES);
   localparam int MACROS = (LANES + 1) / 2;
+
+  // PLACEMENT
+
+  // one entry for every value of a row number, empty beyond the context's rows
+  logic [LANES-1:0][7:0]      place_filled;
+  logic [LANES-1:0][7:0][4:0] place_id;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane_place
+    for (genvar r = 0; r < 8; r++) begin : g_row_place
+      localparam int ID = (r < ROWS) ? iht_pkg::place_id(LANES, l, r) : -1;
+
+      assign place_filled[l][r] = ID >= 0;
+      assign place_id[l][r] = (ID >= 0) ? 5'(ID) : 5'd0;
+    end
+  end
 
   // READ
 
   logic                    first_q;
-  logic [2:0]              pass_q;
+  logic [2:0]              hyp_row_q;
   logic [MACROS-1:0][63:0] read_data;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       first_q <= 1'b0;
-      pass_q <= 3'd0;
+      hyp_row_q <= 3'd0;
     end else begin
       first_q <= read_valid && read_first;
-      pass_q <= read_pass;
+      hyp_row_q <= read_hyp_row;
     end
   end
 
-  // The first RE of an RB reads no row: every hypothesis is a survivor with metric 0.
+  // The first RE of an RB reads no row: every place that the table fills holds its hypothesis with
+  // metric 0.
   for (genvar l = 0; l < LANES; l++) begin : g_slot
-    logic [5:0] position;
-
-    assign position = 6'(pass_q) * 6'(LANES) + 6'(l);
-
     always_ff @(posedge clk) begin
       if (first_q) begin
-        slot_valid[l] <= position < 6'(HYPS);
-        slot_id[l] <= position[4:0];
+        slot_valid[l] <= place_filled[l][hyp_row_q];
+        slot_id[l] <= place_id[l][hyp_row_q];
         slot_metric[l] <= 24'd0;
       end else begin
         {slot_valid[l], slot_id[l], slot_metric[l]} <= read_data[l / 2][32 * (l % 2) +: 30];
@@ -120,5 +132,38 @@ module survivor_store #(
   assert property (@(posedge clk) disable iff (rst || !checks_on)
                    read_valid && !read_first && write_valid_q |-> read_row != write_row_q)
     else $error("survivor row %0d read and written in one cycle", read_row);
+
+  // Rows written since their last read. A group reads only the rows that its context's previous
+  // group wrote, since a row whose survivors were all pruned is left as it was.
+  logic [63:0] fresh;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fresh <= '0;
+    end else begin
+      if (read_valid && !read_first) begin
+        fresh[read_row] <= 1'b0;
+      end
+      if (write_valid_q) begin
+        fresh[write_row_q] <= 1'b1;
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
+                   read_valid && !read_first |-> fresh[read_row])
+    else $error("survivor row %0d read without a write since its last read", read_row);
+  assert property (@(posedge clk) disable iff (rst || !checks_on) write_valid_q |-> !fresh[write_row_q])
+    else $error("survivor row %0d written twice without a read between", write_row_q);
+
+  // A slot read from a row holds the hypothesis of its place or nothing.
+  for (genvar l = 0; l < LANES; l++) begin : g_place_check
+    assert property (@(posedge clk) disable iff (rst || !checks_on)
+                     $past(read_valid, 2) && slot_valid[l] |->
+                     place_filled[l][$past(read_hyp_row, 2)] &&
+                     (slot_id[l] == place_id[l][$past(read_hyp_row, 2)]))
+      else $error("lane %0d read ID %0d at row %0d, which is not its place", l, slot_id[l],
+                  $past(read_hyp_row, 2));
+  end
 
 endmodule

@@ -7,7 +7,7 @@ module loop_tb;
 
   parameter int LANES = 12;
 
-  localparam int ROWS = (NUM_HYP + LANES - 1) / LANES;
+  localparam int ROWS = iht_pkg::hyp_rows(LANES);
   localparam int SLOTS = 10;
   localparam int PERIOD_PS = 909;
 
@@ -110,9 +110,9 @@ module loop_tb;
   int          bank_count;
   logic [7:0]  bank_tags [SLOTS];
 
-  // survivors after each RE, ascending ID
+  // survivors after each RE, by ID
   int          snap_count [SLOTS][RB_RES];
-  int          snap_id [SLOTS][RB_RES][NUM_HYP];
+  bit          snap_alive [SLOTS][RB_RES][NUM_HYP];
   logic [23:0] snap_metric [SLOTS][RB_RES][NUM_HYP];
   int          expect_res [SLOTS];
   logic [31:0] expect_word [SLOTS];
@@ -123,6 +123,7 @@ module loop_tb;
   int reasons [4];
   int group_rows [6];
   int pruned_groups = 0;
+  int tie_kinds [2] = '{0, 0};
 
   function automatic logic signed [15:0] clip16(input longint x);
     if (x > 32767)
@@ -179,6 +180,65 @@ module loop_tb;
     end
   endtask
 
+  // Place of each ID in the package's table
+  int place_row [NUM_HYP];
+  int place_lane [NUM_HYP];
+
+  initial begin
+    for (int r = 0; r < ROWS; r++)
+      for (int l = 0; l < LANES; l++)
+        if (iht_pkg::place_id(LANES, l, r) >= 0) begin
+          place_row[iht_pkg::place_id(LANES, l, r)] = r;
+          place_lane[iht_pkg::place_id(LANES, l, r)] = l;
+        end
+  end
+
+  // Matched filter results that no samples need give: they are drawn until the lowest increment is
+  // shared by hypotheses whose places leave the order to their IDs alone. In kind 0 a higher ID
+  // sits in a lower lane of the same row, and in kind 1 a higher ID sits in an earlier row. Every
+  // RE of the RB repeats the draw, so the tie lasts to the decision.
+  task automatic make_tie(input int slot, input int kind);
+    filter_t     filter;
+    gram_t       gram;
+    logic [17:0] inc [NUM_HYP];
+    logic [17:0] lowest;
+    int          low_id;
+    bit          found;
+    found = 0;
+    for (int attempt = 0; attempt < 200000 && !found; attempt++) begin
+      gram.g00 = 18'($urandom_range(0, 2048));
+      gram.g11 = 18'($urandom_range(0, 2048));
+      gram.g01.re = 18'($urandom_range(0, 2048) - 1024);
+      gram.g01.im = 18'($urandom_range(0, 2048) - 1024);
+      filter.zs0.re = 18'($urandom_range(0, 8192) - 4096);
+      filter.zs0.im = 18'($urandom_range(0, 8192) - 4096);
+      filter.zs1.re = 18'($urandom_range(0, 8192) - 4096);
+      filter.zs1.im = 18'($urandom_range(0, 8192) - 4096);
+      filter.e = 18'($urandom_range(0, 4096));
+      for (int id = 0; id < NUM_HYP; id++)
+        inc[id] = increment(id, filter.zs0, filter.zs1, filter.e, gram.g00, gram.g11, gram.g01, bank_penalty);
+      low_id = 0;
+      for (int id = 1; id < NUM_HYP; id++)
+        if (inc[id] < inc[low_id])
+          low_id = id;
+      lowest = inc[low_id];
+      for (int id = low_id + 1; id < NUM_HYP; id++)
+        if (inc[id] == lowest &&
+            (kind == 0 ? place_row[id] == place_row[low_id] && place_lane[id] < place_lane[low_id] :
+                         place_row[id] < place_row[low_id]))
+          found = 1;
+    end
+    if (!found) begin
+      $display("BENCH FAIL no tie of kind %0d found for slot %0d", kind, slot);
+      errors++;
+    end
+    for (int re = 0; re < RB_RES; re++)
+      filters[slot][re] = filter;
+    for (int r = 0; r < RB_CHN / 2; r++)
+      grams[slot][r] = gram;
+    tie_kinds[kind]++;
+  endtask
+
   task automatic expect_rb(input int slot);
     logic [23:0] metric [NUM_HYP];
     bit          alive [NUM_HYP];
@@ -216,12 +276,12 @@ module loop_tb;
         if (alive[id] && longint'(metric[id]) - longint'(metric[best]) > longint'(bank_prune))
           alive[id] = 0;
       n = 0;
-      for (int id = 0; id < NUM_HYP; id++)
-        if (alive[id]) begin
-          snap_id[slot][re][n] = id;
-          snap_metric[slot][re][n] = metric[id];
+      for (int id = 0; id < NUM_HYP; id++) begin
+        snap_alive[slot][re][id] = alive[id];
+        snap_metric[slot][re][id] = metric[id];
+        if (alive[id])
           n++;
-        end
+      end
       snap_count[slot][re] = n;
       if (lead >= longint'(bank_stop)) begin
         expect_word[slot] = decision_word(bank_tags[slot], best, re + 1, 1, lead);
@@ -259,6 +319,10 @@ module loop_tb;
         bank_prune = 24'($urandom_range(0, 1) ? 0 : 1 << $urandom_range(10, 19));
         bank_stop = 24'(1 << $urandom_range(12, 21));
       end
+      "place_ties": begin
+        bank_prune = 24'($urandom_range(0, 1) ? 24'hFFFFFF : 1 << $urandom_range(4, 12));
+        bank_stop = 24'($urandom_range(0, 1) ? 24'hFFFFFF : 1 << $urandom_range(4, 12));
+      end
       default: begin
         bank_prune = 24'((1 << $urandom_range(8, 19)) + $urandom_range(0, 255));
         bank_stop = 24'((1 << $urandom_range(10, 21)) + $urandom_range(0, 255));
@@ -269,12 +333,20 @@ module loop_tb;
       end
     endcase
     noise = 16'($urandom_range(0, 3) == 0 || test_name == "ties" ? 0 : $urandom_range(0, 4000));
+    if (test_name == "place_ties")
+      noise = 16'($urandom_range(0, 1) ? 0 : $urandom_range(0, 400));
     bank_penalty = penalty_unit(noise);
     bank_count = count;
     for (int s = 0; s < SLOTS; s++) begin
       bank_tags[s] = 8'($urandom);
       if (s >= count)
         continue;
+      // The drawn ties have no samples, so the step model alone gives their decisions.
+      if (test_name == "place_ties") begin
+        make_tie(s, s % 2);
+        expect_rb(s);
+        continue;
+      end
       make_rb(s, samples, records);
       // a channel of zeros gives every hypothesis the same increment, so only the ID breaks ties
       if (test_name == "ties" && s % 2 == 0)
@@ -357,16 +429,36 @@ module loop_tb;
 
   // WRITE-BACK MONITOR
 
+  // Every hypothesis keeps its place (lane and row) from the package's table. After each RE a
+  // group writes, lowest first, exactly the rows that still hold a survivor.
   int group_seen [SLOTS];
   int rows_seen [SLOTS];
+
+  function automatic int live_rows(input int slot, input int re, output int rows [ROWS]);
+    int n;
+    int id;
+    n = 0;
+    for (int r = 0; r < ROWS; r++) begin
+      for (int l = 0; l < LANES; l++) begin
+        id = iht_pkg::place_id(LANES, l, r);
+        if (id >= 0 && snap_alive[slot][re][id]) begin
+          rows[n] = r;
+          n++;
+          break;
+        end
+      end
+    end
+    return n;
+  endfunction
 
   task automatic close_group(input int slot);
     int want;
     int re;
+    int rows [ROWS];
     re = group_seen[slot] - 1;
     if (re < 0)
       return;
-    want = (snap_count[slot][re] + LANES - 1) / LANES;
+    want = live_rows(slot, re, rows);
     if (rows_seen[slot] != want) begin
       $display("BENCH FAIL slot %0d RE %0d wrote %0d rows, expected %0d", slot, re, rows_seen[slot], want);
       errors++;
@@ -380,7 +472,9 @@ module loop_tb;
     int          slot;
     int          part;
     int          re;
-    int          position;
+    int          id;
+    int          want;
+    int          rows [ROWS];
     logic [29:0] word;
     if (!rst && dut.u_store.write_valid_q) begin
       slot = dut.u_store.write_row_q / ROWS;
@@ -389,31 +483,35 @@ module loop_tb;
         $display("BENCH FAIL write to row %0d of an idle slot", dut.u_store.write_row_q);
         errors++;
       end else begin
-        if (part == 0) begin
+        // a group ends once it has written as many rows as the model keeps live
+        want = group_seen[slot] == 0 ? 0 : live_rows(slot, group_seen[slot] - 1, rows);
+        if (group_seen[slot] == 0 || rows_seen[slot] >= want) begin
           close_group(slot);
           group_seen[slot]++;
           rows_seen[slot] = 0;
         end
         re = group_seen[slot] - 1;
-        if (part != rows_seen[slot]) begin
-          $display("BENCH FAIL slot %0d RE %0d wrote row %0d out of order", slot, re, part);
+        want = live_rows(slot, re, rows);
+        if (rows_seen[slot] >= want || part != rows[rows_seen[slot]]) begin
+          $display("BENCH FAIL slot %0d RE %0d wrote row %0d as its write %0d, expected %0d live rows",
+                   slot, re, part, rows_seen[slot], want);
           errors++;
         end
         rows_seen[slot]++;
         for (int l = 0; l < LANES; l++) begin
-          position = part * LANES + l;
+          id = iht_pkg::place_id(LANES, l, part);
           word = dut.u_store.write_data[l / 2][32 * (l % 2) +: 30];
-          if (position < snap_count[slot][re]) begin
-            if (word !== {1'b1, 5'(snap_id[slot][re][position]), snap_metric[slot][re][position]}) begin
-              $display({"BENCH FAIL slot %0d RE %0d survivor %0d: wrote valid %b id %0d metric %0d, ",
+          if (id >= 0 && snap_alive[slot][re][id]) begin
+            if (word !== {1'b1, 5'(id), snap_metric[slot][re][id]}) begin
+              $display({"BENCH FAIL slot %0d RE %0d row %0d lane %0d: wrote valid %b id %0d metric %0d, ",
                         "expected id %0d metric %0d"},
-                       slot, re, position, word[29], word[28:24], word[23:0],
-                       snap_id[slot][re][position], snap_metric[slot][re][position]);
+                       slot, re, part, l, word[29], word[28:24], word[23:0], id, snap_metric[slot][re][id]);
               errors++;
             end
           end else if (word[29] !== 1'b0) begin
-            $display("BENCH FAIL slot %0d RE %0d survivor %0d written valid beyond %0d survivors",
-                     slot, re, position, snap_count[slot][re]);
+            $display("BENCH FAIL slot %0d RE %0d row %0d lane %0d written valid at a place %s",
+                     slot, re, part, l,
+                     id < 0 ? "that the table leaves empty" : "whose hypothesis is pruned");
             errors++;
           end
         end
@@ -529,6 +627,8 @@ module loop_tb;
     end
 
     $display("decisions %0d: lead %0d, single %0d, limit %0d", decisions, reasons[1], reasons[2], reasons[3]);
+    if (test_name == "place_ties")
+      $display("drawn ties: %0d in one row, %0d across rows", tie_kinds[0], tie_kinds[1]);
     $display("groups issued with 1, 2, 3, 4, 5 passes: %0d %0d %0d %0d %0d", issued_rows[1], issued_rows[2],
              issued_rows[3], issued_rows[4], issued_rows[5]);
     $display("groups written back with 1, 2, 3, 4, 5 rows: %0d %0d %0d %0d %0d, %0d of them after pruning",

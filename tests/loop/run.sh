@@ -6,6 +6,7 @@ work=${LOOP_WORK:-$root/build/tests/loop}
 lanes=${*:-12}
 
 sources="
+  $root/rtl/iht_pkg.sv
   $root/tb/iht_model_pkg.sv
   $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
   $root/models/fakeregfile_64x64.v
@@ -25,7 +26,7 @@ for count in $lanes; do
   build=$work/lanes$count
   mkdir -p "$build"
   printf '%s\n' $sources > "$build/files.f"
-  sh "$root/tools/simulate.sh" --lint --parameter LANES="$count" loop_tb "$build/files.f" \
+  sh "$root/tools/simulate.sh" --lint --timescale 1ps/1ps --parameter LANES="$count" loop_tb "$build/files.f" \
     > "$build/build.log" 2>&1 ||
     { echo "lanes $count: build failed, see $build/build.log"; status=1; continue; }
   for run in \
@@ -34,12 +35,13 @@ for count in $lanes; do
     "+test=prune +banks=4 +seed=2" \
     "+test=lead +banks=4 +seed=3" \
     "+test=ties +banks=4 +seed=9" \
+    "+test=place_ties +banks=4 +seed=14" \
     "+test=mixed +banks=12 +seed=4 +ready_pct=30" \
     "+test=mixed +banks=12 +seed=5 +mf_latency=1" \
     "+test=mixed +banks=12 +seed=6 +mf_latency=10 +ready_pct=60"; do
     name=$(echo "$run" | tr -d '+' | tr ' ' ',')
     run_status=0
-    sh "$root/tools/simulate.sh" --parameter LANES="$count" loop_tb "$build/files.f" $run \
+    sh "$root/tools/simulate.sh" --timescale 1ps/1ps --parameter LANES="$count" loop_tb "$build/files.f" $run \
       > "$build/$name.log" 2>&1 || run_status=$?
     last=$(grep -E 'BENCH (PASS|FAIL)' "$build/$name.log" | tail -n 1)
     figure=$(grep FIGURE "$build/$name.log" || true)
