@@ -23,7 +23,6 @@ module lane #(
   input  logic signed [20:0] gram_minus_imag,   // G00 + G11 - 2 Im(G01)
   input  logic [16:0]        penalty_unit,
   output logic               out_valid,
-  output logic [4:0]         out_id,
   output logic [23:0]        out_metric
 );
 
@@ -332,6 +331,60 @@ module lane #(
     return level;
   endfunction
 
+  // LANE CONFIGURATION
+
+  // Rank, modulation and precoder code (c = 1, -1, j, -j as 0 to 3) of an ID other than "none"
+  function automatic logic [4:0] id_fields(input logic [4:0] id);
+    logic [4:0] index;
+    index = id - 5'd1;
+    return {index[4], index[1:0], index[4] ? {index[2], 1'b0} : index[3:2]};
+  endfunction
+
+  function automatic logic [4:0] fields_all(input logic [24:0] ids);
+    logic [4:0] all_set;
+    all_set = '1;
+    for (int id = 1; id < 25; id++) begin
+      if (ids[id]) begin
+        all_set = all_set & id_fields(5'(id));
+      end
+    end
+    return all_set;
+  endfunction
+
+  function automatic logic [4:0] fields_any(input logic [24:0] ids);
+    logic [4:0] any_set;
+    any_set = '0;
+    for (int id = 1; id < 25; id++) begin
+      if (ids[id]) begin
+        any_set = any_set | id_fields(5'(id));
+      end
+    end
+    return any_set;
+  endfunction
+
+  function automatic int levels_of(input logic [24:0] ids);
+    int levels;
+    int modulation;
+    levels = 0;
+    for (int id = 1; id < 25; id++) begin
+      modulation = (id - 1) % 4;
+      if (ids[id] && (1 << modulation) - 1 > levels) begin
+        levels = (1 << modulation) - 1;
+      end
+    end
+    return levels;
+  endfunction
+
+  // A field on which every ID of the lane agrees is a constant and has no register. The fields of
+  // "none" are left out, because its score, residue and penalty are cleared whatever they are.
+  localparam logic [4:0] FIELDS_FIXED = ~(fields_all(HYPOTHESES) ^ fields_any(HYPOTHESES));
+  localparam logic [4:0] FIELDS_VALUE = fields_any(HYPOTHESES);
+  localparam logic       NONE_FIXED = (HYPOTHESES[0] == 1'b0) || (HYPOTHESES == 25'd1);
+  localparam logic       HAS_RANK2 = |HYPOTHESES[24:17];
+  localparam int         LEVELS = levels_of(HYPOTHESES);
+  localparam logic [3:0] KIND_FIXED = {NONE_FIXED, FIELDS_FIXED[4:2]};
+  localparam logic [3:0] KIND_VALUE = {HYPOTHESES == 25'd1, FIELDS_VALUE[4:2]};
+
   // PIPELINE CLOCK
 
   logic valid_1;
@@ -351,11 +404,36 @@ module lane #(
     .gated_clk  (pipeline_clk)
   );
 
+  // HYPOTHESIS KIND BY STAGE
+
+  kind_t kind [6];
+  logic  [4:0] fields_0;
+  logic  [1:0] code_0;
+  logic        kind_0_none;
+
+  assign fields_0 = (FIELDS_FIXED & FIELDS_VALUE) | (~FIELDS_FIXED & id_fields(in_id));
+  assign kind_0_none = KIND_FIXED[3] ? KIND_VALUE[3] : (in_id == 5'd0);
+  assign kind[0] = {kind_0_none, fields_0[4] & ~kind_0_none, fields_0[3:2]};
+  assign code_0 = fields_0[1:0];
+
+  for (genvar s = 1; s < 6; s++) begin : g_kind
+    for (genvar b = 0; b < 4; b++) begin : g_field
+      if (KIND_FIXED[b] && !(b == 2 && HYPOTHESES[0] && !NONE_FIXED)) begin : g_fixed
+        assign kind[s][b] = KIND_VALUE[b];
+      end else begin : g_stored
+        logic field;
+
+        always_ff @(posedge pipeline_clk) begin
+          field <= kind[s-1][b];
+        end
+
+        assign kind[s][b] = field;
+      end
+    end
+  end
+
   // STAGE 1: DECODE, PRECODE AND SCALED GAIN OF LAYER A
 
-  kind_t              kind_0;
-  logic [4:0]         index_0;
-  logic [1:0]         code_0;       // c = 1, -1, j, -j
   logic               swap_0;
   logic               flip_i_0;
   logic               flip_q_0;
@@ -363,8 +441,6 @@ module lane #(
   logic signed [18:0] cross_q_0;
   logic signed [18:0] v_a_i_0;
   logic signed [18:0] v_a_q_0;
-  logic signed [18:0] v_b_i_0;
-  logic signed [18:0] v_b_q_0;
   logic signed [20:0] raw_a_0;
   logic signed [20:0] raw_b_0;
   logic [20:0]        penalty_0;
@@ -374,12 +450,6 @@ module lane #(
   pair_t              gain_tree_a_3;
   word_t              gain_product_a_0;
 
-  assign index_0 = in_id - 5'd1;
-  assign kind_0.none = in_id == 5'd0;
-  assign kind_0.rank2 = index_0[4] & ~kind_0.none;
-  assign kind_0.modulation = index_0[1:0];
-  assign code_0 = kind_0.rank2 ? {index_0[2], 1'b0} : index_0[3:2];
-
   // v(c) = zs0 + conj(c) zs1 and v(-c) = zs0 - conj(c) zs1
   assign swap_0 = code_0[1];
   assign flip_i_0 = code_0[0];
@@ -388,12 +458,9 @@ module lane #(
   assign cross_q_0 = swap_0 ? 19'(zs1_i) : 19'(zs1_q);
   assign v_a_i_0 = flip_i_0 ? zs0_i - cross_i_0 : zs0_i + cross_i_0;
   assign v_a_q_0 = flip_q_0 ? zs0_q - cross_q_0 : zs0_q + cross_q_0;
-  assign v_b_i_0 = flip_i_0 ? zs0_i + cross_i_0 : zs0_i - cross_i_0;
-  assign v_b_q_0 = flip_q_0 ? zs0_q + cross_q_0 : zs0_q - cross_q_0;
 
   // G00 + G11 + 2q(c) comes summed for every c from the scheduler, and the hypothesis picks two of
   // the sums, which keeps both the sums and the decode of the ID off the gain path
-
   always_comb begin
     case (code_0)
       2'd0: begin
@@ -416,7 +483,7 @@ module lane #(
   end
 
   // kg = max(0, K raw) >> 10, with the product held in 30 bits
-  assign gain_terms_a_0 = scale_terms(word_t'(raw_a_0), ~kind_0.none, kind_0.rank2, kind_0.modulation);
+  assign gain_terms_a_0 = scale_terms(word_t'(raw_a_0), ~kind[0].none, kind[0].rank2, kind[0].modulation);
   assign gain_tree_a_1 = compress(gain_terms_a_0.first, gain_terms_a_0.second, gain_terms_a_0.third);
   assign gain_tree_a_2 = compress(gain_tree_a_1.sum, gain_tree_a_1.carry, gain_terms_a_0.fourth);
   assign gain_tree_a_3 = compress(gain_tree_a_2.sum, gain_tree_a_2.carry, gain_terms_a_0.fifth);
@@ -424,75 +491,48 @@ module lane #(
 
   // e plus the prior, (m + 1) P for rank 1 and twice that for rank 2
   always_comb begin
-    case (kind_0.modulation)
+    case (kind[0].modulation)
       2'd0: penalty_0 = 21'(penalty_unit);
       2'd1: penalty_0 = 21'(penalty_unit) << 1;
       2'd2: penalty_0 = (21'(penalty_unit) << 1) + 21'(penalty_unit);
       default: penalty_0 = 21'(penalty_unit) << 2;
     endcase
-    if (kind_0.none) begin
+    if (kind[0].none) begin
       penalty_0 = '0;
     end
-    else if (kind_0.rank2) begin
+    else if (kind[0].rank2) begin
       penalty_0 = penalty_0 << 1;
     end
   end
 
-  logic [4:0]         id_1;
-  kind_t              kind_1;
   logic [23:0]        metric_1;
   logic               sign_a_i_1;
   logic               sign_a_q_1;
   logic [18:0]        mag_a_i_1;
   logic [18:0]        mag_a_q_1;
-  logic signed [18:0] v_b_i_1;
-  logic signed [18:0] v_b_q_1;
   logic [18:0]        kg_a_1;
-  logic signed [20:0] raw_b_1;
-  logic signed [18:0] gd_r_1;       // G00 - G11
-  logic signed [21:0] gd_r5_1;      // 5 (G00 - G11)
-  logic signed [17:0] h_1;          // half the imaginary part of gd(c)
-  logic signed [20:0] h5_1;
   logic signed [21:0] base_1;       // e + penalty - 1
 
   always_ff @(posedge pipeline_clk) begin
-    id_1 <= in_id;
-    kind_1 <= kind_0;
     metric_1 <= in_metric;
     sign_a_i_1 <= v_a_i_0[18];
     sign_a_q_1 <= v_a_q_0[18];
     mag_a_i_1 <= v_a_i_0[18] ? 19'(-v_a_i_0) : 19'(v_a_i_0);
     mag_a_q_1 <= v_a_q_0[18] ? 19'(-v_a_q_0) : 19'(v_a_q_0);
-    v_b_i_1 <= v_b_i_0;
-    v_b_q_1 <= v_b_q_0;
     kg_a_1 <= gain_product_a_0[29] ? '0 : gain_product_a_0[28:10];
-    raw_b_1 <= raw_b_0;
-    gd_r_1 <= $signed({1'b0, g00}) - $signed({1'b0, g11});
-    gd_r5_1 <= $signed({4'b0000, g00}) + $signed({2'b00, g00, 2'b00}) - $signed({4'b0000, g11})
-             - $signed({2'b00, g11, 2'b00});
-    h_1 <= swap_0 ? g01_i : g01_q;
-    h5_1 <= swap_0 ? 21'(g01_i) + (21'(g01_i) <<< 2) : 21'(g01_q) + (21'(g01_q) <<< 2);
     base_1 <= $signed({4'b0000, e}) + $signed({1'b0, penalty_0}) - 22'sd1;
   end
 
-  // STAGE 2: SLICE LAYER A, SCALED GAIN OF LAYER B, K gd
+  // STAGE 2: SLICE LAYER A
 
-  logic [20:0]   kg3_a_1;
-  logic [20:0]   kg5_a_1;
-  logic [21:0]   kg7_a_1;
-  logic [22:0]   thresholds_a_1 [7];
-  logic [6:0]    above_a_i_1;
-  logic [6:0]    above_a_q_1;
-  word_t         raw_b5_1;
-  rank2_scaled_t gain_terms_b_1;
-  pair_t         gain_tree_b_1;
-  word_t         gain_product_b_1;
-  rank2_scaled_t gd_terms_1;
-  pair_t         gd_tree_1;
-  word_t         gd_product_1;
-  rank2_scaled_t h_terms_1;
-  pair_t         h_tree_1;
-  word_t         h_product_1;
+  logic [20:0] kg3_a_1;
+  logic [20:0] kg5_a_1;
+  logic [21:0] kg7_a_1;
+  logic [22:0] thresholds_a_1 [7];
+  logic [6:0]  above_a_i_1;
+  logic [6:0]  above_a_q_1;
+  logic [2:0]  level_a_i_1;
+  logic [2:0]  level_a_q_1;
 
   // odd multiples of kg give the thresholds 2k kg, k = 1 to 7
   assign kg3_a_1 = 21'(kg_a_1) + (21'(kg_a_1) << 1);
@@ -506,30 +546,19 @@ module lane #(
   assign thresholds_a_1[5] = 23'(kg3_a_1) << 2;
   assign thresholds_a_1[6] = 23'(kg7_a_1) << 1;
 
+  // Only the levels that the lane's modulations allow get a compare.
   always_comb begin
-    for (int k = 0; k < 7; k++) begin
+    above_a_i_1 = '0;
+    above_a_q_1 = '0;
+    for (int k = 0; k < LEVELS; k++) begin
       above_a_i_1[k] = 23'(mag_a_i_1) > thresholds_a_1[k];
       above_a_q_1[k] = 23'(mag_a_q_1) > thresholds_a_1[k];
     end
   end
 
-  // layer b gain with the rank 2 constant
-  assign raw_b5_1 = word_t'(raw_b_1) + (word_t'(raw_b_1) <<< 2);
-  assign gain_terms_b_1 = scale_rank2_terms(word_t'(raw_b_1), raw_b5_1, kind_1.rank2, kind_1.modulation);
-  assign gain_tree_b_1 = compress(gain_terms_b_1.first, gain_terms_b_1.second, gain_terms_b_1.third);
-  assign gain_product_b_1 = gain_tree_b_1.sum + gain_tree_b_1.carry + word_t'(gain_terms_b_1.inverted);
+  assign level_a_i_1 = slicer_level(above_a_i_1, kind[1].modulation);
+  assign level_a_q_1 = slicer_level(above_a_q_1, kind[1].modulation);
 
-  // K (G00 - G11) and K h for the cancellation
-  assign gd_terms_1 = scale_rank2_terms(word_t'(gd_r_1), word_t'(gd_r5_1), kind_1.rank2, kind_1.modulation);
-  assign gd_tree_1 = compress(gd_terms_1.first, gd_terms_1.second, gd_terms_1.third);
-  assign gd_product_1 = gd_tree_1.sum + gd_tree_1.carry + word_t'(gd_terms_1.inverted);
-
-  assign h_terms_1 = scale_rank2_terms(word_t'(h_1), word_t'(h5_1), kind_1.rank2, kind_1.modulation);
-  assign h_tree_1 = compress(h_terms_1.first, h_terms_1.second, h_terms_1.third);
-  assign h_product_1 = h_tree_1.sum + h_tree_1.carry + word_t'(h_terms_1.inverted);
-
-  logic [4:0]         id_2;
-  kind_t              kind_2;
   logic [23:0]        metric_2;
   logic               sign_a_i_2;
   logic               sign_a_q_2;
@@ -543,82 +572,60 @@ module lane #(
   logic [20:0]        kg3_a_2;
   logic [20:0]        kg5_a_2;
   logic [21:0]        kg7_a_2;
-  logic signed [18:0] v_b_i_2;
-  logic signed [18:0] v_b_q_2;
-  logic [18:0]        kg_b_2;
-  logic signed [27:0] k_gd_2;       // K (G00 - G11)
-  logic signed [26:0] k_h_2;        // K h
   logic signed [21:0] base_2;
 
   always_ff @(posedge pipeline_clk) begin
-    id_2 <= id_1;
-    kind_2 <= kind_1;
     metric_2 <= metric_1;
     sign_a_i_2 <= sign_a_i_1;
     sign_a_q_2 <= sign_a_q_1;
-    level_a_i_2 <= slicer_level(above_a_i_1, kind_1.modulation);
-    level_a_q_2 <= slicer_level(above_a_q_1, kind_1.modulation);
     mag_a_i_2 <= mag_a_i_1;
     mag_a_q_2 <= mag_a_q_1;
-    mag3_a_i_2 <= 21'(mag_a_i_1) + (21'(mag_a_i_1) << 1);
-    mag3_a_q_2 <= 21'(mag_a_q_1) + (21'(mag_a_q_1) << 1);
     kg_a_2 <= kg_a_1;
-    kg3_a_2 <= kg3_a_1;
-    kg5_a_2 <= kg5_a_1;
-    kg7_a_2 <= kg7_a_1;
-    v_b_i_2 <= v_b_i_1;
-    v_b_q_2 <= v_b_q_1;
-    kg_b_2 <= gain_product_b_1[29] ? '0 : gain_product_b_1[28:10];
-    k_gd_2 <= gd_product_1[27:0];
-    k_h_2 <= h_product_1[26:0];
     base_2 <= base_1;
   end
 
-  // STAGE 3: CANCEL LAYER A FROM LAYER B, DISTANCE TERMS OF LAYER A
+  // levels and the multiples that their distance terms use, as far as the lane's levels reach
+  for (genvar b = 0; b < 3; b++) begin : g_level_a
+    if (LEVELS >= (1 << b)) begin : g_stored
+      always_ff @(posedge pipeline_clk) begin
+        level_a_i_2[b] <= level_a_i_1[b];
+        level_a_q_2[b] <= level_a_q_1[b];
+      end
+    end else begin : g_zero
+      assign level_a_i_2[b] = 1'b0;
+      assign level_a_q_2[b] = 1'b0;
+    end
+  end
 
-  // v_b = v(-c) - ((K w) >> 10) is taken as (1024 v(-c) + 1023 - K w) >> 10, with
-  // K w = K gd x_a summed from odd multiples of K (G00 - G11) and 2 K h.
-  word_t offset_i_2;
-  word_t offset_q_2;
-  odd_t  real_i_2;
-  odd_t  imag_i_2;
-  odd_t  real_q_2;
-  odd_t  imag_q_2;
-  pair_t cancel_i_1;
-  pair_t cancel_i_2;
-  pair_t cancel_i_3;
-  pair_t cancel_i_4;
-  pair_t cancel_i_5;
-  word_t cancel_i_sum;
-  pair_t cancel_q_1;
-  pair_t cancel_q_2;
-  pair_t cancel_q_3;
-  pair_t cancel_q_4;
-  pair_t cancel_q_5;
-  word_t cancel_q_sum;
+  if (LEVELS >= 1) begin : g_mag3_a
+    always_ff @(posedge pipeline_clk) begin
+      mag3_a_i_2 <= 21'(mag_a_i_1) + (21'(mag_a_i_1) << 1);
+      mag3_a_q_2 <= 21'(mag_a_q_1) + (21'(mag_a_q_1) << 1);
+    end
+  end else begin : g_no_mag3_a
+    assign mag3_a_i_2 = '0;
+    assign mag3_a_q_2 = '0;
+  end
 
-  assign offset_i_2 = (word_t'(v_b_i_2) <<< 10) | word_t'(1023);
-  assign offset_q_2 = (word_t'(v_b_q_2) <<< 10) | word_t'(1023);
-  assign real_i_2 = odd_terms(word_t'(k_gd_2), level_a_i_2, ~sign_a_i_2);
-  assign imag_i_2 = odd_terms(word_t'(k_h_2) <<< 1, level_a_q_2, sign_a_q_2);
-  assign real_q_2 = odd_terms(word_t'(k_gd_2), level_a_q_2, ~sign_a_q_2);
-  assign imag_q_2 = odd_terms(word_t'(k_h_2) <<< 1, level_a_i_2, ~sign_a_i_2);
+  if (LEVELS >= 2) begin : g_kg3_a
+    always_ff @(posedge pipeline_clk) begin
+      kg3_a_2 <= kg3_a_1;
+    end
+  end else begin : g_no_kg3_a
+    assign kg3_a_2 = '0;
+  end
 
-  assign cancel_i_1 = compress(offset_i_2, real_i_2.base, imag_i_2.base);
-  assign cancel_i_2 = compress(real_i_2.spread, real_i_2.trim, imag_i_2.spread);
-  assign cancel_i_3 = compress(imag_i_2.trim, cancel_i_1.sum, cancel_i_1.carry);
-  assign cancel_i_4 = compress(cancel_i_2.sum, cancel_i_2.carry, cancel_i_3.sum);
-  assign cancel_i_5 = compress(cancel_i_4.sum, cancel_i_4.carry, cancel_i_3.carry);
-  assign cancel_i_sum = cancel_i_5.sum + cancel_i_5.carry
-                      + word_t'(real_i_2.inverted) + word_t'(imag_i_2.inverted);
+  if (LEVELS >= 4) begin : g_kg57_a
+    always_ff @(posedge pipeline_clk) begin
+      kg5_a_2 <= kg5_a_1;
+      kg7_a_2 <= kg7_a_1;
+    end
+  end else begin : g_no_kg57_a
+    assign kg5_a_2 = '0;
+    assign kg7_a_2 = '0;
+  end
 
-  assign cancel_q_1 = compress(offset_q_2, real_q_2.base, imag_q_2.base);
-  assign cancel_q_2 = compress(real_q_2.spread, real_q_2.trim, imag_q_2.spread);
-  assign cancel_q_3 = compress(imag_q_2.trim, cancel_q_1.sum, cancel_q_1.carry);
-  assign cancel_q_4 = compress(cancel_q_2.sum, cancel_q_2.carry, cancel_q_3.sum);
-  assign cancel_q_5 = compress(cancel_q_4.sum, cancel_q_4.carry, cancel_q_3.carry);
-  assign cancel_q_sum = cancel_q_5.sum + cancel_q_5.carry
-                      + word_t'(real_q_2.inverted) + word_t'(imag_q_2.inverted);
+  // STAGE 3: DISTANCE TERMS OF LAYER A
 
   // t_I + t_Q of layer a, with t = s^2 kg - 2 s |v|
   square_t       square_a_i_2;
@@ -651,235 +658,455 @@ module lane #(
   assign distance_a_sum = distance_a_row7.sum + distance_a_row7.carry
                         + word_t'(slope_a_i_2.inverted) + word_t'(slope_a_q_2.inverted);
 
-  // odd multiples of the layer b gain
-  logic [19:0] kg3_b_2;
-  logic [20:0] kg5_b_2;
-  logic [20:0] kg7_b_2;
-
-  assign kg3_b_2 = 20'(kg_b_2) + (20'(kg_b_2) << 1);
-  assign kg5_b_2 = 21'(kg_b_2) + (21'(kg_b_2) << 2);
-  assign kg7_b_2 = (21'(kg_b_2) << 3) - 21'(kg_b_2);
-
-  logic [4:0]         id_3;
-  kind_t              kind_3;
   logic [23:0]        metric_3;
-  logic signed [22:0] v_b_i_3;
-  logic signed [22:0] v_b_q_3;
   logic signed [28:0] distance_a_3;
-  logic [18:0]        kg_b_3;
-  logic [19:0]        kg3_b_3;
-  logic [20:0]        kg5_b_3;
-  logic [20:0]        kg7_b_3;
   logic signed [21:0] base_3;
 
   always_ff @(posedge pipeline_clk) begin
-    id_3 <= id_2;
-    kind_3 <= kind_2;
     metric_3 <= metric_2;
-    v_b_i_3 <= cancel_i_sum[32:10];
-    v_b_q_3 <= cancel_q_sum[32:10];
     distance_a_3 <= distance_a_sum[28:0];
-    kg_b_3 <= kg_b_2;
-    kg3_b_3 <= kg3_b_2;
-    kg5_b_3 <= kg5_b_2;
-    kg7_b_3 <= kg7_b_2;
     base_3 <= base_2;
   end
 
-  // STAGE 4: SLICE LAYER B
-
-  logic        sign_b_i_3;
-  logic        sign_b_q_3;
-  logic [21:0] fold_b_i_3;     // |v| - 1 for negative v
-  logic [21:0] fold_b_q_3;
-  logic [21:0] thresholds_b_3 [7];
-  logic [6:0]  above_b_i_3;
-  logic [6:0]  above_b_q_3;
-  logic [22:0] margin_i_3 [7];
-  logic [22:0] margin_q_3 [7];
-
-  assign sign_b_i_3 = v_b_i_3[22];
-  assign sign_b_q_3 = v_b_q_3[22];
-  assign fold_b_i_3 = v_b_i_3[21:0] ^ {22{sign_b_i_3}};
-  assign fold_b_q_3 = v_b_q_3[21:0] ^ {22{sign_b_q_3}};
-  assign thresholds_b_3[0] = 22'(kg_b_3) << 1;
-  assign thresholds_b_3[1] = 22'(kg_b_3) << 2;
-  assign thresholds_b_3[2] = 22'(kg3_b_3) << 1;
-  assign thresholds_b_3[3] = 22'(kg_b_3) << 3;
-  assign thresholds_b_3[4] = 22'(kg5_b_3) << 1;
-  assign thresholds_b_3[5] = 22'(kg3_b_3) << 2;
-  assign thresholds_b_3[6] = 22'(kg7_b_3) << 1;
-
-  // |v| > T as fold + ~T + sign carrying out, which spares the negation of v
-  always_comb begin
-    for (int k = 0; k < 7; k++) begin
-      margin_i_3[k] = {1'b0, fold_b_i_3} + {1'b0, ~thresholds_b_3[k]} + 23'(sign_b_i_3);
-      margin_q_3[k] = {1'b0, fold_b_q_3} + {1'b0, ~thresholds_b_3[k]} + 23'(sign_b_q_3);
-      above_b_i_3[k] = margin_i_3[k][22];
-      above_b_q_3[k] = margin_q_3[k][22];
-    end
-  end
-
-  logic [4:0]         id_4;
-  kind_t              kind_4;
-  logic [23:0]        metric_4;
-  logic [2:0]         level_b_i_4;
-  logic [2:0]         level_b_q_4;
-  logic [21:0]        mag_b_i_4;
-  logic [21:0]        mag_b_q_4;
-  logic [23:0]        mag3_b_i_4;
-  logic [23:0]        mag3_b_q_4;
-  logic [18:0]        kg_b_4;
-  logic [19:0]        kg3_b_4;
-  logic [20:0]        kg5_b_4;
-  logic [20:0]        kg7_b_4;
-  logic [9:0]         distance_a_4_low;   // T_a mod 1024
-  logic signed [29:0] distance_lead_4;    // T_a + 2 kg_b
-  logic signed [21:0] base_4;
-
-  // Layer b of a rank 1 or "none" hypothesis already has kg = 0. Its |v| is cleared too, which
-  // makes its distance terms exactly zero, so that both layers can share the score stage.
-  always_ff @(posedge pipeline_clk) begin
-    id_4 <= id_3;
-    kind_4 <= kind_3;
-    metric_4 <= metric_3;
-    level_b_i_4 <= slicer_level(above_b_i_3, kind_3.modulation);
-    level_b_q_4 <= slicer_level(above_b_q_3, kind_3.modulation);
-    mag_b_i_4 <= kind_3.rank2 ? fold_b_i_3 + 22'(sign_b_i_3) : '0;
-    mag_b_q_4 <= kind_3.rank2 ? fold_b_q_3 + 22'(sign_b_q_3) : '0;
-    mag3_b_i_4 <= kind_3.rank2 ? 24'(fold_b_i_3) + (24'(fold_b_i_3) << 1) + 24'({2{sign_b_i_3}}) : '0;
-    mag3_b_q_4 <= kind_3.rank2 ? 24'(fold_b_q_3) + (24'(fold_b_q_3) << 1) + 24'({2{sign_b_q_3}}) : '0;
-    kg_b_4 <= kg_b_3;
-    kg3_b_4 <= kg3_b_3;
-    kg5_b_4 <= kg5_b_3;
-    kg7_b_4 <= kg7_b_3;
-    distance_a_4_low <= distance_a_3[9:0];
-    distance_lead_4 <= 30'(distance_a_3) + (30'(kg_b_3) << 1);
-    base_4 <= base_3;
-  end
-
-  // STAGE 5: DISTANCE TERMS OF LAYER B, RESIDUE OF LAYER A
-
-  square_t       square_b_i_4;
-  square_t       square_b_q_4;
-  negated_pair_t slope_b_i_4;
-  negated_pair_t slope_b_q_4;
-  pair_t         distance_b_row1;
-  pair_t         distance_b_row2;
-  pair_t         distance_b_row3;
-  pair_t         distance_b_row4;
-  pair_t         distance_b_row5;
-  pair_t         distance_b_row6;
-  pair_t         distance_b_row7;
-  word_t         distance_sum;
-
-  assign square_b_i_4 = square_terms(word_t'(kg_b_4), word_t'(kg3_b_4), word_t'(kg5_b_4), word_t'(kg7_b_4),
-                                     level_b_i_4);
-  assign square_b_q_4 = square_terms(word_t'(kg_b_4), word_t'(kg3_b_4), word_t'(kg5_b_4), word_t'(kg7_b_4),
-                                     level_b_q_4);
-  assign slope_b_i_4 = odd_pair_terms(word_t'(mag_b_i_4) <<< 1, word_t'(mag3_b_i_4) <<< 1, level_b_i_4);
-  assign slope_b_q_4 = odd_pair_terms(word_t'(mag_b_q_4) <<< 1, word_t'(mag3_b_q_4) <<< 1, level_b_q_4);
-
-  // t_I + t_Q of layer b, plus that of layer a
-  assign distance_b_row1 = compress(word_t'(distance_lead_4), slope_b_i_4.lead, slope_b_q_4.lead);
-  assign distance_b_row2 = compress(square_b_i_4.eighth, square_b_q_4.eighth, slope_b_i_4.trim);
-  assign distance_b_row3 = compress(slope_b_q_4.trim, square_b_i_4.extra, square_b_q_4.extra);
-  assign distance_b_row4 = compress(distance_b_row1.sum, distance_b_row1.carry, distance_b_row2.sum);
-  assign distance_b_row5 = compress(distance_b_row2.carry, distance_b_row3.sum, distance_b_row3.carry);
-  assign distance_b_row6 = compress(distance_b_row4.sum, distance_b_row4.carry, distance_b_row5.sum);
-  assign distance_b_row7 = compress(distance_b_row6.sum, distance_b_row6.carry, distance_b_row5.carry);
-  assign distance_sum = distance_b_row7.sum + distance_b_row7.carry
-                      + word_t'(slope_b_i_4.inverted) + word_t'(slope_b_q_4.inverted);
-
-  // (K T_a) mod 1024, from the low ten bits of T_a
-  scaled_t residue_terms_4;
-  pair_t   residue_1;
-  pair_t   residue_2;
-  pair_t   residue_3;
-  word_t   residue_sum;
-
-  assign residue_terms_4 = scale_terms(word_t'(distance_a_4_low), ~kind_4.none, kind_4.rank2,
-                                       kind_4.modulation);
-  assign residue_1 = compress(residue_terms_4.first, residue_terms_4.second, residue_terms_4.third);
-  assign residue_2 = compress(residue_1.sum, residue_1.carry, residue_terms_4.fourth);
-  assign residue_3 = compress(residue_2.sum, residue_2.carry, residue_terms_4.fifth);
-  assign residue_sum = residue_3.sum + residue_3.carry + word_t'(residue_terms_4.inverted);
-
-  logic [4:0]         id_5;
-  kind_t              kind_5;
-  logic [23:0]        metric_5;
-  logic signed [29:0] distance_5;         // T_a + T_b
-  logic [9:0]         residue_5;
-  logic signed [21:0] base_5;
-  logic signed [25:0] reach_5;            // metric + e + penalty - 1
-
-  always_ff @(posedge pipeline_clk) begin
-    id_5 <= id_4;
-    kind_5 <= kind_4;
-    metric_5 <= metric_4;
-    distance_5 <= distance_sum[29:0];
-    residue_5 <= residue_sum[9:0];
-    base_5 <= base_4;
-    reach_5 <= $signed({2'b00, metric_4}) + 26'(base_4);
-  end
-
-  // STAGE 6: SCORE, CLAMP AND ACCUMULATE
+  // SCORE, CLAMP AND ACCUMULATE
 
   // floor(K T_a / 1024) + floor(K T_b / 1024) = floor((K (T_a + T_b) - r_a) / 1024) with
   // r_a = (K T_a) mod 1024, so one constant multiplication scores both layers. The base word
   // 1024 (e + penalty - 1) + 1023 - r_a, plus one, adds e + penalty and subtracts r_a.
   // z is the unclamped increment and y = metric + z, from two trees that share the product terms.
-  // The clamp then picks metric, metric + 262143 or y.
-  scaled_t     score_terms_5;
-  word_t       offset_5;
-  word_t       reach_offset_5;
-  pair_t       score_1;
-  pair_t       score_2;
-  pair_t       score_3;
-  pair_t       score_4;
-  pair_t       score_2r;
-  pair_t       score_5;
-  pair_t       score_6;
-  word_t       increment_sum;
-  word_t       total_sum;
-  logic        increment_negative;
-  logic        increment_high;
-  logic [24:0] ceiling_5;
-  logic [23:0] metric_next;
+  // The clamp then picks metric, metric + 262143 or y. A lane without rank 2 scores at stage 4
+  // with r_a = 0 and adds the clamped increment at stage 5, where it has time for the carry.
+  kind_t              score_kind;
+  logic signed [29:0] score_distance;   // T_a + T_b
+  logic [9:0]         score_residue;
+  logic signed [21:0] score_base;
+  logic signed [25:0] score_reach;      // metric + e + penalty - 1
+  logic [23:0]        score_metric;
+  scaled_t            score_terms;
+  word_t              offset;
+  word_t              reach_offset;
+  pair_t              score_1;
+  pair_t              score_2;
+  pair_t              score_3;
+  pair_t              score_4;
+  pair_t              score_2r;
+  pair_t              score_5;
+  pair_t              score_6;
+  word_t              increment_sum;
+  word_t              total_sum;
+  logic               increment_negative;
+  logic               increment_high;
+  logic [24:0]        ceiling;
+  logic [23:0]        metric_next;
 
-  assign score_terms_5 = scale_terms(word_t'(distance_5), ~kind_5.none, kind_5.rank2, kind_5.modulation);
-  assign offset_5 = (word_t'(base_5) <<< 10) | word_t'({1'b0, ~residue_5});
-  assign reach_offset_5 = (word_t'(reach_5) <<< 10) | word_t'({1'b0, ~residue_5});
-  assign score_1 = compress(score_terms_5.first, score_terms_5.second, score_terms_5.third);
-  assign score_2 = compress(score_terms_5.fourth, score_terms_5.fifth, offset_5);
+  assign score_terms = scale_terms(word_t'(score_distance), ~score_kind.none, score_kind.rank2,
+                                   score_kind.modulation);
+  assign offset = (word_t'(score_base) <<< 10) | word_t'({1'b0, ~score_residue});
+  assign reach_offset = (word_t'(score_reach) <<< 10) | word_t'({1'b0, ~score_residue});
+  assign score_1 = compress(score_terms.first, score_terms.second, score_terms.third);
+  assign score_2 = compress(score_terms.fourth, score_terms.fifth, offset);
   assign score_3 = compress(score_1.sum, score_1.carry, score_2.sum);
   assign score_4 = compress(score_3.sum, score_3.carry, score_2.carry);
-  assign score_2r = compress(score_terms_5.fourth, score_terms_5.fifth, reach_offset_5);
+  assign score_2r = compress(score_terms.fourth, score_terms.fifth, reach_offset);
   assign score_5 = compress(score_1.sum, score_1.carry, score_2r.sum);
   assign score_6 = compress(score_5.sum, score_5.carry, score_2r.carry);
-  assign increment_sum = score_4.sum + score_4.carry + word_t'(score_terms_5.inverted) + word_t'(1);
-  assign total_sum = score_6.sum + score_6.carry + word_t'(score_terms_5.inverted) + word_t'(1);
+  assign increment_sum = score_4.sum + score_4.carry + word_t'(score_terms.inverted) + word_t'(1);
+  assign total_sum = score_6.sum + score_6.carry + word_t'(score_terms.inverted) + word_t'(1);
 
   assign increment_negative = increment_sum[38];
   assign increment_high = ~increment_sum[38] & (|increment_sum[37:28]);
 
-  assign ceiling_5 = {1'b0, metric_5} + 25'd262143;
+  assign ceiling = {1'b0, score_metric} + 25'd262143;
 
   always_comb begin
     if (increment_negative) begin
-      metric_next = metric_5;
+      metric_next = score_metric;
     end
     else if (increment_high) begin
-      metric_next = ceiling_5[24] ? 24'hFFFFFF : ceiling_5[23:0];
+      metric_next = ceiling[24] ? 24'hFFFFFF : ceiling[23:0];
     end
     else begin
       metric_next = total_sum[34] ? 24'hFFFFFF : total_sum[33:10];
     end
   end
 
-  always_ff @(posedge pipeline_clk) begin
-    out_id <= id_5;
-    out_metric <= metric_next;
+  if (HAS_RANK2) begin : g_rank2
+
+    // STAGE 1, LAYER B: v(-c), its gain sum and the Gram terms of the cancellation
+
+    logic signed [18:0] v_b_i_0;
+    logic signed [18:0] v_b_q_0;
+
+    assign v_b_i_0 = flip_i_0 ? zs0_i + cross_i_0 : zs0_i - cross_i_0;
+    assign v_b_q_0 = flip_q_0 ? zs0_q + cross_q_0 : zs0_q - cross_q_0;
+
+    logic signed [18:0] v_b_i_1;
+    logic signed [18:0] v_b_q_1;
+    logic signed [20:0] raw_b_1;
+    logic signed [18:0] gd_r_1;       // G00 - G11
+    logic signed [21:0] gd_r5_1;      // 5 (G00 - G11)
+    logic signed [17:0] h_1;          // half the imaginary part of gd(c)
+    logic signed [20:0] h5_1;
+
+    always_ff @(posedge pipeline_clk) begin
+      v_b_i_1 <= v_b_i_0;
+      v_b_q_1 <= v_b_q_0;
+      raw_b_1 <= raw_b_0;
+      gd_r_1 <= $signed({1'b0, g00}) - $signed({1'b0, g11});
+      gd_r5_1 <= $signed({4'b0000, g00}) + $signed({2'b00, g00, 2'b00}) - $signed({4'b0000, g11})
+               - $signed({2'b00, g11, 2'b00});
+      h_1 <= swap_0 ? g01_i : g01_q;
+      h5_1 <= swap_0 ? 21'(g01_i) + (21'(g01_i) <<< 2) : 21'(g01_q) + (21'(g01_q) <<< 2);
+    end
+
+    // STAGE 2, LAYER B: scaled gain and K gd
+
+    word_t         raw_b5_1;
+    rank2_scaled_t gain_terms_b_1;
+    pair_t         gain_tree_b_1;
+    word_t         gain_product_b_1;
+    rank2_scaled_t gd_terms_1;
+    pair_t         gd_tree_1;
+    word_t         gd_product_1;
+    rank2_scaled_t h_terms_1;
+    pair_t         h_tree_1;
+    word_t         h_product_1;
+
+    // layer b gain with the rank 2 constant
+    assign raw_b5_1 = word_t'(raw_b_1) + (word_t'(raw_b_1) <<< 2);
+    assign gain_terms_b_1 = scale_rank2_terms(word_t'(raw_b_1), raw_b5_1, kind[1].rank2, kind[1].modulation);
+    assign gain_tree_b_1 = compress(gain_terms_b_1.first, gain_terms_b_1.second, gain_terms_b_1.third);
+    assign gain_product_b_1 = gain_tree_b_1.sum + gain_tree_b_1.carry + word_t'(gain_terms_b_1.inverted);
+
+    // K (G00 - G11) and K h for the cancellation
+    assign gd_terms_1 = scale_rank2_terms(word_t'(gd_r_1), word_t'(gd_r5_1), kind[1].rank2, kind[1].modulation);
+    assign gd_tree_1 = compress(gd_terms_1.first, gd_terms_1.second, gd_terms_1.third);
+    assign gd_product_1 = gd_tree_1.sum + gd_tree_1.carry + word_t'(gd_terms_1.inverted);
+
+    assign h_terms_1 = scale_rank2_terms(word_t'(h_1), word_t'(h5_1), kind[1].rank2, kind[1].modulation);
+    assign h_tree_1 = compress(h_terms_1.first, h_terms_1.second, h_terms_1.third);
+    assign h_product_1 = h_tree_1.sum + h_tree_1.carry + word_t'(h_terms_1.inverted);
+
+    logic signed [18:0] v_b_i_2;
+    logic signed [18:0] v_b_q_2;
+    logic [18:0]        kg_b_2;
+    logic signed [27:0] k_gd_2;       // K (G00 - G11)
+    logic signed [26:0] k_h_2;        // K h
+
+    always_ff @(posedge pipeline_clk) begin
+      v_b_i_2 <= v_b_i_1;
+      v_b_q_2 <= v_b_q_1;
+      kg_b_2 <= gain_product_b_1[29] ? '0 : gain_product_b_1[28:10];
+      k_gd_2 <= gd_product_1[27:0];
+      k_h_2 <= h_product_1[26:0];
+    end
+
+    // STAGE 3: CANCEL LAYER A FROM LAYER B
+
+    // v_b = v(-c) - ((K w) >> 10) is taken as (1024 v(-c) + 1023 - K w) >> 10, with
+    // K w = K gd x_a summed from odd multiples of K (G00 - G11) and 2 K h.
+    word_t offset_i_2;
+    word_t offset_q_2;
+    odd_t  real_i_2;
+    odd_t  imag_i_2;
+    odd_t  real_q_2;
+    odd_t  imag_q_2;
+    pair_t cancel_i_1;
+    pair_t cancel_i_2;
+    pair_t cancel_i_3;
+    pair_t cancel_i_4;
+    pair_t cancel_i_5;
+    word_t cancel_i_sum;
+    pair_t cancel_q_1;
+    pair_t cancel_q_2;
+    pair_t cancel_q_3;
+    pair_t cancel_q_4;
+    pair_t cancel_q_5;
+    word_t cancel_q_sum;
+
+    assign offset_i_2 = (word_t'(v_b_i_2) <<< 10) | word_t'(1023);
+    assign offset_q_2 = (word_t'(v_b_q_2) <<< 10) | word_t'(1023);
+    assign real_i_2 = odd_terms(word_t'(k_gd_2), level_a_i_2, ~sign_a_i_2);
+    assign imag_i_2 = odd_terms(word_t'(k_h_2) <<< 1, level_a_q_2, sign_a_q_2);
+    assign real_q_2 = odd_terms(word_t'(k_gd_2), level_a_q_2, ~sign_a_q_2);
+    assign imag_q_2 = odd_terms(word_t'(k_h_2) <<< 1, level_a_i_2, ~sign_a_i_2);
+
+    assign cancel_i_1 = compress(offset_i_2, real_i_2.base, imag_i_2.base);
+    assign cancel_i_2 = compress(real_i_2.spread, real_i_2.trim, imag_i_2.spread);
+    assign cancel_i_3 = compress(imag_i_2.trim, cancel_i_1.sum, cancel_i_1.carry);
+    assign cancel_i_4 = compress(cancel_i_2.sum, cancel_i_2.carry, cancel_i_3.sum);
+    assign cancel_i_5 = compress(cancel_i_4.sum, cancel_i_4.carry, cancel_i_3.carry);
+    assign cancel_i_sum = cancel_i_5.sum + cancel_i_5.carry
+                        + word_t'(real_i_2.inverted) + word_t'(imag_i_2.inverted);
+
+    assign cancel_q_1 = compress(offset_q_2, real_q_2.base, imag_q_2.base);
+    assign cancel_q_2 = compress(real_q_2.spread, real_q_2.trim, imag_q_2.spread);
+    assign cancel_q_3 = compress(imag_q_2.trim, cancel_q_1.sum, cancel_q_1.carry);
+    assign cancel_q_4 = compress(cancel_q_2.sum, cancel_q_2.carry, cancel_q_3.sum);
+    assign cancel_q_5 = compress(cancel_q_4.sum, cancel_q_4.carry, cancel_q_3.carry);
+    assign cancel_q_sum = cancel_q_5.sum + cancel_q_5.carry
+                        + word_t'(real_q_2.inverted) + word_t'(imag_q_2.inverted);
+
+    // odd multiples of the layer b gain
+    logic [19:0] kg3_b_2;
+    logic [20:0] kg5_b_2;
+    logic [20:0] kg7_b_2;
+
+    assign kg3_b_2 = 20'(kg_b_2) + (20'(kg_b_2) << 1);
+    assign kg5_b_2 = 21'(kg_b_2) + (21'(kg_b_2) << 2);
+    assign kg7_b_2 = (21'(kg_b_2) << 3) - 21'(kg_b_2);
+
+    logic signed [22:0] v_b_i_3;
+    logic signed [22:0] v_b_q_3;
+    logic [18:0]        kg_b_3;
+    logic [19:0]        kg3_b_3;
+    logic [20:0]        kg5_b_3;
+    logic [20:0]        kg7_b_3;
+
+    always_ff @(posedge pipeline_clk) begin
+      v_b_i_3 <= cancel_i_sum[32:10];
+      v_b_q_3 <= cancel_q_sum[32:10];
+      kg_b_3 <= kg_b_2;
+    end
+
+    if (LEVELS >= 2) begin : g_kg3_b
+      always_ff @(posedge pipeline_clk) begin
+        kg3_b_3 <= kg3_b_2;
+      end
+    end else begin : g_no_kg3_b
+      assign kg3_b_3 = '0;
+    end
+
+    if (LEVELS >= 4) begin : g_kg57_b
+      always_ff @(posedge pipeline_clk) begin
+        kg5_b_3 <= kg5_b_2;
+        kg7_b_3 <= kg7_b_2;
+      end
+    end else begin : g_no_kg57_b
+      assign kg5_b_3 = '0;
+      assign kg7_b_3 = '0;
+    end
+
+    // STAGE 4: SLICE LAYER B
+
+    logic        sign_b_i_3;
+    logic        sign_b_q_3;
+    logic [21:0] fold_b_i_3;     // |v| - 1 for negative v
+    logic [21:0] fold_b_q_3;
+    logic [21:0] thresholds_b_3 [7];
+    logic [6:0]  above_b_i_3;
+    logic [6:0]  above_b_q_3;
+    logic [22:0] margin_i_3 [7];
+    logic [22:0] margin_q_3 [7];
+    logic [2:0]  level_b_i_3;
+    logic [2:0]  level_b_q_3;
+
+    assign sign_b_i_3 = v_b_i_3[22];
+    assign sign_b_q_3 = v_b_q_3[22];
+    assign fold_b_i_3 = v_b_i_3[21:0] ^ {22{sign_b_i_3}};
+    assign fold_b_q_3 = v_b_q_3[21:0] ^ {22{sign_b_q_3}};
+    assign thresholds_b_3[0] = 22'(kg_b_3) << 1;
+    assign thresholds_b_3[1] = 22'(kg_b_3) << 2;
+    assign thresholds_b_3[2] = 22'(kg3_b_3) << 1;
+    assign thresholds_b_3[3] = 22'(kg_b_3) << 3;
+    assign thresholds_b_3[4] = 22'(kg5_b_3) << 1;
+    assign thresholds_b_3[5] = 22'(kg3_b_3) << 2;
+    assign thresholds_b_3[6] = 22'(kg7_b_3) << 1;
+
+    // |v| > T as fold + ~T + sign carrying out, which spares the negation of v
+    always_comb begin
+      above_b_i_3 = '0;
+      above_b_q_3 = '0;
+      for (int k = 0; k < 7; k++) begin
+        margin_i_3[k] = {1'b0, fold_b_i_3} + {1'b0, ~thresholds_b_3[k]} + 23'(sign_b_i_3);
+        margin_q_3[k] = {1'b0, fold_b_q_3} + {1'b0, ~thresholds_b_3[k]} + 23'(sign_b_q_3);
+        if (k < LEVELS) begin
+          above_b_i_3[k] = margin_i_3[k][22];
+          above_b_q_3[k] = margin_q_3[k][22];
+        end
+      end
+    end
+
+    assign level_b_i_3 = slicer_level(above_b_i_3, kind[3].modulation);
+    assign level_b_q_3 = slicer_level(above_b_q_3, kind[3].modulation);
+
+    logic [2:0]  level_b_i_4;
+    logic [2:0]  level_b_q_4;
+    logic [21:0] mag_b_i_4;
+    logic [21:0] mag_b_q_4;
+    logic [23:0] mag3_b_i_4;
+    logic [23:0] mag3_b_q_4;
+    logic [18:0] kg_b_4;
+    logic [19:0] kg3_b_4;
+    logic [20:0] kg5_b_4;
+    logic [20:0] kg7_b_4;
+    logic [9:0]  distance_a_4_low;   // T_a mod 1024
+    logic signed [29:0] distance_lead_4;    // T_a + 2 kg_b
+    logic [23:0] metric_4;
+    logic signed [21:0] base_4;
+
+    // Layer b of a rank 1 or "none" hypothesis already has kg = 0. Its |v| is cleared too, which
+    // makes its distance terms exactly zero, so that both layers can share the score stage.
+    always_ff @(posedge pipeline_clk) begin
+      mag_b_i_4 <= kind[3].rank2 ? fold_b_i_3 + 22'(sign_b_i_3) : '0;
+      mag_b_q_4 <= kind[3].rank2 ? fold_b_q_3 + 22'(sign_b_q_3) : '0;
+      kg_b_4 <= kg_b_3;
+      distance_a_4_low <= distance_a_3[9:0];
+      distance_lead_4 <= 30'(distance_a_3) + (30'(kg_b_3) << 1);
+      metric_4 <= metric_3;
+      base_4 <= base_3;
+    end
+
+    for (genvar b = 0; b < 3; b++) begin : g_level_b
+      if (LEVELS >= (1 << b)) begin : g_stored
+        always_ff @(posedge pipeline_clk) begin
+          level_b_i_4[b] <= level_b_i_3[b];
+          level_b_q_4[b] <= level_b_q_3[b];
+        end
+      end else begin : g_zero
+        assign level_b_i_4[b] = 1'b0;
+        assign level_b_q_4[b] = 1'b0;
+      end
+    end
+
+    if (LEVELS >= 1) begin : g_mag3_b
+      always_ff @(posedge pipeline_clk) begin
+        mag3_b_i_4 <= kind[3].rank2 ? 24'(fold_b_i_3) + (24'(fold_b_i_3) << 1) + 24'({2{sign_b_i_3}}) : '0;
+        mag3_b_q_4 <= kind[3].rank2 ? 24'(fold_b_q_3) + (24'(fold_b_q_3) << 1) + 24'({2{sign_b_q_3}}) : '0;
+      end
+    end else begin : g_no_mag3_b
+      assign mag3_b_i_4 = '0;
+      assign mag3_b_q_4 = '0;
+    end
+
+    if (LEVELS >= 2) begin : g_kg3_b4
+      always_ff @(posedge pipeline_clk) begin
+        kg3_b_4 <= kg3_b_3;
+      end
+    end else begin : g_no_kg3_b4
+      assign kg3_b_4 = '0;
+    end
+
+    if (LEVELS >= 4) begin : g_kg57_b4
+      always_ff @(posedge pipeline_clk) begin
+        kg5_b_4 <= kg5_b_3;
+        kg7_b_4 <= kg7_b_3;
+      end
+    end else begin : g_no_kg57_b4
+      assign kg5_b_4 = '0;
+      assign kg7_b_4 = '0;
+    end
+
+    // STAGE 5: DISTANCE TERMS OF LAYER B, RESIDUE OF LAYER A
+
+    square_t       square_b_i_4;
+    square_t       square_b_q_4;
+    negated_pair_t slope_b_i_4;
+    negated_pair_t slope_b_q_4;
+    pair_t         distance_b_row1;
+    pair_t         distance_b_row2;
+    pair_t         distance_b_row3;
+    pair_t         distance_b_row4;
+    pair_t         distance_b_row5;
+    pair_t         distance_b_row6;
+    pair_t         distance_b_row7;
+    word_t         distance_sum;
+
+    assign square_b_i_4 = square_terms(word_t'(kg_b_4), word_t'(kg3_b_4), word_t'(kg5_b_4), word_t'(kg7_b_4),
+                                       level_b_i_4);
+    assign square_b_q_4 = square_terms(word_t'(kg_b_4), word_t'(kg3_b_4), word_t'(kg5_b_4), word_t'(kg7_b_4),
+                                       level_b_q_4);
+    assign slope_b_i_4 = odd_pair_terms(word_t'(mag_b_i_4) <<< 1, word_t'(mag3_b_i_4) <<< 1, level_b_i_4);
+    assign slope_b_q_4 = odd_pair_terms(word_t'(mag_b_q_4) <<< 1, word_t'(mag3_b_q_4) <<< 1, level_b_q_4);
+
+    // t_I + t_Q of layer b, plus that of layer a
+    assign distance_b_row1 = compress(word_t'(distance_lead_4), slope_b_i_4.lead, slope_b_q_4.lead);
+    assign distance_b_row2 = compress(square_b_i_4.eighth, square_b_q_4.eighth, slope_b_i_4.trim);
+    assign distance_b_row3 = compress(slope_b_q_4.trim, square_b_i_4.extra, square_b_q_4.extra);
+    assign distance_b_row4 = compress(distance_b_row1.sum, distance_b_row1.carry, distance_b_row2.sum);
+    assign distance_b_row5 = compress(distance_b_row2.carry, distance_b_row3.sum, distance_b_row3.carry);
+    assign distance_b_row6 = compress(distance_b_row4.sum, distance_b_row4.carry, distance_b_row5.sum);
+    assign distance_b_row7 = compress(distance_b_row6.sum, distance_b_row6.carry, distance_b_row5.carry);
+    assign distance_sum = distance_b_row7.sum + distance_b_row7.carry
+                        + word_t'(slope_b_i_4.inverted) + word_t'(slope_b_q_4.inverted);
+
+    // (K T_a) mod 1024, from the low ten bits of T_a
+    scaled_t residue_terms_4;
+    pair_t   residue_1;
+    pair_t   residue_2;
+    pair_t   residue_3;
+    word_t   residue_sum;
+
+    assign residue_terms_4 = scale_terms(word_t'(distance_a_4_low), ~kind[4].none, kind[4].rank2,
+                                         kind[4].modulation);
+    assign residue_1 = compress(residue_terms_4.first, residue_terms_4.second, residue_terms_4.third);
+    assign residue_2 = compress(residue_1.sum, residue_1.carry, residue_terms_4.fourth);
+    assign residue_3 = compress(residue_2.sum, residue_2.carry, residue_terms_4.fifth);
+    assign residue_sum = residue_3.sum + residue_3.carry + word_t'(residue_terms_4.inverted);
+
+    logic [23:0]        metric_5;
+    logic signed [29:0] distance_5;
+    logic [9:0]         residue_5;
+    logic signed [21:0] base_5;
+    logic signed [25:0] reach_5;
+
+    always_ff @(posedge pipeline_clk) begin
+      metric_5 <= metric_4;
+      distance_5 <= distance_sum[29:0];
+      residue_5 <= residue_sum[9:0];
+      base_5 <= base_4;
+      reach_5 <= $signed({2'b00, metric_4}) + 26'(base_4);
+    end
+
+    // STAGE 6: SCORE BOTH LAYERS
+
+    assign score_kind = kind[5];
+    assign score_distance = distance_5;
+    assign score_residue = residue_5;
+    assign score_base = base_5;
+    assign score_reach = reach_5;
+    assign score_metric = metric_5;
+
+    always_ff @(posedge pipeline_clk) begin
+      out_metric <= metric_next;
+    end
+
+  end else begin : g_rank1
+
+    // STAGE 4: SCORE AND CLAMP, STAGE 5: ACCUMULATE, STAGE 6: DELAY
+
+    assign score_kind = kind[3];
+    assign score_distance = 30'(distance_a_3);
+    assign score_residue = '0;
+    assign score_base = base_3;
+    assign score_reach = '0;
+    assign score_metric = metric_3;
+
+    logic [17:0] increment_4;
+    logic [23:0] metric_4;
+    logic [24:0] total_4;
+    logic [23:0] metric_5;
+
+    always_ff @(posedge pipeline_clk) begin
+      if (increment_negative) begin
+        increment_4 <= '0;
+      end
+      else if (increment_high) begin
+        increment_4 <= '1;
+      end
+      else begin
+        increment_4 <= increment_sum[27:10];
+      end
+      metric_4 <= metric_3;
+    end
+
+    assign total_4 = {1'b0, metric_4} + {7'd0, increment_4};
+
+    always_ff @(posedge pipeline_clk) begin
+      metric_5 <= total_4[24] ? 24'hFFFFFF : total_4[23:0];
+      out_metric <= metric_5;
+    end
+
   end
 
   // VALID PIPELINE

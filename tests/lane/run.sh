@@ -3,7 +3,13 @@ set -eu
 cd "$(dirname "$0")/../.."
 
 build=${LANE_BUILD:-build/lane_tb}
-transactions=${LANE_TRANSACTIONS:-200000}
+lane_file=${LANE_FILE:-rtl/lane.sv}
+transactions=${LANE_TRANSACTIONS:-100000}
+bench_checks=${LANE_BENCH_CHECKS:-1}
+
+# Every lane of the planned twelve, and the first and last of the five that the block has, whose
+# masks mix modulations and ranks and so keep the generic decode in use
+configurations=${LANE_CONFIGURATIONS:-"6:0 6:1 6:2 6:3 6:4 6:5 12:0 12:1 12:2 12:3 12:4 12:5 12:6 12:7 12:8 12:9 12:10 12:11 5:0 5:4"}
 
 # The clock gate wrapper instantiates the kit's cell, so its simulation model is found by module name.
 if [ -z "${CLOCK_GATE_FILES:-}" ]; then
@@ -11,38 +17,90 @@ if [ -z "${CLOCK_GATE_FILES:-}" ]; then
     "${FLOW_HOME:-}/platforms/asap7/verilog/stdcell" 2>/dev/null | head -n 1 || true)
   if [ ! -f rtl/iht_clock_gate.sv ] || [ -z "$cell_model" ]; then
     echo "run.sh: no clock gate wrapper or cell model found" >&2
-    exit 1
+    exit 2
   fi
   CLOCK_GATE_FILES="rtl/iht_clock_gate.sv $cell_model"
 fi
 
 mkdir -p "$build"
-printf '%s\n' rtl/lane.sv $CLOCK_GATE_FILES > "$build/lint.f"
-sh tools/simulate.sh --lint lane "$build/lint.f"
-printf '%s\n' rtl/lane.sv $CLOCK_GATE_FILES tests/lane/lane_tb.sv > "$build/files.f"
+printf '%s\n' rtl/iht_pkg.sv "$lane_file" $CLOCK_GATE_FILES > "$build/lint.f"
+if ! sh tools/simulate.sh --lint lane "$build/lint.f"; then
+  echo "lint of $lane_file: FAIL"
+  exit 2
+fi
+printf '%s\n' rtl/iht_pkg.sv "$lane_file" $CLOCK_GATE_FILES tests/lane/lane_tb.sv > "$build/files.f"
 
-# The simulator goes on after $error, so a run passes only with exit status 0.
-status=0
-for seed in 1 2 3; do
+milliseconds() {
+  echo $(($(date +%s%N) / 1000000))
+}
+
+# BENCH RUN OF ONE LANE
+# Prints PASS, FAIL (the bench ran and reported a failure) or NONE (no result).
+run_lane() {
+  lanes=$1
+  lane=$2
+  log=$3
+  shift 3
   run_status=0
-  sh tools/simulate.sh lane_tb "$build/files.f" +seed=$seed +transactions=$transactions \
-    >"$build/seed$seed.log" 2>&1 || run_status=$?
-  tail -n 6 "$build/seed$seed.log"
-  if [ $run_status -ne 0 ] || ! grep -q "^BENCH PASS$" "$build/seed$seed.log" ||
-      grep -q "^BENCH FAIL\|^MISMATCH" "$build/seed$seed.log"; then
-    echo "seed $seed: FAIL"
-    status=1
+  sh tools/simulate.sh --parameter LANES="$lanes" --parameter LANE="$lane" lane_tb "$build/files.f" "$@" \
+    >"$log" 2>&1 || run_status=$?
+  if [ $run_status -eq 0 ] && grep -q "^BENCH PASS$" "$log" && ! grep -q "^BENCH FAIL$\|^MISMATCH" "$log"; then
+    echo PASS
+  elif grep -q "^BENCH FAIL$" "$log"; then
+    echo FAIL
+  else
+    echo NONE
   fi
-done
+}
 
-# One expectation is corrupted on purpose: the bench must report it.
-sh tools/simulate.sh lane_tb "$build/files.f" +seed=4 +transactions=20000 +inject=777 \
-  >"$build/inject.log" 2>&1 || true
-if grep -q "^MISMATCH" "$build/inject.log" && grep -q "^BENCH FAIL" "$build/inject.log"; then
-  echo "corrupted expectation: caught"
-else
-  echo "corrupted expectation: not caught"
-  status=1
+# CONFIGURATIONS
+failed=0
+missing=0
+total_start=$(milliseconds)
+for configuration in $configurations; do
+  lanes=${configuration%:*}
+  lane=${configuration#*:}
+  seed=$((100 * lanes + lane + 1))
+  log="$build/lane_${lanes}_${lane}.log"
+  start=$(milliseconds)
+  result=$(run_lane "$lanes" "$lane" "$log" +seed=$seed +transactions="$transactions")
+  elapsed=$(($(milliseconds) - start))
+  echo "=== lanes $lanes, lane $lane, seed $seed: $result in $((elapsed / 1000)).$((elapsed % 1000 / 100)) s"
+  sed -n '/^HYPOTHESES/,/^BENCH/p' "$log" | grep -v "^BENCH"
+  grep "^MISMATCH\|^COVERAGE\|^CHECK" "$log" | head -n 10 || true
+  case $result in
+    PASS) ;;
+    FAIL) failed=$((failed + 1)) ;;
+    *) missing=$((missing + 1)); tail -n 5 "$log" ;;
+  esac
+done
+elapsed=$(($(milliseconds) - total_start))
+echo "configurations: $failed failed, $missing without a result, $((elapsed / 1000)) s"
+
+# CHECKS OF THE BENCH
+if [ "$bench_checks" = 1 ]; then
+  # One expectation is corrupted on purpose: the bench must report exactly that one.
+  result=$(run_lane 12 11 "$build/inject.log" +seed=4 +transactions=20000 +inject=777)
+  if [ "$result" = FAIL ] && [ "$(grep -c "^MISMATCH" "$build/inject.log")" -eq 1 ]; then
+    echo "corrupted expectation: caught"
+  else
+    echo "corrupted expectation: not caught"
+    failed=$((failed + 1))
+  fi
+
+  # A run too short for its goals must fail on coverage alone.
+  result=$(run_lane 5 4 "$build/short.log" +seed=5 +transactions=300)
+  if [ "$result" = FAIL ] && grep -q "^COVERAGE" "$build/short.log" && ! grep -q "^MISMATCH" "$build/short.log"; then
+    echo "short run: coverage shortfall caught"
+  else
+    echo "short run: coverage shortfall not caught"
+    failed=$((failed + 1))
+  fi
 fi
 
-exit $status
+if [ $missing -ne 0 ]; then
+  exit 2
+fi
+if [ $failed -ne 0 ]; then
+  exit 1
+fi
