@@ -698,6 +698,10 @@ module lane #(
   logic               increment_high;
   logic [24:0]        ceiling;
   logic [23:0]        metric_next;
+  logic               score_valid;      // the increment is scored
+  logic               add_valid;        // and added to the metric
+  logic [23:0]        add_metric;
+  logic [23:0]        added_metric;
 
   assign score_terms = scale_terms(word_t'(score_distance), ~score_kind.none, score_kind.rank2,
                                    score_kind.modulation);
@@ -1066,9 +1070,13 @@ module lane #(
     assign score_base = base_5;
     assign score_reach = reach_5;
     assign score_metric = metric_5;
+    assign score_valid = valid_5;
+    assign add_valid = valid_5;
+    assign add_metric = metric_5;
+    assign added_metric = metric_next;
 
     always_ff @(posedge pipeline_clk) begin
-      out_metric <= metric_next;
+      out_metric <= added_metric;
     end
 
   end else begin : g_rank1
@@ -1100,10 +1108,14 @@ module lane #(
       metric_4 <= metric_3;
     end
 
+    assign score_valid = valid_3;
+    assign add_valid = valid_4;
+    assign add_metric = metric_4;
     assign total_4 = {1'b0, metric_4} + {7'd0, increment_4};
+    assign added_metric = total_4[24] ? 24'hFFFFFF : total_4[23:0];
 
     always_ff @(posedge pipeline_clk) begin
-      metric_5 <= total_4[24] ? 24'hFFFFFF : total_4[23:0];
+      metric_5 <= added_metric;
       out_metric <= metric_5;
     end
 

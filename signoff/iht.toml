@@ -134,13 +134,18 @@ reason = "test_mode is the scan test's bypass of the synchronizer. It is held lo
 
 [[coverage.exclude]]
 module = "lane"
-text = ["ceiling_5[24] ? 24'hFFFFFF"]
+text = ["ceiling[24] ? 24'hFFFFFF"]
 reason = "The clamped sum saturates only from a metric of 16515073 (2^24 - 262143) or more. A metric is 0 at an RB's first RE and every survivor takes one increment of at most 262143 per RE, whatever the number of passes, so before the 48th and last RE it is at most 47 x 262143 = 12320721 (Interferer hypothesis tester, sections Metric arithmetic and Metric loop). The project's bench runs assert both bounds in every lane (tb/iht_bounds.sv, bound into lane and hub)."
 
 [[coverage.exclude]]
 module = "lane"
 text = ["total_sum[34] ? 24'hFFFFFF"]
 reason = "This branch adds an increment below 262144 to a metric of at most 47 x 262143 = 12320721, so the sum is at most 48 x 262143 = 12582864, below 2^24 = 16777216 (Interferer hypothesis tester, section Metric arithmetic). The project's bench runs assert the bound in every lane (tb/iht_bounds.sv)."
+
+[[coverage.exclude]]
+module = "lane"
+text = ["total_4[24] ? 24'hFFFFFF"]
+reason = "A lane without rank 2 adds its clamped increment, at most 262143, to a metric of at most 47 x 262143 = 12320721, so the sum is at most 48 x 262143 = 12582864, below 2^24 = 16777216 (Interferer hypothesis tester, section Metric arithmetic). The project's bench runs assert the bound in every lane (tb/iht_bounds.sv)."
 
 [power]
 mode = "func"

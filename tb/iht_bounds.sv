@@ -15,12 +15,15 @@ package lane_clamp_tally_pkg;
 
 endpackage
 
-module lane_metric_bounds (
+module lane_metric_bounds #(
+  parameter int SCORE_TO_ADD = 0        // cycles from scoring an increment to adding it
+) (
   input logic               clk,
   input logic               rst,
-  input logic               valid_5,
-  input logic [23:0]        metric_5,
-  input logic [23:0]        metric_next,
+  input logic               score_valid,
+  input logic               add_valid,
+  input logic [23:0]        add_metric,
+  input logic [23:0]        added_metric,
   input logic signed [39:0] increment_sum,
   input logic               increment_negative,
   input logic               increment_high
@@ -31,27 +34,48 @@ module lane_metric_bounds (
 
   logic [24:0] increment;
   logic        checks_on = 1'b0;
+  logic        clamped_low;
+  logic        clamped_high;
 
-  assign increment = {1'b0, metric_next} - {1'b0, metric_5};
+  assign increment = {1'b0, added_metric} - {1'b0, add_metric};
 
   always_ff @(posedge clk) begin
     if (rst)
       checks_on <= 1'b1;
   end
 
+  // The clamp decided at scoring, seen at the add
+  if (SCORE_TO_ADD == 0) begin : g_same_cycle
+    assign clamped_low = increment_negative;
+    assign clamped_high = increment_high;
+  end else begin : g_next_cycle
+    always_ff @(posedge clk) begin
+      clamped_low <= score_valid && increment_negative;
+      clamped_high <= score_valid && increment_high;
+    end
+  end
+
   // CHECKS
 
   assert property (@(posedge clk) disable iff (rst || !checks_on)
-                   valid_5 |-> metric_next >= metric_5 && increment <= 25'(INCREMENT_MAX))
+                   add_valid |-> added_metric >= add_metric && increment <= 25'(INCREMENT_MAX))
     else $error("lane %m: increment %0d from metric %0d to %0d is not in 0 to %0d",
-                $signed($sampled(increment)), $sampled(metric_5), $sampled(metric_next), INCREMENT_MAX);
+                $signed($sampled(increment)), $sampled(add_metric), $sampled(added_metric), INCREMENT_MAX);
   assert property (@(posedge clk) disable iff (rst || !checks_on)
-                   valid_5 |-> metric_5 <= 24'((RES_PER_RB - 1) * INCREMENT_MAX))
-    else $error("lane %m: metric %0d ahead of its increment is above %0d", $sampled(metric_5),
+                   add_valid |-> add_metric <= 24'((RES_PER_RB - 1) * INCREMENT_MAX))
+    else $error("lane %m: metric %0d ahead of its increment is above %0d", $sampled(add_metric),
                 (RES_PER_RB - 1) * INCREMENT_MAX);
   assert property (@(posedge clk) disable iff (rst || !checks_on)
-                   valid_5 |-> metric_next <= 24'(RES_PER_RB * INCREMENT_MAX))
-    else $error("lane %m: metric %0d is above %0d", $sampled(metric_next), RES_PER_RB * INCREMENT_MAX);
+                   add_valid |-> added_metric <= 24'(RES_PER_RB * INCREMENT_MAX))
+    else $error("lane %m: metric %0d is above %0d", $sampled(added_metric), RES_PER_RB * INCREMENT_MAX);
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
+                   add_valid && clamped_low |-> added_metric == add_metric)
+    else $error("lane %m: increment clamped low gives metric %0d from %0d", $sampled(added_metric),
+                $sampled(add_metric));
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
+                   add_valid && clamped_high |-> increment == 25'(INCREMENT_MAX))
+    else $error("lane %m: increment clamped high gives metric %0d from %0d", $sampled(added_metric),
+                $sampled(add_metric));
 
   // CLAMP
 
@@ -61,16 +85,18 @@ module lane_metric_bounds (
   assign unclamped = longint'(increment_sum >>> 10);
 
   assert property (@(posedge clk) disable iff (rst || !checks_on)
-                   valid_5 && increment_negative |-> unclamped < 0 && metric_next == metric_5)
-    else $error("lane %m: increment %0d clamped low gives metric %0d from %0d", $sampled(unclamped),
-                $sampled(metric_next), $sampled(metric_5));
+                   score_valid && increment_negative |-> unclamped < 0)
+    else $error("lane %m: increment %0d clamped low", $sampled(unclamped));
   assert property (@(posedge clk) disable iff (rst || !checks_on)
-                   valid_5 && increment_high |-> unclamped > INCREMENT_MAX && increment == 25'(INCREMENT_MAX))
-    else $error("lane %m: increment %0d clamped high gives metric %0d from %0d", $sampled(unclamped),
-                $sampled(metric_next), $sampled(metric_5));
+                   score_valid && increment_high |-> unclamped > INCREMENT_MAX)
+    else $error("lane %m: increment %0d clamped high", $sampled(unclamped));
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
+                   score_valid && !increment_negative && !increment_high |-> unclamped >= 0 &&
+                   unclamped <= INCREMENT_MAX)
+    else $error("lane %m: increment %0d passed unclamped", $sampled(unclamped));
 
   always @(posedge clk) begin
-    if (!rst && checks_on && valid_5) begin
+    if (!rst && checks_on && score_valid) begin
       if (increment_negative)
         lane_clamp_tally_pkg::low++;
       if (increment_high)
@@ -142,12 +168,13 @@ endmodule
 
 // BINDINGS
 
-bind lane lane_metric_bounds u_metric_bounds (
+bind lane lane_metric_bounds #(.SCORE_TO_ADD(HAS_RANK2 ? 0 : 1)) u_metric_bounds (
   .clk                (clk),
   .rst                (rst),
-  .valid_5            (valid_5),
-  .metric_5           (metric_5),
-  .metric_next        (metric_next),
+  .score_valid        (score_valid),
+  .add_valid          (add_valid),
+  .add_metric         (add_metric),
+  .added_metric       (added_metric),
   .increment_sum      (increment_sum),
   .increment_negative (increment_negative),
   .increment_high     (increment_high)
