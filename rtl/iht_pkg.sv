@@ -62,20 +62,25 @@ package iht_pkg;
 
   // HYPOTHESIS PLACEMENT
   // Every hypothesis keeps one place (lane and row) in its context's survivor rows. The 24 that are
-  // not "none" are taken rank 1 before rank 2, by modulation, then by precoder, and each lane gets
-  // an equal run of that order, so that a lane sees as few modulations and ranks as the lane count
-  // allows. "none" goes to the first of the lanes that hold the fewest.
+  // not "none" are taken rank 1 before rank 2, by modulation, then by precoder, and "none" comes
+  // last. Each lane in turn takes as many of that order as a context has rows, so that a lane sees
+  // as few modulations and ranks as the lane count allows. Where that would leave a lane empty,
+  // the 24 are dealt in equal runs instead, the first 24 mod L lanes taking one more, and "none"
+  // takes the next row of the first lane that holds the fewest.
   localparam int HYPS = 25;
 
   function automatic int hyp_rows(input int lanes);
     return (HYPS + lanes - 1) / lanes;
   endfunction
 
-  // ID of the n-th hypothesis in placement order, n = 0 to 23
+  // ID of the n-th hypothesis in placement order, n = 0 to 24
   function automatic int placed_id(input int n);
     int rank1_count;
     int m;
     rank1_count = 16;
+    if (n == HYPS - 1) begin
+      return 0;
+    end
     if (n < rank1_count) begin
       m = n / 4;
       return 1 + 4 * (n % 4) + m;
@@ -84,11 +89,21 @@ package iht_pkg;
     return 17 + 4 * ((n - rank1_count) % 2) + m;
   endfunction
 
+  function automatic logic runs_fill(input int lanes);
+    return (lanes - 1) * hyp_rows(lanes) < HYPS;
+  endfunction
+
   function automatic int lane_first(input int lanes, input int lane);
+    if (runs_fill(lanes)) begin
+      return lane * hyp_rows(lanes);
+    end
     return lane * ((HYPS - 1) / lanes) + ((lane < (HYPS - 1) % lanes) ? lane : (HYPS - 1) % lanes);
   endfunction
 
   function automatic int lane_count(input int lanes, input int lane);
+    if (runs_fill(lanes)) begin
+      return (lane < lanes - 1) ? hyp_rows(lanes) : HYPS - (lanes - 1) * hyp_rows(lanes);
+    end
     return (HYPS - 1) / lanes + ((lane < (HYPS - 1) % lanes) ? 1 : 0);
   endfunction
 
@@ -101,7 +116,7 @@ package iht_pkg;
     if (row < lane_count(lanes, lane)) begin
       return placed_id(lane_first(lanes, lane) + row);
     end
-    if (lane == none_lane(lanes) && row == lane_count(lanes, lane)) begin
+    if (!runs_fill(lanes) && lane == none_lane(lanes) && row == lane_count(lanes, lane)) begin
       return 0;
     end
     return -1;

@@ -377,7 +377,8 @@ module lane #(
 
   // A field on which every ID of the lane agrees is a constant and has no register. The fields of
   // "none" are left out, because its score, residue and penalty are cleared whatever they are.
-  localparam logic [4:0] FIELDS_FIXED = ~(fields_all(HYPOTHESES) ^ fields_any(HYPOTHESES));
+  localparam logic [4:0] FIELDS_FIXED = (HYPOTHESES[24:1] == '0) ? '1 :
+                                       ~(fields_all(HYPOTHESES) ^ fields_any(HYPOTHESES));
   localparam logic [4:0] FIELDS_VALUE = fields_any(HYPOTHESES);
   localparam logic       NONE_FIXED = (HYPOTHESES[0] == 1'b0) || (HYPOTHESES == 25'd1);
   localparam logic       HAS_RANK2 = |HYPOTHESES[24:17];

@@ -9,7 +9,7 @@ bench_checks=${LANE_BENCH_CHECKS:-1}
 
 # Every lane of the planned twelve, and the first and last of the five that the block has, whose
 # masks mix modulations and ranks and so keep the generic decode in use
-configurations=${LANE_CONFIGURATIONS:-"6:0 6:1 6:2 6:3 6:4 6:5 12:0 12:1 12:2 12:3 12:4 12:5 12:6 12:7 12:8 12:9 12:10 12:11 5:0 5:4"}
+configurations=${LANE_CONFIGURATIONS:-"7:0 7:1 7:2 7:3 7:4 7:5 7:6 6:0 6:5 12:0 12:1 12:2 12:3 12:4 12:5 12:6 12:7 12:8 12:9 12:10 12:11 5:0 5:4"}
 
 # The clock gate wrapper instantiates the kit's cell, so its simulation model is found by module name.
 if [ -z "${CLOCK_GATE_FILES:-}" ]; then

@@ -3,7 +3,7 @@ set -e
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=${LOOP_WORK:-$root/build/tests/loop}
-lanes=${*:-12}
+lanes=${*:-7 12}
 
 sources="
   $root/rtl/iht_pkg.sv
