@@ -390,10 +390,10 @@ context's register, since it does not depend on the metrics, and the Gram terms
 are kept per context and renewed at each record. The scheduler also hands the
 lanes the four sums G00s + G11s + 2q for each q with the Gram terms, so that the
 lanes' gain path starts from a register. The matched filter shares one
-array of twelve products and four squarers: a fetch takes two cycles and a
-fetch that starts a record two more for the Gram terms. Its latency is 6
-cycles, 8 at a record start, and a context is eligible only once its result has
-arrived.
+array of six products and two squarers, which takes two antennas a cycle: a
+fetch takes four cycles and a fetch that starts a record four more for the Gram
+terms. Its latency is 8 cycles, 12 at a record start, and a context is eligible
+only once its result has arrived.
 
 Throughput
 ----------
@@ -406,8 +406,14 @@ state, bank swaps included.
 
 Each context needs 13 + k cycles per RE, 18 at five passes, so ten contexts
 offer 50 lane cycles in every 18 and the lanes, not the loop, set the rate. The
-bench measures 243.1 cycles per RB on the worst case. The RE and channel
-streams fill a bank in 480 cycles, against 2,400 lane cycles to empty it.
+RE and channel streams fill a bank in 480 cycles, against 2,400 lane cycles to
+empty it.
+
+The matched filter needs 4.5 cycles per RE on average (four, and four more at
+each of the six record starts), against the five lane cycles of an RE. At the
+first RE of a bank all ten contexts start a record, and their fetches take 80
+cycles against 50 lane cycles, about 3 cycles per RB. The bench's workload run
+measures 246.2 cycles per RB on the worst case.
 
 Size
 ----
