@@ -34,12 +34,12 @@ puts [format "area: cells %.0f um2 (%.0f grown), macros %.0f um2, core target %.
 # The outline is fixed at RTL freeze. It was sized then as a 3:2 box, wider than tall, less its
 # north-east corner of 40% of the width and half the height, grown on the site and row grid until
 # the core's L (one margin inside the die on every edge, the notch's included) met the target
-# above: 35976 um2 for a target of 35965 um2.
+# above: 34431 um2 for a target of 34360 um2.
 set margin 2.16
-set width 266.490
-set height 177.660
-set notch_x 159.894
-set notch_y 88.830
+set width 260.874
+set height 173.880
+set notch_x 156.546
+set notch_y 86.940
 set core_l [expr {($width - 2 * $margin) * ($height - 2 * $margin) - ($width - $notch_x) * ($height - $notch_y)}]
 if {$core_l < $core_target} {
     puts [format "outline: the core's L of %.0f um2 is below the target of %.0f um2" $core_l $core_target]

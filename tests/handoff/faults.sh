@@ -32,7 +32,7 @@ damage_lef() {
 }
 
 damage_lef lef_pin_in_notch \
-    're.sub(r"(PIN clk\n(?:.*\n)*?\s*RECT )[^;]*;", r"\g<1>159.810 150.0 159.894 150.024 ;", text, count=1)'
+    're.sub(r"(PIN clk\n(?:.*\n)*?\s*RECT )[^;]*;", r"\g<1>156.462 150.0 156.546 150.024 ;", text, count=1)'
 expect lef_pin_in_notch "$work/lef_pin_in_notch.log" "pin clk lies on the notch edge"
 
 damage_lef lef_pin_layer \
@@ -43,14 +43,14 @@ damage_lef lef_pin_missing 're.sub(r"  PIN smp_valid\n(?:.*\n)*?  END smp_valid\
 expect lef_pin_missing "$work/lef_pin_missing.log" "pin smp_valid of the DEF is missing"
 
 damage_lef lef_notch_blocked \
-    're.sub(r"(LAYER M3 ;\n\s*POLYGON )[^;]*;", r"\g<1>0 0 0 177.66 266.49 177.66 266.49 0 ;", text)'
+    're.sub(r"(LAYER M3 ;\n\s*POLYGON )[^;]*;", r"\g<1>0 0 0 173.88 260.874 173.88 260.874 0 ;", text)'
 expect lef_notch_blocked "$work/lef_notch_blocked.log" "M3 obstruction .* is not the L outline"
 
 damage_lef lef_supply_m8 \
     're.sub(r"(PIN VDD\n(?:.*\n)*?    PORT\n)", r"\g<1>      LAYER M8 ;\n        RECT 2.16 6.064 291.87 7.664 ;\n", text, count=1)'
 expect lef_supply_m8 "$work/lef_supply_m8.log" "supply pin VDD has shapes on M8"
 
-damage_lef lef_size 'text.replace("SIZE 266.49 BY 177.66", "SIZE 266.49 BY 180")'
+damage_lef lef_size 'text.replace("SIZE 260.874 BY 173.88", "SIZE 260.874 BY 180")'
 expect lef_size "$work/lef_size.log" "size .* is not the die"
 
 # LIBERTY
