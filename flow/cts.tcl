@@ -118,8 +118,9 @@ puts "macro clocks: $hung pins of [dict size $macro_clocks] macros hung on the r
 # The router takes a clock net that reaches a clock gate for a leaf net and gives it the signal
 # layers, even where buffers hang on it too and its layers are set by name: r14 routed 13.5 um of
 # clknet_leaf_7_clk on M4, and its global route gave that net no guide above M4. Every gate on a
-# net that also feeds a buffer gets a buffer of its own, so that such a net feeds buffers alone.
-# The step below moves the new buffer beside its gate.
+# net that also feeds a buffer or another gate gets a buffer of its own, so that such a net feeds
+# buffers alone: r20's clknet_leaf_0_clk fed three gates and no buffer, and got guides on M3 and M4
+# although its wires kept to the trunk layers. The step below moves the new buffer beside its gate.
 set gate_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
 set shared_gates {}
 foreach net [$block getNets] {
@@ -135,7 +136,7 @@ foreach net [$block getNets] {
             lappend gates $iterm
         }
     }
-    if {$buffers > 0} {
+    if {$buffers > 0 || [llength $gates] > 1} {
         lappend shared_gates {*}$gates
     }
 }
