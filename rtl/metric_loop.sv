@@ -269,17 +269,6 @@ module metric_loop #(
     reserved_offset[HORIZON-1] <= 3'd0;
   end
 
-  // the write as the macro sees it
-  logic       store_write;
-  logic [5:0] store_row;
-  logic [3:0] store_slot;
-  logic [2:0] store_part;
-
-  assign store_write = u_store.write_valid_q;
-  assign store_row = u_store.write_row_q;
-  assign store_slot = 4'(store_row / 6'(ROWS));
-  assign store_part = 3'(store_row % 6'(ROWS));
-
   // The checks start with the first reset, before which the state is unknown. The flag is read by
   // nothing else, so synthesis removes it.
   logic checks_on = 1'b0;
@@ -289,18 +278,22 @@ module metric_loop #(
       checks_on <= 1'b1;
   end
 
+  // The writes are watched as the macro sees them, inside the store. The references stand only in
+  // assertions, which synthesis and the sign-off reader leave out.
   assert property (@(posedge clk) disable iff (rst || !checks_on) (reserved & claim) == '0)
     else $error("write window of slot %0d overlaps one already reserved", issue_slot);
   assert property (@(posedge clk) disable iff (rst || !checks_on)
-                   store_write |-> reserved[0] && (store_slot == reserved_slot[0]) &&
-                                   (reserved_read[0] & ROWS'(1 << store_part)) != '0)
+                   u_store.write_valid_q |->
+                   reserved[0] && (4'(u_store.write_row_q / 6'(ROWS)) == reserved_slot[0]) &&
+                   (reserved_read[0] & ROWS'(1 << 3'(u_store.write_row_q % 6'(ROWS)))) != '0)
     else $error("survivor row %0d written outside its reserved cycle or to a row its group did not read",
-                store_row);
+                u_store.write_row_q);
   // A group writes from the start of its window, one row a cycle in ascending order.
   assert property (@(posedge clk) disable iff (rst || !checks_on)
-                   store_write && (reserved_offset[0] != 3'd0) |->
-                   $past(store_write) && (store_slot == $past(store_slot)) &&
-                   (store_part > $past(store_part)))
-    else $error("survivor row %0d written after a gap or out of order", store_row);
+                   u_store.write_valid_q && (reserved_offset[0] != 3'd0) |->
+                   $past(u_store.write_valid_q) &&
+                   (4'(u_store.write_row_q / 6'(ROWS)) == $past(4'(u_store.write_row_q / 6'(ROWS)))) &&
+                   (3'(u_store.write_row_q % 6'(ROWS)) > $past(3'(u_store.write_row_q % 6'(ROWS)))))
+    else $error("survivor row %0d written after a gap or out of order", u_store.write_row_q);
 
 endmodule
