@@ -29,11 +29,12 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design
 
-# The scan enable tree is constant under case analysis, so its slews are not seen. It is freed for
-# one design repair, which its own slew limit needs in every mode.
-unset_case_analysis [get_ports scan_en]
+# The scan enable and test mode trees are constant under case analysis, so their slews are not
+# seen. They are freed for one design repair, which their own slew limit needs in every mode: r23
+# left a 120 um net of the test mode tree at 92.2 ps against 90 ps.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10
 detailed_placement
