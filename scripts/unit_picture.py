@@ -26,6 +26,8 @@ UNITS = [
     ("lane 2", "#9467bd", [r"u_metric_loop\.g_lane\[2\]\."]),
     ("lane 3", "#8c564b", [r"u_metric_loop\.g_lane\[3\]\."]),
     ("lane 4", "#bcbd22", [r"u_metric_loop\.g_lane\[4\]\."]),
+    ("lane 5", "#ff9896", [r"u_metric_loop\.g_lane\[5\]\."]),
+    ("lane 6", "#c5b0d5", [r"u_metric_loop\.g_lane\[6\]\."]),
     ("hub", "#f5c400", [r"u_metric_loop\.u_hub\."]),
     ("survivor store", "#005f5f", [r"u_metric_loop\.u_store\."]),
     ("ring", "#98df8a", [r"u_ring\."]),
@@ -358,8 +360,8 @@ def draw(design, labels, usable, sizes, png):
     die_box = die.bbox()
     notch_x = sorted({x for x, _ in design.die})[1]
     notch_y = sorted({y for _, y in design.die})[1]
-    text_height = 3.8
-    pitch = 5.5
+    text_height = 3.0
+    pitch = 4.4
     generator = db.TextGenerator.default_generator()
     magnify = text_height / generator.dheight()
     left = notch_x / dbu + 8.0
@@ -439,7 +441,7 @@ def write_report(path, design, labels, sizes, outputs, check, paths_file):
     lines.append("")
     lines.append("transport per bit, register output to the first logic cell: bits, wire_um, buffers")
     groups = [(f"lane {lane} results to hub",
-               rf"u_metric_loop\.g_lane\[{lane}\]\.u_lane\.out_(metric|id|valid)\b") for lane in range(5)]
+               rf"u_metric_loop\.g_lane\[{lane}\]\.u_lane\.out_(metric|valid)\b") for lane in range(7)]
     groups += [("scheduler broadcast to lanes", r"u_metric_loop\.u_sched\.lane_"),
                ("survivor store slots to lanes", r"u_metric_loop\.u_store\.slot_(metric|id|valid)\b")]
     for text, pattern in groups:
