@@ -338,9 +338,25 @@ On r16 the same comparison gave +9.84 ps above (func setup), 1.61 ps below
 (shift setup) and a median of +0.30 ps. The largest differences of r18 are
 at the same kinds of cell: +8.86 ps on the FF hold path to
 ``u_ring.ring_out_data[17]`` through the same AO332x1 arc, and +6.75 ps on a
-lane's setup path with 5.83 ps at one OA331x1 arc. The 2.04 ps below are on
-the shift-mode setup path to ``u_metric_loop.u_sched.fetch_wanted[0]``,
-which has not been traced. The paths traced below are r16's.
+lane's setup path with 5.83 ps at one OA331x1 arc. The paths traced below
+are r16's, except the next one.
+
+The 2.04 ps below on r18 are on the shift-mode path from ``rst_n`` to
+``u_metric_loop.u_sched.fetch_wanted[0]``, which only the reset's
+``set_max_delay`` of 4.5 ns times (slack 3739.3 ps in the flow, 3737.3 ps in
+the views). We traced it arc by arc in both timers on r18's final database,
+rebuilt from commit f621285. Every arc gives the same delay to 0.1 ps but
+two. At ``_123077_`` (OA21x2) the path enters on B, while A2 comes from the
+``test_mode`` tree and is held at 1 in the shift mode. The two timers give
+the arc from B nearly the same delay (21.75 and 22.12 ps) but different
+output slews, 10.18 ps in the flow against 14.76 ps in the views, from input
+slews of 24.5 and 26.3 ps after the OR2x2 ahead of it. The buffer that the
+OA21x2 drives then takes 1.54 ps longer in the views. The difference
+therefore comes from the slew of one complex gate with a constant side input,
+and the tables that each timer picks for that state are the likely reason;
+that was not checked further. On the seven-lane database of run r22 the same
+path reads 0.68 ps above the flow, and the largest shift-mode figure below
+the flow is 0.11 ps, on ``chn_ready``.
 
 The parasitics are not a source of difference: the layout tool gives the
 flow's worst slacks (20.30, 23.92 and 8.90 ps) from the written SPEF as from

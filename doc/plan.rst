@@ -312,30 +312,26 @@ ceil(25/L) rows, and context c owns the rows from c ceil(25/L) on.
 
 Every hypothesis keeps one place, a lane and a row of its context, for the
 whole RB. The 24 hypotheses other than "none" are taken rank 1 before rank 2,
-then by modulation, then by precoder, and each lane holds a run of that order
-in its rows 0, 1 and so on. The first 24 mod L lanes hold one more than the
-others. "none" takes the next row of lane 24 mod L, or of lane 0 where 24 is a
-multiple of L. A lane therefore sees only the hypotheses of its own places, and
-its parameter names them, so that it needs logic for those alone. The places at
-five and twelve lanes are:
+then by modulation, then by precoder, and "none" comes last. Each lane in turn
+takes a run of that order as long as a context has rows, in its rows 0, 1 and so
+on. Where that would leave a lane empty (6, 8, 10 to 12 and 14 to 16 lanes), the
+24 are dealt in equal runs instead, the first 24 mod L lanes taking one more,
+and "none" takes the next row of the first lane that holds the fewest. A lane
+therefore sees only the hypotheses of its own places, and its parameter names
+them, so that it needs logic for those alone. The block has seven lanes and four
+rows, and every place of the 28 but three holds a hypothesis:
 
-=====  ==================
-Row    IDs, lanes 0 to 4
-=====  ==================
-0      1, 6, 11, 16, 19
-1      5, 10, 15, 17, 23
-2      9, 14, 4, 21, 20
-3      13, 3, 8, 18, 24
-4      2, 7, 12, 22, 0
-=====  ==================
+=====  =======================================
+Row    IDs, lanes 0 to 6
+=====  =======================================
+0      1, 2, 3, 4, 17, 19, 0
+1      5, 6, 7, 8, 21, 23, empty
+2      9, 10, 11, 12, 18, 20, empty
+3      13, 14, 15, 16, 22, 24, empty
+=====  =======================================
 
-=====  ==============================================
-Row    IDs, lanes 0 to 11
-=====  ==============================================
-0      1, 9, 2, 10, 3, 11, 4, 12, 17, 18, 19, 20
-1      5, 13, 6, 14, 7, 15, 8, 16, 21, 22, 23, 24
-2      0 in lane 0, the other places empty
-=====  ==============================================
+Lanes 0 to 3 hold rank 1 at one modulation each (QPSK to 256QAM), lane 4 rank 2
+at QPSK and 16QAM, lane 5 rank 2 at 64QAM and 256QAM, and lane 6 "none" alone.
 
 The first RE of an RB reads no row. Every place that the table fills holds its
 hypothesis with metric 0, and the group has one pass for each row. Later
@@ -374,6 +370,15 @@ one write per macro per cycle. The scheduler reserves each group's k write
 cycles when it issues, and holds back a group whose window overlaps one already
 reserved.
 
+Each lane is built for the IDs of its places. A field of the ID on which all of
+them agree (rank, modulation, precoder code) is a constant and has no register,
+so a lane of one modulation multiplies by fixed constants. Layer b, the
+cancellation and the residue exist only in a lane that rank 2 reaches, and the
+slicer compares and the odd multiples of the gain only up to the highest level
+of the lane's modulations. A lane without rank 2 scores at its fourth stage,
+adds the clamped increment at the fifth and holds the result one stage more, so
+that every lane keeps the six-stage latency of the loop.
+
 The lanes do not hold the survivors in ID order, so the all-pairs compare and
 the merge across passes break a tie of metrics by ID. The IDs of a pass follow
 from its row, which travels with the pass to the hub. The hub therefore takes no
@@ -398,39 +403,59 @@ only once its result has arrived.
 Throughput
 ----------
 
-With ten contexts and five passes per RE, lanes stay busy. The worst RB (48
-REs, nothing pruned) costs 240 lane cycles. Four 100 MHz carriers allow 0.25 ms x
-1.1 GHz / (4 x 273) = 251.8 cycles per RB and half-slot, so the goal is at most
-251 cycles per RB, measured by the bench as the mean decision interval in steady
-state, bank swaps included.
+Four 100 MHz carriers allow 0.25 ms x 1.1 GHz / (4 x 273) = 251.8 cycles per RB
+and half-slot, so the goal is at most 251 cycles per RB, measured by the bench
+as the mean decision interval in steady state, bank swaps included.
 
-Each context needs 13 + k cycles per RE, 18 at five passes, so ten contexts
-offer 50 lane cycles in every 18 and the lanes, not the loop, set the rate. The
-RE and channel streams fill a bank in 480 cycles, against 2,400 lane cycles to
-empty it.
+With seven lanes an RE takes four passes while nothing is pruned, so the worst
+RB (48 REs) costs 192 lane cycles. Each context needs 13 + k cycles per RE, 17 at
+four passes, and ten contexts offer 40 lane cycles in every 17, so the loop
+keeps the lanes busy. The matched filter needs 4.5 cycles per RE on average
+(four, and four more at each of the six record starts), which is more than the
+lanes' four, so the filter sets the rate: 216 cycles per RB and the bank swaps.
+The bench measures 219.0 cycles per RB on the worst case. The RE and channel
+streams fill a bank in 480 cycles, against about 2,160 cycles to empty it.
 
-The matched filter needs 4.5 cycles per RE on average (four, and four more at
-each of the six record starts), against the five lane cycles of an RE. At the
-first RE of a bank all ten contexts start a record, and their fetches take 80
-cycles against 50 lane cycles, about 3 cycles per RB. The bench's workload run
-measures 246.2 cycles per RB on the worst case.
+Once hypotheses are pruned, a group still needs one pass for every row that
+holds a survivor, and the filter's rate then sets a floor of 4.5 cycles per RE.
 
 Size
 ----
 
-The block has five lanes and 13 SRAM macros: the RE buffer's eight, the channel
-buffer's two and the survivor store's three. The lane count is set at the first
-synthesis, nearest to the requirements' 80,000 placed cells within the accepted
-range of 5 to 16. One lane synthesized to about 11,000 cells and the matched
-filter to about 40,000, so twelve lanes gave 196,909 cells and every count from
-five up lands above 80,000. We take the bottom of the range. The survivor store
-follows the lane count with ceil(5/2) = 3 macros, which is why the block has 13
-macros rather than 16.
+The block has seven lanes and 14 SRAM macros: the RE buffer's eight, the
+channel buffer's two and the survivor store's four (ceil(7/2)). The lane count
+is set from the synthesized count, nearest to the requirements' 80,000 placed
+cells within the accepted range of 5 to 16. Placed cells are estimated from
+the synthesized count with the growth from synthesis to placement of release
+1.1's layout (96,560 to 138,524 logic cells, taps left out, a factor of 1.435).
 
-The planned size at five lanes is therefore about 97,000 synthesized cells
-(96,613 in run r14's synthesis) and 13 macros. The locked limit of
-160,000 cells is a ceiling, twice the size estimate, since synthesis settings
-alone move the count by half. It is not the planned size.
+With the lanes built for their own hypotheses and the hub without compaction,
+the lane count hardly moves the total below eight lanes, because lanes of one
+modulation are small and the rank 2 lanes dominate:
+
+=====  ============  ==============  ==============
+Lanes  Synthesized   Placed (est.)   Macros
+=====  ============  ==============  ==============
+5      67,612        97,000          13
+6      65,578        94,100          13
+7      65,666        94,200          14
+8      81,546        117,000         14
+12     87,953        126,200         16
+=====  ============  ==============  ==============
+
+These counts carry release 1.1's matched filter. Six lanes come nearest, but
+they leave "none" alone in a fifth row, and the bench's back-pressure run then
+misses its case in the sign-off simulator (a decision held 326 of the 400
+cycles it needs with ten RBs outstanding). Seven lanes cost 88 cells more, hold
+every hypothesis in four rows and pass, so the block has seven. With the
+matched filter on half its products the block synthesizes to 59,732 cells at
+seven lanes, an estimate of 85,700 placed.
+
+The lanes do not reach the 3,500 cells a lane that the first plan assumed. At
+seven lanes they synthesize to 27,980 cells together, 4,000 a lane, and the two
+rank 2 lanes take 17,100 of them, mostly in the cancellation and the two
+distance sums (``make unit-cells`` gives the split by function). The locked
+limit of 160,000 cells is a ceiling, not the planned size.
 
 Placement by unit
 -----------------
@@ -441,73 +466,60 @@ the worst paths cross. Synthesis flattens the block, so only registers, clock
 gates and macros keep their unit's name. Every other cell takes the unit that
 most of its labelled neighbours have, outward from the named cells over nets of
 at most 24 pins. Of a tenth of the named registers, held out and labelled the
-same way, 93.5% came out right in run r18, so the borders in the picture are
+same way, 90.1% came out right in run r22, so the borders in the picture are
 good to a few cells.
 
 .. image:: units.png
 
-The figures below are from run r18, the layout of release 1.1 (die 294 x
-196 um, notch east of x = 176 um and north of y = 98 um). Coordinates are in
-um, and a centre is the area-weighted mean of the unit's cells.
+The figures below are from run r22, seven lanes (die 260.9 x 173.9 um, notch
+east of x = 156.5 um and north of y = 86.9 um). Coordinates are in um, and a
+centre is the area-weighted mean of the unit's cells.
 
 ==============  ==========  ================  ==========  ==================
 Unit            Centre      Central 90% box   RMS radius  Wire inside (mm)
 ==============  ==========  ================  ==========  ==================
-matched filter  60, 80      18-89, 58-100     34          68.3
-scheduler       135, 107    94-250, 71-151    58          62.7
-lane 0          119, 41     93-169, 6-89      35          51.2
-lane 1          168, 119    131-237, 55-159   46          50.2
-lane 2          152, 48     127-194, 13-87    32          47.6
-lane 3          148, 144    105-224, 55-186   59          52.2
-lane 4          194, 54     164-221, 14-93    31          46.7
-hub             260, 41     235-285, 11-73    26          99.4
-survivor store  172, 30     144-254, 6-97     32          22.6
+matched filter  76, 76      41-100, 54-125    37          39.9
+scheduler       139, 106    99-240, 57-155    60          51.5
+lane 0          160, 65     131-182, 11-97    34          5.5
+lane 1          167, 73     134-197, 14-106   39          7.9
+lane 2          152, 102    126-184, 32-147   47          9.7
+lane 3          155, 100    128-195, 41-129   37          12.3
+lane 4          153, 60     112-186, 39-79    27          21.9
+lane 5          122, 35     94-178, 9-75      32          41.8
+lane 6          187, 50     168-199, 33-71    15          2.6
+hub             221, 30     197-246, 6-59     24          45.2
+survivor store  152, 32     128-235, 7-83     28          20.6
 ==============  ==========  ================  ==========  ==================
 
-The macros stand where the floorplan puts them. The standard cells follow the
-architecture's floorplan in part:
+The macros stand where the floorplan puts them: the RE buffer in two rows of
+four at the top of the west arm, the channel buffer below it, and the survivor
+store's four macros in two stacks against the notch's west edge. The standard
+cells follow the data flow:
 
-* Lanes 0, 2 and 4 sit in the south band on both sides of the survivor store,
-  as planned. Lanes 1 and 3 have moved north of the band into the east side
-  of the west arm, where the plan has the matched filter.
-* The matched filter sits in the west arm's lower half, between the RE buffer
-  and the channel buffer that it reads, where the plan has ingest and the
-  scheduler's bookkeeping.
-* The hub sits at the east end of the south band, 80 to 215 um (Manhattan,
-  centre to centre) from the lanes, against about 100 um in the plan.
-* The scheduler is the most scattered unit after lane 3. Its body is beside
-  the matched filter, and its result and decision logic is beside the hub.
+* The lanes gather round the survivor store. The two rank 2 lanes (4 and 5),
+  which hold 61% of the lanes' placed cells, sit in the south band beside and
+  west of the store; lanes 0, 1 and 6 north and east of it; lanes 2 and 3, the
+  rank 1 lanes at 64QAM and 256QAM, north of the band, west of the notch.
+* The hub sits at the east end of the south band, east of the store, 54 to
+  141 um (Manhattan, centre to centre) from the lanes.
+* The matched filter sits between the channel buffer and the RE buffer that it
+  reads, and the scheduler north of the lanes, between the filter and the
+  hub.
 
-The data flow of the metric loop is kept short all the same. Per bit, from a
-register to the first logic cell that it drives:
+Per bit, from a register to the first logic cell that it drives:
 
 =================================  =====  ========  ===============
 Path                               Bits   Wire um   Buffers per bit
 =================================  =====  ========  ===============
-survivor store slots to lanes      150    24.5      3.2
-lane results to hub (lanes 0-4)    30     28-103    2.9-5.4
-scheduler broadcast to lanes       264    69.7      4.2
+survivor store slots to lanes      205    8.2       2.9
+lane results to hub (lanes 0-6)    25     30-58     2.6-4.8
+scheduler broadcast to lanes       264    51.5      3.3
 =================================  =====  ========  ===============
 
-Lane 0's results travel farthest (103 um, 5.4 buffers a bit), since the lane
-sits west of the store and the hub east of it.
-
-What the scatter costs:
-
-* Wire. Of 695 mm routed, 74 mm (10.6%) is on nets that join two units. The
-  lanes hold the same logic, and a wider lane has more wire inside it. Lane 3,
-  the widest (RMS radius 59 um), has 52.2 mm against 46.7 mm in lane 4, the
-  most compact (31 um), which is 12% more.
-* Slack. The ten worst paths of ``clk`` in the flow's timing (19.6 to
-  26.5 ps) each start and end in one unit: three in the pull, seven in lanes
-  0, 2 and 4. Along their cells they are 24 to 42 um long. Slack is set by the
-  units' own stages and not by the scatter, and every path between units has
-  more than 26.5 ps, since none of them is in the report.
-
-We would not add region guides now. A guide that holds lanes 1 and 3 in the
-south band would shorten the broadcast and save part of the 12%, but the
-band has no room for them: in run r14 the units that the plan puts there took
-19,086 um2 of the band's 28,818 um2 (66%) with their repair buffers and
-macros, against 59% over the whole L. None of the worst paths would get
-shorter. If the broadcast becomes critical, the transport stage that the plan
-allows it is the first remedy.
+Lane 5's results travel farthest (58 um), since the lane sits west of the store
+and the hub east of it. Of 422 mm of routed wire, 55 mm (12.9%) is on nets that
+join two units, most of it between the hub and the store (8.3 mm). The worst
+paths of ``clk`` in the flow's timing (30.2 to 36.0 ps) lie inside the lanes
+and the matched filter, 23 to 65 um long along their cells, so slack is
+set by the units' own stages and not by the distances between them. The
+broadcast and the lanes' results need no transport stage of their own.

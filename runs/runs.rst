@@ -25,6 +25,12 @@ r15  fce6748     5      final (ECO)    +16.9     0         +23.5 / +8.9     0   
 r16  bcadb62     5      final (ECO)    +20.3     0         +23.9 / +8.9     0         0    18,381      63.2%  96,560
 r17  5a58fe8     5      final (ECO)    +19.6     0         +23.0 / +8.7     0         0    18,386      63.2%  96,560
 r18  f621285     5      final (ECO)    +19.6     0         +23.0 / +8.7     0         0    18,386      63.2%  96,560
+r19  24247ac     6      final (ECO)    +19.1     0         +26.3 / +5.1     0         0    12,917      63.1%  65,578
+r20  e8f110c     7      final (ECO)    +18.5     0         +21.9 / +8.8     0         0    13,066      63.2%  65,666
+r21  9161a54     7      final (ECO)    +16.4     0         +24.7 / +9.5     0         0    12,142      63.3%  59,732
+r22  34de770     7      final (ECO)    +30.2     0         +26.8 / +9.9     0         0    12,130      63.3%  59,732
+r23  0fc560e     7      final (ECO)    +32.3     0         +24.8 / +9.8     0         0    n/a         n/a    59,732
+r24  e64e95e     7      final (ECO)    +32.4     0         +24.8 / +9.8     0         0    12,130      63.3%  59,732
 ===  ==========  =====  =============  ========  ========  ===============  ========  ===  ==========  =====  =======
 
 Sign-off on r06 (``--only slack,electrical``): setup -9.6 ps at SS, hold
@@ -55,6 +61,15 @@ its own clock check passes the trunk layers and guides. r18 is the clean
 ``make signoff`` run of release 1.1 (SIGNOFF PASS, setup +27.7 ps, hold
 +9.1 ps, every own check passing); its final DEF is identical to r17's.
 
+r19 to r24 carry the release 2.0 RTL (``08_area_recovery_and_seven_lanes.rst``):
+r19 at six lanes, r20 at seven with release 1.1's matched filter (stopped at
+its clock check), r21 with the half-array filter and the new outline, whose
+clock check failed on one net's guides, r22 with the tree fix (its clean
+sign-off run failed the rtl check on the RTL reader and the static drop), r23
+with the denser supply mesh (its clean sign-off run failed one slew of the
+``test_mode`` tree) and r24, the clean ``make signoff`` run of commit e64e95e:
+SIGNOFF PASS, setup +41.7 ps, hold +9.45 ps, every own check passing.
+
 ``syn`` marks a figure from synthesis (ideal clocks, no repair). Cells is the
 synthesized count; the placed runs add port buffers, repair, the clock tree,
 taps and fill. Runs r03 and r04 (marked ``*``) used the work tree while the
@@ -68,5 +83,7 @@ Records: ``01_first_synthesis.rst`` (the lane count), ``02_first_route.rst``
 tree's macro pins and trunk layers, RTL freeze and the whole sign-off run),
 ``05_clock_trunks_resets_and_signoff.rst`` (the clock trunks off M4, reset
 release in either order and the clean sign-off run), ``06_release_1_0.rst``
-(release 1.0) and ``07_release_1_1.rst`` (the SRAM clock buffers, the route
-guides and release 1.1).
+(release 1.0), ``07_release_1_1.rst`` (the SRAM clock buffers, the route
+guides and release 1.1) and ``08_area_recovery_and_seven_lanes.rst`` (the
+unit breakdown, the specialised lanes, the lane count and the release 2.0 RTL
+freeze).

@@ -6,10 +6,13 @@ telematics modem. It runs a sequential probability ratio test over 25 ordered
 hypotheses, adding a max-log metric per resource element and stopping as soon
 as one hypothesis leads. The block is implemented flat on ASAP7 at 1.1 GHz
 (SS, 0.63 V, 100 C) with a 15-year grade: SRAM ingest, a shared matched filter,
-five scoring lanes, a best-metric and compaction hub and a scheduler that
-interleaves ten resource blocks.
+seven scoring lanes, each built for the hypotheses that keep a fixed place in
+it, a best-metric and prune hub and a scheduler that interleaves ten resource
+blocks.
 
 ![placed layout](doc/layout.png)
+
+The picture is run r24, the seven-lane design of the release 2.0 RTL freeze.
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the review of the plan is `doc/design_review.rst`, and
@@ -17,21 +20,44 @@ the notes for chip integration are `doc/integration.rst`.
 
 ## Status
 
-Release 1.1 is the layout of commit f621285, run r18. A clean `make signoff`
-in a fresh clone of that commit with an empty build folder rebuilt the design
-to GDS, the sign-off command's whole run ended in **SIGNOFF PASS** (28 checks
-passed, the rest not applicable), and every own check of the project passed;
-its figures are in `runs/signoff.csv` and below. The sign-off command's
-release run on the same build also ended in SIGNOFF PASS (29 checks, the
-lock and the record among them), and the hand-off views and their checks
-passed there, each check failing on its damaged copies (21 of 21).
-`signoff/pending` is empty: the clock trunks keep to M5 to M7, in their
-wires and in their global route guides, since the SRAM clock buffers stand
-beside their leaf buffers (`runs/07_release_1_1.rst`). The runs are in `runs/runs.rst`. The RTL was
-frozen at commit cf93733 and changed once since, at bcadb62 (release 1.0),
-for a failing release check.
+Two designs stand in this repository's history. Release 1.1 (five lanes,
+commit f621285, run r18) is the signed-off release, and its figures are in the
+first table below. The RTL of release 2.0 is frozen at commit 5965c54: seven
+lanes built for their own hypotheses, a hub without compaction, a matched
+filter on half its products and 14 SRAM macros (`runs/08_area_recovery_and_seven_lanes.rst`).
+Its first full pass is run r24, a clean `make signoff` of commit e64e95e in a
+fresh clone with an empty build folder: the sign-off command's whole run ended
+in **SIGNOFF PASS** (28 checks passed, the rest not applicable), every own
+check passed, and `runs/signoff.csv` holds its figures. Closure work and the
+release run of 2.0 are still to come, so release 1.1 stays the release.
+`signoff/pending` is empty. The runs are in `runs/runs.rst`.
 
-| Target | Requirement | Measured | Run |
+| Target (release 2.0 freeze) | Requirement | Measured | Run |
+|---|---|---|---|
+| Setup at SS, 5% OCV and the grade | slack at least 0 at 909 ps | +41.7 ps | r24 sign-off slack |
+| Hold at SS and FF | slack at least 0 | +9.45 ps | r24 sign-off slack |
+| Shift mode and ring clock, 10 ns | slack at least 0 | shift setup +539.8 ps | r24 sign-off slack |
+| Transition, 90 ps data and 60 ps clock | no violation | met | r24 sign-off electrical |
+| Die area | at most 57,636 um2 | 45,361 um2 (260.874 x 173.880 um box) | r24 sign-off goals |
+| Static IR drop, 4 mW per SRAM | at most 3% per rail | VDD 0.98%, VSS 1.16% | r24 sign-off ir, at 150.8 mW |
+| Decision rate, worst case | at most 251 cycles per RB | 219.0 | r24 sign-off goals |
+| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, 100% of lines and 98.4% of branches, 90% and 95% | r24 sign-off |
+| SLVT share | at most 28% of instances | 12.9% | r24 own check `vt` |
+| Utilization over the L | 63% | 63.3% | r24 flow report |
+| Clock trunks, skew, scan, resets, equivalence | own checks | pass | r24 own checks |
+| Size | about 80,000 cells, 16 SRAM macros | 59,718 synthesized, 87,260 placed (92,812 routed with the tree), 14 macros at seven lanes | r24 |
+
+The lane count is set by the specification's rule, nearest 80,000 placed
+cells estimated from the synthesized count with release 1.1's growth of 1.435.
+Six lanes came nearest (65,578 synthesized with release 1.1's filter) but miss
+the bench's back-pressure case in the sign-off simulator, so the block has
+seven, which cost 88 cells more. The lanes come to 4,000 cells each, not the
+plan's 3,500: the rank 2 lanes' cancellation and distance sums limit them.
+Placement grew the count by 1.461 on r24, so the placed count is 9% above
+80,000. Seven lanes give 14 SRAM macros, not the requirements' 16. The
+specification's section Size gives the figures.
+
+| Target (release 1.1) | Requirement | Measured | Run |
 |---|---|---|---|
 | Setup at SS, 5% OCV and the grade, 27 ps uncertainty | slack at least 0 at 909 ps | +27.7 ps | r18 sign-off slack |
 | Hold at SS and FF, 8 ps uncertainty | slack at least 0 | +9.1 ps | r18 sign-off slack |
@@ -53,14 +79,12 @@ for a failing release check.
 | Reset release in any order | outputs known, pull completes | pass in three orders (four states) and 24 random starts | r18 own checks `reset-*` |
 | Size | about 80,000 cells, 16 SRAM macros | 96,547 synthesized cells, 13 macros at five lanes | r18 sign-off size |
 
-The lane count is five, the bottom of its range, because each lane is about
-11,000 cells; the specification's section Size and
-`runs/01_first_synthesis.rst` give the reasoning, and five lanes need 13 SRAM
-macros, not 16. The locked limits plan 160,000 cells, which is a ceiling and
-not the planned size of about 97,000. The SRAM timing views are typical only,
-so every path that touches a macro is an estimate, and so are the macros'
-share of power and IR drop. The block is flat, so flat timing across a
-hierarchy has nothing to judge.
+Release 1.1 had five lanes, the bottom of the range, because each lane was
+about 11,000 cells (`runs/01_first_synthesis.rst`). The locked limits plan
+160,000 cells, which is a ceiling and not the planned size. The SRAM timing
+views are typical only, so every path that touches a macro is an estimate,
+and so are the macros' share of power and IR drop. The block is flat, so flat
+timing across a hierarchy has nothing to judge.
 
 Sign-off is the `signoff` command, which the project needs and does not
 contain. The project's own checks cover what it does not measure: the
@@ -78,35 +102,59 @@ to fail on bad inputs by `tests/checks/`, `tests/scan/faults.sh`,
 
 ### Closed and open
 
-Closed: the full-size RTL at five lanes, with its bench (13 runs), coverage
-and mutants; the flow from synthesis to GDS with scan chains, clock trees,
-routing and an ECO stage; every check of the sign-off command on r18, rebuilt
-from a clean checkout; every own check, the clock-layer rule included; reset
-release in either order (`runs/05_clock_trunks_resets_and_signoff.rst`); the
-hand-off views with a read-back check for each (`doc/integration.rst`).
+Closed for the release 2.0 freeze: the unit breakdown (`make unit-cells`), the
+specialised lanes, the hub without compaction and the half-array matched
+filter, each judged by its unit bench and the block's bench (13 runs); the lane
+count by the size rule; the outline and supply mesh sized again; the full pass
+r24 with every check of the sign-off command and every own check. For release
+1.1: every check of the sign-off command and of the project on r18, its
+release run and the hand-off views with a read-back check for each
+(`doc/integration.rst`, whose figures are release 1.1's).
 
-Nothing is open in `signoff/pending`. Weaknesses that stay:
+Nothing is open in `signoff/pending`. Open against the requirements and the
+plan, with their best figures (`runs/08_area_recovery_and_seven_lanes.rst`):
 
+- size: 87,260 placed cells against about 80,000 (r24), and 14 SRAM macros
+  against 16, since seven lanes need four survivor macros;
+- lane size: 4,000 cells a lane at seven lanes against the plan's 3,500 after
+  three attempts, limited by the two rank 2 lanes (17,101 of 27,980 cells).
+
+Weaknesses that stay:
+
+- no change of release 2.0 is proven equal to release 1.1 unit by unit: the
+  equivalence checker gave no answer on a specialised lane (1,200 s), and the
+  half-array filter changes the latency; they rest on the unit benches and the
+  block's bench, and the routed netlist is proven equal to the new RTL;
+- the bench's back-pressure run holds its decision 406 cycles with ten RBs
+  outstanding in the sign-off simulator, 6 above the 400 it needs, because the
+  matched filter now sets the rate in pruned RBs (4.5 cycles per RE);
+- four mutants of the sign-off command's set survive the locked bench while
+  the check passes (90% and 95%): a constant of the first RE's placement in
+  the survivor store, one bit of a layer b threshold compare in lane 5, the
+  matched filter's operand valid held at 1, and the stop flag in the
+  scheduler's row mask; a breaking of the ID tie-break survives it too and is
+  killed only by the loop unit bench (`place_ties`); the pending list cannot
+  carry a row for a passing check, so they are listed here and in the run
+  record;
+- seven branches of the lane are not reached, all but one of them switched
+  off by the placement at seven lanes; the one left is the floor of a negative
+  layer a gain in the lane's first stage, which the lane unit bench reaches
+  and the block's bench does not;
+- the plan's changes of release 2.0 (fixed places, specialised lanes, the
+  filter's rate) have not been through a reading like the one in
+  `doc/design_review.rst`;
 - the sign-off bench takes twelve runs at most, so the full-scale run that
   drives the lane's increment into the high end of its clamp runs in the
-  project's bench only; the sign-off command's bench and mutant checks reach
-  only the low end (11 of the 12 runs do);
-- the lane's two coverage exclusions rest on a bound that the project's bench
+  project's bench only;
+- the lane's coverage exclusions rest on a bound that the project's bench
   runs assert, but the sign-off bench cannot carry the assertion, because the
   sign-off design check forbids a bench that reaches inside the design;
 - the four-state reset check cannot follow a core that leaves reset before the
   ring's registers have cleared; the eight random-start runs that release
-  `rst_n` first let the core leave reset while the ring is still in reset,
-  and check only the pull and the thresholds, with no stream traffic;
-- the timing models' tolerance against flat timing (3.5 ps optimistic, 15 ps
-  pessimistic) was set from the first comparison, the ring inputs' hold
-  reads 14.62 ps pessimistic on r18, close to that bound, and the model
-  writer's clock-to-output arcs are scaled by the project's script;
-- the view SDC check's bounds come from the two timers' largest differences
-  on r16; on the release database r18 the largest figure below the flow
-  (2.04 ps, a shift-mode path that has not been traced) takes 82% of its
-  2.5 ps bound, and the same rule applied to r18 would give 3.5 ps; the
-  0.44 ps difference in one endpoint's setup time on r16 is not traced;
+  `rst_n` first check only the pull and the thresholds, with no stream traffic;
+- the timing models' tolerance against flat timing and the view SDC check's
+  bounds come from release 1.1's figures (r16 and r18); release 2.0's views
+  have been built and checked on r22 only;
 - the hand-off SPEF is the flow's extraction, not the sign-off command's;
 - the SRAM models ignore X on their controls; random bench streams differ
   between simulators for the same seed; the scan check relies on the kit's
@@ -140,12 +188,13 @@ make cts route eco gds          # clock tree, routing, ECO and GDS
 make clock equivalence          # clock check and equivalence of the routed netlist
 make handoff                    # the views for chip integration and their checks
 make unit-picture               # placement coloured by unit (doc/units.png)
+make unit-cells                 # each unit synthesized alone, the lanes split by function
 sh tests/run_bench.sh           # the thirteen bench runs
 bash .ci/run                    # what CI runs
 ```
 
-`make signoff` took 65 minutes from an empty build folder (r18): 4 for the
+`make signoff` took 26 minutes from an empty build folder (r24): 2.5 for the
 layout, the rest for the sign-off command, whose rtl check takes most of it,
-with the own checks beside it. It ends with one line a check and exits 1 on
+with the own checks beside it (65 minutes for release 1.1, r18). It ends with one line a check and exits 1 on
 any failure; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`. `make
 handoff` takes about 15 minutes and `make handoff-faults` about 20.
