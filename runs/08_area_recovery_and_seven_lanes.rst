@@ -266,15 +266,21 @@ so they are listed here:
 - ``rtl/survivor_store.sv:60``, a bit of the constant table of filled places
   inverted: at the first RE an empty place, or a filled one, changes state.
   Not analysed further.
-- ``rtl/lane.sv:926``, bit 2 of a layer b threshold compare stuck at 0 in
-  lane 5. It moves a compare only when |v_b| lies within four of a threshold,
-  which the locked bench's data does not produce at 64QAM or 256QAM rank 2.
-  The lane's unit bench drives exact threshold hits for every ID.
+- ``rtl/lane.sv:926``, bit 2 of a layer b threshold compare's sum stuck at 0
+  in lane 5. The compare reads only the sum's top bit, the carry out of bit
+  21, which the stuck output bit does not enter, so by reading the mutant
+  cannot change any output; the sign-off command did not prove it
+  equivalent.
 - ``rtl/mfilt.sv:278``, the filter's operand valid held at 1.
   Not analysed further.
-- ``rtl/sched.sv:332``, the stop flag inverted in the row-mask update. Not
-  analysed further; the next RB's first RE sets the mask again, so the fault
-  may not be visible at the ports.
+- ``rtl/sched.sv:332``, the stop flag inverted in the row-mask update. The
+  mask then never shrinks inside an RB, so a row whose survivors were all
+  pruned is read again with the slots it held before, whose metrics lag the
+  others by an RE. By reasoning they are pruned again at once and do not
+  change a decision; that was not checked by simulation. The survivor store's
+  assertion that a row is read only after it was written catches the fault in
+  the project's bench runs, but the sign-off command drops assertions from its
+  mutants.
 
 A tie-break by lane order in place of ID order survives the locked bench too
 (found with the loop unit bench's own mutants) and is killed only by the loop

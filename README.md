@@ -130,9 +130,9 @@ Weaknesses that stay:
   matched filter now sets the rate in pruned RBs (4.5 cycles per RE);
 - four mutants of the sign-off command's set survive the locked bench while
   the check passes (90% and 95%): a constant of the first RE's placement in
-  the survivor store, one bit of a layer b threshold compare in lane 5, the
-  matched filter's operand valid held at 1, and the stop flag in the
-  scheduler's row mask; a breaking of the ID tie-break survives it too and is
+  the survivor store, an unread bit of a layer b threshold compare in lane 5
+  (equivalent by reading), the matched filter's operand valid held at 1, and
+  the stop flag in the scheduler's row mask; a breaking of the ID tie-break survives it too and is
   killed only by the loop unit bench (`place_ties`); the pending list cannot
   carry a row for a passing check, so they are listed here and in the run
   record;
