@@ -166,7 +166,7 @@ physical_check() {
     status=$?
 }
 
-physical_check physical_tap '^ TAPCELL_ASAP7_75t_R PHY_EDGE_ROW_0_2_Left_1711 \(\.VDD\(VDD\),\n    \.VSS\(VSS\)\);\n' ''
+physical_check physical_tap '^ TAPCELL_ASAP7_75t_R PHY_EDGE_ROW_0_2_Left_[0-9]+ \(\.VDD\(VDD\),\n    \.VSS\(VSS\)\);\n' ''
 expect physical_tap "$work/physical_tap.log" "TAPCELL_ASAP7_75t_R: .* in the netlist, .* in the DEF"
 
 physical_check physical_supply '^( fakeram_256x64 (?:.*\n)*?    )\.VSS\(VSS\)' '\1.VSS(VDD)'
@@ -190,7 +190,7 @@ clock_nets_check clock_nets_length iht_clock_nets.tsv '^(clknet_0_clk(\t[0-9.]+)
 expect clock_nets_length "$work/clock_nets_length.log" "M6: .* um in the table"
 
 clock_nets_check clock_nets_row iht_clock_nets.tsv '^clknet_0_ring_clk\t.*\n' ''
-expect clock_nets_row "$work/clock_nets_row.log" "the table has 127 nets"
+expect clock_nets_row "$work/clock_nets_row.log" "the table has [0-9]* nets, the report [0-9]*"
 
 clock_nets_check clock_nets_section iht_clock_layers.rpt '^    M\d+ .* um\n' ''
 expect clock_nets_section "$work/clock_nets_section.log" "no per-layer line"
