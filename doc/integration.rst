@@ -354,9 +354,10 @@ slews of 24.5 and 26.3 ps after the OR2x2 ahead of it. The buffer that the
 OA21x2 drives then takes 1.54 ps longer in the views. The difference
 therefore comes from the slew of one complex gate with a constant side input,
 and the tables that each timer picks for that state are the likely reason;
-that was not checked further. On the seven-lane database of run r22 the same
-path reads 0.68 ps above the flow, and the largest shift-mode figure below
-the flow is 0.11 ps, on ``chn_ready``.
+that was not checked further. On the seven-lane database of run r24 the same
+path reads 1.50 ps above the flow (3787.7 against 3786.2 ps), and the largest
+shift-mode figure below the flow is 0.17 ps, on ``chn_ready``; every check of
+``make handoff`` passes there and 21 of 21 damaged views fail.
 
 The parasitics are not a source of difference: the layout tool gives the
 flow's worst slacks (20.30, 23.92 and 8.90 ps) from the written SPEF as from

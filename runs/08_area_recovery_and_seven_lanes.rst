@@ -286,6 +286,10 @@ A tie-break by lane order in place of ID order survives the locked bench too
 (found with the loop unit bench's own mutants) and is killed only by the loop
 unit bench's run ``place_ties``.
 
-Not run for this record: the sign-off command's release run, the hand-off
-views on r24 and ``make handoff-faults`` (the views were built and checked on
-r22 in the work tree), and the design review reading of the changed plan.
+``make handoff`` on r24's database (rebuilt in a clean clone, its final DEF
+identical to r24's) passes every check of the views, and ``make
+handoff-faults`` finds 21 of 21 damaged views once two fault cases no longer
+name release 1.1's tap instance and clock net count.
+
+Not run for this record: the sign-off command's release run and a design
+review reading of the changed plan.

@@ -153,8 +153,9 @@ Weaknesses that stay:
   ring's registers have cleared; the eight random-start runs that release
   `rst_n` first check only the pull and the thresholds, with no stream traffic;
 - the timing models' tolerance against flat timing and the view SDC check's
-  bounds come from release 1.1's figures (r16 and r18); release 2.0's views
-  have been built and checked on r22 only;
+  bounds come from release 1.1's figures (r16 and r18); on r24 the views pass
+  them (largest shift-mode figure below the flow 0.17 ps), but the integration
+  notes still give release 1.1's figures;
 - the hand-off SPEF is the flow's extraction, not the sign-off command's;
 - the SRAM models ignore X on their controls; random bench streams differ
   between simulators for the same seed; the scan check relies on the kit's
