@@ -19,7 +19,7 @@ KEY_checks := $(BUILD)/final.odb $(STAGE_SETUP) flow/check_final.tcl
 KEY_netlist := $(BUILD)/final.odb flow/netlist.tcl tools/tools.mk
 KEY_gds := $(BUILD)/final.def flow/merge_gds.py
 
-.PHONY: all synth floorplan place cts route eco checks netlist gds picture clock flow-ci equivalence \
+.PHONY: all synth floorplan place cts route eco checks netlist gds picture clock flow-ci equivalence growth \
     doc-picture signoff clean FORCE
 all: gds
 
@@ -131,6 +131,13 @@ $(BUILD)/final.gds: $(BUILD)/gds.key
 # The last netlist of the flow, in functional mode, against the RTL: the recipe stands with the
 # checker's job in tools/.
 include tools/equivalence.mk
+
+# CELL GROWTH
+# The placed cells against the synthesized ones, by cause, unit and net class.
+growth: $(BUILD)/place_growth.rpt
+$(BUILD)/place_growth.rpt: $(BUILD)/place.odb $(BUILD)/floorplan.odb scripts/cell_growth.tcl
+	FLOW_RESULTS=$(BUILD) $(PNR) scripts/cell_growth.tcl > $(BUILD)/growth.log 2>&1 || { tail -30 $(BUILD)/growth.log; exit 1; }
+	@cat $@
 
 # PICTURE
 $(BUILD)/%.png: $(BUILD)/%.def scripts/picture.tcl

@@ -7,8 +7,11 @@ set_routing_layers -signal M2-M7 -clock $::clock_trunk_layers
 
 # GLOBAL PLACEMENT
 # The scan enable is left unbuffered here, since its tree is built with the chains.
+# Timing-driven placement keeps the netlist as synthesized. Its own repair passes buffered 14,600
+# nets, most of them short nets of one to four loads that met their limits, and added 25,800 cells
+# that the design and timing repairs below do not need.
 set_dont_touch [get_nets scan_en]
-global_placement -timing_driven -routability_driven -density 0.65
+global_placement -timing_driven -routability_driven -density 0.65 -keep_resize_below_overflow 0
 
 # SCAN CHAINS
 # The chains are stitched by location on the first placement, and the placer then takes in the
@@ -33,7 +36,8 @@ foreach bterm [$block getBTerms] {
         $net setDoNotTouch 1
     }
 }
-global_placement -incremental -timing_driven -routability_driven -density 0.65
+global_placement -incremental -timing_driven -routability_driven -density 0.65 \
+    -keep_resize_below_overflow 0
 lassign $::scan_enable_root root x y
 $root setLocation $x $y
 

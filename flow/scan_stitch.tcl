@@ -255,7 +255,9 @@ set points {}
 foreach iterm [$enable_net getITerms] {
     lappend points [list $iterm {*}[centre [$iterm getInst]]]
 }
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+# A BUFx4 leaf drove its 24 loads at 95 ps against the 90 ps limit, and design repair then added
+# 550 buffers to the tree. A BUFx8 at every level meets the limit with no repair.
+set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
 set limit 24
 set level 0
 set buffers 0

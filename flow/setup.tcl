@@ -1,6 +1,5 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set results $::env(FLOW_RESULTS)
-set_thread_count 8
 
 # HOOKS
 # A step that the layout tool takes with commands or options of its own stands in a hook under
