@@ -1,4 +1,4 @@
-// Best and second of each pass, merge, prune and stop test, and write-back of the survivors in place.
+// Best and second of each pass, merge, prune and stop test, and compacted write-back of the survivors.
 module hub #(
   parameter int LANES = 12
 ) (
@@ -17,6 +17,7 @@ module hub #(
 
   input  logic [LANES-1:0]             lane_valid,       // loop cycle 8
   input  logic [LANES-1:0][23:0]       lane_metric,
+  input  logic [LANES-1:0][iht_pkg::place_bits(LANES)-1:0] lane_place,   // place row of each slot's ID
 
   output logic                         write_valid,      // loop cycle 12 onward
   output logic [5:0]                   write_row,
@@ -25,11 +26,13 @@ module hub #(
   output logic                         result_valid,     // loop cycle 12
   output logic [3:0]                   result_slot,
   output logic                         result_stop,
-  output logic [iht_pkg::hyp_rows(LANES)-1:0] result_rows,    // rows that still hold a survivor
+  output logic [2:0]                   result_rows,      // rows 0 to n - 1 hold the survivors
   output logic [23:0]                  result_word
 );
 
   localparam int ROWS = iht_pkg::hyp_rows(LANES);
+  localparam int PLACE_W = iht_pkg::place_bits(LANES);
+  localparam int ENTRY_W = 1 + PLACE_W + 24;         // {valid, place row, metric}
   localparam int TAG_DELAY = 8;
   localparam int TAG_W = 15;
   localparam logic [5:0] LAST_RE = 6'd47;
@@ -40,17 +43,27 @@ module hub #(
     return a[29] && (!b[29] || ({a[23:0], a[28:24]} < {b[23:0], b[28:24]}));
   endfunction
 
+  // ID held at a lane's place row, from that lane's column of the table
+  function automatic logic [4:0] id_at(input logic [ROWS-1:0][4:0] ids, input logic [PLACE_W-1:0] place);
+    id_at = 5'd0;
+    for (int r = 0; r < ROWS; r++) begin
+      if (place == PLACE_W'(r)) begin
+        id_at = ids[r];
+      end
+    end
+  endfunction
+
   // PLACEMENT
 
   logic [ROWS-1:0][LANES-1:0]      place_filled;
-  logic [ROWS-1:0][LANES-1:0][4:0] place_id;
+  logic [LANES-1:0][ROWS-1:0][4:0] lane_ids;
 
   for (genvar r = 0; r < ROWS; r++) begin : g_row_place
     for (genvar l = 0; l < LANES; l++) begin : g_lane_place
       localparam int ID = iht_pkg::place_id(LANES, l, r);
 
       assign place_filled[r][l] = ID >= 0;
-      assign place_id[r][l] = (ID >= 0) ? 5'(ID) : 5'd0;
+      assign lane_ids[l][r] = (ID >= 0) ? 5'(ID) : 5'd0;
     end
   end
 
@@ -77,25 +90,19 @@ module hub #(
 
   // STAGE 8: ALL-PAIRS COMPARE
 
-  logic [2:0]                  pass_row;
   logic [LANES-1:0][4:0]       pass_ids;
   logic [LANES-1:0][LANES-1:0] ahead;
   logic [LANES-1:0]            is_best;
   logic [LANES-1:0]            is_second;
 
-  assign pass_row = tag_data[TAG_DELAY][12:10];
-
   always_comb begin
-    pass_ids = '0;
-    for (int r = 0; r < ROWS; r++) begin
-      if (pass_row == 3'(r)) begin
-        pass_ids = place_id[r];
-      end
+    for (int l = 0; l < LANES; l++) begin
+      pass_ids[l] = id_at(lane_ids[l], lane_place[l]);
     end
   end
 
-  // The IDs of a pass depend only on its row, so their order joins the metric compare as one low
-  // bit: lane i ranks first on equal metrics when its ID is the lower.
+  // The ID order joins the metric compare as one low bit: lane i ranks first on equal metrics when
+  // its ID is the lower.
   for (genvar i = 0; i < LANES; i++) begin : g_row
     for (genvar j = 0; j < LANES; j++) begin : g_col
       if (i < j) begin : g_compare
@@ -129,7 +136,7 @@ module hub #(
 
   logic                   h8_valid;
   logic [TAG_W-1:0]       h8_tag;
-  logic [LANES-1:0][24:0] h8_slots;                 // {valid, metric}
+  logic [LANES-1:0][ENTRY_W-1:0] h8_slots;
   logic [LANES-1:0]       h8_best;
   logic [LANES-1:0]       h8_second;
 
@@ -144,7 +151,7 @@ module hub #(
   always_ff @(posedge clk) begin
     h8_tag <= tag_data[TAG_DELAY];
     for (int l = 0; l < LANES; l++) begin
-      h8_slots[l] <= {lane_valid[l], lane_metric[l]};
+      h8_slots[l] <= {lane_valid[l], lane_place[l], lane_metric[l]};
     end
     h8_best <= is_best;
     h8_second <= is_second;
@@ -169,13 +176,14 @@ module hub #(
   assign {h8_last, h8_first_pass, h8_row, h8_slot, h8_re} = h8_tag;
 
   always_comb begin
-    h8_ids = '0;
     h8_row_bit = '0;
     for (int r = 0; r < ROWS; r++) begin
       if (h8_row == 3'(r)) begin
-        h8_ids = place_id[r];
         h8_row_bit[r] = 1'b1;
       end
+    end
+    for (int l = 0; l < LANES; l++) begin
+      h8_ids[l] = id_at(lane_ids[l], h8_slots[l][24 +: PLACE_W]);
     end
   end
 
@@ -183,8 +191,10 @@ module hub #(
     pass_best = '0;
     pass_second = '0;
     for (int l = 0; l < LANES; l++) begin
-      pass_best = pass_best | ({30{h8_best[l]}} & {h8_slots[l][24], h8_ids[l], h8_slots[l][23:0]});
-      pass_second = pass_second | ({30{h8_second[l]}} & {h8_slots[l][24], h8_ids[l], h8_slots[l][23:0]});
+      pass_best = pass_best |
+                  ({30{h8_best[l]}} & {h8_slots[l][ENTRY_W-1], h8_ids[l], h8_slots[l][23:0]});
+      pass_second = pass_second |
+                    ({30{h8_second[l]}} & {h8_slots[l][ENTRY_W-1], h8_ids[l], h8_slots[l][23:0]});
     end
   end
 
@@ -268,9 +278,9 @@ module hub #(
 
   // GROUP BUFFERS
 
-  // Two buffers, because the next group's first pass arrives while this one is pruned. A place
-  // holds {valid, metric}; its ID comes from the table.
-  logic [24:0] group [2][ROWS][LANES];
+  // Two buffers, because the next group's first pass arrives while this one is pruned. A row of a
+  // lane only ever holds IDs placed at that row or above, so it exists where the table fills it.
+  logic [ENTRY_W-1:0] group [2][ROWS][LANES];
 
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     for (genvar r = 0; r < ROWS; r++) begin : g_part
@@ -285,7 +295,7 @@ module hub #(
 
       for (genvar l = 0; l < LANES; l++) begin : g_cell
         if (iht_pkg::place_id(LANES, l, r) >= 0) begin : g_used
-          logic [24:0] entry;
+          logic [ENTRY_W-1:0] entry;
 
           always_ff @(posedge part_clk) begin
             entry <= h8_slots[l];
@@ -316,7 +326,7 @@ module hub #(
   // Rows that the group did not read still hold an older group.
   for (genvar r = 0; r < ROWS; r++) begin : g_prune_row
     for (genvar l = 0; l < LANES; l++) begin : g_prune
-      assign keep[r][l] = g10_read[r] && group[g10_sel][r][l][24] &&
+      assign keep[r][l] = g10_read[r] && group[g10_sel][r][l][ENTRY_W-1] &&
                           ({1'b0, group[g10_sel][r][l][23:0]} <= acc_prune);
     end
   end
@@ -363,14 +373,18 @@ module hub #(
     end
   end
 
-  // STAGE 11: ROWS TO WRITE
+  // STAGE 11: COMPACTION
 
-  // The next group may overwrite the group buffer from the next cycle on, so the write-back takes
-  // its metrics from registers of its own.
+  // Each lane's survivors move down to its lowest rows in their present order, so row j takes the
+  // entry of the j-th kept row and never one from below it. The next group may overwrite the group
+  // buffer from the next cycle on, so the write-back takes its entries from registers of its own.
   logic                       back_clk;
-  logic [ROWS-1:0][LANES-1:0] back_keep;
+  logic [ROWS-1:0][LANES-1:0] pack_keep;
+  logic                       back_keep [ROWS][LANES];
+  logic [PLACE_W-1:0]         back_place [ROWS][LANES];
   logic [23:0]                back_metric [ROWS][LANES];
   logic [ROWS-1:0]            live_rows;
+  logic [2:0]                 live_count;
   logic [5:0]                 result_base;
 
   iht_clock_gate u_back_gate (
@@ -380,21 +394,53 @@ module hub #(
     .gated_clk   (back_clk)
   );
 
-  always_ff @(posedge back_clk) begin
-    back_keep <= g11_keep;
-  end
+  for (genvar l = 0; l < LANES; l++) begin : g_pack
+    localparam int USED = iht_pkg::lane_rows(LANES, l);
 
-  for (genvar r = 0; r < ROWS; r++) begin : g_back_row
-    assign live_rows[r] = |g11_keep[r];
+    logic [2:0]         below [ROWS];                 // kept rows under row r
+    logic [ROWS-1:0]    packed_keep;
+    logic [ENTRY_W-1:0] packed_entry [ROWS];
 
-    for (genvar l = 0; l < LANES; l++) begin : g_back
-      if (iht_pkg::place_id(LANES, l, r) >= 0) begin : g_used
+    always_comb begin
+      below[0] = 3'd0;
+      for (int r = 1; r < ROWS; r++) begin
+        below[r] = below[r-1] + 3'(g11_keep[r-1][l]);
+      end
+      for (int j = 0; j < ROWS; j++) begin
+        packed_keep[j] = 1'b0;
+        packed_entry[j] = '0;
+        for (int r = j; r < USED; r++) begin
+          if (g11_keep[r][l] && (below[r] == 3'(j))) begin
+            packed_keep[j] = 1'b1;
+            packed_entry[j] = packed_entry[j] | group[g11_sel][r][l];
+          end
+        end
+      end
+    end
+
+    for (genvar j = 0; j < ROWS; j++) begin : g_back
+      assign pack_keep[j][l] = packed_keep[j];
+
+      if (j < USED) begin : g_used
         always_ff @(posedge back_clk) begin
-          back_metric[r][l] <= group[g11_sel][r][l][23:0];
+          back_keep[j][l] <= packed_keep[j];
+          back_place[j][l] <= packed_entry[j][24 +: PLACE_W];
+          back_metric[j][l] <= packed_entry[j][23:0];
         end
       end else begin : g_empty
-        assign back_metric[r][l] = 24'd0;
+        assign back_keep[j][l] = 1'b0;
+        assign back_place[j][l] = '0;
+        assign back_metric[j][l] = 24'd0;
       end
+    end
+  end
+
+  // The rows that hold a survivor are the lowest ones, up to the lane with the most.
+  always_comb begin
+    live_count = 3'd0;
+    for (int j = 0; j < ROWS; j++) begin
+      live_rows[j] = |pack_keep[j];
+      live_count = live_count + 3'(live_rows[j]);
     end
   end
 
@@ -410,7 +456,7 @@ module hub #(
     if (g11_valid) begin
       result_slot <= g11_slot;
       result_stop <= g11_stop;
-      result_rows <= live_rows;
+      result_rows <= live_count;
       result_word <= g11_word;
       result_base <= 6'(ROWS * g11_slot);
     end
@@ -418,44 +464,34 @@ module hub #(
 
   // STAGE 12: WRITE-BACK
 
-  // The live rows go out lowest first on consecutive cycles, the first with the result; the window
-  // reserved at issue keeps the next result away until the last row has left.
-  logic [ROWS-1:0] write_left;
-  logic [ROWS-1:0] write_pending;
-  logic [ROWS-1:0] write_bit;
-  logic [2:0]      write_part;
+  // Rows 0 to n - 1 go out on consecutive cycles, the first with the result; the window reserved
+  // at issue keeps the next result away until the last row has left.
+  logic [2:0] write_next;
+  logic [2:0] write_end;
+  logic [2:0] write_part;
 
-  assign write_left = result_valid ? (result_stop ? '0 : result_rows) : write_pending;
-
-  always_comb begin
-    write_bit = '0;
-    write_part = 3'd0;
-    for (int r = ROWS - 1; r >= 0; r--) begin
-      if (write_left[r]) begin
-        write_bit = '0;
-        write_bit[r] = 1'b1;
-        write_part = 3'(r);
-      end
-    end
-  end
+  assign write_part = result_valid ? 3'd0 : write_next;
+  assign write_valid = result_valid ? (!result_stop && (result_rows != 3'd0)) : (write_next < write_end);
+  assign write_row = result_base + 6'(write_part);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_pending <= '0;
-    end else begin
-      write_pending <= write_left & ~write_bit;
+      write_next <= 3'd0;
+      write_end <= 3'd0;
+    end else if (result_valid) begin
+      write_next <= 3'd1;
+      write_end <= result_stop ? 3'd0 : result_rows;
+    end else if (write_valid) begin
+      write_next <= write_next + 3'd1;
     end
   end
 
-  assign write_valid = |write_left;
-  assign write_row = result_base + 6'(write_part);
-
   always_comb begin
-    write_slots = '0;
-    for (int r = 0; r < ROWS; r++) begin
-      for (int l = 0; l < LANES; l++) begin
-        if (write_bit[r]) begin
-          write_slots[l] = write_slots[l] | {back_keep[r][l], place_id[r][l], back_metric[r][l]};
+    for (int l = 0; l < LANES; l++) begin
+      write_slots[l] = '0;
+      for (int j = 0; j < ROWS; j++) begin
+        if (write_part == 3'(j)) begin
+          write_slots[l] = {back_keep[j][l], id_at(lane_ids[l], back_place[j][l]), back_metric[j][l]};
         end
       end
     end
@@ -476,7 +512,7 @@ module hub #(
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      h8_live[l] = h8_slots[l][24];
+      h8_live[l] = h8_slots[l][ENTRY_W-1];
     end
     h8_filled = '0;
     for (int r = 0; r < ROWS; r++) begin
@@ -486,7 +522,7 @@ module hub #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst || !checks_on) result_valid |-> write_pending == '0)
+  assert property (@(posedge clk) disable iff (rst || !checks_on) result_valid |-> write_next >= write_end)
     else $error("write-back of slot %0d started before the previous one ended", result_slot);
   assert property (@(posedge clk) disable iff (rst || !checks_on) h8_valid && g10_valid |-> buffer_sel != g10_sel)
     else $error("group buffer %0d written while its group is pruned", g10_sel);
@@ -500,13 +536,48 @@ module hub #(
                    h8_valid && !h8_first_pass |-> (group_read & h8_row_bit) == '0)
     else $error("group of slot %0d reads row %0d twice", h8_slot, h8_row);
   assert property (@(posedge clk) disable iff (rst || !checks_on)
+                   g10_valid |-> g10_read[0] && (g10_read & (g10_read + ROWS'(1))) == '0)
+    else $error("group of slot %0d read rows %b, not the lowest ones", g10_slot, g10_read);
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
                    result_valid && !result_stop |->
-                   result_rows != '0 && (result_rows & ~$past(g10_read, 2)) == '0)
-    else $error("slot %0d keeps rows %b, not a subset of its rows read", result_slot, result_rows);
+                   result_rows != 3'd0 && (ROWS'((1 << result_rows) - 1) & ~$past(g10_read, 2)) == '0)
+    else $error("slot %0d keeps %0d rows, more than its rows read", result_slot, result_rows);
 
   for (genvar l = 0; l < LANES; l++) begin : g_place_check
-    assert property (@(posedge clk) disable iff (rst || !checks_on) h8_valid && h8_live[l] |-> h8_filled[l])
-      else $error("lane %0d holds a survivor at row %0d, a place that the table leaves empty", l, h8_row);
+    logic [ROWS-1:0] kept;
+    logic [ROWS-1:0] packed_kept;
+    logic [2:0]      kept_count;
+
+    always_comb begin
+      for (int j = 0; j < ROWS; j++) begin
+        kept[j] = g11_keep[j][l];
+        packed_kept[j] = back_keep[j][l];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (g11_valid) begin
+        kept_count <= 3'($countones(kept));
+      end
+    end
+
+    // Row r of a lane holds IDs placed at row r or above, because survivors only move down.
+    assert property (@(posedge clk) disable iff (rst || !checks_on)
+                     h8_valid && h8_live[l] |-> h8_filled[l] && (h8_slots[l][24 +: PLACE_W] >= PLACE_W'(h8_row)) &&
+                     (32'(h8_slots[l][24 +: PLACE_W]) < iht_pkg::lane_rows(LANES, l)))
+      else $error("lane %0d holds place row %0d at row %0d", l, h8_slots[l][24 +: PLACE_W], h8_row);
+
+    // A lane's survivors fill its lowest rows, as many as it kept, in ascending place order.
+    assert property (@(posedge clk) disable iff (rst || !checks_on)
+                     result_valid |-> 3'($countones(packed_kept)) == kept_count &&
+                                      (packed_kept & (packed_kept + ROWS'(1))) == '0)
+      else $error("slot %0d lane %0d packs rows %b of %0d survivors", result_slot, l, packed_kept, kept_count);
+    for (genvar j = 1; j < ROWS; j++) begin : g_order
+      assert property (@(posedge clk) disable iff (rst || !checks_on)
+                       result_valid && back_keep[j][l] |-> back_place[j][l] > back_place[j-1][l])
+        else $error("slot %0d lane %0d row %0d holds place row %0d after %0d", result_slot, l, j,
+                    back_place[j][l], back_place[j-1][l]);
+    end
   end
 
 endmodule

@@ -122,6 +122,33 @@ package iht_pkg;
     return -1;
   endfunction
 
+  // Row at which a lane places an ID, or -1 where the ID belongs to another lane
+  function automatic int place_row(input int lanes, input int lane, input int id);
+    for (int row = 0; row < hyp_rows(lanes); row++) begin
+      if (place_id(lanes, lane, row) == id) begin
+        return row;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Rows that a lane fills, from row 0 up
+  function automatic int lane_rows(input int lanes, input int lane);
+    int rows;
+    rows = 0;
+    for (int row = 0; row < hyp_rows(lanes); row++) begin
+      if (place_id(lanes, lane, row) >= 0) begin
+        rows = row + 1;
+      end
+    end
+    return rows;
+  endfunction
+
+  // Bits of a place row as it travels with a slot
+  function automatic int place_bits(input int lanes);
+    return (hyp_rows(lanes) > 1) ? $clog2(hyp_rows(lanes)) : 1;
+  endfunction
+
   // IDs that a lane can see, one bit per ID
   function automatic logic [HYPS-1:0] lane_hyps(input int lanes, input int lane);
     logic [HYPS-1:0] mask;

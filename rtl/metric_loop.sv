@@ -17,7 +17,7 @@ module metric_loop #(
   input  logic [16:0]        penalty_unit,
 
   output logic               fetch_valid,
-  input  logic               fetch_ready = 1'b1,  // left open, the filter takes a fetch every cycle
+  input  logic               fetch_ready,
   output logic [3:0]         fetch_slot,
   output logic [5:0]         fetch_re,
   input  logic               mf_valid,
@@ -40,7 +40,9 @@ module metric_loop #(
 );
 
   localparam int ROWS = iht_pkg::hyp_rows(LANES);
+  localparam int PLACE_W = iht_pkg::place_bits(LANES);
   localparam int WRITE_DELAY = 13;
+  localparam int LANE_DELAY = 6;
 
   // SCHEDULER
 
@@ -72,7 +74,7 @@ module metric_loop #(
   logic                   result_valid;
   logic [3:0]             result_slot;
   logic                   result_stop;
-  logic [ROWS-1:0]        result_rows;
+  logic [2:0]             result_rows;
   logic [23:0]            result_word;
 
   sched #(
@@ -167,7 +169,6 @@ module metric_loop #(
   logic [LANES-1:0]       lane_valid;
   logic [LANES-1:0][23:0] lane_metric;
 
-  // The hub takes each slot's ID from the placement table, so the lane's ID output is left open.
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     lane #(
       .HYPOTHESES (iht_pkg::lane_hyps(LANES, l))
@@ -197,6 +198,50 @@ module metric_loop #(
     );
   end
 
+  // SLOT IDS TO THE HUB
+
+  // Each slot's ID follows its pass through the lanes as the row at which its lane places it, which
+  // names the ID exactly in fewer bits than the ID itself. The line matches the lanes' six cycles
+  // from the store's read to the hub.
+  logic [LANES-1:0][PLACE_W-1:0] slot_place;
+  logic [LANES-1:0][PLACE_W-1:0] place_line [LANE_DELAY];
+  logic [LANE_DELAY-2:0]         line_valid;
+  logic                          line_clk;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_place
+    logic [31:0][PLACE_W-1:0] place_of;
+
+    for (genvar id = 0; id < 32; id++) begin : g_id
+      localparam int ROW = (id < iht_pkg::HYPS) ? iht_pkg::place_row(LANES, l, id) : -1;
+
+      assign place_of[id] = (ROW >= 0) ? PLACE_W'(ROW) : '0;
+    end
+
+    assign slot_place[l] = place_of[slot_id[l]];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      line_valid <= '0;
+    end else begin
+      line_valid <= {line_valid[LANE_DELAY-3:0], bundle_valid};
+    end
+  end
+
+  iht_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (bundle_valid || (|line_valid) || rst),
+    .test_enable (scan_en),
+    .gated_clk   (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
+    place_line[0] <= slot_place;
+    for (int k = 1; k < LANE_DELAY; k++) begin
+      place_line[k] <= place_line[k-1];
+    end
+  end
+
   // HUB
 
   hub #(
@@ -215,6 +260,7 @@ module metric_loop #(
     .issue_re     (issue_re),
     .lane_valid   (lane_valid),
     .lane_metric  (lane_metric),
+    .lane_place   (place_line[LANE_DELAY-1]),
     .write_valid  (write_valid),
     .write_row    (write_row),
     .write_slots  (write_slots),
@@ -282,18 +328,17 @@ module metric_loop #(
   // assertions, which synthesis and the sign-off reader leave out.
   assert property (@(posedge clk) disable iff (rst || !checks_on) (reserved & claim) == '0)
     else $error("write window of slot %0d overlaps one already reserved", issue_slot);
+  // A group writes rows 0 to n - 1 of its context from the start of its window, one a cycle, and
+  // never more rows than it read.
   assert property (@(posedge clk) disable iff (rst || !checks_on)
                    u_store.write_valid_q |->
                    reserved[0] && (4'(u_store.write_row_q / 6'(ROWS)) == reserved_slot[0]) &&
+                   (3'(u_store.write_row_q % 6'(ROWS)) == reserved_offset[0]) &&
                    (reserved_read[0] & ROWS'(1 << 3'(u_store.write_row_q % 6'(ROWS)))) != '0)
     else $error("survivor row %0d written outside its reserved cycle or to a row its group did not read",
                 u_store.write_row_q);
-  // A group writes from the start of its window, one row a cycle in ascending order.
   assert property (@(posedge clk) disable iff (rst || !checks_on)
-                   u_store.write_valid_q && (reserved_offset[0] != 3'd0) |->
-                   $past(u_store.write_valid_q) &&
-                   (4'(u_store.write_row_q / 6'(ROWS)) == $past(4'(u_store.write_row_q / 6'(ROWS)))) &&
-                   (3'(u_store.write_row_q % 6'(ROWS)) > $past(3'(u_store.write_row_q % 6'(ROWS)))))
-    else $error("survivor row %0d written after a gap or out of order", u_store.write_row_q);
+                   u_store.write_valid_q && (reserved_offset[0] != 3'd0) |-> $past(u_store.write_valid_q))
+    else $error("survivor row %0d written after a gap", u_store.write_row_q);
 
 endmodule

@@ -58,7 +58,7 @@ module sched #(
   input  logic                      result_valid,     // loop cycle 12
   input  logic [3:0]                result_slot,
   input  logic                      result_stop,
-  input  logic [iht_pkg::hyp_rows(LANES)-1:0] result_rows,   // rows that still hold a survivor
+  input  logic [2:0]                result_rows,      // rows 0 to n - 1 hold the survivors
   input  logic [23:0]               result_word,      // decision bits 31 to 8
 
   output logic                      dec_valid,
@@ -71,41 +71,22 @@ module sched #(
   localparam int LOOP = 14;
   localparam logic [5:0] LAST_RE = 6'd47;
 
-  // lowest row of a mask, as an index and as a mask of that row alone
-  function automatic logic [2:0] lowest_row(input logic [ROWS-1:0] mask);
-    lowest_row = 3'd0;
-    for (int r = ROWS - 1; r >= 0; r--) begin
-      if (mask[r]) begin
-        lowest_row = 3'(r);
-      end
-    end
-  endfunction
-
-  function automatic logic [ROWS-1:0] lowest_bit(input logic [ROWS-1:0] mask);
-    return mask & (~mask + ROWS'(1));
-  endfunction
-
-  function automatic logic [2:0] row_count(input logic [ROWS-1:0] mask);
-    row_count = 3'd0;
-    for (int r = 0; r < ROWS; r++) begin
-      row_count = row_count + 3'(mask[r]);
-    end
-  endfunction
-
   // PLACEMENT
 
-  // Rows that the placement table fills, all of them read at the first RE.
-  logic [ROWS-1:0] filled_rows;
-
-  for (genvar r = 0; r < ROWS; r++) begin : g_filled
-    logic [LANES-1:0] filled;
-
-    for (genvar l = 0; l < LANES; l++) begin : g_place
-      assign filled[l] = iht_pkg::place_id(LANES, l, r) >= 0;
+  // Rows that the placement table fills, all of them read at the first RE. Each lane fills its
+  // lowest rows.
+  function automatic int filled_count();
+    int count;
+    count = 0;
+    for (int l = 0; l < LANES; l++) begin
+      if (iht_pkg::lane_rows(LANES, l) > count) begin
+        count = iht_pkg::lane_rows(LANES, l);
+      end
     end
+    return count;
+  endfunction
 
-    assign filled_rows[r] = |filled;
-  end
+  localparam logic [2:0] FILLED_ROWS = 3'(filled_count());
 
   // CONTEXT STATE
 
@@ -116,8 +97,7 @@ module sched #(
   logic [CONTEXTS-1:0] loop_ready;
   logic [CONTEXTS-1:0] eligible;
   logic [5:0]          next_re [CONTEXTS];
-  logic [ROWS-1:0]     row_mask [CONTEXTS];       // rows that hold survivors
-  logic [2:0]          rows [CONTEXTS];           // count of row_mask
+  logic [2:0]          rows [CONTEXTS];           // rows 0 to rows - 1 hold survivors
   logic [4:0]          loop_timer [CONTEXTS];
   logic [89:0]         filter [CONTEXTS];         // zs0, zs1, e of the next RE
   logic [71:0]         gram [CONTEXTS];
@@ -133,7 +113,6 @@ module sched #(
   logic                found;
   logic [3:0]          pick;
   logic [2:0]          pick_rows;
-  logic [ROWS-1:0]     pick_mask;
   logic [CONTEXTS-1:0] upper;
 
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_ready
@@ -159,7 +138,6 @@ module sched #(
   end
 
   assign pick_rows = rows[pick];
-  assign pick_mask = row_mask[pick];
   assign reads_free = !issue_valid || issue_last;
 
   // A shorter group must not write into the window of a longer one issued before it.
@@ -185,21 +163,10 @@ module sched #(
 
   // ISSUE
 
-  // A group reads the rows of its context's mask, lowest first, on consecutive cycles.
-  logic [ROWS-1:0] issue_left;                    // rows still to read after this pass
-  logic [ROWS-1:0] pick_rest;
-  logic [ROWS-1:0] left_rest;
-  logic [5:0]      issue_base;
-  logic [5:0]      first_address [CONTEXTS];
+  // A group reads its context's rows from row 0 up on consecutive cycles, one pass a row.
+  logic [2:0] issue_rows;                         // rows of the group being read
 
-  assign pick_rest = pick_mask & ~lowest_bit(pick_mask);
-  assign left_rest = issue_left & ~lowest_bit(issue_left);
-
-  // The first row's address is formed in every context ahead of the pick, to keep the adder off
-  // the arbitration path.
-  for (genvar c = 0; c < CONTEXTS; c++) begin : g_address
-    assign first_address[c] = 6'(ROWS * c) + 6'(lowest_row(row_mask[c]));
-  end
+  assign issue_hyp_row = issue_pass;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -207,29 +174,23 @@ module sched #(
       issue_first <= 1'b0;
       issue_last <= 1'b0;
       issue_pass <= 3'd0;
-      issue_hyp_row <= 3'd0;
       issue_slot <= 4'd0;
       issue_row <= 6'd0;
       issue_re <= 6'd0;
-      issue_left <= '0;
-      issue_base <= 6'd0;
+      issue_rows <= 3'd0;
     end else if (start) begin
       issue_valid <= 1'b1;
       issue_first <= next_re[pick] == 6'd0;
       issue_last <= pick_rows == 3'd1;
       issue_pass <= 3'd0;
-      issue_hyp_row <= lowest_row(pick_mask);
       issue_slot <= pick;
-      issue_row <= first_address[pick];
+      issue_row <= 6'(ROWS * pick);
       issue_re <= next_re[pick];
-      issue_left <= pick_rest;
-      issue_base <= 6'(ROWS * pick);
+      issue_rows <= pick_rows;
     end else if (issue_valid && !issue_last) begin
-      issue_last <= left_rest == '0;
+      issue_last <= issue_pass + 3'd2 == issue_rows;
       issue_pass <= issue_pass + 3'd1;
-      issue_hyp_row <= lowest_row(issue_left);
-      issue_row <= issue_base + 6'(lowest_row(issue_left));
-      issue_left <= left_rest;
+      issue_row <= issue_row + 6'd1;
     end else begin
       issue_valid <= 1'b0;
     end
@@ -295,7 +256,6 @@ module sched #(
         fetch_wanted[c] <= 1'b0;
         fetch_busy[c] <= 1'b0;
         next_re[c] <= 6'd0;
-        row_mask[c] <= '0;
         rows[c] <= 3'd0;
         loop_timer[c] <= 5'd0;
       end else if (swap) begin
@@ -304,8 +264,7 @@ module sched #(
         fetch_wanted[c] <= joins;
         fetch_busy[c] <= 1'b0;
         next_re[c] <= 6'd0;
-        row_mask[c] <= filled_rows;
-        rows[c] <= row_count(filled_rows);
+        rows[c] <= FILLED_ROWS;
         loop_timer[c] <= 5'd0;
       end else begin
         if (retires) begin
@@ -330,8 +289,7 @@ module sched #(
           next_re[c] <= next_re[c] + 6'd1;
         end
         if (result_valid && (result_slot == 4'(c)) && !result_stop) begin
-          row_mask[c] <= result_rows;
-          rows[c] <= row_count(result_rows);
+          rows[c] <= result_rows;
         end
         // first read of the next group at R + 14
         if (starts) begin
@@ -582,9 +540,12 @@ module sched #(
                                                  (issue_hyp_row > $past(issue_hyp_row)))
     else $error("passes of a group not on consecutive cycles in ascending rows");
   assert property (@(posedge clk) disable iff (rst || !checks_on)
-                   issue_valid |-> (row_mask[issue_slot] & ROWS'(1 << issue_hyp_row)) != '0 &&
+                   issue_valid |-> issue_hyp_row < rows[issue_slot] &&
                                    (issue_row == 6'(ROWS * issue_slot) + 6'(issue_hyp_row)))
     else $error("slot %0d reads row %0d, which holds no survivor", issue_slot, issue_hyp_row);
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
+                   result_valid && !result_stop |-> result_rows != 3'd0 && result_rows <= rows[result_slot])
+    else $error("slot %0d keeps %0d rows after a group of %0d", result_slot, result_rows, rows[result_slot]);
   assert property (@(posedge clk) disable iff (rst || !checks_on)
                    issue_valid && issue_last |-> 3'(issue_pass + 3'd1) == rows[issue_slot])
     else $error("group of slot %0d read %0d rows of %0d", issue_slot, issue_pass + 3'd1, rows[issue_slot]);

@@ -134,7 +134,7 @@ module survivor_store #(
     else $error("survivor row %0d read and written in one cycle", read_row);
 
   // Rows written since their last read. A group reads only the rows that its context's previous
-  // group wrote, since a row whose survivors were all pruned is left as it was.
+  // group wrote, since the rows above its survivors are left as they were.
   logic [63:0] fresh;
 
   always_ff @(posedge clk) begin
@@ -156,14 +156,33 @@ module survivor_store #(
   assert property (@(posedge clk) disable iff (rst || !checks_on) write_valid_q |-> !fresh[write_row_q])
     else $error("survivor row %0d written twice without a read between", write_row_q);
 
-  // A slot read from a row holds the hypothesis of its place or nothing.
+  // Survivors only move down within their lane, so a slot read from a row holds nothing or an ID of
+  // that lane whose place row is at least the row. The first RE gives every place its own ID.
+  logic [LANES-1:0][31:0]      id_held;
+  logic [LANES-1:0][31:0][2:0] id_row;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane_ids
+    for (genvar id = 0; id < 32; id++) begin : g_id
+      localparam int ROW = (id < iht_pkg::HYPS) ? iht_pkg::place_row(LANES, l, id) : -1;
+
+      assign id_held[l][id] = ROW >= 0;
+      assign id_row[l][id] = (ROW >= 0) ? 3'(ROW) : 3'd0;
+    end
+  end
+
   for (genvar l = 0; l < LANES; l++) begin : g_place_check
     assert property (@(posedge clk) disable iff (rst || !checks_on)
                      $past(read_valid, 2) && slot_valid[l] |->
-                     place_filled[l][$past(read_hyp_row, 2)] &&
-                     (slot_id[l] == place_id[l][$past(read_hyp_row, 2)]))
-      else $error("lane %0d read ID %0d at row %0d, which is not its place", l, slot_id[l],
-                  $past(read_hyp_row, 2));
+                     place_filled[l][$past(read_hyp_row, 2)] && id_held[l][slot_id[l]] &&
+                     (id_row[l][slot_id[l]] >= $past(read_hyp_row, 2)))
+      else $error("lane %0d read ID %0d at row %0d, which is not its place or one below it", l,
+                  slot_id[l], $past(read_hyp_row, 2));
+    assert property (@(posedge clk) disable iff (rst || !checks_on)
+                     $past(read_valid && read_first, 2) |->
+                     slot_valid[l] == place_filled[l][$past(read_hyp_row, 2)] &&
+                     (!slot_valid[l] || slot_id[l] == place_id[l][$past(read_hyp_row, 2)]))
+      else $error("lane %0d starts row %0d with ID %0d, not the hypothesis of its place", l,
+                  $past(read_hyp_row, 2), slot_id[l]);
   end
 
 endmodule
