@@ -80,6 +80,7 @@ module loop_tb;
     .t_stop        (t_stop),
     .penalty_unit  (penalty),
     .fetch_valid   (fetch_valid),
+    .fetch_ready   (1'b1),
     .fetch_slot    (fetch_slot),
     .fetch_re      (fetch_re),
     .mf_valid      (mf_valid),
@@ -429,36 +430,45 @@ module loop_tb;
 
   // WRITE-BACK MONITOR
 
-  // Every hypothesis keeps its place (lane and row) from the package's table. After each RE a
-  // group writes, lowest first, exactly the rows that still hold a survivor.
+  // After each RE a lane's survivors sit in its lowest rows, in the order of their places, and a
+  // group writes rows 0 up to the most that a lane holds. The expected layout comes from the
+  // model's survivors and the package's table alone.
   int group_seen [SLOTS];
   int rows_seen [SLOTS];
 
-  function automatic int live_rows(input int slot, input int re, output int rows [ROWS]);
+  // ID that the model puts at a lane and row after an RE, or -1 where the slot is empty
+  function automatic int packed_id(input int slot, input int re, input int lane, input int row);
     int n;
     int id;
     n = 0;
     for (int r = 0; r < ROWS; r++) begin
-      for (int l = 0; l < LANES; l++) begin
-        id = iht_pkg::place_id(LANES, l, r);
-        if (id >= 0 && snap_alive[slot][re][id]) begin
-          rows[n] = r;
-          n++;
-          break;
-        end
+      id = iht_pkg::place_id(LANES, lane, r);
+      if (id >= 0 && snap_alive[slot][re][id]) begin
+        if (n == row)
+          return id;
+        n++;
       end
     end
+    return -1;
+  endfunction
+
+  function automatic int packed_rows(input int slot, input int re);
+    int n;
+    n = 0;
+    for (int l = 0; l < LANES; l++)
+      for (int r = 0; r < ROWS; r++)
+        if (packed_id(slot, re, l, r) >= 0 && r + 1 > n)
+          n = r + 1;
     return n;
   endfunction
 
   task automatic close_group(input int slot);
     int want;
     int re;
-    int rows [ROWS];
     re = group_seen[slot] - 1;
     if (re < 0)
       return;
-    want = live_rows(slot, re, rows);
+    want = packed_rows(slot, re);
     if (rows_seen[slot] != want) begin
       $display("BENCH FAIL slot %0d RE %0d wrote %0d rows, expected %0d", slot, re, rows_seen[slot], want);
       errors++;
@@ -474,7 +484,6 @@ module loop_tb;
     int          re;
     int          id;
     int          want;
-    int          rows [ROWS];
     logic [29:0] word;
     if (!rst && dut.u_store.write_valid_q) begin
       slot = dut.u_store.write_row_q / ROWS;
@@ -483,35 +492,33 @@ module loop_tb;
         $display("BENCH FAIL write to row %0d of an idle slot", dut.u_store.write_row_q);
         errors++;
       end else begin
-        // a group ends once it has written as many rows as the model keeps live
-        want = group_seen[slot] == 0 ? 0 : live_rows(slot, group_seen[slot] - 1, rows);
+        // a group ends once it has written as many rows as the model's compacted layout holds
+        want = group_seen[slot] == 0 ? 0 : packed_rows(slot, group_seen[slot] - 1);
         if (group_seen[slot] == 0 || rows_seen[slot] >= want) begin
           close_group(slot);
           group_seen[slot]++;
           rows_seen[slot] = 0;
         end
         re = group_seen[slot] - 1;
-        want = live_rows(slot, re, rows);
-        if (rows_seen[slot] >= want || part != rows[rows_seen[slot]]) begin
-          $display("BENCH FAIL slot %0d RE %0d wrote row %0d as its write %0d, expected %0d live rows",
-                   slot, re, part, rows_seen[slot], want);
+        want = packed_rows(slot, re);
+        if (rows_seen[slot] >= want || part != rows_seen[slot]) begin
+          $display("BENCH FAIL slot %0d RE %0d wrote row %0d as its write %0d, expected rows 0 to %0d",
+                   slot, re, part, rows_seen[slot], want - 1);
           errors++;
         end
         rows_seen[slot]++;
         for (int l = 0; l < LANES; l++) begin
-          id = iht_pkg::place_id(LANES, l, part);
+          id = packed_id(slot, re, l, part);
           word = dut.u_store.write_data[l / 2][32 * (l % 2) +: 30];
-          if (id >= 0 && snap_alive[slot][re][id]) begin
+          if (id >= 0) begin
             if (word !== {1'b1, 5'(id), snap_metric[slot][re][id]}) begin
-              $display({"BENCH FAIL slot %0d RE %0d row %0d lane %0d: wrote valid %b id %0d metric %0d, ",
-                        "expected id %0d metric %0d"},
+              $display("BENCH FAIL slot %0d RE %0d row %0d lane %0d: wrote %b id %0d metric %0d, expected id %0d metric %0d",
                        slot, re, part, l, word[29], word[28:24], word[23:0], id, snap_metric[slot][re][id]);
               errors++;
             end
           end else if (word[29] !== 1'b0) begin
-            $display("BENCH FAIL slot %0d RE %0d row %0d lane %0d written valid at a place %s",
-                     slot, re, part, l,
-                     id < 0 ? "that the table leaves empty" : "whose hypothesis is pruned");
+            $display("BENCH FAIL slot %0d RE %0d row %0d lane %0d written valid with id %0d, expected empty",
+                     slot, re, part, l, word[28:24]);
             errors++;
           end
         end

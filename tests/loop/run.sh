@@ -14,7 +14,7 @@ sources="
   $root/rtl/iht_regfile_64x64.sv
   ${LANE_SOURCE:-$root/rtl/lane.sv}
   $root/rtl/sched.sv
-  $root/rtl/hub.sv
+  ${HUB_SOURCE:-$root/rtl/hub.sv}
   $root/rtl/survivor_store.sv
   $root/rtl/metric_loop.sv
   $root/tests/loop/loop_tb.sv"
