@@ -1,4 +1,4 @@
-// Shared matched filter: z = H^H y and |y|^2 of an RE in four cycles, the Gram terms in four more.
+// Shared matched filter: z = H^H y and |y|^2 of an RE in two cycles, the Gram terms in two more.
 module mfilt
   import iht_pkg::*;
 (
@@ -42,33 +42,29 @@ module mfilt
 );
 
   localparam int ANTENNAS = 4;
-  localparam int HALF     = 2;          // antennas in one cycle
+  localparam int SUM_W    = 35;         // four 16 x 17 products, or a complex sum over the antennas
+  localparam int SQUARE_W = 33;         // four squares
+  localparam int POWER_W  = 34;         // eight squares
   localparam int SHIFT    = 16;
+  localparam logic signed [SUM_W-1:0] ZS_MAX = SUM_W'((1 << (ZS_W - 1)) - 1);
+  localparam logic signed [SUM_W-1:0] ZS_MIN = -SUM_W'(1 << (ZS_W - 1));
 
-  localparam int PAIR_W   = 34;         // two 16 x 17 products
-  localparam int SQUARE_W = 32;         // two squares, at most 2^31
-  localparam int TOTAL_W  = 35;         // Re conj(h) x, reaches 2^33
-  localparam int POWER_W  = 34;         // eight squares, at most 2^33
-
-  // Steps of one fetch, each on antennas 0 and 1, then on 2 and 3. A fetch that starts a record
-  // takes all eight, any other the last four.
-  typedef enum logic [2:0] {
-    STEP_G01_LOW  = 3'd0,               // conj(H0) H1, |H0|^2 real parts
-    STEP_G01_HIGH = 3'd1,
-    STEP_G11_LOW  = 3'd2,               // conj(H1) H1, |H0|^2 imaginary parts
-    STEP_G11_HIGH = 3'd3,
-    STEP_Z0_LOW   = 3'd4,               // conj(H0) y, |y|^2 real parts
-    STEP_Z0_HIGH  = 3'd5,
-    STEP_Z1_LOW   = 3'd6,               // conj(H1) y, |y|^2 imaginary parts
-    STEP_Z1_HIGH  = 3'd7
+  // Steps of one fetch. A fetch that starts a record takes all four, any other the last two.
+  typedef enum logic [1:0] {
+    STEP_G01 = 2'd0,                    // conj(H0) H1, |H0|^2 real parts
+    STEP_G11 = 2'd1,                    // conj(H1) H1, |H0|^2 imaginary parts
+    STEP_Z0  = 2'd2,                    // conj(H0) y, |y|^2 real parts
+    STEP_Z1  = 2'd3                     // conj(H1) y, |y|^2 imaginary parts
   } step_t;
 
-  // With 16-bit operands Re conj(h) x lies in [-2^33 + 2^18, 2^33] and Im conj(h) x strictly
-  // inside (-2^33, 2^33). After the shift only the real part can leave 18 bits, and only at 2^17.
-  function automatic logic signed [ZS_W-1:0] clamp_real(input logic signed [TOTAL_W-1:0] value);
-    if (!value[TOTAL_W-1] && value[TOTAL_W-2])
-      return {1'b0, {(ZS_W-1){1'b1}}};
-    return value[SHIFT +: ZS_W];
+  function automatic logic signed [ZS_W-1:0] saturate(input logic signed [SUM_W-1:0] value);
+    logic signed [SUM_W-1:0] quotient;
+    quotient = value >>> SHIFT;
+    if (quotient > ZS_MAX)
+      return ZS_W'(ZS_MAX);
+    if (quotient < ZS_MIN)
+      return ZS_W'(ZS_MIN);
+    return ZS_W'(quotient);
   endfunction
 
   // FETCH
@@ -87,7 +83,7 @@ module mfilt
 
   // The macros hold their read data until the next read, and every step of a fetch loads its
   // operands from them. A new read may therefore only land after the last step has loaded.
-  assign fetch_ready = !request_valid && !(load_valid && (load_step[2:1] != 2'b11));
+  assign fetch_ready = !request_valid && !(load_valid && !load_step[1]);
   assign fetch_take = fetch_valid && fetch_ready;
 
   always_ff @(posedge clk) begin
@@ -121,12 +117,12 @@ module mfilt
   always_ff @(posedge clk) begin
     if (rst) begin
       load_valid <= 1'b0;
-      load_step  <= STEP_Z0_LOW;
+      load_step  <= STEP_Z0;
     end else if (request_valid) begin
       load_valid <= 1'b1;
-      load_step  <= request_gram ? STEP_G01_LOW : STEP_Z0_LOW;
-    end else if (load_valid && (load_step != STEP_Z1_HIGH)) begin
-      load_step  <= step_t'(load_step + 3'd1);
+      load_step  <= request_gram ? STEP_G01 : STEP_Z0;
+    end else if (load_valid && (load_step != STEP_Z1)) begin
+      load_step  <= step_t'(load_step + 2'd1);
     end else begin
       load_valid <= 1'b0;
     end
@@ -153,41 +149,39 @@ module mfilt
   );
 
   // OPERANDS
-  // Each step forms conj(h) x over two antennas, and the squares of s. A complex product takes
+  // Each step forms conj(h) x over the antennas, and the squares of s. A complex product takes
   // three real products (Gauss): re = xr (hr - hi) + hi (xr + xi), im = xr (hr - hi) + hr (xi - xr).
   // The sums and differences are formed here, where the macro output leaves time for them.
-  logic signed [15:0] y_r     [HALF];
-  logic signed [15:0] y_i     [HALF];
-  logic signed [15:0] h0_r    [HALF];
-  logic signed [15:0] h0_i    [HALF];
-  logic signed [15:0] h1_r    [HALF];
-  logic signed [15:0] h1_i    [HALF];
-  logic signed [15:0] pick_hr [HALF];
-  logic signed [15:0] pick_hi [HALF];
-  logic signed [15:0] pick_xr [HALF];
-  logic signed [15:0] pick_xi [HALF];
-  logic signed [15:0] pick_s  [HALF];
+  logic signed [15:0] y_r     [ANTENNAS];
+  logic signed [15:0] y_i     [ANTENNAS];
+  logic signed [15:0] h0_r    [ANTENNAS];
+  logic signed [15:0] h0_i    [ANTENNAS];
+  logic signed [15:0] h1_r    [ANTENNAS];
+  logic signed [15:0] h1_i    [ANTENNAS];
+  logic signed [15:0] pick_hr [ANTENNAS];
+  logic signed [15:0] pick_hi [ANTENNAS];
+  logic signed [15:0] pick_xr [ANTENNAS];
+  logic signed [15:0] pick_xi [ANTENNAS];
+  logic signed [15:0] pick_s  [ANTENNAS];
 
   always_comb begin
-    for (int a = 0; a < HALF; a++) begin
-      int antenna;
-      antenna = load_step[0] ? a + HALF : a;
-      y_r[a]  = re_rd_data[32*antenna +: 16];
-      y_i[a]  = re_rd_data[32*antenna+16 +: 16];
-      h0_r[a] = rec_rd_data[32*antenna +: 16];
-      h0_i[a] = rec_rd_data[32*antenna+16 +: 16];
-      h1_r[a] = rec_rd_data[BEAT_W+32*antenna +: 16];
-      h1_i[a] = rec_rd_data[BEAT_W+32*antenna+16 +: 16];
+    for (int a = 0; a < ANTENNAS; a++) begin
+      y_r[a]  = re_rd_data[32*a +: 16];
+      y_i[a]  = re_rd_data[32*a+16 +: 16];
+      h0_r[a] = rec_rd_data[32*a +: 16];
+      h0_i[a] = rec_rd_data[32*a+16 +: 16];
+      h1_r[a] = rec_rd_data[BEAT_W+32*a +: 16];
+      h1_i[a] = rec_rd_data[BEAT_W+32*a+16 +: 16];
 
-      pick_hr[a] = load_step[1] ? h1_r[a] : h0_r[a];
-      pick_hi[a] = load_step[1] ? h1_i[a] : h0_i[a];
-      pick_xr[a] = load_step[2] ? y_r[a] : h1_r[a];
-      pick_xi[a] = load_step[2] ? y_i[a] : h1_i[a];
-      case (load_step[2:1])
-        2'd0:    pick_s[a] = h0_r[a];
-        2'd1:    pick_s[a] = h0_i[a];
-        2'd2:    pick_s[a] = y_r[a];
-        default: pick_s[a] = y_i[a];
+      pick_hr[a] = load_step[0] ? h1_r[a] : h0_r[a];
+      pick_hi[a] = load_step[0] ? h1_i[a] : h0_i[a];
+      pick_xr[a] = load_step[1] ? y_r[a] : h1_r[a];
+      pick_xi[a] = load_step[1] ? y_i[a] : h1_i[a];
+      case (load_step)
+        STEP_G01: pick_s[a] = h0_r[a];
+        STEP_G11: pick_s[a] = h0_i[a];
+        STEP_Z0:  pick_s[a] = y_r[a];
+        default:  pick_s[a] = y_i[a];
       endcase
     end
   end
@@ -196,20 +190,20 @@ module mfilt
   logic               operand_gram;
   logic [SLOT_W-1:0]  operand_slot;
   logic [RE_W-1:0]    operand_re;
-  logic signed [15:0] x_r       [HALF];
-  logic signed [15:0] h_r       [HALF];
-  logic signed [15:0] h_i       [HALF];
-  logic signed [15:0] s         [HALF];
-  logic signed [16:0] h_diff    [HALF];   // hr - hi
-  logic signed [16:0] x_sum     [HALF];   // xr + xi
-  logic signed [16:0] x_diff    [HALF];   // xi - xr
+  logic signed [15:0] x_r       [ANTENNAS];
+  logic signed [15:0] h_r       [ANTENNAS];
+  logic signed [15:0] h_i       [ANTENNAS];
+  logic signed [15:0] s         [ANTENNAS];
+  logic signed [16:0] h_diff    [ANTENNAS];   // hr - hi
+  logic signed [16:0] x_sum     [ANTENNAS];   // xr + xi
+  logic signed [16:0] x_diff    [ANTENNAS];   // xi - xr
 
   always_ff @(posedge pipe_clk) begin
     operand_step <= load_step;
     operand_gram <= load_gram;
     operand_slot <= load_slot;
     operand_re   <= load_re;
-    for (int a = 0; a < HALF; a++) begin
+    for (int a = 0; a < ANTENNAS; a++) begin
       x_r[a]    <= pick_xr[a];
       h_r[a]    <= pick_hr[a];
       h_i[a]    <= pick_hi[a];
@@ -221,22 +215,26 @@ module mfilt
   end
 
   // PRODUCTS
-  // One tree per sum over the two antennas, registered before the final adds.
-  logic signed [PAIR_W-1:0]   common_sum;
-  logic signed [PAIR_W-1:0]   real_sum;
-  logic signed [PAIR_W-1:0]   imag_sum;
-  logic        [SQUARE_W-1:0] square_sum;
+  // Each pair of antennas gives one tree per sum, registered before the final adds.
+  localparam int PAIRS = ANTENNAS / 2;
+
+  logic signed [SUM_W-1:0]    common_sum [PAIRS];
+  logic signed [SUM_W-1:0]    real_sum   [PAIRS];
+  logic signed [SUM_W-1:0]    imag_sum   [PAIRS];
+  logic        [SQUARE_W-1:0] square_sum [PAIRS];
 
   always_comb begin
-    common_sum = '0;
-    real_sum   = '0;
-    imag_sum   = '0;
-    square_sum = '0;
-    for (int a = 0; a < HALF; a++) begin
-      common_sum = common_sum + PAIR_W'(x_r[a] * h_diff[a]);
-      real_sum   = real_sum + PAIR_W'(h_i[a] * x_sum[a]);
-      imag_sum   = imag_sum + PAIR_W'(h_r[a] * x_diff[a]);
-      square_sum = square_sum + SQUARE_W'(s[a] * s[a]);
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      common_sum[pair] = '0;
+      real_sum[pair]   = '0;
+      imag_sum[pair]   = '0;
+      square_sum[pair] = '0;
+      for (int a = 2 * pair; a < 2 * pair + 2; a++) begin
+        common_sum[pair] = common_sum[pair] + SUM_W'(x_r[a] * h_diff[a]);
+        real_sum[pair]   = real_sum[pair] + SUM_W'(h_i[a] * x_sum[a]);
+        imag_sum[pair]   = imag_sum[pair] + SUM_W'(h_r[a] * x_diff[a]);
+        square_sum[pair] = square_sum[pair] + SQUARE_W'(s[a] * s[a]);
+      end
     end
   end
 
@@ -244,10 +242,10 @@ module mfilt
   logic                       part_gram;
   logic [SLOT_W-1:0]          part_slot;
   logic [RE_W-1:0]            part_re;
-  logic signed [PAIR_W-1:0]   common_part;
-  logic signed [PAIR_W-1:0]   real_part;
-  logic signed [PAIR_W-1:0]   imag_part;
-  logic        [SQUARE_W-1:0] square_part;
+  logic signed [SUM_W-1:0]    common_part [PAIRS];
+  logic signed [SUM_W-1:0]    real_part   [PAIRS];
+  logic signed [SUM_W-1:0]    imag_part   [PAIRS];
+  logic        [SQUARE_W-1:0] square_part [PAIRS];
 
   always_ff @(posedge pipe_clk) begin
     part_step   <= operand_step;
@@ -261,19 +259,17 @@ module mfilt
   end
 
   // FINAL ADDS
-  // The low antennas of a step are held until the high ones arrive. The squares run on over the
-  // four steps of G00 or of |y|^2.
-  logic signed [TOTAL_W-2:0] real_low;      // antennas 0 and 1, reaches 2^32
-  logic signed [TOTAL_W-3:0] imag_low;      // below 2^32 in size
-  logic        [POWER_W-2:0] square_held;   // at most six squares
-  logic signed [TOTAL_W-1:0] real_total;
-  logic signed [TOTAL_W-2:0] imag_total;
-  logic        [POWER_W-1:0] power_total;
+  logic signed [SUM_W-1:0] real_total;
+  logic signed [SUM_W-1:0] imag_total;
+  logic [POWER_W-1:0]      power_total;
+  logic [SQUARE_W-1:0]     square_step;
+  logic [SQUARE_W-1:0]     square_first;            // squares of the step before
 
-  // The sums wrap, which is exact because every total fits its width.
-  assign real_total  = real_low + common_part + real_part;
-  assign imag_total  = imag_low + common_part + imag_part;
-  assign power_total = square_held + square_part;
+  // The parts and their sums all stay within 2^33 in size, so the sums need no extra bit.
+  assign real_total  = common_part[0] + common_part[1] + real_part[0] + real_part[1];
+  assign imag_total  = common_part[0] + common_part[1] + imag_part[0] + imag_part[1];
+  assign square_step = square_part[0] + square_part[1];
+  assign power_total = POWER_W'(square_step) + POWER_W'(square_first);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -284,50 +280,42 @@ module mfilt
     end else begin
       operand_valid <= load_valid;
       part_valid    <= operand_valid;
-      mf_valid      <= part_valid && (part_step == STEP_Z1_HIGH);
-      mf_gram_valid <= part_valid && (part_step == STEP_Z1_HIGH) && part_gram;
+      mf_valid      <= part_valid && (part_step == STEP_Z1);
+      mf_gram_valid <= part_valid && (part_step == STEP_Z1) && part_gram;
     end
   end
 
   always_ff @(posedge pipe_clk) begin
     if (part_valid) begin
-      if (!part_step[0]) begin
-        real_low <= common_part + real_part;
-        imag_low <= common_part + imag_part;
-      end
-      if (part_step[1:0] == 2'd0) begin
-        square_held <= square_part;
-      end else begin
-        square_held <= power_total[POWER_W-2:0];
-      end
       case (part_step)
-        STEP_G01_HIGH: begin
-          mf_g01_i <= clamp_real(real_total);
-          mf_g01_q <= imag_total[SHIFT +: ZS_W];
+        STEP_G01: begin
+          mf_g01_i     <= saturate(real_total);
+          mf_g01_q     <= saturate(imag_total);
+          square_first <= square_step;
         end
-        STEP_G11_HIGH: begin
-          mf_g11   <= real_total[SHIFT +: GRAM_W];
-          mf_g00   <= power_total[SHIFT +: GRAM_W];
+        STEP_G11: begin
+          mf_g11       <= GRAM_W'(real_total >>> SHIFT);
+          mf_g00       <= GRAM_W'(power_total >> SHIFT);
         end
-        STEP_Z0_HIGH: begin
-          mf_zs0_i <= clamp_real(real_total);
-          mf_zs0_q <= imag_total[SHIFT +: ZS_W];
+        STEP_Z0: begin
+          mf_zs0_i     <= saturate(real_total);
+          mf_zs0_q     <= saturate(imag_total);
+          square_first <= square_step;
         end
-        STEP_Z1_HIGH: begin
-          mf_zs1_i <= clamp_real(real_total);
-          mf_zs1_q <= imag_total[SHIFT +: ZS_W];
-          mf_e     <= power_total[SHIFT +: E_W];
-          mf_slot  <= part_slot;
-          mf_re    <= part_re;
+        default: begin
+          mf_zs1_i      <= saturate(real_total);
+          mf_zs1_q      <= saturate(imag_total);
+          mf_e          <= E_W'(power_total >> SHIFT);
+          mf_slot       <= part_slot;
+          mf_re         <= part_re;
         end
-        default: ;
       endcase
     end
   end
 
   // ASSERTIONS
 
-  assert property (@(posedge clk) disable iff (rst) request_valid |-> !load_valid || (load_step == STEP_Z1_HIGH))
+  assert property (@(posedge clk) disable iff (rst) request_valid |-> !load_valid || (load_step == STEP_Z1))
     else $error("matched filter read while a fetch still loads its operands");
 
 endmodule

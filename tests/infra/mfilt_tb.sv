@@ -8,10 +8,10 @@ module mfilt_tb;
   import iht_model_pkg::gram_terms;
 
   // Cycles from the edge that takes a fetch to the edge that samples its result, and between takes
-  localparam int LATENCY        = 8;
-  localparam int RECORD_LATENCY = 12;
-  localparam int SPACING        = 4;
-  localparam int RECORD_SPACING = 8;
+  localparam int LATENCY        = 6;
+  localparam int RECORD_LATENCY = 8;
+  localparam int SPACING        = 2;
+  localparam int RECORD_SPACING = 4;
 
   int seed       = 1;
   int fetches    = 20000;

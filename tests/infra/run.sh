@@ -84,7 +84,8 @@ if build mfilt_tb "$cells" "$root/models/fakeram_256x64.v" "$root/models/fakeram
   check mfilt_tb +seed=2 +fetch_pct=40
   check mfilt_tb +seed=3 +extreme=1
   mutant mfilt_tb ready_early rtl/mfilt.sv "s/fetch_ready = !request_valid && /fetch_ready = /" "fetch taken" +seed=1
-  mutant mfilt_tb no_clamp rtl/mfilt.sv "s/return {1'b0, {(ZS_W-1){1'b1}}};/return value[SHIFT +: ZS_W];/" "slot" +seed=3 +extreme=1
+  mutant mfilt_tb ready_late rtl/mfilt.sv "s/fetch_ready = !request_valid \&\& !(load_valid \&\& !load_step\[1\]);/fetch_ready = !request_valid \&\& !load_valid;/" "fetch refused" +seed=1
+  mutant mfilt_tb no_clamp rtl/mfilt.sv "s/return ZS_W'(ZS_MAX);/return ZS_W'(quotient);/" "slot" +seed=3 +extreme=1
 else
   status=1
 fi
