@@ -1,10 +1,11 @@
-// Metric bounds of the lanes, checked in every RTL run of the block's bench.
+// Metric bounds of the lanes and the loop's issue bound, checked in every RTL run of the block's bench.
 
 // Every increment is below 2^18 and an RB has 48 REs, so a metric never reaches the lane's
 // saturation, and the lane's two coverage exclusions rest on that. The checks are bound into the
-// RTL modules lane and hub, and a tally of the lanes' increment clamps is reported from
-// metric_loop. A bench that the sign-off runs may not reach inside the design, and a netlist has
-// none of these modules, so this file is listed only with the RTL in the project's own runs.
+// RTL modules lane, hub and sched, and tallies of the lanes' increment clamps and of the loop
+// bound's checks are reported from metric_loop. A bench that the sign-off runs may not reach
+// inside the design, and a netlist has none of these modules, so this file is listed only with
+// the RTL in the project's own runs.
 
 package lane_clamp_tally_pkg;
 
@@ -166,6 +167,146 @@ module pass_metric_bounds #(
 
 endmodule
 
+// LOOP BOUND
+
+// A context's next pass must issue at most 14 cycles after the last read of its group (R), at
+// every RE and record starts included. The bound holds only where no other context holds the RB
+// back, so it is checked in two cases:
+// - the context's fetch was taken at R + 2, the first cycle it can be. Its loop timer and its
+//   matched filter result must then both be ready at R + 13, so that it can issue at R + 14.
+// - no other context is active or has a fetch wanted or in flight. The pass itself must then
+//   issue by R + 14.
+// Where other contexts hold the fetch register, the filter or the lanes, the lanes are busy and
+// neither case applies.
+package loop_bound_tally_pkg;
+
+  longint groups = 0;
+  longint ready_checks = 0;
+  longint ready_record_checks = 0;
+  longint alone_checks = 0;
+  longint alone_record_checks = 0;
+
+endpackage
+
+module loop_issue_bounds #(
+  parameter int CONTEXTS = 10
+) (
+  input logic                clk,
+  input logic                rst,
+  input logic                issue_valid,
+  input logic                issue_last,
+  input logic [3:0]          issue_slot,
+  input logic [5:0]          issue_re,
+  input logic [CONTEXTS-1:0] active,
+  input logic [CONTEXTS-1:0] filter_ready,
+  input logic [CONTEXTS-1:0] loop_ready,
+  input logic [CONTEXTS-1:0] fetch_wanted,
+  input logic [CONTEXTS-1:0] fetch_busy,
+  input logic                fetch_valid,
+  input logic                fetch_ready,
+  input logic [3:0]          fetch_slot,
+  input logic [5:0]          fetch_re
+);
+
+  localparam int BOUND = 14;
+  localparam logic [5:0] LAST_RE = 6'd47;
+
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      checks_on <= 1'b1;
+  end
+
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
+    logic [CONTEXTS-1:0] own;
+    logic                last_read;
+    logic [4:0]          since;             // cycles since the last read, 0 when none is followed
+    logic [5:0]          next_re;
+    logic                alone;
+    logic                prompt;            // fetch taken at R + 2
+    logic                issued;
+    logic                issues;
+    realtime             read_time;
+
+    assign own = CONTEXTS'(1) << c;
+    assign last_read = issue_valid && issue_last && (issue_slot == 4'(c)) && (issue_re != LAST_RE);
+    assign issues = issue_valid && (issue_slot == 4'(c)) && (issue_re == next_re);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        since <= 5'd0;
+        alone <= 1'b0;
+        prompt <= 1'b0;
+        issued <= 1'b0;
+      end else if (last_read) begin
+        since <= 5'd1;
+        next_re <= issue_re + 6'd1;
+        alone <= (active == own) && (((fetch_wanted | fetch_busy) & ~own) == '0);
+        prompt <= 1'b0;
+        issued <= 1'b0;
+        read_time <= $realtime;
+      end else if (since != 5'd0) begin
+        since <= (since == 5'(BOUND)) ? 5'd0 : since + 5'd1;
+        if (since == 5'd2)
+          prompt <= fetch_valid && fetch_ready && (fetch_slot == 4'(c)) && (fetch_re == next_re);
+        if (issues)
+          issued <= 1'b1;
+      end
+    end
+
+    // CHECKS
+
+    assert property (@(posedge clk) disable iff (rst || !checks_on)
+                     since == 5'(BOUND - 1) && prompt && active[c] |-> filter_ready[c] && loop_ready[c])
+      else $error("sched %m: slot %0d not ready for RE %0d at %0d cycles after its last read at %0t (filter %b, loop %b)",
+                  c, $sampled(next_re), BOUND - 1, $sampled(read_time), $sampled(filter_ready[c]),
+                  $sampled(loop_ready[c]));
+    assert property (@(posedge clk) disable iff (rst || !checks_on)
+                     since == 5'(BOUND) && alone && active[c] |-> issued || issues)
+      else $error("sched %m: slot %0d alone did not issue RE %0d within %0d cycles of its last read at %0t",
+                  c, $sampled(next_re), BOUND, $sampled(read_time));
+
+    // TALLY
+
+    always @(posedge clk) begin
+      if (!rst && checks_on) begin
+        if (last_read)
+          loop_bound_tally_pkg::groups++;
+        if (since == 5'(BOUND - 1) && prompt && active[c]) begin
+          loop_bound_tally_pkg::ready_checks++;
+          if (next_re[2:0] == 3'd0)
+            loop_bound_tally_pkg::ready_record_checks++;
+        end
+        if (since == 5'(BOUND) && alone && active[c]) begin
+          loop_bound_tally_pkg::alone_checks++;
+          if (next_re[2:0] == 3'd0)
+            loop_bound_tally_pkg::alone_record_checks++;
+        end
+      end
+    end
+  end
+
+  final begin
+    if (loop_bound_tally_pkg::groups > 0 && loop_bound_tally_pkg::ready_checks == 0)
+      $error("the loop bound was never checked in %0d groups", loop_bound_tally_pkg::groups);
+  end
+
+endmodule
+
+// Reports the loop bound's checks at the end of a run.
+module loop_bound_report;
+
+  final begin
+    $display("FIGURE loop_bound_groups %0d", loop_bound_tally_pkg::groups);
+    $display("FIGURE loop_bound_ready_checks %0d", loop_bound_tally_pkg::ready_checks);
+    $display("FIGURE loop_bound_ready_record_checks %0d", loop_bound_tally_pkg::ready_record_checks);
+    $display("FIGURE loop_bound_alone_checks %0d", loop_bound_tally_pkg::alone_checks);
+    $display("FIGURE loop_bound_alone_record_checks %0d", loop_bound_tally_pkg::alone_record_checks);
+  end
+
+endmodule
+
 // BINDINGS
 
 bind lane lane_metric_bounds #(.SCORE_TO_ADD(HAS_RANK2 ? 0 : 1)) u_metric_bounds (
@@ -190,3 +331,23 @@ bind hub pass_metric_bounds #(.LANES(LANES)) u_metric_bounds (
   .lane_valid  (lane_valid),
   .lane_metric (lane_metric)
 );
+
+bind sched loop_issue_bounds u_loop_bounds (
+  .clk          (clk),
+  .rst          (rst),
+  .issue_valid  (issue_valid),
+  .issue_last   (issue_last),
+  .issue_slot   (issue_slot),
+  .issue_re     (issue_re),
+  .active       (active),
+  .filter_ready (filter_ready),
+  .loop_ready   (loop_ready),
+  .fetch_wanted (fetch_wanted),
+  .fetch_busy   (fetch_busy),
+  .fetch_valid  (fetch_valid),
+  .fetch_ready  (fetch_ready),
+  .fetch_slot   (fetch_slot),
+  .fetch_re     (fetch_re)
+);
+
+bind metric_loop loop_bound_report u_loop_report ();
