@@ -4,10 +4,11 @@ read_verilog $::env(FLOW_NETLIST)
 link_design iht
 
 # AREA
-# The core is sized from the synthesized cells as they will stand after the scan swap, grown by a
-# quarter, at 63% utilization over the L with the macros. Placement alone added 21% of cell area
-# (timing-driven buffering and sizing, port buffers, taps) in the first runs, and the clock tree
-# and hold repair come on top.
+# The core is sized from the synthesized cells as they will stand after the scan swap, grown by
+# their growth through placement, at 63% utilization over the L with the macros. Placement added
+# 18.8% of cell area at seven lanes with the full-rate filter and compaction (port buffers, design
+# and timing repair, the scan enable tree, taps), so the rule takes 19%; the clock tree and hold
+# repair come on top.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -25,7 +26,7 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + $area}]
 }
-set grown_area [expr {1.25 * $cell_area}]
+set grown_area [expr {1.19 * $cell_area}]
 set core_target [expr {($grown_area + $macro_area) / 0.63}]
 puts [format "area: cells %.0f um2 (%.0f grown), macros %.0f um2, core target %.0f um2" \
     $cell_area $grown_area $macro_area $core_target]
@@ -34,12 +35,12 @@ puts [format "area: cells %.0f um2 (%.0f grown), macros %.0f um2, core target %.
 # The outline is fixed at RTL freeze. It was sized then as a 3:2 box, wider than tall, less its
 # north-east corner of 40% of the width and half the height, grown on the site and row grid until
 # the core's L (one margin inside the die on every edge, the notch's included) met the target
-# above: 34431 um2 for a target of 34360 um2.
+# above: 35306 um2 for a target of 35235 um2.
 set margin 2.16
-set width 260.874
-set height 173.880
-set notch_x 156.546
-set notch_y 86.940
+set width 264.060
+set height 176.040
+set notch_x 158.436
+set notch_y 88.020
 set core_l [expr {($width - 2 * $margin) * ($height - 2 * $margin) - ($width - $notch_x) * ($height - $notch_y)}]
 if {$core_l < $core_target} {
     puts [format "outline: the core's L of %.0f um2 is below the target of %.0f um2" $core_l $core_target]

@@ -353,8 +353,12 @@ proc nets_of_pins {pins} {
         if {$object eq ""} {
             error "cell growth: violation on $pin, which names no pin or port"
         }
+        # Taking a buffer out can leave its driver's output pin without a net (a carry output, for
+        # one). Such a pin is counted on its own and named in the report.
         set net [get_nets -quiet -of_objects $object]
-        if {$net ne ""} {
+        if {$net eq "NULL"} {
+            dict set ::detached_pins $pin 1
+        } elseif {$net ne ""} {
             dict set nets [get_full_name $net] 1
         }
     }
@@ -362,6 +366,7 @@ proc nets_of_pins {pins} {
 }
 
 set judged [dict create]
+set detached_pins [dict create]
 set removable {}
 dict for {root tree} $trees {
     lassign $tree kind driver net class
@@ -496,5 +501,6 @@ dict for {key count} $verdicts {
     dict incr verdict_rows "$verdict, $kind\t$cause" $count
 }
 pivot $report "repair buffers of trees without inverters, judged without them" $verdict_rows
+puts $report "\noutput pins left without a net once the repair buffers are out: [dict size $detached_pins] ([join [lrange [dict keys $detached_pins] 0 4] {, }])"
 close $report
 puts "cell growth: $reference_logic synthesized and $placed_logic placed logic cells, $added_count added, $removed_count removed"

@@ -23,16 +23,25 @@ expect() {
 }
 
 # LEF
-# damage_lef NAME PYTHON-EXPRESSION: the expression turns the text of the good abstract into the bad
+# damage_lef NAME PYTHON-EXPRESSION: the expression turns the text of the good abstract into the bad.
+# It may use the die's width W and height H and the notch corner NX, NY, read from the abstract.
 damage_lef() {
-    "$python" -c "import re, sys; text = open(sys.argv[1]).read(); open(sys.argv[2], 'w').write($2)" \
-        "$handoff/iht.lef" "$work/$1.lef"
+    "$python" -c "
+import re, sys
+text = open(sys.argv[1]).read()
+W, H = (float(value) for value in re.search(r'SIZE ([0-9.]+) BY ([0-9.]+)', text).groups())
+points = [float(value) for value in re.search(r'LAYER M3 ;\s*POLYGON ([^;]*);', text).group(1).split()]
+NX = [x for x in points[0::2] if 0 < x < W][0]
+NY = [y for y in points[1::2] if 0 < y < H][0]
+def g(value):
+    return '%g' % value
+open(sys.argv[2], 'w').write($2)" "$handoff/iht.lef" "$work/$1.lef"
     "$python" scripts/check_lef.py "$work/$1.lef" "$build/final.def" > "$work/$1.log" 2>&1
     status=$?
 }
 
 damage_lef lef_pin_in_notch \
-    're.sub(r"(PIN clk\n(?:.*\n)*?\s*RECT )[^;]*;", r"\g<1>156.462 150.0 156.546 150.024 ;", text, count=1)'
+    're.sub(r"(PIN clk\n(?:.*\n)*?\s*RECT )[^;]*;", r"\g<1>" + g(NX - 0.084) + " " + g(H - 24) + " " + g(NX) + " " + g(H - 23.976) + " ;", text, count=1)'
 expect lef_pin_in_notch "$work/lef_pin_in_notch.log" "pin clk lies on the notch edge"
 
 damage_lef lef_pin_layer \
@@ -43,14 +52,14 @@ damage_lef lef_pin_missing 're.sub(r"  PIN smp_valid\n(?:.*\n)*?  END smp_valid\
 expect lef_pin_missing "$work/lef_pin_missing.log" "pin smp_valid of the DEF is missing"
 
 damage_lef lef_notch_blocked \
-    're.sub(r"(LAYER M3 ;\n\s*POLYGON )[^;]*;", r"\g<1>0 0 0 173.88 260.874 173.88 260.874 0 ;", text)'
+    're.sub(r"(LAYER M3 ;\n\s*POLYGON )[^;]*;", r"\g<1>0 0 0 " + g(H) + " " + g(W) + " " + g(H) + " " + g(W) + " 0 ;", text)'
 expect lef_notch_blocked "$work/lef_notch_blocked.log" "M3 obstruction .* is not the L outline"
 
 damage_lef lef_supply_m8 \
     're.sub(r"(PIN VDD\n(?:.*\n)*?    PORT\n)", r"\g<1>      LAYER M8 ;\n        RECT 2.16 6.064 291.87 7.664 ;\n", text, count=1)'
 expect lef_supply_m8 "$work/lef_supply_m8.log" "supply pin VDD has shapes on M8"
 
-damage_lef lef_size 'text.replace("SIZE 260.874 BY 173.88", "SIZE 260.874 BY 180")'
+damage_lef lef_size 're.sub(r"SIZE ([0-9.]+) BY [0-9.]+", r"SIZE \g<1> BY " + g(H + 6), text, count=1)'
 expect lef_size "$work/lef_size.log" "size .* is not the die"
 
 # LIBERTY
