@@ -160,10 +160,10 @@ min((second - best) >> 6, 1023), both taken before pruning. Every RB of one bank
 uses one threshold set (T_prune, T_stop, NOISE), the set that took effect at
 that bank's swap.
 
-Each hypothesis keeps one fixed place in its context's survivor rows for the
-whole RB (see Metric loop). A pruned hypothesis leaves its place empty and no
-survivor moves, so the survivors are not held in ID order and the ranking in
-step 2 compares IDs wherever metrics are equal.
+Each hypothesis stays in one lane of its context's survivor rows for the whole
+RB (see Metric loop). A lane's survivors are compacted after each prune, but no
+survivor moves to another lane, so the survivors are not held in ID order and
+the ranking in step 2 compares IDs wherever metrics are equal.
 
 Framing and pairing
 -------------------
@@ -310,8 +310,9 @@ macro m holds the slots of lanes 2m and 2m+1 for row r, a slot being valid
 lane count the last macro's upper half is unused. A context has
 ceil(25/L) rows, and context c owns the rows from c ceil(25/L) on.
 
-Every hypothesis keeps one place, a lane and a row of its context, for the
-whole RB. The 24 hypotheses other than "none" are taken rank 1 before rank 2,
+Every hypothesis has one place, a lane and a row of its context, which it
+holds at the first RE of an RB, and it keeps that lane for the whole RB. The 24
+hypotheses other than "none" are taken rank 1 before rank 2,
 then by modulation, then by precoder, and "none" comes last. Each lane in turn
 takes a run of that order as long as a context has rows, in its rows 0, 1 and so
 on. Where that would leave a lane empty (6, 8, 10 to 12 and 14 to 16 lanes), the
@@ -334,16 +335,20 @@ Lanes 0 to 3 hold rank 1 at one modulation each (QPSK to 256QAM), lane 4 rank 2
 at QPSK and 16QAM, lane 5 rank 2 at 64QAM and 256QAM, and lane 6 "none" alone.
 
 The first RE of an RB reads no row. Every place that the table fills holds its
-hypothesis with metric 0, and the group has one pass for each row. Later
-groups read only the rows that still hold a survivor.
+hypothesis with metric 0, and the group has one pass for each row.
 
-A group of k passes reads those rows in ascending order on k consecutive
-cycles, the last at cycle R. After the prune each survivor stays in its place
-and a pruned one becomes an empty slot. The hub writes back only the k' rows
-(k' at most k) that still hold a survivor, lowest first, the j-th of them at
-R+13+j, and hands the scheduler the set of those rows. The same context may
-issue again at R+14 and reads its j-th row at R+14+j, one cycle after it was
-written. A row whose survivors were all pruned is not written and keeps older
+After each prune the hub compacts every lane on its own. A lane's survivors
+move to its lowest rows in the order they had, and each slot carries its ID, so
+row r of a lane holds nothing or an ID that the lane places at row r or above.
+No survivor moves to another lane, because a lane has logic for its own IDs
+alone.
+
+A group of k passes reads rows 0 to k-1 of its context on k consecutive cycles,
+the last at cycle R. The hub writes back rows 0 to k'-1, the j-th at R+13+j,
+where k' is the survivor count of the lane that holds the most, and hands the
+scheduler the count k'. Since a lane's survivors only move down, k' is at most
+k. The same context may issue again at R+14 and reads its row j at R+14+j, one
+cycle after it was written. Rows from k' up are not written and keep older
 slots, which the context does not read again in that RB. The loop is 14 cycles:
 
 =======  ==============================================================
@@ -356,7 +361,7 @@ Cycle    Stage (after the last read issue R of a group)
 8        best and second of the pass by an all-pairs compare
 9        merge with earlier passes of the group
 10       prune and stop compare
-11       rows that hold a survivor, write-back registers
+11       compaction within each lane, write-back registers
 12       write data registered at the macro
 13       macro write
 14       next read
@@ -379,26 +384,39 @@ of the lane's modulations. A lane without rank 2 scores at its fourth stage,
 adds the clamped increment at the fifth and holds the result one stage more, so
 that every lane keeps the six-stage latency of the loop.
 
-The lanes do not hold the survivors in ID order, so the all-pairs compare and
-the merge across passes break a tie of metrics by ID. The IDs of a pass follow
-from its row, which travels with the pass to the hub. The hub therefore takes no
-ID from the lanes, and its group buffers keep only the valid bit and metric of
-each place.
+Survivors move, so the IDs of a pass do not follow from its row. Each slot's
+ID goes to the hub beside the lanes as the row at which its lane places it, in
+a six-stage line from the store's read at cycle 2 to the compare at cycle 8.
+Within a lane the place row names the ID exactly, in two bits at seven lanes
+instead of five, and the lanes are not changed. The all-pairs compare and the
+merge across passes break a tie of metrics by that ID. The group buffers keep
+the valid bit, place row and metric of each place, and a lane's buffer row
+exists only where the table fills that row.
 
-Fixed places cost passes once hypotheses are pruned. A group needs one pass for
-each row that still holds a survivor, which can be more than ceil(S/L) for S
-survivors. While nothing is pruned the count is the same, so the worst case
-below is unchanged.
+A group takes as many passes as the lane with the most survivors, never more
+than the rows that hold a survivor. The count is ceil(S/L) for S survivors only
+where they spread evenly over the lanes, so ceil(S/L) is a floor and not the
+count. While nothing is pruned six lanes hold four hypotheses each and the
+count is four, so the worst case below is the unpruned one.
 
 The matched filter result of a context's next RE is fetched ahead into that
 context's register, since it does not depend on the metrics, and the Gram terms
 are kept per context and renewed at each record. The scheduler also hands the
 lanes the four sums G00s + G11s + 2q for each q with the Gram terms, so that the
-lanes' gain path starts from a register. The matched filter shares one
-array of six products and two squarers, which takes two antennas a cycle: a
-fetch takes four cycles and a fetch that starts a record four more for the Gram
-terms. Its latency is 8 cycles, 12 at a record start, and a context is eligible
+lanes' gain path starts from a register. The matched filter shares one array of
+twelve products and four squarers, which takes all four antennas in a cycle. A
+fetch takes two cycles, and a fetch that starts a record two more for the Gram
+terms. Its latency is 6 cycles, 8 at a record start, and a context is eligible
 only once its result has arrived.
+
+The scheduler asks for a context's next RE at the last read of its group (R),
+and the filter takes the fetch at R+2 when no other fetch waits. The result
+then arrives by R+10 and the context is eligible by R+12, also at a record
+start, so the loop timer releases the next pass at R+14 at every RE. The
+project's bench asserts the bound in every RTL run in two cases: a context
+whose fetch was taken at R+2 must be ready at R+13, and a context that is alone
+in its bank must issue by R+14. Where other contexts wait for the filter or the
+lanes, the lanes are busy and the bound is not checked.
 
 Throughput
 ----------
@@ -410,14 +428,21 @@ as the mean decision interval in steady state, bank swaps included.
 With seven lanes an RE takes four passes while nothing is pruned, so the worst
 RB (48 REs) costs 192 lane cycles. Each context needs 13 + k cycles per RE, 17 at
 four passes, and ten contexts offer 40 lane cycles in every 17, so the loop
-keeps the lanes busy. The matched filter needs 4.5 cycles per RE on average
-(four, and four more at each of the six record starts), which is more than the
-lanes' four, so the filter sets the rate: 216 cycles per RB and the bank swaps.
-The bench measures 219.0 cycles per RB on the worst case. The RE and channel
-streams fill a bank in 480 cycles, against about 2,160 cycles to empty it.
+keeps the lanes busy. The matched filter needs two cycles per RE and four at
+each of the six record starts, 2.25 on average. At the first RE of a bank all
+ten contexts start a record, and their fetches follow each other every four
+cycles, as fast as the lanes take the ten groups. The lanes therefore set the
+rate, 192 cycles per RB and the bank swaps. The bench measures 195.0 cycles per
+RB on the worst case. The RE and channel streams fill a bank in 480 cycles,
+against about 1,920 cycles to empty it.
 
-Once hypotheses are pruned, a group still needs one pass for every row that
-holds a survivor, and the filter's rate then sets a floor of 4.5 cycles per RE.
+Once hypotheses are pruned, a group takes as many passes as its fullest lane,
+and the filter then sets a floor of 2.25 cycles per RE. The bench's
+back-pressure run issues 12,801 passes in the sign-off simulator with
+compaction, against 13,163 with fixed places. Six of the seven lanes hold four
+hypotheses each, so a group keeps four passes until every one of those lanes
+has lost one. The workload run prunes nothing and issues 12,288 passes either
+way.
 
 Size
 ----
