@@ -1,0 +1,712 @@
+module iht_directed_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import iht_model_pkg::*;
+  import iht_stim_pkg::*;
+
+  // PORTS
+
+  logic         clk;
+  logic         rst_n;
+  logic         smp_valid;
+  logic         smp_ready;
+  logic         smp_first;
+  logic [7:0]   smp_tag;
+  logic [127:0] smp_data;
+  logic         chn_valid;
+  logic         chn_ready;
+  logic         chn_first;
+  logic [7:0]   chn_tag;
+  logic [127:0] chn_data;
+  logic         dec_valid;
+  logic         dec_ready;
+  logic [31:0]  dec_data;
+  logic         ring_clk;
+  logic         ring_rst_n;
+  logic         ring_in_valid;
+  logic [31:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic [31:0]  ring_out_data;
+  logic         test_mode;
+  logic         scan_en;
+  logic [8:0]   scan_in;
+  logic [8:0]   scan_out;
+
+  iht dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .smp_valid     (smp_valid),
+    .smp_ready     (smp_ready),
+    .smp_first     (smp_first),
+    .smp_tag       (smp_tag),
+    .smp_data      (smp_data),
+    .chn_valid     (chn_valid),
+    .chn_ready     (chn_ready),
+    .chn_first     (chn_first),
+    .chn_tag       (chn_tag),
+    .chn_data      (chn_data),
+    .dec_valid     (dec_valid),
+    .dec_ready     (dec_ready),
+    .dec_data      (dec_data),
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .ring_in_valid (ring_in_valid),
+    .ring_in_data  (ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data (ring_out_data),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // SETTINGS
+
+  localparam real RING_PERIOD_NS  = 10.0;
+  localparam int  RESET_EDGES     = 6;
+  localparam int  STALL_CYCLES    = 6000;      // a drain without progress for this long fails
+  localparam int  WATCHDOG_CYCLES = 60000;
+  localparam int  MAX_ERRORS      = 12;
+
+  typedef struct packed {
+    logic [23:0] prune;
+    logic [23:0] stop;
+    logic [15:0] noise;
+  } thr_t;
+
+  string  test_name;
+  int     seed;
+  real    period_ns;
+  longint cycle = 0;
+  bit     started = 0;            // rst_n released once, so the ports are judged
+
+  // CLOCKS
+
+  initial begin
+    clk = 0;
+    wait (period_ns > 0.0);
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    ring_clk = 0;
+    wait (period_ns > 0.0);
+    #3.3;
+    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+  end
+
+  // REPORTING
+
+  int error_count = 0;
+
+  function automatic void fail(input string text);
+    error_count++;
+    if (error_count <= MAX_ERRORS)
+      $display("ERROR %0.1f ns cycle %0d: %s", $realtime, cycle, text);
+  endfunction
+
+  function automatic void need(input bit condition, input string text);
+    if (!condition)
+      fail($sformatf("run did not reach its case: %s", text));
+  endfunction
+
+  // RING
+
+  logic [31:0] ring_queue[$];
+  bit          ring_on = 0;
+
+  always @(posedge ring_clk) begin : ring_edge
+    if (ring_on && ring_queue.size() > 0 && !ring_in_valid) begin
+      ring_in_valid <= 1;
+      ring_in_data <= ring_queue.pop_front();
+    end else begin
+      ring_in_valid <= 0;
+    end
+  end
+
+  thr_t current_set;
+
+  // The set is committed on the ring and reaches the core with its next pull.
+  task automatic commit_set(input thr_t value);
+    ring_queue.push_back({1'b1, ADDR_PRUNE, value.prune});
+    ring_queue.push_back({1'b1, ADDR_STOP, value.stop});
+    ring_queue.push_back({1'b1, ADDR_NOISE, 8'd0, value.noise});
+    ring_queue.push_back({1'b1, ADDR_CTRL, 24'd1});
+    ring_queue.push_back({1'b1, ADDR_COMMIT, 24'd0});
+    while (ring_queue.size() > 0 || ring_in_valid)
+      @(posedge ring_clk);
+    repeat (2) @(posedge ring_clk);
+    current_set = value;
+  endtask
+
+  function automatic thr_t make_set(input int prune, input int stop, input int noise);
+    thr_t value;
+    value.prune = 24'(prune);
+    value.stop = 24'(stop);
+    value.noise = 16'(noise);
+    return value;
+  endfunction
+
+  // STREAM SOURCES
+
+  beat_t       smp_queue[$];
+  beat_t       chn_queue[$];
+  logic [31:0] expected[$];       // decisions in arrival order
+  logic [7:0]  next_tag;
+  int          rbs_pushed = 0;
+  int          smp_taken = 0;
+  int          chn_taken = 0;
+
+  // Every RB pushed is decided with the set in force, so a set changes only across a core reset
+  // with nothing in flight.
+  function automatic void push_rb(input rb_data_t rb);
+    beat_t beat;
+    for (int i = 0; i < RB_RES; i++) begin
+      beat.first = i == 0;
+      beat.tag = next_tag;
+      beat.data = rb.samples[i];
+      smp_queue.push_back(beat);
+    end
+    for (int i = 0; i < RB_CHN; i++) begin
+      beat.first = i == 0;
+      beat.tag = next_tag;
+      beat.data = rb.records[i];
+      chn_queue.push_back(beat);
+    end
+    expected.push_back(test_rb(rb.samples, rb.records, current_set.prune, current_set.stop,
+                               current_set.noise, next_tag));
+    next_tag++;
+    rbs_pushed++;
+  endfunction
+
+  function automatic int rbs_complete();
+    return (smp_taken / RB_RES < chn_taken / RB_CHN) ? smp_taken / RB_RES : chn_taken / RB_CHN;
+  endfunction
+
+  // DECISION SINK AND CHECKS
+
+  int          decisions = 0;
+  longint      decision_cycle[$];     // cycle at which each decision was taken
+  longint      offer_cycle[$];        // cycle at which each decision was first seen offered
+  bit          offered = 0;
+  logic [31:0] offered_word;
+  int          hold_index = -1;       // decision held at the port, -1 for none
+  int          hold_cycles = 0;
+  int          hold_left = 0;
+  bit          holding = 0;
+  longint      hold_start = 0;
+  longint      hold_end = 0;
+  longint      first_beat_taken[$];   // cycle at which each RB's first sample beat was taken
+  int          reason_count[4] = '{0, 0, 0, 0};
+
+  function automatic void check_decision(input logic [31:0] word);
+    logic [31:0] want;
+    if (expected.size() == 0) begin
+      fail($sformatf("decision without an RB: %s", decision_text(word)));
+      return;
+    end
+    want = expected.pop_front();
+    if (word !== want)
+      fail($sformatf("decision %0d: got %s, the model gives %s", decisions, decision_text(word),
+                     decision_text(want)));
+    reason_count[want[21:20]]++;
+  endfunction
+
+  always @(posedge clk) begin : core_edge
+    bit smp_take;
+    bit chn_take;
+    bit dec_take;
+
+    // Before the first reset has acted the ports hold whatever the registers started with.
+    cycle++;
+    smp_take = started && smp_valid && smp_ready === 1'b1;
+    chn_take = started && chn_valid && chn_ready === 1'b1;
+    dec_take = started && dec_valid === 1'b1 && dec_ready;
+
+    // transfers
+    if (smp_take) begin
+      if (smp_queue[0].first)
+        first_beat_taken.push_back(cycle);
+      void'(smp_queue.pop_front());
+      smp_taken++;
+    end
+    if (chn_take) begin
+      void'(chn_queue.pop_front());
+      chn_taken++;
+    end
+
+    // hold of one decision, counted from the cycle in which it is first offered
+    if (started && hold_index == decisions && dec_valid === 1'b1 && !holding) begin
+      holding = 1;
+      hold_start = cycle;
+      hold_left = hold_cycles;
+    end
+
+    // An offered decision stays on the port, unchanged, until it is taken.
+    if (offered && (dec_valid !== 1'b1 || dec_data !== offered_word))
+      fail($sformatf("decision %0d withdrawn or changed before it was taken", decisions));
+    if (started && dec_valid === 1'b1 && !offered && offer_cycle.size() == decisions)
+      offer_cycle.push_back(cycle);
+    if (dec_take) begin
+      check_decision(dec_data);
+      decision_cycle.push_back(cycle);
+      decisions++;
+    end
+    offered = started && dec_valid === 1'b1 && !dec_ready;
+    offered_word = dec_data;
+
+    if (holding && hold_left > 0) begin
+      hold_left--;
+      if (hold_left == 0)
+        hold_end = cycle;
+    end
+    dec_ready <= !(hold_index == decisions && (!holding || hold_left > 0));
+
+    // sources, back to back
+    if (smp_queue.size() > 0) begin
+      smp_valid <= 1;
+      smp_first <= smp_queue[0].first;
+      smp_tag <= smp_queue[0].tag;
+      smp_data <= smp_queue[0].data;
+    end else begin
+      smp_valid <= 0;
+    end
+    if (chn_queue.size() > 0) begin
+      chn_valid <= 1;
+      chn_first <= chn_queue[0].first;
+      chn_tag <= chn_queue[0].tag;
+      chn_data <= chn_queue[0].data;
+    end else begin
+      chn_valid <= 0;
+    end
+  end
+
+  // RESETS
+
+  // Both resets from time 0; the ring leaves reset first and takes the set, so that the core's
+  // first pull brings it.
+  task automatic start(input thr_t value);
+    repeat (RESET_EDGES) @(posedge ring_clk);
+    ring_rst_n = 1;
+    repeat (3) @(posedge ring_clk);
+    ring_on = 1;
+    commit_set(value);
+    @(posedge clk);
+    rst_n = 1;
+    started = 1;
+  endtask
+
+  // A new set through a core reset, with nothing in flight: the pull after rst_n brings it.
+  task automatic restart(input thr_t value);
+    if (expected.size() > 0 || smp_queue.size() > 0 || chn_queue.size() > 0)
+      fail("set changed with RBs in flight");
+    commit_set(value);
+    @(posedge clk);
+    rst_n = 0;
+    repeat (RESET_EDGES) @(posedge clk);
+    rst_n = 1;
+  endtask
+
+  // Waits for every expected decision, then for a while longer to catch an extra one.
+  task automatic drain();
+    longint last_progress;
+    int     seen;
+    last_progress = cycle;
+    seen = -1;
+    while ((expected.size() > 0 || smp_queue.size() > 0 || chn_queue.size() > 0) &&
+           cycle - last_progress < STALL_CYCLES) begin
+      @(posedge clk);
+      if (decisions + smp_taken + chn_taken != seen)
+        last_progress = cycle;
+      seen = decisions + smp_taken + chn_taken;
+    end
+    if (expected.size() > 0)
+      fail($sformatf("%0d decisions missing, %0d sample and %0d channel beats not taken",
+                     expected.size(), smp_queue.size(), chn_queue.size()));
+    repeat (200) @(posedge clk);
+  endtask
+
+  task automatic wait_decisions(input int count, input int limit);
+    longint stop_cycle;
+    stop_cycle = cycle + limit;
+    while (decisions < count && cycle < stop_cycle)
+      @(posedge clk);
+    if (decisions < count)
+      fail($sformatf("decision %0d not taken within %0d cycles", count - 1, limit));
+  endtask
+
+  // DIRECTED RBS
+
+  function automatic logic [127:0] beat_of(input int re_part[4], input int im_part[4]);
+    logic [127:0] beat;
+    for (int a = 0; a < 4; a++) begin
+      beat[32*a +: 16] = 16'(re_part[a]);
+      beat[32*a + 16 +: 16] = 16'(im_part[a]);
+    end
+    return beat;
+  endfunction
+
+  // Samples of one level on every antenna under zero records, so z and the Gram terms are 0 and
+  // every hypothesis adds e plus its penalty. At level 0 every increment is the penalty alone.
+  function automatic rb_data_t zero_channel_rb(input int level);
+    rb_data_t rb;
+    int       value[4];
+    for (int a = 0; a < 4; a++)
+      value[a] = level;
+    for (int i = 0; i < RB_RES; i++)
+      rb.samples[i] = beat_of(value, value);
+    for (int i = 0; i < RB_CHN; i++)
+      rb.records[i] = 0;
+    return rb;
+  endfunction
+
+  // Real orthogonal columns of equal gain, h0 = A (1, 1, 1, 1) and h1 = A (1, -1, 1, -1), in every
+  // record. REs before the switch carry rank 1 QPSK on c = 1 (ID 1), the rest on c = j (ID 9),
+  // each as y = (h0 + c h1) (s_I + j s_Q) / 2 with s = +-1, which is exact in integers.
+  function automatic rb_data_t emptied_rb(input int variant, input int switch_re);
+    localparam int A = 8192;
+    rb_data_t rb;
+    int       h0[4];
+    int       h1[4];
+    int       zero[4];
+    int       y_re[4];
+    int       y_im[4];
+    int       s_re;
+    int       s_im;
+    for (int a = 0; a < 4; a++) begin
+      h0[a] = A;
+      h1[a] = (a % 2 == 0) ? A : -A;
+      zero[a] = 0;
+    end
+    for (int i = 0; i < RB_CHN; i += 2) begin
+      rb.records[i] = beat_of(h0, zero);
+      rb.records[i + 1] = beat_of(h1, zero);
+    end
+    for (int re = 0; re < RB_RES; re++) begin
+      s_re = ((re * 5 + variant) % 4) < 2 ? 1 : -1;
+      s_im = ((re * 3 + 2 * variant + 2) % 4) < 2 ? 1 : -1;
+      for (int a = 0; a < 4; a++) begin
+        if (re < switch_re) begin
+          y_re[a] = (h0[a] + h1[a]) * s_re / 2;
+          y_im[a] = (h0[a] + h1[a]) * s_im / 2;
+        end else begin
+          y_re[a] = (h0[a] * s_re - h1[a] * s_im) / 2;
+          y_im[a] = (h0[a] * s_im + h1[a] * s_re) / 2;
+        end
+      end
+      rb.samples[re] = beat_of(y_re, y_im);
+    end
+    return rb;
+  endfunction
+
+  // STALE SLOTS
+
+  // The sequential test once more, with a row that the placement table fills read again after its
+  // survivors were all pruned: its slots then hold the metrics of the RE before. The decision
+  // it gives shows what the RB exposes.
+  function automatic logic [31:0] with_stale_rows(input rb_data_t rb, input thr_t value);
+    logic [23:0] metric[NUM_HYP];
+    logic [23:0] stored[NUM_HYP];
+    bit          stored_valid[NUM_HYP];
+    bit          read[NUM_HYP];
+    bit          keep[NUM_HYP];
+    int          row_of[NUM_HYP];
+    int          best;
+    int          second;
+    int          left;
+    longint      lead;
+    filter_t     filter;
+    gram_t       gram;
+    for (int id = 0; id < NUM_HYP; id++) begin
+      stored[id] = 0;
+      stored_valid[id] = 0;
+    end
+    for (int lane = 0; lane < 7; lane++)
+      for (int row = 0; row < 4; row++)
+        if (iht_pkg::place_id(7, lane, row) >= 0)
+          row_of[iht_pkg::place_id(7, lane, row)] = row;
+    for (int re = 0; re < RB_RES; re++) begin
+      filter = matched_filter(rb.samples[re], rb.records[2*(re/8)], rb.records[2*(re/8) + 1]);
+      gram = gram_terms(rb.records[2*(re/8)], rb.records[2*(re/8) + 1]);
+      for (int id = 0; id < NUM_HYP; id++) begin
+        read[id] = (re == 0) || stored_valid[id];
+        metric[id] = (re == 0) ? 24'd0 : stored[id];
+        if (read[id])
+          metric[id] = metric_update(metric[id], increment(id, filter.zs0, filter.zs1, filter.e, gram.g00,
+                                                           gram.g11, gram.g01, penalty_unit(value.noise)));
+      end
+      best = -1;
+      second = -1;
+      for (int id = 0; id < NUM_HYP; id++)
+        if (read[id]) begin
+          if (best < 0 || metric[id] < metric[best]) begin
+            second = best;
+            best = id;
+          end else if (second < 0 || metric[id] < metric[second]) begin
+            second = id;
+          end
+        end
+      lead = longint'(metric[second]) - longint'(metric[best]);
+      left = 0;
+      for (int id = 0; id < NUM_HYP; id++) begin
+        keep[id] = read[id] && (id == best || longint'(metric[id]) - longint'(metric[best]) <= longint'(value.prune));
+        left += int'(keep[id]);
+      end
+      // a row is written only while it holds a survivor
+      for (int row = 0; row < 4; row++) begin
+        bit live;
+        live = 0;
+        for (int id = 0; id < NUM_HYP; id++)
+          live |= row_of[id] == row && keep[id];
+        if (live)
+          for (int id = 0; id < NUM_HYP; id++)
+            if (row_of[id] == row) begin
+              stored[id] = metric[id];
+              stored_valid[id] = keep[id];
+            end
+      end
+      if (lead >= longint'(value.stop))
+        return decision_word(0, best, re + 1, 1, lead);
+      if (left == 1)
+        return decision_word(0, best, re + 1, 2, lead);
+      if (re == RB_RES - 1)
+        return decision_word(0, best, re + 1, 3, lead);
+    end
+    return 0;
+  endfunction
+
+  // RUNS
+
+  // ALL-ZERO RB
+  // All 25 hypotheses tie at metric 0 for 48 REs, and the lower ID ranks first, so the answer is
+  // "none" with margin 0. With T_stop at 0 the tie stops at the first RE with the same answer.
+  task automatic run_all_zero();
+    logic [31:0] none_word;
+    start(make_set(24'h001000, 24'h000800, 0));
+    for (int i = 0; i < 11; i++)
+      push_rb(zero_channel_rb(0));
+    none_word = expected[0];
+    need(none_word[31:8] == decision_word(0, 0, 48, 3, 0) >> 8, "none after 48 REs with margin 0");
+    drain();
+
+    restart(make_set(24'h001000, 0, 0));
+    for (int i = 0; i < 6; i++)
+      push_rb(zero_channel_rb(0));
+    none_word = expected[0];
+    need(none_word[31:8] == decision_word(0, 0, 1, 1, 0) >> 8, "none by lead at the first RE");
+    drain();
+  endtask
+
+  // FIRST RE
+  // Zero records leave e plus the penalty, so at the first RE "none" leads rank 1 QPSK by P =
+  // (NOISE x 1420) >> 10 = 2773. T_stop = P stops there by lead; T_prune = P - 1 prunes all but
+  // "none" there, a single stop.
+  task automatic run_first_re();
+    localparam int NOISE = 2000;
+    localparam int P = 2773;
+    logic [31:0] word;
+    start(make_set(24'h001000, P, NOISE));
+    for (int i = 0; i < 8; i++)
+      push_rb(zero_channel_rb(i % 2 == 0 ? 0 : 1000 * i));
+    word = expected[0];
+    need(word[31:8] == decision_word(0, 0, 1, 1, P) >> 8, "none by lead at the first RE");
+    drain();
+
+    restart(make_set(P - 1, 24'hffffff, NOISE));
+    for (int i = 0; i < 8; i++)
+      push_rb(zero_channel_rb(i % 2 == 0 ? 0 : 1000 * i));
+    word = expected[0];
+    need(word[31:8] == decision_word(0, 0, 1, 2, P) >> 8, "none alone after the first RE");
+    drain();
+  endtask
+
+  // A ROW EMPTIED WHILE THE RB GOES ON
+  // At NOISE 289 (P = 400) and T_prune 3200 the first REs prune every hypothesis outside the c = 1
+  // rank 1 IDs 1 to 4, which all sit in row 0; c = j 16QAM and 64QAM (10, 11) and rank 2 (18, 20,
+  // 22 to 24) survive the first RE and go at the second. The signal then moves to c = j: slots
+  // of those rows, read again with the metrics of the first RE, would come back within T_prune
+  // and lead, while the RB itself stays on c = 1 until a single stop.
+  task automatic run_lane_emptied();
+    thr_t        value;
+    rb_data_t    rb;
+    logic [31:0] word;
+    logic [31:0] stale;
+    int          changed;
+    value = make_set(3200, 24'hffffff, 289);
+    start(value);
+    changed = 0;
+    for (int i = 0; i < 8; i++) begin
+      rb = emptied_rb(i % 4, 2 + i / 4);
+      push_rb(rb);
+      word = expected[expected.size() - 1];
+      stale = with_stale_rows(rb, value);
+      need(word[21:20] == 2 && word[19:14] > 6'd10 && word[9:8] == 1 && word[11:10] == 0,
+           $sformatf("a single stop on c = 1 well after the rows emptied (%s)", decision_text(word)));
+      if (stale[31:8] != word[31:8])
+        changed++;
+      if (i == 0)
+        $display("NOTE RB %0d: %s; rows read again would give %s", i, decision_text(word),
+                 decision_text(stale));
+    end
+    need(changed == 8, $sformatf("RBs whose decision stale slots would change (%0d of 8)", changed));
+    drain();
+  endtask
+
+  // BACK-PRESSURE FROM THE FIRST DECISION OF A BANK
+  // With NOISE at 0 an RB under zero records ties every hypothesis and runs all 48 REs, while the
+  // c = 1 QPSK RB leads by 1 at its first RE and stops there at T_stop = 1. The first bank holds
+  // one tied RB, since the swap comes as soon as an RB is complete, and the next ten RBs fill the
+  // second bank while it runs (about 830 cycles alone). The second bank starts with the short RB,
+  // so its first decision, held for HOLD cycles from the cycle in which it is offered, waits
+  // while the nine tied RBs behind it still have nearly all their REs to test, about 2,000 cycles
+  // at 4.5 cycles an RE. Eleven more RBs are offered during the hold: the filling bank has ten
+  // slots and the next swap waits for the held bank's last decision, so the eleventh waits as
+  // long. A swap before that would hand the held decisions to the next bank's RBs.
+  task automatic run_backpressure_first();
+    localparam int HOLD = 3000;
+    localparam int NEXT_BANK = 11;
+    localparam int LAST = NEXT_BANK + 10;
+    logic [31:0] word;
+    int          outstanding;
+    int          taken_in_hold;
+    start(make_set(24'h001000, 1, 0));
+    push_rb(zero_channel_rb(0));
+    push_rb(emptied_rb(0, RB_RES));
+    word = expected[1];
+    need(expected[0][21:20] == 3 && word[21:14] == {2'd1, 6'd1}, "a tied RB of 48 REs and one that stops at RE 1");
+    for (int i = 2; i < NEXT_BANK; i++)
+      push_rb(zero_channel_rb(500 * i));
+    hold_cycles = HOLD;
+    hold_index = 1;
+    wait_decisions(1, 4000);
+    need(rbs_complete() == NEXT_BANK, $sformatf("ten RBs behind the first (%0d taken)", rbs_complete() - 1));
+    while (!holding && cycle < decision_cycle[0] + 4000)
+      @(posedge clk);
+    need(holding, "the second bank's first decision offered");
+    outstanding = rbs_complete() - decisions;
+    need(outstanding == 10, $sformatf("ten RBs outstanding when the hold starts (%0d)", outstanding));
+    for (int i = 0; i < 11; i++)
+      push_rb(make_rb(pick(0, NUM_HYP - 1), 2500.0 + 9000.0 * uniform(), 300.0));
+    wait_decisions(NEXT_BANK, HOLD + 1000);
+    taken_in_hold = first_beat_taken.size() - NEXT_BANK;
+    drain();
+
+    // the held decision and the nine behind it
+    if (decisions >= NEXT_BANK) begin
+      if (decision_cycle[1] <= hold_end)
+        fail("the held decision left before the end of the hold");
+      if (decision_cycle[10] - decision_cycle[1] > 40)
+        fail($sformatf("the nine decisions behind the held one took %0d cycles, so their RBs were not tested during the hold",
+                       decision_cycle[10] - decision_cycle[1]));
+      $display("NOTE decision held %0d cycles with %0d RBs outstanding; the nine behind it left in %0d cycles",
+               decision_cycle[1] - offer_cycle[1], outstanding, decision_cycle[10] - decision_cycle[1]);
+      $display("FIGURE held_cycles %0d", decision_cycle[1] - offer_cycle[1]);
+    end
+
+    // the filling bank during the hold, and the swap after it
+    if (decisions >= NEXT_BANK && first_beat_taken.size() > LAST) begin
+      if (first_beat_taken[LAST] <= decision_cycle[10])
+        fail($sformatf("the eleventh RB offered in the hold started at cycle %0d, before the held bank's last decision left at %0d",
+                       first_beat_taken[LAST], decision_cycle[10]));
+      $display("NOTE %0d RBs started during the hold; the eleventh started %0d cycles after the last held decision",
+               taken_in_hold, first_beat_taken[LAST] - decision_cycle[10]);
+    end
+  endtask
+
+  // BANKS OF ONE RB
+  // Each RB is pushed once the decision before it has left, so it runs alone in the loop. The
+  // first two run all 48 REs with every hypothesis, six record starts and four passes an RE.
+  task automatic run_one_rb_bank();
+    longint      alone[$];
+    longint      ready_cycle;
+    logic [31:0] word;
+    start(make_set(24'hffffff, 24'hffffff, noise_register(300.0)));
+    for (int i = 0; i < 4; i++) begin
+      if (i == 2)
+        restart(make_set(2500, 1200, noise_register(300.0)));
+      push_rb(make_rb(pick(1, NUM_HYP - 1), 2500.0 + 9000.0 * uniform(), 300.0));
+      word = expected[0];
+      while (rbs_complete() < rbs_pushed)
+        @(posedge clk);
+      ready_cycle = cycle;
+      wait_decisions(decisions + 1, 4000);
+      alone.push_back(offer_cycle[decisions - 1] - ready_cycle);
+      $display("NOTE RB %0d alone: %s, offered %0d cycles after its last beat", i, decision_text(word),
+               alone[i]);
+      if (i < 2)
+        need(word[21:20] == 3, "an RB that runs all 48 REs");
+    end
+    drain();
+    $display("FIGURE alone_cycles_48 %0d", alone[0] > alone[1] ? alone[0] : alone[1]);
+  endtask
+
+  // RUN SELECTION
+
+  task automatic run_test(input string name);
+    case (name)
+      "all_zero": run_all_zero();
+      "first_re": run_first_re();
+      "lane_emptied": run_lane_emptied();
+      "backpressure_first": run_backpressure_first();
+      "one_rb_bank": run_one_rb_bank();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // MAIN
+
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "all_zero";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.909;
+    void'($urandom(seed));
+
+    rst_n = 0;
+    ring_rst_n = 0;
+    smp_valid = 0;
+    smp_first = 0;
+    smp_tag = 0;
+    smp_data = 0;
+    chn_valid = 0;
+    chn_first = 0;
+    chn_tag = 0;
+    chn_data = 0;
+    dec_ready = 1;
+    ring_in_valid = 0;
+    ring_in_data = 0;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = 0;
+    next_tag = 8'(seed * 37);
+
+    run_test(test_name);
+    summary();
+    $finish;
+  end
+
+  initial begin : watchdog
+    wait (period_ns > 0.0);
+    #(real'(WATCHDOG_CYCLES) * period_ns);
+    fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, WATCHDOG_CYCLES));
+    summary();
+    $finish;
+  end
+
+  function automatic void summary();
+    $display("SUMMARY test %s seed %0d: %0d of %0d RBs decided (lead %0d, single %0d, limit %0d), %0d cycles, %0d errors",
+             test_name, seed, decisions, rbs_pushed, reason_count[1], reason_count[2], reason_count[3], cycle,
+             error_count);
+    if (error_count == 0 && decisions == 0)
+      fail("no decision was checked");
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", error_count);
+  endfunction
+
+endmodule

@@ -1,0 +1,244 @@
+#!/bin/sh
+set -u
+cd "$(dirname "$0")/../.."
+root=$(pwd)
+
+build=${DIRECTED_MUTANT_BUILD:-$root/build/directed_mutants}
+rtl=${DIRECTED_RTL:-$root/rtl}
+cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+period=0.909
+rm -rf "$build"
+mkdir -p "$build"
+
+# Each fault is built in Verilator without assertions and run from registers and memories of all
+# ones, as the sign-off command runs its mutants, so only the ports can catch it. The filter's
+# fault, which no port shows, is also run in the project's simulator, where the design's own
+# assertions are on.
+
+# Copy of the RTL with one file edited. The pattern must match the given number of lines (one
+# unless stated), since the lines move as the RTL changes, and the edit must change the file.
+prepare() {
+  folder=$1
+  file=$2
+  pattern=$3
+  edit=$4
+  count=${5:-1}
+  mkdir -p "$folder/rtl"
+  cp "$rtl"/*.sv "$folder/rtl/"
+  matches=$(grep -c -e "$pattern" "$rtl/$file" || true)
+  if [ "$matches" -ne "$count" ]; then
+    echo "pattern '$pattern' matches $matches lines of $file, not $count"
+    return 1
+  fi
+  sed -e "/$pattern/$edit" "$rtl/$file" > "$folder/rtl/$file"
+  if cmp -s "$rtl/$file" "$folder/rtl/$file"; then
+    echo "the edit of $file changed nothing"
+    return 1
+  fi
+  diff "$rtl/$file" "$folder/rtl/$file" > "$folder/edit.diff"
+  return 0
+}
+
+file_list() {
+  echo "$1/rtl/iht_pkg.sv"
+  ls "$1"/rtl/*.sv | grep -v '/iht_pkg.sv$'
+  ls "$root"/models/*.v
+  echo "$cells"
+  echo "$root/tb/iht_model_pkg.sv"
+  echo "$root/tb/iht_stim_pkg.sv"
+  if [ -f "$1/iht_directed_tb.sv" ]; then
+    echo "$1/iht_directed_tb.sv"
+  else
+    echo "$root/tests/directed/iht_directed_tb.sv"
+  fi
+}
+
+# Builds the folder's RTL and runs the given tests; prints the failing ones.
+run_verilator() {
+  folder=$1
+  shift
+  file_list "$folder" > "$folder/files.f"
+  if ! verilator --binary --timing --no-assert -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -j 3 --timescale 1ns/1ps \
+      --x-initial unique --x-assign unique --top-module iht_directed_tb --Mdir "$folder/obj" -f "$folder/files.f" \
+      > "$folder/build.log" 2>&1; then
+    echo "build"
+    return
+  fi
+  for test in "$@"; do
+    log="$folder/$test.log"
+    "$folder/obj/Viht_directed_tb" +verilator+seed+1 +verilator+rand+reset+1 +test=$test +seed=1 \
+      +period_ns=$period > "$log" 2>&1
+    status=$?
+    last=$(grep -v '^FIGURE \|^NOTE \|^- \|^ *$' "$log" | tail -n 1)
+    if [ $status -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' "$log"; then
+      printf '%s ' "$test"
+    fi
+  done
+}
+
+all="all_zero first_re lane_emptied backpressure_first one_rb_bank"
+killed=0
+survived=0
+broken=0
+
+# BASELINE
+mkdir -p "$build/baseline/rtl"
+cp "$rtl"/*.sv "$build/baseline/rtl/"
+failing=$(run_verilator "$build/baseline" $all)
+if [ -n "$failing" ]; then
+  echo "mutants.sh: the RTL as it is fails: $failing"
+  exit 2
+fi
+echo "baseline: every run passes"
+
+# One fault, caught at the ports by the runs named for it.
+mutant() {
+  name=$1
+  runs=$2
+  file=$3
+  pattern=$4
+  edit=$5
+  folder="$build/$name"
+  if ! reason=$(prepare "$folder" "$file" "$pattern" "$edit"); then
+    echo "$name: BROKEN, $reason"
+    broken=$((broken + 1))
+    return
+  fi
+  failing=$(run_verilator "$folder" $runs)
+  case $failing in
+    build*)
+      echo "$name: BROKEN, the copy does not build ($folder/build.log)"
+      broken=$((broken + 1))
+      ;;
+    "")
+      echo "$name: SURVIVED $runs"
+      survived=$((survived + 1))
+      ;;
+    *)
+      echo "$name: killed by $failing"
+      for test in $failing; do
+        grep -m 1 '^ERROR' "$folder/$test.log" | sed 's/^/    /'
+      done
+      killed=$((killed + 1))
+      ;;
+  esac
+}
+
+# FAULTS
+
+# The row mask keeps every row through the RB, so emptied rows are read again with old slots.
+mutant sched_row_mask_stop lane_emptied sched.sv \
+  "result_slot == 4'(c)) && !result_stop" 's/!result_stop/result_stop/'
+
+# At the first RE the empty places of lane 6 ("none" alone) come up filled, and the place that the
+# table fills goes empty. The sign-off command drew row 1.
+for row in 1 2 3; do
+  mutant store_first_re_lane6_row$row first_re survivor_store.sv \
+    'slot_valid\[l\] <= place_filled\[l\]\[hyp_row_q\];' \
+    "s/place_filled\[l\]\[hyp_row_q\];/place_filled[l][hyp_row_q] ^ (l == LANES - 1 \&\& hyp_row_q == 3'd$row);/"
+done
+mutant store_first_re_lane6_row0 "all_zero first_re" survivor_store.sv \
+  'slot_valid\[l\] <= place_filled\[l\]\[hyp_row_q\];' \
+  "s/place_filled\[l\]\[hyp_row_q\];/place_filled[l][hyp_row_q] ^ (l == LANES - 1 \&\& hyp_row_q == 3'd0);/"
+
+# Ties of a pass go to the lower lane instead of the lower ID.
+mutant hub_lane_order all_zero hub.sv 'assign lower_id = ' "s/assign lower_id = .*;/assign lower_id = 1'b1;/"
+
+# THE FILTER'S OPERAND VALID HELD AT 1
+# No run can show this one at the ports: the extra results repeat the last fetch's slot and RE,
+# which the scheduler no longer waits for, and the data of every awaited result is unchanged.
+# The scheduler's assertion that every result is awaited catches it in the project's simulator.
+name=mfilt_operand_valid
+folder="$build/$name"
+# Both its assignments, the reset and the load, are held at 1.
+if ! reason=$(prepare "$folder" mfilt.sv 'operand_valid *<= ' "s/operand_valid *<= .*;/operand_valid <= 1'b1;/" 2); then
+  echo "$name: BROKEN, $reason"
+  broken=$((broken + 1))
+else
+  failing=$(run_verilator "$folder" $all)
+  echo "$name: at the ports (Verilator, no assertions) failing runs: ${failing:-none}"
+  file_list "$folder" > "$folder/poppy.f"
+  echo "$root/tb/iht_bounds.sv" >> "$folder/poppy.f"
+  sh tools/simulate.sh --timescale 1ns/1ps iht_directed_tb "$folder/poppy.f" +test=one_rb_bank +seed=1 \
+    +period_ns=$period > "$folder/poppy.log" 2>&1
+  if grep -q 'matched filter result for slot .* not expected' "$folder/poppy.log"; then
+    echo "$name: killed by the scheduler's assertion in the project's simulator (one_rb_bank)"
+    grep -m 1 'not expected' "$folder/poppy.log" | sed 's/^/    /'
+    killed=$((killed + 1))
+  else
+    echo "$name: SURVIVED the scheduler's assertion in the project's simulator"
+    survived=$((survived + 1))
+  fi
+fi
+
+# CHECKS OF THE RUNS
+# Each of these faults must fail the run with the message of the check written for it, which shows
+# that the check can fail. The last two edit a copy of the bench so that its RBs miss their case.
+check_fault() {
+  name=$1
+  run=$2
+  message=$3
+  folder="$build/$name"
+  failing=$(run_verilator "$folder" $run)
+  if [ "$failing" = build ]; then
+    echo "$name: BROKEN, the copy does not build ($folder/build.log)"
+    broken=$((broken + 1))
+  elif grep -q -e "$message" "$folder/$run.log"; then
+    echo "$name: $run fails with: $message"
+    killed=$((killed + 1))
+  else
+    echo "$name: SURVIVED, $run does not report '$message'"
+    survived=$((survived + 1))
+  fi
+}
+
+rtl_fault() {
+  name=$1
+  run=$2
+  message=$3
+  file=$4
+  pattern=$5
+  edit=$6
+  if ! reason=$(prepare "$build/$name" "$file" "$pattern" "$edit"); then
+    echo "$name: BROKEN, $reason"
+    broken=$((broken + 1))
+    return
+  fi
+  check_fault "$name" "$run" "$message"
+}
+
+bench_fault() {
+  name=$1
+  run=$2
+  message=$3
+  pattern=$4
+  edit=$5
+  folder="$build/$name"
+  mkdir -p "$folder/rtl"
+  cp "$rtl"/*.sv "$folder/rtl/"
+  sed -e "/$pattern/$edit" tests/directed/iht_directed_tb.sv > "$folder/iht_directed_tb.sv"
+  if cmp -s tests/directed/iht_directed_tb.sv "$folder/iht_directed_tb.sv"; then
+    echo "$name: BROKEN, the edit of the bench changed nothing"
+    broken=$((broken + 1))
+    return
+  fi
+  check_fault "$name" "$run" "$message"
+}
+
+rtl_fault decision_not_held backpressure_first "withdrawn or changed before it was taken" sched.sv \
+  'end else if (dec_ready) begin' 's/end else if (dec_ready) begin/end else begin/'
+rtl_fault loop_waits_for_port backpressure_first "were not tested during the hold" sched.sv \
+  'assign start = found && reads_free' 's/;$/ \&\& !(dec_valid \&\& !dec_ready);/'
+rtl_fault eleventh_slot backpressure_first "the eleventh RB offered in the hold started" ingest.sv \
+  "(fill_count != SLOT_W'(SLOTS))" "s/ [&] (fill_count != SLOT_W'(SLOTS))//"
+rtl_fault swap_before_decisions backpressure_first "the model gives" sched.sv \
+  'assign work_idle = ' 's/assign work_idle = .*;/assign work_idle = !(|active);/'
+bench_fault no_signal_switch lane_emptied "RBs whose decision stale slots would change" \
+  'rb = emptied_rb(i % 4, 2 + i \/ 4);' 's/2 + i \/ 4/RB_RES/'
+bench_fault one_rb_stops_early one_rb_bank "an RB that runs all 48 REs" \
+  "start(make_set(24'hffffff, 24'hffffff, noise_register(300.0)));" "s/24'hffffff, 24'hffffff/24'hffffff, 0/"
+
+echo "mutants: $killed killed, $survived survived, $broken broken"
+if [ $survived -ne 0 ] || [ $broken -ne 0 ]; then
+  exit 1
+fi

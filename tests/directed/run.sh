@@ -1,0 +1,99 @@
+#!/bin/sh
+root=$(cd "$(dirname "$0")/../.." && pwd)
+work=${DIRECTED_WORK:-$root/build/tests/directed}
+rtl=${DIRECTED_RTL:-$root/rtl}
+cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+period=0.909
+
+# RUNS
+# The same list stands in signoff/iht.toml as the extra bench's plusargs.
+runs='+test=all_zero +seed=1
++test=first_re +seed=2
++test=lane_emptied +seed=3
++test=backpressure_first +seed=4
++test=one_rb_bank +seed=5'
+
+# FILE LISTS
+# The project's runs bind the metric bounds into the RTL; the sign-off bench cannot.
+mkdir -p "$work"
+{
+  echo "$rtl/iht_pkg.sv"
+  ls "$rtl"/*.sv | grep -v '/iht_pkg.sv$'
+  ls "$root"/models/*.v
+  echo "$cells"
+  echo "$root/tb/iht_model_pkg.sv"
+  echo "$root/tb/iht_stim_pkg.sv"
+  echo "$root/tests/directed/iht_directed_tb.sv"
+} > "$work/signoff.f"
+{
+  cat "$work/signoff.f"
+  echo "$root/tb/iht_bounds.sv"
+} > "$work/files.f"
+
+# A run passes on exit status 0 with BENCH PASS as its last line of the bench and no BENCH FAIL.
+judge() {
+  log=$1
+  status=$2
+  last=$(grep -v '^FIGURE \|^NOTE \|^- \|^ *$' "$log" | tail -n 1)
+  [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"
+}
+
+rm -f "$work/failures"
+
+# PROJECT SIMULATOR
+if ! sh "$root/tools/simulate.sh" --lint --timescale 1ns/1ps iht_directed_tb "$work/files.f" > "$work/build.log" 2>&1; then
+  grep -m 5 'error' "$work/build.log"
+  echo "build failed, see $work/build.log"
+  exit 1
+fi
+echo "$runs" | while IFS= read -r args; do
+  name=$(echo "$args" | sed 's/+//g; s/ /,/g')
+  log="$work/run.$name.log"
+  begin=$(date +%s%N)
+  (cd "$root" && sh tools/simulate.sh --timescale 1ns/1ps iht_directed_tb "$work/files.f" $args \
+      +period_ns=$period) > "$log" 2>&1
+  status=$?
+  seconds=$(echo "$begin $(date +%s%N)" | awk '{ printf "%.1f", ($2 - $1) / 1e9 }')
+  figures=$(grep '^FIGURE' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')
+  if judge "$log" $status; then
+    echo "$name: pass (${seconds} s) $figures"
+  else
+    echo "$name: FAIL (${seconds} s, exit $status) $(grep -m 1 'ERROR\|error' "$log")"
+    echo fail >> "$work/failures"
+  fi
+done
+
+# VERILATOR
+# The sign-off command runs the bench in Verilator, without the bounds, and its mutants from
+# registers and memories of all ones. The bench is built there too, with its assertions on, and
+# each run starts from all ones.
+if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -j 3 \
+    --timescale 1ns/1ps --x-initial unique --x-assign unique --top-module iht_directed_tb \
+    --Mdir "$work/verilator" -f "$work/signoff.f" > "$work/verilator.log" 2>&1; then
+  grep -m 5 '%Error' "$work/verilator.log"
+  echo "Verilator build failed, see $work/verilator.log"
+  exit 1
+fi
+echo "$runs" | while IFS= read -r args; do
+  name=$(echo "$args" | sed 's/+//g; s/ /,/g')
+  log="$work/verilator.$name.log"
+  begin=$(date +%s%N)
+  (cd "$root" && "$work/verilator/Viht_directed_tb" +verilator+seed+1 +verilator+rand+reset+1 $args \
+      +period_ns=$period) > "$log" 2>&1
+  status=$?
+  seconds=$(echo "$begin $(date +%s%N)" | awk '{ printf "%.2f", ($2 - $1) / 1e9 }')
+  if judge "$log" $status; then
+    echo "verilator $name: pass (${seconds} s)"
+  else
+    echo "verilator $name: FAIL (${seconds} s, exit $status) $(grep -m 1 'ERROR\|%Error' "$log")"
+    echo fail >> "$work/failures"
+  fi
+done
+
+if [ -s "$work/failures" ]; then
+  failed=$(wc -l < "$work/failures")
+  rm -f "$work/failures"
+  echo "$failed runs failed"
+  exit 1
+fi
+echo "every run passed"
