@@ -152,3 +152,26 @@ mode = "func"
 workload = "test=workload,seed=1"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
+
+# EXTRA BENCHES
+# The directed RBs of tests/directed, and the block bench's full-scale run, which the main bench's
+# twelve runs leave out. Both count for coverage and mutants, not at a release. The full-scale run
+# goes without +expect_clamps, whose tally comes from the metric bounds that only the project's own
+# runs bind in.
+[[extra_bench]]
+top = "iht_directed_tb"
+files = ["tb/iht_model_pkg.sv", "tb/iht_stim_pkg.sv", "tests/directed/iht_directed_tb.sv"]
+plusargs = [
+  "+test=all_zero +seed=1",
+  "+test=first_re +seed=2",
+  "+test=lane_emptied +seed=3",
+  "+test=backpressure_first +seed=4",
+  "+test=one_rb_bank +seed=5"
+]
+timescale = "1ns/1ps"
+
+[[extra_bench]]
+top = "iht_tb"
+files = ["tb/iht_model_pkg.sv", "tb/iht_stim_pkg.sv", "tb/iht_tb.sv"]
+plusargs = ["+test=full_scale +seed=13"]
+timescale = "1ns/1ps"
