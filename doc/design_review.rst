@@ -138,3 +138,74 @@ The review also recomputed the macro area (10,134 um2), bank occupancy (480 of
 512 REs, 60 of 64 records), survivor rows (30 of 64 at twelve lanes), the
 metric range (48 x (2^18 - 1) below 2^24) and the decision output path, and
 found them to hold.
+
+Reading of the release 2.0 changes
+----------------------------------
+
+The release 2.0 changes (fixed places, lanes built for their own IDs, a hub
+without compaction, a half-array matched filter, seven lanes) were read against
+the requirements, the specification, the interface and the RTL of the loop,
+scheduler, filter and store, for all three kinds of fault, after the first RTL
+freeze of release 2.0 (5965c54). The reading worked ties, the 48-RE stop, a
+threshold change in flight, a new record inside an RB, reset, emptied rows,
+"none" alone and the metric width by hand and found no fault of a decision.
+Its rows are numbered 12 to 16, as the reading numbered them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 12
+     - Compaction removed: the hub wrote survivors back in place and only
+       skipped rows that emptied, so survivors {6, 11} in rows 1 and 2 cost
+       two passes an RE where one lane each needs one.
+     - high
+     - Compaction within each lane's places: after each prune a lane's
+       survivors move to its lowest rows with their IDs in the slots, and the
+       scheduler reads a row count.
+     - Loop unit bench against its model's compacted order (18 runs, six hub
+       faults killed); passes of the back-pressure run 13,163 with fixed
+       places and 12,801 with compaction, of the workload 12,288 with both
+   * - 13
+     - The filter set the rate: the half array took four cycles a fetch and
+       eight at a record start, and an RB running alone at a record start
+       issued its next pass at R+17, beyond the 14-cycle bound.
+     - high
+     - The full array of release 1.1: two cycles a fetch, four at a record
+       start, latency 6 (8), so the next pass issues at R+14 at every RE.
+     - Project-bench assertion of the bound at every RE, failing in all 13
+       runs on 5965c54's filter and passing on the new one; workload 195.0
+       cycles per RB; ``test=one_rb_bank`` of the directed bench
+   * - 14
+     - Two mutants that survived the locked bench were test gaps: a tie-break
+       by lane order names ID 1 in place of "none" on the all-zero RB, and the
+       row-mask stop flag inverted re-reads emptied rows whose stale slots can
+       re-enter and change the stop or the margin.
+     - medium
+     - Directed RBs at the ports in an extra bench of the same top. The design
+       is not changed for a mutant.
+     - ``test=all_zero`` and ``test=lane_emptied`` of the directed bench, each
+       seen to kill its mutant
+   * - 15
+     - The back-pressure case measured its stimulus: the locked bench holds
+       ``dec_ready`` low 2,500 cycles from a swap, so its figure is 2,500
+       less slot 0's RB time and depends on the seed and the simulator, and
+       the lane count had been argued on it.
+     - medium
+     - The lane count argued from the placed count and the RE cost. A variant
+       holds the bank's first decision for a fixed count; the locked case stays
+       and is listed as a weakness of the bench.
+     - ``test=backpressure_first`` of the directed bench; README
+   * - 16
+     - ``fetch_ready`` of the metric loop had a default of 1 and a stale
+       comment, so an unconnected port would break the filter's spacing
+       without a warning.
+     - low
+     - No default.
+     - Lint and the block bench
+

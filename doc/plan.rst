@@ -449,38 +449,39 @@ Size
 
 The block has seven lanes and 14 SRAM macros: the RE buffer's eight, the
 channel buffer's two and the survivor store's four (ceil(7/2)). The lane count
-is set from the synthesized count, nearest to the requirements' 80,000 placed
-cells within the accepted range of 5 to 16. Placed cells are estimated from
-the synthesized count with the growth from synthesis to placement of release
-1.1's layout (96,560 to 138,524 logic cells, taps left out, a factor of 1.435).
+is set from the cell count, nearest to the requirements' 80,000 placed cells
+within the accepted range of 5 to 16. Each lane count below was synthesized
+and placed with the full-rate filter and compaction, on an outline sized by
+the floorplan's rule (eight lanes on the seven-lane outline of release 2.0's
+first part, at 70% utilization, and twelve lanes estimated with the seven-lane
+growth of 1.149). Placed counts are logic cells, taps left out.
 
-With the lanes built for their own hypotheses and the hub without compaction,
-the lane count hardly moves the total below eight lanes, because lanes of one
-modulation are small and the rank 2 lanes dominate:
+=====  ============  ==============  ======  ================
+Lanes  Synthesized   Placed          Macros  Cycles per RE
+=====  ============  ==============  ======  ================
+5      69,521        90,933          13      5
+6      65,145        74,722          13      5
+7      66,256        76,126          14      4
+8      83,734        95,351          14      4
+12     88,786        102,000 (est.)  16      3
+=====  ============  ==============  ======  ================
 
-=====  ============  ==============  ==============
-Lanes  Synthesized   Placed (est.)   Macros
-=====  ============  ==============  ==============
-5      67,612        97,000          13
-6      65,578        94,100          13
-7      65,666        94,200          14
-8      81,546        117,000         14
-12     87,953        126,200         16
-=====  ============  ==============  ==============
-
-These counts carry release 1.1's matched filter. Six lanes come nearest, but
-they leave "none" alone in a fifth row, and the bench's back-pressure run then
-misses its case in the sign-off simulator (a decision held 326 of the 400
-cycles it needs with ten RBs outstanding). Seven lanes cost 88 cells more, hold
-every hypothesis in four rows and pass, so the block has seven. With the
-matched filter on half its products the block synthesizes to 59,732 cells at
-seven lanes, an estimate of 85,700 placed.
+Seven lanes come nearest, 3,900 cells below 80,000, and six lanes next. Six
+lanes also need five rows a context, so an RE costs five cycles and the worst RB
+about 243 of the 251 cycles, as release 1.1 measured at five lanes, against 195
+at seven. Five lanes place more cells than six or seven, because their placement
+starts 608 ps short at the filter's operand registers and timing repair inserts
+13,800 buffers. From eight lanes on the
+hypotheses are dealt in equal runs, so lanes see several modulations and
+ranks, and the count jumps. The growth from synthesis to placement follows the
+timing that placement finds, and ranges from 1.15 to 1.31 in the table.
 
 The lanes do not reach the 3,500 cells a lane that the first plan assumed. At
 seven lanes they synthesize to 27,980 cells together, 4,000 a lane, and the two
 rank 2 lanes take 17,100 of them, mostly in the cancellation and the two
-distance sums (``make unit-cells`` gives the split by function). The locked
-limit of 160,000 cells is a ceiling, not the planned size.
+distance sums (``make unit-cells`` gives the split by function). The matched
+filter takes 12,616 cells alone, the hub 8,898 and the scheduler 9,593. The
+locked limit of 160,000 cells is a ceiling, not the planned size.
 
 Placement by unit
 -----------------
