@@ -181,6 +181,7 @@ endmodule
 package loop_bound_tally_pkg;
 
   longint groups = 0;
+  longint continued = 0;                // groups whose RB is still active 13 cycles on
   longint ready_checks = 0;
   longint ready_record_checks = 0;
   longint alone_checks = 0;
@@ -273,6 +274,8 @@ module loop_issue_bounds #(
       if (!rst && checks_on) begin
         if (last_read)
           loop_bound_tally_pkg::groups++;
+        if (since == 5'(BOUND - 1) && active[c])
+          loop_bound_tally_pkg::continued++;
         if (since == 5'(BOUND - 1) && prompt && active[c]) begin
           loop_bound_tally_pkg::ready_checks++;
           if (next_re[2:0] == 3'd0)
@@ -288,8 +291,10 @@ module loop_issue_bounds #(
   end
 
   final begin
-    if (loop_bound_tally_pkg::groups > 0 && loop_bound_tally_pkg::ready_checks == 0)
-      $error("the loop bound was never checked in %0d groups", loop_bound_tally_pkg::groups);
+    // An RB that stops at its first RE has no next pass, so only groups of RBs that go on count.
+    if (loop_bound_tally_pkg::continued > 0 && loop_bound_tally_pkg::ready_checks == 0)
+      $error("the loop bound was never checked in %0d groups whose RB went on",
+             loop_bound_tally_pkg::continued);
   end
 
 endmodule
