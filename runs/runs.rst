@@ -31,6 +31,11 @@ r21  9161a54     7      final (ECO)    +16.4     0         +24.7 / +9.5     0   
 r22  34de770     7      final (ECO)    +30.2     0         +26.8 / +9.9     0         0    12,130      63.3%  59,732
 r23  0fc560e     7      final (ECO)    +32.3     0         +24.8 / +9.8     0         0    n/a         n/a    59,732
 r24  e64e95e     7      final (ECO)    +32.4     0         +24.8 / +9.8     0         0    12,130      63.3%  59,732
+r25  e64e95e+    7      final (ECO)    +13.0     0         +20.3 / +5.5     0         0    11,438      61.3%  59,732
+r26  664f1fb     7      final (ECO)    +30.7     0         +13.5 / +8.5     0         0    12,560      63.0%  66,256
+r27  98f94e1     5      placement      +21.0     0         +7.6 / -8.9      n/a       n/a  12,646      62.1%  69,521
+r28  98f94e1     6      placement      +35.5     0         +7.1 / -8.2      n/a       n/a  11,848      61.4%  65,145
+r29  98f94e1     8      placement      +12.4     0         +8.0 / -8.3      n/a       n/a  14,573      70.4%  83,734
 ===  ==========  =====  =============  ========  ========  ===============  ========  ===  ==========  =====  =======
 
 Sign-off on r06 (``--only slack,electrical``): setup -9.6 ps at SS, hold
@@ -70,6 +75,17 @@ with the denser supply mesh (its clean sign-off run failed one slew of the
 ``test_mode`` tree) and r24, the clean ``make signoff`` run of commit e64e95e:
 SIGNOFF PASS, setup +41.7 ps, hold +9.45 ps, every own check passing.
 
+r25 to r29 belong to release 2.0's second part
+(``09_compaction_filter_rate_and_second_freeze.rst``). r25 is r24's RTL with
+the placement settings that keep the synthesized netlist (commit 926d47b,
+marked ``+``; its hold missed by 8.3 ps before the ECO). r26 is the clean
+``make signoff`` run of commit 664f1fb, the second RTL freeze with the
+full-array filter and compaction: SIGNOFF PASS, setup +42.8 ps and hold
++8.45 ps at sign-off, every own check passing. r27 to r29 place five, six and
+eight lanes for the lane count, each on an outline sized by the floorplan's
+rule except r29, which uses release 2.0's first outline; their hold at FF is
+before the clock tree's hold repair.
+
 ``syn`` marks a figure from synthesis (ideal clocks, no repair). Cells is the
 synthesized count; the placed runs add port buffers, repair, the clock tree,
 taps and fill. Runs r03 and r04 (marked ``*``) used the work tree while the
@@ -86,4 +102,6 @@ release in either order and the clean sign-off run), ``06_release_1_0.rst``
 (release 1.0), ``07_release_1_1.rst`` (the SRAM clock buffers, the route
 guides and release 1.1) and ``08_area_recovery_and_seven_lanes.rst`` (the
 unit breakdown, the specialised lanes, the lane count and the release 2.0 RTL
-freeze).
+freeze) and ``09_compaction_filter_rate_and_second_freeze.rst`` (compaction,
+the full-array filter, the lane count set again, the placement growth, the
+directed bench, the lane proofs and the second freeze).
