@@ -492,29 +492,29 @@ the worst paths cross. Synthesis flattens the block, so only registers, clock
 gates and macros keep their unit's name. Every other cell takes the unit that
 most of its labelled neighbours have, outward from the named cells over nets of
 at most 24 pins. Of a tenth of the named registers, held out and labelled the
-same way, 90.1% came out right in run r22, so the borders in the picture are
+same way, 90.9% came out right in run r26, so the borders in the picture are
 good to a few cells.
 
 .. image:: units.png
 
-The figures below are from run r22, seven lanes (die 260.9 x 173.9 um, notch
-east of x = 156.5 um and north of y = 86.9 um). Coordinates are in um, and a
+The figures below are from run r26, seven lanes (die 264.1 x 176.0 um, notch
+east of x = 158.4 um and north of y = 88.0 um). Coordinates are in um, and a
 centre is the area-weighted mean of the unit's cells.
 
 ==============  ==========  ================  ==========  ==================
 Unit            Centre      Central 90% box   RMS radius  Wire inside (mm)
 ==============  ==========  ================  ==========  ==================
-matched filter  76, 76      41-100, 54-125    37          39.9
-scheduler       139, 106    99-240, 57-155    60          51.5
-lane 0          160, 65     131-182, 11-97    34          5.5
-lane 1          167, 73     134-197, 14-106   39          7.9
-lane 2          152, 102    126-184, 32-147   47          9.7
-lane 3          155, 100    128-195, 41-129   37          12.3
-lane 4          153, 60     112-186, 39-79    27          21.9
-lane 5          122, 35     94-178, 9-75      32          41.8
-lane 6          187, 50     168-199, 33-71    15          2.6
-hub             221, 30     197-246, 6-59     24          45.2
-survivor store  152, 32     128-235, 7-83     28          20.6
+matched filter  74, 68      34-102, 41-94     31          62.4
+scheduler       133, 95     100-202, 55-136   43          48.7
+lane 0          167, 56     141-186, 11-90    30          4.5
+lane 1          165, 50     146-181, 17-84    22          5.8
+lane 2          164, 72     146-182, 24-101   27          7.5
+lane 3          140, 43     119-171, 23-75    24          11.0
+lane 4          123, 55     106-145, 17-114   31          22.0
+lane 5          143, 125    119-186, 50-161   42          41.1
+lane 6          180, 35     168-193, 24-53    11          1.7
+hub             219, 30     193-242, 6-55     21          50.5
+survivor store  153, 32     135-218, 9-66     24          22.3
 ==============  ==========  ================  ==========  ==================
 
 The macros stand where the floorplan puts them: the RE buffer in two rows of
@@ -522,12 +522,11 @@ four at the top of the west arm, the channel buffer below it, and the survivor
 store's four macros in two stacks against the notch's west edge. The standard
 cells follow the data flow:
 
-* The lanes gather round the survivor store. The two rank 2 lanes (4 and 5),
-  which hold 61% of the lanes' placed cells, sit in the south band beside and
-  west of the store; lanes 0, 1 and 6 north and east of it; lanes 2 and 3, the
-  rank 1 lanes at 64QAM and 256QAM, north of the band, west of the notch.
-* The hub sits at the east end of the south band, east of the store, 54 to
-  141 um (Manhattan, centre to centre) from the lanes.
+* The lanes gather round the survivor store. Lane 4 (rank 2, QPSK and 16QAM)
+  sits west of the store in the south band, lanes 0, 1, 3 and 6 beside and
+  north of the store, and lane 5 (rank 2, 64QAM and 256QAM), the largest, north
+  of the band in the west arm's east part, against the notch.
+* The hub sits at the east end of the south band, east of the store.
 * The matched filter sits between the channel buffer and the RE buffer that it
   reads, and the scheduler north of the lanes, between the filter and the
   hub.
@@ -537,15 +536,17 @@ Per bit, from a register to the first logic cell that it drives:
 =================================  =====  ========  ===============
 Path                               Bits   Wire um   Buffers per bit
 =================================  =====  ========  ===============
-survivor store slots to lanes      205    8.2       2.9
-lane results to hub (lanes 0-6)    25     30-58     2.6-4.8
-scheduler broadcast to lanes       264    51.5      3.3
+survivor store slots to lanes      205    9.3       1.8
+lane results to hub (lanes 0-6)    25     21-89     1.8-3.3
+scheduler broadcast to lanes       264    49.4      2.3
 =================================  =====  ========  ===============
 
-Lane 5's results travel farthest (58 um), since the lane sits west of the store
-and the hub east of it. Of 422 mm of routed wire, 55 mm (12.9%) is on nets that
-join two units, most of it between the hub and the store (8.3 mm). The worst
-paths of ``clk`` in the flow's timing (30.2 to 36.0 ps) lie inside the lanes
-and the matched filter, 23 to 65 um long along their cells, so slack is
-set by the units' own stages and not by the distances between them. The
-broadcast and the lanes' results need no transport stage of their own.
+Lane 4's results travel farthest (89 um), since the lane sits west of the
+store and the hub east of it. Of 467 mm of routed wire, 70 mm (15.0%) is on
+nets that join two units, most of it between the channel buffer and the
+matched filter (11.5 mm) and between the hub and the store (5.8 mm). The worst
+paths of ``clk`` in the flow's timing (30.7 to 39.9 ps) lie inside lanes 4 and
+5 or run from the store's slots into a lane's first stage, 44 to 70 um long
+along their cells, so slack is set by the units' own stages and not by the
+distances between them. The broadcast and the lanes' results need no
+transport stage of their own.

@@ -6,13 +6,13 @@ telematics modem. It runs a sequential probability ratio test over 25 ordered
 hypotheses, adding a max-log metric per resource element and stopping as soon
 as one hypothesis leads. The block is implemented flat on ASAP7 at 1.1 GHz
 (SS, 0.63 V, 100 C) with a 15-year grade: SRAM ingest, a shared matched filter,
-seven scoring lanes, each built for the hypotheses that keep a fixed place in
-it, a best-metric and prune hub and a scheduler that interleaves ten resource
-blocks.
+seven scoring lanes, each built for the hypotheses placed in it, a
+best-metric, prune and compaction hub and a scheduler that interleaves ten
+resource blocks.
 
 ![placed layout](doc/layout.png)
 
-The picture is run r24, the seven-lane design of the release 2.0 RTL freeze.
+The picture is run r26, the routed design of the second release 2.0 RTL freeze.
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the review of the plan is `doc/design_review.rst`, and
@@ -22,39 +22,46 @@ the notes for chip integration are `doc/integration.rst`.
 
 Two designs stand in this repository's history. Release 1.1 (five lanes,
 commit f621285, run r18) is the signed-off release, and its figures are in the
-first table below. The RTL of release 2.0 is frozen at commit 5965c54: seven
-lanes built for their own hypotheses, a hub without compaction, a matched
-filter on half its products and 14 SRAM macros (`runs/08_area_recovery_and_seven_lanes.rst`).
-Its first full pass is run r24, a clean `make signoff` of commit e64e95e in a
-fresh clone with an empty build folder: the sign-off command's whole run ended
-in **SIGNOFF PASS** (28 checks passed, the rest not applicable), every own
-check passed, and `runs/signoff.csv` holds its figures. Closure work and the
-release run of 2.0 are still to come, so release 1.1 stays the release.
-`signoff/pending` is empty. The runs are in `runs/runs.rst`.
+second table below. Release 2.0 has seven lanes built for their own
+hypotheses, compaction within each lane, release 1.1's full-array matched
+filter and 14 SRAM macros. Its RTL is frozen a second time at commit f10a82a
+(no file under `rtl/` changed after it), with the outline of 587b8b5; the
+first freeze (5965c54, run r24) had given up compaction and the filter's rate
+and is superseded (`runs/09_compaction_filter_rate_and_second_freeze.rst`).
+The full pass of the second freeze is run r26, a clean `make signoff` of
+commit 664f1fb in a fresh clone with an empty build folder: the sign-off
+command's whole run ended in **SIGNOFF PASS** (28 checks passed, the rest not
+applicable), every own check passed, and `runs/signoff.csv` holds its figures.
+The release run of 2.0 and its hand-off views are still to come, so release
+1.1 stays the release. `signoff/pending` is empty. The runs are in
+`runs/runs.rst`.
 
-| Target (release 2.0 freeze) | Requirement | Measured | Run |
+| Target (release 2.0, second freeze) | Requirement | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV and the grade | slack at least 0 at 909 ps | +41.7 ps | r24 sign-off slack |
-| Hold at SS and FF | slack at least 0 | +9.45 ps | r24 sign-off slack |
-| Shift mode and ring clock, 10 ns | slack at least 0 | shift setup +539.8 ps | r24 sign-off slack |
-| Transition, 90 ps data and 60 ps clock | no violation | met | r24 sign-off electrical |
-| Die area | at most 57,636 um2 | 45,361 um2 (260.874 x 173.880 um box) | r24 sign-off goals |
-| Static IR drop, 4 mW per SRAM | at most 3% per rail | VDD 0.98%, VSS 1.16% | r24 sign-off ir, at 150.8 mW |
-| Decision rate, worst case | at most 251 cycles per RB | 219.0 | r24 sign-off goals |
-| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, 100% of lines and 98.4% of branches, 90% and 95% | r24 sign-off |
-| SLVT share | at most 28% of instances | 12.9% | r24 own check `vt` |
-| Utilization over the L | 63% | 63.3% | r24 flow report |
-| Clock trunks, skew, scan, resets, equivalence | own checks | pass | r24 own checks |
-| Size | about 80,000 cells, 16 SRAM macros | 59,718 synthesized, 87,260 placed (92,812 routed with the tree), 14 macros at seven lanes | r24 |
+| Setup at SS, 5% OCV and the grade | slack at least 0 at 909 ps | +42.8 ps | r26 sign-off slack |
+| Hold at SS and FF | slack at least 0 | +8.45 ps | r26 sign-off slack |
+| Shift mode and ring clock, 10 ns | slack at least 0 | shift setup +597.6 ps | r26 sign-off slack |
+| Transition, 90 ps data and 60 ps clock | no violation | met | r26 sign-off electrical |
+| Die area | at most 57,636 um2 | 46,485 um2 (264.060 x 176.040 um box) | r26 sign-off goals |
+| Static IR drop, 4 mW per SRAM | at most 3% per rail | VDD 1.01%, VSS 1.21% | r26 sign-off ir, at 153.3 mW |
+| Decision rate, worst case | at most 251 cycles per RB | 195.0 | r26 sign-off goals |
+| Loop bound | next pass at most 14 cycles after the last read, at every RE | asserted in every project bench run, none fails | project bench, `tb/iht_bounds.sv` |
+| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, 100% of lines and 98.7% of branches, 96.7% and 100% | r26 sign-off, with the extra benches |
+| SLVT share | at most 28% of instances | 19.1% | r26 own check `vt` |
+| Utilization over the L | 63% | 61.5% placed, 63.0% routed | r26 flow report |
+| Clock trunks, skew, scan, resets, equivalence | own checks | pass | r26 own checks |
+| Size | about 80,000 cells, 16 SRAM macros | 66,242 synthesized, 76,126 placed logic cells (82,034 routed instances with the tree and macros), 14 macros at seven lanes | r26 |
 
-The lane count is set by the specification's rule, nearest 80,000 placed
-cells estimated from the synthesized count with release 1.1's growth of 1.435.
-Six lanes came nearest (65,578 synthesized with release 1.1's filter) but miss
-the bench's back-pressure case in the sign-off simulator, so the block has
-seven, which cost 88 cells more. The lanes come to 4,000 cells each, not the
-plan's 3,500: the rank 2 lanes' cancellation and distance sums limit them.
-Placement grew the count by 1.461 on r24, so the placed count is 9% above
-80,000. Seven lanes give 14 SRAM macros, not the requirements' 16. The
+The lane count is set by the specification's rule, the placed count nearest
+80,000. Each count from five to eight lanes was synthesized and placed with
+the restored units (runs r26 to r29): seven lanes place 76,126 logic cells,
+six 74,722, five 90,933 and eight 95,351, so seven come nearest. Six and five
+lanes would also need five cycles an RE, about 243 of the 251 cycles per RB,
+against 195 at seven. The lanes come to 4,000 cells each, not the plan's
+3,500: the rank 2 lanes' cancellation and distance sums limit them. Placement
+grows the synthesized count by 1.149 once the placer keeps the synthesized
+netlist (it was 1.461 on r24, where the placer kept 26,853 buffers of its own
+repair). Seven lanes give 14 SRAM macros, not the requirements' 16. The
 specification's section Size gives the figures.
 
 | Target (release 1.1) | Requirement | Measured | Run |
@@ -102,60 +109,68 @@ to fail on bad inputs by `tests/checks/`, `tests/scan/faults.sh`,
 
 ### Closed and open
 
-Closed for the release 2.0 freeze: the unit breakdown (`make unit-cells`), the
-specialised lanes, the hub without compaction and the half-array matched
-filter, each judged by its unit bench and the block's bench (13 runs); the lane
-count by the size rule; the outline and supply mesh sized again; the full pass
-r24 with every check of the sign-off command and every own check. For release
-1.1: every check of the sign-off command and of the project on r18, its
-release run and the hand-off views with a read-back check for each
-(`doc/integration.rst`, whose figures are release 1.1's).
+Closed for the second release 2.0 freeze: compaction within each lane, checked
+by the loop unit bench against its model's compacted order; the full-array
+filter, with the 14-cycle loop bound asserted at every RE in the project's
+bench runs (it fails in all 13 runs on the first freeze's filter); the lane
+count set again from measured placements; the growth from synthesis to
+placement accounted for by cause (`make growth`) and cut from 1.461 to 1.138
+on r24's RTL; the outline sized again; a directed bench of the block's top
+(`tests/directed/`) that kills the mutants the locked bench missed; the
+design review's reading of the 2.0 changes (`doc/design_review.rst`, rows 12
+to 16); and the full pass r26 with every check of the sign-off command and
+every own check. For release 1.1: every check of the sign-off command and of
+the project on r18, its release run and the hand-off views with a read-back
+check for each (`doc/integration.rst`, whose figures are release 1.1's).
 
 Nothing is open in `signoff/pending`. Open against the requirements and the
-plan, with their best figures (`runs/08_area_recovery_and_seven_lanes.rst`):
+plan, with their best figures
+(`runs/09_compaction_filter_rate_and_second_freeze.rst`):
 
-- size: 87,260 placed cells against about 80,000 (r24), and 14 SRAM macros
-  against 16, since seven lanes need four survivor macros;
+- size: 14 SRAM macros against 16, since seven lanes need four survivor
+  macros; 76,126 placed logic cells against about 80,000 (r26);
 - lane size: 4,000 cells a lane at seven lanes against the plan's 3,500 after
   three attempts, limited by the two rank 2 lanes (17,101 of 27,980 cells).
 
 Weaknesses that stay:
 
-- no change of release 2.0 is proven equal to release 1.1 unit by unit: the
-  equivalence checker gave no answer on a specialised lane (1,200 s), and the
-  half-array filter changes the latency; they rest on the unit benches and the
-  block's bench, and the routed netlist is proven equal to the new RTL;
-- the bench's back-pressure run holds its decision 406 cycles with ten RBs
-  outstanding in the sign-off simulator, 6 above the 400 it needs, because the
-  matched filter now sets the rate in pruned RBs (4.5 cycles per RE);
-- four mutants of the sign-off command's set survive the locked bench while
-  the check passes (90% and 95%): a constant of the first RE's placement in
-  the survivor store, an unread bit of a layer b threshold compare in lane 5
-  (equivalent by reading), the matched filter's operand valid held at 1, and
-  the stop flag in the scheduler's row mask; a breaking of the ID tie-break survives it too and is
-  killed only by the loop unit bench (`place_ties`); the pending list cannot
-  carry a row for a passing check, so they are listed here and in the run
-  record;
-- seven branches of the lane are not reached, all but one of them switched
-  off by the placement at seven lanes; the one left is the floor of a negative
-  layer a gain in the lane's first stage, which the lane unit bench reaches
-  and the block's bench does not;
-- the plan's changes of release 2.0 (fixed places, specialised lanes, the
-  filter's rate) have not been through a reading like the one in
-  `doc/design_review.rst`;
-- the sign-off bench takes twelve runs at most, so the full-scale run that
-  drives the lane's increment into the high end of its clamp runs in the
-  project's bench only;
+- one mutant of the sign-off command's draw survives the block's benches
+  while the check passes (96.7%): bit 2 of a layer b compare's first sum in
+  lane 5 (`rtl/lane.sv:926`). It is not equivalent (the compare's carry runs
+  through that bit when the folded value equals the threshold), the lane's
+  unit bench kills it, and no run at the block's ports reaches the case yet;
+- lanes 1 to 4 have no proof against release 1.1's lane: the checker gave no
+  answer on lanes 1 and 4 and lanes 2 and 3 were not run; lanes 0, 5 and 6 are
+  proven from a reset that flushes the pipeline (`tools/lane_proofs.mk`);
+  the others rest on the lane's unit bench and the block's benches;
+- the locked bench's back-pressure case measures its stimulus: it holds
+  `dec_ready` low 2,500 cycles from a swap, so its figure (667 of the 400
+  cycles it needs, in the sign-off simulator) is 2,500 less the time of
+  slot 0's RB and depends on the seed and the simulator's random stream; the
+  directed bench's `backpressure_first` holds a bank's first decision for a
+  fixed 3,000 cycles instead;
+- six branches of the lane are not reached by the block's benches, all but one
+  switched off by the placement at seven lanes; the one left is the floor of a
+  negative layer a gain, which the lane unit bench reaches;
+- the placement growth script takes a cell's cause from the name that its
+  repair gives it, and two steps share a name; 1,852 repair buffers of r26
+  stand on nets that would meet their limits without them by the placement
+  estimate, and a sizing pass ahead of the design repair was not tried;
+- the specification does not define when an RB has retired, and the
+  interface does not state that an offered decision stays on the port until
+  it is taken; the directed bench checks the usual valid and ready rule;
+- from a random start with assertions on, the design's own assertions in the
+  filter and the scheduler fire before the first reset in Verilator; the
+  sign-off command runs no such combination;
 - the lane's coverage exclusions rest on a bound that the project's bench
-  runs assert, but the sign-off bench cannot carry the assertion, because the
-  sign-off design check forbids a bench that reaches inside the design;
+  runs assert, but the sign-off benches cannot carry the assertion, because
+  the sign-off design check forbids a bench that reaches inside the design;
 - the four-state reset check cannot follow a core that leaves reset before the
   ring's registers have cleared; the eight random-start runs that release
   `rst_n` first check only the pull and the thresholds, with no stream traffic;
-- the timing models' tolerance against flat timing and the view SDC check's
-  bounds come from release 1.1's figures (r16 and r18); on r24 the views pass
-  them (largest shift-mode figure below the flow 0.17 ps), but the integration
-  notes still give release 1.1's figures;
+- the hand-off views have not been checked on r26; the timing models'
+  tolerance against flat timing and the view SDC check's bounds come from
+  release 1.1's figures, and the integration notes give release 1.1's figures;
 - the hand-off SPEF is the flow's extraction, not the sign-off command's;
 - the SRAM models ignore X on their controls; random bench streams differ
   between simulators for the same seed; the scan check relies on the kit's
@@ -191,11 +206,13 @@ make handoff                    # the views for chip integration and their check
 make unit-picture               # placement coloured by unit (doc/units.png)
 make unit-cells                 # each unit synthesized alone, the lanes split by function
 sh tests/run_bench.sh           # the thirteen bench runs
+sh tests/directed/run.sh        # the directed bench's runs
+make growth                     # the placed cells against the synthesized ones, by cause
 bash .ci/run                    # what CI runs
 ```
 
-`make signoff` took 26 minutes from an empty build folder (r24): 2.5 for the
-layout, the rest for the sign-off command, whose rtl check takes most of it,
-with the own checks beside it (65 minutes for release 1.1, r18). It ends with one line a check and exits 1 on
+`make signoff` took 40 minutes from an empty build folder (r26): 3 for the
+layout, the rest for the sign-off command, whose rtl and mutant checks take
+most of it, with the own checks beside it (65 minutes for release 1.1, r18). It ends with one line a check and exits 1 on
 any failure; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`. `make
 handoff` takes about 15 minutes and `make handoff-faults` about 20.
