@@ -129,6 +129,9 @@ mutant cancel_rounding "19 20 23 24" "s/offset_i_2 = (word_t'(v_b_i_2) <<< 10) |
 mutant sign_of_zero "$rank2" "s/sign_a_i_1 <= v_a_i_0\[18\];/sign_a_i_1 <= v_a_i_0[18] | (v_a_i_0 == 19'sd0);/"
 mutant magnitude_carry_b "$rank2" "s/fold_b_i_3 + 22'(sign_b_i_3)/fold_b_i_3/"
 mutant triple_carry_b "$rank2_dense" "s/24'({2{sign_b_i_3}})/24'(sign_b_i_3)/"
+# The sign-off command's surviving mutant: bit 2 of the first sum of layer b's lowest compare held
+# at 0. It shows only where the folded value equals the threshold of a negative v.
+mutant compare_sum_bit "19 20 23 24" "s/margin_i_3\[k\] = {1'b0, fold_b_i_3} + {1'b0, ~thresholds_b_3\[k\]} + 23'(sign_b_i_3);/margin_i_3[k] = (({1'b0, fold_b_i_3} + {1'b0, ~thresholds_b_3[k]}) \& ((k == 0) ? ~23'd4 : ~23'd0)) + 23'(sign_b_i_3);/"
 
 # score
 mutant square_level5 "$qam256" 's/terms.extra = gain7 <<< 3;/terms.extra = gain5 <<< 3;/'
