@@ -166,7 +166,8 @@ plusargs = [
   "+test=first_re +seed=2",
   "+test=lane_emptied +seed=3",
   "+test=backpressure_first +seed=4",
-  "+test=one_rb_bank +seed=5"
+  "+test=one_rb_bank +seed=5",
+  "+test=layer_b_edge +seed=6"
 ]
 timescale = "1ns/1ps"
 

@@ -401,6 +401,99 @@ module iht_directed_tb;
     return rb;
   endfunction
 
+  // LAYER B AT ITS FIRST THRESHOLD
+
+  // Layer b of a rank 2 ID as the model scores it: the I value after layer a is cancelled, its kg,
+  // and how much the increment grows when the I rail is sliced to +-1 instead.
+  function automatic void layer_b_i(input int id, input filter_t filter, input gram_t gram,
+                                    output longint value, output longint kg, output longint step);
+    int     c;
+    int     k;
+    int     levels;
+    longint vr;
+    longint vi;
+    longint xr;
+    longint xi;
+    longint gdr;
+    longint gdi;
+    longint value_q;
+    longint point;
+    longint distance;
+    longint distance_q;
+    longint distance_low;
+    c = hyp_cvalue(id);
+    k = k_const(2, hyp_modulation(id));
+    levels = slicer_levels(hyp_modulation(id));
+    precode(filter.zs0, filter.zs1, c, vr, vi);
+    void'(layer_score(vr, vi, precoded_gain(gram.g00, gram.g11, gram.g01, c), k, levels, xr, xi));
+
+    gdr = longint'(gram.g00) - longint'(gram.g11);
+    gdi = 2*(c == 0 ? longint'(gram.g01.im) : longint'(gram.g01.re));
+    precode(filter.zs0, filter.zs1, negate_c(c), value, value_q);
+    value -= (longint'(k)*(gdr*xr - gdi*xi)) >>> 10;
+    value_q -= (longint'(k)*(gdr*xi + gdi*xr)) >>> 10;
+    kg = (longint'(k)*precoded_gain(gram.g00, gram.g11, gram.g01, negate_c(c))) >>> 10;
+
+    distance = slice_axis(value, kg, levels, point);
+    distance_low = slice_axis(value, kg, 0, point);
+    distance_q = slice_axis(value_q, kg, levels, point);
+    step = ((longint'(k)*(distance_low + distance_q)) >>> 10) - ((longint'(k)*(distance + distance_q)) >>> 10);
+  endfunction
+
+  // ID 19 (rank 2, c = 1, 64QAM) sent as x_a = -1 + 3j and x_b = -2 + 3j on a channel in units of
+  // 1024, so the I rail of layer b lies on the threshold between -1 and -3. The real part of
+  // antenna 0 is then stepped until that rail reads exactly -(2 kg_b + 1). Every RE is the same.
+  function automatic rb_data_t layer_b_edge_rb(output bit found);
+    localparam int K = 79;
+    int       h0_re[4] = '{-2, -8, 19, -10};
+    int       h0_im[4] = '{-14, 17, -20, -13};
+    int       h1_re[4] = '{-7, -12, 14, -8};
+    int       h1_im[4] = '{-13, 12, 10, -6};
+    int       y_re[4];
+    int       y_im[4];
+    int       plus_re;
+    int       plus_im;
+    int       minus_re;
+    int       minus_im;
+    rb_data_t rb;
+    filter_t  filter;
+    gram_t    gram;
+    longint   value;
+    longint   kg;
+    longint   step;
+    for (int a = 0; a < 4; a++) begin
+      h0_re[a] *= 1024;
+      h0_im[a] *= 1024;
+      h1_re[a] *= 1024;
+      h1_im[a] *= 1024;
+      plus_re = h0_re[a] + h1_re[a];
+      plus_im = h0_im[a] + h1_im[a];
+      minus_re = h0_re[a] - h1_re[a];
+      minus_im = h0_im[a] - h1_im[a];
+      y_re[a] = (-plus_re - 3*plus_im - 2*minus_re - 3*minus_im) * K / 1024;
+      y_im[a] = (3*plus_re - plus_im + 3*minus_re - 2*minus_im) * K / 1024;
+    end
+    for (int i = 0; i < RB_CHN; i += 2) begin
+      rb.records[i] = beat_of(h0_re, h0_im);
+      rb.records[i + 1] = beat_of(h1_re, h1_im);
+    end
+    gram = gram_terms(rb.records[0], rb.records[1]);
+
+    found = 0;
+    y_re[0] -= 32;
+    for (int offset = -32; offset < 32 && !found; offset++) begin
+      filter = matched_filter(beat_of(y_re, y_im), rb.records[0], rb.records[1]);
+      layer_b_i(19, filter, gram, value, kg, step);
+      if (value == -(2*kg + 1))
+        found = 1;
+      else
+        y_re[0]++;
+    end
+    for (int re = 0; re < RB_RES; re++)
+      rb.samples[re] = beat_of(y_re, y_im);
+    return rb;
+  endfunction
+
   // STALE SLOTS
 
   // The sequential test once more, with a row that the placement table fills read again after its
@@ -642,6 +735,50 @@ module iht_directed_tb;
     $display("FIGURE alone_cycles_48 %0d", alone[0] > alone[1] ? alone[0] : alone[1]);
   endtask
 
+  // LAYER B ONE ABOVE ITS FIRST THRESHOLD
+  // Lane 5 compares |v| > 2 kg_b on layer b as fold + ~T + sign carrying out, and at v = -(2 kg_b +
+  // 1) the carry runs through every bit of the sum. Here that value meets ID 19, the best at the
+  // first RE, on a step of the score where it counts: slicing the rail to +-1 would add one to
+  // the increment. T_stop is set to the exact lead at that RE, so a slip of one unit moves the
+  // stop to RE 2 with twice the margin.
+  task automatic run_layer_b_edge();
+    rb_data_t    rb;
+    bit          found;
+    filter_t     filter;
+    gram_t       gram;
+    longint      value;
+    longint      kg;
+    longint      step;
+    longint      total[NUM_HYP];
+    longint      lead;
+    logic [31:0] word;
+    rb = layer_b_edge_rb(found);
+    need(found, "layer b's I value of ID 19 at -(2 kg_b + 1)");
+    filter = matched_filter(rb.samples[0], rb.records[0], rb.records[1]);
+    gram = gram_terms(rb.records[0], rb.records[1]);
+    layer_b_i(19, filter, gram, value, kg, step);
+    need(step == 1, $sformatf("one unit more for ID 19 with the rail at +-1 (%0d)", step));
+
+    // lead of ID 19 at the first RE, with no penalty
+    for (int id = 0; id < NUM_HYP; id++)
+      total[id] = unclamped_increment(id, filter.zs0, filter.zs1, filter.e, gram.g00, gram.g11,
+                                      gram.g01, 0);
+    lead = longint'(METRIC_MAX);
+    for (int id = 0; id < NUM_HYP; id++)
+      if (id != 19 && longint'(clamp_increment(total[id])) - total[19] < lead)
+        lead = longint'(clamp_increment(total[id])) - total[19];
+    need(total[19] >= 0 && lead > 0, $sformatf("ID 19 best at the first RE, unclamped (%0d, lead %0d)",
+                                               total[19], lead));
+
+    start(make_set(24'hffffff, int'(lead), 0));
+    push_rb(rb);
+    word = expected[0];
+    $display("NOTE layer b of ID 19: v %0d, kg_b %0d, increment %0d, lead %0d; %s", value, kg, total[19],
+             lead, decision_text(word));
+    need(word[31:8] == decision_word(0, 19, 1, 1, lead) >> 8, "ID 19 by lead at the first RE");
+    drain();
+  endtask
+
   // RUN SELECTION
 
   task automatic run_test(input string name);
@@ -651,6 +788,7 @@ module iht_directed_tb;
       "lane_emptied": run_lane_emptied();
       "backpressure_first": run_backpressure_first();
       "one_rb_bank": run_one_rb_bank();
+      "layer_b_edge": run_layer_b_edge();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -76,7 +76,7 @@ run_verilator() {
   done
 }
 
-all="all_zero first_re lane_emptied backpressure_first one_rb_bank"
+all="all_zero first_re lane_emptied backpressure_first one_rb_bank layer_b_edge"
 killed=0
 survived=0
 broken=0
@@ -143,6 +143,12 @@ mutant store_first_re_lane6_row0 "all_zero first_re" survivor_store.sv \
 
 # Ties of a pass go to the lower lane instead of the lower ID.
 mutant hub_lane_order all_zero hub.sv 'assign lower_id = ' "s/assign lower_id = .*;/assign lower_id = 1'b1;/"
+
+# Bit 2 of fold + ~T held at 0 before the sign is added, on the first threshold of layer b's I rail
+# in lane 5 alone, as the sign-off command drew it. Only v = -(2 kg_b + 1) changes the compare.
+mutant lane5_layer_b_first_threshold layer_b_edge lane.sv \
+  'margin_i_3\[k\] = {1.b0, fold_b_i_3} + {1.b0, ~thresholds_b_3\[k\]} + 23.(sign_b_i_3);' \
+  "s/= \(.*~thresholds_b_3\[k\]}\) +/= ((\1) \& ~23'((HYPOTHESES == iht_pkg::lane_hyps(7, 5) \&\& k == 0) ? 4 : 0)) +/"
 
 # THE FILTER'S OPERAND VALID HELD AT 1
 # No run can show this one at the ports: the extra results repeat the last fetch's slot and RE,
@@ -237,6 +243,14 @@ bench_fault no_signal_switch lane_emptied "RBs whose decision stale slots would 
   'rb = emptied_rb(i % 4, 2 + i \/ 4);' 's/2 + i \/ 4/RB_RES/'
 bench_fault one_rb_stops_early one_rb_bank "an RB that runs all 48 REs" \
   "start(make_set(24'hffffff, 24'hffffff, noise_register(300.0)));" "s/24'hffffff, 24'hffffff/24'hffffff, 0/"
+bench_fault layer_b_not_found layer_b_edge "layer b's I value of ID 19 at" \
+  'offset < 32 && !found' 's/offset < 32/offset < -32/'
+bench_fault layer_b_on_threshold layer_b_edge "one unit more for ID 19 with the rail at" \
+  'if (value == -(2\*kg + 1))' 's/-(2\*kg + 1)/-(2*kg)/'
+bench_fault layer_b_rival layer_b_edge "ID 19 best at the first RE" \
+  'if (id != 19 && ' 's/id != 19/id != 20/'
+bench_fault layer_b_stop_above_lead layer_b_edge "ID 19 by lead at the first RE" \
+  "start(make_set(24'hffffff, int'(lead), 0));" "s/int'(lead)/int'(lead) + 1/"
 
 echo "mutants: $killed killed, $survived survived, $broken broken"
 if [ $survived -ne 0 ] || [ $broken -ne 0 ]; then

@@ -11,7 +11,8 @@ runs='+test=all_zero +seed=1
 +test=first_re +seed=2
 +test=lane_emptied +seed=3
 +test=backpressure_first +seed=4
-+test=one_rb_bank +seed=5'
++test=one_rb_bank +seed=5
++test=layer_b_edge +seed=6'
 
 # FILE LISTS
 # The project's runs bind the metric bounds into the RTL; the sign-off bench cannot.
