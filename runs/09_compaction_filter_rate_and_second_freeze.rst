@@ -740,14 +740,74 @@ launching flop), held by hold repair to the margin it aims at; the store paths
 run through two hold buffers into the register file's write data pins, whose
 typical-only view asks 50 ps of hold.
 
+Lane 5's first threshold of layer b at the ports
+------------------------------------------------
+
+The sign-off mutant check left one mutant alive. It holds bit 2 of
+fold + ~T at 0 in lane 5's compare of layer b's I rail against 2 kg_b
+(``rtl/lane.sv:926``). The compare only changes when fold = T with v negative,
+that is v = -(2 kg_b + 1), and the locked bench never sends that value to a
+hypothesis that decides anything. The directed bench now has a run,
+``test=layer_b_edge``, that sends it to ID 19 (rank 2, c = 1, 64QAM), which is
+placed in lane 5.
+
+The RB uses one record pair for all 48 REs. The columns are given in units of
+1024: h0 = (-2 - 14j, -8 + 17j, 19 - 20j, -10 - 13j) and h1 = (-7 - 13j,
+-12 + 12j, 14 + 10j, -8 - 6j). The sample is ((h0 + h1) x_a + (h0 - h1) x_b)
+79 / 1024 with x_a = -1 + 3j and x_b = -2 + 3j, so layer b's I rail lies on
+the threshold between -1 and -3. The bench then steps the real part of
+antenna 0 until the model puts that rail at exactly -(2 kg_b + 1). The RE that
+results is y = (6547 + 1343j, -7110 - 6873j, 6083 + 14536j, 7900 - 2133j). The
+model gives v = -2579 and kg_b = 1289 there. Slicing that rail to +-1 instead
+of +-3 raises ID 19's layer-b distance by 4, and after the scaling by 79 / 1024
+its increment goes from 97 to 98. With NOISE at 0, ID 19 leads at the first
+RE by 514 over ID 20 (611). T_stop is set to 514 and T_prune to 0xFFFFFF.
+
+============  ===========================================================
+Design        Decision
+============  ===========================================================
+RTL, model    rank 2 p 0 mod 2, res 1, reason 1 (lead), margin 8
+Mutant        rank 2 p 0 mod 2, res 2, reason 1 (lead), margin 16
+============  ===========================================================
+
+The run passes on the RTL in both simulators (``sh tests/directed/run.sh``,
+six of six runs in each). ``tests/directed/mutants.sh`` builds the mutant in
+Verilator as a guarded edit of the compare, for lane 5's IDs and k = 0 only,
+and the run kills it::
+
+   lane5_layer_b_first_threshold: killed by layer_b_edge
+       ERROR 371.7 ns cycle 409: decision 0: got tag 37 rank 2 p 0 mod 2 res 2
+       reason 1 margin 16, the model gives tag 37 rank 2 p 0 mod 2 res 1 reason 1
+       margin 8
+
+Each of the run's four checks is also shown to fail on its own edited copy of
+the bench: no boundary value found, the value one step off (-2 kg_b),
+a rival counted as ID 19, and T_stop one above the lead. The script ends
+``mutants: 18 killed, 0 survived, 0 broken``.
+
+With the run among the directed bench's plusargs, the sign-off mutant check
+(``--only design,bench,mutants``) catches mutant 30 with
+``iht_directed_tb.test=layer_b_edge,seed=6``. Its verdict reads ``all: 100 %
+(at least 85), 30 of 30 caught (1 others proved equivalent)`` and ``control:
+100 % (at least 70), 20 of 20 caught``. The check's note still gives 93.3% for
+the locked bench alone, which is the figure that binds at a release. Mutant 30
+and survivor_store.sv:60 (mutant 2) are caught only by the directed bench.
+
+The run was added after r26, so r26's mutant check (29 of 30, survivor 30
+above) predates it; the check with it was run on commit e956656 (``--only
+design,bench,mutants,coverage``). The lane's own fault script
+(``tests/lane/mutants.sh``) has the same fault and kills it in every
+configuration that holds lane 5's IDs.
+
 Not run or still open
 ---------------------
 
 - The sign-off command's release run of release 2.0 and the hand-off views of
   r26 were not run for this record; release 1.1 stays the release.
-- The surviving mutant of the new draw is the unread-looking bit of lane 5's
-  layer b compare (``rtl/lane.sv:926``). It is not equivalent (see Lane
-  proofs), the lane's unit bench kills it, and the block's benches miss it.
+- The locked bench alone catches 28 of the 30 mutants of the draw (93.3%),
+  which is the figure that binds at a release; the first-RE table mutant and
+  lane 5's layer b compare mutant are caught only by the directed bench.
+  ``layer_b_edge`` covers the I rail's lowest compare of ID 19 alone.
 - Lanes 1 to 4 have no proof against release 1.1's lane; they rest on the
   lane's unit bench and the block's benches.
 - Six branches of the lane are not reached by the block's benches, all but

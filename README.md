@@ -46,7 +46,7 @@ The release run of 2.0 and its hand-off views are still to come, so release
 | Static IR drop, 4 mW per SRAM | at most 3% per rail | VDD 1.01%, VSS 1.21% | r26 sign-off ir, at 153.3 mW |
 | Decision rate, worst case | at most 251 cycles per RB | 195.0 | r26 sign-off goals |
 | Loop bound | next pass at most 14 cycles after the last read, at every RE | asserted in every project bench run, none fails | project bench, `tb/iht_bounds.sv` |
-| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, 100% of lines and 98.7% of branches, 96.7% and 100% | r26 sign-off, with the extra benches |
+| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, 100% of lines and 98.7% of branches, 96.7% and 100% (100% and 100% with `layer_b_edge`, commit e956656) | r26 sign-off, with the extra benches; `--only` run on e956656 |
 | SLVT share | at most 28% of instances | 19.1% | r26 own check `vt` |
 | Utilization over the L | 63% | 61.5% placed, 63.0% routed | r26 flow report |
 | Clock trunks, skew, scan, resets, equivalence | own checks | pass | r26 own checks |
@@ -134,11 +134,12 @@ plan, with their best figures
 
 Weaknesses that stay:
 
-- one mutant of the sign-off command's draw survives the block's benches
-  while the check passes (96.7%): bit 2 of a layer b compare's first sum in
-  lane 5 (`rtl/lane.sv:926`). It is not equivalent (the compare's carry runs
-  through that bit when the folded value equals the threshold), the lane's
-  unit bench kills it, and no run at the block's ports reaches the case yet;
+- the locked bench alone catches 28 of the 30 mutants of the sign-off
+  command's draw (93.3%, the figure that binds at a release); the first-RE
+  table of the survivor store and bit 2 of a layer b compare's first sum in
+  lane 5 (`rtl/lane.sv:926`) are caught only by the directed bench, whose
+  `layer_b_edge` run was added after r26 and covers that compare's I rail for
+  ID 19 alone;
 - lanes 1 to 4 have no proof against release 1.1's lane: the checker gave no
   answer on lanes 1 and 4 and lanes 2 and 3 were not run; lanes 0, 5 and 6 are
   proven from a reset that flushes the pipeline (`tools/lane_proofs.mk`);
