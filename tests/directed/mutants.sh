@@ -163,13 +163,13 @@ if ! reason=$(prepare "$folder" mfilt.sv 'operand_valid *<= ' "s/operand_valid *
 else
   failing=$(run_verilator "$folder" $all)
   echo "$name: at the ports (Verilator, no assertions) failing runs: ${failing:-none}"
-  file_list "$folder" > "$folder/poppy.f"
-  echo "$root/tb/iht_bounds.sv" >> "$folder/poppy.f"
-  sh tools/simulate.sh --timescale 1ns/1ps iht_directed_tb "$folder/poppy.f" +test=one_rb_bank +seed=1 \
-    +period_ns=$period > "$folder/poppy.log" 2>&1
-  if grep -q 'matched filter result for slot .* not expected' "$folder/poppy.log"; then
+  file_list "$folder" > "$folder/simulator.f"
+  echo "$root/tb/iht_bounds.sv" >> "$folder/simulator.f"
+  sh tools/simulate.sh --timescale 1ns/1ps iht_directed_tb "$folder/simulator.f" +test=one_rb_bank +seed=1 \
+    +period_ns=$period > "$folder/simulator.log" 2>&1
+  if grep -q 'matched filter result for slot .* not expected' "$folder/simulator.log"; then
     echo "$name: killed by the scheduler's assertion in the project's simulator (one_rb_bank)"
-    grep -m 1 'not expected' "$folder/poppy.log" | sed 's/^/    /'
+    grep -m 1 'not expected' "$folder/simulator.log" | sed 's/^/    /'
     killed=$((killed + 1))
   else
     echo "$name: SURVIVED the scheduler's assertion in the project's simulator"
