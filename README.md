@@ -209,6 +209,7 @@ make unit-cells                 # each unit synthesized alone, the lanes split b
 sh tests/run_bench.sh           # the thirteen bench runs
 sh tests/directed/run.sh        # the directed bench's runs
 make growth                     # the placed cells against the synthesized ones, by cause
+make -f Makefile -f tools/lane_proofs.mk lane-proofs   # the lane proofs, outside CI
 bash .ci/run                    # what CI runs
 ```
 
