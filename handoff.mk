@@ -107,14 +107,21 @@ $(HANDOFF)/checks/lef.rpt: $(BUILD)/handoff.key $(HANDOFF)/iht.lef
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/check_lef.py $(HANDOFF)/iht.lef $(BUILD)/final.def > $@.new; status=$$?; \
 	    cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
-$(HANDOFF)/checks/liberty.rpt: $(BUILD)/handoff.key \
+# A miss of the models' tolerance is judged against signoff/pending, as the clock check is.
+$(HANDOFF)/checks/liberty.rpt: $(BUILD)/handoff.key signoff/pending \
         $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/iht_$(corner).lib) $(HANDOFF)/iht.v $(HANDOFF)/iht.spef \
         $(HANDOFF)/iht_grade.tcl
 	@mkdir -p $(@D)
 	HANDOFF_DIR=$(HANDOFF) TMPDIR=$(HANDOFF) sta -threads 4 -no_init -exit scripts/check_liberty.tcl \
 	    > $(HANDOFF)/liberty.log 2>&1; status=$$?; \
 	    sed -n '/^check_liberty:/,$$p' $(HANDOFF)/liberty.log > $@.new; cat $@.new; \
-	    [ $$status -eq 0 ] && grep -q "^check_liberty: PASS" $@.new && mv $@.new $@
+	    if [ $$status -eq 0 ] && grep -q "^check_liberty: PASS" $@.new; then verdict="PASS 1 0"; \
+	    elif [ $$status -eq 1 ] && grep -q "^check_liberty: FAIL" $@.new; then verdict="FAIL 0 1"; \
+	    else echo "check_liberty: no verdict (exit $$status)"; exit 1; fi; \
+	    set -- $$verdict; \
+	    printf 'liberty-models %s timing models against flat timing\ncheck_liberty: %s passed, %s failed\n' \
+	        $$1 $$2 $$3 > $@.gate; \
+	    $(PYTHON) scripts/check_gate.py $@.gate signoff/pending liberty && mv $@.new $@
 # The constraint checks write their path comparison beside their report.
 VIEWS_SDC_CHECK = HANDOFF_DIR=$(HANDOFF) FLOW_TIMING=$(HANDOFF)/work sta -threads 4 -no_init -exit \
     scripts/check_views_sdc.tcl

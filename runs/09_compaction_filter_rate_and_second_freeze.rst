@@ -802,8 +802,19 @@ configuration that holds lane 5's IDs.
 Not run or still open
 ---------------------
 
-- The sign-off command's release run of release 2.0 and the hand-off views of
-  r26 were not run for this record; release 1.1 stays the release.
+- The sign-off command's release run of release 2.0 was not run for this
+  record; release 1.1 stays the release.
+- ``make handoff`` on r26's database (rebuilt, its final DEF identical) passes
+  every check of the views but the timing models' tolerance: at SS the model
+  makes the ring inputs' hold 16.43 ps tighter than flat timing
+  (``ring_in_data[17]``, 64.9 ps against 81.3 ps), against the check's 15.0 ps,
+  where release 1.1 read 14.62 ps. A placement region that held the ring's
+  registers under their pins brought the flat hold slack to 12.7 ps and left
+  the gap at 15.91 ps, so the gap does not follow the data path's length; the
+  region changed the placement's timing repair (81,843 placed cells) and was
+  not kept. The item stands in the pending list as ``liberty-models``, and the
+  hand-off make target now judges this check against that list. ``make
+  handoff-faults`` finds 21 of 21 damaged views.
 - The locked bench alone catches 28 of the 30 mutants of the draw (93.3%),
   which is the figure that binds at a release; the first-RE table mutant and
   lane 5's layer b compare mutant are caught only by the directed bench.

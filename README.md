@@ -32,9 +32,9 @@ The full pass of the second freeze is run r26, a clean `make signoff` of
 commit 664f1fb in a fresh clone with an empty build folder: the sign-off
 command's whole run ended in **SIGNOFF PASS** (28 checks passed, the rest not
 applicable), every own check passed, and `runs/signoff.csv` holds its figures.
-The release run of 2.0 and its hand-off views are still to come, so release
-1.1 stays the release. `signoff/pending` is empty. The runs are in
-`runs/runs.rst`.
+The release run of 2.0 is still to come, so release 1.1 stays the release.
+`signoff/pending` holds one row, an own check of the hand-off views (below).
+The runs are in `runs/runs.rst`.
 
 | Target (release 2.0, second freeze) | Requirement | Measured | Run |
 |---|---|---|---|
@@ -123,8 +123,18 @@ every own check. For release 1.1: every check of the sign-off command and of
 the project on r18, its release run and the hand-off views with a read-back
 check for each (`doc/integration.rst`, whose figures are release 1.1's).
 
-Nothing is open in `signoff/pending`. Open against the requirements and the
-plan, with their best figures
+Open in `signoff/pending`:
+
+- `liberty-models`: on r26 the hand-off timing model at SS makes the ring
+  inputs' hold 16.43 ps tighter than flat timing (`ring_in_data[17]`),
+  against the check's 15.0 ps (release 1.1 read 14.62 ps). The model errs on
+  the pessimistic side. Holding the ring's registers under their pins by a
+  placement region left the gap at 15.91 ps, so it does not follow the data
+  path's length; its cause in the model writer is not found. Every other
+  check of the hand-off views passes on r26 (`make handoff`), and 21 of 21
+  damaged views fail (`make handoff-faults`).
+
+Open against the requirements and the plan, with their best figures
 (`runs/09_compaction_filter_rate_and_second_freeze.rst`):
 
 - size: 14 SRAM macros against 16, since seven lanes need four survivor
@@ -169,9 +179,9 @@ Weaknesses that stay:
 - the four-state reset check cannot follow a core that leaves reset before the
   ring's registers have cleared; the eight random-start runs that release
   `rst_n` first check only the pull and the thresholds, with no stream traffic;
-- the hand-off views have not been checked on r26; the timing models'
-  tolerance against flat timing and the view SDC check's bounds come from
-  release 1.1's figures, and the integration notes give release 1.1's figures;
+- the timing models' tolerance against flat timing and the view SDC check's
+  bounds come from release 1.1's figures, and the integration notes give
+  release 1.1's figures;
 - the hand-off SPEF is the flow's extraction, not the sign-off command's;
 - the SRAM models ignore X on their controls; random bench streams differ
   between simulators for the same seed; the scan check relies on the kit's
