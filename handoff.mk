@@ -10,6 +10,7 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,iht.gds iht.lef iht.v iht_physical.v ih
     iht_func.sdc iht_shift.sdc iht_grade.tcl iht_clock_layers.rpt iht_clock_nets.tsv)
 HANDOFF_CHECKS := $(addprefix $(HANDOFF)/checks/,lef.rpt liberty.rpt sdc.rpt sdc_shift.rpt physical.rpt \
     clock_nets.rpt)
+HOLD_TERMS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/work/ring_hold_terms_$(corner).rpt)
 HANDOFF_FLOW_TIMING := $(foreach mode,func shift,$(HANDOFF)/work/flow_$(mode)_slack.rpt)
 HANDOFF_LEFS := $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
     $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -20,12 +21,13 @@ HANDOFF_LEFS := $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/
 KEY_handoff := $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds \
     $(BUILD)/final_slack.rpt $(CONSTRAINTS) $(sort $(wildcard flow/handoff_*.tcl)) handoff.mk \
     scripts/check_clock.tcl scripts/check_lef.py scripts/check_liberty.tcl scripts/check_views_sdc.tcl \
-    scripts/check_physical.py scripts/check_clock_nets.py
+    scripts/check_physical.py scripts/check_clock_nets.py tools/hooks/model_inputs.tcl
 $(BUILD)/handoff.key: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.v
 
-.PHONY: handoff handoff-faults
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
+.PHONY: handoff handoff-faults hold-terms
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(HOLD_TERMS)
 	@cat $(HANDOFF_CHECKS)
+	@grep -h "largest difference" $(HOLD_TERMS)
 
 # GDS, NETLIST AND GRADE
 # Copies, so that the folder stands alone. The GDS is the flow's merge, with the SRAMs as the kit's
@@ -101,6 +103,25 @@ $(HANDOFF)/iht_clock_layers.rpt $(HANDOFF)/iht_clock_nets.tsv &: $(BUILD)/handof
 	    grep -q "^check_clock: " $(HANDOFF)/iht_clock_layers.rpt && [ $$status -le 1 ] \
 	    && [ -s $(HANDOFF)/iht_clock_nets.tsv ] || { tail -20 $(HANDOFF)/clock.log; exit 1; }
 	@grep -h "^clock-\|^check_clock:" $(HANDOFF)/iht_clock_layers.rpt
+
+# RING INPUTS' HOLD TERMS
+# Each ring input's hold slack at each corner, timed flat as the model check times it and by the
+# layout tool as the model writer reads it, with and without the models' own setting, and split into
+# its terms (integration notes, Timing models).
+HOLD_TERMS_RUN = HOLD_CORNER=$$(echo $* | tr a-z A-Z) $(HANDOFF_RUN)
+hold-terms: $(HOLD_TERMS)
+$(HANDOFF)/work/ring_hold_terms_%.rpt: $(BUILD)/handoff.key $(HANDOFF)/iht.v $(HANDOFF)/iht.spef \
+        $(HANDOFF)/work/iht_func_models.sdc $(HANDOFF)/iht_grade.tcl scripts/ring_hold_terms.tcl \
+        scripts/ring_hold_terms.py
+	@mkdir -p $(@D)
+	$(HOLD_TERMS_RUN) HOLD_TIMER=sta sta -threads 4 -no_init -exit scripts/ring_hold_terms.tcl \
+	    > $(HANDOFF)/work/hold_flat_$*.log 2>&1 || { tail -20 $(HANDOFF)/work/hold_flat_$*.log; exit 1; }
+	$(HOLD_TERMS_RUN) HOLD_TIMER=flow $(PNR) scripts/ring_hold_terms.tcl \
+	    > $(HANDOFF)/work/hold_layout_$*.log 2>&1 || { tail -20 $(HANDOFF)/work/hold_layout_$*.log; exit 1; }
+	$(HOLD_TERMS_RUN) HOLD_TIMER=flow HOLD_HOOK=model_inputs $(PNR) scripts/ring_hold_terms.tcl \
+	    > $(HANDOFF)/work/hold_models_$*.log 2>&1 || { tail -20 $(HANDOFF)/work/hold_models_$*.log; exit 1; }
+	cd $(HANDOFF)/work && $(PYTHON) $(CURDIR)/scripts/ring_hold_terms.py hold_flat_$*.log hold_layout_$*.log \
+	    hold_models_$*.log > $(@F).new && mv $(@F).new $(@F)
 
 # CHECKS OF THE VIEWS
 $(HANDOFF)/checks/lef.rpt: $(BUILD)/handoff.key $(HANDOFF)/iht.lef

@@ -8,6 +8,13 @@ read_db $::env(HANDOFF_DB)
 read_spef $handoff/iht.spef
 read_sdc $handoff/work/iht_func_models.sdc
 source $handoff/iht_grade.tcl
+
+# INPUTS THAT SHARE A SIGNAL
+# The layout stages time the inputs of a gate that carry the same signal as switching together. The
+# models take them one by one, as flat timing of the netlist does: read together, they made the
+# ring inputs' hold up to 16.4 ps tighter in the model than flat (r26, integration notes).
+hook model_inputs
+
 set written $handoff/work/$name.written.lib
 write_timing_model -library_name $name $written
 

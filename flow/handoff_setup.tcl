@@ -1,6 +1,20 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set handoff $::env(HANDOFF_DIR)
 
+# HOOKS
+# As in the layout stages: a setting of the layout tool's own stands in a hook under FLOW_HOOKS.
+proc hook {name} {
+    if {![info exists ::env(FLOW_HOOKS)]} {
+        return 0
+    }
+    set script $::env(FLOW_HOOKS)/$name.tcl
+    if {![file exists $script]} {
+        error "hook $name: $script is missing"
+    }
+    uplevel 1 [list source $script]
+    return 1
+}
+
 # TIMING LIBRARIES
 # The flow's pair (SS and FF) loads as named corners, a single corner plainly. A view is written
 # with one corner alone, because a session with several mixes their derates and, in the timing
