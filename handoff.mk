@@ -170,6 +170,6 @@ $(HANDOFF)/checks/clock_nets.rpt: $(BUILD)/handoff.key $(HANDOFF)/iht_clock_nets
 	    > $@.new; status=$$?; cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
 
 # Each check against a damaged copy of its view, which it must fail.
-handoff-faults: $(HANDOFF_VIEWS) $(HANDOFF_FLOW_TIMING)
+handoff-faults: $(HANDOFF_VIEWS) $(HANDOFF_FLOW_TIMING) $(HOLD_TERMS)
 	PLATFORM=$(PLATFORM) sh tests/handoff/faults.sh $(HANDOFF) $(BUILD)
 $(BUILD)/final_slack.rpt: $(BUILD)/final.odb

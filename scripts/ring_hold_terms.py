@@ -146,7 +146,8 @@ def main():
             print(f"    {problem}")
         return 1
 
-    # A positive figure makes the later timing's slack larger than the first's.
+    # A positive figure makes the later timing's slack larger than the first's. The last term is what
+    # the first timing gives back by finding another register worst.
     print("ring_hold_terms: hold slack of each ring input in ps, each later timing less the first,")
     print("    split at the later timing's worst register")
     header = f"{'port':<18} {'slack':>8}"
@@ -172,8 +173,15 @@ def main():
             text += (f" | {other_worst['slack']:8.2f} {other_worst['data'] - same['data']:+7.2f}"
                      f" {same['insertion'] - other_worst['insertion']:+7.2f} {same['hold'] - other_worst['hold']:+6.2f}"
                      f" {same['uncertainty'] - other_worst['uncertainty']:+5.2f}"
-                     f" {other_worst['port'] - same['port']:+5.2f} {first_worst['slack'] - same['slack']:+6.2f}"
+                     f" {other_worst['port'] - same['port']:+5.2f} {same['slack'] - first_worst['slack']:+6.2f}"
                      f"  {register}, {apart_text}")
+            # The terms must add up to the difference at that register, or a line was misread.
+            terms_sum = (other_worst["data"] - same["data"] + same["insertion"] - other_worst["insertion"]
+                         + same["hold"] - other_worst["hold"] + same["uncertainty"] - other_worst["uncertainty"]
+                         + other_worst["port"] - same["port"] + other_worst["crpr"] - same["crpr"])
+            if abs(terms_sum - (other_worst["slack"] - same["slack"])) > 0.02:
+                problems.append(f"{logs[index]}: {port}: the terms add up to {terms_sum:+.3f} ps, the slacks differ"
+                                f" by {other_worst['slack'] - same['slack']:+.3f} ps")
             difference = other_worst["slack"] - first_worst["slack"]
             if largest[index] is None or abs(difference) > abs(largest[index][1]):
                 largest[index] = (port, difference)

@@ -204,5 +204,17 @@ expect clock_nets_row "$work/clock_nets_row.log" "the table has [0-9]* nets, the
 clock_nets_check clock_nets_section iht_clock_layers.rpt '^    M\d+ .* um\n' ''
 expect clock_nets_section "$work/clock_nets_section.log" "no per-layer line"
 
+# RING INPUTS' HOLD TERMS
+# The flat timing's log at SS with the hold time of u_ring.ring_out_data[17], on which the split of
+# ring_in_data[17] is taken, read as 9999 ps on every path to it: the terms no longer add up to the
+# slacks' difference.
+damage "$handoff/work/hold_flat_ss.log" "$work/hold_terms_flat.log" \
+    '(Endpoint: u_ring\.ring_out_data\[17\]\S*\n(?:.*\n)*?\s*)(\d+)(\.\d+)(\s+\d+\.\d+\s+library hold time)' \
+    '\g<1>9999\g<3>\g<4>'
+"$python" scripts/ring_hold_terms.py "$work/hold_terms_flat.log" "$handoff/work/hold_layout_ss.log" \
+    > "$work/hold_terms.log" 2>&1
+status=$?
+expect hold_terms "$work/hold_terms.log" "the terms add up to"
+
 echo "handoff faults: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
