@@ -76,6 +76,19 @@ Bits       Field      Value
 [31:22]    margin     min((second - best) >> 6, 1023)
 =========  =========  =========================================================
 
+Decisions can follow each other on consecutive cycles. Once ``dec_valid`` is
+high, it stays high and ``dec_data`` stays unchanged until the cycle in which
+``dec_ready`` is high, in which the decision is taken. Only ``rst_n`` withdraws
+an offered decision, and the decision is then lost.
+
+A held decision stops nothing at once. The other contexts of its bank go on
+testing, and ingest goes on filling the other bank. The streams stop at an RB
+boundary, with ready low at the next first beat, when the filling bank is full
+(ten RBs). If the held decision is the last of its bank, they stop as soon as
+the filling bank holds one complete RB, because every RB of the working bank
+has then retired (see the specification, section Banks and contexts). They go
+on once the bank's last decision has been taken and the banks have swapped.
+
 Ring
 ----
 

@@ -200,6 +200,22 @@ records. A bank holds ten RB slots of 48 REs and six records; slot s uses REs
 48s to 48s+47 and records 6s to 6s+5. Ingest fills one bank while the
 scheduler works on the other.
 
+An RB of the working bank ends in three steps:
+
+* Its context stops in the cycle in which the hub reports that an RE group has
+  met a stop condition (see Sequential test). The context then issues no group
+  and asks for no further matched filter fetch.
+* The RB retires when its decision moves from the context to the decision
+  port, where it is offered on ``dec_*``. Decisions move in slot order, each
+  once its context's last matched filter fetch has returned, and only in a
+  cycle in which the port is empty or its decision is being taken.
+* The decision leaves the block when it is taken, in a cycle in which
+  ``dec_valid`` and ``dec_ready`` are both high.
+
+A context that has stopped while its decision still waits has not retired.
+Once every RB of the working bank has retired, the matched filter has finished
+with that bank.
+
 A swap happens when all of these hold:
 
 * every RB of the working bank has retired and its decision has left the block,
@@ -207,10 +223,8 @@ A swap happens when all of these hold:
 * no RB is in progress on either stream (both wait at a first beat, or drop).
 
 No new RB is started once every RB of the working bank has retired and the
-filling bank holds a complete RB, so both streams stop after the same RB. A
-stopped context's decision waits until its last matched filter fetch has
-returned, so the matched filter has finished with the working bank before the
-swap. At the swap the filling bank becomes the working bank with one context
+filling bank holds a complete RB, so both streams stop after the same RB.
+At the swap the filling bank becomes the working bank with one context
 per complete RB, the latest completed threshold pull takes effect, and the
 other bank starts filling.
 

@@ -198,8 +198,30 @@ module iht_directed_tb;
   bit          holding = 0;
   longint      hold_start = 0;
   longint      hold_end = 0;
+  int          short_from = 0;        // first decision that may get a short hold
+  int          short_index = -1;      // decision whose short hold has started
+  int          short_left = 0;
+  bit          offered_before = 0;
+  int          held_offers = 0;       // offers seen held for at least one cycle
   longint      first_beat_taken[$];   // cycle at which each RB's first sample beat was taken
   int          reason_count[4] = '{0, 0, 0, 0};
+
+  // SHORT HOLDS
+  // The first decision from short_from on and about one in three after it are held 2 to 16 cycles
+  // from their offer. The lengths come from a hash of the seed and the decision's index, not from
+  // $urandom, so that the RBs that the runs draw stay as they were.
+  function automatic int short_hold(input int index);
+    int unsigned mix;
+    if (index < short_from)
+      return 0;
+    mix = 32'(seed) * 32'h9e3779b1 ^ 32'(index) * 32'h85ebca6b;
+    mix ^= mix >> 15;
+    mix *= 32'h2c1b3c6d;
+    mix ^= mix >> 12;
+    if (index != short_from && mix % 3 != 0)
+      return 0;
+    return 2 + int'((mix >> 8) % 15);
+  endfunction
 
   function automatic void check_decision(input logic [31:0] word);
     logic [31:0] want;
@@ -244,9 +266,21 @@ module iht_directed_tb;
       hold_left = hold_cycles;
     end
 
+    // short holds, counted the same way
+    if (started && dec_valid === 1'b1 && short_index != decisions) begin
+      short_index = decisions;
+      short_left = short_hold(decisions);
+    end
+
     // An offered decision stays on the port, unchanged, until it is taken.
-    if (offered && (dec_valid !== 1'b1 || dec_data !== offered_word))
-      fail($sformatf("decision %0d withdrawn or changed before it was taken", decisions));
+    if (offered && dec_valid !== 1'b1)
+      fail($sformatf("decision %0d withdrawn before it was taken", decisions));
+    else if (offered && dec_data !== offered_word)
+      fail($sformatf("decision %0d changed while held: %s, offered as %s", decisions, decision_text(dec_data),
+                     decision_text(offered_word)));
+    if (offered && !offered_before)
+      held_offers++;
+    offered_before = offered;
     if (started && dec_valid === 1'b1 && !offered && offer_cycle.size() == decisions)
       offer_cycle.push_back(cycle);
     if (dec_take) begin
@@ -262,7 +296,10 @@ module iht_directed_tb;
       if (hold_left == 0)
         hold_end = cycle;
     end
-    dec_ready <= !(hold_index == decisions && (!holding || hold_left > 0));
+    if (short_left > 0)
+      short_left--;
+    dec_ready <= !(hold_index == decisions && (!holding || hold_left > 0)) &&
+                 !(short_hold(decisions) > 0 && (short_index != decisions || short_left > 0));
 
     // sources, back to back
     if (smp_queue.size() > 0) begin
@@ -656,7 +693,8 @@ module iht_directed_tb;
   // while the nine tied RBs behind it still have nearly all their REs to test, about 2,000 cycles
   // at 4.5 cycles an RE. Eleven more RBs are offered during the hold: the filling bank has ten
   // slots and the next swap waits for the held bank's last decision, so the eleventh waits as
-  // long. A swap before that would hand the held decisions to the next bank's RBs.
+  // long. A swap before that would hand the held decisions to the next bank's RBs. Short holds
+  // start at the third bank, so that the nine decisions behind the held one leave back to back.
   task automatic run_backpressure_first();
     localparam int HOLD = 3000;
     localparam int NEXT_BANK = 11;
@@ -664,6 +702,7 @@ module iht_directed_tb;
     logic [31:0] word;
     int          outstanding;
     int          taken_in_hold;
+    short_from = NEXT_BANK;
     start(make_set(24'h001000, 1, 0));
     push_rb(zero_channel_rb(0));
     push_rb(emptied_rb(0, RB_RES));
@@ -839,8 +878,11 @@ module iht_directed_tb;
     $display("SUMMARY test %s seed %0d: %0d of %0d RBs decided (lead %0d, single %0d, limit %0d), %0d cycles, %0d errors",
              test_name, seed, decisions, rbs_pushed, reason_count[1], reason_count[2], reason_count[3], cycle,
              error_count);
+    $display("FIGURE held_offers %0d", held_offers);
     if (error_count == 0 && decisions == 0)
       fail("no decision was checked");
+    if (error_count == 0 && held_offers == 0)
+      fail("no offered decision was held, so the rule for held decisions went unchecked");
     if (error_count == 0)
       $display("BENCH PASS");
     else

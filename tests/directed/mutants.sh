@@ -179,7 +179,7 @@ fi
 
 # CHECKS OF THE RUNS
 # Each of these faults must fail the run with the message of the check written for it, which shows
-# that the check can fail. The last two edit a copy of the bench so that its RBs miss their case.
+# that the check can fail. The bench faults edit a copy of the bench so that its RBs miss their case.
 check_fault() {
   name=$1
   run=$2
@@ -213,6 +213,42 @@ rtl_fault() {
   check_fault "$name" "$run" "$message"
 }
 
+# A fault at the decision port that shows only while a decision is held. Every run must fail with
+# the message of the held-decision check, since every run holds some of its decisions.
+held_fault() {
+  name=$1
+  message=$2
+  file=$3
+  pattern=$4
+  edit=$5
+  folder="$build/$name"
+  if ! reason=$(prepare "$folder" "$file" "$pattern" "$edit"); then
+    echo "$name: BROKEN, $reason"
+    broken=$((broken + 1))
+    return
+  fi
+  failing=$(run_verilator "$folder" $all)
+  if [ "$failing" = build ]; then
+    echo "$name: BROKEN, the copy does not build ($folder/build.log)"
+    broken=$((broken + 1))
+    return
+  fi
+  missed=
+  for test in $all; do
+    if ! grep -q -e "$message" "$folder/$test.log"; then
+      missed="$missed $test"
+    fi
+  done
+  if [ -n "$missed" ]; then
+    echo "$name: SURVIVED, no '$message' in:$missed"
+    survived=$((survived + 1))
+  else
+    echo "$name: every run fails with: $message"
+    grep -m 1 -e "$message" "$folder/all_zero.log" | sed 's/^/    /'
+    killed=$((killed + 1))
+  fi
+}
+
 bench_fault() {
   name=$1
   run=$2
@@ -231,7 +267,7 @@ bench_fault() {
   check_fault "$name" "$run" "$message"
 }
 
-rtl_fault decision_not_held backpressure_first "withdrawn or changed before it was taken" sched.sv \
+rtl_fault decision_not_held backpressure_first "withdrawn before it was taken" sched.sv \
   'end else if (dec_ready) begin' 's/end else if (dec_ready) begin/end else begin/'
 rtl_fault loop_waits_for_port backpressure_first "were not tested during the hold" sched.sv \
   'assign start = found && reads_free' 's/;$/ \&\& !(dec_valid \&\& !dec_ready);/'
@@ -239,6 +275,17 @@ rtl_fault eleventh_slot backpressure_first "the eleventh RB offered in the hold 
   "(fill_count != SLOT_W'(SLOTS))" "s/ [&] (fill_count != SLOT_W'(SLOTS))//"
 rtl_fault swap_before_decisions backpressure_first "the model gives" sched.sv \
   'assign work_idle = ' 's/assign work_idle = .*;/assign work_idle = !(|active);/'
+
+# The port's valid falls for one cycle in the second cycle of a hold, and the same word comes back.
+held_fault valid_gap_in_hold "withdrawn before it was taken" iht.sv \
+  'assign dec_valid = dec_valid_q & ~rst;' \
+  's/assign dec_valid = .*;/logic refused;\n  logic refused_before;\n  always_ff @(posedge clk) refused <= dec_valid_q \& ~dec_ready;\n  always_ff @(posedge clk) refused_before <= refused;\n  assign dec_valid = dec_valid_q \& ~rst \& ~(refused \& ~refused_before \& ~dec_ready);/'
+
+# The tag field follows the output slot, which has already moved on to the next decision.
+held_fault tag_follows_slot "changed while held" sched.sv \
+  'dec_data <= out_word;' \
+  's/dec_data <= out_word;/dec_data <= out_word;\n    end else begin\n      dec_data[7:0] <= work_tags[8*out_slot +: 8];/'
+
 bench_fault no_signal_switch lane_emptied "RBs whose decision stale slots would change" \
   'rb = emptied_rb(i % 4, 2 + i \/ 4);' 's/2 + i \/ 4/RB_RES/'
 bench_fault one_rb_stops_early one_rb_bank "an RB that runs all 48 REs" \
@@ -249,6 +296,8 @@ bench_fault layer_b_on_threshold layer_b_edge "one unit more for ID 19 with the 
   'if (value == -(2\*kg + 1))' 's/-(2\*kg + 1)/-(2*kg)/'
 bench_fault layer_b_rival layer_b_edge "ID 19 best at the first RE" \
   'if (id != 19 && ' 's/id != 19/id != 20/'
+bench_fault no_short_holds all_zero "no offered decision was held" \
+  "return 2 + int'((mix >> 8) % 15);" 's/return 2 + .*;/return 0;/'
 bench_fault layer_b_stop_above_lead layer_b_edge "ID 19 by lead at the first RE" \
   "start(make_set(24'hffffff, int'(lead), 0));" "s/int'(lead)/int'(lead) + 1/"
 

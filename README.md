@@ -167,9 +167,6 @@ Weaknesses that stay:
   repair gives it, and two steps share a name; 1,852 repair buffers of r26
   stand on nets that would meet their limits without them by the placement
   estimate, and a sizing pass ahead of the design repair was not tried;
-- the specification does not define when an RB has retired, and the
-  interface does not state that an offered decision stays on the port until
-  it is taken; the directed bench checks the usual valid and ready rule;
 - from a random start with assertions on, the design's own assertions in the
   filter and the scheduler fire before the first reset in Verilator; the
   sign-off command runs no such combination;
