@@ -498,13 +498,17 @@ module hub #(
   end
 
   // ASSERTIONS
-  // The checks start with the first reset, before which the state is unknown. The flag is read by
-  // nothing else, so synthesis removes it.
+  // The checks start one edge after the first edge that sees the reset high. A disable condition
+  // reads the flag as that edge leaves it, so a flag set by the reset edge itself would let the
+  // edge check a start state that no reset has cleared. The flags are read by nothing else, so
+  // synthesis removes them.
+  logic reset_seen = 1'b0;
   logic checks_on = 1'b0;
 
   always_ff @(posedge clk) begin
     if (rst)
-      checks_on <= 1'b1;
+      reset_seen <= 1'b1;
+    checks_on <= reset_seen;
   end
 
   logic [LANES-1:0] h8_filled;

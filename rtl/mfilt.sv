@@ -314,8 +314,21 @@ module mfilt
   end
 
   // ASSERTIONS
+  // The checks start one edge after the first edge that sees the reset high. A disable condition
+  // reads the flag as that edge leaves it, so a flag set by the reset edge itself would let the
+  // edge check a start state that no reset has cleared. The flags are read by nothing else, so
+  // synthesis removes them.
+  logic reset_seen = 1'b0;
+  logic checks_on = 1'b0;
 
-  assert property (@(posedge clk) disable iff (rst) request_valid |-> !load_valid || (load_step == STEP_Z1))
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+    checks_on <= reset_seen;
+  end
+
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
+                   request_valid |-> !load_valid || (load_step == STEP_Z1))
     else $error("matched filter read while a fetch still loads its operands");
 
 endmodule
