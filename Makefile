@@ -132,6 +132,11 @@ $(BUILD)/final.gds: $(BUILD)/gds.key
 # checker's job in tools/.
 include tools/equivalence.mk
 
+# FROZEN NETLIST
+# The netlist of the working tree's RTL against that of the frozen RTL, for changes that must not
+# reach the logic: the recipe stands with the synthesis commands in tools/.
+include tools/freeze_check.mk
+
 # CELL GROWTH
 # The placed cells against the synthesized ones, by cause, unit and net class.
 growth: $(BUILD)/place_growth.rpt
