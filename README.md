@@ -215,6 +215,8 @@ make unit-picture               # placement coloured by unit (doc/units.png)
 make unit-cells                 # each unit synthesized alone, the lanes split by function
 sh tests/run_bench.sh           # the thirteen bench runs
 sh tests/directed/run.sh        # the directed bench's runs
+sh tests/start/run.sh           # the RTL's assertions through the first reset, unknown and random starts
+make freeze-check               # the working tree's netlist against that of the frozen RTL (f10a82a)
 make growth                     # the placed cells against the synthesized ones, by cause
 make -f Makefile -f tools/lane_proofs.mk lane-proofs   # the lane proofs, outside CI
 bash .ci/run                    # what CI runs
