@@ -34,15 +34,18 @@ module lane_metric_bounds #(
   localparam int RES_PER_RB = 48;
 
   logic [24:0] increment;
+  logic        reset_seen = 1'b0;
   logic        checks_on = 1'b0;
   logic        clamped_low;
   logic        clamped_high;
 
   assign increment = {1'b0, added_metric} - {1'b0, add_metric};
 
+  // As in the design: the checks open one edge after the first edge that sees the reset.
   always_ff @(posedge clk) begin
     if (rst)
-      checks_on <= 1'b1;
+      reset_seen <= 1'b1;
+    checks_on <= reset_seen;
   end
 
   // The clamp decided at scoring, seen at the add
@@ -212,11 +215,13 @@ module loop_issue_bounds #(
   localparam int BOUND = 14;
   localparam logic [5:0] LAST_RE = 6'd47;
 
+  logic reset_seen = 1'b0;
   logic checks_on = 1'b0;
 
   always_ff @(posedge clk) begin
     if (rst)
-      checks_on <= 1'b1;
+      reset_seen <= 1'b1;
+    checks_on <= reset_seen;
   end
 
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
