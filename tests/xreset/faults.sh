@@ -40,9 +40,14 @@ expect_failure() {
     fi
 }
 
-# The four-state check runs in its default order, the random-start run once with rst_n first.
+# The four-state check runs in its default order or with rst_n first, the random-start run once
+# with rst_n first.
 reset_check() {
     bash "$root/tests/xreset/run.sh" "$@"
+}
+
+early_check() {
+    bash "$root/tests/xreset/run.sh" --order rst-first "$@"
 }
 
 random_check() {
@@ -53,9 +58,10 @@ random_check() {
 mutant() {
     local check=$1 name=$2 pattern=$3 log=ring-first/run.log
     shift 3
-    if [ "$check" = random ]; then
-        log=random/rst-first-1.log
-    fi
+    case $check in
+        random) log=random/rst-first-1.log ;;
+        early) log=rst-first/run.log ;;
+    esac
     mkdir -p "$work/$name"
     if ! tclsh "$root/tests/xreset/mutate.tcl" "$netlist" "$work/$name/netlist.v" "$@" \
         > "$work/$name.log" 2>&1; then
@@ -73,16 +79,17 @@ clean() {
     local name=$1 check=$2
     XRESET_WORK="$work/$name" "${check}_check" "$netlist" > "$work/$name.log" 2>&1
     if [ $? -eq 0 ]; then
-        echo "PASS  $name: $(grep -E "^$check:" "$work/$name.log" | tail -n 1)"
+        echo "PASS  $name: $(grep -E '^(reset|random):' "$work/$name.log" | tail -n 1)"
         passed=$((passed + 1))
     else
-        echo "FAIL  $name: $(grep -E "^$check:" "$work/$name.log" | tail -n 1) (log $work/$name.log)"
+        echo "FAIL  $name: $(grep -E '^(reset|random):' "$work/$name.log" | tail -n 1) (log $work/$name.log)"
         failed=$((failed + 1))
     fi
 }
 
 # CLEAN NETLIST
 clean clean reset
+clean clean_early early
 clean random_clean random
 
 # REGISTERS WITHOUT THEIR RESET
@@ -106,6 +113,15 @@ expect_failure no_reset "(smp_ready|chn_ready|dec_valid|ring_out_valid) is x" ri
 # An acknowledge that never rises, and a transfer bit stuck at 0 where PRUNE's default has a 1
 mutant random ack_low "no pull brought" drive u_ring.ack "1'b0"
 mutant random transfer_stuck "pull brought [0-9a-f]+, expected" drive "u_ring.transfer[12]" "1'b0"
+
+# DATA PATH AFTER AN EARLY CORE RELEASE
+# The active T_stop holds 0 in place of the default's single 1 (bit 11), so every RB stops at its
+# first RE. The pull checks read the pulled set ahead of it and pass.
+mutant random stop_active_stuck "decision [0-9]+: got" drive "u_pull.t_stop[11]" "1'b0"
+mutant early stop_active_stuck_early "second bank was not full" drive "u_pull.t_stop[11]" "1'b0"
+mutant early decision_bit_stuck "decision [0-9]+: got" drive "u_metric_loop.u_sched.dec_data[12]" "1'b0"
+mutant random decision_never "decisions missing" drive u_metric_loop.u_sched.dec_valid "1'b0"
+mutant reset decision_unasked "taken without an RB" drive u_metric_loop.u_sched.dec_valid "1'b1"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -46,6 +46,8 @@ done
 
 # FILE LIST
 {
+    echo "$root/tb/iht_model_pkg.sv"
+    echo "$root/tb/iht_stim_pkg.sv"
     echo "$root/tests/xreset/random_tb.sv"
     echo "$netlist"
     ls "$work"/cells/*.v
@@ -57,11 +59,17 @@ done
 start=$SECONDS
 passed=0
 failed=0
+# Only the runs that release rst_n first send RBs, because stream traffic doubles the length of a
+# two-state run. The four-state runs compare decisions in every order.
 for order in $orders; do
+    rbs=0
+    if [ "$order" = rst-first ]; then
+        rbs=4
+    fi
     for seed in $(seq 1 "$seeds"); do
         log=$work/$order-$seed.log
         (cd "$work" && sh "$root/tools/simulate.sh" --random-start iht --random-seed "$seed" \
-            random_tb files.f +order=$order +seed=$seed) > "$log" 2>&1
+            random_tb files.f +order=$order +seed=$seed +rbs=$rbs) > "$log" 2>&1
         status=$?
         grep '^RANDOM [0-9.]* ns: [a-z]' "$log" | grep -v 'set arrived' | head -n 3
         summary=$(grep '^random:' "$log")

@@ -2,12 +2,16 @@
 
 module random_tb;
 
+  import iht_model_pkg::*;
+  import iht_stim_pkg::*;
+
   // CLOCKS
   localparam realtime CLK_LOW     = 0.454;
   localparam realtime CLK_HIGH    = 0.455;
   localparam realtime CLK_PERIOD  = CLK_LOW + CLK_HIGH;
   localparam realtime RING_PERIOD = 10.0;
   localparam realtime SAMPLE_LEAD = 0.010;   // outputs are read this long before a rising edge
+  localparam realtime CORE_DRIVE  = 0.200;   // stream inputs change this long after a rising edge
   localparam realtime RING_DRIVE  = 2.000;   // ring inputs change this long after a rising edge
 
   int      seed;
@@ -41,7 +45,7 @@ module random_tb;
   end
 
   // DEVICE
-  // Both resets are asserted from the start, and the streams stay idle.
+  // Both resets are asserted from the start, and the streams stay idle until a set has arrived.
   logic         rst_n = 1'b0;
   logic         ring_rst_n = 1'b0;
   logic         smp_valid = 1'b0;
@@ -221,6 +225,101 @@ module random_tb;
     write_word(7'h14, 24'h0);
   endtask
 
+  // STREAM TRAFFIC
+  // RBs go back to back on both streams, and every decision taken at dec_* must be the model's for
+  // the set in force, bit for bit. Any decision while none is due fails, once the first set has
+  // arrived.
+  localparam real SIGMA       = 300.0;
+  localparam int  STALL_LIMIT = 2000;     // core cycles without a beat or a decision taken
+
+  beat_t       smp_beats[$];
+  beat_t       chn_beats[$];
+  logic [31:0] model_decisions[$];
+  logic [7:0]  next_tag;
+  int          smp_taken;
+  int          chn_taken;
+  int          decisions;
+  bit          sink_armed;
+
+  always @(core_sample) begin
+    if (smp_valid && smp_ready === 1'b1) begin
+      void'(smp_beats.pop_front());
+      smp_taken++;
+    end
+    if (chn_valid && chn_ready === 1'b1) begin
+      void'(chn_beats.pop_front());
+      chn_taken++;
+    end
+    if (sink_armed && dec_ready && dec_valid === 1'b1) begin
+      if (model_decisions.size() == 0) begin
+        fail($sformatf("decision %h without an RB", dec_data));
+      end else begin
+        if (dec_data !== model_decisions[0])
+          fail($sformatf("decision %0d: got %s, the model gives %s", decisions, decision_text(dec_data),
+                         decision_text(model_decisions[0])));
+        $display("RANDOM decision %h at %0.3f ns: %s", dec_data, $realtime, decision_text(dec_data));
+        void'(model_decisions.pop_front());
+        decisions++;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    #(CORE_DRIVE);
+    smp_valid = smp_beats.size() > 0;
+    if (smp_valid) begin
+      smp_first = smp_beats[0].first;
+      smp_tag   = smp_beats[0].tag;
+      smp_data  = smp_beats[0].data;
+    end
+    chn_valid = chn_beats.size() > 0;
+    if (chn_valid) begin
+      chn_first = chn_beats[0].first;
+      chn_tag   = chn_beats[0].tag;
+      chn_data  = chn_beats[0].data;
+    end
+  end
+
+  function automatic void push_rb(input threshold_set_t set, input rb_data_t rb);
+    beat_t beat;
+    for (int index = 0; index < RB_RES; index++) begin
+      beat = '{first: index == 0, tag: next_tag, data: rb.samples[index]};
+      smp_beats.push_back(beat);
+    end
+    for (int index = 0; index < RB_CHN; index++) begin
+      beat = '{first: index == 0, tag: next_tag, data: rb.records[index]};
+      chn_beats.push_back(beat);
+    end
+    model_decisions.push_back(test_rb(rb.samples, rb.records, set.prune, set.stop, set.noise,
+                                      next_tag));
+    next_tag++;
+  endfunction
+
+  // Sends the RBs back to back and waits for every decision.
+  task automatic send_rbs(input threshold_set_t set, input int count);
+    int target;
+    int progress;
+    int still;
+    target = decisions + count;
+    for (int index = 0; index < count; index++)
+      push_rb(set, make_rb(pick(0, NUM_HYP - 1), 2500.0 + 9000.0 * uniform(), SIGMA));
+
+    progress = -1;
+    still = 0;
+    while (decisions < target && still < STALL_LIMIT) begin
+      @(core_sample);
+      if (smp_taken + chn_taken + decisions != progress)
+        still = 0;
+      else
+        still++;
+      progress = smp_taken + chn_taken + decisions;
+    end
+    if (decisions < target)
+      fail($sformatf("%0d of %0d decisions missing after %0d cycles without progress, %0d sample and %0d channel beats not taken",
+                     target - decisions, count, STALL_LIMIT, smp_beats.size(), chn_beats.size()));
+    repeat (100) @(posedge clk);
+  endtask
+
   // RESETS
   // Each reset is held for at least its minimum length and moves between edges of its clock.
   localparam int RESET_EDGES = 4;
@@ -277,18 +376,27 @@ module random_tb;
   localparam realtime RUN_LIMIT = 20000.0;
 
   threshold_set_t written;
+  int             traffic_rbs;            // RBs after power-up
 
   initial begin
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("order=%s", order))
       order = "ring-first";
+    if (!$value$plusargs("rbs=%d", traffic_rbs))
+      traffic_rbs = 4;
     void'($urandom(seed));
     ring_start = 0.1 * (1 + $urandom_range(99));
     $display("RANDOM seed %0d, order %s, ring_clk starts at %0.1f ns", seed, order, ring_start);
+    next_tag = 8'($urandom);
     expect_set(DEFAULTS, 1'b0);
     power_up();
     wait_arrival();
+
+    // RBs under the defaults
+    sink_armed = 1'b1;
+    if (failures == 0 && traffic_rbs > 0)
+      send_rbs(DEFAULTS, traffic_rbs);
 
     // a set written and committed while the core pulls
     repeat ($urandom_range(150)) @(posedge clk);
@@ -338,14 +446,19 @@ module random_tb;
   function automatic void summary();
     $display("RANDOM %0d pulls, %0d sets arrived, longest wait %0d cycles", pulls, arrivals,
              longest);
+    $display("RANDOM %0d of %0d decisions compared with the model", decisions, traffic_rbs);
     if (arrivals != 5)
       fail($sformatf("%0d of 5 sets arrived", arrivals));
+    if (decisions != traffic_rbs)
+      fail($sformatf("%0d of %0d decisions compared", decisions, traffic_rbs));
     if (failures == 0) begin
-      $display("random: seed %0d, order %s, %0d pulls, every set arrived within %0d cycles, pass",
-               seed, order, pulls, longest);
+      $display("random: seed %0d, order %s, %0d pulls, every set arrived within %0d cycles, %s, pass",
+               seed, order, pulls, longest,
+               decisions == 0 ? "no stream traffic" : $sformatf("%0d decisions match the model", decisions));
     end else begin
-      $display("random: seed %0d, order %s, %0d failures, FAIL", seed, order, failures);
-      $error("random-start pull check failed");
+      $display("random: seed %0d, order %s, %0d decisions compared, %0d failures, FAIL", seed, order,
+               decisions, failures);
+      $error("random-start check failed");
     end
   endfunction
 

@@ -44,6 +44,8 @@ done
 
 # FILE LIST
 {
+    echo "$root/tb/iht_model_pkg.sv"
+    echo "$root/tb/iht_stim_pkg.sv"
     echo "$root/tests/xreset/xreset_tb.sv"
     echo "$netlist"
     ls "$work"/cells/*.v

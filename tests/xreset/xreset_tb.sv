@@ -46,6 +46,9 @@ bind fakeregfile_64x64 xreset_macro_watch #(.ADDRESS_W(6)) u_xreset_write_watch 
 
 module xreset_tb;
 
+  import iht_model_pkg::*;
+  import iht_stim_pkg::*;
+
   // CLOCKS
   localparam realtime CLK_LOW     = 0.454;
   localparam realtime CLK_HIGH    = 0.455;
@@ -251,17 +254,17 @@ module xreset_tb;
 
   // JOINT RESET
   // +order sets how the two resets leave a joint reset: rst-first, ring-first or together (at one
-  // instant). Both are held until the ring's reset has cleared its registers.
-  // A core released before that counts its quiet time from an unknown acknowledge, and a four-state
-  // run never resolves the count, although every real value of the acknowledge lets it end. The
-  // random-start run covers that release.
+  // instant). Both are held until the ring's reset has cleared its registers, but for rst-first at
+  // power-up.
   localparam int RING_AFTER_CORE = 12;    // ring_rst_n still low at the core's first request
 
   string order;
+  bit    ack_low;
 
   initial begin
     if (!$value$plusargs("order=%s", order))
       order = "ring-first";
+    ack_low = $test$plusargs("ack_low");
   end
 
   task automatic release_both();
@@ -296,6 +299,32 @@ module xreset_tb;
     endcase
   endtask
 
+  // With rst-first the core leaves reset at its minimum length, while the ring's registers are still
+  // unknown. The ring's acknowledge is held at one real value, high or with +ack_low low, until the
+  // ring's reset has cleared it. An unknown acknowledge would leave the core's quiet count unknown
+  // for good in four states, although every real value lets it end.
+  task automatic power_up();
+    if (order != "rst-first") begin
+      release_both();
+      return;
+    end
+    force dut.\u_ring.ack$_DFFE_PP_ .QN = ack_low;     // QN holds the inverted value
+    repeat (RESET_EDGES) @(posedge clk);
+    #(0.4 * CLK_PERIOD);
+    core_plan = 1'b1;
+    @(posedge core_held);
+    if (ring_cleared)
+      fail("the core left reset after the ring's registers had cleared");
+    @(posedge ring_clk iff ring_cleared);
+    #(0.3 * RING_PERIOD);
+    release dut.\u_ring.ack$_DFFE_PP_ .QN;
+    $display("XRESET core out of reset before %0.3f ns, acknowledge held %s until then", $realtime,
+             ack_low ? "low" : "high");
+    repeat (RING_AFTER_CORE) @(posedge ring_clk);
+    #(0.3 * RING_PERIOD);
+    ring_plan = 1'b1;
+  endtask
+
   // The step is clear of the edges of both clocks.
   task automatic joint_reset();
     @(posedge ring_clk);
@@ -315,6 +344,40 @@ module xreset_tb;
 
   int decisions;
   int ring_words;
+
+  // MODEL CHECK
+  // The bench never writes the ring, so every RB is decided under the reset values of the
+  // thresholds. A decision taken at dec_* must be the model's, bit for bit, and one taken while
+  // none is due fails.
+  localparam int STALL_LIMIT = 2000;      // core cycles without a beat or a decision taken
+  localparam int SLOTS       = 10;        // contexts of a bank
+
+  logic [127:0] rb_samples[RB_RES];       // beats of the RB that offer_rb sent
+  logic [127:0] rb_records[RB_CHN];
+  logic [31:0]  model_decisions[$];
+  int           model_checks;
+  int           model_due;
+
+  function automatic logic [31:0] model_decision(input logic [127:0] samples[RB_RES],
+                                                 input logic [127:0] records[RB_CHN],
+                                                 input logic [7:0] tag);
+    return test_rb(samples, records, PRUNE_RESET, STOP_RESET, NOISE_RESET[15:0], tag);
+  endfunction
+
+  always @(core_sample) begin
+    if (core_armed && dec_ready && dec_valid === 1'b1) begin
+      if (model_decisions.size() == 0) begin
+        fail($sformatf("decision %h taken without an RB", dec_data));
+      end else begin
+        if (dec_data !== model_decisions[0])
+          fail($sformatf("decision %0d: got %h (%s), the model gives %s", model_checks, dec_data,
+                         decision_text(dec_data), decision_text(model_decisions[0])));
+        $display("XRESET decision %h taken at %0.3f ns: %s", dec_data, $realtime, decision_text(dec_data));
+        void'(model_decisions.pop_front());
+        model_checks++;
+      end
+    end
+  end
 
   function automatic logic [127:0] random_beat();
     logic [127:0] beat;
@@ -340,10 +403,14 @@ module xreset_tb;
       chn_tag   = tag;
       chn_data  = random_beat();
       @(core_sample);
-      if (smp_valid && smp_ready === 1'b1)
+      if (smp_valid && smp_ready === 1'b1) begin
+        rb_samples[samples] = smp_data;
         samples++;
-      if (chn_valid && chn_ready === 1'b1)
+      end
+      if (chn_valid && chn_ready === 1'b1) begin
+        rb_records[records] = chn_data;
         records++;
+      end
       @(posedge clk);
       #(CORE_DRIVE);
       if (samples == RB_SAMPLES && records == RB_RECORDS)
@@ -365,10 +432,90 @@ module xreset_tb;
       fail($sformatf("no decision within %0d cycles of the RB", limit));
     end else begin
       decisions++;
+      model_due++;
       $display("XRESET decision %h at %0.3f ns", dec_data, $realtime);
-      if (dec_data[7:0] !== RB_TAG)
-        fail($sformatf("decision tag %h, expected %h", dec_data[7:0], RB_TAG));
+      if (dec_data !== model_decision(rb_samples, rb_records, RB_TAG))
+        fail($sformatf("decision offered %h (%s), the model gives %s", dec_data, decision_text(dec_data),
+                       decision_text(model_decision(rb_samples, rb_records, RB_TAG))));
+      else
+        model_checks++;
     end
+  endtask
+
+  // RBs from the stimulus package, back to back on both streams. With fill_slots the first RB is
+  // all zero, so its 25 hypotheses tie for all 48 REs, and the next bank fills in that time. Every
+  // context slot then tests an RB over survivor rows that start unknown.
+  task automatic send_rbs(input int count, input logic [7:0] first_tag, input bit fill_slots);
+    beat_t    smp_beats[$];
+    beat_t    chn_beats[$];
+    rb_data_t rb;
+    int       target;
+    int       smp_taken = 0;
+    int       chn_taken = 0;
+    int       filled = -1;                // RBs taken on both streams at the first decision
+    int       progress = -1;
+    int       still = 0;
+    target = model_checks + count;
+    for (int index = 0; index < count; index++) begin
+      if (fill_slots && index == 0) begin
+        rb.samples = '{default: '0};
+        rb.records = '{default: '0};
+      end else begin
+        rb = make_rb(pick(0, NUM_HYP - 1), 2500.0 + 9000.0 * uniform(), 300.0);
+      end
+      for (int beat = 0; beat < RB_RES; beat++)
+        smp_beats.push_back('{first: beat == 0, tag: first_tag + 8'(index), data: rb.samples[beat]});
+      for (int beat = 0; beat < RB_CHN; beat++)
+        chn_beats.push_back('{first: beat == 0, tag: first_tag + 8'(index), data: rb.records[beat]});
+      model_decisions.push_back(model_decision(rb.samples, rb.records, first_tag + 8'(index)));
+      model_due++;
+    end
+
+    @(posedge clk);
+    #(CORE_DRIVE);
+    while (model_checks < target && still < STALL_LIMIT) begin
+      smp_valid = smp_beats.size() > 0;
+      chn_valid = chn_beats.size() > 0;
+      if (smp_valid) begin
+        smp_first = smp_beats[0].first;
+        smp_tag   = smp_beats[0].tag;
+        smp_data  = smp_beats[0].data;
+      end
+      if (chn_valid) begin
+        chn_first = chn_beats[0].first;
+        chn_tag   = chn_beats[0].tag;
+        chn_data  = chn_beats[0].data;
+      end
+      @(core_sample);
+      if (smp_valid && smp_ready === 1'b1) begin
+        void'(smp_beats.pop_front());
+        smp_taken++;
+      end
+      if (chn_valid && chn_ready === 1'b1) begin
+        void'(chn_beats.pop_front());
+        chn_taken++;
+      end
+      if (filled < 0 && model_checks > target - count) begin
+        filled = smp_taken / RB_RES < chn_taken / RB_CHN ? smp_taken / RB_RES : chn_taken / RB_CHN;
+        if (fill_slots && filled <= SLOTS)
+          fail($sformatf("%0d RBs in at the first decision, so the second bank was not full", filled));
+      end
+      if (smp_taken + chn_taken + model_checks != progress)
+        still = 0;
+      else
+        still++;
+      progress = smp_taken + chn_taken + model_checks;
+      @(posedge clk);
+      #(CORE_DRIVE);
+    end
+    smp_valid = 1'b0;
+    smp_first = 1'b0;
+    chn_valid = 1'b0;
+    chn_first = 1'b0;
+    if (model_checks < target)
+      fail($sformatf("%0d of %0d decisions missing after %0d cycles without progress, %0d sample and %0d channel beats not taken",
+                     target - model_checks, count, STALL_LIMIT, smp_beats.size(), chn_beats.size()));
+    $display("XRESET %0d RBs sent, %0d in at the first decision", count, filled);
   endtask
 
   // A read of PRUNE comes back with its reset value in place of the data field.
@@ -407,9 +554,11 @@ module xreset_tb;
     void'($urandom(1));
     $display("XRESET release order %s", order);
 
-    // power-up
-    release_both();
+    // power-up, then a bank of one RB and a full bank
+    power_up();
     idle(400);
+    send_rbs(SLOTS + 1, 8'h10, 1'b1);
+    idle(100);
 
     // each reset alone, then both together
     core_reset();
@@ -477,12 +626,16 @@ module xreset_tb;
     end
     $display("XRESET %0d data words checked with their valid high, %0d decisions, %0d ring reads",
              data_checks, decisions, ring_words);
+    $display("XRESET %0d of %0d decisions compared with the model", model_checks, model_due);
+    if (model_checks == 0 || model_checks != model_due)
+      fail($sformatf("%0d of %0d decisions compared with the model", model_checks, model_due));
     $display("XRESET %0d macro ports watched over %0d samples, %0d with an unknown control",
              xreset_pkg::macros_watched, xreset_pkg::macro_samples, xreset_pkg::macro_failures);
     if (xreset_pkg::macros_watched == 0)
       fail("no macro port was watched");
     if (failures == 0 && xreset_pkg::macro_failures == 0) begin
-      $display("reset: %0d control outputs known after reset, pass", known);
+      $display("reset: %0d control outputs known after reset, %0d decisions match the model, pass",
+               known, model_checks);
     end else begin
       $display("reset: %0d of %0d control outputs known after reset, FAIL", known, names.size());
       $error("reset check failed: %0d port failures, %0d macro failures", failures,
