@@ -57,9 +57,15 @@ because the ring lowers it as soon as it sees no request.
 
 A four-state simulation cannot follow a core that leaves reset before the ring's
 registers have cleared, because the quiet count starts from an unknown
-acknowledge and never becomes known again. The netlist's four-state reset
-simulation therefore holds both resets until then, and simulations from random
-register and memory contents cover the earlier release.
+acknowledge and never becomes known again. Where the netlist's four-state reset
+simulation releases ``rst_n`` first at power-up, it therefore holds the
+acknowledge high until the ring's reset has cleared it. In the
+other orders it holds both resets until then. Simulations from random register
+and memory contents also cover the earlier release, with the acknowledge drawn
+like the rest of the start state. After the first pull, the four-state
+simulation in every order and the random-start runs that release ``rst_n`` first
+send RBs on both streams, and every decision must equal the reference model's,
+bit for bit.
 
 Decision word
 -------------
