@@ -173,9 +173,10 @@ Weaknesses that stay:
 - the lane's coverage exclusions rest on a bound that the project's bench
   runs assert, but the sign-off benches cannot carry the assertion, because
   the sign-off design check forbids a bench that reaches inside the design;
-- the four-state reset check cannot follow a core that leaves reset before the
-  ring's registers have cleared; the eight random-start runs that release
-  `rst_n` first check only the pull and the thresholds, with no stream traffic;
+- the four-state reset check follows a core that leaves reset before the
+  ring's registers have cleared only with the ring's acknowledge held high
+  until then; the random-start runs draw it, and only the eight that release
+  `rst_n` first send stream traffic (four decisions each);
 - the timing models' tolerance against flat timing and the view SDC check's
   bounds come from release 1.1's figures, and the integration notes give
   release 1.1's figures;
