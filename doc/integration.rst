@@ -2,16 +2,17 @@ Interferer hypothesis tester: integration notes
 ===============================================
 
 ``iht`` is delivered as one flat hard block on ASAP7, an L-shaped outline of
-294.030 x 196.020 um less its north-east corner from x = 176.418 um and
-y = 98.010 um. The chip's RF interface block sits in that notch. The ports,
+264.060 x 176.040 um less its north-east corner from x = 158.436 um and
+y = 88.020 um. The chip's RF interface block sits in that notch. The ports,
 registers and the behaviour behind them are in the interface
 specification (*Interferer hypothesis tester: interface*), and the clocks,
 modes and resets in the specification (*Interferer hypothesis tester*,
 sections Resets and Clocks and modes).
 
-Every figure below comes from run r18, the clean ``make signoff`` run of
-commit f621285 (release 1.1), whose database the views are built from,
-unless it names another run.
+Every figure below comes from run r30, the release build of release 2.0:
+the clean ``make signoff`` run whose database the views are built from, and
+``make handoff`` on that build (Building the views). A figure of release 1.1
+(run r18) or earlier stands only where a comparison needs it, and says so.
 
 Views
 -----
@@ -71,45 +72,44 @@ Report                          Check
                                 M7 and its net count
 ==============================  ================================================
 
-On r18 ``iht_physical.v`` holds the DEF's 296,951 instances of 284 masters:
-144,981 logic cells, 5,664 well taps, 74,208 fill and 72,098 decap cells.
-All 593,902 supply pins are on VDD or VSS as the DEF gives them. The table
-of clock nets holds the report's 128 nets, with 7,955.64 um on M5 to M7
-against the report's 7,955.6 um. Each net's length is rounded to 0.01 um in
+On r30 ``iht_physical.v`` holds the DEF's 169,344 instances of 290 masters:
+82,034 logic cells, 4,914 well taps, 36,001 fill and 46,395 decap cells.
+All 338,688 supply pins are on VDD or VSS as the DEF gives them. The table
+of clock nets holds the report's 120 nets, with 5,597.60 um on M5 to M7
+against the report's 5,597.6 um. Each net's length is rounded to 0.01 um in
 the table and each layer's sum to 0.1 um in the report, and the check allows
 exactly that. A net with less than 0.005 um on a layer reads 0.00 there, so
-the table may count fewer nets on a layer than the report (127 against 128
-on M3), never more.
+the table may count fewer nets on a layer than the report, never more.
 
 Pins and floorplan
 ------------------
 
 The signal pins lie on the block's edge, 0.084 um long and 0.024 um wide.
-Positions are along the edge, from the origin at the south-west corner
-(r18).
+Positions are the pins' centres along the edge, from the origin at the
+south-west corner.
 
 ==================================  =====  =====  =========================
 Ports                               Side   Layer  Position (um)
 ==================================  =====  =====  =========================
-``scan_in[8:0]``                    west   M4     y 5.100 to 5.868
-``chn_data[127:0]``                 west   M4     y 14.028 to 61.548
-``scan_out[8:0]``                   west   M4     y 29.676 to 31.980
-``scan_en``                         west   M4     y 60.012
-``clk``                             west   M4     y 86.700
-``chn_tag``, ``chn_first``,         west   M4     y 94.860 to 97.260
-``chn_valid``, ``test_mode``,
-``chn_ready``
-``rst_n``                           west   M4     y 97.452
-``smp_valid``, ``smp_ready``,       west   M4     y 98.508 to 100.428
-``smp_tag``, ``smp_first``
-``smp_data[127:0]``                 west   M4     y 123.084 to 180.588
-``dec_valid``, ``dec_ready``,       south  M5     x 198.924 to 202.092
-``dec_data[31:0]``
-``ring_rst_n``, ``ring_clk``,       north  M5     x 159.948 to 166.380
+``scan_in[8:0]``                    west   M4     y 5.100 to 5.964
+``chn_data[127:0]``                 west   M4     y 16.428 to 63.180
+``scan_en``                         west   M4     y 40.524
+``scan_out[8:0]``                   west   M4     y 58.956 to 60.684
+``rst_n``                           west   M4     y 67.884
+``chn_tag``, ``chn_first``,         west   M4     y 80.652 to 83.532
+``chn_ready``, ``chn_valid``
+``clk``                             west   M4     y 88.044
+``smp_ready``, ``smp_valid``,       west   M4     y 92.172 to 98.412
+``smp_first``, ``smp_tag``
+``smp_data[127:0]``                 west   M4     y 103.500 to 169.932
+``test_mode``                       west   M4     y 109.356
+``dec_valid``                       south  M5     x 145.260
+``dec_ready``, ``dec_data[31:0]``   south  M5     x 180.972 to 184.044
+``ring_rst_n``, ``ring_clk``,       north  M5     x 141.996 to 148.428
 ``ring_in_*``, ``ring_out_*``
 ==================================  =====  =====  =========================
 
-North means the north edge of the west arm (y = 196.020 um). The notch edges
+North means the north edge of the west arm (y = 176.040 um). The notch edges
 and the east edge carry no pins, and the notch holds no cell or wire of the
 block: it is a keep-out that the RF interface block may fill.
 
@@ -126,33 +126,33 @@ Clocks
 
 The budgets at the ports count from the mean clock arrival at the
 registers, so the chip balances its own tree to that arrival. The clock
-check on the extracted wires of r18 gives, in ps from the clock port, with
+check on the extracted wires of r30 gives, in ps from the clock port, with
 the grade:
 
 ========  ============  ==============  ===============================  =====
 Corner    Clock         Pins            Insertion min / mean / max       Skew
 ========  ============  ==============  ===============================  =====
-SS        ``clk``       all registers   253.6 / 275.0 / 298.2            44.6
-SS        ``clk``       port registers  254.5 / 265.7 / 278.0            23.5
-SS        ``clk``       SRAM clock      259.0 / 270.6 / 281.7            22.7
-SS        ``ring_clk``  all registers   64.9 / 66.6 / 68.3               3.4
-FF        ``clk``       all registers   158.8 / 170.5 / 183.8            25.0
-FF        ``clk``       port registers  164.1 / 168.9 / 177.3            13.2
-FF        ``clk``       SRAM clock      165.7 / 174.4 / 183.7            18.1
-FF        ``ring_clk``  all registers   38.4 / 40.0 / 41.6               3.2
+SS        ``clk``       all registers   232.3 / 248.2 / 264.8            32.6
+SS        ``clk``       port registers  233.5 / 243.6 / 257.1            23.7
+SS        ``clk``       SRAM clock      237.8 / 248.7 / 260.4            22.7
+SS        ``ring_clk``  all registers   128.3 / 131.9 / 134.1            5.8
+FF        ``clk``       all registers   141.0 / 154.6 / 167.1            26.1
+FF        ``clk``       port registers  148.2 / 154.7 / 165.5            17.3
+FF        ``clk``       SRAM clock      151.3 / 160.7 / 168.2            16.9
+FF        ``ring_clk``  all registers   82.2 / 84.3 / 86.0               3.8
 ========  ============  ==============  ===============================  =====
 
-The port registers and SRAM clock pins lie within 20.5 ps of the mean at SS
-and 13.3 ps at FF, against the 45.5 ps that the clock check allows.
+The port registers and SRAM clock pins lie within 14.7 ps of the mean at SS
+and 13.7 ps at FF, against the 45.5 ps that the clock check allows.
 ``iht_clock_layers.rpt`` has TT as well.
 
-- ``clk`` (909 ps) enters at the west pin. Its trunk, the 128 nets above
+- ``clk`` (909 ps) enters at the west pin. Its trunk, the 120 nets above
   the last buffer level, runs on M5 to M7 apart from pin access, and so do
   its global route guides. Each SRAM clock buffer stands beside a leaf buffer
-  and drives its macro over a leaf net of up to 49 um.
+  and drives its SRAM clock pins (18 in all) over a leaf net of its own.
   ``iht_clock_nets.tsv`` lists every trunk net's length on each layer.
 - ``ring_clk`` (10 ns) enters on the north edge and is asynchronous to
-  ``clk``. Its tree serves 249 registers, with about 70 ps of insertion at
+  ``clk``. Its tree serves 249 registers, with about 132 ps of insertion at
   SS.
 - In shift mode both clocks run at 10 ns through the same trees. The
   ``scan_en`` port drives its own buffer tree, rooted at the port.
@@ -186,25 +186,29 @@ for 48 cycles, raises its request and holds it until the ring leaves reset
 and answers with its default set. The routed netlist is simulated in four
 states with each release order, and from random register and SRAM contents
 with each order and with a reset of each domain alone in mid-pull
-(``tests/xreset/``).
+(``tests/xreset/``). After the first pull, the four-state runs send an RB
+alone and then a full bank of ten in every order, and the random-start runs
+that release ``rst_n`` first send four RBs; every decision must equal the
+reference model's. On r30 the four-state runs matched 12 decisions in each
+order and the eight early-release random runs four each.
 
 Supply
 ------
 
-The chip feeds the block at its M9 pins, 14 straps of 1.6 um for each of VDD
-and VSS at a pitch of 21.6 um. The VDD straps are centred at x = 8.56 um plus
-multiples of 21.6 um and the VSS straps 3.2 um west of them. Over the west
-arm they run from y = 2.151 to 193.869 um, and over the east arm to 97.010
+The chip feeds the block at its M9 pins, 24 straps of 1.6 um for each of VDD
+and VSS at a pitch of 10.8 um. The VDD straps are centred at x = 8.56 um plus
+multiples of 10.8 um and the VSS straps 3.2 um west of them. Over the west
+arm they run from y = 2.151 to 173.889 um, and over the east arm to 87.020
 um. Inside, M8 and M9 form a mesh over M5 and M6 straps and the M1 and M2
 rails, and every SRAM has M5 straps over its M4 supply pins.
 
-Measured on r18 by the sign-off power and drop analysis, at TT on the
+Measured on r30 by the sign-off power and drop analysis, at TT on the
 bench's sustained workload (``test=workload``, seed 1):
 
-- power 157.6 mW, of which the report gives 101.1 mW to the macros; the
-  sign-off configuration adds 4 mW to each of the 13 SRAM macros, as the
+- power 153.3 mW, of which the report gives 111.1 mW to the macros; the
+  sign-off configuration adds 4 mW to each of the 14 SRAM macros, as the
   specification asks;
-- static drop 2.05% on VDD and 2.685% on VSS (18.8 mV), against the block's
+- static drop 1.01% on VDD and 1.21% on VSS (8.4 mV), against the block's
   share of 3% per rail.
 
 The drop is fed over the full length of the M9 pins. The chip's own drop
@@ -214,14 +218,14 @@ modelled.
 Scan
 ----
 
-Nine chains hold the 14,660 scan flops. The four reset synchronizer
+Nine chains hold the 12,532 scan flops. The four reset synchronizer
 flops are the only registers left out.
 
 =======  ============  =====
 Chain    Clock         Flops
 =======  ============  =====
-0 to 2   ``clk``       1,801 each
-3 to 7   ``clk``       1,802 each
+0 to 2   ``clk``       1,535 each
+3 to 7   ``clk``       1,536 each
 8        ``ring_clk``  247
 =======  ============  =====
 
@@ -247,37 +251,99 @@ the inputs but leaves the clock-to-output arcs at their plain delays, about
 largest late derate of the corner (1.10 at SS, 1.08 at FF, 1.05 at TT) and
 the early ones by 0.95.
 
+The layout tool times the inputs of one gate that carry the same signal as
+switching together, which makes an early arc through that gate faster.
+OpenSTA, the sign-off timing and a chip's flat timing take those inputs one
+by one. The models are written with the inputs one by one (the hook
+``model_inputs``), so that they read the block as flat timing does. The
+block itself was repaired with the joint reading, so its hold holds under
+both.
+
 ``scripts/check_liberty.tcl`` times every budgeted port twice at each
 corner in OpenSTA, through the model and through the flat netlist with the
 SPEF and the grade, with the same clocks, drivers and loads and a port delay
 of 0. A model slack may exceed the flat one by at most 3.5 ps and fall short
-of it by at most 15 ps. The bounds were set from the first comparison on r14
-(at most 2.96 ps above and 12.41 ps below). On r18:
+of it by at most 15 ps. On r30, 2,376 slacks of 396 ports:
 
 =======  ======  =========================  ==============================
 Corner   Check   Model above flat, at most  Model below flat, at most
 =======  ======  =========================  ==============================
-SS       setup   0.42 ps                    6.17 ps (``ring_in_data[0]``)
-SS       hold    3.01 ps (``smp_data``)     14.62 ps (``ring_in_data``)
-TT       setup   0.26 ps                    3.82 ps
-TT       hold    2.99 ps                    10.61 ps
-FF       setup   0.13 ps                    5.47 ps (``scan_out[8]``)
-FF       hold    2.52 ps                    7.03 ps
+SS       setup   0.53 ps                    3.77 ps (``smp_ready``)
+SS       hold    1.58 ps (``scan_in[2]``)   0.49 ps (``scan_out[8]``)
+TT       setup   0.27 ps                    0.46 ps
+TT       hold    1.47 ps                    0.23 ps
+FF       setup   0.20 ps                    5.93 ps (``scan_out[8]``)
+FF       hold    1.43 ps                    0.14 ps
 =======  ======  =========================  ==============================
 
-The ring inputs' hold pessimism (14.62 ps at SS, 14.84 ps on r16) lies
-close to its bound.
-
-- Above flat (the model is optimistic): only the hold checks of the stream
-  inputs reach 3 ps. In the model the port's driving cell sees the pin as one
-  lumped capacitance, where the flat netlist gives it the RC of the net, and
-  we take that to be the cause; it has not been traced further. Integrators
-  should keep 3.5 ps of hold margin at those inputs when they time with the
-  models.
+- Above flat (the model is optimistic): in the model the port's driving
+  cell sees the pin as one lumped capacitance, where the flat netlist gives
+  it the RC of the net, and we take that to be the cause; it has not been
+  traced further. Integrators should keep 1.6 ps of hold margin at the scan
+  and stream inputs when they time with the models.
 - Below flat (the model is pessimistic): the scaled clock-to-output arcs,
   where nets (1.05 at SS) or the data path at FF (1.05) carry less late
-  derate than the scale, and the hold checks of the ring inputs, which the
-  writer makes up to 14.6 ps tighter than the flat timing at SS.
+  derate than the scale. At FF the scale exceeds the data path's derate by
+  0.03, and ``scan_out[8]``, on the ring clock, has the largest figure.
+
+Both bounds were set from the first comparison, on r14 (2.96 ps above and
+12.41 ps below), about a fifth above those figures, rounded up to 0.5 ps. The
+rule that the constraint checks use, the largest figure plus half, is met by
+r30's figures with room: 1.58 ps above takes 2.4 of 3.5 ps, and 5.93 ps
+below takes 8.9 of 15 ps. Neither bound was changed for release 2.0.
+
+Ring inputs' hold
+~~~~~~~~~~~~~~~~~
+
+Written with the inputs switching together, as in release 1.1, the models
+made the ring inputs' hold tighter than flat timing: 14.62 ps at SS on r18,
+and 16.43 ps on r26 (``ring_in_data[17]``), beyond the 15 ps bound.
+``make hold-terms`` splits each ring input's hold slack at each corner into
+its terms (``work/ring_hold_terms_ss.rpt`` and the same for TT and FF). It
+times the flat netlist in OpenSTA as the model check does, and the final
+database in the layout tool with the same port conditions, once as the
+layout stages read it and once with the models' setting. Each difference is
+split at the register that the layout tool finds worst: the data path from
+the port, the clock's insertion at that register with its derates, the hold
+time, the uncertainty, the port's own delay, and what flat timing gives back
+by finding another register worst. The terms must add up to the difference
+at that register to 0.02 ps, or the report fails. At SS on r30, in ps, a
+positive term making the layout tool's slack the larger:
+
+====================  ====  ======  =====  ======  ====  ======  ======================
+Port                  Flat  Layout  Data   Insert  Hold  Other   Gate
+====================  ====  ======  =====  ======  ====  ======  ======================
+``ring_in_data[16]``  50.8  43.4    -20.9  +0.04   -0.6  +14.2   ``_076049_`` AO332x2
+``ring_in_data[17]``  81.3  64.7    -20.5  +0.04   -0.8  +4.7    ``_076050_`` AO332x2
+``ring_in_data[18]``  92.6  79.2    -21.0  +0.04   -0.6  +8.2    ``_076051_`` AO332x2
+``ring_in_data[20]``  94.5  89.2    -18.7  +0.04   -0.4  +13.9   ``_076053_`` AO332x1
+``ring_in_data[22]``  96.9  83.7    -18.5  +0.04   -0.4  +5.7    ``_076055_`` AO332x1
+``ring_in_data[23]``  90.5  80.4    -20.6  +0.04   -0.5  +11.1   ``_076056_`` AO332x2
+====================  ====  ======  =====  ======  ====  ======  ======================
+
+- The data path: each of these ports reaches ``u_ring.ring_out_data[n]``
+  through an AO332 whose A2 and A3 pins both carry the port's buffered net.
+  The layout tool takes 18.5 to 21.1 ps off that one arc by reading the two
+  pins as switching together, and the rest of the path agrees to 0.1 ps.
+- The ring clock's insertion agrees to 0.05 ps at every ring input, with the
+  same derates in both timings (1.10 late on clock cells and 1.05 on clock
+  nets at SS, 0.95 early on data). The model writer's scaling touches only
+  the clock-to-output arcs, not the hold constraints.
+- The hold time moves by 0.4 to 0.8 ps, since the faster arc leaves a sharper
+  slew at D. The uncertainty (8 ps) is the same in both, and the model
+  leaves it out of its constraint, for the check to add from the SDC.
+- Flat timing finds ``u_ring.shadow[n]`` (``shadow[41]`` for bit 17) worst
+  at these ports, 4.7 to 14.2 ps below its slack to ``ring_out_data[n]``.
+  The gap is the joint reading less that, so it did not follow the data
+  path's length when the ring's registers were moved (one attempt on r26).
+
+The other 28 inputs on the ring clock (``scan_in[8]`` among them) differ by
+at most 0.53 ps at SS. The largest gap was 16.65 ps at SS, 10.36 ps at TT and
+7.86 ps at FF, all at ``ring_in_data[17]``. With the models' setting the
+layout tool's timing agrees with flat timing to within 0.07 ps at every ring
+input and corner, and the written models pass the check (table above).
+Chips whose timer reads inputs that share a signal as switching together
+should keep 17 ps of hold margin at ``ring_in_data[23:16]``.
 
 The model writer leaves out path exceptions given with ``-through`` or
 ``-to``. The resets therefore carry setup and hold arcs against their clocks
@@ -301,12 +367,12 @@ the SDC in a session whose libraries give the corner:
     source iht_grade.tcl
 
 In ``iht_shift.sdc``, ``scan_en`` is held at 1 on the SE pin of each of the
-14,660 scan flops rather than at the port. OpenSTA takes a clock gate whose
+12,532 scan flops rather than at the port. OpenSTA takes a clock gate whose
 test enable is held at 1 for a constant clock and leaves every register
 behind it without a clock. With the case analysis at the port it timed only
-21 of the flow's 100 worst hold endpoints at SS on r16, and read a worst hold
-slack of 26.1 ps where the flow has 23.9 ps. The 17 clock gates pass the
-clock in shift mode either way, so their test enable is left free.
+21 of the flow's 100 worst hold endpoints at SS on run r16 (release 1.0).
+The 18 clock gates pass the clock in shift mode either way, so their test
+enable is left free.
 
 Checks of the constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -320,60 +386,53 @@ setup at SS, hold at SS and hold at FF it compares the worst slack and the
 slack at each of the hundred worst endpoints, and splits each difference over
 the stages of the path where both timers take the same pins. The comparison
 is written to ``checks/sdc_func_paths.rpt`` and ``checks/sdc_shift_paths.rpt``.
-On r18, the release database, with the difference taken as the views' slack
-less the flow's:
+On r30, with the difference taken as the views' slack less the flow's:
 
 =====  ========  ===========  ===========  ==============  ==============  ======
 Mode   Check     Flow worst   Views worst  Largest above   Largest below   Median
 =====  ========  ===========  ===========  ==============  ==============  ======
-func   setup SS  19.627 ps    19.641 ps    +6.75 ps        -0.03 ps        +0.27
-func   hold SS   22.950 ps    22.927 ps    +0.36 ps        -0.03 ps        0.00
-func   hold FF   8.703 ps     8.680 ps     +8.86 ps        -0.04 ps        0.00
-shift  setup SS  397.733 ps   397.678 ps   +5.26 ps        -2.04 ps        -0.02
-shift  hold SS   22.950 ps    22.927 ps    +0.36 ps        -0.03 ps        0.00
-shift  hold FF   8.703 ps     8.680 ps     +8.86 ps        -0.04 ps        0.00
+func   setup SS  30.671 ps    30.746 ps    +6.38 ps        -0.03 ps        +0.25
+func   hold SS   13.479 ps    13.460 ps    +0.03 ps        -0.08 ps        0.00
+func   hold FF   8.539 ps     8.532 ps     +0.07 ps        -0.03 ps        0.00
+shift  setup SS  594.255 ps   593.909 ps   +5.65 ps        -0.38 ps        +0.01
+shift  hold SS   13.479 ps    13.460 ps    +0.03 ps        -0.08 ps        0.00
+shift  hold FF   8.539 ps     8.532 ps     +0.07 ps        -0.03 ps        0.00
 =====  ========  ===========  ===========  ==============  ==============  ======
 
-On r16 the same comparison gave +9.84 ps above (func setup), 1.61 ps below
-(shift setup) and a median of +0.30 ps. The largest differences of r18 are
-at the same kinds of cell: +8.86 ps on the FF hold path to
-``u_ring.ring_out_data[17]`` through the same AO332x1 arc, and +6.75 ps on a
-lane's setup path with 5.83 ps at one OA331x1 arc. The paths traced below
-are r16's, except the next one.
+The largest differences above are at gates with two inputs on one net, the
+same kind as in the timing models: +4.35 ps of the +6.38 ps on the setup path
+to ``u_mfilt.square_part[0][31]`` lie at one AO332x1 (``_125364_``, A2 and A3
+on one net), and +5.63 ps of the +5.65 ps on the shift-mode path to
+``u_pull.captured[57]`` at one AO32x1 (``_086766_``, A2 and A3 on one net).
+The largest figure below, -0.38 ps, is on the shift-mode path to
+``smp_ready``. The paths traced below are those of releases 1.0 and 1.1 (runs r16 and
+r18), kept because the causes are the same.
 
-The 2.04 ps below on r18 are on the shift-mode path from ``rst_n`` to
+The 2.04 ps below on r18 were on the shift-mode path from ``rst_n`` to
 ``u_metric_loop.u_sched.fetch_wanted[0]``, which only the reset's
-``set_max_delay`` of 4.5 ns times (slack 3739.3 ps in the flow, 3737.3 ps in
-the views). We traced it arc by arc in both timers on r18's final database,
-rebuilt from commit f621285. Every arc gives the same delay to 0.1 ps but
-two. At ``_123077_`` (OA21x2) the path enters on B, while A2 comes from the
-``test_mode`` tree and is held at 1 in the shift mode. The two timers give
-the arc from B nearly the same delay (21.75 and 22.12 ps) but different
-output slews, 10.18 ps in the flow against 14.76 ps in the views, from input
-slews of 24.5 and 26.3 ps after the OR2x2 ahead of it. The buffer that the
-OA21x2 drives then takes 1.54 ps longer in the views. The difference
-therefore comes from the slew of one complex gate with a constant side input,
-and the tables that each timer picks for that state are the likely reason;
-that was not checked further. On the seven-lane database of run r24 the same
-path reads 1.50 ps above the flow (3787.7 against 3786.2 ps), and the largest
-shift-mode figure below the flow is 0.17 ps, on ``chn_ready``; every check of
-``make handoff`` passes there and 21 of 21 damaged views fail.
+``set_max_delay`` of 4.5 ns times. We traced it arc by arc in both timers on
+r18's final database. Every arc gave the same delay to 0.1 ps but two. At an
+OA21x2 the path enters on B, while A2 comes from the ``test_mode`` tree and
+is held at 1 in the shift mode. The two timers gave the arc from B nearly the
+same delay (21.75 and 22.12 ps) but different output slews, 10.18 ps in the
+flow against 14.76 ps in the views, and the buffer after it took 1.54 ps
+longer in the views. The tables that each timer picks for that state are the
+likely reason; that was not checked further.
 
 The parasitics are not a source of difference: the layout tool gives the
 flow's worst slacks (20.30, 23.92 and 8.90 ps) from the written SPEF as from
 its own extraction. The differences come from delay calculation:
 
-- The layout tool corrects the delay of a cell whose inputs switch together,
-  making late arcs later and early arcs earlier. OpenSTA makes no such
-  correction, so the views read better than the flow, and every difference
-  above 1 ps is of this kind. On the setup path to
-  ``u_metric_loop.u_hub.g11_kept[2]`` the flow adds 4.4 ps at an OA331x1 and
-  4.7 ps at the OA331x2 behind it, before the 1.10 derate. OpenSTA has that
-  path 10.6 ps earlier and takes another one to the same endpoint, 9.84 ps
-  better than the flow. On the FF hold path to ``u_ring.ring_out_data[17]``
-  the flow takes 9.0 ps off the A2 arc of an AO332x1 (8.56 ps after the
-  early derate). The correction also changes output slews, which moves the
-  setup and hold times at the endpoints by up to 0.47 ps.
+- The layout tool reads the inputs of a gate that carry the same signal as
+  switching together, making late arcs later and early arcs earlier. OpenSTA
+  takes them one by one, so the views read better than the flow, and every
+  difference above 1 ps is of this kind. On r16's setup path to
+  ``u_metric_loop.u_hub.g11_kept[2]`` the flow added 4.4 ps at an OA331x1
+  and 4.7 ps at the OA331x2 behind it, before the 1.10 derate, and OpenSTA
+  read that endpoint 9.84 ps better. On r18's FF hold path to
+  ``u_ring.ring_out_data[17]`` the flow took 9.0 ps off the A2 arc of an
+  AO332x1. The joint reading also changes output slews, which moves the
+  setup and hold times at the endpoints by up to 0.5 ps.
 - OpenSTA carries the largest slew among a cell's inputs to its output,
   where the layout tool carries a smaller one. On the shift-mode paths from
   ``rst_n`` into ``u_ingest.held_first`` an OA21x2 leaves 15.1 ps of slew in
@@ -391,24 +450,23 @@ its own extraction. The differences come from delay calculation:
 A compared slack passes from 2.5 ps below to 15.0 ps above the flow's, and
 the median difference of each check must lie within 0.5 ps. Each bound is
 the largest r16 figure (1.61 ps below, 9.84 ps above, a median of 0.30 ps)
-with a margin of half of it, rounded up to 0.5 ps. The bounds were set on
-r16 and then held on r18 unchanged, where the shift-mode figure below
-(2.04 ps) takes 82% of its bound; the same rule applied to r18's figures
-would give 3.5 ps below and 13.5 ps above. The bounds are uneven
-because the correction only ever makes the flow the more pessimistic. A
-constraint that tightens the views, such as a shorter period or a larger
-uncertainty, therefore shows below the flow and fails at 2.5 ps. One that
-loosens them moves every path of its clock, and with it the median. The
-fault cases include both: on r18 a setup uncertainty of 35 ps fails at
-11.64 ps against 19.63 ps on the worst path, and one of 20 ps fails with a
-median of +7.27 ps. Until r16 the check held the worst slacks alone to 0.5 ps and then
-1 ps. That tolerance would fail whenever a worst path crossed a corrected
-cell, and passed any error smaller than it.
+with a margin of half of it, rounded up to 0.5 ps. The bounds have not
+changed since. r30's figures lie within them with that margin: 0.38 ps below
+needs 0.57 of 2.5 ps, 6.38 ps above needs 9.57 of 15 ps, and a median of
+0.25 ps needs 0.37 of 0.5 ps. The bounds are uneven because the joint
+reading only ever makes the flow the more pessimistic. A constraint that
+tightens the views, such as a shorter period or a larger uncertainty,
+therefore shows below the flow and fails at 2.5 ps. One that loosens them
+moves every path of its clock, and with it the median. The fault cases
+include both (``tests/handoff/faults.sh``). Until r16 the check held the
+worst slacks alone to 0.5 ps and then 1 ps. That tolerance would fail
+whenever a worst path crossed a gate with a shared signal, and passed any
+error smaller than it.
 
 Integrators who time with OpenSTA will see the block's paths as the flow
-does, or better by up to about 10 ps where the correction applies. Sign-off
-times each corner alone, without the other corner's derates, and so reads
-better still (setup +27.7 ps at SS).
+does, or better by up to about 10 ps where the joint reading applies.
+Sign-off times each corner alone, without the other corner's derates, and so
+reads better still (setup +42.8 ps at SS on r30).
 
 Estimates
 ---------
@@ -428,6 +486,7 @@ Building the views
     make BUILD=build/flow handoff-faults   # each check on a damaged view
 
 The target builds the flow up to the final database first where its inputs
-changed. On r18 the views and checks took about 15 minutes and the 21
-fault cases about 19, each beside a sign-off run, most of it the OpenSTA
-sessions of the constraint and timing model checks.
+changed. On r30 the views and checks took 10 minutes and the 22 fault cases
+7 minutes, beside a sign-off run, most of it the OpenSTA sessions of the
+constraint and timing model checks. ``make hold-terms`` writes the ring
+inputs' hold terms alone.
