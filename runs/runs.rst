@@ -36,6 +36,7 @@ r26  664f1fb     7      final (ECO)    +30.7     0         +13.5 / +8.5     0   
 r27  98f94e1     5      placement      +21.0     0         +7.6 / -8.9      n/a       n/a  12,646      62.1%  69,521
 r28  98f94e1     6      placement      +35.5     0         +7.1 / -8.2      n/a       n/a  11,848      61.4%  65,145
 r29  98f94e1     8      placement      +12.4     0         +8.0 / -8.3      n/a       n/a  14,573      70.4%  83,734
+r30  b58ac2b     7      final (ECO)    +30.7     0         +13.5 / +8.5     0         0    12,560      63.0%  66,256
 ===  ==========  =====  =============  ========  ========  ===============  ========  ===  ==========  =====  =======
 
 Sign-off on r06 (``--only slack,electrical``): setup -9.6 ps at SS, hold
@@ -86,6 +87,11 @@ eight lanes for the lane count, each on an outline sized by the floorplan's
 rule except r29, which uses release 2.0's first outline; their hold at FF is
 before the clock tree's hold repair.
 
+r30 is release 2.0 (``10_release_2_0.rst``): the clean ``make signoff`` run
+of commit b58ac2b, whose RTL differs from r26's only in the design's
+assertions (freeze e10b5c4); its netlist and routed DEF equal r26's, and the
+release run and the hand-off views were judged on its build.
+
 ``syn`` marks a figure from synthesis (ideal clocks, no repair). Cells is the
 synthesized count; the placed runs add port buffers, repair, the clock tree,
 taps and fill. Runs r03 and r04 (marked ``*``) used the work tree while the
@@ -104,4 +110,6 @@ guides and release 1.1) and ``08_area_recovery_and_seven_lanes.rst`` (the
 unit breakdown, the specialised lanes, the lane count and the release 2.0 RTL
 freeze) and ``09_compaction_filter_rate_and_second_freeze.rst`` (compaction,
 the full-array filter, the lane count set again, the placement growth, the
-directed bench, the lane proofs and the second freeze).
+directed bench, the lane proofs and the second freeze) and
+``10_release_2_0.rst`` (the timing models' ring-input hold, the reset and
+start-up checks, the held-decision rule and release 2.0).
