@@ -153,6 +153,14 @@ workload = "test=workload,seed=1"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
 
+# GOALS
+# The standard cells' power on the workload, without the macros, whose views charge their clock
+# pins on every edge and to which the check adds a fixed figure each. Release 2.1 aims at 35.9 mW,
+# 15% below release 2.0's 42.2 mW; the bound is set once a run meets it.
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+
 # EXTRA BENCHES
 # The directed RBs of tests/directed, and the block bench's full-scale run, which the main bench's
 # twelve runs leave out. Both count for coverage and mutants, not at a release. The full-scale run
