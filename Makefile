@@ -156,6 +156,7 @@ doc/layout.png: $(BUILD)/final.png
 include picture.mk
 include handoff.mk
 include units.mk
+include power.mk
 
 # SIGN-OFF
 # The design rebuilt from the committed files, the sign-off command's whole run and every own check
