@@ -157,6 +157,7 @@ include picture.mk
 include handoff.mk
 include units.mk
 include power.mk
+include trace.mk
 
 # SIGN-OFF
 # The design rebuilt from the committed files, the sign-off command's whole run and every own check
