@@ -60,6 +60,13 @@ fault idle_data 'clk traces differ' sched.sv \
   's/^    if (out_move) begin$/    if (out_move || !dec_valid) begin/' \
   workload
 
+# DECISION BIT STUCK
+# Bit 8 of dec_data, the lowest decision bit, stuck at 0: the bench's own check must fail the
+# working side's run, and the comparison with it.
+fault stuck_decision_bit 'working run FAIL' sched.sv \
+  's/^      dec_data <= out_word;$/      dec_data <= out_word \& ~32'"'"'h100;/' \
+  workload
+
 # CLOCK GATE ALWAYS ON
 # The matched filter's gate keeps its clock running, which the traces cannot see, so every run
 # must stay equal and the gate's enable must be reported never low.
