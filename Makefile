@@ -158,6 +158,7 @@ include handoff.mk
 include units.mk
 include power.mk
 include trace.mk
+include activity.mk
 
 # SIGN-OFF
 # The design rebuilt from the committed files, the sign-off command's whole run and every own check
