@@ -137,6 +137,11 @@ include tools/equivalence.mk
 # reach the logic: the recipe stands with the synthesis commands in tools/.
 include tools/freeze_check.mk
 
+# RTL EQUIVALENCE
+# The working tree's RTL against release 2.0's, with clock gates read as enables: the recipe stands
+# with the checker's job in tools/.
+include tools/rtl_equivalence.mk
+
 # CELL GROWTH
 # The placed cells against the synthesized ones, by cause, unit and net class.
 growth: $(BUILD)/place_growth.rpt
