@@ -7,3 +7,10 @@ trace:
 
 trace-faults:
 	bash tests/trace/faults.sh
+
+# The RTL equivalence and the trace on copies of the RTL: the decision register moved behind a new
+# gate must pass both, and two damaged copies must fail the proof. Outside CI, since it takes about
+# 17 minutes.
+.PHONY: trace-gated
+trace-gated:
+	bash tests/trace/gated_copies.sh

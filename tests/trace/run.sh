@@ -8,6 +8,7 @@ work=${TRACE_WORK:-$root/build/tests/trace}
 reference=${TRACE_REFERENCE:-b58ac2b}
 rtl=${TRACE_RTL:-$root/rtl}
 jobs=${TRACE_JOBS:-3}
+limit=${TRACE_TIMEOUT:-600}
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 begin=$(date +%s)
 
@@ -102,7 +103,7 @@ run_one() {
   local base=$work/$side/$bench/$name
   mkdir -p "$work/$side/$bench"
   rm -f "$base.trace" "$base.gates"
-  (cd "$root" && sh tools/simulate.sh --timescale 1ns/1ps $options $top "$work/$side/$bench.f" "$@" \
+  (cd "$root" && timeout "$limit" sh tools/simulate.sh --timescale 1ns/1ps $options $top "$work/$side/$bench.f" "$@" \
       +period_ns=$period +trace_file=$base.trace +gate_file=$base.gates) > "$base.log" 2>&1
   local status=$?
   local last
@@ -114,7 +115,7 @@ run_one() {
   fi
 }
 export -f run_one
-export work root period
+export work root period limit
 
 # RUN
 xargs -P "$jobs" -L 1 bash -c 'run_one "$@"' run_one < "$work/jobs"
