@@ -38,11 +38,22 @@ module iht_port_trace (
 
   initial begin
     string name;
+    int    gates;
     if (!$value$plusargs("trace_file=%s", name))
       $fatal(1, "iht_port_trace: no +trace_file given");
     file = $fopen(name, "w");
     if (file == 0)
       $fatal(1, "iht_port_trace: cannot write %s", name);
+
+    // The gate table is made empty here, before the gates append to it at the end of the run: a
+    // file first opened to append at that point draws a note from the simulator after the bench's
+    // last line, which the run's judgement reads.
+    if ($value$plusargs("gate_file=%s", name)) begin
+      gates = $fopen(name, "w");
+      if (gates == 0)
+        $fatal(1, "iht_port_trace: cannot write %s", name);
+      $fclose(gates);
+    end
   end
 
   // CORE DOMAIN
