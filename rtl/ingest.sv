@@ -4,6 +4,7 @@ module ingest
 (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      scan_en,
 
   // sample stream
   input  logic                      smp_valid,
@@ -96,8 +97,8 @@ module ingest
   logic  [1:0] [RE_W-1:0] take_left;        // beats of the RB still to take at the port
   logic  [1:0] [RE_W-1:0] beat_count;       // beats of the RB used
   logic  [1:0] [1:0]      held_valid;
-  beat_t [1:0]            held_first;
-  beat_t [1:0]            held_next;
+  beat_t                  held_first [2];
+  beat_t                  held_next [2];
   logic  [1:0]            discard;          // the offered first beat is taken to be dropped
 
   logic  [1:0]            landed;
@@ -211,7 +212,6 @@ module ingest
         take_left[s]  <= '0;
         beat_count[s] <= '0;
         held_valid[s] <= {1'b0, beat_bad[s] & beat[s].first};
-        held_first[s] <= beat[s];
         discard[s]    <= (beat_count[s] == '0) & ~beat_valid[s];
       end else if (running[s]) begin
         take_left[s] <= take_left[s] - RE_W'(landed[s]);
@@ -222,23 +222,80 @@ module ingest
         end
       end else begin
         // a held follower that is itself a first beat becomes the candidate
-        if (drop[s] && held_valid[s][0]) begin
+        if (drop[s] && held_valid[s][0])
           held_valid[s] <= {1'b0, held_valid[s][1] & held_next[s].first};
-          held_first[s] <= held_next[s];
-        end else if (drop[s])
+        else if (drop[s])
           discard[s] <= 1'b1;
         if (idle_landing[s]) begin
-          if (discard[s] && port_beat[s].first) begin
+          if (discard[s] && port_beat[s].first)
             discard[s] <= 1'b0;
-          end else if (held_valid[s] == 2'b01) begin
+          else if (held_valid[s] == 2'b01)
             held_valid[s][1] <= 1'b1;
-            held_next[s]     <= port_beat[s];
-          end else if (port_beat[s].first && !held_valid[s][0]) begin
+          else if (port_beat[s].first && !held_valid[s][0])
             held_valid[s] <= 2'b01;
-            held_first[s] <= port_beat[s];
+        end
+      end
+    end
+  end
+
+  // HELD BEATS
+  // The held beats load in the cycles that set their valid bits, each through a clock gate of its
+  // own. They have no reset, because reset clears the valid bits.
+  logic  [1:0] held_first_load;
+  logic  [1:0] held_first_from_next;      // else from the port
+  logic  [1:0] held_next_load;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      held_first_load[s]      = 1'b0;
+      held_first_from_next[s] = 1'b0;
+      held_next_load[s]       = 1'b0;
+      if (!rst && !start) begin
+        if (abandon && running[s]) begin
+          held_first_load[s]      = 1'b1;
+          held_first_from_next[s] = held_valid[s][1];
+        end else if (!running[s]) begin
+          if (drop[s] && held_valid[s][0]) begin
+            held_first_load[s]      = 1'b1;
+            held_first_from_next[s] = 1'b1;
+          end
+          if (idle_landing[s] && !(discard[s] && port_beat[s].first)) begin
+            if (held_valid[s] == 2'b01) begin
+              held_next_load[s] = 1'b1;
+            end else if (port_beat[s].first && !held_valid[s][0]) begin
+              held_first_load[s]      = 1'b1;
+              held_first_from_next[s] = 1'b0;
+            end
           end
         end
       end
+    end
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_held
+    logic first_clk;
+    logic next_clk;
+
+    iht_clock_gate u_first_gate (
+      .clk         (clk),
+      .enable      (held_first_load[s]),
+      .test_enable (scan_en),
+      .gated_clk   (first_clk)
+    );
+
+    iht_clock_gate u_next_gate (
+      .clk         (clk),
+      .enable      (held_next_load[s]),
+      .test_enable (scan_en),
+      .gated_clk   (next_clk)
+    );
+
+    always_ff @(posedge first_clk) begin
+      held_first[s] <= held_first_from_next[s] ? held_next[s] : port_beat[s];
+    end
+
+    always_ff @(posedge next_clk) begin
+      held_next[s] <= port_beat[s];
     end
   end
 
@@ -255,9 +312,20 @@ module ingest
     end
   end
 
-  always_ff @(posedge clk) begin
-    if ((start_held[CHN] | beat_good[CHN]) && !beat_count[CHN][0])
-      column0 <= write_beat[CHN].data;
+  logic column0_load;
+  logic column0_clk;
+
+  assign column0_load = (start_held[CHN] | beat_good[CHN]) & ~beat_count[CHN][0];
+
+  iht_clock_gate u_column0_gate (
+    .clk         (clk),
+    .enable      (column0_load),
+    .test_enable (scan_en),
+    .gated_clk   (column0_clk)
+  );
+
+  always_ff @(posedge column0_clk) begin
+    column0 <= write_beat[CHN].data;
   end
 
   assign re_wr_en     = start_held[SMP] | beat_good[SMP];
@@ -272,42 +340,66 @@ module ingest
 
   // FILL BOOKKEEPING AND SWAP
   always_ff @(posedge clk) begin
+    if (rst)
+      swap <= 1'b0;
+    else
+      swap <= swap_take;
+  end
+
+  logic fill_clk;
+
+  iht_clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (rst | swap_take | complete),
+    .test_enable (scan_en),
+    .gated_clk   (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk) begin
     if (rst) begin
       fill_bank        <= 1'b0;
       fill_count       <= '0;
       fill_re_base     <= '0;
       fill_record_base <= '0;
-      swap             <= 1'b0;
       swap_count       <= '0;
       for (int slot = 0; slot < SLOTS; slot++)
         fill_tags[slot] <= '0;
       work_tags        <= '0;
-    end else begin
-      swap <= swap_take;
-      if (swap_take) begin
-        fill_bank        <= ~fill_bank;
-        fill_count       <= '0;
-        fill_re_base     <= '0;
-        fill_record_base <= '0;
-        swap_count       <= fill_count;
-        for (int slot = 0; slot < SLOTS; slot++)
-          work_tags[TAG_W*slot +: TAG_W] <= fill_tags[slot];
-      end else if (complete) begin
-        fill_count       <= fill_count + SLOT_W'(1);
-        fill_re_base     <= fill_re_base + RE_INDEX_W'(RB_RES);
-        fill_record_base <= fill_record_base + RECORD_INDEX_W'(RB_RECORDS);
-        fill_tags[fill_count] <= rb_tag;
-      end
+    end else if (swap_take) begin
+      fill_bank        <= ~fill_bank;
+      fill_count       <= '0;
+      fill_re_base     <= '0;
+      fill_record_base <= '0;
+      swap_count       <= fill_count;
+      for (int slot = 0; slot < SLOTS; slot++)
+        work_tags[TAG_W*slot +: TAG_W] <= fill_tags[slot];
+    end else if (complete) begin
+      fill_count       <= fill_count + SLOT_W'(1);
+      fill_re_base     <= fill_re_base + RE_INDEX_W'(RB_RES);
+      fill_record_base <= fill_record_base + RECORD_INDEX_W'(RB_RECORDS);
+      fill_tags[fill_count] <= rb_tag;
     end
   end
 
   assign work_bank = ~fill_bank;
 
   // FRAMING ERRORS
-  always_ff @(posedge clk) begin
+  logic error_load;
+  logic error_clk;
+
+  assign error_load = rst | ((abandon | drop[SMP] | drop[CHN]) & (error_count != '1));
+
+  iht_clock_gate u_error_gate (
+    .clk         (clk),
+    .enable      (error_load),
+    .test_enable (scan_en),
+    .gated_clk   (error_clk)
+  );
+
+  always_ff @(posedge error_clk) begin
     if (rst)
       error_count <= '0;
-    else if ((abandon | drop[SMP] | drop[CHN]) && error_count != '1)
+    else
       error_count <= error_count + ERRORS_W'(1);
   end
 

@@ -4,6 +4,7 @@ module pull
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
 
   // handshake with the ring
   output logic                   req,
@@ -62,9 +63,23 @@ module pull
 
   // The snapshot has no reset. It moves only in the cycle that raises the request, once the
   // acknowledge has been quiet for the full count: a reset that drops the request while the ring
-  // is loading would otherwise let it move under the ring's sampling edge.
-  always_ff @(posedge clk) begin
-    if (!req && !ack_sync && quiet == QUIET_W'(QUIET_CYCLES))
+  // is loading would otherwise let it move under the ring's sampling edge. Its gate is therefore
+  // not opened by reset, and the enable stays beside the gate, as with the capture below, so that
+  // both registers keep the structure of a qualified crossing.
+  logic snapshot_load;
+  logic snapshot_clk;
+
+  assign snapshot_load = !req && !ack_sync && quiet == QUIET_W'(QUIET_CYCLES);
+
+  iht_clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (snapshot_load),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    if (snapshot_load)
       error_snapshot <= error_count;
   end
 
@@ -75,7 +90,16 @@ module pull
   logic               captured_valid;
   logic [PRODUCT_W-1:0] noise_product;
 
-  always_ff @(posedge clk) begin
+  logic capture_clk;
+
+  iht_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     if (capture)
       captured <= transfer;
   end
@@ -87,25 +111,46 @@ module pull
   logic [PENALTY_W-1:0]   pulled_penalty;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       captured_valid <= 1'b0;
+    else
+      captured_valid <= capture;
+  end
+
+  logic pulled_clk;
+
+  iht_clock_gate u_pulled_gate (
+    .clk         (clk),
+    .enable      (rst | captured_valid),
+    .test_enable (scan_en),
+    .gated_clk   (pulled_clk)
+  );
+
+  always_ff @(posedge pulled_clk) begin
+    if (rst) begin
       enable         <= 1'b0;
       pulled_prune   <= PRUNE_DEFAULT;
       pulled_stop    <= STOP_DEFAULT;
       pulled_penalty <= '0;
-    end else begin
-      captured_valid <= capture;
-      if (captured_valid) begin
-        enable         <= captured.enable;
-        pulled_prune   <= captured.prune;
-        pulled_stop    <= captured.stop;
-        pulled_penalty <= noise_product[PRODUCT_W-1:10];
-      end
+    end else if (captured_valid) begin
+      enable         <= captured.enable;
+      pulled_prune   <= captured.prune;
+      pulled_stop    <= captured.stop;
+      pulled_penalty <= noise_product[PRODUCT_W-1:10];
     end
   end
 
   // ACTIVE SET
-  always_ff @(posedge clk) begin
+  logic active_clk;
+
+  iht_clock_gate u_active_gate (
+    .clk         (clk),
+    .enable      (rst | swap_take),
+    .test_enable (scan_en),
+    .gated_clk   (active_clk)
+  );
+
+  always_ff @(posedge active_clk) begin
     if (rst) begin
       t_prune      <= PRUNE_DEFAULT;
       t_stop       <= STOP_DEFAULT;
