@@ -239,36 +239,25 @@ module ingest
   end
 
   // HELD BEATS
-  // The held beats load in the cycles that set their valid bits, each through a clock gate of its
-  // own. They have no reset, because reset clears the valid bits.
-  logic  [1:0] held_first_load;
-  logic  [1:0] held_first_from_next;      // else from the port
-  logic  [1:0] held_next_load;
+  // A held beat is read only while its valid bit is set, and that bit rises only at an edge that
+  // loads the beat. The first beat therefore also loads with any first beat of a running stream,
+  // which keeps the tag comparison with the RB out of its gate's enable. The gate opens on every
+  // pairing, and a held beat that the pairing leaves in place (the other stream's is dropped) is
+  // kept by the register's own enable. They have no reset, because reset clears the valid bits.
+  logic [1:0] held_first_open;
+  logic [1:0] held_first_keep;
+  logic [1:0] held_first_from_next;       // else from the port
+  logic [1:0] held_next_load;
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      held_first_load[s]      = 1'b0;
-      held_first_from_next[s] = 1'b0;
-      held_next_load[s]       = 1'b0;
-      if (!rst && !start) begin
-        if (abandon && running[s]) begin
-          held_first_load[s]      = 1'b1;
-          held_first_from_next[s] = held_valid[s][1];
-        end else if (!running[s]) begin
-          if (drop[s] && held_valid[s][0]) begin
-            held_first_load[s]      = 1'b1;
-            held_first_from_next[s] = 1'b1;
-          end
-          if (idle_landing[s] && !(discard[s] && port_beat[s].first)) begin
-            if (held_valid[s] == 2'b01) begin
-              held_next_load[s] = 1'b1;
-            end else if (port_beat[s].first && !held_valid[s][0]) begin
-              held_first_load[s]      = 1'b1;
-              held_first_from_next[s] = 1'b0;
-            end
-          end
-        end
-      end
+      held_first_open[s]      = running[s] ? beat_valid[s] & beat[s].first
+                                           : held_valid[s][0] ? pair_ready
+                                                              : idle_landing[s] & port_beat[s].first & ~discard[s];
+      held_first_keep[s]      = ~running[s] & held_valid[s][0] & ~drop[s];
+      held_first_from_next[s] = running[s] ? held_valid[s][1] : held_valid[s][0];
+      held_next_load[s]       = ~rst & idle_landing[s] & ~(discard[s] & port_beat[s].first)
+                              & (held_valid[s] == 2'b01);
     end
   end
 
@@ -278,7 +267,7 @@ module ingest
 
     iht_clock_gate u_first_gate (
       .clk         (clk),
-      .enable      (held_first_load[s]),
+      .enable      (held_first_open[s]),
       .test_enable (scan_en),
       .gated_clk   (first_clk)
     );
@@ -291,7 +280,8 @@ module ingest
     );
 
     always_ff @(posedge first_clk) begin
-      held_first[s] <= held_first_from_next[s] ? held_next[s] : port_beat[s];
+      if (!held_first_keep[s])
+        held_first[s] <= held_first_from_next[s] ? held_next[s] : port_beat[s];
     end
 
     always_ff @(posedge next_clk) begin
@@ -315,7 +305,9 @@ module ingest
   logic column0_load;
   logic column0_clk;
 
-  assign column0_load = (start_held[CHN] | beat_good[CHN]) & ~beat_count[CHN][0];
+  // Column 0 is read only with the odd beat that follows it in the same RB, so it may also load
+  // with a bad even beat or a pairing that fails, both of which end or skip the RB.
+  assign column0_load = ~beat_count[CHN][0] & (beat_valid[CHN] | (pair_ready & held_valid[CHN][0]));
 
   iht_clock_gate u_column0_gate (
     .clk         (clk),
@@ -346,38 +338,59 @@ module ingest
       swap <= swap_take;
   end
 
-  logic fill_clk;
-
-  iht_clock_gate u_fill_gate (
-    .clk         (clk),
-    .enable      (rst | swap_take | complete),
-    .test_enable (scan_en),
-    .gated_clk   (fill_clk)
-  );
-
-  always_ff @(posedge fill_clk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
-      fill_bank        <= 1'b0;
       fill_count       <= '0;
       fill_re_base     <= '0;
       fill_record_base <= '0;
-      swap_count       <= '0;
-      for (int slot = 0; slot < SLOTS; slot++)
-        fill_tags[slot] <= '0;
-      work_tags        <= '0;
     end else if (swap_take) begin
-      fill_bank        <= ~fill_bank;
       fill_count       <= '0;
       fill_re_base     <= '0;
       fill_record_base <= '0;
-      swap_count       <= fill_count;
-      for (int slot = 0; slot < SLOTS; slot++)
-        work_tags[TAG_W*slot +: TAG_W] <= fill_tags[slot];
     end else if (complete) begin
       fill_count       <= fill_count + SLOT_W'(1);
       fill_re_base     <= fill_re_base + RE_INDEX_W'(RB_RES);
       fill_record_base <= fill_record_base + RECORD_INDEX_W'(RB_RECORDS);
+    end
+  end
+
+  // A swap is never taken while an RB is open, so it never meets a completion
+  logic tags_clk;
+  logic work_clk;
+
+  iht_clock_gate u_tags_gate (
+    .clk         (clk),
+    .enable      (rst | complete),
+    .test_enable (scan_en),
+    .gated_clk   (tags_clk)
+  );
+
+  always_ff @(posedge tags_clk) begin
+    if (rst) begin
+      for (int slot = 0; slot < SLOTS; slot++)
+        fill_tags[slot] <= '0;
+    end else begin
       fill_tags[fill_count] <= rb_tag;
+    end
+  end
+
+  iht_clock_gate u_work_gate (
+    .clk         (clk),
+    .enable      (rst | swap_take),
+    .test_enable (scan_en),
+    .gated_clk   (work_clk)
+  );
+
+  always_ff @(posedge work_clk) begin
+    if (rst) begin
+      fill_bank  <= 1'b0;
+      swap_count <= '0;
+      work_tags  <= '0;
+    end else begin
+      fill_bank  <= ~fill_bank;
+      swap_count <= fill_count;
+      for (int slot = 0; slot < SLOTS; slot++)
+        work_tags[TAG_W*slot +: TAG_W] <= fill_tags[slot];
     end
   end
 
@@ -387,7 +400,8 @@ module ingest
   logic error_load;
   logic error_clk;
 
-  assign error_load = rst | ((abandon | drop[SMP] | drop[CHN]) & (error_count != '1));
+  // A pairing of unequal tags drops one of the two, so the enable needs no age comparison
+  assign error_load = rst | ((abandon | (pair_ready & ~tags_equal)) & (error_count != '1));
 
   iht_clock_gate u_error_gate (
     .clk         (clk),
