@@ -63,9 +63,8 @@ module pull
 
   // The snapshot has no reset. It moves only in the cycle that raises the request, once the
   // acknowledge has been quiet for the full count: a reset that drops the request while the ring
-  // is loading would otherwise let it move under the ring's sampling edge. Its gate is therefore
-  // not opened by reset, and the enable stays beside the gate, as with the capture below, so that
-  // both registers keep the structure of a qualified crossing.
+  // is loading would otherwise let it move under the ring's sampling edge, so its gate is not
+  // opened by reset.
   logic snapshot_load;
   logic snapshot_clk;
 
@@ -79,8 +78,7 @@ module pull
   );
 
   always_ff @(posedge snapshot_clk) begin
-    if (snapshot_load)
-      error_snapshot <= error_count;
+    error_snapshot <= error_count;
   end
 
   // CAPTURE AND COMPLETION
@@ -100,8 +98,7 @@ module pull
   );
 
   always_ff @(posedge capture_clk) begin
-    if (capture)
-      captured <= transfer;
+    captured <= transfer;
   end
 
   assign noise_product = PRODUCT_W'(captured.noise) * PRODUCT_W'(PENALTY_SCALE);
@@ -132,7 +129,7 @@ module pull
       pulled_prune   <= PRUNE_DEFAULT;
       pulled_stop    <= STOP_DEFAULT;
       pulled_penalty <= '0;
-    end else if (captured_valid) begin
+    end else begin
       enable         <= captured.enable;
       pulled_prune   <= captured.prune;
       pulled_stop    <= captured.stop;
@@ -155,7 +152,7 @@ module pull
       t_prune      <= PRUNE_DEFAULT;
       t_stop       <= STOP_DEFAULT;
       penalty_unit <= '0;
-    end else if (swap_take) begin
+    end else begin
       t_prune      <= pulled_prune;
       t_stop       <= pulled_stop;
       penalty_unit <= pulled_penalty;
