@@ -82,6 +82,7 @@ module metric_loop #(
   ) u_sched (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .swap          (swap),
     .swap_count    (swap_count),
     .work_tags     (work_tags),

@@ -4,6 +4,7 @@ module sched #(
 ) (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      scan_en,
 
   input  logic                      swap,
   input  logic [3:0]                swap_count,
@@ -227,11 +228,36 @@ module sched #(
     end
   end
 
+  // The result registers load only with a valid result, the only cycles in which a context takes
+  // them.
+  logic mf_filter_clk;
+  logic mf_gram_clk;
+
+  iht_clock_gate u_mf_filter_gate (
+    .clk         (clk),
+    .enable      (mf_valid),
+    .test_enable (scan_en),
+    .gated_clk   (mf_filter_clk)
+  );
+
+  iht_clock_gate u_mf_gram_gate (
+    .clk         (clk),
+    .enable      (mf_gram_valid),
+    .test_enable (scan_en),
+    .gated_clk   (mf_gram_clk)
+  );
+
   always_ff @(posedge clk) begin
     mf_gram_load <= mf_gram_valid;
+  end
+
+  always_ff @(posedge mf_filter_clk) begin
     mf_filter_q <= {mf_zs0_i, mf_zs0_q, mf_zs1_i, mf_zs1_q, mf_e};
-    mf_gram_q <= {mf_g00, mf_g11, mf_g01_i, mf_g01_q};
     mf_re_q <= mf_re;
+  end
+
+  always_ff @(posedge mf_gram_clk) begin
+    mf_gram_q <= {mf_g00, mf_g11, mf_g01_i, mf_g01_q};
   end
 
   // The next RE is asked for at the group's last read, so its result can only land after the last
@@ -300,13 +326,30 @@ module sched #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (mf_load[c]) begin
-        filter[c] <= mf_filter_q;
-        if (mf_gram_load) begin
-          gram[c] <= mf_gram_q;
-        end
-      end
+    // filter and Gram words
+    logic filter_clk;
+    logic gram_clk;
+
+    iht_clock_gate u_filter_gate (
+      .clk         (clk),
+      .enable      (mf_load[c]),
+      .test_enable (scan_en),
+      .gated_clk   (filter_clk)
+    );
+
+    iht_clock_gate u_gram_gate (
+      .clk         (clk),
+      .enable      (mf_load[c] && mf_gram_load),
+      .test_enable (scan_en),
+      .gated_clk   (gram_clk)
+    );
+
+    always_ff @(posedge filter_clk) begin
+      filter[c] <= mf_filter_q;
+    end
+
+    always_ff @(posedge gram_clk) begin
+      gram[c] <= mf_gram_q;
     end
   end
 
@@ -443,10 +486,17 @@ module sched #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (result_valid && result_stop && (result_slot == 4'(c))) begin
-        dec_word[c] <= result_word;
-      end
+    logic word_clk;
+
+    iht_clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (result_valid && result_stop && (result_slot == 4'(c))),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      dec_word[c] <= result_word;
     end
   end
 
