@@ -268,11 +268,14 @@ module sched #(
     logic starts;
     logic joins;
     logic retires;
+    logic keeps;
     logic fetches;
+    logic context_clk;
 
     assign starts = start && (pick == 4'(c));
     assign joins = swap && (4'(c) < swap_count);
     assign retires = result_valid && (result_slot == 4'(c)) && result_stop;
+    assign keeps = result_valid && (result_slot == 4'(c)) && !result_stop;
     assign fetches = fetch_free && fetch_found && (fetch_pick == 4'(c));
 
     always_ff @(posedge clk) begin
@@ -281,16 +284,12 @@ module sched #(
         filter_ready[c] <= 1'b0;
         fetch_wanted[c] <= 1'b0;
         fetch_busy[c] <= 1'b0;
-        next_re[c] <= 6'd0;
-        rows[c] <= 3'd0;
         loop_timer[c] <= 5'd0;
       end else if (swap) begin
         active[c] <= joins;
         filter_ready[c] <= 1'b0;
         fetch_wanted[c] <= joins;
         fetch_busy[c] <= 1'b0;
-        next_re[c] <= 6'd0;
-        rows[c] <= FILLED_ROWS;
         loop_timer[c] <= 5'd0;
       end else begin
         if (retires) begin
@@ -311,17 +310,36 @@ module sched #(
         end else if (mf_hit[c]) begin
           fetch_busy[c] <= 1'b0;
         end
-        if (starts) begin
-          next_re[c] <= next_re[c] + 6'd1;
-        end
-        if (result_valid && (result_slot == 4'(c)) && !result_stop) begin
-          rows[c] <= result_rows;
-        end
         // first read of the next group at R + 14
         if (starts) begin
           loop_timer[c] <= 5'(pick_rows) + 5'(LOOP - 2);
         end else if (!loop_ready[c]) begin
           loop_timer[c] <= loop_timer[c] - 5'd1;
+        end
+      end
+    end
+
+    // next RE and row count
+    iht_clock_gate u_context_gate (
+      .clk         (clk),
+      .enable      (rst || swap || starts || keeps),
+      .test_enable (scan_en),
+      .gated_clk   (context_clk)
+    );
+
+    always_ff @(posedge context_clk) begin
+      if (rst) begin
+        next_re[c] <= 6'd0;
+        rows[c] <= 3'd0;
+      end else if (swap) begin
+        next_re[c] <= 6'd0;
+        rows[c] <= FILLED_ROWS;
+      end else begin
+        if (starts) begin
+          next_re[c] <= next_re[c] + 6'd1;
+        end
+        if (keeps) begin
+          rows[c] <= result_rows;
         end
       end
     end
@@ -448,6 +466,20 @@ module sched #(
     lane_gram_minus_real <= bundle_sum - (21'(bundle_g01_i) <<< 1);
     lane_gram_plus_imag  <= bundle_sum + (21'(bundle_g01_q) <<< 1);
     lane_gram_minus_imag <= bundle_sum - (21'(bundle_g01_q) <<< 1);
+  end
+
+  // The copy of the penalty unit is clocked only when the register differs from it, which leaves
+  // it equal to the unit's value of the cycle before, as an ungated copy would be.
+  logic penalty_clk;
+
+  iht_clock_gate u_penalty_gate (
+    .clk         (clk),
+    .enable      (penalty_unit != lane_penalty),
+    .test_enable (scan_en),
+    .gated_clk   (penalty_clk)
+  );
+
+  always_ff @(posedge penalty_clk) begin
     lane_penalty <= penalty_unit;
   end
 
@@ -520,7 +552,18 @@ module sched #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The gate opens while a decision is ready or offered, a superset of out_move, so that its
+  // enable does not wait for dec_ready, which arrives late in the cycle.
+  logic data_clk;
+
+  iht_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (out_ready || dec_valid),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     if (out_move) begin
       dec_data <= out_word;
     end
