@@ -153,6 +153,7 @@ module metric_loop #(
   ) u_store (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (scan_en),
     .read_valid  (issue_valid),
     .read_first  (issue_first),
     .read_hyp_row (issue_hyp_row),
