@@ -219,12 +219,13 @@ module hub #(
   logic [24:0] acc_stop;
 
   // The copies of the thresholds are clocked only when a register differs from its copy, which
-  // leaves both equal to the registers' values of the cycle before, as ungated copies would be.
+  // leaves both equal to the registers' values of the cycle before, as ungated copies would be. The
+  // reset opens the gate as well, so that a netlist started from unknowns loads known copies.
   logic limit_clk;
 
   iht_clock_gate u_limit_gate (
     .clk         (clk),
-    .enable      ((t_prune != prune_limit) || (t_stop != stop_limit)),
+    .enable      ((t_prune != prune_limit) || (t_stop != stop_limit) || rst),
     .test_enable (scan_en),
     .gated_clk   (limit_clk)
   );

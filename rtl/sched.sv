@@ -469,12 +469,13 @@ module sched #(
   end
 
   // The copy of the penalty unit is clocked only when the register differs from it, which leaves
-  // it equal to the unit's value of the cycle before, as an ungated copy would be.
+  // it equal to the unit's value of the cycle before, as an ungated copy would be. The reset opens
+  // the gate as well, so that a netlist started from unknowns loads a known copy.
   logic penalty_clk;
 
   iht_clock_gate u_penalty_gate (
     .clk         (clk),
-    .enable      (penalty_unit != lane_penalty),
+    .enable      ((penalty_unit != lane_penalty) || rst),
     .test_enable (scan_en),
     .gated_clk   (penalty_clk)
   );
