@@ -283,7 +283,7 @@ module hub #(
 
   iht_clock_gate u_group_gate (
     .clk         (clk),
-    .enable      (h8_valid && h8_last),
+    .enable      ((h8_valid && h8_last) || rst),
     .test_enable (scan_en),
     .gated_clk   (group_clk)
   );
@@ -386,7 +386,7 @@ module hub #(
 
   iht_clock_gate u_prune_gate (
     .clk         (clk),
-    .enable      (g10_valid),
+    .enable      (g10_valid || rst),
     .test_enable (scan_en),
     .gated_clk   (prune_clk)
   );

@@ -228,21 +228,21 @@ module sched #(
     end
   end
 
-  // The result registers load only with a valid result, the only cycles in which a context takes
-  // them.
+  // The result registers are clocked with a valid result, the only cycles whose data a context
+  // takes, and in the reset, as every gate is.
   logic mf_filter_clk;
   logic mf_gram_clk;
 
   iht_clock_gate u_mf_filter_gate (
     .clk         (clk),
-    .enable      (mf_valid),
+    .enable      (mf_valid || rst),
     .test_enable (scan_en),
     .gated_clk   (mf_filter_clk)
   );
 
   iht_clock_gate u_mf_gram_gate (
     .clk         (clk),
-    .enable      (mf_gram_valid),
+    .enable      (mf_gram_valid || rst),
     .test_enable (scan_en),
     .gated_clk   (mf_gram_clk)
   );
@@ -350,14 +350,14 @@ module sched #(
 
     iht_clock_gate u_filter_gate (
       .clk         (clk),
-      .enable      (mf_load[c]),
+      .enable      (mf_load[c] || rst),
       .test_enable (scan_en),
       .gated_clk   (filter_clk)
     );
 
     iht_clock_gate u_gram_gate (
       .clk         (clk),
-      .enable      (mf_load[c] && mf_gram_load),
+      .enable      ((mf_load[c] && mf_gram_load) || rst),
       .test_enable (scan_en),
       .gated_clk   (gram_clk)
     );
@@ -523,7 +523,7 @@ module sched #(
 
     iht_clock_gate u_word_gate (
       .clk         (clk),
-      .enable      (result_valid && result_stop && (result_slot == 4'(c))),
+      .enable      ((result_valid && result_stop && (result_slot == 4'(c))) || rst),
       .test_enable (scan_en),
       .gated_clk   (word_clk)
     );
@@ -559,7 +559,7 @@ module sched #(
 
   iht_clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (out_ready || dec_valid),
+    .enable      (out_ready || dec_valid || rst),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );

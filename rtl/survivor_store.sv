@@ -86,7 +86,7 @@ module survivor_store #(
 
   iht_clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (write_valid),
+    .enable      (write_valid || rst),
     .test_enable (scan_en),
     .gated_clk   (write_clk)
   );
