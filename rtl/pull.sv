@@ -88,17 +88,11 @@ module pull
   logic               captured_valid;
   logic [PRODUCT_W-1:0] noise_product;
 
-  logic capture_clk;
-
-  iht_clock_gate u_capture_gate (
-    .clk         (clk),
-    .enable      (capture),
-    .test_enable (scan_en),
-    .gated_clk   (capture_clk)
-  );
-
-  always_ff @(posedge capture_clk) begin
-    captured <= transfer;
+  // The captured set stays on the free clock with its enable: on a gated clock alone its register
+  // would read as a synchronizer's first stage to the scan stitch.
+  always_ff @(posedge clk) begin
+    if (capture)
+      captured <= transfer;
   end
 
   assign noise_product = PRODUCT_W'(captured.noise) * PRODUCT_W'(PENALTY_SCALE);
