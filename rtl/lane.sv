@@ -406,57 +406,6 @@ module lane #(
     .gated_clk  (pipeline_clk)
   );
 
-  // SHARED INPUT CLOCKS
-
-  // The inputs that every lane shares (zs, e, the Gram terms and the penalty unit) change only with
-  // a new bundle, so the registers loaded from them alone, and their copies down the pipeline, get
-  // clocks of their own. A stage loads at a pipeline edge after a new bundle or a closed pipeline
-  // clock (stage 1) or after a load of the stage before it, which leaves each register exactly as
-  // the pipeline clock would.
-  localparam logic       BASE_SHARED = KIND_FIXED == '1;    // base from e and the penalty unit alone
-  localparam logic       NONE_ONLY = HYPOTHESES == 25'd1;   // score from the base alone
-  localparam logic [5:1] SHARED_STAGES = {HAS_RANK2 && BASE_SHARED, (HAS_RANK2 && BASE_SHARED) || NONE_ONLY,
-                                          BASE_SHARED, BASE_SHARED, BASE_SHARED || HAS_RANK2};
-
-  logic       idle_before;      // the pipeline clock was closed at the last edge
-  logic [4:0] shared_load;      // stage k + 1 may load different data
-  logic [5:1] shared_clk;
-  logic [5:1] base_clk;
-
-  always_ff @(posedge clk) begin
-    idle_before <= ~busy;
-  end
-
-  assign shared_load[0] = bundle_new | idle_before | rst;
-
-  always_ff @(posedge pipeline_clk) begin
-    if (rst) begin
-      shared_load[4:1] <= '1;
-    end
-    else begin
-      shared_load[4:1] <= shared_load[3:0];
-    end
-  end
-
-  for (genvar s = 1; s < 6; s++) begin : g_shared
-    if (SHARED_STAGES[s]) begin : g_gated
-      iht_clock_gate shared_gate (
-        .clk        (clk),
-        .enable     ((busy & shared_load[s-1]) | rst),
-        .test_enable(scan_en),
-        .gated_clk  (shared_clk[s])
-      );
-    end else begin : g_open
-      assign shared_clk[s] = pipeline_clk;
-    end
-
-    if (BASE_SHARED) begin : g_base_gated
-      assign base_clk[s] = shared_clk[s];
-    end else begin : g_base_open
-      assign base_clk[s] = pipeline_clk;
-    end
-  end
-
   // HYPOTHESIS KIND BY STAGE
 
   kind_t kind [6];
@@ -482,6 +431,64 @@ module lane #(
 
         assign kind[s][b] = field;
       end
+    end
+  end
+
+  // SHARED INPUT CLOCKS
+
+  // The inputs that every lane shares (zs, e, the Gram terms and the penalty unit) change only with
+  // a new bundle, so the registers loaded from them alone, and their copies down the pipeline, get
+  // clocks of their own. A stage loads at a pipeline edge after a new bundle or a closed pipeline
+  // clock (stage 1) or after a load of the stage before it, which leaves each register exactly as
+  // the pipeline clock would. The base also follows the kind, so its copies load as well where the
+  // kinds of two neighbouring stages differ.
+  localparam logic       BASE_SHARED = KIND_FIXED == '1;    // base from e and the penalty unit alone
+  localparam logic       NONE_ONLY = HYPOTHESES == 25'd1;   // score from the base alone
+  localparam logic [5:1] SHARED_STAGES = {HAS_RANK2, HAS_RANK2 || NONE_ONLY, 1'b1, 1'b1, BASE_SHARED || HAS_RANK2};
+
+  logic       idle_before;      // the pipeline clock was closed at the last edge
+  logic [4:0] shared_load;      // stage k + 1 may load different data
+  logic [5:1] shared_open;
+  logic [5:1] shared_clk;
+  logic [5:1] base_clk;
+
+  always_ff @(posedge clk) begin
+    idle_before <= ~busy;
+  end
+
+  assign shared_load[0] = bundle_new | idle_before | rst;
+
+  always_ff @(posedge pipeline_clk) begin
+    if (rst) begin
+      shared_load[4:1] <= '1;
+    end
+    else begin
+      shared_load[4:1] <= shared_load[3:0];
+    end
+  end
+
+  assign shared_open[1] = shared_load[0];
+
+  for (genvar s = 1; s < 6; s++) begin : g_shared
+    if (s > 1) begin : g_kind_moved
+      assign shared_open[s] = shared_load[s-1] | (kind[s-1] != kind[s]);
+    end
+
+    if (SHARED_STAGES[s]) begin : g_gated
+      iht_clock_gate shared_gate (
+        .clk        (clk),
+        .enable     ((busy & shared_open[s]) | rst),
+        .test_enable(scan_en),
+        .gated_clk  (shared_clk[s])
+      );
+    end else begin : g_open
+      assign shared_clk[s] = pipeline_clk;
+    end
+
+    if (BASE_SHARED || s > 1) begin : g_base_gated
+      assign base_clk[s] = shared_clk[s];
+    end else begin : g_base_open
+      assign base_clk[s] = pipeline_clk;
     end
   end
 
