@@ -92,3 +92,31 @@ proc hold_clock_trunks {} {
     puts "clock trunks: [llength $trunk_nets] nets held to $::clock_trunk_layers"
     uplevel 1 {hook trunk_layers}
 }
+
+# POWER RECOVERY
+# The worst slack of the paths through a cell, and whether the net that it drives keeps under a
+# slew limit, both as the session's parasitics give them.
+proc path_slack {inst side} {
+    set worst 1e30
+    foreach pin [get_pins -quiet -of_objects $inst] {
+        set slack [get_property $pin slack_$side]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+proc slews_meet {inst limit} {
+    foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        foreach load [get_pins -quiet -of_objects $net] {
+            set slew [get_property $load slew_max]
+            if {$slew ne "" && $slew > $limit} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
