@@ -25,7 +25,9 @@ puts [format "eco: before, setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps a
 # goes to RVT, or from SLVT to LVT, where the paths through it keep the setup margin below and the
 # slews of the net it drives keep under their limit. The flavours share their outline and pins,
 # so the routes stand. Clock tree cells, clock gates and held port buffers keep their flavour, and
-# a register keeps its own where its hold slack falls under the hold margin.
+# a register keeps its own where its hold slack falls under the hold margin. As on the global
+# routes, the scan enable and test mode trees are freed from case analysis meanwhile.
+unset_case_analysis [get_ports {scan_en test_mode}]
 set recovery_setup_margin 25.0
 set recovery_hold_margin 5.0
 set recovery_slew_limit [expr {90.0 * 0.95}]
@@ -58,6 +60,7 @@ foreach candidate [lsort -real -decreasing -index 4 $candidates] {
 }
 set recovered [join [lmap {change count} $swapped {format "%d %s" $count $change}] ", "]
 puts "eco: [llength $candidates] LVT and SLVT cells with setup slack over $recovery_setup_margin ps, recovered $recovered"
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 set before [list [worst_slack ss max] [worst_slack ss min] [worst_slack ff min]]
 puts [format "eco: after recovery, setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" {*}$before]
 

@@ -42,7 +42,10 @@ repair_timing -setup -repair_tns 100
 # leaves cells stronger than their paths need. On the global routes each cell with slack over the
 # margin takes the smallest twin of its own flavour that keeps the margin on the paths through it
 # and the slews of the net that it drives. A smaller cell fits where the larger one stood. Clock
-# tree cells, clock gates and held port buffers keep their size.
+# tree cells, clock gates and held port buffers keep their size. The scan enable and test mode
+# trees are freed from case analysis meanwhile, so that their slews count: held, they were
+# downsized to 239 ps at the flops' SE pins.
+unset_case_analysis [get_ports {scan_en test_mode}]
 set recovery_setup_margin 30.0
 set recovery_slew_limit [expr {90.0 * 0.95}]
 set block [ord::get_db_block]
@@ -89,6 +92,7 @@ foreach candidate [lsort -real -decreasing -index 2 $candidates] {
     }
 }
 puts "drive recovery: $downsized of [llength $candidates] cells with setup slack over $recovery_setup_margin ps take a smaller twin"
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 repair_timing -hold -hold_margin 10
 detailed_placement
