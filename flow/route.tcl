@@ -44,10 +44,11 @@ repair_timing -setup -repair_tns 100
 # and the slews of the net that it drives. A smaller cell fits where the larger one stood. Clock
 # tree cells, clock gates and held port buffers keep their size. The scan enable and test mode
 # trees are freed from case analysis meanwhile, so that their slews count: held, they were
-# downsized to 239 ps at the flops' SE pins.
+# downsized to 239 ps at the flops' SE pins. The slews keep a fifth of their limit in hand,
+# since nets that met 85.5 ps on the global routes read up to 111 ps once extracted.
 unset_case_analysis [get_ports {scan_en test_mode}]
 set recovery_setup_margin 30.0
-set recovery_slew_limit [expr {90.0 * 0.95}]
+set recovery_slew_limit [expr {90.0 * 0.8}]
 set block [ord::get_db_block]
 set candidates {}
 foreach inst [get_cells *] {

@@ -94,8 +94,9 @@ proc hold_clock_trunks {} {
 }
 
 # POWER RECOVERY
-# The worst slack of the paths through a cell, and whether the net that it drives keeps under a
-# slew limit, both as the session's parasitics give them.
+# The worst slack of the paths through a cell, and whether the net that it drives and the nets one
+# stage further keep under a slew limit, since a slower edge passes on to the next stage. Both as
+# the session's parasitics give them.
 proc path_slack {inst side} {
     set worst 1e30
     foreach pin [get_pins -quiet -of_objects $inst] {
@@ -107,13 +108,17 @@ proc path_slack {inst side} {
     return $worst
 }
 
-proc slews_meet {inst limit} {
+proc slews_meet {inst limit {levels 2}} {
     foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
         set net [get_nets -quiet -of_objects $pin]
         if {$net eq ""} continue
         foreach load [get_pins -quiet -of_objects $net] {
             set slew [get_property $load slew_max]
             if {$slew ne "" && $slew > $limit} {
+                return 0
+            }
+            if {$levels > 1 && [get_property $load direction] eq "input"
+                    && ![slews_meet [get_cells -of_objects $load] $limit [expr {$levels - 1}]]} {
                 return 0
             }
         }
