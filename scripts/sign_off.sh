@@ -90,6 +90,8 @@ for order in rst-first ring-first together; do
 done
 own_check reset-random '^random: [0-9]' \
     env XRESET_WORK="$own/reset-random" bash tests/xreset/random.sh "$build/final.v"
+own_check trace '^[0-9]+ runs equal' \
+    env TRACE_WORK="$own/trace" bash tests/trace/run.sh
 
 # VERDICT
 wait $signoff_pid
@@ -99,6 +101,11 @@ if [ $signoff_status -ne 0 ] || [ "${verdict#SIGNOFF PASS}" = "$verdict" ]; then
     failures=$((failures + 1))
     grep -E '^(FAIL|ERROR) ' "$own/signoff.log"
 fi
+# The power split reads the whole run's power check, so it comes after it.
+own_check power-split '^sign-off power' \
+    bash -c 'make --no-print-directory POWER_SIGNOFF="$1" POWER_NETLIST="$2/final.v" POWER_OUT="$3" power-split \
+        && grep -m 1 "^sign-off power" "$3/split.rpt"' - "$whole" "$build" "$own/power-split"
+
 echo
 echo "sign-off: $build after $((SECONDS - start)) s"
 printf '%-20s %s\n' signoff "${verdict:-no verdict, see $own/signoff.log}"
