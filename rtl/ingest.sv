@@ -97,8 +97,8 @@ module ingest
   logic  [1:0] [RE_W-1:0] take_left;        // beats of the RB still to take at the port
   logic  [1:0] [RE_W-1:0] beat_count;       // beats of the RB used
   logic  [1:0] [1:0]      held_valid;
-  beat_t                  held_first [2];
-  beat_t                  held_next [2];
+  beat_t [1:0]            held_first;
+  beat_t [1:0]            held_next;
   logic  [1:0]            discard;          // the offered first beat is taken to be dropped
 
   logic  [1:0]            landed;

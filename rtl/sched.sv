@@ -97,11 +97,11 @@ module sched #(
   logic [CONTEXTS-1:0] fetch_busy;                // next RE fetched, result not yet back
   logic [CONTEXTS-1:0] loop_ready;
   logic [CONTEXTS-1:0] eligible;
-  logic [5:0]          next_re [CONTEXTS];
-  logic [2:0]          rows [CONTEXTS];           // rows 0 to rows - 1 hold survivors
+  logic [CONTEXTS-1:0][5:0] next_re;
+  logic [CONTEXTS-1:0][2:0] rows;           // rows 0 to rows - 1 hold survivors
   logic [4:0]          loop_timer [CONTEXTS];
-  logic [89:0]         filter [CONTEXTS];         // zs0, zs1, e of the next RE
-  logic [71:0]         gram [CONTEXTS];
+  logic [CONTEXTS-1:0][89:0] filter;         // zs0, zs1, e of the next RE
+  logic [CONTEXTS-1:0][71:0] gram;
 
   logic [3:0]          bank_size;
   logic [3:0]          turn;                      // round-robin start
@@ -487,7 +487,7 @@ module sched #(
   // DECISIONS
 
   logic [CONTEXTS-1:0] dec_full;
-  logic [23:0]         dec_word [CONTEXTS];
+  logic [CONTEXTS-1:0][23:0] dec_word;
   logic [3:0]          out_slot;
   logic                out_ready;
   logic                out_move;
