@@ -75,8 +75,13 @@ proc leaf_buffers {root} {
     return $found
 }
 
+# A trunk net takes at most two macro buffers, the macro's nearest leaf giving way to the next one:
+# with the clock gates the leaves near the RE buffer stand on fewer trunk nets, and r31 hung all
+# eight of its macros on one net beside five leaves, whose slew reached 92.8 ps at SS.
 set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set macro_buffers_per_net 2
 set leaves [dict create]
+set fed [dict create]
 set hung 0
 set farthest 0
 dict for {inst pins} $macro_clocks {
@@ -91,8 +96,10 @@ dict for {inst pins} $macro_clocks {
         foreach leaf [dict get $leaves $root] {
             lassign $leaf buffer leaf_x leaf_y
             set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            set leaf_feed [[$buffer findITerm A] getNet]
+            if {[dict exists $fed $leaf_feed] && [dict get $fed $leaf_feed] >= $macro_buffers_per_net} continue
             if {$distance < $nearest} {
-                set feed [[$buffer findITerm A] getNet]
+                set feed $leaf_feed
                 set site [$buffer getLocation]
                 set nearest $distance
             }
@@ -109,6 +116,7 @@ dict for {inst pins} $macro_clocks {
         [$buffer findITerm A] connect $feed
         [$buffer findITerm Y] connect $net
         $iterm connect $net
+        dict incr fed $feed
         incr hung
     }
 }

@@ -125,3 +125,40 @@ proc slews_meet {inst limit {levels 2}} {
     }
     return 1
 }
+
+# TRUNK NETS OFF THEIR LAYERS
+# The trunk nets whose global route has a guide below the trunk layers farther than two microns
+# from every pin of the net.
+proc trunks_off_layers {} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set lowest [[$tech findLayer [lindex [split $::clock_trunk_layers -] 0]] getRoutingLevel]
+    set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+    set found {}
+    foreach name $::trunk_nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set pins [lmap iterm [$net getITerms] {$iterm getBBox}]
+        foreach bterm [$net getBTerms] {
+            lappend pins [$bterm getBBox]
+        }
+        foreach guide [$net getGuides] {
+            if {[[$guide getLayer] getRoutingLevel] >= $lowest} continue
+            set box [$guide getBox]
+            set near 0
+            foreach pin $pins {
+                set dx [expr {max(0, max([$pin xMin] - [$box xMax], [$box xMin] - [$pin xMax]))}]
+                set dy [expr {max(0, max([$pin yMin] - [$box yMax], [$box yMin] - [$pin yMax]))}]
+                if {$dx <= $reach && $dy <= $reach} {
+                    set near 1
+                    break
+                }
+            }
+            if {!$near} {
+                lappend found $net
+                break
+            }
+        }
+    }
+    return $found
+}
