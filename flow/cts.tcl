@@ -75,11 +75,7 @@ proc leaf_buffers {root} {
     return $found
 }
 
-# A trunk net takes at most two macro buffers, the macro's nearest leaf giving way to the next one:
-# with the clock gates the leaves near the RE buffer stand on fewer trunk nets, and r31 hung all
-# eight of its macros on one net beside five leaves, whose slew reached 92.8 ps at SS.
 set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
-set macro_buffers_per_net 2
 set leaves [dict create]
 set fed [dict create]
 set hung 0
@@ -96,10 +92,8 @@ dict for {inst pins} $macro_clocks {
         foreach leaf [dict get $leaves $root] {
             lassign $leaf buffer leaf_x leaf_y
             set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-            set leaf_feed [[$buffer findITerm A] getNet]
-            if {[dict exists $fed $leaf_feed] && [dict get $fed $leaf_feed] >= $macro_buffers_per_net} continue
             if {$distance < $nearest} {
-                set feed $leaf_feed
+                set feed [[$buffer findITerm A] getNet]
                 set site [$buffer getLocation]
                 set nearest $distance
             }
@@ -120,6 +114,25 @@ dict for {inst pins} $macro_clocks {
         incr hung
     }
 }
+
+# A trunk net that takes macro buffers is driven by a BUFx12f at least. With the clock gates the
+# leaves near the RE buffer stand on fewer trunk nets, and r31 hung all eight of its macros on one
+# net beside five leaves, driven by a BUFx4f: 92.8 ps of slew and the macros 54.3 ps after the mean
+# at SS.
+set trunk_driver [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set upsized 0
+dict for {feed count} $fed {
+    foreach iterm [$feed getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        set master [[$driver getMaster] getName]
+        if {[regexp {^BUFx(4f|6f)_ASAP7_75t_SL$} $master]} {
+            $driver swapMaster $trunk_driver
+            incr upsized
+        }
+    }
+}
+puts "macro clocks: $upsized drivers of trunk nets with macro buffers upsized to BUFx12f"
 puts "macro clocks: $hung pins of [dict size $macro_clocks] macros hung on the register tree, each buffer beside its leaf, at most [format %.1f [expr {$farthest / 1000.0}]] um from the pin"
 
 # CLOCK GATES ON TRUNK NETS
