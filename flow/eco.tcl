@@ -98,6 +98,28 @@ if {$setup < 0 || min($hold_ss, $hold_ff) < 0} {
     }
 }
 
+# TRUNK LAYERS
+# Rerouting around the congestion that the route stage's repairs leave can take a trunk net below
+# its layers near crowded gates: r31 left two nets with a few microns on M4 away from their pins,
+# and routing such a net again with its layers held gave the same route. Its guides there move up
+# to the lowest trunk layer and the net is routed again on them.
+set off [trunks_off_layers]
+puts "eco: [llength $off] trunk nets below $::clock_trunk_layers away from their pins\
+    ([join [lmap item $off {format "%s: %d guides, %d wire shapes" [[lindex $item 0] getName] {*}[lrange $item 1 2]}] ", "])"
+if {[llength $off] > 0} {
+    set nets [lmap item $off {lindex $item 0}]
+    set lifted [lift_trunk_guides $nets $results/final.guide]
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    detailed_route -output_drc $results/eco_trunk_drc.rpt -verbose 1
+    set off [trunks_off_layers]
+    puts "eco: [llength $nets] trunk nets routed again on lifted guides ($lifted with guides lifted),\
+        [llength $off] still below $::clock_trunk_layers"
+}
+
 write_db $results/final.odb
 write_def $results/final.def
 

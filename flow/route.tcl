@@ -100,25 +100,6 @@ detailed_placement
 global_route -end_incremental
 check_placement -verbose
 
-# TRUNK LAYERS
-# Rerouting around the congestion that the repairs leave can take a trunk net below its layers,
-# as r31's incremental route did for two nets near crowded cells. Each such net is routed again
-# alone: reconnecting its driver marks it for the incremental router, with its layers held.
-for {set round 1} {$round <= 2} {incr round} {
-    set off [trunks_off_layers]
-    puts "trunk layers: round $round, [llength $off] trunk nets with guides below $::clock_trunk_layers away from their pins"
-    if {[llength $off] == 0} break
-    global_route -start_incremental
-    foreach net $off {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                $iterm disconnect
-                $iterm connect $net
-            }
-        }
-    }
-    global_route -end_incremental
-}
 write_guides $results/route.guide
 
 # ANTENNAS

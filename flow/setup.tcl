@@ -127,38 +127,123 @@ proc slews_meet {inst limit {levels 2}} {
 }
 
 # TRUNK NETS OFF THEIR LAYERS
-# The trunk nets whose global route has a guide below the trunk layers farther than two microns
-# from every pin of the net.
+# Guide boxes and wire segments of the trunk nets that lie below the trunk layers farther than two
+# microns from every pin of their net, as {net {guide ...} {wire ...}}.
+proc near_pins {net box reach} {
+    lassign $box x0 y0 x1 y1
+    set pins [lmap iterm [$net getITerms] {$iterm getBBox}]
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getBBox]
+    }
+    foreach pin $pins {
+        set dx [expr {max(0, max([$pin xMin] - $x1, $x0 - [$pin xMax]))}]
+        set dy [expr {max(0, max([$pin yMin] - $y1, $y0 - [$pin yMax]))}]
+        if {$dx <= $reach && $dy <= $reach} {
+            return 1
+        }
+    }
+    return 0
+}
 proc trunks_off_layers {} {
     set block [ord::get_db_block]
     set tech [[ord::get_db] getTech]
     set lowest [[$tech findLayer [lindex [split $::clock_trunk_layers -] 0]] getRoutingLevel]
     set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set step [odb::dbWirePathShape]
     set found {}
     foreach name $::trunk_nets {
         set net [$block findNet $name]
         if {$net eq "NULL"} continue
-        set pins [lmap iterm [$net getITerms] {$iterm getBBox}]
-        foreach bterm [$net getBTerms] {
-            lappend pins [$bterm getBBox]
-        }
+        set guides 0
         foreach guide [$net getGuides] {
             if {[[$guide getLayer] getRoutingLevel] >= $lowest} continue
             set box [$guide getBox]
-            set near 0
-            foreach pin $pins {
-                set dx [expr {max(0, max([$pin xMin] - [$box xMax], [$box xMin] - [$pin xMax]))}]
-                set dy [expr {max(0, max([$pin yMin] - [$box yMax], [$box yMin] - [$pin yMax]))}]
-                if {$dx <= $reach && $dy <= $reach} {
-                    set near 1
-                    break
+            if {![near_pins $net [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $reach]} {
+                incr guides
+            }
+        }
+        set wires 0
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            $paths begin $wire
+            while {[$paths getNextPath $path]} {
+                set point [$path cget -point]
+                set x0 [$point getX]
+                set y0 [$point getY]
+                while {[$paths getNextShape $step]} {
+                    set shape [$step cget -shape]
+                    set point [$step cget -point]
+                    set x1 [$point getX]
+                    set y1 [$point getY]
+                    if {[$shape isVia]} {
+                        set via [$shape getTechVia]
+                        if {$via eq "NULL"} {
+                            set via [$shape getVia]
+                        }
+                        set level [[$via getBottomLayer] getRoutingLevel]
+                    } else {
+                        set level [[$shape getTechLayer] getRoutingLevel]
+                    }
+                    set box [list [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
+                    if {$level > 0 && $level < $lowest && ![near_pins $net $box $reach]} {
+                        incr wires
+                    }
+                    set x0 $x1
+                    set y0 $y1
                 }
             }
-            if {!$near} {
-                lappend found $net
-                break
-            }
+        }
+        if {$guides + $wires > 0} {
+            lappend found [list $net $guides $wires]
         }
     }
     return $found
+}
+
+# Guide boxes of a net below the trunk layers and away from its pins move up to the lowest trunk
+# layer, in the database and in the guide file.
+proc lift_trunk_guides {nets guide_file} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set trunk_layer [$tech findLayer [lindex [split $::clock_trunk_layers -] 0]]
+    set lowest [$trunk_layer getRoutingLevel]
+    set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+    set scale [$block getDbUnitsPerMicron]
+    set lifted [dict create]
+    foreach net $nets {
+        foreach guide [$net getGuides] {
+            if {[[$guide getLayer] getRoutingLevel] >= $lowest} continue
+            set box [$guide getBox]
+            set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            if {[near_pins $net $corners $reach]} continue
+            odb::dbGuide_create $net $trunk_layer $trunk_layer [odb::Rect {*}$corners] false
+            odb::dbGuide_destroy $guide
+            dict lappend lifted [$net getName] [join $corners " "]
+        }
+    }
+
+    # guide file: the same boxes, in database units, on the trunk layer
+    set channel [open $guide_file r]
+    set lines [split [read $channel] \n]
+    close $channel
+    set net ""
+    set out {}
+    foreach line $lines {
+        if {$net ne "" && [dict exists $lifted $net] && [llength $line] == 5} {
+            lassign $line x0 y0 x1 y1 layer
+            if {[lsearch -exact [dict get $lifted $net] "$x0 $y0 $x1 $y1"] >= 0} {
+                set line "$x0 $y0 $x1 $y1 [$trunk_layer getName]"
+            }
+        }
+        if {[llength $line] == 1 && $line ni {( )}} {
+            set net $line
+        }
+        lappend out $line
+    }
+    set channel [open $guide_file w]
+    puts -nonewline $channel [join $out \n]
+    close $channel
+    return [dict size $lifted]
 }
