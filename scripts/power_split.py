@@ -29,7 +29,7 @@ UNIT_RULES = [
     (re.compile(r'u_metric_loop\.g_lane\[(\d+)\]\.'), 'lane {}'),
     (re.compile(r'u_metric_loop\.u_hub\.'), 'hub'),
     (re.compile(r'u_metric_loop\.(u_store\.|place_line\[|line_valid\[|u_line_gate\.)'), 'store and place line'),
-    (re.compile(r'u_metric_loop\.u_sched\.'), 'scheduler'),
+    (re.compile(r'u_metric_loop\.(u_sched\.|bundle_|result_seen)'), 'scheduler'),
     (re.compile(r'u_(ring|pull)\.'), 'ring and pull'),
     (re.compile(r'u_(ring_)?rst_sync\.|scan_enable_buffer_'), 'scan and reset'),
 ]
