@@ -311,20 +311,9 @@ Mode        scan_en    test_mode      Clocks
 ==========  =========  =============  =========================
 
 Eight scan chains are on ``clk`` and one (chain 8) on ``ring_clk``. The reset
-synchronizer flip-flops are the only registers outside the chains. Every
-clock gate takes its test enable from ``scan_en`` and opens in reset. The 108
-gates are:
-
-- each lane's pipeline, and in each lane the registers loaded only from the
-  shared RE inputs (the base and its copies, G00 - G11 in the rank 2 lanes),
-  opened by a new bundle from the metric loop;
-- the matched filter's pipeline and its result registers, by step;
-- the scheduler's filter, Gram and context words and decision words of each
-  context, its result, penalty and decision registers;
-- the hub's buffers, stage and threshold registers, the store's write
-  registers and the metric loop's place line;
-- ingest's held beats, column 0, tags and error count, and the threshold
-  pull's snapshot, pulled and active sets.
+synchronizer flip-flops are the only registers outside the chains. Clock gates
+(each lane, the matched filter pipeline, the hub's buffers) take their test
+enable from ``scan_en``.
 
 Metric loop
 -----------

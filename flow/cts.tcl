@@ -77,7 +77,6 @@ proc leaf_buffers {root} {
 
 set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set leaves [dict create]
-set fed [dict create]
 set hung 0
 set farthest 0
 dict for {inst pins} $macro_clocks {
@@ -110,29 +109,9 @@ dict for {inst pins} $macro_clocks {
         [$buffer findITerm A] connect $feed
         [$buffer findITerm Y] connect $net
         $iterm connect $net
-        dict incr fed $feed
         incr hung
     }
 }
-
-# A trunk net that takes macro buffers is driven by a BUFx12f at least. With the clock gates the
-# leaves near the RE buffer stand on fewer trunk nets, and r31 hung all eight of its macros on one
-# net beside five leaves, driven by a BUFx4f: 92.8 ps of slew and the macros 54.3 ps after the mean
-# at SS.
-set trunk_driver [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
-set upsized 0
-dict for {feed count} $fed {
-    foreach iterm [$feed getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set driver [$iterm getInst]
-        set master [[$driver getMaster] getName]
-        if {[regexp {^BUFx(4f|6f)_ASAP7_75t_SL$} $master]} {
-            $driver swapMaster $trunk_driver
-            incr upsized
-        }
-    }
-}
-puts "macro clocks: $upsized drivers of trunk nets with macro buffers upsized to BUFx12f"
 puts "macro clocks: $hung pins of [dict size $macro_clocks] macros hung on the register tree, each buffer beside its leaf, at most [format %.1f [expr {$farthest / 1000.0}]] um from the pin"
 
 # CLOCK GATES ON TRUNK NETS

@@ -36,70 +36,10 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -repair_tns 100
-
-# DRIVE RECOVERY
-# Setup repair sizes every cell together, on paths that met as well as those that failed, and
-# leaves cells stronger than their paths need. On the global routes each cell with slack over the
-# margin takes the smallest twin of its own flavour that keeps the margin on the paths through it
-# and the slews of the net that it drives. A smaller cell fits where the larger one stood. Clock
-# tree cells, clock gates and held port buffers keep their size. The scan enable and test mode
-# trees are freed from case analysis meanwhile, so that their slews count: held, they were
-# downsized to 239 ps at the flops' SE pins. The slews keep a fifth of their limit in hand,
-# since nets that met 85.5 ps on the global routes read up to 111 ps once extracted.
-unset_case_analysis [get_ports {scan_en test_mode}]
-set recovery_setup_margin 30.0
-set recovery_slew_limit [expr {90.0 * 0.8}]
-set block [ord::get_db_block]
-set candidates {}
-foreach inst [get_cells *] {
-    set cell [get_property $inst ref_name]
-    if {![regexp {^(.+?)x[0-9p]+f?_ASAP7_75t_(L|R|SL)$} $cell -> base flavour]} continue
-    if {[regexp {^(ICG|TAP|DECAP|FILL)} $cell]} continue
-    set dbinst [$block findInst [get_full_name $inst]]
-    if {[$dbinst isDoNotTouch] || [[$dbinst getMaster] getType] ne "CORE"} continue
-    set outputs [get_pins -quiet -of_objects $inst -filter "direction == output"]
-    if {[llength $outputs] == 0 || [sta::is_clock [lindex $outputs 0]]} continue
-    set slack [path_slack $inst max]
-    if {$slack < $recovery_setup_margin} continue
-    set area [get_property [lindex [get_lib_cells */$cell] 0] area]
-    set twins [dict create]
-    foreach twin [get_lib_cells -quiet */${base}x*_ASAP7_75t_$flavour] {
-        set name [get_name $twin]
-        if {![regexp "^${base}x\[0-9p\]+f?_ASAP7_75t_$flavour\$" $name] || [get_property $twin dont_use]} continue
-        set twin_area [get_property $twin area]
-        if {$twin_area < $area} {
-            dict set twins $name $twin_area
-        }
-    }
-    if {[dict size $twins] == 0} continue
-    set smaller [lmap pair [lsort -real -index 1 [lmap {name twin_area} $twins {list $name $twin_area}]] {lindex $pair 0}]
-    lappend candidates [list $inst $cell $slack $smaller]
-}
-set downsized 0
-foreach candidate [lsort -real -decreasing -index 2 $candidates] {
-    lassign $candidate inst cell slack smaller
-    set kept 0
-    foreach twin $smaller {
-        replace_cell $inst $twin
-        if {[path_slack $inst max] >= $recovery_setup_margin && [slews_meet $inst $recovery_slew_limit]} {
-            set kept 1
-            break
-        }
-    }
-    if {$kept} {
-        incr downsized
-    } else {
-        replace_cell $inst $cell
-    }
-}
-puts "drive recovery: $downsized of [llength $candidates] cells with setup slack over $recovery_setup_margin ps take a smaller twin"
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
-
 write_guides $results/route.guide
 
 # ANTENNAS

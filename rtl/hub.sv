@@ -218,19 +218,7 @@ module hub #(
   logic [24:0] acc_prune;
   logic [24:0] acc_stop;
 
-  // The copies of the thresholds are clocked only when a register differs from its copy, which
-  // leaves both equal to the registers' values of the cycle before, as ungated copies would be. The
-  // reset opens the gate as well, so that a netlist started from unknowns loads known copies.
-  logic limit_clk;
-
-  iht_clock_gate u_limit_gate (
-    .clk         (clk),
-    .enable      ((t_prune != prune_limit) || (t_stop != stop_limit) || rst),
-    .test_enable (scan_en),
-    .gated_clk   (limit_clk)
-  );
-
-  always_ff @(posedge limit_clk) begin
+  always_ff @(posedge clk) begin
     prune_limit <= t_prune;
     stop_limit <= t_stop;
   end
@@ -279,20 +267,13 @@ module hub #(
     end
   end
 
-  logic group_clk;
-
-  iht_clock_gate u_group_gate (
-    .clk         (clk),
-    .enable      ((h8_valid && h8_last) || rst),
-    .test_enable (scan_en),
-    .gated_clk   (group_clk)
-  );
-
-  always_ff @(posedge group_clk) begin
-    g10_sel <= buffer_sel;
-    g10_read <= group_read_next;
-    g10_slot <= h8_slot;
-    g10_re <= h8_re;
+  always_ff @(posedge clk) begin
+    if (h8_valid && h8_last) begin
+      g10_sel <= buffer_sel;
+      g10_read <= group_read_next;
+      g10_slot <= h8_slot;
+      g10_re <= h8_re;
+    end
   end
 
   // GROUP BUFFERS
@@ -382,21 +363,14 @@ module hub #(
     end
   end
 
-  logic prune_clk;
-
-  iht_clock_gate u_prune_gate (
-    .clk         (clk),
-    .enable      (g10_valid || rst),
-    .test_enable (scan_en),
-    .gated_clk   (prune_clk)
-  );
-
-  always_ff @(posedge prune_clk) begin
-    g11_sel <= g10_sel;
-    g11_slot <= g10_slot;
-    g11_keep <= keep;
-    g11_stop <= stop;
-    g11_word <= word;
+  always_ff @(posedge clk) begin
+    if (g10_valid) begin
+      g11_sel <= g10_sel;
+      g11_slot <= g10_slot;
+      g11_keep <= keep;
+      g11_stop <= stop;
+      g11_word <= word;
+    end
   end
 
   // STAGE 11: COMPACTION
@@ -478,9 +452,7 @@ module hub #(
     end
   end
 
-  // The result fields share the write-back's gate, which also opens in the reset, so they keep
-  // their own enable.
-  always_ff @(posedge back_clk) begin
+  always_ff @(posedge clk) begin
     if (g11_valid) begin
       result_slot <= g11_slot;
       result_stop <= g11_stop;

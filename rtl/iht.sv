@@ -83,7 +83,6 @@ module iht
   ingest u_ingest (
     .clk          (clk),
     .rst          (rst),
-    .scan_en      (scan_en),
     .smp_valid    (smp_valid),
     .smp_ready    (smp_ready_q),
     .smp_first    (smp_first),
@@ -257,7 +256,6 @@ module iht
   pull u_pull (
     .clk            (clk),
     .rst            (rst),
-    .scan_en        (scan_en),
     .req            (req),
     .ack            (ack),
     .transfer       (transfer),

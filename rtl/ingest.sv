@@ -4,7 +4,6 @@ module ingest
 (
   input  logic                      clk,
   input  logic                      rst,
-  input  logic                      scan_en,
 
   // sample stream
   input  logic                      smp_valid,
@@ -212,6 +211,7 @@ module ingest
         take_left[s]  <= '0;
         beat_count[s] <= '0;
         held_valid[s] <= {1'b0, beat_bad[s] & beat[s].first};
+        held_first[s] <= beat[s];
         discard[s]    <= (beat_count[s] == '0) & ~beat_valid[s];
       end else if (running[s]) begin
         take_left[s] <= take_left[s] - RE_W'(landed[s]);
@@ -222,70 +222,23 @@ module ingest
         end
       end else begin
         // a held follower that is itself a first beat becomes the candidate
-        if (drop[s] && held_valid[s][0])
+        if (drop[s] && held_valid[s][0]) begin
           held_valid[s] <= {1'b0, held_valid[s][1] & held_next[s].first};
-        else if (drop[s])
+          held_first[s] <= held_next[s];
+        end else if (drop[s])
           discard[s] <= 1'b1;
         if (idle_landing[s]) begin
-          if (discard[s] && port_beat[s].first)
+          if (discard[s] && port_beat[s].first) begin
             discard[s] <= 1'b0;
-          else if (held_valid[s] == 2'b01)
+          end else if (held_valid[s] == 2'b01) begin
             held_valid[s][1] <= 1'b1;
-          else if (port_beat[s].first && !held_valid[s][0])
+            held_next[s]     <= port_beat[s];
+          end else if (port_beat[s].first && !held_valid[s][0]) begin
             held_valid[s] <= 2'b01;
+            held_first[s] <= port_beat[s];
+          end
         end
       end
-    end
-  end
-
-  // HELD BEATS
-  // A held beat is read only while its valid bit is set, and that bit rises only at an edge that
-  // loads the beat. The first beat therefore also loads with any first beat of a running stream,
-  // which keeps the tag comparison with the RB out of its gate's enable. The gate opens on every
-  // pairing, and a held beat that the pairing leaves in place (the other stream's is dropped) is
-  // kept by the register's own enable. They have no reset, because reset clears the valid bits.
-  logic [1:0] held_first_open;
-  logic [1:0] held_first_keep;
-  logic [1:0] held_first_from_next;       // else from the port
-  logic [1:0] held_next_load;
-
-  always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      held_first_open[s]      = running[s] ? beat_valid[s] & beat[s].first
-                                           : held_valid[s][0] ? pair_ready
-                                                              : idle_landing[s] & port_beat[s].first & ~discard[s];
-      held_first_keep[s]      = ~running[s] & held_valid[s][0] & ~drop[s];
-      held_first_from_next[s] = running[s] ? held_valid[s][1] : held_valid[s][0];
-      held_next_load[s]       = ~rst & idle_landing[s] & ~(discard[s] & port_beat[s].first)
-                              & (held_valid[s] == 2'b01);
-    end
-  end
-
-  for (genvar s = 0; s < 2; s++) begin : g_held
-    logic first_clk;
-    logic next_clk;
-
-    iht_clock_gate u_first_gate (
-      .clk         (clk),
-      .enable      (held_first_open[s]),
-      .test_enable (scan_en),
-      .gated_clk   (first_clk)
-    );
-
-    iht_clock_gate u_next_gate (
-      .clk         (clk),
-      .enable      (held_next_load[s]),
-      .test_enable (scan_en),
-      .gated_clk   (next_clk)
-    );
-
-    always_ff @(posedge first_clk) begin
-      if (!held_first_keep[s])
-        held_first[s] <= held_first_from_next[s] ? held_next[s] : port_beat[s];
-    end
-
-    always_ff @(posedge next_clk) begin
-      held_next[s] <= port_beat[s];
     end
   end
 
@@ -302,22 +255,9 @@ module ingest
     end
   end
 
-  logic column0_load;
-  logic column0_clk;
-
-  // Column 0 is read only with the odd beat that follows it in the same RB, so it may also load
-  // with a bad even beat or a pairing that fails, both of which end or skip the RB.
-  assign column0_load = ~beat_count[CHN][0] & (beat_valid[CHN] | (pair_ready & held_valid[CHN][0]));
-
-  iht_clock_gate u_column0_gate (
-    .clk         (clk),
-    .enable      (column0_load),
-    .test_enable (scan_en),
-    .gated_clk   (column0_clk)
-  );
-
-  always_ff @(posedge column0_clk) begin
-    column0 <= write_beat[CHN].data;
+  always_ff @(posedge clk) begin
+    if ((start_held[CHN] | beat_good[CHN]) && !beat_count[CHN][0])
+      column0 <= write_beat[CHN].data;
   end
 
   assign re_wr_en     = start_held[SMP] | beat_good[SMP];
@@ -332,88 +272,42 @@ module ingest
 
   // FILL BOOKKEEPING AND SWAP
   always_ff @(posedge clk) begin
-    if (rst)
-      swap <= 1'b0;
-    else
-      swap <= swap_take;
-  end
-
-  always_ff @(posedge clk) begin
     if (rst) begin
+      fill_bank        <= 1'b0;
       fill_count       <= '0;
       fill_re_base     <= '0;
       fill_record_base <= '0;
-    end else if (swap_take) begin
-      fill_count       <= '0;
-      fill_re_base     <= '0;
-      fill_record_base <= '0;
-    end else if (complete) begin
-      fill_count       <= fill_count + SLOT_W'(1);
-      fill_re_base     <= fill_re_base + RE_INDEX_W'(RB_RES);
-      fill_record_base <= fill_record_base + RECORD_INDEX_W'(RB_RECORDS);
-    end
-  end
-
-  // A swap is never taken while an RB is open, so it never meets a completion
-  logic tags_clk;
-  logic work_clk;
-
-  iht_clock_gate u_tags_gate (
-    .clk         (clk),
-    .enable      (rst | complete),
-    .test_enable (scan_en),
-    .gated_clk   (tags_clk)
-  );
-
-  always_ff @(posedge tags_clk) begin
-    if (rst) begin
+      swap             <= 1'b0;
+      swap_count       <= '0;
       for (int slot = 0; slot < SLOTS; slot++)
         fill_tags[slot] <= '0;
+      work_tags        <= '0;
     end else begin
-      fill_tags[fill_count] <= rb_tag;
-    end
-  end
-
-  iht_clock_gate u_work_gate (
-    .clk         (clk),
-    .enable      (rst | swap_take),
-    .test_enable (scan_en),
-    .gated_clk   (work_clk)
-  );
-
-  always_ff @(posedge work_clk) begin
-    if (rst) begin
-      fill_bank  <= 1'b0;
-      swap_count <= '0;
-      work_tags  <= '0;
-    end else begin
-      fill_bank  <= ~fill_bank;
-      swap_count <= fill_count;
-      for (int slot = 0; slot < SLOTS; slot++)
-        work_tags[TAG_W*slot +: TAG_W] <= fill_tags[slot];
+      swap <= swap_take;
+      if (swap_take) begin
+        fill_bank        <= ~fill_bank;
+        fill_count       <= '0;
+        fill_re_base     <= '0;
+        fill_record_base <= '0;
+        swap_count       <= fill_count;
+        for (int slot = 0; slot < SLOTS; slot++)
+          work_tags[TAG_W*slot +: TAG_W] <= fill_tags[slot];
+      end else if (complete) begin
+        fill_count       <= fill_count + SLOT_W'(1);
+        fill_re_base     <= fill_re_base + RE_INDEX_W'(RB_RES);
+        fill_record_base <= fill_record_base + RECORD_INDEX_W'(RB_RECORDS);
+        fill_tags[fill_count] <= rb_tag;
+      end
     end
   end
 
   assign work_bank = ~fill_bank;
 
   // FRAMING ERRORS
-  logic error_load;
-  logic error_clk;
-
-  // A pairing of unequal tags drops one of the two, so the enable needs no age comparison
-  assign error_load = rst | ((abandon | (pair_ready & ~tags_equal)) & (error_count != '1));
-
-  iht_clock_gate u_error_gate (
-    .clk         (clk),
-    .enable      (error_load),
-    .test_enable (scan_en),
-    .gated_clk   (error_clk)
-  );
-
-  always_ff @(posedge error_clk) begin
+  always_ff @(posedge clk) begin
     if (rst)
       error_count <= '0;
-    else
+    else if ((abandon | drop[SMP] | drop[CHN]) && error_count != '1)
       error_count <= error_count + ERRORS_W'(1);
   end
 

@@ -22,7 +22,6 @@ module lane #(
   input  logic signed [20:0] gram_plus_imag,    // G00 + G11 + 2 Im(G01)
   input  logic signed [20:0] gram_minus_imag,   // G00 + G11 - 2 Im(G01)
   input  logic [16:0]        penalty_unit,
-  input  logic               bundle_new,        // zs, e, Gram terms or penalty unit may have changed
   output logic               out_valid,
   output logic [23:0]        out_metric
 );
@@ -434,64 +433,6 @@ module lane #(
     end
   end
 
-  // SHARED INPUT CLOCKS
-
-  // The inputs that every lane shares (zs, e, the Gram terms and the penalty unit) change only with
-  // a new bundle, so the registers loaded from them alone, and their copies down the pipeline, get
-  // clocks of their own. A stage loads at a pipeline edge after a new bundle or a closed pipeline
-  // clock (stage 1) or after a load of the stage before it, which leaves each register exactly as
-  // the pipeline clock would. The base also follows the kind, so its copies load as well where the
-  // kinds of two neighbouring stages differ.
-  localparam logic       BASE_SHARED = KIND_FIXED == '1;    // base from e and the penalty unit alone
-  localparam logic       NONE_ONLY = HYPOTHESES == 25'd1;   // score from the base alone
-  localparam logic [5:1] SHARED_STAGES = {HAS_RANK2, HAS_RANK2 || NONE_ONLY, 1'b1, 1'b1, BASE_SHARED || HAS_RANK2};
-
-  logic       idle_before;      // the pipeline clock was closed at the last edge
-  logic [4:0] shared_load;      // stage k + 1 may load different data
-  logic [5:1] shared_open;
-  logic [5:1] shared_clk;
-  logic [5:1] base_clk;
-
-  always_ff @(posedge clk) begin
-    idle_before <= ~busy;
-  end
-
-  assign shared_load[0] = bundle_new | idle_before | rst;
-
-  always_ff @(posedge pipeline_clk) begin
-    if (rst) begin
-      shared_load[4:1] <= '1;
-    end
-    else begin
-      shared_load[4:1] <= shared_load[3:0];
-    end
-  end
-
-  assign shared_open[1] = shared_load[0];
-
-  for (genvar s = 1; s < 6; s++) begin : g_shared
-    if (s > 1) begin : g_kind_moved
-      assign shared_open[s] = shared_load[s-1] | (kind[s-1] != kind[s]);
-    end
-
-    if (SHARED_STAGES[s]) begin : g_gated
-      iht_clock_gate shared_gate (
-        .clk        (clk),
-        .enable     ((busy & shared_open[s]) | rst),
-        .test_enable(scan_en),
-        .gated_clk  (shared_clk[s])
-      );
-    end else begin : g_open
-      assign shared_clk[s] = pipeline_clk;
-    end
-
-    if (BASE_SHARED || s > 1) begin : g_base_gated
-      assign base_clk[s] = shared_clk[s];
-    end else begin : g_base_open
-      assign base_clk[s] = pipeline_clk;
-    end
-  end
-
   // STAGE 1: DECODE, PRECODE AND SCALED GAIN OF LAYER A
 
   logic               swap_0;
@@ -580,9 +521,6 @@ module lane #(
     mag_a_i_1 <= v_a_i_0[18] ? 19'(-v_a_i_0) : 19'(v_a_i_0);
     mag_a_q_1 <= v_a_q_0[18] ? 19'(-v_a_q_0) : 19'(v_a_q_0);
     kg_a_1 <= gain_product_a_0[29] ? '0 : gain_product_a_0[28:10];
-  end
-
-  always_ff @(posedge base_clk[1]) begin
     base_1 <= $signed({4'b0000, e}) + $signed({1'b0, penalty_0}) - 22'sd1;
   end
 
@@ -644,9 +582,6 @@ module lane #(
     mag_a_i_2 <= mag_a_i_1;
     mag_a_q_2 <= mag_a_q_1;
     kg_a_2 <= kg_a_1;
-  end
-
-  always_ff @(posedge base_clk[2]) begin
     base_2 <= base_1;
   end
 
@@ -731,9 +666,6 @@ module lane #(
   always_ff @(posedge pipeline_clk) begin
     metric_3 <= metric_2;
     distance_a_3 <= distance_a_sum[28:0];
-  end
-
-  always_ff @(posedge base_clk[3]) begin
     base_3 <= base_2;
   end
 
@@ -825,14 +757,11 @@ module lane #(
       v_b_i_1 <= v_b_i_0;
       v_b_q_1 <= v_b_q_0;
       raw_b_1 <= raw_b_0;
-      h_1 <= swap_0 ? g01_i : g01_q;
-      h5_1 <= swap_0 ? 21'(g01_i) + (21'(g01_i) <<< 2) : 21'(g01_q) + (21'(g01_q) <<< 2);
-    end
-
-    always_ff @(posedge shared_clk[1]) begin
       gd_r_1 <= $signed({1'b0, g00}) - $signed({1'b0, g11});
       gd_r5_1 <= $signed({4'b0000, g00}) + $signed({2'b00, g00, 2'b00}) - $signed({4'b0000, g11})
                - $signed({2'b00, g11, 2'b00});
+      h_1 <= swap_0 ? g01_i : g01_q;
+      h5_1 <= swap_0 ? 21'(g01_i) + (21'(g01_i) <<< 2) : 21'(g01_q) + (21'(g01_q) <<< 2);
     end
 
     // STAGE 2, LAYER B: scaled gain and K gd
@@ -1030,9 +959,6 @@ module lane #(
       distance_a_4_low <= distance_a_3[9:0];
       distance_lead_4 <= 30'(distance_a_3) + (30'(kg_b_3) << 1);
       metric_4 <= metric_3;
-    end
-
-    always_ff @(posedge base_clk[4]) begin
       base_4 <= base_3;
     end
 
@@ -1133,11 +1059,8 @@ module lane #(
       metric_5 <= metric_4;
       distance_5 <= distance_sum[29:0];
       residue_5 <= residue_sum[9:0];
-      reach_5 <= $signed({2'b00, metric_4}) + 26'(base_4);
-    end
-
-    always_ff @(posedge base_clk[5]) begin
       base_5 <= base_4;
+      reach_5 <= $signed({2'b00, metric_4}) + 26'(base_4);
     end
 
     // STAGE 6: SCORE BOTH LAYERS
@@ -1172,16 +1095,8 @@ module lane #(
     logic [23:0] metric_4;
     logic [24:0] total_4;
     logic [23:0] metric_5;
-    logic        increment_clk;
 
-    // the score of "none" is its base
-    if (NONE_ONLY) begin : g_increment_gated
-      assign increment_clk = shared_clk[4];
-    end else begin : g_increment_open
-      assign increment_clk = pipeline_clk;
-    end
-
-    always_ff @(posedge increment_clk) begin
+    always_ff @(posedge pipeline_clk) begin
       if (increment_negative) begin
         increment_4 <= '0;
       end
@@ -1191,9 +1106,6 @@ module lane #(
       else begin
         increment_4 <= increment_sum[27:10];
       end
-    end
-
-    always_ff @(posedge pipeline_clk) begin
       metric_4 <= metric_3;
     end
 

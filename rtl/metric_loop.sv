@@ -82,7 +82,6 @@ module metric_loop #(
   ) u_sched (
     .clk           (clk),
     .rst           (rst),
-    .scan_en       (scan_en),
     .swap          (swap),
     .swap_count    (swap_count),
     .work_tags     (work_tags),
@@ -153,7 +152,6 @@ module metric_loop #(
   ) u_store (
     .clk         (clk),
     .rst         (rst),
-    .scan_en     (scan_en),
     .read_valid  (issue_valid),
     .read_first  (issue_first),
     .read_hyp_row (issue_hyp_row),
@@ -165,26 +163,6 @@ module metric_loop #(
     .write_row   (write_row),
     .write_slots (write_slots)
   );
-
-  // NEW BUNDLE
-
-  // The lanes' shared inputs follow the filter and Gram words of the slot that the bundle reads one
-  // cycle after the issue. They can change only when that slot changes, when a matched filter result
-  // is written to it, or when the penalty unit is replaced at a swap. Any matched filter result
-  // counts, because whether the scheduler takes it is not known here.
-  logic [3:0]             bundle_slot;
-  logic                   result_seen;
-  logic [3:0]             result_seen_slot;
-  logic                   bundle_moved;
-  logic                   bundle_new;
-
-  always_ff @(posedge clk) begin
-    bundle_slot <= issue_slot;
-    result_seen <= mf_valid;
-    result_seen_slot <= mf_slot;
-    bundle_moved <= (issue_slot != bundle_slot) || (result_seen && (result_seen_slot == issue_slot)) || rst;
-    bundle_new <= bundle_moved || swap;
-  end
 
   // LANES
 
@@ -215,7 +193,6 @@ module metric_loop #(
       .gram_plus_imag  (gram_plus_imag),
       .gram_minus_imag (gram_minus_imag),
       .penalty_unit (penalty),
-      .bundle_new   (bundle_new),
       .out_valid    (lane_valid[l]),
       .out_metric   (lane_metric[l])
     );

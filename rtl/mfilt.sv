@@ -285,75 +285,32 @@ module mfilt
     end
   end
 
-  // OUTPUT GATES
-  // Each result register loads at one step of a fetch, through a gate of its own.
-  logic g01_clk;
-  logic g11_clk;
-  logic z0_clk;
-  logic z1_clk;
-  logic square_clk;
-
-  iht_clock_gate u_g01_gate (
-    .clk         (clk),
-    .enable      (part_valid && (part_step == STEP_G01)),
-    .test_enable (scan_en),
-    .gated_clk   (g01_clk)
-  );
-
-  iht_clock_gate u_g11_gate (
-    .clk         (clk),
-    .enable      (part_valid && (part_step == STEP_G11)),
-    .test_enable (scan_en),
-    .gated_clk   (g11_clk)
-  );
-
-  iht_clock_gate u_z0_gate (
-    .clk         (clk),
-    .enable      (part_valid && (part_step == STEP_Z0)),
-    .test_enable (scan_en),
-    .gated_clk   (z0_clk)
-  );
-
-  iht_clock_gate u_z1_gate (
-    .clk         (clk),
-    .enable      (part_valid && (part_step == STEP_Z1)),
-    .test_enable (scan_en),
-    .gated_clk   (z1_clk)
-  );
-
-  // squares of the G01 and Z0 steps
-  iht_clock_gate u_square_gate (
-    .clk         (clk),
-    .enable      (part_valid && !part_step[0]),
-    .test_enable (scan_en),
-    .gated_clk   (square_clk)
-  );
-
-  always_ff @(posedge g01_clk) begin
-    mf_g01_i <= saturate(real_total);
-    mf_g01_q <= saturate(imag_total);
-  end
-
-  always_ff @(posedge g11_clk) begin
-    mf_g11 <= GRAM_W'(real_total >>> SHIFT);
-    mf_g00 <= GRAM_W'(power_total >> SHIFT);
-  end
-
-  always_ff @(posedge z0_clk) begin
-    mf_zs0_i <= saturate(real_total);
-    mf_zs0_q <= saturate(imag_total);
-  end
-
-  always_ff @(posedge z1_clk) begin
-    mf_zs1_i <= saturate(real_total);
-    mf_zs1_q <= saturate(imag_total);
-    mf_e     <= E_W'(power_total >> SHIFT);
-    mf_slot  <= part_slot;
-    mf_re    <= part_re;
-  end
-
-  always_ff @(posedge square_clk) begin
-    square_first <= square_step;
+  always_ff @(posedge pipe_clk) begin
+    if (part_valid) begin
+      case (part_step)
+        STEP_G01: begin
+          mf_g01_i     <= saturate(real_total);
+          mf_g01_q     <= saturate(imag_total);
+          square_first <= square_step;
+        end
+        STEP_G11: begin
+          mf_g11       <= GRAM_W'(real_total >>> SHIFT);
+          mf_g00       <= GRAM_W'(power_total >> SHIFT);
+        end
+        STEP_Z0: begin
+          mf_zs0_i     <= saturate(real_total);
+          mf_zs0_q     <= saturate(imag_total);
+          square_first <= square_step;
+        end
+        default: begin
+          mf_zs1_i      <= saturate(real_total);
+          mf_zs1_q      <= saturate(imag_total);
+          mf_e          <= E_W'(power_total >> SHIFT);
+          mf_slot       <= part_slot;
+          mf_re         <= part_re;
+        end
+      endcase
+    end
   end
 
   // ASSERTIONS

@@ -4,7 +4,6 @@ module pull
 (
   input  logic                   clk,
   input  logic                   rst,
-  input  logic                   scan_en,
 
   // handshake with the ring
   output logic                   req,
@@ -63,22 +62,10 @@ module pull
 
   // The snapshot has no reset. It moves only in the cycle that raises the request, once the
   // acknowledge has been quiet for the full count: a reset that drops the request while the ring
-  // is loading would otherwise let it move under the ring's sampling edge, so its gate is not
-  // opened by reset.
-  logic snapshot_load;
-  logic snapshot_clk;
-
-  assign snapshot_load = !req && !ack_sync && quiet == QUIET_W'(QUIET_CYCLES);
-
-  iht_clock_gate u_snapshot_gate (
-    .clk         (clk),
-    .enable      (snapshot_load),
-    .test_enable (scan_en),
-    .gated_clk   (snapshot_clk)
-  );
-
-  always_ff @(posedge snapshot_clk) begin
-    error_snapshot <= error_count;
+  // is loading would otherwise let it move under the ring's sampling edge.
+  always_ff @(posedge clk) begin
+    if (!req && !ack_sync && quiet == QUIET_W'(QUIET_CYCLES))
+      error_snapshot <= error_count;
   end
 
   // CAPTURE AND COMPLETION
@@ -88,8 +75,6 @@ module pull
   logic               captured_valid;
   logic [PRODUCT_W-1:0] noise_product;
 
-  // The captured set stays on the free clock with its enable: on a gated clock alone its register
-  // would read as a synchronizer's first stage to the scan stitch.
   always_ff @(posedge clk) begin
     if (capture)
       captured <= transfer;
@@ -102,51 +87,30 @@ module pull
   logic [PENALTY_W-1:0]   pulled_penalty;
 
   always_ff @(posedge clk) begin
-    if (rst)
-      captured_valid <= 1'b0;
-    else
-      captured_valid <= capture;
-  end
-
-  logic pulled_clk;
-
-  iht_clock_gate u_pulled_gate (
-    .clk         (clk),
-    .enable      (rst | captured_valid),
-    .test_enable (scan_en),
-    .gated_clk   (pulled_clk)
-  );
-
-  always_ff @(posedge pulled_clk) begin
     if (rst) begin
+      captured_valid <= 1'b0;
       enable         <= 1'b0;
       pulled_prune   <= PRUNE_DEFAULT;
       pulled_stop    <= STOP_DEFAULT;
       pulled_penalty <= '0;
     end else begin
-      enable         <= captured.enable;
-      pulled_prune   <= captured.prune;
-      pulled_stop    <= captured.stop;
-      pulled_penalty <= noise_product[PRODUCT_W-1:10];
+      captured_valid <= capture;
+      if (captured_valid) begin
+        enable         <= captured.enable;
+        pulled_prune   <= captured.prune;
+        pulled_stop    <= captured.stop;
+        pulled_penalty <= noise_product[PRODUCT_W-1:10];
+      end
     end
   end
 
   // ACTIVE SET
-  logic active_clk;
-
-  iht_clock_gate u_active_gate (
-    .clk         (clk),
-    .enable      (rst | swap_take),
-    .test_enable (scan_en),
-    .gated_clk   (active_clk)
-  );
-
-  always_ff @(posedge active_clk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       t_prune      <= PRUNE_DEFAULT;
       t_stop       <= STOP_DEFAULT;
       penalty_unit <= '0;
-    end else begin
+    end else if (swap_take) begin
       t_prune      <= pulled_prune;
       t_stop       <= pulled_stop;
       penalty_unit <= pulled_penalty;

@@ -4,7 +4,6 @@ module sched #(
 ) (
   input  logic                      clk,
   input  logic                      rst,
-  input  logic                      scan_en,
 
   input  logic                      swap,
   input  logic [3:0]                swap_count,
@@ -97,11 +96,11 @@ module sched #(
   logic [CONTEXTS-1:0] fetch_busy;                // next RE fetched, result not yet back
   logic [CONTEXTS-1:0] loop_ready;
   logic [CONTEXTS-1:0] eligible;
-  logic [CONTEXTS-1:0][5:0] next_re;
-  logic [CONTEXTS-1:0][2:0] rows;           // rows 0 to rows - 1 hold survivors
+  logic [5:0]          next_re [CONTEXTS];
+  logic [2:0]          rows [CONTEXTS];           // rows 0 to rows - 1 hold survivors
   logic [4:0]          loop_timer [CONTEXTS];
-  logic [CONTEXTS-1:0][89:0] filter;         // zs0, zs1, e of the next RE
-  logic [CONTEXTS-1:0][71:0] gram;
+  logic [89:0]         filter [CONTEXTS];         // zs0, zs1, e of the next RE
+  logic [71:0]         gram [CONTEXTS];
 
   logic [3:0]          bank_size;
   logic [3:0]          turn;                      // round-robin start
@@ -228,36 +227,11 @@ module sched #(
     end
   end
 
-  // The result registers are clocked with a valid result, the only cycles whose data a context
-  // takes, and in the reset, as every gate is.
-  logic mf_filter_clk;
-  logic mf_gram_clk;
-
-  iht_clock_gate u_mf_filter_gate (
-    .clk         (clk),
-    .enable      (mf_valid || rst),
-    .test_enable (scan_en),
-    .gated_clk   (mf_filter_clk)
-  );
-
-  iht_clock_gate u_mf_gram_gate (
-    .clk         (clk),
-    .enable      (mf_gram_valid || rst),
-    .test_enable (scan_en),
-    .gated_clk   (mf_gram_clk)
-  );
-
   always_ff @(posedge clk) begin
     mf_gram_load <= mf_gram_valid;
-  end
-
-  always_ff @(posedge mf_filter_clk) begin
     mf_filter_q <= {mf_zs0_i, mf_zs0_q, mf_zs1_i, mf_zs1_q, mf_e};
-    mf_re_q <= mf_re;
-  end
-
-  always_ff @(posedge mf_gram_clk) begin
     mf_gram_q <= {mf_g00, mf_g11, mf_g01_i, mf_g01_q};
+    mf_re_q <= mf_re;
   end
 
   // The next RE is asked for at the group's last read, so its result can only land after the last
@@ -268,14 +242,11 @@ module sched #(
     logic starts;
     logic joins;
     logic retires;
-    logic keeps;
     logic fetches;
-    logic context_clk;
 
     assign starts = start && (pick == 4'(c));
     assign joins = swap && (4'(c) < swap_count);
     assign retires = result_valid && (result_slot == 4'(c)) && result_stop;
-    assign keeps = result_valid && (result_slot == 4'(c)) && !result_stop;
     assign fetches = fetch_free && fetch_found && (fetch_pick == 4'(c));
 
     always_ff @(posedge clk) begin
@@ -284,12 +255,16 @@ module sched #(
         filter_ready[c] <= 1'b0;
         fetch_wanted[c] <= 1'b0;
         fetch_busy[c] <= 1'b0;
+        next_re[c] <= 6'd0;
+        rows[c] <= 3'd0;
         loop_timer[c] <= 5'd0;
       end else if (swap) begin
         active[c] <= joins;
         filter_ready[c] <= 1'b0;
         fetch_wanted[c] <= joins;
         fetch_busy[c] <= 1'b0;
+        next_re[c] <= 6'd0;
+        rows[c] <= FILLED_ROWS;
         loop_timer[c] <= 5'd0;
       end else begin
         if (retires) begin
@@ -310,6 +285,12 @@ module sched #(
         end else if (mf_hit[c]) begin
           fetch_busy[c] <= 1'b0;
         end
+        if (starts) begin
+          next_re[c] <= next_re[c] + 6'd1;
+        end
+        if (result_valid && (result_slot == 4'(c)) && !result_stop) begin
+          rows[c] <= result_rows;
+        end
         // first read of the next group at R + 14
         if (starts) begin
           loop_timer[c] <= 5'(pick_rows) + 5'(LOOP - 2);
@@ -319,55 +300,13 @@ module sched #(
       end
     end
 
-    // next RE and row count
-    iht_clock_gate u_context_gate (
-      .clk         (clk),
-      .enable      (rst || swap || starts || keeps),
-      .test_enable (scan_en),
-      .gated_clk   (context_clk)
-    );
-
-    always_ff @(posedge context_clk) begin
-      if (rst) begin
-        next_re[c] <= 6'd0;
-        rows[c] <= 3'd0;
-      end else if (swap) begin
-        next_re[c] <= 6'd0;
-        rows[c] <= FILLED_ROWS;
-      end else begin
-        if (starts) begin
-          next_re[c] <= next_re[c] + 6'd1;
-        end
-        if (keeps) begin
-          rows[c] <= result_rows;
+    always_ff @(posedge clk) begin
+      if (mf_load[c]) begin
+        filter[c] <= mf_filter_q;
+        if (mf_gram_load) begin
+          gram[c] <= mf_gram_q;
         end
       end
-    end
-
-    // filter and Gram words
-    logic filter_clk;
-    logic gram_clk;
-
-    iht_clock_gate u_filter_gate (
-      .clk         (clk),
-      .enable      (mf_load[c] || rst),
-      .test_enable (scan_en),
-      .gated_clk   (filter_clk)
-    );
-
-    iht_clock_gate u_gram_gate (
-      .clk         (clk),
-      .enable      ((mf_load[c] && mf_gram_load) || rst),
-      .test_enable (scan_en),
-      .gated_clk   (gram_clk)
-    );
-
-    always_ff @(posedge filter_clk) begin
-      filter[c] <= mf_filter_q;
-    end
-
-    always_ff @(posedge gram_clk) begin
-      gram[c] <= mf_gram_q;
     end
   end
 
@@ -466,28 +405,13 @@ module sched #(
     lane_gram_minus_real <= bundle_sum - (21'(bundle_g01_i) <<< 1);
     lane_gram_plus_imag  <= bundle_sum + (21'(bundle_g01_q) <<< 1);
     lane_gram_minus_imag <= bundle_sum - (21'(bundle_g01_q) <<< 1);
-  end
-
-  // The copy of the penalty unit is clocked only when the register differs from it, which leaves
-  // it equal to the unit's value of the cycle before, as an ungated copy would be. The reset opens
-  // the gate as well, so that a netlist started from unknowns loads a known copy.
-  logic penalty_clk;
-
-  iht_clock_gate u_penalty_gate (
-    .clk         (clk),
-    .enable      ((penalty_unit != lane_penalty) || rst),
-    .test_enable (scan_en),
-    .gated_clk   (penalty_clk)
-  );
-
-  always_ff @(posedge penalty_clk) begin
     lane_penalty <= penalty_unit;
   end
 
   // DECISIONS
 
   logic [CONTEXTS-1:0] dec_full;
-  logic [CONTEXTS-1:0][23:0] dec_word;
+  logic [23:0]         dec_word [CONTEXTS];
   logic [3:0]          out_slot;
   logic                out_ready;
   logic                out_move;
@@ -519,17 +443,10 @@ module sched #(
       end
     end
 
-    logic word_clk;
-
-    iht_clock_gate u_word_gate (
-      .clk         (clk),
-      .enable      ((result_valid && result_stop && (result_slot == 4'(c))) || rst),
-      .test_enable (scan_en),
-      .gated_clk   (word_clk)
-    );
-
-    always_ff @(posedge word_clk) begin
-      dec_word[c] <= result_word;
+    always_ff @(posedge clk) begin
+      if (result_valid && result_stop && (result_slot == 4'(c))) begin
+        dec_word[c] <= result_word;
+      end
     end
   end
 
@@ -553,18 +470,7 @@ module sched #(
     end
   end
 
-  // The gate opens while a decision is ready or offered, a superset of out_move, so that its
-  // enable does not wait for dec_ready, which arrives late in the cycle.
-  logic data_clk;
-
-  iht_clock_gate u_data_gate (
-    .clk         (clk),
-    .enable      (out_ready || dec_valid || rst),
-    .test_enable (scan_en),
-    .gated_clk   (data_clk)
-  );
-
-  always_ff @(posedge data_clk) begin
+  always_ff @(posedge clk) begin
     if (out_move) begin
       dec_data <= out_word;
     end

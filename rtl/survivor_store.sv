@@ -4,7 +4,6 @@ module survivor_store #(
 ) (
   input  logic                   clk,
   input  logic                   rst,
-  input  logic                   scan_en,
 
   input  logic                   read_valid,       // loop cycle 0
   input  logic                   read_first,
@@ -82,18 +81,16 @@ module survivor_store #(
     end
   end
 
-  logic write_clk;
+  always_ff @(posedge clk) begin
+    if (write_valid) begin
+      write_row_q <= write_row;
+    end
+  end
 
-  iht_clock_gate u_write_gate (
-    .clk         (clk),
-    .enable      (write_valid || rst),
-    .test_enable (scan_en),
-    .gated_clk   (write_clk)
-  );
-
-  always_ff @(posedge write_clk) begin
-    write_row_q <= write_row;
-    write_slots_q <= write_slots;
+  always_ff @(posedge clk) begin
+    if (write_valid) begin
+      write_slots_q <= write_slots;
+    end
   end
 
   // Only the slots are registered. The spare bits of each word and the unused upper half of the

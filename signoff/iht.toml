@@ -156,11 +156,11 @@ to_ns = "steady_end_ns"
 # GOALS
 # The standard cells' power on the workload, without the macros, whose views charge their clock
 # pins on every edge and to which the check adds a fixed figure each. Release 2.1 aims at 35.9 mW,
-# 15% below release 2.0's 42.2 mW, first met at 34.02 mW by the power check on the gated RTL.
+# 15% below release 2.0's 42.2 mW. Its gated design met it (34.49 mW, run r32) but is not released,
+# and the design here is release 2.0's, so the figure is recorded without a bound.
 [[goal]]
 figure = "standard_cell_power_mw"
 value = "power_mw - macro_power_mw"
-max = 35.9
 
 # EXTRA BENCHES
 # The directed RBs of tests/directed, and the block bench's full-scale run, which the main bench's

@@ -51,7 +51,6 @@ module ingest_tb;
   logic                      work_done;
   logic                      enable;
   logic [ERRORS_W-1:0]       error_count;
-  logic                      scan_en = 1'b0;
 
   ingest dut (.*);
 

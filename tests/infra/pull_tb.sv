@@ -41,7 +41,6 @@ module pull_tb;
   pull u_pull (
     .clk            (clk),
     .rst            (rst),
-    .scan_en        (1'b0),
     .req            (req),
     .ack            (ack),
     .transfer       (transfer),

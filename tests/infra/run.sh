@@ -62,7 +62,7 @@ mutant() {
   fi
 }
 
-if build ingest_tb "$cells" "$root/rtl/iht_clock_gate.sv" "$root/rtl/ingest.sv"; then
+if build ingest_tb "$root/rtl/ingest.sv"; then
   check ingest_tb +seed=1
   check ingest_tb +seed=2 +error_pct=30 +gap_pct=50
   check ingest_tb +seed=3 +error_pct=0 +gap_pct=0 +busy_max=3000
@@ -90,7 +90,7 @@ else
   status=1
 fi
 
-if build pull_tb "$cells" "$root/rtl/iht_clock_gate.sv" "$root/rtl/iht_sync.sv" "$root/rtl/iht_reset_sync.sv" "$root/rtl/pull.sv" "$root/rtl/ring.sv"; then
+if build pull_tb "$root/rtl/iht_sync.sv" "$root/rtl/iht_reset_sync.sv" "$root/rtl/pull.sv" "$root/rtl/ring.sv"; then
   check pull_tb +seed=1
   check pull_tb +seed=2
   check pull_tb +seed=3 +rounds=120

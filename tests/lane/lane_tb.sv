@@ -39,7 +39,6 @@ module lane_tb #(
   assign gram_plus_imag  = 21'(g00) + 21'(g11) + 21'(2 * 21'(g01_q));
   assign gram_minus_imag = 21'(g00) + 21'(g11) - 21'(2 * 21'(g01_q));
   logic [16:0]        penalty_unit;
-  logic               bundle_new;
   logic               out_valid;
   logic [23:0]        out_metric;
 
@@ -68,7 +67,6 @@ module lane_tb #(
     .gram_plus_imag  (gram_plus_imag),
     .gram_minus_imag (gram_minus_imag),
     .penalty_unit(penalty_unit),
-    .bundle_new  (bundle_new),
     .out_valid   (out_valid),
     .out_metric  (out_metric)
   );
@@ -410,7 +408,6 @@ module lane_tb #(
     logic signed [17:0] g01_q;
     logic [16:0]        penalty_unit;
     bit                 legal;
-    logic               bundle_new;
   } stimulus_t;
 
   function automatic sample_t sample_of(stimulus_t next);
@@ -721,7 +718,6 @@ module lane_tb #(
       g01_i <= staged.g01_i;
       g01_q <= staged.g01_q;
       penalty_unit <= staged.penalty_unit;
-      bundle_new <= staged.bundle_new;
     end
   end
 
@@ -795,13 +791,11 @@ module lane_tb #(
     longint      driven;
     longint      owed;
     int          idle;
-    int          shared_left;
     int          id;
     string       mask_text;
 
     owed = 0;
     idle = 0;
-    shared_left = 0;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("transactions=%d", transactions));
     void'($value$plusargs("inject=%d", inject));
@@ -831,7 +825,6 @@ module lane_tb #(
     g01_i = '0;
     g01_q = '0;
     penalty_unit = '0;
-    bundle_new = 1'b0;
     repeat (4) @(posedge clk);
     @(negedge clk);
     armed = 1'b1;
@@ -855,30 +848,6 @@ module lane_tb #(
         id = hypothesis_list[$urandom_range(hypothesis_list.size() - 1)];
       end
       pick_sample(id, next);
-      // As from the scheduler, the shared inputs are held for one to four cycles, and the new
-      // bundle flag is raised wherever they change and now and then where they do not.
-      if (shared_left > 0) begin
-        shared_left--;
-        next.zs0_i = staged.zs0_i;
-        next.zs0_q = staged.zs0_q;
-        next.zs1_i = staged.zs1_i;
-        next.zs1_q = staged.zs1_q;
-        next.e = staged.e;
-        next.g00 = staged.g00;
-        next.g11 = staged.g11;
-        next.g01_i = staged.g01_i;
-        next.g01_q = staged.g01_q;
-        next.penalty_unit = staged.penalty_unit;
-        next.legal = staged.legal;
-      end
-      else begin
-        shared_left = $urandom_range(3);
-      end
-      next.bundle_new = $urandom_range(9) == 0 ||
-                        {next.zs0_i, next.zs0_q, next.zs1_i, next.zs1_q, next.e, next.g00, next.g11,
-                         next.g01_i, next.g01_q, next.penalty_unit} !=
-                        {staged.zs0_i, staged.zs0_q, staged.zs1_i, staged.zs1_q, staged.e, staged.g00,
-                         staged.g11, staged.g01_i, staged.g01_q, staged.penalty_unit};
       // an idle cycle carries any ID, in the mask or not
       next.id = next.valid ? 5'(id) : 5'($urandom());
       if (next.rst) begin

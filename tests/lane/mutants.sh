@@ -151,12 +151,6 @@ mutant valid_stage "all" 's/valid_4 <= valid_3;/valid_4 <= valid_2;/'
 mutant gate_enable "all" 's/ | valid_5 | / | /'
 mutant reset_stage "all" "/valid_3 <= 1'b0;/d"
 
-# clocks of the registers loaded from the shared inputs
-mutant shared_bundle "all" 's/assign shared_load\[0\] = bundle_new | idle_before | rst;/assign shared_load[0] = idle_before | rst;/'
-mutant shared_idle "all" 's/assign shared_load\[0\] = bundle_new | idle_before | rst;/assign shared_load[0] = bundle_new | rst;/'
-mutant shared_stage "all" "s/shared_load\[4:1\] <= shared_load\[3:0\];/shared_load[4:1] <= '0;/"
-mutant shared_kind "all" 's/shared_load\[s-1\] | (kind\[s-1\] != kind\[s\]);/shared_load[s-1];/'
-
 echo "mutants: $killed killed, $survived survived, $broken broken"
 if [ $survived -ne 0 ] || [ $broken -ne 0 ]; then
   exit 1

@@ -77,46 +77,46 @@ module random_tb;
   wire pull_req  = ~dut.\u_pull.req$_DFFE_PP_ .QN;
   wire pull_done = ~dut.\u_pull.captured_valid$_DFF_P_ .QN;    // the cycle after a capture
   wire ring_ack  = ~dut.\u_ring.ack$_DFFE_PP_ .QN;
-  wire pulled_enable_n = dut.\u_pull.enable$_DFF_P_ .QN;
+  wire pulled_enable_n = dut.\u_pull.enable$_DFFE_PP_ .QN;
 
   wire [23:0] pulled_prune_n = {
-    dut.\u_pull.pulled_prune[23]$_DFF_P_ .QN, dut.\u_pull.pulled_prune[22]$_DFF_P_ .QN,
-    dut.\u_pull.pulled_prune[21]$_DFF_P_ .QN, dut.\u_pull.pulled_prune[20]$_DFF_P_ .QN,
-    dut.\u_pull.pulled_prune[19]$_DFF_P_ .QN, dut.\u_pull.pulled_prune[18]$_DFF_P_ .QN,
-    dut.\u_pull.pulled_prune[17]$_DFF_P_ .QN, dut.\u_pull.pulled_prune[16]$_DFF_P_ .QN,
-    dut.\u_pull.pulled_prune[15]$_DFF_P_ .QN, dut.\u_pull.pulled_prune[14]$_DFF_P_ .QN,
-    dut.\u_pull.pulled_prune[13]$_DFF_P_ .QN, dut.\u_pull.pulled_prune[12]$_DFF_P_ .QN,
-    dut.\u_pull.pulled_prune[11]$_DFF_P_ .QN, dut.\u_pull.pulled_prune[10]$_DFF_P_ .QN,
-    dut.\u_pull.pulled_prune[9]$_DFF_P_ .QN, dut.\u_pull.pulled_prune[8]$_DFF_P_ .QN,
-    dut.\u_pull.pulled_prune[7]$_DFF_P_ .QN, dut.\u_pull.pulled_prune[6]$_DFF_P_ .QN,
-    dut.\u_pull.pulled_prune[5]$_DFF_P_ .QN, dut.\u_pull.pulled_prune[4]$_DFF_P_ .QN,
-    dut.\u_pull.pulled_prune[3]$_DFF_P_ .QN, dut.\u_pull.pulled_prune[2]$_DFF_P_ .QN,
-    dut.\u_pull.pulled_prune[1]$_DFF_P_ .QN, dut.\u_pull.pulled_prune[0]$_DFF_P_ .QN};
+    dut.\u_pull.pulled_prune[23]$_DFFE_PP_ .QN, dut.\u_pull.pulled_prune[22]$_DFFE_PP_ .QN,
+    dut.\u_pull.pulled_prune[21]$_DFFE_PP_ .QN, dut.\u_pull.pulled_prune[20]$_DFFE_PP_ .QN,
+    dut.\u_pull.pulled_prune[19]$_DFFE_PP_ .QN, dut.\u_pull.pulled_prune[18]$_DFFE_PP_ .QN,
+    dut.\u_pull.pulled_prune[17]$_DFFE_PP_ .QN, dut.\u_pull.pulled_prune[16]$_DFFE_PP_ .QN,
+    dut.\u_pull.pulled_prune[15]$_DFFE_PP_ .QN, dut.\u_pull.pulled_prune[14]$_DFFE_PP_ .QN,
+    dut.\u_pull.pulled_prune[13]$_DFFE_PP_ .QN, dut.\u_pull.pulled_prune[12]$_DFFE_PP_ .QN,
+    dut.\u_pull.pulled_prune[11]$_DFFE_PP_ .QN, dut.\u_pull.pulled_prune[10]$_DFFE_PP_ .QN,
+    dut.\u_pull.pulled_prune[9]$_DFFE_PP_ .QN, dut.\u_pull.pulled_prune[8]$_DFFE_PP_ .QN,
+    dut.\u_pull.pulled_prune[7]$_DFFE_PP_ .QN, dut.\u_pull.pulled_prune[6]$_DFFE_PP_ .QN,
+    dut.\u_pull.pulled_prune[5]$_DFFE_PP_ .QN, dut.\u_pull.pulled_prune[4]$_DFFE_PP_ .QN,
+    dut.\u_pull.pulled_prune[3]$_DFFE_PP_ .QN, dut.\u_pull.pulled_prune[2]$_DFFE_PP_ .QN,
+    dut.\u_pull.pulled_prune[1]$_DFFE_PP_ .QN, dut.\u_pull.pulled_prune[0]$_DFFE_PP_ .QN};
 
   wire [23:0] pulled_stop_n = {
-    dut.\u_pull.pulled_stop[23]$_DFF_P_ .QN, dut.\u_pull.pulled_stop[22]$_DFF_P_ .QN,
-    dut.\u_pull.pulled_stop[21]$_DFF_P_ .QN, dut.\u_pull.pulled_stop[20]$_DFF_P_ .QN,
-    dut.\u_pull.pulled_stop[19]$_DFF_P_ .QN, dut.\u_pull.pulled_stop[18]$_DFF_P_ .QN,
-    dut.\u_pull.pulled_stop[17]$_DFF_P_ .QN, dut.\u_pull.pulled_stop[16]$_DFF_P_ .QN,
-    dut.\u_pull.pulled_stop[15]$_DFF_P_ .QN, dut.\u_pull.pulled_stop[14]$_DFF_P_ .QN,
-    dut.\u_pull.pulled_stop[13]$_DFF_P_ .QN, dut.\u_pull.pulled_stop[12]$_DFF_P_ .QN,
-    dut.\u_pull.pulled_stop[11]$_DFF_P_ .QN, dut.\u_pull.pulled_stop[10]$_DFF_P_ .QN,
-    dut.\u_pull.pulled_stop[9]$_DFF_P_ .QN, dut.\u_pull.pulled_stop[8]$_DFF_P_ .QN,
-    dut.\u_pull.pulled_stop[7]$_DFF_P_ .QN, dut.\u_pull.pulled_stop[6]$_DFF_P_ .QN,
-    dut.\u_pull.pulled_stop[5]$_DFF_P_ .QN, dut.\u_pull.pulled_stop[4]$_DFF_P_ .QN,
-    dut.\u_pull.pulled_stop[3]$_DFF_P_ .QN, dut.\u_pull.pulled_stop[2]$_DFF_P_ .QN,
-    dut.\u_pull.pulled_stop[1]$_DFF_P_ .QN, dut.\u_pull.pulled_stop[0]$_DFF_P_ .QN};
+    dut.\u_pull.pulled_stop[23]$_DFFE_PP_ .QN, dut.\u_pull.pulled_stop[22]$_DFFE_PP_ .QN,
+    dut.\u_pull.pulled_stop[21]$_DFFE_PP_ .QN, dut.\u_pull.pulled_stop[20]$_DFFE_PP_ .QN,
+    dut.\u_pull.pulled_stop[19]$_DFFE_PP_ .QN, dut.\u_pull.pulled_stop[18]$_DFFE_PP_ .QN,
+    dut.\u_pull.pulled_stop[17]$_DFFE_PP_ .QN, dut.\u_pull.pulled_stop[16]$_DFFE_PP_ .QN,
+    dut.\u_pull.pulled_stop[15]$_DFFE_PP_ .QN, dut.\u_pull.pulled_stop[14]$_DFFE_PP_ .QN,
+    dut.\u_pull.pulled_stop[13]$_DFFE_PP_ .QN, dut.\u_pull.pulled_stop[12]$_DFFE_PP_ .QN,
+    dut.\u_pull.pulled_stop[11]$_DFFE_PP_ .QN, dut.\u_pull.pulled_stop[10]$_DFFE_PP_ .QN,
+    dut.\u_pull.pulled_stop[9]$_DFFE_PP_ .QN, dut.\u_pull.pulled_stop[8]$_DFFE_PP_ .QN,
+    dut.\u_pull.pulled_stop[7]$_DFFE_PP_ .QN, dut.\u_pull.pulled_stop[6]$_DFFE_PP_ .QN,
+    dut.\u_pull.pulled_stop[5]$_DFFE_PP_ .QN, dut.\u_pull.pulled_stop[4]$_DFFE_PP_ .QN,
+    dut.\u_pull.pulled_stop[3]$_DFFE_PP_ .QN, dut.\u_pull.pulled_stop[2]$_DFFE_PP_ .QN,
+    dut.\u_pull.pulled_stop[1]$_DFFE_PP_ .QN, dut.\u_pull.pulled_stop[0]$_DFFE_PP_ .QN};
 
   wire [16:0] pulled_penalty_n = {
-    dut.\u_pull.pulled_penalty[16]$_DFF_P_ .QN, dut.\u_pull.pulled_penalty[15]$_DFF_P_ .QN,
-    dut.\u_pull.pulled_penalty[14]$_DFF_P_ .QN, dut.\u_pull.pulled_penalty[13]$_DFF_P_ .QN,
-    dut.\u_pull.pulled_penalty[12]$_DFF_P_ .QN, dut.\u_pull.pulled_penalty[11]$_DFF_P_ .QN,
-    dut.\u_pull.pulled_penalty[10]$_DFF_P_ .QN, dut.\u_pull.pulled_penalty[9]$_DFF_P_ .QN,
-    dut.\u_pull.pulled_penalty[8]$_DFF_P_ .QN, dut.\u_pull.pulled_penalty[7]$_DFF_P_ .QN,
-    dut.\u_pull.pulled_penalty[6]$_DFF_P_ .QN, dut.\u_pull.pulled_penalty[5]$_DFF_P_ .QN,
-    dut.\u_pull.pulled_penalty[4]$_DFF_P_ .QN, dut.\u_pull.pulled_penalty[3]$_DFF_P_ .QN,
-    dut.\u_pull.pulled_penalty[2]$_DFF_P_ .QN, dut.\u_pull.pulled_penalty[1]$_DFF_P_ .QN,
-    dut.\u_pull.pulled_penalty[0]$_DFF_P_ .QN};
+    dut.\u_pull.pulled_penalty[16]$_DFFE_PP_ .QN, dut.\u_pull.pulled_penalty[15]$_DFFE_PP_ .QN,
+    dut.\u_pull.pulled_penalty[14]$_DFFE_PP_ .QN, dut.\u_pull.pulled_penalty[13]$_DFFE_PP_ .QN,
+    dut.\u_pull.pulled_penalty[12]$_DFFE_PP_ .QN, dut.\u_pull.pulled_penalty[11]$_DFFE_PP_ .QN,
+    dut.\u_pull.pulled_penalty[10]$_DFFE_PP_ .QN, dut.\u_pull.pulled_penalty[9]$_DFFE_PP_ .QN,
+    dut.\u_pull.pulled_penalty[8]$_DFFE_PP_ .QN, dut.\u_pull.pulled_penalty[7]$_DFFE_PP_ .QN,
+    dut.\u_pull.pulled_penalty[6]$_DFFE_PP_ .QN, dut.\u_pull.pulled_penalty[5]$_DFFE_PP_ .QN,
+    dut.\u_pull.pulled_penalty[4]$_DFFE_PP_ .QN, dut.\u_pull.pulled_penalty[3]$_DFFE_PP_ .QN,
+    dut.\u_pull.pulled_penalty[2]$_DFFE_PP_ .QN, dut.\u_pull.pulled_penalty[1]$_DFFE_PP_ .QN,
+    dut.\u_pull.pulled_penalty[0]$_DFFE_PP_ .QN};
 
   // THRESHOLD SETS
   typedef struct packed {
