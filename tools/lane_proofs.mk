@@ -26,15 +26,15 @@ lane-proofs:
 	    case "$$result" in "exit 0 "*) ;; *) failed=1 ;; esac; \
 	done; exit $$failed
 
-# Release 1.1's lane, and the built lane with bit 2 of the first sum of lane.sv:997 held at 0 for
-# k = 0, as the sign-off command's mutant check drew it. The edit stops if line 997 has moved.
+# Release 1.1's lane, and the built lane with bit 2 of the first sum of lane.sv:926 held at 0 for
+# k = 0, as the sign-off command's mutant check drew it. The edit stops if line 926 has moved.
 $(LANE_PROOF_BUILD)/lane_general.sv:
 	mkdir -p $(@D) && git show $(LANE_GENERAL_COMMIT):rtl/lane.sv > $@
 
 $(LANE_PROOF_BUILD)/lane_mutant.sv: rtl/lane.sv
 	mkdir -p $(@D)
-	sed -e '997{/margin_i_3\[k\] = {1.b0, fold_b_i_3} + {1.b0, ~thresholds_b_3\[k\]} + 23.(sign_b_i_3);/!q1}' \
-	    -e "997s/margin_i_3\[k\] = \(.*\) + 23'(sign_b_i_3);/mutant_sum = \1;\n        mutant_sum[2] = (k == 0) ? 1'b0 : mutant_sum[2];\n        margin_i_3[k] = mutant_sum + 23'(sign_b_i_3);/" \
+	sed -e '926{/margin_i_3\[k\] = {1.b0, fold_b_i_3} + {1.b0, ~thresholds_b_3\[k\]} + 23.(sign_b_i_3);/!q1}' \
+	    -e "926s/margin_i_3\[k\] = \(.*\) + 23'(sign_b_i_3);/mutant_sum = \1;\n        mutant_sum[2] = (k == 0) ? 1'b0 : mutant_sum[2];\n        margin_i_3[k] = mutant_sum + 23'(sign_b_i_3);/" \
 	    -e "/^    logic \[22:0\] margin_q_3 \[7\];/a\\    logic [22:0] mutant_sum;" $< > $@.new
 	grep -q 'mutant_sum\[2\] = (k == 0)' $@.new && mv $@.new $@
 
