@@ -37,6 +37,8 @@ r27  98f94e1     5      placement      +21.0     0         +7.6 / -8.9      n/a 
 r28  98f94e1     6      placement      +35.5     0         +7.1 / -8.2      n/a       n/a  11,848      61.4%  65,145
 r29  98f94e1     8      placement      +12.4     0         +8.0 / -8.3      n/a       n/a  14,573      70.4%  83,734
 r30  b58ac2b     7      final (ECO)    +30.7     0         +13.5 / +8.5     0         0    12,560      63.0%  66,256
+r31  d903fde     7      final (ECO)    +4.3      0         +19.5 / +9.0     0         0    12,321      62.3%  63,120
+r32  30a323a     7      final (ECO)    +4.7      0         +22.2 / +7.7     0         0    12,283      62.2%  63,120
 ===  ==========  =====  =============  ========  ========  ===============  ========  ===  ==========  =====  =======
 
 Sign-off on r06 (``--only slack,electrical``): setup -9.6 ps at SS, hold
@@ -92,6 +94,25 @@ of commit b58ac2b, whose RTL differs from r26's only in the design's
 assertions (freeze e10b5c4); its netlist and routed DEF equal r26's, and the
 release run and the hand-off views were judged on its build.
 
+r31 and r32 are release 2.1's power recovery (``11_power_recovery.rst``),
+clean ``make signoff`` runs of the gated RTL with the flow's recovery passes.
+r31 failed the sign-off rtl check (arrays with a clock for each element read
+as memories) and electrical (92.8 ps at eight SRAM clock buffers' trunk
+net). r32 ended in SIGNOFF PASS; its own clock check and the hand-off views'
+constraint check fail, and it is not released. The standard cells' power
+(``power_mw - macro_power_mw`` at TT on the workload) against the 35.9 mW
+goal:
+
+==========================================  ========  =====================
+Attempt                                     mW        Judged by
+==========================================  ========  =====================
+r30, release 2.0                            42.12     sign-off power check
+flow recovery alone on release 2.0's RTL    39.54     sign-off power check
+all gates and the first flow recovery       34.02     sign-off power check
+r31                                         34.12     sign-off power check
+r32                                         34.49     sign-off power check
+==========================================  ========  =====================
+
 ``syn`` marks a figure from synthesis (ideal clocks, no repair). Cells is the
 synthesized count; the placed runs add port buffers, repair, the clock tree,
 taps and fill. Runs r03 and r04 (marked ``*``) used the work tree while the
@@ -112,4 +133,6 @@ freeze) and ``09_compaction_filter_rate_and_second_freeze.rst`` (compaction,
 the full-array filter, the lane count set again, the placement growth, the
 directed bench, the lane proofs and the second freeze) and
 ``10_release_2_0.rst`` (the timing models' ring-input hold, the reset and
-start-up checks, the held-decision rule and release 2.0).
+start-up checks, the held-decision rule and release 2.0) and
+``11_power_recovery.rst`` (the power split, the clock gates, the flow's
+recovery passes and the release 2.1 candidate).

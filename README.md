@@ -20,44 +20,83 @@ the notes for chip integration are `doc/integration.rst`.
 
 ## Status
 
-Release 2.0 is the signed-off release: commit b58ac2b, run r30. It has seven
-lanes built for their own hypotheses, compaction within each lane, the
-full-array matched filter and 14 SRAM macros. Its RTL is frozen at commit
-e10b5c4, which changed only the design's assertions after the second freeze
-(f10a82a): `make freeze-check` synthesizes f10a82a's RTL and finds the
-working tree's netlist equal to it line for line (458,891 lines), and r30's
-routed DEF equals r26's but for its header line, so the layout is unchanged
-by the new freeze. The outline is that of 587b8b5.
+Release 2.0 is the signed-off release: commit b58ac2b, run r30. The design
+on main is release 2.0's: its RTL (frozen at e10b5c4) and its flow, restored
+by commit d68e95d after the power recovery below was built and judged.
 
-Run r30 is a clean `make signoff SIGNOFF_ARGS=--record` of b58ac2b in a
+Release 2.1, the power recovery, was built and judged but is not released:
+commit 30a323a, run r32, record `runs/11_power_recovery.rst`. It is rebuilt
+by `git checkout 30a323a` and `make signoff` in a clone of its own. Its RTL
+adds 90 clock gates (108 in all, freeze 6d54056) and its flow two recovery
+passes (sizing on the global routes, threshold voltage on the extracted
+wires). A clean `make signoff SIGNOFF_ARGS=--record` of 30a323a in a fresh
+clone with an empty build folder ended in **SIGNOFF PASS** (28 checks, six
+not applicable), and the release run on that build,
+`signoff run signoff/iht.toml --release`, ended in **SIGNOFF PASS** (29
+checks, lock, goals and record included) with `signoff/pending` and
+`tb/pending` empty. The standard cells' power fell from 42.12 mW
+to 34.49 mW, within the 35.9 mW goal. It is not released because:
+
+- the own clock check fails: two trunk nets keep 1.7 to 5.8 um on M4 away
+  from their pins (`clknet_3_1__f_clk`, `clknet_leaf_21_clk`), with guides
+  there, and at the tree stage one RE buffer macro's clock lies 50.3 ps from
+  the mean at FF against 45.5 ps (on the routed wires 19.8 ps);
+- the hand-off views' constraint check fails: on lane paths the views' setup
+  slack lies up to 20.7 ps above the flow's (median 3.5 ps), against 15 ps
+  and 0.5 ps; the cause was not traced;
+- it is not a drop-in: the pin placement follows the netlist, and 353 of
+  the 404 pins of the hand-off abstract moved against release 2.0's (a diff
+  of the two LEF files), while the outline is the same;
+- two mutants of the lanes' gate enables survive every bench (96.7% of the
+  draw with the extra benches, against 100% asked);
+- `make rtl-equivalence` finds 2.1's RTL NOT-EQUIVALENT to 2.0's at SRAM
+  write data pins in cycles whose write enable is low; the port trace of all
+  31 bench runs is equal cycle for cycle.
+
+CI judges every own check on main's design, so main carries release 2.0's
+design until these are closed. The power split, the workload's stage power,
+the port trace against release 2.0, the RTL equivalence against it, the
+power goal and the own checks that run them stay on main.
+
+Release 2.0's run r30 is a clean `make signoff SIGNOFF_ARGS=--record` of b58ac2b in a
 fresh clone with an empty build folder: **SIGNOFF PASS** (28 checks passed, six not applicable) and
 every own check passed. The release run on that build,
 `signoff run signoff/iht.toml --release`, ended in **SIGNOFF PASS** (29 checks passed, lock and record included), with
 `signoff/pending` empty and no row in `tb/pending` (the file is absent). `make handoff` passed every check
 of the views on the same build, and all 22 damaged views of `make handoff-faults`
 failed. `runs/10_release_2_0.rst` is the record and
-`runs/signoff.csv` holds r30's figures. The runs are in `runs/runs.rst`. The
-commits after b58ac2b change documents, the layout picture and the tools'
-notes only.
+`runs/signoff.csv` holds r30's figures. The runs are in `runs/runs.rst`.
 
-| Target (release 2.0) | Requirement | Measured | Run |
+| Target | Requirement | Release 2.0 (r30) | Release 2.1 candidate (r32) |
 |---|---|---|---|
-| Setup at SS, 5% OCV and the grade | slack at least 0 at 909 ps | +42.8 ps | r30 sign-off slack |
-| Hold at SS and FF | slack at least 0 | +16.8 ps at SS, +8.45 ps at FF | r30 sign-off slack |
-| Shift mode and ring clock, 10 ns | slack at least 0 | shift setup +597.6 ps | r30 sign-off slack |
-| Transition, 90 ps data and 60 ps clock | no violation | met | r30 sign-off electrical |
-| Die area | at most 46,486 um2 | 46,485 um2 (264.060 x 176.040 um box, notch from x = 158.436, y = 88.020 um) | r30 sign-off goals |
-| Power at TT on the workload, 4 mW per SRAM | reported | 153.3 mW, 111.1 mW of it in the macros | r30 sign-off power |
-| Static IR drop | at most 3% per rail | VDD 1.01%, VSS 1.21% | r30 sign-off ir |
-| Decision rate, worst case | at most 251 cycles per RB | 195.0 | r30 sign-off goals |
-| Loop bound | next pass at most 14 cycles after the last read, at every RE | asserted in every project bench run, none fails | project bench, `tb/iht_bounds.sv` |
-| Bench and coverage | pass, 90% lines, 85% branches | pass, 100% of lines, 98.7% of branches | r30 sign-off bench, coverage |
-| Mutants, all and control | 85% and 70% | 100% and 100% with the extra benches (30 of 30, 20 of 20); 93.3% and 100% by the locked bench alone | r30 sign-off mutants |
-| SLVT share | at most 28% of instances | 19.1% | r30 own check `vt` |
-| Utilization over the L | 63% | 61.5% placed, 63.0% routed | r30 flow report |
-| Clock trunks, skew, scan, resets, equivalence | own checks | pass | r30 own checks |
-| Hand-off views | every check | pass; 22 of 22 damaged views fail | r30 `make handoff`, `make handoff-faults` |
-| Size | about 80,000 cells, 16 SRAM macros | 66,242 synthesized (66,256 by the flow's synthesis), 76,126 placed logic cells, 82,034 routed instances with the tree and macros, 14 SRAM macros | r30 |
+| Setup at SS, 5% OCV and the grade | slack at least 0 at 909 ps | +42.8 ps | +28.4 ps |
+| Hold at SS and FF | slack at least 0 | +16.8 ps at SS, +8.45 ps at FF | +22.3 ps at SS, +8.99 ps at FF |
+| Shift mode and ring clock, 10 ns | slack at least 0 | shift setup +597.6 ps | shift setup +677.0 ps |
+| Transition, 90 ps data and 60 ps clock | no violation | met | met |
+| Die area | at most 46,486 um2 | 46,485 um2 (264.060 x 176.040 um box, notch from x = 158.436, y = 88.020 um) | 46,485 um2, same outline |
+| Power at TT on the workload, 4 mW per SRAM | reported | 153.3 mW, 111.1 mW of it in the macros | 145.6 mW, 111.1 mW of it in the macros |
+| Standard cells' power (power less macros) | at most 35.9 mW (goal of release 2.1) | 42.12 mW | 34.49 mW |
+| Static IR drop | at most 3% per rail | VDD 1.01%, VSS 1.21% | VDD 0.92%, VSS 1.21% |
+| Decision rate, worst case | at most 251 cycles per RB | 195.0 | 195.0 |
+| Loop bound | next pass at most 14 cycles after the last read, at every RE | asserted in every project bench run, none fails | the same |
+| Bench and coverage | pass, 90% lines, 85% branches | pass, 100% of lines, 98.7% of branches | pass, 100% of lines, 98.7% of branches |
+| Mutants, all and control | 85% and 70% | 100% and 100% with the extra benches; 93.3% and 100% by the locked bench alone | 96.7% and 95.0% with the extra benches; 90.0% and 95.0% by the locked bench alone |
+| Port trace against release 2.0 | equal cycle for cycle | n/a | 31 of 31 runs equal |
+| SLVT share | at most 28% of instances | 19.1% | 10.4% |
+| Utilization over the L | 63% | 61.5% placed, 63.0% routed | 60.7% placed, 62.2% routed |
+| Clock trunks, skew, scan, resets, equivalence | own checks | pass | scan, resets, equivalence pass; clock check fails (above) |
+| Hand-off views | every check | pass; 22 of 22 damaged views fail | constraint check fails (above); abstract pins moved |
+| Size | about 80,000 cells, 16 SRAM macros | 66,242 synthesized, 76,126 placed logic cells, 82,034 routed instances, 14 SRAM macros | 63,106 synthesized, 92,345 routed instances with the tree and macros, 14 SRAM macros |
+
+Power by group at TT on the workload, in mW (sign-off power check; the macros
+hold 56 mW added by the configuration):
+
+| Group | r30 internal / switching / leakage / total | r32 internal / switching / leakage / total |
+|---|---|---|
+| clock | 2.370 / 4.650 / 0.017 / 7.036 | 2.378 / 3.553 / 0.029 / 5.961 |
+| sequential | 17.308 / 1.090 / 0.031 / 18.428 | 11.667 / 0.994 / 0.017 / 12.679 |
+| combinational | 7.393 / 9.109 / 0.155 / 16.657 | 6.612 / 9.159 / 0.079 / 15.850 |
+| macro | 109.235 / 0.097 / 1.805 / 111.136 | 109.235 / 0.102 / 1.805 / 111.142 |
 
 Release 1.1 (five lanes, commit f621285, run r18) was the release before.
 It is rebuilt from its commit in a clone of its own, with the locked limits
@@ -93,6 +132,16 @@ to fail on bad inputs by `tests/checks/`, `tests/scan/faults.sh`,
 `tests/xreset/faults.sh`, `tests/start/run.sh` and `tests/handoff/faults.sh`.
 
 ### Closed and open
+
+Added since release 2.0 and kept on main: the power split of a sign-off run
+(`make power-split`, its 11 damaged inputs failing), the workload's activity
+and the power of each layout stage (`make activity`, `make place-power`), the
+port trace against release 2.0 on every bench run with each clock gate's
+enable coverage (`make trace`, its four faults caught), the RTL equivalence
+against release 2.0 (`make rtl-equivalence`), the standard cells' power as a
+sign-off goal, recorded without a bound on main's design (42.12 mW on r30;
+release 2.1's candidate met 35.9 mW), and the power split and port trace
+among the own checks of `make signoff`.
 
 Closed for release 2.0: compaction within each lane; the full-array filter
 with the 14-cycle loop bound asserted at every RE; the lane count set from
@@ -199,6 +248,10 @@ sh tests/directed/run.sh        # the directed bench's runs
 sh tests/start/run.sh           # the RTL's assertions through the first reset, unknown and random starts
 make freeze-check               # the working tree's netlist against that of the frozen RTL (f10a82a)
 make growth                     # the placed cells against the synthesized ones, by cause
+make power-split                # the sign-off power of a build by group, unit, gate and tree level
+make activity place-power       # the workload's activity and the power of a layout stage
+make trace trace-faults         # the port trace against release 2.0 on every bench run, and its faults
+make rtl-equivalence            # the RTL against release 2.0's, clock gates read as enables
 make -f Makefile -f tools/lane_proofs.mk lane-proofs   # the lane proofs, outside CI
 bash .ci/run                    # what CI runs
 ```
@@ -209,5 +262,7 @@ most of it, with the own checks beside it. It ends with one line a check and
 exits 1 on any failure; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`.
 `make handoff` took 10 minutes on r30 and `make handoff-faults` 7 minutes.
 `.ci/run` empties its build folder first, so each CI run rebuilds everything;
-the last CI run on record, on commit 2ecdad1 before that change, passed in
-2,746 seconds (46 minutes).
+the last CI run on record, on commit 70f9285 (main at release 2.0), passed
+in 5,035 seconds (84 minutes). CI now also runs the port trace and its
+faults, the sign-off power check with the function checks, and the stage
+power after placement.
