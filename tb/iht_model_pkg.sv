@@ -240,20 +240,39 @@ package iht_model_pkg;
 
   // LAYER SCORE
 
+  localparam int GAIN_FRACTION = 4;     // fraction bits of the scaled gain and the observations
+
+  function automatic longint scaled_gain(input int k, input longint gain);
+    /* verilator no_inline_task */
+    return (longint'(k)*gain) >>> (10 - GAIN_FRACTION);
+  endfunction
+
+  // s = 2n + 1, n the count of k in 1 to levels with |value| > 2k gain
+  function automatic longint slice_level(input longint value, input longint gain, input int levels);
+    /* verilator no_inline_task */
+    longint magnitude;
+    int     n;
+    magnitude = iabs(value);
+    n = 0;
+    for (int k = 1; k <= levels; k++)
+      if (magnitude > 2*k*gain)
+        n++;
+    return 2*n + 1;
+  endfunction
+
+  function automatic longint point_distance(input longint v, input longint kg, input longint x);
+    /* verilator no_inline_task */
+    return x*x*kg - 2*x*v;
+  endfunction
+
+  // v and kg at the gain's fraction; the point takes the sign of v
   function automatic longint slice_axis(input longint v, input longint kg, input int levels,
                                         output longint point);
     /* verilator no_inline_task */
-    longint magnitude;
     longint s;
-    int     n;
-    magnitude = iabs(v);
-    n = 0;
-    for (int k = 1; k <= levels; k++)
-      if (magnitude > 2*k*kg)
-        n++;
-    s = 2*n + 1;
+    s = slice_level(v, kg, levels);
     point = v < 0 ? -s : s;
-    return s*s*kg - 2*s*magnitude;
+    return point_distance(v, kg, point);
   endfunction
 
   function automatic longint layer_score(input longint vr, input longint vi, input longint gain,
@@ -263,17 +282,89 @@ package iht_model_pkg;
     longint kg;
     longint tr;
     longint ti;
-    kg = (longint'(k)*gain) >>> 10;
-    tr = slice_axis(vr, kg, levels, xr);
-    ti = slice_axis(vi, kg, levels, xi);
-    return (longint'(k)*(tr + ti)) >>> 10;
+    kg = scaled_gain(k, gain);
+    tr = slice_axis(vr <<< GAIN_FRACTION, kg, levels, xr);
+    ti = slice_axis(vi <<< GAIN_FRACTION, kg, levels, xi);
+    return (longint'(k)*(tr + ti)) >>> (10 + GAIN_FRACTION);
+  endfunction
+
+  // ZERO-FORCING PORT ESTIMATES
+
+  typedef struct {
+    longint u0r;
+    longint u0i;
+    longint u1r;
+    longint u1i;
+    longint d;
+  } zf_t;
+
+  function automatic longint sat20(input longint x);
+    /* verilator no_inline_task */
+    if (x > 524287)
+      return 524287;
+    if (x < -524288)
+      return -524288;
+    return x;
+  endfunction
+
+  // u = adj(G') zs with the Gram terms cut to ten bits, d = det(G')
+  function automatic zf_t zf_ports(input c18_t zs0, input c18_t zs1, input logic [17:0] g00,
+                                   input logic [17:0] g11, input c18_t g01);
+    /* verilator no_inline_task */
+    zf_t    result;
+    int     shift;
+    longint a;
+    longint b;
+    longint cr;
+    longint ci;
+    longint z0r;
+    longint z0i;
+    longint z1r;
+    longint z1i;
+    shift = 0;
+    while (((longint'(g00) + longint'(g11)) >> shift) >= 1024)
+      shift++;
+    a = longint'(g00) >> shift;
+    b = longint'(g11) >> shift;
+    cr = longint'(g01.re) >>> shift;
+    ci = longint'(g01.im) >>> shift;
+    z0r = longint'(zs0.re);
+    z0i = longint'(zs0.im);
+    z1r = longint'(zs1.re);
+    z1i = longint'(zs1.im);
+    result.u0r = sat20((b*z0r - (cr*z1r - ci*z1i)) >>> shift);
+    result.u0i = sat20((b*z0i - (cr*z1i + ci*z1r)) >>> shift);
+    result.u1r = sat20((a*z1r - (cr*z0r + ci*z0i)) >>> shift);
+    result.u1i = sat20((a*z1i - (cr*z0i - ci*z0r)) >>> shift);
+    result.d = a*b - (cr*cr + ci*ci);
+    if (result.d < 0)
+      result.d = 0;
+    return result;
+  endfunction
+
+  // precoding of the port estimates, as of zs: n(c) = u0 + conj(c) u1
+  function automatic void precode_ports(input zf_t zf, input int c, output longint nr,
+                                        output longint ni);
+    /* verilator no_inline_task */
+    case (c)
+      0: begin nr = zf.u0r + zf.u1r; ni = zf.u0i + zf.u1i; end
+      1: begin nr = zf.u0r - zf.u1r; ni = zf.u0i - zf.u1i; end
+      2: begin nr = zf.u0r + zf.u1i; ni = zf.u0i - zf.u1r; end
+      default: begin nr = zf.u0r - zf.u1i; ni = zf.u0i + zf.u1r; end
+    endcase
+  endfunction
+
+  function automatic longint zf_gain(input int k, input longint d);
+    /* verilator no_inline_task */
+    return (longint'(k)*d) >>> 9;
   endfunction
 
   // INCREMENT OF ONE HYPOTHESIS
 
+  // NOISE times 2 ln 2, in units of 1/16
   function automatic int penalty_unit(input logic [15:0] noise);
     /* verilator no_inline_task */
-    return int'((longint'(noise)*1420) >>> 10);
+    return int'((longint'(noise)*1420) >>> (10 - GAIN_FRACTION));
   endfunction
 
   // e + score + penalty before the clamp
@@ -291,7 +382,6 @@ package iht_model_pkg;
     longint vr;
     longint vi;
     longint gain;
-    longint score;
     longint xr;
     longint xi;
     longint gdr;
@@ -301,6 +391,14 @@ package iht_model_pkg;
     longint vbr;
     longint vbi;
     longint total;
+    longint nr;
+    longint ni;
+    longint kz;
+    longint kg;
+    longint tr;
+    longint ti;
+    longint distance;
+    zf_t    zf;
     rank = hyp_rank(id);
     if (rank == 0)
       return longint'(e);
@@ -310,20 +408,39 @@ package iht_model_pkg;
     levels = slicer_levels(modulation);
     precode(zs0, zs1, c, vr, vi);
     gain = precoded_gain(g00, g11, g01, c);
-    score = layer_score(vr, vi, gain, k, levels, xr, xi);
-    if (rank == 2) begin
+    kg = scaled_gain(k, gain);
+    if (rank == 1) begin
+      tr = slice_axis(vr <<< GAIN_FRACTION, kg, levels, xr);
+      ti = slice_axis(vi <<< GAIN_FRACTION, kg, levels, xi);
+      distance = tr + ti;
+    end else begin
+      // layer a: sliced on its zero-forcing estimate, scored on v(c)
+      zf = zf_ports(zs0, zs1, g00, g11, g01);
+      precode_ports(zf, c, nr, ni);
+      kz = zf_gain(k, zf.d);
+      xr = slice_level(nr, kz, levels);
+      xi = slice_level(ni, kz, levels);
+      if (nr < 0)
+        xr = -xr;
+      if (ni < 0)
+        xi = -xi;
+      distance = point_distance(vr <<< GAIN_FRACTION, kg, xr)
+               + point_distance(vi <<< GAIN_FRACTION, kg, xi);
+
+      // layer b: v(-c) less layer a's share
       gdr = longint'(g00) - longint'(g11);
       gdi = 2*(c == 0 ? longint'(g01.im) : longint'(g01.re));
       wr = gdr*xr - gdi*xi;
       wi = gdr*xi + gdi*xr;
       precode(zs0, zs1, negate_c(c), vbr, vbi);
-      vbr = vbr - ((longint'(k)*wr) >>> 10);
-      vbi = vbi - ((longint'(k)*wi) >>> 10);
-      gain = precoded_gain(g00, g11, g01, negate_c(c));
-      score += layer_score(vbr, vbi, gain, k, levels, xr, xi);
+      vbr = (vbr <<< GAIN_FRACTION) - ((longint'(k)*wr) >>> (10 - GAIN_FRACTION));
+      vbi = (vbi <<< GAIN_FRACTION) - ((longint'(k)*wi) >>> (10 - GAIN_FRACTION));
+      kg = scaled_gain(k, precoded_gain(g00, g11, g01, negate_c(c)));
+      distance += slice_axis(vbr, kg, levels, xr) + slice_axis(vbi, kg, levels, xi);
     end
     weight = (modulation + 1)*rank;
-    total = longint'(e) + score + longint'(penalty)*longint'(weight);
+    total = longint'(e) + ((longint'(k)*distance + 1024*longint'(penalty)*longint'(weight))
+                           >>> (10 + GAIN_FRACTION));
     return total;
   endfunction
 
