@@ -160,10 +160,12 @@ and 13.7 ps at FF, against the 45.5 ps that the clock check allows.
 Resets
 ------
 
-``rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously and
-released through a two-flop synchronizer in their own domain. Each must be
-held low for at least 4 rising edges of its own clock, and both clocks must
-run during either reset.
+``rst_n`` and ``ring_rst_n`` are active low, and each passes through a
+two-flop synchronizer in its own domain for assertion as well as release.
+The synchronized reset follows the pin after two rising edges of the
+domain's clock, and the registers clear at the third. Each must be held low
+for at least 4 rising edges of its own clock, and both clocks must run
+during either reset.
 
 ==============  =====================================================
 Reset           Effect of this reset alone

@@ -3,8 +3,9 @@ Interferer hypothesis tester: interface
 
 Every port is synchronous to ``clk`` unless the table says otherwise. Streams use
 valid and ready, and a beat moves on a rising edge of ``clk`` where both are
-high. The arithmetic, the test and the rules behind these ports are in the
-specification (*Interferer hypothesis tester*).
+high. A source holds a beat, with valid high and every field unchanged, until
+it is taken. The arithmetic, the test and the rules behind these ports are in
+the specification (*Interferer hypothesis tester*).
 
 Ports
 -----
@@ -104,18 +105,19 @@ of its addresses updates the register. A read of one of its addresses is
 forwarded with ``data`` replaced by the register's value. Other words pass
 unchanged.
 
-=======  ========  ======  ==========  ==================================================
+=======  ========  ======  ==========  =======================================================================
 Addr     Name      Access  Reset       Content
-=======  ========  ======  ==========  ==================================================
+=======  ========  ======  ==========  =======================================================================
 0x10     PRUNE     RW      0x001000    T_prune, 24 bits (shadow)
 0x11     STOP      RW      0x000800    T_stop, 24 bits (shadow)
-0x12     NOISE     RW      0x000000    [15:0] noise variance in metric units (shadow)
+0x12     NOISE     RW      0x000000    [15:0] E|n|^2 of one antenna's complex noise sample, over 2^16 (shadow)
 0x13     CTRL      RW      0x000001    [0] enable (shadow)
 0x14     COMMIT    W       none        any write copies all four shadows to the active set
 0x15     ERRORS    R       0x000000    [15:0] framing errors, as of the latest pull
-=======  ========  ======  ==========  ==================================================
+=======  ========  ======  ==========  =======================================================================
 
-Reads of PRUNE to CTRL return the shadow value, reads of COMMIT return 0. The
+Reads of PRUNE to CTRL return the shadow value, reads of COMMIT return 0. Bits
+that the table does not define read 0, and writes to them are ignored. The
 active set has the same reset values as the shadows. ``ring_rst_n`` resets both,
 and ERRORS.
 

@@ -105,7 +105,8 @@ candidate.
 
 A max-log likelihood also holds the 1/M prior of each point, so each hypothesis
 pays a penalty that grows with its constellation size. From the ring register
-NOISE (noise variance in metric units), P = (NOISE x 1420) >> 10, which is
+NOISE (E|n|^2 of one antenna's complex noise sample, over 2^16),
+P = (NOISE x 1420) >> 10, which is
 NOISE times 2 ln 2. The penalty is (m+1) P for rank 1, 2 (m+1) P for rank 2 and
 0 for "none". Without it, a dense constellation fits noise better and wins.
 
@@ -174,18 +175,23 @@ RBs together, so an RB is always written whole into one slot of one bank:
 
 * A stream whose next beat is a first beat waits there, with ready low, until
   both streams present a first beat and a slot of the filling bank is free.
+  The tags are compared only when an RB can start.
 * Equal tags are accepted. Both streams then run on at their own rate to the end
-  of the RB (48 sample beats, 12 channel beats).
+  of the RB (48 sample beats, 12 channel beats). A stream that has taken its
+  beats of an RB is between RBs, also while the other stream is still inside
+  it.
 * Unequal tags: the RB with the older tag is dropped, beats up to the next
   first beat of its stream, and counts one framing error. Tag a is older than
-  tag b when (b - a) mod 256 lies in 1 to 127, else b is older. The other stream
-  keeps waiting.
+  tag b when (b - a) mod 256 lies in 1 to 127, else b is older. At 128 apart
+  the channel stream's RB is dropped. The other stream keeps waiting.
 * Inside an RB, a beat with the first flag set, or with a tag that differs from
   the RB's, is a framing error. The RB is abandoned on both streams and its slot
   reused. A beat with the first flag set is taken and held as the next
-  candidate first beat (ready is a register, so it cannot be refused in that
-  cycle); a beat with a wrong tag is dropped. The other stream drops beats up
-  to its next first beat. One error is counted.
+  candidate first beat. Because the inputs and ready are registers, ready is
+  still high in the following cycle unless that beat came in place of the RB's
+  last beat, and the stream's next beat, if it comes then, is taken and held
+  as well. Both keep their order. A beat with a wrong tag is dropped. The
+  other stream drops beats up to its next first beat. One error is counted.
 * Beats without the first flag between RBs are dropped and count no error.
 * After ``rst_n``, each stream drops beats up to its first first beat. Those drops
   count no error.
@@ -278,9 +284,10 @@ Reset           Effect of this reset alone
                 the error count, restarts framing, pulls the thresholds
                 again, and takes no RB before that pull completes
 ``ring_rst_n``  sets the shadow and active registers to their defaults
-                and ERRORS to 0, lowers the acknowledge, and leaves the
-                transfer register alone, so the core keeps its set until
-                the next pull
+                and ERRORS to 0, lowers the acknowledge, forwards no ring
+                word while in reset (``ring_out_valid`` low), and leaves
+                the transfer register alone, so the core keeps its set
+                until the next pull
 ==============  =====================================================
 
 Each reset must be held low for at least 4 rising edges of its own clock, and
