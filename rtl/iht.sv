@@ -171,7 +171,10 @@ module iht
   logic signed [GRAM_W-1:0] mf_g01_i;
   logic signed [GRAM_W-1:0] mf_g01_q;
 
-  mfilt u_mfilt (
+  // The shared array takes 18 cycles for the eight REs of a record, more than two passes an RE.
+  mfilt #(
+    .GRAM_ARRAY (hyp_rows(LANES) <= 2)
+  ) u_mfilt (
     .clk           (clk),
     .rst           (rst),
     .scan_en       (scan_en),

@@ -1,7 +1,9 @@
-// Shared matched filter: z = H^H y and |y|^2 of an RE in two cycles, the Gram terms in two more.
+// Matched filter: z = H^H y and |y|^2 of an RE in two cycles, the Gram terms in two more or alongside.
 module mfilt
   import iht_pkg::*;
-(
+#(
+  parameter bit GRAM_ARRAY = 1'b0       // Gram terms on products of their own
+) (
   input  logic                          clk,
   input  logic                          rst,
   input  logic                          scan_en,
@@ -49,7 +51,8 @@ module mfilt
   localparam logic signed [SUM_W-1:0] ZS_MAX = SUM_W'((1 << (ZS_W - 1)) - 1);
   localparam logic signed [SUM_W-1:0] ZS_MIN = -SUM_W'(1 << (ZS_W - 1));
 
-  // Steps of one fetch. A fetch that starts a record takes all four, any other the last two.
+  // Steps of one fetch. A fetch that starts a record takes all four on the shared array, any other
+  // the last two.
   typedef enum logic [1:0] {
     STEP_G01 = 2'd0,                    // conj(H0) H1, |H0|^2 real parts
     STEP_G11 = 2'd1,                    // conj(H1) H1, |H0|^2 imaginary parts
@@ -120,7 +123,7 @@ module mfilt
       load_step  <= STEP_Z0;
     end else if (request_valid) begin
       load_valid <= 1'b1;
-      load_step  <= request_gram ? STEP_G01 : STEP_Z0;
+      load_step  <= (request_gram && !GRAM_ARRAY) ? STEP_G01 : STEP_Z0;
     end else if (load_valid && (load_step != STEP_Z1)) begin
       load_step  <= step_t'(load_step + 2'd1);
     end else begin
@@ -285,6 +288,110 @@ module mfilt
     end
   end
 
+  // GRAM ARRAY
+  // Beside steps Z0 and Z1 the Gram terms take products of their own: conj(H0) H1 over antennas 0
+  // and 1, then 2 and 3, and the squares of the h operands, which hold H0 in Z0 and H1 in Z1.
+  logic signed [SUM_W-1:0] gram_real_total;
+  logic signed [SUM_W-1:0] gram_imag_total;
+  logic [POWER_W-1:0]      gram_power_total;
+
+  if (GRAM_ARRAY) begin : g_gram_array
+    logic signed [15:0]         half_h0_r [PAIRS];
+    logic signed [15:0]         half_h0_i [PAIRS];
+    logic signed [15:0]         half_h1_r [PAIRS];
+    logic signed [15:0]         half_h1_i [PAIRS];
+
+    always_comb begin
+      for (int a = 0; a < PAIRS; a++) begin
+        half_h0_r[a] = load_step[0] ? h0_r[a + PAIRS] : h0_r[a];
+        half_h0_i[a] = load_step[0] ? h0_i[a + PAIRS] : h0_i[a];
+        half_h1_r[a] = load_step[0] ? h1_r[a + PAIRS] : h1_r[a];
+        half_h1_i[a] = load_step[0] ? h1_i[a + PAIRS] : h1_i[a];
+      end
+    end
+
+    logic signed [15:0]         gram_x_r    [PAIRS];
+    logic signed [15:0]         gram_h_r    [PAIRS];
+    logic signed [15:0]         gram_h_i    [PAIRS];
+    logic signed [16:0]         gram_h_diff [PAIRS];
+    logic signed [16:0]         gram_x_sum  [PAIRS];
+    logic signed [16:0]         gram_x_diff [PAIRS];
+
+    always_ff @(posedge pipe_clk) begin
+      if (load_valid && load_gram) begin
+        for (int a = 0; a < PAIRS; a++) begin
+          gram_x_r[a]    <= half_h1_r[a];
+          gram_h_r[a]    <= half_h0_r[a];
+          gram_h_i[a]    <= half_h0_i[a];
+          gram_h_diff[a] <= 17'(half_h0_r[a]) - 17'(half_h0_i[a]);
+          gram_x_sum[a]  <= 17'(half_h1_r[a]) + 17'(half_h1_i[a]);
+          gram_x_diff[a] <= 17'(half_h1_i[a]) - 17'(half_h1_r[a]);
+        end
+      end
+    end
+
+    // PRODUCTS
+    logic signed [SUM_W-1:0]    gram_common_sum;
+    logic signed [SUM_W-1:0]    gram_real_sum;
+    logic signed [SUM_W-1:0]    gram_imag_sum;
+    logic        [SQUARE_W-1:0] gram_square_sum [PAIRS];
+
+    always_comb begin
+      gram_common_sum = '0;
+      gram_real_sum   = '0;
+      gram_imag_sum   = '0;
+      for (int a = 0; a < PAIRS; a++) begin
+        gram_common_sum = gram_common_sum + SUM_W'(gram_x_r[a] * gram_h_diff[a]);
+        gram_real_sum   = gram_real_sum + SUM_W'(gram_h_i[a] * gram_x_sum[a]);
+        gram_imag_sum   = gram_imag_sum + SUM_W'(gram_h_r[a] * gram_x_diff[a]);
+      end
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        gram_square_sum[pair] = '0;
+        for (int a = 2 * pair; a < 2 * pair + 2; a++)
+          gram_square_sum[pair] = gram_square_sum[pair] + SQUARE_W'(h_r[a] * h_r[a])
+                                + SQUARE_W'(h_i[a] * h_i[a]);
+      end
+    end
+
+    logic signed [SUM_W-1:0]    gram_common_part;
+    logic signed [SUM_W-1:0]    gram_real_part;
+    logic signed [SUM_W-1:0]    gram_imag_part;
+    logic        [SQUARE_W-1:0] gram_square_part [PAIRS];
+
+    always_ff @(posedge pipe_clk) begin
+      if (operand_valid && operand_gram) begin
+        gram_common_part <= gram_common_sum;
+        gram_real_part   <= gram_real_sum;
+        gram_imag_part   <= gram_imag_sum;
+        gram_square_part <= gram_square_sum;
+      end
+    end
+
+    // FINAL ADDS
+    logic signed [SUM_W-1:0] gram_real_step;
+    logic signed [SUM_W-1:0] gram_imag_step;
+    logic signed [SUM_W-1:0] gram_real_first;    // antennas 0 and 1
+    logic signed [SUM_W-1:0] gram_imag_first;
+
+    assign gram_real_step   = gram_common_part + gram_real_part;
+    assign gram_imag_step   = gram_common_part + gram_imag_part;
+    assign gram_real_total  = gram_real_first + gram_real_step;
+    assign gram_imag_total  = gram_imag_first + gram_imag_step;
+    assign gram_power_total = POWER_W'(gram_square_part[0]) + POWER_W'(gram_square_part[1]);
+
+    always_ff @(posedge pipe_clk) begin
+      if (part_valid && part_gram && (part_step == STEP_Z0)) begin
+        gram_real_first <= gram_real_step;
+        gram_imag_first <= gram_imag_step;
+      end
+    end
+  end else begin : g_shared_array
+    assign gram_real_total  = '0;
+    assign gram_imag_total  = '0;
+    assign gram_power_total = '0;
+  end
+
+  // RESULTS
   always_ff @(posedge pipe_clk) begin
     if (part_valid) begin
       case (part_step)
@@ -301,6 +408,8 @@ module mfilt
           mf_zs0_i     <= saturate(real_total);
           mf_zs0_q     <= saturate(imag_total);
           square_first <= square_step;
+          if (GRAM_ARRAY && part_gram)
+            mf_g00     <= GRAM_W'(gram_power_total >> SHIFT);
         end
         default: begin
           mf_zs1_i      <= saturate(real_total);
@@ -308,6 +417,11 @@ module mfilt
           mf_e          <= E_W'(power_total >> SHIFT);
           mf_slot       <= part_slot;
           mf_re         <= part_re;
+          if (GRAM_ARRAY && part_gram) begin
+            mf_g01_i    <= saturate(gram_real_total);
+            mf_g01_q    <= saturate(gram_imag_total);
+            mf_g11      <= GRAM_W'(gram_power_total >> SHIFT);
+          end
         end
       endcase
     end
