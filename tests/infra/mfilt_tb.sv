@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module mfilt_tb;
+module mfilt_tb #(
+  parameter bit GRAM_ARRAY = 1'b0
+);
   import iht_pkg::*;
   import iht_model_pkg::filter_t;
   import iht_model_pkg::gram_t;
@@ -9,9 +11,9 @@ module mfilt_tb;
 
   // Cycles from the edge that takes a fetch to the edge that samples its result, and between takes
   localparam int LATENCY        = 6;
-  localparam int RECORD_LATENCY = 8;
+  localparam int RECORD_LATENCY = GRAM_ARRAY ? 6 : 8;
   localparam int SPACING        = 2;
-  localparam int RECORD_SPACING = 4;
+  localparam int RECORD_SPACING = GRAM_ARRAY ? 2 : 4;
 
   int seed       = 1;
   int fetches    = 20000;
@@ -58,7 +60,7 @@ module mfilt_tb;
   logic [RECORD_INDEX_W-1:0] rec_wr_index;
   logic [RECORD_W-1:0]       rec_wr_data;
 
-  mfilt dut (.*);
+  mfilt #(.GRAM_ARRAY (GRAM_ARRAY)) dut (.*);
 
   re_buffer u_re_buffer (
     .clk      (clk),

@@ -18,13 +18,17 @@ build() {
 
 status=0
 
+# A parameter of the bench for the runs that follow, as NAME=VALUE
+parameter=
+
 # The simulator goes on after $error, so a run passes only with exit status 0.
 check() {
   bench=$1
   shift
-  name=$(echo "$bench $*" | tr -d '+' | tr ' ' ',')
+  name=$(echo "$bench $parameter $*" | tr -d '+' | tr -s ' ' | tr ' ' ',')
   run_status=0
-  sh "$root/tools/simulate.sh" "$bench" "$work/$bench/files.f" "$@" > "$work/$bench/$name.log" 2>&1 ||
+  sh "$root/tools/simulate.sh" ${parameter:+--parameter $parameter} "$bench" "$work/$bench/files.f" "$@" \
+    > "$work/$bench/$name.log" 2>&1 ||
     run_status=$?
   last=$(grep -E 'BENCH (PASS|FAIL)' "$work/$bench/$name.log" | tail -n 1)
   if [ $run_status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$work/$bench/$name.log"; then
@@ -44,7 +48,7 @@ mutant() {
   edit=$4
   message=$5
   shift 5
-  name=$bench,$label
+  name=$(echo "$bench $parameter $label" | tr -s ' ' | tr ' ' ',')
   copy=$work/$bench/$label.sv
   sed "$edit" "$root/$file" > "$copy"
   if cmp -s "$copy" "$root/$file"; then
@@ -53,7 +57,8 @@ mutant() {
     return
   fi
   sed "s|^$root/$file\$|$copy|" "$work/$bench/files.f" > "$work/$bench/$label.f"
-  sh "$root/tools/simulate.sh" "$bench" "$work/$bench/$label.f" "$@" > "$work/$bench/$name.log" 2>&1 || true
+  sh "$root/tools/simulate.sh" ${parameter:+--parameter $parameter} "$bench" "$work/$bench/$label.f" "$@" \
+    > "$work/$bench/$name.log" 2>&1 || true
   if grep -q "BENCH FAIL: $message" "$work/$bench/$name.log"; then
     echo "$name: pass (the mutant fails)"
   else
@@ -86,6 +91,16 @@ if build mfilt_tb "$cells" "$root/models/fakeram_256x64.v" "$root/models/fakeram
   mutant mfilt_tb ready_early rtl/mfilt.sv "s/fetch_ready = !request_valid && /fetch_ready = /" "fetch taken" +seed=1
   mutant mfilt_tb ready_late rtl/mfilt.sv "s/fetch_ready = !request_valid \&\& !(load_valid \&\& !load_step\[1\]);/fetch_ready = !request_valid \&\& !load_valid;/" "fetch refused" +seed=1
   mutant mfilt_tb no_clamp rtl/mfilt.sv "s/return ZS_W'(ZS_MAX);/return ZS_W'(quotient);/" "slot" +seed=3 +extreme=1
+
+  # The Gram terms on products of their own, as the block builds them from 13 lanes up
+  parameter=GRAM_ARRAY=1
+  check mfilt_tb +seed=4
+  check mfilt_tb +seed=5 +fetch_pct=40
+  check mfilt_tb +seed=6 +extreme=1
+  mutant mfilt_tb gram_steps rtl/mfilt.sv "s/(request_gram \&\& !GRAM_ARRAY)/request_gram/" "fetch refused" +seed=4
+  mutant mfilt_tb gram_half rtl/mfilt.sv "s/load_step\[0\] ? h1_i\[a + PAIRS\] : h1_i\[a\]/h1_i[a]/" "Gram" +seed=4
+  mutant mfilt_tb gram_conjugate rtl/mfilt.sv "s/gram_imag_first + gram_imag_step/gram_imag_first - gram_imag_step/" "Gram" +seed=4
+  parameter=
 else
   status=1
 fi
