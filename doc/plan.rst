@@ -421,7 +421,9 @@ lanes' gain path starts from a register. The matched filter shares one array of
 twelve products and four squarers, which takes all four antennas in a cycle. A
 fetch takes two cycles, and a fetch that starts a record two more for the Gram
 terms. Its latency is 6 cycles, 8 at a record start, and a context is eligible
-only once its result has arrived.
+only once its result has arrived. From 13 lanes up the Gram terms have six
+products and eight squarers of their own, which work beside the fetch's two
+cycles, so every fetch takes two cycles and has a latency of 6.
 
 The scheduler asks for a context's next RE at the last read of its group (R),
 and the filter takes the fetch at R+2 when no other fetch waits. The result
@@ -443,7 +445,9 @@ With seven lanes an RE takes four passes while nothing is pruned, so the worst
 RB (48 REs) costs 192 lane cycles. Each context needs 13 + k cycles per RE, 17 at
 four passes, and ten contexts offer 40 lane cycles in every 17, so the loop
 keeps the lanes busy. The matched filter needs two cycles per RE and four at
-each of the six record starts, 2.25 on average. At the first RE of a bank all
+each of the six record starts, 2.25 on average, and from 13 lanes up two at
+every RE. For every L from 5 to 16 it is therefore at least as fast as the
+ceil(25/L) passes of an RE. At the first RE of a bank all
 ten contexts start a record, and their fetches follow each other every four
 cycles, as fast as the lanes take the ten groups. The lanes therefore set the
 rate, 192 cycles per RB and the bank swaps. The bench measures 195.0 cycles per
@@ -451,9 +455,9 @@ RB on the worst case. The RE and channel streams fill a bank in 480 cycles,
 against about 1,920 cycles to empty it.
 
 Once hypotheses are pruned, a group takes as many passes as its fullest lane,
-and the filter then sets a floor of 2.25 cycles per RE. The bench's
-back-pressure run issues 12,801 passes in the sign-off simulator with
-compaction, against 13,163 with fixed places. Six of the seven lanes hold four
+and the filter then sets a floor of 2.25 cycles per RE (2 from 13 lanes up).
+The bench's back-pressure run issues 12,801 passes in the sign-off simulator
+with compaction, against 13,163 with fixed places. Six of the seven lanes hold four
 hypotheses each, so a group keeps four passes until every one of those lanes
 has lost one. The workload run prunes nothing and issues 12,288 passes either
 way.
