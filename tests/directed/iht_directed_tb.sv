@@ -440,47 +440,78 @@ module iht_directed_tb;
 
   // LAYER B AT ITS FIRST THRESHOLD
 
-  // Layer b of a rank 2 ID as the model scores it: the I value after layer a is cancelled, its kg,
-  // and how much the increment grows when the I rail is sliced to +-1 instead.
-  function automatic void layer_b_i(input int id, input filter_t filter, input gram_t gram,
-                                    output longint value, output longint kg, output longint step);
+  // Layer b of a rank 2 ID as the model scores it, at the gain's fraction: the I value after layer
+  // a is cancelled, its scaled gain, and how much the increment grows when the I rail is sliced to
+  // +-1 instead. Also returns the increment itself, for a check against the model.
+  function automatic void layer_b_i(input int id, input filter_t filter, input gram_t gram, input int penalty,
+                                    output longint value, output longint kg, output longint step,
+                                    output longint total);
     int     c;
     int     k;
     int     levels;
+    int     weight;
+    zf_t    zf;
+    longint nr;
+    longint ni;
     longint vr;
     longint vi;
     longint xr;
     longint xi;
     longint gdr;
     longint gdi;
+    longint kg_a;
     longint value_q;
     longint point;
+    longint prior;
+    longint distance_a;
     longint distance;
     longint distance_q;
     longint distance_low;
     c = hyp_cvalue(id);
     k = k_const(2, hyp_modulation(id));
     levels = slicer_levels(hyp_modulation(id));
-    precode(filter.zs0, filter.zs1, c, vr, vi);
-    void'(layer_score(vr, vi, precoded_gain(gram.g00, gram.g11, gram.g01, c), k, levels, xr, xi));
+    weight = 2*(hyp_modulation(id) + 1);
 
+    // layer a, sliced on its zero-forcing estimate
+    zf = zf_ports(filter.zs0, filter.zs1, gram.g00, gram.g11, gram.g01);
+    precode_ports(zf, c, nr, ni);
+    xr = slice_level(nr, zf_gain(k, zf.d), levels);
+    xi = slice_level(ni, zf_gain(k, zf.d), levels);
+    if (nr < 0)
+      xr = -xr;
+    if (ni < 0)
+      xi = -xi;
+    precode(filter.zs0, filter.zs1, c, vr, vi);
+    kg_a = scaled_gain(k, precoded_gain(gram.g00, gram.g11, gram.g01, c));
+    distance_a = point_distance(vr <<< GAIN_FRACTION, kg_a, xr)
+               + point_distance(vi <<< GAIN_FRACTION, kg_a, xi);
+
+    // layer b
     gdr = longint'(gram.g00) - longint'(gram.g11);
     gdi = 2*(c == 0 ? longint'(gram.g01.im) : longint'(gram.g01.re));
     precode(filter.zs0, filter.zs1, negate_c(c), value, value_q);
-    value -= (longint'(k)*(gdr*xr - gdi*xi)) >>> 10;
-    value_q -= (longint'(k)*(gdr*xi + gdi*xr)) >>> 10;
-    kg = (longint'(k)*precoded_gain(gram.g00, gram.g11, gram.g01, negate_c(c))) >>> 10;
-
+    value = (value <<< GAIN_FRACTION) - ((longint'(k)*(gdr*xr - gdi*xi)) >>> (10 - GAIN_FRACTION));
+    value_q = (value_q <<< GAIN_FRACTION) - ((longint'(k)*(gdr*xi + gdi*xr)) >>> (10 - GAIN_FRACTION));
+    kg = scaled_gain(k, precoded_gain(gram.g00, gram.g11, gram.g01, negate_c(c)));
     distance = slice_axis(value, kg, levels, point);
     distance_low = slice_axis(value, kg, 0, point);
     distance_q = slice_axis(value_q, kg, levels, point);
-    step = ((longint'(k)*(distance_low + distance_q)) >>> 10) - ((longint'(k)*(distance + distance_q)) >>> 10);
+
+    // Only the final shift floors, so the step depends on the whole sum.
+    prior = 1024*longint'(penalty)*longint'(weight);
+    total = longint'(filter.e) + ((longint'(k)*(distance_a + distance + distance_q) + prior)
+                                  >>> (10 + GAIN_FRACTION));
+    step = ((longint'(k)*(distance_a + distance_low + distance_q) + prior) >>> (10 + GAIN_FRACTION))
+         - ((longint'(k)*(distance_a + distance + distance_q) + prior) >>> (10 + GAIN_FRACTION));
   endfunction
 
-  // ID 19 (rank 2, c = 1, 64QAM) sent as x_a = -1 + 3j and x_b = -2 + 3j on a channel in units of
-  // 1024, so the I rail of layer b lies on the threshold between -1 and -3. The real part of
-  // antenna 0 is then stepped until that rail reads exactly -(2 kg_b + 1). Every RE is the same.
-  function automatic rb_data_t layer_b_edge_rb(output bit found);
+  // ID 19 (rank 2, c = 1, 64QAM) sent as x_a = 7 + 7j and x_b = -2 - 5j on a channel in units of
+  // 1024, so the I rail of layer b lies on the threshold between -1 and -3. In the c = j
+  // hypotheses the same ports need a rail at 8.5, beyond the constellation, so that ID 23 and ID
+  // 24 fit worse. Antenna 3's column 1 is moved by 24 to put the floor of the sum where the slice
+  // counts. The real part of antenna 0 is then stepped until that rail reads exactly -(2 kg_b + 1).
+  // Every RE is the same.
+  function automatic rb_data_t layer_b_edge_rb(input int penalty, output bit found);
     localparam int K = 79;
     int       h0_re[4] = '{-2, -8, 19, -10};
     int       h0_im[4] = '{-14, 17, -20, -13};
@@ -498,17 +529,21 @@ module iht_directed_tb;
     longint   value;
     longint   kg;
     longint   step;
+    longint   total;
     for (int a = 0; a < 4; a++) begin
       h0_re[a] *= 1024;
       h0_im[a] *= 1024;
       h1_re[a] *= 1024;
       h1_im[a] *= 1024;
+    end
+    h1_re[3] += 24;
+    for (int a = 0; a < 4; a++) begin
       plus_re = h0_re[a] + h1_re[a];
       plus_im = h0_im[a] + h1_im[a];
       minus_re = h0_re[a] - h1_re[a];
       minus_im = h0_im[a] - h1_im[a];
-      y_re[a] = (-plus_re - 3*plus_im - 2*minus_re - 3*minus_im) * K / 1024;
-      y_im[a] = (3*plus_re - plus_im + 3*minus_re - 2*minus_im) * K / 1024;
+      y_re[a] = (7*plus_re - 7*plus_im - 2*minus_re + 5*minus_im) * K / 1024;
+      y_im[a] = (7*plus_im + 7*plus_re - 2*minus_im - 5*minus_re) * K / 1024;
     end
     for (int i = 0; i < RB_CHN; i += 2) begin
       rb.records[i] = beat_of(h0_re, h0_im);
@@ -520,7 +555,7 @@ module iht_directed_tb;
     y_re[0] -= 32;
     for (int offset = -32; offset < 32 && !found; offset++) begin
       filter = matched_filter(beat_of(y_re, y_im), rb.records[0], rb.records[1]);
-      layer_b_i(19, filter, gram, value, kg, step);
+      layer_b_i(19, filter, gram, penalty, value, kg, step, total);
       if (value == -(2*kg + 1))
         found = 1;
       else
@@ -775,12 +810,14 @@ module iht_directed_tb;
   endtask
 
   // LAYER B ONE ABOVE ITS FIRST THRESHOLD
-  // Lane 5 compares |v| > 2 kg_b on layer b as fold + ~T + sign carrying out, and at v = -(2 kg_b +
-  // 1) the carry runs through every bit of the sum. Here that value meets ID 19, the best at the
-  // first RE, on a step of the score where it counts: slicing the rail to +-1 would add one to
-  // the increment. T_stop is set to the exact lead at that RE, so a slip of one unit moves the
-  // stop to RE 2 with twice the margin.
+  // Lane 5 holds ID 19 and slices layer b's I rail on |v_b| > 2 kg_b, both at four fraction bits.
+  // At v_b = -(2 kg_b + 1) a negative rail lies one unit beyond the threshold, where a compare
+  // formed as fold + ~T + sign carries through every bit of the sum. Here that value meets ID 19, the best at the first
+  // RE, on a step of the score where it counts: slicing the rail to +-1 would add one to the
+  // increment. NOISE 1 lets the prior keep the 256QAM IDs behind. T_stop is set to the exact lead
+  // at that RE, so a slip of one unit moves the stop to RE 2 with twice the margin.
   task automatic run_layer_b_edge();
+    localparam int NOISE = 1;
     rb_data_t    rb;
     bit          found;
     filter_t     filter;
@@ -788,20 +825,22 @@ module iht_directed_tb;
     longint      value;
     longint      kg;
     longint      step;
+    longint      score;
     longint      total[NUM_HYP];
     longint      lead;
     logic [31:0] word;
-    rb = layer_b_edge_rb(found);
+    rb = layer_b_edge_rb(penalty_unit(NOISE), found);
     need(found, "layer b's I value of ID 19 at -(2 kg_b + 1)");
     filter = matched_filter(rb.samples[0], rb.records[0], rb.records[1]);
     gram = gram_terms(rb.records[0], rb.records[1]);
-    layer_b_i(19, filter, gram, value, kg, step);
+    layer_b_i(19, filter, gram, penalty_unit(NOISE), value, kg, step, score);
     need(step == 1, $sformatf("one unit more for ID 19 with the rail at +-1 (%0d)", step));
 
-    // lead of ID 19 at the first RE, with no penalty
+    // lead of ID 19 at the first RE
     for (int id = 0; id < NUM_HYP; id++)
       total[id] = unclamped_increment(id, filter.zs0, filter.zs1, filter.e, gram.g00, gram.g11,
-                                      gram.g01, 0);
+                                      gram.g01, penalty_unit(NOISE));
+    need(score == total[19], $sformatf("layer b rescored as the model scores ID 19 (%0d, %0d)", score, total[19]));
     lead = longint'(METRIC_MAX);
     for (int id = 0; id < NUM_HYP; id++)
       if (id != 19 && longint'(clamp_increment(total[id])) - total[19] < lead)
@@ -809,7 +848,7 @@ module iht_directed_tb;
     need(total[19] >= 0 && lead > 0, $sformatf("ID 19 best at the first RE, unclamped (%0d, lead %0d)",
                                                total[19], lead));
 
-    start(make_set(24'hffffff, int'(lead), 0));
+    start(make_set(24'hffffff, int'(lead), NOISE));
     push_rb(rb);
     word = expected[0];
     $display("NOTE layer b of ID 19: v %0d, kg_b %0d, increment %0d, lead %0d; %s", value, kg, total[19],

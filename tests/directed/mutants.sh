@@ -299,7 +299,9 @@ bench_fault layer_b_rival layer_b_edge "ID 19 best at the first RE" \
 bench_fault no_short_holds all_zero "no offered decision was held" \
   "return 2 + int'((mix >> 8) % 15);" 's/return 2 + .*;/return 0;/'
 bench_fault layer_b_stop_above_lead layer_b_edge "ID 19 by lead at the first RE" \
-  "start(make_set(24'hffffff, int'(lead), 0));" "s/int'(lead)/int'(lead) + 1/"
+  "start(make_set(24'hffffff, int'(lead), NOISE));" "s/int'(lead)/int'(lead) + 1/"
+bench_fault layer_b_rescored layer_b_edge "layer b rescored as the model scores ID 19" \
+  "total = longint'(filter.e) + " "s/longint'(filter.e) + /longint'(filter.e) + 1 + /"
 
 echo "mutants: $killed killed, $survived survived, $broken broken"
 if [ $survived -ne 0 ] || [ $broken -ne 0 ]; then
