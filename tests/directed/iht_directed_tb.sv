@@ -6,6 +6,8 @@ module iht_directed_tb;
   import iht_model_pkg::*;
   import iht_stim_pkg::*;
 
+  parameter int LANES = 7;
+
   // PORTS
 
   logic         clk;
@@ -34,7 +36,9 @@ module iht_directed_tb;
   logic [8:0]   scan_in;
   logic [8:0]   scan_out;
 
-  iht dut (
+  iht #(
+    .LANES (LANES)
+  ) dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .smp_valid     (smp_valid),
@@ -189,6 +193,7 @@ module iht_directed_tb;
 
   int          decisions = 0;
   longint      decision_cycle[$];     // cycle at which each decision was taken
+  logic [31:0] taken_word[$];         // each decision as taken
   longint      offer_cycle[$];        // cycle at which each decision was first seen offered
   bit          offered = 0;
   logic [31:0] offered_word;
@@ -286,6 +291,7 @@ module iht_directed_tb;
     if (dec_take) begin
       check_decision(dec_data);
       decision_cycle.push_back(cycle);
+      taken_word.push_back(dec_data);
       decisions++;
     end
     offered = started && dec_valid === 1'b1 && !dec_ready;
@@ -857,6 +863,135 @@ module iht_directed_tb;
     drain();
   endtask
 
+  // CLEAN INTERFERERS
+
+  // Every record and every RE alike, one complex value per antenna for column 0, column 1 and the
+  // samples
+  function automatic rb_data_t constant_rb(input int col0_re[4], input int col0_im[4], input int col1_re[4],
+                                           input int col1_im[4], input int y_re[4], input int y_im[4]);
+    rb_data_t rb;
+    for (int i = 0; i < RB_CHN; i += 2) begin
+      rb.records[i] = beat_of(col0_re, col0_im);
+      rb.records[i + 1] = beat_of(col1_re, col1_im);
+    end
+    for (int re = 0; re < RB_RES; re++)
+      rb.samples[re] = beat_of(y_re, y_im);
+    return rb;
+  endfunction
+
+  // A noiseless RB of one interferer under the reset thresholds and NOISE 1, alone in the block
+  // with dec_ready high. The decision must name the interferer, as the exact max-log metric does.
+  // The same RB follows once that decision has left, so that a decision is also held.
+  task automatic run_clean(input rb_data_t rb, input int id);
+    logic [31:0] want;
+    short_from = 1;
+    start(make_set(24'h001000, 24'h000800, 1));
+    push_rb(rb);
+    want = decision_word(0, id, 0, 0, 0);
+    need(expected[0][13:8] == want[13:8],
+         $sformatf("the model names ID %0d (%s)", id, decision_text(expected[0])));
+    $display("NOTE the model gives %s", decision_text(expected[0]));
+    wait_decisions(1, 4000);
+    if (taken_word.size() > 0 && taken_word[0][13:8] != want[13:8])
+      fail($sformatf("the RB of ID %0d is named %s", id, decision_text(taken_word[0])));
+    push_rb(rb);
+    drain();
+  endtask
+
+  // ID 1 (rank 1, c = 1, QPSK) sending (1 + j)/sqrt2 on every RE
+  task automatic run_clean_qpsk();
+    run_clean(constant_rb('{4000, 4000, 4000, 4000}, '{0, 0, 0, 0},
+                          '{4000, -4000, 0, 0}, '{0, 0, 4000, -4000},
+                          '{4000, 0, 0, 4000}, '{4000, 0, 4000, 0}), 1);
+  endtask
+
+  // ID 18 (rank 2, c = 1, 16QAM) sending x_a = (-1 - 3j)/sqrt10 and x_b = (3 + 3j)/sqrt10 on every
+  // RE, y = (h0 (x_a + x_b) + h1 (x_a - x_b)) / 2 rounded
+  task automatic run_clean_rank2();
+    run_clean(constant_rb('{4000, 4000, 4000, 4000}, '{0, 0, 0, 0},
+                          '{4000, 0, 0, 0}, '{0, 0, 0, 0},
+                          '{-1265, 1265, 1265, 1265}, '{-3795, 0, 0, 0}), 18);
+  endtask
+
+  // RATE AT SIXTEEN LANES
+  // With nothing pruned an RE takes ceil(25/L) passes, two at 16 lanes, so the worst RB costs 96
+  // lane cycles, and the bank swaps add about 1.5% (194.8 against 192 at seven lanes). The mean
+  // decision interval is taken over four whole banks with dec_ready high. The rate does not depend
+  // on the data, so the RBs are simple ones: zero records, and QPSK on orthogonal columns.
+  task automatic run_sixteen_lanes();
+    localparam int  RBS   = 70;
+    localparam real BOUND = 97.5;
+    real interval;
+    need(LANES == 16, $sformatf("the block built at 16 lanes (%0d)", LANES));
+    short_from = RBS - 10;
+    start(make_set(24'hffffff, 24'hffffff, 0));
+    for (int i = 0; i < RBS; i++)
+      push_rb(i % 2 == 0 ? zero_channel_rb(500 * (i % 8)) : emptied_rb(i % 4, RB_RES));
+    drain();
+    need(reason_count[3] == RBS, "every RB runs to RE 48");
+    if (decision_cycle.size() > 55) begin
+      interval = real'(decision_cycle[55] - decision_cycle[15]) / 40.0;
+      $display("FIGURE cycles_per_rb %0.1f", interval);
+      if (interval > BOUND)
+        fail($sformatf("%0.1f cycles per RB over decisions 15 to 55, above %0.1f", interval, BOUND));
+    end
+  endtask
+
+  // SHIFT MODE
+  // Three RBs are under test when the block enters shift mode with both resets high, and both
+  // clocks run at 10 ns for 200 cycles. Function is free there and until the next reset, so the
+  // ports go unjudged, and no assertion may fire. After both resets the block must decide new RBs
+  // as the model does.
+  task automatic run_shift_mode();
+    localparam int SHIFT_CYCLES = 200;
+    localparam int AFTER_CYCLES = 50;
+    thr_t    value;
+    real     functional_period;
+    longint  stop_cycle;
+    int      decided;
+    realtime shift_start;
+    value = make_set(24'hffffff, 24'hffffff, 0);
+    start(value);
+    for (int i = 0; i < 3; i++)
+      push_rb(emptied_rb(i, RB_RES));
+    stop_cycle = cycle + 2000;
+    while (rbs_complete() < rbs_pushed && cycle < stop_cycle)
+      @(posedge clk);
+    need(rbs_complete() == 3 && decisions < 3,
+         $sformatf("three RBs taken, %0d decided, as shift mode begins", decisions));
+
+    // shift
+    @(negedge clk);
+    started = 0;
+    expected.delete();
+    shift_start = $realtime;
+    functional_period = period_ns;
+    period_ns = 10.0;
+    test_mode = 1;
+    scan_en = 1;
+    repeat (SHIFT_CYCLES) begin
+      @(negedge clk);
+      scan_in = 9'($urandom);
+    end
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = 0;
+    period_ns = functional_period;
+    $display("NOTE shift mode from %0.1f ns to %0.1f ns, %0d RBs decided before it", shift_start, $realtime,
+             decisions);
+    repeat (AFTER_CYCLES) @(posedge clk);
+
+    // both resets, and the set again
+    rst_n = 0;
+    ring_rst_n = 0;
+    start(value);
+    decided = decisions;
+    for (int i = 0; i < 8; i++)
+      push_rb(i % 2 == 0 ? emptied_rb(i % 4, RB_RES) : zero_channel_rb(700 * i));
+    drain();
+    need(decisions - decided == 8, $sformatf("eight decisions after the resets (%0d)", decisions - decided));
+  endtask
+
   // RUN SELECTION
 
   task automatic run_test(input string name);
@@ -867,6 +1002,10 @@ module iht_directed_tb;
       "backpressure_first": run_backpressure_first();
       "one_rb_bank": run_one_rb_bank();
       "layer_b_edge": run_layer_b_edge();
+      "clean_qpsk": run_clean_qpsk();
+      "clean_rank2": run_clean_rank2();
+      "sixteen_lanes": run_sixteen_lanes();
+      "shift_mode": run_shift_mode();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

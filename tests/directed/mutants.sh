@@ -302,6 +302,12 @@ bench_fault layer_b_stop_above_lead layer_b_edge "ID 19 by lead at the first RE"
   "start(make_set(24'hffffff, int'(lead), NOISE));" "s/int'(lead)/int'(lead) + 1/"
 bench_fault layer_b_rescored layer_b_edge "layer b rescored as the model scores ID 19" \
   "total = longint'(filter.e) + " "s/longint'(filter.e) + /longint'(filter.e) + 1 + /"
+bench_fault clean_other_id clean_qpsk "the model names ID" \
+  "'{4000, 0, 0, 4000}, '{4000, 0, 4000, 0}), 1);" 's/), 1);/), 4);/'
+bench_fault shift_two_rbs shift_mode "three RBs taken" \
+  'push_rb(emptied_rb(i, RB_RES));' 's/push_rb(/if (i > 0) push_rb(/'
+bench_fault shift_seven_after shift_mode "eight decisions after the resets" \
+  'push_rb(i % 2 == 0 ? emptied_rb(i % 4, RB_RES) : zero_channel_rb(700 \* i));' 's/push_rb(/if (i > 0) push_rb(/'
 
 echo "mutants: $killed killed, $survived survived, $broken broken"
 if [ $survived -ne 0 ] || [ $broken -ne 0 ]; then

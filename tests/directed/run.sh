@@ -6,13 +6,20 @@ cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 period=0.909
 
 # RUNS
-# The same list stands in signoff/iht.toml as the extra bench's plusargs.
+# The same list stands in signoff/iht.toml as the extra bench's plusargs. The runs of the second
+# list take the block at 16 lanes, the top of the accepted range, and the sign-off command does
+# not run them.
 runs='+test=all_zero +seed=1
 +test=first_re +seed=2
 +test=lane_emptied +seed=3
 +test=backpressure_first +seed=4
 +test=one_rb_bank +seed=5
-+test=layer_b_edge +seed=6'
++test=layer_b_edge +seed=6
++test=clean_qpsk +seed=7
++test=clean_rank2 +seed=8
++test=shift_mode +seed=9'
+runs_16='+test=sixteen_lanes +seed=10
++test=shift_mode +seed=11'
 
 # FILE LISTS
 # The project's runs bind the metric bounds into the RTL; the sign-off bench cannot.
@@ -42,54 +49,71 @@ judge() {
 rm -f "$work/failures"
 
 # PROJECT SIMULATOR
-if ! sh "$root/tools/simulate.sh" --lint --timescale 1ns/1ps iht_directed_tb "$work/files.f" > "$work/build.log" 2>&1; then
-  grep -m 5 'error' "$work/build.log"
-  echo "build failed, see $work/build.log"
-  exit 1
-fi
-echo "$runs" | while IFS= read -r args; do
-  name=$(echo "$args" | sed 's/+//g; s/ /,/g')
-  log="$work/run.$name.log"
-  begin=$(date +%s%N)
-  (cd "$root" && sh tools/simulate.sh --timescale 1ns/1ps iht_directed_tb "$work/files.f" $args \
-      +period_ns=$period) > "$log" 2>&1
-  status=$?
-  seconds=$(echo "$begin $(date +%s%N)" | awk '{ printf "%.1f", ($2 - $1) / 1e9 }')
-  figures=$(grep '^FIGURE' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')
-  if judge "$log" $status; then
-    echo "$name: pass (${seconds} s) $figures"
-  else
-    echo "$name: FAIL (${seconds} s, exit $status) $(grep -m 1 'ERROR\|error' "$log")"
-    echo fail >> "$work/failures"
+# Runs a list at one lane count; each run compiles on its own, so the lint stands in for the build.
+simulate() {
+  lanes=$1
+  list=$2
+  if ! sh "$root/tools/simulate.sh" --lint --timescale 1ns/1ps --parameter LANES=$lanes iht_directed_tb \
+      "$work/files.f" > "$work/build.$lanes.log" 2>&1; then
+    grep -m 5 'error' "$work/build.$lanes.log"
+    echo "build failed, see $work/build.$lanes.log"
+    exit 1
   fi
-done
+  echo "$list" | while IFS= read -r args; do
+    name=$(echo "$args" | sed 's/+//g; s/ /,/g')
+    [ "$lanes" -eq 7 ] || name="$name,lanes=$lanes"
+    log="$work/run.$name.log"
+    begin=$(date +%s%N)
+    (cd "$root" && sh tools/simulate.sh --timescale 1ns/1ps --parameter LANES=$lanes iht_directed_tb \
+        "$work/files.f" $args +period_ns=$period) > "$log" 2>&1
+    status=$?
+    seconds=$(echo "$begin $(date +%s%N)" | awk '{ printf "%.1f", ($2 - $1) / 1e9 }')
+    figures=$(grep '^FIGURE' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')
+    if judge "$log" $status; then
+      echo "$name: pass (${seconds} s) $figures"
+    else
+      echo "$name: FAIL (${seconds} s, exit $status) $(grep -m 1 'ERROR\|error' "$log")"
+      echo fail >> "$work/failures"
+    fi
+  done
+}
 
 # VERILATOR
 # The sign-off command runs the bench in Verilator, without the bounds, and its mutants from
 # registers and memories of all ones. The bench is built there too, with its assertions on, and
 # each run starts from all ones.
-if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -j 3 \
-    --timescale 1ns/1ps --x-initial unique --x-assign unique --top-module iht_directed_tb \
-    --Mdir "$work/verilator" -f "$work/signoff.f" > "$work/verilator.log" 2>&1; then
-  grep -m 5 '%Error' "$work/verilator.log"
-  echo "Verilator build failed, see $work/verilator.log"
-  exit 1
-fi
-echo "$runs" | while IFS= read -r args; do
-  name=$(echo "$args" | sed 's/+//g; s/ /,/g')
-  log="$work/verilator.$name.log"
-  begin=$(date +%s%N)
-  (cd "$root" && "$work/verilator/Viht_directed_tb" +verilator+seed+1 +verilator+rand+reset+1 $args \
-      +period_ns=$period) > "$log" 2>&1
-  status=$?
-  seconds=$(echo "$begin $(date +%s%N)" | awk '{ printf "%.2f", ($2 - $1) / 1e9 }')
-  if judge "$log" $status; then
-    echo "verilator $name: pass (${seconds} s)"
-  else
-    echo "verilator $name: FAIL (${seconds} s, exit $status) $(grep -m 1 'ERROR\|%Error' "$log")"
-    echo fail >> "$work/failures"
+verilate() {
+  lanes=$1
+  list=$2
+  if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -j 3 \
+      --timescale 1ns/1ps --x-initial unique --x-assign unique --top-module iht_directed_tb -GLANES=$lanes \
+      --Mdir "$work/verilator.$lanes" -f "$work/signoff.f" > "$work/verilator.$lanes.log" 2>&1; then
+    grep -m 5 '%Error' "$work/verilator.$lanes.log"
+    echo "Verilator build failed, see $work/verilator.$lanes.log"
+    exit 1
   fi
-done
+  echo "$list" | while IFS= read -r args; do
+    name=$(echo "$args" | sed 's/+//g; s/ /,/g')
+    [ "$lanes" -eq 7 ] || name="$name,lanes=$lanes"
+    log="$work/verilator.$name.log"
+    begin=$(date +%s%N)
+    (cd "$root" && "$work/verilator.$lanes/Viht_directed_tb" +verilator+seed+1 +verilator+rand+reset+1 $args \
+        +period_ns=$period) > "$log" 2>&1
+    status=$?
+    seconds=$(echo "$begin $(date +%s%N)" | awk '{ printf "%.2f", ($2 - $1) / 1e9 }')
+    if judge "$log" $status; then
+      echo "verilator $name: pass (${seconds} s)"
+    else
+      echo "verilator $name: FAIL (${seconds} s, exit $status) $(grep -m 1 'ERROR\|%Error' "$log")"
+      echo fail >> "$work/failures"
+    fi
+  done
+}
+
+simulate 7 "$runs"
+simulate 16 "$runs_16"
+verilate 7 "$runs"
+verilate 16 "$runs_16"
 
 if [ -s "$work/failures" ]; then
   failed=$(wc -l < "$work/failures")
