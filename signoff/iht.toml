@@ -176,7 +176,10 @@ plusargs = [
   "+test=lane_emptied +seed=3",
   "+test=backpressure_first +seed=4",
   "+test=one_rb_bank +seed=5",
-  "+test=layer_b_edge +seed=6"
+  "+test=layer_b_edge +seed=6",
+  "+test=clean_qpsk +seed=7",
+  "+test=clean_rank2 +seed=8",
+  "+test=shift_mode +seed=9"
 ]
 timescale = "1ns/1ps"
 
