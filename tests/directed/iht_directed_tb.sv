@@ -6,6 +6,8 @@ module iht_directed_tb;
   import iht_model_pkg::*;
   import iht_stim_pkg::*;
 
+  parameter int LANES = 7;
+
   // PORTS
 
   logic         clk;
@@ -34,7 +36,9 @@ module iht_directed_tb;
   logic [8:0]   scan_in;
   logic [8:0]   scan_out;
 
-  iht dut (
+  iht #(
+    .LANES (LANES)
+  ) dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .smp_valid     (smp_valid),
@@ -189,6 +193,7 @@ module iht_directed_tb;
 
   int          decisions = 0;
   longint      decision_cycle[$];     // cycle at which each decision was taken
+  logic [31:0] taken_word[$];         // each decision as taken
   longint      offer_cycle[$];        // cycle at which each decision was first seen offered
   bit          offered = 0;
   logic [31:0] offered_word;
@@ -286,6 +291,7 @@ module iht_directed_tb;
     if (dec_take) begin
       check_decision(dec_data);
       decision_cycle.push_back(cycle);
+      taken_word.push_back(dec_data);
       decisions++;
     end
     offered = started && dec_valid === 1'b1 && !dec_ready;
@@ -440,47 +446,78 @@ module iht_directed_tb;
 
   // LAYER B AT ITS FIRST THRESHOLD
 
-  // Layer b of a rank 2 ID as the model scores it: the I value after layer a is cancelled, its kg,
-  // and how much the increment grows when the I rail is sliced to +-1 instead.
-  function automatic void layer_b_i(input int id, input filter_t filter, input gram_t gram,
-                                    output longint value, output longint kg, output longint step);
+  // Layer b of a rank 2 ID as the model scores it, at the gain's fraction: the I value after layer
+  // a is cancelled, its scaled gain, and how much the increment grows when the I rail is sliced to
+  // +-1 instead. Also returns the increment itself, for a check against the model.
+  function automatic void layer_b_i(input int id, input filter_t filter, input gram_t gram, input int penalty,
+                                    output longint value, output longint kg, output longint step,
+                                    output longint total);
     int     c;
     int     k;
     int     levels;
+    int     weight;
+    zf_t    zf;
+    longint nr;
+    longint ni;
     longint vr;
     longint vi;
     longint xr;
     longint xi;
     longint gdr;
     longint gdi;
+    longint kg_a;
     longint value_q;
     longint point;
+    longint prior;
+    longint distance_a;
     longint distance;
     longint distance_q;
     longint distance_low;
     c = hyp_cvalue(id);
     k = k_const(2, hyp_modulation(id));
     levels = slicer_levels(hyp_modulation(id));
-    precode(filter.zs0, filter.zs1, c, vr, vi);
-    void'(layer_score(vr, vi, precoded_gain(gram.g00, gram.g11, gram.g01, c), k, levels, xr, xi));
+    weight = 2*(hyp_modulation(id) + 1);
 
+    // layer a, sliced on its zero-forcing estimate
+    zf = zf_ports(filter.zs0, filter.zs1, gram.g00, gram.g11, gram.g01);
+    precode_ports(zf, c, nr, ni);
+    xr = slice_level(nr, zf_gain(k, zf.d), levels);
+    xi = slice_level(ni, zf_gain(k, zf.d), levels);
+    if (nr < 0)
+      xr = -xr;
+    if (ni < 0)
+      xi = -xi;
+    precode(filter.zs0, filter.zs1, c, vr, vi);
+    kg_a = scaled_gain(k, precoded_gain(gram.g00, gram.g11, gram.g01, c));
+    distance_a = point_distance(vr <<< GAIN_FRACTION, kg_a, xr)
+               + point_distance(vi <<< GAIN_FRACTION, kg_a, xi);
+
+    // layer b
     gdr = longint'(gram.g00) - longint'(gram.g11);
     gdi = 2*(c == 0 ? longint'(gram.g01.im) : longint'(gram.g01.re));
     precode(filter.zs0, filter.zs1, negate_c(c), value, value_q);
-    value -= (longint'(k)*(gdr*xr - gdi*xi)) >>> 10;
-    value_q -= (longint'(k)*(gdr*xi + gdi*xr)) >>> 10;
-    kg = (longint'(k)*precoded_gain(gram.g00, gram.g11, gram.g01, negate_c(c))) >>> 10;
-
+    value = (value <<< GAIN_FRACTION) - ((longint'(k)*(gdr*xr - gdi*xi)) >>> (10 - GAIN_FRACTION));
+    value_q = (value_q <<< GAIN_FRACTION) - ((longint'(k)*(gdr*xi + gdi*xr)) >>> (10 - GAIN_FRACTION));
+    kg = scaled_gain(k, precoded_gain(gram.g00, gram.g11, gram.g01, negate_c(c)));
     distance = slice_axis(value, kg, levels, point);
     distance_low = slice_axis(value, kg, 0, point);
     distance_q = slice_axis(value_q, kg, levels, point);
-    step = ((longint'(k)*(distance_low + distance_q)) >>> 10) - ((longint'(k)*(distance + distance_q)) >>> 10);
+
+    // Only the final shift floors, so the step depends on the whole sum.
+    prior = 1024*longint'(penalty)*longint'(weight);
+    total = longint'(filter.e) + ((longint'(k)*(distance_a + distance + distance_q) + prior)
+                                  >>> (10 + GAIN_FRACTION));
+    step = ((longint'(k)*(distance_a + distance_low + distance_q) + prior) >>> (10 + GAIN_FRACTION))
+         - ((longint'(k)*(distance_a + distance + distance_q) + prior) >>> (10 + GAIN_FRACTION));
   endfunction
 
-  // ID 19 (rank 2, c = 1, 64QAM) sent as x_a = -1 + 3j and x_b = -2 + 3j on a channel in units of
-  // 1024, so the I rail of layer b lies on the threshold between -1 and -3. The real part of
-  // antenna 0 is then stepped until that rail reads exactly -(2 kg_b + 1). Every RE is the same.
-  function automatic rb_data_t layer_b_edge_rb(output bit found);
+  // ID 19 (rank 2, c = 1, 64QAM) sent as x_a = 7 + 7j and x_b = -2 - 5j on a channel in units of
+  // 1024, so the I rail of layer b lies on the threshold between -1 and -3. In the c = j
+  // hypotheses the same ports need a rail at 8.5, beyond the constellation, so that ID 23 and ID
+  // 24 fit worse. Antenna 3's column 1 is moved by 24 to put the floor of the sum where the slice
+  // counts. The real part of antenna 0 is then stepped until that rail reads exactly -(2 kg_b + 1).
+  // Every RE is the same.
+  function automatic rb_data_t layer_b_edge_rb(input int penalty, output bit found);
     localparam int K = 79;
     int       h0_re[4] = '{-2, -8, 19, -10};
     int       h0_im[4] = '{-14, 17, -20, -13};
@@ -498,17 +535,21 @@ module iht_directed_tb;
     longint   value;
     longint   kg;
     longint   step;
+    longint   total;
     for (int a = 0; a < 4; a++) begin
       h0_re[a] *= 1024;
       h0_im[a] *= 1024;
       h1_re[a] *= 1024;
       h1_im[a] *= 1024;
+    end
+    h1_re[3] += 24;
+    for (int a = 0; a < 4; a++) begin
       plus_re = h0_re[a] + h1_re[a];
       plus_im = h0_im[a] + h1_im[a];
       minus_re = h0_re[a] - h1_re[a];
       minus_im = h0_im[a] - h1_im[a];
-      y_re[a] = (-plus_re - 3*plus_im - 2*minus_re - 3*minus_im) * K / 1024;
-      y_im[a] = (3*plus_re - plus_im + 3*minus_re - 2*minus_im) * K / 1024;
+      y_re[a] = (7*plus_re - 7*plus_im - 2*minus_re + 5*minus_im) * K / 1024;
+      y_im[a] = (7*plus_im + 7*plus_re - 2*minus_im - 5*minus_re) * K / 1024;
     end
     for (int i = 0; i < RB_CHN; i += 2) begin
       rb.records[i] = beat_of(h0_re, h0_im);
@@ -520,7 +561,7 @@ module iht_directed_tb;
     y_re[0] -= 32;
     for (int offset = -32; offset < 32 && !found; offset++) begin
       filter = matched_filter(beat_of(y_re, y_im), rb.records[0], rb.records[1]);
-      layer_b_i(19, filter, gram, value, kg, step);
+      layer_b_i(19, filter, gram, penalty, value, kg, step, total);
       if (value == -(2*kg + 1))
         found = 1;
       else
@@ -775,12 +816,14 @@ module iht_directed_tb;
   endtask
 
   // LAYER B ONE ABOVE ITS FIRST THRESHOLD
-  // Lane 5 compares |v| > 2 kg_b on layer b as fold + ~T + sign carrying out, and at v = -(2 kg_b +
-  // 1) the carry runs through every bit of the sum. Here that value meets ID 19, the best at the
-  // first RE, on a step of the score where it counts: slicing the rail to +-1 would add one to
-  // the increment. T_stop is set to the exact lead at that RE, so a slip of one unit moves the
-  // stop to RE 2 with twice the margin.
+  // Lane 5 holds ID 19 and slices layer b's I rail on |v_b| > 2 kg_b, both at four fraction bits.
+  // At v_b = -(2 kg_b + 1) a negative rail lies one unit beyond the threshold, where a compare
+  // formed as fold + ~T + sign carries through every bit of the sum. Here that value meets ID 19, the best at the first
+  // RE, on a step of the score where it counts: slicing the rail to +-1 would add one to the
+  // increment. NOISE 1 lets the prior keep the 256QAM IDs behind. T_stop is set to the exact lead
+  // at that RE, so a slip of one unit moves the stop to RE 2 with twice the margin.
   task automatic run_layer_b_edge();
+    localparam int NOISE = 1;
     rb_data_t    rb;
     bit          found;
     filter_t     filter;
@@ -788,20 +831,22 @@ module iht_directed_tb;
     longint      value;
     longint      kg;
     longint      step;
+    longint      score;
     longint      total[NUM_HYP];
     longint      lead;
     logic [31:0] word;
-    rb = layer_b_edge_rb(found);
+    rb = layer_b_edge_rb(penalty_unit(NOISE), found);
     need(found, "layer b's I value of ID 19 at -(2 kg_b + 1)");
     filter = matched_filter(rb.samples[0], rb.records[0], rb.records[1]);
     gram = gram_terms(rb.records[0], rb.records[1]);
-    layer_b_i(19, filter, gram, value, kg, step);
+    layer_b_i(19, filter, gram, penalty_unit(NOISE), value, kg, step, score);
     need(step == 1, $sformatf("one unit more for ID 19 with the rail at +-1 (%0d)", step));
 
-    // lead of ID 19 at the first RE, with no penalty
+    // lead of ID 19 at the first RE
     for (int id = 0; id < NUM_HYP; id++)
       total[id] = unclamped_increment(id, filter.zs0, filter.zs1, filter.e, gram.g00, gram.g11,
-                                      gram.g01, 0);
+                                      gram.g01, penalty_unit(NOISE));
+    need(score == total[19], $sformatf("layer b rescored as the model scores ID 19 (%0d, %0d)", score, total[19]));
     lead = longint'(METRIC_MAX);
     for (int id = 0; id < NUM_HYP; id++)
       if (id != 19 && longint'(clamp_increment(total[id])) - total[19] < lead)
@@ -809,13 +854,142 @@ module iht_directed_tb;
     need(total[19] >= 0 && lead > 0, $sformatf("ID 19 best at the first RE, unclamped (%0d, lead %0d)",
                                                total[19], lead));
 
-    start(make_set(24'hffffff, int'(lead), 0));
+    start(make_set(24'hffffff, int'(lead), NOISE));
     push_rb(rb);
     word = expected[0];
     $display("NOTE layer b of ID 19: v %0d, kg_b %0d, increment %0d, lead %0d; %s", value, kg, total[19],
              lead, decision_text(word));
     need(word[31:8] == decision_word(0, 19, 1, 1, lead) >> 8, "ID 19 by lead at the first RE");
     drain();
+  endtask
+
+  // CLEAN INTERFERERS
+
+  // Every record and every RE alike, one complex value per antenna for column 0, column 1 and the
+  // samples
+  function automatic rb_data_t constant_rb(input int col0_re[4], input int col0_im[4], input int col1_re[4],
+                                           input int col1_im[4], input int y_re[4], input int y_im[4]);
+    rb_data_t rb;
+    for (int i = 0; i < RB_CHN; i += 2) begin
+      rb.records[i] = beat_of(col0_re, col0_im);
+      rb.records[i + 1] = beat_of(col1_re, col1_im);
+    end
+    for (int re = 0; re < RB_RES; re++)
+      rb.samples[re] = beat_of(y_re, y_im);
+    return rb;
+  endfunction
+
+  // A noiseless RB of one interferer under the reset thresholds and NOISE 1, alone in the block
+  // with dec_ready high. The decision must name the interferer, as the exact max-log metric does.
+  // The same RB follows once that decision has left, so that a decision is also held.
+  task automatic run_clean(input rb_data_t rb, input int id);
+    logic [31:0] want;
+    short_from = 1;
+    start(make_set(24'h001000, 24'h000800, 1));
+    push_rb(rb);
+    want = decision_word(0, id, 0, 0, 0);
+    need(expected[0][13:8] == want[13:8],
+         $sformatf("the model names ID %0d (%s)", id, decision_text(expected[0])));
+    $display("NOTE the model gives %s", decision_text(expected[0]));
+    wait_decisions(1, 4000);
+    if (taken_word.size() > 0 && taken_word[0][13:8] != want[13:8])
+      fail($sformatf("the RB of ID %0d is named %s", id, decision_text(taken_word[0])));
+    push_rb(rb);
+    drain();
+  endtask
+
+  // ID 1 (rank 1, c = 1, QPSK) sending (1 + j)/sqrt2 on every RE
+  task automatic run_clean_qpsk();
+    run_clean(constant_rb('{4000, 4000, 4000, 4000}, '{0, 0, 0, 0},
+                          '{4000, -4000, 0, 0}, '{0, 0, 4000, -4000},
+                          '{4000, 0, 0, 4000}, '{4000, 0, 4000, 0}), 1);
+  endtask
+
+  // ID 18 (rank 2, c = 1, 16QAM) sending x_a = (-1 - 3j)/sqrt10 and x_b = (3 + 3j)/sqrt10 on every
+  // RE, y = (h0 (x_a + x_b) + h1 (x_a - x_b)) / 2 rounded
+  task automatic run_clean_rank2();
+    run_clean(constant_rb('{4000, 4000, 4000, 4000}, '{0, 0, 0, 0},
+                          '{4000, 0, 0, 0}, '{0, 0, 0, 0},
+                          '{-1265, 1265, 1265, 1265}, '{-3795, 0, 0, 0}), 18);
+  endtask
+
+  // RATE AT SIXTEEN LANES
+  // With nothing pruned an RE takes ceil(25/L) passes, two at 16 lanes, so the worst RB costs 96
+  // lane cycles, and the bank swaps add about 1.5% (194.8 against 192 at seven lanes). The mean
+  // decision interval is taken over four whole banks with dec_ready high. The rate does not depend
+  // on the data, so the RBs are simple ones: zero records, and QPSK on orthogonal columns.
+  task automatic run_sixteen_lanes();
+    localparam int  RBS   = 70;
+    localparam real BOUND = 97.5;
+    real interval;
+    need(LANES == 16, $sformatf("the block built at 16 lanes (%0d)", LANES));
+    short_from = RBS - 10;
+    start(make_set(24'hffffff, 24'hffffff, 0));
+    for (int i = 0; i < RBS; i++)
+      push_rb(i % 2 == 0 ? zero_channel_rb(500 * (i % 8)) : emptied_rb(i % 4, RB_RES));
+    drain();
+    need(reason_count[3] == RBS, "every RB runs to RE 48");
+    if (decision_cycle.size() > 55) begin
+      interval = real'(decision_cycle[55] - decision_cycle[15]) / 40.0;
+      $display("FIGURE cycles_per_rb %0.1f", interval);
+      if (interval > BOUND)
+        fail($sformatf("%0.1f cycles per RB over decisions 15 to 55, above %0.1f", interval, BOUND));
+    end
+  endtask
+
+  // SHIFT MODE
+  // Three RBs are under test when the block enters shift mode with both resets high, and both
+  // clocks run at 10 ns for 200 cycles. Function is free there and until the next reset, so the
+  // ports go unjudged, and no assertion may fire. After both resets the block must decide new RBs
+  // as the model does.
+  task automatic run_shift_mode();
+    localparam int SHIFT_CYCLES = 200;
+    localparam int AFTER_CYCLES = 50;
+    thr_t    value;
+    real     functional_period;
+    longint  stop_cycle;
+    int      decided;
+    realtime shift_start;
+    value = make_set(24'hffffff, 24'hffffff, 0);
+    start(value);
+    for (int i = 0; i < 3; i++)
+      push_rb(emptied_rb(i, RB_RES));
+    stop_cycle = cycle + 2000;
+    while (rbs_complete() < rbs_pushed && cycle < stop_cycle)
+      @(posedge clk);
+    need(rbs_complete() == 3 && decisions < 3,
+         $sformatf("three RBs taken, %0d decided, as shift mode begins", decisions));
+
+    // shift
+    @(negedge clk);
+    started = 0;
+    expected.delete();
+    shift_start = $realtime;
+    functional_period = period_ns;
+    period_ns = 10.0;
+    test_mode = 1;
+    scan_en = 1;
+    repeat (SHIFT_CYCLES) begin
+      @(negedge clk);
+      scan_in = 9'($urandom);
+    end
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = 0;
+    period_ns = functional_period;
+    $display("NOTE shift mode from %0.1f ns to %0.1f ns, %0d RBs decided before it", shift_start, $realtime,
+             decisions);
+    repeat (AFTER_CYCLES) @(posedge clk);
+
+    // both resets, and the set again
+    rst_n = 0;
+    ring_rst_n = 0;
+    start(value);
+    decided = decisions;
+    for (int i = 0; i < 8; i++)
+      push_rb(i % 2 == 0 ? emptied_rb(i % 4, RB_RES) : zero_channel_rb(700 * i));
+    drain();
+    need(decisions - decided == 8, $sformatf("eight decisions after the resets (%0d)", decisions - decided));
   endtask
 
   // RUN SELECTION
@@ -828,6 +1002,10 @@ module iht_directed_tb;
       "backpressure_first": run_backpressure_first();
       "one_rb_bank": run_one_rb_bank();
       "layer_b_edge": run_layer_b_edge();
+      "clean_qpsk": run_clean_qpsk();
+      "clean_rank2": run_clean_rank2();
+      "sixteen_lanes": run_sixteen_lanes();
+      "shift_mode": run_shift_mode();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
