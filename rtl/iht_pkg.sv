@@ -22,7 +22,7 @@ package iht_pkg;
   localparam int E_W            = 18;
   localparam int GRAM_W         = 18;
   localparam int METRIC_W       = 24;
-  localparam int PENALTY_W      = 17;
+  localparam int PENALTY_W      = 21;
   localparam int NOISE_W        = 16;
   localparam int THRESHOLD_W    = 24;
   localparam int ERRORS_W       = 16;

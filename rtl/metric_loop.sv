@@ -14,7 +14,7 @@ module metric_loop #(
 
   input  logic [23:0]        t_prune,
   input  logic [23:0]        t_stop,
-  input  logic [16:0]        penalty_unit,
+  input  logic [20:0]        penalty_unit,
 
   output logic               fetch_valid,
   input  logic               fetch_ready,
@@ -69,7 +69,7 @@ module metric_loop #(
   logic signed [20:0]     gram_minus_real;
   logic signed [20:0]     gram_plus_imag;
   logic signed [20:0]     gram_minus_imag;
-  logic        [16:0]     penalty;
+  logic        [20:0]     penalty;
 
   logic                   result_valid;
   logic [3:0]             result_slot;

@@ -28,6 +28,7 @@ module pull
 
   localparam int PRODUCT_W    = NOISE_W + 11;
   localparam int PENALTY_SCALE = 1420;    // 2 ln 2 in units of 1/1024
+  localparam int PENALTY_SHIFT = 6;       // to units of 1/16
 
   logic ack_sync;
 
@@ -99,7 +100,7 @@ module pull
         enable         <= captured.enable;
         pulled_prune   <= captured.prune;
         pulled_stop    <= captured.stop;
-        pulled_penalty <= noise_product[PRODUCT_W-1:10];
+        pulled_penalty <= noise_product[PRODUCT_W-1:PENALTY_SHIFT];
       end
     end
   end

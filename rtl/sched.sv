@@ -10,7 +10,7 @@ module sched #(
   input  logic [79:0]               work_tags,
   output logic                      work_idle,
   output logic                      work_done,
-  input  logic [16:0]               penalty_unit,
+  input  logic [20:0]               penalty_unit,
 
   output logic                      fetch_valid,
   input  logic                      fetch_ready,
@@ -53,7 +53,7 @@ module sched #(
   output logic signed [20:0]        lane_gram_minus_real,
   output logic signed [20:0]        lane_gram_plus_imag,
   output logic signed [20:0]        lane_gram_minus_imag,
-  output logic        [16:0]        lane_penalty,
+  output logic        [20:0]        lane_penalty,
 
   input  logic                      result_valid,     // loop cycle 12
   input  logic [3:0]                result_slot,

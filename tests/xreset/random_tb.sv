@@ -107,7 +107,9 @@ module random_tb;
     dut.\u_pull.pulled_stop[3]$_DFFE_PP_ .QN, dut.\u_pull.pulled_stop[2]$_DFFE_PP_ .QN,
     dut.\u_pull.pulled_stop[1]$_DFFE_PP_ .QN, dut.\u_pull.pulled_stop[0]$_DFFE_PP_ .QN};
 
-  wire [16:0] pulled_penalty_n = {
+  wire [20:0] pulled_penalty_n = {
+    dut.\u_pull.pulled_penalty[20]$_DFFE_PP_ .QN, dut.\u_pull.pulled_penalty[19]$_DFFE_PP_ .QN,
+    dut.\u_pull.pulled_penalty[18]$_DFFE_PP_ .QN, dut.\u_pull.pulled_penalty[17]$_DFFE_PP_ .QN,
     dut.\u_pull.pulled_penalty[16]$_DFFE_PP_ .QN, dut.\u_pull.pulled_penalty[15]$_DFFE_PP_ .QN,
     dut.\u_pull.pulled_penalty[14]$_DFFE_PP_ .QN, dut.\u_pull.pulled_penalty[13]$_DFFE_PP_ .QN,
     dut.\u_pull.pulled_penalty[12]$_DFFE_PP_ .QN, dut.\u_pull.pulled_penalty[11]$_DFFE_PP_ .QN,
@@ -129,10 +131,11 @@ module random_tb;
   localparam threshold_set_t DEFAULTS = '{enable: 1'b1, noise: 16'h0000, stop: 24'h000800,
                                           prune: 24'h001000};
 
-  // The core's set as the pull leaves it: the penalty unit is the noise times 2 ln 2 (1420/1024).
-  function automatic logic [65:0] core_view(input threshold_set_t set);
+  // The core's set as the pull leaves it: the penalty unit is the noise times 2 ln 2 (1420/1024) in
+  // units of 1/16.
+  function automatic logic [69:0] core_view(input threshold_set_t set);
     logic [26:0] product = 27'(set.noise) * 27'd1420;
-    return {set.enable, set.prune, set.stop, product[26:10]};
+    return {set.enable, set.prune, set.stop, product[26:6]};
   endfunction
 
   function automatic string describe(input threshold_set_t set);
@@ -175,7 +178,7 @@ module random_tb;
   endfunction
 
   always @(core_sample) begin
-    logic [65:0] seen;
+    logic [69:0] seen;
     seen = ~{pulled_enable_n, pulled_prune_n, pulled_stop_n, pulled_penalty_n};
     if (done_before && rst_n) begin
       pulls++;
