@@ -69,6 +69,11 @@ module metric_loop #(
   logic signed [20:0]     gram_minus_real;
   logic signed [20:0]     gram_plus_imag;
   logic signed [20:0]     gram_minus_imag;
+  logic signed [19:0]     zf0_i;
+  logic signed [19:0]     zf0_q;
+  logic signed [19:0]     zf1_i;
+  logic signed [19:0]     zf1_q;
+  logic        [17:0]     zf_det;
   logic        [20:0]     penalty;
 
   logic                   result_valid;
@@ -127,6 +132,11 @@ module metric_loop #(
     .lane_gram_minus_real (gram_minus_real),
     .lane_gram_plus_imag  (gram_plus_imag),
     .lane_gram_minus_imag (gram_minus_imag),
+    .lane_zf0_i    (zf0_i),
+    .lane_zf0_q    (zf0_q),
+    .lane_zf1_i    (zf1_i),
+    .lane_zf1_q    (zf1_q),
+    .lane_zf_det   (zf_det),
     .lane_penalty  (penalty),
     .result_valid  (result_valid),
     .result_slot   (result_slot),
@@ -192,6 +202,11 @@ module metric_loop #(
       .gram_minus_real (gram_minus_real),
       .gram_plus_imag  (gram_plus_imag),
       .gram_minus_imag (gram_minus_imag),
+      .zf0_i        (zf0_i),
+      .zf0_q        (zf0_q),
+      .zf1_i        (zf1_i),
+      .zf1_q        (zf1_q),
+      .zf_det       (zf_det),
       .penalty_unit (penalty),
       .out_valid    (lane_valid[l]),
       .out_metric   (lane_metric[l])

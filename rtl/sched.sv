@@ -53,6 +53,11 @@ module sched #(
   output logic signed [20:0]        lane_gram_minus_real,
   output logic signed [20:0]        lane_gram_plus_imag,
   output logic signed [20:0]        lane_gram_minus_imag,
+  output logic signed [19:0]        lane_zf0_i,       // zero-forcing port estimates times det(G')
+  output logic signed [19:0]        lane_zf0_q,
+  output logic signed [19:0]        lane_zf1_i,
+  output logic signed [19:0]        lane_zf1_q,
+  output logic        [17:0]        lane_zf_det,
   output logic        [20:0]        lane_penalty,
 
   input  logic                      result_valid,     // loop cycle 12
@@ -373,15 +378,71 @@ module sched #(
     end
   end
 
-  logic [89:0] bundle_filter;
+  // The issued context's z and its Gram terms cut to ten bits are registered in the read cycle, so
+  // that the port estimate products start from registers.
+  logic [71:0]        issue_zs;
+  logic [71:0]        issue_gram;
+  logic        [17:0] issue_g00;
+  logic        [17:0] issue_g11;
+  logic signed [17:0] issue_g01_i;
+  logic signed [17:0] issue_g01_q;
+  logic        [18:0] issue_gain;
+  logic        [3:0]  issue_shift;
+
+  always_comb begin
+    issue_zs = '0;
+    issue_gram = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (issue_slot == 4'(c)) begin
+        issue_zs = filter[c][89:18];
+        issue_gram = gram[c];
+      end
+    end
+  end
+
+  // CUT GRAM TERMS
+  // G' = G >> shift, the smallest shift that takes G00 + G11 below 1024
+  assign {issue_g00, issue_g11, issue_g01_i, issue_g01_q} = issue_gram;
+  assign issue_gain = 19'(issue_g00) + 19'(issue_g11);
+
+  always_comb begin
+    issue_shift = 4'd0;
+    for (int b = 10; b < 19; b++) begin
+      if (issue_gain[b]) begin
+        issue_shift = 4'(b - 9);
+      end
+    end
+  end
+
+  logic signed [17:0] bundle_zs0_i;
+  logic signed [17:0] bundle_zs0_q;
+  logic signed [17:0] bundle_zs1_i;
+  logic signed [17:0] bundle_zs1_q;
+  logic        [9:0]  cut_g00;
+  logic        [9:0]  cut_g11;
+  logic signed [10:0] cut_g01_i;
+  logic signed [10:0] cut_g01_q;
+  logic        [3:0]  cut_shift;
+
+  // A channel's cross term is at most half of G00 + G11 plus two, so 11 bits hold it after the cut.
+  always_ff @(posedge clk) begin
+    {bundle_zs0_i, bundle_zs0_q, bundle_zs1_i, bundle_zs1_q} <= issue_zs;
+    cut_g00 <= 10'(issue_g00 >> issue_shift);
+    cut_g11 <= 10'(issue_g11 >> issue_shift);
+    cut_g01_i <= 11'(issue_g01_i >>> issue_shift);
+    cut_g01_q <= 11'(issue_g01_q >>> issue_shift);
+    cut_shift <= issue_shift;
+  end
+
+  logic [17:0] bundle_e;
   logic [71:0] bundle_gram;
 
   always_comb begin
-    bundle_filter = '0;
+    bundle_e = '0;
     bundle_gram = '0;
     for (int c = 0; c < CONTEXTS; c++) begin
       if (bundle_slot == 4'(c)) begin
-        bundle_filter = filter[c];
+        bundle_e = filter[c][17:0];
         bundle_gram = gram[c];
       end
     end
@@ -398,13 +459,52 @@ module sched #(
   assign {bundle_g00, bundle_g11, bundle_g01_i, bundle_g01_q} = bundle_gram;
   assign bundle_sum = $signed({3'b000, bundle_g00}) + $signed({3'b000, bundle_g11});
 
+  // ZERO-FORCING PORT ESTIMATES
+  // With G' = [a, c; conj(c), b] the estimates are u0 = b zs0 - c zs1 and u1 = a zs1 - conj(c) zs0,
+  // shifted back by the cut, and d = ab - |c|^2 is floored at zero.
+  function automatic logic signed [19:0] saturate(input logic signed [29:0] value);
+    if (value > 30'sd524287)
+      return 20'sd524287;
+    if (value < -30'sd524288)
+      return -20'sd524288;
+    return 20'(value);
+  endfunction
+
+  logic signed [10:0] cut_a;
+  logic signed [10:0] cut_b;
+  logic signed [29:0] zf0_i_sum;
+  logic signed [29:0] zf0_q_sum;
+  logic signed [29:0] zf1_i_sum;
+  logic signed [29:0] zf1_q_sum;
+  logic signed [21:0] det;
+
+  assign cut_a = $signed({1'b0, cut_g00});
+  assign cut_b = $signed({1'b0, cut_g11});
+
+  assign zf0_i_sum = cut_b * bundle_zs0_i - cut_g01_i * bundle_zs1_i + cut_g01_q * bundle_zs1_q;
+  assign zf0_q_sum = cut_b * bundle_zs0_q - cut_g01_i * bundle_zs1_q - cut_g01_q * bundle_zs1_i;
+  assign zf1_i_sum = cut_a * bundle_zs1_i - cut_g01_i * bundle_zs0_i - cut_g01_q * bundle_zs0_q;
+  assign zf1_q_sum = cut_a * bundle_zs1_q - cut_g01_i * bundle_zs0_q + cut_g01_q * bundle_zs0_i;
+  assign det = cut_a * cut_b - cut_g01_i * cut_g01_i - cut_g01_q * cut_g01_q;
+
+  // LANE OUTPUTS
+
   always_ff @(posedge clk) begin
-    {lane_zs0_i, lane_zs0_q, lane_zs1_i, lane_zs1_q, lane_e} <= bundle_filter;
+    lane_zs0_i <= bundle_zs0_i;
+    lane_zs0_q <= bundle_zs0_q;
+    lane_zs1_i <= bundle_zs1_i;
+    lane_zs1_q <= bundle_zs1_q;
+    lane_e <= bundle_e;
     {lane_g00, lane_g11, lane_g01_i, lane_g01_q} <= bundle_gram;
     lane_gram_plus_real  <= bundle_sum + (21'(bundle_g01_i) <<< 1);
     lane_gram_minus_real <= bundle_sum - (21'(bundle_g01_i) <<< 1);
     lane_gram_plus_imag  <= bundle_sum + (21'(bundle_g01_q) <<< 1);
     lane_gram_minus_imag <= bundle_sum - (21'(bundle_g01_q) <<< 1);
+    lane_zf0_i <= saturate(zf0_i_sum >>> cut_shift);
+    lane_zf0_q <= saturate(zf0_q_sum >>> cut_shift);
+    lane_zf1_i <= saturate(zf1_i_sum >>> cut_shift);
+    lane_zf1_q <= saturate(zf1_q_sum >>> cut_shift);
+    lane_zf_det <= det < 0 ? 18'd0 : 18'(det);
     lane_penalty <= penalty_unit;
   end
 
@@ -553,6 +653,12 @@ module sched #(
   assert property (@(posedge clk) disable iff (rst || !checks_on)
                    issue_valid && issue_last |-> 3'(issue_pass + 3'd1) == rows[issue_slot])
     else $error("group of slot %0d read %0d rows of %0d", issue_slot, issue_pass + 3'd1, rows[issue_slot]);
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
+                   issue_valid |-> (issue_g01_i >>> issue_shift) >= -18'sd1024 &&
+                                   (issue_g01_i >>> issue_shift) <= 18'sd1023 &&
+                                   (issue_g01_q >>> issue_shift) >= -18'sd1024 &&
+                                   (issue_g01_q >>> issue_shift) <= 18'sd1023)
+    else $error("slot %0d Gram cross term (%0d, %0d) too large for the cut", issue_slot, issue_g01_i, issue_g01_q);
   assert property (@(posedge clk) disable iff (rst || !checks_on) mf_valid |-> mf_take)
     else $error("matched filter result for slot %0d RE %0d not expected", mf_slot, mf_re);
   assert property (@(posedge clk) disable iff (rst || !checks_on)

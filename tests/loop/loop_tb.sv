@@ -209,8 +209,8 @@ module loop_tb;
     for (int attempt = 0; attempt < 200000 && !found; attempt++) begin
       gram.g00 = 18'($urandom_range(0, 2048));
       gram.g11 = 18'($urandom_range(0, 2048));
-      gram.g01.re = 18'($urandom_range(0, 2048) - 1024);
-      gram.g01.im = 18'($urandom_range(0, 2048) - 1024);
+      gram.g01.re = 18'($urandom_range(0, 2046) - 1023);
+      gram.g01.im = 18'($urandom_range(0, 2046) - 1023);
       filter.zs0.re = 18'($urandom_range(0, 8192) - 4096);
       filter.zs0.im = 18'($urandom_range(0, 8192) - 4096);
       filter.zs1.re = 18'($urandom_range(0, 8192) - 4096);
