@@ -423,6 +423,12 @@ fetch takes two cycles, and a fetch that starts a record two more for the Gram
 terms. Its latency is 6 cycles, 8 at a record start, and a context is eligible
 only once its result has arrived.
 
+Rank 2's zero-forcing estimates u0, u1 and d come from the scheduler as well,
+one set per RE for every lane. In a group's read cycle it registers the
+context's z and its Gram terms cut to ten bits, and in the next cycle twelve
+18 x 11 products form u0 and u1, and three smaller ones d. The estimates reach
+the lanes with z at cycle 2, so the loop keeps its 14 cycles.
+
 The scheduler asks for a context's next RE at the last read of its group (R),
 and the filter takes the fetch at R+2 when no other fetch waits. The result
 then arrives by R+10 and the context is eligible by R+12, also at a record
