@@ -432,6 +432,12 @@ only once its result has arrived. From 13 lanes up the Gram terms have six
 products and eight squarers of their own, which work beside the fetch's two
 cycles, so every fetch takes two cycles and has a latency of 6.
 
+Rank 2's zero-forcing estimates u0, u1 and d come from the scheduler as well,
+one set per RE for every lane. In a group's read cycle it registers the
+context's z and its Gram terms cut to ten bits, and in the next cycle twelve
+18 x 11 products form u0 and u1, and three smaller ones d. The estimates reach
+the lanes with z at cycle 2, so the loop keeps its 14 cycles.
+
 The scheduler asks for a context's next RE at the last read of its group (R),
 and the filter takes the fetch at R+2 when no other fetch waits. The result
 then arrives by R+10 and the context is eligible by R+12, also at a record
