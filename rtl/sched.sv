@@ -422,16 +422,34 @@ module sched #(
   logic        [9:0]  cut_g11;
   logic signed [10:0] cut_g01_i;
   logic signed [10:0] cut_g01_q;
-  logic        [3:0]  cut_shift;
+  logic signed [12:0] cut_zs0_i;
+  logic signed [12:0] cut_zs0_q;
+  logic signed [12:0] cut_zs1_i;
+  logic signed [12:0] cut_zs1_q;
+
+  // z takes the same shift and is held to 13 bits: a z beyond them estimates a point well outside
+  // every constellation, which slices to its largest level either way.
+  function automatic logic signed [12:0] cut_z(input logic signed [17:0] value, input logic [3:0] shift);
+    logic signed [17:0] shifted;
+    shifted = value >>> shift;
+    if (shifted > 18'sd4095)
+      return 13'sd4095;
+    if (shifted < -18'sd4096)
+      return -13'sd4096;
+    return 13'(shifted);
+  endfunction
 
   // A channel's cross term is at most half of G00 + G11 plus two, so 11 bits hold it after the cut.
   always_ff @(posedge clk) begin
     {bundle_zs0_i, bundle_zs0_q, bundle_zs1_i, bundle_zs1_q} <= issue_zs;
+    cut_zs0_i <= cut_z(issue_zs[71:54], issue_shift);
+    cut_zs0_q <= cut_z(issue_zs[53:36], issue_shift);
+    cut_zs1_i <= cut_z(issue_zs[35:18], issue_shift);
+    cut_zs1_q <= cut_z(issue_zs[17:0], issue_shift);
     cut_g00 <= 10'(issue_g00 >> issue_shift);
     cut_g11 <= 10'(issue_g11 >> issue_shift);
     cut_g01_i <= 11'(issue_g01_i >>> issue_shift);
     cut_g01_q <= 11'(issue_g01_q >>> issue_shift);
-    cut_shift <= issue_shift;
   end
 
   logic [17:0] bundle_e;
@@ -460,31 +478,31 @@ module sched #(
   assign bundle_sum = $signed({3'b000, bundle_g00}) + $signed({3'b000, bundle_g11});
 
   // ZERO-FORCING PORT ESTIMATES
-  // With G' = [a, c; conj(c), b] the estimates are u0 = b zs0 - c zs1 and u1 = a zs1 - conj(c) zs0,
-  // shifted back by the cut, and d = ab - |c|^2 is floored at zero.
-  function automatic logic signed [19:0] saturate(input logic signed [29:0] value);
-    if (value > 30'sd524287)
+  // With G' = [a, c; conj(c), b] and z' the cut z, the estimates are u0 = b z0' - c z1' and
+  // u1 = a z1' - conj(c) z0', and d = ab - |c|^2 is floored at zero.
+  function automatic logic signed [19:0] saturate(input logic signed [25:0] value);
+    if (value > 26'sd524287)
       return 20'sd524287;
-    if (value < -30'sd524288)
+    if (value < -26'sd524288)
       return -20'sd524288;
     return 20'(value);
   endfunction
 
   logic signed [10:0] cut_a;
   logic signed [10:0] cut_b;
-  logic signed [29:0] zf0_i_sum;
-  logic signed [29:0] zf0_q_sum;
-  logic signed [29:0] zf1_i_sum;
-  logic signed [29:0] zf1_q_sum;
+  logic signed [25:0] zf0_i_sum;
+  logic signed [25:0] zf0_q_sum;
+  logic signed [25:0] zf1_i_sum;
+  logic signed [25:0] zf1_q_sum;
   logic signed [21:0] det;
 
   assign cut_a = $signed({1'b0, cut_g00});
   assign cut_b = $signed({1'b0, cut_g11});
 
-  assign zf0_i_sum = cut_b * bundle_zs0_i - cut_g01_i * bundle_zs1_i + cut_g01_q * bundle_zs1_q;
-  assign zf0_q_sum = cut_b * bundle_zs0_q - cut_g01_i * bundle_zs1_q - cut_g01_q * bundle_zs1_i;
-  assign zf1_i_sum = cut_a * bundle_zs1_i - cut_g01_i * bundle_zs0_i - cut_g01_q * bundle_zs0_q;
-  assign zf1_q_sum = cut_a * bundle_zs1_q - cut_g01_i * bundle_zs0_q + cut_g01_q * bundle_zs0_i;
+  assign zf0_i_sum = cut_b * cut_zs0_i - cut_g01_i * cut_zs1_i + cut_g01_q * cut_zs1_q;
+  assign zf0_q_sum = cut_b * cut_zs0_q - cut_g01_i * cut_zs1_q - cut_g01_q * cut_zs1_i;
+  assign zf1_i_sum = cut_a * cut_zs1_i - cut_g01_i * cut_zs0_i - cut_g01_q * cut_zs0_q;
+  assign zf1_q_sum = cut_a * cut_zs1_q - cut_g01_i * cut_zs0_q + cut_g01_q * cut_zs0_i;
   assign det = cut_a * cut_b - cut_g01_i * cut_g01_i - cut_g01_q * cut_g01_q;
 
   // LANE OUTPUTS
@@ -500,10 +518,10 @@ module sched #(
     lane_gram_minus_real <= bundle_sum - (21'(bundle_g01_i) <<< 1);
     lane_gram_plus_imag  <= bundle_sum + (21'(bundle_g01_q) <<< 1);
     lane_gram_minus_imag <= bundle_sum - (21'(bundle_g01_q) <<< 1);
-    lane_zf0_i <= saturate(zf0_i_sum >>> cut_shift);
-    lane_zf0_q <= saturate(zf0_q_sum >>> cut_shift);
-    lane_zf1_i <= saturate(zf1_i_sum >>> cut_shift);
-    lane_zf1_q <= saturate(zf1_q_sum >>> cut_shift);
+    lane_zf0_i <= saturate(zf0_i_sum);
+    lane_zf0_q <= saturate(zf0_q_sum);
+    lane_zf1_i <= saturate(zf1_i_sum);
+    lane_zf1_q <= saturate(zf1_q_sum);
     lane_zf_det <= det < 0 ? 18'd0 : 18'(det);
     lane_penalty <= penalty_unit;
   end

@@ -307,7 +307,16 @@ package iht_model_pkg;
     return x;
   endfunction
 
-  // u = adj(G') zs with the Gram terms cut to ten bits, d = det(G')
+  function automatic longint sat13(input longint x);
+    /* verilator no_inline_task */
+    if (x > 4095)
+      return 4095;
+    if (x < -4096)
+      return -4096;
+    return x;
+  endfunction
+
+  // u = adj(G') z' with the Gram terms and z cut by one shift, G' to ten bits, d = det(G')
   function automatic zf_t zf_ports(input c18_t zs0, input c18_t zs1, input logic [17:0] g00,
                                    input logic [17:0] g11, input c18_t g01);
     /* verilator no_inline_task */
@@ -328,14 +337,14 @@ package iht_model_pkg;
     b = longint'(g11) >> shift;
     cr = longint'(g01.re) >>> shift;
     ci = longint'(g01.im) >>> shift;
-    z0r = longint'(zs0.re);
-    z0i = longint'(zs0.im);
-    z1r = longint'(zs1.re);
-    z1i = longint'(zs1.im);
-    result.u0r = sat20((b*z0r - (cr*z1r - ci*z1i)) >>> shift);
-    result.u0i = sat20((b*z0i - (cr*z1i + ci*z1r)) >>> shift);
-    result.u1r = sat20((a*z1r - (cr*z0r + ci*z0i)) >>> shift);
-    result.u1i = sat20((a*z1i - (cr*z0i - ci*z0r)) >>> shift);
+    z0r = sat13(longint'(zs0.re) >>> shift);
+    z0i = sat13(longint'(zs0.im) >>> shift);
+    z1r = sat13(longint'(zs1.re) >>> shift);
+    z1i = sat13(longint'(zs1.im) >>> shift);
+    result.u0r = sat20(b*z0r - (cr*z1r - ci*z1i));
+    result.u0i = sat20(b*z0i - (cr*z1i + ci*z1r));
+    result.u1r = sat20(a*z1r - (cr*z0r + ci*z0i));
+    result.u1i = sat20(a*z1i - (cr*z0i - ci*z0r));
     result.d = a*b - (cr*cr + ci*ci);
     if (result.d < 0)
       result.d = 0;
