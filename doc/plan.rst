@@ -494,7 +494,7 @@ The lanes do not reach the 3,500 cells a lane that the first plan assumed. At
 seven lanes they synthesize to 27,980 cells together, 4,000 a lane, and the two
 rank 2 lanes take 17,100 of them, mostly in the cancellation and the two
 distance sums (``make unit-cells`` gives the split by function). The matched
-filter takes 12,616 cells alone, the hub 8,898 and the scheduler 9,593. The
+filter takes 12,616 cells alone, the hub 8,898 and the scheduler 9,565. The
 locked limit of 160,000 cells is a ceiling, not the planned size.
 
 Placement by unit

@@ -4,6 +4,7 @@ module channel_buffer
 (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      scan_en,
 
   // write port (ingest, filling bank)
   input  logic                      wr_en,
@@ -49,12 +50,15 @@ module channel_buffer
   assign rd_data = read_bank_q ? macro_data[1] : macro_data[0];
 
   // CHECKS
-  // The checks start with the first reset, before which the state is unknown. The flag is read by
+  // The checks start with the first reset, before which the state is unknown. Shift mode stops
+  // them until the next reset, because the block's state is free there. The flag is read by
   // nothing else, so synthesis removes it.
   logic checks_on = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (scan_en)
+      checks_on <= 1'b0;
+    else if (rst)
       checks_on <= 1'b1;
   end
 

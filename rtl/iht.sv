@@ -83,6 +83,7 @@ module iht
   ingest u_ingest (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .smp_valid    (smp_valid),
     .smp_ready    (smp_ready_q),
     .smp_first    (smp_first),
@@ -129,6 +130,7 @@ module iht
   re_buffer u_re_buffer (
     .clk      (clk),
     .rst      (rst),
+    .scan_en  (scan_en),
     .wr_en    (re_wr_en),
     .wr_bank  (re_wr_bank),
     .wr_index (re_wr_index),
@@ -142,6 +144,7 @@ module iht
   channel_buffer u_channel_buffer (
     .clk      (clk),
     .rst      (rst),
+    .scan_en  (scan_en),
     .wr_en    (rec_wr_en),
     .wr_bank  (rec_wr_bank),
     .wr_index (rec_wr_index),

@@ -4,6 +4,7 @@ module ingest
 (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      scan_en,
 
   // sample stream
   input  logic                      smp_valid,
@@ -312,12 +313,15 @@ module ingest
   end
 
   // CHECKS
-  // The checks start with the first reset, before which the state is unknown. The flag is read by
+  // The checks start with the first reset, before which the state is unknown. Shift mode stops
+  // them until the next reset, because the block's state is free there. The flag is read by
   // nothing else, so synthesis removes it.
   logic checks_on = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (scan_en)
+      checks_on <= 1'b0;
+    else if (rst)
       checks_on <= 1'b1;
   end
 

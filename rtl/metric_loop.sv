@@ -82,6 +82,7 @@ module metric_loop #(
   ) u_sched (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .swap          (swap),
     .swap_count    (swap_count),
     .work_tags     (work_tags),
@@ -152,6 +153,7 @@ module metric_loop #(
   ) u_store (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (scan_en),
     .read_valid  (issue_valid),
     .read_first  (issue_first),
     .read_hyp_row (issue_hyp_row),
@@ -317,15 +319,18 @@ module metric_loop #(
 
   // The checks start one edge after the first edge that sees the reset high. A disable condition
   // reads the flag as that edge leaves it, so a flag set by the reset edge itself would let the
-  // edge check a start state that no reset has cleared. The flags are read by nothing else, so
-  // synthesis removes them.
+  // edge check a start state that no reset has cleared. Shift mode clears both flags from its first
+  // edge until the next reset, because the clock gates then pass every edge and the state is free.
+  // The flags are read by nothing else, so synthesis removes them.
   logic reset_seen = 1'b0;
   logic checks_on = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (scan_en)
+      reset_seen <= 1'b0;
+    else if (rst)
       reset_seen <= 1'b1;
-    checks_on <= reset_seen;
+    checks_on <= reset_seen && !scan_en;
   end
 
   // The writes are watched as the macro sees them, inside the store. The references stand only in

@@ -316,15 +316,18 @@ module mfilt
   // ASSERTIONS
   // The checks start one edge after the first edge that sees the reset high. A disable condition
   // reads the flag as that edge leaves it, so a flag set by the reset edge itself would let the
-  // edge check a start state that no reset has cleared. The flags are read by nothing else, so
-  // synthesis removes them.
+  // edge check a start state that no reset has cleared. Shift mode clears both flags from its first
+  // edge until the next reset, because the clock gates then pass every edge and the state is free.
+  // The flags are read by nothing else, so synthesis removes them.
   logic reset_seen = 1'b0;
   logic checks_on = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (scan_en)
+      reset_seen <= 1'b0;
+    else if (rst)
       reset_seen <= 1'b1;
-    checks_on <= reset_seen;
+    checks_on <= reset_seen && !scan_en;
   end
 
   assert property (@(posedge clk) disable iff (rst || !checks_on)

@@ -21,6 +21,7 @@ module ingest_tb;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
+  logic scan_en = 1'b0;
   always #0.5 clk = ~clk;
 
   // DUT

@@ -63,6 +63,7 @@ module mfilt_tb;
   re_buffer u_re_buffer (
     .clk      (clk),
     .rst      (rst),
+    .scan_en  (scan_en),
     .wr_en    (re_wr_en),
     .wr_bank  (~work_bank),
     .wr_index (re_wr_index),
@@ -76,6 +77,7 @@ module mfilt_tb;
   channel_buffer u_channel_buffer (
     .clk      (clk),
     .rst      (rst),
+    .scan_en  (scan_en),
     .wr_en    (rec_wr_en),
     .wr_bank  (~work_bank),
     .wr_index (rec_wr_index),

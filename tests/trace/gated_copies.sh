@@ -29,13 +29,12 @@ plain = """  always_ff @(posedge clk) begin
     end
   end
 """
-# Sched has no scan_en, so the copy's gate takes no test enable.
 gated = """  logic dec_clk;
 
   iht_clock_gate u_dec_gate (
     .clk         (clk),
     .enable      (ENABLE),
-    .test_enable (1'b0),
+    .test_enable (scan_en),
     .gated_clk   (dec_clk)
   );
 
