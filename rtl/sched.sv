@@ -379,8 +379,8 @@ module sched #(
     end
   end
 
-  // The issued context's z and its Gram terms cut to ten bits are registered in the read cycle, so
-  // that the port estimate products start from registers.
+  // A group's passes share its context's z and Gram terms, so these are taken when the group starts,
+  // and the read cycle cuts them from registers.
   logic [71:0]        issue_zs;
   logic [71:0]        issue_gram;
   logic        [17:0] issue_g00;
@@ -390,13 +390,13 @@ module sched #(
   logic        [18:0] issue_gain;
   logic        [3:0]  issue_shift;
 
-  always_comb begin
-    issue_zs = '0;
-    issue_gram = '0;
-    for (int c = 0; c < CONTEXTS; c++) begin
-      if (issue_slot == 4'(c)) begin
-        issue_zs = filter[c][89:18];
-        issue_gram = gram[c];
+  always_ff @(posedge clk) begin
+    if (start) begin
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (pick == 4'(c)) begin
+          issue_zs <= filter[c][89:18];
+          issue_gram <= gram[c];
+        end
       end
     end
   end
@@ -481,12 +481,11 @@ module sched #(
   // ZERO-FORCING PORT ESTIMATES
   // With G' = [a, c; conj(c), b] and z' the cut z, the estimates are u0 = b z0' - c z1' and
   // u1 = a z1' - conj(c) z0', and d = ab - |c|^2 is floored at zero.
+  // Out of range when the bits above the result differ from its sign.
   function automatic logic signed [19:0] saturate(input logic signed [25:0] value);
-    if (value > 26'sd524287)
-      return 20'sd524287;
-    if (value < -26'sd524288)
-      return -20'sd524288;
-    return 20'(value);
+    if (value[25:19] != {7{value[25]}})
+      return value[25] ? -20'sd524288 : 20'sd524287;
+    return value[19:0];
   endfunction
 
   logic signed [10:0] cut_a;
