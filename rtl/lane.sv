@@ -21,13 +21,19 @@ module lane #(
   input  logic signed [20:0] gram_minus_real,   // G00 + G11 - 2 Re(G01)
   input  logic signed [20:0] gram_plus_imag,    // G00 + G11 + 2 Im(G01)
   input  logic signed [20:0] gram_minus_imag,   // G00 + G11 - 2 Im(G01)
-  input  logic [16:0]        penalty_unit,
+  input  logic signed [19:0] zf0_i,             // zero-forcing estimate u0
+  input  logic signed [19:0] zf0_q,
+  input  logic signed [19:0] zf1_i,             // zero-forcing estimate u1
+  input  logic signed [19:0] zf1_q,
+  input  logic [17:0]        zf_det,            // d
+  input  logic [20:0]        penalty_unit,      // P in 1/16
   output logic               out_valid,
   output logic [23:0]        out_metric
 );
 
   // Carry-save words are 40 bits wide and each result is read at the width that holds it exactly,
-  // so the bits left unread are expected and removed in synthesis.
+  // so the bits left unread are expected and removed in synthesis. The zero-forcing inputs are
+  // read only where rank 2 reaches the lane.
   /* verilator lint_off UNUSEDSIGNAL */
 
   // TYPES AND ARITHMETIC HELPERS
@@ -444,7 +450,8 @@ module lane #(
   logic signed [18:0] v_a_q_0;
   logic signed [20:0] raw_a_0;
   logic signed [20:0] raw_b_0;
-  logic [20:0]        penalty_0;
+  logic [23:0]        penalty_lead_0;
+  logic [23:0]        penalty_trim_0;
   scaled_t            gain_terms_a_0;
   pair_t              gain_tree_a_1;
   pair_t              gain_tree_a_2;
@@ -483,104 +490,152 @@ module lane #(
     endcase
   end
 
-  // kg = max(0, K raw) >> 10, with the product held in 30 bits
+  // kg = max(0, K raw) >> 6, with the product held in 30 bits
   assign gain_terms_a_0 = scale_terms(word_t'(raw_a_0), ~kind[0].none, kind[0].rank2, kind[0].modulation);
   assign gain_tree_a_1 = compress(gain_terms_a_0.first, gain_terms_a_0.second, gain_terms_a_0.third);
   assign gain_tree_a_2 = compress(gain_tree_a_1.sum, gain_tree_a_1.carry, gain_terms_a_0.fourth);
   assign gain_tree_a_3 = compress(gain_tree_a_2.sum, gain_tree_a_2.carry, gain_terms_a_0.fifth);
   assign gain_product_a_0 = gain_tree_a_3.sum + gain_tree_a_3.carry + word_t'(gain_terms_a_0.inverted);
 
-  // e plus the prior, (m + 1) P for rank 1 and twice that for rank 2
+  // The prior, (m + 1) P for rank 1 and twice that for rank 2, comes as two shifted copies of P,
+  // so that a single adder of three words forms the base.
   always_comb begin
+    penalty_lead_0 = '0;
+    penalty_trim_0 = '0;
     case (kind[0].modulation)
-      2'd0: penalty_0 = 21'(penalty_unit);
-      2'd1: penalty_0 = 21'(penalty_unit) << 1;
-      2'd2: penalty_0 = (21'(penalty_unit) << 1) + 21'(penalty_unit);
-      default: penalty_0 = 21'(penalty_unit) << 2;
+      2'd0: penalty_lead_0 = 24'(penalty_unit);
+      2'd1: penalty_lead_0 = 24'(penalty_unit) << 1;
+      2'd2: begin
+        penalty_lead_0 = 24'(penalty_unit) << 1;
+        penalty_trim_0 = 24'(penalty_unit);
+      end
+      default: penalty_lead_0 = 24'(penalty_unit) << 2;
     endcase
     if (kind[0].none) begin
-      penalty_0 = '0;
+      penalty_lead_0 = '0;
+      penalty_trim_0 = '0;
     end
     else if (kind[0].rank2) begin
-      penalty_0 = penalty_0 << 1;
+      penalty_lead_0 = penalty_lead_0 << 1;
+      penalty_trim_0 = penalty_trim_0 << 1;
     end
   end
 
   logic [23:0]        metric_1;
-  logic               sign_a_i_1;
-  logic               sign_a_q_1;
-  logic [18:0]        mag_a_i_1;
-  logic [18:0]        mag_a_q_1;
-  logic [18:0]        kg_a_1;
-  logic signed [21:0] base_1;       // e + penalty - 1
+  logic signed [18:0] v_a_i_1;
+  logic signed [18:0] v_a_q_1;
+  logic [22:0]        kg_a_1;
+  logic [24:0]        base_1;       // 16 e + penalty
 
   always_ff @(posedge pipeline_clk) begin
     metric_1 <= in_metric;
-    sign_a_i_1 <= v_a_i_0[18];
-    sign_a_q_1 <= v_a_q_0[18];
-    mag_a_i_1 <= v_a_i_0[18] ? 19'(-v_a_i_0) : 19'(v_a_i_0);
-    mag_a_q_1 <= v_a_q_0[18] ? 19'(-v_a_q_0) : 19'(v_a_q_0);
-    kg_a_1 <= gain_product_a_0[29] ? '0 : gain_product_a_0[28:10];
-    base_1 <= $signed({4'b0000, e}) + $signed({1'b0, penalty_0}) - 22'sd1;
+    v_a_i_1 <= v_a_i_0;
+    v_a_q_1 <= v_a_q_0;
+    kg_a_1 <= gain_product_a_0[29] ? '0 : gain_product_a_0[28:6];
+    base_1 <= {3'b000, e, 4'b0000} + 25'(penalty_lead_0) + 25'(penalty_trim_0);
   end
+
+  // zero-forcing estimate n and its gain kz, from the rank 2 part
+  logic signed [20:0] estimate_i_1;
+  logic signed [20:0] estimate_q_1;
+  logic [16:0]        kz_1;
+  logic [18:0]        kz3_1;
+  logic [19:0]        kz5_1;
+  logic [19:0]        kz7_1;
 
   // STAGE 2: SLICE LAYER A
 
-  logic [20:0] kg3_a_1;
-  logic [20:0] kg5_a_1;
-  logic [21:0] kg7_a_1;
-  logic [22:0] thresholds_a_1 [7];
+  // Rank 1 slices 16 v at kg and rank 2 slices n at kz, and the point takes the sign of what is
+  // sliced. For rank 1, 16 |v| > T is taken as |v| > T >> 4, which is exact because |v| is whole.
+  logic [24:0] kg3_a_1;
+  logic [24:0] kg5_a_1;
+  logic [25:0] kg7_a_1;
+  logic [22:0] slice_gain_1;
+  logic [24:0] slice_gain3_1;
+  logic [24:0] slice_gain5_1;
+  logic [25:0] slice_gain7_1;
+  logic [26:0] thresholds_a_1 [7];
+  logic [26:0] limits_a_1 [7];
+  logic        sign_a_i_1;
+  logic        sign_a_q_1;
+  logic [19:0] fold_a_i_1;      // |o| - 1 for a negative observation o
+  logic [19:0] fold_a_q_1;
+  logic [27:0] margin_a_i_1 [7];
+  logic [27:0] margin_a_q_1 [7];
   logic [6:0]  above_a_i_1;
   logic [6:0]  above_a_q_1;
   logic [2:0]  level_a_i_1;
   logic [2:0]  level_a_q_1;
 
-  // odd multiples of kg give the thresholds 2k kg, k = 1 to 7
-  assign kg3_a_1 = 21'(kg_a_1) + (21'(kg_a_1) << 1);
-  assign kg5_a_1 = 21'(kg_a_1) + (21'(kg_a_1) << 2);
-  assign kg7_a_1 = (22'(kg_a_1) << 3) - 22'(kg_a_1);
-  assign thresholds_a_1[0] = 23'(kg_a_1) << 1;
-  assign thresholds_a_1[1] = 23'(kg_a_1) << 2;
-  assign thresholds_a_1[2] = 23'(kg3_a_1) << 1;
-  assign thresholds_a_1[3] = 23'(kg_a_1) << 3;
-  assign thresholds_a_1[4] = 23'(kg5_a_1) << 1;
-  assign thresholds_a_1[5] = 23'(kg3_a_1) << 2;
-  assign thresholds_a_1[6] = 23'(kg7_a_1) << 1;
+  assign kg3_a_1 = 25'(kg_a_1) + (25'(kg_a_1) << 1);
+  assign kg5_a_1 = 25'(kg_a_1) + (25'(kg_a_1) << 2);
+  assign kg7_a_1 = (26'(kg_a_1) << 3) - 26'(kg_a_1);
 
-  // Only the levels that the lane's modulations allow get a compare.
+  assign slice_gain_1 = kind[1].rank2 ? 23'(kz_1) : kg_a_1;
+  assign slice_gain3_1 = kind[1].rank2 ? 25'(kz3_1) : kg3_a_1;
+  assign slice_gain5_1 = kind[1].rank2 ? 25'(kz5_1) : kg5_a_1;
+  assign slice_gain7_1 = kind[1].rank2 ? 26'(kz7_1) : kg7_a_1;
+
+  // odd multiples of the gain give the thresholds 2k g, k = 1 to 7
+  assign thresholds_a_1[0] = 27'(slice_gain_1) << 1;
+  assign thresholds_a_1[1] = 27'(slice_gain_1) << 2;
+  assign thresholds_a_1[2] = 27'(slice_gain3_1) << 1;
+  assign thresholds_a_1[3] = 27'(slice_gain_1) << 3;
+  assign thresholds_a_1[4] = 27'(slice_gain5_1) << 1;
+  assign thresholds_a_1[5] = 27'(slice_gain3_1) << 2;
+  assign thresholds_a_1[6] = 27'(slice_gain7_1) << 1;
+
+  assign sign_a_i_1 = kind[1].rank2 ? estimate_i_1[20] : v_a_i_1[18];
+  assign sign_a_q_1 = kind[1].rank2 ? estimate_q_1[20] : v_a_q_1[18];
+  assign fold_a_i_1 = kind[1].rank2 ? estimate_i_1[19:0] ^ {20{sign_a_i_1}} : 20'(v_a_i_1[17:0] ^ {18{sign_a_i_1}});
+  assign fold_a_q_1 = kind[1].rank2 ? estimate_q_1[19:0] ^ {20{sign_a_q_1}} : 20'(v_a_q_1[17:0] ^ {18{sign_a_q_1}});
+
+  // |x| > T as fold + ~T + sign carrying out. Only the levels that the lane's modulations allow
+  // get a compare.
   always_comb begin
     above_a_i_1 = '0;
     above_a_q_1 = '0;
-    for (int k = 0; k < LEVELS; k++) begin
-      above_a_i_1[k] = 23'(mag_a_i_1) > thresholds_a_1[k];
-      above_a_q_1[k] = 23'(mag_a_q_1) > thresholds_a_1[k];
+    for (int k = 0; k < 7; k++) begin
+      limits_a_1[k] = kind[1].rank2 ? thresholds_a_1[k] : thresholds_a_1[k] >> 4;
+      margin_a_i_1[k] = {8'd0, fold_a_i_1} + {1'b0, ~limits_a_1[k]} + 28'(sign_a_i_1);
+      margin_a_q_1[k] = {8'd0, fold_a_q_1} + {1'b0, ~limits_a_1[k]} + 28'(sign_a_q_1);
+      if (k < LEVELS) begin
+        above_a_i_1[k] = margin_a_i_1[k][27];
+        above_a_q_1[k] = margin_a_q_1[k][27];
+      end
     end
   end
 
   assign level_a_i_1 = slicer_level(above_a_i_1, kind[1].modulation);
   assign level_a_q_1 = slicer_level(above_a_q_1, kind[1].modulation);
 
+  logic signed [18:0] flipped_a_i_1;    // v, inverted where x is negative
+  logic signed [18:0] flipped_a_q_1;
+
+  assign flipped_a_i_1 = v_a_i_1 ^ {19{sign_a_i_1}};
+  assign flipped_a_q_1 = v_a_q_1 ^ {19{sign_a_q_1}};
+
   logic [23:0]        metric_2;
   logic               sign_a_i_2;
   logic               sign_a_q_2;
   logic [2:0]         level_a_i_2;
   logic [2:0]         level_a_q_2;
-  logic [18:0]        mag_a_i_2;
-  logic [18:0]        mag_a_q_2;
-  logic [20:0]        mag3_a_i_2;
-  logic [20:0]        mag3_a_q_2;
-  logic [18:0]        kg_a_2;
-  logic [20:0]        kg3_a_2;
-  logic [20:0]        kg5_a_2;
-  logic [21:0]        kg7_a_2;
-  logic signed [21:0] base_2;
+  logic signed [19:0] y_a_i_2;      // v, negated where x is negative
+  logic signed [19:0] y_a_q_2;
+  logic signed [20:0] y3_a_i_2;
+  logic signed [20:0] y3_a_q_2;
+  logic [22:0]        kg_a_2;
+  logic [24:0]        kg3_a_2;
+  logic [24:0]        kg5_a_2;
+  logic [25:0]        kg7_a_2;
+  logic [24:0]        base_2;
 
   always_ff @(posedge pipeline_clk) begin
     metric_2 <= metric_1;
     sign_a_i_2 <= sign_a_i_1;
     sign_a_q_2 <= sign_a_q_1;
-    mag_a_i_2 <= mag_a_i_1;
-    mag_a_q_2 <= mag_a_q_1;
+    y_a_i_2 <= 20'(flipped_a_i_1) + 20'(sign_a_i_1);
+    y_a_q_2 <= 20'(flipped_a_q_1) + 20'(sign_a_q_1);
     kg_a_2 <= kg_a_1;
     base_2 <= base_1;
   end
@@ -598,14 +653,14 @@ module lane #(
     end
   end
 
-  if (LEVELS >= 1) begin : g_mag3_a
+  if (LEVELS >= 1) begin : g_y3_a
     always_ff @(posedge pipeline_clk) begin
-      mag3_a_i_2 <= 21'(mag_a_i_1) + (21'(mag_a_i_1) << 1);
-      mag3_a_q_2 <= 21'(mag_a_q_1) + (21'(mag_a_q_1) << 1);
+      y3_a_i_2 <= 21'(flipped_a_i_1) + (21'(flipped_a_i_1) <<< 1) + 21'({2{sign_a_i_1}});
+      y3_a_q_2 <= 21'(flipped_a_q_1) + (21'(flipped_a_q_1) <<< 1) + 21'({2{sign_a_q_1}});
     end
-  end else begin : g_no_mag3_a
-    assign mag3_a_i_2 = '0;
-    assign mag3_a_q_2 = '0;
+  end else begin : g_no_y3_a
+    assign y3_a_i_2 = '0;
+    assign y3_a_q_2 = '0;
   end
 
   if (LEVELS >= 2) begin : g_kg3_a
@@ -628,7 +683,10 @@ module lane #(
 
   // STAGE 3: DISTANCE TERMS OF LAYER A
 
-  // t_I + t_Q of layer a, with t = s^2 kg - 2 s |v|
+  // t_I + t_Q of layer a, with t = s^2 kg - 2 s (16 y) and y = v or -v as x is positive or
+  // negative. For rank 2 the sign of x need not be that of v, so y can be negative.
+  localparam int DISTANCE_A_W = HAS_RANK2 ? 30 : 29;
+
   square_t       square_a_i_2;
   square_t       square_a_q_2;
   negated_pair_t slope_a_i_2;
@@ -646,8 +704,8 @@ module lane #(
                                      level_a_i_2);
   assign square_a_q_2 = square_terms(word_t'(kg_a_2), word_t'(kg3_a_2), word_t'(kg5_a_2), word_t'(kg7_a_2),
                                      level_a_q_2);
-  assign slope_a_i_2 = odd_pair_terms(word_t'(mag_a_i_2) <<< 1, word_t'(mag3_a_i_2) <<< 1, level_a_i_2);
-  assign slope_a_q_2 = odd_pair_terms(word_t'(mag_a_q_2) <<< 1, word_t'(mag3_a_q_2) <<< 1, level_a_q_2);
+  assign slope_a_i_2 = odd_pair_terms(word_t'(y_a_i_2) <<< 5, word_t'(y3_a_i_2) <<< 5, level_a_i_2);
+  assign slope_a_q_2 = odd_pair_terms(word_t'(y_a_q_2) <<< 5, word_t'(y3_a_q_2) <<< 5, level_a_q_2);
 
   assign distance_a_row1 = compress(word_t'(kg_a_2) <<< 1, slope_a_i_2.lead, slope_a_q_2.lead);
   assign distance_a_row2 = compress(square_a_i_2.eighth, square_a_q_2.eighth, slope_a_i_2.trim);
@@ -659,29 +717,31 @@ module lane #(
   assign distance_a_sum = distance_a_row7.sum + distance_a_row7.carry
                         + word_t'(slope_a_i_2.inverted) + word_t'(slope_a_q_2.inverted);
 
-  logic [23:0]        metric_3;
-  logic signed [28:0] distance_a_3;
-  logic signed [21:0] base_3;
+  logic [23:0]                    metric_3;
+  logic signed [DISTANCE_A_W-1:0] distance_a_3;
+  logic [24:0]                    base_3;
 
   always_ff @(posedge pipeline_clk) begin
     metric_3 <= metric_2;
-    distance_a_3 <= distance_a_sum[28:0];
+    distance_a_3 <= distance_a_sum[DISTANCE_A_W-1:0];
     base_3 <= base_2;
   end
 
   // SCORE, CLAMP AND ACCUMULATE
 
-  // floor(K T_a / 1024) + floor(K T_b / 1024) = floor((K (T_a + T_b) - r_a) / 1024) with
-  // r_a = (K T_a) mod 1024, so one constant multiplication scores both layers. The base word
-  // 1024 (e + penalty - 1) + 1023 - r_a, plus one, adds e + penalty and subtracts r_a.
-  // z is the unclamped increment and y = metric + z, from two trees that share the product terms.
-  // The clamp then picks metric, metric + 262143 or y. A lane without rank 2 scores at stage 4
-  // with r_a = 0 and adds the clamped increment at stage 5, where it has time for the carry.
+  // The increment is e + ((K t + 1024 penalty) >> 14), so the base word 1024 (16 e + penalty)
+  // joins the product terms and one shift floors the sum. z is the unclamped increment and
+  // y = metric + z, from two trees that share the product terms. The clamp then picks metric,
+  // metric + 262143 or y. A lane without rank 2 scores at stage 4 and adds the clamped
+  // increment at stage 5, where it has time for the carry. With e and the penalty at their port
+  // limits, the sum before the shift takes 35 bits with its sign for rank 1, 36 for rank 2 and 37
+  // for rank 2 at 256QAM.
+  localparam int SIGN_BIT = (HYPOTHESES[20] || HYPOTHESES[24]) ? 36 : (HAS_RANK2 ? 35 : 34);
+
   kind_t              score_kind;
-  logic signed [29:0] score_distance;   // T_a + T_b
-  logic [9:0]         score_residue;
-  logic signed [21:0] score_base;
-  logic signed [25:0] score_reach;      // metric + e + penalty - 1
+  logic signed [29:0] score_distance;   // t of both layers
+  logic [24:0]        score_base;
+  logic [28:0]        score_reach;      // 16 (metric + e) + penalty
   logic [23:0]        score_metric;
   scaled_t            score_terms;
   word_t              offset;
@@ -706,8 +766,8 @@ module lane #(
 
   assign score_terms = scale_terms(word_t'(score_distance), ~score_kind.none, score_kind.rank2,
                                    score_kind.modulation);
-  assign offset = (word_t'(score_base) <<< 10) | word_t'({1'b0, ~score_residue});
-  assign reach_offset = (word_t'(score_reach) <<< 10) | word_t'({1'b0, ~score_residue});
+  assign offset = word_t'(score_base) <<< 10;
+  assign reach_offset = word_t'(score_reach) <<< 10;
   assign score_1 = compress(score_terms.first, score_terms.second, score_terms.third);
   assign score_2 = compress(score_terms.fourth, score_terms.fifth, offset);
   assign score_3 = compress(score_1.sum, score_1.carry, score_2.sum);
@@ -715,11 +775,11 @@ module lane #(
   assign score_2r = compress(score_terms.fourth, score_terms.fifth, reach_offset);
   assign score_5 = compress(score_1.sum, score_1.carry, score_2r.sum);
   assign score_6 = compress(score_5.sum, score_5.carry, score_2r.carry);
-  assign increment_sum = score_4.sum + score_4.carry + word_t'(score_terms.inverted) + word_t'(1);
-  assign total_sum = score_6.sum + score_6.carry + word_t'(score_terms.inverted) + word_t'(1);
+  assign increment_sum = score_4.sum + score_4.carry + word_t'(score_terms.inverted);
+  assign total_sum = score_6.sum + score_6.carry + word_t'(score_terms.inverted);
 
-  assign increment_negative = increment_sum[38];
-  assign increment_high = ~increment_sum[38] & (|increment_sum[37:28]);
+  assign increment_negative = increment_sum[SIGN_BIT];
+  assign increment_high = ~increment_sum[SIGN_BIT] & (|increment_sum[SIGN_BIT-1:32]);
 
   assign ceiling = {1'b0, score_metric} + 25'd262143;
 
@@ -731,19 +791,40 @@ module lane #(
       metric_next = ceiling[24] ? 24'hFFFFFF : ceiling[23:0];
     end
     else begin
-      metric_next = total_sum[34] ? 24'hFFFFFF : total_sum[33:10];
+      metric_next = total_sum[38] ? 24'hFFFFFF : total_sum[37:14];
     end
   end
 
   if (HAS_RANK2) begin : g_rank2
 
-    // STAGE 1, LAYER B: v(-c), its gain sum and the Gram terms of the cancellation
+    // STAGE 1, RANK 2: v(-c), the Gram terms of the cancellation, n = u0 + conj(c) u1 and
+    // kz = (K d) >> 9
 
     logic signed [18:0] v_b_i_0;
     logic signed [18:0] v_b_q_0;
+    logic signed [20:0] estimate_cross_i_0;
+    logic signed [20:0] estimate_cross_q_0;
+    logic signed [20:0] estimate_i_0;
+    logic signed [20:0] estimate_q_0;
+    scaled_t            det_terms_0;
+    pair_t              det_tree_1;
+    pair_t              det_tree_2;
+    pair_t              det_tree_3;
+    word_t              det_product_0;
 
     assign v_b_i_0 = flip_i_0 ? zs0_i + cross_i_0 : zs0_i - cross_i_0;
     assign v_b_q_0 = flip_q_0 ? zs0_q + cross_q_0 : zs0_q - cross_q_0;
+
+    assign estimate_cross_i_0 = swap_0 ? 21'(zf1_q) : 21'(zf1_i);
+    assign estimate_cross_q_0 = swap_0 ? 21'(zf1_i) : 21'(zf1_q);
+    assign estimate_i_0 = flip_i_0 ? zf0_i - estimate_cross_i_0 : zf0_i + estimate_cross_i_0;
+    assign estimate_q_0 = flip_q_0 ? zf0_q - estimate_cross_q_0 : zf0_q + estimate_cross_q_0;
+
+    assign det_terms_0 = scale_terms(word_t'(zf_det), kind[0].rank2, 1'b1, kind[0].modulation);
+    assign det_tree_1 = compress(det_terms_0.first, det_terms_0.second, det_terms_0.third);
+    assign det_tree_2 = compress(det_tree_1.sum, det_tree_1.carry, det_terms_0.fourth);
+    assign det_tree_3 = compress(det_tree_2.sum, det_tree_2.carry, det_terms_0.fifth);
+    assign det_product_0 = det_tree_3.sum + det_tree_3.carry + word_t'(det_terms_0.inverted);
 
     logic signed [18:0] v_b_i_1;
     logic signed [18:0] v_b_q_1;
@@ -762,7 +843,15 @@ module lane #(
                - $signed({2'b00, g11, 2'b00});
       h_1 <= swap_0 ? g01_i : g01_q;
       h5_1 <= swap_0 ? 21'(g01_i) + (21'(g01_i) <<< 2) : 21'(g01_q) + (21'(g01_q) <<< 2);
+      estimate_i_1 <= estimate_i_0;
+      estimate_q_1 <= estimate_q_0;
+      kz_1 <= det_product_0[25:9];
     end
+
+    // K d is read at 17 bits. It exceeds them only at QPSK, which has no threshold to compare.
+    assign kz3_1 = 19'(kz_1) + (19'(kz_1) << 1);
+    assign kz5_1 = 20'(kz_1) + (20'(kz_1) << 2);
+    assign kz7_1 = (20'(kz_1) << 3) - 20'(kz_1);
 
     // STAGE 2, LAYER B: scaled gain and K gd
 
@@ -794,21 +883,21 @@ module lane #(
 
     logic signed [18:0] v_b_i_2;
     logic signed [18:0] v_b_q_2;
-    logic [18:0]        kg_b_2;
+    logic [22:0]        kg_b_2;
     logic signed [27:0] k_gd_2;       // K (G00 - G11)
     logic signed [26:0] k_h_2;        // K h
 
     always_ff @(posedge pipeline_clk) begin
       v_b_i_2 <= v_b_i_1;
       v_b_q_2 <= v_b_q_1;
-      kg_b_2 <= gain_product_b_1[29] ? '0 : gain_product_b_1[28:10];
+      kg_b_2 <= gain_product_b_1[29] ? '0 : gain_product_b_1[28:6];
       k_gd_2 <= gd_product_1[27:0];
       k_h_2 <= h_product_1[26:0];
     end
 
     // STAGE 3: CANCEL LAYER A FROM LAYER B
 
-    // v_b = v(-c) - ((K w) >> 10) is taken as (1024 v(-c) + 1023 - K w) >> 10, with
+    // v_b = 16 v(-c) - ((K w) >> 6) is taken as (1024 v(-c) + 63 - K w) >> 6, with
     // K w = K gd x_a summed from odd multiples of K (G00 - G11) and 2 K h.
     word_t offset_i_2;
     word_t offset_q_2;
@@ -829,8 +918,8 @@ module lane #(
     pair_t cancel_q_5;
     word_t cancel_q_sum;
 
-    assign offset_i_2 = (word_t'(v_b_i_2) <<< 10) | word_t'(1023);
-    assign offset_q_2 = (word_t'(v_b_q_2) <<< 10) | word_t'(1023);
+    assign offset_i_2 = (word_t'(v_b_i_2) <<< 10) | word_t'(63);
+    assign offset_q_2 = (word_t'(v_b_q_2) <<< 10) | word_t'(63);
     assign real_i_2 = odd_terms(word_t'(k_gd_2), level_a_i_2, ~sign_a_i_2);
     assign imag_i_2 = odd_terms(word_t'(k_h_2) <<< 1, level_a_q_2, sign_a_q_2);
     assign real_q_2 = odd_terms(word_t'(k_gd_2), level_a_q_2, ~sign_a_q_2);
@@ -853,24 +942,24 @@ module lane #(
                         + word_t'(real_q_2.inverted) + word_t'(imag_q_2.inverted);
 
     // odd multiples of the layer b gain
-    logic [19:0] kg3_b_2;
-    logic [20:0] kg5_b_2;
-    logic [20:0] kg7_b_2;
+    logic [23:0] kg3_b_2;
+    logic [24:0] kg5_b_2;
+    logic [24:0] kg7_b_2;
 
-    assign kg3_b_2 = 20'(kg_b_2) + (20'(kg_b_2) << 1);
-    assign kg5_b_2 = 21'(kg_b_2) + (21'(kg_b_2) << 2);
-    assign kg7_b_2 = (21'(kg_b_2) << 3) - 21'(kg_b_2);
+    assign kg3_b_2 = 24'(kg_b_2) + (24'(kg_b_2) << 1);
+    assign kg5_b_2 = 25'(kg_b_2) + (25'(kg_b_2) << 2);
+    assign kg7_b_2 = (25'(kg_b_2) << 3) - 25'(kg_b_2);
 
-    logic signed [22:0] v_b_i_3;
-    logic signed [22:0] v_b_q_3;
-    logic [18:0]        kg_b_3;
-    logic [19:0]        kg3_b_3;
-    logic [20:0]        kg5_b_3;
-    logic [20:0]        kg7_b_3;
+    logic signed [24:0] v_b_i_3;
+    logic signed [24:0] v_b_q_3;
+    logic [22:0]        kg_b_3;
+    logic [23:0]        kg3_b_3;
+    logic [24:0]        kg5_b_3;
+    logic [24:0]        kg7_b_3;
 
     always_ff @(posedge pipeline_clk) begin
-      v_b_i_3 <= cancel_i_sum[32:10];
-      v_b_q_3 <= cancel_q_sum[32:10];
+      v_b_i_3 <= cancel_i_sum[30:6];
+      v_b_q_3 <= cancel_q_sum[30:6];
       kg_b_3 <= kg_b_2;
     end
 
@@ -896,38 +985,38 @@ module lane #(
 
     logic        sign_b_i_3;
     logic        sign_b_q_3;
-    logic [21:0] fold_b_i_3;     // |v| - 1 for negative v
-    logic [21:0] fold_b_q_3;
-    logic [21:0] thresholds_b_3 [7];
+    logic [23:0] fold_b_i_3;     // |v| - 1 for negative v
+    logic [23:0] fold_b_q_3;
+    logic [25:0] thresholds_b_3 [7];
     logic [6:0]  above_b_i_3;
     logic [6:0]  above_b_q_3;
-    logic [22:0] margin_i_3 [7];
-    logic [22:0] margin_q_3 [7];
+    logic [26:0] margin_i_3 [7];
+    logic [26:0] margin_q_3 [7];
     logic [2:0]  level_b_i_3;
     logic [2:0]  level_b_q_3;
 
-    assign sign_b_i_3 = v_b_i_3[22];
-    assign sign_b_q_3 = v_b_q_3[22];
-    assign fold_b_i_3 = v_b_i_3[21:0] ^ {22{sign_b_i_3}};
-    assign fold_b_q_3 = v_b_q_3[21:0] ^ {22{sign_b_q_3}};
-    assign thresholds_b_3[0] = 22'(kg_b_3) << 1;
-    assign thresholds_b_3[1] = 22'(kg_b_3) << 2;
-    assign thresholds_b_3[2] = 22'(kg3_b_3) << 1;
-    assign thresholds_b_3[3] = 22'(kg_b_3) << 3;
-    assign thresholds_b_3[4] = 22'(kg5_b_3) << 1;
-    assign thresholds_b_3[5] = 22'(kg3_b_3) << 2;
-    assign thresholds_b_3[6] = 22'(kg7_b_3) << 1;
+    assign sign_b_i_3 = v_b_i_3[24];
+    assign sign_b_q_3 = v_b_q_3[24];
+    assign fold_b_i_3 = v_b_i_3[23:0] ^ {24{sign_b_i_3}};
+    assign fold_b_q_3 = v_b_q_3[23:0] ^ {24{sign_b_q_3}};
+    assign thresholds_b_3[0] = 26'(kg_b_3) << 1;
+    assign thresholds_b_3[1] = 26'(kg_b_3) << 2;
+    assign thresholds_b_3[2] = 26'(kg3_b_3) << 1;
+    assign thresholds_b_3[3] = 26'(kg_b_3) << 3;
+    assign thresholds_b_3[4] = 26'(kg5_b_3) << 1;
+    assign thresholds_b_3[5] = 26'(kg3_b_3) << 2;
+    assign thresholds_b_3[6] = 26'(kg7_b_3) << 1;
 
     // |v| > T as fold + ~T + sign carrying out, which spares the negation of v
     always_comb begin
       above_b_i_3 = '0;
       above_b_q_3 = '0;
       for (int k = 0; k < 7; k++) begin
-        margin_i_3[k] = {1'b0, fold_b_i_3} + {1'b0, ~thresholds_b_3[k]} + 23'(sign_b_i_3);
-        margin_q_3[k] = {1'b0, fold_b_q_3} + {1'b0, ~thresholds_b_3[k]} + 23'(sign_b_q_3);
+        margin_i_3[k] = {3'b000, fold_b_i_3} + {1'b0, ~thresholds_b_3[k]} + 27'(sign_b_i_3);
+        margin_q_3[k] = {3'b000, fold_b_q_3} + {1'b0, ~thresholds_b_3[k]} + 27'(sign_b_q_3);
         if (k < LEVELS) begin
-          above_b_i_3[k] = margin_i_3[k][22];
-          above_b_q_3[k] = margin_q_3[k][22];
+          above_b_i_3[k] = margin_i_3[k][26];
+          above_b_q_3[k] = margin_q_3[k][26];
         end
       end
     end
@@ -935,28 +1024,26 @@ module lane #(
     assign level_b_i_3 = slicer_level(above_b_i_3, kind[3].modulation);
     assign level_b_q_3 = slicer_level(above_b_q_3, kind[3].modulation);
 
-    logic [2:0]  level_b_i_4;
-    logic [2:0]  level_b_q_4;
-    logic [21:0] mag_b_i_4;
-    logic [21:0] mag_b_q_4;
-    logic [23:0] mag3_b_i_4;
-    logic [23:0] mag3_b_q_4;
-    logic [18:0] kg_b_4;
-    logic [19:0] kg3_b_4;
-    logic [20:0] kg5_b_4;
-    logic [20:0] kg7_b_4;
-    logic [9:0]  distance_a_4_low;   // T_a mod 1024
-    logic signed [29:0] distance_lead_4;    // T_a + 2 kg_b
-    logic [23:0] metric_4;
-    logic signed [21:0] base_4;
+    logic [2:0]         level_b_i_4;
+    logic [2:0]         level_b_q_4;
+    logic [23:0]        mag_b_i_4;
+    logic [23:0]        mag_b_q_4;
+    logic [24:0]        mag3_b_i_4;
+    logic [24:0]        mag3_b_q_4;
+    logic [22:0]        kg_b_4;
+    logic [23:0]        kg3_b_4;
+    logic [24:0]        kg5_b_4;
+    logic [24:0]        kg7_b_4;
+    logic signed [29:0] distance_lead_4;    // t_a + 2 kg_b
+    logic [23:0]        metric_4;
+    logic [24:0]        base_4;
 
     // Layer b of a rank 1 or "none" hypothesis already has kg = 0. Its |v| is cleared too, which
     // makes its distance terms exactly zero, so that both layers can share the score stage.
     always_ff @(posedge pipeline_clk) begin
-      mag_b_i_4 <= kind[3].rank2 ? fold_b_i_3 + 22'(sign_b_i_3) : '0;
-      mag_b_q_4 <= kind[3].rank2 ? fold_b_q_3 + 22'(sign_b_q_3) : '0;
+      mag_b_i_4 <= kind[3].rank2 ? fold_b_i_3 + 24'(sign_b_i_3) : '0;
+      mag_b_q_4 <= kind[3].rank2 ? fold_b_q_3 + 24'(sign_b_q_3) : '0;
       kg_b_4 <= kg_b_3;
-      distance_a_4_low <= distance_a_3[9:0];
       distance_lead_4 <= 30'(distance_a_3) + (30'(kg_b_3) << 1);
       metric_4 <= metric_3;
       base_4 <= base_3;
@@ -976,8 +1063,8 @@ module lane #(
 
     if (LEVELS >= 1) begin : g_mag3_b
       always_ff @(posedge pipeline_clk) begin
-        mag3_b_i_4 <= kind[3].rank2 ? 24'(fold_b_i_3) + (24'(fold_b_i_3) << 1) + 24'({2{sign_b_i_3}}) : '0;
-        mag3_b_q_4 <= kind[3].rank2 ? 24'(fold_b_q_3) + (24'(fold_b_q_3) << 1) + 24'({2{sign_b_q_3}}) : '0;
+        mag3_b_i_4 <= kind[3].rank2 ? 25'(fold_b_i_3) + (25'(fold_b_i_3) << 1) + 25'({2{sign_b_i_3}}) : '0;
+        mag3_b_q_4 <= kind[3].rank2 ? 25'(fold_b_q_3) + (25'(fold_b_q_3) << 1) + 25'({2{sign_b_q_3}}) : '0;
       end
     end else begin : g_no_mag3_b
       assign mag3_b_i_4 = '0;
@@ -1002,7 +1089,7 @@ module lane #(
       assign kg7_b_4 = '0;
     end
 
-    // STAGE 5: DISTANCE TERMS OF LAYER B, RESIDUE OF LAYER A
+    // STAGE 5: DISTANCE TERMS OF LAYER B
 
     square_t       square_b_i_4;
     square_t       square_b_q_4;
@@ -1035,39 +1122,22 @@ module lane #(
     assign distance_sum = distance_b_row7.sum + distance_b_row7.carry
                         + word_t'(slope_b_i_4.inverted) + word_t'(slope_b_q_4.inverted);
 
-    // (K T_a) mod 1024, from the low ten bits of T_a
-    scaled_t residue_terms_4;
-    pair_t   residue_1;
-    pair_t   residue_2;
-    pair_t   residue_3;
-    word_t   residue_sum;
-
-    assign residue_terms_4 = scale_terms(word_t'(distance_a_4_low), ~kind[4].none, kind[4].rank2,
-                                         kind[4].modulation);
-    assign residue_1 = compress(residue_terms_4.first, residue_terms_4.second, residue_terms_4.third);
-    assign residue_2 = compress(residue_1.sum, residue_1.carry, residue_terms_4.fourth);
-    assign residue_3 = compress(residue_2.sum, residue_2.carry, residue_terms_4.fifth);
-    assign residue_sum = residue_3.sum + residue_3.carry + word_t'(residue_terms_4.inverted);
-
     logic [23:0]        metric_5;
     logic signed [29:0] distance_5;
-    logic [9:0]         residue_5;
-    logic signed [21:0] base_5;
-    logic signed [25:0] reach_5;
+    logic [24:0]        base_5;
+    logic [28:0]        reach_5;
 
     always_ff @(posedge pipeline_clk) begin
       metric_5 <= metric_4;
       distance_5 <= distance_sum[29:0];
-      residue_5 <= residue_sum[9:0];
       base_5 <= base_4;
-      reach_5 <= $signed({2'b00, metric_4}) + 26'(base_4);
+      reach_5 <= {1'b0, metric_4, 4'b0000} + 29'(base_4);
     end
 
     // STAGE 6: SCORE BOTH LAYERS
 
     assign score_kind = kind[5];
     assign score_distance = distance_5;
-    assign score_residue = residue_5;
     assign score_base = base_5;
     assign score_reach = reach_5;
     assign score_metric = metric_5;
@@ -1084,9 +1154,15 @@ module lane #(
 
     // STAGE 4: SCORE AND CLAMP, STAGE 5: ACCUMULATE, STAGE 6: DELAY
 
+    assign estimate_i_1 = '0;
+    assign estimate_q_1 = '0;
+    assign kz_1 = '0;
+    assign kz3_1 = '0;
+    assign kz5_1 = '0;
+    assign kz7_1 = '0;
+
     assign score_kind = kind[3];
     assign score_distance = 30'(distance_a_3);
-    assign score_residue = '0;
     assign score_base = base_3;
     assign score_reach = '0;
     assign score_metric = metric_3;
@@ -1104,7 +1180,7 @@ module lane #(
         increment_4 <= '1;
       end
       else begin
-        increment_4 <= increment_sum[27:10];
+        increment_4 <= increment_sum[31:14];
       end
       metric_4 <= metric_3;
     end

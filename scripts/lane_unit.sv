@@ -22,7 +22,12 @@ module lane_unit #(
   input  logic signed [20:0] gram_minus_real,
   input  logic signed [20:0] gram_plus_imag,
   input  logic signed [20:0] gram_minus_imag,
-  input  logic [16:0]        penalty_unit,
+  input  logic signed [19:0] zf0_i,
+  input  logic signed [19:0] zf0_q,
+  input  logic signed [19:0] zf1_i,
+  input  logic signed [19:0] zf1_q,
+  input  logic [17:0]        zf_det,
+  input  logic [20:0]        penalty_unit,
   output logic               out_valid,
   output logic [23:0]        out_metric
 );
