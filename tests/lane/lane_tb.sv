@@ -32,13 +32,18 @@ module lane_tb #(
   logic signed [20:0] gram_minus_real;
   logic signed [20:0] gram_plus_imag;
   logic signed [20:0] gram_minus_imag;
+  logic signed [19:0] zf0_i;
+  logic signed [19:0] zf0_q;
+  logic signed [19:0] zf1_i;
+  logic signed [19:0] zf1_q;
+  logic [17:0]        zf_det;
 
   // The scheduler hands the lane the four Gram sums with the terms
   assign gram_plus_real  = 21'(g00) + 21'(g11) + 21'(2 * 21'(g01_i));
   assign gram_minus_real = 21'(g00) + 21'(g11) - 21'(2 * 21'(g01_i));
   assign gram_plus_imag  = 21'(g00) + 21'(g11) + 21'(2 * 21'(g01_q));
   assign gram_minus_imag = 21'(g00) + 21'(g11) - 21'(2 * 21'(g01_q));
-  logic [16:0]        penalty_unit;
+  logic [20:0]        penalty_unit;
   logic               out_valid;
   logic [23:0]        out_metric;
 
@@ -66,6 +71,11 @@ module lane_tb #(
     .gram_minus_real (gram_minus_real),
     .gram_plus_imag  (gram_plus_imag),
     .gram_minus_imag (gram_minus_imag),
+    .zf0_i       (zf0_i),
+    .zf0_q       (zf0_q),
+    .zf1_i       (zf1_i),
+    .zf1_q       (zf1_q),
+    .zf_det      (zf_det),
     .penalty_unit(penalty_unit),
     .out_valid   (out_valid),
     .out_metric  (out_metric)
@@ -76,41 +86,30 @@ module lane_tb #(
   int hypothesis_list [$];
 
   function automatic int rank_of(int id);
-    return id == 0 ? 0 : (id <= 16 ? 1 : 2);
+    return iht_model_pkg::hyp_rank(id);
   endfunction
 
   function automatic int modulation_of(int id);
-    return id == 0 ? 0 : (id - 1) % 4;
+    return iht_model_pkg::hyp_modulation(id);
   endfunction
 
   // c is coded 0, 1, 2, 3 for 1, -1, j, -j
   function automatic int code_of(int id);
-    if (id <= 16) return (id - 1) / 4;
-    return (id - 17) / 4 == 0 ? 0 : 2;
+    return iht_model_pkg::hyp_cvalue(id);
   endfunction
-
-  // REFERENCE MODEL OF THE METRIC ARITHMETIC
-
-  localparam int     LEVELS  [4] = '{0, 1, 3, 7};
-  localparam longint RANK1_K [4] = '{512, 229, 112, 56};
-  localparam longint RANK2_K [4] = '{362, 162, 79, 39};
 
   function automatic longint constant_of(int id);
-    return rank_of(id) == 1 ? RANK1_K[modulation_of(id)] : RANK2_K[modulation_of(id)];
+    return longint'(iht_model_pkg::k_const(rank_of(id), modulation_of(id)));
   endfunction
 
-  typedef struct {
-    longint score;
-    longint point_i;
-    longint point_q;
-    int     level_i;
-    int     level_q;
-    longint kg;
-    int     ties;        // components with |v| exactly on a threshold
-    int     above;       // components one above a threshold
-    int     zeros;       // components with v = 0
-  } layer_t;
+  localparam int LEVELS [4] = '{0, 1, 3, 7};
+  localparam int SHIFTS = 10;         // zero-forcing shifts 0 to 9
 
+  // REFERENCE MODEL
+
+  // The expected increment is the reference model's. The layers are also taken apart here with the
+  // model's helpers, for the coverage of slicer levels, thresholds and the zero-forcing terms, and
+  // that sum must equal the model's.
   typedef struct {
     longint z0_i;
     longint z0_q;
@@ -125,47 +124,32 @@ module lane_tb #(
     bit     legal;       // made by the matched filter from samples and a channel
   } sample_t;
 
+  typedef struct {
+    longint total;           // e + ((K t + 1024 w P) >> 14), before the clamp
+    longint distance;        // t of both layers
+    longint distance_a;      // t of layer a
+    int     level [2][2];    // by layer, then I and Q
+    int     ties [2];        // components with the observation on a threshold
+    int     above [2];       // components one above a threshold
+    longint raw [2];         // gain sums of both layers before the limit at zero
+    longint kg;              // scaled gain of layer a
+    longint kz;              // gain of the zero-forcing estimate
+    int     estimate_zeros;  // components of n at zero
+    int     sign_flips;      // components of x_a with a sign other than that of a nonzero v
+    int     shift;
+    bit     det_zero;
+    bit     saturated;       // u saturated
+  } layers_t;
+
   function automatic longint magnitude(longint x);
     return x < 0 ? -x : x;
   endfunction
 
-  function automatic layer_t score_layer(longint v_i, longint v_q, longint gs, longint k, int levels);
-    layer_t layer;
-    longint s_i;
-    longint s_q;
-    longint t_i;
-    longint t_q;
-    layer.kg = (k * gs) >>> 10;
-    layer.level_i = 0;
-    layer.level_q = 0;
-    layer.ties = 0;
-    layer.above = 0;
-    layer.zeros = (v_i == 0) + (v_q == 0);
-    for (int j = 1; j <= levels; j++) begin
-      if (magnitude(v_i) > 2 * j * layer.kg) layer.level_i++;
-      if (magnitude(v_q) > 2 * j * layer.kg) layer.level_q++;
-      if (layer.kg > 0) begin
-        layer.ties += (magnitude(v_i) == 2 * j * layer.kg) + (magnitude(v_q) == 2 * j * layer.kg);
-        layer.above += (magnitude(v_i) == 2 * j * layer.kg + 1) + (magnitude(v_q) == 2 * j * layer.kg + 1);
-      end
-    end
-    s_i = 2 * layer.level_i + 1;
-    s_q = 2 * layer.level_q + 1;
-    t_i = s_i * s_i * layer.kg - 2 * s_i * magnitude(v_i);
-    t_q = s_q * s_q * layer.kg - 2 * s_q * magnitude(v_q);
-    layer.point_i = v_i < 0 ? -s_i : s_i;
-    layer.point_q = v_q < 0 ? -s_q : s_q;
-    layer.score = (k * (t_i + t_q)) >>> 10;
-    return layer;
-  endfunction
-
-  function automatic void precode(sample_t x, int c, output longint v_i, output longint v_q);
-    case (c)
-      0: begin v_i = x.z0_i + x.z1_i; v_q = x.z0_q + x.z1_q; end
-      1: begin v_i = x.z0_i - x.z1_i; v_q = x.z0_q - x.z1_q; end
-      2: begin v_i = x.z0_i + x.z1_q; v_q = x.z0_q - x.z1_i; end
-      default: begin v_i = x.z0_i - x.z1_q; v_q = x.z0_q + x.z1_i; end
-    endcase
+  function automatic iht_model_pkg::c18_t complex18(longint re, longint im);
+    iht_model_pkg::c18_t value;
+    value.re = 18'(re);
+    value.im = 18'(im);
+    return value;
   endfunction
 
   // G00s + G11s + 2 q(c), before the limit at zero
@@ -180,18 +164,125 @@ module lane_tb #(
     return x.g00 + x.g11 + 2 * q;
   endfunction
 
-  function automatic longint gain(sample_t x, int c);
-    return gain_sum(x, c) < 0 ? 0 : gain_sum(x, c);
+  // A threshold 2k g seen by an observation o in units of 1/unit of what is compared (unit 16 for
+  // rank 1, whose v is compared as 16 v) lies at floor(2k g / unit) in o's units.
+  function automatic void count_boundary(longint o, longint gain, int levels, longint unit,
+                                         ref int ties, ref int above);
+    if (gain <= 0) return;
+    for (int k = 1; k <= levels; k++) begin
+      ties += magnitude(o) == (2 * k * gain) / unit;
+      above += magnitude(o) == (2 * k * gain) / unit + 1;
+    end
   endfunction
 
-  // w = gd(c) x_a, the layer a point seen in layer b
-  function automatic void cross_term(sample_t x, int c, layer_t layer_a, output longint w_r, output longint w_i);
-    longint gd_r;
-    longint gd_i;
-    gd_r = x.g00 - x.g11;
-    gd_i = 2 * (c == 0 ? x.g01_q : x.g01_i);
-    w_r = gd_r * layer_a.point_i - gd_i * layer_a.point_q;
-    w_i = gd_r * layer_a.point_q + gd_i * layer_a.point_i;
+  // signed point of an observation in the model's units, and its level
+  function automatic longint slice_point(longint o, longint gain, int levels, output int level);
+    longint s;
+    s = iht_model_pkg::slice_level(o, gain, levels);
+    level = int'((s - 1) / 2);
+    return o < 0 ? -s : s;
+  endfunction
+
+  function automatic layers_t take_layers(int id, sample_t x);
+    layers_t             layers;
+    iht_model_pkg::c18_t zs0;
+    iht_model_pkg::c18_t zs1;
+    iht_model_pkg::c18_t g01;
+    iht_model_pkg::zf_t  zf;
+    int                  rank;
+    int                  m;
+    int                  c;
+    int                  levels;
+    longint              k;
+    longint              v_i;
+    longint              v_q;
+    longint              n_i;
+    longint              n_q;
+    longint              x_i;
+    longint              x_q;
+    longint              kg_b;
+    longint              gd_r;
+    longint              gd_i;
+    longint              w_r;
+    longint              w_i;
+    longint              v_b_i;
+    longint              v_b_q;
+    longint              distance;
+    longint              a;
+    longint              b;
+    longint              cr;
+    longint              ci;
+    longint              u [4];
+    layers = '{default: 0};
+    layers.total = x.e;
+    if (id == 0) return layers;
+    rank = rank_of(id);
+    m = modulation_of(id);
+    c = code_of(id);
+    levels = LEVELS[m];
+    k = constant_of(id);
+    zs0 = complex18(x.z0_i, x.z0_q);
+    zs1 = complex18(x.z1_i, x.z1_q);
+    g01 = complex18(x.g01_i, x.g01_q);
+    iht_model_pkg::precode(zs0, zs1, c, v_i, v_q);
+    layers.raw[0] = gain_sum(x, c);
+    layers.kg = iht_model_pkg::scaled_gain(int'(k), iht_model_pkg::precoded_gain(18'(x.g00), 18'(x.g11), g01, c));
+    if (rank == 1) begin
+      x_i = slice_point(v_i <<< 4, layers.kg, levels, layers.level[0][0]);
+      x_q = slice_point(v_q <<< 4, layers.kg, levels, layers.level[0][1]);
+      count_boundary(v_i, layers.kg, levels, 16, layers.ties[0], layers.above[0]);
+      count_boundary(v_q, layers.kg, levels, 16, layers.ties[0], layers.above[0]);
+      distance = iht_model_pkg::point_distance(v_i <<< 4, layers.kg, x_i)
+               + iht_model_pkg::point_distance(v_q <<< 4, layers.kg, x_q);
+    end
+    else begin
+      // zero-forcing terms, as the scheduler forms them
+      zf = iht_model_pkg::zf_ports(zs0, zs1, 18'(x.g00), 18'(x.g11), g01);
+      while (((x.g00 + x.g11) >> layers.shift) >= 1024) layers.shift++;
+      a = x.g00 >> layers.shift;
+      b = x.g11 >> layers.shift;
+      cr = x.g01_i >>> layers.shift;
+      ci = x.g01_q >>> layers.shift;
+      u[0] = (b * x.z0_i - (cr * x.z1_i - ci * x.z1_q)) >>> layers.shift;
+      u[1] = (b * x.z0_q - (cr * x.z1_q + ci * x.z1_i)) >>> layers.shift;
+      u[2] = (a * x.z1_i - (cr * x.z0_i + ci * x.z0_q)) >>> layers.shift;
+      u[3] = (a * x.z1_q - (cr * x.z0_q - ci * x.z0_i)) >>> layers.shift;
+      foreach (u[j]) layers.saturated |= u[j] > 524287 || u[j] < -524288;
+      layers.det_zero = zf.d == 0;
+
+      // layer a: sliced on n at kz, scored on v at kg
+      iht_model_pkg::precode_ports(zf, c, n_i, n_q);
+      layers.kz = iht_model_pkg::zf_gain(int'(k), zf.d);
+      x_i = slice_point(n_i, layers.kz, levels, layers.level[0][0]);
+      x_q = slice_point(n_q, layers.kz, levels, layers.level[0][1]);
+      count_boundary(n_i, layers.kz, levels, 1, layers.ties[0], layers.above[0]);
+      count_boundary(n_q, layers.kz, levels, 1, layers.ties[0], layers.above[0]);
+      layers.estimate_zeros = (n_i == 0) + (n_q == 0);
+      layers.sign_flips = (v_i != 0 && (x_i < 0) != (v_i < 0)) + (v_q != 0 && (x_q < 0) != (v_q < 0));
+      distance = iht_model_pkg::point_distance(v_i <<< 4, layers.kg, x_i)
+               + iht_model_pkg::point_distance(v_q <<< 4, layers.kg, x_q);
+      layers.distance_a = distance;
+
+      // layer b: v(-c) less w = gd(c) x_a
+      gd_r = x.g00 - x.g11;
+      gd_i = 2 * (c == 0 ? x.g01_q : x.g01_i);
+      w_r = gd_r * x_i - gd_i * x_q;
+      w_i = gd_r * x_q + gd_i * x_i;
+      iht_model_pkg::precode(zs0, zs1, c ^ 1, v_b_i, v_b_q);
+      v_b_i = (v_b_i <<< 4) - ((k * w_r) >>> 6);
+      v_b_q = (v_b_q <<< 4) - ((k * w_i) >>> 6);
+      layers.raw[1] = gain_sum(x, c ^ 1);
+      kg_b = iht_model_pkg::scaled_gain(int'(k), iht_model_pkg::precoded_gain(18'(x.g00), 18'(x.g11), g01, c ^ 1));
+      x_i = slice_point(v_b_i, kg_b, levels, layers.level[1][0]);
+      x_q = slice_point(v_b_q, kg_b, levels, layers.level[1][1]);
+      count_boundary(v_b_i, kg_b, levels, 1, layers.ties[1], layers.above[1]);
+      count_boundary(v_b_q, kg_b, levels, 1, layers.ties[1], layers.above[1]);
+      distance += iht_model_pkg::point_distance(v_b_i, kg_b, x_i)
+                + iht_model_pkg::point_distance(v_b_q, kg_b, x_q);
+    end
+    layers.distance = distance;
+    layers.total = x.e + ((k * distance + 1024 * x.penalty * (m + 1) * rank) >>> 14);
+    return layers;
   endfunction
 
   // coverage, by hypothesis and layer
@@ -200,6 +291,11 @@ module lane_tb #(
   int tie_count [25][2];
   int above_count [25][2];
   int zero_count [25];
+  int flip_count [25];
+  int shift_count [25][SHIFTS];
+  int det_zero_count [25];
+  int kz_zero_count [25];
+  int saturated_count [25];
   int negative_gain_count [25][2];
   int zero_gain_count [25];
   int clamp_low_count [25];
@@ -207,61 +303,60 @@ module lane_tb #(
   int legal_low_count [25];
   int legal_high_count [25];
   int saturate_count [25];
+  longint lowest_distance [25];
+  longint highest_distance_a [25];
+  longint highest_total [25];
   int idle_cycles;
   int closed_cycles;
   int flushes;
+  int split_errors;
+  int edge_misses;
 
-  function automatic void count_layer(int id, int side, layer_t layer, longint raw_gain);
-    level_count[id][side][layer.level_i]++;
-    level_count[id][side][layer.level_q]++;
-    tie_count[id][side] += layer.ties;
-    above_count[id][side] += layer.above;
-    if (raw_gain < 0) negative_gain_count[id][side]++;
+  function automatic void count_layers(int id, layers_t layers);
+    for (int side = 0; side < rank_of(id); side++) begin
+      level_count[id][side][layers.level[side][0]]++;
+      level_count[id][side][layers.level[side][1]]++;
+      tie_count[id][side] += layers.ties[side];
+      above_count[id][side] += layers.above[side];
+      if (layers.raw[side] < 0) negative_gain_count[id][side]++;
+    end
+    if (layers.kg == 0) zero_gain_count[id]++;
+    if (layers.distance < lowest_distance[id]) lowest_distance[id] = layers.distance;
+    if (layers.distance_a > highest_distance_a[id]) highest_distance_a[id] = layers.distance_a;
+    if (rank_of(id) == 2) begin
+      if (layers.estimate_zeros != 0) zero_count[id]++;
+      flip_count[id] += layers.sign_flips;
+      shift_count[id][layers.shift]++;
+      if (layers.det_zero) det_zero_count[id]++;
+      if (layers.kz == 0) kz_zero_count[id]++;
+      if (layers.saturated) saturated_count[id]++;
+    end
   endfunction
 
   function automatic longint increment(int id, sample_t x);
-    int     rank;
-    int     m;
-    int     c;
-    longint k;
-    longint v_i;
-    longint v_q;
-    longint total;
-    layer_t layer_a;
-    layer_t layer_b;
-    longint w_r;
-    longint w_i;
-    if (id == 0) return x.e;
-    rank = rank_of(id);
-    m = modulation_of(id);
-    c = code_of(id);
-    k = constant_of(id);
-    precode(x, c, v_i, v_q);
-    layer_a = score_layer(v_i, v_q, gain(x, c), k, LEVELS[m]);
-    count_layer(id, 0, layer_a, gain_sum(x, c));
-    if (layer_a.kg == 0) zero_gain_count[id]++;
-    total = x.e + layer_a.score + rank * (m + 1) * x.penalty;
-    if (rank == 2) begin
-      if (layer_a.zeros != 0) zero_count[id]++;
-      cross_term(x, c, layer_a, w_r, w_i);
-      precode(x, c ^ 1, v_i, v_q);
-      v_i = v_i - ((k * w_r) >>> 10);
-      v_q = v_q - ((k * w_i) >>> 10);
-      layer_b = score_layer(v_i, v_q, gain(x, c ^ 1), k, LEVELS[m]);
-      count_layer(id, 1, layer_b, gain_sum(x, c ^ 1));
-      total = total + layer_b.score;
+    layers_t layers;
+    longint  total;
+    layers = take_layers(id, x);
+    total = iht_model_pkg::unclamped_increment(id, complex18(x.z0_i, x.z0_q), complex18(x.z1_i, x.z1_q),
+                                               18'(x.e), 18'(x.g00), 18'(x.g11),
+                                               complex18(x.g01_i, x.g01_q), int'(x.penalty));
+    if (layers.total != total) begin
+      split_errors++;
+      if (split_errors <= 10) begin
+        $display("CHECK ID %0d: the layers add to %0d and the model gives %0d", id, layers.total, total);
+      end
     end
+    if (id != 0) count_layers(id, layers);
+    if (total > highest_total[id]) highest_total[id] = total;
     if (total < 0) begin
       clamp_low_count[id]++;
       if (x.legal) legal_low_count[id]++;
-      total = 0;
     end
     if (total > 262143) begin
       clamp_high_count[id]++;
       if (x.legal) legal_high_count[id]++;
-      total = 262143;
     end
-    return total;
+    return longint'(iht_model_pkg::clamp_increment(total));
   endfunction
 
   function automatic longint accumulate(int id, longint metric, longint step);
@@ -406,7 +501,12 @@ module lane_tb #(
     logic [17:0]        g11;
     logic signed [17:0] g01_i;
     logic signed [17:0] g01_q;
-    logic [16:0]        penalty_unit;
+    logic signed [19:0] zf0_i;
+    logic signed [19:0] zf0_q;
+    logic signed [19:0] zf1_i;
+    logic signed [19:0] zf1_q;
+    logic [17:0]        zf_det;
+    logic [20:0]        penalty_unit;
     bit                 legal;
   } stimulus_t;
 
@@ -424,6 +524,18 @@ module lane_tb #(
     sample.penalty = next.penalty_unit;
     sample.legal = next.legal;
     return sample;
+  endfunction
+
+  // The zero-forcing ports follow from zs and the Gram terms, as the scheduler forms them.
+  function automatic void add_estimates(ref stimulus_t next);
+    iht_model_pkg::zf_t zf;
+    zf = iht_model_pkg::zf_ports(complex18(next.zs0_i, next.zs0_q), complex18(next.zs1_i, next.zs1_q),
+                                 next.g00, next.g11, complex18(next.g01_i, next.g01_q));
+    next.zf0_i = 20'(zf.u0r);
+    next.zf0_q = 20'(zf.u0i);
+    next.zf1_i = 20'(zf.u1r);
+    next.zf1_q = 20'(zf.u1i);
+    next.zf_det = 18'(zf.d);
   endfunction
 
   function automatic void matched_filter(antennas_t a, longint noise, ref stimulus_t next);
@@ -460,7 +572,7 @@ module lane_tb #(
     next.g11 = 18'(power[1] >>> 16);
     next.g01_i = 18'(sat18(cross_i >>> 16));
     next.g01_q = 18'(sat18(cross_q >>> 16));
-    next.penalty_unit = 17'((noise * 1420) >>> 10);
+    next.penalty_unit = 21'(iht_model_pkg::penalty_unit(16'(noise)));
     next.legal = 1'b1;
   endfunction
 
@@ -505,35 +617,98 @@ module lane_tb #(
     endcase
   endfunction
 
-  // target |v| on a threshold 2 j kg, one either side of it, or at zero
-  function automatic longint pick_edge(longint kg, int levels);
+  // An observation on a threshold, one either side of it, or at zero, in the units of the
+  // observation (see count_boundary)
+  function automatic longint pick_edge(longint gain, int levels, longint unit);
     longint target;
     if (levels == 0 || $urandom_range(7) == 0) begin
       target = 0;
     end
     else begin
-      target = 2 * longint'($urandom_range(levels, 1)) * kg + longint'($urandom_range(2)) - 1;
+      target = (2 * longint'($urandom_range(levels, 1)) * gain) / unit + longint'($urandom_range(2)) - 1;
       if (target < 0) target = 0;
     end
     return $urandom_range(1) ? -target : target;
   endfunction
 
-  // Observations placed on the slicer thresholds of both layers. v(c) and v(-c) are set and
-  // zs0, zs1 solved from them, which needs v(c) + v(-c) even, so v(-c) moves by one where it is odd.
-  // Returns 0 where a value does not fit its port.
-  function automatic bit pick_edges(int id, ref stimulus_t next);
+  function automatic longint floor_mod(longint x, longint modulus);
+    return ((x % modulus) + modulus) % modulus;
+  endfunction
+
+  // v(-c) whose layer b observation 16 v(-c) - q lies on a threshold 2k kg_b or one above it, where
+  // the residue of q allows it, else a random one
+  function automatic longint pick_layer_b(longint q, longint kg_b, int levels);
+    int     first;
+    int     k;
+    longint target;
+    first = $urandom_range(4 * levels);
+    for (int n = 0; n < 4 * levels; n++) begin
+      k = (first + n) % (4 * levels);
+      target = 2 * longint'(k / 4 + 1) * kg_b + longint'(k % 2);
+      if ((k / 2) % 2 == 1) target = -target;
+      if (floor_mod(q + target, 16) == 0) return (q + target) / 16;
+    end
+    return pick_component(300);
+  endfunction
+
+  // An estimate that slices to the point x at kz and is congruent to r modulo a divisor, or 1 and
+  // valid 0 where the slicer region of x holds none
+  function automatic longint pick_estimate(longint x, longint kz, int levels, longint r, longint divisor,
+                                           output bit valid);
+    longint level;
+    longint low;
+    longint high;
+    longint target;
+    level = (magnitude(x) - 1) / 2;
+    low = level == 0 ? (x > 0 ? 0 : 1) : 2 * level * kz + 1;
+    high = level == levels ? low + 2 * divisor + 64 : 2 * (level + 1) * kz;
+    target = low + floor_mod((x > 0 ? r : -r) - low, divisor);
+    valid = target <= high;
+    return x > 0 ? target : -target;
+  endfunction
+
+  // zs0 and zs1 from v(-c) = V and p = n - alpha V, where n = alpha V + D zs1 for c = 1 and
+  // n = alpha V - j D zs1 for c = j (the Gram terms at shift 0, D = gs(-c))
+  function automatic bit solve_ports(int c, longint v_i, longint v_q, longint p_i, longint p_q,
+                                     longint divisor, ref stimulus_t next);
+    longint s0_i;
+    longint s0_q;
+    longint s1_i;
+    longint s1_q;
+    if (floor_mod(p_i, divisor) != 0 || floor_mod(p_q, divisor) != 0) return 1'b0;
+    p_i = p_i / divisor;
+    p_q = p_q / divisor;
+    if (c == 0) begin
+      s1_i = p_i;
+      s1_q = p_q;
+    end
+    else begin
+      s1_i = -p_q;
+      s1_q = p_i;
+    end
+    s0_i = v_i + p_i;
+    s0_q = v_q + p_q;
+    if (magnitude(s0_i) > 131071 || magnitude(s0_q) > 131071 || magnitude(s1_i) > 131071 ||
+        magnitude(s1_q) > 131071) return 1'b0;
+    next.zs0_i = 18'(s0_i);
+    next.zs0_q = 18'(s0_q);
+    next.zs1_i = 18'(s1_i);
+    next.zs1_q = 18'(s1_q);
+    return 1'b1;
+  endfunction
+
+  // Rank 1: v(c) on the slicer thresholds. v(c) and v(-c) are set and zs0, zs1 solved from them,
+  // which needs v(c) + v(-c) even, so v(-c) moves by one where it is odd.
+  function automatic bit pick_edges_rank1(int id, ref stimulus_t next);
     sample_t sample;
-    layer_t  layer_a;
     int      c;
     longint  k;
     longint  span;
-    longint  kg_b;
+    longint  kg;
     longint  v_a_i;
     longint  v_a_q;
     longint  v_b_i;
     longint  v_b_q;
-    longint  w_r;
-    longint  w_i;
     longint  d_i;
     longint  d_q;
     longint  r_i;
@@ -546,20 +721,11 @@ module lane_tb #(
     next.g01_i = pick_signed(int'(span / 2));
     next.g01_q = pick_signed(int'(span / 2));
     sample = sample_of(next);
-    layer_a.kg = (k * gain(sample, c)) >>> 10;
-    v_a_i = pick_edge(layer_a.kg, LEVELS[modulation_of(id)]);
-    v_a_q = pick_edge(layer_a.kg, LEVELS[modulation_of(id)]);
-    if (rank_of(id) == 2) begin
-      layer_a = score_layer(v_a_i, v_a_q, gain(sample, c), k, LEVELS[modulation_of(id)]);
-      cross_term(sample, c, layer_a, w_r, w_i);
-      kg_b = (k * gain(sample, c ^ 1)) >>> 10;
-      v_b_i = pick_edge(kg_b, LEVELS[modulation_of(id)]) + ((k * w_r) >>> 10);
-      v_b_q = pick_edge(kg_b, LEVELS[modulation_of(id)]) + ((k * w_i) >>> 10);
-    end
-    else begin
-      v_b_i = pick_component(span);
-      v_b_q = pick_component(span);
-    end
+    kg = iht_model_pkg::scaled_gain(int'(k), gain_sum(sample, c) < 0 ? 0 : gain_sum(sample, c));
+    v_a_i = pick_edge(kg, LEVELS[modulation_of(id)], 16);
+    v_a_q = pick_edge(kg, LEVELS[modulation_of(id)], 16);
+    v_b_i = pick_component(span);
+    v_b_q = pick_component(span);
     if ((v_a_i + v_b_i) % 2 != 0) v_b_i++;
     if ((v_a_q + v_b_q) % 2 != 0) v_b_q++;
     d_i = (v_a_i - v_b_i) / 2;
@@ -574,9 +740,203 @@ module lane_tb #(
     return 1'b1;
   endfunction
 
+  // Rank 2, with Gram terms below 1024 so that u = adj(G) zs exactly. Either n lies on a threshold
+  // of kz (Gram terms with gs(-c) = 1, so that any n can be reached), or layer a's point is drawn
+  // first and layer b's observation put on a threshold of kg_b, with n then placed in that point's
+  // slicer region. Returns 0 where the draw misses, which the model's layers then show.
+  function automatic bit pick_edges_rank2(int id, ref stimulus_t next);
+    int      c;
+    int      levels;
+    longint  k;
+    longint  a;
+    longint  b;
+    longint  cr;
+    longint  ci;
+    longint  divisor;
+    longint  det;
+    longint  kz;
+    longint  kg_b;
+    longint  alpha_r;
+    longint  alpha_i;
+    longint  v_i;
+    longint  v_q;
+    longint  n_i;
+    longint  n_q;
+    longint  x_i;
+    longint  x_q;
+    longint  w_r;
+    longint  w_i;
+    longint  model_i;
+    longint  model_q;
+    bit      valid_i;
+    bit      valid_q;
+    c = code_of(id);
+    k = constant_of(id);
+    levels = LEVELS[modulation_of(id)];
+    if ($urandom_range(1) == 0) begin
+      a = $urandom_range(511, 1);
+      b = a + 2 * longint'($urandom_range(3)) - 3;
+      if (b < 0 || a + b > 1023) return 1'b0;
+      if (c == 0) begin
+        cr = (a + b - 1) / 2;
+        ci = longint'($urandom_range(4)) - 2;
+      end
+      else begin
+        ci = -(a + b - 1) / 2;
+        cr = longint'($urandom_range(4)) - 2;
+      end
+      divisor = 1;
+      det = a * b - cr * cr - ci * ci;
+      kz = iht_model_pkg::zf_gain(int'(k), det < 0 ? 0 : det);
+      n_i = pick_edge(kz, levels, 1);
+      n_q = pick_edge(kz, levels, 1);
+      v_i = pick_component(2000);
+      v_q = pick_component(2000);
+    end
+    else begin
+      a = $urandom_range(150, 1);
+      b = $urandom_range(150, 1);
+      if (c == 0) begin
+        cr = -longint'($urandom_range(32'(a < b ? a : b) / 2));
+        ci = pick_component((a < b ? a : b) / 4);
+        divisor = a + b - 2 * cr;
+      end
+      else begin
+        ci = longint'($urandom_range(32'(a < b ? a : b) / 2));
+        cr = pick_component((a < b ? a : b) / 4);
+        divisor = a + b + 2 * ci;
+      end
+      det = a * b - cr * cr - ci * ci;
+      kz = iht_model_pkg::zf_gain(int'(k), det < 0 ? 0 : det);
+      kg_b = iht_model_pkg::scaled_gain(int'(k), divisor);
+      x_i = pick_point(levels);
+      x_q = pick_point(levels);
+      w_r = (a - b) * x_i - 2 * (c == 0 ? ci : cr) * x_q;
+      w_i = (a - b) * x_q + 2 * (c == 0 ? ci : cr) * x_i;
+      v_i = pick_layer_b((k * w_r) >>> 6, kg_b, levels);
+      v_q = pick_layer_b((k * w_i) >>> 6, kg_b, levels);
+    end
+    alpha_r = c == 0 ? b - cr : b + ci;
+    alpha_i = c == 0 ? ci : cr;
+    if (divisor != 1) begin
+      n_i = pick_estimate(x_i, kz, levels, alpha_r * v_i - alpha_i * v_q, divisor, valid_i);
+      n_q = pick_estimate(x_q, kz, levels, alpha_r * v_q + alpha_i * v_i, divisor, valid_q);
+      if (!valid_i || !valid_q) return 1'b0;
+    end
+    next.g00 = 18'(a);
+    next.g11 = 18'(b);
+    next.g01_i = 18'(cr);
+    next.g01_q = 18'(ci);
+    if (!solve_ports(c, v_i, v_q, n_i - (alpha_r * v_i - alpha_i * v_q), n_q - (alpha_r * v_q + alpha_i * v_i),
+                     divisor, next)) return 1'b0;
+
+    // the estimate must come out as drawn
+    iht_model_pkg::precode_ports(iht_model_pkg::zf_ports(complex18(next.zs0_i, next.zs0_q),
+                                                         complex18(next.zs1_i, next.zs1_q), next.g00, next.g11,
+                                                         complex18(next.g01_i, next.g01_q)),
+                                 c, model_i, model_q);
+    return model_i == n_i && model_q == n_q;
+  endfunction
+
+  function automatic logic signed [17:0] pick_large();
+    case ($urandom_range(5))
+      0: return 18'sh20000;
+      1: return 18'sh1FFFF;
+      2: return 18'sh30000;
+      3: return 18'sh0FFFF;
+      default: return 18'($urandom());
+    endcase
+  endfunction
+
+  // Gram terms at full scale. For the lowest t, gs(-c) is about zero and gd(c) as large as it
+  // gets, so that layer b sees about 16 x 262143 x 15 x 2 K / 1024 at kg_b = 0. For the largest
+  // sum, gs(c) is at its top.
+  function automatic void extreme_gram(int c, bit lowest, ref stimulus_t next);
+    logic signed [17:0] other;
+    other = $urandom_range(1) ? 18'sh20000 : 18'sh1FFFF;
+    if (lowest) begin
+      next.g00 = $urandom_range(1) ? 18'h3FFFF : 18'h0;
+      next.g11 = next.g00 == 18'h0 ? 18'h3FFFF : 18'h0;
+      next.g01_i = c == 0 ? 18'sh1FFFF : other;
+      next.g01_q = c == 0 ? other : 18'sh20000;
+    end
+    else begin
+      next.g00 = 18'h3FFFF;
+      next.g11 = 18'h3FFFF;
+      next.g01_i = c == 0 ? 18'sh1FFFF : (c == 1 ? 18'sh20000 : other);
+      next.g01_q = c == 2 ? 18'sh20000 : (c == 3 ? 18'sh1FFFF : other);
+      if ($urandom_range(1) == 0) begin
+        if (c < 2) next.g01_q = 18'($urandom());
+        else next.g01_i = 18'($urandom());
+      end
+    end
+  endfunction
+
+  // Rank 2 at its largest t: two equal columns (G01 = c G00 but for a unit or two), so that d = 0
+  // and n, a difference of nearly equal terms, can take the sign against v(c) = 2 zs0 at full
+  // scale. Layer a then scores 15 against v at the largest kg.
+  function automatic void deficient_channel(int c, ref stimulus_t next);
+    logic signed [17:0] near;
+    logic signed [17:0] s_i;
+    logic signed [17:0] s_q;
+    near = 18'(longint'($urandom_range(4)) - 2);
+    next.g00 = 18'd131071;
+    next.g11 = 18'd131071;
+    next.g01_i = c == 0 ? 18'sh1FFFF : near;
+    next.g01_q = c == 0 ? near : 18'sh20000;
+    s_i = $urandom_range(1) ? 18'sh1FFFF : 18'sh20000;
+    s_q = $urandom_range(1) ? 18'sh1FFFF : 18'sh20000;
+    next.zs0_i = s_i;
+    next.zs0_q = s_q;
+    next.zs1_i = c == 0 ? s_i : 18'(sat18(-longint'(s_q)));
+    next.zs1_q = c == 0 ? s_q : s_i;
+  endfunction
+
+  // Samples at the ends of the ranges that the widths are sized for: the lowest t of rank 2, and
+  // the largest sum before the shift with e and the penalty at their tops. Either the best of 64
+  // draws is kept, as the model's layers rate them, or rank 2 takes a deficient channel.
+  function automatic void pick_range_ends(int id, ref stimulus_t next);
+    stimulus_t trial;
+    layers_t   layers;
+    bit        lowest;
+    longint    rating;
+    longint    best;
+    longint    r_i;
+    longint    r_q;
+    int        c;
+    c = code_of(id);
+    lowest = rank_of(id) == 2 && $urandom_range(2) == 0;
+    best = 0;
+    for (int n = 0; n < 64; n++) begin
+      trial = next;
+      extreme_gram(c, lowest, trial);
+      trial.zs0_i = pick_large();
+      trial.zs0_q = pick_large();
+      trial.zs1_i = pick_large();
+      trial.zs1_q = pick_large();
+      // v(c) = 0 for rank 1, where t is largest
+      if (rank_of(id) == 1 && $urandom_range(1) == 0) begin
+        rotate(c, -longint'(trial.zs0_i), -longint'(trial.zs0_q), r_i, r_q);
+        trial.zs1_i = 18'(sat18(r_i));
+        trial.zs1_q = 18'(sat18(r_q));
+      end
+      if (rank_of(id) == 2 && !lowest && n == 0) deficient_channel(c, trial);
+      trial.e = lowest ? 18'($urandom()) : 18'h3FFFF;
+      trial.penalty_unit = lowest ? 21'($urandom()) : 21'h1FFFFF;
+      trial.legal = 1'b0;
+      layers = take_layers(id, sample_of(trial));
+      rating = lowest ? -layers.distance : layers.total;
+      if (n == 0 || rating > best) begin
+        best = rating;
+        next = trial;
+      end
+    end
+  endfunction
+
   function automatic void pick_sample(int id, ref stimulus_t next);
     int style;
     int span;
+    int tries;
     style = $urandom_range(19);
     next.legal = 1'b0;
     if (style <= 3) begin
@@ -600,6 +960,12 @@ module lane_tb #(
       next.g11 = 18'($urandom_range(span > 262143 ? 262143 : span));
       next.g01_i = pick_signed(span / 2);
       next.g01_q = pick_signed(span / 2);
+      // half of them with |G01|^2 <= G00 G11, as a channel gives, so that d is seldom cut to zero
+      if ($urandom_range(1) == 0) begin
+        span = int'($sqrt(real'(next.g00) * real'(next.g11) / 2.0));
+        next.g01_i = pick_signed(span);
+        next.g01_q = pick_signed(span);
+      end
     end
     else if (style == 10) begin
       next.zs0_i = pick_extreme();
@@ -621,14 +987,22 @@ module lane_tb #(
       next.g01_i = '0;
       next.g01_q = '0;
     end
+    else if (style == 15 && id != 0) begin
+      pick_range_ends(id, next);
+    end
     else if (style <= 14 && id != 0) begin
-      while (!pick_edges(id, next)) begin
+      tries = 0;
+      while (rank_of(id) == 1 ? !pick_edges_rank1(id, next) : !pick_edges_rank2(id, next)) begin
+        tries++;
+        edge_misses++;
+        if (tries == 200) $fatal(1, "no edge sample for ID %0d in %0d draws", id, tries);
       end
     end
     else begin
       pick_legal(id, next);
     end
-    if (!next.legal) begin
+    add_estimates(next);
+    if (!next.legal && !(style == 15 && id != 0)) begin
       case ($urandom_range(3))
         0: next.e = 18'($urandom());
         1: next.e = 18'($urandom_range(131072));
@@ -636,9 +1010,9 @@ module lane_tb #(
         default: next.e = 18'($urandom_range(2000));
       endcase
       case ($urandom_range(3))
-        0: next.penalty_unit = 17'($urandom());
-        1: next.penalty_unit = $urandom_range(1) ? 17'h1FFFF : 17'h0;
-        default: next.penalty_unit = 17'($urandom_range(5000));
+        0: next.penalty_unit = 21'($urandom());
+        1: next.penalty_unit = $urandom_range(1) ? 21'h1FFFFF : 21'h0;
+        default: next.penalty_unit = 21'($urandom_range(80000));
       endcase
     end
     case ($urandom_range(3))
@@ -717,6 +1091,11 @@ module lane_tb #(
       g11 <= staged.g11;
       g01_i <= staged.g01_i;
       g01_q <= staged.g01_q;
+      zf0_i <= staged.zf0_i;
+      zf0_q <= staged.zf0_q;
+      zf1_i <= staged.zf1_i;
+      zf1_q <= staged.zf1_q;
+      zf_det <= staged.zf_det;
       penalty_unit <= staged.penalty_unit;
     end
   end
@@ -749,8 +1128,28 @@ module lane_tb #(
           miss($sformatf("hypothesis %0d: gain sum of layer %s never below zero", id, side == 0 ? "a" : "b"));
         end
       end
-      if (rank_of(id) == 2 && zero_count[id] == 0) miss($sformatf("hypothesis %0d: layer a never at v = 0", id));
+      if (rank_of(id) == 2) begin
+        if (zero_count[id] == 0) miss($sformatf("hypothesis %0d: n never zero", id));
+        if (flip_count[id] == 0) miss($sformatf("hypothesis %0d: layer a point never against the sign of v", id));
+        if (det_zero_count[id] == 0) miss($sformatf("hypothesis %0d: d never zero", id));
+        if (kz_zero_count[id] == 0) miss($sformatf("hypothesis %0d: kz never zero", id));
+        if (saturated_count[id] == 0) miss($sformatf("hypothesis %0d: u never saturated", id));
+        for (int shift = 0; shift < SHIFTS; shift++) begin
+          if (shift_count[id][shift] == 0) miss($sformatf("hypothesis %0d: Gram shift %0d not reached", id, shift));
+        end
+      end
       if (zero_gain_count[id] == 0) miss($sformatf("hypothesis %0d: scaled gain never zero", id));
+      // the top bits of t and of the sum before the shift, where a hypothesis reaches them
+      if (rank_of(id) == 2 && modulation_of(id) == 3) begin
+        if (highest_distance_a[id] < (longint'(1) << 28)) miss($sformatf("hypothesis %0d: t of layer a never at 2^28", id));
+        if (highest_total[id] < (longint'(1) << 21)) miss($sformatf("hypothesis %0d: sum before the shift never at 2^35", id));
+      end
+      if (rank_of(id) == 2 && (modulation_of(id) == 1 || modulation_of(id) == 2) && highest_total[id] < (longint'(1) << 20)) begin
+        miss($sformatf("hypothesis %0d: sum before the shift never at 2^34", id));
+      end
+      if (rank_of(id) == 1 && highest_total[id] < (longint'(1) << 19)) begin
+        miss($sformatf("hypothesis %0d: sum before the shift never at 2^33", id));
+      end
       if (legal_low_count[id] == 0) miss($sformatf("hypothesis %0d: low clamp not reached from samples", id));
       if (legal_high_count[id] == 0) miss($sformatf("hypothesis %0d: high clamp not reached from samples", id));
     end
@@ -759,23 +1158,33 @@ module lane_tb #(
   endfunction
 
   function automatic void report_coverage();
-    $display("  id  driven  levels a  levels b  ties a  ties b  next a  next b   v=0  gs<0 a  gs<0 b  kg=0   low  legal  high  legal  saturated");
+    $display("  id  lowest t  highest t_a  highest increment before the clamp");
+    foreach (hypothesis_list[n]) begin
+      automatic int id = hypothesis_list[n];
+      $display("  %2d  %10d  %11d  %9d", id, lowest_distance[id], highest_distance_a[id], highest_total[id]);
+    end
+    $display("  id  driven  levels a  levels b  ties a  ties b  next a  next b   n=0  flips  d=0  kz=0  u sat  gs<0 a  gs<0 b  kg=0   low  legal  high  legal  saturated  shifts 0-9");
     foreach (hypothesis_list[n]) begin
       automatic int id = hypothesis_list[n];
       automatic int levels = id == 0 ? 0 : LEVELS[modulation_of(id)] + 1;
       automatic int reached_a = 0;
       automatic int reached_b = 0;
+      automatic string shifts = "";
       for (int level = 0; level < 8; level++) begin
         reached_a += level_count[id][0][level] != 0;
         reached_b += level_count[id][1][level] != 0;
       end
-      $display("  %2d  %6d  %6s  %8s  %6d  %6d  %6d  %6d  %4d  %6d  %6d  %4d  %4d  %5d  %4d  %5d  %9d",
+      for (int shift = 0; shift < SHIFTS; shift++) begin
+        shifts = {shifts, $sformatf(" %0d", shift_count[id][shift])};
+      end
+      $display("  %2d  %6d  %6s  %8s  %6d  %6d  %6d  %6d  %4d  %5d  %3d  %4d  %5d  %6d  %6d  %4d  %4d  %5d  %4d  %5d  %9d %s",
                id, id_count[id], $sformatf("%0d/%0d", reached_a, levels),
                rank_of(id) == 2 ? $sformatf("%0d/%0d", reached_b, levels) : "-",
                tie_count[id][0], tie_count[id][1], above_count[id][0], above_count[id][1], zero_count[id],
+               flip_count[id], det_zero_count[id], kz_zero_count[id], saturated_count[id],
                negative_gain_count[id][0], negative_gain_count[id][1], zero_gain_count[id],
                clamp_low_count[id], legal_low_count[id], clamp_high_count[id], legal_high_count[id],
-               saturate_count[id]);
+               saturate_count[id], rank_of(id) == 2 ? shifts : "");
     end
   endfunction
 
@@ -824,6 +1233,11 @@ module lane_tb #(
     g11 = '0;
     g01_i = '0;
     g01_q = '0;
+    zf0_i = '0;
+    zf0_q = '0;
+    zf1_i = '0;
+    zf1_q = '0;
+    zf_det = '0;
     penalty_unit = '0;
     repeat (4) @(posedge clk);
     @(negedge clk);
@@ -880,10 +1294,12 @@ module lane_tb #(
     report_coverage();
     $display("idle input cycles %0d, falling edges with the lane clock gated off %0d, resets with results in flight %0d",
              idle_cycles, closed_cycles, flushes);
+    $display("edge draws missed %0d", edge_misses);
     check_coverage();
     foreach (expect_valid[k]) begin
       if (expect_valid[k]) owed++;
     end
+    errors += split_errors;
     if (checked != owed || checked == 0) begin
       errors++;
       $display("CHECK %0d outputs were due and %0d were checked", owed, checked);

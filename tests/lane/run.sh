@@ -7,9 +7,10 @@ lane_file=${LANE_FILE:-rtl/lane.sv}
 transactions=${LANE_TRANSACTIONS:-100000}
 bench_checks=${LANE_BENCH_CHECKS:-1}
 
-# Every lane of the planned twelve, and the first and last of the five that the block has, whose
-# masks mix modulations and ranks and so keep the generic decode in use
-configurations=${LANE_CONFIGURATIONS:-"7:0 7:1 7:2 7:3 7:4 7:5 7:6 6:0 6:5 12:0 12:1 12:2 12:3 12:4 12:5 12:6 12:7 12:8 12:9 12:10 12:11 5:0 5:4"}
+# Every lane of seven and of twelve, two of six and three of five, whose masks mix modulations
+# and ranks and so keep the generic decode in use (lane 3 of five holds both ranks), and one lane
+# that holds every ID
+configurations=${LANE_CONFIGURATIONS:-"7:0 7:1 7:2 7:3 7:4 7:5 7:6 6:0 6:5 12:0 12:1 12:2 12:3 12:4 12:5 12:6 12:7 12:8 12:9 12:10 12:11 5:0 5:3 5:4 1:0"}
 
 # The clock gate wrapper instantiates the kit's cell, so its simulation model is found by module name.
 if [ -z "${CLOCK_GATE_FILES:-}" ]; then
@@ -28,7 +29,7 @@ if ! sh tools/simulate.sh --lint lane "$build/lint.f"; then
   echo "lint of $lane_file: FAIL"
   exit 2
 fi
-printf '%s\n' rtl/iht_pkg.sv "$lane_file" $CLOCK_GATE_FILES tests/lane/lane_tb.sv > "$build/files.f"
+printf '%s\n' rtl/iht_pkg.sv "$lane_file" $CLOCK_GATE_FILES tb/iht_model_pkg.sv tests/lane/lane_tb.sv > "$build/files.f"
 
 milliseconds() {
   echo $(($(date +%s%N) / 1000000))
