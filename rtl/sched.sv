@@ -402,15 +402,15 @@ module sched #(
   end
 
   // CUT GRAM TERMS
-  // G' = G >> shift, the smallest shift that takes G00 + G11 below 1024
+  // G' = G >> shift, the smallest shift that takes G00 + G11 below 256
   assign {issue_g00, issue_g11, issue_g01_i, issue_g01_q} = issue_gram;
   assign issue_gain = 19'(issue_g00) + 19'(issue_g11);
 
   always_comb begin
     issue_shift = 4'd0;
-    for (int b = 10; b < 19; b++) begin
+    for (int b = 8; b < 19; b++) begin
       if (issue_gain[b]) begin
-        issue_shift = 4'(b - 9);
+        issue_shift = 4'(b - 7);
       end
     end
   end
@@ -419,38 +419,62 @@ module sched #(
   logic signed [17:0] bundle_zs0_q;
   logic signed [17:0] bundle_zs1_i;
   logic signed [17:0] bundle_zs1_q;
-  logic        [9:0]  cut_g00;
-  logic        [9:0]  cut_g11;
-  logic signed [10:0] cut_g01_i;
-  logic signed [10:0] cut_g01_q;
-  logic signed [12:0] cut_zs0_i;
-  logic signed [12:0] cut_zs0_q;
-  logic signed [12:0] cut_zs1_i;
-  logic signed [12:0] cut_zs1_q;
+  logic        [7:0]  cut_g00;
+  logic        [7:0]  cut_g11;
+  logic signed [8:0]  cut_g01_i;
+  logic signed [8:0]  cut_g01_q;
+  logic signed [9:0]  cut_g01_sum;              // Re + Im of G01'
+  logic signed [9:0]  cut_g01_diff;             // Re - Im of G01'
+  logic signed [10:0] cut_zs0_i;
+  logic signed [10:0] cut_zs0_q;
+  logic signed [10:0] cut_zs1_i;
+  logic signed [10:0] cut_zs1_q;
+  logic signed [11:0] cut_zs0_sum;              // I + Q of z0'
+  logic signed [11:0] cut_zs0_diff;             // Q - I of z0'
+  logic signed [11:0] cut_zs1_sum;
+  logic signed [11:0] cut_zs1_diff;
+  logic signed [10:0] issue_zs0_i;
+  logic signed [10:0] issue_zs0_q;
+  logic signed [10:0] issue_zs1_i;
+  logic signed [10:0] issue_zs1_q;
+  logic signed [8:0]  issue_cut_i;
+  logic signed [8:0]  issue_cut_q;
 
-  // z takes the same shift and is held to 13 bits: a z beyond them estimates a point well outside
+  // z takes the same shift and is held to 11 bits: a z beyond them estimates a point well outside
   // every constellation, which slices to its largest level either way.
-  function automatic logic signed [12:0] cut_z(input logic signed [17:0] value, input logic [3:0] shift);
+  function automatic logic signed [10:0] cut_z(input logic signed [17:0] value, input logic [3:0] shift);
     logic signed [17:0] shifted;
     shifted = value >>> shift;
-    if (shifted > 18'sd4095)
-      return 13'sd4095;
-    if (shifted < -18'sd4096)
-      return -13'sd4096;
-    return 13'(shifted);
+    if (shifted[17:10] != {8{shifted[17]}})
+      return shifted[17] ? -11'sd1024 : 11'sd1023;
+    return shifted[10:0];
   endfunction
 
-  // A channel's cross term is at most half of G00 + G11 plus two, so 11 bits hold it after the cut.
+  assign issue_zs0_i = cut_z(issue_zs[71:54], issue_shift);
+  assign issue_zs0_q = cut_z(issue_zs[53:36], issue_shift);
+  assign issue_zs1_i = cut_z(issue_zs[35:18], issue_shift);
+  assign issue_zs1_q = cut_z(issue_zs[17:0], issue_shift);
+  assign issue_cut_i = 9'(issue_g01_i >>> issue_shift);
+  assign issue_cut_q = 9'(issue_g01_q >>> issue_shift);
+
+  // A channel's cross term is at most half of G00 + G11 plus two, so 9 bits hold it after the cut.
+  // The sums and differences feed the three-product form of the complex products.
   always_ff @(posedge clk) begin
     {bundle_zs0_i, bundle_zs0_q, bundle_zs1_i, bundle_zs1_q} <= issue_zs;
-    cut_zs0_i <= cut_z(issue_zs[71:54], issue_shift);
-    cut_zs0_q <= cut_z(issue_zs[53:36], issue_shift);
-    cut_zs1_i <= cut_z(issue_zs[35:18], issue_shift);
-    cut_zs1_q <= cut_z(issue_zs[17:0], issue_shift);
-    cut_g00 <= 10'(issue_g00 >> issue_shift);
-    cut_g11 <= 10'(issue_g11 >> issue_shift);
-    cut_g01_i <= 11'(issue_g01_i >>> issue_shift);
-    cut_g01_q <= 11'(issue_g01_q >>> issue_shift);
+    cut_zs0_i <= issue_zs0_i;
+    cut_zs0_q <= issue_zs0_q;
+    cut_zs1_i <= issue_zs1_i;
+    cut_zs1_q <= issue_zs1_q;
+    cut_zs0_sum <= 12'(issue_zs0_i) + 12'(issue_zs0_q);
+    cut_zs0_diff <= 12'(issue_zs0_q) - 12'(issue_zs0_i);
+    cut_zs1_sum <= 12'(issue_zs1_i) + 12'(issue_zs1_q);
+    cut_zs1_diff <= 12'(issue_zs1_q) - 12'(issue_zs1_i);
+    cut_g00 <= 8'(issue_g00 >> issue_shift);
+    cut_g11 <= 8'(issue_g11 >> issue_shift);
+    cut_g01_i <= issue_cut_i;
+    cut_g01_q <= issue_cut_q;
+    cut_g01_sum <= 10'(issue_cut_i) + 10'(issue_cut_q);
+    cut_g01_diff <= 10'(issue_cut_i) - 10'(issue_cut_q);
   end
 
   logic [17:0] bundle_e;
@@ -480,29 +504,43 @@ module sched #(
 
   // ZERO-FORCING PORT ESTIMATES
   // With G' = [a, c; conj(c), b] and z' the cut z, the estimates are u0 = b z0' - c z1' and
-  // u1 = a z1' - conj(c) z0', and d = ab - |c|^2 is floored at zero.
-  // Out of range when the bits above the result differ from its sign.
-  function automatic logic signed [19:0] saturate(input logic signed [25:0] value);
-    if (value[25:19] != {7{value[25]}})
-      return value[25] ? -20'sd524288 : 20'sd524287;
+  // u1 = a z1' - conj(c) z0', and d = ab - |c|^2 is floored at zero. Each complex product takes three
+  // real ones: c z = (k + cr (zq - zi)) j + (k - ci (zi + zq)) with k = zi (cr + ci), and conj(c) z
+  // likewise with k = zi (cr - ci).
+  function automatic logic signed [19:0] saturate(input logic signed [21:0] value);
+    if (value[21:19] != {3{value[21]}})
+      return value[21] ? -20'sd524288 : 20'sd524287;
     return value[19:0];
   endfunction
 
-  logic signed [10:0] cut_a;
-  logic signed [10:0] cut_b;
-  logic signed [25:0] zf0_i_sum;
-  logic signed [25:0] zf0_q_sum;
-  logic signed [25:0] zf1_i_sum;
-  logic signed [25:0] zf1_q_sum;
-  logic signed [21:0] det;
+  logic signed [8:0]  cut_a;
+  logic signed [8:0]  cut_b;
+  logic signed [20:0] cross1_common;            // zs1' I (cr + ci)
+  logic signed [20:0] cross0_common;            // zs0' I (cr - ci)
+  logic signed [21:0] cross1_i;                 // Re(c zs1')
+  logic signed [21:0] cross1_q;
+  logic signed [21:0] cross0_i;                 // Re(conj(c) zs0')
+  logic signed [21:0] cross0_q;
+  logic signed [21:0] zf0_i_sum;
+  logic signed [21:0] zf0_q_sum;
+  logic signed [21:0] zf1_i_sum;
+  logic signed [21:0] zf1_q_sum;
+  logic signed [19:0] det;
 
   assign cut_a = $signed({1'b0, cut_g00});
   assign cut_b = $signed({1'b0, cut_g11});
 
-  assign zf0_i_sum = cut_b * cut_zs0_i - cut_g01_i * cut_zs1_i + cut_g01_q * cut_zs1_q;
-  assign zf0_q_sum = cut_b * cut_zs0_q - cut_g01_i * cut_zs1_q - cut_g01_q * cut_zs1_i;
-  assign zf1_i_sum = cut_a * cut_zs1_i - cut_g01_i * cut_zs0_i - cut_g01_q * cut_zs0_q;
-  assign zf1_q_sum = cut_a * cut_zs1_q - cut_g01_i * cut_zs0_q + cut_g01_q * cut_zs0_i;
+  assign cross1_common = cut_zs1_i * cut_g01_sum;
+  assign cross0_common = cut_zs0_i * cut_g01_diff;
+  assign cross1_i = 22'(cross1_common) - cut_g01_q * cut_zs1_sum;
+  assign cross1_q = 22'(cross1_common) + cut_g01_i * cut_zs1_diff;
+  assign cross0_i = 22'(cross0_common) + cut_g01_q * cut_zs0_sum;
+  assign cross0_q = 22'(cross0_common) + cut_g01_i * cut_zs0_diff;
+
+  assign zf0_i_sum = cut_b * cut_zs0_i - cross1_i;
+  assign zf0_q_sum = cut_b * cut_zs0_q - cross1_q;
+  assign zf1_i_sum = cut_a * cut_zs1_i - cross0_i;
+  assign zf1_q_sum = cut_a * cut_zs1_q - cross0_q;
   assign det = cut_a * cut_b - cut_g01_i * cut_g01_i - cut_g01_q * cut_g01_q;
 
   // LANE OUTPUTS
@@ -675,10 +713,10 @@ module sched #(
                    issue_valid && issue_last |-> 3'(issue_pass + 3'd1) == rows[issue_slot])
     else $error("group of slot %0d read %0d rows of %0d", issue_slot, issue_pass + 3'd1, rows[issue_slot]);
   assert property (@(posedge clk) disable iff (rst || !checks_on)
-                   issue_valid |-> (issue_g01_i >>> issue_shift) >= -18'sd1024 &&
-                                   (issue_g01_i >>> issue_shift) <= 18'sd1023 &&
-                                   (issue_g01_q >>> issue_shift) >= -18'sd1024 &&
-                                   (issue_g01_q >>> issue_shift) <= 18'sd1023)
+                   issue_valid |-> (issue_g01_i >>> issue_shift) >= -18'sd256 &&
+                                   (issue_g01_i >>> issue_shift) <= 18'sd255 &&
+                                   (issue_g01_q >>> issue_shift) >= -18'sd256 &&
+                                   (issue_g01_q >>> issue_shift) <= 18'sd255)
     else $error("slot %0d Gram cross term (%0d, %0d) too large for the cut", issue_slot, issue_g01_i, issue_g01_q);
   assert property (@(posedge clk) disable iff (rst || !checks_on) mf_valid |-> mf_take)
     else $error("matched filter result for slot %0d RE %0d not expected", mf_slot, mf_re);

@@ -307,16 +307,16 @@ package iht_model_pkg;
     return x;
   endfunction
 
-  function automatic longint sat13(input longint x);
+  function automatic longint sat11(input longint x);
     /* verilator no_inline_task */
-    if (x > 4095)
-      return 4095;
-    if (x < -4096)
-      return -4096;
+    if (x > 1023)
+      return 1023;
+    if (x < -1024)
+      return -1024;
     return x;
   endfunction
 
-  // u = adj(G') z' with the Gram terms and z cut by one shift, G' to ten bits, d = det(G')
+  // u = adj(G') z' with the Gram terms and z cut by one shift, G00' + G11' below 256, d = det(G')
   function automatic zf_t zf_ports(input c18_t zs0, input c18_t zs1, input logic [17:0] g00,
                                    input logic [17:0] g11, input c18_t g01);
     /* verilator no_inline_task */
@@ -331,16 +331,16 @@ package iht_model_pkg;
     longint z1r;
     longint z1i;
     shift = 0;
-    while (((longint'(g00) + longint'(g11)) >> shift) >= 1024)
+    while (((longint'(g00) + longint'(g11)) >> shift) >= 256)
       shift++;
     a = longint'(g00) >> shift;
     b = longint'(g11) >> shift;
     cr = longint'(g01.re) >>> shift;
     ci = longint'(g01.im) >>> shift;
-    z0r = sat13(longint'(zs0.re) >>> shift);
-    z0i = sat13(longint'(zs0.im) >>> shift);
-    z1r = sat13(longint'(zs1.re) >>> shift);
-    z1i = sat13(longint'(zs1.im) >>> shift);
+    z0r = sat11(longint'(zs0.re) >>> shift);
+    z0i = sat11(longint'(zs0.im) >>> shift);
+    z1r = sat11(longint'(zs1.re) >>> shift);
+    z1i = sat11(longint'(zs1.im) >>> shift);
     result.u0r = sat20(b*z0r - (cr*z1r - ci*z1i));
     result.u0i = sat20(b*z0i - (cr*z1i + ci*z1r));
     result.u1r = sat20(a*z1r - (cr*z0r + ci*z0i));

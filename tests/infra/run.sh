@@ -117,12 +117,12 @@ if build sched_tb "$root/rtl/sched.sv"; then
   check sched_tb +seed=1
   check sched_tb +seed=2 +fetch_pct=40 +extra_max=6 +ready_pct=50
   check sched_tb +seed=3 +stop_pct=20 +banks=20
-  mutant sched_tb conj_sign rtl/sched.sv "s/cut_g01_i \* cut_zs0_q + cut_g01_q \* cut_zs0_i/cut_g01_i * cut_zs0_q - cut_g01_q * cut_zs0_i/" "estimates" +seed=1
-  mutant sched_tb cut_short rtl/sched.sv "s/issue_shift = 4'(b - 9);/issue_shift = 4'(b - 10);/" "estimates" +seed=1
-  mutant sched_tb no_saturation rtl/sched.sv "s/if (value\[25:19\] != {7{value\[25\]}})/if (1'b0)/" "estimates" +seed=1
+  mutant sched_tb conj_sign rtl/sched.sv "s/assign cross0_i = 22'(cross0_common) + cut_g01_q/assign cross0_i = 22'(cross0_common) - cut_g01_q/" "estimates" +seed=1
+  mutant sched_tb cut_short rtl/sched.sv "s/issue_shift = 4'(b - 7);/issue_shift = 4'(b - 8);/" "estimates" +seed=1
+  mutant sched_tb no_saturation rtl/sched.sv "s/if (value\[21:19\] != {3{value\[21\]}})/if (1'b0)/" "estimates" +seed=1
   mutant sched_tb det_unclamped rtl/sched.sv "s/det < 0 ? 18'd0 : 18'(det)/18'(det)/" "det" +seed=1
   mutant sched_tb penalty_cut rtl/sched.sv "s/lane_penalty <= penalty_unit;/lane_penalty <= 21'(penalty_unit[16:0]);/" "bundle" +seed=1
-  mutant sched_tb z_uncut rtl/sched.sv "s/if (shifted > 18'sd4095)/if (1'b0)/" "estimates" +seed=1
+  mutant sched_tb z_uncut rtl/sched.sv "s/if (shifted\[17:10\] != {8{shifted\[17\]}})/if (1'b0)/" "estimates" +seed=1
   mutant sched_tb group_slot rtl/sched.sv "s/        if (pick == 4'(c)) begin/        if (turn == 4'(c)) begin/" "estimates" +seed=1
 else
   status=1

@@ -124,7 +124,7 @@ module sched_tb;
       col0[16*f +: 16] = scaled_field(bits0);
       col1[16*f +: 16] = scaled_field(bits1);
     end
-    case ($urandom % 8)
+    case ($urandom % 9)
       0, 1, 2: gram = gram_terms(col0, col1);
       // parallel columns, whose determinant comes out at or below zero
       3, 4: begin
@@ -145,6 +145,13 @@ module sched_tb;
       // every field at full scale, the largest sum a channel reaches
       5: gram = gram_terms({8{16'h8000}}, {8{16'h8000}});
       6: gram = gram_terms('0, '0);
+      // cross terms at the cut's limit, beyond what a channel gives, so that the estimates saturate
+      7: begin
+        gram.g00 = 18'($urandom_range(0, 127));
+        gram.g11 = 18'($urandom_range(0, 127));
+        gram.g01.re = $urandom % 2 ? 18'sd255 : -18'sd256;
+        gram.g01.im = $urandom % 2 ? 18'sd255 : -18'sd256;
+      end
       default: begin
         gram.g00 = 18'($urandom_range(0, (1 << $urandom_range(1, 18)) - 1));
         gram.g11 = 18'($urandom_range(0, (1 << $urandom_range(1, 18)) - 1));
@@ -295,7 +302,7 @@ module sched_tb;
   int     checked = 0;
   int     record_starts = 0;
   int     shift_zero = 0;
-  int     shift_nine = 0;
+  int     shift_top = 0;
   int     det_clamped = 0;
   int     saturated = 0;
 
@@ -309,14 +316,14 @@ module sched_tb;
     int     shift;
     sum = longint'(gram.g00) + longint'(gram.g11);
     shift = 0;
-    while ((sum >> shift) >= 1024)
+    while ((sum >> shift) >= 256)
       shift++;
     a = longint'(gram.g00) >> shift;
     b = longint'(gram.g11) >> shift;
     cr = longint'(gram.g01.re) >>> shift;
     ci = longint'(gram.g01.im) >>> shift;
     shift_zero += shift == 0;
-    shift_nine += shift == 9;
+    shift_top += shift == 11;
     det_clamped += a*b - cr*cr - ci*ci < 0;
     saturated += zf.u0r == 524287 || zf.u0r == -524288 || zf.u0i == 524287 || zf.u0i == -524288 ||
                  zf.u1r == 524287 || zf.u1r == -524288 || zf.u1i == 524287 || zf.u1i == -524288;
@@ -434,10 +441,10 @@ module sched_tb;
     if (passes.size() != 0 || fetches.size() != 0 || results.size() != 0)
       fail($sformatf("%0d passes, %0d fetches and %0d results left over", passes.size(), fetches.size(),
                      results.size()));
-    if (record_starts == 0 || shift_zero == 0 || shift_nine == 0 || det_clamped == 0 || saturated == 0)
+    if (record_starts == 0 || shift_zero == 0 || shift_top == 0 || det_clamped == 0 || saturated == 0)
       fail("coverage: a case of the port estimates was not reached");
-    $display("%0d passes, %0d at a record start, shift 0 in %0d, 9 in %0d, det below 0 in %0d, %0d saturated",
-             checked, record_starts, shift_zero, shift_nine, det_clamped, saturated);
+    $display("%0d passes, %0d at a record start, shift 0 in %0d, 11 in %0d, det below 0 in %0d, %0d saturated",
+             checked, record_starts, shift_zero, shift_top, det_clamped, saturated);
     if (errors_seen == 0)
       $display("BENCH PASS");
     else

@@ -204,13 +204,16 @@ module loop_tb;
     logic [17:0] inc [NUM_HYP];
     logic [17:0] lowest;
     int          low_id;
+    int          reach;
     bit          found;
     found = 0;
     for (int attempt = 0; attempt < 200000 && !found; attempt++) begin
       gram.g00 = 18'($urandom_range(0, 2048));
       gram.g11 = 18'($urandom_range(0, 2048));
-      gram.g01.re = 18'($urandom_range(0, 2046) - 1023);
-      gram.g01.im = 18'($urandom_range(0, 2046) - 1023);
+      // a cross term that a channel can have, |G01| at most (G00 + G11) / 2
+      reach = (int'(gram.g00) + int'(gram.g11)) / 4;
+      gram.g01.re = 18'($urandom_range(0, 2 * reach) - reach);
+      gram.g01.im = 18'($urandom_range(0, 2 * reach) - reach);
       filter.zs0.re = 18'($urandom_range(0, 8192) - 4096);
       filter.zs0.im = 18'($urandom_range(0, 8192) - 4096);
       filter.zs1.re = 18'($urandom_range(0, 8192) - 4096);
