@@ -83,10 +83,10 @@ module lane_metric_bounds #(
 
   // CLAMP
 
-  // The unclamped increment is the score sum shifted down by ten bits.
+  // The unclamped increment is the score sum shifted down by fourteen bits.
   longint unclamped;
 
-  assign unclamped = longint'(increment_sum >>> 10);
+  assign unclamped = longint'(increment_sum >>> 14);
 
   assert property (@(posedge clk) disable iff (rst || !checks_on)
                    score_valid && increment_negative |-> unclamped < 0)

@@ -915,12 +915,13 @@ module iht_directed_tb;
 
   // RATE AT SIXTEEN LANES
   // With nothing pruned an RE takes ceil(25/L) passes, two at 16 lanes, so the worst RB costs 96
-  // lane cycles, and the bank swaps add about 1.5% (194.8 against 192 at seven lanes). The mean
-  // decision interval is taken over four whole banks with dec_ready high. The rate does not depend
-  // on the data, so the RBs are simple ones: zero records, and QPSK on orthogonal columns.
+  // lane cycles. A bank swap costs about 28 cycles a bank of ten RBs at any lane count (194.8
+  // against 192 at seven lanes), so the bound is 96 + 3. The mean decision interval is taken over
+  // four whole banks with dec_ready high. The rate does not depend on the data, so the RBs are
+  // simple ones: zero records, and QPSK on orthogonal columns.
   task automatic run_sixteen_lanes();
     localparam int  RBS   = 70;
-    localparam real BOUND = 97.5;
+    localparam real BOUND = 99.0;
     real interval;
     need(LANES == 16, $sformatf("the block built at 16 lanes (%0d)", LANES));
     short_from = RBS - 10;
@@ -929,6 +930,7 @@ module iht_directed_tb;
       push_rb(i % 2 == 0 ? zero_channel_rb(500 * (i % 8)) : emptied_rb(i % 4, RB_RES));
     drain();
     need(reason_count[3] == RBS, "every RB runs to RE 48");
+    need(decision_cycle.size() > 55, $sformatf("56 decisions to measure (%0d)", decision_cycle.size()));
     if (decision_cycle.size() > 55) begin
       interval = real'(decision_cycle[55] - decision_cycle[15]) / 40.0;
       $display("FIGURE cycles_per_rb %0.1f", interval);
