@@ -62,12 +62,10 @@ own_check() {
 
 own_check slack '^slack gate: ' \
     python3 scripts/slack_gate.py "$build/final_slack.rpt" signoff/pending
-own_check floorplan-placed '^check_floorplan:' \
-    env DEF_FILE="$build/place.def" TMPDIR="$own/floorplan-placed" openroad -exit -no_init \
-    scripts/check_floorplan.tcl
-own_check floorplan-routed '^check_floorplan:' \
-    env DEF_FILE="$build/final.def" TMPDIR="$own/floorplan-routed" openroad -exit -no_init \
-    scripts/check_floorplan.tcl
+own_check floorplan-placed '^check_floorplan:|^check gate: .*(pending|remove|no such)' \
+    bash scripts/floorplan_gate.sh "$build/place.def" "$own/floorplan-placed/floorplan.rpt"
+own_check floorplan-routed '^check_floorplan:|^check gate: .*(pending|remove|no such)' \
+    bash scripts/floorplan_gate.sh "$build/final.def" "$own/floorplan-routed/floorplan.rpt"
 own_check vt '^vt ' \
     env DEF_FILE="$build/final.def" openroad -exit -no_init scripts/check_vt.tcl
 own_check clock '^clock:|^check gate: .*(remove|not pending|no such)' \
