@@ -103,7 +103,7 @@ module lane_tb #(
   endfunction
 
   localparam int LEVELS [4] = '{0, 1, 3, 7};
-  localparam int SHIFTS = 10;         // zero-forcing shifts 0 to 9
+  localparam int SHIFTS = 12;         // zero-forcing shifts 0 to 11
 
   // REFERENCE MODEL
 
@@ -139,6 +139,7 @@ module lane_tb #(
     int     shift;
     bit     det_zero;
     bit     saturated;       // u saturated
+    bit     cut_differs;     // estimates from the shift above differ from the model's
   } layers_t;
 
   function automatic longint magnitude(longint x);
@@ -213,6 +214,7 @@ module lane_tb #(
     longint              cr;
     longint              ci;
     longint              u [4];
+    longint              z [4];
     layers = '{default: 0};
     layers.total = x.e;
     if (id == 0) return layers;
@@ -237,17 +239,21 @@ module lane_tb #(
     end
     else begin
       // zero-forcing terms, as the scheduler forms them
+      z = '{x.z0_i, x.z0_q, x.z1_i, x.z1_q};
       zf = iht_model_pkg::zf_ports(zs0, zs1, 18'(x.g00), 18'(x.g11), g01);
-      while (((x.g00 + x.g11) >> layers.shift) >= 1024) layers.shift++;
+      while (((x.g00 + x.g11) >> layers.shift) >= 256) layers.shift++;
       a = x.g00 >> layers.shift;
       b = x.g11 >> layers.shift;
       cr = x.g01_i >>> layers.shift;
       ci = x.g01_q >>> layers.shift;
-      u[0] = (b * x.z0_i - (cr * x.z1_i - ci * x.z1_q)) >>> layers.shift;
-      u[1] = (b * x.z0_q - (cr * x.z1_q + ci * x.z1_i)) >>> layers.shift;
-      u[2] = (a * x.z1_i - (cr * x.z0_i + ci * x.z0_q)) >>> layers.shift;
-      u[3] = (a * x.z1_q - (cr * x.z0_q - ci * x.z0_i)) >>> layers.shift;
+      foreach (z[j]) z[j] = iht_model_pkg::sat11(z[j] >>> layers.shift);
+      u[0] = b * z[0] - (cr * z[2] - ci * z[3]);
+      u[1] = b * z[1] - (cr * z[3] + ci * z[2]);
+      u[2] = a * z[2] - (cr * z[0] + ci * z[1]);
+      u[3] = a * z[3] - (cr * z[1] - ci * z[0]);
       foreach (u[j]) layers.saturated |= u[j] > 524287 || u[j] < -524288;
+      layers.cut_differs = iht_model_pkg::sat20(u[0]) != zf.u0r || iht_model_pkg::sat20(u[1]) != zf.u0i ||
+                           iht_model_pkg::sat20(u[2]) != zf.u1r || iht_model_pkg::sat20(u[3]) != zf.u1i;
       layers.det_zero = zf.d == 0;
 
       // layer a: sliced on n at kz, scored on v at kg
@@ -340,6 +346,12 @@ module lane_tb #(
     total = iht_model_pkg::unclamped_increment(id, complex18(x.z0_i, x.z0_q), complex18(x.z1_i, x.z1_q),
                                                18'(x.e), 18'(x.g00), 18'(x.g11),
                                                complex18(x.g01_i, x.g01_q), int'(x.penalty));
+    if (layers.cut_differs) begin
+      split_errors++;
+      if (split_errors <= 10) begin
+        $display("CHECK ID %0d: estimates at Gram shift %0d differ from the model's", id, layers.shift);
+      end
+    end
     if (layers.total != total) begin
       split_errors++;
       if (split_errors <= 10) begin
@@ -740,10 +752,10 @@ module lane_tb #(
     return 1'b1;
   endfunction
 
-  // Rank 2, with Gram terms below 1024 so that u = adj(G) zs exactly. Either n lies on a threshold
-  // of kz (Gram terms with gs(-c) = 1, so that any n can be reached), or layer a's point is drawn
-  // first and layer b's observation put on a threshold of kg_b, with n then placed in that point's
-  // slicer region. Returns 0 where the draw misses, which the model's layers then show.
+  // Rank 2, with G00 + G11 below 256 and zs inside 11 bits, so that u = adj(G) zs exactly. Either n
+  // lies on a threshold of kz (Gram terms with gs(-c) = 1, so that any n can be reached), or layer
+  // a's point is drawn first and layer b's observation put on a threshold of kg_b, with n then placed
+  // in that point's slicer region. Returns 0 where the draw misses, which the model's layers then show.
   function automatic bit pick_edges_rank2(int id, ref stimulus_t next);
     int      c;
     int      levels;
@@ -774,9 +786,9 @@ module lane_tb #(
     k = constant_of(id);
     levels = LEVELS[modulation_of(id)];
     if ($urandom_range(1) == 0) begin
-      a = $urandom_range(511, 1);
+      a = $urandom_range(127, 1);
       b = a + 2 * longint'($urandom_range(3)) - 3;
-      if (b < 0 || a + b > 1023) return 1'b0;
+      if (b < 0 || a + b > 255) return 1'b0;
       if (c == 0) begin
         cr = (a + b - 1) / 2;
         ci = longint'($urandom_range(4)) - 2;
@@ -790,12 +802,12 @@ module lane_tb #(
       kz = iht_model_pkg::zf_gain(int'(k), det < 0 ? 0 : det);
       n_i = pick_edge(kz, levels, 1);
       n_q = pick_edge(kz, levels, 1);
-      v_i = pick_component(2000);
-      v_q = pick_component(2000);
+      v_i = pick_component(500);
+      v_q = pick_component(500);
     end
     else begin
-      a = $urandom_range(150, 1);
-      b = $urandom_range(150, 1);
+      a = $urandom_range(127, 1);
+      b = $urandom_range(127, 1);
       if (c == 0) begin
         cr = -longint'($urandom_range(32'(a < b ? a : b) / 2));
         ci = pick_component((a < b ? a : b) / 4);
@@ -872,24 +884,49 @@ module lane_tb #(
     end
   endfunction
 
-  // Rank 2 at its largest t: two equal columns (G01 = c G00 but for a unit or two), so that d = 0
-  // and n, a difference of nearly equal terms, can take the sign against v(c) = 2 zs0 at full
-  // scale. Layer a then scores 15 against v at the largest kg.
+  // z at full scale, or one step of the Gram cut at shift 10 (1024) inside it
+  function automatic logic signed [17:0] full_scale(bit negative, bit stepped);
+    if (negative) return stepped ? -18'sd130048 : -18'sd131072;
+    return stepped ? 18'sd130047 : 18'sd131071;
+  endfunction
+
+  // Rank 2 at its largest t: two nearly equal columns at full scale, so that d = 0 and n takes the
+  // sign against v(c) = about 2 zs0. Layer a then scores its top level against v at the largest kg.
+  // For c = j the cross term G01_Q = -131072 cuts to -128, a unit beyond a = b = 127, so with
+  // zs1 = conj(c) zs0 the estimate n is the cut v(c) negated. For c = 1 the cross term 131071 cuts
+  // to exactly a and b, which leaves n = (z0_Q' - z1_Q', z1_I' - z0_I') from a G01_Q just below zero.
+  // One z of each pair is then set a step inside full scale, the one that turns n against v.
   function automatic void deficient_channel(int c, ref stimulus_t next);
     logic signed [17:0] near;
     logic signed [17:0] s_i;
     logic signed [17:0] s_q;
-    near = 18'(longint'($urandom_range(4)) - 2);
+    bit                 negative_i;
+    bit                 negative_q;
+    bit                 crossed;
+    negative_i = $urandom_range(1);
+    negative_q = $urandom_range(1);
     next.g00 = 18'd131071;
     next.g11 = 18'd131071;
-    next.g01_i = c == 0 ? 18'sh1FFFF : near;
-    next.g01_q = c == 0 ? near : 18'sh20000;
-    s_i = $urandom_range(1) ? 18'sh1FFFF : 18'sh20000;
-    s_q = $urandom_range(1) ? 18'sh1FFFF : 18'sh20000;
-    next.zs0_i = s_i;
-    next.zs0_q = s_q;
-    next.zs1_i = c == 0 ? s_i : 18'(sat18(-longint'(s_q)));
-    next.zs1_q = c == 0 ? s_q : s_i;
+    if (c == 0) begin
+      crossed = negative_i ^ negative_q;
+      next.g01_i = 18'sh1FFFF;
+      next.g01_q = -18'($urandom_range(1024, 1));
+      next.zs0_i = full_scale(negative_i, crossed);
+      next.zs1_i = full_scale(negative_i, !crossed);
+      next.zs0_q = full_scale(negative_q, !crossed);
+      next.zs1_q = full_scale(negative_q, crossed);
+    end
+    else begin
+      near = 18'(longint'($urandom_range(4)) - 2);
+      next.g01_i = near;
+      next.g01_q = 18'sh20000;
+      s_i = full_scale(negative_i, 1'b0);
+      s_q = full_scale(negative_q, 1'b0);
+      next.zs0_i = s_i;
+      next.zs0_q = s_q;
+      next.zs1_i = 18'(sat18(-longint'(s_q)));
+      next.zs1_q = s_i;
+    end
   endfunction
 
   // Samples at the ends of the ranges that the widths are sized for: the lowest t of rank 2, and
@@ -1163,7 +1200,7 @@ module lane_tb #(
       automatic int id = hypothesis_list[n];
       $display("  %2d  %10d  %11d  %9d", id, lowest_distance[id], highest_distance_a[id], highest_total[id]);
     end
-    $display("  id  driven  levels a  levels b  ties a  ties b  next a  next b   n=0  flips  d=0  kz=0  u sat  gs<0 a  gs<0 b  kg=0   low  legal  high  legal  saturated  shifts 0-9");
+    $display("  id  driven  levels a  levels b  ties a  ties b  next a  next b   n=0  flips  d=0  kz=0  u sat  gs<0 a  gs<0 b  kg=0   low  legal  high  legal  saturated  shifts 0-11");
     foreach (hypothesis_list[n]) begin
       automatic int id = hypothesis_list[n];
       automatic int levels = id == 0 ? 0 : LEVELS[modulation_of(id)] + 1;
