@@ -55,7 +55,7 @@ fault late_decision 'clk traces differ' sched.sv \
 
 # DECISION DATA WHILE IDLE
 # The decision register also loads while dec_valid is low. The bench reads dec_data only with
-# dec_valid high, but the port changes in cycles where release 2.0 holds it.
+# dec_valid high, but the port changes in cycles where the frozen RTL holds it.
 fault idle_data 'clk traces differ' sched.sv \
   's/^    if (out_move) begin$/    if (out_move || !dec_valid) begin/' \
   workload
