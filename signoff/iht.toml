@@ -179,7 +179,8 @@ plusargs = [
   "+test=layer_b_edge +seed=6",
   "+test=clean_qpsk +seed=7",
   "+test=clean_rank2 +seed=8",
-  "+test=shift_mode +seed=9"
+  "+test=shift_mode +seed=9",
+  "+test=shift_mode +seed=12 +shift_at=130"
 ]
 timescale = "1ns/1ps"
 

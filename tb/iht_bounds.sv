@@ -21,6 +21,7 @@ module lane_metric_bounds #(
 ) (
   input logic               clk,
   input logic               rst,
+  input logic               scan_en,
   input logic               score_valid,
   input logic               add_valid,
   input logic [23:0]        add_metric,
@@ -41,11 +42,14 @@ module lane_metric_bounds #(
 
   assign increment = {1'b0, added_metric} - {1'b0, add_metric};
 
-  // As in the design: the checks open one edge after the first edge that sees the reset.
+  // As in the design: the checks open one edge after the first edge that sees the reset, and shift
+  // mode closes them until the next reset.
   always_ff @(posedge clk) begin
-    if (rst)
+    if (scan_en)
+      reset_seen <= 1'b0;
+    else if (rst)
       reset_seen <= 1'b1;
-    checks_on <= reset_seen;
+    checks_on <= reset_seen && !scan_en;
   end
 
   // The clamp decided at scoring, seen at the add
@@ -139,6 +143,7 @@ module pass_metric_bounds #(
 ) (
   input logic                   clk,
   input logic                   rst,
+  input logic                   scan_en,
   input logic                   tag_valid,
   input logic [5:0]             tag_re,
   input logic [LANES-1:0]       lane_valid,
@@ -156,7 +161,9 @@ module pass_metric_bounds #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (scan_en)
+      checks_on <= 1'b0;
+    else if (rst)
       checks_on <= 1'b1;
   end
 
@@ -197,6 +204,7 @@ module loop_issue_bounds #(
 ) (
   input logic                clk,
   input logic                rst,
+  input logic                scan_en,
   input logic                issue_valid,
   input logic                issue_last,
   input logic [3:0]          issue_slot,
@@ -219,9 +227,11 @@ module loop_issue_bounds #(
   logic checks_on = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (scan_en)
+      reset_seen <= 1'b0;
+    else if (rst)
       reset_seen <= 1'b1;
-    checks_on <= reset_seen;
+    checks_on <= reset_seen && !scan_en;
   end
 
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
@@ -322,6 +332,7 @@ endmodule
 bind lane lane_metric_bounds #(.SCORE_TO_ADD(HAS_RANK2 ? 0 : 1)) u_metric_bounds (
   .clk                (clk),
   .rst                (rst),
+  .scan_en            (scan_en),
   .score_valid        (score_valid),
   .add_valid          (add_valid),
   .add_metric         (add_metric),
@@ -336,6 +347,7 @@ bind metric_loop lane_clamp_report u_clamp_report ();
 bind hub pass_metric_bounds #(.LANES(LANES)) u_metric_bounds (
   .clk         (clk),
   .rst         (rst),
+  .scan_en     (scan_en),
   .tag_valid   (tag_valid[TAG_DELAY]),
   .tag_re      (tag_data[TAG_DELAY][5:0]),
   .lane_valid  (lane_valid),
@@ -345,6 +357,7 @@ bind hub pass_metric_bounds #(.LANES(LANES)) u_metric_bounds (
 bind sched loop_issue_bounds u_loop_bounds (
   .clk          (clk),
   .rst          (rst),
+  .scan_en      (scan_en),
   .issue_valid  (issue_valid),
   .issue_last   (issue_last),
   .issue_slot   (issue_slot),

@@ -951,21 +951,33 @@ module iht_directed_tb;
     real     functional_period;
     longint  stop_cycle;
     int      decided;
+    int      shift_at;
     realtime shift_start;
     value = make_set(24'hffffff, 24'hffffff, 0);
     start(value);
     for (int i = 0; i < 3; i++)
       push_rb(emptied_rb(i, RB_RES));
-    stop_cycle = cycle + 2000;
-    while (rbs_complete() < rbs_pushed && cycle < stop_cycle)
-      @(posedge clk);
-    need(rbs_complete() == 3 && decisions < 3,
-         $sformatf("three RBs taken, %0d decided, as shift mode begins", decisions));
+    if ($value$plusargs("shift_at=%d", shift_at)) begin
+      // shift mode while the streams are still taking beats, whose rest the source drops
+      stop_cycle = cycle + shift_at;
+      while (cycle < stop_cycle)
+        @(posedge clk);
+      need(rbs_complete() < 3, $sformatf("beats still in flight as shift mode begins (%0d RBs taken)",
+                                         rbs_complete()));
+    end else begin
+      stop_cycle = cycle + 2000;
+      while (rbs_complete() < rbs_pushed && cycle < stop_cycle)
+        @(posedge clk);
+      need(rbs_complete() == 3 && decisions < 3,
+           $sformatf("three RBs taken, %0d decided, as shift mode begins", decisions));
+    end
 
     // shift
     @(negedge clk);
     started = 0;
     expected.delete();
+    smp_queue.delete();
+    chn_queue.delete();
     shift_start = $realtime;
     functional_period = period_ns;
     period_ns = 10.0;

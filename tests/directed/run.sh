@@ -17,9 +17,11 @@ runs='+test=all_zero +seed=1
 +test=layer_b_edge +seed=6
 +test=clean_qpsk +seed=7
 +test=clean_rank2 +seed=8
-+test=shift_mode +seed=9'
++test=shift_mode +seed=9
++test=shift_mode +seed=12 +shift_at=130'
 runs_16='+test=sixteen_lanes +seed=10
-+test=shift_mode +seed=11'
++test=shift_mode +seed=11
++test=shift_mode +seed=13 +shift_at=130'
 
 # FILE LISTS
 # The project's runs bind the metric bounds into the RTL; the sign-off bench cannot.
