@@ -139,7 +139,7 @@ reason = "The clamped sum saturates only from a metric of 16515073 (2^24 - 26214
 
 [[coverage.exclude]]
 module = "lane"
-text = ["total_sum[34] ? 24'hFFFFFF"]
+text = ["total_sum[38] ? 24'hFFFFFF"]
 reason = "This branch adds an increment below 262144 to a metric of at most 47 x 262143 = 12320721, so the sum is at most 48 x 262143 = 12582864, below 2^24 = 16777216 (Interferer hypothesis tester, section Metric arithmetic). The project's bench runs assert the bound in every lane (tb/iht_bounds.sv)."
 
 [[coverage.exclude]]
