@@ -107,9 +107,10 @@ module lane_tb #(
 
   // REFERENCE MODEL
 
-  // The expected increment is the reference model's. The layers are also taken apart here with the
-  // model's helpers, for the coverage of slicer levels, thresholds and the zero-forcing terms, and
-  // that sum must equal the model's.
+  // The expected increment is the reference model's. Rank 2 is taken from the ports as driven, with
+  // the model's helpers, and must equal the model's own where the ports come from its estimates. The
+  // layers are also taken apart here, for the coverage of slicer levels, thresholds and the
+  // zero-forcing terms, and that sum must equal the expected increment.
   typedef struct {
     longint z0_i;
     longint z0_q;
@@ -121,7 +122,9 @@ module lane_tb #(
     longint g01_i;
     longint g01_q;
     longint penalty;
+    iht_model_pkg::zf_t ports;   // zero-forcing ports as driven
     bit     legal;       // made by the matched filter from samples and a channel
+    bit     direct;      // ports drawn apart from zs and the Gram terms
   } sample_t;
 
   typedef struct {
@@ -140,6 +143,7 @@ module lane_tb #(
     bit     det_zero;
     bit     saturated;       // u saturated
     bit     cut_differs;     // estimates from the shift above differ from the model's
+    bit     direct;
   } layers_t;
 
   function automatic longint magnitude(longint x);
@@ -151,6 +155,68 @@ module lane_tb #(
     value.re = 18'(re);
     value.im = 18'(im);
     return value;
+  endfunction
+
+  // The model's unclamped increment with the zero-forcing ports as given, so that rank 2 can be
+  // checked on port values that the model's own estimates never produce
+  function automatic longint port_increment(int id, sample_t x);
+    iht_model_pkg::c18_t zs0;
+    iht_model_pkg::c18_t zs1;
+    iht_model_pkg::c18_t g01;
+    int                  modulation;
+    int                  c;
+    int                  k;
+    int                  levels;
+    longint              vr;
+    longint              vi;
+    longint              kg;
+    longint              nr;
+    longint              ni;
+    longint              kz;
+    longint              xr;
+    longint              xi;
+    longint              gdr;
+    longint              gdi;
+    longint              wr;
+    longint              wi;
+    longint              vbr;
+    longint              vbi;
+    longint              distance;
+    zs0 = complex18(x.z0_i, x.z0_q);
+    zs1 = complex18(x.z1_i, x.z1_q);
+    g01 = complex18(x.g01_i, x.g01_q);
+    if (rank_of(id) != 2) begin
+      return iht_model_pkg::unclamped_increment(id, zs0, zs1, 18'(x.e), 18'(x.g00), 18'(x.g11), g01,
+                                                int'(x.penalty));
+    end
+    modulation = modulation_of(id);
+    c = code_of(id);
+    k = int'(constant_of(id));
+    levels = iht_model_pkg::slicer_levels(modulation);
+    iht_model_pkg::precode(zs0, zs1, c, vr, vi);
+    kg = iht_model_pkg::scaled_gain(k, iht_model_pkg::precoded_gain(18'(x.g00), 18'(x.g11), g01, c));
+
+    // layer a
+    iht_model_pkg::precode_ports(x.ports, c, nr, ni);
+    kz = iht_model_pkg::zf_gain(k, x.ports.d);
+    xr = iht_model_pkg::slice_level(nr, kz, levels);
+    xi = iht_model_pkg::slice_level(ni, kz, levels);
+    if (nr < 0) xr = -xr;
+    if (ni < 0) xi = -xi;
+    distance = iht_model_pkg::point_distance(vr <<< 4, kg, xr) + iht_model_pkg::point_distance(vi <<< 4, kg, xi);
+
+    // layer b
+    gdr = x.g00 - x.g11;
+    gdi = 2 * (c == 0 ? x.g01_q : x.g01_i);
+    wr = gdr * xr - gdi * xi;
+    wi = gdr * xi + gdi * xr;
+    iht_model_pkg::precode(zs0, zs1, iht_model_pkg::negate_c(c), vbr, vbi);
+    vbr = (vbr <<< 4) - ((longint'(k) * wr) >>> 6);
+    vbi = (vbi <<< 4) - ((longint'(k) * wi) >>> 6);
+    kg = iht_model_pkg::scaled_gain(k, iht_model_pkg::precoded_gain(18'(x.g00), 18'(x.g11), g01,
+                                                                    iht_model_pkg::negate_c(c)));
+    distance += iht_model_pkg::slice_axis(vbr, kg, levels, xr) + iht_model_pkg::slice_axis(vbi, kg, levels, xi);
+    return x.e + ((longint'(k) * distance + 1024 * x.penalty * 2 * (modulation + 1)) >>> 14);
   endfunction
 
   // G00s + G11s + 2 q(c), before the limit at zero
@@ -254,6 +320,8 @@ module lane_tb #(
       foreach (u[j]) layers.saturated |= u[j] > 524287 || u[j] < -524288;
       layers.cut_differs = iht_model_pkg::sat20(u[0]) != zf.u0r || iht_model_pkg::sat20(u[1]) != zf.u0i ||
                            iht_model_pkg::sat20(u[2]) != zf.u1r || iht_model_pkg::sat20(u[3]) != zf.u1i;
+      layers.direct = x.direct;
+      zf = x.ports;
       layers.det_zero = zf.d == 0;
 
       // layer a: sliced on n at kz, scored on v at kg
@@ -312,11 +380,28 @@ module lane_tb #(
   longint lowest_distance [25];
   longint highest_distance_a [25];
   longint highest_total [25];
+  longint highest_kz [25];
+  int top_kz_count [25];
+  int top_level_count [25][8];
+  int top_tie_count [25];
+  int top_above_count [25];
   int idle_cycles;
   int closed_cycles;
   int flushes;
   int split_errors;
   int edge_misses;
+
+  // kz at d = 2^18 - 1, the end of the port, and the top bit that it sets
+  function automatic longint kz_end(int id);
+    return iht_model_pkg::zf_gain(int'(constant_of(id)), 262143);
+  endfunction
+
+  function automatic longint kz_top(int id);
+    longint top;
+    top = 1;
+    while (2 * top <= kz_end(id)) top = 2 * top;
+    return top;
+  endfunction
 
   function automatic void count_layers(int id, layers_t layers);
     for (int side = 0; side < rank_of(id); side++) begin
@@ -332,20 +417,42 @@ module lane_tb #(
     if (rank_of(id) == 2) begin
       if (layers.estimate_zeros != 0) zero_count[id]++;
       flip_count[id] += layers.sign_flips;
-      shift_count[id][layers.shift]++;
       if (layers.det_zero) det_zero_count[id]++;
       if (layers.kz == 0) kz_zero_count[id]++;
-      if (layers.saturated) saturated_count[id]++;
+      if (layers.kz > highest_kz[id]) highest_kz[id] = layers.kz;
+      if (layers.kz >= kz_top(id)) begin
+        top_kz_count[id]++;
+        top_level_count[id][layers.level[0][0]]++;
+        top_level_count[id][layers.level[0][1]]++;
+        top_tie_count[id] += layers.ties[0];
+        top_above_count[id] += layers.above[0];
+      end
+
+      // the scheduler's cut, where the ports come from it
+      if (!layers.direct) begin
+        shift_count[id][layers.shift]++;
+        if (layers.saturated) saturated_count[id]++;
+      end
     end
   endfunction
 
   function automatic longint increment(int id, sample_t x);
     layers_t layers;
     longint  total;
+    longint  model;
     layers = take_layers(id, x);
-    total = iht_model_pkg::unclamped_increment(id, complex18(x.z0_i, x.z0_q), complex18(x.z1_i, x.z1_q),
-                                               18'(x.e), 18'(x.g00), 18'(x.g11),
-                                               complex18(x.g01_i, x.g01_q), int'(x.penalty));
+    total = port_increment(id, x);
+    if (!x.direct) begin
+      model = iht_model_pkg::unclamped_increment(id, complex18(x.z0_i, x.z0_q), complex18(x.z1_i, x.z1_q),
+                                                 18'(x.e), 18'(x.g00), 18'(x.g11),
+                                                 complex18(x.g01_i, x.g01_q), int'(x.penalty));
+      if (model != total) begin
+        split_errors++;
+        if (split_errors <= 10) begin
+          $display("CHECK ID %0d: the increment from the ports is %0d and the model gives %0d", id, total, model);
+        end
+      end
+    end
     if (layers.cut_differs) begin
       split_errors++;
       if (split_errors <= 10) begin
@@ -355,7 +462,7 @@ module lane_tb #(
     if (layers.total != total) begin
       split_errors++;
       if (split_errors <= 10) begin
-        $display("CHECK ID %0d: the layers add to %0d and the model gives %0d", id, layers.total, total);
+        $display("CHECK ID %0d: the layers add to %0d and the increment is %0d", id, layers.total, total);
       end
     end
     if (id != 0) count_layers(id, layers);
@@ -520,6 +627,7 @@ module lane_tb #(
     logic [17:0]        zf_det;
     logic [20:0]        penalty_unit;
     bit                 legal;
+    bit                 direct;
   } stimulus_t;
 
   function automatic sample_t sample_of(stimulus_t next);
@@ -534,7 +642,13 @@ module lane_tb #(
     sample.g01_i = next.g01_i;
     sample.g01_q = next.g01_q;
     sample.penalty = next.penalty_unit;
+    sample.ports.u0r = next.zf0_i;
+    sample.ports.u0i = next.zf0_q;
+    sample.ports.u1r = next.zf1_i;
+    sample.ports.u1i = next.zf1_q;
+    sample.ports.d = longint'(next.zf_det);
     sample.legal = next.legal;
+    sample.direct = next.direct;
     return sample;
   endfunction
 
@@ -548,6 +662,7 @@ module lane_tb #(
     next.zf1_i = 20'(zf.u1r);
     next.zf1_q = 20'(zf.u1i);
     next.zf_det = 18'(zf.d);
+    next.direct = 1'b0;
   endfunction
 
   function automatic void matched_filter(antennas_t a, longint noise, ref stimulus_t next);
@@ -961,6 +1076,7 @@ module lane_tb #(
       trial.e = lowest ? 18'($urandom()) : 18'h3FFFF;
       trial.penalty_unit = lowest ? 21'($urandom()) : 21'h1FFFFF;
       trial.legal = 1'b0;
+      add_estimates(trial);
       layers = take_layers(id, sample_of(trial));
       rating = lowest ? -layers.distance : layers.total;
       if (n == 0 || rating > best) begin
@@ -970,11 +1086,81 @@ module lane_tb #(
     end
   endfunction
 
+  function automatic longint pick_port();
+    case ($urandom_range(5))
+      0: return -524288;
+      1: return 524287;
+      2: return longint'($urandom_range(2)) - 1;
+      default: return longint'($urandom_range(1048575)) - 524288;
+    endcase
+  endfunction
+
+  // One part of n = u0 + conj(c) u1 on a target t: the part of u1 at random where u0 = t - it fits
+  // 20 bits. The part is kept off -2^19 so that u1 = -part fits too.
+  function automatic void split_estimate(longint target, output longint own, output longint partner);
+    longint low;
+    longint high;
+    low = target - 524287 > -524287 ? target - 524287 : -524287;
+    high = target + 524288 < 524287 ? target + 524288 : 524287;
+    partner = low + longint'($urandom_range(32'(high - low)));
+    own = target - partner;
+  endfunction
+
+  // Zero-forcing ports over their whole ranges, apart from zs and the Gram terms: d anywhere, at
+  // the port's end or small, and most often where kz reaches its top bit, with u at random, at the
+  // ends of 20 bits, or with n on or next to a threshold of kz.
+  function automatic void pick_ports(int id, ref stimulus_t next);
+    int     c;
+    int     levels;
+    longint k;
+    longint d;
+    longint kz;
+    longint n_i;
+    longint n_q;
+    longint u0_i;
+    longint u0_q;
+    longint p_i;
+    longint p_q;
+    c = code_of(id);
+    k = constant_of(id);
+    levels = LEVELS[modulation_of(id)];
+    case ($urandom_range(5))
+      0: d = longint'($urandom_range(262143));
+      1: d = 262143 - longint'($urandom_range(3));
+      2: d = longint'($urandom_range(16));
+      default: d = longint'($urandom_range(262143, 32'((kz_top(id) * 512 + k - 1) / k)));
+    endcase
+    kz = iht_model_pkg::zf_gain(int'(k), d);
+    if ($urandom_range(2) != 0) begin
+      n_i = pick_edge(kz, levels, 1);
+      n_q = pick_edge(kz, levels, 1);
+      split_estimate(n_i, u0_i, p_i);
+      split_estimate(n_q, u0_q, p_q);
+      next.zf0_i = 20'(u0_i);
+      next.zf0_q = 20'(u0_q);
+      // p = u1 for c = 1, and p = (u1_Q, -u1_I) for c = j
+      next.zf1_i = 20'(c == 0 ? p_i : -p_q);
+      next.zf1_q = 20'(c == 0 ? p_q : p_i);
+    end
+    else begin
+      next.zf0_i = 20'(pick_port());
+      next.zf0_q = 20'(pick_port());
+      next.zf1_i = 20'(pick_port());
+      next.zf1_q = 20'(pick_port());
+    end
+    next.zf_det = 18'(d);
+    next.legal = 1'b0;
+    next.direct = 1'b1;
+  endfunction
+
   function automatic void pick_sample(int id, ref stimulus_t next);
     int style;
     int span;
     int tries;
-    style = $urandom_range(19);
+    bit ports;
+    // a fifth of rank 2 draws take ports of their own on zs and Gram terms of the first styles
+    ports = rank_of(id) == 2 && $urandom_range(4) == 0;
+    style = ports ? $urandom_range(10) : $urandom_range(19);
     next.legal = 1'b0;
     if (style <= 3) begin
       next.zs0_i = 18'($urandom());
@@ -1039,6 +1225,7 @@ module lane_tb #(
       pick_legal(id, next);
     end
     add_estimates(next);
+    if (ports) pick_ports(id, next);
     if (!next.legal && !(style == 15 && id != 0)) begin
       case ($urandom_range(3))
         0: next.e = 18'($urandom());
@@ -1175,6 +1362,22 @@ module lane_tb #(
           if (shift_count[id][shift] == 0) miss($sformatf("hypothesis %0d: Gram shift %0d not reached", id, shift));
         end
       end
+
+      // kz up to the port's end of d, with layer a sliced over every level above its top bit
+      if (rank_of(id) == 2 && levels > 0) begin
+        if (top_kz_count[id] == 0) miss($sformatf("hypothesis %0d: kz never at 2^%0d", id, $clog2(kz_top(id))));
+        if (highest_kz[id] != kz_end(id)) miss($sformatf("hypothesis %0d: kz never at its end %0d", id, kz_end(id)));
+        for (int level = 0; level <= levels; level++) begin
+          if (top_level_count[id][level] == 0) begin
+            miss($sformatf("hypothesis %0d: slicer level %0d of layer a not reached with kz at 2^%0d", id, level,
+                           $clog2(kz_top(id))));
+          end
+        end
+        if (top_tie_count[id] == 0 || top_above_count[id] == 0) begin
+          miss($sformatf("hypothesis %0d: layer a never on or next to a threshold with kz at 2^%0d", id,
+                         $clog2(kz_top(id))));
+        end
+      end
       if (zero_gain_count[id] == 0) miss($sformatf("hypothesis %0d: scaled gain never zero", id));
       // the top bits of t and of the sum before the shift, where a hypothesis reaches them
       if (rank_of(id) == 2 && modulation_of(id) == 3) begin
@@ -1195,10 +1398,11 @@ module lane_tb #(
   endfunction
 
   function automatic void report_coverage();
-    $display("  id  lowest t  highest t_a  highest increment before the clamp");
+    $display("  id  lowest t  highest t_a  highest increment before the clamp  highest kz  kz at top bit  ties there");
     foreach (hypothesis_list[n]) begin
       automatic int id = hypothesis_list[n];
-      $display("  %2d  %10d  %11d  %9d", id, lowest_distance[id], highest_distance_a[id], highest_total[id]);
+      $display("  %2d  %10d  %11d  %34d  %10d  %13d  %10d", id, lowest_distance[id], highest_distance_a[id], highest_total[id],
+               highest_kz[id], top_kz_count[id], top_tie_count[id]);
     end
     $display("  id  driven  levels a  levels b  ties a  ties b  next a  next b   n=0  flips  d=0  kz=0  u sat  gs<0 a  gs<0 b  kg=0   low  legal  high  legal  saturated  shifts 0-11");
     foreach (hypothesis_list[n]) begin
