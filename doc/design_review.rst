@@ -97,8 +97,11 @@ their ``+test`` argument.
        "none".
      - high
      - Each hypothesis pays the max-log prior, NOISE times ln M, twice for
-       rank 2. NOISE is a ring register.
-     - prior test on the reference model (tests/prior: 40 of 40 QPSK interferers named QPSK with the prior, 0 without); ``test=random`` for the RTL against the model
+       rank 2. NOISE is a ring register. The prior and the layer scores keep
+       four fraction bits, so that rounding gives a dense constellation no
+       gain once the noise is small, and rank 2 slices layer a on its
+       zero-forcing estimate, so that the true pair is the candidate.
+     - prior test on the reference model (tests/prior: 40 of 40 QPSK interferers named QPSK with the prior, 0 without); accuracy test on the reference model (tests/accuracy: rank 1 QPSK and rank 2 at every modulation named right in 96 to 100% of clean RBs at 20 and 40 dB); ``test=clean_qpsk`` and ``test=clean_rank2`` of the directed bench; ``test=random`` for the RTL against the model
    * - 13
      - A swap can put an RB's samples and channel records in different
        banks when one stream has started the next RB.
@@ -209,3 +212,70 @@ Its rows are numbered 12 to 16, as the reading numbered them.
      - No default.
      - Lint and the block bench
 
+
+Reading of the repair
+---------------------
+
+The repair of release 2.0's RTL (the layer score at four fraction bits, rank
+2's layer a sliced on its zero-forcing estimate, the filter's own Gram array
+from 13 lanes up and the design assertions held off in shift mode) was read
+against the requirements, the specification, the interface and the RTL of the
+lanes, scheduler and filter, for all three kinds of fault. The reading worked
+the width of every lane value at the ends of the legal inputs, the scheduler's
+group snapshot when groups start on consecutive cycles, the filter's rate at
+12 to 16 lanes, shift mode entered at several points of a bank, the penalty at
+NOISE 0 and 65535, and rank 2 on parallel, zero, correlated and unequal
+columns, with the reference model, a port of it and an exact max-log metric.
+Its rows are numbered 17 to 20, as the reading numbered them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17
+     - The specification's metric arithmetic was still release 2.0's (kg and
+       the score shifted by 10, P = (NOISE x 1420) >> 10, layer a sliced on
+       v(c)), and the loop section gave a ten-bit cut and twelve products. On
+       the RB of ``test=clean_qpsk`` the specification names ID 4 where the
+       RTL names ID 1.
+     - high
+     - The arithmetic, the widths, the full-scale figures and the loop
+       section restated as built.
+     - The reference model read against the section; ``test=clean_qpsk``,
+       ``test=clean_rank2``, ``test=full_scale``
+   * - 18
+     - The Gram terms are cut until G00' + G11' is below 256, so a weaker or
+       correlated column keeps few bits and layer a is sliced wrong. A
+       noiseless RB of ID 19 on G00s 6819 and G11s 917 is named ID 8, where
+       the exact max-log metric names ID 19. With port 1 10 dB weaker on
+       Gaussian channels at 40 dB, rank 2 64QAM is named right in 66% of RBs
+       and 16QAM in 84%, against 100% for the exact metric.
+     - high
+     - Open. In the reading's port of the model, a cut to 1024 names 191 of
+       200 such 64QAM RBs right and the uncut estimate all 200; a cut sized
+       for each column is the fix in view. The accuracy test covers equal
+       columns only.
+     - none yet
+   * - 19
+     - With one column zero, d and n are zero and layer a is always taken as
+       1 + j. A noiseless RB of ID 17 on column 0 = 4000, column 1 = 0 and
+       samples of -2828j is named ID 4, where the exact max-log metric names
+       ID 17.
+     - low
+     - Stated as a limit in the specification: with d = 0 the estimate
+       carries no information and layer a slices to 1 + j.
+     - The specification's Metric arithmetic
+   * - 20
+     - The metric bounds that the project's runs bind into the lanes, the hub
+       and the scheduler ignored shift mode, so shift mode entered while the
+       streams still took beats failed them on unknown metrics.
+     - low
+     - The bounds held off in shift mode until the next reset, as the
+       design's checks are.
+     - ``test=shift_mode`` with ``+shift_at=130`` at 7 and 16 lanes, failing
+       before the fix and passing after

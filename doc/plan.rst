@@ -79,67 +79,98 @@ rank 1    512    229    112    56
 rank 2    362    162    79     39
 ========  =====  =====  =====  =====
 
-These are a_m/sqrt(2) and a_m/2, rounded. For a layer with observation v
-(complex), gain gs and constant K:
+These are a_m/sqrt(2) and a_m/2, rounded. The scaled gain and the observations
+carry four fraction bits, so that the slicer thresholds and the squared term
+keep the scale of K exactly and only the last shift rounds.
 
-1. kg = (K gs) >> 10, the scaled gain.
-2. For each of I and Q, n is the number of k in 1 to N_m for which
-   |v| > 2k kg, and s = 2n+1. The sliced point is sign(v) s, with sign(0) = +1.
-3. t = s^2 kg - 2 s |v| for each of I and Q, and the layer score is
-   (K (t_I + t_Q)) >> 10.
+* kg = (K gs) >> 6, the scaled gain in units of 1/16.
+* A point is found from an observation o and a gain g. For each of I and Q, n is
+  the number of k in 1 to N_m for which |o| > 2k g, s = 2n+1, and the point x is
+  sign(o) s, with sign(0) = +1.
+* A layer's distance term is t = x^2 kg - 2 x o_v for each of I and Q, with x
+  signed and o_v its observation in units of 1/16.
 
-Rank 1 scores one layer with v = v(c), gs = gs(c). It is the exact max-log
-point: the slicer compares |Re z_p| and |Im z_p| against a_m g_p times 2 to 14,
-written in the unnormalized v and gs.
+Rank 1 takes the point from o = 16 v(c) at g = kg, with kg from gs(c), and
+t = t_I + t_Q with o_v = 16 v(c). This is the exact max-log point: the slicer
+compares |Re z_p| and |Im z_p| against a_m g_p times 2 to 14, written in the
+unnormalized v and gs.
 
-Rank 2 scores layer a with v(c) and gs(c), then cancels it from layer b:
+Rank 2 finds its candidate pair (x_a, x_b) by zero forcing layer a and
+cancelling it from layer b. Slicing layer a on v(c) would leave layer b's share
+gd(c) x_b in the observation, which picks a wrong point on most REs unless the
+two columns are orthogonal and of equal gain. The zero-forcing estimates of the
+two ports are taken once per RE and serve both precoders:
 
-* x_a = (sign(v_aI) s_aI) + j (sign(v_aQ) s_aQ), the sliced point of layer a.
+* sh is the smallest shift with (G00s + G11s) >> sh below 256, and G'00, G'11 and
+  G'01 (I and Q apart) are the Gram terms shifted right by sh.
+* z'_k = sat11(zs_k >> sh), I and Q apart, where sat11 limits to [-1024, 1023].
+* d = max(0, G'00 G'11 - |G'01|^2), once per record.
+* u0 = sat20(G'11 z'_0 - G'01 z'_1) and u1 = sat20(G'00 z'_1 - conj(G'01) z'_0), I and
+  Q apart, where sat20 limits to [-524288, 524287]. u / d is G^-1 z.
+
+A channel keeps |G01s| at most (G00s + G11s) / 2, so u stays inside sat20 for every
+RB. Where the columns are parallel or one is zero, d is 0, the estimate carries no
+information and layer a slices to 1 + j. The cut keeps few bits of a column much
+weaker than the other, so rank 2 with unequal or correlated columns is named less
+often than the exact max-log metric names it (design review, row 18).
+
+Layer a and layer b then follow:
+
+* Layer a takes its point x_a from o = n(c) = u0 + conj(c) u1, precoded like v, at
+  g = kz = (K d) >> 9. Its distance term uses o_v = 16 v(c) and kg from gs(c), so the
+  sign of x_a need not be that of v(c).
 * w = gd(c) x_a, a complex product with odd multipliers of at most 15.
-* v_b = v(-c) - ((K w) >> 10), I and Q apart.
-* Layer b is scored with v_b and gs(-c).
+* v_b = 16 v(-c) - ((K w) >> 6), I and Q apart, in units of 1/16.
+* Layer b takes its point from o = v_b at g = kg_b = (K gs(-c)) >> 6, and its
+  distance term uses o_v = v_b and kg_b.
+* t is the sum of the four distance terms.
 
 By the identity x^H G x - 2 Re(x^H z) = [layer a] + [layer b with z_b - g_ba
-x_a], the sum of the two layer scores is the full quadratic form of the
-candidate.
+x_a], K t is the full quadratic form of the candidate pair, the exact max-log
+metric whenever that pair is the nearest one. The accuracy test of the reference
+model sends clean RBs on channels with independent Gaussian entries of rms 3000,
+100 RBs to a group, with NOISE the rounded noise variance (at least 1): rank 1
+QPSK and rank 2 at every modulation are named right in 96 to 100% of RBs at 20 and
+40 dB, and rank 1 16QAM to 256QAM and "none" at 40 dB, rank 1 QPSK and noise alone
+at 10 dB in 100%.
 
 A max-log likelihood also holds the 1/M prior of each point, so each hypothesis
 pays a penalty that grows with its constellation size. From the ring register
 NOISE (E|n|^2 of one antenna's complex noise sample, over 2^16),
-P = (NOISE x 1420) >> 10, which is
-NOISE times 2 ln 2. The penalty is (m+1) P for rank 1, 2 (m+1) P for rank 2 and
-0 for "none". Without it, a dense constellation fits noise better and wins.
+P = (NOISE x 1420) >> 6, which is NOISE times 2 ln 2 in units of 1/16. The
+weight w is m+1 for rank 1 and 2 (m+1) for rank 2. Without the penalty, a dense
+constellation fits noise better and wins.
 
 The increment of a hypothesis is
 
 * "none": e,
-* rank 1: clamp(e + score + penalty, 0, 262143),
-* rank 2: clamp(e + score_a + score_b + penalty, 0, 262143).
+* rank 1 and rank 2: clamp(e + ((K t + 1024 w P) >> 14), 0, 262143).
 
 Legal inputs reach both ends of the clamp:
 
-* High end. With v = 0 the rank 1 QPSK score is kg = (512 gs) >> 10, and gs reaches
-  524286. Two equal columns at -32768 - 32768j on every antenna (G00s = G11s = 131072,
-  G01s = 131071 after sat18) and samples of magnitude 32767 orthogonal to them (e = 131064,
-  v = 0) give ID 1 the sum 131064 + 262143 = 393207. The penalty alone gets there as well.
-  NOISE is 16-bit, so P is at most (65535 x 1420) >> 10 = 90878, and the rank 1 64QAM
-  penalty 3P = 272634 is above the limit by itself. The rank 2 256QAM penalty 8P reaches
-  262144 at NOISE = 23630.
+* High end. With v = 0 the rank 1 QPSK term is (K 2 kg) >> 14 with kg = (512 gs) >> 6,
+  and gs reaches 524286. Two equal columns at -32768 - 32768j on every antenna (G00s =
+  G11s = 131072, G01s = 131071 after sat18) and samples of magnitude 32767 orthogonal to
+  them (e = 131064, v = 0) give ID 1 the sum 131064 + 262143 = 393207. The penalty alone
+  gets there as well. NOISE is 16-bit, so P is at most (65535 x 1420) >> 6 = 1454057, and
+  the rank 1 64QAM penalty (3072 P) >> 14 = 272635 is above the limit by itself. The rank 2
+  256QAM penalty reaches 262144 at NOISE = 23630.
 * Low end. In exact arithmetic e + score is the squared distance of the candidate and is
-  never negative, but e, z, the Gram terms, kg and the score are all floored. A candidate
-  that fits the samples exactly can come out a few units below zero, and a small NOISE (0 is
-  its reset value) does not make up for it.
+  never negative, but e, z, the Gram terms, kg and the final shift are all floored. A
+  candidate that fits the samples exactly can come out a few units below zero, and a small
+  NOISE (0 is its reset value) does not make up for it.
 
 The bench run ``full_scale`` (seed 13) drives both ends through the ports. Its lanes saw
-increments from -2 (exact QPSK fits at 32766 per component, NOISE = 0) to 859,608 (NOISE =
+increments from -2 (exact QPSK fits at 32766 per component, NOISE = 0) to 859,613 (NOISE =
 65535) before the clamp, and clamped 264 of them low and 9,760 high.
 
 The metric is 24-bit unsigned and starts at 0. Each RE adds the increment and
 saturates at 16777215. 48 increments of at most 262143 never reach it.
 
 Widths that hold every intermediate value exactly (signed where a sign can
-occur): zs, G01s 18; e, G00s, G11s 18 unsigned; v 19; gs, kg 20 unsigned;
-gd 20; w 26; v_b 26; t 33; layer score 33.
+occur): zs, G01s 18; e, G00s, G11s 18 unsigned; v 19; gs 20 and kg 23 unsigned;
+G'00 and G'11 8 unsigned, G'01 9; z' 11; u 20; d and kz 14 unsigned; n 21; gd 20;
+w 26; v_b 25; t 30; K t + 1024 w P 37.
 
 Sequential test
 ---------------
@@ -399,9 +430,9 @@ reserved.
 Each lane is built for the IDs of its places. A field of the ID on which all of
 them agree (rank, modulation, precoder code) is a constant and has no register,
 so a lane of one modulation multiplies by fixed constants. Layer b, the
-cancellation and the residue exist only in a lane that rank 2 reaches, and the
-slicer compares and the odd multiples of the gain only up to the highest level
-of the lane's modulations. A lane without rank 2 scores at its fourth stage,
+cancellation and the zero-forcing slice of layer a exist only in a lane that
+rank 2 reaches, and the slicer compares and the odd multiples of the gain only
+up to the highest level of the lane's modulations. A lane without rank 2 scores at its fourth stage,
 adds the clamped increment at the fifth and holds the result one stage more, so
 that every lane keeps the six-stage latency of the loop.
 
@@ -433,10 +464,11 @@ products and eight squarers of their own, which work beside the fetch's two
 cycles, so every fetch takes two cycles and has a latency of 6.
 
 Rank 2's zero-forcing estimates u0, u1 and d come from the scheduler as well,
-one set per RE for every lane. In a group's read cycle it registers the
-context's z and its Gram terms cut to ten bits, and in the next cycle twelve
-18 x 11 products form u0 and u1, and three smaller ones d. The estimates reach
-the lanes with z at cycle 2, so the loop keeps its 14 cycles.
+one set per RE for every lane. The context's z and Gram terms are taken when a
+group starts. In the group's first read cycle they are cut (G00' + G11' below
+256, z' to 11 bits), and in the next cycle ten 11 x 10 products form u0 and u1,
+each complex product in three real ones, and three smaller ones d. The
+estimates reach the lanes with z at cycle 2, so the loop keeps its 14 cycles.
 
 The scheduler asks for a context's next RE at the last read of its group (R),
 and the filter takes the fetch at R+2 when no other fetch waits. The result
