@@ -6,7 +6,7 @@ module iht_directed_tb;
   import iht_model_pkg::*;
   import iht_stim_pkg::*;
 
-  parameter int LANES = 7;
+  parameter int LANES = 7;                // the design's own count unless overridden below
 
   // PORTS
 
@@ -36,9 +36,15 @@ module iht_directed_tb;
   logic [8:0]   scan_in;
   logic [8:0]   scan_out;
 
+  // The sign-off command builds its mutants with the design's own lane count, so the bench gives
+  // the top a lane count only where a build asks for another one.
+`ifdef DIRECTED_LANES_OVERRIDE
   iht #(
     .LANES (LANES)
   ) dut (
+`else
+  iht dut (
+`endif
     .clk           (clk),
     .rst_n         (rst_n),
     .smp_valid     (smp_valid),

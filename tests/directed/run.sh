@@ -40,6 +40,12 @@ mkdir -p "$work"
   echo "$root/tb/iht_bounds.sv"
 } > "$work/files.f"
 
+# Other lane counts are given to the top through the bench's parameter, which a macro switches on.
+echo '`define DIRECTED_LANES_OVERRIDE' > "$work/override.svh"
+for list in signoff files; do
+  { echo "$work/override.svh"; cat "$work/$list.f"; } > "$work/$list.override.f"
+done
+
 # A run passes on exit status 0 with BENCH PASS as its last line of the bench and no BENCH FAIL.
 judge() {
   log=$1
@@ -55,8 +61,10 @@ rm -f "$work/failures"
 simulate() {
   lanes=$1
   list=$2
+  files=$work/files.f
+  [ "$lanes" -eq 7 ] || files=$work/files.override.f
   if ! sh "$root/tools/simulate.sh" --lint --timescale 1ns/1ps --parameter LANES=$lanes iht_directed_tb \
-      "$work/files.f" > "$work/build.$lanes.log" 2>&1; then
+      "$files" > "$work/build.$lanes.log" 2>&1; then
     grep -m 5 'error' "$work/build.$lanes.log"
     echo "build failed, see $work/build.$lanes.log"
     exit 1
@@ -67,7 +75,7 @@ simulate() {
     log="$work/run.$name.log"
     begin=$(date +%s%N)
     (cd "$root" && sh tools/simulate.sh --timescale 1ns/1ps --parameter LANES=$lanes iht_directed_tb \
-        "$work/files.f" $args +period_ns=$period) > "$log" 2>&1
+        "$files" $args +period_ns=$period) > "$log" 2>&1
     status=$?
     seconds=$(echo "$begin $(date +%s%N)" | awk '{ printf "%.1f", ($2 - $1) / 1e9 }')
     figures=$(grep '^FIGURE' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')
@@ -87,9 +95,11 @@ simulate() {
 verilate() {
   lanes=$1
   list=$2
+  files=$work/signoff.f
+  [ "$lanes" -eq 7 ] || files=$work/signoff.override.f
   if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -j 3 \
       --timescale 1ns/1ps --x-initial unique --x-assign unique --top-module iht_directed_tb -GLANES=$lanes \
-      --Mdir "$work/verilator.$lanes" -f "$work/signoff.f" > "$work/verilator.$lanes.log" 2>&1; then
+      --Mdir "$work/verilator.$lanes" -f "$files" > "$work/verilator.$lanes.log" 2>&1; then
     grep -m 5 '%Error' "$work/verilator.$lanes.log"
     echo "Verilator build failed, see $work/verilator.$lanes.log"
     exit 1
