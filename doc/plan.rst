@@ -539,12 +539,19 @@ hypotheses are dealt in equal runs, so lanes see several modulations and
 ranks, and the count jumps. The growth from synthesis to placement follows the
 timing that placement finds, and ranges from 1.15 to 1.31 in the table.
 
+The table is release 2.0's measurement, made before the metric arithmetic was
+repaired. The repair adds about 10,000 synthesized cells at seven lanes (76,330
+in the flow's synthesis against 66,256, 96,795 placed logic cells), most of them
+in the scheduler's zero-forcing estimates and the lanes' fraction bits, and the
+lane count was not measured again.
+
 The lanes do not reach the 3,500 cells a lane that the first plan assumed. At
-seven lanes they synthesize to 27,980 cells together, 4,000 a lane, and the two
-rank 2 lanes take 17,100 of them, mostly in the cancellation and the two
+seven lanes they synthesize to 29,582 cells together, 4,200 a lane, and the two
+rank 2 lanes take 18,661 of them, mostly in the cancellation and the two
 distance sums (``make unit-cells`` gives the split by function). The matched
-filter takes 12,616 cells alone, the hub 8,898 and the scheduler 9,565. The
-locked limit of 160,000 cells is a ceiling, not the planned size.
+filter takes 12,616 cells alone, the hub 8,898 and the scheduler 15,583, of
+which the zero-forcing estimates take about 6,000. The locked limit of 160,000
+cells is a ceiling, not the planned size.
 
 Placement by unit
 -----------------
