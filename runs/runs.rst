@@ -39,6 +39,12 @@ r29  98f94e1     8      placement      +12.4     0         +8.0 / -8.3      n/a 
 r30  b58ac2b     7      final (ECO)    +30.7     0         +13.5 / +8.5     0         0    12,560      63.0%  66,256
 r31  d903fde     7      final (ECO)    +4.3      0         +19.5 / +9.0     0         0    12,321      62.3%  63,120
 r32  30a323a     7      final (ECO)    +4.7      0         +22.2 / +7.7     0         0    12,283      62.2%  63,120
+r33  4968c5e+    7      placement      +18.2     0         +7.6 / -8.5      n/a       n/a  14,068      67.2%  75,121
+r34  deafc37+    7      placement      +27.1     0         +7.5 / -10.0     n/a       n/a  13,802      66.5%  74,765
+r35  111e61a     7      final (ECO)    +24.9     0         +21.9 / +6.6     0         0    14,336      68.0%  76,330
+r36  111e61a     7      placement      +17.3     0         n/a              n/a       n/a  13,991      67.0%  76,330
+r37  c4dad21     7      final (ECO)    +24.9     0         +21.9 / +6.6     0         0    14,336      68.0%  76,330
+r38  43518da     7      final (ECO)    +24.9     0         +21.9 / +6.6     0         0    14,336      68.0%  76,330
 ===  ==========  =====  =============  ========  ========  ===============  ========  ===  ==========  =====  =======
 
 Sign-off on r06 (``--only slack,electrical``): setup -9.6 ps at SS, hold
@@ -113,6 +119,17 @@ r31                                         34.12     sign-off power check
 r32                                         34.49     sign-off power check
 ==========================================  ========  =====================
 
+r33 to r38 are the repair of release 2.0's RTL and release 2.2
+(``12_repair_of_release_2_0.rst``). r33 and r34 placed the work tree (marked
+``+``: the scheduler's estimates at a 10-bit cut, then with the group's terms
+taken at its start, and a lane still being written). r35 is the final RTL
+through the flow, and r36 its placement with timing repair by sizing before
+buffering (not kept). r37 is the clean ``make signoff`` of c4dad21: SIGNOFF
+FAIL on the coverage check (an exclusion still naming the old shift) and the
+mutant check (the directed bench's lane-count override did not build there).
+r38 is the clean ``make signoff`` of 43518da, whose layout equals r35's and
+r37's (the same routed DEF).
+
 ``syn`` marks a figure from synthesis (ideal clocks, no repair). Cells is the
 synthesized count; the placed runs add port buffers, repair, the clock tree,
 taps and fill. Runs r03 and r04 (marked ``*``) used the work tree while the
@@ -135,4 +152,7 @@ directed bench, the lane proofs and the second freeze) and
 ``10_release_2_0.rst`` (the timing models' ring-input hold, the reset and
 start-up checks, the held-decision rule and release 2.0) and
 ``11_power_recovery.rst`` (the power split, the clock gates, the flow's
-recovery passes and the release 2.1 candidate).
+recovery passes and the release 2.1 candidate) and
+``12_repair_of_release_2_0.rst`` (the repaired arithmetic, the zero-forcing
+estimates, the filter's rate from 13 lanes up, the assertions in shift mode
+and release 2.2).

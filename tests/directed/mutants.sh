@@ -147,8 +147,8 @@ mutant hub_lane_order all_zero hub.sv 'assign lower_id = ' "s/assign lower_id = 
 # Bit 2 of fold + ~T held at 0 before the sign is added, on the first threshold of layer b's I rail
 # in lane 5 alone, as the sign-off command drew it. Only v = -(2 kg_b + 1) changes the compare.
 mutant lane5_layer_b_first_threshold layer_b_edge lane.sv \
-  'margin_i_3\[k\] = {1.b0, fold_b_i_3} + {1.b0, ~thresholds_b_3\[k\]} + 23.(sign_b_i_3);' \
-  "s/= \(.*~thresholds_b_3\[k\]}\) +/= ((\1) \& ~23'((HYPOTHESES == iht_pkg::lane_hyps(7, 5) \&\& k == 0) ? 4 : 0)) +/"
+  'margin_i_3\[k\] = {3.b000, fold_b_i_3} + {1.b0, ~thresholds_b_3\[k\]} + 27.(sign_b_i_3);' \
+  "s/= \(.*~thresholds_b_3\[k\]}\) +/= ((\1) \& ~27'((HYPOTHESES == iht_pkg::lane_hyps(7, 5) \&\& k == 0) ? 4 : 0)) +/"
 
 # THE FILTER'S OPERAND VALID HELD AT 1
 # No run can show this one at the ports: the extra results repeat the last fetch's slot and RE,
