@@ -562,29 +562,30 @@ the worst paths cross. Synthesis flattens the block, so only registers, clock
 gates and macros keep their unit's name. Every other cell takes the unit that
 most of its labelled neighbours have, outward from the named cells over nets of
 at most 24 pins. Of a tenth of the named registers, held out and labelled the
-same way, 90.9% came out right in run r26, so the borders in the picture are
-good to a few cells.
+same way, 89.3% came out right on release 2.2's layout, so the borders in the
+picture are good to a few cells.
 
 .. image:: units.png
 
-The figures below are from run r26, seven lanes (die 264.1 x 176.0 um, notch
-east of x = 158.4 um and north of y = 88.0 um). Coordinates are in um, and a
-centre is the area-weighted mean of the unit's cells.
+The figures below are from release 2.2's layout (runs r35 and r38, whose routed
+DEFs are equal), seven lanes (die 264.1 x 176.0 um, notch east of x = 158.4 um
+and north of y = 88.0 um). Coordinates are in um, and a centre is the
+area-weighted mean of the unit's cells.
 
 ==============  ==========  ================  ==========  ==================
 Unit            Centre      Central 90% box   RMS radius  Wire inside (mm)
 ==============  ==========  ================  ==========  ==================
-matched filter  74, 68      34-102, 41-94     31          62.4
-scheduler       133, 95     100-202, 55-136   43          48.7
-lane 0          167, 56     141-186, 11-90    30          4.5
-lane 1          165, 50     146-181, 17-84    22          5.8
-lane 2          164, 72     146-182, 24-101   27          7.5
-lane 3          140, 43     119-171, 23-75    24          11.0
-lane 4          123, 55     106-145, 17-114   31          22.0
-lane 5          143, 125    119-186, 50-161   42          41.1
-lane 6          180, 35     168-193, 24-53    11          1.7
-hub             219, 30     193-242, 6-55     21          50.5
-survivor store  153, 32     135-218, 9-66     24          22.3
+matched filter  69, 62      30-100, 24-86     29          67.2
+scheduler       119, 89     99-167, 15-154    47          79.5
+lane 0          163, 47     140-192, 16-84    25          5.5
+lane 1          172, 47     155-189, 19-68    19          6.1
+lane 2          184, 56     156-199, 31-72    19          9.6
+lane 3          139, 39     119-177, 26-62    24          12.6
+lane 4          183, 76     140-217, 44-102   37          26.2
+lane 5          146, 118    121-200, 48-163   42          39.8
+lane 6          191, 30     179-209, 23-47    11          1.6
+hub             229, 28     198-255, 6-53     26          48.8
+survivor store  154, 31     134-237, 9-56     27          22.6
 ==============  ==========  ================  ==========  ==================
 
 The macros stand where the floorplan puts them: the RE buffer in two rows of
@@ -592,31 +593,29 @@ four at the top of the west arm, the channel buffer below it, and the survivor
 store's four macros in two stacks against the notch's west edge. The standard
 cells follow the data flow:
 
-* The lanes gather round the survivor store. Lane 4 (rank 2, QPSK and 16QAM)
-  sits west of the store in the south band, lanes 0, 1, 3 and 6 beside and
-  north of the store, and lane 5 (rank 2, 64QAM and 256QAM), the largest, north
-  of the band in the west arm's east part, against the notch.
+* The lanes gather round the survivor store. Lanes 0, 1, 3 and 6 sit beside
+  and north of the store in the south band, lane 4 (rank 2, QPSK and 16QAM)
+  north-east of it below the notch, and lane 5 (rank 2, 64QAM and 256QAM), the
+  largest, north of the band in the west arm's east part, against the notch.
 * The hub sits at the east end of the south band, east of the store.
 * The matched filter sits between the channel buffer and the RE buffer that it
-  reads, and the scheduler north of the lanes, between the filter and the
-  hub.
+  reads, and the scheduler, which now forms rank 2's zero-forcing estimates,
+  in a column between the filter and the lanes.
 
 Per bit, from a register to the first logic cell that it drives:
 
 =================================  =====  ========  ===============
 Path                               Bits   Wire um   Buffers per bit
 =================================  =====  ========  ===============
-survivor store slots to lanes      205    9.3       1.8
-lane results to hub (lanes 0-6)    25     21-89     1.8-3.3
-scheduler broadcast to lanes       264    49.4      2.3
+survivor store slots to lanes      205    17.9      1.6
+lane results to hub (lanes 0-6)    25     23-40     2.3-3.2
+scheduler broadcast to lanes       367    39.4      2.5
 =================================  =====  ========  ===============
 
-Lane 4's results travel farthest (89 um), since the lane sits west of the
-store and the hub east of it. Of 467 mm of routed wire, 70 mm (15.0%) is on
-nets that join two units, most of it between the channel buffer and the
-matched filter (11.5 mm) and between the hub and the store (5.8 mm). The worst
-paths of ``clk`` in the flow's timing (30.7 to 39.9 ps) lie inside lanes 4 and
-5 or run from the store's slots into a lane's first stage, 44 to 70 um long
-along their cells, so slack is set by the units' own stages and not by the
-distances between them. The broadcast and the lanes' results need no
-transport stage of their own.
+Of 507 mm of routed wire, 66 mm (13.1%) is on nets that join two units, most of
+it between the channel buffer and the matched filter (9.3 mm) and between the
+hub and the store (6.3 mm). The worst paths of ``clk`` in the flow's timing
+(24.9 to 29.8 ps) lie inside the matched filter and inside the scheduler's
+zero-forcing products, 30 to 49 um long along their cells, so slack is set by
+the units' own stages and not by the distances between them. The broadcast
+and the lanes' results need no transport stage of their own.
