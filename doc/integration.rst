@@ -9,10 +9,11 @@ specification (*Interferer hypothesis tester: interface*), and the clocks,
 modes and resets in the specification (*Interferer hypothesis tester*,
 sections Resets and Clocks and modes).
 
-Every figure below comes from run r30, the release build of release 2.0:
-the clean ``make signoff`` run whose database the views are built from, and
-``make handoff`` on that build (Building the views). A figure of release 1.1
-(run r18) or earlier stands only where a comparison needs it, and says so.
+Every figure below comes from the release build of release 2.2: run r38,
+the clean ``make signoff`` run, for the sign-off figures, and ``make
+handoff`` on the same layout for the views and their checks (Building the
+views). A figure of release 1.1 (run r18) or earlier stands only where a
+comparison needs it, and says so.
 
 Views
 -----
@@ -72,11 +73,11 @@ Report                          Check
                                 M7 and its net count
 ==============================  ================================================
 
-On r30 ``iht_physical.v`` holds the DEF's 169,344 instances of 290 masters:
-82,034 logic cells, 4,914 well taps, 36,001 fill and 46,395 decap cells.
-All 338,688 supply pins are on VDD or VSS as the DEF gives them. The table
-of clock nets holds the report's 120 nets, with 5,597.60 um on M5 to M7
-against the report's 5,597.6 um. Each net's length is rounded to 0.01 um in
+On r38 ``iht_physical.v`` holds the DEF's 191,645 instances of 280 masters:
+103,291 logic cells, 4,914 well taps, 41,004 fill and 42,436 decap cells.
+All 383,290 supply pins are on VDD or VSS as the DEF gives them. The table
+of clock nets holds the report's 146 nets, with 6,429.00 um on M5 to M7
+against the report's 6,429.0 um. Each net's length is rounded to 0.01 um in
 the table and each layer's sum to 0.1 um in the report, and the check allows
 exactly that. A net with less than 0.005 um on a layer reads 0.00 there, so
 the table may count fewer nets on a layer than the report, never more.
@@ -91,22 +92,23 @@ south-west corner.
 ==================================  =====  =====  =========================
 Ports                               Side   Layer  Position (um)
 ==================================  =====  =====  =========================
-``scan_in[8:0]``                    west   M4     y 5.100 to 5.964
-``chn_data[127:0]``                 west   M4     y 16.428 to 63.180
-``scan_en``                         west   M4     y 40.524
-``scan_out[8:0]``                   west   M4     y 58.956 to 60.684
-``rst_n``                           west   M4     y 67.884
-``chn_tag``, ``chn_first``,         west   M4     y 80.652 to 83.532
-``chn_ready``, ``chn_valid``
-``clk``                             west   M4     y 88.044
-``smp_ready``, ``smp_valid``,       west   M4     y 92.172 to 98.412
-``smp_first``, ``smp_tag``
-``smp_data[127:0]``                 west   M4     y 103.500 to 169.932
-``test_mode``                       west   M4     y 109.356
-``dec_valid``                       south  M5     x 145.260
-``dec_ready``, ``dec_data[31:0]``   south  M5     x 180.972 to 184.044
-``ring_rst_n``, ``ring_clk``,       north  M5     x 141.996 to 148.428
-``ring_in_*``, ``ring_out_*``
+``scan_in[8:0]``                    west   M4     y 5.100 to 5.868
+``scan_out[8:0]``                   west   M4     y 19.116 to 25.836
+``scan_en``                         west   M4     y 25.260
+``chn_data[127:0]``                 west   M4     y 29.004 to 66.540
+``clk``                             west   M4     y 60.300
+``chn_tag``, ``chn_first``          west   M4     y 65.964 to 68.268
+``chn_valid``, ``chn_ready``,       west   M4     y 70.284 to 70.764
+``rst_n``
+``smp_ready``, ``smp_valid``        west   M4     y 71.532 to 72.012
+``test_mode``                       west   M4     y 74.124
+``smp_tag``, ``smp_first``          west   M4     y 75.468 to 78.924
+``smp_data[127:0]``                 west   M4     y 105.228 to 164.268
+``dec_valid``, ``dec_ready``,       south  M5     x 144.204 to 175.116
+``dec_data[31:0]``
+``ring_rst_n``                      north  M5     x 100.044
+``ring_clk``                        north  M5     x 104.844
+``ring_in_*``, ``ring_out_*``       north  M5     x 142.188 to 148.428
 ==================================  =====  =====  =========================
 
 North means the north edge of the west arm (y = 176.040 um). The notch edges
@@ -126,34 +128,36 @@ Clocks
 
 The budgets at the ports count from the mean clock arrival at the
 registers, so the chip balances its own tree to that arrival. The clock
-check on the extracted wires of r30 gives, in ps from the clock port, with
+check on the extracted wires of r38 gives, in ps from the clock port, with
 the grade:
 
 ========  ============  ==============  ===============================  =====
 Corner    Clock         Pins            Insertion min / mean / max       Skew
 ========  ============  ==============  ===============================  =====
-SS        ``clk``       all registers   232.3 / 248.2 / 264.8            32.6
-SS        ``clk``       port registers  233.5 / 243.6 / 257.1            23.7
-SS        ``clk``       SRAM clock      237.8 / 248.7 / 260.4            22.7
-SS        ``ring_clk``  all registers   128.3 / 131.9 / 134.1            5.8
-FF        ``clk``       all registers   141.0 / 154.6 / 167.1            26.1
-FF        ``clk``       port registers  148.2 / 154.7 / 165.5            17.3
-FF        ``clk``       SRAM clock      151.3 / 160.7 / 168.2            16.9
-FF        ``ring_clk``  all registers   82.2 / 84.3 / 86.0               3.8
+SS        ``clk``       all registers   247.9 / 262.6 / 281.9            34.0
+SS        ``clk``       port registers  253.8 / 260.5 / 273.7            19.9
+SS        ``clk``       SRAM clock      251.4 / 259.3 / 267.2            15.9
+SS        ``ring_clk``  all registers   150.2 / 151.5 / 154.5            4.3
+FF        ``clk``       all registers   154.3 / 163.3 / 175.1            20.8
+FF        ``clk``       port registers  157.9 / 163.5 / 173.3            15.4
+FF        ``clk``       SRAM clock      161.1 / 165.6 / 171.3            10.1
+FF        ``ring_clk``  all registers   93.9 / 98.7 / 99.5               5.6
 ========  ============  ==============  ===============================  =====
 
-The port registers and SRAM clock pins lie within 14.7 ps of the mean at SS
-and 13.7 ps at FF, against the 45.5 ps that the clock check allows.
+The port registers and SRAM clock pins lie within 11.3 ps of the mean at SS
+and 10.0 ps at FF, against the 45.5 ps that the clock check allows.
 ``iht_clock_layers.rpt`` has TT as well.
 
-- ``clk`` (909 ps) enters at the west pin. Its trunk, the 120 nets above
-  the last buffer level, runs on M5 to M7 apart from pin access, and so do
-  its global route guides. Each SRAM clock buffer stands beside a leaf buffer
-  and drives its SRAM clock pins (18 in all) over a leaf net of its own.
+- ``clk`` (909 ps) enters at the west pin. Its trunk, 136 of the 146 nets
+  above the last buffer level, runs on M5 to M7 apart from pin access, and
+  so do its global route guides. Each SRAM clock buffer stands beside a leaf
+  buffer and drives its SRAM clock pins (18 in all) over a leaf net of its
+  own.
   ``iht_clock_nets.tsv`` lists every trunk net's length on each layer.
 - ``ring_clk`` (10 ns) enters on the north edge and is asynchronous to
-  ``clk``. Its tree serves 249 registers, with about 132 ps of insertion at
-  SS.
+  ``clk``. Its tree serves 249 registers, with about 152 ps of insertion at
+  SS. Its trunk, the other 10 nets above the last buffer level, keeps to M5
+  to M7 as well.
 - In shift mode both clocks run at 10 ns through the same trees. The
   ``scan_en`` port drives its own buffer tree, rooted at the port.
 
@@ -191,7 +195,7 @@ with each order and with a reset of each domain alone in mid-pull
 (``tests/xreset/``). After the first pull, the four-state runs send an RB
 alone and then a full bank of ten in every order, and the random-start runs
 that release ``rst_n`` first send four RBs; every decision must equal the
-reference model's. On r30 the four-state runs matched 12 decisions in each
+reference model's. On r38 the four-state runs matched 12 decisions in each
 order and the eight early-release random runs four each.
 
 Supply
@@ -204,13 +208,13 @@ arm they run from y = 2.151 to 173.889 um, and over the east arm to 87.020
 um. Inside, M8 and M9 form a mesh over M5 and M6 straps and the M1 and M2
 rails, and every SRAM has M5 straps over its M4 supply pins.
 
-Measured on r30 by the sign-off power and drop analysis, at TT on the
+Measured on r38 by the sign-off power and drop analysis, at TT on the
 bench's sustained workload (``test=workload``, seed 1):
 
-- power 153.3 mW, of which the report gives 111.1 mW to the macros; the
+- power 157.6 mW, of which the report gives 111.1 mW to the macros; the
   sign-off configuration adds 4 mW to each of the 14 SRAM macros, as the
   specification asks;
-- static drop 1.01% on VDD and 1.21% on VSS (8.4 mV), against the block's
+- static drop 1.06% on VDD and 1.52% on VSS (10.6 mV), against the block's
   share of 3% per rail.
 
 The drop is fed over the full length of the M9 pins. The chip's own drop
@@ -220,14 +224,14 @@ modelled.
 Scan
 ----
 
-Nine chains hold the 12,532 scan flops. The four reset synchronizer
+Nine chains hold the 13,305 scan flops. The four reset synchronizer
 flops are the only registers left out.
 
 =======  ============  =====
 Chain    Clock         Flops
 =======  ============  =====
-0 to 2   ``clk``       1,535 each
-3 to 7   ``clk``       1,536 each
+0 to 5   ``clk``       1,632 each
+6 and 7  ``clk``       1,633 each
 8        ``ring_clk``  247
 =======  ============  =====
 
@@ -265,23 +269,23 @@ both.
 corner in OpenSTA, through the model and through the flat netlist with the
 SPEF and the grade, with the same clocks, drivers and loads and a port delay
 of 0. A model slack may exceed the flat one by at most 3.5 ps and fall short
-of it by at most 15 ps. On r30, 2,376 slacks of 396 ports:
+of it by at most 15 ps. On r38, 2,376 slacks of 396 ports:
 
 =======  ======  =========================  ==============================
 Corner   Check   Model above flat, at most  Model below flat, at most
 =======  ======  =========================  ==============================
-SS       setup   0.53 ps                    3.77 ps (``smp_ready``)
-SS       hold    1.58 ps (``scan_in[2]``)   0.49 ps (``scan_out[8]``)
-TT       setup   0.27 ps                    0.46 ps
-TT       hold    1.47 ps                    0.23 ps
-FF       setup   0.20 ps                    5.93 ps (``scan_out[8]``)
-FF       hold    1.43 ps                    0.14 ps
+SS       setup   0.58 ps                    2.83 ps (``scan_out[8]``)
+SS       hold    1.37 ps (``scan_in[2]``)   0.45 ps (``ring_out_data[20]``)
+TT       setup   0.28 ps                    0.51 ps
+TT       hold    1.24 ps                    0.37 ps
+FF       setup   0.15 ps                    6.93 ps (``scan_out[8]``)
+FF       hold    1.16 ps                    0.30 ps
 =======  ======  =========================  ==============================
 
 - Above flat (the model is optimistic): in the model the port's driving
   cell sees the pin as one lumped capacitance, where the flat netlist gives
   it the RC of the net, and we take that to be the cause; it has not been
-  traced further. Integrators should keep 1.6 ps of hold margin at the scan
+  traced further. Integrators should keep 1.4 ps of hold margin at the scan
   and stream inputs when they time with the models.
 - Below flat (the model is pessimistic): the scaled clock-to-output arcs,
   where nets (1.05 at SS) or the data path at FF (1.05) carry less late
@@ -291,15 +295,16 @@ FF       hold    1.43 ps                    0.14 ps
 Both bounds were set from the first comparison, on r14 (2.96 ps above and
 12.41 ps below), about a fifth above those figures, rounded up to 0.5 ps. The
 rule that the constraint checks use, the largest figure plus half, is met by
-r30's figures with room: 1.58 ps above takes 2.4 of 3.5 ps, and 5.93 ps
-below takes 8.9 of 15 ps. Neither bound was changed for release 2.0.
+r38's figures with room: 1.37 ps above takes 2.1 of 3.5 ps, and 6.93 ps
+below takes 10.4 of 15 ps. Neither bound has changed since r14.
 
 Ring inputs' hold
 ~~~~~~~~~~~~~~~~~
 
 Written with the inputs switching together, as in release 1.1, the models
-made the ring inputs' hold tighter than flat timing: 14.62 ps at SS on r18,
-and 16.43 ps on r26 (``ring_in_data[17]``), beyond the 15 ps bound.
+made the ring inputs' hold tighter than flat timing, by 14.62 ps at SS on
+r18, close to the 15 ps bound. On r38 the layout tool's joint reading puts
+them up to 8.96 ps below flat timing (``ring_in_data[21]`` at SS).
 ``make hold-terms`` splits each ring input's hold slack at each corner into
 its terms (``work/ring_hold_terms_ss.rpt`` and the same for TT and FF). It
 times the flat netlist in OpenSTA as the model check does, and the final
@@ -309,43 +314,47 @@ split at the register that the layout tool finds worst: the data path from
 the port, the clock's insertion at that register with its derates, the hold
 time, the uncertainty, the port's own delay, and what flat timing gives back
 by finding another register worst. The terms must add up to the difference
-at that register to 0.02 ps, or the report fails. At SS on r30, in ps, a
+at that register to 0.02 ps, or the report fails. At SS on r38, in ps, a
 positive term making the layout tool's slack the larger:
 
-====================  ====  ======  =====  ======  ====  ======  ======================
-Port                  Flat  Layout  Data   Insert  Hold  Other   Gate
-====================  ====  ======  =====  ======  ====  ======  ======================
-``ring_in_data[16]``  50.8  43.4    -20.9  +0.04   -0.6  +14.2   ``_076049_`` AO332x2
-``ring_in_data[17]``  81.3  64.7    -20.5  +0.04   -0.8  +4.7    ``_076050_`` AO332x2
-``ring_in_data[18]``  92.6  79.2    -21.0  +0.04   -0.6  +8.2    ``_076051_`` AO332x2
-``ring_in_data[20]``  94.5  89.2    -18.7  +0.04   -0.4  +13.9   ``_076053_`` AO332x1
-``ring_in_data[22]``  96.9  83.7    -18.5  +0.04   -0.4  +5.7    ``_076055_`` AO332x1
-``ring_in_data[23]``  90.5  80.4    -20.6  +0.04   -0.5  +11.1   ``_076056_`` AO332x2
-====================  ====  ======  =====  ======  ====  ======  ======================
+====================  =====  ======  =====  ======  ====  ======  ======================
+Port                  Flat   Layout  Data   Insert  Hold  Other   Gate
+====================  =====  ======  =====  ======  ====  ======  ======================
+``ring_in_data[16]``  72.7   65.1    -17.7  +0.03   -0.6  +10.8   ``_117572_`` AO332x1
+``ring_in_data[17]``  86.5   79.0    -17.9  +0.03   -0.6  +11.1   ``_117568_`` AO332x1
+``ring_in_data[18]``  84.2   79.9    -18.2  +0.03   -0.6  +14.5   ``_117569_`` AO332x1
+``ring_in_data[19]``  59.1   52.8    -17.8  +0.03   -0.6  +12.2   ``_117566_`` AO332x1
+``ring_in_data[20]``  54.7   49.8    -17.9  +0.03   -0.6  +13.8   ``_117570_`` AO332x1
+``ring_in_data[21]``  82.7   73.8    -17.9  +0.03   -0.7  +9.7    ``_117571_`` AO332x1
+``ring_in_data[22]``  106.0  97.4    -17.8  +0.03   -0.6  +10.0   ``_117601_`` AO332x1
+``ring_in_data[23]``  83.9   76.0    -17.8  +0.03   -0.6  +10.7   ``_117602_`` AO332x1
+====================  =====  ======  =====  ======  ====  ======  ======================
 
 - The data path: each of these ports reaches ``u_ring.ring_out_data[n]``
   through an AO332 whose A2 and A3 pins both carry the port's buffered net.
-  The layout tool takes 18.5 to 21.1 ps off that one arc by reading the two
+  The layout tool takes 17.8 to 18.2 ps off that one arc by reading the two
   pins as switching together, and the rest of the path agrees to 0.1 ps.
-- The ring clock's insertion agrees to 0.05 ps at every ring input, with the
+- The ring clock's insertion agrees to 0.03 ps at every ring input, with the
   same derates in both timings (1.10 late on clock cells and 1.05 on clock
   nets at SS, 0.95 early on data). The model writer's scaling touches only
   the clock-to-output arcs, not the hold constraints.
-- The hold time moves by 0.4 to 0.8 ps, since the faster arc leaves a sharper
-  slew at D. The uncertainty (8 ps) is the same in both, and the model
+- The hold time moves by 0.61 to 0.65 ps, since the faster arc leaves a
+  sharper slew at D. The uncertainty (8 ps) is the same in both, and the model
   leaves it out of its constraint, for the check to add from the SDC.
-- Flat timing finds ``u_ring.shadow[n]`` (``shadow[41]`` for bit 17) worst
-  at these ports, 4.7 to 14.2 ps below its slack to ``ring_out_data[n]``.
-  The gap is the joint reading less that, so it did not follow the data
-  path's length when the ring's registers were moved (one attempt on r26).
+- Flat timing finds ``u_ring.shadow[n]`` (``shadow[41]`` to ``shadow[43]``
+  for bits 17 to 19) worst at these ports, 9.7 to 14.5 ps below its slack to
+  ``ring_out_data[n]``. The gap is the joint reading less that, so it did
+  not follow the data path's length when the ring's registers were moved
+  (one attempt on r26).
 
-The other 28 inputs on the ring clock (``scan_in[8]`` among them) differ by
-at most 0.53 ps at SS. The largest gap was 16.65 ps at SS, 10.36 ps at TT and
-7.86 ps at FF, all at ``ring_in_data[17]``. With the models' setting the
-layout tool's timing agrees with flat timing to within 0.07 ps at every ring
-input and corner, and the written models pass the check (table above).
-Chips whose timer reads inputs that share a signal as switching together
-should keep 17 ps of hold margin at ``ring_in_data[23:16]``.
+The other 26 inputs on the ring clock (``scan_in[8]`` among them) differ by
+at most 0.39 ps at SS. The largest gap is 8.96 ps at SS and 4.57 ps at TT,
+both at ``ring_in_data[21]``, and 1.23 ps at FF at ``ring_in_data[19]``.
+With the models' setting the layout tool's timing agrees with flat timing to
+within 0.08 ps at every ring input and corner, and the written models pass
+the check (table above). Chips whose timer reads inputs that share a signal
+as switching together should keep 9 ps of hold margin at
+``ring_in_data[23:16]``.
 
 The model writer leaves out path exceptions given with ``-through`` or
 ``-to``. The resets therefore carry setup and hold arcs against their clocks
@@ -369,7 +378,7 @@ the SDC in a session whose libraries give the corner:
     source iht_grade.tcl
 
 In ``iht_shift.sdc``, ``scan_en`` is held at 1 on the SE pin of each of the
-12,532 scan flops rather than at the port. OpenSTA takes a clock gate whose
+13,305 scan flops rather than at the port. OpenSTA takes a clock gate whose
 test enable is held at 1 for a constant clock and leaves every register
 behind it without a clock. With the case analysis at the port it timed only
 21 of the flow's 100 worst hold endpoints at SS on run r16 (release 1.0).
@@ -388,27 +397,29 @@ setup at SS, hold at SS and hold at FF it compares the worst slack and the
 slack at each of the hundred worst endpoints, and splits each difference over
 the stages of the path where both timers take the same pins. The comparison
 is written to ``checks/sdc_func_paths.rpt`` and ``checks/sdc_shift_paths.rpt``.
-On r30, with the difference taken as the views' slack less the flow's:
+On r38, with the difference taken as the views' slack less the flow's:
 
 =====  ========  ===========  ===========  ==============  ==============  ======
 Mode   Check     Flow worst   Views worst  Largest above   Largest below   Median
 =====  ========  ===========  ===========  ==============  ==============  ======
-func   setup SS  30.671 ps    30.746 ps    +6.38 ps        -0.03 ps        +0.25
-func   hold SS   13.479 ps    13.460 ps    +0.03 ps        -0.08 ps        0.00
-func   hold FF   8.539 ps     8.532 ps     +0.07 ps        -0.03 ps        0.00
-shift  setup SS  594.255 ps   593.909 ps   +5.65 ps        -0.38 ps        +0.01
-shift  hold SS   13.479 ps    13.460 ps    +0.03 ps        -0.08 ps        0.00
-shift  hold FF   8.539 ps     8.532 ps     +0.07 ps        -0.03 ps        0.00
+func   setup SS  24.947 ps    25.399 ps    +5.15 ps        none            +0.30
+func   hold SS   21.910 ps    21.902 ps    +0.04 ps        -0.03 ps        0.00
+func   hold FF   6.551 ps     6.610 ps     +0.06 ps        -0.04 ps        0.00
+shift  setup SS  694.393 ps   694.395 ps   +0.50 ps        -0.07 ps        +0.02
+shift  hold SS   21.910 ps    21.902 ps    +0.04 ps        -0.03 ps        0.00
+shift  hold FF   6.551 ps     6.610 ps     +0.06 ps        -0.04 ps        0.00
 =====  ========  ===========  ===========  ==============  ==============  ======
 
-The largest differences above are at gates with two inputs on one net, the
-same kind as in the timing models: +4.35 ps of the +6.38 ps on the setup path
-to ``u_mfilt.square_part[0][31]`` lie at one AO332x1 (``_125364_``, A2 and A3
-on one net), and +5.63 ps of the +5.65 ps on the shift-mode path to
-``u_pull.captured[57]`` at one AO32x1 (``_086766_``, A2 and A3 on one net).
-The largest figure below, -0.38 ps, is on the shift-mode path to
-``smp_ready``. The paths traced below are those of releases 1.0 and 1.1 (runs r16 and
-r18), kept because the causes are the same.
+The largest difference above is at a gate with two inputs on one net, the
+same kind as in the timing models: +4.70 ps of the +5.15 ps on the setup path
+to ``u_metric_loop.g_lane[5].u_lane.level_a_q_2[0]`` lie at one OA331x1
+(``_102144_``, entered on B2, with B2 and B3 on one net). In the shift mode
+the largest, +0.50 ps on the reset's bounded path from ``ring_rst_n`` to
+``u_ring.transfer[15]``, has +0.41 ps at one AO32x1 (``_127206_``). Its A2
+and A3 share a net, but the path enters on A1, and we have not traced it
+further. The largest figure below, -0.07 ps, is on the shift-mode path to
+``dec_valid``. The paths traced below are those of releases 1.0 and 1.1
+(runs r16 and r18), kept because the causes are the same.
 
 The 2.04 ps below on r18 were on the shift-mode path from ``rst_n`` to
 ``u_metric_loop.u_sched.fetch_wanted[0]``, which only the reset's
@@ -422,40 +433,43 @@ longer in the views. The tables that each timer picks for that state are the
 likely reason; that was not checked further.
 
 The parasitics are not a source of difference: the layout tool gives the
-flow's worst slacks (20.30, 23.92 and 8.90 ps) from the written SPEF as from
+flow's worst slacks (24.95, 21.91 and 6.55 ps) from the written SPEF as from
 its own extraction. The differences come from delay calculation:
 
 - The layout tool reads the inputs of a gate that carry the same signal as
   switching together, making late arcs later and early arcs earlier. OpenSTA
-  takes them one by one, so the views read better than the flow, and every
-  difference above 1 ps is of this kind. On r16's setup path to
+  takes them one by one, so the views read better than the flow. On r38
+  every difference above 2 ps on a path that both timers take through the
+  same pins is of this kind. On r16's setup path to
   ``u_metric_loop.u_hub.g11_kept[2]`` the flow added 4.4 ps at an OA331x1
   and 4.7 ps at the OA331x2 behind it, before the 1.10 derate, and OpenSTA
   read that endpoint 9.84 ps better. On r18's FF hold path to
   ``u_ring.ring_out_data[17]`` the flow took 9.0 ps off the A2 arc of an
   AO332x1. The joint reading also changes output slews, which moves the
-  setup and hold times at the endpoints by up to 0.5 ps.
+  setup and hold times at the endpoints. On r38 these differ by up to
+  0.88 ps (the setup time at ``g_lane[5]`` ``g_rank2.v_b_i_3[24]``). That
+  path has not been traced.
 - OpenSTA carries the largest slew among a cell's inputs to its output,
-  where the layout tool carries a smaller one. On the shift-mode paths from
-  ``rst_n`` into ``u_ingest.held_first`` an OA21x2 leaves 15.1 ps of slew in
-  OpenSTA and 10.9 ps in the flow, the buffer after it is 1.2 ps slower, and
-  the views read up to 1.61 ps worse. No functional-mode path reads more than
+  where the layout tool carries a smaller one. On r16's shift-mode paths
+  from ``rst_n`` into ``u_ingest.held_first`` an OA21x2 left 15.1 ps of slew
+  in OpenSTA and 10.9 ps in the flow, the buffer after it was 1.2 ps slower,
+  and the views read up to 1.61 ps worse. On r38 no path reads more than
   0.07 ps worse.
-- The worst setup slack differs by 0.56 ps. Of that, 0.44 ps is the
-  endpoint's setup time, 29.02 ps in the flow and 28.58 ps in OpenSTA, where
-  the layout tool's own report of that arc gives 28.58 ps as the table value.
-  We have not traced it further. The other 0.12 ps are cell arcs of the data path.
+- The worst setup slack differs by 0.45 ps. Of that, 0.40 ps is the
+  endpoint's setup time, 28.25 ps in the flow and 27.86 ps in OpenSTA. We
+  have not traced it further. The other 0.06 ps are spread over the clock
+  and data paths.
 - The driving cell of a port and its net are split differently between the
-  port and the first wire, and add up to within 0.002 ps. Clock
-  reconvergence pessimism differs by at most 0.13 ps.
+  port and the first wire, and add up to within 0.012 ps. Clock
+  reconvergence pessimism differs by at most 0.07 ps.
 
 A compared slack passes from 2.5 ps below to 15.0 ps above the flow's, and
 the median difference of each check must lie within 0.5 ps. Each bound is
 the largest r16 figure (1.61 ps below, 9.84 ps above, a median of 0.30 ps)
 with a margin of half of it, rounded up to 0.5 ps. The bounds have not
-changed since. r30's figures lie within them with that margin: 0.38 ps below
-needs 0.57 of 2.5 ps, 6.38 ps above needs 9.57 of 15 ps, and a median of
-0.25 ps needs 0.37 of 0.5 ps. The bounds are uneven because the joint
+changed since. r38's figures lie within them with that margin: 0.07 ps below
+needs 0.10 of 2.5 ps, 5.15 ps above needs 7.72 of 15 ps, and a median of
+0.30 ps needs 0.45 of 0.5 ps. The bounds are uneven because the joint
 reading only ever makes the flow the more pessimistic. A constraint that
 tightens the views, such as a shorter period or a larger uncertainty,
 therefore shows below the flow and fails at 2.5 ps. One that loosens them
@@ -466,9 +480,9 @@ whenever a worst path crossed a gate with a shared signal, and passed any
 error smaller than it.
 
 Integrators who time with OpenSTA will see the block's paths as the flow
-does, or better by up to about 10 ps where the joint reading applies.
+does, or better by up to about 5 ps where the joint reading applies.
 Sign-off times each corner alone, without the other corner's derates, and so
-reads better still (setup +42.8 ps at SS on r30).
+reads better still (setup +31.8 ps at SS on r38).
 
 Estimates
 ---------
@@ -488,7 +502,8 @@ Building the views
     make BUILD=build/flow handoff-faults   # each check on a damaged view
 
 The target builds the flow up to the final database first where its inputs
-changed. On r30 the views and checks took 10 minutes and the 22 fault cases
-7 minutes, beside a sign-off run, most of it the OpenSTA sessions of the
-constraint and timing model checks. ``make hold-terms`` writes the ring
-inputs' hold terms alone.
+changed. On r38's layout the views and checks took 29 minutes beside a
+sign-off run, most of it the clock check and the OpenSTA sessions of the
+timing model, constraint and hold term checks. The 22 fault cases were not
+run on release 2.2's layout. ``make hold-terms`` writes the ring inputs'
+hold terms alone.
