@@ -504,6 +504,6 @@ Building the views
 The target builds the flow up to the final database first where its inputs
 changed. On r38's layout the views and checks took 29 minutes beside a
 sign-off run, most of it the clock check and the OpenSTA sessions of the
-timing model, constraint and hold term checks. The 22 fault cases were not
-run on release 2.2's layout. ``make hold-terms`` writes the ring inputs'
-hold terms alone.
+timing model, constraint and hold term checks. ``make handoff-faults`` took
+21 minutes on the same layout, and each of its 22 damaged views failed its
+check. ``make hold-terms`` writes the ring inputs' hold terms alone.

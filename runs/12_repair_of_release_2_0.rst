@@ -4,7 +4,7 @@ Repair of release 2.0 and release 2.2
 Release 2.0's RTL had four faults that show at the ports with legal input.
 Release 2.2 mends each at its cause, adds a test that fails on release 2.0's
 RTL and passes on the repair, and is laid out once more on release 2.0's
-outline, pins and floorplan. This record gives the causes, the arithmetic that
+outline and floorplan. This record gives the causes, the arithmetic that
 was chosen and why, the area and timing work on the new logic, and the runs.
 
 The four faults
@@ -202,6 +202,11 @@ Not done or not run
   the sign-off mutants.
 - ``make rtl-equivalence`` compares against release 2.0's RTL, whose
   arithmetic the repair changes on purpose; it was not run.
+- The pin placement follows the netlist, so 399 of the 404 pins moved
+  against release 2.0 within their edges, layers and regions (the PINS
+  sections of release 2.0's placed DEF and r38's routed DEF compared); the
+  block is not a drop-in for release 2.0, and pins fixed at release 2.0's
+  places are the next step.
 - The 16-lane build was simulated and synthesized (by the filter's unit
   synthesis and the directed bench) but not laid out.
 - The design review's reading found the rank 2 estimate weaker than the

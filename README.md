@@ -24,7 +24,9 @@ Release 2.2 is the signed-off release. It is release 2.0 with its RTL
 repaired: the layer score's fixed point, rank 2's layer a sliced on its
 zero-forcing estimate, the filter's rate from 13 lanes up and the design's
 assertions in shift mode. Its RTL is frozen at 0f89d51. The layout keeps
-release 2.0's outline, pins, floorplan and flow. Run r38 is a clean `make signoff SIGNOFF_ARGS=--record`
+release 2.0's outline, floorplan and flow; the pins keep their edges, layers
+and regions, but the pin placement follows the netlist, and 399 of the 404
+pins moved against release 2.0 (the integration notes give the new places). Run r38 is a clean `make signoff SIGNOFF_ARGS=--record`
 of commit 43518da in a fresh clone with an empty build folder: **SIGNOFF PASS**
 (28 checks passed, six not applicable) and every own check passed, the
 floorplan check with utilization as listed in `signoff/pending` (below).
@@ -131,6 +133,9 @@ Open:
   (design review, row 18); a cut sized for each column is the fix in view;
 - rank 2 with parallel columns or one column zero slices layer a to 1 + j
   (design review, row 19; a limit stated in the specification);
+- not a drop-in for release 2.0: 399 of 404 pins moved within their edges
+  and regions; pins fixed at release 2.0's places in the floorplan are the
+  next step;
 - size: 14 SRAM macros against 16, since seven lanes need four survivor
   macros;
 - lane size: about 4,200 cells a lane at seven lanes against the plan's
