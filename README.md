@@ -26,15 +26,15 @@ zero-forcing estimate, the filter's rate from 13 lanes up and the design's
 assertions in shift mode. Its RTL is frozen at 0f89d51. The layout keeps
 release 2.0's outline, floorplan and flow; the pins keep their edges, layers
 and regions, but the pin placement follows the netlist, and 399 of the 404
-pins moved against release 2.0 (the integration notes give the new places). Run r38 is a clean `make signoff SIGNOFF_ARGS=--record`
-of commit 43518da in a fresh clone with an empty build folder: **SIGNOFF PASS**
-(28 checks passed, six not applicable) and every own check passed, the
-floorplan check with utilization as listed in `signoff/pending` (below).
-`make handoff` on the same layout (run r35's build, whose routed DEF equals
-r38's) passed every check of the views, and all 22 damaged views of
-`make handoff-faults` failed. `runs/12_repair_of_release_2_0.rst`
-is the record, `runs/signoff.csv` holds r38's figures and `runs/runs.rst`
-the runs.
+pins moved against release 2.0 (the integration notes give the new places).
+Run r38 is a clean `make signoff SIGNOFF_ARGS=--record` of commit 43518da in
+a fresh clone with an empty build folder: **SIGNOFF PASS** (28 checks
+passed, six not applicable) and every own check passed, the floorplan check
+with utilization as listed in `signoff/pending` (below). `make handoff` on
+the same layout (run r35's build, whose routed DEF equals r38's) passed
+every check of the views, and all 22 damaged views of `make handoff-faults`
+failed. `runs/12_repair_of_release_2_0.rst` is the record,
+`runs/signoff.csv` holds r38's figures and `runs/runs.rst` the runs.
 
 One target is open: utilization over the L is 68.0% routed (66.2% placed)
 against 63% within 3 points. The repair adds about 1,030 um2 of synthesized
