@@ -165,6 +165,10 @@ DEF as r35 and r37:
     power-split          PASS  sign-off power 157.562 mW, of which macros 111.125 mW, standard
                          cells 46.437 mW
 
+The release run on r38's build (``signoff run signoff/iht.toml --release``)
+ended in SIGNOFF PASS, 29 checks passed (lock, goals and record included, the
+record's 19 figures equal to r38's).
+
 The two uncovered lines are the saturation of z' and of u in the scheduler,
 which no channel of the benches reaches; the scheduler's unit bench reaches
 both. ``make handoff`` on r35's build passed every check of the views (LEF

@@ -33,7 +33,9 @@ passed, six not applicable) and every own check passed, the floorplan check
 with utilization as listed in `signoff/pending` (below). `make handoff` on
 the same layout (run r35's build, whose routed DEF equals r38's) passed
 every check of the views, and all 22 damaged views of `make handoff-faults`
-failed. `runs/12_repair_of_release_2_0.rst` is the record,
+failed. The release run on r38's build, `signoff run signoff/iht.toml
+--release`, ended in **SIGNOFF PASS** (29 checks passed, lock, goals and
+record included). `runs/12_repair_of_release_2_0.rst` is the record,
 `runs/signoff.csv` holds r38's figures and `runs/runs.rst` the runs.
 
 One target is open: utilization over the L is 68.0% routed (66.2% placed)
