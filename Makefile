@@ -39,11 +39,13 @@ equivalence: $(BUILD)/equivalence/result.rpt
 
 # STAGE KEYS
 # A stage runs again only when the content of its inputs or the tools' versions change, not their
-# dates: its key holds a hash of both and is rewritten only when that hash differs.
+# dates: its key holds a hash of both and is rewritten only when that hash differs. The hash goes
+# to a file named for the process first, so that make runs side by side on a built folder, as CI
+# runs them, do not write the same file.
 $(BUILD)/%.key: FORCE
 	@mkdir -p $(@D)
-	@{ echo '$(TOOL_VERSIONS)'; sha256sum $(KEY_$(subst /,_,$*)); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
+	@new=$@.new.$$$$; { echo '$(TOOL_VERSIONS)'; sha256sum $(KEY_$(subst /,_,$*)); } | sha256sum > $$new; \
+	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$*: inputs changed"; fi
 
 $(BUILD)/floorplan.key: $(BUILD)/synth/iht.v
 $(BUILD)/place.key: $(BUILD)/floorplan.odb

@@ -1,4 +1,4 @@
-#!/bin/sh
+#!/usr/bin/env bash
 set -u
 cd "$(dirname "$0")/../.."
 root=$(pwd)
@@ -81,6 +81,27 @@ killed=0
 survived=0
 broken=0
 
+# The faults run side by side, each in a folder of its own, at most $jobs_max at a time (each build
+# takes three threads). Each job counts its own outcome; the counts and the messages are gathered
+# in the order of the faults once every job has ended.
+jobs_max=${DIRECTED_MUTANT_JOBS:-5}
+job_count=0
+job() {
+  job_count=$((job_count + 1))
+  out="$build/jobs/$(printf '%03d' $job_count)"
+  mkdir -p "$build/jobs"
+  (
+    killed=0
+    survived=0
+    broken=0
+    "$@"
+    echo "$killed $survived $broken" > "$out.count"
+  ) > "$out.log" 2>&1 &
+  while [ "$(jobs -r -p | wc -l)" -ge "$jobs_max" ]; do
+    wait -n
+  done
+}
+
 # BASELINE
 mkdir -p "$build/baseline/rtl"
 cp "$rtl"/*.sv "$build/baseline/rtl/"
@@ -127,26 +148,26 @@ mutant() {
 # FAULTS
 
 # The row mask keeps every row through the RB, so emptied rows are read again with old slots.
-mutant sched_row_mask_stop lane_emptied sched.sv \
+job mutant sched_row_mask_stop lane_emptied sched.sv \
   "result_slot == 4'(c)) && !result_stop" 's/!result_stop/result_stop/'
 
 # At the first RE the empty places of lane 6 ("none" alone) come up filled, and the place that the
 # table fills goes empty. The sign-off command drew row 1.
 for row in 1 2 3; do
-  mutant store_first_re_lane6_row$row first_re survivor_store.sv \
+  job mutant store_first_re_lane6_row$row first_re survivor_store.sv \
     'slot_valid\[l\] <= place_filled\[l\]\[hyp_row_q\];' \
     "s/place_filled\[l\]\[hyp_row_q\];/place_filled[l][hyp_row_q] ^ (l == LANES - 1 \&\& hyp_row_q == 3'd$row);/"
 done
-mutant store_first_re_lane6_row0 "all_zero first_re" survivor_store.sv \
+job mutant store_first_re_lane6_row0 "all_zero first_re" survivor_store.sv \
   'slot_valid\[l\] <= place_filled\[l\]\[hyp_row_q\];' \
   "s/place_filled\[l\]\[hyp_row_q\];/place_filled[l][hyp_row_q] ^ (l == LANES - 1 \&\& hyp_row_q == 3'd0);/"
 
 # Ties of a pass go to the lower lane instead of the lower ID.
-mutant hub_lane_order all_zero hub.sv 'assign lower_id = ' "s/assign lower_id = .*;/assign lower_id = 1'b1;/"
+job mutant hub_lane_order all_zero hub.sv 'assign lower_id = ' "s/assign lower_id = .*;/assign lower_id = 1'b1;/"
 
 # Bit 2 of fold + ~T held at 0 before the sign is added, on the first threshold of layer b's I rail
 # in lane 5 alone, as the sign-off command drew it. Only v = -(2 kg_b + 1) changes the compare.
-mutant lane5_layer_b_first_threshold layer_b_edge lane.sv \
+job mutant lane5_layer_b_first_threshold layer_b_edge lane.sv \
   'margin_i_3\[k\] = {3.b000, fold_b_i_3} + {1.b0, ~thresholds_b_3\[k\]} + 27.(sign_b_i_3);' \
   "s/= \(.*~thresholds_b_3\[k\]}\) +/= ((\1) \& ~27'((HYPOTHESES == iht_pkg::lane_hyps(7, 5) \&\& k == 0) ? 4 : 0)) +/"
 
@@ -154,28 +175,31 @@ mutant lane5_layer_b_first_threshold layer_b_edge lane.sv \
 # No run can show this one at the ports: the extra results repeat the last fetch's slot and RE,
 # which the scheduler no longer waits for, and the data of every awaited result is unchanged.
 # The scheduler's assertion that every result is awaited catches it in the project's simulator.
-name=mfilt_operand_valid
-folder="$build/$name"
-# Both its assignments, the reset and the load, are held at 1.
-if ! reason=$(prepare "$folder" mfilt.sv 'operand_valid *<= ' "s/operand_valid *<= .*;/operand_valid <= 1'b1;/" 2); then
-  echo "$name: BROKEN, $reason"
-  broken=$((broken + 1))
-else
-  failing=$(run_verilator "$folder" $all)
-  echo "$name: at the ports (Verilator, no assertions) failing runs: ${failing:-none}"
-  file_list "$folder" > "$folder/simulator.f"
-  echo "$root/tb/iht_bounds.sv" >> "$folder/simulator.f"
-  sh tools/simulate.sh --timescale 1ns/1ps iht_directed_tb "$folder/simulator.f" +test=one_rb_bank +seed=1 \
-    +period_ns=$period > "$folder/simulator.log" 2>&1
-  if grep -q 'matched filter result for slot .* not expected' "$folder/simulator.log"; then
-    echo "$name: killed by the scheduler's assertion in the project's simulator (one_rb_bank)"
-    grep -m 1 'not expected' "$folder/simulator.log" | sed 's/^/    /'
-    killed=$((killed + 1))
+mfilt_operand_valid() {
+  name=mfilt_operand_valid
+  folder="$build/$name"
+  # Both its assignments, the reset and the load, are held at 1.
+  if ! reason=$(prepare "$folder" mfilt.sv 'operand_valid *<= ' "s/operand_valid *<= .*;/operand_valid <= 1'b1;/" 2); then
+    echo "$name: BROKEN, $reason"
+    broken=$((broken + 1))
   else
-    echo "$name: SURVIVED the scheduler's assertion in the project's simulator"
-    survived=$((survived + 1))
+    failing=$(run_verilator "$folder" $all)
+    echo "$name: at the ports (Verilator, no assertions) failing runs: ${failing:-none}"
+    file_list "$folder" > "$folder/simulator.f"
+    echo "$root/tb/iht_bounds.sv" >> "$folder/simulator.f"
+    sh tools/simulate.sh --timescale 1ns/1ps iht_directed_tb "$folder/simulator.f" +test=one_rb_bank +seed=1 \
+      +period_ns=$period > "$folder/simulator.log" 2>&1
+    if grep -q 'matched filter result for slot .* not expected' "$folder/simulator.log"; then
+      echo "$name: killed by the scheduler's assertion in the project's simulator (one_rb_bank)"
+      grep -m 1 'not expected' "$folder/simulator.log" | sed 's/^/    /'
+      killed=$((killed + 1))
+    else
+      echo "$name: SURVIVED the scheduler's assertion in the project's simulator"
+      survived=$((survived + 1))
+    fi
   fi
-fi
+}
+job mfilt_operand_valid
 
 # CHECKS OF THE RUNS
 # Each of these faults must fail the run with the message of the check written for it, which shows
@@ -267,47 +291,64 @@ bench_fault() {
   check_fault "$name" "$run" "$message"
 }
 
-rtl_fault decision_not_held backpressure_first "withdrawn before it was taken" sched.sv \
+job rtl_fault decision_not_held backpressure_first "withdrawn before it was taken" sched.sv \
   'end else if (dec_ready) begin' 's/end else if (dec_ready) begin/end else begin/'
-rtl_fault loop_waits_for_port backpressure_first "were not tested during the hold" sched.sv \
+job rtl_fault loop_waits_for_port backpressure_first "were not tested during the hold" sched.sv \
   'assign start = found && reads_free' 's/;$/ \&\& !(dec_valid \&\& !dec_ready);/'
-rtl_fault eleventh_slot backpressure_first "the eleventh RB offered in the hold started" ingest.sv \
+job rtl_fault eleventh_slot backpressure_first "the eleventh RB offered in the hold started" ingest.sv \
   "(fill_count != SLOT_W'(SLOTS))" "s/ [&] (fill_count != SLOT_W'(SLOTS))//"
-rtl_fault swap_before_decisions backpressure_first "the model gives" sched.sv \
+job rtl_fault swap_before_decisions backpressure_first "the model gives" sched.sv \
   'assign work_idle = ' 's/assign work_idle = .*;/assign work_idle = !(|active);/'
 
 # The port's valid falls for one cycle in the second cycle of a hold, and the same word comes back.
-held_fault valid_gap_in_hold "withdrawn before it was taken" iht.sv \
+job held_fault valid_gap_in_hold "withdrawn before it was taken" iht.sv \
   'assign dec_valid = dec_valid_q & ~rst;' \
   's/assign dec_valid = .*;/logic refused;\n  logic refused_before;\n  always_ff @(posedge clk) refused <= dec_valid_q \& ~dec_ready;\n  always_ff @(posedge clk) refused_before <= refused;\n  assign dec_valid = dec_valid_q \& ~rst \& ~(refused \& ~refused_before \& ~dec_ready);/'
 
 # The tag field follows the output slot, which has already moved on to the next decision.
-held_fault tag_follows_slot "changed while held" sched.sv \
+job held_fault tag_follows_slot "changed while held" sched.sv \
   'dec_data <= out_word;' \
   's/dec_data <= out_word;/dec_data <= out_word;\n    end else begin\n      dec_data[7:0] <= work_tags[8*out_slot +: 8];/'
 
-bench_fault no_signal_switch lane_emptied "RBs whose decision stale slots would change" \
+job bench_fault no_signal_switch lane_emptied "RBs whose decision stale slots would change" \
   'rb = emptied_rb(i % 4, 2 + i \/ 4);' 's/2 + i \/ 4/RB_RES/'
-bench_fault one_rb_stops_early one_rb_bank "an RB that runs all 48 REs" \
+job bench_fault one_rb_stops_early one_rb_bank "an RB that runs all 48 REs" \
   "start(make_set(24'hffffff, 24'hffffff, noise_register(300.0)));" "s/24'hffffff, 24'hffffff/24'hffffff, 0/"
-bench_fault layer_b_not_found layer_b_edge "layer b's I value of ID 19 at" \
+job bench_fault layer_b_not_found layer_b_edge "layer b's I value of ID 19 at" \
   'offset < 32 && !found' 's/offset < 32/offset < -32/'
-bench_fault layer_b_on_threshold layer_b_edge "one unit more for ID 19 with the rail at" \
+job bench_fault layer_b_on_threshold layer_b_edge "one unit more for ID 19 with the rail at" \
   'if (value == -(2\*kg + 1))' 's/-(2\*kg + 1)/-(2*kg)/'
-bench_fault layer_b_rival layer_b_edge "ID 19 best at the first RE" \
+job bench_fault layer_b_rival layer_b_edge "ID 19 best at the first RE" \
   'if (id != 19 && ' 's/id != 19/id != 20/'
-bench_fault no_short_holds all_zero "no offered decision was held" \
+job bench_fault no_short_holds all_zero "no offered decision was held" \
   "return 2 + int'((mix >> 8) % 15);" 's/return 2 + .*;/return 0;/'
-bench_fault layer_b_stop_above_lead layer_b_edge "ID 19 by lead at the first RE" \
+job bench_fault layer_b_stop_above_lead layer_b_edge "ID 19 by lead at the first RE" \
   "start(make_set(24'hffffff, int'(lead), NOISE));" "s/int'(lead)/int'(lead) + 1/"
-bench_fault layer_b_rescored layer_b_edge "layer b rescored as the model scores ID 19" \
+job bench_fault layer_b_rescored layer_b_edge "layer b rescored as the model scores ID 19" \
   "total = longint'(filter.e) + " "s/longint'(filter.e) + /longint'(filter.e) + 1 + /"
-bench_fault clean_other_id clean_qpsk "the model names ID" \
+job bench_fault clean_other_id clean_qpsk "the model names ID" \
   "'{4000, 0, 0, 4000}, '{4000, 0, 4000, 0}), 1);" 's/), 1);/), 4);/'
-bench_fault shift_two_rbs shift_mode "three RBs taken" \
+job bench_fault shift_two_rbs shift_mode "three RBs taken" \
   'push_rb(emptied_rb(i, RB_RES));' 's/push_rb(/if (i > 0) push_rb(/'
-bench_fault shift_seven_after shift_mode "eight decisions after the resets" \
+job bench_fault shift_seven_after shift_mode "eight decisions after the resets" \
   'push_rb(i % 2 == 0 ? emptied_rb(i % 4, RB_RES) : zero_channel_rb(700 \* i));' 's/push_rb(/if (i > 0) push_rb(/'
+
+wait
+index=1
+while [ $index -le $job_count ]; do
+  out="$build/jobs/$(printf '%03d' $index)"
+  cat "$out.log"
+  if [ -f "$out.count" ]; then
+    read -r k s b < "$out.count"
+    killed=$((killed + k))
+    survived=$((survived + s))
+    broken=$((broken + b))
+  else
+    echo "job $index ended without its count ($out.log)"
+    broken=$((broken + 1))
+  fi
+  index=$((index + 1))
+done
 
 echo "mutants: $killed killed, $survived survived, $broken broken"
 if [ $survived -ne 0 ] || [ $broken -ne 0 ]; then
