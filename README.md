@@ -228,5 +228,11 @@ check 22 minutes, the random-start reset runs 25). It ends with one line a
 check and exits 1 on any failure; `SIGNOFF_ARGS=--record` writes
 `runs/signoff.csv`. `make handoff` took about 35 minutes and `make handoff-faults` 21, beside
 other runs. `.ci/run` empties its
-build folder first, so each CI run rebuilds everything; the last CI run on
-record passed in 4,285 seconds, on release 2.0's design.
+build folder first, so each CI run rebuilds everything. It runs three lines
+of steps side by side: the layout and the hand-off views in the background,
+the function checks, then the checks of the layout beside the gate-level
+simulations. The last CI run on record, on a clean clone of ae976e3 with an
+empty HOME and environment, passed 34 of 34 steps in 2,882 seconds (hand-off
+views 874 s and their faults 466 s, the directed bench's faults 792 s, the
+random-start reset runs 724 s); its layout equals r38's (flow setup +24.9 ps,
+hold +21.9 / +6.6 ps).
