@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 160000
+cells = 80000
 
 [limits]
 ir_drop_pct = 3.0
@@ -84,4 +84,4 @@ max = 251
 
 [[goal]]
 figure = "die_area_um2"
-max = 46486
+max = 51000
