@@ -99,25 +99,34 @@ Rank 2 finds its candidate pair (x_a, x_b) by zero forcing layer a and
 cancelling it from layer b. Slicing layer a on v(c) would leave layer b's share
 gd(c) x_b in the observation, which picks a wrong point on most REs unless the
 two columns are orthogonal and of equal gain. The zero-forcing estimates of the
-two ports are taken once per RE and serve both precoders:
+two ports are taken once per RE from the full Gram terms and zs, with no bit
+cut before the products, and serve both precoders:
 
-* sh is the smallest shift with (G00s + G11s) >> sh below 256, and G'00, G'11 and
-  G'01 (I and Q apart) are the Gram terms shifted right by sh.
-* z'_k = sat11(zs_k >> sh), I and Q apart, where sat11 limits to [-1024, 1023].
-* d = max(0, G'00 G'11 - |G'01|^2), once per record.
-* u0 = sat20(G'11 z'_0 - G'01 z'_1) and u1 = sat20(G'00 z'_1 - conj(G'01) z'_0), I and
-  Q apart, where sat20 limits to [-524288, 524287]. u / d is G^-1 z.
+* D = G00s G11s - |G01s|^2 and T = G00s + G11s, once per record.
+* Where D is at least T, u0 = G11s zs_0 - G01s zs_1 and u1 = G00s zs_1 -
+  conj(G01s) zs_0, I and Q apart, and d = D. Then u / d is G^-1 z.
+* Where D is below T, the smaller eigenvalue of the Gram matrix is below about
+  one unit, so the Gram terms cannot tell the columns apart: they are parallel,
+  or one of them is zero or nearly so. The estimate is then that of a rank one
+  Gram matrix, its pseudo-inverse, u0 = zs_0, u1 = zs_1 and d = T, which splits
+  z between the ports as the columns do. Where T is 0 as well, so are u and d.
+* sh is the smallest shift with d >> sh below 16384, and the lanes take
+  d' = d >> sh and u'_k = sat20(u_k >> sh), I and Q apart, where sat20 limits to
+  [-524288, 524287].
 
-A channel keeps |G01s| at most (G00s + G11s) / 2, so u stays inside sat20 for every
-RB. Where the columns are parallel or one is zero, d is 0, the estimate carries no
-information and layer a slices to 1 + j. The cut keeps few bits of a column much
-weaker than the other, so rank 2 with unequal or correlated columns is named less
-often than the exact max-log metric names it (design review, row 18).
+The shift keeps d' at 14 bits, its top bit set where it cuts, and u' at the
+same scale, so the slice of layer a loses at most two units in 8192 of the
+ratio u / d. A u' at the limit of sat20 lies at least 32 d' from zero, and the
+largest slicer threshold of every constellation (2 N_m kz) is below 1.1 d', so
+n(c) can be misjudged only where both ports' estimates lie beyond 30 d' with
+opposite signs. On a column 15.6 dB weaker than the other (the bench run
+``test=rank2_weak_port``) and on a zero column (``test=rank2_zero_column``) the
+candidate pair is the max-log pair, and the accuracy test covers weak and correlated columns (below).
 
 Layer a and layer b then follow:
 
-* Layer a takes its point x_a from o = n(c) = u0 + conj(c) u1, precoded like v, at
-  g = kz = (K d) >> 9. Its distance term uses o_v = 16 v(c) and kg from gs(c), so the
+* Layer a takes its point x_a from o = n(c) = u'0 + conj(c) u'1, precoded like v,
+  at g = kz = (K d') >> 9. Its distance term uses o_v = 16 v(c) and kg from gs(c), so the
   sign of x_a need not be that of v(c).
 * w = gd(c) x_a, a complex product with odd multipliers of at most 15.
 * v_b = 16 v(-c) - ((K w) >> 6), I and Q apart, in units of 1/16.
@@ -169,7 +178,7 @@ saturates at 16777215. 48 increments of at most 262143 never reach it.
 
 Widths that hold every intermediate value exactly (signed where a sign can
 occur): zs, G01s 18; e, G00s, G11s 18 unsigned; v 19; gs 20 and kg 23 unsigned;
-G'00 and G'11 8 unsigned, G'01 9; z' 11; u 20; d and kz 14 unsigned; n 21; gd 20;
+u 37 and D 36; T 19 and d 35 unsigned; u' 20; d' and kz 14 unsigned; n 21; gd 20;
 w 26; v_b 25; t 30; K t + 1024 w P 37.
 
 Sequential test
