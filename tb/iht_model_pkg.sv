@@ -316,7 +316,8 @@ package iht_model_pkg;
     return x;
   endfunction
 
-  // u = adj(G') z' with the Gram terms and z cut by one shift, G00' + G11' below 256, d = det(G')
+  // u = adj(G) z and d = det(G) where the determinant reaches the trace, else the rank one
+  // estimate u = zs and d = trace, both shifted until d is below 2^14
   function automatic zf_t zf_ports(input c18_t zs0, input c18_t zs1, input logic [17:0] g00,
                                    input logic [17:0] g11, input c18_t g01);
     /* verilator no_inline_task */
@@ -330,24 +331,53 @@ package iht_model_pkg;
     longint z0i;
     longint z1r;
     longint z1i;
+    longint det;
+    longint trace;
+    longint u0r;
+    longint u0i;
+    longint u1r;
+    longint u1i;
+    longint d;
+    a = longint'(g00);
+    b = longint'(g11);
+    cr = longint'(g01.re);
+    ci = longint'(g01.im);
+    z0r = longint'(zs0.re);
+    z0i = longint'(zs0.im);
+    z1r = longint'(zs1.re);
+    z1i = longint'(zs1.im);
+    det = a*b - (cr*cr + ci*ci);
+    trace = a + b;
+    if (det >= trace) begin
+      u0r = b*z0r - (cr*z1r - ci*z1i);
+      u0i = b*z0i - (cr*z1i + ci*z1r);
+      u1r = a*z1r - (cr*z0r + ci*z0i);
+      u1i = a*z1i - (cr*z0i - ci*z0r);
+      d = det;
+    end else if (trace > 0) begin
+      u0r = z0r;
+      u0i = z0i;
+      u1r = z1r;
+      u1i = z1i;
+      d = trace;
+    end else begin
+      // Columns this small can leave zs nonzero at a zero trace; the estimate is zero all the same.
+      u0r = 0;
+      u0i = 0;
+      u1r = 0;
+      u1i = 0;
+      d = 0;
+    end
+
+    // common shift
     shift = 0;
-    while (((longint'(g00) + longint'(g11)) >> shift) >= 256)
+    while ((d >> shift) >= 16384)
       shift++;
-    a = longint'(g00) >> shift;
-    b = longint'(g11) >> shift;
-    cr = longint'(g01.re) >>> shift;
-    ci = longint'(g01.im) >>> shift;
-    z0r = sat11(longint'(zs0.re) >>> shift);
-    z0i = sat11(longint'(zs0.im) >>> shift);
-    z1r = sat11(longint'(zs1.re) >>> shift);
-    z1i = sat11(longint'(zs1.im) >>> shift);
-    result.u0r = sat20(b*z0r - (cr*z1r - ci*z1i));
-    result.u0i = sat20(b*z0i - (cr*z1i + ci*z1r));
-    result.u1r = sat20(a*z1r - (cr*z0r + ci*z0i));
-    result.u1i = sat20(a*z1i - (cr*z0i - ci*z0r));
-    result.d = a*b - (cr*cr + ci*ci);
-    if (result.d < 0)
-      result.d = 0;
+    result.u0r = sat20(u0r >>> shift);
+    result.u0i = sat20(u0i >>> shift);
+    result.u1r = sat20(u1r >>> shift);
+    result.u1i = sat20(u1i >>> shift);
+    result.d = d >> shift;
     return result;
   endfunction
 
