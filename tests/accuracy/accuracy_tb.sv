@@ -7,7 +7,14 @@ module accuracy_tb;
   localparam real AMP      = 3000.0;    // rms of a channel entry
   localparam int  RBS      = 100;       // per group and SNR
   localparam int  BAR      = 90;        // percent named right in every group
-  localparam int  GROUPS   = 16;
+  localparam int  GROUPS   = 22;
+
+  // channel kinds
+  localparam int  INDEPENDENT = 0;
+  localparam int  WEAK_PORT   = 1;      // port 1's entries 13 dB below port 0's
+  localparam int  CORRELATED  = 2;      // each port 1 entry correlated 0.95 with its port 0 entry
+  localparam real WEAK_SCALE  = 0.22360679774997896;   // 1/sqrt(20)
+  localparam real RHO         = 0.95;
 
   // GROUPS
   // A group sends its IDs in turn: first, first + stride and so on.
@@ -17,31 +24,50 @@ module accuracy_tb;
     int    count;
     int    stride;
     int    snr_db;
+    int    channel;
   } group_t;
 
   group_t groups[GROUPS] = '{
-    '{"rank 1 QPSK",    1,  4, 4, 10},
-    '{"rank 1 QPSK",    1,  4, 4, 20},
-    '{"rank 1 QPSK",    1,  4, 4, 40},
-    '{"rank 1 16QAM",   2,  4, 4, 40},
-    '{"rank 1 64QAM",   3,  4, 4, 40},
-    '{"rank 1 256QAM",  4,  4, 4, 40},
-    '{"rank 2 QPSK",    17, 2, 4, 20},
-    '{"rank 2 QPSK",    17, 2, 4, 40},
-    '{"rank 2 16QAM",   18, 2, 4, 20},
-    '{"rank 2 16QAM",   18, 2, 4, 40},
-    '{"rank 2 64QAM",   19, 2, 4, 20},
-    '{"rank 2 64QAM",   19, 2, 4, 40},
-    '{"rank 2 256QAM",  20, 2, 4, 20},
-    '{"rank 2 256QAM",  20, 2, 4, 40},
-    '{"none",           0,  1, 1, 10},
-    '{"none",           0,  1, 1, 40}
+    '{"rank 1 QPSK",    1,  4, 4, 10, INDEPENDENT},
+    '{"rank 1 QPSK",    1,  4, 4, 20, INDEPENDENT},
+    '{"rank 1 QPSK",    1,  4, 4, 40, INDEPENDENT},
+    '{"rank 1 16QAM",   2,  4, 4, 40, INDEPENDENT},
+    '{"rank 1 64QAM",   3,  4, 4, 40, INDEPENDENT},
+    '{"rank 1 256QAM",  4,  4, 4, 40, INDEPENDENT},
+    '{"rank 2 QPSK",    17, 2, 4, 20, INDEPENDENT},
+    '{"rank 2 QPSK",    17, 2, 4, 40, INDEPENDENT},
+    '{"rank 2 16QAM",   18, 2, 4, 20, INDEPENDENT},
+    '{"rank 2 16QAM",   18, 2, 4, 40, INDEPENDENT},
+    '{"rank 2 64QAM",   19, 2, 4, 20, INDEPENDENT},
+    '{"rank 2 64QAM",   19, 2, 4, 40, INDEPENDENT},
+    '{"rank 2 256QAM",  20, 2, 4, 20, INDEPENDENT},
+    '{"rank 2 256QAM",  20, 2, 4, 40, INDEPENDENT},
+    '{"none",           0,  1, 1, 10, INDEPENDENT},
+    '{"none",           0,  1, 1, 40, INDEPENDENT},
+
+    // Rank 2 256QAM is left out here, because on these channels the exact max-log metric cannot
+    // tell it from 64QAM either.
+    '{"rank 2 QPSK",    17, 2, 4, 40, WEAK_PORT},
+    '{"rank 2 16QAM",   18, 2, 4, 40, WEAK_PORT},
+    '{"rank 2 64QAM",   19, 2, 4, 40, WEAK_PORT},
+    '{"rank 2 QPSK",    17, 2, 4, 40, CORRELATED},
+    '{"rank 2 16QAM",   18, 2, 4, 40, CORRELATED},
+    '{"rank 2 64QAM",   19, 2, 4, 40, CORRELATED}
   };
+
+  function automatic string channel_text(input int channel);
+    case (channel)
+      WEAK_PORT: return "weak port 1";
+      CORRELATED: return "correlated";
+      default: return "independent";
+    endcase
+  endfunction
 
   // ONE RB
   // One channel for the whole RB, entries of rms AMP, uniform symbols and white noise of complex
-  // variance sigma2 per antenna. ID 0 sends nothing.
-  function automatic rb_data_t clean_rb(input int id, input real sigma2);
+  // variance sigma2 per antenna. ID 0 sends nothing. The weak and correlated kinds derive port 1
+  // from the same draws, so the independent groups keep their RBs.
+  function automatic rb_data_t clean_rb(input int id, input real sigma2, input int channel);
     real h_re[4][2];
     real h_im[4][2];
     real col_re[4];
@@ -65,6 +91,14 @@ module accuracy_tb;
       for (int k = 0; k < 2; k++) begin
         h_re[a][k] = AMP * 0.7071067811865476 * gauss();
         h_im[a][k] = AMP * 0.7071067811865476 * gauss();
+      end
+    for (int a = 0; a < 4; a++)
+      if (channel == WEAK_PORT) begin
+        h_re[a][1] *= WEAK_SCALE;
+        h_im[a][1] *= WEAK_SCALE;
+      end else if (channel == CORRELATED) begin
+        h_re[a][1] = RHO * h_re[a][0] + $sqrt(1.0 - RHO * RHO) * h_re[a][1];
+        h_im[a][1] = RHO * h_im[a][0] + $sqrt(1.0 - RHO * RHO) * h_im[a][1];
       end
     for (int k = 0; k < 2; k++) begin
       for (int a = 0; a < 4; a++) begin
@@ -165,8 +199,8 @@ module accuracy_tb;
     below = 0;
     failing = "";
 
-    $display("%s %6s %6s %5s %6s %8s  %s", padded("group", 14), "SNR dB", "NOISE", "RBs", "right", "percent",
-             "named instead");
+    $display("%s %s %6s %6s %5s %6s %8s  %s", padded("group", 14), padded("channel", 12), "SNR dB", "NOISE",
+             "RBs", "right", "percent", "named instead");
     foreach (groups[g]) begin
       sigma2 = AMP * AMP / $pow(10.0, real'(groups[g].snr_db) / 10.0);
       noise = noise_setting(sigma2);
@@ -175,7 +209,7 @@ module accuracy_tb;
         named[i] = 0;
       for (int k = 0; k < RBS; k++) begin
         id = groups[g].first + groups[g].stride * (k % groups[g].count);
-        rb = clean_rb(id, sigma2);
+        rb = clean_rb(id, sigma2, groups[g].channel);
         word = test_rb(rb.samples, rb.records, PRUNE_RESET, STOP_RESET, noise, 8'(k));
         if (named_id(word) == id)
           right++;
@@ -195,11 +229,13 @@ module accuracy_tb;
         wrong = {wrong, $sformatf(" ID %0d x%0d", most, named[most])};
         named[most] = 0;
       end
-      $display("%s %6d %6d %5d %6d %7.1f%%  %s", padded(groups[g].name, 14), groups[g].snr_db, noise, RBS,
-               right, 100.0 * real'(right) / real'(RBS), wrong);
+      $display("%s %s %6d %6d %5d %6d %7.1f%%  %s", padded(groups[g].name, 14),
+               padded(channel_text(groups[g].channel), 12), groups[g].snr_db, noise, RBS, right,
+               100.0 * real'(right) / real'(RBS), wrong);
       if (right * 100 < BAR * RBS) begin
         below++;
-        failing = {failing, $sformatf("; %s at %0d dB", groups[g].name, groups[g].snr_db)};
+        failing = {failing, $sformatf("; %s, %s, at %0d dB", groups[g].name, channel_text(groups[g].channel),
+                                      groups[g].snr_db)};
       end
     end
 
