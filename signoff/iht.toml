@@ -179,6 +179,8 @@ plusargs = [
   "+test=layer_b_edge +seed=6",
   "+test=clean_qpsk +seed=7",
   "+test=clean_rank2 +seed=8",
+  "+test=rank2_weak_port +seed=14",
+  "+test=rank2_zero_column +seed=15",
   "+test=shift_mode +seed=9",
   "+test=shift_mode +seed=12 +shift_at=130"
 ]

@@ -919,6 +919,22 @@ module iht_directed_tb;
                           '{-1265, 1265, 1265, 1265}, '{-3795, 0, 0, 0}), 18);
   endtask
 
+  // ID 18 sending x_a = (3 + j)/sqrt10 and x_b = (3 + 3j)/sqrt10 on every RE over a column 1 of 2000,
+  // 15.6 dB below column 0. A cut of the Gram terms and z to 8 bits would lose column 1 here.
+  task automatic run_rank2_weak_port();
+    run_clean(constant_rb('{12000, 12000, 12000, 12000}, '{0, 0, 0, 0},
+                          '{2000, -2000, 0, 0}, '{0, 0, 2000, -2000},
+                          '{11384, 11384, 12017, 10752}, '{6957, 8222, 7589, 7589}), 18);
+  endtask
+
+  // ID 17 sending x_a + x_b = -2j/sqrt2 over a zero column 1, so the determinant is 0 and the rank
+  // one estimate serves. IDs 17 and 21 tie on every RE and the lower ID is named.
+  task automatic run_rank2_zero_column();
+    run_clean(constant_rb('{4000, 4000, 4000, 4000}, '{0, 0, 0, 0},
+                          '{0, 0, 0, 0}, '{0, 0, 0, 0},
+                          '{0, 0, 0, 0}, '{-2828, -2828, -2828, -2828}), 17);
+  endtask
+
   // RATE AT SIXTEEN LANES
   // With nothing pruned an RE takes ceil(25/L) passes, two at 16 lanes, so the worst RB costs 96
   // lane cycles. A bank swap costs about 28 cycles a bank of ten RBs at any lane count (194.8
@@ -1024,6 +1040,8 @@ module iht_directed_tb;
       "layer_b_edge": run_layer_b_edge();
       "clean_qpsk": run_clean_qpsk();
       "clean_rank2": run_clean_rank2();
+      "rank2_weak_port": run_rank2_weak_port();
+      "rank2_zero_column": run_rank2_zero_column();
       "sixteen_lanes": run_sixteen_lanes();
       "shift_mode": run_shift_mode();
       default: fail($sformatf("unknown test %s", name));
