@@ -54,7 +54,7 @@ module sched #(
   output logic signed [20:0]        lane_gram_minus_real,
   output logic signed [20:0]        lane_gram_plus_imag,
   output logic signed [20:0]        lane_gram_minus_imag,
-  output logic signed [19:0]        lane_zf0_i,       // zero-forcing port estimates times det(G')
+  output logic signed [19:0]        lane_zf0_i,       // zero-forcing port estimates times d, shifted with it
   output logic signed [19:0]        lane_zf0_q,
   output logic signed [19:0]        lane_zf1_i,
   output logic signed [19:0]        lane_zf1_q,
@@ -107,6 +107,8 @@ module sched #(
   logic [4:0]          loop_timer [CONTEXTS];
   logic [89:0]         filter [CONTEXTS];         // zs0, zs1, e of the next RE
   logic [71:0]         gram [CONTEXTS];
+  logic [93:0]         ports [CONTEXTS];          // u0', u1' and d' of the next RE
+  logic [2:0]          cuts [CONTEXTS];           // shift of the record's Gram terms
 
   logic [3:0]          bank_size;
   logic [3:0]          turn;                      // round-robin start
@@ -207,6 +209,7 @@ module sched #(
   logic                mf_take;
   logic [CONTEXTS-1:0] mf_hit;
   logic [CONTEXTS-1:0] mf_load;                 // result registered, written in this cycle
+  logic [CONTEXTS-1:0] ports_load;              // port estimates written, the context ready
   logic                mf_gram_load;
   logic [89:0]         mf_filter_q;
   logic [71:0]         mf_gram_q;
@@ -228,8 +231,10 @@ module sched #(
   always_ff @(posedge clk) begin
     if (rst) begin
       mf_load <= '0;
+      ports_load <= '0;
     end else begin
       mf_load <= mf_hit & active;
+      ports_load <= mf_load & active & {CONTEXTS{!swap}};
     end
   end
 
@@ -239,6 +244,133 @@ module sched #(
     mf_gram_q <= {mf_g00, mf_g11, mf_g01_i, mf_g01_q};
     mf_re_q <= mf_re;
   end
+
+  // ZERO-FORCING PORT ESTIMATES
+  // With G' = [a, c; conj(c), b] the cut Gram terms and z' the cut z, the estimates are
+  // u0 = b z0' - c z1' and u1 = a z1' - conj(c) z0', and d = ab - |c|^2. They are formed in three
+  // cycles from the filter result: the cut, the products, then the rank one case and the shift.
+  logic        [17:0] gram_g00;
+  logic        [17:0] gram_g11;
+  logic signed [17:0] gram_g01_i;
+  logic signed [17:0] gram_g01_q;
+  logic        [17:0] gram_span;                // G00 | G11
+  logic        [2:0]  record_shift;
+  logic        [2:0]  cut_shift;
+  logic        [2:0]  cut_shift_q;
+
+  // The shift is found at a record's first RE and kept for the rest, which keeps the sum off the
+  // path from the stored terms.
+  assign {gram_g00, gram_g11, gram_g01_i, gram_g01_q} = mf_gram_valid ? {mf_g00, mf_g11, mf_g01_i, mf_g01_q}
+                                                                      : gram[mf_slot];
+  assign gram_span = mf_g00 | mf_g11;
+
+  always_comb begin
+    record_shift = 3'd0;
+    for (int b = 11; b < 18; b++) begin
+      if (gram_span[b]) begin
+        record_shift = 3'(b - 10);
+      end
+    end
+  end
+
+  assign cut_shift = mf_gram_valid ? record_shift : cuts[mf_slot];
+
+  // z beyond 15 bits estimates a point far outside every constellation
+  function automatic logic signed [14:0] cut_z(input logic signed [17:0] value, input logic [2:0] shift);
+    logic signed [17:0] shifted;
+    shifted = value >>> shift;
+    if (shifted[17:14] != {4{shifted[17]}})
+      return shifted[17] ? -15'sd16384 : 15'sd16383;
+    return shifted[14:0];
+  endfunction
+
+  // A channel's cross term is at most half of G00 + G11 plus one, so 13 bits hold it after the cut.
+  logic        [11:0] cut_a;
+  logic        [11:0] cut_b;
+  logic signed [12:0] cut_cr;
+  logic signed [12:0] cut_ci;
+  logic signed [14:0] cut_z0_i;
+  logic signed [14:0] cut_z0_q;
+  logic signed [14:0] cut_z1_i;
+  logic signed [14:0] cut_z1_q;
+
+  always_ff @(posedge clk) begin
+    cut_a <= 12'(gram_g00 >> cut_shift);
+    cut_b <= 12'(gram_g11 >> cut_shift);
+    cut_cr <= 13'(gram_g01_i >>> cut_shift);
+    cut_ci <= 13'(gram_g01_q >>> cut_shift);
+    cut_z0_i <= cut_z(mf_zs0_i, cut_shift);
+    cut_z0_q <= cut_z(mf_zs0_q, cut_shift);
+    cut_z1_i <= cut_z(mf_zs1_i, cut_shift);
+    cut_z1_q <= cut_z(mf_zs1_q, cut_shift);
+    cut_shift_q <= cut_shift;
+  end
+
+  // PRODUCTS
+  logic signed [12:0] gain_a;
+  logic signed [12:0] gain_b;
+  logic signed [28:0] port_full [4];            // u0 I, u0 Q, u1 I, u1 Q
+  logic signed [25:0] det_full;
+  logic        [12:0] trace;
+  logic signed [14:0] port_plain [4];           // z', the rank one estimate
+
+  assign gain_a = $signed({1'b0, cut_a});
+  assign gain_b = $signed({1'b0, cut_b});
+
+  always_ff @(posedge clk) begin
+    port_full[0] <= gain_b * cut_z0_i - (cut_cr * cut_z1_i - cut_ci * cut_z1_q);
+    port_full[1] <= gain_b * cut_z0_q - (cut_cr * cut_z1_q + cut_ci * cut_z1_i);
+    port_full[2] <= gain_a * cut_z1_i - (cut_cr * cut_z0_i + cut_ci * cut_z0_q);
+    port_full[3] <= gain_a * cut_z1_q - (cut_cr * cut_z0_q - cut_ci * cut_z0_i);
+    det_full <= gain_a * gain_b - (cut_cr * cut_cr + cut_ci * cut_ci);
+    trace <= 13'(cut_a) + 13'(cut_b);
+    port_plain <= '{cut_z0_i, cut_z0_q, cut_z1_i, cut_z1_q};
+  end
+
+  // RANK ONE CASE AND SHIFT
+  // Where d is below the trace, the Gram terms cannot tell the columns apart, and the estimate is
+  // the rank one Gram's, u = z' and d = T. One shift then takes d below 2^14 and u with it.
+  logic               rank_one;
+  logic signed [28:0] port_pick [4];
+  logic        [23:0] det_pick;
+  logic        [3:0]  port_shift;
+  logic signed [28:0] port_shifted [4];
+  logic        [19:0] port_out [4];
+  logic        [13:0] det_out;
+
+  assign rank_one = det_full < $signed({13'd0, trace});
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      port_pick[k] = rank_one ? 29'(port_plain[k]) : port_full[k];
+    end
+  end
+
+  assign det_pick = rank_one ? 24'(trace) : 24'(det_full);
+
+  always_comb begin
+    port_shift = 4'd0;
+    for (int b = 14; b < 24; b++) begin
+      if (det_pick[b]) begin
+        port_shift = 4'(b - 13);
+      end
+    end
+  end
+
+  function automatic logic [19:0] saturate(input logic signed [28:0] value);
+    if (value[28:19] != {10{value[28]}})
+      return value[28] ? 20'h80000 : 20'h7FFFF;
+    return value[19:0];
+  endfunction
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      port_shifted[k] = port_pick[k] >>> port_shift;
+      port_out[k] = saturate(port_shifted[k]);
+    end
+  end
+
+  assign det_out = 14'(det_pick >> port_shift);
 
   // The next RE is asked for at the group's last read, so its result can only land after the last
   // pass has taken the current one into the lane bundle.
@@ -278,7 +410,7 @@ module sched #(
         end
         if (starts) begin
           filter_ready[c] <= 1'b0;
-        end else if (mf_load[c]) begin
+        end else if (ports_load[c]) begin
           filter_ready[c] <= 1'b1;
         end
         if (fetches || retires) begin
@@ -311,7 +443,11 @@ module sched #(
         filter[c] <= mf_filter_q;
         if (mf_gram_load) begin
           gram[c] <= mf_gram_q;
+          cuts[c] <= cut_shift_q;
         end
+      end
+      if (ports_load[c]) begin
+        ports[c] <= {port_out[0], port_out[1], port_out[2], port_out[3], det_out};
       end
     end
   end
@@ -379,38 +515,18 @@ module sched #(
     end
   end
 
-  // A group's passes share its context's z and Gram terms, so these are taken when the group starts,
-  // and the read cycle cuts them from registers.
-  logic [71:0]        issue_zs;
-  logic [71:0]        issue_gram;
-  logic        [17:0] issue_g00;
-  logic        [17:0] issue_g11;
-  logic signed [17:0] issue_g01_i;
-  logic signed [17:0] issue_g01_q;
-  logic        [18:0] issue_gain;
-  logic        [3:0]  issue_shift;
+  // A group's passes share its context's z and port estimates, so these are taken when the group
+  // starts.
+  logic [71:0] issue_zs;
+  logic [93:0] issue_ports;
 
   always_ff @(posedge clk) begin
     if (start) begin
       for (int c = 0; c < CONTEXTS; c++) begin
         if (pick == 4'(c)) begin
           issue_zs <= filter[c][89:18];
-          issue_gram <= gram[c];
+          issue_ports <= ports[c];
         end
-      end
-    end
-  end
-
-  // CUT GRAM TERMS
-  // G' = G >> shift, the smallest shift that takes G00 + G11 below 256
-  assign {issue_g00, issue_g11, issue_g01_i, issue_g01_q} = issue_gram;
-  assign issue_gain = 19'(issue_g00) + 19'(issue_g11);
-
-  always_comb begin
-    issue_shift = 4'd0;
-    for (int b = 8; b < 19; b++) begin
-      if (issue_gain[b]) begin
-        issue_shift = 4'(b - 7);
       end
     end
   end
@@ -419,62 +535,11 @@ module sched #(
   logic signed [17:0] bundle_zs0_q;
   logic signed [17:0] bundle_zs1_i;
   logic signed [17:0] bundle_zs1_q;
-  logic        [7:0]  cut_g00;
-  logic        [7:0]  cut_g11;
-  logic signed [8:0]  cut_g01_i;
-  logic signed [8:0]  cut_g01_q;
-  logic signed [9:0]  cut_g01_sum;              // Re + Im of G01'
-  logic signed [9:0]  cut_g01_diff;             // Re - Im of G01'
-  logic signed [10:0] cut_zs0_i;
-  logic signed [10:0] cut_zs0_q;
-  logic signed [10:0] cut_zs1_i;
-  logic signed [10:0] cut_zs1_q;
-  logic signed [11:0] cut_zs0_sum;              // I + Q of z0'
-  logic signed [11:0] cut_zs0_diff;             // Q - I of z0'
-  logic signed [11:0] cut_zs1_sum;
-  logic signed [11:0] cut_zs1_diff;
-  logic signed [10:0] issue_zs0_i;
-  logic signed [10:0] issue_zs0_q;
-  logic signed [10:0] issue_zs1_i;
-  logic signed [10:0] issue_zs1_q;
-  logic signed [8:0]  issue_cut_i;
-  logic signed [8:0]  issue_cut_q;
+  logic [93:0]        bundle_ports;
 
-  // z takes the same shift and is held to 11 bits: a z beyond them estimates a point well outside
-  // every constellation, which slices to its largest level either way.
-  function automatic logic signed [10:0] cut_z(input logic signed [17:0] value, input logic [3:0] shift);
-    logic signed [17:0] shifted;
-    shifted = value >>> shift;
-    if (shifted[17:10] != {8{shifted[17]}})
-      return shifted[17] ? -11'sd1024 : 11'sd1023;
-    return shifted[10:0];
-  endfunction
-
-  assign issue_zs0_i = cut_z(issue_zs[71:54], issue_shift);
-  assign issue_zs0_q = cut_z(issue_zs[53:36], issue_shift);
-  assign issue_zs1_i = cut_z(issue_zs[35:18], issue_shift);
-  assign issue_zs1_q = cut_z(issue_zs[17:0], issue_shift);
-  assign issue_cut_i = 9'(issue_g01_i >>> issue_shift);
-  assign issue_cut_q = 9'(issue_g01_q >>> issue_shift);
-
-  // A channel's cross term is at most half of G00 + G11 plus two, so 9 bits hold it after the cut.
-  // The sums and differences feed the three-product form of the complex products.
   always_ff @(posedge clk) begin
     {bundle_zs0_i, bundle_zs0_q, bundle_zs1_i, bundle_zs1_q} <= issue_zs;
-    cut_zs0_i <= issue_zs0_i;
-    cut_zs0_q <= issue_zs0_q;
-    cut_zs1_i <= issue_zs1_i;
-    cut_zs1_q <= issue_zs1_q;
-    cut_zs0_sum <= 12'(issue_zs0_i) + 12'(issue_zs0_q);
-    cut_zs0_diff <= 12'(issue_zs0_q) - 12'(issue_zs0_i);
-    cut_zs1_sum <= 12'(issue_zs1_i) + 12'(issue_zs1_q);
-    cut_zs1_diff <= 12'(issue_zs1_q) - 12'(issue_zs1_i);
-    cut_g00 <= 8'(issue_g00 >> issue_shift);
-    cut_g11 <= 8'(issue_g11 >> issue_shift);
-    cut_g01_i <= issue_cut_i;
-    cut_g01_q <= issue_cut_q;
-    cut_g01_sum <= 10'(issue_cut_i) + 10'(issue_cut_q);
-    cut_g01_diff <= 10'(issue_cut_i) - 10'(issue_cut_q);
+    bundle_ports <= issue_ports;
   end
 
   logic [17:0] bundle_e;
@@ -502,47 +567,6 @@ module sched #(
   assign {bundle_g00, bundle_g11, bundle_g01_i, bundle_g01_q} = bundle_gram;
   assign bundle_sum = $signed({3'b000, bundle_g00}) + $signed({3'b000, bundle_g11});
 
-  // ZERO-FORCING PORT ESTIMATES
-  // With G' = [a, c; conj(c), b] and z' the cut z, the estimates are u0 = b z0' - c z1' and
-  // u1 = a z1' - conj(c) z0', and d = ab - |c|^2 is floored at zero. Each complex product takes three
-  // real ones: c z = (k + cr (zq - zi)) j + (k - ci (zi + zq)) with k = zi (cr + ci), and conj(c) z
-  // likewise with k = zi (cr - ci).
-  function automatic logic signed [19:0] saturate(input logic signed [21:0] value);
-    if (value[21:19] != {3{value[21]}})
-      return value[21] ? -20'sd524288 : 20'sd524287;
-    return value[19:0];
-  endfunction
-
-  logic signed [8:0]  cut_a;
-  logic signed [8:0]  cut_b;
-  logic signed [20:0] cross1_common;            // zs1' I (cr + ci)
-  logic signed [20:0] cross0_common;            // zs0' I (cr - ci)
-  logic signed [21:0] cross1_i;                 // Re(c zs1')
-  logic signed [21:0] cross1_q;
-  logic signed [21:0] cross0_i;                 // Re(conj(c) zs0')
-  logic signed [21:0] cross0_q;
-  logic signed [21:0] zf0_i_sum;
-  logic signed [21:0] zf0_q_sum;
-  logic signed [21:0] zf1_i_sum;
-  logic signed [21:0] zf1_q_sum;
-  logic signed [19:0] det;
-
-  assign cut_a = $signed({1'b0, cut_g00});
-  assign cut_b = $signed({1'b0, cut_g11});
-
-  assign cross1_common = cut_zs1_i * cut_g01_sum;
-  assign cross0_common = cut_zs0_i * cut_g01_diff;
-  assign cross1_i = 22'(cross1_common) - cut_g01_q * cut_zs1_sum;
-  assign cross1_q = 22'(cross1_common) + cut_g01_i * cut_zs1_diff;
-  assign cross0_i = 22'(cross0_common) + cut_g01_q * cut_zs0_sum;
-  assign cross0_q = 22'(cross0_common) + cut_g01_i * cut_zs0_diff;
-
-  assign zf0_i_sum = cut_b * cut_zs0_i - cross1_i;
-  assign zf0_q_sum = cut_b * cut_zs0_q - cross1_q;
-  assign zf1_i_sum = cut_a * cut_zs1_i - cross0_i;
-  assign zf1_q_sum = cut_a * cut_zs1_q - cross0_q;
-  assign det = cut_a * cut_b - cut_g01_i * cut_g01_i - cut_g01_q * cut_g01_q;
-
   // LANE OUTPUTS
 
   always_ff @(posedge clk) begin
@@ -556,11 +580,8 @@ module sched #(
     lane_gram_minus_real <= bundle_sum - (21'(bundle_g01_i) <<< 1);
     lane_gram_plus_imag  <= bundle_sum + (21'(bundle_g01_q) <<< 1);
     lane_gram_minus_imag <= bundle_sum - (21'(bundle_g01_q) <<< 1);
-    lane_zf0_i <= saturate(zf0_i_sum);
-    lane_zf0_q <= saturate(zf0_q_sum);
-    lane_zf1_i <= saturate(zf1_i_sum);
-    lane_zf1_q <= saturate(zf1_q_sum);
-    lane_zf_det <= det < 0 ? 18'd0 : 18'(det);
+    {lane_zf0_i, lane_zf0_q, lane_zf1_i, lane_zf1_q} <= bundle_ports[93:14];
+    lane_zf_det <= 18'(bundle_ports[13:0]);
     lane_penalty <= penalty_unit;
   end
 
@@ -712,12 +733,6 @@ module sched #(
   assert property (@(posedge clk) disable iff (rst || !checks_on)
                    issue_valid && issue_last |-> 3'(issue_pass + 3'd1) == rows[issue_slot])
     else $error("group of slot %0d read %0d rows of %0d", issue_slot, issue_pass + 3'd1, rows[issue_slot]);
-  assert property (@(posedge clk) disable iff (rst || !checks_on)
-                   issue_valid |-> (issue_g01_i >>> issue_shift) >= -18'sd256 &&
-                                   (issue_g01_i >>> issue_shift) <= 18'sd255 &&
-                                   (issue_g01_q >>> issue_shift) >= -18'sd256 &&
-                                   (issue_g01_q >>> issue_shift) <= 18'sd255)
-    else $error("slot %0d Gram cross term (%0d, %0d) too large for the cut", issue_slot, issue_g01_i, issue_g01_q);
   assert property (@(posedge clk) disable iff (rst || !checks_on) mf_valid |-> mf_take)
     else $error("matched filter result for slot %0d RE %0d not expected", mf_slot, mf_re);
   assert property (@(posedge clk) disable iff (rst || !checks_on)
