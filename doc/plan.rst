@@ -99,29 +99,34 @@ Rank 2 finds its candidate pair (x_a, x_b) by zero forcing layer a and
 cancelling it from layer b. Slicing layer a on v(c) would leave layer b's share
 gd(c) x_b in the observation, which picks a wrong point on most REs unless the
 two columns are orthogonal and of equal gain. The zero-forcing estimates of the
-two ports are taken once per RE from the full Gram terms and zs, with no bit
-cut before the products, and serve both precoders:
+two ports are taken once per RE and serve both precoders:
 
-* D = G00s G11s - |G01s|^2 and T = G00s + G11s, once per record.
-* Where D is at least T, u0 = G11s zs_0 - G01s zs_1 and u1 = G00s zs_1 -
-  conj(G01s) zs_0, I and Q apart, and d = D. Then u / d is G^-1 z.
-* Where D is below T, the smaller eigenvalue of the Gram matrix is below about
-  one unit, so the Gram terms cannot tell the columns apart: they are parallel,
-  or one of them is zero or nearly so. The estimate is then that of a rank one
-  Gram matrix, its pseudo-inverse, u0 = zs_0, u1 = zs_1 and d = T, which splits
-  z between the ports as the columns do. Where T is 0 as well, so are u and d.
-* sh is the smallest shift with d >> sh below 16384, and the lanes take
-  d' = d >> sh and u'_k = sat20(u_k >> sh), I and Q apart, where sat20 limits to
+* sh is the smallest shift with both G00s >> sh and G11s >> sh below 2048, and
+  G'00, G'11 and G'01 (I and Q apart) are the Gram terms shifted right by sh.
+* z'_k = sat15(zs_k >> sh), I and Q apart, where sat15 limits to [-16384, 16383].
+* D = G'00 G'11 - |G'01|^2 and T = G'00 + G'11, once per record.
+* Where D is at least T, u0 = G'11 z'_0 - G'01 z'_1 and u1 = G'00 z'_1 -
+  conj(G'01) z'_0, I and Q apart, and d = D. Then u / d is G^-1 z.
+* Where D is below T, the smaller eigenvalue of G' is below about one unit, so
+  the Gram terms cannot tell the columns apart: they are parallel, or one of
+  them is zero or nearly so. The estimate is then that of a rank one Gram
+  matrix, its pseudo-inverse, u0 = z'_0, u1 = z'_1 and d = T, which splits z
+  between the ports as the columns do.
+* sh2 is the smallest shift with d >> sh2 below 16384, and the lanes take
+  d' = d >> sh2 and u'_k = sat20(u_k >> sh2), I and Q apart, where sat20 limits to
   [-524288, 524287].
 
-The shift keeps d' at 14 bits, its top bit set where it cuts, and u' at the
-same scale, so the slice of layer a loses at most two units in 8192 of the
-ratio u / d. A u' at the limit of sat20 lies at least 32 d' from zero, and the
-largest slicer threshold of every constellation (2 N_m kz) is below 1.1 d', so
-n(c) can be misjudged only where both ports' estimates lie beyond 30 d' with
-opposite signs. On a column 15.6 dB weaker than the other (the bench run
-``test=rank2_weak_port``) and on a zero column (``test=rank2_zero_column``) the
-candidate pair is the max-log pair, and the accuracy test covers weak and correlated columns (below).
+The cut keeps 11 bits of the larger of G00s and G11s and acts only where the
+Gram terms have more, on channels stronger than about rms 6,000 per entry. A
+column 15.6 dB weaker than the other then keeps 5 to 6 bits. The second shift keeps d' at 14
+bits, its top bit set where it cuts, and u' at the same scale, so the slice of
+layer a loses at most two units in 8192 of the ratio u / d. A u' at the limit of
+sat20 lies at least 32 d' from zero, and the largest slicer threshold of every
+constellation (2 N_m kz) is below 1.1 d', so n(c) can be misjudged only where
+both ports' estimates lie beyond 30 d' with opposite signs. On a column 15.6 dB
+weaker than the other (the bench run ``test=rank2_weak_port``) and on a zero
+column (``test=rank2_zero_column``) the candidate pair is the max-log pair, and
+the accuracy test covers weak and correlated columns (below).
 
 Layer a and layer b then follow:
 
@@ -178,7 +183,8 @@ saturates at 16777215. 48 increments of at most 262143 never reach it.
 
 Widths that hold every intermediate value exactly (signed where a sign can
 occur): zs, G01s 18; e, G00s, G11s 18 unsigned; v 19; gs 20 and kg 23 unsigned;
-u 37 and D 36; T 19 and d 35 unsigned; u' 20; d' and kz 14 unsigned; n 21; gd 20;
+G'00 and G'11 12 unsigned, G'01 13; z' 15; u 29 and D 26; T 13 and d 24 unsigned;
+u' 20; d' and kz 14 unsigned; n 21; gd 20;
 w 26; v_b 25; t 30; K t + 1024 w P 37.
 
 Sequential test

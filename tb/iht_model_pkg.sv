@@ -307,17 +307,18 @@ package iht_model_pkg;
     return x;
   endfunction
 
-  function automatic longint sat11(input longint x);
+  function automatic longint sat15(input longint x);
     /* verilator no_inline_task */
-    if (x > 1023)
-      return 1023;
-    if (x < -1024)
-      return -1024;
+    if (x > 16383)
+      return 16383;
+    if (x < -16384)
+      return -16384;
     return x;
   endfunction
 
-  // u = adj(G) z and d = det(G) where the determinant reaches the trace, else the rank one
-  // estimate u = zs and d = trace, both shifted until d is below 2^14
+  // G' and z' cut until G00' and G11' are below 2^11, then u = adj(G') z' and d = det(G') where
+  // the determinant reaches the trace, else the rank one estimate u = z' and d = trace, both
+  // shifted until d is below 2^14
   function automatic zf_t zf_ports(input c18_t zs0, input c18_t zs1, input logic [17:0] g00,
                                    input logic [17:0] g11, input c18_t g01);
     /* verilator no_inline_task */
@@ -338,14 +339,17 @@ package iht_model_pkg;
     longint u1r;
     longint u1i;
     longint d;
-    a = longint'(g00);
-    b = longint'(g11);
-    cr = longint'(g01.re);
-    ci = longint'(g01.im);
-    z0r = longint'(zs0.re);
-    z0i = longint'(zs0.im);
-    z1r = longint'(zs1.re);
-    z1i = longint'(zs1.im);
+    shift = 0;
+    while ((longint'(g00) >> shift) >= 2048 || (longint'(g11) >> shift) >= 2048)
+      shift++;
+    a = longint'(g00) >> shift;
+    b = longint'(g11) >> shift;
+    cr = longint'(g01.re) >>> shift;
+    ci = longint'(g01.im) >>> shift;
+    z0r = sat15(longint'(zs0.re) >>> shift);
+    z0i = sat15(longint'(zs0.im) >>> shift);
+    z1r = sat15(longint'(zs1.re) >>> shift);
+    z1i = sat15(longint'(zs1.im) >>> shift);
     det = a*b - (cr*cr + ci*ci);
     trace = a + b;
     if (det >= trace) begin
@@ -354,19 +358,12 @@ package iht_model_pkg;
       u1r = a*z1r - (cr*z0r + ci*z0i);
       u1i = a*z1i - (cr*z0i - ci*z0r);
       d = det;
-    end else if (trace > 0) begin
+    end else begin
       u0r = z0r;
       u0i = z0i;
       u1r = z1r;
       u1i = z1i;
       d = trace;
-    end else begin
-      // Columns this small can leave zs nonzero at a zero trace; the estimate is zero all the same.
-      u0r = 0;
-      u0i = 0;
-      u1r = 0;
-      u1i = 0;
-      d = 0;
     end
 
     // common shift
