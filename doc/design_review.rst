@@ -256,20 +256,22 @@ Its rows are numbered 17 to 20, as the reading numbered them.
        Gaussian channels at 40 dB, rank 2 64QAM is named right in 66% of RBs
        and 16QAM in 84%, against 100% for the exact metric.
      - high
-     - Open. In the reading's port of the model, a cut to 1024 names 191 of
-       200 such 64QAM RBs right and the uncut estimate all 200; a cut sized
-       for each column is the fix in view. The accuracy test covers equal
-       columns only.
-     - none yet
+     - The cut keeps 11 bits of the larger column's Gram term, acts only on
+       channels stronger than about rms 6,000 per entry, and the products take
+       the cut terms in full. The accuracy test names rank 2 QPSK to 64QAM
+       right in 97 to 100% of RBs on a port 13 dB weaker and on columns
+       correlated by 0.95.
+     - ``test=rank2_weak_port``; the accuracy test's weak-port and
+       correlated groups
    * - 19
      - With one column zero, d and n are zero and layer a is always taken as
        1 + j. A noiseless RB of ID 17 on column 0 = 4000, column 1 = 0 and
        samples of -2828j is named ID 4, where the exact max-log metric names
        ID 17.
-     - low
-     - Stated as a limit in the specification: with d = 0 the estimate
-       carries no information and layer a slices to 1 + j.
-     - The specification's Metric arithmetic
+     - high
+     - Where D is below the trace, the estimate is the rank one Gram's
+       (u = z', d = T), which splits z between the ports as the columns do.
+     - ``test=rank2_zero_column``
    * - 20
      - The metric bounds that the project's runs bind into the lanes, the hub
        and the scheduler ignored shift mode, so shift mode entered while the

@@ -144,9 +144,13 @@ x_a], K t is the full quadratic form of the candidate pair, the exact max-log
 metric whenever that pair is the nearest one. The accuracy test of the reference
 model sends clean RBs on channels with independent Gaussian entries of rms 3000,
 100 RBs to a group, with NOISE the rounded noise variance (at least 1): rank 1
-QPSK and rank 2 at every modulation are named right in 96 to 100% of RBs at 20 and
+QPSK and rank 2 at every modulation are named right in 97 to 100% of RBs at 20 and
 40 dB, and rank 1 16QAM to 256QAM and "none" at 40 dB, rank 1 QPSK and noise alone
-at 10 dB in 100%.
+at 10 dB in 100%. Rank 2 QPSK to 64QAM at 40 dB on a port 1 whose entries are 13 dB
+weaker, and on port 1 entries correlated with port 0's by 0.95, are named right in
+97 to 100%, and in 98 to 100% on the same kinds of channel at rms 10,000, where
+the Gram terms are cut. Rank 2 256QAM is left out there, because the exact max-log metric cannot
+tell it from 64QAM on such channels either.
 
 A max-log likelihood also holds the 1/M prior of each point, so each hypothesis
 pays a penalty that grows with its constellation size. From the ring register
@@ -478,17 +482,20 @@ only once its result has arrived. From 13 lanes up the Gram terms have six
 products and eight squarers of their own, which work beside the fetch's two
 cycles, so every fetch takes two cycles and has a latency of 6.
 
-Rank 2's zero-forcing estimates u0, u1 and d come from the scheduler as well,
-one set per RE for every lane. The context's z and Gram terms are taken when a
-group starts. In the group's first read cycle they are cut (G00' + G11' below
-256, z' to 11 bits), and in the next cycle ten 11 x 10 products form u0 and u1,
-each complex product in three real ones, and three smaller ones d. The
-estimates reach the lanes with z at cycle 2, so the loop keeps its 14 cycles.
+Rank 2's zero-forcing estimates u0', u1' and d' come from the scheduler as
+well, one set per RE for every lane. They are formed as the filter result is
+stored, in three registered steps: the cut, with the shift found at a record's
+first RE and kept in the context for the rest, then twelve 12 x 15 products
+for u and three for D, then the rank one case and the common shift. A context
+keeps its estimates beside its z, and a group takes both when it starts, so
+the estimates reach the lanes with z at cycle 2 and the loop keeps its 14
+cycles.
 
 The scheduler asks for a context's next RE at the last read of its group (R),
 and the filter takes the fetch at R+2 when no other fetch waits. The result
-then arrives by R+10 and the context is eligible by R+12, also at a record
-start, so the loop timer releases the next pass at R+14 at every RE. The
+then arrives by R+10 and, with the estimates, the context is eligible by R+13,
+also at a record start, so the loop timer releases the next pass at R+14 at
+every RE. The
 project's bench asserts the bound in every RTL run in two cases: a context
 whose fetch was taken at R+2 must be ready at R+13, and a context that is alone
 in its bank must issue by R+14. Where other contexts wait for the filter or the

@@ -5,14 +5,17 @@ module accuracy_tb;
   import iht_stim_pkg::*;
 
   localparam real AMP      = 3000.0;    // rms of a channel entry
+  localparam real STRONG   = 10000.0;   // rms of a strong channel's entry, where the Gram terms are cut
   localparam int  RBS      = 100;       // per group and SNR
   localparam int  BAR      = 90;        // percent named right in every group
-  localparam int  GROUPS   = 22;
+  localparam int  GROUPS   = 28;
 
   // channel kinds
   localparam int  INDEPENDENT = 0;
   localparam int  WEAK_PORT   = 1;      // port 1's entries 13 dB below port 0's
   localparam int  CORRELATED  = 2;      // each port 1 entry correlated 0.95 with its port 0 entry
+  localparam int  WEAK_STRONG = 3;      // weak port 1 on a strong channel
+  localparam int  CORRELATED_STRONG = 4;
   localparam real WEAK_SCALE  = 0.22360679774997896;   // 1/sqrt(20)
   localparam real RHO         = 0.95;
 
@@ -52,19 +55,31 @@ module accuracy_tb;
     '{"rank 2 64QAM",   19, 2, 4, 40, WEAK_PORT},
     '{"rank 2 QPSK",    17, 2, 4, 40, CORRELATED},
     '{"rank 2 16QAM",   18, 2, 4, 40, CORRELATED},
-    '{"rank 2 64QAM",   19, 2, 4, 40, CORRELATED}
+    '{"rank 2 64QAM",   19, 2, 4, 40, CORRELATED},
+    '{"rank 2 QPSK",    17, 2, 4, 40, WEAK_STRONG},
+    '{"rank 2 16QAM",   18, 2, 4, 40, WEAK_STRONG},
+    '{"rank 2 64QAM",   19, 2, 4, 40, WEAK_STRONG},
+    '{"rank 2 QPSK",    17, 2, 4, 40, CORRELATED_STRONG},
+    '{"rank 2 16QAM",   18, 2, 4, 40, CORRELATED_STRONG},
+    '{"rank 2 64QAM",   19, 2, 4, 40, CORRELATED_STRONG}
   };
+
+  function automatic real channel_rms(input int channel);
+    return channel == WEAK_STRONG || channel == CORRELATED_STRONG ? STRONG : AMP;
+  endfunction
 
   function automatic string channel_text(input int channel);
     case (channel)
       WEAK_PORT: return "weak port 1";
       CORRELATED: return "correlated";
+      WEAK_STRONG: return "weak, strong";
+      CORRELATED_STRONG: return "corr., strong";
       default: return "independent";
     endcase
   endfunction
 
   // ONE RB
-  // One channel for the whole RB, entries of rms AMP, uniform symbols and white noise of complex
+  // One channel for the whole RB, entries of rms AMP or STRONG, uniform symbols and white noise of complex
   // variance sigma2 per antenna. ID 0 sends nothing. The weak and correlated kinds derive port 1
   // from the same draws, so the independent groups keep their RBs.
   function automatic rb_data_t clean_rb(input int id, input real sigma2, input int channel);
@@ -89,14 +104,14 @@ module accuracy_tb;
     deviation = $sqrt(sigma2 / 2.0);
     for (int a = 0; a < 4; a++)
       for (int k = 0; k < 2; k++) begin
-        h_re[a][k] = AMP * 0.7071067811865476 * gauss();
-        h_im[a][k] = AMP * 0.7071067811865476 * gauss();
+        h_re[a][k] = channel_rms(channel) * 0.7071067811865476 * gauss();
+        h_im[a][k] = channel_rms(channel) * 0.7071067811865476 * gauss();
       end
     for (int a = 0; a < 4; a++)
-      if (channel == WEAK_PORT) begin
+      if (channel == WEAK_PORT || channel == WEAK_STRONG) begin
         h_re[a][1] *= WEAK_SCALE;
         h_im[a][1] *= WEAK_SCALE;
-      end else if (channel == CORRELATED) begin
+      end else if (channel == CORRELATED || channel == CORRELATED_STRONG) begin
         h_re[a][1] = RHO * h_re[a][0] + $sqrt(1.0 - RHO * RHO) * h_re[a][1];
         h_im[a][1] = RHO * h_im[a][0] + $sqrt(1.0 - RHO * RHO) * h_im[a][1];
       end
@@ -202,7 +217,7 @@ module accuracy_tb;
     $display("%s %s %6s %6s %5s %6s %8s  %s", padded("group", 14), padded("channel", 12), "SNR dB", "NOISE",
              "RBs", "right", "percent", "named instead");
     foreach (groups[g]) begin
-      sigma2 = AMP * AMP / $pow(10.0, real'(groups[g].snr_db) / 10.0);
+      sigma2 = channel_rms(groups[g].channel) ** 2 / $pow(10.0, real'(groups[g].snr_db) / 10.0);
       noise = noise_setting(sigma2);
       right = 0;
       for (int i = 0; i < NUM_HYP; i++)
