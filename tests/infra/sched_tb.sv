@@ -14,6 +14,8 @@ module sched_tb;
   localparam int RECORDS  = 6;
   localparam int RESULT_DELAY = 12;      // hub result after a group's last read
   localparam int TIMEOUT  = 400000;
+  localparam int CUT_TOP  = 7;           // cut of an 18-bit G00 or G11
+  localparam int SECOND_SHIFTS = 9;      // d below 2^22 after the cut
 
   int seed       = 1;
   int banks      = 12;
@@ -118,16 +120,19 @@ module sched_tb;
     int           bits1;
     longint       bound;
     int           turn;
+    int           kind;
     bits0 = $urandom_range(0, 15);
     bits1 = $urandom_range(0, 15);
     for (int f = 0; f < 8; f++) begin
       col0[16*f +: 16] = scaled_field(bits0);
       col1[16*f +: 16] = scaled_field(bits1);
     end
-    case ($urandom % 9)
+    kind = $urandom % 11;
+    case (kind)
       0, 1, 2: gram = gram_terms(col0, col1);
-      // parallel columns, whose determinant comes out at or below zero
-      3, 4: begin
+      // parallel columns, whose determinant comes out at or below zero, and nearly parallel ones,
+      // whose determinant may lie between zero and the trace
+      3, 4, 9: begin
         bits0 = $urandom_range(0, 14);
         turn = $urandom % 4;
         for (int f = 0; f < 8; f++)
@@ -140,17 +145,43 @@ module sched_tb;
             default: col1[32*a +: 32] = {-col0[32*a +: 16], col0[32*a+16 +: 16]};
           endcase
         end
+        if (kind == 9) begin
+          bits1 = $urandom_range(0, 4);
+          for (int f = 0; f < 8; f++)
+            col1[16*f +: 16] = col1[16*f +: 16] + scaled_field(bits1);
+        end
         gram = gram_terms(col0, col1);
       end
-      // every field at full scale, the largest sum a channel reaches
-      5: gram = gram_terms({8{16'h8000}}, {8{16'h8000}});
+      // every field at full scale, the largest sum a channel reaches, or nearly orthogonal columns at
+      // full scale, whose determinant takes the second shift to its largest
+      5: begin
+        if ($urandom % 2) begin
+          gram = gram_terms({8{16'h8000}}, {8{16'h8000}});
+        end else begin
+          for (int f = 0; f < 8; f++) begin
+            col0[16*f +: 16] = 16'($urandom_range(29000, 32767));
+            col1[16*f +: 16] = f < 4 ? col0[16*f +: 16] : -col0[16*f +: 16];
+          end
+          gram = gram_terms(col0, col1);
+        end
+      end
       6: gram = gram_terms('0, '0);
-      // cross terms at the cut's limit, beyond what a channel gives, so that the estimates saturate
+      // cross terms beyond what a channel gives, which put D far below zero
       7: begin
         gram.g00 = 18'($urandom_range(0, 127));
         gram.g11 = 18'($urandom_range(0, 127));
         gram.g01.re = $urandom % 2 ? 18'sd255 : -18'sd256;
         gram.g01.im = $urandom % 2 ? 18'sd255 : -18'sd256;
+      end
+      // columns too weak for G00 and G11 to reach a unit, whose cross term can still floor to -1
+      10: begin
+        bits0 = $urandom_range(0, 6);
+        bits1 = $urandom_range(0, 6);
+        for (int f = 0; f < 8; f++) begin
+          col0[16*f +: 16] = scaled_field(bits0);
+          col1[16*f +: 16] = scaled_field(bits1);
+        end
+        gram = gram_terms(col0, col1);
       end
       default: begin
         gram.g00 = 18'($urandom_range(0, (1 << $urandom_range(1, 18)) - 1));
@@ -301,32 +332,88 @@ module sched_tb;
   logic [20:0] bank_penalty;
   int     checked = 0;
   int     record_starts = 0;
-  int     shift_zero = 0;
-  int     shift_top = 0;
-  int     det_clamped = 0;
-  int     saturated = 0;
+  int     cut_zero = 0;
+  int     cut_top = 0;
+  int     rank_one = 0;
+  int     rank_one_positive = 0;
+  int     rank_one_empty = 0;
+  int     z_saturated = 0;
+  int     u_saturated = 0;
+  int     second_counts [SECOND_SHIFTS];
 
-  // the shift and the determinant before its floor, for the coverage figures alone
-  function automatic void tally(input gram_t gram, input zf_t zf);
-    longint sum;
+  function automatic longint limit(input longint value, input longint low, input longint high, ref bit hit);
+    if (value > high || value < low) begin
+      hit = 1'b1;
+      return value > high ? high : low;
+    end
+    return value;
+  endfunction
+
+  // The estimates are derived here once more from the Gram terms and z for the coverage figures,
+  // and the derivation must agree with the model's.
+  function automatic void tally(input filter_t filter, input gram_t gram, input zf_t zf, input int slot,
+                                input int re);
     longint a;
     longint b;
     longint cr;
     longint ci;
-    int     shift;
-    sum = longint'(gram.g00) + longint'(gram.g11);
-    shift = 0;
-    while ((sum >> shift) >= 256)
-      shift++;
-    a = longint'(gram.g00) >> shift;
-    b = longint'(gram.g11) >> shift;
-    cr = longint'(gram.g01.re) >>> shift;
-    ci = longint'(gram.g01.im) >>> shift;
-    shift_zero += shift == 0;
-    shift_top += shift == 11;
-    det_clamped += a*b - cr*cr - ci*ci < 0;
-    saturated += zf.u0r == 524287 || zf.u0r == -524288 || zf.u0i == 524287 || zf.u0i == -524288 ||
-                 zf.u1r == 524287 || zf.u1r == -524288 || zf.u1i == 524287 || zf.u1i == -524288;
+    longint z [4];
+    longint u [4];
+    longint det;
+    longint trace;
+    longint d;
+    int     cut;
+    int     second;
+    bit     z_hit;
+    bit     u_hit;
+    bit     z_nonzero;
+    cut = 0;
+    while ((longint'(gram.g00) >> cut) > 2047 || (longint'(gram.g11) >> cut) > 2047)
+      cut++;
+    a = longint'(gram.g00) >> cut;
+    b = longint'(gram.g11) >> cut;
+    cr = longint'(gram.g01.re) >>> cut;
+    ci = longint'(gram.g01.im) >>> cut;
+    z = '{longint'(filter.zs0.re), longint'(filter.zs0.im), longint'(filter.zs1.re), longint'(filter.zs1.im)};
+    z_hit = 1'b0;
+    z_nonzero = 1'b0;
+    foreach (z[k]) begin
+      z_nonzero |= z[k] != 0;
+      z[k] = limit(z[k] >>> cut, -16384, 16383, z_hit);
+    end
+    det = a*b - cr*cr - ci*ci;
+    trace = a + b;
+    if (det < trace) begin
+      u = z;
+      d = trace;
+    end else begin
+      u[0] = b*z[0] - cr*z[2] + ci*z[3];
+      u[1] = b*z[1] - cr*z[3] - ci*z[2];
+      u[2] = a*z[2] - cr*z[0] - ci*z[1];
+      u[3] = a*z[3] - cr*z[1] + ci*z[0];
+      d = det;
+    end
+    second = 0;
+    while ((d >> second) > 16383)
+      second++;
+    u_hit = 1'b0;
+    foreach (u[k])
+      u[k] = limit(u[k] >>> second, -524288, 524287, u_hit);
+    if (u[0] != zf.u0r || u[1] != zf.u0i || u[2] != zf.u1r || u[3] != zf.u1i || (d >> second) != zf.d)
+      fail($sformatf({"derivation of slot %0d RE %0d: u0 (%0d, %0d) u1 (%0d, %0d) d %0d, the model gives ",
+                      "(%0d, %0d) (%0d, %0d) d %0d"}, slot, re, u[0], u[1], u[2], u[3], d >> second,
+                     zf.u0r, zf.u0i, zf.u1r, zf.u1i, zf.d));
+    cut_zero += cut == 0;
+    cut_top += cut == CUT_TOP;
+    rank_one += det < trace && trace > 0;
+    rank_one_positive += det < trace && det > 0;
+    rank_one_empty += det < trace && trace == 0 && z_nonzero;
+    z_saturated += z_hit;
+    u_saturated += u_hit;
+    if (second < SECOND_SHIFTS)
+      second_counts[second]++;
+    else
+      fail($sformatf("second shift %0d at slot %0d RE %0d, beyond what the cut allows", second, slot, re));
   endfunction
 
   always @(posedge clk) begin
@@ -372,7 +459,7 @@ module sched_tb;
         if (lane_zf_det != zf.d)
           fail($sformatf("det of slot %0d RE %0d: %0d, expected %0d, Gram %0d %0d (%0d, %0d)", item.slot, item.re,
                          lane_zf_det, zf.d, gram.g00, gram.g11, gram.g01.re, gram.g01.im));
-        tally(gram, zf);
+        tally(filter, gram, zf, item.slot, item.re);
         record_starts += item.re % 8 == 0;
         checked++;
       end
@@ -397,6 +484,7 @@ module sched_tb;
   initial begin
     int count;
     int expected_decisions;
+    string shifts;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("banks=%d", banks));
     void'($value$plusargs("fetch_pct=%d", fetch_pct));
@@ -441,10 +529,19 @@ module sched_tb;
     if (passes.size() != 0 || fetches.size() != 0 || results.size() != 0)
       fail($sformatf("%0d passes, %0d fetches and %0d results left over", passes.size(), fetches.size(),
                      results.size()));
-    if (record_starts == 0 || shift_zero == 0 || shift_top == 0 || det_clamped == 0 || saturated == 0)
+    if (record_starts == 0 || cut_zero == 0 || cut_top == 0 || rank_one == 0 || rank_one_positive == 0 ||
+        rank_one_empty == 0 || z_saturated == 0 || u_saturated == 0 || second_counts[0] == 0 ||
+        second_counts[SECOND_SHIFTS - 1] == 0)
       fail("coverage: a case of the port estimates was not reached");
-    $display("%0d passes, %0d at a record start, shift 0 in %0d, 11 in %0d, det below 0 in %0d, %0d saturated",
-             checked, record_starts, shift_zero, shift_top, det_clamped, saturated);
+    $display("%0d passes, %0d at a record start, cut shift 0 in %0d and %0d in %0d", checked, record_starts, cut_zero,
+             CUT_TOP, cut_top);
+    $display("rank one at T > 0 in %0d, of them 0 < D < T in %0d, rank one at T = 0 with z nonzero in %0d", rank_one,
+             rank_one_positive, rank_one_empty);
+    $display("z' saturated in %0d, u' saturated in %0d", z_saturated, u_saturated);
+    shifts = "";
+    foreach (second_counts[k])
+      shifts = {shifts, $sformatf(" %0d", second_counts[k])};
+    $display("second shift 0 to %0d in%s", SECOND_SHIFTS - 1, shifts);
     if (errors_seen == 0)
       $display("BENCH PASS");
     else
