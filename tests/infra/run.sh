@@ -117,12 +117,28 @@ if build sched_tb "$root/rtl/sched.sv"; then
   check sched_tb +seed=1
   check sched_tb +seed=2 +fetch_pct=40 +extra_max=6 +ready_pct=50
   check sched_tb +seed=3 +stop_pct=20 +banks=20
-  mutant sched_tb conj_sign rtl/sched.sv "s/assign cross0_i = 22'(cross0_common) + cut_g01_q/assign cross0_i = 22'(cross0_common) - cut_g01_q/" "estimates" +seed=1
-  mutant sched_tb cut_short rtl/sched.sv "s/issue_shift = 4'(b - 7);/issue_shift = 4'(b - 8);/" "estimates" +seed=1
-  mutant sched_tb no_saturation rtl/sched.sv "s/if (value\[21:19\] != {3{value\[21\]}})/if (1'b0)/" "estimates" +seed=1
-  mutant sched_tb det_unclamped rtl/sched.sv "s/det < 0 ? 18'd0 : 18'(det)/18'(det)/" "det" +seed=1
+  mutant sched_tb cross_sign rtl/sched.sv "s/cut_cr \* cut_z1_i - cut_ci \* cut_z1_q/cut_cr * cut_z1_i + cut_ci * cut_z1_q/" "estimates" +seed=1
+  mutant sched_tb conj_sign rtl/sched.sv "s/cut_cr \* cut_z0_i + cut_ci \* cut_z0_q/cut_cr * cut_z0_i - cut_ci * cut_z0_q/" "estimates" +seed=1
+  mutant sched_tb det_cross rtl/sched.sv "s/cut_cr \* cut_cr + cut_ci \* cut_ci/cut_cr * cut_cr - cut_ci * cut_ci/" "det" +seed=1
+  mutant sched_tb cut_short rtl/sched.sv "s/record_shift = 3'(b - 10);/record_shift = 3'(b - 11);/" "estimates" +seed=1
+  mutant sched_tb cut_not_kept rtl/sched.sv "s/assign cut_shift = mf_gram_valid ? record_shift : cuts\[mf_slot\];/assign cut_shift = record_shift;/" "estimates" +seed=1
+  mutant sched_tb rank_one_at_zero rtl/sched.sv "s/assign rank_one = det_full < .*;/assign rank_one = det_full <= 0;/" "estimates" +seed=1
+  mutant sched_tb rank_one_det rtl/sched.sv "s/assign det_pick = rank_one ? 24'(trace) : 24'(det_full);/assign det_pick = 24'(det_full);/" "det" +seed=1
+  mutant sched_tb second_short rtl/sched.sv "s/port_shift = 4'(b - 13);/port_shift = 4'(b - 12);/" "det" +seed=1
+  mutant sched_tb z_unsaturated rtl/sched.sv "s/if (shifted\[17:14\] != {4{shifted\[17\]}})/if (1'b0)/" "estimates" +seed=1
+  mutant sched_tb u_unsaturated rtl/sched.sv "s/if (value\[28:19\] != {10{value\[28\]}})/if (1'b0)/" "estimates" +seed=1
+  # A run too short for the coverage goals must fail on them alone
+  short=$work/sched_tb/short.log
+  sh "$root/tools/simulate.sh" sched_tb "$work/sched_tb/files.f" +seed=5 +banks=1 +stop_pct=100 > "$short" 2>&1 || true
+  if grep -q "BENCH FAIL: coverage" "$short" && [ "$(grep -c "BENCH FAIL: [a-z]" "$short")" -eq 1 ]; then
+    echo "sched_tb,short: pass (coverage shortfall caught)"
+  else
+    echo "sched_tb,short: FAIL (coverage shortfall not caught, $short)"
+    status=1
+  fi
+  # The bench's own derivation must catch a model that strays from the arithmetic with the RTL
+  mutant sched_tb model_second_shift tb/iht_model_pkg.sv "s/while ((d >> shift) >= 16384)/while ((d >> shift) >= 8192)/" "derivation" +seed=1
   mutant sched_tb penalty_cut rtl/sched.sv "s/lane_penalty <= penalty_unit;/lane_penalty <= 21'(penalty_unit[16:0]);/" "bundle" +seed=1
-  mutant sched_tb z_uncut rtl/sched.sv "s/if (shifted\[17:10\] != {8{shifted\[17\]}})/if (1'b0)/" "estimates" +seed=1
   mutant sched_tb group_slot rtl/sched.sv "s/        if (pick == 4'(c)) begin/        if (turn == 4'(c)) begin/" "estimates" +seed=1
 else
   status=1
