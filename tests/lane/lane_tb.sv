@@ -103,7 +103,8 @@ module lane_tb #(
   endfunction
 
   localparam int LEVELS [4] = '{0, 1, 3, 7};
-  localparam int SHIFTS = 12;         // zero-forcing shifts 0 to 11
+  localparam int SHIFTS = 8;          // cut shifts 0 to 7
+  localparam int SECOND_SHIFTS = 9;   // shifts of d 0 to 8
 
   // REFERENCE MODEL
 
@@ -139,15 +140,29 @@ module lane_tb #(
     longint kz;              // gain of the zero-forcing estimate
     int     estimate_zeros;  // components of n at zero
     int     sign_flips;      // components of x_a with a sign other than that of a nonzero v
-    int     shift;
+    int     shift;           // cut of the Gram terms and z
+    int     second;          // shift of d and u
+    bit     rank_one;        // D below the trace
     bit     det_zero;
-    bit     saturated;       // u saturated
-    bit     cut_differs;     // estimates from the shift above differ from the model's
+    bit     z_saturated;     // z' saturated
+    bit     saturated;       // u' saturated
+    bit     cut_differs;     // estimates derived here differ from the model's
     bit     direct;
   } layers_t;
 
   function automatic longint magnitude(longint x);
     return x < 0 ? -x : x;
+  endfunction
+
+  // x held to a signed width, noting where it was held
+  function automatic longint limit(longint x, int bits, ref bit held);
+    longint high;
+    high = (longint'(1) << (bits - 1)) - 1;
+    if (x > high || x < -high - 1) begin
+      held = 1'b1;
+      return x > high ? high : -high - 1;
+    end
+    return x;
   endfunction
 
   function automatic iht_model_pkg::c18_t complex18(longint re, longint im);
@@ -281,6 +296,7 @@ module lane_tb #(
     longint              ci;
     longint              u [4];
     longint              z [4];
+    longint              det;
     layers = '{default: 0};
     layers.total = x.e;
     if (id == 0) return layers;
@@ -307,19 +323,28 @@ module lane_tb #(
       // zero-forcing terms, as the scheduler forms them
       z = '{x.z0_i, x.z0_q, x.z1_i, x.z1_q};
       zf = iht_model_pkg::zf_ports(zs0, zs1, 18'(x.g00), 18'(x.g11), g01);
-      while (((x.g00 + x.g11) >> layers.shift) >= 256) layers.shift++;
+      while ((x.g00 >> layers.shift) > 2047 || (x.g11 >> layers.shift) > 2047) layers.shift++;
       a = x.g00 >> layers.shift;
       b = x.g11 >> layers.shift;
       cr = x.g01_i >>> layers.shift;
       ci = x.g01_q >>> layers.shift;
-      foreach (z[j]) z[j] = iht_model_pkg::sat11(z[j] >>> layers.shift);
-      u[0] = b * z[0] - (cr * z[2] - ci * z[3]);
-      u[1] = b * z[1] - (cr * z[3] + ci * z[2]);
-      u[2] = a * z[2] - (cr * z[0] + ci * z[1]);
-      u[3] = a * z[3] - (cr * z[1] - ci * z[0]);
-      foreach (u[j]) layers.saturated |= u[j] > 524287 || u[j] < -524288;
-      layers.cut_differs = iht_model_pkg::sat20(u[0]) != zf.u0r || iht_model_pkg::sat20(u[1]) != zf.u0i ||
-                           iht_model_pkg::sat20(u[2]) != zf.u1r || iht_model_pkg::sat20(u[3]) != zf.u1i;
+      foreach (z[j]) z[j] = limit(z[j] >>> layers.shift, 15, layers.z_saturated);
+      det = a * b - cr * cr - ci * ci;
+      layers.rank_one = det < a + b;
+      if (layers.rank_one) begin
+        u = z;
+        det = a + b;
+      end
+      else begin
+        u[0] = b * z[0] - (cr * z[2] - ci * z[3]);
+        u[1] = b * z[1] - (cr * z[3] + ci * z[2]);
+        u[2] = a * z[2] - (cr * z[0] + ci * z[1]);
+        u[3] = a * z[3] - (cr * z[1] - ci * z[0]);
+      end
+      while ((det >> layers.second) > 16383) layers.second++;
+      foreach (u[j]) u[j] = limit(u[j] >>> layers.second, 20, layers.saturated);
+      layers.cut_differs = u[0] != zf.u0r || u[1] != zf.u0i || u[2] != zf.u1r || u[3] != zf.u1i ||
+                           (det >> layers.second) != zf.d;
       layers.direct = x.direct;
       zf = x.ports;
       layers.det_zero = zf.d == 0;
@@ -367,6 +392,9 @@ module lane_tb #(
   int zero_count [25];
   int flip_count [25];
   int shift_count [25][SHIFTS];
+  int second_count [25][SECOND_SHIFTS];
+  int rank_one_count [25];
+  int z_saturated_count [25];
   int det_zero_count [25];
   int kz_zero_count [25];
   int saturated_count [25];
@@ -431,6 +459,9 @@ module lane_tb #(
       // the scheduler's cut, where the ports come from it
       if (!layers.direct) begin
         shift_count[id][layers.shift]++;
+        second_count[id][layers.second]++;
+        if (layers.rank_one) rank_one_count[id]++;
+        if (layers.z_saturated) z_saturated_count[id]++;
         if (layers.saturated) saturated_count[id]++;
       end
     end
@@ -456,7 +487,8 @@ module lane_tb #(
     if (layers.cut_differs) begin
       split_errors++;
       if (split_errors <= 10) begin
-        $display("CHECK ID %0d: estimates at Gram shift %0d differ from the model's", id, layers.shift);
+        $display("CHECK ID %0d: estimates at cut %0d and shift %0d differ from the model's", id, layers.shift,
+                 layers.second);
       end
     end
     if (layers.total != total) begin
@@ -867,10 +899,11 @@ module lane_tb #(
     return 1'b1;
   endfunction
 
-  // Rank 2, with G00 + G11 below 256 and zs inside 11 bits, so that u = adj(G) zs exactly. Either n
-  // lies on a threshold of kz (Gram terms with gs(-c) = 1, so that any n can be reached), or layer
-  // a's point is drawn first and layer b's observation put on a threshold of kg_b, with n then placed
-  // in that point's slicer region. Returns 0 where the draw misses, which the model's layers then show.
+  // Rank 2, with G00 and G11 below 2^11 and zs inside 15 bits, so that the cut is at shift 0. Either
+  // the columns are nearly parallel (gs(-c) = 1), which takes the rank one estimate n = v(c) at
+  // d = G00 + G11, and n lies on a threshold of kz, or layer a's point is drawn first and layer b's
+  // observation put on a threshold of kg_b, with n = adj(G) zs then placed in that point's slicer
+  // region. Returns 0 where the draw misses, which the model's layers then show.
   function automatic bit pick_edges_rank2(int id, ref stimulus_t next);
     int      c;
     int      levels;
@@ -895,6 +928,8 @@ module lane_tb #(
     longint  w_i;
     longint  model_i;
     longint  model_q;
+    longint  r_i;
+    longint  r_q;
     bit      valid_i;
     bit      valid_q;
     c = code_of(id);
@@ -912,13 +947,24 @@ module lane_tb #(
         ci = -(a + b - 1) / 2;
         cr = longint'($urandom_range(4)) - 2;
       end
-      divisor = 1;
-      det = a * b - cr * cr - ci * ci;
-      kz = iht_model_pkg::zf_gain(int'(k), det < 0 ? 0 : det);
+      kz = iht_model_pkg::zf_gain(int'(k), a + b);
       n_i = pick_edge(kz, levels, 1);
       n_q = pick_edge(kz, levels, 1);
+
+      // v(c) = n and v(-c) = V, which needs n + V even
       v_i = pick_component(500);
       v_q = pick_component(500);
+      if ((n_i + v_i) % 2 != 0) v_i++;
+      if ((n_q + v_q) % 2 != 0) v_q++;
+      rotate(c, (n_i - v_i) / 2, (n_q - v_q) / 2, r_i, r_q);
+      next.g00 = 18'(a);
+      next.g11 = 18'(b);
+      next.g01_i = 18'(cr);
+      next.g01_q = 18'(ci);
+      next.zs0_i = 18'((n_i + v_i) / 2);
+      next.zs0_q = 18'((n_q + v_q) / 2);
+      next.zs1_i = 18'(r_i);
+      next.zs1_q = 18'(r_q);
     end
     else begin
       a = $urandom_range(127, 1);
@@ -942,20 +988,18 @@ module lane_tb #(
       w_i = (a - b) * x_q + 2 * (c == 0 ? ci : cr) * x_i;
       v_i = pick_layer_b((k * w_r) >>> 6, kg_b, levels);
       v_q = pick_layer_b((k * w_i) >>> 6, kg_b, levels);
-    end
-    alpha_r = c == 0 ? b - cr : b + ci;
-    alpha_i = c == 0 ? ci : cr;
-    if (divisor != 1) begin
+      alpha_r = c == 0 ? b - cr : b + ci;
+      alpha_i = c == 0 ? ci : cr;
       n_i = pick_estimate(x_i, kz, levels, alpha_r * v_i - alpha_i * v_q, divisor, valid_i);
       n_q = pick_estimate(x_q, kz, levels, alpha_r * v_q + alpha_i * v_i, divisor, valid_q);
       if (!valid_i || !valid_q) return 1'b0;
+      next.g00 = 18'(a);
+      next.g11 = 18'(b);
+      next.g01_i = 18'(cr);
+      next.g01_q = 18'(ci);
+      if (!solve_ports(c, v_i, v_q, n_i - (alpha_r * v_i - alpha_i * v_q), n_q - (alpha_r * v_q + alpha_i * v_i),
+                       divisor, next)) return 1'b0;
     end
-    next.g00 = 18'(a);
-    next.g11 = 18'(b);
-    next.g01_i = 18'(cr);
-    next.g01_q = 18'(ci);
-    if (!solve_ports(c, v_i, v_q, n_i - (alpha_r * v_i - alpha_i * v_q), n_q - (alpha_r * v_q + alpha_i * v_i),
-                     divisor, next)) return 1'b0;
 
     // the estimate must come out as drawn
     iht_model_pkg::precode_ports(iht_model_pkg::zf_ports(complex18(next.zs0_i, next.zs0_q),
@@ -999,54 +1043,44 @@ module lane_tb #(
     end
   endfunction
 
-  // z at full scale, or one step of the Gram cut at shift 10 (1024) inside it
-  function automatic logic signed [17:0] full_scale(bit negative, bit stepped);
-    if (negative) return stepped ? -18'sd130048 : -18'sd131072;
-    return stepped ? 18'sd130047 : 18'sd131071;
-  endfunction
-
-  // Rank 2 at its largest t: two nearly equal columns at full scale, so that d = 0 and n takes the
-  // sign against v(c) = about 2 zs0. Layer a then scores its top level against v at the largest kg.
-  // For c = j the cross term G01_Q = -131072 cuts to -128, a unit beyond a = b = 127, so with
-  // zs1 = conj(c) zs0 the estimate n is the cut v(c) negated. For c = 1 the cross term 131071 cuts
-  // to exactly a and b, which leaves n = (z0_Q' - z1_Q', z1_I' - z0_I') from a G01_Q just below zero.
-  // One z of each pair is then set a step inside full scale, the one that turns n against v.
-  function automatic void deficient_channel(int c, ref stimulus_t next);
-    logic signed [17:0] near;
-    logic signed [17:0] s_i;
-    logic signed [17:0] s_q;
-    bit                 negative_i;
-    bit                 negative_q;
-    bit                 crossed;
-    negative_i = $urandom_range(1);
-    negative_q = $urandom_range(1);
-    next.g00 = 18'd131071;
-    next.g11 = 18'd131071;
-    if (c == 0) begin
-      crossed = negative_i ^ negative_q;
-      next.g01_i = 18'sh1FFFF;
-      next.g01_q = -18'($urandom_range(1024, 1));
-      next.zs0_i = full_scale(negative_i, crossed);
-      next.zs1_i = full_scale(negative_i, !crossed);
-      next.zs0_q = full_scale(negative_q, !crossed);
-      next.zs1_q = full_scale(negative_q, crossed);
-    end
-    else begin
-      near = 18'(longint'($urandom_range(4)) - 2);
-      next.g01_i = near;
-      next.g01_q = 18'sh20000;
-      s_i = full_scale(negative_i, 1'b0);
-      s_q = full_scale(negative_q, 1'b0);
-      next.zs0_i = s_i;
-      next.zs0_q = s_q;
-      next.zs1_i = 18'(sat18(-longint'(s_q)));
-      next.zs1_q = s_i;
-    end
+  // Rank 2 at its largest t: both gains at the top of their 18 bits with G01 = 0, so that gs(c) and
+  // gs(-c) are large and gd(c) = 0, v(c) = 2 zs0 at full scale and v(-c) about zero, and layer a at
+  // its top level against the sign of v(c). Nearly parallel columns would take the rank one
+  // estimate, which follows v(c), so the ports are given apart from zs and the Gram terms, with n
+  // beyond the top threshold of kz and u1 = 0.
+  function automatic void against_ports(int id, ref stimulus_t next);
+    longint v_i;
+    longint v_q;
+    longint r_i;
+    longint r_q;
+    longint d;
+    longint kz;
+    longint top;
+    next.g00 = 18'h3FFFF;
+    next.g11 = 18'h3FFFF;
+    next.g01_i = '0;
+    next.g01_q = '0;
+    next.zs0_i = $urandom_range(1) ? 18'sd131071 : -18'sd131071;
+    next.zs0_q = $urandom_range(1) ? 18'sd131071 : -18'sd131071;
+    rotate(code_of(id), next.zs0_i, next.zs0_q, r_i, r_q);
+    next.zs1_i = 18'(r_i);
+    next.zs1_q = 18'(r_q);
+    iht_model_pkg::precode(complex18(next.zs0_i, next.zs0_q), complex18(next.zs1_i, next.zs1_q), code_of(id),
+                           v_i, v_q);
+    d = longint'($urandom_range(16383, 1));
+    kz = iht_model_pkg::zf_gain(int'(constant_of(id)), d);
+    top = 2 * LEVELS[modulation_of(id)] * kz + 1;
+    next.zf0_i = 20'(v_i < 0 ? top + longint'($urandom_range(1000)) : -top - longint'($urandom_range(1000)));
+    next.zf0_q = 20'(v_q < 0 ? top + longint'($urandom_range(1000)) : -top - longint'($urandom_range(1000)));
+    next.zf1_i = '0;
+    next.zf1_q = '0;
+    next.zf_det = 18'(d);
+    next.direct = 1'b1;
   endfunction
 
   // Samples at the ends of the ranges that the widths are sized for: the lowest t of rank 2, and
-  // the largest sum before the shift with e and the penalty at their tops. Either the best of 64
-  // draws is kept, as the model's layers rate them, or rank 2 takes a deficient channel.
+  // the largest sum before the shift with e and the penalty at their tops. The best of 64 draws is
+  // kept, as the model's layers rate them, and for rank 2 the first eight take ports against v(c).
   function automatic void pick_range_ends(int id, ref stimulus_t next);
     stimulus_t trial;
     layers_t   layers;
@@ -1072,11 +1106,11 @@ module lane_tb #(
         trial.zs1_i = 18'(sat18(r_i));
         trial.zs1_q = 18'(sat18(r_q));
       end
-      if (rank_of(id) == 2 && !lowest && n == 0) deficient_channel(c, trial);
       trial.e = lowest ? 18'($urandom()) : 18'h3FFFF;
       trial.penalty_unit = lowest ? 21'($urandom()) : 21'h1FFFFF;
       trial.legal = 1'b0;
       add_estimates(trial);
+      if (rank_of(id) == 2 && !lowest && n < 8) against_ports(id, trial);
       layers = take_layers(id, sample_of(trial));
       rating = lowest ? -layers.distance : layers.total;
       if (n == 0 || rating > best) begin
@@ -1224,7 +1258,8 @@ module lane_tb #(
     else begin
       pick_legal(id, next);
     end
-    add_estimates(next);
+    // the range ends come with their ports
+    if (!(style == 15 && id != 0)) add_estimates(next);
     if (ports) pick_ports(id, next);
     if (!next.legal && !(style == 15 && id != 0)) begin
       case ($urandom_range(3))
@@ -1357,9 +1392,14 @@ module lane_tb #(
         if (flip_count[id] == 0) miss($sformatf("hypothesis %0d: layer a point never against the sign of v", id));
         if (det_zero_count[id] == 0) miss($sformatf("hypothesis %0d: d never zero", id));
         if (kz_zero_count[id] == 0) miss($sformatf("hypothesis %0d: kz never zero", id));
-        if (saturated_count[id] == 0) miss($sformatf("hypothesis %0d: u never saturated", id));
+        if (saturated_count[id] == 0) miss($sformatf("hypothesis %0d: u' never saturated", id));
+        if (z_saturated_count[id] == 0) miss($sformatf("hypothesis %0d: z' never saturated", id));
+        if (rank_one_count[id] == 0) miss($sformatf("hypothesis %0d: rank one estimate never taken", id));
         for (int shift = 0; shift < SHIFTS; shift++) begin
-          if (shift_count[id][shift] == 0) miss($sformatf("hypothesis %0d: Gram shift %0d not reached", id, shift));
+          if (shift_count[id][shift] == 0) miss($sformatf("hypothesis %0d: cut shift %0d not reached", id, shift));
+        end
+        for (int shift = 0; shift < SECOND_SHIFTS; shift++) begin
+          if (second_count[id][shift] == 0) miss($sformatf("hypothesis %0d: shift %0d of d not reached", id, shift));
         end
       end
 
@@ -1404,28 +1444,40 @@ module lane_tb #(
       $display("  %2d  %10d  %11d  %34d  %10d  %13d  %10d", id, lowest_distance[id], highest_distance_a[id], highest_total[id],
                highest_kz[id], top_kz_count[id], top_tie_count[id]);
     end
-    $display("  id  driven  levels a  levels b  ties a  ties b  next a  next b   n=0  flips  d=0  kz=0  u sat  gs<0 a  gs<0 b  kg=0   low  legal  high  legal  saturated  shifts 0-11");
+    $display("  id  driven  levels a  levels b  ties a  ties b  next a  next b   n=0  flips  d=0  kz=0  u' sat  gs<0 a  gs<0 b  kg=0   low  legal  high  legal  saturated");
     foreach (hypothesis_list[n]) begin
       automatic int id = hypothesis_list[n];
       automatic int levels = id == 0 ? 0 : LEVELS[modulation_of(id)] + 1;
       automatic int reached_a = 0;
       automatic int reached_b = 0;
-      automatic string shifts = "";
       for (int level = 0; level < 8; level++) begin
         reached_a += level_count[id][0][level] != 0;
         reached_b += level_count[id][1][level] != 0;
       end
-      for (int shift = 0; shift < SHIFTS; shift++) begin
-        shifts = {shifts, $sformatf(" %0d", shift_count[id][shift])};
-      end
-      $display("  %2d  %6d  %6s  %8s  %6d  %6d  %6d  %6d  %4d  %5d  %3d  %4d  %5d  %6d  %6d  %4d  %4d  %5d  %4d  %5d  %9d %s",
+      $display("  %2d  %6d  %6s  %8s  %6d  %6d  %6d  %6d  %4d  %5d  %3d  %4d  %6d  %6d  %6d  %4d  %4d  %5d  %4d  %5d  %9d",
                id, id_count[id], $sformatf("%0d/%0d", reached_a, levels),
                rank_of(id) == 2 ? $sformatf("%0d/%0d", reached_b, levels) : "-",
                tie_count[id][0], tie_count[id][1], above_count[id][0], above_count[id][1], zero_count[id],
                flip_count[id], det_zero_count[id], kz_zero_count[id], saturated_count[id],
                negative_gain_count[id][0], negative_gain_count[id][1], zero_gain_count[id],
                clamp_low_count[id], legal_low_count[id], clamp_high_count[id], legal_high_count[id],
-               saturate_count[id], rank_of(id) == 2 ? shifts : "");
+               saturate_count[id]);
+    end
+
+    // estimates that the scheduler forms, by hypothesis of rank 2
+    $display("  id  rank one  z' sat  cut shifts 0-7 / shifts of d 0-8");
+    foreach (hypothesis_list[n]) begin
+      automatic int id = hypothesis_list[n];
+      automatic string shifts = "";
+      if (id == 0 || rank_of(id) != 2) continue;
+      for (int shift = 0; shift < SHIFTS; shift++) begin
+        shifts = {shifts, $sformatf(" %0d", shift_count[id][shift])};
+      end
+      shifts = {shifts, " /"};
+      for (int shift = 0; shift < SECOND_SHIFTS; shift++) begin
+        shifts = {shifts, $sformatf(" %0d", second_count[id][shift])};
+      end
+      $display("  %2d  %8d  %6d %s", id, rank_one_count[id], z_saturated_count[id], shifts);
     end
   endfunction
 
