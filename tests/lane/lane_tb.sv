@@ -1078,9 +1078,21 @@ module lane_tb #(
     next.direct = 1'b1;
   endfunction
 
+  // Rank 2 at its lowest t: layer a at its top level, with d = 0 so that kz = 0 and each part of n
+  // gives only the sign. The estimates of the extreme Gram terms keep d above 2^10 and n below
+  // 2^11, which leaves 256QAM at level 6, so the ports are given apart from zs and the Gram terms.
+  function automatic void top_ports(ref stimulus_t next);
+    next.zf0_i = 20'($urandom_range(1) ? longint'($urandom_range(524287, 1)) : -longint'($urandom_range(524288, 1)));
+    next.zf0_q = 20'($urandom_range(1) ? longint'($urandom_range(524287, 1)) : -longint'($urandom_range(524288, 1)));
+    next.zf1_i = '0;
+    next.zf1_q = '0;
+    next.zf_det = '0;
+    next.direct = 1'b1;
+  endfunction
+
   // Samples at the ends of the ranges that the widths are sized for: the lowest t of rank 2, and
   // the largest sum before the shift with e and the penalty at their tops. The best of 64 draws is
-  // kept, as the model's layers rate them, and for rank 2 the first eight take ports against v(c).
+  // kept, as the model's layers rate them. For rank 2 the first draws take ports of their own.
   function automatic void pick_range_ends(int id, ref stimulus_t next);
     stimulus_t trial;
     layers_t   layers;
@@ -1089,6 +1101,7 @@ module lane_tb #(
     longint    best;
     longint    r_i;
     longint    r_q;
+    longint    lift;
     int        c;
     c = code_of(id);
     lowest = rank_of(id) == 2 && $urandom_range(2) == 0;
@@ -1111,12 +1124,21 @@ module lane_tb #(
       trial.legal = 1'b0;
       add_estimates(trial);
       if (rank_of(id) == 2 && !lowest && n < 8) against_ports(id, trial);
+      if (rank_of(id) == 2 && lowest && n < 16) top_ports(trial);
       layers = take_layers(id, sample_of(trial));
       rating = lowest ? -layers.distance : layers.total;
       if (n == 0 || rating > best) begin
         best = rating;
         next = trial;
       end
+    end
+
+    // The penalty lifts the lowest t to the middle of the clamp's range, so that an error in layer
+    // b shows in the increment instead of being clamped to zero.
+    if (lowest) begin
+      layers = take_layers(id, sample_of(next));
+      lift = ((longint'(1) << 31) - constant_of(id) * layers.distance) / (1024 * 2 * (modulation_of(id) + 1));
+      if (lift >= 0 && lift <= 21'h1FFFFF) next.penalty_unit = 21'(lift);
     end
   endfunction
 
