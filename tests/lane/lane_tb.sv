@@ -754,6 +754,8 @@ module lane_tb #(
     end
     else begin
       orthogonal_channel(id, a);
+      // Half of them take NOISE in its upper half, from which rank 1 16QAM reaches the high clamp.
+      if ($urandom_range(1) == 0) noise = 32768 + longint'($urandom_range(32767));
     end
     matched_filter(a, noise, next);
   endfunction
