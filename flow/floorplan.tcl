@@ -37,11 +37,43 @@ puts [format "area: cells %.0f um2 (%.0f grown), macros %.0f um2, core target %.
 # the core's L (one margin inside the die on every edge, the notch's included) met the target
 # above: 35306 um2 for a target of 35235 um2.
 set margin 2.16
+proc core_l {width height notch_x notch_y} {
+    global margin
+    expr {($width - 2 * $margin) * ($height - 2 * $margin) - ($width - $notch_x) * ($height - $notch_y)}
+}
+
+# RULE
+# The outline that the rule gives for this netlist is printed and not used. One step of growth is
+# two rows high and fifteen sites wide, the least on which the box, the notch and its half height
+# all stay on the site and row grid.
+foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite asap7sc7p5t]
+    if {$site ne "NULL"} break
+}
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+if {abs(15 * $site_width - 3 * $row_height) > 1e-6} {
+    error "outline: a step of 2 rows and 15 sites is not 3:2 for sites of $site_width x $row_height um"
+}
+set steps 0
+set rule_l 0.0
+while {$rule_l < $core_target} {
+    incr steps
+    set rule_width [expr {15 * $steps * $site_width}]
+    set rule_height [expr {2 * $steps * $row_height}]
+    set rule_notch_x [expr {9 * $steps * $site_width}]
+    set rule_notch_y [expr {$steps * $row_height}]
+    set rule_l [core_l $rule_width $rule_height $rule_notch_x $rule_notch_y]
+}
+puts [format "outline: the rule gives %.3f x %.3f um (%.0f um2), notch from x %.3f and y %.3f um, L %.0f um2" \
+    $rule_width $rule_height [expr {$rule_width * $rule_height}] $rule_notch_x $rule_notch_y $rule_l]
+
+# FIXED OUTLINE
 set width 264.060
 set height 176.040
 set notch_x 158.436
 set notch_y 88.020
-set core_l [expr {($width - 2 * $margin) * ($height - 2 * $margin) - ($width - $notch_x) * ($height - $notch_y)}]
+set core_l [core_l $width $height $notch_x $notch_y]
 if {$core_l < $core_target} {
     puts [format "outline: the core's L of %.0f um2 is below the target of %.0f um2" $core_l $core_target]
 }
