@@ -41,6 +41,55 @@ global_placement -incremental -timing_driven -routability_driven -density 0.65 \
 lassign $::scan_enable_root root x y
 $root setLocation $x $y
 
+# WIDE NETS
+# The design repair buffers a net for slew from its far loads back to its driver. On the decoded
+# selects of up to 128 operand muxes, whose loads stand in one column, that gave chains of up to 37
+# buffers in series (1.5 ns), and a fanout limit left them as they were. Each net of more than 32
+# loads is therefore cut into groups of at most 16 near loads, as for the scan enable, and each
+# group gets a buffer at its centre; the repair then sizes these trees.
+set wide_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set wide_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getBTerms]] > 0} continue
+    set loads {}
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [[[$iterm getInst] getMaster] getName]
+        } else {
+            lappend loads [[$iterm getMTerm] getName]
+        }
+    }
+    # Tie cells are sized and spread by the repair itself, and clock nets by the tree.
+    if {[llength $loads] <= 32 || [llength $drivers] != 1 || [string match TIE* $drivers] ||
+        "CLK" in $loads} continue
+    lappend wide_nets $net
+}
+set index 0
+foreach net $wide_nets {
+    set points {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend points [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
+        }
+    }
+    foreach group [groups_of $points 16] {
+        set x [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / double([llength $group]))}]
+        set buffer [odb::dbInst_create $block $wide_master "wide_net_buffer_$index"]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set group_net [odb::dbNet_create $block "wide_net_$index"]
+        foreach point $group {
+            [lindex $point 0] connect $group_net
+        }
+        [$buffer findITerm Y] connect $group_net
+        [$buffer findITerm A] connect $net
+        incr index
+    }
+}
+puts "wide nets: [llength $wide_nets] nets of more than 32 loads cut into $index groups"
+
 # REPAIR
 # The scan enable and test mode ports are held by case analysis, so their buffer trees come from a
 # hook where the layout tool can build them.

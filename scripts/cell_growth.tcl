@@ -75,6 +75,7 @@ proc is_repeater {name} {
 proc cause_of {name master} {
     if {[regexp {^(input|output)\d+$} $name]} { return "port buffers" }
     if {[string match scan_enable_buffer_* $name]} { return "scan enable tree" }
+    if {[string match wide_net_buffer_* $name]} { return "wide net trees" }
     if {[regexp {^rebuffer\d+$} $name]} { return "placement repair" }
     if {[regexp {^(load_slew|max_cap)\d+$} $name]} { return "design repair, slew and load" }
     if {[regexp {^(wire|max_length)\d+$} $name]} { return "design repair, wire length" }
