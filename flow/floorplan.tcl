@@ -6,8 +6,8 @@ link_design iht
 # AREA
 # The core is sized from the synthesized cells as they will stand after the scan swap, grown by
 # their growth through placement, at 63% utilization over the L with the macros. Placement added
-# 18.8% of cell area at seven lanes with the full-rate filter and compaction (port buffers, design
-# and timing repair, the scan enable tree, taps), so the rule takes 19%; the clock tree and hold
+# 14.5% of cell area at seven lanes with the wide-net trees (port buffers, design and timing
+# repair, the scan enable and wide-net trees, taps), so the rule takes 15%; the clock tree and hold
 # repair come on top.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + $area}]
 }
-set grown_area [expr {1.19 * $cell_area}]
+set grown_area [expr {1.15 * $cell_area}]
 set core_target [expr {($grown_area + $macro_area) / 0.63}]
 puts [format "area: cells %.0f um2 (%.0f grown), macros %.0f um2, core target %.0f um2" \
     $cell_area $grown_area $macro_area $core_target]
