@@ -2,7 +2,7 @@
 module iht
   import iht_pkg::*;
 #(
-  parameter int LANES = 7
+  parameter int LANES = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,
