@@ -1,5 +1,5 @@
 # PORT TRACE
-# The working tree's RTL against the RTL and bench bounds of release 2.2, cycle for cycle at the ports on every bench run,
+# The working tree's RTL against the RTL and bench bounds of release 2.3, cycle for cycle at the ports on every bench run,
 # with the enables seen by each clock gate; the faults must each be caught.
 .PHONY: trace trace-faults
 trace:

@@ -390,20 +390,23 @@ on. Where that would leave a lane empty (6, 8, 10 to 12 and 14 to 16 lanes), the
 24 are dealt in equal runs instead, the first 24 mod L lanes taking one more,
 and "none" takes the next row of the first lane that holds the fewest. A lane
 therefore sees only the hypotheses of its own places, and its parameter names
-them, so that it needs logic for those alone. The block has seven lanes and four
-rows, and every place of the 28 but three holds a hypothesis:
+them, so that it needs logic for those alone. The block has six lanes and five
+rows. Six lanes would leave a lane empty, so the 24 are dealt in runs of four,
+and "none" takes the fifth row of lane 0:
 
 =====  =======================================
-Row    IDs, lanes 0 to 6
+Row    IDs, lanes 0 to 5
 =====  =======================================
-0      1, 2, 3, 4, 17, 19, 0
-1      5, 6, 7, 8, 21, 23, empty
-2      9, 10, 11, 12, 18, 20, empty
-3      13, 14, 15, 16, 22, 24, empty
+0      1, 2, 3, 4, 17, 19
+1      5, 6, 7, 8, 21, 23
+2      9, 10, 11, 12, 18, 20
+3      13, 14, 15, 16, 22, 24
+4      0, empty, empty, empty, empty, empty
 =====  =======================================
 
 Lanes 0 to 3 hold rank 1 at one modulation each (QPSK to 256QAM), lane 4 rank 2
-at QPSK and 16QAM, lane 5 rank 2 at 64QAM and 256QAM, and lane 6 "none" alone.
+at QPSK and 16QAM and lane 5 rank 2 at 64QAM and 256QAM. Lane 0 also holds
+"none".
 
 The first RE of an RB reads no row. Every place that the table fills holds its
 hypothesis with metric 0, and the group has one pass for each row.
@@ -458,7 +461,7 @@ that every lane keeps the six-stage latency of the loop.
 Survivors move, so the IDs of a pass do not follow from its row. Each slot's
 ID goes to the hub beside the lanes as the row at which its lane places it, in
 a six-stage line from the store's read at cycle 2 to the compare at cycle 8.
-Within a lane the place row names the ID exactly, in two bits at seven lanes
+Within a lane the place row names the ID exactly, in three bits at six lanes
 instead of five, and the lanes are not changed. The all-pairs compare and the
 merge across passes break a tie of metrics by that ID. The group buffers keep
 the valid bit, place row and metric of each place, and a lane's buffer row
@@ -467,8 +470,8 @@ exists only where the table fills that row.
 A group takes as many passes as the lane with the most survivors, never more
 than the rows that hold a survivor. The count is ceil(S/L) for S survivors only
 where they spread evenly over the lanes, so ceil(S/L) is a floor and not the
-count. While nothing is pruned six lanes hold four hypotheses each and the
-count is four, so the worst case below is the unpruned one.
+count. While nothing is pruned lane 0 holds five hypotheses and the count is
+five, so the worst case below is the unpruned one.
 
 The matched filter result of a context's next RE is fetched ahead into that
 context's register, since it does not depend on the metrics, and the Gram terms
@@ -508,64 +511,55 @@ Four 100 MHz carriers allow 0.25 ms x 1.1 GHz / (4 x 273) = 251.8 cycles per RB
 and half-slot, so the goal is at most 251 cycles per RB, measured by the bench
 as the mean decision interval in steady state, bank swaps included.
 
-With seven lanes an RE takes four passes while nothing is pruned, so the worst
-RB (48 REs) costs 192 lane cycles. Each context needs 13 + k cycles per RE, 17 at
-four passes, and ten contexts offer 40 lane cycles in every 17, so the loop
+With six lanes an RE takes five passes while nothing is pruned, so the worst
+RB (48 REs) costs 240 lane cycles. Each context needs 13 + k cycles per RE, 18 at
+five passes, and ten contexts offer 50 lane cycles in every 18, so the loop
 keeps the lanes busy. The matched filter needs two cycles per RE and four at
 each of the six record starts, 2.25 on average, and from 13 lanes up two at
 every RE. For every L from 5 to 16 it is therefore at least as fast as the
 ceil(25/L) passes of an RE. At the first RE of a bank all
 ten contexts start a record, and their fetches follow each other every four
-cycles, as fast as the lanes take the ten groups. The lanes therefore set the
-rate, 192 cycles per RB and the bank swaps. The bench measures 195.0 cycles per
-RB on the worst case. The RE and channel streams fill a bank in 480 cycles,
-against about 1,920 cycles to empty it.
+cycles, faster than the lanes take the ten groups. The lanes therefore set the
+rate, 240 cycles per RB and the bank swaps. The bench measures 243.2 cycles per
+RB on the worst case, within the 251. The RE and channel streams fill a bank in
+480 cycles, against about 2,400 cycles to empty it.
 
 Once hypotheses are pruned, a group takes as many passes as its fullest lane,
 and the filter then sets a floor of 2.25 cycles per RE (2 from 13 lanes up).
-The bench's back-pressure run issues 12,801 passes in the sign-off simulator
-with compaction, against 13,163 with fixed places. Six of the seven lanes hold four
-hypotheses each, so a group keeps four passes until every one of those lanes
-has lost one. The workload run prunes nothing and issues 12,288 passes either
-way.
+Lane 0 holds five hypotheses and the other lanes four each, so a group keeps
+five passes until lane 0 has lost one of its five, and four until every lane
+has lost one.
 
 Size
 ----
 
-The block has seven lanes and 14 SRAM macros: the RE buffer's eight, the
-channel buffer's two and the survivor store's four (ceil(7/2)). The lane count
-is set from the cell count, nearest to the requirements' 80,000 placed cells
-within the accepted range of 5 to 16. Each lane count below was synthesized
-and placed with the full-rate filter and compaction, on an outline sized by
-the floorplan's rule (eight lanes on the seven-lane outline of release 2.0's
-first part, at 70% utilization, and twelve lanes estimated with the seven-lane
-growth of 1.149). Placed counts are logic cells, taps left out.
+The block has six lanes and 13 SRAM macros: the RE buffer's eight, the channel
+buffer's two and the survivor store's three (ceil(6/2)). The lane count is set
+from the cell count, nearest to the requirements' 80,000 placed cells within
+the accepted range of 5 to 16. Each lane count below was synthesized from the
+final RTL and placed by the flow, with its wide-net trees, on the outline that
+the floorplan's rule gives for its own netlist. Placed counts are logic cells,
+taps left out.
 
-=====  ============  ==============  ======  ================
-Lanes  Synthesized   Placed          Macros  Cycles per RE
-=====  ============  ==============  ======  ================
-5      69,521        90,933          13      5
-6      65,145        74,722          13      5
-7      66,256        76,126          14      4
-8      83,734        95,351          14      4
-12     88,786        102,000 (est.)  16      3
-=====  ============  ==============  ======  ================
+=====  ============  ==============  ===========  ======  ======  ================
+Lanes  Synthesized   Placed          Utilization  Die     Macros  Cycles per RE
+                                     placed       (um2)
+=====  ============  ==============  ===========  ======  ======  ================
+5      83,253        107,264         65.3%        50,861  13      5
+6      80,578        93,253          62.8%        49,970  13      5
+7      80,621        107,029         63.8%        50,563  14      4
+8      100,083       125,602         64.8%        56,687  14      4
+=====  ============  ==============  ===========  ======  ======  ================
 
-Seven lanes come nearest, 3,900 cells below 80,000, and six lanes next. Six
-lanes also need five rows a context, so an RE costs five cycles and the worst RB
-about 243 of the 251 cycles, as release 1.1 measured at five lanes, against 195
-at seven. Five lanes place more cells than six or seven, because their placement
-starts 608 ps short at the filter's operand registers and timing repair inserts
-13,800 buffers. From eight lanes on the
-hypotheses are dealt in equal runs, so lanes see several modulations and
-ranks, and the count jumps. The growth from synthesis to placement follows the
-timing that placement finds, and ranges from 1.15 to 1.31 in the table.
-
-The table is release 2.0's measurement, made before the metric arithmetic was
-repaired. The repair adds about 10,000 synthesized cells at seven lanes (76,330
-in the flow's synthesis against 66,256, 96,795 placed logic cells), most of them
-in the scheduler's zero-forcing estimates and the lanes' fraction bits, and the
-lane count was not measured again.
+Six lanes come nearest, 13,253 cells above 80,000, and no lane count comes
+within 10%. The growth from synthesis to placement follows the timing that
+placement finds. At six lanes sizing closes every path and timing repair adds
+5 buffers. At five and seven lanes sizing leaves a few endpoints short, and the
+repair then rebuilds logic at five lanes (6% more cell area) and adds 17,208
+buffers at seven. From eight lanes on
+the lanes see several modulations and ranks, and the count jumps. Six lanes
+need five rows a context, so an RE costs five cycles and the worst RB 243.2 of
+the 251 cycles.
 
 The lanes do not reach the 3,500 cells a lane that the first plan assumed. At
 seven lanes they synthesize to 29,582 cells together, 4,200 a lane, and the two
