@@ -6,7 +6,7 @@ module iht_directed_tb;
   import iht_model_pkg::*;
   import iht_stim_pkg::*;
 
-  parameter int LANES = 7;                // the design's own count unless overridden below
+  parameter int LANES = 6;                // the design's own count unless overridden below
 
   // PORTS
 
@@ -600,10 +600,10 @@ module iht_directed_tb;
       stored[id] = 0;
       stored_valid[id] = 0;
     end
-    for (int lane = 0; lane < 7; lane++)
-      for (int row = 0; row < 4; row++)
-        if (iht_pkg::place_id(7, lane, row) >= 0)
-          row_of[iht_pkg::place_id(7, lane, row)] = row;
+    for (int lane = 0; lane < LANES; lane++)
+      for (int row = 0; row < iht_pkg::hyp_rows(LANES); row++)
+        if (iht_pkg::place_id(LANES, lane, row) >= 0)
+          row_of[iht_pkg::place_id(LANES, lane, row)] = row;
     for (int re = 0; re < RB_RES; re++) begin
       filter = matched_filter(rb.samples[re], rb.records[2*(re/8)], rb.records[2*(re/8) + 1]);
       gram = gram_terms(rb.records[2*(re/8)], rb.records[2*(re/8) + 1]);
@@ -632,7 +632,7 @@ module iht_directed_tb;
         left += int'(keep[id]);
       end
       // a row is written only while it holds a survivor
-      for (int row = 0; row < 4; row++) begin
+      for (int row = 0; row < iht_pkg::hyp_rows(LANES); row++) begin
         bit live;
         live = 0;
         for (int id = 0; id < NUM_HYP; id++)
@@ -1058,6 +1058,11 @@ module iht_directed_tb;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.909;
     void'($urandom(seed));
+
+    // The stale-row model places the IDs at the bench's count, so a build without the override
+    // must give the bench the design's own count.
+    if ($bits(dut.u_metric_loop.lane_valid) != LANES)
+      fail($sformatf("the bench counts %0d lanes and the design %0d", LANES, $bits(dut.u_metric_loop.lane_valid)));
 
     rst_n = 0;
     ring_rst_n = 0;

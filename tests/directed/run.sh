@@ -4,6 +4,11 @@ work=${DIRECTED_WORK:-$root/build/tests/directed}
 rtl=${DIRECTED_RTL:-$root/rtl}
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 period=0.909
+design_lanes=$(sed -n 's/^ *parameter int LANES *= *\([0-9]*\).*/\1/p' "$rtl/iht.sv")
+if [ -z "$design_lanes" ]; then
+  echo "no lane count in $rtl/iht.sv"
+  exit 1
+fi
 
 # RUNS
 # The same list stands in signoff/iht.toml as the extra bench's plusargs. The runs of the second
@@ -64,7 +69,7 @@ simulate() {
   lanes=$1
   list=$2
   files=$work/files.f
-  [ "$lanes" -eq 7 ] || files=$work/files.override.f
+  [ "$lanes" -eq "$design_lanes" ] || files=$work/files.override.f
   if ! sh "$root/tools/simulate.sh" --lint --timescale 1ns/1ps --parameter LANES=$lanes iht_directed_tb \
       "$files" > "$work/build.$lanes.log" 2>&1; then
     grep -m 5 'error' "$work/build.$lanes.log"
@@ -73,7 +78,7 @@ simulate() {
   fi
   echo "$list" | while IFS= read -r args; do
     name=$(echo "$args" | sed 's/+//g; s/ /,/g')
-    [ "$lanes" -eq 7 ] || name="$name,lanes=$lanes"
+    [ "$lanes" -eq "$design_lanes" ] || name="$name,lanes=$lanes"
     log="$work/run.$name.log"
     begin=$(date +%s%N)
     (cd "$root" && sh tools/simulate.sh --timescale 1ns/1ps --parameter LANES=$lanes iht_directed_tb \
@@ -98,7 +103,7 @@ verilate() {
   lanes=$1
   list=$2
   files=$work/signoff.f
-  [ "$lanes" -eq 7 ] || files=$work/signoff.override.f
+  [ "$lanes" -eq "$design_lanes" ] || files=$work/signoff.override.f
   if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -j 3 \
       --timescale 1ns/1ps --x-initial unique --x-assign unique --top-module iht_directed_tb -GLANES=$lanes \
       --Mdir "$work/verilator.$lanes" -f "$files" > "$work/verilator.$lanes.log" 2>&1; then
@@ -108,7 +113,7 @@ verilate() {
   fi
   echo "$list" | while IFS= read -r args; do
     name=$(echo "$args" | sed 's/+//g; s/ /,/g')
-    [ "$lanes" -eq 7 ] || name="$name,lanes=$lanes"
+    [ "$lanes" -eq "$design_lanes" ] || name="$name,lanes=$lanes"
     log="$work/verilator.$name.log"
     begin=$(date +%s%N)
     (cd "$root" && "$work/verilator.$lanes/Viht_directed_tb" +verilator+seed+1 +verilator+rand+reset+1 $args \
@@ -124,9 +129,9 @@ verilate() {
   done
 }
 
-simulate 7 "$runs"
+simulate "$design_lanes" "$runs"
 simulate 16 "$runs_16"
-verilate 7 "$runs"
+verilate "$design_lanes" "$runs"
 verilate 16 "$runs_16"
 
 if [ -s "$work/failures" ]; then
