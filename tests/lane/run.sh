@@ -7,10 +7,20 @@ lane_file=${LANE_FILE:-rtl/lane.sv}
 transactions=${LANE_TRANSACTIONS:-100000}
 bench_checks=${LANE_BENCH_CHECKS:-1}
 
-# Every lane of seven and of twelve, two of six and three of five, whose masks mix modulations
-# and ranks and so keep the generic decode in use (lane 3 of five holds both ranks), and one lane
-# that holds every ID
-configurations=${LANE_CONFIGURATIONS:-"7:0 7:1 7:2 7:3 7:4 7:5 7:6 6:0 6:5 12:0 12:1 12:2 12:3 12:4 12:5 12:6 12:7 12:8 12:9 12:10 12:11 5:0 5:3 5:4 1:0"}
+# Every lane of the design's count, of seven and of twelve, two of six and three of five, whose
+# masks mix modulations and ranks and so keep the generic decode in use (lane 3 of five holds both
+# ranks), and one lane that holds every ID. A configuration is run once where the lists meet.
+design_lanes=$(sed -n 's/^ *parameter int LANES *= *\([0-9]*\).*/\1/p' rtl/iht.sv)
+if [ -z "$design_lanes" ]; then
+  echo "run.sh: no lane count in rtl/iht.sv" >&2
+  exit 2
+fi
+if [ -z "${LANE_CONFIGURATIONS:-}" ]; then
+  LANE_CONFIGURATIONS=$(for lane in $(seq 0 $((design_lanes - 1))); do echo "$design_lanes:$lane"; done
+    for configuration in 7:0 7:1 7:2 7:3 7:4 7:5 7:6 6:0 6:5 12:0 12:1 12:2 12:3 12:4 12:5 12:6 12:7 12:8 12:9 \
+      12:10 12:11 5:0 5:3 5:4 1:0; do echo "$configuration"; done)
+fi
+configurations=$(echo "$LANE_CONFIGURATIONS" | tr ' ' '\n' | awk 'NF && !seen[$0]++' | tr '\n' ' ')
 
 # The clock gate wrapper instantiates the kit's cell, so its simulation model is found by module name.
 if [ -z "${CLOCK_GATE_FILES:-}" ]; then
