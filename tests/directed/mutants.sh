@@ -151,25 +151,39 @@ mutant() {
 job mutant sched_row_mask_stop lane_emptied sched.sv \
   "result_slot == 4'(c)) && !result_stop" 's/!result_stop/result_stop/'
 
-# At the first RE the empty places of lane 6 ("none" alone) come up filled, and the place that the
-# table fills goes empty. The sign-off command drew row 1.
-for row in 1 2 3; do
-  job mutant store_first_re_lane6_row$row first_re survivor_store.sv \
+# At the first RE the empty places of the last lane come up filled, and the place of "none" goes
+# empty. The sign-off command drew row 1 of lane 6 at seven lanes, where "none" filled that lane
+# alone. The last lane's filled rows follow the package's placement: equal runs of the 24 other IDs
+# where a run of full lanes would leave a lane empty, full lanes otherwise.
+design_lanes=$(sed -n 's/^ *parameter int LANES *= *\([0-9]*\).*/\1/p' "$rtl/iht.sv")
+if [ -z "$design_lanes" ]; then
+  echo "mutants.sh: no lane count in $rtl/iht.sv"
+  exit 2
+fi
+rows=$(((25 + design_lanes - 1) / design_lanes))
+if [ $(((design_lanes - 1) * rows)) -lt 25 ]; then
+  last_rows=$((25 - (design_lanes - 1) * rows))
+else
+  last_rows=$((24 / design_lanes))
+fi
+for row in $(seq "$last_rows" $((rows - 1))); do
+  job mutant store_first_re_last_lane_row$row first_re survivor_store.sv \
     'slot_valid\[l\] <= place_filled\[l\]\[hyp_row_q\];' \
     "s/place_filled\[l\]\[hyp_row_q\];/place_filled[l][hyp_row_q] ^ (l == LANES - 1 \&\& hyp_row_q == 3'd$row);/"
 done
-job mutant store_first_re_lane6_row0 "all_zero first_re" survivor_store.sv \
+job mutant store_first_re_none_place "all_zero first_re" survivor_store.sv \
   'slot_valid\[l\] <= place_filled\[l\]\[hyp_row_q\];' \
-  "s/place_filled\[l\]\[hyp_row_q\];/place_filled[l][hyp_row_q] ^ (l == LANES - 1 \&\& hyp_row_q == 3'd0);/"
+  "s/place_filled\[l\]\[hyp_row_q\];/place_filled[l][hyp_row_q] ^ (iht_pkg::place_id(LANES, l, int'(hyp_row_q)) == 0);/"
 
 # Ties of a pass go to the lower lane instead of the lower ID.
 job mutant hub_lane_order all_zero hub.sv 'assign lower_id = ' "s/assign lower_id = .*;/assign lower_id = 1'b1;/"
 
 # Bit 2 of fold + ~T held at 0 before the sign is added, on the first threshold of layer b's I rail
-# in lane 5 alone, as the sign-off command drew it. Only v = -(2 kg_b + 1) changes the compare.
+# in the lane of ID 19 alone (lane 5 at six and seven lanes), as the sign-off command drew it. Only
+# v = -(2 kg_b + 1) changes the compare.
 job mutant lane5_layer_b_first_threshold layer_b_edge lane.sv \
   'margin_i_3\[k\] = {3.b000, fold_b_i_3} + {1.b0, ~thresholds_b_3\[k\]} + 27.(sign_b_i_3);' \
-  "s/= \(.*~thresholds_b_3\[k\]}\) +/= ((\1) \& ~27'((HYPOTHESES == iht_pkg::lane_hyps(7, 5) \&\& k == 0) ? 4 : 0)) +/"
+  "s/= \(.*~thresholds_b_3\[k\]}\) +/= ((\1) \& ~27'((HYPOTHESES[19] \&\& k == 0) ? 4 : 0)) +/"
 
 # THE FILTER'S OPERAND VALID HELD AT 1
 # No run can show this one at the ports: the extra results repeat the last fetch's slot and RE,
