@@ -4,7 +4,13 @@ set -u
 cd "$(dirname "$0")/../.."
 
 build=${LOOP_MUTANT_BUILD:-build/loop_mutants}
-lanes=${*:-7 12}
+# The design's own lane count, and seven and twelve
+design_lanes=$(sed -n 's/^ *parameter int LANES *= *\([0-9]*\).*/\1/p' "rtl/iht.sv")
+if [ -z "$design_lanes" ]; then
+  echo "no lane count in rtl/iht.sv"
+  exit 1
+fi
+lanes=${*:-$(printf '%s\n' "$design_lanes" 7 12 | awk '!seen[$0]++' | tr '\n' ' ')}
 rm -rf "$build"
 mkdir -p "$build"
 

@@ -3,7 +3,14 @@ set -e
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=${LOOP_WORK:-$root/build/tests/loop}
-lanes=${*:-7 12}
+
+# The design's own lane count, and seven and twelve
+design_lanes=$(sed -n 's/^ *parameter int LANES *= *\([0-9]*\).*/\1/p' "$root/rtl/iht.sv")
+if [ -z "$design_lanes" ]; then
+  echo "no lane count in $root/rtl/iht.sv"
+  exit 1
+fi
+lanes=${*:-$(printf '%s\n' "$design_lanes" 7 12 | awk '!seen[$0]++' | tr '\n' ' ')}
 
 sources="
   $root/rtl/iht_pkg.sv
