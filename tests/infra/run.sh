@@ -113,6 +113,13 @@ else
   status=1
 fi
 
+# The scheduler at the design's own lane count
+design_lanes=$(sed -n 's/^ *parameter int LANES *= *\([0-9]*\).*/\1/p' "$root/rtl/iht.sv")
+if [ -z "$design_lanes" ]; then
+  echo "no lane count in $root/rtl/iht.sv"
+  exit 1
+fi
+parameter=LANES=$design_lanes
 if build sched_tb "$root/rtl/sched.sv"; then
   check sched_tb +seed=1
   check sched_tb +seed=2 +fetch_pct=40 +extra_max=6 +ready_pct=50
@@ -129,7 +136,8 @@ if build sched_tb "$root/rtl/sched.sv"; then
   mutant sched_tb u_unsaturated rtl/sched.sv "s/if (value\[28:19\] != {10{value\[28\]}})/if (1'b0)/" "estimates" +seed=1
   # A run too short for the coverage goals must fail on them alone
   short=$work/sched_tb/short.log
-  sh "$root/tools/simulate.sh" sched_tb "$work/sched_tb/files.f" +seed=5 +banks=1 +stop_pct=100 > "$short" 2>&1 || true
+  sh "$root/tools/simulate.sh" --parameter $parameter sched_tb "$work/sched_tb/files.f" +seed=5 +banks=1 \
+    +stop_pct=100 > "$short" 2>&1 || true
   if grep -q "BENCH FAIL: coverage" "$short" && [ "$(grep -c "BENCH FAIL: [a-z]" "$short")" -eq 1 ]; then
     echo "sched_tb,short: pass (coverage shortfall caught)"
   else
@@ -143,5 +151,6 @@ if build sched_tb "$root/rtl/sched.sv"; then
 else
   status=1
 fi
+parameter=
 
 exit $status

@@ -8,7 +8,7 @@ module sched_tb;
   import iht_model_pkg::zf_ports;
   import iht_model_pkg::gram_terms;
 
-  localparam int LANES    = 7;
+  parameter int  LANES    = 12;
   localparam int CONTEXTS = 10;
   localparam int RES      = 48;
   localparam int RECORDS  = 6;
