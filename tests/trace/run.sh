@@ -27,6 +27,13 @@ git -C "$root" archive "$reference" rtl models tb/iht_bounds.sv | tar -x -C "$wo
   || fail "cannot take rtl and models of $reference from git"
 [ -d "$rtl" ] || fail "no RTL at $rtl"
 
+# The reference is built at the working tree's lane count, so that both sides schedule alike.
+lanes=$(sed -n 's/^ *parameter int LANES *= *\([0-9]*\).*/\1/p' "$rtl/iht.sv")
+[ -n "$lanes" ] || fail "no lane count in $rtl/iht.sv"
+sed -i "s/^\( *parameter int LANES *= *\)[0-9]*/\1$lanes/" "$work/reference/rtl/iht.sv"
+grep -q "^ *parameter int LANES *= *$lanes\b" "$work/reference/rtl/iht.sv" \
+  || fail "the reference's lane count was not set to $lanes"
+
 # RUN LISTS
 # The locked bench's runs come from design.json, the others from their own scripts, so that each
 # list stands in one place. The Verilator plusarg of the locked reset_min run has no effect in the
