@@ -14,20 +14,30 @@ HOLD_OUT_SHARE = 0.1
 IMAGE_WIDTH = 1400
 
 # UNITS
-# Order sets the legend and the winner of a tied vote.
+# Order sets the legend and the winner of a tied vote. The lanes are those of the top's parameter.
+LANE_COLOURS = ["#d62728", "#e377c2", "#9467bd", "#8c564b", "#bcbd22", "#ff9896", "#c5b0d5"]
+
+
+def design_lanes():
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "iht.sv")
+    with open(path) as file:
+        match = re.search(r"^\s*parameter int LANES\s*=\s*(\d+)", file.read(), re.M)
+    if not match:
+        raise SystemExit(f"unit_picture: no lane count in {path}")
+    return int(match.group(1))
+
+
+LANES = design_lanes()
 UNITS = [
     ("ingest", "#1f77b4", [r"u_ingest\."]),
     ("RE buffer", "#17becf", [r"u_re_buffer\."]),
     ("channel buffer", "#393b79", [r"u_channel_buffer\."]),
     ("matched filter", "#2ca02c", [r"u_mfilt\."]),
     ("scheduler", "#ff7f0e", [r"u_metric_loop\.u_sched\."]),
-    ("lane 0", "#d62728", [r"u_metric_loop\.g_lane\[0\]\."]),
-    ("lane 1", "#e377c2", [r"u_metric_loop\.g_lane\[1\]\."]),
-    ("lane 2", "#9467bd", [r"u_metric_loop\.g_lane\[2\]\."]),
-    ("lane 3", "#8c564b", [r"u_metric_loop\.g_lane\[3\]\."]),
-    ("lane 4", "#bcbd22", [r"u_metric_loop\.g_lane\[4\]\."]),
-    ("lane 5", "#ff9896", [r"u_metric_loop\.g_lane\[5\]\."]),
-    ("lane 6", "#c5b0d5", [r"u_metric_loop\.g_lane\[6\]\."]),
+] + [
+    (f"lane {lane}", LANE_COLOURS[lane % len(LANE_COLOURS)], [rf"u_metric_loop\.g_lane\[{lane}\]\."])
+    for lane in range(LANES)
+] + [
     ("hub", "#f5c400", [r"u_metric_loop\.u_hub\."]),
     ("survivor store", "#005f5f", [r"u_metric_loop\.u_store\."]),
     ("ring", "#98df8a", [r"u_ring\."]),
@@ -441,7 +451,7 @@ def write_report(path, design, labels, sizes, outputs, check, paths_file):
     lines.append("")
     lines.append("transport per bit, register output to the first logic cell: bits, wire_um, buffers")
     groups = [(f"lane {lane} results to hub",
-               rf"u_metric_loop\.g_lane\[{lane}\]\.u_lane\.out_(metric|valid)\b") for lane in range(7)]
+               rf"u_metric_loop\.g_lane\[{lane}\]\.u_lane\.out_(metric|valid)\b") for lane in range(LANES)]
     groups += [("scheduler broadcast to lanes", r"u_metric_loop\.u_sched\.lane_"),
                ("survivor store slots to lanes", r"u_metric_loop\.u_store\.slot_(metric|id|valid)\b")]
     for text, pattern in groups:
