@@ -562,12 +562,12 @@ need five rows a context, so an RE costs five cycles and the worst RB 243.2 of
 the 251 cycles.
 
 The lanes do not reach the 3,500 cells a lane that the first plan assumed. At
-seven lanes they synthesize to 29,582 cells together, 4,200 a lane, and the two
+six lanes they synthesize to 29,322 cells together, 4,900 a lane, and the two
 rank 2 lanes take 18,661 of them, mostly in the cancellation and the two
 distance sums (``make unit-cells`` gives the split by function). The matched
-filter takes 12,616 cells alone, the hub 8,898 and the scheduler 15,583, of
-which the zero-forcing estimates take about 6,000. The locked limit of 160,000
-cells is a ceiling, not the planned size.
+filter takes 12,616 cells alone, the hub 9,012 and the scheduler 22,964, of
+which the zero-forcing estimates take about 13,400, most of them in their
+fifteen products and the ten contexts' estimates.
 
 Placement by unit
 -----------------
