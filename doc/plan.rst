@@ -578,60 +578,60 @@ the worst paths cross. Synthesis flattens the block, so only registers, clock
 gates and macros keep their unit's name. Every other cell takes the unit that
 most of its labelled neighbours have, outward from the named cells over nets of
 at most 24 pins. Of a tenth of the named registers, held out and labelled the
-same way, 89.3% came out right on release 2.2's layout, so the borders in the
+same way, 90.9% came out right on release 2.3's layout, so the borders in the
 picture are good to a few cells.
 
 .. image:: units.png
 
-The figures below are from release 2.2's layout (runs r35 and r38, whose routed
-DEFs are equal), seven lanes (die 264.1 x 176.0 um, notch east of x = 158.4 um
-and north of y = 88.0 um). Coordinates are in um, and a centre is the
-area-weighted mean of the unit's cells.
+The figures below are from release 2.3's layout (run r39), six lanes (die
+273.8 x 182.5 um, notch east of x = 164.3 um and north of y = 91.3 um).
+Coordinates are in um, and a centre is the area-weighted mean of the unit's
+cells.
 
 ==============  ==========  ================  ==========  ==================
 Unit            Centre      Central 90% box   RMS radius  Wire inside (mm)
 ==============  ==========  ================  ==========  ==================
-matched filter  69, 62      30-100, 24-86     29          67.2
-scheduler       119, 89     99-167, 15-154    47          79.5
-lane 0          163, 47     140-192, 16-84    25          5.5
-lane 1          172, 47     155-189, 19-68    19          6.1
-lane 2          184, 56     156-199, 31-72    19          9.6
-lane 3          139, 39     119-177, 26-62    24          12.6
-lane 4          183, 76     140-217, 44-102   37          26.2
-lane 5          146, 118    121-200, 48-163   42          39.8
-lane 6          191, 30     179-209, 23-47    11          1.6
-hub             229, 28     198-255, 6-53     26          48.8
-survivor store  154, 31     134-237, 9-56     27          22.6
+matched filter  66, 74      30-103, 56-95     27          62.2
+scheduler       135, 120    101-186, 69-167   41          142.6
+lane 0          182, 46     160-203, 10-65    22          5.8
+lane 1          184, 56     153-203, 16-78    26          6.6
+lane 2          196, 59     169-210, 32-76    19          7.9
+lane 3          176, 42     161-195, 29-56    14          10.4
+lane 4          143, 42     115-183, 13-79    36          27.7
+lane 5          126, 44     96-196, 10-119    42          43.0
+hub             233, 34     210-254, 8-65     23          57.7
+survivor store  160, 27     140-235, 6-56     27          21.5
 ==============  ==========  ================  ==========  ==================
 
 The macros stand where the floorplan puts them: the RE buffer in two rows of
 four at the top of the west arm, the channel buffer below it, and the survivor
-store's four macros in two stacks against the notch's west edge. The standard
+store's three macros in two stacks against the notch's west edge. The standard
 cells follow the data flow:
 
-* The lanes gather round the survivor store. Lanes 0, 1, 3 and 6 sit beside
-  and north of the store in the south band, lane 4 (rank 2, QPSK and 16QAM)
-  north-east of it below the notch, and lane 5 (rank 2, 64QAM and 256QAM), the
-  largest, north of the band in the west arm's east part, against the notch.
+* The lanes gather round the survivor store. Lanes 0 to 3 sit north-east of
+  the store in the south band, and the two rank 2 lanes, the largest, west of
+  it: lane 4 (QPSK and 16QAM) beside the store and lane 5 (64QAM and 256QAM)
+  between it and the channel buffer.
 * The hub sits at the east end of the south band, east of the store.
 * The matched filter sits between the channel buffer and the RE buffer that it
-  reads, and the scheduler, which now forms rank 2's zero-forcing estimates,
-  in a column between the filter and the lanes.
+  reads. The scheduler, which forms rank 2's zero-forcing estimates and keeps
+  them for its ten contexts, fills the west arm's east part north of the
+  filter and the lanes.
 
 Per bit, from a register to the first logic cell that it drives:
 
 =================================  =====  ========  ===============
 Path                               Bits   Wire um   Buffers per bit
 =================================  =====  ========  ===============
-survivor store slots to lanes      205    17.9      1.6
-lane results to hub (lanes 0-6)    25     23-40     2.3-3.2
-scheduler broadcast to lanes       367    39.4      2.5
+survivor store slots to lanes      180    16.2      2.3
+lane results to hub (lanes 0-5)    25     28-49     2.7-3.3
+scheduler broadcast to lanes       370    33.6      1.9
 =================================  =====  ========  ===============
 
-Of 507 mm of routed wire, 66 mm (13.1%) is on nets that join two units, most of
-it between the channel buffer and the matched filter (9.3 mm) and between the
-hub and the store (6.3 mm). The worst paths of ``clk`` in the flow's timing
-(24.9 to 29.8 ps) lie inside the matched filter and inside the scheduler's
-zero-forcing products, 30 to 49 um long along their cells, so slack is set by
-the units' own stages and not by the distances between them. The broadcast
-and the lanes' results need no transport stage of their own.
+Of 586 mm of routed wire, 73 mm (12.5%) is on nets that join two units, most of
+it between the channel buffer and the matched filter (10.7 mm) and between the
+filter and the scheduler (7.5 mm). The worst paths of ``clk`` in the flow's
+timing (21.8 to 23.8 ps) lie inside the matched filter and inside the
+scheduler's zero-forcing products, 27 to 45 um long along their cells, so slack
+is set by the units' own stages and not by the distances between them. The
+broadcast and the lanes' results need no transport stage of their own.
