@@ -109,6 +109,7 @@ module loop_tb;
   logic [23:0] bank_stop;
   int          bank_penalty;
   int          bank_count;
+  int          bank_index = 0;
   logic [7:0]  bank_tags [SLOTS];
 
   // survivors after each RE, by ID
@@ -194,10 +195,42 @@ module loop_tb;
         end
   end
 
+  // ID that the model decides a slot on, and whether a survivor of the same row, in a lower lane
+  // and with a higher ID, has its metric at that RE. The row is the one that the slot is read from
+  // there: its place at the first RE, its compacted row after.
+  function automatic bit row_tie(input int slot);
+    int read_row [NUM_HYP];
+    int read_lane [NUM_HYP];
+    int re;
+    int id;
+    int best;
+    re = expect_res[slot] - 1;
+    for (int k = 0; k < NUM_HYP; k++)
+      read_row[k] = -1;
+    for (int l = 0; l < LANES; l++)
+      for (int r = 0; r < ROWS; r++) begin
+        id = re == 0 ? iht_pkg::place_id(LANES, l, r) : packed_id(slot, re - 1, l, r);
+        if (id >= 0) begin
+          read_row[id] = r;
+          read_lane[id] = l;
+        end
+      end
+    best = -1;
+    for (int k = 0; k < NUM_HYP; k++)
+      if (read_row[k] >= 0 && (best < 0 || snap_metric[slot][re][k] < snap_metric[slot][re][best]))
+        best = k;
+    for (int k = best + 1; k < NUM_HYP; k++)
+      if (read_row[k] == read_row[best] && read_lane[k] < read_lane[best] &&
+          snap_metric[slot][re][k] == snap_metric[slot][re][best])
+        return 1;
+    return 0;
+  endfunction
+
   // Matched filter results that no samples need give: they are drawn until the lowest increment is
   // shared by hypotheses whose places leave the order to their IDs alone. In kind 0 a higher ID
-  // sits in a lower lane of the same row, and in kind 1 a higher ID sits in an earlier row. Every
-  // RE of the RB repeats the draw, so the tie lasts to the decision.
+  // sits in a lower lane of the same row at the RE that decides, and in kind 1 a higher ID sits in
+  // an earlier row of the placement. Every RE of the RB repeats the draw, so the tie lasts to the
+  // decision.
   task automatic make_tie(input int slot, input int kind);
     filter_t     filter;
     gram_t       gram;
@@ -228,9 +261,18 @@ module loop_tb;
       lowest = inc[low_id];
       for (int id = low_id + 1; id < NUM_HYP; id++)
         if (inc[id] == lowest &&
-            (kind == 0 ? place_row[id] == place_row[low_id] && place_lane[id] < place_lane[low_id] :
-                         place_row[id] < place_row[low_id]))
+            (kind == 0 ? place_lane[id] < place_lane[low_id] : place_row[id] < place_row[low_id]))
           found = 1;
+
+      // The rows of kind 0 are those that compaction leaves, so the model's survivors decide.
+      if (found && kind == 0) begin
+        for (int re = 0; re < RB_RES; re++)
+          filters[slot][re] = filter;
+        for (int r = 0; r < RB_CHN / 2; r++)
+          grams[slot][r] = gram;
+        expect_rb(slot);
+        found = row_tie(slot);
+      end
     end
     if (!found) begin
       $display("BENCH FAIL no tie of kind %0d found for slot %0d", kind, slot);
@@ -323,8 +365,10 @@ module loop_tb;
         bank_prune = 24'($urandom_range(0, 1) ? 0 : 1 << $urandom_range(10, 19));
         bank_stop = 24'(1 << $urandom_range(12, 21));
       end
+      // Every other bank prunes, so that compaction can bring a tie of kind 0 into one row. The
+      // banks that keep every hypothesis draw ties of kind 1 alone.
       "place_ties": begin
-        bank_prune = 24'($urandom_range(0, 1) ? 24'hFFFFFF : 1 << $urandom_range(4, 12));
+        bank_prune = 24'(bank_index % 2 == 1 ? 24'hFFFFFF : 1 << $urandom_range(4, 12));
         bank_stop = 24'($urandom_range(0, 1) ? 24'hFFFFFF : 1 << $urandom_range(4, 12));
       end
       default: begin
@@ -341,13 +385,14 @@ module loop_tb;
       noise = 16'($urandom_range(0, 1) ? 0 : $urandom_range(0, 400));
     bank_penalty = penalty_unit(noise);
     bank_count = count;
+    bank_index++;
     for (int s = 0; s < SLOTS; s++) begin
       bank_tags[s] = 8'($urandom);
       if (s >= count)
         continue;
       // The drawn ties have no samples, so the step model alone gives their decisions.
       if (test_name == "place_ties") begin
-        make_tie(s, s % 2);
+        make_tie(s, bank_prune == 24'hFFFFFF ? 1 : s % 2);
         expect_rb(s);
         continue;
       end
