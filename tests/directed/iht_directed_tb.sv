@@ -654,6 +654,123 @@ module iht_directed_tb;
     return 0;
   endfunction
 
+  // COMPACTED ROWS
+
+  // The sequential test once more, with each lane's survivors compacted to its lowest rows after
+  // every prune. Returns a survivor that is read in the same row as the decided ID at the RE that
+  // decides, from a lower lane, with a higher ID and the same metric, or -1 where there is none.
+  function automatic int compacted_rival(input rb_data_t rb, input thr_t value, output int best);
+    logic [23:0] metric[NUM_HYP];
+    bit          alive[NUM_HYP];
+    bit          keep[NUM_HYP];
+    int          row_of[NUM_HYP];
+    int          lane_of[NUM_HYP];
+    int          id;
+    int          count;
+    int          second;
+    int          left;
+    longint      lead;
+    filter_t     filter;
+    gram_t       gram;
+    best = -1;
+    for (int k = 0; k < NUM_HYP; k++) begin
+      metric[k] = 0;
+      alive[k] = 1;
+    end
+    for (int re = 0; re < RB_RES; re++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        count = 0;
+        for (int row = 0; row < iht_pkg::hyp_rows(LANES); row++) begin
+          id = iht_pkg::place_id(LANES, lane, row);
+          if (id >= 0 && alive[id]) begin
+            row_of[id] = count;
+            lane_of[id] = lane;
+            count++;
+          end
+        end
+      end
+      filter = matched_filter(rb.samples[re], rb.records[2*(re/8)], rb.records[2*(re/8) + 1]);
+      gram = gram_terms(rb.records[2*(re/8)], rb.records[2*(re/8) + 1]);
+      best = -1;
+      second = -1;
+      for (int k = 0; k < NUM_HYP; k++)
+        if (alive[k]) begin
+          metric[k] = metric_update(metric[k], increment(k, filter.zs0, filter.zs1, filter.e, gram.g00, gram.g11,
+                                                         gram.g01, penalty_unit(value.noise)));
+          if (best < 0 || metric[k] < metric[best]) begin
+            second = best;
+            best = k;
+          end else if (second < 0 || metric[k] < metric[second]) begin
+            second = k;
+          end
+        end
+      lead = longint'(metric[second]) - longint'(metric[best]);
+      left = 0;
+      for (int k = 0; k < NUM_HYP; k++) begin
+        keep[k] = alive[k] && (k == best || longint'(metric[k]) - longint'(metric[best]) <= longint'(value.prune));
+        left += int'(keep[k]);
+      end
+      if (lead >= longint'(value.stop) || left == 1 || re == RB_RES - 1) begin
+        for (int k = best + 1; k < NUM_HYP; k++)
+          if (alive[k] && row_of[k] == row_of[best] && lane_of[k] < lane_of[best] && metric[k] == metric[best])
+            return k;
+        return -1;
+      end
+      alive = keep;
+    end
+    return -1;
+  endfunction
+
+  // DRAWS OF THE SEARCHES
+  // The searches draw from a generator of their own, so that both simulators find the same RBs.
+  int unsigned draw_state = 32'h2545f491;
+
+  function automatic int draw_range(input int low, input int high);
+    draw_state ^= draw_state << 13;
+    draw_state ^= draw_state >> 17;
+    draw_state ^= draw_state << 5;
+    return low + int'(draw_state % 32'(high - low + 1));
+  endfunction
+
+  // One channel in every record and one sample on every RE: y = h0 a + h1 b plus a little noise,
+  // for random a and b, at a random scale.
+  function automatic rb_data_t drawn_rb();
+    int h0_re[4];
+    int h0_im[4];
+    int h1_re[4];
+    int h1_im[4];
+    int y_re[4];
+    int y_im[4];
+    int span;
+    int noise;
+    int a_re;
+    int a_im;
+    int b_re;
+    int b_im;
+    longint value;
+    span = 1 << draw_range(7, 14);
+    noise = draw_range(0, 1) ? 0 : 1 << draw_range(0, 9);
+    a_re = draw_range(-64, 64);
+    a_im = draw_range(-64, 64);
+    b_re = draw_range(-64, 64);
+    b_im = draw_range(-64, 64);
+    for (int a = 0; a < 4; a++) begin
+      h0_re[a] = draw_range(-span, span);
+      h0_im[a] = draw_range(-span, span);
+      h1_re[a] = draw_range(0, 3) == 0 ? 0 : draw_range(-span, span);
+      h1_im[a] = draw_range(0, 3) == 0 ? 0 : draw_range(-span, span);
+    end
+    for (int a = 0; a < 4; a++) begin
+      value = (longint'(h0_re[a])*a_re - longint'(h0_im[a])*a_im + longint'(h1_re[a])*b_re - longint'(h1_im[a])*b_im) / 64
+            + draw_range(-noise, noise);
+      y_re[a] = value > 32767 ? 32767 : value < -32768 ? -32768 : int'(value);
+      value = (longint'(h0_re[a])*a_im + longint'(h0_im[a])*a_re + longint'(h1_re[a])*b_im + longint'(h1_im[a])*b_re) / 64
+            + draw_range(-noise, noise);
+      y_im[a] = value > 32767 ? 32767 : value < -32768 ? -32768 : int'(value);
+    end
+    return constant_rb(h0_re, h0_im, h1_re, h1_im, y_re, y_im);
+  endfunction
+
   // RUNS
 
   // ALL-ZERO RB
@@ -935,6 +1052,67 @@ module iht_directed_tb;
                           '{0, 0, 0, 0}, '{-2828, -2828, -2828, -2828}), 17);
   endtask
 
+  // A TIE IN A COMPACTED ROW
+  // At six lanes the IDs of every row of the placement rise with the lane, so only compaction can
+  // put a higher ID in a lower lane of the same row. With NOISE 0 small RBs tie many hypotheses at
+  // the clamp. T_prune 0 leaves after the first RE only the hypotheses tied at the lowest
+  // increment, and every RE repeats the first, so the tie lasts to RE 48. The RBs are drawn until the decided ID is compacted into the row of a tied, higher ID in
+  // a lower lane, where a compare by lane would name the other.
+  task automatic run_compacted_tie();
+    localparam int RBS = 4;
+    thr_t     value;
+    rb_data_t rb;
+    int       best;
+    int       rival;
+    int       found;
+    draw_state ^= 32'(seed);
+    value = make_set(0, 24'hffffff, 0);
+    start(value);
+    found = 0;
+    for (int attempt = 0; attempt < 20000 && found < RBS; attempt++) begin
+      rb = drawn_rb();
+      rival = compacted_rival(rb, value, best);
+      if (rival >= 0) begin
+        push_rb(rb);
+        need(expected[expected.size() - 1][31:8] == decision_word(0, best, 48, 3, 0) >> 8,
+             $sformatf("ID %0d by the limit with margin 0", best));
+        $display("NOTE attempt %0d: ID %0d ties ID %0d, a lower lane of its row; %s", attempt, best, rival,
+                 decision_text(expected[expected.size() - 1]));
+        found++;
+      end
+    end
+    need(found == RBS, $sformatf("RBs whose decided ID ties a higher ID in a lower lane of its compacted row (%0d of %0d)",
+                                 found, RBS));
+    drain();
+  endtask
+
+  // THE LAST PLACE DECIDED AT THE FIRST RE
+  // ID 24 (rank 2, c = j, 256QAM) takes the last place of the last lane. At the first RE the store
+  // gives every filled place its hypothesis and every other place nothing. The RBs carry ID 24 with
+  // NOISE 0, drawn until ID 24 leads at the first RE, and T_stop 1 stops each of them there by lead.
+  task automatic run_last_place_first_re();
+    localparam int RBS = 4;
+    localparam int ID = 24;
+    thr_t        value;
+    rb_data_t    rb;
+    logic [31:0] word;
+    int          found;
+    value = make_set(24'hffffff, 1, 0);
+    start(value);
+    found = 0;
+    for (int attempt = 0; attempt < 200 && found < RBS; attempt++) begin
+      rb = make_rb(ID, 2500.0 + 9000.0 * uniform(), 0.0);
+      word = test_rb(rb.samples, rb.records, value.prune, value.stop, value.noise, 0);
+      if (word[21:8] == 14'(decision_word(0, ID, 1, 1, 0) >> 8)) begin
+        push_rb(rb);
+        $display("NOTE attempt %0d: %s", attempt, decision_text(expected[expected.size() - 1]));
+        found++;
+      end
+    end
+    need(found == RBS, $sformatf("RBs of ID %0d decided by lead at the first RE (%0d of %0d)", ID, found, RBS));
+    drain();
+  endtask
+
   // RATE AT SIXTEEN LANES
   // With nothing pruned an RE takes ceil(25/L) passes, two at 16 lanes, so the worst RB costs 96
   // lane cycles. A bank swap costs about 28 cycles a bank of ten RBs at any lane count (194.8
@@ -1042,6 +1220,8 @@ module iht_directed_tb;
       "clean_rank2": run_clean_rank2();
       "rank2_weak_port": run_rank2_weak_port();
       "rank2_zero_column": run_rank2_zero_column();
+      "compacted_tie": run_compacted_tie();
+      "last_place_first_re": run_last_place_first_re();
       "sixteen_lanes": run_sixteen_lanes();
       "shift_mode": run_shift_mode();
       default: fail($sformatf("unknown test %s", name));

@@ -24,6 +24,8 @@ runs='+test=all_zero +seed=1
 +test=clean_rank2 +seed=8
 +test=rank2_weak_port +seed=14
 +test=rank2_zero_column +seed=15
++test=compacted_tie +seed=16
++test=last_place_first_re +seed=17
 +test=shift_mode +seed=9
 +test=shift_mode +seed=12 +shift_at=130'
 runs_16='+test=sixteen_lanes +seed=10
