@@ -105,7 +105,7 @@ job() {
 # BASELINE
 mkdir -p "$build/baseline/rtl"
 cp "$rtl"/*.sv "$build/baseline/rtl/"
-failing=$(run_verilator "$build/baseline" $all)
+failing=$(run_verilator "$build/baseline" $all compacted_tie last_place_first_re)
 if [ -n "$failing" ]; then
   echo "mutants.sh: the RTL as it is fails: $failing"
   exit 2
@@ -154,7 +154,10 @@ job mutant sched_row_mask_stop lane_emptied sched.sv \
 # At the first RE the empty places of the last lane come up filled, and the place of "none" goes
 # empty. The sign-off command drew row 1 of lane 6 at seven lanes, where "none" filled that lane
 # alone. The last lane's filled rows follow the package's placement: equal runs of the 24 other IDs
-# where a run of full lanes would leave a lane empty, full lanes otherwise.
+# where a run of full lanes would leave a lane empty, full lanes otherwise. At six lanes the slot
+# that comes up in row 4 of lane 5 holds ID 0, which lane 5 scores as ID 24 and the hub ranks as
+# ID 19, the ID of that lane's place row 0. It is never written back, so only an RB in which ID 24
+# leads at the first RE shows it.
 design_lanes=$(sed -n 's/^ *parameter int LANES *= *\([0-9]*\).*/\1/p' "$rtl/iht.sv")
 if [ -z "$design_lanes" ]; then
   echo "mutants.sh: no lane count in $rtl/iht.sv"
@@ -167,7 +170,7 @@ else
   last_rows=$((24 / design_lanes))
 fi
 for row in $(seq "$last_rows" $((rows - 1))); do
-  job mutant store_first_re_last_lane_row$row first_re survivor_store.sv \
+  job mutant store_first_re_last_lane_row$row "first_re last_place_first_re" survivor_store.sv \
     'slot_valid\[l\] <= place_filled\[l\]\[hyp_row_q\];' \
     "s/place_filled\[l\]\[hyp_row_q\];/place_filled[l][hyp_row_q] ^ (l == LANES - 1 \&\& hyp_row_q == 3'd$row);/"
 done
@@ -175,8 +178,9 @@ job mutant store_first_re_none_place "all_zero first_re" survivor_store.sv \
   'slot_valid\[l\] <= place_filled\[l\]\[hyp_row_q\];' \
   "s/place_filled\[l\]\[hyp_row_q\];/place_filled[l][hyp_row_q] ^ (iht_pkg::place_id(LANES, l, int'(hyp_row_q)) == 0);/"
 
-# Ties of a pass go to the lower lane instead of the lower ID.
-job mutant hub_lane_order all_zero hub.sv 'assign lower_id = ' "s/assign lower_id = .*;/assign lower_id = 1'b1;/"
+# Ties of a pass go to the lower lane instead of the lower ID. The placement puts the lower ID in
+# the lower lane of every row at six lanes, so only a tie in a compacted row shows it.
+job mutant hub_lane_order compacted_tie hub.sv 'assign lower_id = ' "s/assign lower_id = .*;/assign lower_id = 1'b1;/"
 
 # Bit 2 of fold + ~T held at 0 before the sign is added, on the first threshold of layer b's I rail
 # in the lane of ID 19 alone (lane 5 at six and seven lanes), as the sign-off command drew it. Only
@@ -342,6 +346,10 @@ job bench_fault layer_b_rescored layer_b_edge "layer b rescored as the model sco
   "total = longint'(filter.e) + " "s/longint'(filter.e) + /longint'(filter.e) + 1 + /"
 job bench_fault clean_other_id clean_qpsk "the model names ID" \
   "'{4000, 0, 0, 4000}, '{4000, 0, 4000, 0}), 1);" 's/), 1);/), 4);/'
+job bench_fault compacted_tie_unpruned compacted_tie "ties a higher ID in a lower lane of its compacted row" \
+  "value = make_set(0, 24'hffffff, 0);" "s/make_set(0, /make_set(24'hffffff, /"
+job bench_fault last_place_no_stop last_place_first_re "decided by lead at the first RE" \
+  "value = make_set(24'hffffff, 1, 0);" "s/24'hffffff, 1, 0/24'hffffff, 24'hffffff, 0/"
 job bench_fault shift_two_rbs shift_mode "three RBs taken" \
   'push_rb(emptied_rb(i, RB_RES));' 's/push_rb(/if (i > 0) push_rb(/'
 job bench_fault shift_seven_after shift_mode "eight decisions after the resets" \
