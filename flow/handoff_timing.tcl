@@ -15,10 +15,15 @@ if {![hook extract]} {
 }
 
 # WORST SLACK
-# Timed before the reports, so that the tool's messages of the first update stay out of them.
+# Timed before the reports, so that the tool's messages of the first update stay out of them. The
+# flow closes its timing with the layout tool's joint reading of a gate's inputs that carry one
+# signal, and these figures must be the flow's own. The views' timer takes such inputs one by one,
+# so the paths that the views are held to, and their worst slacks, are timed that way after.
 proc worst_slack {corner side} {
     sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]
 }
+set joint [list [worst_slack ss max] [worst_slack ss min] [worst_slack ff min]]
+hook model_inputs
 set worst [list [worst_slack ss max] [worst_slack ss min] [worst_slack ff min]]
 
 # WORST PATHS
@@ -32,8 +37,14 @@ report_checks -path_delay max -scenes ss {*}$options > ${prefix}_setup_ss.rpt
 report_checks -path_delay min -scenes ss {*}$options > ${prefix}_hold_ss.rpt
 report_checks -path_delay min -scenes ff {*}$options > ${prefix}_hold_ff.rpt
 
-# The slack file is written last, so that it stands for a complete run.
+# The slack files are written last, so that they stand for a complete run.
+set channel [open ${prefix}_joint_slack.rpt w]
+puts $channel [format "setup_ss_wns_ps %.3f\nhold_ss_wns_ps %.3f\nhold_ff_wns_ps %.3f" {*}$joint]
+close $channel
 set channel [open ${prefix}_slack.rpt w]
 puts $channel [format "setup_ss_wns_ps %.3f\nhold_ss_wns_ps %.3f\nhold_ff_wns_ps %.3f" {*}$worst]
 close $channel
-puts [format "handoff_timing: %s, setup %.3f ps at SS, hold %.3f ps at SS and %.3f ps at FF" $mode {*}$worst]
+puts [format "handoff_timing: %s, joint reading setup %.3f ps at SS, hold %.3f ps at SS and %.3f ps at FF" \
+    $mode {*}$joint]
+puts [format "handoff_timing: %s, inputs one by one setup %.3f ps at SS, hold %.3f ps at SS and %.3f ps at FF" \
+    $mode {*}$worst]

@@ -4,9 +4,11 @@
 # worst slack of each check and its hundred worst paths. The views, timed here with the grade, must
 # give each of those endpoints and each worst slack the flow's figure, less at most below_ps or plus
 # at most above_ps, and the median difference of each check must stay within median_ps. The bounds
-# and their reasons are in the integration notes (Constraints). FLOW_SLACK, the flow's final slack
-# report, is optional: its figures, rounded to 0.1 ps, must be those of FLOW_TIMING. PATHS_REPORT
-# names the path comparison to write.
+# and their reasons are in the integration notes (Constraints). The paths and worst slacks of
+# FLOW_TIMING take a gate's inputs that carry one signal one by one, as the views' timer does, and
+# its joint slack file holds the worst slacks in the layout tool's joint reading, with which the flow
+# closes. FLOW_SLACK, the flow's final slack report, is optional: its figures, rounded to 0.1 ps, must
+# be those of the joint slack file. PATHS_REPORT names the path comparison to write.
 set below_ps 2.5
 set above_ps 15.0
 set median_ps 0.5
@@ -224,6 +226,19 @@ dict for {check setting} $checks {
     dict set flow_paths $check $kept
 }
 if {[info exists ::env(FLOW_SLACK)]} {
+    set joint [dict create]
+    if {[catch {open ${prefix}_joint_slack.rpt} channel]} {
+        lappend problems "the flow's joint timing [file tail ${prefix}_joint_slack.rpt] cannot be read"
+    } else {
+        foreach line [split [read $channel] \n] {
+            if {[regexp {^(setup_ss|hold_ss|hold_ff)_wns_ps\s+(-?[0-9.]+)$} $line -> key value]} {
+                dict set joint $key $value
+            } elseif {[string trim $line] ne ""} {
+                lappend problems "[file tail ${prefix}_joint_slack.rpt]: unparsed line '$line'"
+            }
+        }
+        close $channel
+    }
     if {[catch {open $::env(FLOW_SLACK)} channel]} {
         lappend problems "$::env(FLOW_SLACK) cannot be read"
     } else {
@@ -237,10 +252,11 @@ if {[info exists ::env(FLOW_SLACK)]} {
         dict for {check setting} $checks {
             if {![dict exists $rounded $check]} {
                 lappend problems "[file tail $::env(FLOW_SLACK)] lacks ${check}_wns_ps"
-            } elseif {[dict exists $flow_worst $check] &&
-                    abs([dict get $rounded $check] - [dict get $flow_worst $check]) > $rounding_ps + 0.001} {
-                lappend problems "$check is [dict get $flow_worst $check] ps in the flow's hand-off timing and\
-                    [dict get $rounded $check] ps in [file tail $::env(FLOW_SLACK)]"
+            } elseif {![dict exists $joint $check]} {
+                lappend problems "[file tail ${prefix}_joint_slack.rpt] lacks ${check}_wns_ps"
+            } elseif {abs([dict get $rounded $check] - [dict get $joint $check]) > $rounding_ps + 0.001} {
+                lappend problems "$check is [dict get $joint $check] ps in the flow's hand-off timing in the joint\
+                    reading and [dict get $rounded $check] ps in [file tail $::env(FLOW_SLACK)]"
             }
         }
     }

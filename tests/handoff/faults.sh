@@ -162,6 +162,17 @@ expect sdc_flow_figure "$work/sdc_flow_figure.log" "lacks hold_ff_wns_ps"
 flow_check sdc_flow_line setup_ss '^(Path Type: max)$' '\1\nPath Weight: 2'
 expect sdc_flow_line "$work/sdc_flow_line.log" "unparsed line 'Path Weight: 2'"
 
+# The joint reading's figure is held to the flow's final slack report.
+mkdir -p "$work/sdc_flow_joint"
+cp "$handoff"/work/flow_func_*.rpt "$work/sdc_flow_joint/"
+damage "$handoff/work/flow_func_joint_slack.rpt" "$work/sdc_flow_joint/flow_func_joint_slack.rpt" \
+    '^setup_ss_wns_ps .*$' 'setup_ss_wns_ps 99.000'
+HANDOFF_DIR=$handoff MODE=func FLOW_TIMING=$work/sdc_flow_joint PATHS_REPORT=$work/sdc_flow_joint/paths.rpt \
+    FLOW_SLACK=$build/final_slack.rpt sta -threads 4 -no_init -exit scripts/check_views_sdc.tcl \
+    > "$work/sdc_flow_joint.log" 2>&1
+status=$?
+expect sdc_flow_joint "$work/sdc_flow_joint.log" "ps in the flow's hand-off timing in the joint"
+
 # NETLIST WITH PHYSICAL CELLS
 # A damaged copy of the netlist against the routed DEF.
 platform=${PLATFORM:-$FLOW_HOME/platforms/asap7}
