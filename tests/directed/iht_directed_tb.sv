@@ -1239,11 +1239,6 @@ module iht_directed_tb;
       period_ns = 0.909;
     void'($urandom(seed));
 
-    // The stale-row model places the IDs at the bench's count, so a build without the override
-    // must give the bench the design's own count.
-    if ($bits(dut.u_metric_loop.lane_valid) != LANES)
-      fail($sformatf("the bench counts %0d lanes and the design %0d", LANES, $bits(dut.u_metric_loop.lane_valid)));
-
     rst_n = 0;
     ring_rst_n = 0;
     smp_valid = 0;

@@ -10,6 +10,14 @@ if [ -z "$design_lanes" ]; then
   exit 1
 fi
 
+# The sign-off command runs the bench with its own default count, and the bench may not look inside
+# the design, so that default must be the design's.
+bench_lanes=$(sed -n 's/^ *parameter int LANES *= *\([0-9]*\).*/\1/p' "$root/tests/directed/iht_directed_tb.sv")
+if [ "$bench_lanes" != "$design_lanes" ]; then
+  echo "the bench counts ${bench_lanes:-no} lanes by default and the design $design_lanes"
+  exit 1
+fi
+
 # RUNS
 # The same list stands in signoff/iht.toml as the extra bench's plusargs. The runs of the second
 # list take the block at 16 lanes, the top of the accepted range, and the sign-off command does
