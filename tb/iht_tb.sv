@@ -1561,10 +1561,14 @@ module iht_tb;
     noise_sigma = 300.0;
     start(6, 5, make_set(24'd5000, 24'd4000, noise_register(noise_sigma)));
     add_random_rbs(80);
+    // The hold ends 1,000 cycles after the bank's first decision is offered, so that the block's
+    // rate does not decide how long a decision waits with the bank full.
     for (int round = 0; round < 3; round++) begin
       wait_swaps(1, 20000);
       dec_hold = 1;
-      cycles(2500);
+      for (int waited = 0; waited < 4000 && dec_valid !== 1'b1; waited++)
+        cycles(1);
+      cycles(1000);
       dec_hold = 0;
       dec_ready_share = 30;
       cycles(1500);
