@@ -259,9 +259,23 @@ module sched #(
   logic        [2:0]  cut_shift_q;
 
   // The shift is found at a record's first RE and kept for the rest, which keeps the sum off the
-  // path from the stored terms.
+  // path from the stored terms. A slot number past the last context reads zeros, not an unknown.
+  logic [71:0] slot_gram;
+  logic [2:0]  slot_cut;
+
+  always_comb begin
+    slot_gram = '0;
+    slot_cut = 3'd0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (mf_slot == 4'(c)) begin
+        slot_gram = gram[c];
+        slot_cut = cuts[c];
+      end
+    end
+  end
+
   assign {gram_g00, gram_g11, gram_g01_i, gram_g01_q} = mf_gram_valid ? {mf_g00, mf_g11, mf_g01_i, mf_g01_q}
-                                                                      : gram[mf_slot];
+                                                                      : slot_gram;
   assign gram_span = mf_g00 | mf_g11;
 
   always_comb begin
@@ -273,7 +287,7 @@ module sched #(
     end
   end
 
-  assign cut_shift = mf_gram_valid ? record_shift : cuts[mf_slot];
+  assign cut_shift = mf_gram_valid ? record_shift : slot_cut;
 
   // z beyond 15 bits estimates a point far outside every constellation
   function automatic logic signed [14:0] cut_z(input logic signed [17:0] value, input logic [2:0] shift);

@@ -128,7 +128,7 @@ if build sched_tb "$root/rtl/sched.sv"; then
   mutant sched_tb conj_sign rtl/sched.sv "s/cut_cr \* cut_z0_i + cut_ci \* cut_z0_q/cut_cr * cut_z0_i - cut_ci * cut_z0_q/" "estimates" +seed=1
   mutant sched_tb det_cross rtl/sched.sv "s/cut_cr \* cut_cr + cut_ci \* cut_ci/cut_cr * cut_cr - cut_ci * cut_ci/" "det" +seed=1
   mutant sched_tb cut_short rtl/sched.sv "s/record_shift = 3'(b - 10);/record_shift = 3'(b - 11);/" "estimates" +seed=1
-  mutant sched_tb cut_not_kept rtl/sched.sv "s/assign cut_shift = mf_gram_valid ? record_shift : cuts\[mf_slot\];/assign cut_shift = record_shift;/" "estimates" +seed=1
+  mutant sched_tb cut_not_kept rtl/sched.sv "s/assign cut_shift = mf_gram_valid ? record_shift : slot_cut;/assign cut_shift = record_shift;/" "estimates" +seed=1
   mutant sched_tb rank_one_at_zero rtl/sched.sv "s/assign rank_one = det_full < .*;/assign rank_one = det_full <= 0;/" "estimates" +seed=1
   mutant sched_tb rank_one_det rtl/sched.sv "s/assign det_pick = rank_one ? 24'(trace) : 24'(det_full);/assign det_pick = 24'(det_full);/" "det" +seed=1
   mutant sched_tb second_short rtl/sched.sv "s/port_shift = 4'(b - 13);/port_shift = 4'(b - 12);/" "det" +seed=1
