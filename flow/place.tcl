@@ -108,10 +108,11 @@ repair_design
 
 # DETAILED PLACEMENT
 # Legalizing moves cells, so timing is repaired once more on the legal places and legalized again.
+# The design repair goes first, so that the buffers it adds for slew are timed by the last repair.
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
 repair_design
+repair_timing -setup -repair_tns 100
 detailed_placement
 check_placement -verbose
 
