@@ -565,8 +565,8 @@ The lanes do not reach the 3,500 cells a lane that the first plan assumed. At
 six lanes they synthesize to 29,322 cells together, 4,900 a lane, and the two
 rank 2 lanes take 18,661 of them, mostly in the cancellation and the two
 distance sums (``make unit-cells`` gives the split by function). The matched
-filter takes 12,616 cells alone, the hub 9,012 and the scheduler 22,964, of
-which the zero-forcing estimates take about 13,400, most of them in their
+filter takes 12,616 cells alone, the hub 9,012 and the scheduler 23,088, of
+which the zero-forcing estimates take about 13,500, most of them in their
 fifteen products and the ten contexts' estimates.
 
 Placement by unit
