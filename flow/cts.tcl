@@ -103,6 +103,12 @@ dict for {inst pins} $macro_clocks {
         set farthest [expr {max($farthest, $nearest)}]
         set name "[$inst getName]_[[$iterm getMTerm] getName]"
         set buffer [odb::dbInst_create $block $macro_buffer ${name}_buffer]
+        # A leaf more than 20 um from the pin leaves the buffer a long leaf net, which the estimate
+        # before routing reads late, so the buffer goes halfway to the pin.
+        if {$nearest > 20 * [$block getDbUnitsPerMicron]} {
+            lassign $site site_x site_y
+            set site [list [expr {($site_x + round($x)) / 2}] [expr {($site_y + round($y)) / 2}]]
+        }
         $buffer setLocation {*}$site
         $buffer setPlacementStatus PLACED
         set net [odb::dbNet_create $block $name]
