@@ -2,18 +2,18 @@ Interferer hypothesis tester: integration notes
 ===============================================
 
 ``iht`` is delivered as one flat hard block on ASAP7, an L-shaped outline of
-264.060 x 176.040 um less its north-east corner from x = 158.436 um and
-y = 88.020 um. The chip's RF interface block sits in that notch. The ports,
+273.780 x 182.520 um less its north-east corner from x = 164.268 um and
+y = 91.260 um. The chip's RF interface block sits in that notch. The ports,
 registers and the behaviour behind them are in the interface
 specification (*Interferer hypothesis tester: interface*), and the clocks,
 modes and resets in the specification (*Interferer hypothesis tester*,
 sections Resets and Clocks and modes).
 
-Every figure below comes from the release build of release 2.2: run r38,
-the clean ``make signoff`` run, for the sign-off figures, and ``make
-handoff`` on the same layout for the views and their checks (Building the
-views). A figure of release 1.1 (run r18) or earlier stands only where a
-comparison needs it, and says so.
+Every figure below comes from the release build of release 2.3: run r54,
+its ``make signoff`` run, for the sign-off figures, and ``make handoff`` on
+the same layout for the views and their checks (Building the views). A
+figure of release 1.1 (run r18) or earlier stands only where a comparison
+needs it, and says so.
 
 Views
 -----
@@ -31,7 +31,8 @@ File                        Content
 ``iht.lef``                 abstract: the L outline, pins, supply pins on M9,
                             obstructions on M1 to M8 over the L
 ``iht.v``                   routed netlist without fill, tap and decap cells, whose
-                            functional copy the equivalence run proves
+                            functional copy (no scan outputs, ``scan_en`` low) the
+                            equivalence run proves equivalent to the RTL
 ``iht_physical.v``          routed netlist with every cell and the supply connections
 ``iht.spef``                parasitics of the routed wires; ``iht_ss.spef``,
                             ``iht_tt.spef`` and ``iht_ff.spef`` link to it
@@ -73,11 +74,11 @@ Report                          Check
                                 M7 and its net count
 ==============================  ================================================
 
-On r38 ``iht_physical.v`` holds the DEF's 191,645 instances of 280 masters:
-103,291 logic cells, 4,914 well taps, 41,004 fill and 42,436 decap cells.
-All 383,290 supply pins are on VDD or VSS as the DEF gives them. The table
-of clock nets holds the report's 146 nets, with 6,429.00 um on M5 to M7
-against the report's 6,429.0 um. Each net's length is rounded to 0.01 um in
+On r54 ``iht_physical.v`` holds the DEF's 204,455 instances of 287 masters:
+109,163 logic cells, 5,060 well taps, 41,455 fill and 48,777 decap cells.
+All 408,910 supply pins are on VDD or VSS as the DEF gives them. The table
+of clock nets holds the report's 129 nets, with 6,245.54 um on M5 to M7
+against the report's 6,245.6 um. Each net's length is rounded to 0.01 um in
 the table and each layer's sum to 0.1 um in the report, and the check allows
 exactly that. A net with less than 0.005 um on a layer reads 0.00 there, so
 the table may count fewer nets on a layer than the report, never more.
@@ -93,25 +94,25 @@ south-west corner.
 Ports                               Side   Layer  Position (um)
 ==================================  =====  =====  =========================
 ``scan_in[8:0]``                    west   M4     y 5.100 to 5.868
-``scan_out[8:0]``                   west   M4     y 19.116 to 25.836
-``scan_en``                         west   M4     y 25.260
-``chn_data[127:0]``                 west   M4     y 29.004 to 66.540
-``clk``                             west   M4     y 60.300
-``chn_tag``, ``chn_first``          west   M4     y 65.964 to 68.268
-``chn_valid``, ``chn_ready``,       west   M4     y 70.284 to 70.764
-``rst_n``
-``smp_ready``, ``smp_valid``        west   M4     y 71.532 to 72.012
-``test_mode``                       west   M4     y 74.124
-``smp_tag``, ``smp_first``          west   M4     y 75.468 to 78.924
-``smp_data[127:0]``                 west   M4     y 105.228 to 164.268
-``dec_valid``, ``dec_ready``,       south  M5     x 144.204 to 175.116
+``scan_out[8:0]``                   west   M4     y 58.956 to 61.356
+``scan_en``                         west   M4     y 43.404
+``chn_data[127:0]``                 west   M4     y 17.004 to 64.332
+``clk``                             west   M4     y 95.628
+``chn_tag``, ``chn_first``          west   M4     y 80.556 to 82.860
+``chn_valid``, ``chn_ready``        west   M4     y 82.764 to 83.724
+``rst_n``                           west   M4     y 64.620
+``smp_ready``, ``smp_valid``        west   M4     y 86.316 to 86.412
+``test_mode``                       west   M4     y 74.892
+``smp_tag``, ``smp_first``          west   M4     y 87.948 to 89.484
+``smp_data[127:0]``                 west   M4     y 109.452 to 168.300
+``dec_valid``, ``dec_ready``,       south  M5     x 155.436 to 189.900
 ``dec_data[31:0]``
-``ring_rst_n``                      north  M5     x 100.044
-``ring_clk``                        north  M5     x 104.844
-``ring_in_*``, ``ring_out_*``       north  M5     x 142.188 to 148.428
+``ring_rst_n``                      north  M5     x 147.756
+``ring_clk``                        north  M5     x 148.908
+``ring_in_*``, ``ring_out_*``       north  M5     x 147.852 to 154.188
 ==================================  =====  =====  =========================
 
-North means the north edge of the west arm (y = 176.040 um). The notch edges
+North means the north edge of the west arm (y = 182.520 um). The notch edges
 and the east edge carry no pins, and the notch holds no cell or wire of the
 block: it is a keep-out that the RF interface block may fill.
 
@@ -128,34 +129,37 @@ Clocks
 
 The budgets at the ports count from the mean clock arrival at the
 registers, so the chip balances its own tree to that arrival. The clock
-check on the extracted wires of r38 gives, in ps from the clock port, with
+check on the extracted wires of r54 gives, in ps from the clock port, with
 the grade:
 
 ========  ============  ==============  ===============================  =====
 Corner    Clock         Pins            Insertion min / mean / max       Skew
 ========  ============  ==============  ===============================  =====
-SS        ``clk``       all registers   247.9 / 262.6 / 281.9            34.0
-SS        ``clk``       port registers  253.8 / 260.5 / 273.7            19.9
-SS        ``clk``       SRAM clock      251.4 / 259.3 / 267.2            15.9
-SS        ``ring_clk``  all registers   150.2 / 151.5 / 154.5            4.3
-FF        ``clk``       all registers   154.3 / 163.3 / 175.1            20.8
-FF        ``clk``       port registers  157.9 / 163.5 / 173.3            15.4
-FF        ``clk``       SRAM clock      161.1 / 165.6 / 171.3            10.1
-FF        ``ring_clk``  all registers   93.9 / 98.7 / 99.5               5.6
+SS        ``clk``       all registers   243.6 / 264.1 / 283.7            40.2
+SS        ``clk``       port registers  244.1 / 255.7 / 265.8            21.8
+SS        ``clk``       SRAM clock      251.6 / 260.8 / 269.8            18.3
+SS        ``ring_clk``  all registers   147.2 / 150.5 / 152.6            5.4
+FF        ``clk``       all registers   153.7 / 164.0 / 176.1            22.4
+FF        ``clk``       port registers  154.4 / 161.4 / 169.6            15.2
+FF        ``clk``       SRAM clock      158.6 / 167.8 / 179.4            20.7
+FF        ``ring_clk``  all registers   93.8 / 95.0 / 96.2               2.4
 ========  ============  ==============  ===============================  =====
 
-The port registers and SRAM clock pins lie within 11.3 ps of the mean at SS
-and 10.0 ps at FF, against the 45.5 ps that the clock check allows.
+The port registers and SRAM clock pins lie within 20.1 ps of the mean at SS
+and 15.4 ps at FF, against the 45.5 ps that the clock check allows.
 ``iht_clock_layers.rpt`` has TT as well.
 
-- ``clk`` (909 ps) enters at the west pin. Its trunk, 136 of the 146 nets
+- ``clk`` (909 ps) enters at the west pin. Its trunk, 119 of the 129 nets
   above the last buffer level, runs on M5 to M7 apart from pin access, and
-  so do its global route guides. Each SRAM clock buffer stands beside a leaf
-  buffer and drives its SRAM clock pins (18 in all) over a leaf net of its
-  own.
+  so do its global route guides. Each SRAM clock buffer shares the input
+  net of the leaf buffer nearest its pin and drives its SRAM clock pins
+  (16 in all) over a leaf net of its own. It stands beside that leaf, or
+  halfway to the pin where the leaf is more than 20 um from it. On r54 six
+  of the 16 buffers stand 7.8 to 16.1 um from their leaf, and the other ten
+  within 2.6 um.
   ``iht_clock_nets.tsv`` lists every trunk net's length on each layer.
 - ``ring_clk`` (10 ns) enters on the north edge and is asynchronous to
-  ``clk``. Its tree serves 249 registers, with about 152 ps of insertion at
+  ``clk``. Its tree serves 249 registers, with about 150 ps of insertion at
   SS. Its trunk, the other 10 nets above the last buffer level, keeps to M5
   to M7 as well.
 - In shift mode both clocks run at 10 ns through the same trees. The
@@ -195,26 +199,27 @@ with each order and with a reset of each domain alone in mid-pull
 (``tests/xreset/``). After the first pull, the four-state runs send an RB
 alone and then a full bank of ten in every order, and the random-start runs
 that release ``rst_n`` first send four RBs; every decision must equal the
-reference model's. On r38 the four-state runs matched 12 decisions in each
+reference model's. On r54 the four-state runs matched 12 decisions in each
 order and the eight early-release random runs four each.
 
 Supply
 ------
 
-The chip feeds the block at its M9 pins, 24 straps of 1.6 um for each of VDD
+The chip feeds the block at its M9 pins, 25 straps of 1.6 um for each of VDD
 and VSS at a pitch of 10.8 um. The VDD straps are centred at x = 8.56 um plus
 multiples of 10.8 um and the VSS straps 3.2 um west of them. Over the west
-arm they run from y = 2.151 to 173.889 um, and over the east arm to 87.020
-um. Inside, M8 and M9 form a mesh over M5 and M6 straps and the M1 and M2
-rails, and every SRAM has M5 straps over its M4 supply pins.
+arm they run from y = 2.151 um to 180.464 um (VDD) and 180.369 um (VSS),
+and over the east arm to 90.260 um. Inside, M8 and M9 form a mesh over M5
+and M6 straps and the M1 and M2 rails, and every SRAM has M5 straps over its
+M4 supply pins.
 
-Measured on r38 by the sign-off power and drop analysis, at TT on the
+Measured on r54 by the sign-off power and drop analysis, at TT on the
 bench's sustained workload (``test=workload``, seed 1):
 
-- power 157.6 mW, of which the report gives 111.1 mW to the macros; the
-  sign-off configuration adds 4 mW to each of the 14 SRAM macros, as the
+- power 148.1 mW, of which the report gives 101.1 mW to the macros; the
+  sign-off configuration adds 4 mW to each of the 13 SRAM macros, as the
   specification asks;
-- static drop 1.06% on VDD and 1.52% on VSS (10.6 mV), against the block's
+- static drop 1.13% on VDD (7.9 mV) and 1.12% on VSS, against the block's
   share of 3% per rail.
 
 The drop is fed over the full length of the M9 pins. The chip's own drop
@@ -224,14 +229,14 @@ modelled.
 Scan
 ----
 
-Nine chains hold the 13,305 scan flops. The four reset synchronizer
+Nine chains hold the 14,405 scan flops. The four reset synchronizer
 flops are the only registers left out.
 
 =======  ============  =====
 Chain    Clock         Flops
 =======  ============  =====
-0 to 5   ``clk``       1,632 each
-6 and 7  ``clk``       1,633 each
+0 and 1  ``clk``       1,769 each
+2 to 7   ``clk``       1,770 each
 8        ``ring_clk``  247
 =======  ============  =====
 
@@ -269,23 +274,23 @@ both.
 corner in OpenSTA, through the model and through the flat netlist with the
 SPEF and the grade, with the same clocks, drivers and loads and a port delay
 of 0. A model slack may exceed the flat one by at most 3.5 ps and fall short
-of it by at most 15 ps. On r38, 2,376 slacks of 396 ports:
+of it by at most 15 ps. On r54, 2,376 slacks of 396 ports:
 
-=======  ======  =========================  ==============================
-Corner   Check   Model above flat, at most  Model below flat, at most
-=======  ======  =========================  ==============================
-SS       setup   0.58 ps                    2.83 ps (``scan_out[8]``)
-SS       hold    1.37 ps (``scan_in[2]``)   0.45 ps (``ring_out_data[20]``)
-TT       setup   0.28 ps                    0.51 ps
-TT       hold    1.24 ps                    0.37 ps
-FF       setup   0.15 ps                    6.93 ps (``scan_out[8]``)
-FF       hold    1.16 ps                    0.30 ps
-=======  ======  =========================  ==============================
+=======  ======  ==========================  ==============================
+Corner   Check   Model above flat, at most   Model below flat, at most
+=======  ======  ==========================  ==============================
+SS       setup   0.48 ps                     3.29 ps (``scan_out[0]``)
+SS       hold    1.54 ps (``chn_data[49]``)  0.49 ps (``scan_out[7]``)
+TT       setup   0.21 ps                     0.77 ps
+TT       hold    1.39 ps                     0.26 ps
+FF       setup   0.08 ps                     6.51 ps (``scan_out[8]``)
+FF       hold    1.30 ps                     0.22 ps
+=======  ======  ==========================  ==============================
 
 - Above flat (the model is optimistic): in the model the port's driving
   cell sees the pin as one lumped capacitance, where the flat netlist gives
   it the RC of the net, and we take that to be the cause; it has not been
-  traced further. Integrators should keep 1.4 ps of hold margin at the scan
+  traced further. Integrators should keep 1.6 ps of hold margin at the scan
   and stream inputs when they time with the models.
 - Below flat (the model is pessimistic): the scaled clock-to-output arcs,
   where nets (1.05 at SS) or the data path at FF (1.05) carry less late
@@ -295,16 +300,16 @@ FF       hold    1.16 ps                    0.30 ps
 Both bounds were set from the first comparison, on r14 (2.96 ps above and
 12.41 ps below), about a fifth above those figures, rounded up to 0.5 ps. The
 rule that the constraint checks use, the largest figure plus half, is met by
-r38's figures with room: 1.37 ps above takes 2.1 of 3.5 ps, and 6.93 ps
-below takes 10.4 of 15 ps. Neither bound has changed since r14.
+r54's figures with room: 1.54 ps above takes 2.3 of 3.5 ps, and 6.51 ps
+below takes 9.8 of 15 ps. Neither bound has changed since r14.
 
 Ring inputs' hold
 ~~~~~~~~~~~~~~~~~
 
 Written with the inputs switching together, as in release 1.1, the models
 made the ring inputs' hold tighter than flat timing, by 14.62 ps at SS on
-r18, close to the 15 ps bound. On r38 the layout tool's joint reading puts
-them up to 8.96 ps below flat timing (``ring_in_data[21]`` at SS).
+r18, close to the 15 ps bound. On r54 the layout tool's joint reading puts
+them up to 14.69 ps below flat timing (``ring_in_data[20]`` at SS).
 ``make hold-terms`` splits each ring input's hold slack at each corner into
 its terms (``work/ring_hold_terms_ss.rpt`` and the same for TT and FF). It
 times the flat netlist in OpenSTA as the model check does, and the final
@@ -314,46 +319,49 @@ split at the register that the layout tool finds worst: the data path from
 the port, the clock's insertion at that register with its derates, the hold
 time, the uncertainty, the port's own delay, and what flat timing gives back
 by finding another register worst. The terms must add up to the difference
-at that register to 0.02 ps, or the report fails. At SS on r38, in ps, a
+at that register to 0.02 ps, or the report fails. At SS on r54, in ps, a
 positive term making the layout tool's slack the larger:
 
 ====================  =====  ======  =====  ======  ====  ======  ======================
 Port                  Flat   Layout  Data   Insert  Hold  Other   Gate
 ====================  =====  ======  =====  ======  ====  ======  ======================
-``ring_in_data[16]``  72.7   65.1    -17.7  +0.03   -0.6  +10.8   ``_117572_`` AO332x1
-``ring_in_data[17]``  86.5   79.0    -17.9  +0.03   -0.6  +11.1   ``_117568_`` AO332x1
-``ring_in_data[18]``  84.2   79.9    -18.2  +0.03   -0.6  +14.5   ``_117569_`` AO332x1
-``ring_in_data[19]``  59.1   52.8    -17.8  +0.03   -0.6  +12.2   ``_117566_`` AO332x1
-``ring_in_data[20]``  54.7   49.8    -17.9  +0.03   -0.6  +13.8   ``_117570_`` AO332x1
-``ring_in_data[21]``  82.7   73.8    -17.9  +0.03   -0.7  +9.7    ``_117571_`` AO332x1
-``ring_in_data[22]``  106.0  97.4    -17.8  +0.03   -0.6  +10.0   ``_117601_`` AO332x1
-``ring_in_data[23]``  83.9   76.0    -17.8  +0.03   -0.6  +10.7   ``_117602_`` AO332x1
+``ring_in_data[17]``  43.7   36.3    -18.1  +0.01   -0.4  +11.2   ``_097559_`` AO332x1
+``ring_in_data[18]``  44.8   35.8    -17.9  0.00    -0.6  +9.6    ``_097560_`` AO332x1
+``ring_in_data[19]``  89.0   76.2    -18.3  0.00    -0.6  +6.2    ``_097561_`` AO332x1
+``ring_in_data[20]``  96.5   81.9    -17.9  0.00    -0.4  +3.7    ``_097562_`` AO332x1
+``ring_in_data[21]``  86.5   73.4    -17.8  0.00    -0.6  +5.4    ``_097563_`` AO332x1
+``ring_in_data[22]``  73.5   62.1    -17.9  +0.01   -0.6  +7.1    ``_097564_`` AO332x1
+``ring_in_data[23]``  71.1   64.5    -17.9  0.00    -0.6  +12.0   ``_097565_`` AO332x1
 ====================  =====  ======  =====  ======  ====  ======  ======================
 
 - The data path: each of these ports reaches ``u_ring.ring_out_data[n]``
   through an AO332 whose A2 and A3 pins both carry the port's buffered net.
-  The layout tool takes 17.8 to 18.2 ps off that one arc by reading the two
-  pins as switching together, and the rest of the path agrees to 0.1 ps.
+  The layout tool takes 17.8 to 18.3 ps off that one arc by reading the two
+  pins as switching together, and the rest of the path agrees to 0.08 ps.
 - The ring clock's insertion agrees to 0.03 ps at every ring input, with the
   same derates in both timings (1.10 late on clock cells and 1.05 on clock
   nets at SS, 0.95 early on data). The model writer's scaling touches only
   the clock-to-output arcs, not the hold constraints.
-- The hold time moves by 0.61 to 0.65 ps, since the faster arc leaves a
+- The hold time moves by 0.40 to 0.65 ps, since the faster arc leaves a
   sharper slew at D. The uncertainty (8 ps) is the same in both, and the model
   leaves it out of its constraint, for the check to add from the SDC.
-- Flat timing finds ``u_ring.shadow[n]`` (``shadow[41]`` to ``shadow[43]``
-  for bits 17 to 19) worst at these ports, 9.7 to 14.5 ps below its slack to
+- Flat timing finds a ``u_ring.shadow`` register worst at these ports
+  (``shadow[n + 24]`` for bits 19, 22 and 23, ``shadow[n]`` for bits 17,
+  18, 20 and 21), 3.7 to 12.0 ps below its slack to
   ``ring_out_data[n]``. The gap is the joint reading less that, so it did
   not follow the data path's length when the ring's registers were moved
   (one attempt on r26).
 
-The other 26 inputs on the ring clock (``scan_in[8]`` among them) differ by
-at most 0.39 ps at SS. The largest gap is 8.96 ps at SS and 4.57 ps at TT,
-both at ``ring_in_data[21]``, and 1.23 ps at FF at ``ring_in_data[19]``.
-With the models' setting the layout tool's timing agrees with flat timing to
-within 0.08 ps at every ring input and corner, and the written models pass
-the check (table above). Chips whose timer reads inputs that share a signal
-as switching together should keep 9 ps of hold margin at
+``ring_in_data[16]`` reaches ``u_ring.ring_out_data[16]`` through the
+AO332x1 ``_097558_`` in the same way, but there the layout tool finds
+``u_ring.shadow[40]`` worst, as flat timing does, and the two differ by
+0.23 ps at SS. The other 26 inputs on the ring clock (``scan_in[8]`` among
+them) differ by at most 0.33 ps at SS. The largest gap is 14.69 ps at SS,
+9.93 ps at TT and 9.25 ps at FF, all at ``ring_in_data[20]``. With the
+models' setting the layout tool's timing agrees with flat timing to within
+0.09 ps at every ring input and corner, and the written models pass the
+check (table above). Chips whose timer reads inputs that share a signal as
+switching together should keep 15 ps of hold margin at
 ``ring_in_data[23:16]``.
 
 The model writer leaves out path exceptions given with ``-through`` or
@@ -378,11 +386,11 @@ the SDC in a session whose libraries give the corner:
     source iht_grade.tcl
 
 In ``iht_shift.sdc``, ``scan_en`` is held at 1 on the SE pin of each of the
-13,305 scan flops rather than at the port. OpenSTA takes a clock gate whose
+14,405 scan flops rather than at the port. OpenSTA takes a clock gate whose
 test enable is held at 1 for a constant clock and leaves every register
 behind it without a clock. With the case analysis at the port it timed only
 21 of the flow's 100 worst hold endpoints at SS on run r16 (release 1.0).
-The 18 clock gates pass the clock in shift mode either way, so their test
+The 19 clock gates pass the clock in shift mode either way, so their test
 enable is left free.
 
 Checks of the constraints
@@ -392,34 +400,44 @@ Checks of the constraints
 mode's SDC and the grade in OpenSTA, with both corners loaded as the flow
 loads them. It compares the result with the flow's own timing of the final
 database in the same mode, which ``flow/handoff_timing.tcl`` writes: the
-layout tool with the constraints of the mode and the flow's extraction. For
-setup at SS, hold at SS and hold at FF it compares the worst slack and the
-slack at each of the hundred worst endpoints, and splits each difference over
-the stages of the path where both timers take the same pins. The comparison
-is written to ``checks/sdc_func_paths.rpt`` and ``checks/sdc_shift_paths.rpt``.
-On r38, with the difference taken as the views' slack less the flow's:
+layout tool with the constraints of the mode and the flow's extraction. The
+flow closes its timing with the layout tool's joint reading of a gate's
+inputs that carry one signal (Timing models), while OpenSTA takes them one
+by one. The hand-off timing therefore takes the flow's worst slacks in the
+joint reading first, then switches to the inputs one by one (the hook
+``model_inputs``, as for the models) and times the worst slacks and paths
+that the views are held to. For setup at SS, hold at SS and hold at FF the
+check compares the worst slack and the slack at each of the hundred worst
+endpoints, and splits each difference over the stages of the path where both
+timers take the same pins. In the functional mode it also holds the joint
+worst slacks (``work/flow_func_joint_slack.rpt``) to the flow's final slack
+report, which gives them to 0.1 ps, so that the timing the views are held to
+is that of the layout the flow closed. The comparison is written to
+``checks/sdc_func_paths.rpt`` and ``checks/sdc_shift_paths.rpt``. On r54,
+with the flow's worst slack given in both readings and each difference taken
+as the views' slack less the flow's one by one:
 
-=====  ========  ===========  ===========  ==============  ==============  ======
-Mode   Check     Flow worst   Views worst  Largest above   Largest below   Median
-=====  ========  ===========  ===========  ==============  ==============  ======
-func   setup SS  24.947 ps    25.399 ps    +5.15 ps        none            +0.30
-func   hold SS   21.910 ps    21.902 ps    +0.04 ps        -0.03 ps        0.00
-func   hold FF   6.551 ps     6.610 ps     +0.06 ps        -0.04 ps        0.00
-shift  setup SS  694.393 ps   694.395 ps   +0.50 ps        -0.07 ps        +0.02
-shift  hold SS   21.910 ps    21.902 ps    +0.04 ps        -0.03 ps        0.00
-shift  hold FF   6.551 ps     6.610 ps     +0.06 ps        -0.04 ps        0.00
-=====  ========  ===========  ===========  ==============  ==============  ======
+=====  ========  ==========  ===========  ===========  ==============  ==============  ======
+Mode   Check     Flow joint  Flow worst   Views worst  Largest above   Largest below   Median
+=====  ========  ==========  ===========  ===========  ==============  ==============  ======
+func   setup SS  15.435 ps   15.557 ps    15.611 ps    +0.09 ps        -0.05 ps        +0.05
+func   hold SS   20.998 ps   20.998 ps    20.982 ps    +0.04 ps        -0.04 ps        0.00
+func   hold FF   8.614 ps    8.614 ps     8.603 ps     +0.08 ps        -0.07 ps        0.00
+shift  setup SS  608.483 ps  608.483 ps   608.216 ps   +0.05 ps        -0.30 ps        +0.01
+shift  hold SS   20.998 ps   20.998 ps    20.982 ps    +0.04 ps        -0.04 ps        0.00
+shift  hold FF   8.614 ps    8.614 ps     8.603 ps     +0.08 ps        -0.07 ps        0.00
+=====  ========  ==========  ===========  ===========  ==============  ==============  ======
 
-The largest difference above is at a gate with two inputs on one net, the
-same kind as in the timing models: +4.70 ps of the +5.15 ps on the setup path
-to ``u_metric_loop.g_lane[5].u_lane.level_a_q_2[0]`` lie at one OA331x1
-(``_102144_``, entered on B2, with B2 and B3 on one net). In the shift mode
-the largest, +0.50 ps on the reset's bounded path from ``ring_rst_n`` to
-``u_ring.transfer[15]``, has +0.41 ps at one AO32x1 (``_127206_``). Its A2
-and A3 share a net, but the path enters on A1, and we have not traced it
-further. The largest figure below, -0.07 ps, is on the shift-mode path to
-``dec_valid``. The paths traced below are those of releases 1.0 and 1.1
-(runs r16 and r18), kept because the causes are the same.
+The final slack report gives 15.4, 21.0 and 8.6 ps, the joint figures of the
+functional mode. With both sides reading the inputs one by one, no compared
+slack differs by more than 0.30 ps. The largest figure above, +0.09 ps on
+the setup path to ``u_metric_loop.g_lane[4].u_lane.kg_a_1[21]``, is spread
+over the clock and data paths, none of its cell arcs or wires more than
+0.03 ps. The largest below, -0.30 ps on the reset's bounded path in the
+shift mode from ``rst_n`` to ``u_ingest.port_valid[0]``, has -0.16 ps at one
+INVx1 (``_110103_``) and -0.11 ps at the BUFx3 after it (``_110109_``), and we
+have not traced it further. The paths traced below are those of releases
+1.0 and 1.1 (runs r16 and r18), which show the causes at a larger size.
 
 The 2.04 ps below on r18 were on the shift-mode path from ``rst_n`` to
 ``u_metric_loop.u_sched.fetch_wanted[0]``, which only the reset's
@@ -433,56 +451,61 @@ longer in the views. The tables that each timer picks for that state are the
 likely reason; that was not checked further.
 
 The parasitics are not a source of difference: the layout tool gives the
-flow's worst slacks (24.95, 21.91 and 6.55 ps) from the written SPEF as from
+flow's worst slacks (15.43, 21.00 and 8.61 ps) from the written SPEF as from
 its own extraction. The differences come from delay calculation:
 
 - The layout tool reads the inputs of a gate that carry the same signal as
   switching together, making late arcs later and early arcs earlier. OpenSTA
-  takes them one by one, so the views read better than the flow. On r38
-  every difference above 2 ps on a path that both timers take through the
-  same pins is of this kind. On r16's setup path to
-  ``u_metric_loop.u_hub.g11_kept[2]`` the flow added 4.4 ps at an OA331x1
-  and 4.7 ps at the OA331x2 behind it, before the 1.10 derate, and OpenSTA
-  read that endpoint 9.84 ps better. On r18's FF hold path to
-  ``u_ring.ring_out_data[17]`` the flow took 9.0 ps off the A2 arc of an
-  AO332x1. The joint reading also changes output slews, which moves the
-  setup and hold times at the endpoints. On r38 these differ by up to
-  0.88 ps (the setup time at ``g_lane[5]`` ``g_rank2.v_b_i_3[24]``). That
-  path has not been traced.
+  takes them one by one, so the views read better than the flow's closing
+  figures, and the check holds them to the flow's timing one by one. On
+  r16's setup path to ``u_metric_loop.u_hub.g11_kept[2]`` the flow added
+  4.4 ps at an OA331x1 and 4.7 ps at the OA331x2 behind it, before the 1.10
+  derate, and OpenSTA read that endpoint 9.84 ps better. On r18's FF hold
+  path to ``u_ring.ring_out_data[17]`` the flow took 9.0 ps off the A2 arc
+  of an AO332x1. On r54 the joint reading takes 0.12 ps off the worst setup
+  slack at SS in the functional mode, and leaves the worst setup slack of the
+  shift mode and the worst hold slacks as they are. The joint reading also
+  changes output slews, which moves the setup and hold times at the
+  endpoints. With both sides one by one, these differ by at most 0.07 ps on
+  r54.
 - OpenSTA carries the largest slew among a cell's inputs to its output,
   where the layout tool carries a smaller one. On r16's shift-mode paths
   from ``rst_n`` into ``u_ingest.held_first`` an OA21x2 left 15.1 ps of slew
   in OpenSTA and 10.9 ps in the flow, the buffer after it was 1.2 ps slower,
-  and the views read up to 1.61 ps worse. On r38 no path reads more than
-  0.07 ps worse.
-- The worst setup slack differs by 0.45 ps. Of that, 0.40 ps is the
-  endpoint's setup time, 28.25 ps in the flow and 27.86 ps in OpenSTA. We
-  have not traced it further. The other 0.06 ps are spread over the clock
-  and data paths.
+  and the views read up to 1.61 ps worse. On r54 no path reads more than
+  0.30 ps worse.
+- The worst setup slack differs by 0.05 ps. Its data path gives 0.06 ps,
+  spread over its cells with none above 0.03 ps, its launch and capture
+  clocks cancel, and clock reconvergence pessimism takes 0.01 ps back.
 - The driving cell of a port and its net are split differently between the
-  port and the first wire, and add up to within 0.012 ps. Clock
+  port and the first wire, and add up to within 0.003 ps. Clock
   reconvergence pessimism differs by at most 0.07 ps.
 
 A compared slack passes from 2.5 ps below to 15.0 ps above the flow's, and
 the median difference of each check must lie within 0.5 ps. Each bound is
 the largest r16 figure (1.61 ps below, 9.84 ps above, a median of 0.30 ps)
 with a margin of half of it, rounded up to 0.5 ps. The bounds have not
-changed since. r38's figures lie within them with that margin: 0.07 ps below
-needs 0.10 of 2.5 ps, 5.15 ps above needs 7.72 of 15 ps, and a median of
-0.30 ps needs 0.45 of 0.5 ps. The bounds are uneven because the joint
-reading only ever makes the flow the more pessimistic. A constraint that
-tightens the views, such as a shorter period or a larger uncertainty,
-therefore shows below the flow and fails at 2.5 ps. One that loosens them
+changed since. r54's figures lie within them with that margin: 0.30 ps below
+needs 0.45 of 2.5 ps, 0.09 ps above needs 0.13 of 15 ps, and a median of
+0.05 ps needs 0.07 of 0.5 ps. The bounds are uneven because they were set
+while the flow's side of the check was timed with the joint reading, which
+only ever makes the flow the more pessimistic. A constraint that tightens
+the views, such as a shorter period or a larger uncertainty, therefore
+shows below the flow and fails at 2.5 ps. One that loosens them
 moves every path of its clock, and with it the median. The fault cases
-include both (``tests/handoff/faults.sh``). Until r16 the check held the
+include both (``tests/handoff/faults.sh``), and one more changes a joint
+figure away from the final slack report. Until r16 the check held the
 worst slacks alone to 0.5 ps and then 1 ps. That tolerance would fail
 whenever a worst path crossed a gate with a shared signal, and passed any
 error smaller than it.
 
 Integrators who time with OpenSTA will see the block's paths as the flow
-does, or better by up to about 5 ps where the joint reading applies.
-Sign-off times each corner alone, without the other corner's derates, and so
-reads better still (setup +31.8 ps at SS on r38).
+times them with the inputs one by one, to within 0.30 ps on r54, and better
+than the flow's closing figures where the joint reading applies (the worst
+setup slack at SS by 0.2 ps). How much the joint reading takes off paths
+other than the worst was not measured on r54. Sign-off times each corner
+alone, without the other corner's derates, and so reads better still
+(setup +24.6 ps at SS on r54).
 
 Estimates
 ---------
@@ -502,8 +525,8 @@ Building the views
     make BUILD=build/flow handoff-faults   # each check on a damaged view
 
 The target builds the flow up to the final database first where its inputs
-changed. On r38's layout the views and checks took 29 minutes beside a
+changed. On r54's layout the views and checks took 25 minutes beside a
 sign-off run, most of it the clock check and the OpenSTA sessions of the
 timing model, constraint and hold term checks. ``make handoff-faults`` took
-21 minutes on the same layout, and each of its 22 damaged views failed its
+12 minutes on the same layout, and each of its 23 damaged views failed its
 check. ``make hold-terms`` writes the ring inputs' hold terms alone.

@@ -578,12 +578,12 @@ the worst paths cross. Synthesis flattens the block, so only registers, clock
 gates and macros keep their unit's name. Every other cell takes the unit that
 most of its labelled neighbours have, outward from the named cells over nets of
 at most 24 pins. Of a tenth of the named registers, held out and labelled the
-same way, 89.3% came out right on release 2.3's layout, so the borders in the
+same way, 89.4% came out right on release 2.3's layout, so the borders in the
 picture are good to a few cells.
 
 .. image:: units.png
 
-The figures below are from release 2.3's layout (run r53), six lanes (die
+The figures below are from release 2.3's layout (run r54), six lanes (die
 273.8 x 182.5 um, notch east of x = 164.3 um and north of y = 91.3 um).
 Coordinates are in um, and a centre is the area-weighted mean of the unit's
 cells.
@@ -591,16 +591,16 @@ cells.
 ==============  ==========  ================  ==========  ==================
 Unit            Centre      Central 90% box   RMS radius  Wire inside (mm)
 ==============  ==========  ================  ==========  ==================
-matched filter  65, 74      30-102, 55-95     27          54.4
-scheduler       133, 121    99-187, 68-168    42          138.0
-lane 0          172, 44     159-193, 16-71    18          5.5
-lane 1          182, 46     167-199, 17-67    18          5.3
-lane 2          197, 56     174-210, 29-72    18          7.9
-lane 3          188, 68     166-203, 30-87    22          10.9
-lane 4          147, 52     113-186, 18-81    37          24.5
-lane 5          128, 41     97-193, 9-128     42          43.5
-hub             233, 33     210-255, 7-65     23          58.4
-survivor store  160, 28     141-236, 6-56     27          20.5
+matched filter  65, 74      30-100, 56-94     27          57.8
+scheduler       133, 122    99-177, 68-168    42          140.1
+lane 0          172, 44     161-193, 17-71    18          5.5
+lane 1          182, 46     167-198, 17-66    18          5.5
+lane 2          197, 56     175-210, 30-72    18          8.1
+lane 3          189, 69     167-203, 31-87    22          11.0
+lane 4          147, 51     113-185, 18-80    36          24.9
+lane 5          128, 41     96-193, 9-129     42          44.2
+hub             233, 33     210-255, 7-65     23          58.3
+survivor store  160, 27     141-236, 6-56     27          20.5
 ==============  ==========  ================  ==========  ==================
 
 The macros stand where the floorplan puts them: the RE buffer in two rows of
@@ -623,16 +623,16 @@ Per bit, from a register to the first logic cell that it drives:
 =================================  =====  ========  ===============
 Path                               Bits   Wire um   Buffers per bit
 =================================  =====  ========  ===============
-survivor store slots to lanes      180    14.2      2.3
-lane results to hub (lanes 0-5)    25     22-42     2.3-3.3
+survivor store slots to lanes      180    13.3      2.2
+lane results to hub (lanes 0-5)    25     22-42     2.2-3.1
 scheduler broadcast to lanes       370    37.9      2.1
 =================================  =====  ========  ===============
 
-Of 564 mm of routed wire, 72 mm (12.8%) is on nets that join two units, most of
-it between the channel buffer and the matched filter (10.0 mm) and between the
-filter and the scheduler (6.8 mm). The worst paths of ``clk`` in the flow's
-timing (15.1 to 19.1 ps) lie inside the scheduler's zero-forcing products, the
-matched filter and the rank 2 lane's layer a, 30 to 73 um long along their
+Of 572 mm of routed wire, 72 mm (12.6%) is on nets that join two units, most of
+it between the channel buffer and the matched filter (9.9 mm) and between the
+filter and the scheduler (6.9 mm). The worst paths of ``clk`` in the flow's
+timing (15.4 to 24.3 ps) lie inside the rank 2 lanes' layer b, the scheduler's
+zero-forcing products and the matched filter, 35 to 102 um long along their
 cells, so slack is set by the units' own stages and not by the distances
 between them. The
 broadcast and the lanes' results need no transport stage of their own.
