@@ -45,6 +45,21 @@ r35  111e61a     7      final (ECO)    +24.9     0         +21.9 / +6.6     0   
 r36  111e61a     7      placement      +17.3     0         n/a              n/a       n/a  13,991      67.0%  76,330
 r37  c4dad21     7      final (ECO)    +24.9     0         +21.9 / +6.6     0         0    14,336      68.0%  76,330
 r38  43518da     7      final (ECO)    +24.9     0         +21.9 / +6.6     0         0    14,336      68.0%  76,330
+r39  3d460cb     6      final (ECO)    +21.8     0         +23.5 / +9.3     0         0    15,009      64.3%  80,578
+r40  50b3504     7      placement      +38.7     0         +8.1 / -10.6     n/a       n/a  14,867      62.2%  80,621
+r41  50b3504     6      placement      +27.3     0         +7.6 / -8.3      n/a       n/a  14,359      61.1%  80,578
+r42  50b3504     5      placement      +23.4     0         +8.1 / -7.3      n/a       n/a  15,819      64.1%  83,253
+r43  50b3504     8      placement      +11.5     0         +7.9 / -7.7      n/a       n/a  17,282      60.9%  100,083
+r44  50b3504     7      placement      -0.3      -0.3      +7.6 / -7.3      n/a       n/a  14,466      61.2%  80,621
+r45  50b3504     7      placement      +11.9     0         +7.5 / -7.7      n/a       n/a  14,480      62.4%  80,621
+r46  50b3504     6      placement      +20.8     0         +8.5 / -8.3      n/a       n/a  14,416      61.6%  80,578
+r47  50b3504     7      placement      +48.9     0         +7.3 / -9.4      n/a       n/a  14,880      63.8%  80,621
+r48  50b3504     6      placement      +26.1     0         +7.2 / -7.8      n/a       n/a  14,442      62.8%  80,578
+r49  50b3504     5      placement      +33.1     0         +7.6 / -7.8      n/a       n/a  15,862      65.3%  83,253
+r50  50b3504     8      placement      +18.5     0         +7.6 / -8.2      n/a       n/a  18,355      64.8%  100,083
+r51  3d460cb     6      final (ECO)    +21.8     0         +23.5 / +9.3     0         0    15,009      64.3%  80,578
+r52  fe1a5cf     6      final (ECO)    +12.3     0         +13.7 / +9.8     0         0    15,880      66.6%  80,150
+r53  fe1a5cf     6      final (ECO)    +15.1     0         +21.3 / +9.4     0         0    14,936      64.1%  80,150
 ===  ==========  =====  =============  ========  ========  ===============  ========  ===  ==========  =====  =======
 
 Sign-off on r06 (``--only slack,electrical``): setup -9.6 ps at SS, hold
@@ -130,6 +145,23 @@ mutant check (the directed bench's lane-count override did not build there).
 r38 is the clean ``make signoff`` of 43518da, whose layout equals r35's and
 r37's (the same routed DEF).
 
+r39 to r54 are the rank 2 repair, the six lanes and release 2.3
+(``13_release_2_3.rst``). r39 is the clean ``make signoff`` of 43fe659,
+whose RTL is 3d460cb's, with SIGNOFF FAIL on two checks of the benches. r40 to r50 are the lane study's placements of the
+final RTL, made before r39, with the lane count given to synthesis as a
+parameter: r40 to r43 on the rule's outlines at 19% growth, r44 with the
+wide-net trees on r40's outline, r45 and r46 with the trees on the largest
+rule outline within 51,000 um2, and r47 to r50 with the trees on the rule's
+outlines at 15% growth, which set the lane count.
+r51 is the clean ``make signoff`` of 9b64e08, with the benches mended after
+r39 and r39's layout. r52 took the scheduler's reads by slot compare (RTL
+freeze fe1a5cf) through the flow, which ended at 66.6% utilization routed; its
+sign-off run was stopped. r53 is the clean ``make signoff`` of 494ec96, with
+the placement stage's last repairs in the new order, whose own clock check on
+the tree's estimated wires failed at one SRAM clock pin. r54 is the clean
+``make signoff`` of 388a8ee, with the macro clock buffers of far leaves moved
+halfway to their pins, and the release build of release 2.3.
+
 ``syn`` marks a figure from synthesis (ideal clocks, no repair). Cells is the
 synthesized count; the placed runs add port buffers, repair, the clock tree,
 taps and fill. Runs r03 and r04 (marked ``*``) used the work tree while the
@@ -155,4 +187,5 @@ start-up checks, the held-decision rule and release 2.0) and
 recovery passes and the release 2.1 candidate) and
 ``12_repair_of_release_2_0.rst`` (the repaired arithmetic, the zero-forcing
 estimates, the filter's rate from 13 lanes up, the assertions in shift mode
-and release 2.2).
+and release 2.2) and ``13_release_2_3.rst`` (the rank 2 candidate pair, the
+wide-net trees, the lane count set again at six and release 2.3).
