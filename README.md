@@ -6,13 +6,13 @@ telematics modem. It runs a sequential probability ratio test over 25 ordered
 hypotheses, adding a max-log metric per resource element and stopping as soon
 as one hypothesis leads. The block is implemented flat on ASAP7 at 1.1 GHz
 (SS, 0.63 V, 100 C) with a 15-year grade: SRAM ingest, a shared matched filter,
-seven scoring lanes, each built for the hypotheses placed in it, a
+six scoring lanes, each built for the hypotheses placed in it, a
 best-metric, prune and compaction hub and a scheduler that interleaves ten
 resource blocks.
 
 ![placed layout](doc/layout.png)
 
-The picture is run r38, the release build of release 2.2.
+The picture is run r54, the release build of release 2.3.
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the review of the plan is `doc/design_review.rst`, and
@@ -20,65 +20,59 @@ the notes for chip integration are `doc/integration.rst`.
 
 ## Status
 
-Release 2.2 is the signed-off release. It is release 2.0 with its RTL
-repaired: the layer score's fixed point, rank 2's layer a sliced on its
-zero-forcing estimate, the filter's rate from 13 lanes up and the design's
-assertions in shift mode. Its RTL is frozen at 0f89d51. The layout keeps
-release 2.0's outline, floorplan and flow; the pins keep their edges, layers
-and regions, but the pin placement follows the netlist, and 399 of the 404
-pins moved against release 2.0 (the integration notes give the new places).
-Run r38 is a clean `make signoff SIGNOFF_ARGS=--record` of commit 43518da in
-a fresh clone with an empty build folder: **SIGNOFF PASS** (28 checks
-passed, six not applicable) and every own check passed, the floorplan check
-with utilization as listed in `signoff/pending` (below). `make handoff` on
-the same layout (run r35's build, whose routed DEF equals r38's) passed
-every check of the views, and all 22 damaged views of `make handoff-faults`
-failed. The release run on r38's build, `signoff run signoff/iht.toml
---release`, ended in **SIGNOFF PASS** (29 checks passed, lock, goals and
-record included). `runs/12_repair_of_release_2_0.rst` is the record,
-`runs/signoff.csv` holds r38's figures and `runs/runs.rst` the runs.
+Release 2.3 mends rank 2's candidate pair on weak, correlated and zero
+columns, sizes the outline again for 63% utilization within the die-area goal
+of 51,000 um2, and sets the lane count again by the specification's Size rule,
+which now gives six lanes. Its RTL is frozen at fe1a5cf. Run r54 is a clean
+`make signoff SIGNOFF_ARGS=--record` of commit 388a8ee in a fresh clone with an
+empty build folder: **SIGNOFF PASS** (27 checks passed, seven not applicable)
+and every own check passed. `make handoff` on the same layout (the work tree's
+build, whose routed DEF equals r54's) passed every check of the views, and all
+23 damaged views of `make handoff-faults` failed. `runs/13_release_2_3.rst` is
+the record, `runs/signoff.csv` holds r54's figures and `runs/runs.rst` the
+runs.
 
-One target is open: utilization over the L is 68.0% routed (66.2% placed)
-against 63% within 3 points. The repair adds about 1,030 um2 of synthesized
-cells, mostly the scheduler's zero-forcing estimates, on an outline that the
-repair keeps and the locked die area holds. It stands in `signoff/pending`
-with its attempts, and the floorplan check passes it only as listed there.
+One requirement is not met: the size. Six lanes, the lane count nearest
+80,000 placed cells, place 92,909 logic cells (80,137 synthesized) and 13 SRAM
+macros, against the requirements' about 80,000 cells and 16 macros, and no
+lane count from 5 to 8 places within 10% of 80,000 (the specification's Size
+section). `signoff/pending` and `tb/pending` hold no row.
 
-Release 2.0 (commit b58ac2b, run r30, `runs/10_release_2_0.rst`) was the
-release before, and is rebuilt by `git checkout b58ac2b` and `make signoff` in
-a clone of its own. Release 2.1, a power recovery on release 2.0's RTL (commit
-30a323a, run r32, `runs/11_power_recovery.rst`), was built and judged and not
-released; its RTL predates the repair.
+Release 2.2 (commit 43518da, run r38, `runs/12_repair_of_release_2_0.rst`) was
+the release before, and release 2.0 (commit b58ac2b, run r30) the one before
+that; each is rebuilt by checking out its commit and running `make signoff`
+in a clone of its own.
 
-| Target | Requirement | Release 2.2 (r38) | Release 2.0 (r30) |
+| Target | Requirement | Release 2.3 (r54) | Release 2.2 (r38) |
 |---|---|---|---|
-| Setup at SS, 5% OCV and the grade | slack at least 0 at 909 ps | +31.8 ps | +42.8 ps |
-| Hold at SS and FF | slack at least 0 | +21.9 ps at SS, +9.64 ps at FF | +16.8 ps at SS, +8.45 ps at FF |
-| Shift mode and ring clock, 10 ns | slack at least 0 | shift setup +697.1 ps | shift setup +597.6 ps |
+| Setup at SS, 5% OCV and the grade | slack at least 0 at 909 ps | +24.6 ps | +31.8 ps |
+| Hold at SS and FF | slack at least 0 | +21.0 ps at SS, +9.16 ps at FF | +21.9 ps at SS, +9.64 ps at FF |
+| Shift mode and ring clock, 10 ns | slack at least 0 | shift setup +610.4 ps | shift setup +697.1 ps |
 | Transition, 90 ps data and 60 ps clock | no violation | met | met |
-| Die area | at most 46,486 um2 | 46,485 um2, release 2.0's outline | 46,485 um2 (264.060 x 176.040 um box, notch from x = 158.436, y = 88.020 um) |
-| Power at TT on the workload, 4 mW per SRAM | reported | 157.6 mW, 111.1 mW of it in the macros | 153.3 mW, 111.1 mW of it in the macros |
-| Static IR drop | at most 3% per rail | VDD 1.06%, VSS 1.52% | VDD 1.01%, VSS 1.21% |
-| Decision rate, worst case | at most 251 cycles per RB | 195.0 (98.6 at 16 lanes) | 195.0 (110.6 at 16 lanes) |
+| Die area | at most 51,000 um2 | 49,970 um2 (273.780 x 182.520 um box, notch from x = 164.268, y = 91.260 um) | 46,485 um2 (264.060 x 176.040 um box, notch from x = 158.436, y = 88.020 um) |
+| Power at TT on the workload, 4 mW per SRAM | reported | 148.1 mW, 101.1 mW of it in the 13 macros | 157.6 mW, 111.1 mW of it in the 14 macros |
+| Static IR drop | at most 3% per rail | VDD 1.13%, VSS 1.12% | VDD 1.06%, VSS 1.52% |
+| Decision rate, worst case | at most 251 cycles per RB | 243.2 at six lanes (98.7 at 16 lanes) | 195.0 at seven lanes (98.6 at 16 lanes) |
 | Loop bound | next pass at most 14 cycles after the last read, at every RE | asserted in every project bench run, none fails | the same |
-| Bench and coverage | pass, 90% lines, 85% branches | pass, 99.8% of lines, 97.8% of branches (98.6% and 96.2% by the locked bench alone) | pass, 100% of lines, 98.7% of branches |
-| Mutants, all and control | 85% and 70% | 100% and 100% with the extra benches; 96.7% and 100% by the locked bench alone | 100% and 100% with the extra benches; 93.3% and 100% by the locked bench alone |
-| SLVT share | at most 28% of instances | 14.9% | 19.1% |
-| Utilization over the L | 63% | 66.2% placed, 68.0% routed (pending) | 61.5% placed, 63.0% routed |
-| Clock trunks, skew, scan, resets, equivalence | own checks | pass | pass |
-| Hand-off views | every check | pass; 22 of 22 damaged views fail | pass; 22 of 22 damaged views fail |
-| Size | about 80,000 cells, 16 SRAM macros | 76,316 synthesized, 75,662 in the sign-off count (buffers aside), 96,795 placed logic cells, 14 SRAM macros | 66,242 synthesized, 76,126 placed logic cells, 14 SRAM macros |
-| Accuracy of the names | max-log metric per RE | rank 1 QPSK and rank 2 at every modulation named right in 96 to 100% of clean RBs at 20 and 40 dB | rank 1 QPSK 15 to 33%, rank 2 11 to 85% |
+| Bench and coverage | pass, 90% lines, 85% branches | pass, 100% of lines, 98.6% of branches (98.8% and 96.9% by the locked bench alone) | pass, 99.8% of lines, 97.8% of branches |
+| Mutants, all and control | 85% and 70% | 100% and 95% (one equivalent control mutant, below) | 100% and 100% with the extra benches |
+| SLVT share | at most 28% of instances | 21.4% | 14.9% |
+| Utilization over the L | 63% within 3 points | 62.5% placed, 65.2% routed | 66.2% placed, 68.0% routed (pending) |
+| Clock trunks, skew, scan, resets, trace | own checks | pass | pass |
+| RTL against the routed netlist | own check | equivalent | equivalent |
+| Hand-off views | every check | pass; 23 of 23 damaged views fail | pass; 22 of 22 damaged views fail |
+| Size | about 80,000 cells, 16 SRAM macros | 80,137 synthesized, 79,444 in the sign-off count (buffers aside), 92,909 placed logic cells, 13 SRAM macros (not met) | 76,316 synthesized, 96,795 placed logic cells, 14 SRAM macros |
+| Accuracy of the names | max-log metric per RE | every group of the accuracy test named right in 97 to 100% of clean RBs, weak, correlated and strong channels included | rank 2 on a port 13 dB weaker or on correlated columns 75 to 93% |
 
-The standard cells take 46.4 mW of the power (release 2.0: 42.1 mW); the
+The standard cells take 47.1 mW of the power (release 2.2: 46.4 mW); the
 goal of release 2.1 (35.9 mW) is recorded without a bound on this design.
 
 The lane count is set by the specification's rule, the placed count nearest
-80,000, from release 2.0's measurements (runs r26 to r29): seven lanes place
-76,126 logic cells, six 74,722, five 90,933 and eight 95,351. The repair adds
-about 10,000 synthesized cells at seven lanes; the study was not repeated. The
-locked limits plan 160,000 cells, which is a ceiling and not the planned
-size. The SRAM timing views are typical only, so every path that touches a
+80,000, from placements of the final RTL on each lane count's own rule outline
+(runs r47 to r50): five lanes place 107,264 logic cells, six 93,253, seven
+107,029 and eight 125,602. Six lanes need five passes an RE, so the worst RB
+takes 243.2 cycles against 195.0 at seven. The locked limits plan 80,000
+cells. The SRAM timing views are typical only, so every path that touches a
 macro is an estimate, and so are the macros' share of power and IR drop. The
 block is flat, so flat timing across a hierarchy has nothing to judge.
 
@@ -104,63 +98,68 @@ bad inputs by `tests/checks/`, `tests/scan/faults.sh`, `tests/xreset/faults.sh`,
 
 ### Closed and open
 
-Closed by release 2.2, each with a run of the directed bench that failed on
-release 2.0's RTL and passes on the repair:
+Closed by release 2.3 (the rank 2 items each with a test that fails on
+release 2.2 and passes on release 2.3):
 
-- the layer score at four fraction bits with one floor, and the penalty at
-  four fraction bits: a clean rank 1 QPSK interferer is named ID 1, not 256QAM
-  (`test=clean_qpsk`);
-- rank 2's layer a sliced on its zero-forcing estimate, formed by the
-  scheduler once per RE: a clean rank 2 16QAM interferer is named ID 18, not
-  ID 20 (`test=clean_rank2`); the accuracy test of the reference model names
-  every group of the specification's test right in at least 96% of RBs;
-- the filter's own Gram array from 13 lanes up: 98.6 cycles per RB at 16 lanes
-  against 110.6 (`test=sixteen_lanes`, at most 99);
-- the design's assertions and the bench's bounds held off in shift mode until
-  the next reset (`test=shift_mode` at 7 and 16 lanes, also entered while the
-  streams take beats);
-- the documents: the reset assertion of the integration notes, the framing,
-  register and reset rules of the specification and interface, and NOISE
-  defined per antenna.
+- rank 2's estimates from Gram terms cut to 11 bits of the larger column
+  term, not 8 bits of the sum: a clean rank 2 16QAM interferer on a column
+  15.6 dB weaker is named ID 18, not ID 20 (`test=rank2_weak_port`), and the
+  accuracy test names rank 2 QPSK to 64QAM right in 97 to 100% of RBs on a
+  port 13 dB weaker and on columns correlated by 0.95, at rms 3000 and 10,000
+  (release 2.2's model: 34 to 93%);
+- the rank one estimate where the Gram terms cannot tell the columns apart:
+  a clean rank 2 QPSK interferer on a zero column is named ID 17, not ID 4
+  (`test=rank2_zero_column`);
+- utilization: 62.5% placed and 65.2% routed on an outline grown by the
+  floorplan's rule, with the die at 49,970 um2 within the goal of 51,000;
+  placement gives nets of more than 32 loads buffer trees before its design
+  repair, which had built chains of up to 37 buffers on the filter's decoded
+  selects, and runs its last design repair before its last timing repair;
+- the lane count measured again and set by the Size rule;
+- the scheduler's stored terms read by a compare of the slot with each
+  context, so that the routed netlist is proved equal to the RTL again
+  (`make equivalence`).
 
-`tb/pending` holds no row (the file is absent). `signoff/pending` lists the
-utilization target.
+`tb/pending` and `signoff/pending` hold no row.
 
 Open:
 
-- utilization 68.0% routed against 63%, as above;
-- rank 2 on unequal or correlated columns: the estimates' 8-bit cut keeps few
-  bits of a much weaker column, and with port 1 10 dB weaker rank 2 64QAM is
-  named right in 66% of RBs at 40 dB where the exact max-log metric names all
-  (design review, row 18); a cut sized for each column is the fix in view;
-- rank 2 with parallel columns or one column zero slices layer a to 1 + j
-  (design review, row 19; a limit stated in the specification);
-- not a drop-in for release 2.0: 399 of 404 pins moved within their edges
-  and regions; pins fixed at release 2.0's places in the floorplan are the
-  next step;
-- size: 14 SRAM macros against 16, since seven lanes need four survivor
-  macros;
-- lane size: about 4,200 cells a lane at seven lanes against the plan's
-  3,500, limited by the two rank 2 lanes.
+- size: 92,909 placed logic cells and 13 SRAM macros against about 80,000
+  and 16, as above;
+- not a drop-in for release 2.2: the outline grew, so every pin moved within
+  its edge, layer and region (the integration notes give the places).
 
 Weaknesses that stay:
 
-- the lanes of the repair have no proof: the lane proofs
-  (`tools/lane_proofs.mk`) compare release 2.0's lanes with release 1.1's and
-  do not apply; the new lanes rest on the lane unit bench over the whole port
-  ranges (62 of 62 mutants killed), the block benches and the sign-off
-  mutants;
+- the lanes and the scheduler's estimates have no proof of their arithmetic:
+  the lane proofs (`tools/lane_proofs.mk`) compare release 2.0's lanes with
+  release 1.1's and do not apply; the lanes rest on the lane unit bench over
+  the whole port ranges (62 of 62 mutants killed), the estimates on the
+  scheduler's unit bench (every case of the cut, the rank one estimate and
+  the shift reached, 10 of 10 mutants killed), the block benches and the
+  sign-off mutants;
 - `make rtl-equivalence` compares against release 2.0's RTL, whose arithmetic
-  the repair changes, and was not run;
+  has changed since, and was not run;
 - the 16-lane build was simulated and its filter synthesized, but not laid
   out;
-- the saturation of z' and of u in the scheduler is reached by its unit bench
-  only; no channel reaches it (two uncovered lines of the sign-off coverage);
-- the locked bench's back-pressure case measures its stimulus: it holds
-  `dec_ready` low 2,500 cycles from a swap, so its figure depends on the seed
-  and the simulator's random stream; the directed bench's
-  `backpressure_first` holds a bank's first decision for a fixed 3,000
-  cycles instead;
+- the saturation of z' and of u' in the scheduler is reached by its unit
+  bench only; no channel of the block benches reaches it;
+- rank 2 256QAM on weak or correlated columns is not in the accuracy test,
+  because the exact max-log metric cannot tell it from 64QAM there either;
+- the locked bench's back-pressure case holds `dec_ready` low from a swap
+  until 1,000 cycles after the bank's first decision is offered, so that the
+  block's rate does not decide whether it reaches its case; its figure still
+  depends on the seed and the simulator's random stream;
+- the lane study placed each lane count once; placement has no seed, so the
+  spread of the placed counts was not measured (six and seven lanes placed
+  93,180 and 93,643 cells on one outline of 50,861 um2);
+- one control mutant of the sign-off's set survives and is equivalent: the
+  context's stored shift written at every result instead of at a record's
+  first, where the value written is the one it already holds;
+- the hand-off views' constraint check holds the views to the flow's paths
+  read with a gate's shared inputs one by one, as the views' timer reads
+  them, and the flow's joint worst slacks to its final slack report; the
+  flow itself closes with the joint reading, 0.4 ps later on setup;
 - the lane's coverage exclusions rest on a bound that the project's bench
   runs assert, but the sign-off benches cannot carry the assertion, because
   the sign-off design check forbids a bench that reaches inside the design;
@@ -208,31 +207,26 @@ make handoff                    # the views for chip integration and their check
 make unit-picture               # placement coloured by unit (doc/units.png)
 make unit-cells                 # each unit synthesized alone, the lanes split by function
 sh tests/run_bench.sh           # the thirteen bench runs
-sh tests/directed/run.sh        # the directed bench's runs, at 7 and 16 lanes
+sh tests/directed/run.sh        # the directed bench's runs, at the design's lane count and at 16
 sh tests/accuracy/run.sh        # the reference model's names on clean random RBs
 sh tests/start/run.sh           # the RTL's assertions through the first reset, unknown and random starts
-make freeze-check               # the working tree's netlist against that of the frozen RTL (0f89d51)
+make freeze-check               # the working tree's netlist against that of the frozen RTL (fe1a5cf)
 make growth                     # the placed cells against the synthesized ones, by cause
 make power-split                # the sign-off power of a build by group, unit, gate and tree level
 make activity place-power       # the workload's activity and the power of a layout stage
 make trace trace-faults         # the port trace against the frozen RTL on every bench run, and its faults
-make rtl-equivalence            # the RTL against release 2.0's (not the repair's arithmetic), clock gates read as enables
+make rtl-equivalence            # the RTL against release 2.0's (not the present arithmetic), clock gates read as enables
 make -f Makefile -f tools/lane_proofs.mk lane-proofs   # release 2.0's lanes against release 1.1's, outside CI
 bash .ci/run                    # what CI runs
 ```
 
-`make signoff` took 59 minutes from an empty build folder (r38): 7 for
-the layout, the rest for the sign-off command, whose rtl, gate-level and
-mutant checks take most of it, with the own checks beside it (the clock
-check 22 minutes, the random-start reset runs 25). It ends with one line a
-check and exits 1 on any failure; `SIGNOFF_ARGS=--record` writes
-`runs/signoff.csv`. `make handoff` took about 35 minutes and `make handoff-faults` 21, beside
-other runs. `.ci/run` empties its
-build folder first, so each CI run rebuilds everything. It runs three lines
-of steps side by side: the layout and the hand-off views in the background,
-the function checks, then the checks of the layout beside the gate-level
-simulations. The last CI run on record, on a clean clone of ae976e3 with an
-empty HOME and environment, passed 34 of 34 steps in 2,882 seconds (hand-off
-views 874 s and their faults 466 s, the directed bench's faults 792 s, the
-random-start reset runs 724 s); its layout equals r38's (flow setup +24.9 ps,
-hold +21.9 / +6.6 ps).
+`make signoff` took 62 minutes from an empty build folder (r54, beside a CI
+run): 4 for the layout, the rest for the sign-off command, whose rtl,
+gate-level and mutant checks take most of it, with the own checks beside it
+(the clock check 15 minutes, the random-start reset runs 20). It ends with one
+line a check and exits 1 on any failure; `SIGNOFF_ARGS=--record` writes
+`runs/signoff.csv`. `make handoff` took about 25 minutes and `make
+handoff-faults` 15, beside other runs. `.ci/run` empties its build folder
+first, so each CI run rebuilds everything. It runs three lines of steps side
+by side: the layout and the hand-off views in the background, the function
+checks, then the checks of the layout beside the gate-level simulations.
