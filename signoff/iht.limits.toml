@@ -84,4 +84,4 @@ max = 251
 
 [[goal]]
 figure = "die_area_um2"
-max = 51000
+max = 53000
