@@ -53,13 +53,16 @@ shift, which rounds toward minus infinity. ``sat18`` limits a signed value to
 Matched filter, for each RE, with y_a the samples and H_ak the record:
 
 * z_k = sum over a of conj(H_ak) y_a, for k = 0, 1, and zs_k = sat18(z_k >> 16),
-  I and Q apart.
+  I and Q apart. z_k itself is exact (35 bits signed) and feeds rank 2's
+  estimates below.
 * e = (sum over a of |y_a|^2) >> 16, which never exceeds 131072.
 
 Gram terms, once per record:
 
-* G00s = (sum over a of |H_a0|^2) >> 16, G11s likewise for column 1.
-* G01s = sat18((sum over a of conj(H_a0) H_a1) >> 16), I and Q apart.
+* G00 = sum over a of |H_a0|^2, G11 likewise for column 1 (34 bits unsigned),
+  and G01 = sum over a of conj(H_a0) H_a1 (35 bits signed, I and Q apart),
+  all exact.
+* G00s = G00 >> 16, G11s = G11 >> 16 and G01s = sat18(G01 >> 16), I and Q apart.
 
 Precoding, for a precoder value c:
 
@@ -101,9 +104,11 @@ gd(c) x_b in the observation, which picks a wrong point on most REs unless the
 two columns are orthogonal and of equal gain. The zero-forcing estimates of the
 two ports are taken once per RE and serve both precoders:
 
-* sh is the smallest shift with both G00s >> sh and G11s >> sh below 2048, and
-  G'00, G'11 and G'01 (I and Q apart) are the Gram terms shifted right by sh.
-* z'_k = sat15(zs_k >> sh), I and Q apart, where sat15 limits to [-16384, 16383].
+* sh is the smallest shift with both G00 >> sh and G11 >> sh below 65536, and
+  G'00, G'11 and G'01 (I and Q apart) are the exact Gram terms shifted right by
+  sh. The shift is found once per record.
+* z'_k = sat20(z_k >> sh), I and Q apart, from the exact z_k, where sat20
+  limits to [-524288, 524287].
 * D = G'00 G'11 - |G'01|^2 and T = G'00 + G'11, once per record.
 * Where D is at least T, u0 = G'11 z'_0 - G'01 z'_1 and u1 = G'00 z'_1 -
   conj(G'01) z'_0, I and Q apart, and d = D. Then u / d is G^-1 z.
@@ -113,20 +118,32 @@ two ports are taken once per RE and serve both precoders:
   matrix, its pseudo-inverse, u0 = z'_0, u1 = z'_1 and d = T, which splits z
   between the ports as the columns do.
 * sh2 is the smallest shift with d >> sh2 below 16384, and the lanes take
-  d' = d >> sh2 and u'_k = sat20(u_k >> sh2), I and Q apart, where sat20 limits to
-  [-524288, 524287].
+  d' = d >> sh2 and u'_k = sat20(u_k >> sh2), I and Q apart.
 
-The cut keeps 11 bits of the larger of G00s and G11s and acts only where the
-Gram terms have more, on channels stronger than about rms 6,000 per entry. A
-column 15.6 dB weaker than the other then keeps 5 to 6 bits. The second shift keeps d' at 14
-bits, its top bit set where it cuts, and u' at the same scale, so the slice of
-layer a loses at most two units in 8192 of the ratio u / d. A u' at the limit of
-sat20 lies at least 32 d' from zero, and the largest slicer threshold of every
-constellation (2 N_m kz) is below 1.1 d', so n(c) can be misjudged only where
-both ports' estimates lie beyond 30 d' with opposite signs. On a column 15.6 dB
-weaker than the other (the bench run ``test=rank2_weak_port``) and on a zero
-column (``test=rank2_zero_column``) the candidate pair is the max-log pair, and
-the accuracy test covers weak and correlated columns (below).
+The estimates are formed from the exact terms, not from zs and the shifted
+Gram terms that the metric takes, and the cut keeps 16 bits of the larger of
+G00 and G11 on every channel. The weaker column keeps the rest: 16 - X/3 bits
+of its Gram term on a column X dB weaker, about 9 bits at 20 dB and 8 at
+23.5 dB. On a column weaker by X dB and correlated with the other by rho,
+one unit of the cut moves the weaker port's estimate by about
+2^(X/3 - 15.5) / (1 - rho^2) of a unit-power symbol: about 1/460 on a column
+20 dB weaker, 1/2300 on columns correlated by 0.99 and 1/230 on a column
+13 dB weaker correlated by 0.95, each far below the spacing of 64QAM (0.31),
+so the noise of the samples sets the names there, as it does for exact
+estimates. The cut's error reaches a 64QAM spacing only on a column about
+40 dB weaker than the other, which lies under the noise at the 40 dB SNR of
+the accuracy test. The second shift keeps d' at 14 bits, its top bit set where
+it cuts, and u' at the same scale, so the slice of layer a loses at most two
+units in 8192 of the ratio u / d. A z' at the limit of sat20 lies at least 8
+times the larger Gram term from zero, beyond every constellation point of
+both ports together. A u' at the limit of sat20 lies at least 32 d' from
+zero, and the largest slicer threshold of every constellation (2 N_m kz) is
+below 1.1 d', so n(c) can be misjudged only where both ports' estimates lie
+beyond 30 d' with opposite signs. On a column 23.5 dB weaker than the other
+(the bench run ``test=rank2_faint_port``), on a column 15.6 dB weaker
+(``test=rank2_weak_port``) and on a zero column (``test=rank2_zero_column``)
+the candidate pair is the max-log pair, and the accuracy test covers weak,
+faint and correlated columns (below).
 
 Layer a and layer b then follow:
 
@@ -187,7 +204,8 @@ saturates at 16777215. 48 increments of at most 262143 never reach it.
 
 Widths that hold every intermediate value exactly (signed where a sign can
 occur): zs, G01s 18; e, G00s, G11s 18 unsigned; v 19; gs 20 and kg 23 unsigned;
-G'00 and G'11 12 unsigned, G'01 13; z' 15; u 29 and D 26; T 13 and d 24 unsigned;
+z and G01 35 and G00, G11 34 unsigned (exact); G'00 and G'11 16 unsigned, G'01 17;
+z' 20; u 38 and D 34; T 17 and d 32 unsigned;
 u' 20; d' and kz 14 unsigned; n 21; gd 20;
 w 26; v_b 25; t 30; K t + 1024 w P 37.
 
@@ -488,8 +506,10 @@ cycles, so every fetch takes two cycles and has a latency of 6.
 Rank 2's zero-forcing estimates u0', u1' and d' come from the scheduler as
 well, one set per RE for every lane. They are formed as the filter result is
 stored, in three registered steps: the cut, with the shift found at a record's
-first RE and kept in the context for the rest, then twelve 12 x 15 products
-for u and three for D, then the rank one case and the common shift. A context
+first RE and the cut Gram terms kept in the context for the rest, then twelve
+17 x 20 products for u and three 17 x 17 for D, then the rank one case and the
+common shift. The filter hands over its exact z and Gram terms, and the
+scheduler forms zs and the shifted Gram terms for the lanes from them. A context
 keeps its estimates beside its z, and a group takes both when it starts, so
 the estimates reach the lanes with z at cycle 2 and the loop keeps its 14
 cycles.
