@@ -163,16 +163,17 @@ module iht
   logic                     mf_valid;
   logic [SLOT_W-1:0]        mf_slot;
   logic [RE_W-1:0]          mf_re;
-  logic signed [ZS_W-1:0]   mf_zs0_i;
-  logic signed [ZS_W-1:0]   mf_zs0_q;
-  logic signed [ZS_W-1:0]   mf_zs1_i;
-  logic signed [ZS_W-1:0]   mf_zs1_q;
-  logic        [E_W-1:0]    mf_e;
-  logic                     mf_gram_valid;
-  logic        [GRAM_W-1:0] mf_g00;
-  logic        [GRAM_W-1:0] mf_g11;
-  logic signed [GRAM_W-1:0] mf_g01_i;
-  logic signed [GRAM_W-1:0] mf_g01_q;
+  logic signed [Z_W-1:0]     mf_z0_i;
+  logic signed [Z_W-1:0]     mf_z0_q;
+  logic signed [Z_W-1:0]     mf_z1_i;
+  logic signed [Z_W-1:0]     mf_z1_q;
+  logic        [E_W-1:0]     mf_e;
+  logic                      mf_gram_valid;
+  logic        [POWER_W-1:0] mf_g00;
+  logic        [POWER_W-1:0] mf_g11;
+  logic signed [Z_W-1:0]     mf_g01_i;
+  logic signed [Z_W-1:0]     mf_g01_q;
+  logic [4:0]                mf_cut;
 
   // The shared array takes 18 cycles for the eight REs of a record, more than two passes an RE.
   mfilt #(
@@ -197,16 +198,17 @@ module iht
     .mf_valid      (mf_valid),
     .mf_slot       (mf_slot),
     .mf_re         (mf_re),
-    .mf_zs0_i      (mf_zs0_i),
-    .mf_zs0_q      (mf_zs0_q),
-    .mf_zs1_i      (mf_zs1_i),
-    .mf_zs1_q      (mf_zs1_q),
+    .mf_z0_i       (mf_z0_i),
+    .mf_z0_q       (mf_z0_q),
+    .mf_z1_i       (mf_z1_i),
+    .mf_z1_q       (mf_z1_q),
     .mf_e          (mf_e),
     .mf_gram_valid (mf_gram_valid),
     .mf_g00        (mf_g00),
     .mf_g11        (mf_g11),
     .mf_g01_i      (mf_g01_i),
-    .mf_g01_q      (mf_g01_q)
+    .mf_g01_q      (mf_g01_q),
+    .mf_cut        (mf_cut)
   );
 
   // METRIC LOOP
@@ -236,16 +238,17 @@ module iht
     .mf_valid      (mf_valid),
     .mf_slot       (mf_slot),
     .mf_re         (mf_re),
-    .mf_zs0_i      (mf_zs0_i),
-    .mf_zs0_q      (mf_zs0_q),
-    .mf_zs1_i      (mf_zs1_i),
-    .mf_zs1_q      (mf_zs1_q),
+    .mf_z0_i       (mf_z0_i),
+    .mf_z0_q       (mf_z0_q),
+    .mf_z1_i       (mf_z1_i),
+    .mf_z1_q       (mf_z1_q),
     .mf_e          (mf_e),
     .mf_gram_valid (mf_gram_valid),
     .mf_g00        (mf_g00),
     .mf_g11        (mf_g11),
     .mf_g01_i      (mf_g01_i),
     .mf_g01_q      (mf_g01_q),
+    .mf_cut        (mf_cut),
     .dec_valid     (dec_valid_q),
     .dec_ready     (dec_ready),
     .dec_data      (dec_data)

@@ -18,6 +18,8 @@ package iht_pkg;
   localparam int TAGS_W         = SLOTS * TAG_W;
 
   // ARITHMETIC
+  localparam int Z_W            = 35;     // exact z and cross Gram term
+  localparam int POWER_W        = 34;     // exact column power
   localparam int ZS_W           = 18;
   localparam int E_W            = 18;
   localparam int GRAM_W         = 18;

@@ -1,4 +1,4 @@
-// Matched filter: z = H^H y and |y|^2 of an RE in two cycles, the Gram terms in two more or alongside.
+// Matched filter: exact z = H^H y and |y|^2 of an RE in two cycles, the Gram terms in two more or alongside.
 module mfilt
   import iht_pkg::*;
 #(
@@ -31,25 +31,23 @@ module mfilt
   output logic                          mf_valid,
   output logic [SLOT_W-1:0]             mf_slot,
   output logic [RE_W-1:0]               mf_re,
-  output logic signed [ZS_W-1:0]        mf_zs0_i,
-  output logic signed [ZS_W-1:0]        mf_zs0_q,
-  output logic signed [ZS_W-1:0]        mf_zs1_i,
-  output logic signed [ZS_W-1:0]        mf_zs1_q,
+  output logic signed [Z_W-1:0]         mf_z0_i,
+  output logic signed [Z_W-1:0]         mf_z0_q,
+  output logic signed [Z_W-1:0]         mf_z1_i,
+  output logic signed [Z_W-1:0]         mf_z1_q,
   output logic        [E_W-1:0]         mf_e,
   output logic                          mf_gram_valid,
-  output logic        [GRAM_W-1:0]      mf_g00,
-  output logic        [GRAM_W-1:0]      mf_g11,
-  output logic signed [GRAM_W-1:0]      mf_g01_i,
-  output logic signed [GRAM_W-1:0]      mf_g01_q
+  output logic        [POWER_W-1:0]     mf_g00,
+  output logic        [POWER_W-1:0]     mf_g11,
+  output logic signed [Z_W-1:0]         mf_g01_i,
+  output logic signed [Z_W-1:0]         mf_g01_q,
+  output logic [4:0]                    mf_cut            // shift of the record's estimates
 );
 
   localparam int ANTENNAS = 4;
-  localparam int SUM_W    = 35;         // four 16 x 17 products, or a complex sum over the antennas
+  localparam int SUM_W    = Z_W;        // four 16 x 17 products, or a complex sum over the antennas
   localparam int SQUARE_W = 33;         // four squares
-  localparam int POWER_W  = 34;         // eight squares
   localparam int SHIFT    = 16;
-  localparam logic signed [SUM_W-1:0] ZS_MAX = SUM_W'((1 << (ZS_W - 1)) - 1);
-  localparam logic signed [SUM_W-1:0] ZS_MIN = -SUM_W'(1 << (ZS_W - 1));
 
   // Steps of one fetch. A fetch that starts a record takes all four on the shared array, any other
   // the last two.
@@ -59,16 +57,6 @@ module mfilt
     STEP_Z0  = 2'd2,                    // conj(H0) y, |y|^2 real parts
     STEP_Z1  = 2'd3                     // conj(H1) y, |y|^2 imaginary parts
   } step_t;
-
-  function automatic logic signed [ZS_W-1:0] saturate(input logic signed [SUM_W-1:0] value);
-    logic signed [SUM_W-1:0] quotient;
-    quotient = value >>> SHIFT;
-    if (quotient > ZS_MAX)
-      return ZS_W'(ZS_MAX);
-    if (quotient < ZS_MIN)
-      return ZS_W'(ZS_MIN);
-    return ZS_W'(quotient);
-  endfunction
 
   // FETCH
 
@@ -391,36 +379,59 @@ module mfilt
     assign gram_power_total = '0;
   end
 
+  // RECORD SHIFT
+  // The smallest shift that leaves G00 and G11 below 2^16. The shared array holds both a cycle
+  // before z0, and the Gram array's G11 is summed in the last cycle.
+  function automatic logic [4:0] record_shift(input logic [POWER_W-1:0] span);
+    logic [4:0] shift;
+    shift = 5'd0;
+    for (int b = 16; b < POWER_W; b++) begin
+      if (span[b]) begin
+        shift = 5'(b - 15);
+      end
+    end
+    return shift;
+  endfunction
+
+  always_ff @(posedge pipe_clk) begin
+    if (part_valid) begin
+      if (!GRAM_ARRAY && part_gram && part_step == STEP_Z0)
+        mf_cut <= record_shift(mf_g00 | mf_g11);
+      if (GRAM_ARRAY && part_gram && part_step == STEP_Z1)
+        mf_cut <= record_shift(mf_g00 | gram_power_total);
+    end
+  end
+
   // RESULTS
   always_ff @(posedge pipe_clk) begin
     if (part_valid) begin
       case (part_step)
         STEP_G01: begin
-          mf_g01_i     <= saturate(real_total);
-          mf_g01_q     <= saturate(imag_total);
+          mf_g01_i     <= real_total;
+          mf_g01_q     <= imag_total;
           square_first <= square_step;
         end
         STEP_G11: begin
-          mf_g11       <= GRAM_W'(real_total >>> SHIFT);
-          mf_g00       <= GRAM_W'(power_total >> SHIFT);
+          mf_g11       <= POWER_W'(real_total);
+          mf_g00       <= power_total;
         end
         STEP_Z0: begin
-          mf_zs0_i     <= saturate(real_total);
-          mf_zs0_q     <= saturate(imag_total);
+          mf_z0_i      <= real_total;
+          mf_z0_q      <= imag_total;
           square_first <= square_step;
           if (GRAM_ARRAY && part_gram)
-            mf_g00     <= GRAM_W'(gram_power_total >> SHIFT);
+            mf_g00     <= gram_power_total;
         end
         default: begin
-          mf_zs1_i      <= saturate(real_total);
-          mf_zs1_q      <= saturate(imag_total);
+          mf_z1_i       <= real_total;
+          mf_z1_q       <= imag_total;
           mf_e          <= E_W'(power_total >> SHIFT);
           mf_slot       <= part_slot;
           mf_re         <= part_re;
           if (GRAM_ARRAY && part_gram) begin
-            mf_g01_i    <= saturate(gram_real_total);
-            mf_g01_q    <= saturate(gram_imag_total);
-            mf_g11      <= GRAM_W'(gram_power_total >> SHIFT);
+            mf_g01_i    <= gram_real_total;
+            mf_g01_q    <= gram_imag_total;
+            mf_g11      <= gram_power_total;
           end
         end
       endcase

@@ -20,16 +20,17 @@ module sched #(
   input  logic                      mf_valid,
   input  logic [3:0]                mf_slot,
   input  logic [5:0]                mf_re,
-  input  logic signed [17:0]        mf_zs0_i,
-  input  logic signed [17:0]        mf_zs0_q,
-  input  logic signed [17:0]        mf_zs1_i,
-  input  logic signed [17:0]        mf_zs1_q,
+  input  logic signed [34:0]        mf_z0_i,          // exact
+  input  logic signed [34:0]        mf_z0_q,
+  input  logic signed [34:0]        mf_z1_i,
+  input  logic signed [34:0]        mf_z1_q,
   input  logic        [17:0]        mf_e,
   input  logic                      mf_gram_valid,
-  input  logic        [17:0]        mf_g00,
-  input  logic        [17:0]        mf_g11,
-  input  logic signed [17:0]        mf_g01_i,
-  input  logic signed [17:0]        mf_g01_q,
+  input  logic        [33:0]        mf_g00,           // exact
+  input  logic        [33:0]        mf_g11,
+  input  logic signed [34:0]        mf_g01_i,
+  input  logic signed [34:0]        mf_g01_q,
+  input  logic [4:0]                mf_cut,
 
   output logic                      issue_valid,      // read cycle of one pass
   output logic                      issue_first,      // RE 0, no row is read
@@ -108,7 +109,8 @@ module sched #(
   logic [89:0]         filter [CONTEXTS];         // zs0, zs1, e of the next RE
   logic [71:0]         gram [CONTEXTS];
   logic [93:0]         ports [CONTEXTS];          // u0', u1' and d' of the next RE
-  logic [2:0]          cuts [CONTEXTS];           // shift of the record's Gram terms
+  logic [65:0]         cut_grams [CONTEXTS];      // G' of the record
+  logic [4:0]          cuts [CONTEXTS];           // shift of the record's Gram terms
 
   logic [3:0]          bank_size;
   logic [3:0]          turn;                      // round-robin start
@@ -238,95 +240,102 @@ module sched #(
     end
   end
 
+  // zs and the Gram terms of the metric, shifted right by 16
+  function automatic logic signed [17:0] scaled(input logic signed [34:0] value);
+    logic signed [18:0] quotient;
+    quotient = value[34:16];
+    if (quotient[18] != quotient[17])
+      return quotient[18] ? -18'sd131072 : 18'sd131071;
+    return quotient[17:0];
+  endfunction
+
   always_ff @(posedge clk) begin
     mf_gram_load <= mf_gram_valid;
-    mf_filter_q <= {mf_zs0_i, mf_zs0_q, mf_zs1_i, mf_zs1_q, mf_e};
-    mf_gram_q <= {mf_g00, mf_g11, mf_g01_i, mf_g01_q};
+    mf_filter_q <= {scaled(mf_z0_i), scaled(mf_z0_q), scaled(mf_z1_i), scaled(mf_z1_q), mf_e};
+    mf_gram_q <= {mf_g00[33:16], mf_g11[33:16], scaled(mf_g01_i), scaled(mf_g01_q)};
     mf_re_q <= mf_re;
   end
 
   // ZERO-FORCING PORT ESTIMATES
   // With G' = [a, c; conj(c), b] the cut Gram terms and z' the cut z, the estimates are
   // u0 = b z0' - c z1' and u1 = a z1' - conj(c) z0', and d = ab - |c|^2. They are formed in three
-  // cycles from the filter result: the cut, the products, then the rank one case and the shift.
-  logic        [17:0] gram_g00;
-  logic        [17:0] gram_g11;
-  logic signed [17:0] gram_g01_i;
-  logic signed [17:0] gram_g01_q;
-  logic        [17:0] gram_span;                // G00 | G11
-  logic        [2:0]  record_shift;
-  logic        [2:0]  cut_shift;
-  logic        [2:0]  cut_shift_q;
+  // cycles from the exact filter result: the cut, the products, then the rank one case and the shift.
+  logic [4:0]  cut_shift;
+  logic [4:0]  cut_shift_q;
+  logic [65:0] record_gram;                      // G' of a record's first RE
 
-  // The shift is found at a record's first RE and kept for the rest, which keeps the sum off the
-  // path from the stored terms. A slot number past the last context reads zeros, not an unknown.
-  logic [71:0] slot_gram;
-  logic [2:0]  slot_cut;
+  // G' is formed at a record's first RE and kept for the rest with its shift, which keeps the
+  // shift off the path from the stored terms. A slot number past the last context reads zeros,
+  // not an unknown.
+  logic [65:0] slot_gram;
+  logic [4:0]  slot_cut;
 
   always_comb begin
     slot_gram = '0;
-    slot_cut = 3'd0;
+    slot_cut = 5'd0;
     for (int c = 0; c < CONTEXTS; c++) begin
       if (mf_slot == 4'(c)) begin
-        slot_gram = gram[c];
+        slot_gram = cut_grams[c];
         slot_cut = cuts[c];
       end
     end
   end
 
-  assign {gram_g00, gram_g11, gram_g01_i, gram_g01_q} = mf_gram_valid ? {mf_g00, mf_g11, mf_g01_i, mf_g01_q}
-                                                                      : slot_gram;
-  assign gram_span = mf_g00 | mf_g11;
+  // A cross term is at most the larger column term, so 17 bits hold it after the cut.
+  logic signed [34:0] g01_i_shifted;
+  logic signed [34:0] g01_q_shifted;
 
-  always_comb begin
-    record_shift = 3'd0;
-    for (int b = 11; b < 18; b++) begin
-      if (gram_span[b]) begin
-        record_shift = 3'(b - 10);
-      end
+  assign g01_i_shifted = mf_g01_i >>> mf_cut;
+  assign g01_q_shifted = mf_g01_q >>> mf_cut;
+  assign record_gram = {16'(mf_g00 >> mf_cut), 16'(mf_g11 >> mf_cut), g01_i_shifted[16:0], g01_q_shifted[16:0]};
+
+  assign cut_shift = mf_gram_valid ? mf_cut : slot_cut;
+
+  // z beyond 20 bits estimates a point far outside every constellation. Whether z >> k still fits
+  // is found for every k beside the shift's select, which leaves only a select after it.
+  function automatic logic signed [19:0] cut_z(input logic signed [34:0] value, input logic [4:0] shift);
+    logic signed [34:0] shifted;
+    logic        [34:0] outside;
+    logic        [15:0] beyond [5];             // beyond[4][k]: z >> k needs more than 20 bits
+    outside = value ^ {35{value[34]}};
+    beyond[0] = outside[34:19];
+    for (int level = 0; level < 4; level++) begin
+      beyond[level + 1] = beyond[level] | (beyond[level] >> (1 << level));
     end
-  end
-
-  assign cut_shift = mf_gram_valid ? record_shift : slot_cut;
-
-  // z beyond 15 bits estimates a point far outside every constellation
-  function automatic logic signed [14:0] cut_z(input logic signed [17:0] value, input logic [2:0] shift);
-    logic signed [17:0] shifted;
     shifted = value >>> shift;
-    if (shifted[17:14] != {4{shifted[17]}})
-      return shifted[17] ? -15'sd16384 : 15'sd16383;
-    return shifted[14:0];
+    if (shift < 5'd16 && beyond[4][shift[3:0]])
+      return value[34] ? -20'sd524288 : 20'sd524287;
+    return shifted[19:0];
   endfunction
 
-  // A channel's cross term is at most half of G00 + G11 plus one, so 13 bits hold it after the cut.
-  logic        [11:0] cut_a;
-  logic        [11:0] cut_b;
-  logic signed [12:0] cut_cr;
-  logic signed [12:0] cut_ci;
-  logic signed [14:0] cut_z0_i;
-  logic signed [14:0] cut_z0_q;
-  logic signed [14:0] cut_z1_i;
-  logic signed [14:0] cut_z1_q;
+  logic        [15:0] cut_a;
+  logic        [15:0] cut_b;
+  logic signed [16:0] cut_cr;
+  logic signed [16:0] cut_ci;
+  logic signed [19:0] cut_z0_i;
+  logic signed [19:0] cut_z0_q;
+  logic signed [19:0] cut_z1_i;
+  logic signed [19:0] cut_z1_q;
+  logic        [65:0] cut_gram_q;
+
+  assign {cut_a, cut_b, cut_cr, cut_ci} = cut_gram_q;
 
   always_ff @(posedge clk) begin
-    cut_a <= 12'(gram_g00 >> cut_shift);
-    cut_b <= 12'(gram_g11 >> cut_shift);
-    cut_cr <= 13'(gram_g01_i >>> cut_shift);
-    cut_ci <= 13'(gram_g01_q >>> cut_shift);
-    cut_z0_i <= cut_z(mf_zs0_i, cut_shift);
-    cut_z0_q <= cut_z(mf_zs0_q, cut_shift);
-    cut_z1_i <= cut_z(mf_zs1_i, cut_shift);
-    cut_z1_q <= cut_z(mf_zs1_q, cut_shift);
+    cut_gram_q <= mf_gram_valid ? record_gram : slot_gram;
+    cut_z0_i <= cut_z(mf_z0_i, cut_shift);
+    cut_z0_q <= cut_z(mf_z0_q, cut_shift);
+    cut_z1_i <= cut_z(mf_z1_i, cut_shift);
+    cut_z1_q <= cut_z(mf_z1_q, cut_shift);
     cut_shift_q <= cut_shift;
   end
 
   // PRODUCTS
-  logic signed [12:0] gain_a;
-  logic signed [12:0] gain_b;
-  logic signed [28:0] port_full [4];            // u0 I, u0 Q, u1 I, u1 Q
-  logic signed [25:0] det_full;
-  logic        [12:0] trace;
-  logic signed [14:0] port_plain [4];           // z', the rank one estimate
+  logic signed [16:0] gain_a;
+  logic signed [16:0] gain_b;
+  logic signed [37:0] port_full [4];            // u0 I, u0 Q, u1 I, u1 Q
+  logic signed [33:0] det_full;
+  logic        [16:0] trace;
+  logic signed [19:0] port_plain [4];           // z', the rank one estimate
 
   assign gain_a = $signed({1'b0, cut_a});
   assign gain_b = $signed({1'b0, cut_b});
@@ -337,7 +346,7 @@ module sched #(
     port_full[2] <= gain_a * cut_z1_i - (cut_cr * cut_z0_i + cut_ci * cut_z0_q);
     port_full[3] <= gain_a * cut_z1_q - (cut_cr * cut_z0_q - cut_ci * cut_z0_i);
     det_full <= gain_a * gain_b - (cut_cr * cut_cr + cut_ci * cut_ci);
-    trace <= 13'(cut_a) + 13'(cut_b);
+    trace <= 17'(cut_a) + 17'(cut_b);
     port_plain <= '{cut_z0_i, cut_z0_q, cut_z1_i, cut_z1_q};
   end
 
@@ -345,35 +354,35 @@ module sched #(
   // Where d is below the trace, the Gram terms cannot tell the columns apart, and the estimate is
   // the rank one Gram's, u = z' and d = T. One shift then takes d below 2^14 and u with it.
   logic               rank_one;
-  logic signed [28:0] port_pick [4];
-  logic        [23:0] det_pick;
-  logic        [3:0]  port_shift;
-  logic signed [28:0] port_shifted [4];
+  logic signed [37:0] port_pick [4];
+  logic        [31:0] det_pick;
+  logic        [4:0]  port_shift;
+  logic signed [37:0] port_shifted [4];
   logic        [19:0] port_out [4];
   logic        [13:0] det_out;
 
-  assign rank_one = det_full < $signed({13'd0, trace});
+  assign rank_one = det_full < $signed({17'd0, trace});
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      port_pick[k] = rank_one ? 29'(port_plain[k]) : port_full[k];
+      port_pick[k] = rank_one ? 38'(port_plain[k]) : port_full[k];
     end
   end
 
-  assign det_pick = rank_one ? 24'(trace) : 24'(det_full);
+  assign det_pick = rank_one ? 32'(trace) : 32'(det_full);
 
   always_comb begin
-    port_shift = 4'd0;
-    for (int b = 14; b < 24; b++) begin
+    port_shift = 5'd0;
+    for (int b = 14; b < 32; b++) begin
       if (det_pick[b]) begin
-        port_shift = 4'(b - 13);
+        port_shift = 5'(b - 13);
       end
     end
   end
 
-  function automatic logic [19:0] saturate(input logic signed [28:0] value);
-    if (value[28:19] != {10{value[28]}})
-      return value[28] ? 20'h80000 : 20'h7FFFF;
+  function automatic logic [19:0] saturate(input logic signed [37:0] value);
+    if (value[37:19] != {19{value[37]}})
+      return value[37] ? 20'h80000 : 20'h7FFFF;
     return value[19:0];
   endfunction
 
@@ -457,6 +466,7 @@ module sched #(
         filter[c] <= mf_filter_q;
         if (mf_gram_load) begin
           gram[c] <= mf_gram_q;
+          cut_grams[c] <= cut_gram_q;
           cuts[c] <= cut_shift_q;
         end
       end
