@@ -504,15 +504,16 @@ products and eight squarers of their own, which work beside the fetch's two
 cycles, so every fetch takes two cycles and has a latency of 6.
 
 Rank 2's zero-forcing estimates u0', u1' and d' come from the scheduler as
-well, one set per RE for every lane. They are formed as the filter result is
-stored, in three registered steps: the cut, with the shift found at a record's
-first RE and the cut Gram terms kept in the context for the rest, then twelve
-17 x 20 products for u and three 17 x 17 for D, then the rank one case and the
-common shift. The filter hands over its exact z and Gram terms, and the
-scheduler forms zs and the shifted Gram terms for the lanes from them. A context
-keeps its estimates beside its z, and a group takes both when it starts, so
-the estimates reach the lanes with z at cycle 2 and the loop keeps its 14
-cycles.
+well, one set per RE for every lane. The filter hands over its exact z and
+Gram terms, and with the Gram terms the record's shift, which it finds a cycle
+before z is ready. The scheduler forms zs and the shifted Gram terms of the
+metric from them and forms the estimates as the filter result is stored, in
+three registered steps: the cut, with the cut Gram terms and the shift kept in
+the context for the rest of the record, then the products (each u summed in
+two halves, on the upper and the lower ten bits of z', and D), then the sum of
+the halves, the rank one case and the common shift. A context keeps its
+estimates beside its z, and a group takes both when it starts, so the
+estimates reach the lanes with z at cycle 2 and the loop keeps its 14 cycles.
 
 The scheduler asks for a context's next RE at the last read of its group (R),
 and the filter takes the fetch at R+2 when no other fetch waits. The result

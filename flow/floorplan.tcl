@@ -35,7 +35,7 @@ puts [format "area: cells %.0f um2 (%.0f grown), macros %.0f um2, core target %.
 # The outline is fixed at RTL freeze. It was sized then as a 3:2 box, wider than tall, less its
 # north-east corner of 40% of the width and half the height, grown on the site and row grid until
 # the core's L (one margin inside the die on every edge, the notch's included) met the target
-# above: 38024 um2 for a target of 37991 um2 at six lanes.
+# above: 40128 um2 for a target of 39936 um2 at six lanes with the exact rank 2 estimates.
 set margin 2.16
 proc core_l {width height notch_x notch_y} {
     global margin
@@ -69,10 +69,10 @@ puts [format "outline: the rule gives %.3f x %.3f um (%.0f um2), notch from x %.
     $rule_width $rule_height [expr {$rule_width * $rule_height}] $rule_notch_x $rule_notch_y $rule_l]
 
 # FIXED OUTLINE
-set width 273.780
-set height 182.520
-set notch_x 164.268
-set notch_y 91.260
+set width 281.070
+set height 187.380
+set notch_x 168.642
+set notch_y 93.690
 set core_l [core_l $width $height $notch_x $notch_y]
 if {$core_l < $core_target} {
     puts [format "outline: the core's L of %.0f um2 is below the target of %.0f um2" $core_l $core_target]

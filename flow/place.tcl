@@ -103,7 +103,12 @@ if {![hook case_port_buffers]} {
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -repair_tns 100
+
+# Sizing alone took the first placement of the exact rank 2 estimates from -297 ps at 4,490 ends
+# to -16 ps at 58, and the buffering step that followed added 18,583 buffers for them, most on
+# paths that met, which put utilization out of its band. The first repair therefore only sizes and
+# rebuilds, and the repair on the legal places below buffers what is left.
+repair_timing -setup -repair_tns 100 -skip_buffering
 repair_design
 
 # DETAILED PLACEMENT

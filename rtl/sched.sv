@@ -330,9 +330,15 @@ module sched #(
   end
 
   // PRODUCTS
+  // Each u is summed in two halves, on the upper and the lower ten bits of z', and the halves are
+  // added in the next cycle beside the compare of d with the trace, which halves the depth of the
+  // products.
   logic signed [16:0] gain_a;
   logic signed [16:0] gain_b;
-  logic signed [37:0] port_full [4];            // u0 I, u0 Q, u1 I, u1 Q
+  logic signed [9:0]  upper_z [4];              // z0' I, z0' Q, z1' I, z1' Q
+  logic signed [10:0] lower_z [4];
+  logic signed [28:0] port_upper [4];           // u0 I, u0 Q, u1 I, u1 Q
+  logic signed [29:0] port_lower [4];
   logic signed [33:0] det_full;
   logic        [16:0] trace;
   logic signed [19:0] port_plain [4];           // z', the rank one estimate
@@ -340,11 +346,24 @@ module sched #(
   assign gain_a = $signed({1'b0, cut_a});
   assign gain_b = $signed({1'b0, cut_b});
 
+  always_comb begin
+    logic signed [19:0] cut [4];
+    cut = '{cut_z0_i, cut_z0_q, cut_z1_i, cut_z1_q};
+    for (int k = 0; k < 4; k++) begin
+      upper_z[k] = cut[k][19:10];
+      lower_z[k] = $signed({1'b0, cut[k][9:0]});
+    end
+  end
+
   always_ff @(posedge clk) begin
-    port_full[0] <= gain_b * cut_z0_i - (cut_cr * cut_z1_i - cut_ci * cut_z1_q);
-    port_full[1] <= gain_b * cut_z0_q - (cut_cr * cut_z1_q + cut_ci * cut_z1_i);
-    port_full[2] <= gain_a * cut_z1_i - (cut_cr * cut_z0_i + cut_ci * cut_z0_q);
-    port_full[3] <= gain_a * cut_z1_q - (cut_cr * cut_z0_q - cut_ci * cut_z0_i);
+    port_upper[0] <= gain_b * upper_z[0] - (cut_cr * upper_z[2] - cut_ci * upper_z[3]);
+    port_upper[1] <= gain_b * upper_z[1] - (cut_cr * upper_z[3] + cut_ci * upper_z[2]);
+    port_upper[2] <= gain_a * upper_z[2] - (cut_cr * upper_z[0] + cut_ci * upper_z[1]);
+    port_upper[3] <= gain_a * upper_z[3] - (cut_cr * upper_z[1] - cut_ci * upper_z[0]);
+    port_lower[0] <= gain_b * lower_z[0] - (cut_cr * lower_z[2] - cut_ci * lower_z[3]);
+    port_lower[1] <= gain_b * lower_z[1] - (cut_cr * lower_z[3] + cut_ci * lower_z[2]);
+    port_lower[2] <= gain_a * lower_z[2] - (cut_cr * lower_z[0] + cut_ci * lower_z[1]);
+    port_lower[3] <= gain_a * lower_z[3] - (cut_cr * lower_z[1] - cut_ci * lower_z[0]);
     det_full <= gain_a * gain_b - (cut_cr * cut_cr + cut_ci * cut_ci);
     trace <= 17'(cut_a) + 17'(cut_b);
     port_plain <= '{cut_z0_i, cut_z0_q, cut_z1_i, cut_z1_q};
@@ -354,6 +373,7 @@ module sched #(
   // Where d is below the trace, the Gram terms cannot tell the columns apart, and the estimate is
   // the rank one Gram's, u = z' and d = T. One shift then takes d below 2^14 and u with it.
   logic               rank_one;
+  logic signed [37:0] port_full [4];
   logic signed [37:0] port_pick [4];
   logic        [31:0] det_pick;
   logic        [4:0]  port_shift;
@@ -365,6 +385,7 @@ module sched #(
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
+      port_full[k] = (38'(port_upper[k]) <<< 10) + 38'(port_lower[k]);
       port_pick[k] = rank_one ? 38'(port_plain[k]) : port_full[k];
     end
   end
