@@ -252,17 +252,19 @@ Its rows are numbered 17 to 20, as the reading numbered them.
      - The Gram terms are cut until G00' + G11' is below 256, so a weaker or
        correlated column keeps few bits and layer a is sliced wrong. A
        noiseless RB of ID 19 on G00s 6819 and G11s 917 is named ID 8, where
-       the exact max-log metric names ID 19. With port 1 10 dB weaker on
-       Gaussian channels at 40 dB, rank 2 64QAM is named right in 66% of RBs
-       and 16QAM in 84%, against 100% for the exact metric.
+       the exact max-log metric names ID 19. A cut to 11 bits of the larger
+       Gram term, taken from terms already shifted right by 16, still names a
+       noiseless RB of ID 18 on a column 23.5 dB weaker as ID 16, and names
+       rank 2 right in 17 to 88% of RBs on a port 20 dB weaker, on columns
+       correlated by 0.99 and on a port 13 dB weaker correlated by 0.95,
+       where exact estimates name 89 to 100%.
      - high
-     - The cut keeps 11 bits of the larger column's Gram term, acts only on
-       channels stronger than about rms 6,000 per entry, and the products take
-       the cut terms in full. The accuracy test names rank 2 QPSK to 64QAM
-       right in 97 to 100% of RBs on a port 13 dB weaker and on columns
-       correlated by 0.95.
-     - ``test=rank2_weak_port``; the accuracy test's weak-port and
-       correlated groups
+     - The estimates are formed from the filter's exact z and Gram terms,
+       and the cut keeps 16 bits of the larger Gram term on every channel,
+       so a column 20 dB weaker keeps about 9 bits. The products take the cut
+       terms in full.
+     - ``test=rank2_faint_port``, ``test=rank2_weak_port``; the accuracy
+       test's weak, faint and correlated groups
    * - 19
      - With one column zero, d and n are zero and layer a is always taken as
        1 + j. A noiseless RB of ID 17 on column 0 = 4000, column 1 = 0 and

@@ -78,6 +78,7 @@ proc leaf_buffers {root} {
 set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set leaves [dict create]
 set hung 0
+set raised 0
 set farthest 0
 dict for {inst pins} $macro_clocks {
     foreach pin $pins {
@@ -104,10 +105,20 @@ dict for {inst pins} $macro_clocks {
         set name "[$inst getName]_[[$iterm getMTerm] getName]"
         set buffer [odb::dbInst_create $block $macro_buffer ${name}_buffer]
         # A leaf more than 20 um from the pin leaves the buffer a long leaf net, which the estimate
-        # before routing reads late, so the buffer goes halfway to the pin.
+        # before routing reads late, so the buffer goes halfway to the pin. Beyond 40 um that net
+        # and the feed's branch to the buffer still took a macro 46.8 ps past the mean at FF (r55,
+        # 52 um, limit 45.5 ps), so the buffer hangs one level higher, on the net that feeds the
+        # leaf's driver, which is one buffer delay (about 25 ps) earlier.
         if {$nearest > 20 * [$block getDbUnitsPerMicron]} {
             lassign $site site_x site_y
             set site [list [expr {($site_x + round($x)) / 2}] [expr {($site_y + round($y)) / 2}]]
+        }
+        if {$nearest > 40 * [$block getDbUnitsPerMicron]} {
+            set driver [$feed getFirstOutput]
+            if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                set feed [[[$driver getInst] findITerm A] getNet]
+                incr raised
+            }
         }
         $buffer setLocation {*}$site
         $buffer setPlacementStatus PLACED
@@ -118,7 +129,7 @@ dict for {inst pins} $macro_clocks {
         incr hung
     }
 }
-puts "macro clocks: $hung pins of [dict size $macro_clocks] macros hung on the register tree, each buffer beside its leaf, at most [format %.1f [expr {$farthest / 1000.0}]] um from the pin"
+puts "macro clocks: $hung pins of [dict size $macro_clocks] macros hung on the register tree, each buffer beside its leaf, at most [format %.1f [expr {$farthest / 1000.0}]] um from the pin, $raised a level higher"
 
 # CLOCK GATES ON TRUNK NETS
 # The router takes a clock net that reaches a clock gate for a leaf net and gives it the signal
