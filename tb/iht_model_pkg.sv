@@ -8,15 +8,27 @@ package iht_model_pkg;
   } c18_t;
 
   typedef struct packed {
-    c18_t       zs0;
-    c18_t       zs1;
+    logic signed [34:0] re;
+    logic signed [34:0] im;
+  } c35_t;
+
+  // zs and e as the lanes take them, z exact for rank 2's estimates
+  typedef struct packed {
+    c18_t        zs0;
+    c18_t        zs1;
     logic [17:0] e;
+    c35_t        z0;
+    c35_t        z1;
   } filter_t;
 
+  // shifted terms as the lanes take them, exact ones for rank 2's estimates
   typedef struct packed {
     logic [17:0] g00;
     logic [17:0] g11;
     c18_t        g01;
+    logic [33:0] g00_exact;
+    logic [33:0] g11_exact;
+    c35_t        g01_exact;
   } gram_t;
 
   typedef struct packed {
@@ -162,6 +174,10 @@ package iht_model_pkg;
       z1i += h1r*yi - h1i*yr;
       energy += yr*yr + yi*yi;
     end
+    result.z0.re = 35'(z0r);
+    result.z0.im = 35'(z0i);
+    result.z1.re = 35'(z1r);
+    result.z1.im = 35'(z1i);
     result.zs0.re = 18'(sat18(z0r >>> 16));
     result.zs0.im = 18'(sat18(z0i >>> 16));
     result.zs1.re = 18'(sat18(z1r >>> 16));
@@ -195,6 +211,10 @@ package iht_model_pkg;
       p01r += h0r*h1r + h0i*h1i;
       p01i += h0r*h1i - h0i*h1r;
     end
+    result.g00_exact = 34'(p00);
+    result.g11_exact = 34'(p11);
+    result.g01_exact.re = 35'(p01r);
+    result.g01_exact.im = 35'(p01i);
     result.g00 = 18'(p00 >>> 16);
     result.g11 = 18'(p11 >>> 16);
     result.g01.re = 18'(sat18(p01r >>> 16));
@@ -307,20 +327,11 @@ package iht_model_pkg;
     return x;
   endfunction
 
-  function automatic longint sat15(input longint x);
-    /* verilator no_inline_task */
-    if (x > 16383)
-      return 16383;
-    if (x < -16384)
-      return -16384;
-    return x;
-  endfunction
-
-  // G' and z' cut until G00' and G11' are below 2^11, then u = adj(G') z' and d = det(G') where
-  // the determinant reaches the trace, else the rank one estimate u = z' and d = trace, both
-  // shifted until d is below 2^14
-  function automatic zf_t zf_ports(input c18_t zs0, input c18_t zs1, input logic [17:0] g00,
-                                   input logic [17:0] g11, input c18_t g01);
+  // G' = G >> sh with sh the least shift that takes G00 and G11 below 2^16, z' = sat20(z >> sh),
+  // then u = adj(G') z' and d = det(G') where the determinant reaches the trace, else the rank one
+  // estimate u = z' and d = trace, both shifted until d is below 2^14
+  function automatic zf_t zf_ports(input c35_t z0, input c35_t z1, input logic [33:0] g00,
+                                   input logic [33:0] g11, input c35_t g01);
     /* verilator no_inline_task */
     zf_t    result;
     int     shift;
@@ -340,16 +351,16 @@ package iht_model_pkg;
     longint u1i;
     longint d;
     shift = 0;
-    while ((longint'(g00) >> shift) >= 2048 || (longint'(g11) >> shift) >= 2048)
+    while ((longint'(g00) >> shift) >= 65536 || (longint'(g11) >> shift) >= 65536)
       shift++;
     a = longint'(g00) >> shift;
     b = longint'(g11) >> shift;
     cr = longint'(g01.re) >>> shift;
     ci = longint'(g01.im) >>> shift;
-    z0r = sat15(longint'(zs0.re) >>> shift);
-    z0i = sat15(longint'(zs0.im) >>> shift);
-    z1r = sat15(longint'(zs1.re) >>> shift);
-    z1i = sat15(longint'(zs1.im) >>> shift);
+    z0r = sat20(longint'(z0.re) >>> shift);
+    z0i = sat20(longint'(z0.im) >>> shift);
+    z1r = sat20(longint'(z1.re) >>> shift);
+    z1i = sat20(longint'(z1.im) >>> shift);
     det = a*b - (cr*cr + ci*ci);
     trace = a + b;
     if (det >= trace) begin
@@ -378,6 +389,11 @@ package iht_model_pkg;
     return result;
   endfunction
 
+  function automatic zf_t filter_ports(input filter_t filter, input gram_t gram);
+    /* verilator no_inline_task */
+    return zf_ports(filter.z0, filter.z1, gram.g00_exact, gram.g11_exact, gram.g01_exact);
+  endfunction
+
   // precoding of the port estimates, as of zs: n(c) = u0 + conj(c) u1
   function automatic void precode_ports(input zf_t zf, input int c, output longint nr,
                                         output longint ni);
@@ -403,11 +419,12 @@ package iht_model_pkg;
     return int'((longint'(noise)*1420) >>> (10 - GAIN_FRACTION));
   endfunction
 
-  // e + score + penalty before the clamp
-  function automatic longint unclamped_increment(input int id, input c18_t zs0, input c18_t zs1,
-                                                 input logic [17:0] e, input logic [17:0] g00,
-                                                 input logic [17:0] g11, input c18_t g01,
-                                                 input int penalty);
+  // e + score + penalty before the clamp, from what a lane takes: zs, e, the shifted Gram terms
+  // and rank 2's port estimates
+  function automatic longint lane_increment(input int id, input c18_t zs0, input c18_t zs1,
+                                            input logic [17:0] e, input logic [17:0] g00,
+                                            input logic [17:0] g11, input c18_t g01, input zf_t zf,
+                                            input int penalty);
     /* verilator no_inline_task */
     int     rank;
     int     modulation;
@@ -434,7 +451,6 @@ package iht_model_pkg;
     longint tr;
     longint ti;
     longint distance;
-    zf_t    zf;
     rank = hyp_rank(id);
     if (rank == 0)
       return longint'(e);
@@ -451,7 +467,6 @@ package iht_model_pkg;
       distance = tr + ti;
     end else begin
       // layer a: sliced on its zero-forcing estimate, scored on v(c)
-      zf = zf_ports(zs0, zs1, g00, g11, g01);
       precode_ports(zf, c, nr, ni);
       kz = zf_gain(k, zf.d);
       xr = slice_level(nr, kz, levels);
@@ -480,6 +495,16 @@ package iht_model_pkg;
     return total;
   endfunction
 
+  function automatic longint unclamped_increment(input int id, input filter_t filter, input gram_t gram,
+                                                 input int penalty);
+    /* verilator no_inline_task */
+    zf_t zf;
+    zf = '{default: 0};
+    if (hyp_rank(id) == 2)
+      zf = filter_ports(filter, gram);
+    return lane_increment(id, filter.zs0, filter.zs1, filter.e, gram.g00, gram.g11, gram.g01, zf, penalty);
+  endfunction
+
   function automatic logic [17:0] clamp_increment(input longint total);
     /* verilator no_inline_task */
     if (total < 0)
@@ -489,12 +514,10 @@ package iht_model_pkg;
     return 18'(total);
   endfunction
 
-  function automatic logic [17:0] increment(input int id, input c18_t zs0, input c18_t zs1,
-                                            input logic [17:0] e, input logic [17:0] g00,
-                                            input logic [17:0] g11, input c18_t g01,
+  function automatic logic [17:0] increment(input int id, input filter_t filter, input gram_t gram,
                                             input int penalty);
     /* verilator no_inline_task */
-    return clamp_increment(unclamped_increment(id, zs0, zs1, e, g00, g11, g01, penalty));
+    return clamp_increment(unclamped_increment(id, filter, gram, penalty));
   endfunction
 
   function automatic logic [23:0] metric_update(input logic [23:0] metric, input logic [17:0] inc);
@@ -573,8 +596,7 @@ package iht_model_pkg;
       // update
       for (int id = 0; id < NUM_HYP; id++)
         if (alive[id]) begin
-          total = unclamped_increment(id, filter.zs0, filter.zs1, filter.e, gram.g00, gram.g11,
-                                      gram.g01, penalty);
+          total = unclamped_increment(id, filter, gram, penalty);
           if (total < 0)
             clamps[0]++;
           if (total > longint'(INC_MAX))

@@ -485,7 +485,7 @@ module iht_directed_tb;
     weight = 2*(hyp_modulation(id) + 1);
 
     // layer a, sliced on its zero-forcing estimate
-    zf = zf_ports(filter.zs0, filter.zs1, gram.g00, gram.g11, gram.g01);
+    zf = filter_ports(filter, gram);
     precode_ports(zf, c, nr, ni);
     xr = slice_level(nr, zf_gain(k, zf.d), levels);
     xi = slice_level(ni, zf_gain(k, zf.d), levels);
@@ -611,8 +611,7 @@ module iht_directed_tb;
         read[id] = (re == 0) || stored_valid[id];
         metric[id] = (re == 0) ? 24'd0 : stored[id];
         if (read[id])
-          metric[id] = metric_update(metric[id], increment(id, filter.zs0, filter.zs1, filter.e, gram.g00,
-                                                           gram.g11, gram.g01, penalty_unit(value.noise)));
+          metric[id] = metric_update(metric[id], increment(id, filter, gram, penalty_unit(value.noise)));
       end
       best = -1;
       second = -1;
@@ -695,8 +694,7 @@ module iht_directed_tb;
       second = -1;
       for (int k = 0; k < NUM_HYP; k++)
         if (alive[k]) begin
-          metric[k] = metric_update(metric[k], increment(k, filter.zs0, filter.zs1, filter.e, gram.g00, gram.g11,
-                                                         gram.g01, penalty_unit(value.noise)));
+          metric[k] = metric_update(metric[k], increment(k, filter, gram, penalty_unit(value.noise)));
           if (best < 0 || metric[k] < metric[best]) begin
             second = best;
             best = k;
@@ -967,8 +965,7 @@ module iht_directed_tb;
 
     // lead of ID 19 at the first RE
     for (int id = 0; id < NUM_HYP; id++)
-      total[id] = unclamped_increment(id, filter.zs0, filter.zs1, filter.e, gram.g00, gram.g11,
-                                      gram.g01, penalty_unit(NOISE));
+      total[id] = unclamped_increment(id, filter, gram, penalty_unit(NOISE));
     need(score == total[19], $sformatf("layer b rescored as the model scores ID 19 (%0d, %0d)", score, total[19]));
     lead = longint'(METRIC_MAX);
     for (int id = 0; id < NUM_HYP; id++)

@@ -5,7 +5,7 @@ module sched_tb;
   import iht_model_pkg::filter_t;
   import iht_model_pkg::gram_t;
   import iht_model_pkg::zf_t;
-  import iht_model_pkg::zf_ports;
+  import iht_model_pkg::filter_ports;
   import iht_model_pkg::gram_terms;
 
   parameter int  LANES    = 12;
@@ -435,7 +435,7 @@ module sched_tb;
         item = passes.pop_front();
         filter = filters[item.slot][item.re];
         gram = grams[item.slot][item.re / 8];
-        zf = zf_ports(filter.zs0, filter.zs1, gram.g00, gram.g11, gram.g01);
+        zf = filter_ports(filter, gram);
         if (lane_zs0_i != filter.zs0.re || lane_zs0_q != filter.zs0.im || lane_zs1_i != filter.zs1.re ||
             lane_zs1_q != filter.zs1.im || lane_e != filter.e)
           fail($sformatf("bundle of slot %0d RE %0d holds zs (%0d, %0d) (%0d, %0d) e %0d", item.slot, item.re,

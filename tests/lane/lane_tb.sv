@@ -103,8 +103,8 @@ module lane_tb #(
   endfunction
 
   localparam int LEVELS [4] = '{0, 1, 3, 7};
-  localparam int SHIFTS = 8;          // cut shifts 0 to 7
-  localparam int SECOND_SHIFTS = 9;   // shifts of d 0 to 8
+  localparam int SHIFTS = 19;         // cut shifts 0 to 18
+  localparam int SECOND_SHIFTS = 19;  // shifts of d 0 to 18
 
   // REFERENCE MODEL
 
@@ -123,6 +123,8 @@ module lane_tb #(
     longint g01_i;
     longint g01_q;
     longint penalty;
+    iht_model_pkg::filter_t filter;   // zs, e and the exact z, as the scheduler receives them
+    iht_model_pkg::gram_t   gram;     // shifted and exact Gram terms
     iht_model_pkg::zf_t ports;   // zero-forcing ports as driven
     bit     legal;       // made by the matched filter from samples and a channel
     bit     direct;      // ports drawn apart from zs and the Gram terms
@@ -201,8 +203,8 @@ module lane_tb #(
     zs1 = complex18(x.z1_i, x.z1_q);
     g01 = complex18(x.g01_i, x.g01_q);
     if (rank_of(id) != 2) begin
-      return iht_model_pkg::unclamped_increment(id, zs0, zs1, 18'(x.e), 18'(x.g00), 18'(x.g11), g01,
-                                                int'(x.penalty));
+      return iht_model_pkg::lane_increment(id, zs0, zs1, 18'(x.e), 18'(x.g00), 18'(x.g11), g01, x.ports,
+                                           int'(x.penalty));
     end
     modulation = modulation_of(id);
     c = code_of(id);
@@ -320,15 +322,16 @@ module lane_tb #(
                + iht_model_pkg::point_distance(v_q <<< 4, layers.kg, x_q);
     end
     else begin
-      // zero-forcing terms, as the scheduler forms them
-      z = '{x.z0_i, x.z0_q, x.z1_i, x.z1_q};
-      zf = iht_model_pkg::zf_ports(zs0, zs1, 18'(x.g00), 18'(x.g11), g01);
-      while ((x.g00 >> layers.shift) > 2047 || (x.g11 >> layers.shift) > 2047) layers.shift++;
-      a = x.g00 >> layers.shift;
-      b = x.g11 >> layers.shift;
-      cr = x.g01_i >>> layers.shift;
-      ci = x.g01_q >>> layers.shift;
-      foreach (z[j]) z[j] = limit(z[j] >>> layers.shift, 15, layers.z_saturated);
+      // zero-forcing terms, as the scheduler forms them from the exact z and Gram terms
+      z = '{longint'(x.filter.z0.re), longint'(x.filter.z0.im), longint'(x.filter.z1.re), longint'(x.filter.z1.im)};
+      zf = iht_model_pkg::filter_ports(x.filter, x.gram);
+      while ((longint'(x.gram.g00_exact) >> layers.shift) > 65535 || (longint'(x.gram.g11_exact) >> layers.shift) > 65535)
+        layers.shift++;
+      a = longint'(x.gram.g00_exact) >> layers.shift;
+      b = longint'(x.gram.g11_exact) >> layers.shift;
+      cr = longint'(x.gram.g01_exact.re) >>> layers.shift;
+      ci = longint'(x.gram.g01_exact.im) >>> layers.shift;
+      foreach (z[j]) z[j] = limit(z[j] >>> layers.shift, 20, layers.z_saturated);
       det = a * b - cr * cr - ci * ci;
       layers.rank_one = det < a + b;
       if (layers.rank_one) begin
@@ -473,10 +476,18 @@ module lane_tb #(
     longint  model;
     layers = take_layers(id, x);
     total = port_increment(id, x);
+    model = iht_model_pkg::lane_increment(id, complex18(x.z0_i, x.z0_q), complex18(x.z1_i, x.z1_q), 18'(x.e),
+                                          18'(x.g00), 18'(x.g11), complex18(x.g01_i, x.g01_q), x.ports,
+                                          int'(x.penalty));
+    if (model != total) begin
+      split_errors++;
+      if (split_errors <= 10) begin
+        $display("CHECK ID %0d: the increment from the ports is %0d and the model's from the same ports %0d", id,
+                 total, model);
+      end
+    end
     if (!x.direct) begin
-      model = iht_model_pkg::unclamped_increment(id, complex18(x.z0_i, x.z0_q), complex18(x.z1_i, x.z1_q),
-                                                 18'(x.e), 18'(x.g00), 18'(x.g11),
-                                                 complex18(x.g01_i, x.g01_q), int'(x.penalty));
+      model = iht_model_pkg::unclamped_increment(id, x.filter, x.gram, int'(x.penalty));
       if (model != total) begin
         split_errors++;
         if (split_errors <= 10) begin
@@ -658,6 +669,12 @@ module lane_tb #(
     logic signed [19:0] zf1_q;
     logic [17:0]        zf_det;
     logic [20:0]        penalty_unit;
+    iht_model_pkg::c35_t z0;             // exact z and Gram terms under zs and the shifted ones
+    iht_model_pkg::c35_t z1;
+    logic [33:0]        g00_exact;
+    logic [33:0]        g11_exact;
+    iht_model_pkg::c35_t g01_exact;
+    bit                 exact;      // exact terms drawn, not lifted from the lane inputs
     bit                 legal;
     bit                 direct;
   } stimulus_t;
@@ -674,6 +691,17 @@ module lane_tb #(
     sample.g01_i = next.g01_i;
     sample.g01_q = next.g01_q;
     sample.penalty = next.penalty_unit;
+    sample.filter.zs0 = complex18(next.zs0_i, next.zs0_q);
+    sample.filter.zs1 = complex18(next.zs1_i, next.zs1_q);
+    sample.filter.e = next.e;
+    sample.filter.z0 = next.z0;
+    sample.filter.z1 = next.z1;
+    sample.gram.g00 = next.g00;
+    sample.gram.g11 = next.g11;
+    sample.gram.g01 = complex18(next.g01_i, next.g01_q);
+    sample.gram.g00_exact = next.g00_exact;
+    sample.gram.g11_exact = next.g11_exact;
+    sample.gram.g01_exact = next.g01_exact;
     sample.ports.u0r = next.zf0_i;
     sample.ports.u0i = next.zf0_q;
     sample.ports.u1r = next.zf1_i;
@@ -684,11 +712,24 @@ module lane_tb #(
     return sample;
   endfunction
 
-  // The zero-forcing ports follow from zs and the Gram terms, as the scheduler forms them.
+  // A value drawn for a lane input stands for the exact term that the value times 2^16 gives, since
+  // the shift drops the low bits. The exact terms are made so where no samples gave them.
+  function automatic void lift_exact(ref stimulus_t next);
+    next.z0.re = 35'(longint'(next.zs0_i) <<< 16);
+    next.z0.im = 35'(longint'(next.zs0_q) <<< 16);
+    next.z1.re = 35'(longint'(next.zs1_i) <<< 16);
+    next.z1.im = 35'(longint'(next.zs1_q) <<< 16);
+    next.g00_exact = 34'(longint'(next.g00) << 16);
+    next.g11_exact = 34'(longint'(next.g11) << 16);
+    next.g01_exact.re = 35'(longint'(next.g01_i) <<< 16);
+    next.g01_exact.im = 35'(longint'(next.g01_q) <<< 16);
+  endfunction
+
+  // The zero-forcing ports follow from the exact z and Gram terms, as the scheduler forms them.
   function automatic void add_estimates(ref stimulus_t next);
     iht_model_pkg::zf_t zf;
-    zf = iht_model_pkg::zf_ports(complex18(next.zs0_i, next.zs0_q), complex18(next.zs1_i, next.zs1_q),
-                                 next.g00, next.g11, complex18(next.g01_i, next.g01_q));
+    if (!next.exact) lift_exact(next);
+    zf = iht_model_pkg::zf_ports(next.z0, next.z1, next.g00_exact, next.g11_exact, next.g01_exact);
     next.zf0_i = 20'(zf.u0r);
     next.zf0_q = 20'(zf.u0i);
     next.zf1_i = 20'(zf.u1r);
@@ -722,6 +763,14 @@ module lane_tb #(
       cross_i += a.h_i[n][0] * a.h_i[n][1] + a.h_q[n][0] * a.h_q[n][1];
       cross_q += a.h_i[n][0] * a.h_q[n][1] - a.h_q[n][0] * a.h_i[n][1];
     end
+    next.z0.re = 35'(z_i[0]);
+    next.z0.im = 35'(z_q[0]);
+    next.z1.re = 35'(z_i[1]);
+    next.z1.im = 35'(z_q[1]);
+    next.g00_exact = 34'(power[0]);
+    next.g11_exact = 34'(power[1]);
+    next.g01_exact.re = 35'(cross_i);
+    next.g01_exact.im = 35'(cross_q);
     next.zs0_i = 18'(sat18(z_i[0] >>> 16));
     next.zs0_q = 18'(sat18(z_q[0] >>> 16));
     next.zs1_i = 18'(sat18(z_i[1] >>> 16));
@@ -732,7 +781,75 @@ module lane_tb #(
     next.g01_i = 18'(sat18(cross_i >>> 16));
     next.g01_q = 18'(sat18(cross_q >>> 16));
     next.penalty_unit = 21'(iht_model_pkg::penalty_unit(16'(noise)));
+    next.exact = 1'b1;
     next.legal = 1'b1;
+  endfunction
+
+  // Exact Gram terms of two columns, the second one weaker, parallel or missing, with G' made for a
+  // second shift k that each call of an ID takes in turn, 0 to 18, at a random cut. Up to k = 1 G'
+  // stays below 2^15, which only cut 0 gives, and d is the trace of a lone column. At k = 2 and 3
+  // d is the trace of a lone or a parallel column, and from k = 4 on it is the determinant of
+  // orthogonal columns. z' is drawn at the cut's scale, sometimes beyond 20 bits.
+  int faint_turn [25];
+
+  function automatic void pick_faint_column(int id, ref stimulus_t next);
+    longint a;
+    longint b;
+    longint cr;
+    longint low;
+    longint high;
+    longint z [4];
+    int     k;
+    int     cut;
+    k = faint_turn[id] % 19;
+    faint_turn[id]++;
+    cr = 0;
+    b = 0;
+    if (k <= 2) begin
+      low = k == 0 ? 0 : longint'(1) << (13 + k);
+      a = low + longint'($urandom_range(32'((k == 0 ? 16384 : low) - 1)));
+    end
+    else begin
+      a = 32768 + longint'($urandom_range(32767));
+      if (k == 3) begin
+        b = 65536 - a + longint'($urandom_range(32'(a - 1)));
+        cr = longint'($floor($sqrt(real'(a) * real'(b))));
+      end
+      else begin
+        low = ((longint'(1) << (13 + k)) + a - 1) / a;
+        high = ((longint'(1) << (14 + k)) - 1) / a;
+        if (high > 65535) high = 65535;
+        if (low > high) begin
+          a = 65535;
+          low = ((longint'(1) << (13 + k)) + a - 1) / a;
+        end
+        b = low + longint'($urandom_range(32'(high - low)));
+      end
+    end
+    if ($urandom_range(1)) begin
+      low = a;
+      a = b;
+      b = low;
+    end
+    cut = k >= 2 ? $urandom_range(18) : 0;
+    foreach (z[j]) z[j] = pick_component($urandom_range(3) == 0 ? 600000 : longint'(1) << $urandom_range(19));
+    next.g00_exact = 34'((a << cut) + longint'($urandom_range(32'((longint'(1) << cut) - 1))));
+    next.g11_exact = 34'((b << cut) + longint'($urandom_range(32'((longint'(1) << cut) - 1))));
+    next.g01_exact.re = 35'((cr <<< cut) + longint'($urandom_range(32'((longint'(1) << cut) - 1))));
+    next.g01_exact.im = 35'(longint'($urandom_range(32'((longint'(1) << cut) - 1))));
+    next.z0.re = 35'((z[0] <<< cut) + longint'($urandom_range(32'((longint'(1) << cut) - 1))));
+    next.z0.im = 35'((z[1] <<< cut) + longint'($urandom_range(32'((longint'(1) << cut) - 1))));
+    next.z1.re = 35'((z[2] <<< cut) + longint'($urandom_range(32'((longint'(1) << cut) - 1))));
+    next.z1.im = 35'((z[3] <<< cut) + longint'($urandom_range(32'((longint'(1) << cut) - 1))));
+    next.zs0_i = 18'(sat18(longint'(next.z0.re) >>> 16));
+    next.zs0_q = 18'(sat18(longint'(next.z0.im) >>> 16));
+    next.zs1_i = 18'(sat18(longint'(next.z1.re) >>> 16));
+    next.zs1_q = 18'(sat18(longint'(next.z1.im) >>> 16));
+    next.g00 = 18'(longint'(next.g00_exact) >> 16);
+    next.g11 = 18'(longint'(next.g11_exact) >> 16);
+    next.g01_i = 18'(sat18(longint'(next.g01_exact.re) >>> 16));
+    next.g01_q = 18'(sat18(longint'(next.g01_exact.im) >>> 16));
+    next.exact = 1'b1;
   endfunction
 
   // Inputs from samples and a channel: exact fits of the hypothesis (the low end of the clamp
@@ -901,11 +1018,52 @@ module lane_tb #(
     return 1'b1;
   endfunction
 
-  // Rank 2, with G00 and G11 below 2^11 and zs inside 15 bits, so that the cut is at shift 0. Either
-  // the columns are nearly parallel (gs(-c) = 1), which takes the rank one estimate n = v(c) at
-  // d = G00 + G11, and n lies on a threshold of kz, or layer a's point is drawn first and layer b's
-  // observation put on a threshold of kg_b, with n = adj(G) zs then placed in that point's slicer
-  // region. Returns 0 where the draw misses, which the model's layers then show.
+  // Ports of small Gram terms and zs taken as they stand: u = adj(G) zs and d = det(G), or the rank
+  // one estimate u = zs and d = G00 + G11 where the determinant is below the trace. The scheduler
+  // forms its ports from the exact terms, at another scale, so these are given as ports of their
+  // own. Returns 0 where u does not fit 20 bits.
+  function automatic bit edge_ports(ref stimulus_t next);
+    longint a;
+    longint b;
+    longint cr;
+    longint ci;
+    longint z [4];
+    longint u [4];
+    longint d;
+    bit     held;
+    a = next.g00;
+    b = next.g11;
+    cr = next.g01_i;
+    ci = next.g01_q;
+    z = '{next.zs0_i, next.zs0_q, next.zs1_i, next.zs1_q};
+    d = a * b - cr * cr - ci * ci;
+    if (d < a + b) begin
+      u = z;
+      d = a + b;
+    end
+    else begin
+      u[0] = b * z[0] - (cr * z[2] - ci * z[3]);
+      u[1] = b * z[1] - (cr * z[3] + ci * z[2]);
+      u[2] = a * z[2] - (cr * z[0] + ci * z[1]);
+      u[3] = a * z[3] - (cr * z[1] - ci * z[0]);
+    end
+    held = 1'b0;
+    foreach (u[j]) u[j] = limit(u[j], 20, held);
+    lift_exact(next);
+    next.zf0_i = 20'(u[0]);
+    next.zf0_q = 20'(u[1]);
+    next.zf1_i = 20'(u[2]);
+    next.zf1_q = 20'(u[3]);
+    next.zf_det = 18'(d);
+    next.direct = 1'b1;
+    return !held && d < 16384;
+  endfunction
+
+  // Rank 2, with G00 and G11 below 2^7, zs inside 15 bits and ports taken from them as they stand
+  // (edge_ports). Either the columns are nearly parallel (gs(-c) = 1), which takes the rank one
+  // estimate n = v(c) at d = G00 + G11, and n lies on a threshold of kz, or layer a's point is drawn
+  // first and layer b's observation put on a threshold of kg_b, with n = adj(G) zs then placed in
+  // that point's slicer region. Returns 0 where the draw misses, which the model's layers then show.
   function automatic bit pick_edges_rank2(int id, ref stimulus_t next);
     int      c;
     int      levels;
@@ -1004,10 +1162,8 @@ module lane_tb #(
     end
 
     // the estimate must come out as drawn
-    iht_model_pkg::precode_ports(iht_model_pkg::zf_ports(complex18(next.zs0_i, next.zs0_q),
-                                                         complex18(next.zs1_i, next.zs1_q), next.g00, next.g11,
-                                                         complex18(next.g01_i, next.g01_q)),
-                                 c, model_i, model_q);
+    if (!edge_ports(next)) return 1'b0;
+    iht_model_pkg::precode_ports(sample_of(next).ports, c, model_i, model_q);
     return model_i == n_i && model_q == n_q;
   endfunction
 
@@ -1219,8 +1375,13 @@ module lane_tb #(
     // a fifth of rank 2 draws take ports of their own on zs and Gram terms of the first styles
     ports = rank_of(id) == 2 && $urandom_range(4) == 0;
     style = ports ? $urandom_range(10) : $urandom_range(19);
+    next.exact = 1'b0;
     next.legal = 1'b0;
-    if (style <= 3) begin
+    next.direct = 1'b0;
+    if (style == 3 && rank_of(id) == 2) begin
+      pick_faint_column(id, next);
+    end
+    else if (style <= 3) begin
       next.zs0_i = 18'($urandom());
       next.zs0_q = 18'($urandom());
       next.zs1_i = 18'($urandom());
@@ -1282,8 +1443,8 @@ module lane_tb #(
     else begin
       pick_legal(id, next);
     end
-    // the range ends come with their ports
-    if (!(style == 15 && id != 0)) add_estimates(next);
+    // the range ends and the rank 2 edges come with their ports
+    if (!(style == 15 && id != 0) && !next.direct) add_estimates(next);
     if (ports) pick_ports(id, next);
     if (!next.legal && !(style == 15 && id != 0)) begin
       case ($urandom_range(3))
@@ -1489,7 +1650,7 @@ module lane_tb #(
     end
 
     // estimates that the scheduler forms, by hypothesis of rank 2
-    $display("  id  rank one  z' sat  cut shifts 0-7 / shifts of d 0-8");
+    $display("  id  rank one  z' sat  cut shifts 0-18 / shifts of d 0-18");
     foreach (hypothesis_list[n]) begin
       automatic int id = hypothesis_list[n];
       automatic string shifts = "";

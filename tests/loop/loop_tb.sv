@@ -226,6 +226,19 @@ module loop_tb;
     return 0;
   endfunction
 
+  // Drawn zs and Gram terms stand for exact terms of 2^16 times their value, which the shift
+  // takes back to them.
+  function automatic void lift_exact(ref filter_t filter, ref gram_t gram);
+    filter.z0.re = 35'(longint'(filter.zs0.re) <<< 16);
+    filter.z0.im = 35'(longint'(filter.zs0.im) <<< 16);
+    filter.z1.re = 35'(longint'(filter.zs1.re) <<< 16);
+    filter.z1.im = 35'(longint'(filter.zs1.im) <<< 16);
+    gram.g00_exact = 34'(longint'(gram.g00) << 16);
+    gram.g11_exact = 34'(longint'(gram.g11) << 16);
+    gram.g01_exact.re = 35'(longint'(gram.g01.re) <<< 16);
+    gram.g01_exact.im = 35'(longint'(gram.g01.im) <<< 16);
+  endfunction
+
   // Matched filter results that no samples need give: they are drawn until the lowest increment is
   // shared by hypotheses whose places leave the order to their IDs alone. In kind 0 a higher ID
   // sits in a lower lane of the same row at the RE that decides, and in kind 1 a higher ID sits in
@@ -252,8 +265,9 @@ module loop_tb;
       filter.zs1.re = 18'($urandom_range(0, 8192) - 4096);
       filter.zs1.im = 18'($urandom_range(0, 8192) - 4096);
       filter.e = 18'($urandom_range(0, 4096));
+      lift_exact(filter, gram);
       for (int id = 0; id < NUM_HYP; id++)
-        inc[id] = increment(id, filter.zs0, filter.zs1, filter.e, gram.g00, gram.g11, gram.g01, bank_penalty);
+        inc[id] = increment(id, filter, gram, bank_penalty);
       low_id = 0;
       for (int id = 1; id < NUM_HYP; id++)
         if (inc[id] < inc[low_id])
@@ -304,8 +318,7 @@ module loop_tb;
       gram = grams[slot][re / 8];
       for (int id = 0; id < NUM_HYP; id++)
         if (alive[id])
-          metric[id] = metric_update(metric[id], increment(id, filter.zs0, filter.zs1, filter.e,
-                                                           gram.g00, gram.g11, gram.g01, bank_penalty));
+          metric[id] = metric_update(metric[id], increment(id, filter, gram, bank_penalty));
       best = -1;
       second = -1;
       for (int id = 0; id < NUM_HYP; id++)
@@ -451,7 +464,9 @@ module loop_tb;
       {mf_zs1_i, mf_zs1_q} <= filters[source_slot][source_re].zs1;
       mf_e <= filters[source_slot][source_re].e;
       mf_gram_valid <= source_re % 8 == 0;
-      {mf_g00, mf_g11, mf_g01_i, mf_g01_q} <= grams[source_slot][source_re / 8];
+      mf_g00 <= grams[source_slot][source_re / 8].g00;
+      mf_g11 <= grams[source_slot][source_re / 8].g11;
+      {mf_g01_i, mf_g01_q} <= grams[source_slot][source_re / 8].g01;
     end else begin
       mf_valid <= 1'b0;
       mf_gram_valid <= 1'b0;
