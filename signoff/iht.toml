@@ -181,6 +181,7 @@ plusargs = [
   "+test=clean_rank2 +seed=8",
   "+test=rank2_weak_port +seed=14",
   "+test=rank2_zero_column +seed=15",
+  "+test=rank2_faint_port +seed=18",
   "+test=compacted_tie +seed=16",
   "+test=last_place_first_re +seed=17",
   "+test=shift_mode +seed=9",

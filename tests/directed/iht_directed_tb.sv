@@ -1041,6 +1041,15 @@ module iht_directed_tb;
                           '{11384, 11384, 12017, 10752}, '{6957, 8222, 7589, 7589}), 18);
   endtask
 
+  // ID 18 sending x_a = (3 - j)/sqrt10 and x_b = (1 + 3j)/sqrt10 on every RE over a column 1 of 800,
+  // 23.5 dB below column 0. Estimates from zs and the Gram terms cut to 11 bits keep G'11 = 4 of
+  // column 1 here and name ID 16 (rank 1, c = -j, 256QAM).
+  task automatic run_rank2_faint_port();
+    run_clean(constant_rb('{12000, 12000, 12000, 12000}, '{0, 0, 0, 0},
+                          '{800, -800, 0, 0}, '{0, 0, 800, -800},
+                          '{7842, 7336, 8095, 7084}, '{3289, 4301, 4048, 3542}), 18);
+  endtask
+
   // ID 17 sending x_a + x_b = -2j/sqrt2 over a zero column 1, so the determinant is 0 and the rank
   // one estimate serves. IDs 17 and 21 tie on every RE and the lower ID is named.
   task automatic run_rank2_zero_column();
@@ -1217,6 +1226,7 @@ module iht_directed_tb;
       "clean_rank2": run_clean_rank2();
       "rank2_weak_port": run_rank2_weak_port();
       "rank2_zero_column": run_rank2_zero_column();
+      "rank2_faint_port": run_rank2_faint_port();
       "compacted_tie": run_compacted_tie();
       "last_place_first_re": run_last_place_first_re();
       "sixteen_lanes": run_sixteen_lanes();
