@@ -42,16 +42,17 @@ module mfilt_tb #(
   logic                      mf_valid;
   logic [SLOT_W-1:0]         mf_slot;
   logic [RE_W-1:0]           mf_re;
-  logic signed [ZS_W-1:0]    mf_zs0_i;
-  logic signed [ZS_W-1:0]    mf_zs0_q;
-  logic signed [ZS_W-1:0]    mf_zs1_i;
-  logic signed [ZS_W-1:0]    mf_zs1_q;
+  logic signed [Z_W-1:0]     mf_z0_i;
+  logic signed [Z_W-1:0]     mf_z0_q;
+  logic signed [Z_W-1:0]     mf_z1_i;
+  logic signed [Z_W-1:0]     mf_z1_q;
   logic        [E_W-1:0]     mf_e;
   logic                      mf_gram_valid;
-  logic        [GRAM_W-1:0]  mf_g00;
-  logic        [GRAM_W-1:0]  mf_g11;
-  logic signed [GRAM_W-1:0]  mf_g01_i;
-  logic signed [GRAM_W-1:0]  mf_g01_q;
+  logic        [POWER_W-1:0] mf_g00;
+  logic        [POWER_W-1:0] mf_g11;
+  logic signed [Z_W-1:0]     mf_g01_i;
+  logic signed [Z_W-1:0]     mf_g01_q;
+  logic        [4:0]         mf_cut;
 
   logic                      re_wr_en;
   logic [RE_INDEX_W-1:0]     re_wr_index;
@@ -116,6 +117,24 @@ module mfilt_tb #(
     return beat;
   endfunction
 
+  // A column of a record: outside the extreme runs its fields lie between a random span and half
+  // of it, with either sign, or all hold -2^15, so that the record's cut takes every value
+  function automatic logic [BEAT_W-1:0] random_column();
+    logic [BEAT_W-1:0] beat;
+    int                span;
+    int                magnitude;
+    if (extreme)
+      return random_beat();
+    if ($urandom % 17 == 0)
+      return {8{16'h8000}};
+    span = $urandom_range(16384, 32767) >> $urandom_range(0, 15);
+    for (int field = 0; field < 8; field++) begin
+      magnitude = $urandom_range(span / 2, span);
+      beat[16*field +: 16] = 16'($urandom % 2 ? -magnitude : magnitude);
+    end
+    return beat;
+  endfunction
+
   // Fills the bank that is not read, one write a cycle, while fetches go on
   task automatic fill_bank();
     for (int index = 0; index < SLOTS * RB_RES; index++) begin
@@ -127,7 +146,7 @@ module mfilt_tb #(
       rec_wr_en   = (index < SLOTS * RB_RECORDS);
       if (rec_wr_en) begin
         rec_wr_index = RECORD_INDEX_W'(index);
-        rec_wr_data  = {random_beat(), random_beat()};
+        rec_wr_data  = {random_column(), random_column()};
         records[~work_bank][index] = rec_wr_data;
       end
     end
@@ -151,7 +170,8 @@ module mfilt_tb #(
   int        issued = 0;
   int        checked = 0;
   int        grams = 0;
-  int        saturated = 0;
+  int        full_scale = 0;
+  int        cut_counts [19];
   int        at_rate = 0;
   int        errors_seen = 0;
   longint    cycle = 0;
@@ -229,11 +249,11 @@ module mfilt_tb #(
           $display("BENCH FAIL: slot %0d RE %0d, expected %0d %0d", mf_slot, mf_re, item.slot, item.re);
           errors_seen++;
         end
-        if (mf_zs0_i != item.filter.zs0.re || mf_zs0_q != item.filter.zs0.im ||
-            mf_zs1_i != item.filter.zs1.re || mf_zs1_q != item.filter.zs1.im || mf_e != item.filter.e) begin
-          $display("BENCH FAIL: slot %0d RE %0d: zs0 %0d %0d zs1 %0d %0d e %0d, expected %0d %0d %0d %0d %0d",
-                   mf_slot, mf_re, mf_zs0_i, mf_zs0_q, mf_zs1_i, mf_zs1_q, mf_e,
-                   item.filter.zs0.re, item.filter.zs0.im, item.filter.zs1.re, item.filter.zs1.im, item.filter.e);
+        if (mf_z0_i != item.filter.z0.re || mf_z0_q != item.filter.z0.im ||
+            mf_z1_i != item.filter.z1.re || mf_z1_q != item.filter.z1.im || mf_e != item.filter.e) begin
+          $display("BENCH FAIL: slot %0d RE %0d: z0 %0d %0d z1 %0d %0d e %0d, expected %0d %0d %0d %0d %0d",
+                   mf_slot, mf_re, mf_z0_i, mf_z0_q, mf_z1_i, mf_z1_q, mf_e,
+                   item.filter.z0.re, item.filter.z0.im, item.filter.z1.re, item.filter.z1.im, item.filter.e);
           errors_seen++;
         end
         if (mf_gram_valid != (item.re % 8 == 0)) begin
@@ -241,17 +261,29 @@ module mfilt_tb #(
           errors_seen++;
         end
         if (mf_gram_valid) begin
+          int cut;
           grams++;
-          if (mf_g00 != item.gram.g00 || mf_g11 != item.gram.g11 ||
-              mf_g01_i != item.gram.g01.re || mf_g01_q != item.gram.g01.im) begin
+          if (mf_g00 != item.gram.g00_exact || mf_g11 != item.gram.g11_exact ||
+              mf_g01_i != item.gram.g01_exact.re || mf_g01_q != item.gram.g01_exact.im) begin
             $display("BENCH FAIL: Gram of slot %0d RE %0d: %0d %0d %0d %0d, expected %0d %0d %0d %0d",
-                     mf_slot, mf_re, mf_g00, mf_g11, mf_g01_i, mf_g01_q,
-                     item.gram.g00, item.gram.g11, item.gram.g01.re, item.gram.g01.im);
+                     mf_slot, mf_re, mf_g00, mf_g11, mf_g01_i, mf_g01_q, item.gram.g00_exact,
+                     item.gram.g11_exact, item.gram.g01_exact.re, item.gram.g01_exact.im);
+            errors_seen++;
+          end
+
+          // the least shift that takes G00 and G11 below 2^16
+          cut = 0;
+          while ((longint'(item.gram.g00_exact) >> cut) > 65535 || (longint'(item.gram.g11_exact) >> cut) > 65535)
+            cut++;
+          cut_counts[cut]++;
+          if (mf_cut != 5'(cut)) begin
+            $display("BENCH FAIL: cut of slot %0d RE %0d: %0d, expected %0d for G00 %0d and G11 %0d", mf_slot,
+                     mf_re, mf_cut, cut, item.gram.g00_exact, item.gram.g11_exact);
             errors_seen++;
           end
         end
-        if (mf_zs0_i == 18'sh1ffff || mf_zs0_i == -18'sh20000 || mf_g01_i == 18'sh1ffff || mf_g01_i == -18'sh20000)
-          saturated++;
+        if (mf_z0_i >= 35'sh200000000 || mf_g01_i >= 35'sh200000000 || mf_g01_i <= -35'sh200000000)
+          full_scale++;
         checked++;
       end
     end else if (!rst && mf_gram_valid) begin
@@ -262,6 +294,7 @@ module mfilt_tb #(
 
   // RUN
   initial begin
+    string shifts;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("fetches=%d", fetches));
     void'($value$plusargs("fetch_pct=%d", fetch_pct));
@@ -297,8 +330,17 @@ module mfilt_tb #(
       $display("BENCH FAIL: no fetch was offered as soon as the array was free");
       errors_seen++;
     end
-    $display("%0d results, %0d with Gram terms, %0d saturated, %0d fetches offered at the full rate",
-             checked, grams, saturated, at_rate);
+    foreach (cut_counts[k])
+      if (!extreme && cut_counts[k] == 0) begin
+        $display("BENCH FAIL: coverage: no record with cut %0d", k);
+        errors_seen++;
+      end
+    $display("%0d results, %0d with Gram terms, %0d at 2^33, %0d fetches offered at the full rate",
+             checked, grams, full_scale, at_rate);
+    shifts = "";
+    foreach (cut_counts[k])
+      shifts = {shifts, $sformatf(" %0d", cut_counts[k])};
+    $display("cut 0 to 18 in%s", shifts);
     if (errors_seen == 0)
       $display("BENCH PASS");
     else

@@ -90,7 +90,18 @@ if build mfilt_tb "$cells" "$root/models/fakeram_256x64.v" "$root/models/fakeram
   check mfilt_tb +seed=3 +extreme=1
   mutant mfilt_tb ready_early rtl/mfilt.sv "s/fetch_ready = !request_valid && /fetch_ready = /" "fetch taken" +seed=1
   mutant mfilt_tb ready_late rtl/mfilt.sv "s/fetch_ready = !request_valid \&\& !(load_valid \&\& !load_step\[1\]);/fetch_ready = !request_valid \&\& !load_valid;/" "fetch refused" +seed=1
-  mutant mfilt_tb no_clamp rtl/mfilt.sv "s/return ZS_W'(ZS_MAX);/return ZS_W'(quotient);/" "slot" +seed=3 +extreme=1
+  mutant mfilt_tb narrow_sum rtl/mfilt.sv "s/localparam int SUM_W    = Z_W; /localparam int SUM_W    = Z_W - 1; /" "slot" +seed=3 +extreme=1
+  mutant mfilt_tb cut_wide rtl/mfilt.sv "s/shift = 5'(b - 15);/shift = 5'(b - 16);/" "cut" +seed=1
+  # A run too short to reach every cut must fail on that alone
+  short=$work/mfilt_tb/short.log
+  sh "$root/tools/simulate.sh" mfilt_tb "$work/mfilt_tb/files.f" +seed=7 +fetches=40 > "$short" 2>&1 || true
+  if grep -q "BENCH FAIL: coverage" "$short" &&
+    [ "$(grep -c "BENCH FAIL: [a-z]" "$short")" -eq "$(grep -c "BENCH FAIL: coverage" "$short")" ]; then
+    echo "mfilt_tb,short: pass (coverage shortfall caught)"
+  else
+    echo "mfilt_tb,short: FAIL (coverage shortfall not caught, $short)"
+    status=1
+  fi
 
   # The Gram terms on products of their own, as the block builds them from 13 lanes up
   parameter=GRAM_ARRAY=1
@@ -100,6 +111,7 @@ if build mfilt_tb "$cells" "$root/models/fakeram_256x64.v" "$root/models/fakeram
   mutant mfilt_tb gram_steps rtl/mfilt.sv "s/(request_gram \&\& !GRAM_ARRAY)/request_gram/" "fetch refused" +seed=4
   mutant mfilt_tb gram_half rtl/mfilt.sv "s/load_step\[0\] ? h1_i\[a + PAIRS\] : h1_i\[a\]/h1_i[a]/" "Gram" +seed=4
   mutant mfilt_tb gram_conjugate rtl/mfilt.sv "s/gram_imag_first + gram_imag_step/gram_imag_first - gram_imag_step/" "Gram" +seed=4
+  mutant mfilt_tb cut_without_g00 rtl/mfilt.sv "s/record_shift(mf_g00 | gram_power_total)/record_shift(gram_power_total)/" "cut" +seed=4
   parameter=
 else
   status=1
@@ -124,16 +136,26 @@ if build sched_tb "$root/rtl/sched.sv"; then
   check sched_tb +seed=1
   check sched_tb +seed=2 +fetch_pct=40 +extra_max=6 +ready_pct=50
   check sched_tb +seed=3 +stop_pct=20 +banks=20
-  mutant sched_tb cross_sign rtl/sched.sv "s/cut_cr \* cut_z1_i - cut_ci \* cut_z1_q/cut_cr * cut_z1_i + cut_ci * cut_z1_q/" "estimates" +seed=1
-  mutant sched_tb conj_sign rtl/sched.sv "s/cut_cr \* cut_z0_i + cut_ci \* cut_z0_q/cut_cr * cut_z0_i - cut_ci * cut_z0_q/" "estimates" +seed=1
+  mutant sched_tb cross_sign rtl/sched.sv "s/(cut_cr \* lower_z\[2\] - cut_ci \* lower_z\[3\])/(cut_cr * lower_z[2] + cut_ci * lower_z[3])/" "estimates" +seed=1
+  mutant sched_tb conj_sign rtl/sched.sv "s/(cut_cr \* upper_z\[0\] + cut_ci \* upper_z\[1\])/(cut_cr * upper_z[0] - cut_ci * upper_z[1])/" "estimates" +seed=1
+  mutant sched_tb product_dropped rtl/sched.sv "s/port_upper\[0\] <= gain_b \* upper_z\[0\] - (cut_cr \* upper_z\[2\] - cut_ci \* upper_z\[3\]);/port_upper[0] <= gain_b * upper_z[0] - cut_cr * upper_z[2];/" "estimates" +seed=1
   mutant sched_tb det_cross rtl/sched.sv "s/cut_cr \* cut_cr + cut_ci \* cut_ci/cut_cr * cut_cr - cut_ci * cut_ci/" "det" +seed=1
-  mutant sched_tb cut_short rtl/sched.sv "s/record_shift = 3'(b - 10);/record_shift = 3'(b - 11);/" "estimates" +seed=1
-  mutant sched_tb cut_not_kept rtl/sched.sv "s/assign cut_shift = mf_gram_valid ? record_shift : slot_cut;/assign cut_shift = record_shift;/" "estimates" +seed=1
+  mutant sched_tb halves_misaligned rtl/sched.sv "s/(38'(port_upper\[k\]) <<< 10)/(38'(port_upper[k]) <<< 9)/" "estimates" +seed=1
+  mutant sched_tb lower_half_signed rtl/sched.sv "s/lower_z\[k\] = \$signed({1'b0, cut\[k\]\[9:0\]});/lower_z[k] = \$signed(cut[k][9:0]);/" "estimates" +seed=1
+  mutant sched_tb z_wide rtl/sched.sv "s/beyond\[0\] = outside\[34:19\];/beyond[0] = outside[34:20];/" "estimates" +seed=1
+  mutant sched_tb z_cut_late rtl/sched.sv "s/shifted = value >>> shift;/shifted = value >>> (shift + 5'd1);/" "estimates" +seed=1
+  mutant sched_tb g00_cut_late rtl/sched.sv "s/16'(mf_g00 >> mf_cut)/16'(mf_g00 >> (mf_cut + 5'd1))/" "det" +seed=1
+  mutant sched_tb cut_not_kept rtl/sched.sv "s/assign cut_shift = mf_gram_valid ? mf_cut : slot_cut;/assign cut_shift = mf_cut;/" "estimates" +seed=1
+  mutant sched_tb gram_not_kept rtl/sched.sv "s/cut_gram_q <= mf_gram_valid ? record_gram : slot_gram;/cut_gram_q <= record_gram;/" "det" +seed=1
   mutant sched_tb rank_one_at_zero rtl/sched.sv "s/assign rank_one = det_full < .*;/assign rank_one = det_full <= 0;/" "estimates" +seed=1
-  mutant sched_tb rank_one_det rtl/sched.sv "s/assign det_pick = rank_one ? 24'(trace) : 24'(det_full);/assign det_pick = 24'(det_full);/" "det" +seed=1
-  mutant sched_tb second_short rtl/sched.sv "s/port_shift = 4'(b - 13);/port_shift = 4'(b - 12);/" "det" +seed=1
-  mutant sched_tb z_unsaturated rtl/sched.sv "s/if (shifted\[17:14\] != {4{shifted\[17\]}})/if (1'b0)/" "estimates" +seed=1
-  mutant sched_tb u_unsaturated rtl/sched.sv "s/if (value\[28:19\] != {10{value\[28\]}})/if (1'b0)/" "estimates" +seed=1
+  mutant sched_tb rank_one_inverted rtl/sched.sv "s/assign rank_one = det_full < /assign rank_one = det_full >= /" "det" +seed=1
+  mutant sched_tb rank_one_det rtl/sched.sv "s/assign det_pick = rank_one ? 32'(trace) : 32'(det_full);/assign det_pick = 32'(det_full);/" "det" +seed=1
+  mutant sched_tb second_short rtl/sched.sv "s/port_shift = 5'(b - 13);/port_shift = 5'(b - 12);/" "det" +seed=1
+  mutant sched_tb second_long rtl/sched.sv "s/port_shift = 5'(b - 13);/port_shift = 5'(b - 14);/" "estimates" +seed=1
+  mutant sched_tb z_unsaturated rtl/sched.sv "s/if (shift < 5'd16 \&\& beyond\[4\]\[shift\[3:0\]\])/if (1'b0)/" "estimates" +seed=1
+  mutant sched_tb u_unsaturated rtl/sched.sv "s/if (value\[37:19\] != {19{value\[37\]}})/if (1'b0)/" "estimates" +seed=1
+  mutant sched_tb zs_unsaturated rtl/sched.sv "s/if (quotient\[18\] != quotient\[17\])/if (1'b0)/" "bundle" +seed=1
+  mutant sched_tb g00s_bits rtl/sched.sv "s/mf_g00\[33:16\]/mf_g00[32:15]/" "bundle" +seed=1
   # A run too short for the coverage goals must fail on them alone
   short=$work/sched_tb/short.log
   sh "$root/tools/simulate.sh" --parameter $parameter sched_tb "$work/sched_tb/files.f" +seed=5 +banks=1 \

@@ -7,6 +7,7 @@ module sched_tb;
   import iht_model_pkg::zf_t;
   import iht_model_pkg::filter_ports;
   import iht_model_pkg::gram_terms;
+  import iht_model_pkg::sat18;
 
   parameter int  LANES    = 12;
   localparam int CONTEXTS = 10;
@@ -14,8 +15,8 @@ module sched_tb;
   localparam int RECORDS  = 6;
   localparam int RESULT_DELAY = 12;      // hub result after a group's last read
   localparam int TIMEOUT  = 400000;
-  localparam int CUT_TOP  = 7;           // cut of an 18-bit G00 or G11
-  localparam int SECOND_SHIFTS = 9;      // d below 2^22 after the cut
+  localparam int CUTS     = 19;          // cut of a 34-bit G00 or G11, 0 to 18
+  localparam int SECOND_SHIFTS = 19;     // d below 2^32 after the cut
 
   int seed       = 1;
   int banks      = 12;
@@ -43,16 +44,17 @@ module sched_tb;
   logic               mf_valid = 1'b0;
   logic [3:0]         mf_slot = '0;
   logic [5:0]         mf_re = '0;
-  logic signed [17:0] mf_zs0_i = '0;
-  logic signed [17:0] mf_zs0_q = '0;
-  logic signed [17:0] mf_zs1_i = '0;
-  logic signed [17:0] mf_zs1_q = '0;
+  logic signed [34:0] mf_z0_i = '0;
+  logic signed [34:0] mf_z0_q = '0;
+  logic signed [34:0] mf_z1_i = '0;
+  logic signed [34:0] mf_z1_q = '0;
   logic        [17:0] mf_e = '0;
   logic               mf_gram_valid = 1'b0;
-  logic        [17:0] mf_g00 = '0;
-  logic        [17:0] mf_g11 = '0;
-  logic signed [17:0] mf_g01_i = '0;
-  logic signed [17:0] mf_g01_q = '0;
+  logic        [33:0] mf_g00 = '0;
+  logic        [33:0] mf_g11 = '0;
+  logic signed [34:0] mf_g01_i = '0;
+  logic signed [34:0] mf_g01_q = '0;
+  logic        [4:0]  mf_cut = '0;
   logic               issue_valid;
   logic               issue_first;
   logic               issue_last;
@@ -111,6 +113,85 @@ module sched_tb;
     return 16'(value);
   endfunction
 
+  function automatic longint wide(input int bits);
+    return (longint'($urandom) << 32 | longint'($urandom)) & ((longint'(1) << bits) - 1);
+  endfunction
+
+  // Shift of a record, as the matched filter finds it: the least that takes G00 and G11 below 2^16
+  function automatic logic [4:0] record_cut(input gram_t gram);
+    int cut;
+    cut = 0;
+    while ((longint'(gram.g00_exact) >> cut) > 65535 || (longint'(gram.g11_exact) >> cut) > 65535)
+      cut++;
+    return 5'(cut);
+  endfunction
+
+  // Exact Gram terms given, with the shifted ones of the metric beside them
+  function automatic gram_t exact_gram(input longint g00, input longint g11, input longint g01_re,
+                                       input longint g01_im);
+    gram_t gram;
+    gram.g00_exact = 34'(g00);
+    gram.g11_exact = 34'(g11);
+    gram.g01_exact.re = 35'(g01_re);
+    gram.g01_exact.im = 35'(g01_im);
+    gram.g00 = 18'(g00 >> 16);
+    gram.g11 = 18'(g11 >> 16);
+    gram.g01.re = 18'(sat18(g01_re >>> 16));
+    gram.g01.im = 18'(sat18(g01_im >>> 16));
+    return gram;
+  endfunction
+
+  // G' made for a second shift k, each record of the kind taking the next k in turn. Up to k = 1 G'
+  // stays below 2^15, which only cut 0 gives, and d is the trace of a lone column. At k = 2 and 3 d
+  // is the trace of a lone or a parallel column, and from k = 4 on it is the determinant of
+  // orthogonal columns. From k = 2 on the records also take every cut in turn.
+  int second_turn = 0;
+  int cut_turn = 0;
+
+  function automatic gram_t second_gram();
+    longint a;
+    longint b;
+    longint cr;
+    longint low;
+    longint high;
+    int     k;
+    int     cut;
+    k = second_turn % SECOND_SHIFTS;
+    second_turn++;
+    b = 0;
+    cr = 0;
+    if (k <= 2) begin
+      low = k == 0 ? 0 : longint'(1) << (13 + k);
+      a = low + longint'($urandom_range(0, 32'((k == 0 ? 16384 : low) - 1)));
+    end else begin
+      a = 32768 + longint'($urandom_range(0, 32767));
+      if (k == 3) begin
+        b = 65536 - a + longint'($urandom_range(0, 32'(a - 1)));
+        cr = longint'($floor($sqrt(real'(a) * real'(b))));
+      end else begin
+        // b from 2^(13 + k) / a to 2^(14 + k) / a, where a = 2^15 leaves no room at k = 18
+        if (k == 18)
+          a = 46341 + longint'($urandom_range(0, 65535 - 46341));
+        low = ((longint'(1) << (13 + k)) + a - 1) / a;
+        high = ((longint'(1) << (14 + k)) - 1) / a;
+        if (high > 65535)
+          high = 65535;
+        b = low + longint'($urandom_range(0, 32'(high - low)));
+      end
+    end
+    if ($urandom % 2) begin
+      low = a;
+      a = b;
+      b = low;
+    end
+    cut = 0;
+    if (k >= 2) begin
+      cut = cut_turn % CUTS;
+      cut_turn++;
+    end
+    return exact_gram((a << cut) + wide(cut), (b << cut) + wide(cut), (cr <<< cut) + wide(cut), wide(cut));
+  endfunction
+
   // Gram terms of a drawn channel, or drawn directly within the bound that every channel keeps
   function automatic gram_t draw_gram();
     logic [127:0] col0;
@@ -118,6 +199,8 @@ module sched_tb;
     gram_t        gram;
     int           bits0;
     int           bits1;
+    longint       g00;
+    longint       g11;
     longint       bound;
     int           turn;
     int           kind;
@@ -127,7 +210,7 @@ module sched_tb;
       col0[16*f +: 16] = scaled_field(bits0);
       col1[16*f +: 16] = scaled_field(bits1);
     end
-    kind = $urandom % 11;
+    kind = $urandom % 12;
     case (kind)
       0, 1, 2: gram = gram_terms(col0, col1);
       // parallel columns, whose determinant comes out at or below zero, and nearly parallel ones,
@@ -166,14 +249,13 @@ module sched_tb;
         end
       end
       6: gram = gram_terms('0, '0);
-      // cross terms beyond what a channel gives, which put D far below zero
+      // cross terms beyond what a channel gives, which put D far below zero, also under a zero trace
       7: begin
-        gram.g00 = 18'($urandom_range(0, 127));
-        gram.g11 = 18'($urandom_range(0, 127));
-        gram.g01.re = $urandom % 2 ? 18'sd255 : -18'sd256;
-        gram.g01.im = $urandom % 2 ? 18'sd255 : -18'sd256;
+        g00 = $urandom % 3 ? longint'($urandom_range(0, 127)) : 0;
+        g11 = g00 == 0 ? 0 : longint'($urandom_range(0, 127));
+        gram = exact_gram(g00, g11, $urandom % 2 ? 255 : -256, $urandom % 2 ? 255 : -256);
       end
-      // columns too weak for G00 and G11 to reach a unit, whose cross term can still floor to -1
+      // weak columns, whose terms stay below 2^16 and the cut at 0
       10: begin
         bits0 = $urandom_range(0, 6);
         bits1 = $urandom_range(0, 6);
@@ -183,44 +265,64 @@ module sched_tb;
         end
         gram = gram_terms(col0, col1);
       end
+      11: gram = second_gram();
       default: begin
-        gram.g00 = 18'($urandom_range(0, (1 << $urandom_range(1, 18)) - 1));
-        gram.g11 = 18'($urandom_range(0, (1 << $urandom_range(1, 18)) - 1));
-        bound = (longint'(gram.g00) + longint'(gram.g11)) / 2 + 1;
-        if (bound > 131071)
-          bound = 131071;
-        gram.g01.re = 18'(longint'($urandom_range(0, 2 * bound)) - bound);
-        gram.g01.im = 18'(longint'($urandom_range(0, 2 * bound)) - bound);
+        g00 = wide($urandom_range(1, 34));
+        g11 = wide($urandom_range(1, 34));
+        bound = (g00 + g11) / 2;
+        gram = exact_gram(g00, g11, longint'(wide(36) % (2 * bound + 1)) - bound,
+                          longint'(wide(36) % (2 * bound + 1)) - bound);
       end
     endcase
     return gram;
   endfunction
 
-  function automatic logic signed [17:0] draw_z(input int kind);
+  // uniform over [-2^(bits - 1), 2^(bits - 1))
+  function automatic longint signed_wide(input int bits);
+    return wide(bits) - (longint'(1) << (bits - 1));
+  endfunction
+
+  // z of every width up to the port's, at the port's ends, or 0
+  function automatic longint draw_z(input int kind);
     case (kind)
-      0: return 18'($urandom);
+      0: return signed_wide(35);
       1: case ($urandom % 4)
-           0: return 18'sh1ffff;
-           1: return -18'sh20000;
-           2: return '0;
-           default: return 18'($urandom);
+           0: return (longint'(1) << 34) - 1;
+           1: return -(longint'(1) << 34);
+           2: return 0;
+           default: return signed_wide(35);
          endcase
-      default: return 18'(int'($urandom_range(0, 2047)) - 1024);
+      default: return signed_wide($urandom_range(1, 35));
     endcase
   endfunction
 
+  function automatic filter_t make_filter(input longint z [4], input logic [17:0] e);
+    filter_t filter;
+    filter.z0.re = 35'(z[0]);
+    filter.z0.im = 35'(z[1]);
+    filter.z1.re = 35'(z[2]);
+    filter.z1.im = 35'(z[3]);
+    filter.zs0.re = 18'(sat18(longint'(filter.z0.re) >>> 16));
+    filter.zs0.im = 18'(sat18(longint'(filter.z0.im) >>> 16));
+    filter.zs1.re = 18'(sat18(longint'(filter.z1.re) >>> 16));
+    filter.zs1.im = 18'(sat18(longint'(filter.z1.im) >>> 16));
+    filter.e = e;
+    return filter;
+  endfunction
+
   task automatic draw_bank(input int count);
-    int kind;
+    int     kind;
+    longint z [4];
+    // Every RB reaches the lanes with its first record, so half of the first records take the next
+    // second shift and cut in turn.
     for (int s = 0; s < count; s++) begin
       for (int r = 0; r < RECORDS; r++)
-        grams[s][r] = draw_gram();
+        grams[s][r] = r == 0 && $urandom % 2 ? second_gram() : draw_gram();
       for (int re = 0; re < RES; re++) begin
         kind = $urandom % 3;
-        filters[s][re].zs0.re = draw_z(kind);
-        filters[s][re].zs0.im = draw_z(kind);
-        filters[s][re].zs1.re = draw_z(kind);
-        filters[s][re].zs1.im = draw_z(kind);
-        filters[s][re].e = 18'($urandom);
+        foreach (z[k])
+          z[k] = draw_z(kind);
+        filters[s][re] = make_filter(z, 18'($urandom));
       end
     end
   endtask
@@ -256,8 +358,9 @@ module sched_tb;
     fetch_ready = ($urandom % 100) < fetch_pct;
     mf_valid = 1'b0;
     mf_gram_valid = 1'b0;
-    {mf_slot, mf_re, mf_zs0_i, mf_zs0_q, mf_zs1_i, mf_zs1_q, mf_e} = {$urandom, $urandom, $urandom};
-    {mf_g00, mf_g11, mf_g01_i, mf_g01_q} = {$urandom, $urandom, $urandom};
+    {mf_slot, mf_re, mf_e} = $urandom;
+    {mf_z0_i, mf_z0_q, mf_z1_i, mf_z1_q} = {$urandom, $urandom, $urandom, $urandom, $urandom};
+    {mf_g00, mf_g11, mf_g01_i, mf_g01_q, mf_cut} = {$urandom, $urandom, $urandom, $urandom, $urandom};
     if (fetches.size() != 0 && fetches[0].due == now) begin
       fetch_t  item;
       filter_t filter;
@@ -268,11 +371,13 @@ module sched_tb;
       mf_valid = 1'b1;
       mf_slot = item.slot;
       mf_re = item.re;
-      {mf_zs0_i, mf_zs0_q, mf_zs1_i, mf_zs1_q, mf_e} =
-        {filter.zs0.re, filter.zs0.im, filter.zs1.re, filter.zs1.im, filter.e};
+      {mf_z0_i, mf_z0_q, mf_z1_i, mf_z1_q, mf_e} =
+        {filter.z0.re, filter.z0.im, filter.z1.re, filter.z1.im, filter.e};
       if (item.re % 8 == 0) begin
         mf_gram_valid = 1'b1;
-        {mf_g00, mf_g11, mf_g01_i, mf_g01_q} = {gram.g00, gram.g11, gram.g01.re, gram.g01.im};
+        {mf_g00, mf_g11, mf_g01_i, mf_g01_q} =
+          {gram.g00_exact, gram.g11_exact, gram.g01_exact.re, gram.g01_exact.im};
+        mf_cut = record_cut(gram);
       end
     end
   end
@@ -332,25 +437,29 @@ module sched_tb;
   logic [20:0] bank_penalty;
   int     checked = 0;
   int     record_starts = 0;
-  int     cut_zero = 0;
-  int     cut_top = 0;
   int     rank_one = 0;
   int     rank_one_positive = 0;
   int     rank_one_empty = 0;
-  int     z_saturated = 0;
-  int     u_saturated = 0;
+  int     z_saturated [2];                // low, high
+  int     u_saturated [2];
+  int     cut_counts [CUTS];
   int     second_counts [SECOND_SHIFTS];
 
-  function automatic longint limit(input longint value, input longint low, input longint high, ref bit hit);
-    if (value > high || value < low) begin
-      hit = 1'b1;
-      return value > high ? high : low;
+  // value held to [low, high], noting a hold at the low end in hits[0] and at the high end in hits[1]
+  function automatic longint limit(input longint value, input longint low, input longint high, ref bit hits [2]);
+    if (value < low) begin
+      hits[0] = 1'b1;
+      return low;
+    end
+    if (value > high) begin
+      hits[1] = 1'b1;
+      return high;
     end
     return value;
   endfunction
 
-  // The estimates are derived here once more from the Gram terms and z for the coverage figures,
-  // and the derivation must agree with the model's.
+  // The estimates are derived here once more from the exact Gram terms and z for the coverage
+  // figures, and the derivation must agree with the model's.
   function automatic void tally(input filter_t filter, input gram_t gram, input zf_t zf, input int slot,
                                 input int re);
     longint a;
@@ -364,22 +473,22 @@ module sched_tb;
     longint d;
     int     cut;
     int     second;
-    bit     z_hit;
-    bit     u_hit;
+    bit     z_hits [2];
+    bit     u_hits [2];
     bit     z_nonzero;
     cut = 0;
-    while ((longint'(gram.g00) >> cut) > 2047 || (longint'(gram.g11) >> cut) > 2047)
+    while ((longint'(gram.g00_exact) >> cut) > 65535 || (longint'(gram.g11_exact) >> cut) > 65535)
       cut++;
-    a = longint'(gram.g00) >> cut;
-    b = longint'(gram.g11) >> cut;
-    cr = longint'(gram.g01.re) >>> cut;
-    ci = longint'(gram.g01.im) >>> cut;
-    z = '{longint'(filter.zs0.re), longint'(filter.zs0.im), longint'(filter.zs1.re), longint'(filter.zs1.im)};
-    z_hit = 1'b0;
+    a = longint'(gram.g00_exact) >> cut;
+    b = longint'(gram.g11_exact) >> cut;
+    cr = longint'(gram.g01_exact.re) >>> cut;
+    ci = longint'(gram.g01_exact.im) >>> cut;
+    z = '{longint'(filter.z0.re), longint'(filter.z0.im), longint'(filter.z1.re), longint'(filter.z1.im)};
+    z_hits = '{1'b0, 1'b0};
     z_nonzero = 1'b0;
     foreach (z[k]) begin
       z_nonzero |= z[k] != 0;
-      z[k] = limit(z[k] >>> cut, -16384, 16383, z_hit);
+      z[k] = limit(z[k] >>> cut, -524288, 524287, z_hits);
     end
     det = a*b - cr*cr - ci*ci;
     trace = a + b;
@@ -396,20 +505,24 @@ module sched_tb;
     second = 0;
     while ((d >> second) > 16383)
       second++;
-    u_hit = 1'b0;
+    u_hits = '{1'b0, 1'b0};
     foreach (u[k])
-      u[k] = limit(u[k] >>> second, -524288, 524287, u_hit);
+      u[k] = limit(u[k] >>> second, -524288, 524287, u_hits);
     if (u[0] != zf.u0r || u[1] != zf.u0i || u[2] != zf.u1r || u[3] != zf.u1i || (d >> second) != zf.d)
       fail($sformatf({"derivation of slot %0d RE %0d: u0 (%0d, %0d) u1 (%0d, %0d) d %0d, the model gives ",
                       "(%0d, %0d) (%0d, %0d) d %0d"}, slot, re, u[0], u[1], u[2], u[3], d >> second,
                      zf.u0r, zf.u0i, zf.u1r, zf.u1i, zf.d));
-    cut_zero += cut == 0;
-    cut_top += cut == CUT_TOP;
+    if (cut < CUTS)
+      cut_counts[cut]++;
+    else
+      fail($sformatf("cut %0d at slot %0d RE %0d, beyond what 34 bits need", cut, slot, re));
     rank_one += det < trace && trace > 0;
     rank_one_positive += det < trace && det > 0;
     rank_one_empty += det < trace && trace == 0 && z_nonzero;
-    z_saturated += z_hit;
-    u_saturated += u_hit;
+    foreach (z_hits[k]) begin
+      z_saturated[k] += z_hits[k];
+      u_saturated[k] += u_hits[k];
+    end
     if (second < SECOND_SHIFTS)
       second_counts[second]++;
     else
@@ -484,6 +597,7 @@ module sched_tb;
   initial begin
     int count;
     int expected_decisions;
+    int unreached;
     string shifts;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("banks=%d", banks));
@@ -529,15 +643,23 @@ module sched_tb;
     if (passes.size() != 0 || fetches.size() != 0 || results.size() != 0)
       fail($sformatf("%0d passes, %0d fetches and %0d results left over", passes.size(), fetches.size(),
                      results.size()));
-    if (record_starts == 0 || cut_zero == 0 || cut_top == 0 || rank_one == 0 || rank_one_positive == 0 ||
-        rank_one_empty == 0 || z_saturated == 0 || u_saturated == 0 || second_counts[0] == 0 ||
-        second_counts[SECOND_SHIFTS - 1] == 0)
+    unreached = 0;
+    foreach (cut_counts[k])
+      unreached += cut_counts[k] == 0;
+    foreach (second_counts[k])
+      unreached += second_counts[k] == 0;
+    if (record_starts == 0 || rank_one == 0 || rank_one_positive == 0 || rank_one_empty == 0 ||
+        z_saturated[0] == 0 || z_saturated[1] == 0 || u_saturated[0] == 0 || u_saturated[1] == 0 || unreached != 0)
       fail("coverage: a case of the port estimates was not reached");
-    $display("%0d passes, %0d at a record start, cut shift 0 in %0d and %0d in %0d", checked, record_starts, cut_zero,
-             CUT_TOP, cut_top);
+    $display("%0d passes, %0d at a record start", checked, record_starts);
     $display("rank one at T > 0 in %0d, of them 0 < D < T in %0d, rank one at T = 0 with z nonzero in %0d", rank_one,
              rank_one_positive, rank_one_empty);
-    $display("z' saturated in %0d, u' saturated in %0d", z_saturated, u_saturated);
+    $display("z' saturated low in %0d and high in %0d, u' low in %0d and high in %0d", z_saturated[0], z_saturated[1],
+             u_saturated[0], u_saturated[1]);
+    shifts = "";
+    foreach (cut_counts[k])
+      shifts = {shifts, $sformatf(" %0d", cut_counts[k])};
+    $display("cut 0 to %0d in%s", CUTS - 1, shifts);
     shifts = "";
     foreach (second_counts[k])
       shifts = {shifts, $sformatf(" %0d", second_counts[k])};

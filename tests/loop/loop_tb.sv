@@ -52,16 +52,17 @@ module loop_tb;
   logic               mf_valid = 1'b0;
   logic [3:0]         mf_slot = '0;
   logic [5:0]         mf_re = '0;
-  logic signed [17:0] mf_zs0_i = '0;
-  logic signed [17:0] mf_zs0_q = '0;
-  logic signed [17:0] mf_zs1_i = '0;
-  logic signed [17:0] mf_zs1_q = '0;
+  logic signed [34:0] mf_z0_i = '0;
+  logic signed [34:0] mf_z0_q = '0;
+  logic signed [34:0] mf_z1_i = '0;
+  logic signed [34:0] mf_z1_q = '0;
   logic        [17:0] mf_e = '0;
   logic               mf_gram_valid = 1'b0;
-  logic        [17:0] mf_g00 = '0;
-  logic        [17:0] mf_g11 = '0;
-  logic signed [17:0] mf_g01_i = '0;
-  logic signed [17:0] mf_g01_q = '0;
+  logic        [33:0] mf_g00 = '0;
+  logic        [33:0] mf_g11 = '0;
+  logic signed [34:0] mf_g01_i = '0;
+  logic signed [34:0] mf_g01_q = '0;
+  logic        [4:0]  mf_cut = '0;
   logic               dec_valid;
   logic               dec_ready = 1'b0;
   logic [31:0]        dec_data;
@@ -86,16 +87,17 @@ module loop_tb;
     .mf_valid      (mf_valid),
     .mf_slot       (mf_slot),
     .mf_re         (mf_re),
-    .mf_zs0_i      (mf_zs0_i),
-    .mf_zs0_q      (mf_zs0_q),
-    .mf_zs1_i      (mf_zs1_i),
-    .mf_zs1_q      (mf_zs1_q),
+    .mf_z0_i       (mf_z0_i),
+    .mf_z0_q       (mf_z0_q),
+    .mf_z1_i       (mf_z1_i),
+    .mf_z1_q       (mf_z1_q),
     .mf_e          (mf_e),
     .mf_gram_valid (mf_gram_valid),
     .mf_g00        (mf_g00),
     .mf_g11        (mf_g11),
     .mf_g01_i      (mf_g01_i),
     .mf_g01_q      (mf_g01_q),
+    .mf_cut        (mf_cut),
     .dec_valid     (dec_valid),
     .dec_ready     (dec_ready),
     .dec_data      (dec_data)
@@ -224,6 +226,15 @@ module loop_tb;
           snap_metric[slot][re][k] == snap_metric[slot][re][best])
         return 1;
     return 0;
+  endfunction
+
+  // Shift of a record, as the matched filter finds it: the least that takes G00 and G11 below 2^16
+  function automatic logic [4:0] record_cut(input gram_t gram);
+    int cut;
+    cut = 0;
+    while ((longint'(gram.g00_exact) >> cut) > 65535 || (longint'(gram.g11_exact) >> cut) > 65535)
+      cut++;
+    return 5'(cut);
   endfunction
 
   // Drawn zs and Gram terms stand for exact terms of 2^16 times their value, which the shift
@@ -460,18 +471,19 @@ module loop_tb;
       mf_valid <= 1'b1;
       mf_slot <= source_slot;
       mf_re <= source_re;
-      {mf_zs0_i, mf_zs0_q} <= filters[source_slot][source_re].zs0;
-      {mf_zs1_i, mf_zs1_q} <= filters[source_slot][source_re].zs1;
+      {mf_z0_i, mf_z0_q} <= filters[source_slot][source_re].z0;
+      {mf_z1_i, mf_z1_q} <= filters[source_slot][source_re].z1;
       mf_e <= filters[source_slot][source_re].e;
       mf_gram_valid <= source_re % 8 == 0;
-      mf_g00 <= grams[source_slot][source_re / 8].g00;
-      mf_g11 <= grams[source_slot][source_re / 8].g11;
-      {mf_g01_i, mf_g01_q} <= grams[source_slot][source_re / 8].g01;
+      mf_g00 <= grams[source_slot][source_re / 8].g00_exact;
+      mf_g11 <= grams[source_slot][source_re / 8].g11_exact;
+      {mf_g01_i, mf_g01_q} <= grams[source_slot][source_re / 8].g01_exact;
+      mf_cut <= record_cut(grams[source_slot][source_re / 8]);
     end else begin
       mf_valid <= 1'b0;
       mf_gram_valid <= 1'b0;
-      {mf_zs0_i, mf_zs0_q, mf_zs1_i, mf_zs1_q, mf_e} <= 'x;
-      {mf_g00, mf_g11, mf_g01_i, mf_g01_q} <= 'x;
+      {mf_z0_i, mf_z0_q, mf_z1_i, mf_z1_q, mf_e} <= 'x;
+      {mf_g00, mf_g11, mf_g01_i, mf_g01_q, mf_cut} <= 'x;
     end
   end
 
