@@ -816,13 +816,11 @@ module lane_tb #(
         cr = longint'($floor($sqrt(real'(a) * real'(b))));
       end
       else begin
+        // b from 2^(13 + k) / a to 2^(14 + k) / a, where a = 2^15 leaves no room at k = 18
+        if (k == 18) a = 46341 + longint'($urandom_range(65535 - 46341));
         low = ((longint'(1) << (13 + k)) + a - 1) / a;
         high = ((longint'(1) << (14 + k)) - 1) / a;
         if (high > 65535) high = 65535;
-        if (low > high) begin
-          a = 65535;
-          low = ((longint'(1) << (13 + k)) + a - 1) / a;
-        end
         b = low + longint'($urandom_range(32'(high - low)));
       end
     end
