@@ -485,7 +485,7 @@ module iht_directed_tb;
     weight = 2*(hyp_modulation(id) + 1);
 
     // layer a, sliced on its zero-forcing estimate
-    zf = zf_ports(filter.zs0, filter.zs1, gram.g00, gram.g11, gram.g01);
+    zf = filter_ports(filter, gram);
     precode_ports(zf, c, nr, ni);
     xr = slice_level(nr, zf_gain(k, zf.d), levels);
     xi = slice_level(ni, zf_gain(k, zf.d), levels);
@@ -611,8 +611,7 @@ module iht_directed_tb;
         read[id] = (re == 0) || stored_valid[id];
         metric[id] = (re == 0) ? 24'd0 : stored[id];
         if (read[id])
-          metric[id] = metric_update(metric[id], increment(id, filter.zs0, filter.zs1, filter.e, gram.g00,
-                                                           gram.g11, gram.g01, penalty_unit(value.noise)));
+          metric[id] = metric_update(metric[id], increment(id, filter, gram, penalty_unit(value.noise)));
       end
       best = -1;
       second = -1;
@@ -695,8 +694,7 @@ module iht_directed_tb;
       second = -1;
       for (int k = 0; k < NUM_HYP; k++)
         if (alive[k]) begin
-          metric[k] = metric_update(metric[k], increment(k, filter.zs0, filter.zs1, filter.e, gram.g00, gram.g11,
-                                                         gram.g01, penalty_unit(value.noise)));
+          metric[k] = metric_update(metric[k], increment(k, filter, gram, penalty_unit(value.noise)));
           if (best < 0 || metric[k] < metric[best]) begin
             second = best;
             best = k;
@@ -967,8 +965,7 @@ module iht_directed_tb;
 
     // lead of ID 19 at the first RE
     for (int id = 0; id < NUM_HYP; id++)
-      total[id] = unclamped_increment(id, filter.zs0, filter.zs1, filter.e, gram.g00, gram.g11,
-                                      gram.g01, penalty_unit(NOISE));
+      total[id] = unclamped_increment(id, filter, gram, penalty_unit(NOISE));
     need(score == total[19], $sformatf("layer b rescored as the model scores ID 19 (%0d, %0d)", score, total[19]));
     lead = longint'(METRIC_MAX);
     for (int id = 0; id < NUM_HYP; id++)
@@ -1042,6 +1039,15 @@ module iht_directed_tb;
     run_clean(constant_rb('{12000, 12000, 12000, 12000}, '{0, 0, 0, 0},
                           '{2000, -2000, 0, 0}, '{0, 0, 2000, -2000},
                           '{11384, 11384, 12017, 10752}, '{6957, 8222, 7589, 7589}), 18);
+  endtask
+
+  // ID 18 sending x_a = (3 - j)/sqrt10 and x_b = (1 + 3j)/sqrt10 on every RE over a column 1 of 800,
+  // 23.5 dB below column 0. Estimates from zs and the Gram terms cut to 11 bits keep G'11 = 4 of
+  // column 1 here and name ID 16 (rank 1, c = -j, 256QAM).
+  task automatic run_rank2_faint_port();
+    run_clean(constant_rb('{12000, 12000, 12000, 12000}, '{0, 0, 0, 0},
+                          '{800, -800, 0, 0}, '{0, 0, 800, -800},
+                          '{7842, 7336, 8095, 7084}, '{3289, 4301, 4048, 3542}), 18);
   endtask
 
   // ID 17 sending x_a + x_b = -2j/sqrt2 over a zero column 1, so the determinant is 0 and the rank
@@ -1220,6 +1226,7 @@ module iht_directed_tb;
       "clean_rank2": run_clean_rank2();
       "rank2_weak_port": run_rank2_weak_port();
       "rank2_zero_column": run_rank2_zero_column();
+      "rank2_faint_port": run_rank2_faint_port();
       "compacted_tie": run_compacted_tie();
       "last_place_first_re": run_last_place_first_re();
       "sixteen_lanes": run_sixteen_lanes();
