@@ -2,7 +2,7 @@
 # The working tree's netlist against one synthesized from the RTL of the frozen commit, with the
 # same synthesis script and constraints. An edit of the assertions alone must leave the netlist as
 # it was, so the two must match line for line, the synthesis tool's header line aside.
-FROZEN ?= fe1a5cf
+FROZEN ?= 49a8b3e
 FROZEN_BUILD := $(BUILD)/frozen
 
 .PHONY: freeze-check
