@@ -5,7 +5,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=${TRACE_WORK:-$root/build/tests/trace}
-reference=${TRACE_REFERENCE:-fe1a5cf}
+reference=${TRACE_REFERENCE:-49a8b3e}
 rtl=${TRACE_RTL:-$root/rtl}
 jobs=${TRACE_JOBS:-3}
 limit=${TRACE_TIMEOUT:-600}
