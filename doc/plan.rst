@@ -161,13 +161,19 @@ x_a], K t is the full quadratic form of the candidate pair, the exact max-log
 metric whenever that pair is the nearest one. The accuracy test of the reference
 model sends clean RBs on channels with independent Gaussian entries of rms 3000,
 100 RBs to a group, with NOISE the rounded noise variance (at least 1): rank 1
-QPSK and rank 2 at every modulation are named right in 97 to 100% of RBs at 20 and
+QPSK and rank 2 at every modulation are named right in 96 to 100% of RBs at 20 and
 40 dB, and rank 1 16QAM to 256QAM and "none" at 40 dB, rank 1 QPSK and noise alone
 at 10 dB in 100%. Rank 2 QPSK to 64QAM at 40 dB on a port 1 whose entries are 13 dB
 weaker, and on port 1 entries correlated with port 0's by 0.95, are named right in
-97 to 100%, and in 98 to 100% on the same kinds of channel at rms 10,000, where
-the Gram terms are cut. Rank 2 256QAM is left out there, because the exact max-log metric cannot
-tell it from 64QAM on such channels either.
+99 to 100% at rms 3000 and 10,000. Six groups send rank 2 QPSK to 64QAM with both
+precoders, 100 RBs an ID, at 40 dB on port 1 entries h1 = rho h0 + sqrt(1 - rho^2) w
+made weaker after: 20 dB weaker, correlated by 0.99, and 13 dB weaker with rho 0.95,
+each at rms 10,000 and 3000. With seed 1 they are named right in 96.8 to 99.2%
+of RBs (95.2 to 99.5% over seeds 1 to 8), and in 85.3% (81.8 to 85.3%) on the
+last kind at rms 3000, where the exact max-log metric itself names about 90%,
+so that group is held to 80% and every other group to 90%. Rank 2 256QAM
+is left out of the weak and correlated groups, because the exact max-log metric
+cannot tell it from 64QAM on such channels either.
 
 A max-log likelihood also holds the 1/M prior of each point, so each hypothesis
 pays a penalty that grows with its constellation size. From the ring register
@@ -557,38 +563,45 @@ Size
 The block has six lanes and 13 SRAM macros: the RE buffer's eight, the channel
 buffer's two and the survivor store's three (ceil(6/2)). The lane count is set
 from the cell count, nearest to the requirements' 80,000 placed cells within
-the accepted range of 5 to 16. Each lane count below was synthesized from the
-final RTL and placed by the flow, with its wide-net trees, on the outline that
-the floorplan's rule gives for its own netlist. Placed counts are logic cells,
-taps left out.
+the accepted range of 5 to 16. Each lane count below was synthesized and placed
+by the flow, with its wide-net trees, on the outline that the floorplan's rule
+gives for its own netlist. Placed counts are logic cells, taps left out. The
+six-lane row is the release build (run r61, exact rank 2 estimates); the other
+rows are the lane study of runs r47 to r50, on the RTL before the estimates
+took the exact terms.
 
 =====  ============  ==============  ===========  ======  ======  ================
 Lanes  Synthesized   Placed          Utilization  Die     Macros  Cycles per RE
                                      placed       (um2)
 =====  ============  ==============  ===========  ======  ======  ================
 5      83,253        107,264         65.3%        50,861  13      5
-6      80,578        93,253          62.8%        49,970  13      5
+6      87,905        107,555         62.9%        52,667  13      5
 7      80,621        107,029         63.8%        50,563  14      4
 8      100,083       125,602         64.8%        56,687  14      4
 =====  ============  ==============  ===========  ======  ======  ================
 
-Six lanes come nearest, 13,253 cells above 80,000, and no lane count comes
-within 10%. The growth from synthesis to placement follows the timing that
-placement finds. At six lanes sizing closes every path and timing repair adds
-5 buffers. At five and seven lanes sizing leaves a few endpoints short, and the
-repair then rebuilds logic at five lanes (6% more cell area) and adds 17,208
-buffers at seven. From eight lanes on
-the lanes see several modulations and ranks, and the count jumps. Six lanes
-need five rows a context, so an RE costs five cycles and the worst RB 243.2 of
-the 251 cycles.
+The lane study was not repeated on the exact estimates. They add the same
+scheduler and filter at every lane count (7,327 synthesized cells at six
+lanes), and the block keeps the six lanes that the study chose. Placed, six
+lanes now stand 27,555 cells above 80,000, and in the study no lane count
+came within 10%. The growth from synthesis to
+placement follows the timing that placement finds. On the lane study six lanes
+closed by sizing and timing repair added 5 buffers; with the exact estimates
+sizing leaves 58 endpoints up to 16 ps short, and the buffering that placement
+then adds (7,476 cells) takes six lanes to 107,555 placed cells. At five and
+seven lanes of the study sizing left a few endpoints short, and the repair
+then rebuilt logic at five lanes (6% more cell area) and added 17,208 buffers
+at seven. From eight lanes on the lanes see several modulations and ranks, and
+the count jumps. Six lanes need five rows a context, so an RE costs five cycles
+and the worst RB 243.2 of the 251 cycles.
 
 The lanes do not reach the 3,500 cells a lane that the first plan assumed. At
 six lanes they synthesize to 29,322 cells together, 4,900 a lane, and the two
 rank 2 lanes take 18,661 of them, mostly in the cancellation and the two
 distance sums (``make unit-cells`` gives the split by function). The matched
-filter takes 12,616 cells alone, the hub 9,012 and the scheduler 23,088, of
-which the zero-forcing estimates take about 13,500, most of them in their
-fifteen products and the ten contexts' estimates.
+filter takes 13,300 cells alone, the hub 9,012 and the scheduler 31,776, of
+which the zero-forcing estimates take about 22,000, most of them in their
+products, the ten contexts' estimates and their cut Gram terms.
 
 Placement by unit
 -----------------
@@ -599,29 +612,29 @@ the worst paths cross. Synthesis flattens the block, so only registers, clock
 gates and macros keep their unit's name. Every other cell takes the unit that
 most of its labelled neighbours have, outward from the named cells over nets of
 at most 24 pins. Of a tenth of the named registers, held out and labelled the
-same way, 89.4% came out right on release 2.3's layout, so the borders in the
-picture are good to a few cells.
+same way, 92.0% came out right on the release build's layout, so the borders in
+the picture are good to a few cells.
 
 .. image:: units.png
 
-The figures below are from release 2.3's layout (run r54), six lanes (die
-273.8 x 182.5 um, notch east of x = 164.3 um and north of y = 91.3 um).
+The figures below are from the release build's layout (run r61), six lanes
+(die 281.1 x 187.4 um, notch east of x = 168.6 um and north of y = 93.7 um).
 Coordinates are in um, and a centre is the area-weighted mean of the unit's
 cells.
 
 ==============  ==========  ================  ==========  ==================
 Unit            Centre      Central 90% box   RMS radius  Wire inside (mm)
 ==============  ==========  ================  ==========  ==================
-matched filter  65, 74      30-100, 56-94     27          57.8
-scheduler       133, 122    99-177, 68-168    42          140.1
-lane 0          172, 44     161-193, 17-71    18          5.5
-lane 1          182, 46     167-198, 17-66    18          5.5
-lane 2          197, 56     175-210, 30-72    18          8.1
-lane 3          189, 69     167-203, 31-87    22          11.0
-lane 4          147, 51     113-185, 18-80    36          24.9
-lane 5          128, 41     96-193, 9-129     42          44.2
-hub             233, 33     210-255, 7-65     23          58.3
-survivor store  160, 27     141-236, 6-56     27          20.5
+matched filter  66, 76      28-113, 57-94     29          64.8
+scheduler       131, 118    99-169, 56-176    46          170.2
+lane 0          181, 30     161-207, 5-47     19          5.4
+lane 1          162, 24     135-195, 8-48     26          7.2
+lane 2          149, 24     122-195, 13-42    28          8.5
+lane 3          190, 43     170-208, 26-56    15          10.8
+lane 4          122, 38     100-160, 6-66     32          24.8
+lane 5          190, 68     150-222, 34-114   32          35.8
+hub             241, 32     217-263, 6-62     24          50.3
+survivor store  164, 27     144-238, 5-54     27          21.7
 ==============  ==========  ================  ==========  ==================
 
 The macros stand where the floorplan puts them: the RE buffer in two rows of
@@ -629,31 +642,31 @@ four at the top of the west arm, the channel buffer below it, and the survivor
 store's three macros in two stacks against the notch's west edge. The standard
 cells follow the data flow:
 
-* The lanes gather round the survivor store. Lanes 0 to 3 sit north-east of
-  the store in the south band, and the two rank 2 lanes, the largest, west of
-  it: lane 4 (QPSK and 16QAM) beside the store and lane 5 (64QAM and 256QAM)
-  between it and the channel buffer.
+* The lanes gather round the survivor store in the south band. Lanes 0 to 3
+  sit on both sides of the store, lane 4 (rank 2 QPSK and 16QAM) west of it
+  and lane 5 (rank 2 64QAM and 256QAM) north-east of it, under the scheduler.
 * The hub sits at the east end of the south band, east of the store.
 * The matched filter sits between the channel buffer and the RE buffer that it
   reads. The scheduler, which forms rank 2's zero-forcing estimates and keeps
-  them for its ten contexts, fills the west arm's east part north of the
-  filter and the lanes.
+  them for its ten contexts, fills the middle of the block north of the lanes,
+  from the filter's east edge to the notch.
 
 Per bit, from a register to the first logic cell that it drives:
 
 =================================  =====  ========  ===============
 Path                               Bits   Wire um   Buffers per bit
 =================================  =====  ========  ===============
-survivor store slots to lanes      180    13.3      2.2
-lane results to hub (lanes 0-5)    25     22-42     2.2-3.1
-scheduler broadcast to lanes       370    37.9      2.1
+survivor store slots to lanes      180    15.0      2.9
+lane results to hub (lanes 0-5)    25     21-112    2.0-5.1
+scheduler broadcast to lanes       370    43.1      2.7
 =================================  =====  ========  ===============
 
-Of 572 mm of routed wire, 72 mm (12.6%) is on nets that join two units, most of
-it between the channel buffer and the matched filter (9.9 mm) and between the
-filter and the scheduler (6.9 mm). The worst paths of ``clk`` in the flow's
-timing (15.4 to 24.3 ps) lie inside the rank 2 lanes' layer b, the scheduler's
-zero-forcing products and the matched filter, 35 to 102 um long along their
-cells, so slack is set by the units' own stages and not by the distances
-between them. The
+Of 588 mm of routed wire, 71 mm (12.1%) is on nets that join two units, most of
+it between the channel buffer and the matched filter (9.1 mm), between the
+filter and the scheduler (7.5 mm) and between the scheduler and lane 5
+(6.1 mm). The worst paths of ``clk`` in the flow's timing (10.3 to 12.2 ps)
+lie inside the scheduler's zero-forcing products, the rank 2 lanes' layer b
+and the matched filter, 28 to 50 um long along their cells, so slack is set by
+the units' own stages and not by the distances between them. Lane 4's results
+travel 112 um to the hub with 5.1 buffers a bit and still meet the clock, so the
 broadcast and the lanes' results need no transport stage of their own.

@@ -60,6 +60,14 @@ r50  50b3504     8      placement      +18.5     0         +7.6 / -8.2      n/a 
 r51  3d460cb     6      final (ECO)    +21.8     0         +23.5 / +9.3     0         0    15,009      64.3%  80,578
 r52  fe1a5cf     6      final (ECO)    +12.3     0         +13.7 / +9.8     0         0    15,880      66.6%  80,150
 r53  fe1a5cf     6      final (ECO)    +15.1     0         +21.3 / +9.4     0         0    14,936      64.1%  80,150
+r54  388a8ee     6      final (ECO)    +15.4     0         +21.0 / +8.6     0         0    15,345      65.2%  80,150
+r55  46dbcdc     6      placement      +17.9     0         +7.5 / -9.9      n/a       n/a  16,229      67.5%  87,736
+r56  46dbcdc+    6      placement      +18.8     0         +8.7 / -8.5      n/a       n/a  16,234      64.0%  87,736
+r57  49a8b3e*    6      placement      +36.1     0         +7.2 / -8.2      n/a       n/a  16,296      64.1%  87,905
+r58  49a8b3e     6      final (ECO)    +26.6     0         +22.5 / +7.3     n/a       n/a  16,907      65.6%  87,905
+r59  9404fb5     6      final (ECO)    +10.3     0         +21.3 / +9.4     0         0    16,379      64.3%  87,905
+r60  9404fb5+    6      placement      +30.5     0         +7.8 / -8.2      n/a       n/a  16,369      64.3%  87,905
+r61  831fe14     6      final (ECO)    +10.3     0         +21.3 / +9.4     0         0    16,379      64.3%  87,905
 ===  ==========  =====  =============  ========  ========  ===============  ========  ===  ==========  =====  =======
 
 Sign-off on r06 (``--only slack,electrical``): setup -9.6 ps at SS, hold
@@ -162,6 +170,20 @@ the tree's estimated wires failed at one SRAM clock pin. r54 is the clean
 ``make signoff`` of 388a8ee, with the macro clock buffers of far leaves moved
 halfway to their pins, and the release build of release 2.3.
 
+r55 to r61 are the exact rank 2 estimates and release 2.4
+(``14_release_2_4.rst``). r55 placed the new RTL on release 2.3's outline
+(67.5%), r56 on the rule's outline for it (``+``: the outline not yet
+committed). r57 (``*``: the work tree, the products summed in halves before
+the commit) placed with the first timing repair as before, which added 21,128
+buffers, and r58 is the same RTL with that repair sizing only, through the
+ECO, whose clock checks failed at the tree stage (one SRAM clock pin) and on
+one trunk net's guides. r59 hangs far macro clock buffers one level higher
+and passes all three clock checks. r60 tried a first timing repair that changes a few
+cells at a time: from -297 ps it changed nothing, and the next repair added
+19,848 buffers (not kept).
+r61 is the clean ``make signoff`` of 831fe14, whose layout equals r59's, and
+the release build of release 2.4.
+
 ``syn`` marks a figure from synthesis (ideal clocks, no repair). Cells is the
 synthesized count; the placed runs add port buffers, repair, the clock tree,
 taps and fill. Runs r03 and r04 (marked ``*``) used the work tree while the
@@ -188,4 +210,6 @@ recovery passes and the release 2.1 candidate) and
 ``12_repair_of_release_2_0.rst`` (the repaired arithmetic, the zero-forcing
 estimates, the filter's rate from 13 lanes up, the assertions in shift mode
 and release 2.2) and ``13_release_2_3.rst`` (the rank 2 candidate pair, the
-wide-net trees, the lane count set again at six and release 2.3).
+wide-net trees, the lane count set again at six and release 2.3) and
+``14_release_2_4.rst`` (the exact rank 2 estimates, the outline for them,
+placement's first timing repair and release 2.4).

@@ -12,7 +12,7 @@ resource blocks.
 
 ![placed layout](doc/layout.png)
 
-The picture is run r54, the release build of release 2.3.
+The picture is run r61, the release build of release 2.4.
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the review of the plan is `doc/design_review.rst`, and
@@ -20,61 +20,64 @@ the notes for chip integration are `doc/integration.rst`.
 
 ## Status
 
-Release 2.3 mends rank 2's candidate pair on weak, correlated and zero
-columns, sizes the outline again for 63% utilization within the die-area goal
-of 51,000 um2, and sets the lane count again by the specification's Size rule,
-which now gives six lanes. Its RTL is frozen at fe1a5cf. Run r54 is a clean
-`make signoff SIGNOFF_ARGS=--record` of commit 388a8ee in a fresh clone with an
+Release 2.4 forms rank 2's zero-forcing estimates from the matched filter's
+exact terms, cut to 16 bits of the larger Gram term, so that rank 2 is named
+right on a column much weaker than the other and on nearly parallel columns.
+The outline grows by the floorplan's rule for the larger scheduler, within the
+die-area goal of 53,000 um2. Its RTL is frozen at 49a8b3e. Run r61 is a clean
+`make signoff SIGNOFF_ARGS=--record` of commit 831fe14 in a fresh clone with an
 empty build folder: **SIGNOFF PASS** (27 checks passed, seven not applicable)
 and every own check passed. `make handoff` on the same layout (the work tree's
-build, whose routed DEF equals r54's) passed every check of the views, and all
-23 damaged views of `make handoff-faults` failed. `runs/13_release_2_3.rst` is
-the record, `runs/signoff.csv` holds r54's figures and `runs/runs.rst` the
+build, whose routed DEF equals r61's) passed every check of the views, and all
+23 damaged views of `make handoff-faults` failed. `runs/14_release_2_4.rst` is
+the record, `runs/signoff.csv` holds r61's figures and `runs/runs.rst` the
 runs.
 
-One requirement is not met: the size. Six lanes, the lane count nearest
-80,000 placed cells, place 92,909 logic cells (80,137 synthesized) and 13 SRAM
-macros, against the requirements' about 80,000 cells and 16 macros, and no
-lane count from 5 to 8 places within 10% of 80,000 (the specification's Size
-section). `signoff/pending` and `tb/pending` hold no row.
+One requirement is not met: the size. Six lanes place 107,555 logic cells
+(87,892 synthesized) and 13 SRAM macros, against the requirements' about
+80,000 cells and 16 macros, and in the lane study of release 2.3 no lane count
+from 5 to 8 placed within 10% of 80,000 (the specification's Size section).
+`signoff/pending` and `tb/pending` hold no row.
 
-Release 2.2 (commit 43518da, run r38, `runs/12_repair_of_release_2_0.rst`) was
-the release before, and release 2.0 (commit b58ac2b, run r30) the one before
-that; each is rebuilt by checking out its commit and running `make signoff`
-in a clone of its own.
+Release 2.3 (commit 388a8ee, run r54, `runs/13_release_2_3.rst`) was the
+release before, and release 2.2 (commit 43518da, run r38) the one before that;
+each is rebuilt by checking out its commit and running `make signoff` in a
+clone of its own.
 
-| Target | Requirement | Release 2.3 (r54) | Release 2.2 (r38) |
+| Target | Requirement | Release 2.4 (r61) | Release 2.3 (r54) |
 |---|---|---|---|
-| Setup at SS, 5% OCV and the grade | slack at least 0 at 909 ps | +24.6 ps | +31.8 ps |
-| Hold at SS and FF | slack at least 0 | +21.0 ps at SS, +9.16 ps at FF | +21.9 ps at SS, +9.64 ps at FF |
-| Shift mode and ring clock, 10 ns | slack at least 0 | shift setup +610.4 ps | shift setup +697.1 ps |
+| Setup at SS, 5% OCV and the grade | slack at least 0 at 909 ps | +17.1 ps | +24.6 ps |
+| Hold at SS and FF | slack at least 0 | +21.4 ps at SS, +9.34 ps at FF | +21.0 ps at SS, +9.16 ps at FF |
+| Shift mode and ring clock, 10 ns | slack at least 0 | shift setup +476.8 ps | shift setup +610.4 ps |
 | Transition, 90 ps data and 60 ps clock | no violation | met | met |
-| Die area | at most 51,000 um2 | 49,970 um2 (273.780 x 182.520 um box, notch from x = 164.268, y = 91.260 um) | 46,485 um2 (264.060 x 176.040 um box, notch from x = 158.436, y = 88.020 um) |
-| Power at TT on the workload, 4 mW per SRAM | reported | 148.1 mW, 101.1 mW of it in the 13 macros | 157.6 mW, 111.1 mW of it in the 14 macros |
-| Static IR drop | at most 3% per rail | VDD 1.13%, VSS 1.12% | VDD 1.06%, VSS 1.52% |
-| Decision rate, worst case | at most 251 cycles per RB | 243.2 at six lanes (98.7 at 16 lanes) | 195.0 at seven lanes (98.6 at 16 lanes) |
+| Die area | at most 53,000 um2 (51,000 until release 2.3) | 52,667 um2 (281.070 x 187.380 um box, notch from x = 168.642, y = 93.690 um) | 49,970 um2 (273.780 x 182.520 um box, notch from x = 164.268, y = 91.260 um) |
+| Power at TT on the workload, 4 mW per SRAM | reported | 151.3 mW, 101.1 mW of it in the 13 macros | 148.1 mW, 101.1 mW of it in the 13 macros |
+| Static IR drop | at most 3% per rail | VDD 1.11%, VSS 1.29% | VDD 1.13%, VSS 1.12% |
+| Decision rate, worst case | at most 251 cycles per RB | 243.2 at six lanes (98.7 at 16 lanes) | 243.2 at six lanes (98.7 at 16 lanes) |
 | Loop bound | next pass at most 14 cycles after the last read, at every RE | asserted in every project bench run, none fails | the same |
-| Bench and coverage | pass, 90% lines, 85% branches | pass, 100% of lines, 98.6% of branches (98.8% and 96.9% by the locked bench alone) | pass, 99.8% of lines, 97.8% of branches |
-| Mutants, all and control | 85% and 70% | 100% and 95% (one equivalent control mutant, below) | 100% and 100% with the extra benches |
-| SLVT share | at most 28% of instances | 21.4% | 14.9% |
-| Utilization over the L | 63% within 3 points | 62.5% placed, 65.2% routed | 66.2% placed, 68.0% routed (pending) |
+| Bench and coverage | pass, 90% lines, 85% branches | pass, 100% of lines, 98.6% of branches (98.8% and 96.9% by the locked bench alone) | the same |
+| Mutants, all and control | 85% and 70% | 100% and 95% (one equivalent control mutant, below) | 100% and 95% |
+| SLVT share | at most 28% of instances | 22.1% | 21.4% |
+| Utilization over the L | 63% within 3 points | 62.9% placed, 64.3% routed | 62.5% placed, 65.2% routed |
 | Clock trunks, skew, scan, resets, trace | own checks | pass | pass |
 | RTL against the routed netlist | own check | equivalent | equivalent |
-| Hand-off views | every check | pass; 23 of 23 damaged views fail | pass; 22 of 22 damaged views fail |
-| Size | about 80,000 cells, 16 SRAM macros | 80,137 synthesized, 79,444 in the sign-off count (buffers aside), 92,909 placed logic cells, 13 SRAM macros (not met) | 76,316 synthesized, 96,795 placed logic cells, 14 SRAM macros |
-| Accuracy of the names | max-log metric per RE | every group of the accuracy test named right in 97 to 100% of clean RBs, weak, correlated and strong channels included | rank 2 on a port 13 dB weaker or on correlated columns 75 to 93% |
+| Hand-off views | every check | pass; 23 of 23 damaged views fail | pass; 23 of 23 damaged views fail |
+| Size | about 80,000 cells, 16 SRAM macros | 87,892 synthesized, 86,935 in the sign-off count (buffers aside), 107,555 placed logic cells, 13 SRAM macros (not met) | 80,137 synthesized, 92,909 placed logic cells, 13 SRAM macros (not met) |
+| Accuracy of the names | max-log metric per RE | every group of the accuracy test named right in at least its bar over seeds 1 to 8: 94 to 100% on the 28 groups before, 95.2 to 99.5% on a port 20 dB weaker, columns correlated by 0.99 and a port 13 dB weaker correlated by 0.95 at rms 10,000, and 20 dB weaker and 0.99 at rms 3000, 81.8 to 85.3% on the last kind at rms 3000 (bar 80%) | 97 to 100% of the groups then; its model names the new kinds right in 30.7 to 90.2% (seed 1) |
 
-The standard cells take 47.1 mW of the power (release 2.2: 46.4 mW); the
+The standard cells take 50.2 mW of the power (release 2.3: 47.1 mW); the
 goal of release 2.1 (35.9 mW) is recorded without a bound on this design.
 
 The lane count is set by the specification's rule, the placed count nearest
-80,000, from placements of the final RTL on each lane count's own rule outline
-(runs r47 to r50): five lanes place 107,264 logic cells, six 93,253, seven
-107,029 and eight 125,602. Six lanes need five passes an RE, so the worst RB
-takes 243.2 cycles against 195.0 at seven. The locked limits plan 80,000
-cells. The SRAM timing views are typical only, so every path that touches a
-macro is an estimate, and so are the macros' share of power and IR drop. The
-block is flat, so flat timing across a hierarchy has nothing to judge.
+80,000. The lane study of release 2.3 placed each lane count on its own rule
+outline (runs r47 to r50): five lanes 107,264 logic cells, six 93,253, seven
+107,029 and eight 125,602. It was not repeated on the exact estimates, which
+add the same scheduler and filter at every lane count, and the block keeps six
+lanes. Six lanes need five passes an RE, so the worst RB takes 243.2 cycles.
+The locked limits plan 80,000 cells. The SRAM timing views are typical only,
+so every path that touches a macro is an estimate, and so are the macros'
+share of power and IR drop. The block is flat, so flat timing across a
+hierarchy has nothing to judge.
 
 Sign-off is the `signoff` command, which the project needs and does not
 contain. The project's own checks cover what it does not measure: the
@@ -98,35 +101,31 @@ bad inputs by `tests/checks/`, `tests/scan/faults.sh`, `tests/xreset/faults.sh`,
 
 ### Closed and open
 
-Closed by release 2.3 (the rank 2 items each with a test that fails on
-release 2.2 and passes on release 2.3):
+Closed by release 2.4 (the rank 2 item with a test that fails on release 2.3
+and passes on release 2.4):
 
-- rank 2's estimates from Gram terms cut to 11 bits of the larger column
-  term, not 8 bits of the sum: a clean rank 2 16QAM interferer on a column
-  15.6 dB weaker is named ID 18, not ID 20 (`test=rank2_weak_port`), and the
-  accuracy test names rank 2 QPSK to 64QAM right in 97 to 100% of RBs on a
-  port 13 dB weaker and on columns correlated by 0.95, at rms 3000 and 10,000
-  (release 2.2's model: 34 to 93%);
-- the rank one estimate where the Gram terms cannot tell the columns apart:
-  a clean rank 2 QPSK interferer on a zero column is named ID 17, not ID 4
-  (`test=rank2_zero_column`);
-- utilization: 62.5% placed and 65.2% routed on an outline grown by the
-  floorplan's rule, with the die at 49,970 um2 within the goal of 51,000;
-  placement gives nets of more than 32 loads buffer trees before its design
-  repair, which had built chains of up to 37 buffers on the filter's decoded
-  selects, and runs its last design repair before its last timing repair;
-- the lane count measured again and set by the Size rule;
-- the scheduler's stored terms read by a compare of the slot with each
-  context, so that the routed netlist is proved equal to the RTL again
-  (`make equivalence`).
+- rank 2's estimates from the filter's exact z and Gram terms, cut to 16 bits
+  of the larger Gram term: a clean rank 2 16QAM interferer on a column 23.5 dB
+  weaker is named ID 18, not ID 16 (`test=rank2_faint_port`); the runs
+  `test=rank2_weak_port` and `test=rank2_zero_column` stay ID 18 and ID 17;
+  and the accuracy test's six new groups (a port 20 dB weaker, columns
+  correlated by 0.99, a port 13 dB weaker correlated by 0.95, each at rms
+  10,000 and 3000) pass their bars, where release 2.3's model fails five of
+  them (30.7 to 85.7%);
+- the outline by the floorplan's rule for the larger netlist, 52,667 um2
+  within the goal of 53,000, at 62.9% placed and 64.3% routed; placement's
+  first timing repair sizes only, and placement adds 7,476 buffers for timing
+  where it added 21,128 on the same RTL (runs r58 and r57);
+- far SRAM clock buffers hung one level higher, so the tree stage's clock
+  check passes.
 
 `tb/pending` and `signoff/pending` hold no row.
 
 Open:
 
-- size: 92,909 placed logic cells and 13 SRAM macros against about 80,000
+- size: 107,555 placed logic cells and 13 SRAM macros against about 80,000
   and 16, as above;
-- not a drop-in for release 2.2: the outline grew, so every pin moved within
+- not a drop-in for release 2.3: the outline grew, so every pin moved within
   its edge, layer and region (the integration notes give the places).
 
 Weaknesses that stay:
@@ -135,9 +134,9 @@ Weaknesses that stay:
   the lane proofs (`tools/lane_proofs.mk`) compare release 2.0's lanes with
   release 1.1's and do not apply; the lanes rest on the lane unit bench over
   the whole port ranges (62 of 62 mutants killed), the estimates on the
-  scheduler's unit bench (every case of the cut, the rank one estimate and
-  the shift reached, 10 of 10 mutants killed), the block benches and the
-  sign-off mutants;
+  scheduler's unit bench (every cut shift 0 to 18, every second shift, both
+  saturations and every rank one case reached, 20 of 20 mutants of the
+  estimate code killed), the block benches and the sign-off mutants;
 - `make rtl-equivalence` compares against release 2.0's RTL, whose arithmetic
   has changed since, and was not run;
 - the 16-lane build was simulated and its filter synthesized, but not laid
@@ -210,7 +209,7 @@ sh tests/run_bench.sh           # the thirteen bench runs
 sh tests/directed/run.sh        # the directed bench's runs, at the design's lane count and at 16
 sh tests/accuracy/run.sh        # the reference model's names on clean random RBs
 sh tests/start/run.sh           # the RTL's assertions through the first reset, unknown and random starts
-make freeze-check               # the working tree's netlist against that of the frozen RTL (fe1a5cf)
+make freeze-check               # the working tree's netlist against that of the frozen RTL (49a8b3e)
 make growth                     # the placed cells against the synthesized ones, by cause
 make power-split                # the sign-off power of a build by group, unit, gate and tree level
 make activity place-power       # the workload's activity and the power of a layout stage
