@@ -2,14 +2,14 @@ Interferer hypothesis tester: integration notes
 ===============================================
 
 ``iht`` is delivered as one flat hard block on ASAP7, an L-shaped outline of
-273.780 x 182.520 um less its north-east corner from x = 164.268 um and
-y = 91.260 um. The chip's RF interface block sits in that notch. The ports,
+281.070 x 187.380 um less its north-east corner from x = 168.642 um and
+y = 93.690 um. The chip's RF interface block sits in that notch. The ports,
 registers and the behaviour behind them are in the interface
 specification (*Interferer hypothesis tester: interface*), and the clocks,
 modes and resets in the specification (*Interferer hypothesis tester*,
 sections Resets and Clocks and modes).
 
-Every figure below comes from the release build of release 2.3: run r54,
+Every figure below comes from the release build of release 2.4: run r61,
 its ``make signoff`` run, for the sign-off figures, and ``make handoff`` on
 the same layout for the views and their checks (Building the views). A
 figure of release 1.1 (run r18) or earlier stands only where a comparison
@@ -74,11 +74,11 @@ Report                          Check
                                 M7 and its net count
 ==============================  ================================================
 
-On r54 ``iht_physical.v`` holds the DEF's 204,455 instances of 287 masters:
-109,163 logic cells, 5,060 well taps, 41,455 fill and 48,777 decap cells.
-All 408,910 supply pins are on VDD or VSS as the DEF gives them. The table
-of clock nets holds the report's 129 nets, with 6,245.54 um on M5 to M7
-against the report's 6,245.6 um. Each net's length is rounded to 0.01 um in
+On r61 ``iht_physical.v`` holds the DEF's 218,269 instances of 284 masters:
+113,699 logic cells, 5,226 well taps, 45,691 fill and 53,653 decap cells.
+All 436,538 supply pins are on VDD or VSS as the DEF gives them. The table
+of clock nets holds the report's 139 nets, with 7,005.46 um on M5 to M7
+against the report's 7,005.4 um. Each net's length is rounded to 0.01 um in
 the table and each layer's sum to 0.1 um in the report, and the check allows
 exactly that. A net with less than 0.005 um on a layer reads 0.00 there, so
 the table may count fewer nets on a layer than the report, never more.
@@ -93,26 +93,27 @@ south-west corner.
 ==================================  =====  =====  =========================
 Ports                               Side   Layer  Position (um)
 ==================================  =====  =====  =========================
-``scan_in[8:0]``                    west   M4     y 5.100 to 5.868
-``scan_out[8:0]``                   west   M4     y 58.956 to 61.356
-``scan_en``                         west   M4     y 43.404
-``chn_data[127:0]``                 west   M4     y 17.004 to 64.332
-``clk``                             west   M4     y 95.628
-``chn_tag``, ``chn_first``          west   M4     y 80.556 to 82.860
-``chn_valid``, ``chn_ready``        west   M4     y 82.764 to 83.724
-``rst_n``                           west   M4     y 64.620
-``smp_ready``, ``smp_valid``        west   M4     y 86.316 to 86.412
-``test_mode``                       west   M4     y 74.892
-``smp_tag``, ``smp_first``          west   M4     y 87.948 to 89.484
-``smp_data[127:0]``                 west   M4     y 109.452 to 168.300
-``dec_valid``, ``dec_ready``,       south  M5     x 155.436 to 189.900
+``scan_in[8:4]``                    west   M4     y 5.100 to 5.484
+``scan_in[3:0]``                    west   M4     y 181.932 to 182.220
+``scan_out[8:0]``                   west   M4     y 59.436 to 60.972
+``scan_en``                         west   M4     y 38.412
+``chn_data[127:0]``                 west   M4     y 16.524 to 62.124
+``clk``                             west   M4     y 91.596
+``chn_tag``, ``chn_first``          west   M4     y 88.716 to 91.500
+``chn_valid``, ``chn_ready``        west   M4     y 91.692 to 91.980
+``rst_n``                           west   M4     y 93.996
+``smp_ready``, ``smp_valid``        west   M4     y 91.884 to 93.228
+``test_mode``                       west   M4     y 94.380
+``smp_tag``, ``smp_first``          west   M4     y 94.860 to 99.276
+``smp_data[127:0]``                 west   M4     y 108.876 to 167.340
+``dec_valid``, ``dec_ready``,       south  M5     x 169.740 to 194.316
 ``dec_data[31:0]``
-``ring_rst_n``                      north  M5     x 147.756
-``ring_clk``                        north  M5     x 148.908
-``ring_in_*``, ``ring_out_*``       north  M5     x 147.852 to 154.188
+``ring_rst_n``                      north  M5     x 152.172
+``ring_clk``                        north  M5     x 153.228
+``ring_in_*``, ``ring_out_*``       north  M5     x 152.268 to 158.604
 ==================================  =====  =====  =========================
 
-North means the north edge of the west arm (y = 182.520 um). The notch edges
+North means the north edge of the west arm (y = 187.380 um). The notch edges
 and the east edge carry no pins, and the notch holds no cell or wire of the
 block: it is a keep-out that the RF interface block may fill.
 
@@ -129,38 +130,51 @@ Clocks
 
 The budgets at the ports count from the mean clock arrival at the
 registers, so the chip balances its own tree to that arrival. The clock
-check on the extracted wires of r54 gives, in ps from the clock port, with
+check on the extracted wires of r61 gives, in ps from the clock port, with
 the grade:
 
 ========  ============  ==============  ===============================  =====
 Corner    Clock         Pins            Insertion min / mean / max       Skew
 ========  ============  ==============  ===============================  =====
-SS        ``clk``       all registers   243.6 / 264.1 / 283.7            40.2
-SS        ``clk``       port registers  244.1 / 255.7 / 265.8            21.8
-SS        ``clk``       SRAM clock      251.6 / 260.8 / 269.8            18.3
-SS        ``ring_clk``  all registers   147.2 / 150.5 / 152.6            5.4
-FF        ``clk``       all registers   153.7 / 164.0 / 176.1            22.4
-FF        ``clk``       port registers  154.4 / 161.4 / 169.6            15.2
-FF        ``clk``       SRAM clock      158.6 / 167.8 / 179.4            20.7
-FF        ``ring_clk``  all registers   93.8 / 95.0 / 96.2               2.4
+SS        ``clk``       all registers   247.9 / 267.1 / 284.1            36.2
+SS        ``clk``       port registers  254.3 / 264.4 / 278.5            24.2
+SS        ``clk``       SRAM clock      230.9 / 262.2 / 278.5            47.6
+SS        ``ring_clk``  all registers   135.0 / 142.2 / 146.9            11.9
+FF        ``clk``       all registers   156.1 / 166.4 / 178.8            22.7
+FF        ``clk``       port registers  156.5 / 167.4 / 178.6            22.1
+FF        ``clk``       SRAM clock      152.8 / 166.9 / 179.4            26.6
+FF        ``ring_clk``  all registers   84.2 / 93.3 / 94.9               10.8
 ========  ============  ==============  ===============================  =====
 
-The port registers and SRAM clock pins lie within 20.1 ps of the mean at SS
-and 15.4 ps at FF, against the 45.5 ps that the clock check allows.
+The port registers lie within 12.7 ps of the mean at SS and 12.2 ps at FF,
+and the SRAM clock pins within 36.2 ps at SS and 13.6 ps at FF, against the
+45.5 ps that the clock check allows.
 ``iht_clock_layers.rpt`` has TT as well.
 
-- ``clk`` (909 ps) enters at the west pin. Its trunk, 119 of the 129 nets
+- ``clk`` (909 ps) enters at the west pin. Its trunk, 128 of the 139 nets
   above the last buffer level, runs on M5 to M7 apart from pin access, and
   so do its global route guides. Each SRAM clock buffer shares the input
   net of the leaf buffer nearest its pin and drives its SRAM clock pins
   (16 in all) over a leaf net of its own. It stands beside that leaf, or
-  halfway to the pin where the leaf is more than 20 um from it. On r54 six
-  of the 16 buffers stand 7.8 to 16.1 um from their leaf, and the other ten
-  within 2.6 um.
+  halfway to the pin where the leaf is more than 20 um from it. Where the
+  leaf is more than 40 um away, the buffer hangs one level higher, on the
+  net that feeds the leaf's driver. On r61 two buffers hang higher, those
+  of the RE buffer macros ``g_bank[1].g_depth[1].g_half[0]`` and
+  ``g_half[1]``, whose leaves lie 52.0 and 43.7 um from their pins. Both
+  halfway points fall inside an RE buffer macro, so legalization moved the
+  buffers back to 3.8 and 7.4 um from their leaves. One buffer stands
+  halfway, 9.1 um from a leaf 20.7 um from its pin (the write clock of the
+  survivor macro ``g_macro[0]``), and the other 13 stand within 4.7 um of
+  their leaves. Among them is the read clock's buffer of the same macro,
+  1.0 um from the same leaf, which the routed layout puts 20.6 um from that
+  pin. The tree stage applies the rule before its repair and legalization,
+  and we have not traced that case further. Distances are along x plus y,
+  between the cells' origins for a buffer and its leaf and from the leaf's
+  output pin for a leaf and a macro pin.
   ``iht_clock_nets.tsv`` lists every trunk net's length on each layer.
 - ``ring_clk`` (10 ns) enters on the north edge and is asynchronous to
-  ``clk``. Its tree serves 249 registers, with about 150 ps of insertion at
-  SS. Its trunk, the other 10 nets above the last buffer level, keeps to M5
+  ``clk``. Its tree serves 249 registers, with about 140 ps of insertion at
+  SS. Its trunk, the other 11 nets above the last buffer level, keeps to M5
   to M7 as well.
 - In shift mode both clocks run at 10 ns through the same trees. The
   ``scan_en`` port drives its own buffer tree, rooted at the port.
@@ -199,28 +213,29 @@ with each order and with a reset of each domain alone in mid-pull
 (``tests/xreset/``). After the first pull, the four-state runs send an RB
 alone and then a full bank of ten in every order, and the random-start runs
 that release ``rst_n`` first send four RBs; every decision must equal the
-reference model's. On r54 the four-state runs matched 12 decisions in each
+reference model's. On r61 the four-state runs matched 12 decisions in each
 order and the eight early-release random runs four each.
 
 Supply
 ------
 
-The chip feeds the block at its M9 pins, 25 straps of 1.6 um for each of VDD
+The chip feeds the block at its M9 pins, 26 straps of 1.6 um for each of VDD
 and VSS at a pitch of 10.8 um. The VDD straps are centred at x = 8.56 um plus
-multiples of 10.8 um and the VSS straps 3.2 um west of them. Over the west
-arm they run from y = 2.151 um to 180.464 um (VDD) and 180.369 um (VSS),
-and over the east arm to 90.260 um. Inside, M8 and M9 form a mesh over M5
-and M6 straps and the M1 and M2 rails, and every SRAM has M5 straps over its
-M4 supply pins.
+multiples of 10.8 um and the VSS straps 3.2 um west of them. The 15 western
+straps of each net run from y = 2.151 um to 185.229 um over the west arm, and
+the 11 eastern ones from y = 2.151 um to 92.690 um. The first of the short
+ones is a VSS strap at x = 167.36 um, which still lies over the west arm, just
+west of the notch. Inside, M8 and M9 form a mesh over M5 and M6 straps and
+the M1 and M2 rails, and every SRAM has M5 straps over its M4 supply pins.
 
-Measured on r54 by the sign-off power and drop analysis, at TT on the
+Measured on r61 by the sign-off power and drop analysis, at TT on the
 bench's sustained workload (``test=workload``, seed 1):
 
-- power 148.1 mW, of which the report gives 101.1 mW to the macros; the
+- power 151.3 mW, of which the report gives 101.1 mW to the macros; the
   sign-off configuration adds 4 mW to each of the 13 SRAM macros, as the
   specification asks;
-- static drop 1.13% on VDD (7.9 mV) and 1.12% on VSS, against the block's
-  share of 3% per rail.
+- static drop 1.11% on VDD (7.77 mV) and 1.29% on VSS (9.06 mV), against the
+  block's share of 3% per rail.
 
 The drop is fed over the full length of the M9 pins. The chip's own drop
 down to those pins adds to it, and the macros' own drop inside is not
@@ -229,14 +244,14 @@ modelled.
 Scan
 ----
 
-Nine chains hold the 14,405 scan flops. The four reset synchronizer
+Nine chains hold the 15,410 scan flops. The four reset synchronizer
 flops are the only registers left out.
 
 =======  ============  =====
 Chain    Clock         Flops
 =======  ============  =====
-0 and 1  ``clk``       1,769 each
-2 to 7   ``clk``       1,770 each
+0 to 4   ``clk``       1,895 each
+5 to 7   ``clk``       1,896 each
 8        ``ring_clk``  247
 =======  ============  =====
 
@@ -274,42 +289,43 @@ both.
 corner in OpenSTA, through the model and through the flat netlist with the
 SPEF and the grade, with the same clocks, drivers and loads and a port delay
 of 0. A model slack may exceed the flat one by at most 3.5 ps and fall short
-of it by at most 15 ps. On r54, 2,376 slacks of 396 ports:
+of it by at most 15 ps. On r61, 2,376 slacks of 396 ports:
 
 =======  ======  ==========================  ==============================
 Corner   Check   Model above flat, at most   Model below flat, at most
 =======  ======  ==========================  ==============================
-SS       setup   0.48 ps                     3.29 ps (``scan_out[0]``)
-SS       hold    1.54 ps (``chn_data[49]``)  0.49 ps (``scan_out[7]``)
-TT       setup   0.21 ps                     0.77 ps
-TT       hold    1.39 ps                     0.26 ps
-FF       setup   0.08 ps                     6.51 ps (``scan_out[8]``)
-FF       hold    1.30 ps                     0.22 ps
+SS       setup   0.56 ps                     3.92 ps (``chn_ready``)
+SS       hold    2.17 ps (``scan_in[5]``)    0.50 ps (``scan_out[8]``)
+TT       setup   0.26 ps                     0.66 ps
+TT       hold    1.92 ps                     0.31 ps
+FF       setup   0.14 ps                     6.34 ps (``smp_ready``)
+FF       hold    1.93 ps                     0.30 ps
 =======  ======  ==========================  ==============================
 
 - Above flat (the model is optimistic): in the model the port's driving
   cell sees the pin as one lumped capacitance, where the flat netlist gives
   it the RC of the net, and we take that to be the cause; it has not been
-  traced further. Integrators should keep 1.6 ps of hold margin at the scan
+  traced further. Integrators should keep 2.2 ps of hold margin at the scan
   and stream inputs when they time with the models.
 - Below flat (the model is pessimistic): the scaled clock-to-output arcs,
   where nets (1.05 at SS) or the data path at FF (1.05) carry less late
   derate than the scale. At FF the scale exceeds the data path's derate by
-  0.03, and ``scan_out[8]``, on the ring clock, has the largest figure.
+  0.03, and ``smp_ready`` and ``chn_ready`` have the largest figures (6.34
+  and 6.33 ps), ahead of ``scan_out[8]`` on the ring clock (5.99 ps).
 
 Both bounds were set from the first comparison, on r14 (2.96 ps above and
 12.41 ps below), about a fifth above those figures, rounded up to 0.5 ps. The
 rule that the constraint checks use, the largest figure plus half, is met by
-r54's figures with room: 1.54 ps above takes 2.3 of 3.5 ps, and 6.51 ps
-below takes 9.8 of 15 ps. Neither bound has changed since r14.
+r61's figures, with little room above: 2.17 ps above takes 3.3 of 3.5 ps, and
+6.34 ps below takes 9.5 of 15 ps. Neither bound has changed since r14.
 
 Ring inputs' hold
 ~~~~~~~~~~~~~~~~~
 
 Written with the inputs switching together, as in release 1.1, the models
 made the ring inputs' hold tighter than flat timing, by 14.62 ps at SS on
-r18, close to the 15 ps bound. On r54 the layout tool's joint reading puts
-them up to 14.69 ps below flat timing (``ring_in_data[20]`` at SS).
+r18, close to the 15 ps bound. On r61 the layout tool's joint reading puts
+them up to 12.19 ps below flat timing (``ring_in_data[23]`` at SS).
 ``make hold-terms`` splits each ring input's hold slack at each corner into
 its terms (``work/ring_hold_terms_ss.rpt`` and the same for TT and FF). It
 times the flat netlist in OpenSTA as the model check does, and the final
@@ -319,47 +335,47 @@ split at the register that the layout tool finds worst: the data path from
 the port, the clock's insertion at that register with its derates, the hold
 time, the uncertainty, the port's own delay, and what flat timing gives back
 by finding another register worst. The terms must add up to the difference
-at that register to 0.02 ps, or the report fails. At SS on r54, in ps, a
+at that register to 0.02 ps, or the report fails. At SS on r61, in ps, a
 positive term making the layout tool's slack the larger:
 
 ====================  =====  ======  =====  ======  ====  ======  ======================
 Port                  Flat   Layout  Data   Insert  Hold  Other   Gate
 ====================  =====  ======  =====  ======  ====  ======  ======================
-``ring_in_data[17]``  43.7   36.3    -18.1  +0.01   -0.4  +11.2   ``_097559_`` AO332x1
-``ring_in_data[18]``  44.8   35.8    -17.9  0.00    -0.6  +9.6    ``_097560_`` AO332x1
-``ring_in_data[19]``  89.0   76.2    -18.3  0.00    -0.6  +6.2    ``_097561_`` AO332x1
-``ring_in_data[20]``  96.5   81.9    -17.9  0.00    -0.4  +3.7    ``_097562_`` AO332x1
-``ring_in_data[21]``  86.5   73.4    -17.8  0.00    -0.6  +5.4    ``_097563_`` AO332x1
-``ring_in_data[22]``  73.5   62.1    -17.9  +0.01   -0.6  +7.1    ``_097564_`` AO332x1
-``ring_in_data[23]``  71.1   64.5    -17.9  0.00    -0.6  +12.0   ``_097565_`` AO332x1
+``ring_in_data[16]``  38.7   30.7    -18.0  +0.01   -0.6  +10.7   ``_097709_`` AO332x1
+``ring_in_data[17]``  57.6   53.7    -17.7  +0.02   -0.6  +14.4   ``_097710_`` AO332x1
+``ring_in_data[19]``  84.7   80.5    -20.8  +0.01   -0.6  +17.3   ``_097712_`` AO332x2
+``ring_in_data[20]``  54.0   51.9    -18.0  +0.01   -0.6  +16.4   ``_097713_`` AO332x1
+``ring_in_data[21]``  82.8   72.9    -17.8  +0.01   -0.6  +8.5    ``_097714_`` AO332x1
+``ring_in_data[22]``  47.1   43.2    -18.3  +0.01   -0.6  +15.0   ``_097715_`` AO332x1
+``ring_in_data[23]``  58.5   46.3    -17.4  +0.02   -0.6  +5.9    ``_097716_`` AO332x1
 ====================  =====  ======  =====  ======  ====  ======  ======================
 
 - The data path: each of these ports reaches ``u_ring.ring_out_data[n]``
   through an AO332 whose A2 and A3 pins both carry the port's buffered net.
-  The layout tool takes 17.8 to 18.3 ps off that one arc by reading the two
-  pins as switching together, and the rest of the path agrees to 0.08 ps.
+  The layout tool takes 17.6 to 20.9 ps off that one arc by reading the two
+  pins as switching together, and the rest of the path agrees to 0.13 ps.
 - The ring clock's insertion agrees to 0.03 ps at every ring input, with the
   same derates in both timings (1.10 late on clock cells and 1.05 on clock
   nets at SS, 0.95 early on data). The model writer's scaling touches only
   the clock-to-output arcs, not the hold constraints.
-- The hold time moves by 0.40 to 0.65 ps, since the faster arc leaves a
+- The hold time moves by 0.56 to 0.61 ps, since the faster arc leaves a
   sharper slew at D. The uncertainty (8 ps) is the same in both, and the model
   leaves it out of its constraint, for the check to add from the SDC.
 - Flat timing finds a ``u_ring.shadow`` register worst at these ports
-  (``shadow[n + 24]`` for bits 19, 22 and 23, ``shadow[n]`` for bits 17,
-  18, 20 and 21), 3.7 to 12.0 ps below its slack to
+  (``shadow[n + 24]`` for bits 17, 19, 22 and 23, ``shadow[n]`` for bits
+  16, 20 and 21), 5.9 to 17.3 ps below its slack to
   ``ring_out_data[n]``. The gap is the joint reading less that, so it did
   not follow the data path's length when the ring's registers were moved
   (one attempt on r26).
 
-``ring_in_data[16]`` reaches ``u_ring.ring_out_data[16]`` through the
-AO332x1 ``_097558_`` in the same way, but there the layout tool finds
-``u_ring.shadow[40]`` worst, as flat timing does, and the two differ by
-0.23 ps at SS. The other 26 inputs on the ring clock (``scan_in[8]`` among
-them) differ by at most 0.33 ps at SS. The largest gap is 14.69 ps at SS,
-9.93 ps at TT and 9.25 ps at FF, all at ``ring_in_data[20]``. With the
+``ring_in_data[18]`` reaches ``u_ring.ring_out_data[18]`` through the
+AO332x2 ``_097711_`` in the same way, but there the layout tool finds
+``u_ring.shadow[42]`` worst, as flat timing does, and the two differ by
+0.25 ps at SS. The other 26 inputs on the ring clock (``scan_in[8]`` among
+them) differ by at most 0.29 ps at SS. The largest gap is 12.19 ps at SS,
+8.91 ps at TT and 6.43 ps at FF, all at ``ring_in_data[23]``. With the
 models' setting the layout tool's timing agrees with flat timing to within
-0.09 ps at every ring input and corner, and the written models pass the
+0.08 ps at every ring input and corner, and the written models pass the
 check (table above). Chips whose timer reads inputs that share a signal as
 switching together should keep 15 ps of hold margin at
 ``ring_in_data[23:16]``.
@@ -386,7 +402,7 @@ the SDC in a session whose libraries give the corner:
     source iht_grade.tcl
 
 In ``iht_shift.sdc``, ``scan_en`` is held at 1 on the SE pin of each of the
-14,405 scan flops rather than at the port. OpenSTA takes a clock gate whose
+15,410 scan flops rather than at the port. OpenSTA takes a clock gate whose
 test enable is held at 1 for a constant clock and leaves every register
 behind it without a clock. With the case analysis at the port it timed only
 21 of the flow's 100 worst hold endpoints at SS on run r16 (release 1.0).
@@ -413,31 +429,33 @@ timers take the same pins. In the functional mode it also holds the joint
 worst slacks (``work/flow_func_joint_slack.rpt``) to the flow's final slack
 report, which gives them to 0.1 ps, so that the timing the views are held to
 is that of the layout the flow closed. The comparison is written to
-``checks/sdc_func_paths.rpt`` and ``checks/sdc_shift_paths.rpt``. On r54,
+``checks/sdc_func_paths.rpt`` and ``checks/sdc_shift_paths.rpt``. On r61,
 with the flow's worst slack given in both readings and each difference taken
 as the views' slack less the flow's one by one:
 
 =====  ========  ==========  ===========  ===========  ==============  ==============  ======
 Mode   Check     Flow joint  Flow worst   Views worst  Largest above   Largest below   Median
 =====  ========  ==========  ===========  ===========  ==============  ==============  ======
-func   setup SS  15.435 ps   15.557 ps    15.611 ps    +0.09 ps        -0.05 ps        +0.05
-func   hold SS   20.998 ps   20.998 ps    20.982 ps    +0.04 ps        -0.04 ps        0.00
-func   hold FF   8.614 ps    8.614 ps     8.603 ps     +0.08 ps        -0.07 ps        0.00
-shift  setup SS  608.483 ps  608.483 ps   608.216 ps   +0.05 ps        -0.30 ps        +0.01
-shift  hold SS   20.998 ps   20.998 ps    20.982 ps    +0.04 ps        -0.04 ps        0.00
-shift  hold FF   8.614 ps    8.614 ps     8.603 ps     +0.08 ps        -0.07 ps        0.00
+func   setup SS  10.259 ps   10.259 ps    10.312 ps    +0.174 ps       -0.005 ps       +0.055
+func   hold SS   21.343 ps   21.343 ps    21.330 ps    +0.061 ps       -0.034 ps       -0.005
+func   hold FF   9.373 ps    9.373 ps     9.382 ps     +0.037 ps       -0.038 ps       -0.001
+shift  setup SS  471.226 ps  471.452 ps   471.433 ps   +0.051 ps       -0.097 ps       -0.005
+shift  hold SS   21.343 ps   21.343 ps    21.330 ps    +0.061 ps       -0.034 ps       -0.005
+shift  hold FF   9.373 ps    9.373 ps     9.382 ps     +0.037 ps       -0.038 ps       -0.001
 =====  ========  ==========  ===========  ===========  ==============  ==============  ======
 
-The final slack report gives 15.4, 21.0 and 8.6 ps, the joint figures of the
+The final slack report gives 10.3, 21.3 and 9.4 ps, the joint figures of the
 functional mode. With both sides reading the inputs one by one, no compared
-slack differs by more than 0.30 ps. The largest figure above, +0.09 ps on
-the setup path to ``u_metric_loop.g_lane[4].u_lane.kg_a_1[21]``, is spread
-over the clock and data paths, none of its cell arcs or wires more than
-0.03 ps. The largest below, -0.30 ps on the reset's bounded path in the
-shift mode from ``rst_n`` to ``u_ingest.port_valid[0]``, has -0.16 ps at one
-INVx1 (``_110103_``) and -0.11 ps at the BUFx3 after it (``_110109_``), and we
-have not traced it further. The paths traced below are those of releases
-1.0 and 1.1 (runs r16 and r18), which show the causes at a larger size.
+slack differs by more than 0.174 ps. That largest figure, above, is on the
+setup path to ``u_metric_loop.g_lane[5].u_lane.distance_a_3[27]``. It comes
+mostly from the data path (+0.133 ps), spread over its cells with none above
+0.032 ps (an OA22x2, ``_117135_``). The largest below, -0.097 ps on the
+reset's bounded path in the shift mode from ``rst_n`` to
+``u_ingest.held_first[169]``, is spread over the buffers of the reset's net,
+from +0.050 ps at one BUFx6f (``load_slew266058``) to -0.040 ps at a BUFx3
+(``wide_net_buffer_3044``), and we have not traced it further. The paths
+traced below are those of releases 1.0 and 1.1 (runs r16 and r18), which
+show the causes at a larger size.
 
 The 2.04 ps below on r18 were on the shift-mode path from ``rst_n`` to
 ``u_metric_loop.u_sched.fetch_wanted[0]``, which only the reset's
@@ -451,7 +469,7 @@ longer in the views. The tables that each timer picks for that state are the
 likely reason; that was not checked further.
 
 The parasitics are not a source of difference: the layout tool gives the
-flow's worst slacks (15.43, 21.00 and 8.61 ps) from the written SPEF as from
+flow's worst slacks (10.26, 21.34 and 9.37 ps) from the written SPEF as from
 its own extraction. The differences come from delay calculation:
 
 - The layout tool reads the inputs of a gate that carry the same signal as
@@ -462,32 +480,33 @@ its own extraction. The differences come from delay calculation:
   4.4 ps at an OA331x1 and 4.7 ps at the OA331x2 behind it, before the 1.10
   derate, and OpenSTA read that endpoint 9.84 ps better. On r18's FF hold
   path to ``u_ring.ring_out_data[17]`` the flow took 9.0 ps off the A2 arc
-  of an AO332x1. On r54 the joint reading takes 0.12 ps off the worst setup
-  slack at SS in the functional mode, and leaves the worst setup slack of the
-  shift mode and the worst hold slacks as they are. The joint reading also
-  changes output slews, which moves the setup and hold times at the
-  endpoints. With both sides one by one, these differ by at most 0.07 ps on
-  r54.
+  of an AO332x1. On r61 the joint reading takes 0.23 ps off the worst setup
+  slack of the shift mode, and leaves the worst setup slack of the
+  functional mode and the worst hold slacks as they are. The joint reading
+  also changes output slews, which moves the setup and hold times at the
+  endpoints. With both sides one by one, these differ by at most 0.06 ps on
+  r61.
 - OpenSTA carries the largest slew among a cell's inputs to its output,
   where the layout tool carries a smaller one. On r16's shift-mode paths
   from ``rst_n`` into ``u_ingest.held_first`` an OA21x2 left 15.1 ps of slew
   in OpenSTA and 10.9 ps in the flow, the buffer after it was 1.2 ps slower,
-  and the views read up to 1.61 ps worse. On r54 no path reads more than
-  0.30 ps worse.
-- The worst setup slack differs by 0.05 ps. Its data path gives 0.06 ps,
-  spread over its cells with none above 0.03 ps, its launch and capture
-  clocks cancel, and clock reconvergence pessimism takes 0.01 ps back.
+  and the views read up to 1.61 ps worse. On r61 no path reads more than
+  0.10 ps worse.
+- The worst setup slack differs by 0.05 ps. Its data path gives 0.05 ps,
+  spread over its cells with none above 0.02 ps. Its launch and capture
+  clocks pass the same buffers and differ by 0.04 ps, which clock
+  reconvergence pessimism gives back.
 - The driving cell of a port and its net are split differently between the
-  port and the first wire, and add up to within 0.003 ps. Clock
-  reconvergence pessimism differs by at most 0.07 ps.
+  port and the first wire, and add up to within 0.001 ps. Clock
+  reconvergence pessimism differs by at most 0.05 ps.
 
 A compared slack passes from 2.5 ps below to 15.0 ps above the flow's, and
 the median difference of each check must lie within 0.5 ps. Each bound is
 the largest r16 figure (1.61 ps below, 9.84 ps above, a median of 0.30 ps)
 with a margin of half of it, rounded up to 0.5 ps. The bounds have not
-changed since. r54's figures lie within them with that margin: 0.30 ps below
-needs 0.45 of 2.5 ps, 0.09 ps above needs 0.13 of 15 ps, and a median of
-0.05 ps needs 0.07 of 0.5 ps. The bounds are uneven because they were set
+changed since. r61's figures lie within them with that margin: 0.097 ps below
+needs 0.15 of 2.5 ps, 0.174 ps above needs 0.26 of 15 ps, and a median of
+0.055 ps needs 0.08 of 0.5 ps. The bounds are uneven because they were set
 while the flow's side of the check was timed with the joint reading, which
 only ever makes the flow the more pessimistic. A constraint that tightens
 the views, such as a shorter period or a larger uncertainty, therefore
@@ -500,12 +519,12 @@ whenever a worst path crossed a gate with a shared signal, and passed any
 error smaller than it.
 
 Integrators who time with OpenSTA will see the block's paths as the flow
-times them with the inputs one by one, to within 0.30 ps on r54, and better
+times them with the inputs one by one, to within 0.18 ps on r61, and better
 than the flow's closing figures where the joint reading applies (the worst
-setup slack at SS by 0.2 ps). How much the joint reading takes off paths
-other than the worst was not measured on r54. Sign-off times each corner
-alone, without the other corner's derates, and so reads better still
-(setup +24.6 ps at SS on r54).
+setup slack of the shift mode by 0.2 ps). How much the joint reading takes
+off paths other than the worst was not measured on r61. Sign-off times each
+corner alone, without the other corner's derates, and so reads better still
+(setup +17.1 ps at SS on r61).
 
 Estimates
 ---------
@@ -525,8 +544,8 @@ Building the views
     make BUILD=build/flow handoff-faults   # each check on a damaged view
 
 The target builds the flow up to the final database first where its inputs
-changed. On r54's layout the views and checks took 25 minutes beside a
-sign-off run, most of it the clock check and the OpenSTA sessions of the
-timing model, constraint and hold term checks. ``make handoff-faults`` took
+changed. On r61's layout the views and checks took 18 minutes beside a CI
+run, most of it the clock check and the OpenSTA sessions of the timing
+model, constraint and hold term checks. ``make handoff-faults`` took
 12 minutes on the same layout, and each of its 23 damaged views failed its
 check. ``make hold-terms`` writes the ring inputs' hold terms alone.
