@@ -158,7 +158,9 @@ Weaknesses that stay:
 - the hand-off views' constraint check holds the views to the flow's paths
   read with a gate's shared inputs one by one, as the views' timer reads
   them, and the flow's joint worst slacks to its final slack report; the
-  flow itself closes with the joint reading, 0.4 ps later on setup;
+  flow itself closes with the joint reading, which on r61 leaves the
+  functional mode's worst setup slack as it is and takes 0.2 ps off the
+  shift mode's;
 - the lane's coverage exclusions rest on a bound that the project's bench
   runs assert, but the sign-off benches cannot carry the assertion, because
   the sign-off design check forbids a bench that reaches inside the design;
