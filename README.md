@@ -171,7 +171,7 @@ Weaknesses that stay:
   is checked by its two fault runs and by the benches' own runs;
 - the timing models read a gate's inputs that share a signal one by one, as
   OpenSTA does; a chip whose timer reads them as switching together should
-  keep 17 ps of hold margin at `ring_in_data[23:16]` (integration notes);
+  keep 15 ps of hold margin at `ring_in_data[23:16]` (integration notes);
 - the hand-off SPEF is the flow's extraction, not the sign-off command's;
 - the SRAM views are typical only, so every path that touches a macro, the
   macros' power and the drop are estimates; the SRAM models ignore X on
@@ -221,13 +221,13 @@ make -f Makefile -f tools/lane_proofs.mk lane-proofs   # release 2.0's lanes aga
 bash .ci/run                    # what CI runs
 ```
 
-`make signoff` took 62 minutes from an empty build folder (r54, beside a CI
-run): 4 for the layout, the rest for the sign-off command, whose rtl,
-gate-level and mutant checks take most of it, with the own checks beside it
-(the clock check 15 minutes, the random-start reset runs 20). It ends with one
+`make signoff` took 41 minutes from an empty build folder (r61, alone): 5
+for the layout, the rest for the sign-off command, whose rtl, gate-level and
+mutant checks take most of it, with the own checks beside it (the clock check
+13 minutes, the random-start reset runs 20). It ends with one
 line a check and exits 1 on any failure; `SIGNOFF_ARGS=--record` writes
-`runs/signoff.csv`. `make handoff` took about 25 minutes and `make
-handoff-faults` 15, beside other runs. `.ci/run` empties its build folder
+`runs/signoff.csv`. On r61's layout `make handoff` took 18 minutes and `make
+handoff-faults` 12, beside a CI run. `.ci/run` empties its build folder
 first, so each CI run rebuilds everything. It runs three lines of steps side
 by side: the layout and the hand-off views in the background, the function
 checks, then the checks of the layout beside the gate-level simulations. The
