@@ -231,7 +231,8 @@ handoff-faults` 12, beside a CI run. `.ci/run` empties its build folder
 first, so each CI run rebuilds everything. It runs three lines of steps side
 by side: the layout and the hand-off views in the background, the function
 checks, then the checks of the layout beside the gate-level simulations. The
-last CI run on record, on a clean clone of 388a8ee with an empty HOME and
-environment and beside the sign-off run r54, passed 34 of 34 steps in 4,090
-seconds (hand-off views 1,532 s and their faults 813 s, the directed bench's
-faults 1,467 s, the random-start reset runs 898 s).
+last CI run on record, on a clean clone of 1136eff with an empty HOME and
+environment and partly beside `make handoff` on r61's layout, passed 34 of 34
+steps in 4,041 seconds (hand-off views 1,123 s and their faults 683 s, the
+directed bench's faults 1,152 s, the random-start reset runs 1,144 s); the
+commits after it change only documents.
