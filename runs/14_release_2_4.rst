@@ -196,6 +196,12 @@ SLVT share              21.4%       22.1%
 cycles per RB           243.2       243.2
 ======================  ==========  ==========
 
+``make handoff`` on the work tree's build, whose routed DEF equals r61's,
+passed every check of the views (18 minutes, beside a CI run), and ``make
+handoff-faults`` failed all 23 damaged views (12 minutes). A clean clone of
+1136eff run as ``.ci/run`` with an empty HOME and environment passed 34 of 34
+steps in 4,041 s.
+
 The layout of r61 (drawn by ``make doc-picture``) is ``doc/layout.png``, and
 the placement by unit ``doc/units.png``.
 
