@@ -182,7 +182,7 @@ the benches, and the project's equivalence check gave no answer:
   allow. Its runner now compares the bench's default count with the design's.
 - The hand-off views' constraint check failed on r39's layout (median
   +0.81 ps, above). The hand-off timing now reads shared inputs one by one.
-- The project's equivalence check (eqcheck, mode replace with free
+- The project's equivalence check (its replace mode with free
   registers) found no relation between the registers on r39's netlist, nor on
   the synthesized one, with a reset named or a budget of 7,200 s. The
   scheduler alone showed the cause: its reads ``gram[mf_slot]`` and
