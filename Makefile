@@ -16,10 +16,11 @@ KEY_cts := $(BUILD)/place.odb $(CONSTRAINTS) $(STAGE_SETUP) flow/cts.tcl
 KEY_route := $(BUILD)/cts.odb $(CONSTRAINTS) $(STAGE_SETUP) flow/route.tcl
 KEY_eco := $(BUILD)/route.odb $(CONSTRAINTS) $(STAGE_SETUP) flow/eco.tcl
 KEY_checks := $(BUILD)/final.odb $(STAGE_SETUP) flow/check_final.tcl
+KEY_electrical := $(BUILD)/final.odb $(CONSTRAINTS) $(STAGE_SETUP) flow/check_electrical.tcl
 KEY_netlist := $(BUILD)/final.odb flow/netlist.tcl tools/tools.mk
 KEY_gds := $(BUILD)/final.def flow/merge_gds.py
 
-.PHONY: all synth floorplan place cts route eco checks netlist gds picture clock flow-ci equivalence growth \
+.PHONY: all synth floorplan place cts route eco checks electrical netlist gds picture clock flow-ci equivalence growth \
     doc-picture signoff clean FORCE
 all: gds
 
@@ -30,6 +31,7 @@ cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/final.odb
 checks: $(BUILD)/final_checks.rpt
+electrical: $(BUILD)/final_electrical_func.rpt $(BUILD)/final_electrical_shift.rpt
 netlist: $(BUILD)/final.v
 gds: $(BUILD)/final.gds
 picture: $(BUILD)/final.png
@@ -52,7 +54,7 @@ $(BUILD)/place.key: $(BUILD)/floorplan.odb
 $(BUILD)/cts.key: $(BUILD)/place.odb
 $(BUILD)/route.key: $(BUILD)/cts.odb
 $(BUILD)/eco.key: $(BUILD)/route.odb
-$(BUILD)/checks.key $(BUILD)/netlist.key: $(BUILD)/final.odb
+$(BUILD)/checks.key $(BUILD)/electrical.key $(BUILD)/netlist.key: $(BUILD)/final.odb
 $(BUILD)/gds.key: $(BUILD)/final.def
 
 # STAGES
@@ -92,6 +94,14 @@ $(BUILD)/final.guide: $(BUILD)/final.odb
 $(BUILD)/final_checks.rpt: $(BUILD)/checks.key
 	FLOW_RESULTS=$(BUILD) $(PNR) flow/check_final.tcl > $(BUILD)/checks.log 2>&1 || { tail -30 $(BUILD)/checks.log; exit 1; }
 
+# Slew, load and fanout of every pin in each mode, on the extracted wires, the clock-path limit on
+# the clock network included.
+$(BUILD)/final_electrical_%.rpt: $(BUILD)/electrical.key
+	FLOW_RESULTS=$(BUILD) CHECK_MODE=$* $(PNR) flow/check_electrical.tcl > $(BUILD)/electrical_$*.log 2>&1 \
+	    || { tail -30 $(BUILD)/electrical_$*.log; exit 1; }
+	@test -s $@ || { echo "$@ was not written"; exit 1; }
+	@grep -h "^electrical $*:" $(BUILD)/electrical_$*.log
+
 # Clock layers, insertion and skew at SS, TT and FF: after the tree on estimated wires, and on the
 # routed wires with the global route's last guides.
 $(BUILD)/cts_clock_check.rpt: $(BUILD)/cts.odb scripts/check_clock.tcl $(CONSTRAINTS)
@@ -105,11 +115,12 @@ $(BUILD)/final_clock.rpt: $(BUILD)/final.def $(BUILD)/final.guide scripts/check_
 	    sed -n '/^clock-layers/,$$p' $(BUILD)/clock.log | tee $@; exit $$status
 
 # The flow at full size through routing and the ECO. It fails on an unrouted net, a router DRC
-# violation, an illegal macro or an unconnected supply, and prints the slack, which the sign-off
-# pending list judges.
-flow-ci: $(BUILD)/final_checks.rpt
-	@cat $(BUILD)/final_slack.rpt $(BUILD)/final_checks.rpt
-	@awk '$$2 != 0 { print "flow-ci: " $$1 " is " $$2; failed = 1 } END { exit failed }' $(BUILD)/final_checks.rpt
+# violation, an illegal macro, an unconnected supply, a pin over its slew, load or fanout limit in
+# either mode, or a line it can't read, and prints the slack, which the sign-off pending list judges.
+FLOW_CHECKS := $(BUILD)/final_checks.rpt $(BUILD)/final_electrical_func.rpt $(BUILD)/final_electrical_shift.rpt
+flow-ci: $(FLOW_CHECKS)
+	@cat $(BUILD)/final_slack.rpt $(FLOW_CHECKS)
+	@sh scripts/flow_gate.sh $(FLOW_CHECKS)
 
 # NETLISTS
 $(BUILD)/final.v: $(BUILD)/netlist.key

@@ -60,6 +60,9 @@ own_check() {
     echo "${lines[-1]}"
 }
 
+own_check electrical '^electrical |^flow gate: ' \
+    bash -c 'grep -h "^electrical " "$0"/electrical_func.log "$0"/electrical_shift.log &&
+        sh scripts/flow_gate.sh "$0"/final_electrical_func.rpt "$0"/final_electrical_shift.rpt' "$build"
 own_check slack '^slack gate: ' \
     python3 scripts/slack_gate.py "$build/final_slack.rpt" signoff/pending
 own_check floorplan-placed '^check_floorplan:|^check gate: .*(pending|remove|no such)' \
