@@ -75,7 +75,7 @@ $(BUILD)/place.odb: $(BUILD)/place.key
 
 $(BUILD)/cts.odb: $(BUILD)/cts.key
 	FLOW_RESULTS=$(BUILD) $(PNR) flow/cts.tcl > $(BUILD)/cts.log 2>&1 || { tail -30 $(BUILD)/cts.log; exit 1; }
-	@grep -h "^macro clocks:\|CTS-0901" $(BUILD)/cts.log
+	@grep -h "^macro clocks:\|^clock slew:\|CTS-0901" $(BUILD)/cts.log
 	@cat $(BUILD)/cts_slack.rpt $(BUILD)/cts_area.rpt
 
 $(BUILD)/route.odb: $(BUILD)/route.key

@@ -70,8 +70,10 @@ foreach grade_library [get_libs *] {
         set grade_kit_ps [expr {min($grade_kit_ps, $grade_value)}]
     }
 }
+# The flow's stages read the clock-path limit, in ps, from ::clock_path_slew_ps.
+set ::clock_path_slew_ps [expr {min(60.0, $grade_kit_ps)}]
 set_max_transition [expr {min(90.0, $grade_kit_ps)}] [current_design]
-set_max_transition -clock_path [expr {min(60.0, $grade_kit_ps)}] [all_clocks]
+set_max_transition -clock_path $::clock_path_slew_ps [all_clocks]
 
 # CLOCK LAYERS
 # A setting for the router rather than a constraint: clock nets above the last buffer level, which

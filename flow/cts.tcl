@@ -201,6 +201,39 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 
+# CLOCK SLEW
+# The macro and gate buffers hung above load tree nets that the tree builder sized without them. A
+# tree net whose slew on the estimated wires is above nine tenths of the clock-path limit gets the
+# next larger cell of the tree as its driver, until it is within that or the driver is the largest;
+# the tenth left is for the routed wires.
+estimate_parasitics -placement
+set tree_cells {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set slew_target [expr {0.9 * $::clock_path_slew_ps}]
+proc net_slew {net} {
+    set worst 0.0
+    foreach pin [get_pins -of_objects $net] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+set resized {}
+foreach net [get_nets clknet_*] {
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set cell [get_cells -of_objects $driver]
+    set before [net_slew $net]
+    while {[net_slew $net] > $slew_target} {
+        set index [lsearch -exact $tree_cells [get_property $cell ref_name]]
+        if {$index < 0 || $index == [llength $tree_cells] - 1} break
+        replace_cell $cell [lindex $tree_cells [expr {$index + 1}]]
+    }
+    if {[net_slew $net] != $before} {
+        lappend resized [format "%s %.1f to %.1f ps (%s)" [get_name $net] $before [net_slew $net] \
+            [get_property $cell ref_name]]
+    }
+}
+puts "clock slew: [llength $resized] tree drivers made larger for [format %.1f $slew_target] ps[expr {[llength $resized] ? ": [join $resized {, }]" : ""}]"
+
 # REPAIR
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
