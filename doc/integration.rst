@@ -9,7 +9,7 @@ specification (*Interferer hypothesis tester: interface*), and the clocks,
 modes and resets in the specification (*Interferer hypothesis tester*,
 sections Resets and Clocks and modes).
 
-Every figure below comes from the release build of release 2.4: run r61,
+Every figure below comes from the release build of release 2.5: run r62,
 its ``make signoff`` run, for the sign-off figures, and ``make handoff`` on
 the same layout for the views and their checks (Building the views). A
 figure of release 1.1 (run r18) or earlier stands only where a comparison
@@ -74,11 +74,11 @@ Report                          Check
                                 M7 and its net count
 ==============================  ================================================
 
-On r61 ``iht_physical.v`` holds the DEF's 218,269 instances of 284 masters:
-113,699 logic cells, 5,226 well taps, 45,691 fill and 53,653 decap cells.
-All 436,538 supply pins are on VDD or VSS as the DEF gives them. The table
-of clock nets holds the report's 139 nets, with 7,005.46 um on M5 to M7
-against the report's 7,005.4 um. Each net's length is rounded to 0.01 um in
+On r62 ``iht_physical.v`` holds the DEF's 218,102 instances of 285 masters:
+113,614 logic cells, 5,226 well taps, 45,612 fill and 53,650 decap cells.
+All 436,204 supply pins are on VDD or VSS as the DEF gives them. The table
+of clock nets holds the report's 139 nets, with 7,003.48 um on M5 to M7
+against the report's 7,003.5 um. Each net's length is rounded to 0.01 um in
 the table and each layer's sum to 0.1 um in the report, and the check allows
 exactly that. A net with less than 0.005 um on a layer reads 0.00 there, so
 the table may count fewer nets on a layer than the report, never more.
@@ -130,48 +130,62 @@ Clocks
 
 The budgets at the ports count from the mean clock arrival at the
 registers, so the chip balances its own tree to that arrival. The clock
-check on the extracted wires of r61 gives, in ps from the clock port, with
+check on the extracted wires of r62 gives, in ps from the clock port, with
 the grade:
 
 ========  ============  ==============  ===============================  =====
 Corner    Clock         Pins            Insertion min / mean / max       Skew
 ========  ============  ==============  ===============================  =====
-SS        ``clk``       all registers   247.9 / 267.1 / 284.1            36.2
-SS        ``clk``       port registers  254.3 / 264.4 / 278.5            24.2
-SS        ``clk``       SRAM clock      230.9 / 262.2 / 278.5            47.6
-SS        ``ring_clk``  all registers   135.0 / 142.2 / 146.9            11.9
-FF        ``clk``       all registers   156.1 / 166.4 / 178.8            22.7
-FF        ``clk``       port registers  156.5 / 167.4 / 178.6            22.1
-FF        ``clk``       SRAM clock      152.8 / 166.9 / 179.4            26.6
-FF        ``ring_clk``  all registers   84.2 / 93.3 / 94.9               10.8
+SS        ``clk``       all registers   248.9 / 268.0 / 284.5            35.7
+SS        ``clk``       port registers  255.4 / 261.4 / 267.7            12.3
+SS        ``clk``       SRAM clock      231.4 / 260.3 / 269.1            37.8
+SS        ``ring_clk``  all registers   133.3 / 140.2 / 144.4            11.1
+FF        ``clk``       all registers   156.9 / 167.2 / 177.5            20.6
+FF        ``clk``       port registers  157.7 / 166.4 / 174.4            16.7
+FF        ``clk``       SRAM clock      152.5 / 166.5 / 174.6            22.1
+FF        ``ring_clk``  all registers   82.1 / 90.5 / 92.5               10.4
 ========  ============  ==============  ===============================  =====
 
-The port registers lie within 12.7 ps of the mean at SS and 12.2 ps at FF,
-and the SRAM clock pins within 36.2 ps at SS and 13.6 ps at FF, against the
+The port registers lie within 12.6 ps of the mean at SS and 9.5 ps at FF,
+and the SRAM clock pins within 36.6 ps at SS and 14.7 ps at FF, against the
 45.5 ps that the clock check allows.
 ``iht_clock_layers.rpt`` has TT as well.
 
 - ``clk`` (909 ps) enters at the west pin. Its trunk, 128 of the 139 nets
   above the last buffer level, runs on M5 to M7 apart from pin access, and
-  so do its global route guides. Each SRAM clock buffer shares the input
+  so do its global route guides. ``iht_clock_nets.tsv`` lists every trunk
+  net's length on each layer. Each SRAM clock buffer shares the input
   net of the leaf buffer nearest its pin and drives its SRAM clock pins
   (16 in all) over a leaf net of its own. It stands beside that leaf, or
   halfway to the pin where the leaf is more than 20 um from it. Where the
   leaf is more than 40 um away, the buffer hangs one level higher, on the
-  net that feeds the leaf's driver. On r61 two buffers hang higher, those
+  net that feeds the leaf's driver. On r62 two buffers hang higher, those
   of the RE buffer macros ``g_bank[1].g_depth[1].g_half[0]`` and
-  ``g_half[1]``, whose leaves lie 52.0 and 43.7 um from their pins. Both
-  halfway points fall inside an RE buffer macro, so legalization moved the
-  buffers back to 3.8 and 7.4 um from their leaves. One buffer stands
-  halfway, 9.1 um from a leaf 20.7 um from its pin (the write clock of the
-  survivor macro ``g_macro[0]``), and the other 13 stand within 4.7 um of
-  their leaves. Among them is the read clock's buffer of the same macro,
-  1.0 um from the same leaf, which the routed layout puts 20.6 um from that
-  pin. The tree stage applies the rule before its repair and legalization,
-  and we have not traced that case further. Distances are along x plus y,
-  between the cells' origins for a buffer and its leaf and from the leaf's
-  output pin for a leaf and a macro pin.
-  ``iht_clock_nets.tsv`` lists every trunk net's length on each layer.
+  ``g_half[1]``, whose leaves lie 51.2 and 43.7 um from their pins in the
+  routed layout (at most 52.0 um at the tree stage). Both halfway points
+  fall inside an RE buffer macro, so legalization moved the buffers back to
+  3.5 and 11.7 um from their leaves. One buffer stands halfway, 9.1 um from
+  a leaf 20.7 um from its pin (the write clock of the survivor macro
+  ``g_macro[0]``), and the other 13 stand within 5.3 um of their leaves.
+  Among them is the read clock's buffer of the same macro, 1.2 um from the
+  same leaf, which the routed layout puts 20.6 um from that pin. The tree
+  stage applies the rule before its repair and legalization, and we have
+  not traced that case further. Distances are along x plus y, between the
+  cells' origins for a buffer and its leaf and from the leaf's output pin
+  for a leaf and a macro pin.
+- The SRAM clock buffers and the clock gates' own buffers are hung on tree
+  nets that the tree builder has already sized. A tree net whose slew on
+  the estimated wires is then above 0.9 of the 60 ps clock-path limit
+  (54.0 ps) gets the next larger tree cell as its driver, until it is within
+  that or its driver is the largest (BUFx16f). The tree stage does this
+  before its repair. On r62 it changed one driver. The net
+  ``clknet_5_2__f_clk`` feeds 13 leaf buffers and the SRAM clock buffers of
+  four RE buffer macros, and its driver is a BUFx12f rather than the tree
+  builder's BUFx6f, which takes the net's estimated slew from 66.8 to
+  43.3 ps. On the routed wires of r62 the clock network's worst slew is
+  54.45 ps against the 60 ps limit, at the input of the SRAM clock buffer of
+  ``g_bank[0].g_depth[1].g_half[1]``, and no pin is over a slew, load or
+  fanout limit in either mode.
 - ``ring_clk`` (10 ns) enters on the north edge and is asynchronous to
   ``clk``. Its tree serves 249 registers, with about 140 ps of insertion at
   SS. Its trunk, the other 11 nets above the last buffer level, keeps to M5
@@ -213,7 +227,7 @@ with each order and with a reset of each domain alone in mid-pull
 (``tests/xreset/``). After the first pull, the four-state runs send an RB
 alone and then a full bank of ten in every order, and the random-start runs
 that release ``rst_n`` first send four RBs; every decision must equal the
-reference model's. On r61 the four-state runs matched 12 decisions in each
+reference model's. On r62 the four-state runs matched 12 decisions in each
 order and the eight early-release random runs four each.
 
 Supply
@@ -228,13 +242,13 @@ ones is a VSS strap at x = 167.36 um, which still lies over the west arm, just
 west of the notch. Inside, M8 and M9 form a mesh over M5 and M6 straps and
 the M1 and M2 rails, and every SRAM has M5 straps over its M4 supply pins.
 
-Measured on r61 by the sign-off power and drop analysis, at TT on the
+Measured on r62 by the sign-off power and drop analysis, at TT on the
 bench's sustained workload (``test=workload``, seed 1):
 
 - power 151.3 mW, of which the report gives 101.1 mW to the macros; the
   sign-off configuration adds 4 mW to each of the 13 SRAM macros, as the
   specification asks;
-- static drop 1.11% on VDD (7.77 mV) and 1.29% on VSS (9.06 mV), against the
+- static drop 1.15% on VDD (8.03 mV) and 1.27% on VSS (8.89 mV), against the
   block's share of 3% per rail.
 
 The drop is fed over the full length of the M9 pins. The chip's own drop
@@ -289,17 +303,17 @@ both.
 corner in OpenSTA, through the model and through the flat netlist with the
 SPEF and the grade, with the same clocks, drivers and loads and a port delay
 of 0. A model slack may exceed the flat one by at most 3.5 ps and fall short
-of it by at most 15 ps. On r61, 2,376 slacks of 396 ports:
+of it by at most 15 ps. On r62, 2,376 slacks of 396 ports:
 
 =======  ======  ==========================  ==============================
 Corner   Check   Model above flat, at most   Model below flat, at most
 =======  ======  ==========================  ==============================
-SS       setup   0.56 ps                     3.92 ps (``chn_ready``)
-SS       hold    2.17 ps (``scan_in[5]``)    0.50 ps (``scan_out[8]``)
-TT       setup   0.26 ps                     0.66 ps
-TT       hold    1.92 ps                     0.31 ps
-FF       setup   0.14 ps                     6.34 ps (``smp_ready``)
-FF       hold    1.93 ps                     0.30 ps
+SS       setup   0.41 ps                     3.99 ps (``chn_ready``)
+SS       hold    2.19 ps (``scan_in[5]``)    0.49 ps (``scan_out[7]``)
+TT       setup   0.20 ps                     0.91 ps
+TT       hold    1.99 ps                     0.24 ps
+FF       setup   0.13 ps                     6.39 ps (``smp_ready``)
+FF       hold    1.99 ps                     0.21 ps
 =======  ======  ==========================  ==============================
 
 - Above flat (the model is optimistic): in the model the port's driving
@@ -310,22 +324,22 @@ FF       hold    1.93 ps                     0.30 ps
 - Below flat (the model is pessimistic): the scaled clock-to-output arcs,
   where nets (1.05 at SS) or the data path at FF (1.05) carry less late
   derate than the scale. At FF the scale exceeds the data path's derate by
-  0.03, and ``smp_ready`` and ``chn_ready`` have the largest figures (6.34
-  and 6.33 ps), ahead of ``scan_out[8]`` on the ring clock (5.99 ps).
+  0.03, and ``smp_ready`` and ``chn_ready`` have the largest figures (6.39
+  and 6.38 ps), ahead of ``scan_out[8]`` on the ring clock (6.12 ps).
 
 Both bounds were set from the first comparison, on r14 (2.96 ps above and
 12.41 ps below), about a fifth above those figures, rounded up to 0.5 ps. The
 rule that the constraint checks use, the largest figure plus half, is met by
-r61's figures, with little room above: 2.17 ps above takes 3.3 of 3.5 ps, and
-6.34 ps below takes 9.5 of 15 ps. Neither bound has changed since r14.
+r62's figures, with little room above: 2.19 ps above takes 3.3 of 3.5 ps, and
+6.39 ps below takes 9.6 of 15 ps. Neither bound has changed since r14.
 
 Ring inputs' hold
 ~~~~~~~~~~~~~~~~~
 
 Written with the inputs switching together, as in release 1.1, the models
 made the ring inputs' hold tighter than flat timing, by 14.62 ps at SS on
-r18, close to the 15 ps bound. On r61 the layout tool's joint reading puts
-them up to 12.19 ps below flat timing (``ring_in_data[23]`` at SS).
+r18, close to the 15 ps bound. On r62 the layout tool's joint reading puts
+them up to 10.48 ps below flat timing (``ring_in_data[23]`` at SS).
 ``make hold-terms`` splits each ring input's hold slack at each corner into
 its terms (``work/ring_hold_terms_ss.rpt`` and the same for TT and FF). It
 times the flat netlist in OpenSTA as the model check does, and the final
@@ -335,35 +349,35 @@ split at the register that the layout tool finds worst: the data path from
 the port, the clock's insertion at that register with its derates, the hold
 time, the uncertainty, the port's own delay, and what flat timing gives back
 by finding another register worst. The terms must add up to the difference
-at that register to 0.02 ps, or the report fails. At SS on r61, in ps, a
+at that register to 0.02 ps, or the report fails. At SS on r62, in ps, a
 positive term making the layout tool's slack the larger:
 
 ====================  =====  ======  =====  ======  ====  ======  ======================
 Port                  Flat   Layout  Data   Insert  Hold  Other   Gate
 ====================  =====  ======  =====  ======  ====  ======  ======================
-``ring_in_data[16]``  38.7   30.7    -18.0  +0.01   -0.6  +10.7   ``_097709_`` AO332x1
-``ring_in_data[17]``  57.6   53.7    -17.7  +0.02   -0.6  +14.4   ``_097710_`` AO332x1
-``ring_in_data[19]``  84.7   80.5    -20.8  +0.01   -0.6  +17.3   ``_097712_`` AO332x2
-``ring_in_data[20]``  54.0   51.9    -18.0  +0.01   -0.6  +16.4   ``_097713_`` AO332x1
-``ring_in_data[21]``  82.8   72.9    -17.8  +0.01   -0.6  +8.5    ``_097714_`` AO332x1
-``ring_in_data[22]``  47.1   43.2    -18.3  +0.01   -0.6  +15.0   ``_097715_`` AO332x1
-``ring_in_data[23]``  58.5   46.3    -17.4  +0.02   -0.6  +5.9    ``_097716_`` AO332x1
+``ring_in_data[16]``  38.0   30.5    -17.9  +0.05   -0.6  +10.9   ``_097709_`` AO332x1
+``ring_in_data[17]``  51.0   45.2    -17.8  +0.04   -0.6  +12.6   ``_097710_`` AO332x1
+``ring_in_data[19]``  78.9   73.4    -20.8  +0.05   -0.6  +16.0   ``_097712_`` AO332x2
+``ring_in_data[20]``  48.5   48.1    -17.8  +0.05   -0.6  +18.1   ``_097713_`` AO332x1
+``ring_in_data[21]``  95.5   85.3    -18.0  +0.04   -0.6  +8.4    ``_097714_`` AO332x1
+``ring_in_data[22]``  45.0   43.4    -18.2  +0.05   -0.5  +17.2   ``_097715_`` AO332x1
+``ring_in_data[23]``  59.5   49.0    -17.4  +0.04   -0.6  +7.5    ``_097716_`` AO332x1
 ====================  =====  ======  =====  ======  ====  ======  ======================
 
 - The data path: each of these ports reaches ``u_ring.ring_out_data[n]``
   through an AO332 whose A2 and A3 pins both carry the port's buffered net.
-  The layout tool takes 17.6 to 20.9 ps off that one arc by reading the two
-  pins as switching together, and the rest of the path agrees to 0.13 ps.
-- The ring clock's insertion agrees to 0.03 ps at every ring input, with the
+  The layout tool takes 17.5 to 20.9 ps off that one arc by reading the two
+  pins as switching together, and the rest of the path agrees to 0.14 ps.
+- The ring clock's insertion agrees to 0.05 ps at every ring input, with the
   same derates in both timings (1.10 late on clock cells and 1.05 on clock
   nets at SS, 0.95 early on data). The model writer's scaling touches only
   the clock-to-output arcs, not the hold constraints.
-- The hold time moves by 0.56 to 0.61 ps, since the faster arc leaves a
+- The hold time moves by 0.54 to 0.61 ps, since the faster arc leaves a
   sharper slew at D. The uncertainty (8 ps) is the same in both, and the model
   leaves it out of its constraint, for the check to add from the SDC.
 - Flat timing finds a ``u_ring.shadow`` register worst at these ports
-  (``shadow[n + 24]`` for bits 17, 19, 22 and 23, ``shadow[n]`` for bits
-  16, 20 and 21), 5.9 to 17.3 ps below its slack to
+  (``shadow[n + 24]`` for bits 17, 22 and 23, ``shadow[n]`` for bits 16,
+  19, 20 and 21), 7.5 to 18.1 ps below its slack to
   ``ring_out_data[n]``. The gap is the joint reading less that, so it did
   not follow the data path's length when the ring's registers were moved
   (one attempt on r26).
@@ -372,13 +386,13 @@ Port                  Flat   Layout  Data   Insert  Hold  Other   Gate
 AO332x2 ``_097711_`` in the same way, but there the layout tool finds
 ``u_ring.shadow[42]`` worst, as flat timing does, and the two differ by
 0.25 ps at SS. The other 26 inputs on the ring clock (``scan_in[8]`` among
-them) differ by at most 0.29 ps at SS. The largest gap is 12.19 ps at SS,
-8.91 ps at TT and 6.43 ps at FF, all at ``ring_in_data[23]``. With the
-models' setting the layout tool's timing agrees with flat timing to within
-0.08 ps at every ring input and corner, and the written models pass the
-check (table above). Chips whose timer reads inputs that share a signal as
-switching together should keep 15 ps of hold margin at
-``ring_in_data[23:16]``.
+them) differ by at most 0.29 ps at SS. The largest gap is 10.48 ps at SS
+and 7.19 ps at TT, both at ``ring_in_data[23]``, and 5.09 ps at FF, at
+``ring_in_data[21]``. With the models' setting the layout tool's timing
+agrees with flat timing to within 0.10 ps at every ring input and corner,
+and the written models pass the check (table above). Chips whose timer
+reads inputs that share a signal as switching together should keep 15 ps of
+hold margin at ``ring_in_data[23:16]``.
 
 The model writer leaves out path exceptions given with ``-through`` or
 ``-to``. The resets therefore carry setup and hold arcs against their clocks
@@ -429,31 +443,31 @@ timers take the same pins. In the functional mode it also holds the joint
 worst slacks (``work/flow_func_joint_slack.rpt``) to the flow's final slack
 report, which gives them to 0.1 ps, so that the timing the views are held to
 is that of the layout the flow closed. The comparison is written to
-``checks/sdc_func_paths.rpt`` and ``checks/sdc_shift_paths.rpt``. On r61,
+``checks/sdc_func_paths.rpt`` and ``checks/sdc_shift_paths.rpt``. On r62,
 with the flow's worst slack given in both readings and each difference taken
 as the views' slack less the flow's one by one:
 
 =====  ========  ==========  ===========  ===========  ==============  ==============  ======
 Mode   Check     Flow joint  Flow worst   Views worst  Largest above   Largest below   Median
 =====  ========  ==========  ===========  ===========  ==============  ==============  ======
-func   setup SS  10.259 ps   10.259 ps    10.312 ps    +0.174 ps       -0.005 ps       +0.055
-func   hold SS   21.343 ps   21.343 ps    21.330 ps    +0.061 ps       -0.034 ps       -0.005
-func   hold FF   9.373 ps    9.373 ps     9.382 ps     +0.037 ps       -0.038 ps       -0.001
-shift  setup SS  471.226 ps  471.452 ps   471.433 ps   +0.051 ps       -0.097 ps       -0.005
-shift  hold SS   21.343 ps   21.343 ps    21.330 ps    +0.061 ps       -0.034 ps       -0.005
-shift  hold FF   9.373 ps    9.373 ps     9.382 ps     +0.037 ps       -0.038 ps       -0.001
+func   setup SS  12.663 ps   12.704 ps    12.853 ps    +0.152 ps       -0.056 ps       +0.066
+func   hold SS   21.887 ps   21.887 ps    21.881 ps    +0.049 ps       -0.036 ps       -0.004
+func   hold FF   8.846 ps    8.846 ps     8.868 ps     +0.045 ps       -0.060 ps       0.000
+shift  setup SS  477.765 ps  477.991 ps   477.904 ps   +0.052 ps       -0.166 ps       -0.002
+shift  hold SS   21.887 ps   21.887 ps    21.881 ps    +0.049 ps       -0.036 ps       -0.004
+shift  hold FF   8.846 ps    8.846 ps     8.868 ps     +0.045 ps       -0.060 ps       0.000
 =====  ========  ==========  ===========  ===========  ==============  ==============  ======
 
-The final slack report gives 10.3, 21.3 and 9.4 ps, the joint figures of the
+The final slack report gives 12.7, 21.9 and 8.8 ps, the joint figures of the
 functional mode. With both sides reading the inputs one by one, no compared
-slack differs by more than 0.174 ps. That largest figure, above, is on the
-setup path to ``u_metric_loop.g_lane[5].u_lane.distance_a_3[27]``. It comes
-mostly from the data path (+0.133 ps), spread over its cells with none above
-0.032 ps (an OA22x2, ``_117135_``). The largest below, -0.097 ps on the
+slack differs by more than 0.166 ps. That largest figure, below, is on the
 reset's bounded path in the shift mode from ``rst_n`` to
-``u_ingest.held_first[169]``, is spread over the buffers of the reset's net,
-from +0.050 ps at one BUFx6f (``load_slew266058``) to -0.040 ps at a BUFx3
-(``wide_net_buffer_3044``), and we have not traced it further. The paths
+``u_ingest.held_next[169]``. It is spread over the buffers and inverters of
+the reset's net, from +0.016 ps at an INVx2 (``_097977_``) to -0.034 ps at a
+BUFx3 (``wide_net_buffer_3105``), and we have not traced it further. The
+largest above, +0.152 ps on the setup path to
+``u_metric_loop.u_sched.det_full[25]``, comes mostly from the data path
+(+0.150 ps), in which one OA211x2 (``_137315_``) gives +0.061 ps. The paths
 traced below are those of releases 1.0 and 1.1 (runs r16 and r18), which
 show the causes at a larger size.
 
@@ -469,8 +483,8 @@ longer in the views. The tables that each timer picks for that state are the
 likely reason; that was not checked further.
 
 The parasitics are not a source of difference: the layout tool gives the
-flow's worst slacks (10.26, 21.34 and 9.37 ps) from the written SPEF as from
-its own extraction. The differences come from delay calculation:
+flow's worst slacks (12.66, 21.89 and 8.85 ps on r62) from the written SPEF
+as from its own extraction. The differences come from delay calculation:
 
 - The layout tool reads the inputs of a gate that carry the same signal as
   switching together, making late arcs later and early arcs earlier. OpenSTA
@@ -480,33 +494,34 @@ its own extraction. The differences come from delay calculation:
   4.4 ps at an OA331x1 and 4.7 ps at the OA331x2 behind it, before the 1.10
   derate, and OpenSTA read that endpoint 9.84 ps better. On r18's FF hold
   path to ``u_ring.ring_out_data[17]`` the flow took 9.0 ps off the A2 arc
-  of an AO332x1. On r61 the joint reading takes 0.23 ps off the worst setup
-  slack of the shift mode, and leaves the worst setup slack of the
-  functional mode and the worst hold slacks as they are. The joint reading
-  also changes output slews, which moves the setup and hold times at the
-  endpoints. With both sides one by one, these differ by at most 0.06 ps on
-  r61.
+  of an AO332x1. On r62 the joint reading takes 0.23 ps off the worst setup
+  slack of the shift mode and 0.04 ps off that of the functional mode, and
+  leaves the worst hold slacks as they are. The joint reading also changes
+  output slews, which moves the setup and hold times at the endpoints. With
+  both sides one by one, these differ by at most 0.06 ps on r62.
 - OpenSTA carries the largest slew among a cell's inputs to its output,
   where the layout tool carries a smaller one. On r16's shift-mode paths
   from ``rst_n`` into ``u_ingest.held_first`` an OA21x2 left 15.1 ps of slew
   in OpenSTA and 10.9 ps in the flow, the buffer after it was 1.2 ps slower,
-  and the views read up to 1.61 ps worse. On r61 no path reads more than
-  0.10 ps worse.
-- The worst setup slack differs by 0.05 ps. Its data path gives 0.05 ps,
-  spread over its cells with none above 0.02 ps. Its launch and capture
-  clocks pass the same buffers and differ by 0.04 ps, which clock
-  reconvergence pessimism gives back.
+  and the views read up to 1.61 ps worse. On r62 no path reads more than
+  0.17 ps worse.
+- The worst setup slack of the functional mode differs by 0.15 ps. Its data
+  path gives +0.143 ps, of which +0.061 ps at the OA211x2 ``_137315_``
+  named above. Its launch and capture clocks share the tree down to
+  ``clkbuf_4_5_0_clk``. The views put the launch 0.082 ps and the capture
+  0.097 ps later than the flow, and clock reconvergence pessimism takes
+  0.010 ps of the difference back.
 - The driving cell of a port and its net are split differently between the
-  port and the first wire, and add up to within 0.001 ps. Clock
-  reconvergence pessimism differs by at most 0.05 ps.
+  port and the first wire, and add up to within 0.003 ps. Clock
+  reconvergence pessimism differs by at most 0.065 ps.
 
 A compared slack passes from 2.5 ps below to 15.0 ps above the flow's, and
 the median difference of each check must lie within 0.5 ps. Each bound is
 the largest r16 figure (1.61 ps below, 9.84 ps above, a median of 0.30 ps)
 with a margin of half of it, rounded up to 0.5 ps. The bounds have not
-changed since. r61's figures lie within them with that margin: 0.097 ps below
-needs 0.15 of 2.5 ps, 0.174 ps above needs 0.26 of 15 ps, and a median of
-0.055 ps needs 0.08 of 0.5 ps. The bounds are uneven because they were set
+changed since. r62's figures lie within them with that margin: 0.166 ps below
+needs 0.25 of 2.5 ps, 0.152 ps above needs 0.23 of 15 ps, and a median of
+0.066 ps needs 0.10 of 0.5 ps. The bounds are uneven because they were set
 while the flow's side of the check was timed with the joint reading, which
 only ever makes the flow the more pessimistic. A constraint that tightens
 the views, such as a shorter period or a larger uncertainty, therefore
@@ -519,12 +534,12 @@ whenever a worst path crossed a gate with a shared signal, and passed any
 error smaller than it.
 
 Integrators who time with OpenSTA will see the block's paths as the flow
-times them with the inputs one by one, to within 0.18 ps on r61, and better
+times them with the inputs one by one, to within 0.17 ps on r62, and better
 than the flow's closing figures where the joint reading applies (the worst
-setup slack of the shift mode by 0.2 ps). How much the joint reading takes
-off paths other than the worst was not measured on r61. Sign-off times each
-corner alone, without the other corner's derates, and so reads better still
-(setup +17.1 ps at SS on r61).
+setup slack of the shift mode by 0.23 ps and of the functional mode by
+0.04 ps). How much the joint reading takes off paths other than the worst
+was not measured on r62. Sign-off times each corner alone, without the other
+corner's derates, and so reads better still (setup +21.2 ps at SS on r62).
 
 Estimates
 ---------
@@ -544,8 +559,9 @@ Building the views
     make BUILD=build/flow handoff-faults   # each check on a damaged view
 
 The target builds the flow up to the final database first where its inputs
-changed. On r61's layout the views and checks took 18 minutes beside a CI
-run, most of it the clock check and the OpenSTA sessions of the timing
-model, constraint and hold term checks. ``make handoff-faults`` took
-12 minutes on the same layout, and each of its 23 damaged views failed its
-check. ``make hold-terms`` writes the ring inputs' hold terms alone.
+changed. On r62's layout the views and checks took 16.5 minutes beside the
+sign-off run, most of it the clock check and the OpenSTA sessions of the
+timing model, constraint and hold term checks. ``make handoff-faults`` took
+12 minutes on the same layout beside a CI run, and each of its 23 damaged
+views failed its check. ``make hold-terms`` writes the ring inputs' hold
+terms alone.

@@ -566,7 +566,7 @@ from the cell count, nearest to the requirements' 80,000 placed cells within
 the accepted range of 5 to 16. Each lane count below was synthesized and placed
 by the flow, with its wide-net trees, on the outline that the floorplan's rule
 gives for its own netlist. Placed counts are logic cells, taps left out. The
-six-lane row is the release build (run r61, exact rank 2 estimates); the other
+six-lane row is the release build (run r62, exact rank 2 estimates); the other
 rows are the lane study of runs r47 to r50, on the RTL before the estimates
 took the exact terms.
 
@@ -612,12 +612,12 @@ the worst paths cross. Synthesis flattens the block, so only registers, clock
 gates and macros keep their unit's name. Every other cell takes the unit that
 most of its labelled neighbours have, outward from the named cells over nets of
 at most 24 pins. Of a tenth of the named registers, held out and labelled the
-same way, 92.0% came out right on the release build's layout, so the borders in
+same way, 92.2% came out right on the release build's layout (run r62), so the borders in
 the picture are good to a few cells.
 
 .. image:: units.png
 
-The figures below are from the release build's layout (run r61), six lanes
+The figures below are from the release build's layout (run r62), six lanes
 (die 281.1 x 187.4 um, notch east of x = 168.6 um and north of y = 93.7 um).
 Coordinates are in um, and a centre is the area-weighted mean of the unit's
 cells.
@@ -626,15 +626,15 @@ cells.
 Unit            Centre      Central 90% box   RMS radius  Wire inside (mm)
 ==============  ==========  ================  ==========  ==================
 matched filter  66, 76      28-113, 57-94     29          64.8
-scheduler       131, 118    99-169, 56-176    46          170.2
-lane 0          181, 30     161-207, 5-47     19          5.4
-lane 1          162, 24     135-195, 8-48     26          7.2
-lane 2          149, 24     122-195, 13-42    28          8.5
+scheduler       131, 118    99-169, 56-176    46          169.7
+lane 0          181, 30     161-207, 5-47     18          5.4
+lane 1          162, 24     135-195, 8-47     26          7.3
+lane 2          149, 24     122-195, 13-42    28          8.4
 lane 3          190, 43     170-208, 26-56    15          10.8
-lane 4          122, 38     100-160, 6-66     32          24.8
-lane 5          190, 68     150-222, 34-114   32          35.8
-hub             241, 32     217-263, 6-62     24          50.3
-survivor store  164, 27     144-238, 5-54     27          21.7
+lane 4          122, 38     100-160, 6-67     32          24.7
+lane 5          190, 68     150-222, 34-114   32          35.7
+hub             241, 32     217-263, 6-62     24          50.2
+survivor store  164, 27     144-238, 5-54     27          21.6
 ==============  ==========  ================  ==========  ==================
 
 The macros stand where the floorplan puts them: the RE buffer in two rows of
@@ -656,17 +656,19 @@ Per bit, from a register to the first logic cell that it drives:
 =================================  =====  ========  ===============
 Path                               Bits   Wire um   Buffers per bit
 =================================  =====  ========  ===============
-survivor store slots to lanes      180    15.0      2.9
-lane results to hub (lanes 0-5)    25     21-112    2.0-5.1
+survivor store slots to lanes      180    15.0      3.0
+lane results to hub (lanes 0-5)    25     21-113    1.9-5.1
 scheduler broadcast to lanes       370    43.1      2.7
 =================================  =====  ========  ===============
 
-Of 588 mm of routed wire, 71 mm (12.1%) is on nets that join two units, most of
+Of 589 mm of routed wire, 72 mm (12.2%) is on nets that join two units, most of
 it between the channel buffer and the matched filter (9.1 mm), between the
-filter and the scheduler (7.5 mm) and between the scheduler and lane 5
-(6.1 mm). The worst paths of ``clk`` in the flow's timing (10.3 to 12.2 ps)
-lie inside the scheduler's zero-forcing products, the rank 2 lanes' layer b
-and the matched filter, 28 to 50 um long along their cells, so slack is set by
-the units' own stages and not by the distances between them. Lane 4's results
-travel 112 um to the hub with 5.1 buffers a bit and still meet the clock, so the
+filter and the scheduler (7.7 mm) and between the scheduler and lane 5
+(6.1 mm). The ten worst paths of ``clk`` in the flow's timing (12.7 to 17.9 ps)
+lie inside the scheduler's zero-forcing estimates, from the cut terms to the
+determinant and the products' halves, 35 to 53 um long along their cells, or
+run from the ``dec_ready`` port through the hub's cells to the scheduler's
+output registers (about 102 um). Slack is set by the units' own stages and the
+port's budget, not by the distances between units. Lane 4's results
+travel 113 um to the hub with 5.1 buffers a bit and still meet the clock, so the
 broadcast and the lanes' results need no transport stage of their own.

@@ -166,8 +166,9 @@ every own check passed (2,486 s, layout 299 s):
     power-split          PASS  sign-off power 151.299 mW, of which macros 101.075 mW (13 macros, 52 mW of them from power.macro_mw), standard cells 50.224 mW
 
 The sign-off figures: setup +17.1 ps at SS, hold +21.4 ps at SS and +9.34 ps
-at FF, shift setup +476.8 ps, no slew or load beyond its limit (worst slew
-80.6 ps at SS against 90 ps), 151.3 mW at TT on the workload, drop 1.11% on
+at FF, shift setup +476.8 ps, no slew or load beyond the 90 ps limit that
+the sign-off command's electrical check applies (worst slew 80.6 ps at SS),
+151.3 mW at TT on the workload, drop 1.11% on
 VDD and 1.29% on VSS, DRC and LVS clean, 243.2 cycles per RB, coverage 100%
 of lines and 98.6% of branches (98.8% and 96.9% by the locked bench alone),
 mutants 100% (30 of 30) and 95% (19 of 20). The control survivor is the
@@ -202,8 +203,10 @@ handoff-faults`` failed all 23 damaged views (12 minutes). A clean clone of
 1136eff run as ``.ci/run`` with an empty HOME and environment passed 34 of 34
 steps in 4,041 s.
 
-The layout of r61 (drawn by ``make doc-picture``) is ``doc/layout.png``, and
-the placement by unit ``doc/units.png``.
+r61's layout does not meet the SDC's 60 ps limit on clock paths, which that
+check does not apply beyond the register clock pins: 18 pins of the clock
+network are over it at SS in both modes, worst 68.69 ps, read later by the
+flow's electrical check (``15_release_2_5.rst``).
 
 Not done or not run
 -------------------

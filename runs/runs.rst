@@ -68,6 +68,7 @@ r58  49a8b3e     6      final (ECO)    +26.6     0         +22.5 / +7.3     n/a 
 r59  9404fb5     6      final (ECO)    +10.3     0         +21.3 / +9.4     0         0    16,379      64.3%  87,905
 r60  9404fb5+    6      placement      +30.5     0         +7.8 / -8.2      n/a       n/a  16,369      64.3%  87,905
 r61  831fe14     6      final (ECO)    +10.3     0         +21.3 / +9.4     0         0    16,379      64.3%  87,905
+r62  9e915de     6      final (ECO)    +12.7     0         +21.9 / +8.8     0         0    16,370      64.3%  87,905
 ===  ==========  =====  =============  ========  ========  ===============  ========  ===  ==========  =====  =======
 
 Sign-off on r06 (``--only slack,electrical``): setup -9.6 ps at SS, hold
@@ -184,6 +185,10 @@ cells at a time: from -297 ps it changed nothing, and the next repair added
 r61 is the clean ``make signoff`` of 831fe14, whose layout equals r59's, and
 the release build of release 2.4.
 
+r62 is release 2.5 (``15_release_2_5.rst``): release 2.4's RTL with the tree
+stage's driver rule for the clock-path slew limit, and the clean ``make
+signoff`` of 9e915de, the release build of release 2.5.
+
 ``syn`` marks a figure from synthesis (ideal clocks, no repair). Cells is the
 synthesized count; the placed runs add port buffers, repair, the clock tree,
 taps and fill. Runs r03 and r04 (marked ``*``) used the work tree while the
@@ -212,4 +217,6 @@ estimates, the filter's rate from 13 lanes up, the assertions in shift mode
 and release 2.2) and ``13_release_2_3.rst`` (the rank 2 candidate pair, the
 wide-net trees, the lane count set again at six and release 2.3) and
 ``14_release_2_4.rst`` (the exact rank 2 estimates, the outline for them,
-placement's first timing repair and release 2.4).
+placement's first timing repair and release 2.4) and ``15_release_2_5.rst``
+(the clock-path slew limit, the electrical check of the routed design and
+release 2.5).

@@ -12,7 +12,7 @@ resource blocks.
 
 ![placed layout](doc/layout.png)
 
-The picture is run r61, the release build of release 2.4.
+The picture is run r62, the release build of release 2.5.
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the review of the plan is `doc/design_review.rst`, and
@@ -20,17 +20,21 @@ the notes for chip integration are `doc/integration.rst`.
 
 ## Status
 
-Release 2.4 forms rank 2's zero-forcing estimates from the matched filter's
-exact terms, cut to 16 bits of the larger Gram term, so that rank 2 is named
-right on a column much weaker than the other and on nearly parallel columns.
-The outline grows by the floorplan's rule for the larger scheduler, within the
-die-area goal of 53,000 um2. Its RTL is frozen at 49a8b3e. Run r61 is a clean
-`make signoff SIGNOFF_ARGS=--record` of commit 831fe14 in a fresh clone with an
-empty build folder: **SIGNOFF PASS** (27 checks passed, seven not applicable)
-and every own check passed. `make handoff` on the same layout (the work tree's
-build, whose routed DEF equals r61's) passed every check of the views, and all
-23 damaged views of `make handoff-faults` failed. `runs/14_release_2_4.rst` is
-the record, `runs/signoff.csv` holds r61's figures and `runs/runs.rst` the
+Release 2.5 is release 2.4's RTL (frozen at 49a8b3e) on a clock tree that
+meets the SDC's 60 ps clock-path slew limit. Release 2.4's layout (r61) had
+18 pins of the clock network over it at SS in both modes, worst 68.69 ps, on
+one tree net loaded by four SRAM clock buffers. The tree stage now gives such
+a net a larger driver, and the flow fails on any pin over a slew, load or
+fanout limit in either mode. Release 2.4 forms rank 2's zero-forcing
+estimates from the matched filter's exact terms, cut to 16 bits of the larger
+Gram term, on the outline that the floorplan's rule gives for them, within the
+die-area goal of 53,000 um2. Run r62 is a clean `make signoff
+SIGNOFF_ARGS=--record` of commit 9e915de in a fresh clone with an empty build
+folder: **SIGNOFF PASS** (27 checks passed, seven not applicable) and every
+own check passed. `make handoff` on the same layout (the work tree's build,
+whose routed DEF equals r62's) passed every check of the views, and all 23
+damaged views of `make handoff-faults` failed. `runs/15_release_2_5.rst` is
+the record, `runs/signoff.csv` holds r62's figures and `runs/runs.rst` the
 runs.
 
 One requirement is not met: the size. Six lanes place 107,555 logic cells
@@ -39,33 +43,33 @@ One requirement is not met: the size. Six lanes place 107,555 logic cells
 from 5 to 8 placed within 10% of 80,000 (the specification's Size section).
 `signoff/pending` and `tb/pending` hold no row.
 
-Release 2.3 (commit 388a8ee, run r54, `runs/13_release_2_3.rst`) was the
-release before, and release 2.2 (commit 43518da, run r38) the one before that;
+Release 2.4 (commit 831fe14, run r61, `runs/14_release_2_4.rst`) was the
+release before, and release 2.3 (commit 388a8ee, run r54) the one before that;
 each is rebuilt by checking out its commit and running `make signoff` in a
 clone of its own.
 
-| Target | Requirement | Release 2.4 (r61) | Release 2.3 (r54) |
-|---|---|---|---|
-| Setup at SS, 5% OCV and the grade | slack at least 0 at 909 ps | +17.1 ps | +24.6 ps |
-| Hold at SS and FF | slack at least 0 | +21.4 ps at SS, +9.34 ps at FF | +21.0 ps at SS, +9.16 ps at FF |
-| Shift mode and ring clock, 10 ns | slack at least 0 | shift setup +476.8 ps | shift setup +610.4 ps |
-| Transition, 90 ps data and 60 ps clock | no violation | met | met |
-| Die area | at most 53,000 um2 (51,000 until release 2.3) | 52,667 um2 (281.070 x 187.380 um box, notch from x = 168.642, y = 93.690 um) | 49,970 um2 (273.780 x 182.520 um box, notch from x = 164.268, y = 91.260 um) |
-| Power at TT on the workload, 4 mW per SRAM | reported | 151.3 mW, 101.1 mW of it in the 13 macros | 148.1 mW, 101.1 mW of it in the 13 macros |
-| Static IR drop | at most 3% per rail | VDD 1.11%, VSS 1.29% | VDD 1.13%, VSS 1.12% |
+| Target | Requirement | Release 2.5 (r62) | Release 2.4 (r61) |
+| --- | --- | --- | --- |
+| Setup at SS, 5% OCV and the grade | slack at least 0 at 909 ps | +21.2 ps | +17.1 ps |
+| Hold at SS and FF | slack at least 0 | +22.0 ps at SS, +8.95 ps at FF | +21.4 ps at SS, +9.34 ps at FF |
+| Shift mode and ring clock, 10 ns | slack at least 0 | shift setup +484.9 ps | shift setup +476.8 ps |
+| Transition, 90 ps data and 60 ps clock | no violation | met in both modes: worst 80.4 ps of 90 (sign-off), clock network worst 54.45 ps of 60 (own electrical check) | not met: 18 clock-network pins over 60 ps at SS in both modes, worst 68.69 ps |
+| Die area | at most 53,000 um2 (51,000 until release 2.3) | 52,667 um2 (281.070 x 187.380 um box, notch from x = 168.642, y = 93.690 um) | the same |
+| Power at TT on the workload, 4 mW per SRAM | reported | 151.3 mW, 101.1 mW of it in the 13 macros | 151.3 mW, 101.1 mW of it in the 13 macros |
+| Static IR drop | at most 3% per rail | VDD 1.15%, VSS 1.27% | VDD 1.11%, VSS 1.29% |
 | Decision rate, worst case | at most 251 cycles per RB | 243.2 at six lanes (98.7 at 16 lanes) | 243.2 at six lanes (98.7 at 16 lanes) |
 | Loop bound | next pass at most 14 cycles after the last read, at every RE | asserted in every project bench run, none fails | the same |
 | Bench and coverage | pass, 90% lines, 85% branches | pass, 100% of lines, 98.6% of branches (98.8% and 96.9% by the locked bench alone) | the same |
-| Mutants, all and control | 85% and 70% | 100% and 95% (one equivalent control mutant, below) | 100% and 95% |
-| SLVT share | at most 28% of instances | 22.1% | 21.4% |
-| Utilization over the L | 63% within 3 points | 62.9% placed, 64.3% routed | 62.5% placed, 65.2% routed |
+| Mutants, all and control | 85% and 70% | 100% and 95% (one equivalent control mutant, below) | the same |
+| SLVT share | at most 28% of instances | 22.4% | 22.1% |
+| Utilization over the L | 63% within 3 points | 62.9% placed, 64.3% routed | 62.9% placed, 64.3% routed |
 | Clock trunks, skew, scan, resets, trace | own checks | pass | pass |
 | RTL against the routed netlist | own check | equivalent | equivalent |
 | Hand-off views | every check | pass; 23 of 23 damaged views fail | pass; 23 of 23 damaged views fail |
-| Size | about 80,000 cells, 16 SRAM macros | 87,892 synthesized, 86,935 in the sign-off count (buffers aside), 107,555 placed logic cells, 13 SRAM macros (not met) | 80,137 synthesized, 92,909 placed logic cells, 13 SRAM macros (not met) |
-| Accuracy of the names | max-log metric per RE | every group of the accuracy test named right in at least its bar over seeds 1 to 8: 94 to 100% on the 28 groups before, 95.2 to 99.5% on a port 20 dB weaker, columns correlated by 0.99 and a port 13 dB weaker correlated by 0.95 at rms 10,000, and 20 dB weaker and 0.99 at rms 3000, 81.8 to 85.3% on the last kind at rms 3000 (bar 80%) | 97 to 100% of the groups then; its model names the new kinds right in 30.7 to 90.2% (seed 1) |
+| Size | about 80,000 cells, 16 SRAM macros | 87,892 synthesized, 86,935 in the sign-off count (buffers aside), 107,555 placed logic cells, 13 SRAM macros (not met) | the same |
+| Accuracy of the names | max-log metric per RE | every group of the accuracy test named right in at least its bar over seeds 1 to 8: 94 to 100% on the 28 groups before, 95.2 to 99.5% on a port 20 dB weaker, columns correlated by 0.99 and a port 13 dB weaker correlated by 0.95 at rms 10,000, and 20 dB weaker and 0.99 at rms 3000, 81.8 to 85.3% on the last kind at rms 3000 (bar 80%) | the same |
 
-The standard cells take 50.2 mW of the power (release 2.3: 47.1 mW); the
+The standard cells take 50.2 mW of the power (release 2.4: 50.2 mW); the
 goal of release 2.1 (35.9 mW) is recorded without a bound on this design.
 
 The lane count is set by the specification's rule, the placed count nearest
@@ -93,13 +97,28 @@ unknown and random starts (`tests/start/`), the metric bounds and the clamp
 counts of the lanes (`tb/iht_bounds.sv`, in the project's bench runs), the
 prior and accuracy tests of the reference model (`tests/prior/`,
 `tests/accuracy/`), the port trace against the frozen RTL (`tests/trace/`),
-the power split of the sign-off power check (`scripts/power_split.py`) and the
-checks of the hand-off views (`doc/integration.rst`). Each is shown to fail on
-bad inputs by `tests/checks/`, `tests/scan/faults.sh`, `tests/xreset/faults.sh`,
+the power split of the sign-off power check (`scripts/power_split.py`), the
+slew, load and fanout of every pin of the routed design in both modes
+(`flow/check_electrical.tcl` through `scripts/flow_gate.sh`, which `make
+flow-ci` runs) and the checks of the hand-off views (`doc/integration.rst`).
+The sign-off command's electrical check holds every pin to the limits' 90 ps
+and does not apply the SDC's 60 ps limit on clock paths beyond the register
+clock pins, so the electrical check stands in for that limit. Each is shown to
+fail on bad inputs by `tests/checks/`, `tests/scan/faults.sh`, `tests/xreset/faults.sh`,
 `tests/start/run.sh`, `tests/trace/faults.sh`, `tests/power/faults.sh` and
 `tests/handoff/faults.sh`.
 
 ### Closed and open
+
+Closed by release 2.5:
+
+- iht:electrical:slew/func/SS and iht:electrical:slew/shift/SS, the SDC's
+  60 ps limit on clock paths: no pin is over it on r62 (clock network worst
+  54.45 ps at an SRAM clock buffer's input), where r61 had 18 (worst
+  68.69 ps). A tree net loaded past 0.9 of the limit by the SRAM and clock
+  gate buffers hung on it after the tree builder gets the next larger driver
+  (one net on r62), and the flow now fails on any pin over a slew, load or
+  fanout limit in either mode.
 
 Closed by release 2.4 (the rank 2 item with a test that fails on release 2.3
 and passes on release 2.4):
@@ -125,8 +144,9 @@ Open:
 
 - size: 107,555 placed logic cells and 13 SRAM macros against about 80,000
   and 16, as above;
-- not a drop-in for release 2.3: the outline grew, so every pin moved within
-  its edge, layer and region (the integration notes give the places).
+- not a drop-in for release 2.3: the outline grew with release 2.4, so every
+  pin moved within its edge, layer and region (the integration notes give the
+  places); release 2.5 keeps release 2.4's outline and pins.
 
 Weaknesses that stay:
 
@@ -158,9 +178,8 @@ Weaknesses that stay:
 - the hand-off views' constraint check holds the views to the flow's paths
   read with a gate's shared inputs one by one, as the views' timer reads
   them, and the flow's joint worst slacks to its final slack report; the
-  flow itself closes with the joint reading, which on r61 leaves the
-  functional mode's worst setup slack as it is and takes 0.2 ps off the
-  shift mode's;
+  flow itself closes with the joint reading, which on r62 takes 0.04 ps off
+  the functional mode's worst setup slack and 0.23 ps off the shift mode's;
 - the lane's coverage exclusions rest on a bound that the project's bench
   runs assert, but the sign-off benches cannot carry the assertion, because
   the sign-off design check forbids a bench that reaches inside the design;
@@ -221,13 +240,14 @@ make -f Makefile -f tools/lane_proofs.mk lane-proofs   # release 2.0's lanes aga
 bash .ci/run                    # what CI runs
 ```
 
-`make signoff` took 41 minutes from an empty build folder (r61, alone): 5
-for the layout, the rest for the sign-off command, whose rtl, gate-level and
-mutant checks take most of it, with the own checks beside it (the clock check
-13 minutes, the random-start reset runs 20). It ends with one
-line a check and exits 1 on any failure; `SIGNOFF_ARGS=--record` writes
-`runs/signoff.csv`. On r61's layout `make handoff` took 18 minutes and `make
-handoff-faults` 12, beside a CI run. `.ci/run` empties its build folder
+`make signoff` took 40 minutes from an empty build folder (r62, its last
+quarter beside `make handoff`): 5 for the layout, the rest for the sign-off
+command, whose rtl, gate-level and mutant checks take most of it, with the own
+checks beside it (the clock check 11 minutes, the random-start reset runs 17).
+It ends with one line a check and exits 1 on any failure;
+`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`. On r62's layout `make
+handoff` took 16.5 minutes beside the sign-off run and `make handoff-faults`
+12 beside a CI run. `.ci/run` empties its build folder
 first, so each CI run rebuilds everything. It runs three lines of steps side
 by side: the layout and the hand-off views in the background, the function
 checks, then the checks of the layout beside the gate-level simulations. The
