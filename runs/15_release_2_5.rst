@@ -122,7 +122,12 @@ and so are the pins and the macros' places. The RTL, the benches' figures
 100% and 95%) and the size (87,892 synthesized, 107,555 placed logic cells)
 are release 2.4's.
 
-HANDOFF_CI_TBD
+``make handoff`` on the work tree's build, whose routed DEF equals r62's byte
+for byte, passed every check of the views (16.5 minutes, beside the last part
+of the sign-off run), and ``make handoff-faults`` failed all 23 damaged views
+(12 minutes, beside a CI run). A clean clone of 9e915de run as ``.ci/run``
+with an empty HOME and environment passed 35 of 35 steps in 4,332 s, the new
+``flow-gate-faults`` step among them.
 
 The layout of r62 (drawn by ``make doc-picture``) is ``doc/layout.png``, and
 the placement by unit (``make unit-picture UNIT_RUN=r62``) ``doc/units.png``.

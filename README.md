@@ -251,8 +251,8 @@ handoff` took 16.5 minutes beside the sign-off run and `make handoff-faults`
 first, so each CI run rebuilds everything. It runs three lines of steps side
 by side: the layout and the hand-off views in the background, the function
 checks, then the checks of the layout beside the gate-level simulations. The
-last CI run on record, on a clean clone of 1136eff with an empty HOME and
-environment and partly beside `make handoff` on r61's layout, passed 34 of 34
-steps in 4,041 seconds (hand-off views 1,123 s and their faults 683 s, the
-directed bench's faults 1,152 s, the random-start reset runs 1,144 s); the
+last CI run on record, on a clean clone of 9e915de with an empty HOME and
+environment and partly beside `make handoff-faults` on r62's layout, passed 35
+of 35 steps in 4,332 seconds (hand-off views 1,105 s and their faults 772 s,
+the directed bench's faults 1,185 s, the random-start reset runs 1,351 s); the
 commits after it change only documents.
